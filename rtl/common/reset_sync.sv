@@ -1,0 +1,21 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic arst,
+  output logic rst
+);
+
+  (* async_reg = "true" *) logic [1:0] stages;
+
+  // Assert at once, release after two clock edges
+  always_ff @(posedge clk or posedge arst) begin
+    if (arst)
+      stages <= 2'b11;
+    else
+      stages <= {stages[0], 1'b0};
+  end
+
+  assign rst = stages[1];
+
+endmodule

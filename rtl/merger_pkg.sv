@@ -1,0 +1,111 @@
+// Merger board package
+
+// Not every unit uses every constant of the shared table
+/* verilator lint_off UNUSEDPARAM */
+package merger_pkg;
+
+  // Machine
+  localparam int ORBIT_LENGTH   = 3564;
+  localparam int NODE_COUNT     = 8;
+  localparam int NODE_LINES     = 16;
+  localparam int FRAME_WORDS    = 16;
+  localparam int WORD_BITS      = 32;
+  localparam int FRAME_BITS     = 512;
+  localparam int JET_COUNT      = 12;
+  localparam int JET_BITS       = 29;
+  localparam int RECORD_BITS    = 192;
+  localparam int LINK_LANES     = 16;
+  localparam int LANE_BITS      = 12;
+
+  // Node frame fields
+  localparam int FRAME_BCN_LSB      = 0;
+  localparam int FRAME_JETS_LSB     = 12;
+  localparam int FRAME_TOWERS_LSB   = 360;
+  localparam int FRAME_TOWERS_BITS  = 82;
+  localparam int FRAME_FORWARD_LSB  = 442;
+  localparam int FRAME_FORWARD_BITS = 52;
+  localparam int FRAME_CRC_LSB      = 496;
+
+  // Tower sums within the 82-bit group
+  localparam int TOWER_ET_BITS = 13;
+  localparam int TOWER_XY_BITS = 14;
+
+  // Jet object
+  localparam int JET_ET1_LSB = 0;
+  localparam int JET_ET1_BITS = 9;
+  localparam int JET_ET2_LSB = 9;
+  localparam int JET_ET2_BITS = 10;
+  localparam int JET_ETA_LSB = 19;
+  localparam int JET_PHI_LSB = 24;
+
+  // Output record fields
+  localparam int REC_JETS_LSB        = 0;
+  localparam int REC_HT_LSB          = 116;
+  localparam int REC_ET_LSB          = 128;
+  localparam int REC_TOWER_MAG_LSB   = 140;
+  localparam int REC_TOWER_ANGLE_LSB = 152;
+  localparam int REC_JET_MAG_LSB     = 158;
+  localparam int REC_JET_ANGLE_LSB   = 170;
+  localparam int REC_BCN_LSB         = 176;
+  localparam int REC_STATUS_LSB      = 180;
+  localparam int REC_CRC_LSB         = 184;
+
+  localparam int STATUS_EMPTY    = 0;
+  localparam int STATUS_OVERFLOW = 1;
+  localparam int STATUS_BUSY     = 2;
+  localparam int STATUS_TEST     = 3;
+
+  // CRCs
+  localparam logic [15:0] FRAME_CRC_POLY   = 16'h1021;
+  localparam logic [15:0] FRAME_CRC_PRESET = 16'hFFFF;
+  localparam logic [7:0]  RECORD_CRC_POLY   = 8'h07;
+  localparam logic [7:0]  RECORD_CRC_PRESET = 8'hFF;
+
+  // Register units
+  localparam int UNIT_BOARD   = 0;
+  localparam int UNIT_TIMING  = 1;
+  localparam int UNIT_CORE    = 2;
+  localparam int UNIT_LINK    = 3;
+  localparam int UNIT_ALIGNER = 4;
+  localparam int UNIT_NODE0   = 8;
+
+  // Frame CRC over a 32-bit word, bits taken LSB first
+  function automatic logic [15:0] frame_crc_word(input logic [15:0] crc, input logic [31:0] data,
+                                                 input int bits);
+    logic [15:0] value;
+    value = crc;
+    for (int i = 0; i < 32; i++) begin
+      if (i < bits) begin
+        if (value[15] ^ data[i])
+          value = {value[14:0], 1'b0} ^ FRAME_CRC_POLY;
+        else
+          value = {value[14:0], 1'b0};
+      end
+    end
+    return value;
+  endfunction
+
+  // Record CRC over R[183:0], bits taken LSB first
+  function automatic logic [7:0] record_crc(input logic [RECORD_BITS-1:0] record);
+    logic [7:0] value;
+    value = RECORD_CRC_PRESET;
+    for (int i = 0; i < REC_CRC_LSB; i++) begin
+      if (value[7] ^ record[i])
+        value = {value[6:0], 1'b0} ^ RECORD_CRC_POLY;
+      else
+        value = {value[6:0], 1'b0};
+    end
+    return value;
+  endfunction
+
+  // Next BCN modulo the orbit
+  function automatic logic [11:0] bcn_add(input logic [11:0] bcn, input int step);
+    int sum;
+    sum = int'(bcn) + step;
+    if (sum >= ORBIT_LENGTH)
+      sum = sum - ORBIT_LENGTH;
+    return 12'(sum);
+  endfunction
+
+endpackage
+/* verilator lint_on UNUSEDPARAM */
