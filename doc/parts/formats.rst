@@ -1,0 +1,634 @@
+Formats and arithmetic
+======================
+
+The merger board reads one 512-bit node frame per crossing, computes one 192-bit
+record from it and sends the record on the link. On an accept the frame and the
+record leave together in a readout datagram. This part gives every one of these
+formats to the bit, and the core arithmetic exactly as the reference model in
+``model/`` implements it. The RTL must match the model bit for bit, so where the two
+disagree the model is the reference.
+
+Bits are numbered from the LSB, starting at 0. ``F`` is the frame and ``R`` is the
+record. Energies and sums are in GeV with an LSB of 1 GeV. Signed fields are two's
+complement.
+
+Node frame
+----------
+
+A node sends its frame as 16 words of 32 bits, word ``w`` being ``F[32w+31:32w]``.
+Word 0 is sent first, and the next frame follows without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+     - Saturation
+   * - BCN
+     - F[11:0]
+     - 12
+     - 1 crossing
+     - 0 to 3563
+     - none, larger values fail the frame check
+   * - jet j (j = 0 to 11)
+     - F[40+29j:12+29j]
+     - 29
+     - see jet object
+     - see jet object
+     - by the node
+   * - tower ET, half A
+     - F[372:360]
+     - 13
+     - 1 GeV
+     - 0 to 8191
+     - by the node
+   * - tower Ex, half A
+     - F[386:373]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - tower Ey, half A
+     - F[400:387]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - tower ET, half B
+     - F[413:401]
+     - 13
+     - 1 GeV
+     - 0 to 8191
+     - by the node
+   * - tower Ex, half B
+     - F[427:414]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - tower Ey, half B
+     - F[441:428]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - forward ExA
+     - F[454:442]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - forward EyA
+     - F[467:455]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - forward ExB
+     - F[480:468]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - forward EyB
+     - F[493:481]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - spare
+     - F[495:494]
+     - 2
+     -
+     - 0
+     -
+   * - CRC-16
+     - F[511:496]
+     - 16
+     -
+     -
+     -
+
+Jets 0 to 5 are list A, ranks 1 to 6, and jets 6 to 11 are list B, ranks 1 to 6.
+List A is complete in word 5, list B in word 11 and the tower sums in word 13.
+
+The jet object follows the JetTOB record of the CMX base FPGA firmware description
+(appendix, Data types in base FPGA firmware). The same 29 bits are used in the
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+   * - Et1 (small window)
+     - [8:0]
+     - 9
+     - 1 GeV
+     - 0 to 511
+   * - Et2 (large window)
+     - [18:9]
+     - 10
+     - 1 GeV
+     - 0 to 1023
+   * - eta
+     - [23:19]
+     - 5
+     - 1 bin
+     - 0 to 31
+   * - phi
+     - [28:24]
+     - 5
+     - 2pi/32
+     - 0 to 31
+
+Forward partial sums
+~~~~~~~~~~~~~~~~~~~~
+
+The forward Ex and Ey of each half are four 13-bit signed values in F[493:442].
+At the tower sums' 14-bit width they would need 56 bits, and only 54 bits remain
+between the tower sums and the CRC, so the node saturates each forward sum to
+-4096..4095 GeV before sending it. In the first release the node sends them as zero.
+The receiver covers them by the CRC only and never checks their range, and the core
+does not use them.
+
+Frame CRC
+~~~~~~~~~
+
+The frame CRC has the polynomial x^16 + x^12 + x^5 + 1 (0x1021), a preset of 0xFFFF
+and no final inversion. It covers F[495:0], taken in transmission order F[0], F[1],
+up to F[495]. One bit is shifted in per step:
+
+.. code-block:: text
+
+   feedback = crc[15] ^ bit
+   crc      = (crc << 1) ^ (feedback ? 0x1021 : 0)
+
+Bit k of the result goes to F[496+k]. The preset is non-zero because an all-zero
+frame from a stuck node would otherwise pass at every word offset.
+
+As a check value, a frame with F[495:0] all zero has the CRC 0xC9DB, so its words 0
+to 14 are zero and word 15 is ``C9DB0000``. The same register fed the ASCII string ``123456789`` with
+each byte MSB first gives 0x29B1.
+
+Frame check
+~~~~~~~~~~~
+
+A frame is good when all three checks below pass. The model returns them as a bit
+mask from ``check_frame`` and ``model_frame_check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Failure
+   * - 0
+     - CRC mismatch
+   * - 1
+     - BCN above 3563
+   * - 2
+     - spare bits not zero
+
+Node lines
+~~~~~~~~~~
+
+Node line ``l`` (0 to 15) carries bit ``l`` of the word in the first half of the node
+clock cycle and bit ``16+l`` in the second half. A whole frame therefore puts 32 bits
+on each line, in the order word 0 bit ``l``, word 0 bit ``16+l``, word 1 bit ``l``
+and so on. ``frame_to_lines`` and ``lines_to_frame`` give this mapping for the node
+models of the testbench.
+
+Core arithmetic
+---------------
+
+Calibration
+~~~~~~~~~~~
+
+The calibration table holds two halves of 32 words, addressed by ``{half, eta}``.
+Every jet of both lists is calibrated from the active half, and the host writes the
+other half before it switches. At power-up every factor is 128 (identity). The model
+starts with half 0 active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - Weight
+   * - factor1, applied to Et1
+     - [8:0]
+     - 9
+     - 1/128
+   * - factor2, applied to Et2
+     - [17:9]
+     - 9
+     - 1/128
+
+The calibrated energies are
+
+.. code-block:: text
+
+   Et1' = min(511,  (Et1 * factor1 + 64) >> 7)
+   Et2' = min(1023, (Et2 * factor2 + 64) >> 7)
+
+so the product is rounded half up before saturation. Et2' saturates once
+Et2 * factor2 reaches 131008, and Et1' once Et1 * factor1 reaches 65472. Eta and phi
+pass unchanged. A saturation in any of the twelve jets, in Et1' or in Et2', sets the
+record's overflow bit, including jets that do not reach the leading four.
+
+Sort
+~~~~
+
+The sort ranks all twelve jets by Et2' in descending order. Each of the 66 pairs
+``(i, j)`` with ``i < j`` is compared once: jet ``j`` wins only when its Et2' is
+strictly larger, so on a tie the lower input position comes first. The rank of a jet
+is the number of comparisons it lost, and the jets of rank 0 to 3 become record jets
+0 to 3. Jets with Et2' = 0 still take part, so a record of four zero jets is legal
+and keeps their input order.
+
+Scalar sums
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   HT = min(4095, sum of Et2' over all twelve jets)
+   ET = min(4095, ETA + ETB)
+
+A sum of exactly 4095 is not an overflow. A sum above 4095 sets the overflow bit.
+
+Missing vectors
+~~~~~~~~~~~~~~~
+
+The tower vector is ``Ex = ExA + ExB`` and ``Ey = EyA + EyB``, each 15 bits signed.
+The jet vector uses a cosine and sine table with 11 fractional bits,
+
+.. code-block:: text
+
+   C[phi] = round(2048 * cos((phi + 0.5) * 2pi / 32))
+   S[phi] = round(2048 * sin((phi + 0.5) * 2pi / 32))
+
+rounded half away from zero. Its magnitudes are 201, 595, 965, 1299, 1583, 1806, 1960
+and 2038, so no entry reaches the 12-bit limit of 2047. The jet sums are rounded once,
+after all twelve products are added:
+
+.. code-block:: text
+
+   Ex_j = (sum of Et2'[j] * C[phi[j]] + 1024) >>> 11
+   Ey_j = (sum of Et2'[j] * S[phi[j]] + 1024) >>> 11
+
+Here ``>>>`` is an arithmetic shift, which rounds toward minus infinity. The largest
+jet component is 12215 and the largest tower component is 16384. Each missing vector
+is the negated sum, ``(-Ex, -Ey)``.
+
+Magnitude and angle
+~~~~~~~~~~~~~~~~~~~
+
+Both missing vectors go through the same integer CORDIC in vectoring mode. You can
+pipeline it in any way, but the arithmetic below is exact.
+
+1. A zero vector gives magnitude 0 and angle 0, with no iterations.
+2. The vector is folded to the first quadrant, ``X = |x| << 2``, ``Y = |y| << 2``,
+   ``Z = 0``.
+3. Twelve iterations run for i = 0 to 11, using the values from before the step.
+   When ``Y >= 0``, ``X += Y >>> i``, ``Y -= X >>> i`` and ``Z += A[i]``. Otherwise
+   ``X -= Y >>> i``, ``Y += X >>> i`` and ``Z -= A[i]``.
+4. ``A[i] = round(atan(2^-i) * 65536 / 2pi)``, which is 8192, 4836, 2555, 1297, 651,
+   326, 163, 81, 41, 20, 10 and 5.
+5. The magnitude is ``(X * 39797 + 2^17) >> 18``, saturated at 4095. A saturation
+   sets the overflow bit.
+6. The phase is unfolded modulo 65536: ``P = Z`` for ``x >= 0, y >= 0``,
+   ``32768 - Z`` for ``x < 0, y >= 0``, ``32768 + Z`` for ``x < 0, y < 0`` and
+   ``65536 - Z`` for ``x >= 0, y < 0``.
+7. The angle is ``((P + 512) >> 10) mod 64`` in units of 2pi/64. Angle 0 points along
+   +x and the angle grows toward +y.
+
+For inputs up to 2^16 in each component, X grows to at most 4 x 1.6468 x 92,682,
+about 610,500, so X and Y fit 21-bit signed registers. Z never leaves the sum of the
+table, 18,177, and fits 17 bits. In this design no input exceeds 16384, and X then
+stays below 152,700.
+
+Note that the two guard bits are not enough for very short vectors. Once Y reaches
+-1, the arithmetic shift keeps it at -1 and every later step subtracts its angle
+from Z. The vector (1, 0) therefore gives angle 62 and magnitude 2. For vectors
+shorter than about 20 GeV the angle can be 2 units off, so the testbench must compare
+against the model rather than against atan2.
+
+Output record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+     - Saturation
+   * - jet k (k = 0 to 3, leading first), calibrated
+     - R[29k+28:29k]
+     - 29
+     - see jet object
+     -
+     - Et1' at 511, Et2' at 1023
+   * - HT
+     - R[127:116]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - ET
+     - R[139:128]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - tower missing magnitude
+     - R[151:140]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - tower missing angle
+     - R[157:152]
+     - 6
+     - 2pi/64
+     - 0 to 63
+     - wraps
+   * - jet missing magnitude
+     - R[169:158]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - jet missing angle
+     - R[175:170]
+     - 6
+     - 2pi/64
+     - 0 to 63
+     - wraps
+   * - BCN[3:0]
+     - R[179:176]
+     - 4
+     - 1 crossing
+     - 0 to 15
+     -
+   * - status[0], frame missing or failed
+     - R[180]
+     - 1
+     -
+     -
+     -
+   * - status[1], sum overflow
+     - R[181]
+     - 1
+     -
+     -
+     -
+   * - status[2], readout busy
+     - R[182]
+     - 1
+     -
+     -
+     -
+   * - status[3], test pattern
+     - R[183]
+     - 1
+     -
+     -
+     -
+   * - CRC-8
+     - R[191:184]
+     - 8
+     -
+     -
+     -
+
+Status[1] is set by any saturation of a calibrated energy, HT, ET or either
+magnitude. Status[3] is set for a frame from the playback memory.
+
+When the frame is missing or failed, the core sends a flagged empty record. Its jets,
+HT, ET, magnitudes and angles are zero, status[0] is set, status[1] is clear, and the
+BCN bits, status[2], status[3] and the CRC are formed as usual.
+
+Record CRC
+~~~~~~~~~~
+
+The record CRC has the polynomial x^8 + x^2 + x + 1 (0x07), a preset of 0xFF and no
+final inversion. It covers R[183:0] in the order R[0] to R[183], bit-serially as for
+the frame CRC, and bit k of the result goes to R[184+k]. As a check value, the
+flagged empty record for BCN 0 with busy and test clear has word 5 (``R[191:160]``)
+equal to ``B0100000`` and words 0 to 4 zero.
+
+Link lanes
+~~~~~~~~~~
+
+The record leaves on 16 data lanes and a clock lane at 480 Mb/s, 12 bits per lane per
+crossing. Lane k (0 to 15) carries R[12k+11:12k], R[12k] first. The clock lane carries
+1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, with its first 1 in the bit time of R[12k], so a
+receiver finds the record boundary at the rising edge of the clock lane. The model's
+``LinkReceiver`` does this for the testbench, and it accepts a record only when the
+clock lane shows exactly this pattern.
+
+Readout datagram
+----------------
+
+Every accepted crossing is sent to the host as one UDP datagram with a 104-byte
+payload. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - magic
+     - 0x4D45
+   * - 2
+     - version
+     - 1
+   * - 3
+     - type
+     - 0x10
+   * - 4 to 7
+     - event counter
+     - counts shipped events
+   * - 8 to 9
+     - restart count
+     -
+   * - 10 to 11
+     - flags
+     - bit 0 no data, bit 1 frame failed, bit 2 test pattern
+   * - 12 to 13
+     - BCN
+     - 0 to 3563
+   * - 14 to 15
+     - orbit
+     - low 16 bits of the core's orbit count
+   * - 16 to 79
+     - frame words 0 to 15
+     - word 0 first
+   * - 80 to 103
+     - record words 0 to 5
+     - R[31:0] first
+
+The readout FIFO carries the payload as 26 words of 32 bits, and the first byte on
+the wire is bits [31:24] of each word. Word 0 of a datagram is therefore
+``4D450110``.
+
+Register datagrams
+------------------
+
+The register protocol runs over UDP on board port 0x4D52. Every datagram starts with
+an 8-byte header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - magic
+     - 0x4D52
+   * - 2
+     - version
+     - 1
+   * - 3
+     - type
+     - see below
+   * - 4 to 5
+     - session
+     -
+   * - 6 to 7
+     - sequence
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Body
+   * - 0x01
+     - OPEN
+     - none
+   * - 0x02
+     - REQUEST
+     - count (2 bytes), then count operations of 8 bytes
+   * - 0x81
+     - OPEN reply
+     - none, the new session is in the header
+   * - 0x82
+     - RESPONSE
+     - count (2 bytes), then count operations of 12 bytes
+   * - 0xE0
+     - REJECT
+     - reason (1 byte)
+
+A request operation is the op code (1 byte, 1 read, 2 write), the address (3 bytes)
+and the data (4 bytes). A response operation echoes the op code and the address,
+carries the read data or the written data, and adds a status byte (0 ok, 1 unit in
+reset, 2 bad address) and three zero bytes. The address is the register bus word
+address, with the unit in bits [15:12], and bits [23:16] must be zero. The reject
+reasons are 1 for an old sequence, 2 for a stale session and 3 while the board is
+restarting. The decoder in the model rejects a datagram whose length does not match
+its type and count exactly, and a response whose padding bytes are not zero.
+
+Accuracy
+--------
+
+You can regenerate the figures below with ``make model-accuracy``, which writes
+``runs/accuracy/report.txt``. Calibration errors are taken against
+``Et * factor / 128`` in double precision, with Et uniform over its full range and the
+factor codes uniform over 64 to 256 (0.5 to 2.0). CORDIC errors are taken against
+``hypot`` and ``atan2`` of the same integer vector. The jet path is taken end to end
+against the double-precision sum at the phi bin centres, for two to six jets with
+Et2 drawn from an exponential of mean 60 GeV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Distribution
+     - Max error
+     - RMS error
+   * - calibrated Et2
+     - uniform, unsaturated (79.5 %)
+     - 0.500 GeV
+     - 0.289 GeV
+   * - calibrated Et2 against a real factor
+     - real factor 0.5 to 2.0 rounded to 1/128
+     - 4.46 GeV
+     - 1.18 GeV
+   * - CORDIC magnitude
+     - uniform, length below 4095
+     - 1.60 GeV
+     - 0.45 GeV
+   * - angle, 6-bit rounding alone
+     - uniform, length below 4095
+     - 0.500 unit
+     - 0.288 unit
+   * - record angle
+     - uniform, length below 4095
+     - 2.00 units
+     - 0.289 unit
+   * - record angle
+     - uniform, length 20 to 200 GeV
+     - 0.633 unit
+     - 0.290 unit
+   * - record angle
+     - every vector with components up to 16 GeV
+     - 2.00 units
+     - 0.382 unit
+   * - jet Ex and Ey
+     - physics-like jets
+     - 0.695 GeV
+     - 0.290 GeV
+   * - jet missing magnitude
+     - physics-like jets
+     - 2.27 GeV
+     - 0.667 GeV
+   * - jet missing angle
+     - physics-like jets, length 20 GeV or more
+     - 0.839 unit
+     - 0.292 unit
+
+An angle unit is 2pi/64. The CORDIC magnitude is 0.26 GeV high on average over the
+uniform vectors and 0.43 GeV high over the physics-like jets. The record angle differs from the
+rounded atan2 for 0.31 % of the uniform vectors, for 1.9 % of those between 20 and
+200 GeV and for 14 % of those with components up to 16 GeV.
+
+Reference model
+---------------
+
+The model is a C++17 library (``build/model/libmerger_model.a``, header
+``model/merger_model.h``). The C++ API works on ``std::array`` words. A flat
+``extern "C"`` layer with the ``model_`` prefix takes ``uint32_t`` arrays in the
+``svBitVecVal`` layout, so you can import it by DPI-C. That layer keeps one
+calibration table of its own, which the testbench must write and switch in step with
+the host writes it sends to the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make model-lib``
+     - the library
+   * - ``make model-test``
+     - the unit tests, ending with a pass and fail count
+   * - ``make model-accuracy``
+     - the accuracy report
+   * - ``make model-dpi``
+     - a Verilator smoke test that calls the C layer by DPI-C
+   * - ``make model-tool``
+     - ``build/model/merger_tool``, which decodes frames, runs events and prints lanes

@@ -1,0 +1,330 @@
+// Core arithmetic and output record
+#include "merger_model.h"
+#include "bits.h"
+
+#include <algorithm>
+
+namespace merger {
+
+namespace {
+
+const int32_t cos_table[32] = {
+    2038,  1960,  1806,  1583,  1299,  965,   595,   201,   -201,  -595,  -965,
+    -1299, -1583, -1806, -1960, -2038, -2038, -1960, -1806, -1583, -1299, -965,
+    -595,  -201,  201,   595,   965,   1299,  1583,  1806,  1960,  2038,
+};
+
+const int32_t sin_table[32] = {
+    201,   595,   965,   1299,  1583,  1806,  1960,  2038,  2038,  1960,  1806,
+    1583,  1299,  965,   595,   201,   -201,  -595,  -965,  -1299, -1583, -1806,
+    -1960, -2038, -2038, -1960, -1806, -1583, -1299, -965,  -595,  -201,
+};
+
+const int64_t angle_table[12] = {8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5};
+
+constexpr int64_t gain_compensation = 39797;
+constexpr uint32_t sum_limit = 4095;
+constexpr uint32_t magnitude_limit = 4095;
+
+// Shift right rounding toward minus infinity, as the RTL does
+int64_t shift_right(int64_t value, int amount)
+{
+    return value >= 0 ? value >> amount : ~((~value) >> amount);
+}
+
+int64_t absolute(int64_t value)
+{
+    return value < 0 ? -value : value;
+}
+
+}  // namespace
+
+CalibrationTable::CalibrationTable()
+{
+    reset();
+}
+
+void CalibrationTable::reset()
+{
+    uint32_t identity = calibration_word(identity_factor, identity_factor);
+    for (auto& half : words)
+        half.fill(identity);
+    active_half = 0;
+}
+
+void CalibrationTable::write(int half, int eta, uint32_t word)
+{
+    words[half & 1][eta & 31] = word & 0x3FFFFu;
+}
+
+uint32_t CalibrationTable::read(int half, int eta) const
+{
+    return words[half & 1][eta & 31];
+}
+
+void CalibrationTable::select(int half)
+{
+    active_half = half & 1;
+}
+
+uint32_t calibration_word(uint32_t factor1, uint32_t factor2)
+{
+    return (factor1 & 0x1FFu) | (factor2 & 0x1FFu) << 9;
+}
+
+uint32_t calibrate_energy(uint32_t energy, uint32_t factor, uint32_t limit, bool& saturated)
+{
+    uint32_t scaled = (energy * factor + 64) >> 7;
+    if (scaled > limit) {
+        saturated = true;
+        return limit;
+    }
+    return scaled;
+}
+
+Jet calibrate_jet(const Jet& jet, uint32_t table_word, bool& saturated)
+{
+    Jet result = jet;
+    saturated = false;
+    result.et1 = calibrate_energy(jet.et1, table_word & 0x1FFu, 511, saturated);
+    result.et2 = calibrate_energy(jet.et2, (table_word >> 9) & 0x1FFu, 1023, saturated);
+    return result;
+}
+
+std::array<int, jet_count> sort_ranks(const std::array<uint32_t, jet_count>& et2)
+{
+    std::array<int, jet_count> rank{};
+
+    // Compare every pair once, the lower position wins a tie
+    for (int i = 0; i < jet_count; ++i) {
+        for (int j = i + 1; j < jet_count; ++j) {
+            if (et2[j] > et2[i])
+                ++rank[i];
+            else
+                ++rank[j];
+        }
+    }
+    return rank;
+}
+
+std::array<int, leading_count> sort_leading(const std::array<uint32_t, jet_count>& et2)
+{
+    std::array<int, jet_count> rank = sort_ranks(et2);
+    std::array<int, leading_count> leading{};
+    for (int j = 0; j < jet_count; ++j)
+        if (rank[j] < leading_count)
+            leading[rank[j]] = j;
+    return leading;
+}
+
+int32_t jet_cos(uint32_t phi)
+{
+    return cos_table[phi & 31];
+}
+
+int32_t jet_sin(uint32_t phi)
+{
+    return sin_table[phi & 31];
+}
+
+Vector tower_vector(const std::array<TowerSums, 2>& towers)
+{
+    Vector sum;
+    sum.x = towers[0].ex + towers[1].ex;
+    sum.y = towers[0].ey + towers[1].ey;
+    return sum;
+}
+
+Vector jet_vector(const std::array<Jet, jet_count>& calibrated)
+{
+    int64_t x = 0;
+    int64_t y = 0;
+    for (const Jet& jet : calibrated) {
+        x += int64_t(jet.et2) * jet_cos(jet.phi);
+        y += int64_t(jet.et2) * jet_sin(jet.phi);
+    }
+
+    Vector sum;
+    sum.x = int32_t(shift_right(x + 1024, 11));
+    sum.y = int32_t(shift_right(y + 1024, 11));
+    return sum;
+}
+
+Polar cordic(int32_t x, int32_t y)
+{
+    Polar result;
+    if (x == 0 && y == 0)
+        return result;
+
+    // Fold to the first quadrant with two guard bits
+    int64_t cx = absolute(x) << 2;
+    int64_t cy = absolute(y) << 2;
+    int64_t cz = 0;
+    result.xy_peak = std::max(cx, cy);
+
+    // Rotate toward the x axis
+    for (int i = 0; i < 12; ++i) {
+        int64_t dx = shift_right(cy, i);
+        int64_t dy = shift_right(cx, i);
+        if (cy >= 0) {
+            cx += dx;
+            cy -= dy;
+            cz += angle_table[i];
+        } else {
+            cx -= dx;
+            cy += dy;
+            cz -= angle_table[i];
+        }
+        result.xy_peak = std::max({result.xy_peak, absolute(cx), absolute(cy)});
+        result.z_peak = std::max(result.z_peak, absolute(cz));
+    }
+
+    // Remove the gain and saturate
+    int64_t magnitude = (cx * gain_compensation + (int64_t(1) << 17)) >> 18;
+    result.saturated = magnitude > magnitude_limit;
+    result.magnitude = uint32_t(std::min<int64_t>(magnitude, magnitude_limit));
+
+    // Unfold the quadrant
+    int64_t phase;
+    if (x >= 0 && y >= 0)
+        phase = cz;
+    else if (x < 0 && y >= 0)
+        phase = 32768 - cz;
+    else if (x < 0)
+        phase = 32768 + cz;
+    else
+        phase = 65536 - cz;
+    result.phase = uint32_t(((phase % 65536) + 65536) % 65536);
+    result.angle = ((result.phase + 512) >> 10) & 63u;
+    return result;
+}
+
+RecordWords pack_record(const Record& record)
+{
+    RecordWords words{};
+    uint32_t* w = words.data();
+    for (int k = 0; k < leading_count; ++k)
+        set_field(w, 29 * k, 29, pack_jet(record.jets[k]));
+
+    set_field(w, 116, 12, record.ht);
+    set_field(w, 128, 12, record.et);
+    set_field(w, 140, 12, record.tower_magnitude);
+    set_field(w, 152, 6, record.tower_angle);
+    set_field(w, 158, 12, record.jet_magnitude);
+    set_field(w, 170, 6, record.jet_angle);
+    set_field(w, 176, 4, record.bcn_low);
+    set_field(w, 180, 1, record.missing);
+    set_field(w, 181, 1, record.overflow);
+    set_field(w, 182, 1, record.busy);
+    set_field(w, 183, 1, record.test);
+    set_field(w, 184, 8, record.crc);
+    return words;
+}
+
+RecordWords encode_record(const Record& record)
+{
+    RecordWords words = pack_record(record);
+    set_field(words.data(), 184, 8, record_crc(words));
+    return words;
+}
+
+Record unpack_record(const RecordWords& words)
+{
+    const uint32_t* w = words.data();
+    Record record;
+    for (int k = 0; k < leading_count; ++k)
+        record.jets[k] = unpack_jet(get_field(w, 29 * k, 29));
+
+    record.ht = get_field(w, 116, 12);
+    record.et = get_field(w, 128, 12);
+    record.tower_magnitude = get_field(w, 140, 12);
+    record.tower_angle = get_field(w, 152, 6);
+    record.jet_magnitude = get_field(w, 158, 12);
+    record.jet_angle = get_field(w, 170, 6);
+    record.bcn_low = get_field(w, 176, 4);
+    record.missing = get_field(w, 180, 1);
+    record.overflow = get_field(w, 181, 1);
+    record.busy = get_field(w, 182, 1);
+    record.test = get_field(w, 183, 1);
+    record.crc = get_field(w, 184, 8);
+    return record;
+}
+
+uint8_t record_crc(const RecordWords& words)
+{
+    return crc8_bits(words.data(), 184, 0xFF);
+}
+
+bool record_crc_ok(const RecordWords& words)
+{
+    return record_crc(words) == get_field(words.data(), 184, 8);
+}
+
+RecordWords empty_record(uint32_t bcn, bool test, bool busy)
+{
+    Record record;
+    record.bcn_low = bcn & 15u;
+    record.missing = true;
+    record.busy = busy;
+    record.test = test;
+    return encode_record(record);
+}
+
+RecordWords process_event(const FrameWords& words, uint32_t bcn, bool good, bool test, bool busy,
+                          const CalibrationTable& table, EventDetail* detail)
+{
+    if (!good)
+        return empty_record(bcn, test, busy);
+
+    EventDetail local;
+    EventDetail& d = detail ? *detail : local;
+    Frame frame = unpack_frame(words);
+    bool overflow = false;
+
+    // Calibrate all twelve jets
+    std::array<uint32_t, jet_count> et2{};
+    for (int j = 0; j < jet_count; ++j) {
+        bool saturated = false;
+        d.calibrated[j] = calibrate_jet(frame.jets[j], table.lookup(int(frame.jets[j].eta)), saturated);
+        d.calibration_saturated[j] = saturated;
+        overflow = overflow || saturated;
+        et2[j] = d.calibrated[j].et2;
+    }
+
+    // Sort on calibrated Et2
+    d.leading = sort_leading(et2);
+
+    // Scalar sums
+    d.ht_sum = 0;
+    for (uint32_t energy : et2)
+        d.ht_sum += energy;
+    d.et_sum = frame.towers[0].et + frame.towers[1].et;
+    overflow = overflow || d.ht_sum > sum_limit || d.et_sum > sum_limit;
+
+    // Missing vectors
+    Vector towers = tower_vector(frame.towers);
+    Vector jets = jet_vector(d.calibrated);
+    d.tower_missing = {-towers.x, -towers.y};
+    d.jet_missing = {-jets.x, -jets.y};
+    d.tower_polar = cordic(d.tower_missing.x, d.tower_missing.y);
+    d.jet_polar = cordic(d.jet_missing.x, d.jet_missing.y);
+    overflow = overflow || d.tower_polar.saturated || d.jet_polar.saturated;
+
+    // Assemble the record
+    Record record;
+    for (int k = 0; k < leading_count; ++k)
+        record.jets[k] = d.calibrated[d.leading[k]];
+    record.ht = std::min(d.ht_sum, sum_limit);
+    record.et = std::min(d.et_sum, sum_limit);
+    record.tower_magnitude = d.tower_polar.magnitude;
+    record.tower_angle = d.tower_polar.angle;
+    record.jet_magnitude = d.jet_polar.magnitude;
+    record.jet_angle = d.jet_polar.angle;
+    record.bcn_low = bcn & 15u;
+    record.overflow = overflow;
+    record.busy = busy;
+    record.test = test;
+    return encode_record(record);
+}
+
+}  // namespace merger

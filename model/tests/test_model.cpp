@@ -1,0 +1,984 @@
+// Reference model unit tests
+#include "../merger_model.h"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <functional>
+#include <random>
+#include <string>
+
+using namespace merger;
+
+namespace {
+
+int failures_in_test = 0;
+
+void check(bool condition, const std::string& message)
+{
+    if (!condition) {
+        ++failures_in_test;
+        if (failures_in_test <= 8)
+            std::printf("    failed: %s\n", message.c_str());
+    }
+}
+
+void check_equal(long long actual, long long expected, const std::string& message)
+{
+    check(actual == expected, message + " (got " + std::to_string(actual) + ", expected " +
+                                  std::to_string(expected) + ")");
+}
+
+std::mt19937_64 generator(20240611);
+
+uint32_t random_bits(int width)
+{
+    return uint32_t(generator() & ((uint64_t(1) << width) - 1));
+}
+
+int32_t random_signed(int width)
+{
+    int32_t value = int32_t(random_bits(width));
+    return value >= (1 << (width - 1)) ? value - (1 << width) : value;
+}
+
+bool bit_at(const uint32_t* words, int bit)
+{
+    return (words[bit / 32] >> (bit % 32)) & 1u;
+}
+
+// Expect exactly the bits low..high set
+void check_mask(const uint32_t* words, int total, int low, int high, const std::string& name)
+{
+    int wrong = 0;
+    for (int bit = 0; bit < total; ++bit)
+        if (bit_at(words, bit) != (bit >= low && bit <= high))
+            ++wrong;
+    check(wrong == 0, name + " occupies exactly bits " + std::to_string(high) + ":" + std::to_string(low) + " (" +
+                          std::to_string(wrong) + " bits wrong)");
+}
+
+// Byte table CRC, stream bits reversed into MSB-first bytes
+uint16_t crc16_table(const uint32_t* words, int bits)
+{
+    static uint16_t table[256];
+    static bool ready = false;
+    if (!ready) {
+        for (int value = 0; value < 256; ++value) {
+            uint16_t crc = uint16_t(value << 8);
+            for (int i = 0; i < 8; ++i)
+                crc = uint16_t((crc & 0x8000u) ? (crc << 1) ^ 0x1021u : crc << 1);
+            table[value] = crc;
+        }
+        ready = true;
+    }
+
+    uint16_t crc = 0xFFFF;
+    for (int byte = 0; byte < bits / 8; ++byte) {
+        uint32_t stream = (words[byte / 4] >> (8 * (byte % 4))) & 0xFFu;
+        uint32_t reversed = 0;
+        for (int i = 0; i < 8; ++i)
+            reversed |= ((stream >> i) & 1u) << (7 - i);
+        crc = uint16_t((crc << 8) ^ table[((crc >> 8) ^ reversed) & 0xFFu]);
+    }
+    return crc;
+}
+
+// Linear CRC, preset term plus one column per set message bit
+template <int Width>
+uint32_t crc_linear(const uint32_t* words, int bits, uint32_t poly, uint32_t preset)
+{
+    const uint32_t top = 1u << (Width - 1);
+    const uint32_t mask = (top << 1) - 1;
+    auto times_x = [&](uint32_t value) { return ((value << 1) ^ ((value & top) ? poly : 0u)) & mask; };
+
+    // Column of bit i is x^(bits-1-i) * x^Width mod G, preset term is preset * x^bits mod G
+    std::vector<uint32_t> column(static_cast<size_t>(bits));
+    uint32_t power = times_x(top);
+    for (int i = bits - 1; i >= 0; --i) {
+        column[size_t(i)] = power;
+        power = times_x(power);
+    }
+    uint32_t result = preset;
+    for (int i = 0; i < bits; ++i)
+        result = times_x(result);
+    for (int i = 0; i < bits; ++i)
+        if (bit_at(words, i))
+            result ^= column[size_t(i)];
+    return result;
+}
+
+std::vector<uint32_t> pattern_words(int count, uint32_t multiplier)
+{
+    std::vector<uint32_t> words;
+    for (int w = 0; w < count; ++w)
+        words.push_back(multiplier * uint32_t(w + 1));
+    return words;
+}
+
+Frame random_frame()
+{
+    Frame frame;
+    frame.bcn = random_bits(12) % bcn_count;
+    for (Jet& jet : frame.jets)
+        jet = unpack_jet(random_bits(29));
+    for (TowerSums& half : frame.towers) {
+        half.et = random_bits(13);
+        half.ex = random_signed(14);
+        half.ey = random_signed(14);
+    }
+    return frame;
+}
+
+RecordWords random_record()
+{
+    RecordWords words;
+    for (uint32_t& word : words)
+        word = random_bits(32);
+    return words;
+}
+
+// CRC
+
+void test_crc_catalogue()
+{
+    const char* text = "123456789";
+    uint32_t bits[3] = {};
+    for (int byte = 0; byte < 9; ++byte)
+        for (int i = 0; i < 8; ++i)
+            if ((uint8_t(text[byte]) >> (7 - i)) & 1u)
+                bits[(8 * byte + i) / 32] |= 1u << ((8 * byte + i) % 32);
+    check_equal(crc16_bits(bits, 72, 0xFFFF), 0x29B1, "CRC-16/CCITT-FALSE check value");
+    check_equal(crc8_bits(bits, 72, 0x00), 0xF4, "CRC-8/SMBUS check value");
+}
+
+void test_crc_literals()
+{
+    FrameWords frame{};
+    check_equal(frame_crc(frame), 0xC9DB, "crc16 of zero frame");
+    frame.fill(0xFFFFFFFFu);
+    check_equal(frame_crc(frame), 0x388F, "crc16 of all-ones frame");
+    std::vector<uint32_t> words = pattern_words(16, 0x01234567u);
+    std::copy(words.begin(), words.end(), frame.begin());
+    check_equal(frame_crc(frame), 0xD7F0, "crc16 of pattern frame");
+
+    RecordWords record{};
+    check_equal(record_crc(record), 0x88, "crc8 of zero record");
+    record.fill(0xFFFFFFFFu);
+    check_equal(record_crc(record), 0x6A, "crc8 of all-ones record");
+    words = pattern_words(6, 0x89ABCDEFu);
+    std::copy(words.begin(), words.end(), record.begin());
+    check_equal(record_crc(record), 0x8B, "crc8 of pattern record");
+}
+
+void test_crc_cross_check()
+{
+    for (int trial = 0; trial < 2000; ++trial) {
+        FrameWords frame;
+        for (uint32_t& word : frame)
+            word = random_bits(32);
+        uint16_t serial = frame_crc(frame);
+        check_equal(crc16_table(frame.data(), 496), serial, "crc16 table against bit-serial");
+        check_equal(crc_linear<16>(frame.data(), 496, 0x1021, 0xFFFF), serial, "crc16 linear against bit-serial");
+
+        RecordWords record = random_record();
+        check_equal(crc_linear<8>(record.data(), 184, 0x07, 0xFF), record_crc(record),
+                    "crc8 linear against bit-serial");
+    }
+}
+
+void test_crc_single_bit_errors()
+{
+    FrameWords frame = encode_frame(random_frame());
+    for (int bit = 0; bit < 512; ++bit) {
+        FrameWords bad = frame;
+        bad[size_t(bit / 32)] ^= 1u << (bit % 32);
+        check((check_frame(bad) & frame_crc_error) != 0, "frame bit " + std::to_string(bit) + " flip detected");
+    }
+
+    RecordWords record = encode_record(unpack_record(random_record()));
+    for (int bit = 0; bit < 192; ++bit) {
+        RecordWords bad = record;
+        bad[size_t(bit / 32)] ^= 1u << (bit % 32);
+        check(!record_crc_ok(bad), "record bit " + std::to_string(bit) + " flip detected");
+    }
+}
+
+// Frame
+
+void test_frame_field_positions()
+{
+    Frame frame;
+    frame.bcn = 0xFFF;
+    check_mask(pack_frame(frame).data(), 512, 0, 11, "BCN");
+
+    for (int j = 0; j < jet_count; ++j) {
+        frame = Frame();
+        frame.jets[j] = {511, 1023, 31, 31};
+        int low = 12 + 29 * j;
+        check_mask(pack_frame(frame).data(), 512, low, low + 28, "jet " + std::to_string(j));
+
+        frame.jets[j] = {0, 0, 0, 31};
+        check_mask(pack_frame(frame).data(), 512, low + 24, low + 28, "jet phi " + std::to_string(j));
+        frame.jets[j] = {0, 1023, 0, 0};
+        check_mask(pack_frame(frame).data(), 512, low + 9, low + 18, "jet Et2 " + std::to_string(j));
+    }
+
+    const int tower_bits[6][2] = {{360, 372}, {373, 386}, {387, 400}, {401, 413}, {414, 427}, {428, 441}};
+    for (int field = 0; field < 6; ++field) {
+        frame = Frame();
+        TowerSums& half = frame.towers[size_t(field / 3)];
+        if (field % 3 == 0)
+            half.et = 8191;
+        else if (field % 3 == 1)
+            half.ex = -1;
+        else
+            half.ey = -1;
+        check_mask(pack_frame(frame).data(), 512, tower_bits[field][0], tower_bits[field][1],
+                   "tower field " + std::to_string(field));
+    }
+
+    for (int i = 0; i < 4; ++i) {
+        frame = Frame();
+        frame.forward[size_t(i)] = -1;
+        check_mask(pack_frame(frame).data(), 512, 442 + 13 * i, 454 + 13 * i, "forward sum " + std::to_string(i));
+    }
+
+    frame = Frame();
+    frame.spare = 3;
+    check_mask(pack_frame(frame).data(), 512, 494, 495, "spare");
+    frame = Frame();
+    frame.crc = 0xFFFF;
+    check_mask(pack_frame(frame).data(), 512, 496, 511, "CRC");
+}
+
+void check_round_trip(const Frame& frame, const std::string& name)
+{
+    FrameWords words = encode_frame(frame);
+    Frame back = unpack_frame(words);
+    check_equal(check_frame(words), 0, name + " passes the frame check");
+    check_equal(back.bcn, frame.bcn, name + " BCN");
+    for (int j = 0; j < jet_count; ++j)
+        check_equal(pack_jet(back.jets[j]), pack_jet(frame.jets[j]), name + " jet " + std::to_string(j));
+    for (int half = 0; half < 2; ++half) {
+        check_equal(back.towers[half].et, frame.towers[half].et, name + " tower ET");
+        check_equal(back.towers[half].ex, frame.towers[half].ex, name + " tower Ex");
+        check_equal(back.towers[half].ey, frame.towers[half].ey, name + " tower Ey");
+    }
+    for (int i = 0; i < 4; ++i)
+        check_equal(back.forward[i], frame.forward[i], name + " forward sum " + std::to_string(i));
+    check_equal(back.crc, frame_crc(words), name + " CRC field");
+}
+
+void test_frame_extremes()
+{
+    const int32_t forward_values[] = {4095, -4096};
+    const int32_t tower_values[] = {8191, -8192};
+    const uint32_t bcn_values[] = {0, 3563};
+    for (int32_t forward : forward_values) {
+        for (int32_t tower : tower_values) {
+            for (uint32_t bcn : bcn_values) {
+                Frame frame;
+                frame.bcn = bcn;
+                for (Jet& jet : frame.jets)
+                    jet = {511, 1023, 31, 31};
+                for (TowerSums& half : frame.towers)
+                    half = {8191, tower, -tower - 1};
+                frame.forward = {forward, -forward - 1, forward, -forward - 1};
+                check_round_trip(frame, "extreme frame");
+            }
+        }
+    }
+
+    for (int trial = 0; trial < 500; ++trial) {
+        Frame frame = random_frame();
+        for (int32_t& forward : frame.forward)
+            forward = random_signed(13);
+        check_round_trip(frame, "random frame");
+    }
+}
+
+void test_frame_check()
+{
+    Frame frame = random_frame();
+    frame.bcn = 3563;
+    check_equal(check_frame(encode_frame(frame)), 0, "BCN 3563 accepted");
+    frame.bcn = 3564;
+    check_equal(check_frame(encode_frame(frame)), frame_bcn_range, "BCN 3564 rejected");
+    frame.bcn = 4095;
+    check_equal(check_frame(encode_frame(frame)), frame_bcn_range, "BCN 4095 rejected");
+
+    frame.bcn = 100;
+    frame.spare = 2;
+    check_equal(check_frame(encode_frame(frame)), frame_spare_set, "spare bit rejected");
+
+    frame.spare = 0;
+    FrameWords words = encode_frame(frame);
+    words[15] ^= 0x00010000u;
+    check_equal(check_frame(words), frame_crc_error, "CRC field error");
+}
+
+void test_frame_lines()
+{
+    FrameWords words{};
+    words[0] = 1u;
+    words[1] = 1u << 31;
+    std::array<uint32_t, 16> lines = frame_to_lines(words);
+    check_equal(lines[0], 1, "word 0 bit 0 is line 0 first bit");
+    check_equal(lines[15], 1u << 3, "word 1 bit 31 is line 15 fourth bit");
+
+    for (int trial = 0; trial < 200; ++trial) {
+        for (uint32_t& word : words)
+            word = random_bits(32);
+        check(lines_to_frame(frame_to_lines(words)) == words, "node line round trip");
+    }
+}
+
+// Calibration
+
+void test_calibration_edges()
+{
+    struct Case {
+        uint32_t energy, factor, limit, expected;
+        bool saturated;
+    };
+    const Case cases[] = {
+        {1023, 128, 1023, 1023, false}, {1023, 129, 1023, 1023, true}, {512, 256, 1023, 1023, true},
+        {511, 256, 1023, 1022, false},  {1023, 511, 1023, 1023, true}, {1023, 0, 1023, 0, false},
+        {1, 64, 1023, 1, false},        {1, 63, 1023, 0, false},       {3, 64, 1023, 2, false},
+        {511, 128, 511, 511, false},    {511, 129, 511, 511, true},    {256, 256, 511, 511, true},
+        {255, 256, 511, 510, false},    {1, 511, 511, 4, false},       {0, 511, 511, 0, false},
+    };
+    for (const Case& c : cases) {
+        bool saturated = false;
+        uint32_t result = calibrate_energy(c.energy, c.factor, c.limit, saturated);
+        std::string name = "calibrate " + std::to_string(c.energy) + " x " + std::to_string(c.factor);
+        check_equal(result, c.expected, name);
+        check_equal(saturated, c.saturated, name + " saturation");
+    }
+
+    // Exhaustive against the real-valued rule
+    for (uint32_t energy = 0; energy < 1024; ++energy) {
+        for (uint32_t factor = 0; factor < 512; factor += 7) {
+            bool saturated = false;
+            uint32_t result = calibrate_energy(energy, factor, 1023, saturated);
+            uint32_t expected = uint32_t(std::floor(energy * factor / 128.0 + 0.5));
+            if (expected > 1023) {
+                check(saturated && result == 1023, "saturated product");
+            } else {
+                check(!saturated && result == expected, "rounded product");
+            }
+        }
+    }
+}
+
+void test_calibration_table()
+{
+    CalibrationTable table;
+    for (int half = 0; half < 2; ++half)
+        for (int eta = 0; eta < 32; ++eta)
+            check_equal(table.read(half, eta), 128 | 128 << 9, "identity default");
+
+    table.write(1, 7, calibration_word(64, 256));
+    check_equal(table.lookup(7), calibration_word(128, 128), "inactive half not used");
+    table.select(1);
+    check_equal(table.lookup(7), calibration_word(64, 256), "selected half used");
+
+    Frame frame;
+    frame.bcn = 42;
+    frame.jets[0] = {300, 400, 7, 0};
+    frame.jets[1] = {300, 400, 8, 0};
+    RecordWords words = process_event(encode_frame(frame), 42, true, false, false, table);
+    Record record = unpack_record(words);
+    check_equal(record.jets[0].et1, 150, "factor1 64 halves Et1");
+    check_equal(record.jets[0].et2, 800, "factor2 256 doubles Et2");
+    check_equal(record.jets[1].et2, 400, "identity on another eta");
+
+    table.write(1, 7, calibration_word(128, 300));
+    record = unpack_record(process_event(encode_frame(frame), 42, true, false, false, table));
+    check_equal(record.jets[0].et2, 938, "Et2 400 x 300/128");
+    check(!record.overflow, "no overflow below the limit");
+    table.write(1, 7, calibration_word(128, 400));
+    record = unpack_record(process_event(encode_frame(frame), 42, true, false, false, table));
+    check_equal(record.jets[0].et2, 1023, "Et2 saturates");
+    check(record.overflow, "calibration saturation sets overflow");
+    table.write(1, 7, calibration_word(256, 128));
+    record = unpack_record(process_event(encode_frame(frame), 42, true, false, false, table));
+    check_equal(record.jets[0].et1, 511, "Et1 saturates");
+    check(record.overflow, "Et1 saturation sets overflow");
+
+    table.reset();
+    check_equal(table.active(), 0, "reset selects half 0");
+    check_equal(table.read(1, 7), calibration_word(128, 128), "reset restores identity");
+}
+
+// Sort
+
+std::array<int, leading_count> reference_leading(const std::array<uint32_t, jet_count>& et2)
+{
+    std::array<int, jet_count> order;
+    for (int j = 0; j < jet_count; ++j)
+        order[j] = j;
+    std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return et2[a] > et2[b]; });
+    return {order[0], order[1], order[2], order[3]};
+}
+
+void test_sort_ties()
+{
+    std::array<uint32_t, jet_count> et2;
+    et2.fill(500);
+    std::array<int, leading_count> leading = sort_leading(et2);
+    check(leading == std::array<int, 4>{0, 1, 2, 3}, "all equal keeps input order");
+    et2.fill(0);
+    leading = sort_leading(et2);
+    check(leading == std::array<int, 4>{0, 1, 2, 3}, "all zero keeps input order");
+
+    // Put an equal pair above distinct lower energies at every pair of positions
+    for (int i = 0; i < jet_count; ++i) {
+        for (int j = i + 1; j < jet_count; ++j) {
+            for (int k = 0; k < jet_count; ++k)
+                et2[k] = uint32_t(100 + k);
+            et2[i] = et2[j] = 900;
+            leading = sort_leading(et2);
+            std::string name = "pair " + std::to_string(i) + "," + std::to_string(j);
+            check_equal(leading[0], i, name + " lower position first");
+            check_equal(leading[1], j, name + " higher position second");
+            check(leading == reference_leading(et2), name + " matches stable sort");
+
+            // Equal pair below the leading four
+            for (int k = 0; k < jet_count; ++k)
+                et2[k] = uint32_t(1000 - k);
+            et2[i] = et2[j] = 1;
+            check(sort_leading(et2) == reference_leading(et2), name + " low pair matches stable sort");
+        }
+    }
+
+    for (int trial = 0; trial < 20000; ++trial) {
+        for (uint32_t& energy : et2)
+            energy = random_bits(3) + (trial % 2 ? 1020 : 0);
+        check(sort_leading(et2) == reference_leading(et2), "random ties match stable sort");
+        std::array<int, jet_count> rank = sort_ranks(et2);
+        std::array<int, jet_count> sorted = rank;
+        std::sort(sorted.begin(), sorted.end());
+        for (int j = 0; j < jet_count; ++j)
+            check_equal(sorted[j], j, "ranks form a permutation");
+    }
+}
+
+// Sums
+
+Frame frame_with_energies(const std::array<uint32_t, jet_count>& et2, uint32_t et_a, uint32_t et_b)
+{
+    Frame frame;
+    frame.bcn = 7;
+    for (int j = 0; j < jet_count; ++j)
+        frame.jets[j] = {0, et2[j], 0, uint32_t(8 * (j % 4))};
+    frame.towers[0].et = et_a;
+    frame.towers[1].et = et_b;
+    return frame;
+}
+
+void test_sum_saturation()
+{
+    CalibrationTable table;
+    std::array<uint32_t, jet_count> et2{};
+
+    et2.fill(1023);
+    Record record = unpack_record(process_event(encode_frame(frame_with_energies(et2, 0, 0)), 7, true, false, false, table));
+    check_equal(record.ht, 4095, "HT of twelve 1023 saturates");
+    check(record.overflow, "HT saturation sets overflow");
+
+    et2.fill(0);
+    et2[0] = et2[1] = et2[2] = et2[3] = 1023;
+    et2[4] = 3;
+    record = unpack_record(process_event(encode_frame(frame_with_energies(et2, 0, 0)), 7, true, false, false, table));
+    check_equal(record.ht, 4095, "HT exactly 4095");
+    check(!record.overflow, "HT 4095 is not an overflow");
+    et2[4] = 4;
+    record = unpack_record(process_event(encode_frame(frame_with_energies(et2, 0, 0)), 7, true, false, false, table));
+    check_equal(record.ht, 4095, "HT 4096 saturates");
+    check(record.overflow, "HT 4096 sets overflow");
+
+    et2.fill(0);
+    record = unpack_record(process_event(encode_frame(frame_with_energies(et2, 2000, 2095)), 7, true, false, false, table));
+    check_equal(record.et, 4095, "ET exactly 4095");
+    check(!record.overflow, "ET 4095 is not an overflow");
+    record = unpack_record(process_event(encode_frame(frame_with_energies(et2, 2000, 2096)), 7, true, false, false, table));
+    check_equal(record.et, 4095, "ET 4096 saturates");
+    check(record.overflow, "ET 4096 sets overflow");
+    record = unpack_record(process_event(encode_frame(frame_with_energies(et2, 8191, 8191)), 7, true, false, false, table));
+    check_equal(record.et, 4095, "ET of two 8191 saturates");
+    check(record.overflow, "ET saturation sets overflow");
+}
+
+void test_vectors()
+{
+    for (uint32_t phi = 0; phi < 32; ++phi) {
+        double angle = (phi + 0.5) * 2.0 * M_PI / 32.0;
+        check_equal(jet_cos(phi), std::lround(2048.0 * std::cos(angle)), "cos table " + std::to_string(phi));
+        check_equal(jet_sin(phi), std::lround(2048.0 * std::sin(angle)), "sin table " + std::to_string(phi));
+    }
+
+    std::array<Jet, jet_count> jets{};
+    jets[0] = {0, 1000, 0, 0};
+    Vector sum = jet_vector(jets);
+    check_equal(sum.x, 995, "jet Ex at phi 0");
+    check_equal(sum.y, 98, "jet Ey at phi 0");
+    jets[0].phi = 16;
+    sum = jet_vector(jets);
+    check_equal(sum.x, -995, "jet Ex at phi 16");
+    check_equal(sum.y, -98, "jet Ey at phi 16");
+
+    // One rounding after the sum
+    jets.fill({0, 1, 0, 7});
+    sum = jet_vector(jets);
+    check_equal(sum.x, (12 * 201 + 1024) >> 11, "twelve small jets round once");
+
+    jets.fill({0, 1023, 0, 0});
+    sum = jet_vector(jets);
+    check_equal(sum.x, (12 * 1023 * 2038 + 1024) >> 11, "largest jet Ex");
+
+    std::array<TowerSums, 2> towers{};
+    towers[0] = {0, -8192, 8191};
+    towers[1] = {0, -8192, 8191};
+    sum = tower_vector(towers);
+    check_equal(sum.x, -16384, "tower Ex lower limit");
+    check_equal(sum.y, 16382, "tower Ey upper limit");
+
+    Frame frame;
+    frame.towers = towers;
+    EventDetail detail;
+    CalibrationTable table;
+    process_event(encode_frame(frame), 0, true, false, false, table, &detail);
+    check_equal(detail.tower_missing.x, 16384, "missing x is the negated sum");
+    check_equal(detail.tower_missing.y, -16382, "missing y is the negated sum");
+}
+
+// CORDIC
+
+void test_cordic_literals()
+{
+    struct Case {
+        int32_t x, y;
+        uint32_t magnitude, phase, angle;
+    };
+    const Case cases[] = {
+        {1000, 0, 1001, 65533, 0},        {0, 1000, 1000, 16387, 16},       {-1000, 0, 1001, 32771, 32},
+        {0, -1000, 1000, 49149, 48},      {1000, 1000, 1414, 8193, 8},      {-1000, 1000, 1414, 24575, 24},
+        {-1000, -1000, 1414, 40961, 40},  {1000, -1000, 1414, 57343, 56},   {3000, -1, 3000, 65529, 0},
+        {-1, -1, 3, 40647, 40},           {1, 0, 2, 63743, 62},             {2896, 2896, 4095, 8193, 8},
+        {65536, 65536, 4095, 8193, 8},    {-65536, -65536, 4095, 40961, 40}, {-16384, 16382, 4095, 24577, 24},
+        {1234, -4321, 4095, 52059, 51},   {-2047, 77, 2048, 32375, 32},
+    };
+    for (const Case& c : cases) {
+        Polar polar = cordic(c.x, c.y);
+        std::string name = "cordic (" + std::to_string(c.x) + ", " + std::to_string(c.y) + ")";
+        check_equal(polar.magnitude, c.magnitude, name + " magnitude");
+        check_equal(polar.phase, c.phase, name + " phase");
+        check_equal(polar.angle, c.angle, name + " angle");
+    }
+
+    Polar zero = cordic(0, 0);
+    check(zero.magnitude == 0 && zero.angle == 0 && !zero.saturated, "zero vector");
+}
+
+void test_cordic_sectors()
+{
+    // Sector centres at every 2pi/64 step
+    for (int k = 0; k < 64; ++k) {
+        double angle = k * 2.0 * M_PI / 64.0;
+        for (double radius : {40.0, 700.0, 4000.0}) {
+            int32_t x = int32_t(std::lround(radius * std::cos(angle)));
+            int32_t y = int32_t(std::lround(radius * std::sin(angle)));
+            Polar polar = cordic(x, y);
+            check_equal(polar.angle, k, "sector " + std::to_string(k) + " radius " + std::to_string(int(radius)));
+            check(std::abs(double(polar.magnitude) - std::hypot(x, y)) <= 1.5, "magnitude near hypot");
+        }
+    }
+
+    // Quadrant boundaries on both sides of every axis
+    const int32_t axis[][2] = {{500, 0},  {500, 1},  {500, -1}, {0, 500},   {1, 500},  {-1, 500},
+                               {-500, 0}, {-500, 1}, {-500, -1}, {0, -500}, {1, -500}, {-1, -500}};
+    const uint32_t expected[] = {0, 0, 0, 16, 16, 16, 32, 32, 32, 48, 48, 48};
+    for (int i = 0; i < 12; ++i) {
+        Polar polar = cordic(axis[i][0], axis[i][1]);
+        check_equal(polar.angle, expected[i], "boundary (" + std::to_string(axis[i][0]) + ", " +
+                                                   std::to_string(axis[i][1]) + ")");
+        check(std::abs(double(polar.magnitude) - std::hypot(axis[i][0], axis[i][1])) <= 1.5, "boundary magnitude");
+    }
+}
+
+void test_cordic_widths()
+{
+    // X and Y must fit 21-bit signed, Z 17-bit signed, at the largest inputs
+    int64_t xy_peak = 0;
+    int64_t z_peak = 0;
+    for (int32_t x : {65536, -65536, 0, 1, 37000}) {
+        for (int32_t y : {65536, -65536, 0, 1, -23000}) {
+            Polar polar = cordic(x, y);
+            xy_peak = std::max(xy_peak, polar.xy_peak);
+            z_peak = std::max(z_peak, polar.z_peak);
+            if (std::hypot(x, y) >= 4096.0)
+                check(polar.saturated && polar.magnitude == 4095, "large vector saturates");
+        }
+    }
+    for (int trial = 0; trial < 100000; ++trial) {
+        Polar polar = cordic(int32_t(random_bits(18) % 131073) - 65536, int32_t(random_bits(18) % 131073) - 65536);
+        xy_peak = std::max(xy_peak, polar.xy_peak);
+        z_peak = std::max(z_peak, polar.z_peak);
+    }
+    check(xy_peak < (int64_t(1) << 20), "X and Y within 21-bit signed, peak " + std::to_string(xy_peak));
+    check(z_peak < (int64_t(1) << 16), "Z within 17-bit signed, peak " + std::to_string(z_peak));
+
+    Polar edge = cordic(4095, 0);
+    check(!edge.saturated && edge.magnitude == 4095, "4095 on the axis does not saturate");
+    edge = cordic(4097, 0);
+    check(edge.saturated && edge.magnitude == 4095, "4097 on the axis saturates");
+}
+
+// Record and event
+
+void test_record_fields()
+{
+    const int fields[][2] = {{116, 127}, {128, 139}, {140, 151}, {152, 157}, {158, 169}, {170, 175}, {176, 179},
+                             {180, 180}, {181, 181}, {182, 182}, {183, 183}, {184, 191}};
+    for (int field = 0; field < 12; ++field) {
+        Record record;
+        switch (field) {
+        case 0: record.ht = 4095; break;
+        case 1: record.et = 4095; break;
+        case 2: record.tower_magnitude = 4095; break;
+        case 3: record.tower_angle = 63; break;
+        case 4: record.jet_magnitude = 4095; break;
+        case 5: record.jet_angle = 63; break;
+        case 6: record.bcn_low = 15; break;
+        case 7: record.missing = true; break;
+        case 8: record.overflow = true; break;
+        case 9: record.busy = true; break;
+        case 10: record.test = true; break;
+        default: record.crc = 0xFF; break;
+        }
+        check_mask(pack_record(record).data(), 192, fields[field][0], fields[field][1],
+                   "record field " + std::to_string(field));
+    }
+    for (int k = 0; k < leading_count; ++k) {
+        Record record;
+        record.jets[k] = {511, 1023, 31, 31};
+        check_mask(pack_record(record).data(), 192, 29 * k, 29 * k + 28, "record jet " + std::to_string(k));
+    }
+
+    for (int trial = 0; trial < 500; ++trial) {
+        RecordWords words = random_record();
+        check(pack_record(unpack_record(words)) == words, "record round trip");
+    }
+}
+
+void test_empty_record()
+{
+    CalibrationTable table;
+    Frame frame = random_frame();
+    frame.bcn = 1234;
+    RecordWords words = process_event(encode_frame(frame), 1234, false, true, true, table);
+    Record record = unpack_record(words);
+    check(record_crc_ok(words), "empty record CRC valid");
+    check(record.missing && !record.overflow && record.busy && record.test, "empty record status");
+    check_equal(record.bcn_low, 1234 & 15, "empty record BCN");
+    check(words == empty_record(1234, true, true), "empty record matches the helper");
+    for (int bit = 0; bit < 176; ++bit)
+        check(!bit_at(words.data(), bit), "empty record bit " + std::to_string(bit) + " is zero");
+}
+
+void test_event()
+{
+    CalibrationTable table;
+    Frame frame;
+    frame.bcn = 3563;
+    frame.jets[0] = {10, 20, 1, 0};
+    frame.jets[5] = {100, 300, 2, 8};
+    frame.jets[6] = {50, 300, 3, 16};
+    frame.jets[11] = {90, 900, 31, 31};
+    frame.towers[0] = {100, 30, -40};
+    frame.towers[1] = {200, -10, 0};
+    EventDetail detail;
+    RecordWords words = process_event(encode_frame(frame), 3563, true, false, false, table, &detail);
+    Record record = unpack_record(words);
+
+    check(record_crc_ok(words), "event record CRC");
+    check_equal(pack_jet(record.jets[0]), pack_jet(frame.jets[11]), "leading jet");
+    check_equal(pack_jet(record.jets[1]), pack_jet(frame.jets[5]), "second jet, tie by position");
+    check_equal(pack_jet(record.jets[2]), pack_jet(frame.jets[6]), "third jet");
+    check_equal(pack_jet(record.jets[3]), pack_jet(frame.jets[0]), "fourth jet");
+    check_equal(record.ht, 1520, "HT");
+    check_equal(record.et, 300, "ET");
+    check_equal(detail.tower_missing.x, -20, "tower missing x");
+    check_equal(detail.tower_missing.y, 40, "tower missing y");
+    check_equal(record.tower_magnitude, 45, "tower magnitude");
+    check_equal(record.tower_angle, 21, "tower angle");
+    check_equal(record.bcn_low, 3563 & 15, "BCN low bits");
+    check(!record.missing && !record.overflow && !record.busy && !record.test, "status clear");
+
+    // Jet sum by hand, phi 8 and 16 point near +y and -x
+    int64_t x = 20 * 2038 + 300 * -201 + 300 * -2038 + 900 * 2038;
+    int64_t y = 20 * 201 + 300 * 2038 + 300 * -201 + 900 * -201;
+    int32_t sum_x = int32_t(std::floor((double(x) + 1024.0) / 2048.0));
+    int32_t sum_y = int32_t(std::floor((double(y) + 1024.0) / 2048.0));
+    check_equal(detail.jet_missing.x, -sum_x, "jet missing x");
+    check_equal(detail.jet_missing.y, -sum_y, "jet missing y");
+    Polar polar = cordic(-sum_x, -sum_y);
+    check_equal(record.jet_magnitude, polar.magnitude, "jet magnitude");
+    check_equal(record.jet_angle, polar.angle, "jet angle");
+}
+
+// Link
+
+void test_link_lanes()
+{
+    RecordWords record{};
+    record[0] = 1u;
+    record[5] = 1u << 31;
+    LinkLanes lanes = serialize_record(record);
+    check_equal(lanes[0], 1, "R[0] is the first bit of lane 0");
+    check_equal(lanes[15], 1u << 11, "R[191] is the last bit of lane 15");
+    check_equal(lanes[16], 0x03F, "clock lane six ones then six zeros");
+
+    for (int trial = 0; trial < 500; ++trial) {
+        record = random_record();
+        RecordWords back;
+        check(deserialize_record(serialize_record(record), back) && back == record, "lane round trip");
+    }
+
+    lanes = serialize_record(record);
+    lanes[16] = 0x07E;
+    RecordWords back;
+    check(!deserialize_record(lanes, back), "shifted clock lane rejected");
+}
+
+void test_link_receiver()
+{
+    LinkReceiver receiver;
+    std::vector<RecordWords> sent;
+    std::vector<RecordWords> received;
+
+    // Join an idle link mid-crossing, then send back-to-back records
+    for (int t = 5; t < 36; ++t)
+        receiver.push((t % 12) < 6 ? 0x10000u : 0u);
+    for (int crossing = 0; crossing < 50; ++crossing) {
+        RecordWords record = encode_record(unpack_record(random_record()));
+        sent.push_back(record);
+        LinkLanes lanes = serialize_record(record);
+        for (int t = 0; t < lane_bits; ++t) {
+            uint32_t bits = 0;
+            for (int k = 0; k <= link_lanes; ++k)
+                bits |= uint32_t((lanes[k] >> t) & 1u) << k;
+            if (receiver.push(bits))
+                received.push_back(receiver.record());
+        }
+    }
+    check_equal(long(received.size()), 50, "every record received");
+    check(std::equal(received.begin(), received.end(), sent.begin()), "records received in order");
+}
+
+// Datagrams
+
+void test_readout_layout()
+{
+    ReadoutEvent event;
+    event.event_counter = 0x01020304;
+    event.restart_count = 0x0506;
+    event.flags = readout_no_data | readout_test_pattern;
+    event.bcn = 3563;
+    event.orbit = 0xBEEF;
+    for (int w = 0; w < frame_words; ++w)
+        event.frame[w] = 0xA0000000u + uint32_t(w);
+    for (int w = 0; w < record_words; ++w)
+        event.record[w] = 0xC0000000u + uint32_t(w);
+
+    std::vector<uint8_t> bytes = encode_readout(event);
+    check_equal(long(bytes.size()), 104, "payload length");
+    if (bytes.size() != 104)
+        return;
+    const uint8_t header[16] = {0x4D, 0x45, 0x01, 0x10, 0x01, 0x02, 0x03, 0x04,
+                                0x05, 0x06, 0x00, 0x05, 0x0D, 0xEB, 0xBE, 0xEF};
+    check(std::equal(header, header + 16, bytes.begin()), "header bytes");
+    check(bytes[16] == 0xA0 && bytes[19] == 0x00 && bytes[79] == 0x0F, "frame words big-endian, word 0 first");
+    check(bytes[80] == 0xC0 && bytes[83] == 0x00 && bytes[103] == 0x05, "record words, R[31:0] first");
+
+    ReadoutEvent back;
+    check(decode_readout(bytes.data(), bytes.size(), back), "readout decodes");
+    check(back.frame == event.frame && back.record == event.record && back.bcn == 3563 &&
+              back.orbit == 0xBEEF && back.flags == 5 && back.event_counter == 0x01020304,
+          "readout round trip");
+    check(!decode_readout(bytes.data(), 103, back), "short payload rejected");
+
+    uint32_t words[26];
+    check_equal(model_readout_datagram(event.event_counter, 0x0506, 5, 3563, 0xBEEF, event.frame.data(),
+                                       event.record.data(), words),
+                104, "C layer payload length");
+    check_equal(words[0], 0x4D450110, "first FIFO word");
+    check_equal(words[4], 0xA0000000, "frame word 0 in FIFO word 4");
+    check_equal(words[25], 0xC0000005, "last FIFO word");
+}
+
+void test_register_datagrams()
+{
+    RegisterDatagram request;
+    request.type = type_request;
+    request.session = 0x1234;
+    request.sequence = 0xFFFF;
+    request.operations.push_back({operation_write, 0x002010, 0xDEADBEEF, 0});
+    request.operations.push_back({operation_read, 0x00800C, 0, 0});
+    std::vector<uint8_t> bytes = encode_register(request);
+    const uint8_t expected[] = {0x4D, 0x52, 0x01, 0x02, 0x12, 0x34, 0xFF, 0xFF, 0x00, 0x02, 0x02, 0x00, 0x20,
+                                0x10, 0xDE, 0xAD, 0xBE, 0xEF, 0x01, 0x00, 0x80, 0x0C, 0x00, 0x00, 0x00, 0x00};
+    check(bytes.size() == sizeof(expected) && std::equal(bytes.begin(), bytes.end(), expected), "request bytes");
+
+    RegisterDatagram back;
+    check_equal(decode_register(bytes.data(), bytes.size(), back), decode_ok, "request decodes");
+    check(back.operations.size() == 2 && back.operations[0].addr == 0x002010 && back.operations[0].data == 0xDEADBEEF &&
+              back.sequence == 0xFFFF,
+          "request round trip");
+    check_equal(decode_register(bytes.data(), bytes.size() - 1, back), decode_length, "truncated request");
+    check_equal(decode_register(bytes.data(), 7, back), decode_short, "short header");
+    bytes[1] = 0x53;
+    check_equal(decode_register(bytes.data(), bytes.size(), back), decode_magic, "wrong magic");
+
+    RegisterDatagram response = request;
+    response.type = type_response;
+    response.operations[1].data = 0x00C0FFEE;
+    response.operations[1].status = status_unit_in_reset;
+    bytes = encode_register(response);
+    check_equal(long(bytes.size()), 8 + 2 + 2 * 12, "response length");
+    const uint8_t second[] = {0x01, 0x00, 0x80, 0x0C, 0x00, 0xC0, 0xFF, 0xEE, 0x01, 0x00, 0x00, 0x00};
+    check(bytes.size() >= 34 && std::equal(second, second + 12, bytes.begin() + 22), "second response operation bytes");
+    check_equal(decode_register(bytes.data(), bytes.size(), back), decode_ok, "response decodes");
+    check(back.operations.size() == 2 && back.operations[1].status == status_unit_in_reset &&
+              back.operations[1].data == 0x00C0FFEE,
+          "response status and data");
+    if (bytes.size() >= 34) {
+        bytes[33] = 1;
+        check_equal(decode_register(bytes.data(), bytes.size(), back), decode_padding, "response padding not zero");
+    }
+
+    RegisterDatagram reject;
+    reject.type = type_reject;
+    reject.reason = reject_old_sequence;
+    bytes = encode_register(reject);
+    check_equal(long(bytes.size()), 9, "reject length");
+    if (bytes.size() != 9)
+        return;
+    check_equal(decode_register(bytes.data(), bytes.size(), back), decode_ok, "reject decodes");
+    check_equal(back.reason, reject_old_sequence, "reject reason");
+    bytes[3] = 0x55;
+    check_equal(decode_register(bytes.data(), bytes.size(), back), decode_type, "unknown type");
+}
+
+void test_c_layer()
+{
+    uint32_t jets[12];
+    for (int j = 0; j < 12; ++j)
+        jets[j] = pack_jet({uint32_t(10 * j), uint32_t(50 * j), uint32_t(j), uint32_t(2 * j)});
+    const int32_t towers[6] = {100, -5, 6, 200, 7, -8};
+    const int32_t forward[4] = {4095, -4096, 1, -1};
+    uint32_t frame[16];
+    model_frame_pack(1000, jets, towers, forward, frame);
+    check_equal(model_frame_check(frame), 0, "packed frame is good");
+
+    int bcn = 0, spare = 0, crc = 0;
+    uint32_t jets_back[12];
+    int32_t towers_back[6], forward_back[4];
+    model_frame_unpack(frame, &bcn, jets_back, towers_back, forward_back, &spare, &crc);
+    check(bcn == 1000 && std::equal(jets, jets + 12, jets_back) && std::equal(towers, towers + 6, towers_back) &&
+              std::equal(forward, forward + 4, forward_back) && crc == model_frame_crc(frame),
+          "C layer unpack");
+
+    uint32_t lines[16], frame_back[16];
+    model_frame_to_lines(frame, lines);
+    model_lines_to_frame(lines, frame_back);
+    check(std::equal(frame, frame + 16, frame_back), "C layer lines");
+
+    model_cal_reset();
+    model_cal_write(1, 9, calibration_word(128, 256));
+    model_cal_select(1);
+    uint32_t record[6];
+    model_process_event(frame, 1, 0, 0, record);
+    CalibrationTable table;
+    table.write(1, 9, calibration_word(128, 256));
+    table.select(1);
+    FrameWords words;
+    std::copy(frame, frame + 16, words.begin());
+    RecordWords expected = process_event(words, 1000, true, false, false, table);
+    check(std::equal(record, record + 6, expected.begin()), "C layer event matches the C++ API");
+    check_equal(model_record_check(record), 1, "C layer record check");
+    model_cal_reset();
+
+    uint32_t lanes[17], record_back[6];
+    model_link_serialize(record, lanes);
+    check_equal(model_link_deserialize(lanes, record_back), 0, "C layer lanes");
+    check(std::equal(record, record + 6, record_back), "C layer lane round trip");
+
+    uint32_t operations[6] = {0x02002010u, 0x12345678u, 0, 0x01008000u, 0, 0};
+    uint8_t bytes[64];
+    int length = model_register_encode(type_request, 7, 8, 2, operations, 0, bytes, 64);
+    check_equal(length, 26, "C layer request length");
+    int header[4], reason = 0;
+    uint32_t operations_back[6];
+    check_equal(model_register_decode(bytes, length, header, &reason, operations_back, 2), 2, "C layer decode");
+    check(header[1] == type_request && header[2] == 7 && header[3] == 8 &&
+              std::equal(operations, operations + 6, operations_back),
+          "C layer request round trip");
+}
+
+struct Test {
+    const char* name;
+    std::function<void()> run;
+};
+
+}  // namespace
+
+int main()
+{
+    const Test tests[] = {
+        {"crc catalogue", test_crc_catalogue},
+        {"crc literals", test_crc_literals},
+        {"crc cross check", test_crc_cross_check},
+        {"crc single bit errors", test_crc_single_bit_errors},
+        {"frame field positions", test_frame_field_positions},
+        {"frame extremes", test_frame_extremes},
+        {"frame check", test_frame_check},
+        {"frame lines", test_frame_lines},
+        {"calibration edges", test_calibration_edges},
+        {"calibration table", test_calibration_table},
+        {"sort ties", test_sort_ties},
+        {"sum saturation", test_sum_saturation},
+        {"vectors", test_vectors},
+        {"cordic literals", test_cordic_literals},
+        {"cordic sectors", test_cordic_sectors},
+        {"cordic widths", test_cordic_widths},
+        {"record fields", test_record_fields},
+        {"empty record", test_empty_record},
+        {"event", test_event},
+        {"link lanes", test_link_lanes},
+        {"link receiver", test_link_receiver},
+        {"readout layout", test_readout_layout},
+        {"register datagrams", test_register_datagrams},
+        {"c layer", test_c_layer},
+    };
+
+    int passed = 0;
+    int failed = 0;
+    for (const Test& test : tests) {
+        std::printf("running %s\n", test.name);
+        std::fflush(stdout);
+        failures_in_test = 0;
+        test.run();
+        if (failures_in_test == 0) {
+            ++passed;
+            std::printf("  ok\n");
+        } else {
+            ++failed;
+            std::printf("  FAILED (%d checks)\n", failures_in_test);
+        }
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed == 0 ? 0 : 1;
+}
