@@ -232,7 +232,7 @@ void jet_report()
         Vector sum = jet_vector(jets);
         component.add(double(sum.x) - x);
         component.add(double(sum.y) - y);
-        Polar polar = cordic(-sum.x, -sum.y);
+        Polar polar = jet_polar(jets);
         double length = std::hypot(x, y);
         if (length < 1.0 || polar.saturated)
             continue;

@@ -20,7 +20,21 @@ const int32_t sin_table[32] = {
     -1960, -2038, -2038, -1960, -1806, -1583, -1299, -965,  -595,  -201,
 };
 
-const int64_t angle_table[12] = {8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5};
+// Cos and sin scaled by the CORDIC gain compensation K = 0.6072529350, 15 fractional bits
+const int32_t cos_gain_table[32] = {
+    19803,  19042,  17549,  15382,  12623,  9380,   5776,   1950,   -1950,  -5776,  -9380,
+    -12623, -15382, -17549, -19042, -19803, -19803, -19042, -17549, -15382, -12623, -9380,
+    -5776,  -1950,  1950,   5776,   9380,   12623,  15382,  17549,  19042,  19803,
+};
+
+const int32_t sin_gain_table[32] = {
+    1950,   5776,   9380,   12623,  15382,  17549,  19042,  19803,  19803,  19042,  17549,
+    15382,  12623,  9380,   5776,   1950,   -1950,  -5776,  -9380,  -12623, -15382, -17549,
+    -19042, -19803, -19803, -19042, -17549, -15382, -12623, -9380,  -5776,  -1950,
+};
+
+constexpr int cordic_steps = 8;
+const int64_t angle_table[cordic_steps] = {8192, 4836, 2555, 1297, 651, 326, 163, 81};
 
 constexpr int64_t gain_compensation = 39797;
 constexpr uint32_t sum_limit = 4095;
@@ -150,20 +164,19 @@ Vector jet_vector(const std::array<Jet, jet_count>& calibrated)
     return sum;
 }
 
-Polar cordic(int32_t x, int32_t y)
+Polar cordic_folded(int64_t x_scaled, int64_t y_scaled, bool x_negative, bool y_negative)
 {
     Polar result;
-    if (x == 0 && y == 0)
+    if (x_scaled == 0 && y_scaled == 0)
         return result;
 
-    // Fold to the first quadrant with two guard bits
-    int64_t cx = absolute(x) << 2;
-    int64_t cy = absolute(y) << 2;
+    int64_t cx = x_scaled;
+    int64_t cy = y_scaled;
     int64_t cz = 0;
     result.xy_peak = std::max(cx, cy);
 
     // Rotate toward the x axis
-    for (int i = 0; i < 12; ++i) {
+    for (int i = 0; i < cordic_steps; ++i) {
         int64_t dx = shift_right(cy, i);
         int64_t dy = shift_right(cx, i);
         if (cy >= 0) {
@@ -179,24 +192,49 @@ Polar cordic(int32_t x, int32_t y)
         result.z_peak = std::max(result.z_peak, absolute(cz));
     }
 
-    // Remove the gain and saturate
-    int64_t magnitude = (cx * gain_compensation + (int64_t(1) << 17)) >> 18;
+    // Drop the four fraction bits and saturate
+    int64_t magnitude = (cx + 8) >> 4;
     result.saturated = magnitude > magnitude_limit;
     result.magnitude = uint32_t(std::min<int64_t>(magnitude, magnitude_limit));
 
     // Unfold the quadrant
     int64_t phase;
-    if (x >= 0 && y >= 0)
+    if (!x_negative && !y_negative)
         phase = cz;
-    else if (x < 0 && y >= 0)
+    else if (x_negative && !y_negative)
         phase = 32768 - cz;
-    else if (x < 0)
+    else if (x_negative)
         phase = 32768 + cz;
     else
         phase = 65536 - cz;
     result.phase = uint32_t(((phase % 65536) + 65536) % 65536);
     result.angle = ((result.phase + 512) >> 10) & 63u;
     return result;
+}
+
+Polar cordic(int32_t x, int32_t y)
+{
+    // Scale by K with four fraction bits
+    int64_t x_scaled = (absolute(x) * gain_compensation + 2048) >> 12;
+    int64_t y_scaled = (absolute(y) * gain_compensation + 2048) >> 12;
+    return cordic_folded(x_scaled, y_scaled, x < 0, y < 0);
+}
+
+Polar jet_polar(const std::array<Jet, jet_count>& calibrated)
+{
+    int64_t x = 0;
+    int64_t y = 0;
+    for (const Jet& jet : calibrated) {
+        x += int64_t(jet.et2) * cos_gain_table[jet.phi & 31];
+        y += int64_t(jet.et2) * sin_gain_table[jet.phi & 31];
+    }
+
+    // Missing vector, rounded to four fraction bits
+    int64_t missing_x = -x;
+    int64_t missing_y = -y;
+    int64_t x_scaled = (absolute(missing_x) + 1024) >> 11;
+    int64_t y_scaled = (absolute(missing_y) + 1024) >> 11;
+    return cordic_folded(x_scaled, y_scaled, missing_x < 0, missing_y < 0);
 }
 
 RecordWords pack_record(const Record& record)
@@ -307,7 +345,7 @@ RecordWords process_event(const FrameWords& words, uint32_t bcn, bool good, bool
     d.tower_missing = {-towers.x, -towers.y};
     d.jet_missing = {-jets.x, -jets.y};
     d.tower_polar = cordic(d.tower_missing.x, d.tower_missing.y);
-    d.jet_polar = cordic(d.jet_missing.x, d.jet_missing.y);
+    d.jet_polar = jet_polar(d.calibrated);
     overflow = overflow || d.tower_polar.saturated || d.jet_polar.saturated;
 
     // Assemble the record

@@ -124,8 +124,15 @@ struct Polar {
     int64_t z_peak = 0;
 };
 
-// Integer CORDIC on a missing vector, |x| and |y| at most 2^16
+// Integer CORDIC, eight steps on a vector already folded into the first quadrant and
+// scaled by the gain compensation with four fraction bits
+Polar cordic_folded(int64_t x_scaled, int64_t y_scaled, bool x_negative, bool y_negative);
+
+// Tower missing sum: |x| and |y| at most 2^16, scaled by K before the CORDIC
 Polar cordic(int32_t x, int32_t y);
+
+// Jet missing sum from the calibrated jets, with K folded into the cos and sin table
+Polar jet_polar(const std::array<Jet, jet_count>& calibrated);
 
 // Output record
 struct Record {

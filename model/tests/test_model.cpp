@@ -562,13 +562,14 @@ void test_cordic_literals()
         int32_t x, y;
         uint32_t magnitude, phase, angle;
     };
+    // Expected values from an independent script of the eight-step algorithm
     const Case cases[] = {
-        {1000, 0, 1001, 65533, 0},        {0, 1000, 1000, 16387, 16},       {-1000, 0, 1001, 32771, 32},
-        {0, -1000, 1000, 49149, 48},      {1000, 1000, 1414, 8193, 8},      {-1000, 1000, 1414, 24575, 24},
-        {-1000, -1000, 1414, 40961, 40},  {1000, -1000, 1414, 57343, 56},   {3000, -1, 3000, 65529, 0},
-        {-1, -1, 3, 40647, 40},           {1, 0, 2, 63743, 62},             {2896, 2896, 4095, 8193, 8},
-        {65536, 65536, 4095, 8193, 8},    {-65536, -65536, 4095, 40961, 40}, {-16384, 16382, 4095, 24577, 24},
-        {1234, -4321, 4095, 52059, 51},   {-2047, 77, 2048, 32375, 32},
+        {1000, 0, 1000, 73, 0},           {0, 1000, 1000, 16311, 16},       {-1000, 0, 1000, 32695, 32},
+        {0, -1000, 1000, 49225, 48},      {1000, 1000, 1414, 8117, 8},      {-1000, 1000, 1414, 24651, 24},
+        {-1000, -1000, 1414, 40885, 40},  {1000, -1000, 1414, 57419, 56},   {3000, -1, 3000, 65463, 0},
+        {-1, -1, 2, 40723, 40},           {1, 0, 1, 65121, 0},              {2896, 2896, 4095, 8117, 8},
+        {65536, 65536, 4095, 8117, 8},    {-65536, -65536, 4095, 40885, 40}, {-16384, 16382, 4095, 24501, 24},
+        {1234, -4321, 4095, 51983, 51},   {-2047, 77, 2048, 32369, 32},
     };
     for (const Case& c : cases) {
         Polar polar = cordic(c.x, c.y);
@@ -610,7 +611,7 @@ void test_cordic_sectors()
 
 void test_cordic_widths()
 {
-    // X and Y must fit 21-bit signed, Z 17-bit signed, at the largest inputs
+    // X and Y must fit 22-bit signed, Z 17-bit signed, at the largest inputs
     int64_t xy_peak = 0;
     int64_t z_peak = 0;
     for (int32_t x : {65536, -65536, 0, 1, 37000}) {
@@ -627,13 +628,13 @@ void test_cordic_widths()
         xy_peak = std::max(xy_peak, polar.xy_peak);
         z_peak = std::max(z_peak, polar.z_peak);
     }
-    check(xy_peak < (int64_t(1) << 20), "X and Y within 21-bit signed, peak " + std::to_string(xy_peak));
+    check(xy_peak < (int64_t(1) << 21), "X and Y within 22-bit signed, peak " + std::to_string(xy_peak));
     check(z_peak < (int64_t(1) << 16), "Z within 17-bit signed, peak " + std::to_string(z_peak));
 
     Polar edge = cordic(4095, 0);
     check(!edge.saturated && edge.magnitude == 4095, "4095 on the axis does not saturate");
-    edge = cordic(4097, 0);
-    check(edge.saturated && edge.magnitude == 4095, "4097 on the axis saturates");
+    edge = cordic(4096, 0);
+    check(edge.saturated && edge.magnitude == 4095, "4096 on the axis saturates");
 }
 
 // Record and event
@@ -724,9 +725,9 @@ void test_event()
     int32_t sum_y = int32_t(std::floor((double(y) + 1024.0) / 2048.0));
     check_equal(detail.jet_missing.x, -sum_x, "jet missing x");
     check_equal(detail.jet_missing.y, -sum_y, "jet missing y");
-    Polar polar = cordic(-sum_x, -sum_y);
-    check_equal(record.jet_magnitude, polar.magnitude, "jet magnitude");
-    check_equal(record.jet_angle, polar.angle, "jet angle");
+    // Jet polar from an independent script of the scaled-table formula
+    check_equal(record.jet_magnitude, 615, "jet magnitude");
+    check_equal(record.jet_angle, 35, "jet angle");
 }
 
 // Link
