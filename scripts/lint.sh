@@ -6,7 +6,6 @@ cd "$(dirname "$0")/.."
 top=${LINT_TOP:-merger_top}
 out=${BUILD:-build}/lint
 mkdir -p "$out"
-cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 failures=0
 
 # Check the file list is current
@@ -17,13 +16,12 @@ if ! diff -q rtl/files.f "$out/files.f" >/dev/null; then
 fi
 mapfile -t files < rtl/files.f
 
-# Verilator, vendor cells as black boxes
-cat > "$out/cells.vlt" <<VLT
-\`verilator_config
-lint_off -file "$cells"
-VLT
+# Give the RTL the cell models' time unit
+printf '`timescale 1ns / 1ps\n' > "$out/timescale.sv"
+
+# Verilator, vendor cells from the behavioural models
 echo "lint: verilator -Wall, top $top"
-if verilator --lint-only -Wall --top-module "$top" "$out/cells.vlt" "$cells" "${files[@]}" \
+if verilator --lint-only -Wall --timing --top-module "$top" sim/ecp5/lint.vlt -y sim/ecp5 "$out/timescale.sv" "${files[@]}" \
      > "$out/verilator.log" 2>&1; then
   echo "lint: verilator passed"
 else
@@ -33,7 +31,8 @@ fi
 
 # Slang through yosys
 echo "lint: slang, top $top"
-if yosys -q -l "$out/slang.log" -p "read_verilog -lib -specify +/ecp5/cells_bb.v; read_slang --top $top ${files[*]}; hierarchy -check -top $top" \
+datdir=$(yosys-config --datdir)/ecp5
+if yosys -q -l "$out/slang.log" -p "read_slang --allow-lib-module-redef -v $datdir/cells_bb.v -v $datdir/cells_sim.v -I $datdir --top $top ${files[*]}; hierarchy -check -top $top" \
      > /dev/null 2>&1; then
   echo "lint: slang passed"
 else
@@ -43,11 +42,11 @@ fi
 
 # Icarus
 echo "lint: iverilog -g2012, top $top"
-if iverilog -g2012 -Wall -s "$top" -o "$out/icarus.vvp" "$cells" "${files[@]}" > "$out/icarus.log" 2>&1 \
-   && ! grep -v "$cells" "$out/icarus.log" | grep -qiE 'warning|error'; then
+if iverilog -g2012 -Wall -Wno-timescale -s "$top" -o "$out/icarus.vvp" -y sim/ecp5 "${files[@]}" > "$out/icarus.log" 2>&1 \
+   && ! grep -v '^sim/ecp5/' "$out/icarus.log" | grep -qiE 'warning|error'; then
   echo "lint: iverilog passed"
 else
-  echo "lint: iverilog FAILED"; grep -v "$cells" "$out/icarus.log" | head -40
+  echo "lint: iverilog FAILED"; grep -v '^sim/ecp5/' "$out/icarus.log" | head -40
   failures=$((failures + 1))
 fi
 

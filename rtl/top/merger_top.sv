@@ -1,0 +1,329 @@
+// Merger board top level
+
+module merger_top
+  import merger_pkg::*;
+(
+  input  logic         bunch_clk,
+  input  logic         eth_osc,
+
+  input  logic [127:0] node_line,
+  input  logic [7:0]   node_clk,
+
+  output logic [15:0]  link_data,
+  output logic         link_clk,
+
+  input  logic         rgmii_rxc,
+  input  logic         rgmii_rx_ctl,
+  input  logic [3:0]   rgmii_rxd,
+  output logic         rgmii_txc,
+  output logic         rgmii_tx_ctl,
+  output logic [3:0]   rgmii_txd,
+  output logic         mdc,
+  inout  wire          mdio,
+  output logic         phy_reset_n,
+
+  input  logic         accept,
+  input  logic         bcr,
+  input  logic         board_reset_n,
+  output logic [3:0]   led
+);
+
+  // Clocks
+  logic clk_bunch;
+  logic clk_core;
+  logic clk_link;
+  logic eclk;
+  logic clk_eth;
+  logic clk_eth_tx90;
+  logic clk_eth_rx;
+  logic [7:0] clk_node;
+  logic sys_pll_locked;
+  logic eth_pll_locked;
+  logic link_aligned;
+  logic [1:0] link_phase;
+
+  clock_gen clocks (
+    .bunch_clk      (bunch_clk),
+    .eth_osc        (eth_osc),
+    .board_reset    (~board_reset_n),
+    .clk_bunch      (clk_bunch),
+    .clk_core       (clk_core),
+    .eclk           (eclk),
+    .clk_link       (clk_link),
+    .clk_eth        (clk_eth),
+    .clk_eth_tx90   (clk_eth_tx90),
+    .sys_pll_locked (sys_pll_locked),
+    .eth_pll_locked (eth_pll_locked),
+    .link_aligned   (link_aligned),
+    .link_phase     (link_phase)
+  );
+
+  // Buffer the forwarded clocks onto the global network
+  for (genvar n = 0; n < NODE_COUNT; n++) begin : node_buffers
+    DCCA node_buffer (.CLKI(node_clk[n]), .CE(1'b1), .CLKO(clk_node[n]));
+  end
+
+  DCCA rx_buffer (.CLKI(rgmii_rxc), .CE(1'b1), .CLKO(clk_eth_rx));
+
+  // Domain resets and timing
+  logic rst_core;
+  logic rst_bunch;
+  logic rst_link;
+  logic rst_eth;
+  logic [7:0] node_arst;
+  logic core_phase;
+  logic [11:0] core_bcn;
+  logic [15:0] core_orbit;
+  logic core_bcn_valid;
+  logic core_bcr;
+  logic core_accept;
+  logic [11:0] core_accept_bcn;
+  logic [1:0] core_accept_orbit;
+  logic [11:0] clock_present;
+
+  // Register bus
+  logic [15:0] reg_req_unit;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic [15:0] reg_ack_unit;
+  logic [15:0] reg_error_unit;
+  logic [511:0] reg_rdata_unit;
+
+  logic timing_ack;
+  logic timing_error;
+  logic [31:0] timing_rdata;
+
+  timing_control timing (
+    .clk_bunch         (clk_bunch),
+    .clk_core          (clk_core),
+    .clk_eth           (clk_eth),
+    .clk_link          (clk_link),
+    .clk_eth_rx        (clk_eth_rx),
+    .clk_node          (clk_node),
+    .board_reset       (~board_reset_n),
+    .accept_in         (accept),
+    .bcr_in            (bcr),
+    .sys_pll_locked    (sys_pll_locked),
+    .eth_pll_locked    (eth_pll_locked),
+    .link_aligned      (link_aligned),
+    .rst_core          (rst_core),
+    .rst_bunch         (rst_bunch),
+    .rst_link          (rst_link),
+    .rst_eth           (rst_eth),
+    .node_arst         (node_arst),
+    .core_phase        (core_phase),
+    .core_bcn          (core_bcn),
+    .core_orbit        (core_orbit),
+    .core_bcn_valid    (core_bcn_valid),
+    .core_bcr          (core_bcr),
+    .core_accept       (core_accept),
+    .core_accept_bcn   (core_accept_bcn),
+    .core_accept_orbit (core_accept_orbit),
+    .clock_present     (clock_present),
+    .reg_req           (reg_req_unit[UNIT_TIMING]),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (timing_ack),
+    .reg_error         (timing_error),
+    .reg_rdata         (timing_rdata)
+  );
+
+  // Node inputs and event aligner
+  logic ev_jets_valid;
+  logic [347:0] ev_jets;
+  logic [11:0] ev_bcn;
+  logic ev_test;
+  logic ev_sums_valid;
+  logic [81:0] ev_towers;
+  logic [51:0] ev_forward;
+  logic ev_verdict_valid;
+  logic ev_good;
+  logic [FRAME_BITS-1:0] ev_frame;
+
+  logic input_ack;
+  logic input_error;
+  logic [31:0] input_rdata;
+
+  input_subsystem inputs (
+    .node_line        (node_line),
+    .node_clk         (clk_node),
+    .clk_core         (clk_core),
+    .rst_core         (rst_core),
+    .clk_eth          (clk_eth),
+    .rst_eth          (rst_eth),
+    .node_arst        (node_arst),
+    .core_phase       (core_phase),
+    .core_bcn         (core_bcn),
+    .core_orbit       (core_orbit),
+    .core_bcn_valid   (core_bcn_valid),
+    .core_bcr         (core_bcr),
+    .ev_jets_valid    (ev_jets_valid),
+    .ev_jets          (ev_jets),
+    .ev_bcn           (ev_bcn),
+    .ev_test          (ev_test),
+    .ev_sums_valid    (ev_sums_valid),
+    .ev_towers        (ev_towers),
+    .ev_forward       (ev_forward),
+    .ev_verdict_valid (ev_verdict_valid),
+    .ev_good          (ev_good),
+    .ev_frame         (ev_frame),
+    .reg_req          (reg_req_unit[UNIT_ALIGNER] | (|reg_req_unit[15:UNIT_NODE0])),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (input_ack),
+    .reg_error        (input_error),
+    .reg_rdata        (input_rdata)
+  );
+
+  // Core
+  logic rec_valid;
+  logic [RECORD_BITS-1:0] rec_data;
+  logic [11:0] rec_bcn;
+  logic [FRAME_BITS-1:0] rec_frame;
+  logic ro_busy;
+
+  logic core_ack;
+  logic core_error;
+  logic [31:0] core_rdata;
+
+  core core_unit (
+    .clk_core         (clk_core),
+    .rst_core         (rst_core),
+    .clk_eth          (clk_eth),
+    .rst_eth          (rst_eth),
+    .ev_jets_valid    (ev_jets_valid),
+    .ev_jets          (ev_jets),
+    .ev_bcn           (ev_bcn),
+    .ev_test          (ev_test),
+    .ev_sums_valid    (ev_sums_valid),
+    .ev_towers        (ev_towers),
+    .ev_forward       (ev_forward),
+    .ev_verdict_valid (ev_verdict_valid),
+    .ev_good          (ev_good),
+    .ev_frame         (ev_frame),
+    .ro_busy          (ro_busy),
+    .rec_valid        (rec_valid),
+    .rec_data         (rec_data),
+    .rec_bcn          (rec_bcn),
+    .rec_frame        (rec_frame),
+    .reg_req          (reg_req_unit[UNIT_CORE]),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (core_ack),
+    .reg_error        (core_error),
+    .reg_rdata        (core_rdata)
+  );
+
+  // Output link and readout
+  logic ro_rd_en;
+  logic [32:0] ro_rd_data;
+  logic ro_rd_empty;
+
+  logic link_ack;
+  logic link_error;
+  logic [31:0] link_rdata;
+
+  link_readout readout (
+    .clk_core          (clk_core),
+    .rst_core          (rst_core),
+    .core_phase        (core_phase),
+    .clk_link          (clk_link),
+    .rst_link          (rst_link),
+    .link_phase        (link_phase),
+    .eclk              (eclk),
+    .clk_eth           (clk_eth),
+    .rst_eth           (rst_eth),
+    .rec_valid         (rec_valid),
+    .rec_data          (rec_data),
+    .rec_bcn           (rec_bcn),
+    .rec_frame         (rec_frame),
+    .ro_busy           (ro_busy),
+    .core_bcn          (core_bcn),
+    .core_orbit        (core_orbit),
+    .core_bcn_valid    (core_bcn_valid),
+    .core_accept       (core_accept),
+    .core_accept_bcn   (core_accept_bcn),
+    .core_accept_orbit (core_accept_orbit),
+    .link_data         (link_data),
+    .link_clk          (link_clk),
+    .ro_rd_en          (ro_rd_en),
+    .ro_rd_data        (ro_rd_data),
+    .ro_rd_empty       (ro_rd_empty),
+    .reg_req           (reg_req_unit[UNIT_LINK]),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (link_ack),
+    .reg_error         (link_error),
+    .reg_rdata         (link_rdata)
+  );
+
+  // Ethernet port and register engine
+  logic mdio_out;
+  logic mdio_enable;
+
+  eth_port ethernet (
+    .clk_eth        (clk_eth),
+    .rst_eth        (rst_eth),
+    .clk_eth_tx90   (clk_eth_tx90),
+    .rgmii_rxc      (clk_eth_rx),
+    .rgmii_rx_ctl   (rgmii_rx_ctl),
+    .rgmii_rxd      (rgmii_rxd),
+    .rgmii_txc      (rgmii_txc),
+    .rgmii_tx_ctl   (rgmii_tx_ctl),
+    .rgmii_txd      (rgmii_txd),
+    .mdc            (mdc),
+    .mdio_i         (mdio),
+    .mdio_o         (mdio_out),
+    .mdio_oe        (mdio_enable),
+    .phy_rst_n      (phy_reset_n),
+    .ro_rd_en       (ro_rd_en),
+    .ro_rd_data     (ro_rd_data),
+    .ro_rd_empty    (ro_rd_empty),
+    .reg_req_unit   (reg_req_unit),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack_unit   (reg_ack_unit),
+    .reg_error_unit (reg_error_unit),
+    .reg_rdata_unit (reg_rdata_unit)
+  );
+
+  assign mdio = mdio_enable ? mdio_out : 1'bz;
+
+  // Gather the unit answers. Units 0, 5, 6 and 7 have no slot here, and the
+  // input subsystem answers for its aligner and all eight receivers.
+  always_comb begin
+    reg_ack_unit = '0;
+    reg_error_unit = '0;
+    reg_rdata_unit = '0;
+    reg_ack_unit[UNIT_TIMING] = timing_ack;
+    reg_error_unit[UNIT_TIMING] = timing_error;
+    reg_rdata_unit[32*UNIT_TIMING +: 32] = timing_rdata;
+    reg_ack_unit[UNIT_CORE] = core_ack;
+    reg_error_unit[UNIT_CORE] = core_error;
+    reg_rdata_unit[32*UNIT_CORE +: 32] = core_rdata;
+    reg_ack_unit[UNIT_LINK] = link_ack;
+    reg_error_unit[UNIT_LINK] = link_error;
+    reg_rdata_unit[32*UNIT_LINK +: 32] = link_rdata;
+    for (int unit = UNIT_ALIGNER; unit < 16; unit++) begin
+      if (unit == UNIT_ALIGNER || unit >= UNIT_NODE0) begin
+        reg_ack_unit[unit] = input_ack;
+        reg_error_unit[unit] = input_error;
+        reg_rdata_unit[32*unit +: 32] = input_rdata;
+      end
+    end
+  end
+
+  // Status LEDs
+  assign led = {~rst_core, link_aligned, sys_pll_locked, eth_pll_locked};
+
+  // Only the presence flags of the timing unit leave through its registers
+  logic unused;
+  assign unused = rst_bunch ^ (^clock_present);
+
+endmodule

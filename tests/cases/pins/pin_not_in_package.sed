@@ -1,0 +1,2 @@
+# expect: pin Z99 is not in CABGA554
+s/SITE "C25"/SITE "Z99"/

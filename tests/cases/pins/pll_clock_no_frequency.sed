@@ -1,0 +1,2 @@
+# expect: clock clk_core has no FREQUENCY
+/FREQUENCY NET "clk_core"/d

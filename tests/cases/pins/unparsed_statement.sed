@@ -1,0 +1,2 @@
+# expect: unparsed statement
+$a BLOCK RESETPATHS;
