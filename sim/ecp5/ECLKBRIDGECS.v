@@ -1,0 +1,11 @@
+`timescale 1ns / 1ps
+
+// ECP5 ECLKBRIDGECS model
+module ECLKBRIDGECS (
+    input  CLK0,
+    input  CLK1,
+    input  SEL,
+    output ECSOUT
+);
+    assign ECSOUT = SEL ? CLK1 : CLK0;
+endmodule

@@ -1,0 +1,16 @@
+`timescale 1ns / 1ps
+
+// ECP5 ECLKSYNCB model
+module ECLKSYNCB (
+    input  ECLKI,
+    input  STOP,
+    output ECLKO
+);
+    reg stopped = 1'b0;
+
+    // change the gate only while the clock is low
+    always @(negedge ECLKI)
+        stopped <= STOP;
+
+    assign ECLKO = ECLKI & ~stopped;
+endmodule

@@ -1,0 +1,122 @@
+`timescale 1ns / 1ps
+
+// Processor node model
+module node_model #(
+    parameter int INDEX = 0
+) (
+    output logic [15:0] line,
+    output logic        clock
+);
+    import tb_pkg::*;
+
+    import "DPI-C" function void model_frame_to_lines(input bit [511:0] frame, output bit [31:0] lines[16]);
+
+    // settings, changed by the testbench between frames
+    int  phase = INDEX;
+    real latency_ns = 100.0;
+    real offset_ns = 0.0;
+    real wander_ns = 0.0;
+    real wander_ppm = 0.0;
+    bit  clock_stopped = 1'b0;
+    bit  frames_stopped = 1'b0;
+    int  error_per_mille = 0;
+    frame_kind_t forced_kind = FRAME_GOOD;
+    bit  force_kind = 1'b0;
+    real boundary_shift_ns = 0.0;
+    bit  orbit_coded = 1'b0;
+
+    real wander = 0.0;
+    real wander_direction = 1.0;
+    longint next_crossing = 0;
+    int  frames_sent = 0;
+
+    // A receiver may unlock after a bad frame and needs up to 32 good frames to
+    // lock again, so later frames of this node may be flagged for a while.
+    localparam int GRACE_FRAMES = 40;
+
+    initial begin
+        line = '0;
+        clock = 1'b0;
+    end
+
+    // Follow a bounded triangle in time, so the node drifts at ppm level but stays
+    // within its window.
+    function automatic real wander_at(real now);
+        real step = wander_ppm * 1.0e-6 * 200.0;
+        wander = wander + wander_direction * step;
+        if (wander > wander_ns) begin
+            wander = wander_ns;
+            wander_direction = -1.0;
+        end else if (wander < -wander_ns) begin
+            wander = -wander_ns;
+            wander_direction = 1.0;
+        end
+        return wander;
+    endfunction
+
+    function automatic frame_kind_t choose_kind(longint c);
+        int unsigned draw;
+        if (frames_stopped)
+            return FRAME_SILENT;
+        if (force_kind)
+            return forced_kind;
+        draw = $urandom_range(999);
+        if (int'(draw) >= error_per_mille)
+            return FRAME_GOOD;
+        case ($urandom_range(2))
+            0: return FRAME_BAD_CRC;
+            1: return FRAME_BAD_BCN;
+            default: return FRAME_DROPPED;
+        endcase
+    endfunction
+
+    // send one frame, two bits per line per clock cycle
+    task automatic send_frame(input bit [511:0] frame, input real start);
+        bit [31:0] lines [16];
+        real half = CROSSING_NS / 4.0;
+        model_frame_to_lines(frame, lines);
+        for (int w = 0; w < 16; w++) begin
+            for (int h = 0; h < 2; h++) begin
+                real edge_time = start + (2 * w + h) * half;
+                if (edge_time > $realtime)
+                    #(edge_time - $realtime);
+                for (int l = 0; l < 16; l++)
+                    line[l] = clock_stopped ? 1'b0 : lines[l][2 * w + h];
+                #(half / 2);
+                clock = clock_stopped ? 1'b0 : (h == 0);
+            end
+        end
+    endtask
+
+    // Wait for the first crossing of this node's phase, then send one frame per
+    // eight crossings.
+    initial begin
+        wait (crossing >= 0);
+        next_crossing = crossing + 1;
+        while ((next_crossing % 8) != phase)
+            next_crossing++;
+        forever begin
+            longint c;
+            frame_kind_t kind;
+            bit [511:0] frame;
+            real start;
+
+            c = next_crossing;
+            while (crossing < c)
+                @(crossing);
+            start = crossing_time[slot(c)] + latency_ns + offset_ns + wander_at($realtime) + boundary_shift_ns;
+            kind = clock_stopped ? FRAME_SILENT : choose_kind(c);
+            if (kind != FRAME_GOOD)
+                grace_until[INDEX] = c + 8 * GRACE_FRAMES;
+            frame = make_frame(c, kind, orbit_coded);
+            sent_frame[slot(c)] = frame;
+            sent_kind[slot(c)] = kind;
+            sent_node[slot(c)] = INDEX;
+            sent_last_bit[slot(c)] = start + 31 * CROSSING_NS / 4.0;
+            sent_valid[slot(c)] = 1'b1;
+            send_frame(frame, start);
+            frames_sent++;
+            next_crossing = c + 8;
+        end
+    end
+endmodule

@@ -1,0 +1,209 @@
+// Top-level testbench shared state
+package tb_pkg;
+
+    import "DPI-C" function void model_frame_pack(input int bcn, input bit [31:0] jets[12], input int towers[6],
+                                                  input int forward[4], output bit [511:0] frame_out);
+    import "DPI-C" function void model_process_crossing(input bit [511:0] frame, input int bcn, input int good,
+                                                        input int test, input int busy,
+                                                        output bit [191:0] record_out);
+    import "DPI-C" function void model_record_empty(input int bcn, input int test, input int busy,
+                                                    output bit [191:0] record_out);
+    import "DPI-C" function int model_record_check(input bit [191:0] record);
+    import "DPI-C" function void model_cal_reset();
+
+    localparam int ORBIT = 3564;
+    localparam int HISTORY = 8192;
+    localparam real CROSSING_NS = 25.0;
+
+    // Frame kinds a node can send for one crossing
+    typedef enum int { FRAME_GOOD, FRAME_BAD_CRC, FRAME_BAD_BCN, FRAME_DROPPED, FRAME_SILENT } frame_kind_t;
+
+    // crossing timeline, written by the bunch clock generator
+    longint crossing = -1;
+    real    crossing_time [HISTORY];
+    int     bcr_crossing = 0;
+
+    // frames as sent, indexed by crossing
+    bit [511:0]  sent_frame [HISTORY];
+    frame_kind_t sent_kind [HISTORY];
+    int          sent_node [HISTORY];
+    real         sent_last_bit [HISTORY];
+    bit          sent_valid [HISTORY];
+
+    // per-node grace: crossings up to this one may give flagged empty records
+    longint grace_until [8];
+    longint global_grace_until = 0;
+
+    int  orbit_energy = 0;
+    int  seed = 1;
+
+    function automatic int bcn_of(longint c);
+        longint value = (c - bcr_crossing) % ORBIT;
+        if (value < 0)
+            value += ORBIT;
+        return int'(value);
+    endfunction
+
+    function automatic int slot(longint c);
+        return int'(c % HISTORY);
+    endfunction
+
+    // Build the frame of crossing c, with energies from a hash of c so a run repeats.
+    function automatic bit [511:0] make_frame(longint c, frame_kind_t kind, bit orbit_coded);
+        bit [31:0]  jets [12];
+        int         towers [6];
+        int         forward [4];
+        bit [511:0] frame;
+        int unsigned hash;
+        int bcn;
+
+        hash = int'(c) * 32'h9E3779B1 ^ seed;
+        for (int j = 0; j < 12; j++) begin
+            hash = hash ^ (hash << 13);
+            hash = hash ^ (hash >> 17);
+            hash = hash ^ (hash << 5);
+            jets[j] = {3'd0, hash[28:24], hash[23:19], hash[18:9], hash[8:0]};
+            if (orbit_coded)
+                jets[j][18:9] = 10'(orbit_energy * 16 + j);
+        end
+        towers[0] = int'(hash[12:0]);
+        towers[1] = int'($signed(hash[26:13]));
+        towers[2] = int'($signed({hash[5:0], hash[31:24]}));
+        towers[3] = int'(hash[28:16]);
+        towers[4] = int'($signed(hash[13:0]));
+        towers[5] = int'($signed({hash[9:0], hash[31:28]}));
+        forward = '{0, 0, 0, 0};
+
+        bcn = bcn_of(c);
+        if (kind == FRAME_BAD_BCN)
+            bcn = (bcn + 1 + int'(hash[3:0])) % ORBIT;
+        model_frame_pack(bcn, jets, towers, forward, frame);
+        if (kind == FRAME_BAD_CRC)
+            frame[496 + int'(hash[3:0])] = ~frame[496 + int'(hash[3:0])];
+        if (kind == FRAME_DROPPED || kind == FRAME_SILENT)
+            frame = '0;
+        return frame;
+    endfunction
+
+    // scoreboard counts
+    int     records_seen = 0;
+    int     records_good = 0;
+    int     records_empty = 0;
+    int     records_wrong = 0;
+    int     records_bad_crc = 0;
+    int     record_latency = -1;
+    longint last_good_crossing = -1;
+    longint last_good_node [8] = '{default: -1};
+    real    latency_min [8];
+    real    latency_max [8];
+    int     latency_count [8];
+    bit     check_busy = 1'b0;
+    bit     busy_seen = 1'b0;
+
+    function automatic void report_wrong(string what, longint c, bit [191:0] record, bit [191:0] expected);
+        records_wrong++;
+        if (records_wrong <= 10)
+            $display("  WRONG record at %0.3f ns, crossing %0d (BCN %0d, node %0d): %s\n    got      %h\n    expected %h",
+                     $realtime, c, bcn_of(c), sent_node[slot(c)], what, record, expected);
+    endfunction
+
+    // Find the crossing latency that makes this record match a sent frame.
+    function automatic int learn_latency(bit [191:0] record, longint c_now);
+        bit [191:0] expected;
+        for (int l = 2; l < 64; l++) begin
+            longint c = c_now - l;
+            if (c < 0 || !sent_valid[slot(c)] || sent_kind[slot(c)] != FRAME_GOOD)
+                continue;
+            model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
+            if (expected == record)
+                return l;
+        end
+
+        // report the nearest match on the jets alone, to tell a BCN offset from wrong data
+        for (int l = 2; l < 64; l++) begin
+            longint c = c_now - l;
+            if (c < 0 || !sent_valid[slot(c)] || sent_kind[slot(c)] != FRAME_GOOD)
+                continue;
+            model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
+            if (expected[115:0] == record[115:0]) begin
+                $display("  jets match crossing %0d (latency %0d) but the record differs in %h", c, l,
+                         expected ^ record);
+                break;
+            end
+        end
+        return -1;
+    endfunction
+
+    // Compare one received record with the model.
+    function automatic void check_record(bit [191:0] record, real first_bit, longint c_now);
+        bit [191:0] expected;
+        bit [191:0] empty;
+        longint c;
+        int node;
+        bit graced;
+        real latency;
+
+        records_seen++;
+        if (model_record_check(record) == 0) begin
+            records_bad_crc++;
+            if (records_bad_crc <= 10)
+                $display("  WRONG record CRC at %0.3f ns: %h", first_bit, record);
+            return;
+        end
+        if (record[182])
+            busy_seen = 1'b1;
+        if (record_latency < 0) begin
+            if (record[180])
+                return;
+            record_latency = learn_latency(record, c_now);
+            if (record_latency < 0) begin
+                records_wrong++;
+                if (records_wrong <= 5)
+                    $display("  WRONG first good record at %0.3f ns matches no sent frame: %h", first_bit, record);
+                return;
+            end
+            $display("  %0.3f ns: records follow their crossing by %0d crossings", first_bit, record_latency);
+        end
+
+        c = c_now - record_latency;
+        if (c < 0 || !sent_valid[slot(c)]) begin
+            if (!record[180])
+                report_wrong("good status for a crossing with no frame", c, record, '0);
+            else
+                records_empty++;
+            return;
+        end
+        node = sent_node[slot(c)];
+        graced = c <= global_grace_until || c <= grace_until[node];
+        model_record_empty(bcn_of(c), 0, int'(record[182]), empty);
+        if (sent_kind[slot(c)] == FRAME_GOOD) begin
+            model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
+            if (record == expected) begin
+                records_good++;
+                last_good_crossing = c;
+                last_good_node[node] = c;
+                latency = (first_bit - sent_last_bit[slot(c)]) * 1000.0;
+                if (latency_count[node] == 0 || latency < latency_min[node])
+                    latency_min[node] = latency;
+                if (latency_count[node] == 0 || latency > latency_max[node])
+                    latency_max[node] = latency;
+                latency_count[node]++;
+            end else if (record == empty && graced) begin
+                records_empty++;
+            end else begin
+                report_wrong(graced ? "neither the good nor the flagged record" : "good frame not passed",
+                             c, record, expected);
+            end
+        end else if (record == empty) begin
+            records_empty++;
+        end else begin
+            report_wrong("failed or missing frame not flagged", c, record, empty);
+        end
+    endfunction
+
+    function automatic void clear_latency();
+        for (int n = 0; n < 8; n++)
+            latency_count[n] = 0;
+    endfunction
+
+endpackage

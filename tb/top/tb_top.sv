@@ -1,0 +1,176 @@
+`timescale 1ns / 1ps
+
+// Merger board testbench
+module tb_top;
+    import tb_pkg::*;
+
+    logic         bunch_clk;
+    logic         eth_osc;
+    logic         rgmii_rxc;
+    logic         bcr;
+    logic         accept;
+    logic         board_reset_n = 1'b0;
+    logic [127:0] node_line;
+    logic [7:0]   node_clk;
+    logic [15:0]  link_data;
+    logic         link_clk;
+    logic [3:0]   rgmii_txd;
+    logic         rgmii_tx_ctl;
+    logic         rgmii_txc;
+    logic         mdc;
+    wire          mdio;
+    logic         phy_reset_n;
+    logic [3:0]   led;
+
+    string  case_name = "smoke";
+    longint crossings = 4000;
+    real    node_latency_ns = 100.0;
+    int     failures = 0;
+
+    tb_clocks clocks (.bunch_clk(bunch_clk), .eth_osc(eth_osc), .rgmii_rxc(rgmii_rxc), .bcr(bcr),
+                      .accept(accept));
+
+    // nodes, cabled in an order that differs from their phases
+    localparam int CABLE_PHASE [8] = '{3, 6, 0, 5, 1, 7, 2, 4};
+
+    for (genvar n = 0; n < 8; n++) begin : nodes
+        node_model #(.INDEX(n)) node (.line(node_line[16 * n +: 16]), .clock(node_clk[n]));
+    end
+
+    merger_top dut (
+        .bunch_clk     (bunch_clk),
+        .eth_osc       (eth_osc),
+        .board_reset_n (board_reset_n),
+        .accept        (accept),
+        .bcr           (bcr),
+        .node_line     (node_line),
+        .node_clk      (node_clk),
+        .link_data     (link_data),
+        .link_clk      (link_clk),
+        .rgmii_rxc     (rgmii_rxc),
+        .rgmii_rx_ctl  (1'b0),
+        .rgmii_rxd     (4'd0),
+        .rgmii_txc     (rgmii_txc),
+        .rgmii_tx_ctl  (rgmii_tx_ctl),
+        .rgmii_txd     (rgmii_txd),
+        .mdc           (mdc),
+        .mdio          (mdio),
+        .phy_reset_n   (phy_reset_n),
+        .led           (led)
+    );
+
+    pullup (mdio);
+
+
+    link_receiver receiver (.lane(link_data), .clock_lane(link_clk));
+
+    // report progress every 100 us
+    initial forever begin
+        #100000;
+        $display("  %0.3f ns: crossing %0d, %0d records, %0d good, %0d wrong", $realtime, crossing,
+                 records_seen, records_good, records_wrong);
+        $fflush();
+    end
+
+    // report the status LEDs (core out of reset, link aligned, system PLL, Ethernet PLL)
+    always @(led)
+        $display("  %0.3f ns: status LEDs %b", $realtime, led);
+
+    // hold accepts while the records report busy
+    always @(posedge bunch_clk)
+        clocks.hold_accepts <= busy_seen;
+
+    // Wait for the core to leave reset, then allow flagged records until the
+    // board has seen a BCR and every node has locked.
+    task automatic wait_board_ready();
+        real start = $realtime;
+        while (led[3] !== 1'b1 && $realtime - start < 20.0e6)
+            @(led);
+        if (led[3] !== 1'b1) begin
+            $display("  FAIL core still in reset 20 ms after %0.3f ns", start);
+            failures++;
+            finish_run();
+        end
+        $display("  %0.3f ns: core out of reset after %0.3f us", $realtime, ($realtime - start) / 1000.0);
+        grace_global(600);
+    endtask
+
+    task automatic wait_crossings(input longint count);
+        longint target = crossing + count;
+        while (crossing < target)
+            @(crossing);
+    endtask
+
+    // Allow flagged records until the board has seen a BCR and every node has
+    // relocked after a disturbance that starts now.
+    task automatic grace_global(input int extra_crossings);
+        longint next_bcr = crossing + ((clocks.bcr_bcn - bcn_of(crossing)) % ORBIT + ORBIT) % ORBIT;
+        global_grace_until = next_bcr + extra_crossings;
+    endtask
+
+    initial begin
+        int value;
+        if ($value$plusargs("case=%s", case_name)) ;
+        if ($value$plusargs("crossings=%d", value))
+            crossings = value;
+        if ($value$plusargs("seed=%d", value))
+            seed = value;
+        if ($value$plusargs("bcr_bcn=%d", value))
+            clocks.bcr_bcn = value;
+        if ($value$plusargs("node_latency_ns=%d", value))
+            node_latency_ns = real'(value);
+        void'($urandom(seed));
+        model_cal_reset();
+        bcr_crossing = 200;
+        $display("tb_top: case %s, %0d crossings, seed %0d", case_name, crossings, seed);
+    end
+
+    // node settings common to every case
+    initial begin
+        #1;
+        nodes[0].node.phase = CABLE_PHASE[0];
+        nodes[1].node.phase = CABLE_PHASE[1];
+        nodes[2].node.phase = CABLE_PHASE[2];
+        nodes[3].node.phase = CABLE_PHASE[3];
+        nodes[4].node.phase = CABLE_PHASE[4];
+        nodes[5].node.phase = CABLE_PHASE[5];
+        nodes[6].node.phase = CABLE_PHASE[6];
+        nodes[7].node.phase = CABLE_PHASE[7];
+    end
+
+    `include "tb_cases.svh"
+
+    initial begin
+        #2;
+        board_reset_n = 1'b0;
+        #1000;
+        board_reset_n = 1'b1;
+        receiver.enabled = 1'b1;
+        wait_board_ready();
+        run_case(case_name);
+        finish_run();
+    end
+
+    // print the figures and the verdict
+    task automatic finish_run();
+        $display("tb_top: %0d records, %0d good, %0d flagged, %0d wrong, %0d bad CRC, %0d clock-lane errors, %0d accepts",
+                 records_seen, records_good, records_empty, records_wrong, records_bad_crc,
+                 receiver.pattern_errors, clocks.accepts_sent);
+        for (int n = 0; n < 8; n++)
+            if (latency_count[n] > 0)
+                $display("tb_top: node %0d (phase %0d) latency %0.0f to %0.0f ps, %0.3f to %0.3f core cycles, %0d records",
+                         n, CABLE_PHASE[n], latency_min[n], latency_max[n], latency_min[n] / 12500.0,
+                         latency_max[n] / 12500.0, latency_count[n]);
+        if (records_good == 0) begin
+            $display("tb_top: no good record was received");
+            failures++;
+        end
+        if (records_wrong != 0 || records_bad_crc != 0 || receiver.pattern_errors != 0)
+            failures++;
+        if (failures == 0)
+            $display("RESULT %s PASS", case_name);
+        else
+            $display("RESULT %s FAIL (%0d checks failed)", case_name, failures);
+        $finish;
+    endtask
+endmodule
