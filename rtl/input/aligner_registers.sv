@@ -1,0 +1,139 @@
+// Aligner register unit
+
+module aligner_registers (
+  input  logic        clk_eth,
+  input  logic        rst_eth,
+  input  logic        clk_core,
+  input  logic        rst_core,
+
+  input  logic        reg_select,
+  input  logic        reg_write,
+  input  logic [11:0] reg_offset,
+  input  logic [8:0]  reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+
+  // Core domain
+  output logic        settings_valid,
+  output logic [7:0]  read_delay,
+  output logic        playback,
+  output logic        clear_monitor,
+  input  logic [7:0]  locked,
+  input  logic [7:0]  entry_valid,
+  input  logic [23:0] entry_phase,
+  input  logic [15:0] entry_offset,
+  input  logic [7:0]  conflict,
+  input  logic [39:0] margin_min
+);
+
+  logic [7:0]  delay_master;
+  logic        playback_master;
+  logic [8:0]  settings_core;
+  logic [8:0]  settings_held;
+  logic        settings_core_valid;
+  logic [103:0] status_core;
+  logic [103:0] status_eth;
+  logic        status_valid;
+  logic        clear_request;
+  logic        clear_busy;
+  logic        clear_pending;
+  logic [31:0] entries_word;
+  logic        answer_due;
+  logic        answer_error;
+  logic [31:0] answer_data;
+
+  // Settings into the core domain, held over an Ethernet reset
+  cdc_bus #(.WIDTH(9)) u_settings (
+    .src_clk(clk_eth), .src_rst(rst_eth), .src_data({playback_master, delay_master}),
+    .dst_clk(clk_core), .dst_rst(rst_core), .dst_data(settings_core), .dst_valid(settings_core_valid)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (settings_core_valid)
+      settings_held <= settings_core;
+    if (rst_core)
+      settings_valid <= 1'b0;
+    else if (settings_core_valid)
+      settings_valid <= 1'b1;
+  end
+
+  assign read_delay = settings_held[7:0];
+  assign playback   = settings_held[8];
+
+  cdc_pulse u_clear (
+    .src_clk(clk_eth), .src_rst(rst_eth), .src_pulse(clear_request), .src_busy(clear_busy),
+    .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(clear_monitor)
+  );
+
+  // Monitor back to the Ethernet domain
+  assign status_core = {margin_min, conflict, locked, entry_offset, entry_phase, entry_valid};
+
+  cdc_bus #(.WIDTH(104)) u_status (
+    .src_clk(clk_core), .src_rst(rst_core), .src_data(status_core),
+    .dst_clk(clk_eth), .dst_rst(rst_eth), .dst_data(status_eth), .dst_valid(status_valid)
+  );
+
+  for (genvar r = 0; r < 8; r++) begin : g_entry
+    assign entries_word[4*r +: 4] = {status_eth[r], status_eth[8+3*r +: 3]};
+  end
+
+  assign clear_request = clear_pending && status_valid && !clear_busy;
+
+  // Register access
+  always_ff @(posedge clk_eth) begin
+    reg_ack   <= 1'b0;
+    reg_error <= 1'b0;
+    reg_rdata <= '0;
+    if (rst_eth) begin
+      delay_master    <= 8'd20;
+      playback_master <= 1'b0;
+      clear_pending   <= 1'b0;
+      answer_due      <= 1'b0;
+      answer_error    <= 1'b0;
+      answer_data     <= '0;
+    end else begin
+      if (answer_due && !clear_pending) begin
+        answer_due <= 1'b0;
+        reg_ack    <= 1'b1;
+        reg_error  <= answer_error;
+        reg_rdata  <= answer_data;
+      end
+      if (clear_pending && (clear_request || !status_valid)) begin
+        clear_pending <= 1'b0;
+        answer_error  <= !status_valid;
+      end
+
+      if (reg_select) begin
+        answer_due   <= 1'b1;
+        answer_error <= 1'b0;
+        answer_data  <= '0;
+        if (!status_valid) begin
+          answer_error <= 1'b1;
+        end else if (reg_write) begin
+          case (reg_offset)
+            12'h000: begin
+              delay_master    <= reg_wdata[7:0];
+              playback_master <= reg_wdata[8];
+            end
+            12'h006: clear_pending <= reg_wdata[0];
+            default: answer_error <= 1'b1;
+          endcase
+        end else begin
+          case (reg_offset)
+            12'h000: answer_data <= {23'd0, playback_master, delay_master};
+            12'h001: answer_data <= entries_word;
+            12'h002: answer_data <= {8'd0, status_eth[55:48], status_eth[47:32]};
+            12'h003: answer_data <= {24'd0, status_eth[63:56]};
+            12'h004: answer_data <= {3'd0, status_eth[83:79], 3'd0, status_eth[78:74],
+                                     3'd0, status_eth[73:69], 3'd0, status_eth[68:64]};
+            12'h005: answer_data <= {3'd0, status_eth[103:99], 3'd0, status_eth[98:94],
+                                     3'd0, status_eth[93:89], 3'd0, status_eth[88:84]};
+            default: answer_error <= 1'b1;
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,461 @@
+// Event aligner
+
+module event_aligner
+  import merger_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst,
+
+  input  logic          core_phase,
+  input  logic [11:0]   core_bcn,
+  input  logic [1:0]    core_orbit,
+  input  logic          core_bcn_valid,
+  input  logic          core_bcr,
+
+  input  logic          settings_valid,
+  input  logic [7:0]    read_delay,
+  input  logic          playback,
+  input  logic          clear_monitor,
+
+  // Receivers and playback memories
+  input  logic [7:0]    locked,
+  input  logic [39:0]   written_gray,
+  output logic [39:0]   word_rd_addr,
+  input  logic [255:0]  word_rd_data,
+  output logic [7:0]    tag_rd_addr,
+  input  logic [119:0]  tag_rd_data,
+  output logic [87:0]   playback_rd_addr,
+  input  logic [255:0]  playback_rd_data,
+
+  // Event stream
+  output logic          ev_jets_valid,
+  output logic [347:0]  ev_jets,
+  output logic [11:0]   ev_bcn,
+  output logic          ev_test,
+  output logic          ev_sums_valid,
+  output logic [81:0]   ev_towers,
+  output logic [51:0]   ev_forward,
+  output logic          ev_verdict_valid,
+  output logic          ev_good,
+  output logic [511:0]  ev_frame,
+
+  // Monitor
+  output logic [7:0]    entry_valid,
+  output logic [23:0]   entry_phase,
+  output logic [15:0]   entry_offset,
+  output logic [7:0]    conflict,
+  output logic [39:0]   margin_min
+);
+
+  localparam int LINE_DEPTH = 20;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  carrier;
+    logic        accept;
+    logic        test;
+    logic [11:0] bcn;
+  } event_t;
+
+  // Timing inputs
+  logic        phase_in;
+  logic [11:0] bcn_in;
+  logic [1:0]  orbit_in;
+  logic        bcn_valid_in;
+  logic        bcr_in;
+  logic [11:0] bcn_last;
+  logic        bcr_seen;
+  logic [11:0] bcn_next;
+  logic [11:0] bcn_expected;
+  logic        forget_all;
+
+  // Read schedule
+  logic [7:0]  delay_used;
+  logic [6:0]  back;
+  logic        start_due;
+  logic [1:0]  spacing;
+  logic        plan_start;
+  logic [11:0] plan_bcn;
+  logic [1:0]  plan_orbit;
+  logic        plan_bcn_valid;
+  logic        plan_test;
+  logic [2:0]  plan_phase;
+  logic [7:0]  claims;
+  logic        claim_single;
+  logic        desc_start;
+  logic [11:0] desc_bcn;
+  logic [1:0]  desc_orbit;
+  logic        desc_test;
+  logic        desc_accept;
+  logic [7:0]  desc_claims;
+  logic [7:0]  reader_free;
+  logic [7:0]  reader_start;
+  event_t      line [LINE_DEPTH];
+
+  // Readers
+  logic [7:0]  reader_active;
+  logic [3:0]  reader_word [8];
+  logic        reader_slot [8];
+  logic        reader_test [8];
+  logic [6:0]  reader_frame [8];
+  logic [11:0] reader_bcn [8];
+  logic [1:0]  reader_orbit [8];
+  logic [7:0]  data_valid;
+  logic [3:0]  data_word [8];
+  logic        data_test [8];
+  logic [11:0] data_bcn [8];
+  logic        data_slot [8];
+  logic        carry_slot [8];
+  logic [7:0]  carry_valid;
+  logic [3:0]  carry_word [8];
+  logic        carry_test [8];
+  logic [11:0] carry_bcn [8];
+  logic [31:0] carry_data [8];
+  logic [15:0] crc [8];
+  logic        bcn_ok [8];
+  logic [15:0] crc_final [8];
+  logic [15:0] crc_sent [8];
+  logic        final_bcn_ok [8];
+  logic [7:0]  final_due;
+  logic [7:0]  check_ok;
+  logic [7:0]  tag_due;
+  logic [11:0] tag_bcn [8];
+  logic [1:0]  tag_orbit [8];
+  logic [7:0]  tag_match;
+  logic        tag_address [8];
+
+  // Carrier entries
+  logic [2:0]  learn_count [8];
+  logic [14:0] learn_first [8];
+  logic [2:0]  phase_of [8];
+  logic [1:0]  offset_of [8];
+  logic [4:0]  margin_of [8];
+
+  // Assembly
+  logic [31:0] cross_word [8];
+  logic [31:0] stage_word [8][15];
+  logic [511:0] frame_full;
+  logic [511:0] frame_out;
+
+  // Bit 3 of (BCN + 12 x orbit) modulo 16
+  function automatic logic slot_of(input logic [3:0] bcn_low, input logic [1:0] orbit_count);
+    return 1'((bcn_low + {orbit_count[0], 3'b000} + {orbit_count, 2'b00}) >> 3);
+  endfunction
+
+  function automatic logic [4:0] from_gray(input logic [4:0] value);
+    return {value[4], ^value[4:3], ^value[4:2], ^value[4:1], ^value[4:0]};
+  endfunction
+
+  // Register the timing inputs
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase_in     <= 1'b0;
+      bcn_in       <= '0;
+      orbit_in     <= '0;
+      bcn_valid_in <= 1'b0;
+      bcr_in       <= 1'b0;
+      bcn_last     <= '0;
+      bcn_next     <= '0;
+      bcr_seen     <= 1'b0;
+      forget_all   <= 1'b0;
+    end else begin
+      phase_in     <= core_phase;
+      bcn_in       <= core_bcn;
+      orbit_in     <= core_orbit;
+      bcn_valid_in <= core_bcn_valid;
+      bcr_in       <= core_bcr;
+      bcn_last     <= bcn_in;
+      bcn_next     <= bcn_add(bcn_in, 1);
+      forget_all   <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
+      if (bcr_in)
+        bcr_seen <= 1'b1;
+    end
+  end
+
+  // Forget every entry at the first bunch-counter reset and at one that moves the BCN
+  assign bcn_expected = phase_in ? bcn_last : bcn_next;
+
+  // Pick the crossing whose word 0 is read four cycles from now
+  assign delay_used = !settings_valid ? 8'd4 : read_delay < 8'd4 ? 8'd4 : read_delay;
+  assign back       = 7'((delay_used - 8'd4 - {7'd0, phase_in}) >> 1);
+  assign start_due  = phase_in == delay_used[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_start     <= 1'b0;
+      plan_bcn       <= '0;
+      plan_orbit     <= '0;
+      plan_bcn_valid <= 1'b0;
+      plan_test      <= 1'b0;
+      spacing        <= '0;
+    end else begin
+      plan_start     <= start_due && spacing == 2'd0;
+      plan_bcn_valid <= bcn_valid_in;
+      plan_test      <= playback && settings_valid;
+      if (bcn_in >= 12'(back)) begin
+        plan_bcn   <= bcn_in - 12'(back);
+        plan_orbit <= orbit_in;
+      end else begin
+        plan_bcn   <= bcn_in + 12'(ORBIT_LENGTH) - 12'(back);
+        plan_orbit <= orbit_in - 1'b1;
+      end
+
+      // Keep starts at least two cycles apart when the read delay changes
+      if (start_due && spacing == 2'd0)
+        spacing <= 2'd1;
+      else if (spacing != 2'd0)
+        spacing <= spacing - 1'b1;
+    end
+  end
+
+  // Find the carrier: the continuous crossing count modulo 8 selects it
+  assign plan_phase = {plan_bcn[2] ^ plan_orbit[0], plan_bcn[1:0]};
+
+  for (genvar r = 0; r < 8; r++) begin : g_claim
+    assign claims[r] = plan_test ? plan_phase == 3'(r)
+                                 : entry_valid[r] && locked[r] && phase_of[r] == plan_phase;
+  end
+
+  assign claim_single = claims != 8'd0 && (claims & (claims - 1'b1)) == 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_start  <= 1'b0;
+      desc_bcn    <= '0;
+      desc_orbit  <= '0;
+      desc_test   <= 1'b0;
+      desc_accept <= 1'b0;
+      desc_claims <= '0;
+      conflict    <= '0;
+    end else begin
+      desc_start  <= plan_start;
+      desc_bcn    <= plan_bcn;
+      desc_orbit  <= plan_orbit;
+      desc_test   <= plan_test;
+      desc_accept <= claim_single && (plan_bcn_valid || plan_test);
+      desc_claims <= claim_single ? claims : 8'd0;
+      if (clear_monitor)
+        conflict <= '0;
+      else if (plan_start && !claim_single)
+        conflict <= conflict | claims;
+    end
+  end
+
+  // Start the carrier's reader unless it is still reading
+  for (genvar r = 0; r < 8; r++) begin : g_free
+    assign reader_free[r]  = !reader_active[r] || reader_word[r] == 4'd15;
+    assign reader_start[r] = desc_start && desc_claims[r] && reader_free[r];
+  end
+
+  // Event line, one entry per cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int i = 0; i < LINE_DEPTH; i++)
+        line[i] <= '0;
+    end else begin
+      line[0].valid   <= desc_start;
+      line[0].carrier <= reader_start;
+      line[0].accept  <= desc_accept && reader_start != 8'd0;
+      line[0].test    <= desc_test;
+      line[0].bcn     <= desc_bcn;
+      for (int i = 1; i < LINE_DEPTH; i++)
+        line[i] <= line[i-1];
+    end
+  end
+
+  // One reader per receiver: 16 words back to back, then the tag
+  for (genvar r = 0; r < 8; r++) begin : g_reader
+    logic [31:0] buffer_word;
+    logic [31:0] played_word;
+    logic [14:0] tag_word;
+    logic [4:0]  margin_now;
+    logic [4:0]  margin_seen;
+    logic        margin_due;
+
+    assign buffer_word = word_rd_data[32*r +: 32];
+    assign played_word = playback_rd_data[32*r +: 32];
+    assign tag_word    = tag_rd_data[15*r +: 15];
+
+    assign word_rd_addr[5*r +: 5]      = {reader_slot[r], reader_word[r]};
+    assign playback_rd_addr[11*r +: 11] = {reader_frame[r], reader_word[r]};
+    assign tag_rd_addr[r]              = tag_address[r];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        reader_active[r] <= 1'b0;
+        reader_word[r]   <= '0;
+        reader_slot[r]   <= 1'b0;
+        reader_test[r]   <= 1'b0;
+        reader_frame[r]  <= '0;
+        reader_bcn[r]    <= '0;
+        reader_orbit[r]  <= '0;
+        data_valid[r]    <= 1'b0;
+        carry_valid[r]   <= 1'b0;
+        tag_due[r]       <= 1'b0;
+        final_due[r]     <= 1'b0;
+        tag_address[r]   <= 1'b0;
+      end else begin
+        // Address the words of the current frame
+        if (reader_start[r]) begin
+          reader_active[r] <= 1'b1;
+          reader_word[r]   <= '0;
+          reader_slot[r]   <= slot_of(desc_bcn[3:0], desc_orbit - offset_of[r]);
+          reader_test[r]   <= desc_test;
+          reader_frame[r]  <= desc_bcn[9:3];
+          reader_bcn[r]    <= desc_bcn;
+          reader_orbit[r]  <= desc_orbit - offset_of[r];
+        end else if (reader_active[r]) begin
+          reader_word[r] <= reader_word[r] + 1'b1;
+          if (reader_word[r] == 4'd15)
+            reader_active[r] <= 1'b0;
+        end
+
+        // Read the tag one cycle after the last word
+        if (reader_active[r] && reader_word[r] == 4'd15 && !reader_test[r]) begin
+          tag_address[r] <= reader_slot[r];
+          tag_bcn[r]     <= reader_bcn[r];
+          tag_orbit[r]   <= reader_orbit[r];
+        end else if (!entry_valid[r]) begin
+          tag_address[r] <= 1'b0;
+        end
+
+        // Follow the RAM latency, then the transport register
+        data_valid[r]  <= reader_active[r];
+        data_word[r]   <= reader_word[r];
+        data_test[r]   <= reader_test[r];
+        data_bcn[r]    <= reader_bcn[r];
+        data_slot[r]   <= reader_slot[r];
+        carry_valid[r] <= data_valid[r];
+        carry_word[r]  <= data_word[r];
+        carry_test[r]  <= data_test[r];
+        carry_bcn[r]   <= data_bcn[r];
+        carry_slot[r]  <= data_slot[r];
+        carry_data[r]  <= data_test[r] ? played_word : buffer_word;
+        tag_due[r]     <= data_valid[r] && data_word[r] == 4'd15 && !data_test[r];
+
+        // Check the CRC and the BCN on the words as read
+        final_due[r] <= 1'b0;
+        if (carry_valid[r]) begin
+          if (carry_word[r] == 4'd0) begin
+            crc[r]    <= frame_crc_word(FRAME_CRC_PRESET, carry_data[r], 32);
+            bcn_ok[r] <= carry_data[r][11:0] == carry_bcn[r];
+          end else if (carry_word[r] != 4'd15) begin
+            crc[r] <= frame_crc_word(crc[r], carry_data[r], 32);
+          end else begin
+            crc_final[r]    <= frame_crc_word(crc[r], carry_data[r], 16);
+            crc_sent[r]     <= carry_data[r][31:16];
+            final_bcn_ok[r] <= bcn_ok[r];
+            final_due[r]    <= 1'b1;
+          end
+        end
+        if (final_due[r])
+          check_ok[r] <= crc_final[r] == crc_sent[r] && final_bcn_ok[r];
+
+        // Compare the tag with the crossing and orbit expected
+        if (tag_due[r])
+          tag_match[r] <= tag_word[11:0] == tag_bcn[r] && tag_word[13:12] == tag_orbit[r]
+                          && tag_word[14];
+      end
+    end
+
+    // Phase margin: node cycles from the write of word 15 to its read. The written
+    // address counts through both slots, so the figure is unique up to 31 cycles.
+    assign margin_now = from_gray(written_gray[5*r +: 5]) - {carry_slot[r], 4'd15};
+
+    always_ff @(posedge clk) begin
+      margin_seen <= margin_now;
+      margin_due  <= carry_valid[r] && carry_word[r] == 4'd15 && !carry_test[r];
+      if (rst || clear_monitor)
+        margin_of[r] <= 5'd31;
+      else if (margin_due && margin_seen < margin_of[r])
+        margin_of[r] <= margin_seen;
+    end
+
+    // Learn the carried phase and orbit offset from two equal reads of a tag
+    always_ff @(posedge clk) begin
+      if (rst || forget_all || !locked[r]) begin
+        entry_valid[r]  <= 1'b0;
+        phase_of[r]     <= '0;
+        offset_of[r]    <= '0;
+        learn_count[r]  <= '0;
+        learn_first[r]  <= '0;
+      end else if (!entry_valid[r] && bcn_valid_in) begin
+        learn_count[r] <= learn_count[r] + 1'b1;
+        if (learn_count[r] == 3'd2)
+          learn_first[r] <= tag_word;
+        if (learn_count[r] == 3'd6 && tag_word == learn_first[r]) begin
+          entry_valid[r] <= 1'b1;
+          if (learn_first[r][11:0] <= bcn_in) begin
+            phase_of[r]  <= {learn_first[r][2] ^ orbit_in[0], learn_first[r][1:0]};
+            offset_of[r] <= orbit_in - learn_first[r][13:12];
+          end else begin
+            phase_of[r]  <= {learn_first[r][2] ^ ~orbit_in[0], learn_first[r][1:0]};
+            offset_of[r] <= orbit_in - 1'b1 - learn_first[r][13:12];
+          end
+        end
+      end
+    end
+
+    assign entry_phase[3*r +: 3]  = phase_of[r];
+    assign entry_offset[2*r +: 2] = offset_of[r];
+    assign margin_min[5*r +: 5]   = margin_of[r];
+  end
+
+  // Word crossbar, one per pipeline stage
+  for (genvar k = 0; k < 8; k++) begin : g_cross
+    logic [7:0] select;
+    assign select = line[2*k+2].valid ? line[2*k+2].carrier : line[2*k+3].carrier;
+    always_comb begin
+      cross_word[k] = '0;
+      for (int r = 0; r < 8; r++)
+        cross_word[k] = cross_word[k] | (carry_data[r] & {32{select[r]}});
+    end
+  end
+
+  // Assemble the frames: stage k holds words 0 to 2k of its event
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      if (line[2*k+2].valid)
+        stage_word[k][2*k] <= cross_word[k];
+    end
+    for (int k = 0; k < 7; k++) begin
+      if (line[2*k+3].valid) begin
+        for (int w = 0; w <= 2*k; w++)
+          stage_word[k+1][w] <= stage_word[k][w];
+        stage_word[k+1][2*k+1] <= cross_word[k];
+      end
+    end
+    if (line[17].valid)
+      frame_full <= {cross_word[7], stage_word[7][14], stage_word[7][13], stage_word[7][12],
+                     stage_word[7][11], stage_word[7][10], stage_word[7][9], stage_word[7][8],
+                     stage_word[7][7], stage_word[7][6], stage_word[7][5], stage_word[7][4],
+                     stage_word[7][3], stage_word[7][2], stage_word[7][1], stage_word[7][0]};
+    if (line[19].valid)
+      frame_out <= frame_full;
+  end
+
+  // Event stream
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_verdict_valid <= 1'b0;
+      ev_good          <= 1'b0;
+    end else begin
+      ev_verdict_valid <= line[19].valid;
+      ev_good          <= line[19].valid && line[19].accept
+                          && (line[19].carrier & check_ok & (tag_match | {8{line[19].test}})) != 8'd0;
+    end
+  end
+
+  assign ev_jets_valid = line[14].valid;
+  assign ev_bcn        = line[14].bcn;
+  assign ev_test       = line[14].test;
+  assign ev_jets       = {stage_word[6][11][7:0], stage_word[6][10], stage_word[6][9],
+                          stage_word[6][8], stage_word[6][7], stage_word[6][6], stage_word[6][5],
+                          stage_word[6][4], stage_word[6][3], stage_word[6][2], stage_word[6][1],
+                          stage_word[6][0][31:12]};
+  assign ev_sums_valid = line[16].valid;
+  assign ev_towers     = {stage_word[7][13][25:0], stage_word[7][12], stage_word[7][11][31:8]};
+  assign ev_frame      = frame_out;
+  assign ev_forward    = frame_out[493:442];
+
+endmodule

@@ -1,0 +1,301 @@
+// Node frame receiver
+
+module node_receiver
+  import merger_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        enable,
+  input  logic [15:0] rise_bits,
+  input  logic [15:0] fall_bits,
+  input  logic [3:0]  lock_frames,
+  input  logic [3:0]  unlock_failures,
+  input  logic        clear_counters,
+
+  // Spy write side
+  input  logic        spy_arm,
+  input  logic [1:0]  spy_mode,
+  input  logic [10:0] spy_post,
+  output logic        spy_write,
+  output logic [10:0] spy_address,
+  output logic [31:0] spy_word,
+  output logic [1:0]  spy_state,
+  output logic [1:0]  spy_arm_count,
+  output logic [10:0] spy_trigger_address,
+
+  // Alignment buffer read side, core clock
+  input  logic        rd_clk,
+  input  logic [4:0]  word_rd_addr,
+  output logic [31:0] word_rd_data,
+  input  logic        tag_rd_addr,
+  output logic [14:0] tag_rd_data,
+
+  output logic        locked,
+  output logic [1:0]  state_code,
+  output logic [4:0]  offset,
+  output logic [4:0]  written_gray,
+  output logic [31:0] frame_count,
+  output logic [31:0] crc_error_count,
+  output logic [31:0] bcn_error_count,
+  output logic [31:0] lock_count,
+  output logic [31:0] lock_loss_count
+);
+
+  typedef enum logic [1:0] {HUNT = 2'd0, CONFIRM = 2'd1, LOCKED = 2'd2} state_t;
+  typedef enum logic [1:0] {SPY_IDLE = 2'd0, SPY_ARMED = 2'd1, SPY_POST = 2'd2, SPY_DONE = 2'd3} spy_t;
+
+  state_t      state;
+  logic [31:0] word;
+  logic [15:0] fall_last;
+  logic        odd;
+  logic [3:0]  attempts;
+  logic [3:0]  position;
+  logic [15:0] crc;
+  logic        crc_good;
+  logic        lock_reached;
+  logic        unlock_reached;
+  logic        frame_end;
+  logic [11:0] bcn_seen;
+  logic        bcn_match;
+  logic [11:0] prediction;
+  logic [1:0]  orbit;
+  logic [11:0] step_locked;
+  logic        wrap_locked;
+  logic [11:0] step_hunt;
+  logic        wrap_hunt;
+  logic [3:0]  good_count;
+  logic [3:0]  bad_count;
+  logic        write_slot;
+  logic        writing;
+
+  logic        crc_ok;
+  logic        frame_pass;
+  state_t      next_state;
+  logic [11:0] next_prediction;
+  logic [1:0]  next_orbit;
+  logic        next_slot;
+  logic        checked;
+  logic        word_write;
+  logic        tag_write;
+  logic [4:0]  word_wr_addr;
+  logic [14:0] tag_word;
+  logic [3:0]  lock_limit;
+  logic [3:0]  unlock_limit;
+  logic        slip;
+
+  spy_t        spy;
+  logic [10:0] spy_remaining;
+  logic        spy_trigger;
+
+  // Bit 3 of (BCN + 12 x orbit) modulo 16
+  function automatic logic slot_of(input logic [3:0] bcn_low, input logic [1:0] orbit_count);
+    return 1'((bcn_low + {orbit_count[0], 3'b000} + {orbit_count, 2'b00}) >> 3);
+  endfunction
+
+  // Form words at the current half-word offset
+  always_ff @(posedge clk)
+    fall_last <= fall_bits;
+
+  assign word = odd ? {rise_bits, fall_last} : {fall_bits, rise_bits};
+
+  // Frame verdict, one cycle after the last word
+  assign crc_ok     = crc_good;
+  assign frame_pass = crc_ok && (state == HUNT || bcn_match);
+  assign checked    = frame_end && state != HUNT;
+
+  // Lock a frame count of at least 3 so that both slots are written before the lock
+  assign lock_limit   = lock_frames < 4'd3 ? 4'd3 : lock_frames;
+  assign unlock_limit = unlock_failures == 4'd0 ? 4'd1 : unlock_failures;
+
+  always_comb begin
+    next_state      = state;
+    next_prediction = step_locked;
+    next_orbit      = orbit + {1'b0, wrap_locked};
+    if (state == HUNT) begin
+      next_prediction = step_hunt;
+      next_orbit      = orbit + {1'b0, wrap_hunt};
+    end
+    case (state)
+      HUNT:    if (frame_pass) next_state = CONFIRM;
+      CONFIRM: if (!frame_pass) next_state = HUNT;
+               else if (lock_reached) next_state = LOCKED;
+      LOCKED:  if (!frame_pass && unlock_reached) next_state = HUNT;
+      default: next_state = HUNT;
+    endcase
+  end
+
+  assign next_slot = slot_of(next_prediction[3:0], next_orbit);
+  assign slip      = frame_end && state == HUNT && !frame_pass;
+
+  // Compare the counts ahead of the verdict cycle, which is the critical one
+  always_ff @(posedge clk) begin
+    lock_reached   <= good_count + 1'b1 >= lock_limit;
+    unlock_reached <= bad_count + 1'b1 >= unlock_limit;
+  end
+
+  // Framing, hunting and lock
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      state       <= HUNT;
+      odd         <= 1'b0;
+      attempts    <= '0;
+      position    <= '0;
+      crc         <= FRAME_CRC_PRESET;
+      crc_good    <= 1'b0;
+      frame_end   <= 1'b0;
+      bcn_seen    <= '0;
+      bcn_match   <= 1'b0;
+      prediction  <= '0;
+      orbit       <= '0;
+      step_locked <= '0;
+      wrap_locked <= 1'b0;
+      step_hunt   <= '0;
+      wrap_hunt   <= 1'b0;
+      good_count  <= '0;
+      bad_count   <= '0;
+      write_slot  <= 1'b0;
+      writing     <= 1'b0;
+    end else begin
+      // Accumulate the CRC word by word
+      if (position == 4'd0) begin
+        crc       <= frame_crc_word(FRAME_CRC_PRESET, word, 32);
+        bcn_seen  <= word[11:0];
+        bcn_match <= word[11:0] == (frame_end ? next_prediction : prediction);
+      end else if (position != 4'd15) begin
+        crc <= frame_crc_word(crc, word, 32);
+      end
+      if (position == 4'd15)
+        crc_good <= frame_crc_word(crc, word, 16) == word[31:16];
+      frame_end <= position == 4'd15;
+
+      // Precompute both predictions for the next frame
+      if (position == 4'd2) begin
+        step_locked <= bcn_add(prediction, 8);
+        wrap_locked <= 13'(prediction) + 13'd8 >= 13'(ORBIT_LENGTH);
+        step_hunt   <= bcn_add(bcn_seen, 8);
+        wrap_hunt   <= 13'(bcn_seen) + 13'd8 >= 13'(ORBIT_LENGTH);
+      end
+
+      // Step the offset after a failed hunt: 16 even offsets, then 16 odd ones
+      if (slip) begin
+        attempts <= attempts + 1'b1;
+        if (attempts == 4'd15)
+          odd <= ~odd;
+      end else begin
+        position <= position + 1'b1;
+      end
+
+      if (frame_end) begin
+        state      <= next_state;
+        prediction <= next_prediction;
+        orbit      <= next_orbit;
+        write_slot <= next_slot;
+        writing    <= next_state != HUNT;
+        if (state == HUNT)
+          good_count <= 4'd1;
+        else if (frame_pass)
+          good_count <= good_count + 1'b1;
+        if (state != LOCKED || frame_pass)
+          bad_count <= '0;
+        else
+          bad_count <= bad_count + 1'b1;
+      end
+    end
+  end
+
+  assign locked     = state == LOCKED;
+  assign state_code = state;
+  assign offset     = {odd, attempts};
+
+  // Buffer writes. Word 0 of a frame is written in the verdict cycle of the frame before,
+  // so its enable and slot come straight from the next state.
+  assign word_write   = enable && (frame_end ? next_state != HUNT : writing);
+  assign word_wr_addr = {frame_end ? next_slot : write_slot, position};
+  assign tag_write    = enable && frame_end && writing;
+  assign tag_word     = {state == LOCKED && frame_pass, orbit, prediction};
+
+  ram_sdp #(.WIDTH(32), .DEPTH_LOG2(5)) u_words (
+    .wr_clk(clk), .wr_en(word_write), .wr_addr(word_wr_addr), .wr_data(word),
+    .rd_clk(rd_clk), .rd_en(1'b1), .rd_addr(word_rd_addr), .rd_data(word_rd_data)
+  );
+
+  ram_sdp #(.WIDTH(15), .DEPTH_LOG2(1)) u_tags (
+    .wr_clk(clk), .wr_en(tag_write), .wr_addr(write_slot), .wr_data(tag_word),
+    .rd_clk(rd_clk), .rd_en(1'b1), .rd_addr(tag_rd_addr), .rd_data(tag_rd_data)
+  );
+
+  // Publish the written address in Gray code for the phase monitor
+  always_ff @(posedge clk)
+    written_gray <= word_wr_addr ^ (word_wr_addr >> 1);
+
+  // Counters
+  always_ff @(posedge clk) begin
+    if (rst || clear_counters) begin
+      frame_count     <= '0;
+      crc_error_count <= '0;
+      bcn_error_count <= '0;
+      lock_count      <= '0;
+      lock_loss_count <= '0;
+    end else if (enable && frame_end) begin
+      if (state != HUNT)
+        frame_count <= frame_count + 1'b1;
+      if (state != HUNT && !crc_ok)
+        crc_error_count <= crc_error_count + 1'b1;
+      if (state != HUNT && crc_ok && !bcn_match)
+        bcn_error_count <= bcn_error_count + 1'b1;
+      if (state == CONFIRM && next_state == LOCKED)
+        lock_count <= lock_count + 1'b1;
+      if (state == LOCKED && next_state == HUNT)
+        lock_loss_count <= lock_loss_count + 1'b1;
+    end
+  end
+
+  // Spy: ring capture while armed, then a fixed count after the trigger
+  always_comb begin
+    case (spy_mode)
+      2'd0:    spy_trigger = 1'b1;
+      2'd1:    spy_trigger = checked && !frame_pass;
+      2'd2:    spy_trigger = frame_end && state == LOCKED && next_state == HUNT;
+      default: spy_trigger = frame_end && state == CONFIRM && next_state == LOCKED;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spy                 <= SPY_IDLE;
+      spy_address         <= '0;
+      spy_remaining       <= '0;
+      spy_arm_count       <= '0;
+      spy_trigger_address <= '0;
+    end else begin
+      if (spy_write)
+        spy_address <= spy_address + 1'b1;
+      case (spy)
+        SPY_ARMED: if (spy_trigger) begin
+          if (spy_post == 11'd0)
+            spy <= SPY_DONE;
+          else
+            spy <= SPY_POST;
+          spy_remaining       <= spy_post;
+          spy_trigger_address <= spy_address;
+        end
+        SPY_POST: begin
+          spy_remaining <= spy_remaining - 1'b1;
+          if (spy_remaining == 11'd1)
+            spy <= SPY_DONE;
+        end
+        default: ;
+      endcase
+      if (spy_arm) begin
+        spy           <= SPY_ARMED;
+        spy_address   <= '0;
+        spy_arm_count <= spy_arm_count + 1'b1;
+      end
+    end
+  end
+
+  assign spy_write = spy == SPY_ARMED || spy == SPY_POST;
+  assign spy_word  = word;
+  assign spy_state = spy;
+
+endmodule

@@ -1,0 +1,435 @@
+// Input subsystem unit testbench
+
+`timescale 1ns / 1ps
+
+module input_tb;
+
+  import merger_pkg::*;
+  import node_frames_pkg::*;
+
+  localparam longint FIRST_CROSSING = 3168;
+  localparam real    LAG = 100.0;
+  localparam int     PHASE_A = 2;
+  localparam int     PHASE_B = 5;
+  localparam real    SKEW_A = 3.3;
+  localparam real    SKEW_B = 9.1;
+
+  logic          clk_core = 1'b0;
+  logic          clk_eth = 1'b0;
+  logic          rst_core = 1'b1;
+  logic          rst_eth = 1'b1;
+  logic [7:0]    node_arst = 8'hFF;
+  logic [7:0]    node_clk;
+  logic [127:0]  node_line;
+
+  logic          core_phase = 1'b1;
+  logic [11:0]   core_bcn = '0;
+  logic [15:0]   core_orbit = '0;
+  logic          core_bcn_valid = 1'b0;
+  logic          core_bcr = 1'b0;
+
+  logic          ev_jets_valid;
+  logic [347:0]  ev_jets;
+  logic [11:0]   ev_bcn;
+  logic          ev_test;
+  logic          ev_sums_valid;
+  logic [81:0]   ev_towers;
+  logic [51:0]   ev_forward;
+  logic          ev_verdict_valid;
+  logic          ev_good;
+  logic [511:0]  ev_frame;
+
+  logic          reg_req = 1'b0;
+  logic          reg_write = 1'b0;
+  logic [15:0]   reg_addr = '0;
+  logic [31:0]   reg_wdata = '0;
+  logic          reg_ack;
+  logic          reg_error;
+  logic [31:0]   reg_rdata;
+
+  logic          run_a = 1'b1;
+  logic          run_b = 1'b1;
+  int            shift_a = 0;
+  int            shift_b = 1;
+  longint        corrupt_a = -1;
+
+  longint        crossing = FIRST_CROSSING - 1;
+  longint        cycle = 0;
+  longint        start_cycle [longint];
+  int            read_delay = 30;
+  logic          bcr_enable = 1'b0;
+
+  int            passed = 0;
+  int            failed = 0;
+
+  always #6.25 clk_core = ~clk_core;
+  always #4.0  clk_eth = ~clk_eth;
+
+  input_subsystem dut (.*);
+
+  // Two nodes; the other six stay without a clock and in reset
+  node_model #(.FIRST(FIRST_CROSSING + 8 + PHASE_A),
+               .START(6.25 + 25.0 * (8 + PHASE_A) + LAG + SKEW_A)) u_node_a (
+    .run(run_a), .shift(shift_a), .corrupt_crossing(corrupt_a),
+    .clk(node_clk[0]), .line(node_line[15:0])
+  );
+
+  node_model #(.FIRST(FIRST_CROSSING + 8 + PHASE_B),
+               .START(6.25 + 25.0 * (8 + PHASE_B) + LAG + SKEW_B)) u_node_b (
+    .run(run_b), .shift(shift_b), .corrupt_crossing(-1),
+    .clk(node_clk[1]), .line(node_line[31:16])
+  );
+
+  assign node_clk[7:2]    = '0;
+  assign node_line[127:32] = '0;
+
+  // Core timing: BCN and orbit from the continuous crossing count. The core orbit
+  // starts at 5 so that the learned orbit offsets are not zero.
+  always @(posedge clk_core) begin
+    cycle <= cycle + 1;
+    core_phase <= ~core_phase;
+    core_bcr   <= 1'b0;
+    if (core_phase) begin
+      crossing   <= crossing + 1;
+      core_bcn   <= 12'((crossing + 1) % ORBIT_LENGTH);
+      core_orbit <= 16'((crossing + 1) / ORBIT_LENGTH + 5);
+      start_cycle[crossing + 1] = cycle + 1;
+      if ((crossing + 1) % ORBIT_LENGTH == 0 && bcr_enable) begin
+        core_bcr       <= 1'b1;
+        core_bcn_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Results
+  task automatic check(input string name, input bit ok, input string detail = "");
+    if (ok) begin
+      passed++;
+      $display("[%0t] PASS %s %s", $realtime, name, detail);
+    end else begin
+      failed++;
+      $display("[%0t] FAIL %s %s", $realtime, name, detail);
+    end
+  endtask
+
+  // Register access on the Ethernet clock
+  task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                        output logic [31:0] result, output bit error);
+    int waited;
+    @(posedge clk_eth);
+    reg_req   <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    @(posedge clk_eth);
+    reg_req <= 1'b0;
+    waited = 0;
+    while (!reg_ack && waited < 1000) begin
+      @(posedge clk_eth);
+      waited++;
+    end
+    if (!reg_ack) begin
+      check("register answer", 1'b0, $sformatf("no ack for address %h", address));
+      error  = 1'b1;
+      result = '0;
+    end else begin
+      error  = reg_error;
+      result = reg_rdata;
+    end
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] result;
+    bit error;
+    access(1'b1, address, data, result, error);
+    if (error)
+      check("register write", 1'b0, $sformatf("error at %h", address));
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] result);
+    bit error;
+    access(1'b0, address, 32'd0, result, error);
+    if (error)
+      check("register read", 1'b0, $sformatf("error at %h", address));
+  endtask
+
+  // Event scoreboard
+  typedef struct {
+    longint crossing;
+    longint jets_cycle;
+    bit     carried;
+  } pending_t;
+
+  pending_t pending [$];
+  bit       steady = 1'b0;
+  longint   skip_crossing = -1;
+  int       timing_errors = 0;
+  int       content_errors = 0;
+  int       good_events = 0;
+  int       flagged_events = 0;
+  int       missed_events = 0;
+  int       corrupt_flagged = 0;
+  longint   last_event = -1;
+  realtime  latency_ns = 0.0;
+
+  function automatic longint crossing_of(input logic [11:0] bcn);
+    longint now;
+    now = crossing;
+    return now - ((now % ORBIT_LENGTH - longint'(bcn) + ORBIT_LENGTH) % ORBIT_LENGTH);
+  endfunction
+
+  function automatic bit carried(input longint c);
+    return c % 8 == PHASE_A || c % 8 == PHASE_B;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (ev_jets_valid) begin
+      pending_t item;
+      logic [511:0] frame;
+      item.crossing   = crossing_of(ev_bcn);
+      item.jets_cycle = cycle;
+      item.carried    = carried(item.crossing);
+      frame = frame_of(item.crossing);
+      if (start_cycle.exists(item.crossing)) begin
+        if (cycle - start_cycle[item.crossing] != longint'(read_delay + 14)) begin
+          if (timing_errors < 3 && steady)
+            $display("  jets of crossing %0d came %0d cycles after it", item.crossing, cycle - start_cycle[item.crossing]);
+          timing_errors++;
+        end
+      end
+      if (last_event >= 0 && item.crossing != last_event + 1)
+        timing_errors++;
+      last_event = item.crossing;
+      if (steady && item.carried && item.crossing != skip_crossing && ev_jets != frame[359:12]) begin
+        if (content_errors < 3 && steady)
+          $display("  jets of crossing %0d: %h, expected %h", item.crossing, ev_jets[31:0], frame[43:12]);
+        content_errors++;
+      end
+      pending.push_back(item);
+    end
+
+    if (ev_sums_valid) begin
+      int found;
+      found = -1;
+      foreach (pending[i])
+        if (cycle - pending[i].jets_cycle == 2)
+          found = i;
+      if (found < 0) begin
+        timing_errors++;
+      end else if (steady && pending[found].carried && pending[found].crossing != skip_crossing) begin
+        logic [511:0] frame;
+        frame = frame_of(pending[found].crossing);
+        if (ev_towers != frame[441:360])
+          content_errors++;
+      end
+    end
+
+    if (ev_verdict_valid) begin
+      if (pending.size() == 0) begin
+        timing_errors++;
+      end else begin
+        pending_t item;
+        logic [511:0] frame;
+        item  = pending.pop_front();
+        frame = frame_of(item.crossing);
+        if (cycle - item.jets_cycle != 6)
+          timing_errors++;
+        if (ev_good) begin
+          good_events++;
+          if (!item.carried || ev_frame != frame)
+            content_errors++;
+        end else begin
+          flagged_events++;
+          if (item.crossing == corrupt_a)
+            corrupt_flagged++;
+          else if (steady && item.carried)
+            missed_events++;
+          if (!item.carried && ev_frame != '0)
+            content_errors++;
+        end
+      end
+    end
+  end
+
+  // Latency: from the capture edge of the last half-word of node A to J+4
+  always @(posedge clk_core) begin
+    if (ev_jets_valid && crossing_of(ev_bcn) % 8 == PHASE_A && latency_ns == 0.0 && steady) begin
+      realtime last_capture;
+      last_capture = 6.25 + 25.0 * real'(crossing_of(ev_bcn) - FIRST_CROSSING) + LAG + SKEW_A
+                     + 6.25 * real'(shift_a) + 200.0 - 3.125;
+      latency_ns = $realtime + 3 * 12.5 - last_capture;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic clear_scores();
+    timing_errors   = 0;
+    content_errors  = 0;
+    good_events     = 0;
+    flagged_events  = 0;
+    missed_events   = 0;
+    corrupt_flagged = 0;
+  endtask
+
+  // Poll a node until it reports lock
+  task automatic wait_lock(input int node, input int limit_us, output bit locked, output realtime when);
+    logic [31:0] status;
+    locked = 1'b0;
+    for (int i = 0; i < limit_us * 2 && !locked; i++) begin
+      #500;
+      read_register(16'((8 + node) << 12 | 1), status);
+      locked = status[2];
+    end
+    when = $realtime;
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    bit          error;
+    bit          locked_a;
+    bit          locked_b;
+    realtime     when;
+    int          margin_a;
+    int          margin_b;
+    int          margin_low;
+
+    $display("input_tb: reset");
+    node_arst[1:0] = 2'b11;
+    #100;
+    rst_eth = 1'b0;
+    #100;
+    rst_core = 1'b0;
+    #50;
+    node_arst[1:0] = 2'b00;
+
+    // Access to a node held in reset and to a missing unit
+    access(1'b0, 16'hA001, 32'd0, value, error);
+    check("reg_error for node 2 in reset", error);
+    access(1'b0, 16'h5000, 32'd0, value, error);
+    check("reg_error for unit 5", error);
+
+    $display("input_tb: set the read delay to %0d", read_delay);
+    #500;
+    write_register(16'h4000, 32'(read_delay));
+    read_register(16'h4000, value);
+    check("read delay register", value[7:0] == 8'(read_delay), $sformatf("read %0d", value[7:0]));
+
+    $display("input_tb: hunting");
+    wait_lock(0, 40, locked_a, when);
+    check("node 0 locks (even offset)", locked_a, $sformatf("at %0t", when));
+    wait_lock(1, 40, locked_b, when);
+    check("node 1 locks (odd offset)", locked_b, $sformatf("at %0t", when));
+    read_register(16'h9001, value);
+    check("node 1 found half-word offset 1", value[8] == 1'b1, $sformatf("offset field %0d", value[8:4]));
+
+    // Entries are learned only after the first bunch-counter reset
+    read_register(16'h4001, value);
+    check("no carrier learned before the bunch-counter reset", value == 32'd0,
+          $sformatf("entries %h", value));
+    bcr_enable = 1'b1;
+    wait (core_bcn_valid);
+    wait_cycles(200);
+    read_register(16'h4001, value);
+    // The core's continuous count is 5 orbits ahead, which adds 4 to every phase
+    check("carriers learned", value == {24'd0, 1'b1, 3'((PHASE_B + 4) % 8), 1'b1, 3'((PHASE_A + 4) % 8)},
+          $sformatf("entries %h", value));
+
+    // Phase margin and the read-delay rule
+    write_register(16'h4006, 32'd1);
+    wait_cycles(400);
+    read_register(16'h4004, value);
+    margin_a = int'(value[4:0]);
+    margin_b = int'(value[12:8]);
+    margin_low = margin_a < margin_b ? margin_a : margin_b;
+    $display("input_tb: margins at read delay %0d: node 0 %0d, node 1 %0d", read_delay, margin_a, margin_b);
+    read_delay = read_delay - (margin_low - 1);
+    $display("input_tb: read delay set to %0d", read_delay);
+    write_register(16'h4000, 32'(read_delay));
+    wait_cycles(100);
+    write_register(16'h4006, 32'd1);
+    wait_cycles(400);
+    read_register(16'h4004, value);
+    margin_low = int'(value[4:0]) < int'(value[12:8]) ? int'(value[4:0]) : int'(value[12:8]);
+    check("minimum margin is one node period after the rule", margin_low == 1,
+          $sformatf("node 0 %0d, node 1 %0d", value[4:0], value[12:8]));
+
+    // Steady run across an orbit wrap
+    $display("input_tb: steady run");
+    wait_cycles(40);
+    clear_scores();
+    last_event = -1;
+    steady = 1'b1;
+    wait_cycles(2 * 600);
+    check("event timing (J, J+2, J+6, one event per crossing)", timing_errors == 0,
+          $sformatf("%0d errors", timing_errors));
+    check("event content", content_errors == 0, $sformatf("%0d errors", content_errors));
+    check("carried crossings good", missed_events == 0 && good_events > 100,
+          $sformatf("%0d good, %0d missed", good_events, missed_events));
+    check("other crossings flagged", flagged_events > 400, $sformatf("%0d flagged", flagged_events));
+    $display("input_tb: latency from the last capture edge to J+4: %0.2f ns (%0.2f core cycles)",
+             latency_ns, latency_ns / 12.5);
+    check("latency within the 7-cycle allocation", latency_ns > 0.0 && latency_ns < 87.5,
+          $sformatf("%0.2f ns", latency_ns));
+
+    // One corrupted frame
+    $display("input_tb: corrupted frame");
+    clear_scores();
+    corrupt_a = crossing + 40 - (crossing + 40) % 8 + PHASE_A;
+    skip_crossing = corrupt_a;
+    wait_cycles(2 * 100);
+    check("corrupted frame flagged alone", corrupt_flagged == 1 && missed_events == 0,
+          $sformatf("%0d flagged, %0d others missed", corrupt_flagged, missed_events));
+    read_register(16'h8003, value);
+    check("CRC error counted", value == 32'd1, $sformatf("count %0d", value));
+    read_register(16'h8001, value);
+    check("one bad frame keeps the lock", value[2]);
+
+    // Restart node 0 three half-words later without stopping its clock
+    $display("input_tb: node 0 restarts 3 half-words later");
+    steady = 1'b0;
+    shift_a = 3;
+    wait_cycles(16 * 6);
+    read_register(16'h8001, value);
+    check("lock dropped after 4 failed frames", value[2] == 1'b0, $sformatf("status %h", value));
+    wait_lock(0, 20, locked_a, when);
+    check("node 0 locks again", locked_a, $sformatf("at %0t", when));
+    read_register(16'h8006, value);
+    check("one lock loss counted", value == 32'd1, $sformatf("count %0d", value));
+    wait_cycles(300);
+    clear_scores();
+    last_event = -1;
+    steady = 1'b1;
+    wait_cycles(2 * 200);
+    check("good again after relock", missed_events == 0 && content_errors == 0 && good_events > 40,
+          $sformatf("%0d good, %0d missed, %0d content errors", good_events, missed_events,
+                    content_errors));
+
+    // Node 1 clock stopped
+    $display("input_tb: node 1 clock stopped");
+    steady = 1'b0;
+    run_b = 1'b0;
+    node_arst[1] = 1'b1;
+    wait_cycles(100);
+    access(1'b0, 16'h9001, 32'd0, value, error);
+    check("reg_error while node 1 is in reset", error);
+    clear_scores();
+    wait_cycles(2 * 100);
+    check("node 0 unaffected by node 1 loss", content_errors == 0 && good_events >= 10,
+          $sformatf("%0d good", good_events));
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish(0);
+  end
+
+  // Watchdog
+  initial begin
+    #200us;
+    check("watchdog", 1'b0, "time-out");
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish(0);
+  end
+
+endmodule
