@@ -1,0 +1,422 @@
+Timing, link and readout
+========================
+
+Two modules sit between the machine, the core and the host. ``timing_control`` counts crossings and orbits in the bunch clock, names the crossing of every accept, watches every clock against the Ethernet clock and generates the reset of every clock domain. ``link_readout`` sends each record to the central trigger on 16 LVDS lanes and keeps every crossing long enough to ship the accepted ones to the host. The host reaches them as register units 1 and 3.
+
+Timing unit
+-----------
+
+The accept and bunch-counter reset (BCR) pins are sampled with the rising edge of ``clk_bunch``. Bunch cycle n is the cycle that the sampling edge starts. A BCR sampled in cycle n makes cycle n+1 carry BCN = ``BCN_OFFSET``. Between BCRs the BCN counts up by one per crossing and wraps from 3563 to 0, and the 16-bit orbit counter advances after every crossing with BCN 3563. A BCR that arrives when the counter would not have reached the offset by itself is still taken and is counted in ``BCR_ERRORS``. The BCN is valid from the first BCR after the bunch domain leaves reset.
+
+An accept sampled in bunch cycle m names the crossing whose BCN was current in cycle m, less ``ACCEPT_LATENCY`` crossings (160 by default, modulo 3564). You set the two registers so that this is the crossing that the central trigger accepted. The orbit of the named crossing is one less when the subtraction wraps.
+
+The core sees the same counters one crossing later. The core cycle that starts at a bunch-clock rising edge has ``core_phase`` = 0. All core-domain timing outputs change at the start of phase 0 and hold for the crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning in the core domain
+   * - ``core_phase``
+     - 0 in the core cycle that starts at a bunch-clock rising edge
+   * - ``core_bcn[11:0]``, ``core_orbit[15:0]``
+     - BCN and orbit of bunch cycle n-1 during the crossing that starts at bunch edge n
+   * - ``core_bcn_valid``
+     - a BCR has been seen since the bunch and core resets and the phase is locked
+   * - ``core_bcr``
+     - one cycle, phase 0, in the first crossing in which ``core_bcn`` equals the offset
+   * - ``core_accept``
+     - one cycle, phase 0
+   * - ``core_accept_bcn[11:0]``, ``core_accept_orbit[1:0]``
+     - the named crossing. In the cycle of ``core_accept`` it equals ``core_bcn`` − ``ACCEPT_LATENCY`` − 1, modulo 3564
+
+Core phase and the bunch-to-core crossing
+-----------------------------------------
+
+The bunch and core clocks leave the system PLL with coincident rising edges, so every bunch-domain register changes at a core edge that starts phase 0. The core captures the bunch registers only at the end of phase 0, half a crossing after they change, and presents them at the start of the next phase 0. The capture registers have a clock enable, so the coincident edge never loads them.
+
+The phase comes from a bunch-domain tick that toggles every crossing. The core samples it at every edge. Because of the coincident edges the sampled tick changes only at the mid-crossing edge, so the cycle that follows a change is phase 1. The core flywheels the phase and locks when the prediction and the tick agree. The result is the same after every reset. The phase locks within three crossings after both domains leave reset, and ``core_phase`` may be wrong before that. ``core_bcn_valid`` is never asserted before the phase has locked.
+
+The crossing is checked in the routed timing report against these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch
+     - Capture
+     - Bound
+   * - bunch registers to the core capture registers
+     - bunch edge
+     - next core edge, 12.5 ns later
+     - data delay plus clock skew at most 10.0 ns
+   * - bunch tick to the core phase sampler
+     - bunch edge
+     - every core edge
+     - as above, and the data delay must exceed the skew between the two clock networks (same-edge hold)
+
+Clock monitors
+--------------
+
+Every clock is counted against ``clk_eth``: bunch, core, link, the eight node clocks and the Ethernet receive clock. Each watched clock runs a three-bit counter whose top bit is synchronized into the Ethernet domain, so one edge is seen for every four cycles. The window is 125,000 Ethernet cycles (1 ms), which gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Index
+     - Nominal count per window
+   * - ``clk_bunch``
+     - 0
+     - 10,000
+   * - ``clk_core``
+     - 1
+     - 20,000
+   * - ``clk_link``
+     - 2
+     - 30,000
+   * - ``clk_node[n]``
+     - 3 + n
+     - 20,000
+   * - ``clk_eth_rx``
+     - 11
+     - 31,250
+
+The frequency in kHz is four times the count. A window is in range when its count lies within the nominal count ± (nominal >> ``TOLERANCE_SHIFT``), which is ± 1.56 % with the reset value 6. A clock is present while its last window was in range and an edge has been seen within the last 64 Ethernet cycles (512 ns), so a stopped clock is marked absent at once. A clock is qualified after ``QUALIFY_WINDOWS`` full windows in range (2 by default). The window in which a lost clock returns is partial and never counts, so qualification takes between 2 and 3 ms.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. The conditions are evaluated as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted while
+   * - ``rst_eth``
+     - board reset, or the Ethernet PLL unlocked
+   * - ``rst_bunch``, ``rst_core``
+     - board reset, the system PLL unlocked, or the system not yet qualified
+   * - ``rst_link``
+     - as ``rst_core``, or ``link_aligned`` low, or the link clock not qualified
+   * - ``node_arst[n]``
+     - board reset, or from the loss of node clock n until it is qualified again. The output is asynchronous, and the node subsystem synchronizes it into its own clock.
+
+The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Effect of its reset alone
+   * - bunch
+     - BCN, orbit, the sampled pins and the bunch status clear. ``core_bcn_valid`` drops, so readout asserts busy and ships accepts with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
+   * - core
+     - The core timing outputs clear and the phase locks again. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
+   * - link
+     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected.
+   * - Ethernet
+     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` return to their reset values. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
+   * - node n
+     - Only ``node_arst[n]``. Nothing else in these units.
+
+Settings are held in the Ethernet domain. Each destination domain takes them through a ``cdc_bus`` that is reset together with both domains, and it accepts no traffic until a copy has arrived that the Ethernet side marks as valid. The bunch domain ignores both pins until then. The core side of readout refuses accepts until then, which leaves a gap in the event counter. The Ethernet side marks its copy valid at once while the destination domain is in reset. After an Ethernet reset alone it first takes the values back from the running domain, unless you have written them since, so the board keeps its settings and latency. A domain keeps the last applied values while the Ethernet domain is in reset.
+
+Recovery budget
+~~~~~~~~~~~~~~~
+
+The board must resume within 50 ms of the bunch clock returning. The node clocks come back with the bunch clock, and their qualification runs alongside the PLL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - System PLL lock, data-sheet maximum (assumed, not measured)
+     - 15 ms
+   * - Lock and clock qualification, at most three windows
+     - 3 ms
+   * - Reset release and settings copy
+     - below 10 us
+   * - Next BCR, one orbit
+     - 89.1 us
+   * - Node frame lock, 32 frames of 200 ns
+     - 6.4 us
+   * - Total
+     - 18.1 ms
+
+This leaves 31.9 ms of the 50 ms. The unit testbench measures the release after lock with a 100 us window in place of 1 ms.
+
+Output link
+-----------
+
+The core holds ``rec_data`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rec_valid`` in core phase
+     - Capture edge (end of link phase)
+     - First record bit at the ODDRX2F output
+     - Core-to-link setup window
+     - Hold margin
+   * - 0
+     - 0, 8.33 ns after the bunch edge
+     - 20.83 ns after the start of the ``rec_valid`` cycle (1.67 core cycles)
+     - 8.33 ns
+     - 16.7 ns
+   * - 1
+     - 2, at the next bunch edge
+     - 25.00 ns after the start of the ``rec_valid`` cycle (2 core cycles)
+     - 12.5 ns
+     - 12.5 ns
+
+The figures include the ODDRX2F cell model's own delay of one edge-clock period from the sampling SCLK edge to D0 at Q. They fit the board allowance of three core cycles (37.5 ns) for hand-off, serializer, output buffer and the wait for the crossing slot, with 16.7 ns or 12.5 ns left for the output buffer and pad. The first record bit leaves 20.83 ns after the bunch edge for phase 0 and 12.5 ns after the following bunch edge for phase 1. The routed core-to-link delay, skew included, must stay below 6.5 ns for phase 0 and 10.0 ns for phase 1.
+
+Busy at the central trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
+
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with a valid CRC.
+* While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
+
+``ro_busy`` is also asserted while the bunch domain is in reset or before the first BCR (``core_bcn_valid`` low), while the readout settings have not arrived, while the Ethernet domain is in reset, and while the derandomizer holds ``BUSY_THRESHOLD`` words or more.
+
+Readout
+-------
+
+Readout pipeline
+~~~~~~~~~~~~~~~~
+
+Every record is written, with its frame, into a 512-entry block RAM in the cycle of ``rec_valid``, at the address BCN[8:0]. An entry is 720 bits: the frame (bits 511:0), the record (703:512) and a tag (719:704) holding a written-while-valid bit, BCN[11:9] and the orbit bits 11:0 of the crossing. The orbit of a record is ``core_orbit``, or one less when ``rec_bcn`` is above ``core_bcn``. The RAM takes 20 DP16KD.
+
+Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN comes round to its address again. With the default latency an accept reaches the readout 162 crossings after its crossing, and it is read after its descriptor has waited in the queue. With the trigger rules below at most 8 accepts wait and each copy takes 15 crossings, so the wait is at most 120 crossings and the read comes by crossing 282. This leaves 210 crossings of margin. If the entry has been overwritten all the same, its tag no longer matches and the datagram is shipped with the no-data flag.
+
+Accepts and no-data
+~~~~~~~~~~~~~~~~~~~
+
+Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when the crossing came before the first record written since ``core_bcn_valid`` last rose. The second condition is dropped once 512 records have been written, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
+
+The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record.
+
+Datagram payload
+~~~~~~~~~~~~~~~~
+
+The FIFO carries 33-bit words, bit 32 marking the last word of a datagram. The Ethernet port adds the MAC, IPv4 and UDP headers and sends each 32-bit word most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:0
+   * - 0
+     - magic 0x4D45
+     - version 0x01, type 0x10
+   * - 1
+     - event counter, bits 31:16
+     - event counter, bits 15:0
+   * - 2
+     - restart count
+     - flags: bit 0 no data, bit 1 frame failed (status[0]), bit 2 test pattern (status[3])
+   * - 3
+     - BCN
+     - orbit
+   * - 4 to 19
+     - frame word 0 to 15, F[32w+31:32w]
+     -
+   * - 20 to 25
+     - R[31:0] to R[191:160]
+     -
+
+The payload is 104 bytes.
+
+Restart count and event counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restart count is kept in the Ethernet domain and advances when the core reset is asserted, so the new value is in place before the core leaves reset. The core takes it with its settings and puts it in every datagram. After an Ethernet reset alone the Ethernet domain takes the value back from the running core, so one restart count never covers two core runs. The event counter restarts at 0 with every core reset.
+
+You identify a datagram by its restart count and event counter. Within one restart count the event numbers are consecutive from 0, and a gap means a datagram that was lost on the way or an accept that could not be shipped. A new restart count means that the datagrams queued at the reset and the accepts during it are lost.
+
+Readout FIFO and staging
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout FIFO is an ``async_fifo`` of 512 words, which holds 19 datagrams. Both ends are reset while either the core or the Ethernet domain is in reset. On the Ethernet side a 64-word staging ring in LUT RAM takes the words and offers only complete datagrams to the Ethernet port, through the same show-ahead interface (``ro_rd_en``, ``ro_rd_data``, ``ro_rd_empty``). The ring drops its incomplete datagram as soon as the core reset is seen, with the same timing as the FIFO's own read-side reset. It also checks that each datagram starts with the header word and is 26 words long, and drops one that is not (``DISCARD_COUNT``). After a reset the Ethernet port therefore sees only whole datagrams, each of them once.
+
+Derandomizer depth
+~~~~~~~~~~~~~~~~~~
+
+The depth follows from the trigger rules and from the rate at which the Ethernet port empties the FIFO. These figures are assumed and must be agreed with the central trigger:
+
+* at least 4 crossings between two accepts,
+* at most 8 accepts in any 512 consecutive crossings (12.8 us),
+* the Ethernet port starts the next readout datagram within 1.6 us (64 crossings), which leaves room for one register response between datagrams.
+
+The worst case is a burst of 8 accepts in 32 crossings, which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
+
+Ethernet bandwidth
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+   * - payload
+     - 104
+   * - UDP and IPv4 headers
+     - 28
+   * - Ethernet header and FCS
+     - 18
+   * - preamble and interframe gap
+     - 20
+   * - on the wire
+     - 170
+
+One datagram takes 1,360 bits, or 1.36 us at 1 Gb/s. At 200 kHz the readout uses 272 Mb/s (27 % of the link). At the 625 kHz that the rules allow over a short window it uses 850 Mb/s.
+
+Registers, unit 1
+-----------------
+
+Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, or of a BCN or latency of 3564 or more, is refused with ``reg_error``. A read of the bunch counters while the bunch domain is in reset, or of the offset and latency before they are taken back after an Ethernet reset, returns ``reg_error`` (unit in reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``BCN_OFFSET``
+     - RW
+     - 0
+     - BCN loaded by the BCR, 0 to 3563
+   * - 0x001
+     - ``ACCEPT_LATENCY``
+     - RW
+     - 160
+     - crossings between the accepted crossing and the accept, 0 to 3563
+   * - 0x002
+     - ``QUALIFY_WINDOWS``
+     - RW
+     - 2
+     - bits 3:0, full windows in range before a clock is qualified
+   * - 0x003
+     - ``TOLERANCE_SHIFT``
+     - RW
+     - 6
+     - bits 3:0, a window is in range within nominal ± (nominal >> shift)
+   * - 0x008
+     - ``STATUS``
+     - R
+     -
+     - bit 0 Ethernet PLL locked, 1 system PLL locked, 2 link aligned, 3 system qualified, 4 BCN valid
+   * - 0x009
+     - ``CLOCK_PRESENT``
+     - R
+     -
+     - bits 11:0 present, bits 27:16 qualified, by clock index
+   * - 0x00A
+     - ``UNLOCK_COUNT``
+     - R
+     - 0
+     - system PLL lock losses
+   * - 0x00B
+     - ``BUNCH_COUNTERS``
+     - R
+     -
+     - bits 31:16 orbit, bits 11:0 BCN, from the bunch domain
+   * - 0x00C
+     - ``BCR_ERRORS``
+     - R
+     - 0
+     - BCRs that found the counter away from the offset
+   * - 0x00D
+     - ``ACCEPT_COUNT``
+     - R
+     - 0
+     - accepts sampled since the bunch reset
+   * - 0x010 + i
+     - ``CLOCK_COUNT[i]``
+     - R
+     - 0
+     - edges of clock i in the last window, one per four cycles
+
+Registers, unit 3
+-----------------
+
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``BUSY_THRESHOLD``
+     - RW
+     - 312
+     - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value
+   * - 0x004
+     - ``READOUT_STATUS``
+     - R
+     -
+     - bit 16 busy, bit 15 settings in place, bits 14:10 queued descriptors, bits 9:0 FIFO level
+   * - 0x005
+     - ``EVENT_COUNT``
+     - R
+     - 0
+     - accepts since the core reset
+   * - 0x006
+     - ``OVERFLOW_COUNT``
+     - R
+     - 0
+     - accepts not shipped, queue full or settings missing
+   * - 0x007
+     - ``NODATA_COUNT``
+     - R
+     - 0
+     - datagrams shipped with the no-data flag
+   * - 0x008
+     - ``RESTART_COUNT``
+     - R
+     - 0
+     - core resets, as carried in the datagrams
+   * - 0x009
+     - ``DISCARD_COUNT``
+     - R
+     - 0
+     - datagrams dropped by the staging check
+   * - 0x00A
+     - ``LINK_STATUS``
+     - R
+     -
+     - bit 1 capture at link phase 2 (``rec_valid`` in phase 1), bit 0 sending filler records
+
+Verification
+------------
+
+``make link-tb`` runs two unit testbenches under Verilator with the ODDRX2F cell model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - ``link_readout_tb``
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone, entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+   * - ``timing_control_tb``
+     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied.
+
+Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
+
+``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records.

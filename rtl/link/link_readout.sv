@@ -1,0 +1,604 @@
+// Output link and readout pipeline
+
+module link_readout
+  import merger_pkg::*;
+(
+  input  logic                   clk_core,
+  // The core reset also resets the Ethernet-side staging asynchronously, through its
+  // own synchronizer, so it is used both ways on purpose.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic                   rst_core,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic                   core_phase,
+  input  logic                   clk_link,
+  input  logic                   rst_link,
+  input  logic [1:0]             link_phase,
+  input  logic                   eclk,
+  input  logic                   clk_eth,
+  input  logic                   rst_eth,
+
+  // Record from the core
+  input  logic                   rec_valid,
+  input  logic [RECORD_BITS-1:0] rec_data,
+  input  logic [11:0]            rec_bcn,
+  input  logic [FRAME_BITS-1:0]  rec_frame,
+  output logic                   ro_busy,
+
+  // Timing signals
+  input  logic [11:0]            core_bcn,
+  input  logic [15:0]            core_orbit,
+  input  logic                   core_bcn_valid,
+  input  logic                   core_accept,
+  input  logic [11:0]            core_accept_bcn,
+  input  logic [1:0]             core_accept_orbit,
+
+  // Lanes to the LVDS output buffers
+  output logic [LINK_LANES-1:0]  link_data,
+  output logic                   link_clk,
+
+  // Readout datagrams, Ethernet domain
+  input  logic                   ro_rd_en,
+  output logic [32:0]            ro_rd_data,
+  output logic                   ro_rd_empty,
+
+  // Register bus, Ethernet domain
+  input  logic                   reg_req,
+  input  logic                   reg_write,
+  input  logic [15:0]            reg_addr,
+  input  logic [31:0]            reg_wdata,
+  output logic                   reg_ack,
+  output logic                   reg_error,
+  output logic [31:0]            reg_rdata
+);
+
+  localparam int PIPELINE_LOG2  = 9;
+  localparam int TAG_BITS       = 16;
+  localparam int ENTRY_BITS     = TAG_BITS + RECORD_BITS + FRAME_BITS;
+  localparam int QUEUE_LOG2     = 4;
+  localparam int FIFO_LOG2      = 9;
+  localparam int DATAGRAM_WORDS = 26;
+  localparam int FIFO_WORDS     = 1 << FIFO_LOG2;
+
+  // Settings from the Ethernet domain
+  logic [26:0] core_settings;
+  logic        settings_valid;
+  logic        settings_applied;
+  logic        readout_ready;
+  logic [15:0] restart_count;
+  logic [9:0]  busy_threshold;
+
+  // Record hand-off to the link
+  logic rec_valid_last;
+  logic record_live;
+  logic record_phase;
+  logic capture_late;
+  logic sending_filler;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      rec_valid_last <= 1'b0;
+      record_live    <= 1'b0;
+      record_phase   <= 1'b0;
+    end else begin
+      rec_valid_last <= rec_valid;
+      if (rec_valid)
+        record_phase <= core_phase;
+      // Change only at the end of phase 0, away from either link capture edge
+      if (!core_phase)
+        record_live <= rec_valid || rec_valid_last;
+    end
+  end
+
+  link_serializer u_serializer (
+    .clk_link       (clk_link),
+    .rst_link       (rst_link),
+    .link_phase     (link_phase),
+    .eclk           (eclk),
+    .rst_core       (rst_core),
+    .rec_data       (rec_data),
+    .record_live    (record_live),
+    .record_phase   (record_phase),
+    .capture_late   (capture_late),
+    .sending_filler (sending_filler),
+    .link_data      (link_data),
+    .link_clk       (link_clk)
+  );
+
+  // Pipeline write, one entry per crossing addressed by the low BCN bits
+  logic [15:0]            rec_orbit;
+  logic [TAG_BITS-1:0]    write_tag;
+  logic [ENTRY_BITS-1:0]  entry;
+  logic                   epoch_started;
+  logic                   pipeline_filled;
+  logic [PIPELINE_LOG2:0] written;
+  logic [11:0]            first_bcn;
+  logic [15:0]            first_orbit;
+
+  assign rec_orbit = (rec_bcn > core_bcn) ? core_orbit - 1'b1 : core_orbit;
+  assign write_tag = {core_bcn_valid, rec_bcn[11:PIPELINE_LOG2], rec_orbit[11:0]};
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core || !core_bcn_valid) begin
+      epoch_started   <= 1'b0;
+      pipeline_filled <= 1'b0;
+      written         <= '0;
+      first_bcn       <= '0;
+      first_orbit     <= '0;
+    end else if (rec_valid) begin
+      if (!epoch_started) begin
+        epoch_started <= 1'b1;
+        first_bcn     <= rec_bcn;
+        first_orbit   <= rec_orbit;
+      end
+      if (!pipeline_filled)
+        written <= written + 1'b1;
+      if (written == (PIPELINE_LOG2 + 1)'(1 << PIPELINE_LOG2) - 1'b1)
+        pipeline_filled <= 1'b1;
+    end
+  end
+
+  // Read port, driven by the copy engine below
+  logic                     entry_read;
+  logic [PIPELINE_LOG2-1:0] entry_address;
+
+  ram_sdp #(.WIDTH(ENTRY_BITS), .DEPTH_LOG2(PIPELINE_LOG2)) u_pipeline (
+    .wr_clk  (clk_core),
+    .wr_en   (rec_valid),
+    .wr_addr (rec_bcn[PIPELINE_LOG2-1:0]),
+    .wr_data ({write_tag, rec_data, rec_frame}),
+    .rd_clk  (clk_core),
+    .rd_en   (entry_read),
+    .rd_addr (entry_address),
+    .rd_data (entry)
+  );
+
+  // Accepts, queued as descriptors
+  typedef struct packed {
+    logic [31:0] event_number;
+    logic [15:0] orbit;
+    logic [11:0] bcn;
+    logic        no_data;
+  } descriptor_t;
+
+  descriptor_t           queue [1 << QUEUE_LOG2];
+  descriptor_t           accepted;
+  descriptor_t           head;
+  logic [QUEUE_LOG2:0]   queue_write;
+  logic [QUEUE_LOG2:0]   queue_read;
+  logic [QUEUE_LOG2:0]   queue_count;
+  logic                  queue_empty;
+  logic                  queue_full;
+  logic                  queue_pop;
+  logic [31:0]           event_count;
+  logic [15:0]           overflow_count;
+  logic [15:0]           nodata_count;
+  logic [15:0]           accept_orbit;
+  logic [1:0]            orbit_lag;
+  logic                  before_first;
+
+  // Recover the 16-bit orbit of the accepted crossing from its low bits
+  assign orbit_lag    = core_orbit[1:0] - core_accept_orbit;
+  assign accept_orbit = core_orbit - 16'(orbit_lag);
+  assign before_first = !pipeline_filled &&
+                        {accept_orbit, core_accept_bcn} < {first_orbit, first_bcn};
+
+  assign accepted.event_number = event_count;
+  assign accepted.orbit        = accept_orbit;
+  assign accepted.bcn          = core_accept_bcn;
+  assign accepted.no_data      = !core_bcn_valid || !epoch_started || before_first;
+
+  assign queue_count = queue_write - queue_read;
+  assign queue_empty = queue_write == queue_read;
+  assign queue_full  = queue_write == {~queue_read[QUEUE_LOG2], queue_read[QUEUE_LOG2-1:0]};
+  assign head        = queue[queue_read[QUEUE_LOG2-1:0]];
+
+  always_ff @(posedge clk_core) begin
+    if (core_accept && readout_ready && !queue_full)
+      queue[queue_write[QUEUE_LOG2-1:0]] <= accepted;
+  end
+
+  // Every accept takes an event number, so a dropped one leaves a gap
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      queue_write    <= '0;
+      event_count    <= '0;
+      overflow_count <= '0;
+    end else if (core_accept) begin
+      event_count <= event_count + 1'b1;
+      if (readout_ready && !queue_full)
+        queue_write <= queue_write + 1'b1;
+      else if (overflow_count != 16'hFFFF)
+        overflow_count <= overflow_count + 1'b1;
+    end
+  end
+
+  // Copy engine
+  typedef enum logic [1:0] {COPY_IDLE, COPY_LOAD, COPY_CHECK, COPY_SEND} copy_state_t;
+
+  copy_state_t            copy_state;
+  logic [4:0]             word_index;
+  logic                   fifo_write;
+  logic [32:0]            fifo_word;
+  logic [32:0]            fifo_data;
+  logic                   fifo_full;
+  logic [FIFO_LOG2:0]     fifo_level;
+  logic                   fifo_down;
+  logic                   entry_collided;
+  logic [ENTRY_BITS-1:0]  entry_held;
+  logic                   data_valid;
+  logic [TAG_BITS-1:0]    expected_tag;
+  logic [15:0]            flags;
+  logic [RECORD_BITS-1:0] entry_record;
+  logic [FRAME_BITS-1:0]  entry_frame;
+  logic                   last_word;
+  logic                   fifo_room;
+  logic                   copy_ready;
+  logic [FIFO_LOG2:0]     fifo_level_held;
+
+  // Decide a cycle ahead whether a copy can start. The level may miss the last four
+  // words of the datagram before, so five words more are kept free, and a descriptor
+  // popped in this cycle no longer counts.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      fifo_level_held <= '0;
+      fifo_room       <= 1'b0;
+      copy_ready      <= 1'b0;
+    end else begin
+      fifo_level_held <= fifo_level;
+      fifo_room       <= fifo_level_held <= (FIFO_LOG2 + 1)'(FIFO_WORDS - DATAGRAM_WORDS - 5);
+      copy_ready      <= !fifo_down && fifo_room &&
+                         (queue_pop ? queue_write != queue_read + 1'b1 : !queue_empty);
+    end
+  end
+
+  sync_bit u_eth_down_sync (.clk(clk_core), .d(rst_eth), .q(fifo_down));
+
+  assign entry_address = head.bcn[PIPELINE_LOG2-1:0];
+  assign entry_read    = copy_state == COPY_IDLE && copy_ready;
+  assign last_word     = word_index == 5'(DATAGRAM_WORDS - 1);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      copy_state     <= COPY_IDLE;
+      word_index     <= '0;
+      entry_collided <= 1'b0;
+    end else begin
+      case (copy_state)
+        COPY_IDLE:
+          if (entry_read) begin
+            copy_state     <= COPY_LOAD;
+            entry_collided <= rec_valid && rec_bcn[PIPELINE_LOG2-1:0] == entry_address;
+          end
+        COPY_LOAD:
+          copy_state <= COPY_CHECK;
+        COPY_CHECK: begin
+          copy_state <= COPY_SEND;
+          word_index <= '0;
+        end
+        COPY_SEND:
+          // A full FIFO here means its Ethernet side went into reset, which flushes it
+          if (fifo_full || last_word)
+            copy_state <= COPY_IDLE;
+          else
+            word_index <= word_index + 1'b1;
+      endcase
+    end
+  end
+
+  assign queue_pop = copy_state == COPY_SEND && (fifo_full || last_word);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      queue_read <= '0;
+    else if (queue_pop)
+      queue_read <= queue_read + 1'b1;
+  end
+
+  logic [31:0] head_event;
+  logic [11:0] head_bcn;
+  logic [15:0] head_orbit;
+
+  assign head_event = head.event_number;
+  assign head_bcn   = head.bcn;
+  assign head_orbit = head.orbit;
+
+  // Hold the entry in fabric, because the block RAM output is slow
+  assign expected_tag = {1'b1, head.bcn[11:PIPELINE_LOG2], head.orbit[11:0]};
+
+  always_ff @(posedge clk_core) begin
+    if (copy_state == COPY_LOAD)
+      entry_held <= entry;
+  end
+
+  // Check the entry still holds the accepted crossing
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      data_valid <= 1'b0;
+    else if (copy_state == COPY_CHECK)
+      data_valid <= !head.no_data && !entry_collided &&
+                    entry_held[ENTRY_BITS-1 -: TAG_BITS] == expected_tag;
+  end
+
+  assign entry_record = entry_held[FRAME_BITS +: RECORD_BITS];
+  assign entry_frame  = entry_held[0 +: FRAME_BITS];
+  assign flags        = data_valid ? {13'd0, entry_record[REC_STATUS_LSB + STATUS_TEST],
+                                      entry_record[REC_STATUS_LSB + STATUS_EMPTY], 1'b0}
+                                   : 16'h0001;
+
+  // Pick the words in two registered steps, first the header, frame and record
+  // words, then one of the three
+  typedef enum logic [1:0] {PICK_HEADER, PICK_FRAME, PICK_RECORD} pick_t;
+
+  logic [3:0]  frame_index;
+  logic [2:0]  record_index;
+  logic        pick_write;
+  logic        pick_last;
+  pick_t       pick_kind;
+  logic [31:0] header_word;
+  logic [31:0] frame_word;
+  logic [31:0] record_word;
+
+  always_ff @(posedge clk_core) begin
+    if (copy_state == COPY_CHECK) begin
+      frame_index  <= 4'd12;
+      record_index <= 3'd4;
+    end else begin
+      frame_index  <= frame_index + 1'b1;
+      record_index <= record_index + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      pick_write  <= 1'b0;
+      pick_last   <= 1'b0;
+      pick_kind   <= PICK_HEADER;
+      header_word <= '0;
+      frame_word  <= '0;
+      record_word <= '0;
+    end else begin
+      pick_write  <= copy_state == COPY_SEND && !fifo_full;
+      pick_last   <= last_word;
+      if (word_index < 5'd4)
+        pick_kind <= PICK_HEADER;
+      else if (word_index < 5'd20)
+        pick_kind <= PICK_FRAME;
+      else
+        pick_kind <= PICK_RECORD;
+      frame_word  <= entry_frame[32*frame_index +: 32];
+      record_word <= (record_index < 3'd6) ? entry_record[32*record_index +: 32] : '0;
+      case (word_index[1:0])
+        2'd0:    header_word <= {16'h4D45, 8'h01, 8'h10};
+        2'd1:    header_word <= head_event;
+        2'd2:    header_word <= {restart_count, flags};
+        default: header_word <= {4'd0, head_bcn, head_orbit};
+      endcase
+    end
+  end
+
+  always_comb begin
+    case (pick_kind)
+      PICK_HEADER: fifo_word = {1'b0, header_word};
+      PICK_FRAME:  fifo_word = {1'b0, data_valid ? frame_word : 32'd0};
+      default:     fifo_word = {pick_last, data_valid ? record_word : 32'd0};
+    endcase
+  end
+
+  // Register the word on its way to the FIFO. A write that meets a FIFO in reset is
+  // dropped there.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      fifo_write <= 1'b0;
+      fifo_data  <= '0;
+    end else begin
+      fifo_write <= pick_write;
+      fifo_data  <= fifo_word;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      nodata_count <= '0;
+    else if (copy_state == COPY_SEND && word_index == 5'd2 && !data_valid && nodata_count != 16'hFFFF)
+      nodata_count <= nodata_count + 1'b1;
+  end
+
+  // Busy on a full derandomizer, and while no crossing can be read out
+  logic [9:0] queued_words;
+  logic [9:0] occupancy;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      queued_words <= '0;
+      occupancy    <= '0;
+      ro_busy      <= 1'b1;
+    end else begin
+      // Multiply by 26 with shifts, so no multiplier block is used
+      queued_words <= (10'(queue_count) << 4) + (10'(queue_count) << 3) + (10'(queue_count) << 1);
+      occupancy    <= 10'(fifo_level_held) + queued_words;
+      ro_busy      <= !readout_ready || !core_bcn_valid || fifo_down || occupancy >= busy_threshold;
+    end
+  end
+
+  // Readout FIFO, both ends reset together
+  logic        fifo_rd_en;
+  logic [32:0] fifo_rd_data;
+  logic        fifo_rd_empty;
+  logic        core_down_eth;
+  logic [15:0] discard_count;
+
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+    .wr_clk   (clk_core),
+    .wr_rst   (rst_core),
+    .wr_en    (fifo_write),
+    .wr_data  (fifo_data),
+    .wr_full  (fifo_full),
+    .wr_level (fifo_level),
+    .rd_clk   (clk_eth),
+    .rd_rst   (rst_eth),
+    .rd_en    (fifo_rd_en),
+    .rd_data  (fifo_rd_data),
+    .rd_empty (fifo_rd_empty)
+  );
+
+  // The FIFO read side resets at once on a core reset, and so must the staging
+  reset_sync u_core_down (.clk(clk_eth), .arst(rst_core), .rst(core_down_eth));
+
+  readout_staging u_staging (
+    .clk_eth       (clk_eth),
+    .rst_eth       (rst_eth),
+    .core_down     (core_down_eth),
+    .fifo_rd_en    (fifo_rd_en),
+    .fifo_rd_data  (fifo_rd_data),
+    .fifo_rd_empty (fifo_rd_empty),
+    .ro_rd_en      (ro_rd_en),
+    .ro_rd_data    (ro_rd_data),
+    .ro_rd_empty   (ro_rd_empty),
+    .discard_count (discard_count)
+  );
+
+  // Settings and status crossings
+  logic [9:0]   threshold_setting;
+  logic [15:0]  restart_master;
+  logic         master_valid;
+  logic         core_down_last;
+  logic [107:0] core_status;
+  logic [107:0] core_status_eth;
+  logic         core_status_valid;
+  logic [1:0]   link_status_eth;
+  logic         link_status_valid;
+
+  cdc_bus #(.WIDTH(27)) u_settings (
+    .src_clk   (clk_eth),
+    .src_rst   (rst_eth),
+    .src_data  ({master_valid, restart_master, threshold_setting}),
+    .dst_clk   (clk_core),
+    .dst_rst   (rst_core),
+    .dst_data  (core_settings),
+    .dst_valid (settings_valid)
+  );
+
+  // Take nothing before the Ethernet side marks its copy as valid
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      settings_applied <= 1'b0;
+      restart_count    <= '0;
+      busy_threshold   <= '0;
+    end else if (settings_valid && core_settings[26]) begin
+      settings_applied <= 1'b1;
+      restart_count    <= core_settings[25:10];
+      busy_threshold   <= core_settings[9:0];
+    end
+  end
+
+  assign readout_ready = settings_valid && settings_applied;
+
+  assign core_status = {settings_applied, busy_threshold, restart_count, ro_busy, readout_ready,
+                        5'(queue_count), 10'(fifo_level), event_count, overflow_count, nodata_count};
+
+  cdc_bus #(.WIDTH(108)) u_core_status (
+    .src_clk   (clk_core),
+    .src_rst   (rst_core),
+    .src_data  (core_status),
+    .dst_clk   (clk_eth),
+    .dst_rst   (rst_eth),
+    .dst_data  (core_status_eth),
+    .dst_valid (core_status_valid)
+  );
+
+  cdc_bus #(.WIDTH(2)) u_link_status (
+    .src_clk   (clk_link),
+    .src_rst   (rst_link),
+    .src_data  ({capture_late, sending_filler}),
+    .dst_clk   (clk_eth),
+    .dst_rst   (rst_eth),
+    .dst_data  (link_status_eth),
+    .dst_valid (link_status_valid)
+  );
+
+  // Registers, unit 3
+  localparam logic [11:0] REG_BUSY_THRESHOLD = 12'h000;
+  localparam logic [11:0] REG_READOUT_STATUS = 12'h004;
+  localparam logic [11:0] REG_EVENT_COUNT    = 12'h005;
+  localparam logic [11:0] REG_OVERFLOW_COUNT = 12'h006;
+  localparam logic [11:0] REG_NODATA_COUNT   = 12'h007;
+  localparam logic [11:0] REG_RESTART_COUNT  = 12'h008;
+  localparam logic [11:0] REG_DISCARD_COUNT  = 12'h009;
+  localparam logic [11:0] REG_LINK_STATUS    = 12'h00A;
+
+  logic [11:0] offset;
+  logic        core_read;
+  logic        threshold_write;
+  logic        host_wrote;
+
+  assign offset          = reg_addr[11:0];
+  assign core_read       = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
+  assign threshold_write = reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_LINK) &&
+                           offset == REG_BUSY_THRESHOLD && reg_wdata <= 32'(FIFO_WORDS);
+
+  // Count core resets, so the new value is in place before the core leaves reset. After
+  // an Ethernet reset alone the count and the threshold are taken back from the
+  // running core, so that a restart count never covers two core runs.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      restart_master    <= '0;
+      master_valid      <= 1'b0;
+      host_wrote        <= 1'b0;
+      threshold_setting <= 10'(12 * DATAGRAM_WORDS);
+      core_down_last    <= 1'b0;
+    end else begin
+      core_down_last <= core_down_eth;
+      host_wrote     <= host_wrote || threshold_write;
+
+      if (core_down_eth && !core_down_last) begin
+        restart_master <= restart_master + 1'b1;
+        master_valid   <= 1'b1;
+      end else if (!master_valid && core_status_valid) begin
+        master_valid <= 1'b1;
+        if (core_status_eth[107]) begin
+          restart_master <= core_status_eth[96:81];
+          if (!host_wrote)
+            threshold_setting <= core_status_eth[106:97];
+        end
+      end
+
+      if (threshold_write)
+        threshold_setting <= reg_wdata[9:0];
+    end
+  end
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      reg_ack   <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= reg_req;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+
+      if (reg_req && reg_addr[15:12] != 4'(UNIT_LINK)) begin
+        reg_error <= 1'b1;
+      end else if (reg_req && reg_write) begin
+        reg_error <= !threshold_write;
+      end else if (reg_req) begin
+        if ((core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
+            (offset == REG_BUSY_THRESHOLD && !master_valid))
+          reg_error <= 1'b1;
+        else
+          case (offset)
+            REG_BUSY_THRESHOLD: reg_rdata <= {22'd0, threshold_setting};
+            REG_READOUT_STATUS: reg_rdata <= {15'd0, core_status_eth[80:64]};
+            REG_EVENT_COUNT:    reg_rdata <= core_status_eth[63:32];
+            REG_OVERFLOW_COUNT: reg_rdata <= {16'd0, core_status_eth[31:16]};
+            REG_NODATA_COUNT:   reg_rdata <= {16'd0, core_status_eth[15:0]};
+            REG_RESTART_COUNT:  reg_rdata <= {16'd0, restart_master};
+            REG_DISCARD_COUNT:  reg_rdata <= {16'd0, discard_count};
+            REG_LINK_STATUS:    reg_rdata <= {30'd0, link_status_eth};
+            default:            reg_error <= 1'b1;
+          endcase
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,104 @@
+// Output link serializer
+
+module link_serializer
+  import merger_pkg::*;
+(
+  input  logic                   clk_link,
+  input  logic                   rst_link,
+  input  logic [1:0]             link_phase,
+  input  logic                   eclk,
+
+  // Core domain, related clock
+  input  logic                   rst_core,
+  input  logic [RECORD_BITS-1:0] rec_data,
+  input  logic                   record_live,
+  input  logic                   record_phase,
+
+  output logic                   capture_late,
+  output logic                   sending_filler,
+  output logic [LINK_LANES-1:0]  link_data,
+  output logic                   link_clk
+);
+
+  // Filler record with frame missing and busy
+  function automatic logic [RECORD_BITS-1:0] filler_record();
+    logic [RECORD_BITS-1:0] record;
+    record = '0;
+    record[REC_STATUS_LSB + STATUS_EMPTY] = 1'b1;
+    record[REC_STATUS_LSB + STATUS_BUSY]  = 1'b1;
+    record[REC_CRC_LSB +: 8] = record_crc(record);
+    return record;
+  endfunction
+
+  localparam logic [RECORD_BITS-1:0] FILLER = filler_record();
+
+  logic                   core_down;
+  logic [1:0]             capture_phase;
+  logic [1:0]             second_phase;
+  logic [RECORD_BITS-1:0] next_record;
+  logic [RECORD_BITS-1:0] held_record;
+  logic [4*LINK_LANES-1:0] lane_nibble;
+  logic [3:0]             clock_nibble;
+
+  // Choose the capture edge from the core phase of rec_valid
+  sync_bit #(.WIDTH(2)) u_core_sync (
+    .clk (clk_link),
+    .d   ({rst_core, record_phase}),
+    .q   ({core_down, capture_late})
+  );
+
+  assign capture_phase = capture_late ? 2'd2 : 2'd0;
+  assign second_phase  = capture_late ? 2'd0 : 2'd1;
+  assign next_record   = (record_live && !core_down) ? rec_data : FILLER;
+
+  // Step through the three nibbles of every lane. Nibble 0 is taken straight from the
+  // core register, which is the timed core-to-link crossing.
+  always_ff @(posedge clk_link) begin
+    if (rst_link) begin
+      held_record    <= FILLER;
+      lane_nibble    <= '0;
+      clock_nibble   <= '0;
+      sending_filler <= 1'b1;
+    end else if (link_phase == capture_phase) begin
+      held_record    <= next_record;
+      sending_filler <= !(record_live && !core_down);
+      for (int lane = 0; lane < LINK_LANES; lane++)
+        lane_nibble[4*lane +: 4] <= next_record[LANE_BITS*lane +: 4];
+      clock_nibble <= 4'b1111;
+    end else if (link_phase == second_phase) begin
+      for (int lane = 0; lane < LINK_LANES; lane++)
+        lane_nibble[4*lane +: 4] <= held_record[LANE_BITS*lane + 4 +: 4];
+      clock_nibble <= 4'b0011;
+    end else begin
+      for (int lane = 0; lane < LINK_LANES; lane++)
+        lane_nibble[4*lane +: 4] <= held_record[LANE_BITS*lane + 8 +: 4];
+      clock_nibble <= 4'b0000;
+    end
+  end
+
+  // Serialize, D0 first
+  for (genvar lane = 0; lane < LINK_LANES; lane++) begin : g_lane
+    ODDRX2F u_oddr (
+      .SCLK (clk_link),
+      .ECLK (eclk),
+      .RST  (rst_link),
+      .D0   (lane_nibble[4*lane]),
+      .D1   (lane_nibble[4*lane + 1]),
+      .D2   (lane_nibble[4*lane + 2]),
+      .D3   (lane_nibble[4*lane + 3]),
+      .Q    (link_data[lane])
+    );
+  end
+
+  ODDRX2F u_clock_oddr (
+    .SCLK (clk_link),
+    .ECLK (eclk),
+    .RST  (rst_link),
+    .D0   (clock_nibble[0]),
+    .D1   (clock_nibble[1]),
+    .D2   (clock_nibble[2]),
+    .D3   (clock_nibble[3]),
+    .Q    (link_clk)
+  );
+
+endmodule

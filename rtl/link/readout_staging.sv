@@ -1,0 +1,127 @@
+// Readout datagram staging
+
+module readout_staging (
+  input  logic        clk_eth,
+  input  logic        rst_eth,
+  input  logic        core_down,
+
+  // Readout FIFO, read side
+  output logic        fifo_rd_en,
+  input  logic [32:0] fifo_rd_data,
+  input  logic        fifo_rd_empty,
+
+  // Whole datagrams to the Ethernet port
+  input  logic        ro_rd_en,
+  output logic [32:0] ro_rd_data,
+  output logic        ro_rd_empty,
+
+  output logic [15:0] discard_count
+);
+
+  localparam int DATAGRAM_WORDS = 26;
+  localparam logic [32:0] HEADER = {1'b0, 16'h4D45, 8'h01, 8'h10};
+
+  // Keep the ring in LUT RAM, so that the show-ahead read stays a plain
+  // asynchronous read and the pop does not reach a block RAM address
+  (* ram_style = "distributed" *) logic [32:0] ring [64];
+  logic [6:0]  write_pointer;
+  logic [6:0]  commit_pointer;
+  logic [6:0]  read_pointer;
+  logic [4:0]  word_index;
+  logic        dropping;
+  logic        room;
+  logic        pop;
+  logic        arrived;
+  logic [32:0] arrived_word;
+  logic        taken;
+  logic [32:0] word;
+  logic        word_header;
+  logic        word_last;
+  logic        bad_word;
+
+  // Take a word when the ring has room. The room flag is a cycle old, so it keeps
+  // space for the three words that may be in flight.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      room <= 1'b0;
+    else
+      room <= (write_pointer - read_pointer) <= 7'd59;
+  end
+
+  // The read enable leaves out the empty flag, which the FIFO applies itself, to keep
+  // it off the FIFO's read-address path
+  assign fifo_rd_en = !core_down && room;
+  assign pop        = fifo_rd_en && !fifo_rd_empty;
+
+  // Register the word twice and judge it in between, because the FIFO's block RAM
+  // output is slow
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth || core_down) begin
+      arrived      <= 1'b0;
+      arrived_word <= '0;
+      taken        <= 1'b0;
+      word         <= '0;
+      word_header  <= 1'b0;
+    end else begin
+      arrived      <= pop;
+      arrived_word <= fifo_rd_data;
+      taken        <= arrived;
+      word         <= arrived_word;
+      word_header  <= arrived_word == HEADER;
+    end
+  end
+
+  assign word_last = word[32];
+  assign bad_word  = (word_index == 5'd0 && !word_header) ||
+                     (word_index == 5'(DATAGRAM_WORDS - 1) && !word_last) ||
+                     (word_index != 5'(DATAGRAM_WORDS - 1) && word_last);
+
+  always_ff @(posedge clk_eth) begin
+    if (taken && !dropping)
+      ring[write_pointer[5:0]] <= word;
+  end
+
+  // Commit a datagram at its last word, drop anything torn by a reset
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      word_index     <= '0;
+      dropping       <= 1'b0;
+      discard_count  <= '0;
+    end else if (core_down) begin
+      write_pointer <= commit_pointer;
+      word_index    <= '0;
+      dropping      <= 1'b0;
+    end else if (taken) begin
+      if (dropping) begin
+        dropping <= !word_last;
+      end else if (bad_word) begin
+        write_pointer <= commit_pointer;
+        word_index    <= '0;
+        dropping      <= !word_last;
+        if (discard_count != 16'hFFFF)
+          discard_count <= discard_count + 1'b1;
+      end else if (word_last) begin
+        write_pointer  <= write_pointer + 1'b1;
+        commit_pointer <= write_pointer + 1'b1;
+        word_index     <= '0;
+      end else begin
+        write_pointer <= write_pointer + 1'b1;
+        word_index    <= word_index + 1'b1;
+      end
+    end
+  end
+
+  // Show-ahead read of committed words
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      read_pointer <= '0;
+    else if (ro_rd_en && !ro_rd_empty)
+      read_pointer <= read_pointer + 1'b1;
+  end
+
+  assign ro_rd_empty = read_pointer == commit_pointer;
+  assign ro_rd_data  = ring[read_pointer[5:0]];
+
+endmodule

@@ -1,0 +1,567 @@
+// Timing, resets and clock monitors
+
+module timing_control
+  import merger_pkg::*;
+#(
+  parameter int WINDOW_CYCLES = 125000
+) (
+  input  logic        clk_bunch,
+  input  logic        clk_core,
+  input  logic        clk_eth,
+  input  logic        clk_link,
+  input  logic        clk_eth_rx,
+  input  logic [7:0]  clk_node,
+
+  // Pads and clock status
+  input  logic        board_reset,
+  input  logic        accept_in,
+  input  logic        bcr_in,
+  input  logic        sys_pll_locked,
+  input  logic        eth_pll_locked,
+  input  logic        link_aligned,
+
+  // Domain resets
+  output logic        rst_core,
+  output logic        rst_bunch,
+  output logic        rst_link,
+  // The Ethernet reset also clears the monitor dividers asynchronously, through their
+  // own synchronizers, so it is used both ways on purpose.
+  /* verilator lint_off SYNCASYNCNET */
+  output logic        rst_eth,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic [7:0]  node_arst,
+
+  // Timing signals, core domain
+  output logic        core_phase,
+  output logic [11:0] core_bcn,
+  output logic [15:0] core_orbit,
+  output logic        core_bcn_valid,
+  output logic        core_bcr,
+  output logic        core_accept,
+  output logic [11:0] core_accept_bcn,
+  output logic [1:0]  core_accept_orbit,
+
+  // Clock presence, Ethernet domain
+  output logic [11:0] clock_present,
+
+  // Register bus, Ethernet domain
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata
+);
+
+  localparam int CLOCK_COUNT = 12;
+  localparam int LAST_BCN = ORBIT_LENGTH - 1;
+
+  // Expected edges per window, one edge per four cycles of the watched clock
+  localparam int EDGES_40  = WINDOW_CYCLES * 40 / 125 / 4;
+  localparam int EDGES_80  = WINDOW_CYCLES * 80 / 125 / 4;
+  localparam int EDGES_120 = WINDOW_CYCLES * 120 / 125 / 4;
+  localparam int EDGES_125 = WINDOW_CYCLES / 4;
+
+  // Ethernet-domain reset and monitors
+
+  logic        locked_eth;
+  logic        aligned_eth;
+  logic [16:0] window_counter;
+  logic        window_last;
+  logic        window_end;
+  logic [11:0] bcn_offset;
+  logic [11:0] accept_latency;
+  logic [3:0]  qualify_windows;
+  logic [3:0]  tolerance_shift;
+  logic [15:0] window_count [CLOCK_COUNT];
+  logic [CLOCK_COUNT-1:0] qualified;
+  logic [CLOCK_COUNT-1:0] watched_clock;
+  logic        system_ready;
+  logic [3:0]  lock_windows;
+  logic        board_rst_eth;
+  logic        link_ready;
+  logic        locked_last;
+  logic [15:0] unlock_count;
+
+  reset_sync u_eth_reset (.clk(clk_eth), .arst(board_reset || !eth_pll_locked), .rst(rst_eth));
+
+  sync_bit #(.WIDTH(2)) u_status_sync (
+    .clk (clk_eth),
+    .d   ({sys_pll_locked, link_aligned}),
+    .q   ({locked_eth, aligned_eth})
+  );
+
+  // Mark one window end every WINDOW_CYCLES, with the last count flagged a cycle ahead
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      window_counter <= '0;
+      window_last    <= 1'b0;
+      window_end     <= 1'b0;
+    end else begin
+      window_last <= window_counter == 17'(WINDOW_CYCLES - 2);
+      window_end  <= window_last;
+      if (window_last)
+        window_counter <= '0;
+      else
+        window_counter <= window_counter + 1'b1;
+    end
+  end
+
+  // Watch every clock against the Ethernet clock
+  assign watched_clock = {clk_eth_rx, clk_node, clk_link, clk_core, clk_bunch};
+
+  for (genvar n = 0; n < CLOCK_COUNT; n++) begin : g_monitor
+    localparam int EXPECTED = (n == 0) ? EDGES_40 : (n == 2) ? EDGES_120 :
+                              (n == 11) ? EDGES_125 : EDGES_80;
+    timing_clock_monitor #(.EXPECTED(EXPECTED)) u_monitor (
+      .clk_watched     (watched_clock[n]),
+      .clk_eth         (clk_eth),
+      .rst_eth         (rst_eth),
+      .window_end      (window_end),
+      .tolerance_shift (tolerance_shift),
+      .qualify_windows (qualify_windows),
+      .window_count    (window_count[n]),
+      .present         (clock_present[n]),
+      .qualified       (qualified[n])
+    );
+  end
+
+  // Count window ends since the Ethernet reset. The monitor flags are valid from the
+  // second one.
+  logic [1:0] settled_windows;
+  logic       monitors_valid;
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      settled_windows <= '0;
+    else if (window_end && settled_windows != 2'd3)
+      settled_windows <= settled_windows + 1'b1;
+  end
+
+  assign monitors_valid = settled_windows >= 2'd2;
+
+  // Qualify the system clocks and the PLL lock, and count lock losses. These flags
+  // are reset by the board reset only and hold while the monitors restart after an
+  // Ethernet reset, so that an Ethernet reset alone never resets another domain. The
+  // first window end after lock closes a partial window, so it does not count.
+  reset_sync u_board_reset (.clk(clk_eth), .arst(board_reset), .rst(board_rst_eth));
+
+  always_ff @(posedge clk_eth) begin
+    if (board_rst_eth) begin
+      system_ready <= 1'b0;
+      lock_windows <= '0;
+      link_ready   <= 1'b0;
+      locked_last  <= 1'b0;
+      unlock_count <= '0;
+      node_arst    <= '1;
+    end else begin
+      locked_last <= locked_eth;
+      if (locked_last && !locked_eth && unlock_count != 16'hFFFF)
+        unlock_count <= unlock_count + 1'b1;
+
+      if (!locked_eth)
+        lock_windows <= '0;
+      else if (window_end && lock_windows != 4'hF)
+        lock_windows <= lock_windows + 1'b1;
+
+      if (!locked_eth || (monitors_valid && !clock_present[0]))
+        system_ready <= 1'b0;
+      else if (monitors_valid && lock_windows > qualify_windows && qualified[0] && qualified[1])
+        system_ready <= 1'b1;
+
+      if (!system_ready || (monitors_valid && !clock_present[2]))
+        link_ready <= 1'b0;
+      else if (monitors_valid && qualified[2])
+        link_ready <= 1'b1;
+
+      for (int n = 0; n < 8; n++)
+        if (monitors_valid && !clock_present[3 + n])
+          node_arst[n] <= 1'b1;
+        else if (monitors_valid && qualified[3 + n])
+          node_arst[n] <= 1'b0;
+    end
+  end
+
+  // Domain resets
+
+  // Lock loss resets at once through the PLL flag, and the Ethernet-domain
+  // qualification holds the reset until the bunch clock has been stable.
+  logic system_down;
+  assign system_down = board_reset || !sys_pll_locked || !system_ready;
+
+  reset_sync u_bunch_reset (.clk(clk_bunch), .arst(system_down), .rst(rst_bunch));
+  reset_sync u_core_reset  (.clk(clk_core),  .arst(system_down), .rst(rst_core));
+  reset_sync u_link_reset (
+    .clk  (clk_link),
+    .arst (system_down || !link_aligned || !link_ready),
+    .rst  (rst_link)
+  );
+
+  // Settings to the bunch domain, status back
+
+  logic [24:0]  bunch_settings;
+  logic         bunch_settings_valid;
+  logic [101:0] bunch_status;
+  logic [101:0] bunch_status_eth;
+  logic         bunch_status_valid;
+  logic         master_valid;
+
+  cdc_bus #(.WIDTH(25)) u_settings (
+    .src_clk   (clk_eth),
+    .src_rst   (rst_eth),
+    .src_data  ({master_valid, accept_latency, bcn_offset}),
+    .dst_clk   (clk_bunch),
+    .dst_rst   (rst_bunch),
+    .dst_data  (bunch_settings),
+    .dst_valid (bunch_settings_valid)
+  );
+
+  // Bunch domain
+
+  logic        accept_sample;
+  logic        bcr_sample;
+  logic        settings_ready;
+  logic [11:0] applied_offset;
+  logic [11:0] applied_latency;
+  logic        bunch_tick;
+  logic [11:0] bunch_bcn;
+  logic [11:0] bunch_bcn_next;
+  logic [15:0] bunch_orbit;
+  logic        bunch_bcn_valid;
+  logic        bunch_bcr;
+  logic        bunch_accept;
+  logic [11:0] bunch_accept_bcn;
+  logic [1:0]  bunch_accept_orbit;
+  logic [15:0] bcr_errors;
+  logic [31:0] accept_count;
+
+  // Sample the pads
+  always_ff @(posedge clk_bunch) begin
+    if (rst_bunch) begin
+      accept_sample <= 1'b0;
+      bcr_sample    <= 1'b0;
+    end else begin
+      accept_sample <= accept_in;
+      bcr_sample    <= bcr_in;
+    end
+  end
+
+  // Hold the settings once applied, so an Ethernet reset alone does not stop the
+  // counter. Take them only once the Ethernet side marks its copy as valid.
+  always_ff @(posedge clk_bunch) begin
+    if (rst_bunch) begin
+      settings_ready  <= 1'b0;
+      applied_offset  <= '0;
+      applied_latency <= '0;
+    end else if (bunch_settings_valid && bunch_settings[24]) begin
+      settings_ready  <= 1'b1;
+      applied_offset  <= bunch_settings[11:0];
+      applied_latency <= bunch_settings[23:12];
+    end
+  end
+
+  // Count crossings and orbits
+  assign bunch_bcn_next = (bunch_bcn == 12'(LAST_BCN)) ? 12'd0 : bunch_bcn + 1'b1;
+
+  always_ff @(posedge clk_bunch) begin
+    if (rst_bunch) begin
+      bunch_tick      <= 1'b0;
+      bunch_bcn       <= '0;
+      bunch_orbit     <= '0;
+      bunch_bcn_valid <= 1'b0;
+      bunch_bcr       <= 1'b0;
+      bcr_errors      <= '0;
+    end else begin
+      bunch_tick <= ~bunch_tick;
+      bunch_bcr  <= 1'b0;
+
+      if (settings_ready && bcr_sample) begin
+        bunch_bcn       <= applied_offset;
+        bunch_bcn_valid <= 1'b1;
+        bunch_bcr       <= 1'b1;
+        if (bunch_bcn_valid && bunch_bcn_next != applied_offset && bcr_errors != 16'hFFFF)
+          bcr_errors <= bcr_errors + 1'b1;
+      end else begin
+        bunch_bcn <= bunch_bcn_next;
+      end
+
+      if (bunch_bcn == 12'(LAST_BCN))
+        bunch_orbit <= bunch_orbit + 1'b1;
+    end
+  end
+
+  // Name the accepted crossing
+  always_ff @(posedge clk_bunch) begin
+    if (rst_bunch) begin
+      bunch_accept       <= 1'b0;
+      bunch_accept_bcn   <= '0;
+      bunch_accept_orbit <= '0;
+      accept_count       <= '0;
+    end else begin
+      bunch_accept <= settings_ready && accept_sample;
+      if (settings_ready && accept_sample) begin
+        accept_count <= accept_count + 1'b1;
+        if (bunch_bcn >= applied_latency) begin
+          bunch_accept_bcn   <= bunch_bcn - applied_latency;
+          bunch_accept_orbit <= bunch_orbit[1:0];
+        end else begin
+          bunch_accept_bcn   <= bunch_bcn + 12'(ORBIT_LENGTH) - applied_latency;
+          bunch_accept_orbit <= bunch_orbit[1:0] - 1'b1;
+        end
+      end
+    end
+  end
+
+  assign bunch_status = {settings_ready, applied_latency, applied_offset,
+                         accept_count, bcr_errors, bunch_orbit, bunch_bcn_valid, bunch_bcn};
+
+  cdc_bus #(.WIDTH(102)) u_bunch_status (
+    .src_clk   (clk_bunch),
+    .src_rst   (rst_bunch),
+    .src_data  (bunch_status),
+    .dst_clk   (clk_eth),
+    .dst_rst   (rst_eth),
+    .dst_data  (bunch_status_eth),
+    .dst_valid (bunch_status_valid)
+  );
+
+  // Core domain
+
+  logic        tick_sample;
+  logic        tick_last;
+  logic        tick_edge;
+  logic        phase_locked;
+  logic [11:0] capture_bcn;
+  logic [15:0] capture_orbit;
+  logic        capture_valid;
+  logic        capture_bcr;
+  logic        capture_accept;
+  logic [11:0] capture_accept_bcn;
+  logic [1:0]  capture_accept_orbit;
+
+  // Find the event phase from the bunch tick. The sampler sees the tick change only on
+  // the core edge between bunch edges, because both clocks leave one PLL with
+  // coincident rising edges. This path must meet the same-edge hold bound.
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      tick_sample <= 1'b0;
+      tick_last   <= 1'b0;
+    end else begin
+      tick_sample <= bunch_tick;
+      tick_last   <= tick_sample;
+    end
+  end
+
+  assign tick_edge = tick_sample != tick_last;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_phase   <= 1'b0;
+      phase_locked <= 1'b0;
+    end else begin
+      core_phase <= tick_edge ? 1'b0 : ~core_phase;
+      if (tick_edge != core_phase)
+        phase_locked <= 1'b0;
+      else if (tick_edge)
+        phase_locked <= 1'b1;
+    end
+  end
+
+  // Capture the bunch registers at the end of phase 0, half a crossing after they change
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      capture_bcn          <= '0;
+      capture_orbit        <= '0;
+      capture_valid        <= 1'b0;
+      capture_bcr          <= 1'b0;
+      capture_accept       <= 1'b0;
+      capture_accept_bcn   <= '0;
+      capture_accept_orbit <= '0;
+    end else if (!core_phase) begin
+      capture_bcn          <= bunch_bcn;
+      capture_orbit        <= bunch_orbit;
+      capture_valid        <= bunch_bcn_valid;
+      capture_bcr          <= bunch_bcr;
+      capture_accept       <= bunch_accept;
+      capture_accept_bcn   <= bunch_accept_bcn;
+      capture_accept_orbit <= bunch_accept_orbit;
+    end
+  end
+
+  // Present them from the start of the next phase 0
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_bcn          <= '0;
+      core_orbit        <= '0;
+      core_bcn_valid    <= 1'b0;
+      core_bcr          <= 1'b0;
+      core_accept       <= 1'b0;
+      core_accept_bcn   <= '0;
+      core_accept_orbit <= '0;
+    end else begin
+      core_bcr    <= 1'b0;
+      core_accept <= 1'b0;
+      if (core_phase) begin
+        core_bcn          <= capture_bcn;
+        core_orbit        <= capture_orbit;
+        core_bcn_valid    <= capture_valid && phase_locked;
+        core_bcr          <= capture_bcr && phase_locked;
+        core_accept       <= capture_accept && phase_locked;
+        core_accept_bcn   <= capture_accept_bcn;
+        core_accept_orbit <= capture_accept_orbit;
+      end
+    end
+  end
+
+  // Registers, unit 1
+
+  localparam logic [11:0] REG_BCN_OFFSET      = 12'h000;
+  localparam logic [11:0] REG_ACCEPT_LATENCY  = 12'h001;
+  localparam logic [11:0] REG_QUALIFY_WINDOWS = 12'h002;
+  localparam logic [11:0] REG_TOLERANCE_SHIFT = 12'h003;
+  localparam logic [11:0] REG_STATUS          = 12'h008;
+  localparam logic [11:0] REG_CLOCK_PRESENT   = 12'h009;
+  localparam logic [11:0] REG_UNLOCK_COUNT    = 12'h00A;
+  localparam logic [11:0] REG_BUNCH_COUNTERS  = 12'h00B;
+  localparam logic [11:0] REG_BCR_ERRORS      = 12'h00C;
+  localparam logic [11:0] REG_ACCEPT_COUNT    = 12'h00D;
+  localparam logic [11:0] REG_CLOCK_COUNT     = 12'h010;
+
+  typedef enum logic [3:0] {
+    SELECT_BCN_OFFSET, SELECT_ACCEPT_LATENCY, SELECT_QUALIFY_WINDOWS, SELECT_TOLERANCE_SHIFT,
+    SELECT_STATUS, SELECT_CLOCK_PRESENT, SELECT_UNLOCK_COUNT, SELECT_BUNCH_COUNTERS,
+    SELECT_BCR_ERRORS, SELECT_ACCEPT_COUNT, SELECT_CLOCK_COUNT, SELECT_NONE
+  } select_t;
+
+  logic        request;
+  select_t     select;
+  select_t     select_next;
+  logic        refuse;
+  logic [11:0] offset_next;
+  logic        writable_next;
+  logic [11:0] request_data;
+  logic [15:0] count_value;
+  logic        in_orbit;
+  logic [3:0]  write_strobe;
+  logic [1:0]  host_wrote;
+  logic        bunch_read;
+  logic        answer;
+  logic        answer_error;
+  logic [31:0] read_value;
+
+  // Decode the request, its write strobes and the clock count one cycle ahead
+  assign offset_next   = reg_addr[11:0];
+  assign in_orbit      = reg_wdata < ORBIT_LENGTH;
+  assign writable_next = (offset_next <= REG_ACCEPT_LATENCY && in_orbit) ||
+                         offset_next == REG_QUALIFY_WINDOWS || offset_next == REG_TOLERANCE_SHIFT;
+  assign bunch_read    = select_next >= SELECT_BUNCH_COUNTERS && select_next <= SELECT_ACCEPT_COUNT;
+
+  always_comb begin
+    case (offset_next)
+      REG_BCN_OFFSET:      select_next = SELECT_BCN_OFFSET;
+      REG_ACCEPT_LATENCY:  select_next = SELECT_ACCEPT_LATENCY;
+      REG_QUALIFY_WINDOWS: select_next = SELECT_QUALIFY_WINDOWS;
+      REG_TOLERANCE_SHIFT: select_next = SELECT_TOLERANCE_SHIFT;
+      REG_STATUS:          select_next = SELECT_STATUS;
+      REG_CLOCK_PRESENT:   select_next = SELECT_CLOCK_PRESENT;
+      REG_UNLOCK_COUNT:    select_next = SELECT_UNLOCK_COUNT;
+      REG_BUNCH_COUNTERS:  select_next = SELECT_BUNCH_COUNTERS;
+      REG_BCR_ERRORS:      select_next = SELECT_BCR_ERRORS;
+      REG_ACCEPT_COUNT:    select_next = SELECT_ACCEPT_COUNT;
+      default:
+        if (offset_next >= REG_CLOCK_COUNT && offset_next < REG_CLOCK_COUNT + 12'(CLOCK_COUNT))
+          select_next = SELECT_CLOCK_COUNT;
+        else
+          select_next = SELECT_NONE;
+    endcase
+  end
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      request         <= 1'b0;
+      select          <= SELECT_NONE;
+      request_data    <= '0;
+      refuse          <= 1'b1;
+      write_strobe    <= '0;
+      count_value     <= '0;
+    end else begin
+      request         <= reg_req;
+      request_data    <= reg_wdata[11:0];
+      count_value     <= (reg_addr[3:0] < 4'(CLOCK_COUNT)) ? window_count[reg_addr[3:0]] : '0;
+      for (int i = 0; i < 4; i++)
+        write_strobe[i] <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
+                           offset_next == 12'(i) && (in_orbit || i >= 2);
+      select          <= select_next;
+      refuse          <= reg_addr[15:12] != 4'(UNIT_TIMING) || select_next == SELECT_NONE ||
+                         (reg_write && !writable_next) ||
+                         (!reg_write && bunch_read && !bunch_status_valid) ||
+                         (!reg_write && select_next <= SELECT_ACCEPT_LATENCY && !master_valid);
+    end
+  end
+
+  // Write the settings and judge the access
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      bcn_offset      <= '0;
+      accept_latency  <= 12'd160;
+      qualify_windows <= 4'd2;
+      tolerance_shift <= 4'd6;
+      answer          <= 1'b0;
+      answer_error    <= 1'b0;
+      master_valid    <= 1'b0;
+      host_wrote      <= '0;
+    end else begin
+      answer       <= request;
+      answer_error <= refuse;
+      host_wrote   <= host_wrote | write_strobe[1:0];
+
+      // After an Ethernet reset alone, take the copy back from the running bunch
+      // domain, so that it keeps its offset and latency. While the system domains are
+      // in reset the copy here is the valid one.
+      if (!master_valid && (bunch_status_valid || !system_ready)) begin
+        master_valid <= 1'b1;
+        if (bunch_status_valid && bunch_status_eth[101]) begin
+          if (!host_wrote[0]) bcn_offset     <= bunch_status_eth[88:77];
+          if (!host_wrote[1]) accept_latency <= bunch_status_eth[100:89];
+        end
+      end
+
+      if (write_strobe[0]) bcn_offset      <= request_data;
+      if (write_strobe[1]) accept_latency  <= request_data;
+      if (write_strobe[2]) qualify_windows <= request_data[3:0];
+      if (write_strobe[3]) tolerance_shift <= request_data[3:0];
+    end
+  end
+
+  always_ff @(posedge clk_eth) begin
+    case (select)
+      SELECT_BCN_OFFSET:      read_value <= {20'd0, bcn_offset};
+      SELECT_ACCEPT_LATENCY:  read_value <= {20'd0, accept_latency};
+      SELECT_QUALIFY_WINDOWS: read_value <= {28'd0, qualify_windows};
+      SELECT_TOLERANCE_SHIFT: read_value <= {28'd0, tolerance_shift};
+      SELECT_STATUS:          read_value <= {27'd0, bunch_status_valid && bunch_status_eth[12],
+                                             system_ready, aligned_eth, locked_eth, 1'b1};
+      SELECT_CLOCK_PRESENT:   read_value <= {4'd0, qualified, 4'd0, clock_present};
+      SELECT_UNLOCK_COUNT:    read_value <= {16'd0, unlock_count};
+      SELECT_BUNCH_COUNTERS:  read_value <= {bunch_status_eth[28:13], 4'd0, bunch_status_eth[11:0]};
+      SELECT_BCR_ERRORS:      read_value <= {16'd0, bunch_status_eth[44:29]};
+      SELECT_ACCEPT_COUNT:    read_value <= bunch_status_eth[76:45];
+      default:                read_value <= {16'd0, count_value};
+    endcase
+  end
+
+  // Answer
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      reg_ack   <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= answer;
+      reg_error <= answer && answer_error;
+      reg_rdata <= read_value;
+    end
+  end
+
+endmodule

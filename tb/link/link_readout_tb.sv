@@ -1,0 +1,630 @@
+`timescale 1ns / 1ps
+
+// Link and readout testbench
+module link_readout_tb;
+  import merger_pkg::*;
+  `include "link_check.svh"
+
+  localparam int    RECORD_DELAY   = 12;
+  localparam int    LATENCY        = 160;
+  localparam int    BCN_START      = 3300;
+  localparam int    HISTORY        = 8192;
+  localparam int    DATAGRAM_WORDS = 26;
+  localparam real   TICK           = 25.0 / 12.0;
+  localparam real   BIT_TIME       = 25.0 / 12.0;
+
+  // Clocks. One tick is a bit time, and every rising edge of a crossing meets at tick 0.
+  logic   eclk = 1'b0;
+  logic   clk_link = 1'b0;
+  logic   clk_core = 1'b0;
+  logic   clk_bunch = 1'b0;
+  logic   clk_eth = 1'b0;
+  longint tick = 0;
+
+  initial begin
+    forever begin
+      #((tick + 1) * TICK - $realtime);
+      tick = tick + 1;
+      eclk      = (tick % 2) == 0;
+      clk_link  = (tick % 4) < 2;
+      clk_core  = (tick % 6) < 3;
+      clk_bunch = (tick % 12) < 6;
+    end
+  end
+
+  initial begin
+    #0.3;
+    forever #4.0 clk_eth = ~clk_eth;
+  end
+
+  // Phase references, as the clocking and timing units give them
+  logic [1:0] link_phase = 2'd0;
+  logic       core_phase = 1'b0;
+
+  always @(posedge clk_link) link_phase <= 2'((tick % 12) / 4);
+  always @(posedge clk_core) core_phase <= 1'((tick % 12) / 6);
+
+  // Device under test
+  logic                   rst_core = 1'b1;
+  logic                   rst_link = 1'b1;
+  logic                   rst_eth = 1'b1;
+  logic                   rec_valid = 1'b0;
+  logic [RECORD_BITS-1:0] rec_data = '0;
+  logic [11:0]            rec_bcn = '0;
+  logic [FRAME_BITS-1:0]  rec_frame = '0;
+  logic                   ro_busy;
+  logic [11:0]            core_bcn = '0;
+  logic [15:0]            core_orbit = '0;
+  logic                   core_bcn_valid = 1'b0;
+  logic                   core_accept = 1'b0;
+  logic [11:0]            core_accept_bcn = '0;
+  logic [1:0]             core_accept_orbit = '0;
+  logic [LINK_LANES-1:0]  link_data;
+  logic                   link_clk;
+  logic                   ro_rd_en = 1'b0;
+  logic [32:0]            ro_rd_data;
+  logic                   ro_rd_empty;
+  logic                   reg_req = 1'b0;
+  logic                   reg_write = 1'b0;
+  logic [15:0]            reg_addr = '0;
+  logic [31:0]            reg_wdata = '0;
+  logic                   reg_ack;
+  logic                   reg_error;
+  logic [31:0]            reg_rdata;
+
+  link_readout dut (.*);
+
+  // Crossing numbering and stored crossings
+  function automatic int bcn_of(input longint crossing);
+    return int'((crossing + BCN_START) % ORBIT_LENGTH);
+  endfunction
+
+  function automatic int orbit_of(input longint crossing);
+    return int'((crossing + BCN_START) / ORBIT_LENGTH);
+  endfunction
+
+  logic [RECORD_BITS-1:0] records [HISTORY];
+  logic [FRAME_BITS-1:0]  frames [HISTORY];
+
+  function automatic logic [RECORD_BITS-1:0] random_record();
+    logic [RECORD_BITS-1:0] record;
+    for (int i = 0; i < RECORD_BITS / 32; i++)
+      record[32*i +: 32] = $urandom;
+    record[REC_CRC_LSB +: 8] = record_crc(record);
+    return record;
+  endfunction
+
+  function automatic logic [FRAME_BITS-1:0] random_frame();
+    logic [FRAME_BITS-1:0] frame;
+    for (int i = 0; i < FRAME_BITS / 32; i++)
+      frame[32*i +: 32] = $urandom;
+    return frame;
+  endfunction
+
+  // Core and timing model
+  int      record_phase = 0;
+  bit      records_on = 1'b1;
+  bit      bcn_valid_state = 1'b0;
+  longint  valid_from = 0;
+  bit      epoch_open = 1'b0;
+  longint  epoch_first = 0;
+  bit      accept_request = 1'b0;
+  int      restart_index = 0;
+  bit      stale_allowed = 1'b0;
+  bit      gaps_allowed = 1'b0;
+  int      events_in_epoch [int];
+  int      epoch_lossy [int];
+
+  typedef struct {
+    longint crossing;
+    bit     no_data;
+    bit     may_be_stale;
+  } expected_t;
+
+  expected_t expected [longint];
+
+  typedef struct {
+    logic [RECORD_BITS-1:0] data;
+    realtime                start;
+  } link_entry_t;
+
+  link_entry_t link_queue [$];
+
+  function automatic longint event_key(input int restart, input int number);
+    return (longint'(restart) << 32) | longint'(number);
+  endfunction
+
+  always @(posedge clk_core) begin
+    longint now;
+    longint named;
+    int     phase;
+    phase = int'((tick % 12) / 6);
+    now   = tick / 12;
+    rec_valid   <= 1'b0;
+    core_accept <= 1'b0;
+
+    if (rst_core) begin
+      bcn_valid_state = 1'b0;
+      epoch_open      = 1'b0;
+    end else begin
+      if (phase == 0) begin
+        bcn_valid_state = now >= valid_from;
+        if (!bcn_valid_state)
+          epoch_open = 1'b0;
+        core_bcn       <= 12'(bcn_of(now));
+        core_orbit     <= 16'(orbit_of(now));
+        core_bcn_valid <= bcn_valid_state;
+
+        // Accept the crossing LATENCY before this one
+        if (accept_request) begin
+          accept_request = 1'b0;
+          named = now - LATENCY;
+          core_accept       <= 1'b1;
+          core_accept_bcn   <= 12'(bcn_of(named));
+          core_accept_orbit <= 2'(orbit_of(named));
+          if (!events_in_epoch.exists(restart_index))
+            events_in_epoch[restart_index] = 0;
+          expected[event_key(restart_index + 1, events_in_epoch[restart_index])] =
+            '{crossing: named, may_be_stale: stale_allowed,
+              no_data: !bcn_valid_state || !epoch_open || named < epoch_first};
+          events_in_epoch[restart_index] = events_in_epoch[restart_index] + 1;
+        end
+      end
+
+      // Produce the record of an earlier crossing
+      if (phase == record_phase && records_on) begin
+        longint crossing;
+        logic [RECORD_BITS-1:0] record;
+        crossing = now - RECORD_DELAY;
+        record = random_record();
+        records[crossing % HISTORY] = record;
+        frames[crossing % HISTORY] = random_frame();
+        rec_valid <= 1'b1;
+        rec_data  <= record;
+        rec_bcn   <= 12'(bcn_of(crossing));
+        rec_frame <= frames[crossing % HISTORY];
+        link_queue.push_back('{data: record, start: tick * TICK});
+        if (bcn_valid_state && !epoch_open) begin
+          epoch_open  = 1'b1;
+          epoch_first = crossing;
+        end
+      end
+    end
+  end
+
+  // Link receiver: sample every bit in its middle and frame on the clock lane
+  function automatic logic [RECORD_BITS-1:0] filler();
+    logic [RECORD_BITS-1:0] record;
+    record = '0;
+    record[REC_STATUS_LSB + STATUS_EMPTY] = 1'b1;
+    record[REC_STATUS_LSB + STATUS_BUSY]  = 1'b1;
+    record[REC_CRC_LSB +: 8] = record_crc(record);
+    return record;
+  endfunction
+
+  logic [11:0] lane_bits [LINK_LANES];
+  logic [11:0] clock_bits = '0;
+  bit          filler_allowed = 1'b1;
+  bit          link_checking = 1'b1;
+  realtime     grace_until = 0.0;
+  int          records_seen = 0;
+  int          fillers_seen = 0;
+  int          stale_seen = 0;
+  int          record_mismatches = 0;
+  int          latency_errors = 0;
+  real         expected_latency = 20.833;
+
+  initial
+    for (int lane = 0; lane < LINK_LANES; lane++)
+      lane_bits[lane] = '0;
+
+  always @(eclk) begin
+    #1.0;
+    for (int lane = 0; lane < LINK_LANES; lane++)
+      lane_bits[lane] = {lane_bits[lane][10:0], link_data[lane]};
+    clock_bits = {clock_bits[10:0], link_clk};
+    if (clock_bits == 12'b1111_1100_0000 && link_checking)
+      take_record($realtime - 1.0 - 11 * BIT_TIME);
+  end
+
+  task automatic take_record(input realtime first_bit);
+    logic [RECORD_BITS-1:0] record;
+    int skipped;
+    for (int lane = 0; lane < LINK_LANES; lane++)
+      for (int i = 0; i < LANE_BITS; i++)
+        record[LANE_BITS*lane + i] = lane_bits[lane][11 - i];
+
+    if (record == filler()) begin
+      fillers_seen = fillers_seen + 1;
+      if (!filler_allowed)
+        expect_true(1'b0, "filler record while the core runs");
+    end else begin
+      skipped = 0;
+      while (filler_allowed && link_queue.size() > 1 && link_queue[0].data != record && skipped < 4) begin
+        void'(link_queue.pop_front());
+        skipped = skipped + 1;
+      end
+      if ((link_queue.size() == 0 || link_queue[0].data != record) && $realtime < grace_until) begin
+        stale_seen = stale_seen + 1;
+      end else if (link_queue.size() == 0 || link_queue[0].data != record) begin
+        record_mismatches = record_mismatches + 1;
+        expect_true(1'b0, "link record differs from the core record");
+      end else begin
+        if (first_bit - link_queue[0].start > expected_latency + 0.01 ||
+            first_bit - link_queue[0].start < expected_latency - 0.01) begin
+          latency_errors = latency_errors + 1;
+          expect_true(1'b0, $sformatf("first bit at %0.3f ns, %0.3f ns after rec_valid at %0.3f ns",
+                                      first_bit, first_bit - link_queue[0].start, link_queue[0].start));
+        end
+        void'(link_queue.pop_front());
+        records_seen = records_seen + 1;
+        filler_allowed = 1'b0;
+      end
+    end
+  endtask
+
+  // Readout reader with random stalls
+  bit          reader_on = 1'b1;
+  logic [32:0] datagram [DATAGRAM_WORDS];
+  int          word_count = 0;
+  int          datagrams_seen = 0;
+  int          nodata_seen = 0;
+  int          stale_seen_readout = 0;
+  int          next_event [int];
+  bit          received [longint];
+
+  // The Ethernet port is reset with the Ethernet domain and drops its partial datagram
+  always @(posedge clk_eth) begin
+    if (rst_eth) begin
+      word_count = 0;
+    end else if (ro_rd_en && !ro_rd_empty) begin
+      datagram[word_count] = ro_rd_data;
+      word_count = word_count + 1;
+      if (word_count == DATAGRAM_WORDS) begin
+        check_datagram();
+        word_count = 0;
+      end
+    end
+    ro_rd_en <= reader_on && ($urandom % 4 != 0);
+  end
+
+  task automatic check_datagram();
+    int restart;
+    int number;
+    longint key;
+    expected_t entry;
+    logic [RECORD_BITS-1:0] record;
+    logic [FRAME_BITS-1:0] frame;
+    datagrams_seen = datagrams_seen + 1;
+    for (int i = 0; i < DATAGRAM_WORDS; i++)
+      expect_true(datagram[i][32] == (i == DATAGRAM_WORDS - 1), "last flag on the wrong word");
+    expect_true(datagram[0][31:0] == 32'h4D450110, "datagram header word");
+    number  = int'(datagram[1][31:0]);
+    restart = int'(datagram[2][31:16]);
+    key = event_key(restart, number);
+
+    // Every datagram must be one that was accepted, seen once, in order
+    if (!expected.exists(key)) begin
+      expect_true(1'b0, $sformatf("phantom datagram, restart %0d event %0d", restart, number));
+      return;
+    end
+    entry = expected[key];
+    expect_true(!received.exists(key), $sformatf("duplicate datagram, restart %0d event %0d", restart, number));
+    received[key] = 1'b1;
+    if (!next_event.exists(restart))
+      next_event[restart] = 0;
+    if (gaps_allowed)
+      expect_true(number >= next_event[restart],
+                  $sformatf("event %0d of restart %0d after %0d", number, restart, next_event[restart] - 1));
+    else
+      expect_true(number == next_event[restart],
+                  $sformatf("event %0d of restart %0d, expected %0d", number, restart, next_event[restart]));
+    next_event[restart] = number + 1;
+
+    // Check the crossing and its data
+    expect_true(datagram[3][27:16] == 12'(bcn_of(entry.crossing)), "datagram BCN");
+    expect_true(datagram[3][15:0] == 16'(orbit_of(entry.crossing)), "datagram orbit");
+    for (int w = 0; w < 16; w++)
+      frame[32*w +: 32] = datagram[4 + w][31:0];
+    for (int w = 0; w < 6; w++)
+      record[32*w +: 32] = datagram[20 + w][31:0];
+    if (entry.may_be_stale && datagram[2][15:0] == 16'h0001) begin
+      stale_seen_readout = stale_seen_readout + 1;
+      expect_true(frame == '0 && record == '0, "no-data datagram carries data");
+    end else if (entry.no_data) begin
+      nodata_seen = nodata_seen + 1;
+      expect_true(datagram[2][15:0] == 16'h0001, "flags of a no-data datagram");
+      expect_true(frame == '0 && record == '0, "no-data datagram carries data");
+    end else begin
+      expect_true(datagram[2][0] == 1'b0, $sformatf("no-data flag on crossing %0d", entry.crossing));
+      expect_true(frame == frames[entry.crossing % HISTORY], "datagram frame");
+      expect_true(record == records[entry.crossing % HISTORY], "datagram record");
+      expect_true(datagram[2][1] == record[REC_STATUS_LSB + STATUS_EMPTY], "frame failed flag");
+      expect_true(datagram[2][2] == record[REC_STATUS_LSB + STATUS_TEST], "test pattern flag");
+    end
+  endtask
+
+  // The applied threshold must not move while the Ethernet domain restarts
+  bit watch_threshold = 1'b0;
+  int threshold_changes = 0;
+
+  always @(posedge clk_core)
+    if (watch_threshold && dut.busy_threshold != 10'd300)
+      threshold_changes = threshold_changes + 1;
+
+  // Register access on the Ethernet clock
+  task automatic reg_access(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error);
+    int wait_cycles;
+    @(posedge clk_eth);
+    #1;
+    reg_req   = 1'b1;
+    reg_write = write;
+    reg_addr  = {4'd3, offset};
+    reg_wdata = wdata;
+    @(posedge clk_eth);
+    #1;
+    reg_req = 1'b0;
+    wait_cycles = 0;
+    while (!reg_ack && wait_cycles < 1024) begin
+      @(posedge clk_eth);
+      #1;
+      wait_cycles = wait_cycles + 1;
+    end
+    expect_true(reg_ack, "register access not acknowledged");
+    rdata = reg_rdata;
+    error = reg_error;
+  endtask
+
+  task automatic wait_crossings(input int count);
+    repeat (count) @(posedge clk_bunch);
+  endtask
+
+  task automatic accept_once();
+    @(posedge clk_bunch);
+    accept_request = 1'b1;
+  endtask
+
+  // Reset the core domain in the middle of traffic
+  task automatic core_reset(input realtime length);
+    rst_core = 1'b1;
+    link_queue.delete();
+    grace_until = $realtime + 60.0;
+    filler_allowed = 1'b1;
+    epoch_lossy[restart_index] = 1;
+    restart_index = restart_index + 1;
+    #(length);
+    @(posedge clk_core);
+    rst_core <= 1'b0;
+    valid_from = tick / 12 + 100;
+  endtask
+
+  task automatic drain(input int limit);
+    int cycles;
+    cycles = 0;
+    while ((!ro_rd_empty || word_count != 0 || dut.u_fifo.wr_level != 0 ||
+            dut.queue_count != 0 || dut.copy_state != 0) && cycles < limit) begin
+      @(posedge clk_eth);
+      cycles = cycles + 1;
+    end
+    repeat (20) @(posedge clk_eth);
+  endtask
+
+  task automatic check_epochs(input bit final_epoch_complete);
+    foreach (events_in_epoch[index]) begin
+      int got;
+      got = next_event.exists(index + 1) ? next_event[index + 1] : 0;
+      if (epoch_lossy.exists(index))
+        expect_true(got <= events_in_epoch[index], "more datagrams than accepts");
+      else if (final_epoch_complete)
+        expect_true(got == events_in_epoch[index],
+                    $sformatf("restart %0d: %0d of %0d datagrams", index + 1, got, events_in_epoch[index]));
+    end
+  endtask
+
+  logic [31:0] value;
+  bit          error;
+  int          words;
+  int          cycles;
+
+  initial begin
+    $display("link_readout_tb: link lanes, readout datagrams, busy, resets");
+    valid_from = 40;
+
+    // Ethernet first, then the core and link, as after power-up
+    repeat (5) @(posedge clk_eth);
+    rst_eth <= 1'b0;
+    @(posedge clk_eth);
+
+    begin_test("register access in the first Ethernet cycle after reset");
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(!error && value == 32'd1, $sformatf("restart count %0d, error %0d", value, error));
+    reg_access(1'b0, 12'h004, '0, value, error);
+    expect_true(error, "core status readable while the core is in reset");
+    reg_access(1'b0, 12'h000, '0, value, error);
+    expect_true(!error && value == 32'd312, "busy threshold reset value");
+    reg_access(1'b1, 12'h004, 32'd5, value, error);
+    expect_true(error, "write to a read-only register accepted");
+    end_test();
+
+    #100;
+    @(posedge clk_core);
+    rst_core <= 1'b0;
+    @(posedge clk_link);
+    rst_link <= 1'b0;
+
+    // Lanes and record serialization, rec_valid in core phase 0
+    begin_test("link lanes, rec_valid in core phase 0");
+    link_checking = 1'b1;
+    wait_crossings(300);
+    expect_true(records_seen >= 290, $sformatf("%0d records received", records_seen));
+    expect_true(fillers_seen >= 1, "no filler record before the first record");
+    end_test();
+
+    // Datagrams for accepts at a steady rate
+    begin_test("accept to datagram payload");
+    for (int i = 0; i < 40; i++) begin
+      accept_once();
+      wait_crossings(19);
+    end
+    drain(20000);
+    check_epochs(1'b1);
+    expect_true(datagrams_seen == 40, $sformatf("%0d datagrams", datagrams_seen));
+    expect_true(nodata_seen == 0, $sformatf("%0d no-data datagrams", nodata_seen));
+    end_test();
+
+    // Busy threshold with the reader stopped. The staging ring takes 64 words first.
+    begin_test("busy threshold");
+    reg_access(1'b1, 12'h000, 32'd104, value, error);
+    expect_true(!error, "threshold write refused");
+    reader_on = 1'b0;
+    wait_crossings(20);
+    expect_true(!ro_busy, "busy before any accept");
+    for (int k = 1; k <= 8; k++) begin
+      accept_once();
+      wait_crossings(30);
+      words = (DATAGRAM_WORDS * k > 64) ? DATAGRAM_WORDS * k - 64 : 0;
+      expect_true(ro_busy == (words >= 104), $sformatf("busy %0d with %0d words held", ro_busy, words));
+    end
+    reader_on = 1'b1;
+    drain(20000);
+    wait_crossings(4);
+    expect_true(!ro_busy, "busy after the reader drained");
+    check_epochs(1'b1);
+    reg_access(1'b1, 12'h000, 32'd312, value, error);
+    end_test();
+
+    // Rec_valid in core phase 1 moves the capture edge
+    begin_test("link lanes, rec_valid in core phase 1");
+    core_reset(200.0);
+    record_phase = 1;
+    expected_latency = 25.0;
+    words = records_seen;
+    wait_crossings(300);
+    expect_true(records_seen - words >= 290, $sformatf("%0d records received", records_seen - words));
+    reg_access(1'b0, 12'h00A, '0, value, error);
+    expect_true(!error && value[1] == 1'b1 && value[0] == 1'b0, $sformatf("link status %0h", value));
+    expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
+    end_test();
+
+    // Core reset in mid-readout, FIFO pointers swept over the whole range
+    begin_test("core reset in mid-readout, pointers swept");
+    for (int k = 0; k < 40; k++) begin
+      int target;
+      target = (26 * k + (7 * k) % 26) % 1024;
+      cycles = 0;
+      while (dut.u_fifo.wr_ptr != 10'(target) || rst_core) begin
+        @(posedge clk_core);
+        cycles = cycles + 1;
+        if (cycles % 40 == 0)
+          accept_request = 1'b1;
+      end
+      #($urandom % 12);
+      $display("    core reset %0d at FIFO write pointer %0d, read pointer %0d", k,
+               dut.u_fifo.wr_ptr, dut.u_fifo.rd_ptr);
+      core_reset(300.0);
+      @(posedge clk_eth);
+      reg_access(1'b0, 12'h004, '0, value, error);
+      expect_true(error, "core status readable in the first cycle after the core reset");
+      wait_crossings(60);
+    end
+    for (int i = 0; i < 10; i++) begin
+      accept_once();
+      wait_crossings(19);
+    end
+    wait_crossings(200);
+    drain(40000);
+    check_epochs(1'b1);
+    expect_true(nodata_seen > 0, "no accept named a crossing before the pipeline refilled");
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(value == 32'(restart_index + 1), $sformatf("restart count %0d", value));
+    end_test();
+
+    // Link reset alone: lanes low, readout unaffected
+    begin_test("link reset alone");
+    rst_link = 1'b1;
+    link_queue.delete();
+    filler_allowed = 1'b1;
+    grace_until = $realtime + 60.0;
+    accept_once();
+    repeat (20) begin
+      @(posedge clk_link);
+      #1;
+      expect_true(link_data == '0 && link_clk == 1'b0, "lanes driven in link reset");
+    end
+    @(posedge clk_link);
+    rst_link <= 1'b0;
+    link_queue.delete();
+    grace_until = $realtime + 60.0;
+    words = records_seen;
+    wait_crossings(100);
+    expect_true(records_seen - words >= 95, $sformatf("%0d records after the link reset", records_seen - words));
+    drain(20000);
+    check_epochs(1'b1);
+    end_test();
+
+    // Entries overwritten while their descriptors wait must not ship another crossing
+    begin_test("stale pipeline entries");
+    reader_on = 1'b0;
+    stale_allowed = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      accept_once();
+      wait_crossings(19);
+    end
+    stale_allowed = 1'b0;
+    wait_crossings(1000);
+    reader_on = 1'b1;
+    drain(40000);
+    check_epochs(1'b1);
+    expect_true(stale_seen_readout > 0, "no entry was overwritten while waiting");
+    reg_access(1'b0, 12'h006, '0, value, error);
+    expect_true(!error && value == 0, $sformatf("%0d accepts overflowed", value));
+    end_test();
+
+    // Ethernet reset alone in mid-readout
+    begin_test("Ethernet reset in mid-readout");
+    reg_access(1'b1, 12'h000, 32'd300, value, error);
+    reg_access(1'b0, 12'h008, '0, value, error);
+    words = int'(value);
+    gaps_allowed = 1'b1;
+    #1000;
+    watch_threshold = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      accept_once();
+      wait_crossings(19);
+      if (i == 5) begin
+        rst_eth = 1'b1;
+        #200;
+        @(posedge clk_eth);
+        rst_eth <= 1'b0;
+        @(posedge clk_eth);
+        reg_access(1'b0, 12'h004, '0, value, error);
+        expect_true(error, "core status readable in the first cycle after the Ethernet reset");
+        #2000;
+        reg_access(1'b0, 12'h000, '0, value, error);
+        expect_true(!error && value == 32'd300, $sformatf("busy threshold %0d after the Ethernet reset", value));
+      end
+    end
+    drain(40000);
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(int'(value) == words, $sformatf("restart count %0d after the Ethernet reset, was %0d", value, words));
+    gaps_allowed = 1'b0;
+    watch_threshold = 1'b0;
+    expect_true(threshold_changes == 0, $sformatf("core threshold changed %0d times", threshold_changes));
+    end_test();
+
+    $display("link_readout_tb: %0d records on the link, %0d datagrams, %0d no-data",
+             records_seen, datagrams_seen, nodata_seen);
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  // Give up on a hang
+  initial begin
+    #5ms;
+    $display("link_readout_tb: time-out");
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
