@@ -1,0 +1,88 @@
+// Readout payload staging
+
+module eth_readout
+  import eth_pkg::*;
+(
+  input  logic        clk_eth,
+  input  logic        rst_eth,
+  input  logic        readout_enable,
+  output logic        ro_rd_en,
+  input  logic [32:0] ro_rd_data,
+  input  logic        ro_rd_empty,
+  output logic        payload_ready,
+  input  logic        payload_done,
+  input  logic [4:0]  word_rd_addr,
+  output logic [31:0] word_rd_data,
+  output logic        count_discarded
+);
+
+  logic [1:0] ready;
+  logic       fill_slot;
+  logic       send_slot;
+  logic [4:0] word;
+  logic       skipping;
+  logic       first_ok;
+  logic       last;
+
+  assign ro_rd_en      = !ready[fill_slot] && !ro_rd_empty;
+  assign last          = ro_rd_data[32];
+  assign payload_ready = ready[send_slot];
+
+  // Two payloads, one filling while the other is sent
+  // The stage is kept in distributed RAM and read with the same two-cycle latency as
+  // the block RAMs of the port.
+  (* ram_style = "distributed" *) logic [31:0] stage [64];
+  logic [31:0] stage_word;
+
+  always_ff @(posedge clk_eth) begin
+    if (ro_rd_en && !skipping)
+      stage[{fill_slot, word}] <= ro_rd_data[31:0];
+    stage_word   <= stage[{send_slot, word_rd_addr}];
+    word_rd_data <= stage_word;
+  end
+
+  // Accept only whole payloads that start with the readout header word
+  // After a payload of the wrong length the words up to the next last flag are dropped,
+  // so a payload is never sent partly or joined to the next one.
+  always_ff @(posedge clk_eth) begin
+    count_discarded <= 1'b0;
+    if (rst_eth) begin
+      ready     <= '0;
+      fill_slot <= 1'b0;
+      send_slot <= 1'b0;
+      word      <= '0;
+      skipping  <= 1'b0;
+      first_ok  <= 1'b0;
+    end else begin
+      if (ro_rd_en) begin
+        if (word == 5'd0)
+          first_ok <= (ro_rd_data[31:0] == READOUT_FIRST_WORD);
+
+        if (skipping) begin
+          if (last)
+            skipping <= 1'b0;
+        end else if (last) begin
+          word <= '0;
+          if (word == 5'(READOUT_WORDS - 1) && first_ok && readout_enable) begin
+            ready[fill_slot] <= 1'b1;
+            fill_slot        <= !fill_slot;
+          end else begin
+            count_discarded <= 1'b1;
+          end
+        end else if (word == 5'(READOUT_WORDS - 1)) begin
+          word            <= '0;
+          skipping        <= 1'b1;
+          count_discarded <= 1'b1;
+        end else begin
+          word <= word + 1'b1;
+        end
+      end
+
+      if (payload_done) begin
+        ready[send_slot] <= 1'b0;
+        send_slot        <= !send_slot;
+      end
+    end
+  end
+
+endmodule

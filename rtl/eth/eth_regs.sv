@@ -1,0 +1,184 @@
+// Board register unit
+
+module eth_regs (
+  input  logic        clk_eth,
+  input  logic        rst_eth,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic        reg_error,
+  output logic [31:0] reg_rdata,
+  output logic [47:0] board_mac,
+  output logic [31:0] board_ip,
+  output logic [47:0] readout_mac,
+  output logic [31:0] readout_ip,
+  output logic [15:0] readout_port,
+  output logic        readout_enable,
+  output logic        phy_reset,
+  output logic        mdio_start,
+  output logic        mdio_read,
+  output logic [4:0]  mdio_phy,
+  output logic [4:0]  mdio_register,
+  output logic [15:0] mdio_write_data,
+  input  logic        mdio_busy,
+  input  logic [15:0] mdio_read_data,
+  input  logic        count_received,
+  input  logic        count_dropped,
+  input  logic        count_fcs_error,
+  input  logic        count_rejected,
+  input  logic        count_readout_sent,
+  input  logic        count_readout_discarded,
+  input  logic [15:0] session_issued,
+  input  logic [15:0] session_current,
+  input  logic        session_current_valid,
+  input  logic        restarting,
+  input  logic        phy_in_reset
+);
+
+  localparam logic [31:0] FIRMWARE_ID      = 32'h4D45_5247;
+  localparam logic [31:0] FIRMWARE_VERSION = 32'h0001_0000;
+
+  // Error code in reg_rdata that the engine reports as bad address
+  localparam logic [31:0] ERROR_BAD_ADDRESS = 32'd2;
+
+  logic [31:0] scratch;
+  logic [31:0] mdio_command;
+  logic [31:0] counters [6];
+  logic [5:0]  count_events;
+
+  assign count_events = {count_readout_discarded, count_readout_sent, count_rejected,
+                         count_fcs_error, count_dropped, count_received};
+
+  assign mdio_read       = mdio_command[26];
+  assign mdio_phy        = mdio_command[25:21];
+  assign mdio_register   = mdio_command[20:16];
+  assign mdio_write_data = mdio_command[15:0];
+
+  // Count events
+  always_ff @(posedge clk_eth) begin
+    for (int i = 0; i < 6; i++) begin
+      if (rst_eth)
+        counters[i] <= '0;
+      else if (count_events[i])
+        counters[i] <= counters[i] + 1'b1;
+    end
+  end
+
+  // Values for reading, by offset
+  logic [31:0] read_value [24];
+  logic [23:0] read_exists;
+  logic [23:0] read_select;
+  logic        read_pending;
+  logic [31:0] read_data;
+
+  assign read_exists = 24'hFF_3FFF;
+
+  assign read_value[0]  = FIRMWARE_ID;
+  assign read_value[1]  = FIRMWARE_VERSION;
+  assign read_value[2]  = scratch;
+  assign read_value[3]  = {16'd0, board_mac[47:32]};
+  assign read_value[4]  = board_mac[31:0];
+  assign read_value[5]  = board_ip;
+  assign read_value[6]  = {16'd0, readout_mac[47:32]};
+  assign read_value[7]  = readout_mac[31:0];
+  assign read_value[8]  = readout_ip;
+  assign read_value[9]  = {16'd0, readout_port};
+  assign read_value[10] = {31'd0, readout_enable};
+  assign read_value[11] = {31'd0, phy_reset};
+  assign read_value[12] = mdio_command;
+  assign read_value[13] = {mdio_busy, 15'd0, mdio_read_data};
+  assign read_value[14] = '0;
+  assign read_value[15] = '0;
+  assign read_value[16] = counters[0];
+  assign read_value[17] = counters[1];
+  assign read_value[18] = counters[2];
+  assign read_value[19] = counters[3];
+  assign read_value[20] = counters[4];
+  assign read_value[21] = counters[5];
+  assign read_value[22] = {session_issued, session_current};
+  assign read_value[23] = {29'd0, phy_in_reset, restarting, session_current_valid};
+
+  always_comb begin
+    read_data = '0;
+    for (int i = 0; i < 24; i++)
+      if (read_select[i])
+        read_data = read_data | read_value[i];
+  end
+
+  logic        reading;
+  logic        write_ok;
+  logic [23:0] address_select;
+  logic [12:2] write_select;
+
+  // Decode the offset ahead of the strobe
+  // The engine sets reg_addr one cycle before it raises reg_req, so the decode registered
+  // here is ready in the cycle of the strobe.
+  always_ff @(posedge clk_eth) begin
+    for (int i = 0; i < 24; i++)
+      address_select[i] <= read_exists[i] && reg_addr == 12'(i);
+    for (int i = 2; i <= 12; i++)
+      write_select[i] <= reg_addr == 12'(i);
+  end
+
+  // Write in the cycle of the request, answer in the next one
+  // A read decodes its offset in the first cycle and selects the value in the second,
+  // which keeps the wide read multiplexer out of the decode path.
+  always_ff @(posedge clk_eth) begin
+    reg_ack      <= read_pending;
+    read_pending <= 1'b0;
+    mdio_start   <= 1'b0;
+    if (read_pending) begin
+      reg_error <= reading ? (read_select == '0) : !write_ok;
+      if (reading ? (read_select == '0) : !write_ok)
+        reg_rdata <= ERROR_BAD_ADDRESS;
+      else
+        reg_rdata <= reading ? read_data : 32'd0;
+    end
+    if (rst_eth) begin
+      reg_ack        <= 1'b0;
+      scratch        <= '0;
+      board_mac      <= 48'h0200_4D52_0001;
+      board_ip       <= 32'hC0A8_010A;
+      readout_mac    <= '0;
+      readout_ip     <= '0;
+      readout_port   <= 16'h4D45;
+      readout_enable <= 1'b0;
+      phy_reset      <= 1'b0;
+      mdio_command   <= '0;
+    end else if (reg_req) begin
+      read_pending <= 1'b1;
+      reading      <= !reg_write;
+      read_select  <= address_select;
+      write_ok     <= |write_select && !(write_select[12] && mdio_busy);
+      if (reg_write) begin
+        if (write_select[2])
+          scratch <= reg_wdata;
+        if (write_select[3])
+          board_mac[47:32] <= reg_wdata[15:0];
+        if (write_select[4])
+          board_mac[31:0] <= reg_wdata;
+        if (write_select[5])
+          board_ip <= reg_wdata;
+        if (write_select[6])
+          readout_mac[47:32] <= reg_wdata[15:0];
+        if (write_select[7])
+          readout_mac[31:0] <= reg_wdata;
+        if (write_select[8])
+          readout_ip <= reg_wdata;
+        if (write_select[9])
+          readout_port <= reg_wdata[15:0];
+        if (write_select[10])
+          readout_enable <= reg_wdata[0];
+        if (write_select[11])
+          phy_reset <= reg_wdata[0];
+        if (write_select[12] && !mdio_busy) begin
+          mdio_command <= reg_wdata;
+          mdio_start   <= 1'b1;
+        end
+      end
+    end
+  end
+
+endmodule

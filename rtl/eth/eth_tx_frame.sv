@@ -1,0 +1,315 @@
+// Transmit frame builder
+
+module eth_tx_frame
+  import eth_pkg::*;
+(
+  input  logic        clk_eth,
+  input  logic        rst_eth,
+  input  logic [47:0] board_mac,
+  input  logic [31:0] board_ip,
+  input  logic        arp_pending,
+  input  logic [47:0] arp_mac,
+  input  logic [31:0] arp_ip,
+  output logic        arp_done,
+  input  logic        reply_pending,
+  input  logic        reply_cached,
+  input  logic [47:0] reply_mac,
+  input  logic [31:0] reply_ip,
+  input  logic [15:0] reply_port,
+  input  logic [7:0]  reply_kind,
+  input  logic [15:0] reply_session,
+  input  logic [15:0] reply_sequence,
+  input  logic [7:0]  reply_reason,
+  input  logic [10:0] cache_length,
+  output logic        reply_done,
+  output logic [10:0] cache_rd_addr,
+  input  logic [7:0]  cache_rd_data,
+  input  logic        payload_ready,
+  input  logic [47:0] readout_mac,
+  input  logic [31:0] readout_ip,
+  input  logic [15:0] readout_port,
+  output logic        payload_done,
+  output logic [4:0]  word_rd_addr,
+  input  logic [31:0] word_rd_data,
+  output logic        tx_en,
+  output logic [7:0]  tx_byte
+);
+
+  typedef enum logic [3:0] {IDLE, LOAD, PREPARE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} tx_state_t;
+  localparam logic [1:0] SOURCE_ARP     = 2'd0;
+  localparam logic [1:0] SOURCE_REPLY   = 2'd1;
+  localparam logic [1:0] SOURCE_READOUT = 2'd2;
+
+  localparam int HEADER_BYTES = 42;
+  localparam int MIN_FRAME    = 60;
+
+  tx_state_t state;
+  logic [1:0] source;
+  logic [1:0] last_source;
+  logic [1:0] grant;
+  logic      grant_valid;
+  logic      any_done;
+
+  // Pick the next waiting source after the one served last
+  always_comb begin
+    grant_valid = 1'b1;
+    grant       = SOURCE_ARP;
+    case (last_source)
+      SOURCE_ARP:   grant = reply_pending ? SOURCE_REPLY : payload_ready ? SOURCE_READOUT : SOURCE_ARP;
+      SOURCE_REPLY: grant = payload_ready ? SOURCE_READOUT : arp_pending ? SOURCE_ARP : SOURCE_REPLY;
+      default:      grant = arp_pending ? SOURCE_ARP : reply_pending ? SOURCE_REPLY : SOURCE_READOUT;
+    endcase
+    if (!(arp_pending || reply_pending || payload_ready))
+      grant_valid = 1'b0;
+  end
+
+  assign any_done = arp_done || reply_done || payload_done;
+
+  // Frame parameters
+  logic [47:0] target_mac;
+  logic [31:0] target_ip;
+  logic [15:0] source_port;
+  logic [15:0] target_port;
+  logic        arp;
+  logic        readout;
+  logic [5:0]  header_length;
+  logic [10:0] ram_length;
+  logic [15:0] ip_length;
+  logic [15:0] udp_length;
+  logic [17:0] sum_a;
+  logic [17:0] sum_b;
+  logic [18:0] sum;
+  logic [16:0] fold;
+  logic [15:0] checksum;
+  logic [1:0]  step;
+  logic [10:0] remaining;
+  logic [10:0] frame_length;
+  logic [415:0] header;
+  logic [79:0] short_payload;
+  logic [10:0] fetch;
+  logic [1:0]  lane_ahead;
+  logic [1:0]  lane;
+
+  assign checksum  = ~(fold[15:0] + 16'(fold[16]));
+  assign cache_rd_addr = fetch;
+  assign word_rd_addr  = fetch[6:2];
+
+  // Stage A, one byte of the frame per cycle
+  logic       a_en;
+  logic       a_sfd;
+  logic       a_fcs;
+  logic       a_crc;
+  logic [7:0] a_byte;
+  logic       fetching;
+
+  // Pad to the minimum frame after the data
+  tx_state_t   data_end_state;
+  logic [10:0] data_end_remaining;
+  logic        padding;
+  logic [10:0] pad_length;
+
+  always_comb begin
+    if (padding) begin
+      data_end_state     = PAD;
+      data_end_remaining = pad_length;
+    end else begin
+      data_end_state     = FCS;
+      data_end_remaining = 11'd4;
+    end
+  end
+
+  // Read the payload two cycles ahead of its bytes
+  assign fetching = (state == HEADER && remaining <= 11'd2 && ram_length != 11'd0)
+                    || (state == PAYLOAD && remaining > 11'd2);
+
+  always_ff @(posedge clk_eth) begin
+    arp_done     <= 1'b0;
+    reply_done   <= 1'b0;
+    payload_done <= 1'b0;
+    a_en  <= 1'b0;
+    a_sfd <= 1'b0;
+    a_fcs <= 1'b0;
+    a_crc <= 1'b0;
+    a_byte <= 8'h00;
+    if (fetching)
+      fetch <= fetch + 1'b1;
+    lane_ahead <= fetch[1:0];
+    lane       <= lane_ahead;
+
+    if (rst_eth) begin
+      state       <= IDLE;
+      last_source <= SOURCE_READOUT;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (grant_valid && !any_done) begin
+            source <= grant;
+            state  <= LOAD;
+          end
+        end
+
+        // Take the addresses and lengths of the chosen source
+        LOAD: begin
+          arp     <= (source == SOURCE_ARP);
+          readout <= (source == SOURCE_READOUT);
+          fetch   <= '0;
+          step    <= '0;
+          short_payload <= {REGISTER_MAGIC, PROTOCOL_VERSION, reply_kind, reply_session, reply_sequence,
+                            reply_reason, 8'h00};
+          case (source)
+            SOURCE_ARP: begin
+              target_mac     <= arp_mac;
+              target_ip      <= arp_ip;
+              header_length  <= 6'(HEADER_BYTES);
+              ram_length     <= '0;
+            end
+            SOURCE_REPLY: begin
+              target_mac  <= reply_mac;
+              target_ip   <= reply_ip;
+              source_port <= REGISTER_PORT;
+              target_port <= reply_port;
+              if (reply_cached) begin
+                header_length <= 6'(HEADER_BYTES);
+                ip_length     <= 16'(cache_length) + 16'd28;
+                udp_length    <= 16'(cache_length) + 16'd8;
+                ram_length    <= cache_length;
+              end else begin
+                header_length <= (reply_kind == TYPE_REJECT) ? 6'(HEADER_BYTES + 9) : 6'(HEADER_BYTES + 8);
+                ip_length     <= (reply_kind == TYPE_REJECT) ? 16'd37 : 16'd36;
+                udp_length    <= (reply_kind == TYPE_REJECT) ? 16'd17 : 16'd16;
+                ram_length    <= '0;
+              end
+            end
+            default: begin
+              target_mac     <= readout_mac;
+              target_ip      <= readout_ip;
+              source_port    <= READOUT_PORT;
+              target_port    <= readout_port;
+              header_length  <= 6'(HEADER_BYTES);
+              ip_length      <= 16'(READOUT_WORDS * 4 + 28);
+              udp_length     <= 16'(READOUT_WORDS * 4 + 8);
+              ram_length     <= 11'(READOUT_WORDS * 4);
+            end
+          endcase
+          state <= PREPARE;
+        end
+
+        // Header checksum and the whole header
+        PREPARE: begin
+          step <= step + 1'b1;
+          case (step)
+            2'd0: begin
+              sum_a        <= 18'h0C511 + 18'(ip_length) + 18'(board_ip[31:16]);
+              sum_b        <= 18'(board_ip[15:0]) + 18'(target_ip[31:16]) + 18'(target_ip[15:0]);
+              frame_length <= 11'(header_length) + ram_length;
+            end
+            2'd1: begin
+              sum        <= 19'(sum_a) + 19'(sum_b);
+              padding    <= frame_length < 11'(MIN_FRAME);
+              pad_length <= 11'(MIN_FRAME) - frame_length;
+            end
+            2'd2: fold <= 17'(sum[15:0]) + 17'(sum[18:16]);
+            default: begin
+              if (arp)
+                header <= {target_mac, board_mac, ETHERTYPE_ARP, 16'h0001, ETHERTYPE_IPV4, 8'd6, 8'd4,
+                           16'h0002, board_mac, board_ip, target_mac, target_ip, 80'd0};
+              else
+                header <= {target_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_length, 16'h0000,
+                           16'h4000, 8'd64, 8'd17, checksum, board_ip, target_ip, source_port,
+                           target_port, udp_length, 16'h0000, short_payload};
+              remaining <= 11'd8;
+              state     <= PREAMBLE;
+            end
+          endcase
+        end
+
+        PREAMBLE: begin
+          a_en      <= 1'b1;
+          a_byte    <= (remaining == 11'd1) ? 8'hD5 : 8'h55;
+          a_sfd     <= (remaining == 11'd1);
+          remaining <= remaining - 1'b1;
+          if (remaining == 11'd1) begin
+            remaining <= 11'(header_length);
+            state     <= HEADER;
+          end
+        end
+
+        HEADER: begin
+          a_en      <= 1'b1;
+          a_crc     <= 1'b1;
+          a_byte    <= header[415:408];
+          header    <= {header[407:0], 8'h00};
+          remaining <= remaining - 1'b1;
+          if (remaining == 11'd1) begin
+            if (ram_length != 11'd0) begin
+              remaining <= ram_length;
+              state     <= PAYLOAD;
+            end else begin
+              remaining <= data_end_remaining;
+              state     <= data_end_state;
+            end
+          end
+        end
+
+        PAYLOAD: begin
+          a_en      <= 1'b1;
+          a_crc     <= 1'b1;
+          a_byte    <= !readout ? cache_rd_data : word_rd_data[{~lane, 3'b000} +: 8];
+          remaining <= remaining - 1'b1;
+          if (remaining == 11'd1) begin
+            remaining <= data_end_remaining;
+            state     <= data_end_state;
+          end
+        end
+
+        PAD: begin
+          a_en      <= 1'b1;
+          a_crc     <= 1'b1;
+          remaining <= remaining - 1'b1;
+          if (remaining == 11'd1) begin
+            remaining <= 11'd4;
+            state     <= FCS;
+          end
+        end
+
+        FCS: begin
+          a_en      <= 1'b1;
+          a_fcs     <= 1'b1;
+          remaining <= remaining - 1'b1;
+          if (remaining == 11'd1) begin
+            remaining <= 11'd12;
+            state     <= GAP;
+          end
+        end
+
+        default: begin
+          remaining <= remaining - 1'b1;
+          if (remaining == 11'd1) begin
+            arp_done     <= (source == SOURCE_ARP);
+            reply_done   <= (source == SOURCE_REPLY);
+            payload_done <= (source == SOURCE_READOUT);
+            last_source  <= source;
+            state        <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic [31:0] crc;
+
+  // Stage B, frame check sequence
+  always_ff @(posedge clk_eth) begin
+    tx_en   <= a_en;
+    tx_byte <= a_byte;
+    if (a_sfd)
+      crc <= 32'hFFFF_FFFF;
+    else if (a_crc)
+      crc <= crc32_byte(crc, a_byte);
+    else if (a_fcs) begin
+      tx_byte <= ~crc[7:0];
+      crc     <= {8'h00, crc[31:8]};
+    end
+  end
+
+endmodule

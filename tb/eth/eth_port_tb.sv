@@ -1,0 +1,729 @@
+// Ethernet port testbench
+
+`timescale 1ns / 1ps
+
+module eth_port_tb;
+
+  typedef byte unsigned bytes_t[$];
+
+  localparam int STARTUP_CYCLES = 3000;
+  localparam logic [47:0] BOARD_MAC = 48'h0200_4D52_0001;
+  localparam logic [31:0] BOARD_IP  = 32'hC0A8_010A;
+  localparam logic [47:0] HOST_MAC  = 48'h0250_5600_0010;
+  localparam logic [31:0] HOST_IP   = 32'hC0A8_0101;
+  localparam logic [15:0] HOST_PORT = 16'hC350;
+  localparam logic [47:0] DAQ_MAC   = 48'h0250_5600_0020;
+  localparam logic [31:0] DAQ_IP    = 32'hC0A8_0102;
+  localparam logic [15:0] DAQ_PORT  = 16'hC351;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("[%0t] pass: %s", $time, name);
+    end else begin
+      failed++;
+      $display("[%0t] FAIL: %s", $time, name);
+    end
+  endtask
+
+  // Clocks
+  logic clk_eth = 1'b0;
+  logic clk_eth_tx90 = 1'b0;
+  logic rgmii_rxc = 1'b0;
+  logic clk_core = 1'b0;
+
+  always #4.000 clk_eth = !clk_eth;
+  initial begin
+    #2.000;
+    forever #4.000 clk_eth_tx90 = !clk_eth_tx90;
+  end
+  always #3.9996 rgmii_rxc = !rgmii_rxc;
+  always #6.25 clk_core = !clk_core;
+
+  logic rst_eth = 1'b1;
+  logic rst_core = 1'b1;
+
+  // Device under test
+  logic         rgmii_rx_ctl = 1'b0;
+  logic [3:0]   rgmii_rxd = 4'h0;
+  logic         rgmii_txc;
+  logic         rgmii_tx_ctl;
+  logic [3:0]   rgmii_txd;
+  logic         mdc;
+  logic         mdio_i;
+  logic         mdio_o;
+  logic         mdio_oe;
+  logic         phy_rst_n;
+  logic         ro_rd_en;
+  logic [32:0]  ro_rd_data;
+  logic         ro_rd_empty;
+  logic [15:0]  reg_req_unit;
+  logic         reg_write;
+  logic [15:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [15:0]  reg_ack_unit;
+  logic [15:0]  reg_error_unit;
+  logic [511:0] reg_rdata_unit;
+
+  eth_port #(.UNITS_PRESENT(16'h001F), .STARTUP_CYCLES(STARTUP_CYCLES)) dut (.*);
+
+  // Readout FIFO, written in the core clock
+  logic        ro_wr_en = 1'b0;
+  logic [32:0] ro_wr_data = '0;
+  logic        ro_wr_full;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) u_readout_fifo (
+    .wr_clk (clk_core), .wr_rst (rst_core), .wr_en (ro_wr_en), .wr_data (ro_wr_data),
+    .wr_full (ro_wr_full), .wr_level (),
+    .rd_clk (clk_eth), .rd_rst (rst_eth), .rd_en (ro_rd_en), .rd_data (ro_rd_data),
+    .rd_empty (ro_rd_empty));
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Register units of the test
+  // Unit 1 answers after 4 cycles and counts its writes, or answers in-reset while held.
+  // Unit 2 never answers. Unit 3 answers bad address. Unit 4 answers after 900 cycles.
+  logic [31:0] unit1_memory [16];
+  int          unit1_writes = 0;
+  bit          unit1_in_reset = 1'b0;
+  int          unit_delay [16];
+  bit          unit_write [16];
+  logic [15:0] unit_address [16];
+  logic [31:0] unit_data [16];
+
+  initial begin
+    reg_ack_unit   = '0;
+    reg_error_unit = '0;
+    reg_rdata_unit = '0;
+    for (int u = 0; u < 16; u++)
+      unit_delay[u] = 0;
+    for (int i = 0; i < 16; i++)
+      unit1_memory[i] = 32'h1000_0000 + i;
+  end
+
+  always @(posedge clk_eth) begin
+    reg_ack_unit   <= '0;
+    reg_error_unit <= '0;
+    for (int u = 1; u < 5; u++) begin
+      if (reg_req_unit[u]) begin
+        unit_delay[u]   <= (u == 1) ? 4 : (u == 3) ? 2 : (u == 4) ? 900 : -1;
+        unit_write[u]   <= reg_write;
+        unit_address[u] <= reg_addr;
+        unit_data[u]    <= reg_wdata;
+      end else if (unit_delay[u] > 1) begin
+        unit_delay[u] <= unit_delay[u] - 1;
+      end else if (unit_delay[u] == 1) begin
+        unit_delay[u] <= 0;
+        reg_ack_unit[u] <= 1'b1;
+        reg_rdata_unit[32*u +: 32] <= 32'hDEAD_0000 | 32'(u);
+        if (u == 3 || (u == 1 && unit1_in_reset)) begin
+          reg_error_unit[u] <= 1'b1;
+          reg_rdata_unit[32*u +: 32] <= (u == 3) ? 32'd2 : 32'd1;
+        end else if (u == 1 && unit_write[u]) begin
+          unit1_memory[unit_address[u][3:0]] <= unit_data[u];
+          unit1_writes <= unit1_writes + 1;
+        end else if (u == 1) begin
+          reg_rdata_unit[32*u +: 32] <= unit1_memory[unit_address[u][3:0]];
+        end else begin
+          reg_rdata_unit[32*u +: 32] <= 32'h4444_0000 | 32'(unit_address[u]);
+        end
+      end
+    end
+  end
+
+  // PHY management model, answers every read with 0x1234 + register
+  int          mdio_bits = 0;
+  logic [4:0]  mdio_register;
+  bit          mdio_reading = 1'b0;
+  logic [15:0] mdio_answer;
+
+  initial mdio_i = 1'b1;
+
+  // Count bits from the start of frame
+  always @(posedge mdc) begin
+    if (mdio_bits == 0) begin
+      if (mdio_oe && mdio_o == 1'b0)
+        mdio_bits <= 1;
+    end else begin
+      if (mdio_bits == 2)
+        mdio_reading <= mdio_o;
+      if (mdio_bits >= 9 && mdio_bits <= 13)
+        mdio_register <= {mdio_register[3:0], mdio_o};
+      mdio_bits <= (mdio_bits == 31) ? 0 : mdio_bits + 1;
+    end
+  end
+
+  // Drive the turnaround zero and the data
+  always @(negedge mdc) begin
+    mdio_i <= 1'b1;
+    if (mdio_reading && mdio_bits == 15) begin
+      mdio_i      <= 1'b0;
+      mdio_answer <= 16'h1234 + 16'(mdio_register);
+    end else if (mdio_reading && mdio_bits >= 16) begin
+      mdio_i      <= mdio_answer[15];
+      mdio_answer <= {mdio_answer[14:0], 1'b0};
+    end
+  end
+
+  // Frame building
+  function automatic logic [31:0] crc32(input bytes_t data);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    foreach (data[i])
+      for (int b = 0; b < 8; b++)
+        crc = (crc[0] ^ data[i][b]) ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
+    return ~crc;
+  endfunction
+
+  function automatic void put(ref bytes_t data, input logic [63:0] value, input int count);
+    for (int i = count - 1; i >= 0; i--)
+      data.push_back(value[8*i +: 8]);
+  endfunction
+
+  function automatic bytes_t finish_frame(input bytes_t frame, input bit corrupt);
+    bytes_t result;
+    logic [31:0] fcs;
+    result = frame;
+    while (result.size() < 60)
+      result.push_back(8'h00);
+    fcs = crc32(result);
+    if (corrupt)
+      fcs = fcs ^ 32'h0000_0100;
+    for (int i = 0; i < 4; i++)
+      result.push_back(fcs[8*i +: 8]);
+    return result;
+  endfunction
+
+  function automatic bytes_t udp_frame(input logic [47:0] destination_mac, input logic [47:0] source_mac,
+                                       input logic [31:0] source_ip, input logic [31:0] destination_ip,
+                                       input logic [15:0] source_port, input logic [15:0] destination_port,
+                                       input bytes_t payload, input bit corrupt);
+    bytes_t frame;
+    logic [31:0] sum;
+    logic [15:0] ip_length;
+    ip_length = 16'(payload.size() + 28);
+    sum = 32'h4500 + 32'(ip_length) + 32'h4000 + 32'h4011 + 32'(source_ip[31:16]) + 32'(source_ip[15:0])
+          + 32'(destination_ip[31:16]) + 32'(destination_ip[15:0]);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    sum = (sum & 32'hFFFF) + (sum >> 16);
+    put(frame, 64'(destination_mac), 6);
+    put(frame, 64'(source_mac), 6);
+    put(frame, 64'h0800_4500, 4);
+    put(frame, 64'(ip_length), 2);
+    put(frame, 64'h0000_4000_4011, 6);
+    put(frame, 64'(~sum[15:0]), 2);
+    put(frame, 64'(source_ip), 4);
+    put(frame, 64'(destination_ip), 4);
+    put(frame, 64'(source_port), 2);
+    put(frame, 64'(destination_port), 2);
+    put(frame, 64'(payload.size() + 8), 2);
+    put(frame, 64'h0, 2);
+    foreach (payload[i])
+      frame.push_back(payload[i]);
+    return finish_frame(frame, corrupt);
+  endfunction
+
+  function automatic bytes_t arp_frame(input bit request, input logic [47:0] sender_mac,
+                                       input logic [31:0] sender_ip, input logic [47:0] target_mac,
+                                       input logic [31:0] target_ip);
+    bytes_t frame;
+    put(frame, request ? 64'hFFFF_FFFF_FFFF : 64'(target_mac), 6);
+    put(frame, 64'(sender_mac), 6);
+    put(frame, 64'h0806_0001_0800_0604, 8);
+    put(frame, request ? 64'h1 : 64'h2, 2);
+    put(frame, 64'(sender_mac), 6);
+    put(frame, 64'(sender_ip), 4);
+    put(frame, request ? 64'h0 : 64'(target_mac), 6);
+    put(frame, 64'(target_ip), 4);
+    return finish_frame(frame, 1'b0);
+  endfunction
+
+  function automatic bytes_t register_header(input logic [7:0] kind, input logic [15:0] session,
+                                             input logic [15:0] sequence_number);
+    bytes_t payload;
+    put(payload, {16'h4D52, 8'h01, kind, session, sequence_number}, 8);
+    return payload;
+  endfunction
+
+  // Operations as {op, address, data}
+  function automatic bytes_t request_payload(input logic [15:0] session, input logic [15:0] sequence_number,
+                                             input logic [63:0] operations[$]);
+    bytes_t payload;
+    payload = register_header(8'h02, session, sequence_number);
+    put(payload, 64'(operations.size()), 2);
+    foreach (operations[i])
+      put(payload, operations[i], 8);
+    return payload;
+  endfunction
+
+  function automatic bytes_t host_frame(input bytes_t payload, input bit corrupt);
+    return udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h4D52, payload, corrupt);
+  endfunction
+
+  function automatic bytes_t board_frame(input bytes_t payload);
+    return udp_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h4D52, HOST_PORT, payload, 1'b0);
+  endfunction
+
+  function automatic bytes_t reject_frame(input logic [15:0] session, input logic [15:0] sequence_number,
+                                          input logic [7:0] reason);
+    bytes_t payload;
+    payload = register_header(8'hE0, session, sequence_number);
+    payload.push_back(reason);
+    return board_frame(payload);
+  endfunction
+
+  // Answers as {op, address, data, status}
+  function automatic bytes_t response_frame(input logic [15:0] session, input logic [15:0] sequence_number,
+                                            input logic [71:0] answers[$]);
+    bytes_t payload;
+    payload = register_header(8'h82, session, sequence_number);
+    put(payload, 64'(answers.size()), 2);
+    foreach (answers[i]) begin
+      put(payload, answers[i][71:8], 8);
+      put(payload, 64'(answers[i][7:0]) << 24, 4);
+    end
+    return board_frame(payload);
+  endfunction
+
+  // Host transmit on RGMII, centred data as a PHY with internal delay gives it
+  task automatic send_frame(input bytes_t frame);
+    bytes_t wire_bytes;
+    for (int i = 0; i < 7; i++)
+      wire_bytes.push_back(8'h55);
+    wire_bytes.push_back(8'hD5);
+    foreach (frame[i])
+      wire_bytes.push_back(frame[i]);
+    foreach (wire_bytes[i]) begin
+      @(negedge rgmii_rxc);
+      #2;
+      rgmii_rxd    = wire_bytes[i][3:0];
+      rgmii_rx_ctl = 1'b1;
+      @(posedge rgmii_rxc);
+      #2;
+      rgmii_rxd    = wire_bytes[i][7:4];
+    end
+    @(negedge rgmii_rxc);
+    #2;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd    = 4'h0;
+    repeat (12) @(posedge rgmii_rxc);
+  endtask
+
+  // Board transmit, captured at both edges of TXC
+  byte unsigned captured [64][2048];
+  int           captured_length [64];
+  int           captured_count = 0;
+  int           taken = 0;
+  int           current_length = 0;
+  logic [3:0]   low_nibble;
+  logic         low_enable;
+
+  always @(posedge rgmii_txc) begin
+    low_nibble = rgmii_txd;
+    low_enable = rgmii_tx_ctl;
+  end
+
+  int           idle_cycles = 0;
+  int           shortest_gap = 1000000;
+
+  always @(negedge rgmii_txc) begin
+    if (low_enable && rgmii_tx_ctl) begin
+      if (current_length == 0 && captured_count > 0 && idle_cycles < shortest_gap)
+        shortest_gap = idle_cycles;
+      idle_cycles = 0;
+      if (current_length < 2048)
+        captured[captured_count % 64][current_length] = {rgmii_txd, low_nibble};
+      current_length++;
+    end else begin
+      idle_cycles++;
+      if (current_length != 0) begin
+        captured_length[captured_count % 64] = current_length;
+        captured_count++;
+        current_length = 0;
+      end
+    end
+  end
+
+  // Take the next transmitted frame, preamble removed
+  task automatic receive_frame(output bytes_t frame, output bit preamble_ok, input int timeout_cycles);
+    int waited;
+    waited = 0;
+    frame = {};
+    preamble_ok = 1'b0;
+    while (taken == captured_count && waited < timeout_cycles) begin
+      @(posedge clk_eth);
+      waited++;
+    end
+    if (taken == captured_count)
+      return;
+    preamble_ok = 1'b1;
+    for (int i = 0; i < captured_length[taken % 64]; i++) begin
+      if (i < 8)
+        preamble_ok &= (captured[taken % 64][i] == ((i == 7) ? 8'hD5 : 8'h55));
+      else
+        frame.push_back(captured[taken % 64][i]);
+    end
+    taken++;
+  endtask
+
+  function automatic string show(input bytes_t data);
+    string text;
+    text = "";
+    foreach (data[i])
+      text = {text, $sformatf("%02x", data[i])};
+    return text;
+  endfunction
+
+  task automatic expect_frame(input bytes_t expected, input string name);
+    bytes_t frame;
+    bit preamble_ok;
+    receive_frame(frame, preamble_ok, 40000);
+    check(preamble_ok && frame == expected, name);
+    if (!(preamble_ok && frame == expected)) begin
+      $display("  expected %s", show(expected));
+      $display("  received %s", show(frame));
+    end
+  endtask
+
+  task automatic expect_silence(input int cycles, input string name);
+    repeat (cycles) @(posedge clk_eth);
+    check(taken == captured_count, name);
+    taken = captured_count;
+  endtask
+
+  // Register access tasks
+  logic [63:0] operations[$];
+  logic [71:0] answers[$];
+  int          frames_received = 0;
+  int          frames_dropped = 0;
+  int          frames_fcs_errors = 0;
+  int          requests_rejected = 0;
+  int          readout_sent = 0;
+  int          readout_discarded = 0;
+
+  function automatic logic [63:0] read_op(input logic [23:0] address);
+    return {8'd1, address, 32'd0};
+  endfunction
+
+  function automatic logic [63:0] write_op(input logic [23:0] address, input logic [31:0] data);
+    return {8'd2, address, data};
+  endfunction
+
+  function automatic logic [71:0] answer(input logic [63:0] operation, input logic [7:0] status);
+    return {operation, status};
+  endfunction
+
+  task automatic send_host(input bytes_t payload);
+    send_frame(host_frame(payload, 1'b0));
+    frames_received++;
+  endtask
+
+  task automatic open_session(input logic [15:0] sequence_number, input logic [15:0] expected_session);
+    send_host(register_header(8'h01, 16'h0, sequence_number));
+    expect_frame(board_frame(register_header(8'h81, expected_session, sequence_number)),
+                 $sformatf("OPEN with sequence %0d issues session %0d", sequence_number, expected_session));
+  endtask
+
+  task automatic request(input logic [15:0] session, input logic [15:0] sequence_number, input string name);
+    send_host(request_payload(session, sequence_number, operations));
+    expect_frame(response_frame(session, sequence_number, answers), name);
+  endtask
+
+  task automatic expect_reject(input logic [15:0] session, input logic [15:0] sequence_number,
+                               input logic [7:0] reason, input string name);
+    send_host(request_payload(session, sequence_number, operations));
+    requests_rejected++;
+    expect_frame(reject_frame(session, sequence_number, reason), name);
+  endtask
+
+  // Readout payloads from the core clock
+  task automatic push_payload(input int words, input logic [31:0] seed, input bit ends = 1'b1);
+    @(posedge clk_core);
+    for (int i = 0; i < words; i++) begin
+      ro_wr_en   <= 1'b1;
+      ro_wr_data <= {ends && i == words - 1, (i == 0) ? 32'h4D45_0110 : seed + 32'(i) * 32'h0101_0101};
+      @(posedge clk_core);
+      while (ro_wr_full)
+        @(posedge clk_core);
+    end
+    ro_wr_en <= 1'b0;
+  endtask
+
+  function automatic bytes_t readout_frame(input logic [31:0] seed);
+    bytes_t payload;
+    for (int i = 0; i < 30; i++)
+      put(payload, (i == 0) ? 64'h4D45_0110 : 64'(seed + 32'(i) * 32'h0101_0101), 4);
+    return udp_frame(DAQ_MAC, BOARD_MAC, BOARD_IP, DAQ_IP, 16'h4D45, DAQ_PORT, payload, 1'b0);
+  endfunction
+
+  task automatic reset_ethernet();
+    rst_eth = 1'b1;
+    repeat (5) @(posedge clk_eth);
+    rst_eth = 1'b0;
+  endtask
+
+  bytes_t saved_response;
+  bytes_t frame_a;
+  bytes_t held_duplicate;
+  bit     preamble_ok;
+  int     writes_before;
+
+  initial begin
+    $display("eth_port_tb: start");
+    repeat (20) @(posedge clk_eth);
+    rst_eth = 1'b0;
+    repeat (10) @(posedge clk_core);
+    rst_core = 1'b0;
+
+    $display("eth_port_tb: start-up hold");
+    check(phy_rst_n == 1'b0, "PHY held in reset after the Ethernet reset");
+    send_host(register_header(8'h01, 16'h0, 16'd40));
+    requests_rejected++;
+    expect_frame(reject_frame(16'h0, 16'd40, 8'd3), "OPEN during the start-up hold is rejected as restarting");
+    repeat (STARTUP_CYCLES) @(posedge clk_eth);
+    check(phy_rst_n == 1'b1, "PHY released after the start-up hold");
+
+    $display("eth_port_tb: ARP");
+    send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
+    frames_received++;
+    expect_frame(arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP), "ARP request for the board is answered");
+    send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP + 1));
+    frames_received++;
+    expect_silence(3000, "ARP request for another address is ignored");
+
+    $display("eth_port_tb: sessions 1 to 5");
+    operations = {read_op(24'h000002)};
+    answers = {answer(read_op(24'h000002), 8'd0)};
+    expect_reject(16'd0, 16'd0, 8'd2, "REQUEST before any OPEN is rejected as stale");
+    for (int s = 1; s <= 5; s++)
+      open_session(16'(100 + s), 16'(s));
+
+    $display("eth_port_tb: session 5, sequence 7");
+    operations = {write_op(24'h000002, 32'h1111_1111), read_op(24'h000002), write_op(24'h001003, 32'hA5A5_0005),
+                  read_op(24'h001003), read_op(24'h000010)};
+    answers = {answer(write_op(24'h000002, 32'h1111_1111), 8'd0), answer(read_op(24'h000002) | 64'h1111_1111, 8'd0),
+               answer(write_op(24'h001003, 32'hA5A5_0005), 8'd0), answer(read_op(24'h001003) | 64'hA5A5_0005, 8'd0),
+               answer(read_op(24'h000010) | 64'(frames_received + 1), 8'd0)};
+    held_duplicate = host_frame(request_payload(16'd5, 16'd7, operations), 1'b0);
+    writes_before = unit1_writes;
+    request(16'd5, 16'd7, "session 5 sequence 7 executes");
+    check(unit1_writes == writes_before + 1, "session 5 sequence 7 wrote unit 1 once");
+
+    $display("eth_port_tb: host restart, session 6");
+    open_session(16'd200, 16'd6);
+    operations = {write_op(24'h000002, 32'h2222_2222), write_op(24'h001004, 32'h0000_0006),
+                  read_op(24'h000010)};
+    answers = {answer(write_op(24'h000002, 32'h2222_2222), 8'd0), answer(write_op(24'h001004, 32'h0000_0006), 8'd0),
+               answer(read_op(24'h000010) | 64'(frames_received + 1), 8'd0)};
+    writes_before = unit1_writes;
+    request(16'd6, 16'd0, "session 6 sequence 0 executes after a restart");
+    saved_response = response_frame(16'd6, 16'd0, answers);
+
+    send_frame(held_duplicate);
+    frames_received++;
+    requests_rejected++;
+    expect_frame(reject_frame(16'd5, 16'd7, 8'd2), "delayed session 5 duplicate is rejected as stale");
+
+    send_host(request_payload(16'd6, 16'd0, operations));
+    expect_frame(saved_response, "repeated session 6 request is answered from the cache");
+    check(unit1_writes == writes_before + 1, "session 6 write executed exactly once");
+
+    operations = {read_op(24'h000002), read_op(24'h001003)};
+    answers = {answer(read_op(24'h000002) | 64'h2222_2222, 8'd0), answer(read_op(24'h001003) | 64'hA5A5_0005, 8'd0)};
+    request(16'd6, 16'd1, "scratch reads 0x22222222 after the stale duplicate");
+    expect_reject(16'd6, 16'd0, 8'd1, "sequence older than the last is rejected");
+
+    $display("eth_port_tb: status codes and time-out");
+    operations = {read_op(24'h002000), read_op(24'h007000), read_op(24'h0000FF), write_op(24'h000000, 32'h1),
+                  read_op(24'h003000), read_op(24'h004010), read_op(24'h010002), 64'h0500_0002_0000_0000};
+    answers = {answer(read_op(24'h002000), 8'd1), answer(read_op(24'h007000), 8'd2), answer(read_op(24'h0000FF), 8'd2),
+               answer(write_op(24'h000000, 32'h0), 8'd2), answer(read_op(24'h003000), 8'd2),
+               answer(read_op(24'h004010) | 64'h4444_4010, 8'd0), answer(read_op(24'h010002), 8'd2),
+               answer(64'h0500_0002_0000_0000, 8'd2)};
+    request(16'd6, 16'd2, "silent unit times out as in reset, others give their status");
+
+    $display("eth_port_tb: serial arithmetic of sequence numbers");
+    operations = {read_op(24'h000001)};
+    answers = {answer(read_op(24'h000001) | 64'h0001_0000, 8'd0)};
+    request(16'd6, 16'h8001, "sequence 0x8001 is newer than 2");
+    request(16'd6, 16'h0000, "sequence 0 is newer than 0x8001");
+    expect_reject(16'd6, 16'h8001, 8'd1, "sequence 0x8001 is older than 0 after the wrap");
+
+    $display("eth_port_tb: unused sessions, then a new host with the old sequence");
+    for (int s = 7; s <= 11; s++)
+      open_session(16'(300 + s), 16'(s));
+    open_session(16'd400, 16'd12);
+    expect_reject(16'd11, 16'd5, 8'd2, "session issued before the latest is stale");
+    operations = {write_op(24'h000002, 32'h3333_3333)};
+    answers = {answer(write_op(24'h000002, 32'h3333_3333), 8'd0)};
+    request(16'd12, 16'h0000, "new session executes with the old session's last sequence");
+
+    $display("eth_port_tb: unit in reset");
+    unit1_in_reset = 1'b1;
+    writes_before = unit1_writes;
+    operations = {write_op(24'h001005, 32'h0000_0009)};
+    answers = {answer(write_op(24'h001005, 32'h0000_0009) & ~64'hFFFF_FFFF, 8'd1)};
+    request(16'd12, 16'd1, "write to a unit in reset answers status 1");
+    request(16'd12, 16'd1, "repeat of the in-reset write is answered from the cache");
+    unit1_in_reset = 1'b0;
+    answers = {answer(write_op(24'h001005, 32'h0000_0009), 8'd0)};
+    request(16'd12, 16'd2, "write after the unit leaves reset executes");
+    check(unit1_writes == writes_before + 1 && unit1_memory[5] == 32'h9, "only the third write took effect");
+
+    $display("eth_port_tb: FCS error");
+    send_frame(host_frame(request_payload(16'd12, 16'd3, operations), 1'b1));
+    frames_fcs_errors++;
+    expect_silence(4000, "frame with a bad FCS is not answered");
+
+    $display("eth_port_tb: MDIO");
+    operations = {write_op(24'h00000C, {5'd0, 1'b1, 5'd1, 5'd2, 16'd0})};
+    answers = {answer(operations[0], 8'd0)};
+    request(16'd12, 16'd3, "MDIO read started");
+    repeat (64 * 66) @(posedge clk_eth);
+    operations = {read_op(24'h00000D)};
+    answers = {answer(read_op(24'h00000D) | 64'h1236, 8'd0)};
+    request(16'd12, 16'd4, "MDIO read returns the PHY register");
+
+    $display("eth_port_tb: readout");
+    push_payload(30, 32'h0100_0000);
+    repeat (200) @(posedge clk_eth);
+    readout_discarded++;
+    operations = {write_op(24'h000006, 32'(DAQ_MAC[47:32])), write_op(24'h000007, DAQ_MAC[31:0]),
+                  write_op(24'h000008, DAQ_IP), write_op(24'h000009, 32'(DAQ_PORT)),
+                  write_op(24'h00000A, 32'h1)};
+    answers = {};
+    foreach (operations[i])
+      answers.push_back(answer(operations[i], 8'd0));
+    request(16'd12, 16'd5, "readout destination set and enabled");
+    expect_silence(2000, "payload that arrived while readout was disabled is not sent");
+
+    push_payload(30, 32'h0200_0000);
+    expect_frame(readout_frame(32'h0200_0000), "readout datagram sent byte for byte");
+    readout_sent++;
+    push_payload(29, 32'h0300_0000);
+    readout_discarded++;
+    push_payload(30, 32'h0400_0000);
+    expect_frame(readout_frame(32'h0400_0000), "short payload dropped, next payload sent");
+    readout_sent++;
+    expect_silence(2000, "no payload is sent twice");
+
+    $display("eth_port_tb: readout against register traffic");
+    push_payload(30, 32'h0500_0000);
+    push_payload(30, 32'h0600_0000);
+    push_payload(30, 32'h0700_0000);
+    operations = {read_op(24'h000002)};
+    answers = {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)};
+    fork
+      send_host(request_payload(16'd12, 16'd6, operations));
+      push_payload(30, 32'h0800_0000);
+    join
+    begin
+      bit seen [5];
+      int response_position;
+      response_position = -1;
+      for (int n = 0; n < 5; n++) begin
+        receive_frame(frame_a, preamble_ok, 40000);
+        check(preamble_ok, $sformatf("frame %0d of the mixed burst arrived", n));
+        for (int k = 0; k < 4; k++)
+          if (frame_a == readout_frame(32'h0500_0000 + 32'(k) * 32'h0100_0000))
+            seen[k] = 1'b1;
+        if (frame_a == response_frame(16'd12, 16'd6, answers)) begin
+          seen[4] = 1'b1;
+          response_position = n;
+        end
+      end
+      check(seen[0] && seen[1] && seen[2] && seen[3] && seen[4],
+            "four datagrams and the response all sent, each once");
+      check(response_position >= 0 && response_position <= 2, "response waits for at most two datagrams");
+    end
+    readout_sent += 4;
+    expect_silence(2000, "nothing else sent");
+
+    $display("eth_port_tb: readout FIFO reset in the middle of a payload");
+    push_payload(10, 32'h0900_0000, 1'b0);
+    repeat (40) @(posedge clk_core);
+    rst_core = 1'b1;
+    repeat (10) @(posedge clk_core);
+    rst_core = 1'b0;
+    repeat (20) @(posedge clk_core);
+    push_payload(30, 32'h0A00_0000);
+    push_payload(30, 32'h0B00_0000);
+    readout_discarded++;
+    expect_frame(readout_frame(32'h0B00_0000), "after the reset the joined payload is dropped and the next one sent");
+    readout_sent++;
+    expect_silence(2000, "no part of the cut payload is sent");
+
+    $display("eth_port_tb: largest request");
+    operations = {};
+    answers = {};
+    for (int i = 0; i < 120; i++) begin
+      operations.push_back(read_op(24'h000002));
+      answers.push_back(answer(read_op(24'h000002) | 64'h3333_3333, 8'd0));
+    end
+    request(16'd12, 16'd7, "request of 120 operations answered in one 1450-byte response");
+    operations.push_back(read_op(24'h000002));
+    send_host(request_payload(16'd12, 16'd8, operations));
+    frames_dropped++;
+    expect_silence(6000, "request of 121 operations (1024 bytes) is dropped without an answer");
+
+    check(shortest_gap >= 12, $sformatf("gap between transmitted frames at least 12 bytes (shortest %0d)", shortest_gap));
+
+    $display("eth_port_tb: counters");
+    operations = {read_op(24'h000010), read_op(24'h000011), read_op(24'h000012), read_op(24'h000013),
+                  read_op(24'h000014), read_op(24'h000015), read_op(24'h000016), read_op(24'h000017)};
+    answers = {answer(read_op(24'h000010) | 64'(frames_received + 1), 8'd0),
+               answer(read_op(24'h000011) | 64'(frames_dropped), 8'd0),
+               answer(read_op(24'h000012) | 64'(frames_fcs_errors), 8'd0),
+               answer(read_op(24'h000013) | 64'(requests_rejected), 8'd0),
+               answer(read_op(24'h000014) | 64'(readout_sent), 8'd0),
+               answer(read_op(24'h000015) | 64'(readout_discarded), 8'd0),
+               answer(read_op(24'h000016) | 64'h000C_000C, 8'd0),
+               answer(read_op(24'h000017) | 64'h1, 8'd0)};
+    request(16'd12, 16'd9, "counters match the traffic");
+
+    $display("eth_port_tb: Ethernet reset in mid-request");
+    operations = {read_op(24'h004000)};
+    fork
+      send_host(request_payload(16'd12, 16'd10, operations));
+      begin
+        repeat (120) @(posedge clk_eth);
+        reset_ethernet();
+      end
+    join
+    frames_received = 1;
+    frames_fcs_errors = 0;
+    expect_silence(2000, "request cut by the reset gets no answer");
+    send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
+    expect_frame(arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP), "ARP answered during the start-up hold");
+    operations = {read_op(24'h000002)};
+    expect_reject(16'd12, 16'd11, 8'd2, "old session is stale after the reset");
+    repeat (STARTUP_CYCLES) @(posedge clk_eth);
+    open_session(16'd500, 16'd1);
+    answers = {answer(read_op(24'h000002), 8'd0)};
+    request(16'd1, 16'd0, "scratch is back at its reset value");
+
+    $display("eth_port_tb: access in the first cycle after a reset");
+    reset_ethernet();
+    send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
+    expect_frame(arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP),
+                 "ARP starting with the reset release is answered");
+
+    $finish;
+  end
+
+  // Overall time limit
+  initial begin
+    #20ms;
+    $display("eth_port_tb: time limit reached");
+    failed++;
+    $finish;
+  end
+
+  // Summary after the simulator's own end message
+  final
+    $display("%0d passed, %0d failed", passed, failed);
+
+endmodule

@@ -1,0 +1,91 @@
+# Ethernet port runs
+
+These runs time `eth_port` out of context and check it in its unit testbench. The target is 188 MHz on `clk_eth` and on the receive clock `clk_eth_rx`, a third above the 125 MHz of the interface. You repeat them with `make eth-lint`, `make eth-tb`, `make eth-mutant` and `make eth-ooc` (seed in `ETH_SEED`, default 1).
+
+## Timing
+
+Synthesis is `synth_ecp5 -nowidelut -noiopad`, with I/O cells put back on the twelve RGMII ports because IDDRX1F and ODDRX1F must sit in I/O tiles. Their sites in bank 0 stand in for the board's pin plan. Place and route is `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static`, with the three clocks constrained to 188 MHz from a pre-pack script.
+
+The first run that routed reached 103.4 MHz on `clk_eth`. Its critical path started at a block RAM read port:
+
+```
+Info:   clk-to-q  5.05  5.05 Source u_readout.u_stage.memory.0.0.DOB3
+ERROR: Max frequency for clock    'clk_eth': 103.41 MHz (FAIL at 188.01 MHz)
+```
+
+yosys maps inferred memories to DP16KD without the output register, and the read port then costs 5.05 ns before any logic. The port's block RAMs were moved to `eth_ram`, which instantiates DP16KD with `REGMODE_B = "OUTREG"` (0.84 ns clock to output), and every reader now addresses them two cycles ahead. The readout staging memory became distributed RAM, and the two receive slots were cut to 1024 bytes each so that they share one DP16KD (the largest REQUEST is 1016 bytes).
+
+The later runs removed long paths one at a time. The session comparison got its own cycle, the received byte is registered as it leaves the FIFO, the register bus answer is registered before it is decoded, unit 0 decodes its offset ahead of the strobe, the transmitter chooses its source one cycle before it loads the addresses, and the header fields are captured by a position code instead of a comparison of the byte counter. The receive FIFO was cut from 64 to 16 entries. Its `rd_empty` and `wr_full` are combinational from the pointer synchronizers through the Gray decode, and with 64 entries the output multiplexer of the distributed RAM came on top of that.
+
+| Run | Change | `clk_eth` | `clk_eth_rx` | Critical path |
+|---|---|---|---|---|
+| 1 | first route | 103.4 MHz | not constrained | DP16KD read without output register |
+| 2 | `eth_ram` with output register | 106.7 MHz | 131.8 MHz | session and sequence comparison |
+| 3 | comparison in its own cycle, popped byte registered (seed 2) | 135.3 MHz | 141.0 MHz | register bus answer multiplexer |
+| 4 | bus answer, unit 0 read and transmit source pipelined (seed 2) | 146.4 MHz | 150.1 MHz | receive FIFO flags |
+| 5 | engine result in its own cycle, receive slots in one DP16KD | 142.7 MHz | 153.3 MHz | receive FIFO flags |
+| 6 | receive FIFO of 16 entries, unit 0 decode ahead | 152.6 MHz | 163.0 MHz | transmitter done flags |
+| 7 | final: position codes, padding and session numbers precomputed | 161.9 MHz | 200.3 MHz | unit 0 read answer |
+
+Runs 2 and 5 to 7 used seed 1. The final netlist was placed and routed with four seeds.
+
+| Seed | `clk_eth` | `clk_eth_rx` | Hold violations |
+|---|---|---|---|
+| 1 | 161.9 MHz | 200.3 MHz | 0 |
+| 2 | 153.8 MHz | 159.2 MHz | 0 |
+| 3 | 148.9 MHz | 205.6 MHz | 0 |
+| 4 | 160.4 MHz | 196.1 MHz | 0 |
+
+The receive clock meets 188 MHz on seeds 1, 3 and 4, where its worst path is the write side of the receive FIFO. `clk_eth` misses the target on every seed, at best by 26 MHz (161.9 MHz is 30 % above 125 MHz). Its worst paths now have one to three LUTs and most of their delay in routing, for example on seed 1:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_regs.read_select_TRELLIS_FF_Q_18.Q
+Info:      logic  0.21  2.40 Source u_regs.reading_LUT4_D_Z_LUT4_Z_2.F
+Info:      logic  0.21  4.78 Source u_regs.reg_error_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_D.F
+Info:      setup  0.36  6.18 Source u_regs.reg_rdata_TRELLIS_FF_Q_23.LSR
+Info: 1.65 ns logic, 4.53 ns routing
+ERROR: Max frequency for clock    'clk_eth': 161.92 MHz (FAIL at 188.01 MHz)
+Info: Max frequency for clock 'clk_eth_rx': 200.32 MHz (PASS at 188.01 MHz)
+```
+
+The four seeds end on four different paths (unit 0 read answer, transmitter done flags, payload fetch counter), so no single path remains to be cut. This stays a known issue.
+
+## Static placer
+
+With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
+
+## Resources
+
+| Resource | Estimate | Final run, seed 1 |
+|---|---|---|
+| LUT4 (TRELLIS_COMB, with carry and RAM logic) | 4,800 | 4,030 |
+| Flip-flops (TRELLIS_FF) | | 3,337 |
+| Block RAM (DP16KD) | 12 | 2 |
+| Distributed RAM write ports (TRELLIS_RAMW) | | 35 |
+
+The port needs 2 block RAMs (the two receive slots and the response cache) against the 12 of the estimate. The readout staging memory and the receive FIFO use distributed RAM.
+
+## Testbench
+
+`make eth-tb` builds `tb/eth/eth_port_tb.sv` in Verilator 5.046 with the ECP5 cell models and runs the cases below. The last run ended with `64 passed, 0 failed`.
+
+- ARP request for the board and for another address,
+- OPEN during the start-up hold, OPEN of sessions 1 to 5, a REQUEST before any OPEN,
+- session 5 sequence 7 executing, its duplicate held back, a host restart with session 6 sequence 0, the duplicate rejected as stale, the session 6 repeat answered from the cache with exactly one write performed,
+- an older sequence, serial wrap of the sequence (0x8001, then 0, then 0x8001 again),
+- five unused sessions and a new host reusing the last sequence, a request of an earlier unused session,
+- a unit in reset (status 1, the repeat from the cache, one write after release), the 1024-cycle time-out, a unit answering after 900 cycles, absent units, bad offsets and ops,
+- a frame with a bad FCS, an MDIO read through a PHY model,
+- readout while disabled, datagrams checked byte for byte, a 29-word payload dropped, four datagrams and a response mixed, a reset of the readout FIFO in the middle of a payload,
+- the largest request (120 operations, a 1450-byte response) and one of 121 operations, which is dropped,
+- the shortest gap between transmitted frames (19 byte times), all unit 0 counters, an Ethernet reset in the middle of a request, the state after it, and an ARP frame that starts as the reset ends.
+
+`make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `62 passed, 2 failed` (the cache check and the single-write check), so the testbench catches it. The gap check was also seen to fail once with its limit raised to 20 byte times.
+
+## Not checked
+
+- The RGMII pad timing is covered only by the budget in the specification. nextpnr does not time the pads.
+- Out of context the clocks are routed in the fabric. Earlier runs reported hold violations inside the receive FIFO for that reason, and the final four seeds report none. The top-level run must show the same with global clocks.
+- The DP16KD model in `tb/eth/` covers only the modes `eth_ram` uses and has not been compared with the device.
+- The session skip (OPEN issuing `issued` + 2 when + 1 equals `current`) needs 65,536 OPENs and is not run in the testbench.
+- ICMP echo is not implemented. MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.
