@@ -1,0 +1,187 @@
+Core
+====
+
+The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums and the two missing-sum magnitudes and angles, and assembles the record with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. The calibration table is held in the Ethernet domain and copied into the core, and the host reaches it through register unit 2.
+
+In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The sums follow at J+2 and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+10 for every event and holds ``rec_data``, ``rec_bcn`` and ``rec_frame`` for two cycles. J+10 is the latest cycle that the latency budget allows, so the core has no spare cycle.
+
+Calibration table
+-----------------
+
+The table has 64 words of 18 bits, addressed by {half, eta}, with factor1 in bits 8:0 and factor2 in bits 17:9. The core keeps twelve identical replicas in distributed RAM, one per jet, each 64 x 18 with an asynchronous read port and a write port on the core clock. All twelve lookups of an event are made in cycle J with the active half of that cycle, and the words are registered at J+1.
+
+This departs from the plan, which placed the table in four DP16KD block RAMs with both ports on the core clock and shared the sixteen port slots of an event between the twelve lookups and the host (design review R1). The reason is timing. The block RAM has a clock-to-output delay of 5.05 ns without its output register, and with the calibration multiplier behind it the path took 12.24 ns against the 8.33 ns target. The output register would cost a cycle that the latency budget does not have. The replicas take 240 TRELLIS_DPR16X4 cells and their read multiplexers, and they remove the port-slot schedule.
+
+The replicas keep the property that the plan's table was built for:
+
+* Every event gets its twelve lookups, in one cycle.
+* Host writes use the separate write port, so they never stall or delay an event. A forwarded word is written in the cycle it arrives, to all twelve replicas at once.
+* A change of the active half is applied in the cycle it arrives and takes effect with the next cycle J. It can never split an event, because all lookups of an event are made in one cycle.
+* The master copy and the active half are held in the Ethernet domain and are reloaded into the core after every core reset.
+
+You change factors by writing the inactive half and then switching halves. The register unit refuses a write to a word of the active half with ``reg_error`` and acknowledges a write only after the core has applied it. A write and a lookup can meet on one word only while the table is reloaded after a reset, because the reload also rewrites the active half. Every event that starts before the reload has finished gives a flagged empty record, so such a lookup never reaches a record.
+
+Calibration
+-----------
+
+Calibration follows the fixed arithmetic (round half up, saturate at 511 and 1023). Twenty-four multipliers form both products of all twelve jets in cycle J+1, and the rounding constant is added behind the multiplier in the same cycle. Saturation is applied at J+2 for the sort, HT and the record.
+
+Sort
+----
+
+The compare stage forms the 66 comparisons ``Et2[i] >= Et2[j]`` for i < j. Jet j is ranked ahead of jet i when its calibrated Et2 is larger, or when the two are equal and j < i. The rank stage counts, for every jet, the jets ranked ahead of it, and the select stage copies the jets of rank 0 to 3 into record positions 0 to 3. Jets with a calibrated Et2 of zero take part like any other.
+
+Sums
+----
+
+HT is the sum of the twelve calibrated Et2 values and ET is ET_A + ET_B, each saturated at 4095.
+
+The jet vector is formed from the gain-scaled table CK and SK (15 fraction bits), so the CORDIC gain compensation is already in the sum. Twenty-four multipliers form ``Et2cal x CK[phi]`` and ``Et2cal x SK[phi]`` at J+2 directly from the rounded product. A saturated energy is not clamped in front of the multiplier, because the clamp LUT and its route to the DSP made the longest path of an earlier layout. Its product is replaced behind the multiplier by ``1023 x CK[phi]``, which is taken from a constant table into a register one cycle earlier.
+
+The twelve products of each axis are summed over two cycles. At J+3 three carry-save trees reduce them to four terms each, one tree for S, one for S + 1024 and one for 1024 - S (the inverted products plus 1036). At J+4 each tree is finished with two more carry-save rows and one carry chain, and the sign of S selects the folded start value::
+
+    X0 = S < 0 ? (1024 - S) >> 11 : (S + 1024) >> 11
+
+which equals ``(|S| + 1024) >> 11`` without an adder after the sum. The missing vector is (-S_x, -S_y), so its x component is negative when S_x is positive and not zero.
+
+The tower vector is summed and folded as it arrives at J+2, multiplied by K = 39797 at J+3 and rounded at J+4, ``X0 = (|M| x 39797 + 2048) >> 12``.
+
+Missing-sum units
+-----------------
+
+Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folded and scaled vector, with X0 and Y0 at most 159,188. It accepts a new vector every cycle. The first release feeds both units in the same cycle of the event slot, and the other cycle is free for the forward-excluded sums of the later change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Result in cycle
+   * - input
+     - X0, Y0 and the quadrant of both units
+     - J+5
+   * - 1
+     - zero test, quadrant, steps 0 and 1
+     - J+6
+   * - 2
+     - phase register loaded, steps 2 and 3
+     - J+7
+   * - 3
+     - steps 4 and 5
+     - J+8
+   * - 4
+     - steps 6 and 7, magnitude rounding constant, angle
+     - J+9
+   * - record
+     - saturation of the magnitude, CRC
+     - J+10
+
+Step 0 needs no decision, because a folded Y0 is never negative. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and |Y| below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added to X in step 6, where X is not yet used by the Y step, so that step 7 delivers X + 8 directly. The record stage takes bits 15:4 of that sum and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+
+Record
+------
+
+The verdict gates the record. The record is a normal record when ``ev_good`` was set and the table was loaded in cycle J, and a flagged empty record otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Source
+   * - 0 frame missing or failed
+     - not (``ev_good`` and table loaded at J)
+   * - 1 overflow
+     - saturation of any of the 24 calibrated energies, HT, ET or either magnitude, and 0 in a flagged empty record
+   * - 2 readout busy
+     - ``ro_busy`` as sampled in cycle J+8
+   * - 3 test pattern
+     - ``ev_test`` of cycle J
+
+The CRC-8 is linear apart from its preset, so the core splits it. At J+9 it registers the CRC of the record with the magnitudes, angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of those 37 bits. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Held in registers
+   * - J
+     - jets from the aligner, twelve table lookups
+   * - J+1
+     - table words of all twelve jets
+   * - J+2
+     - rounded Et1 and Et2 products, cosine and sine factors and their products with 1023, towers from the aligner
+   * - J+3
+     - calibrated jets, jet vector products, folded tower vector, ET
+   * - J+4
+     - carry-save sums of S, S + 1024 and 1024 - S, scaled tower vector, pair comparisons, HT of jets 0 to 5 and of jets 6 to 11
+   * - J+5
+     - X0, Y0 and quadrant of both units, ranks, HT
+   * - J+6
+     - CORDIC steps 0 and 1, leading four jets
+   * - J+7
+     - CORDIC steps 2 and 3, verdict and frame from the aligner
+   * - J+8
+     - CORDIC steps 4 and 5
+   * - J+9
+     - CORDIC steps 6 and 7, record without the missing sums and its CRC
+   * - J+10
+     - ``rec_valid`` and the complete record
+
+Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
+
+Register unit 2
+---------------
+
+The master copy of the table and the active half are held in the Ethernet domain. The unit registers every request before it decodes it. A read of CAL_HALF or CAL_STATUS is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Description
+   * - 0x000 to 0x03F
+     - CAL_WORD
+     - RW
+     - 0x00010080
+     - table word at address {half, eta} (offset bit 5 is the half), factor1 in bits 8:0, factor2 in bits 17:9, bits 31:18 are ignored on write and read as 0
+   * - 0x040
+     - CAL_HALF
+     - RW
+     - 0x00000000
+     - bit 0 is the active half
+   * - 0x041
+     - CAL_STATUS
+     - RO
+     - 0x00000000
+     - bit 0 table loaded into the core, bit 1 a write or reload item is in flight, bit 2 the core marks records good
+
+A write gets ``reg_error`` and changes nothing when it goes to CAL_STATUS or an unused offset, to a word of the active half, while the core is in reset or reloading, or while an earlier item is still in flight. A write that is not applied within 899 cycles (for example because the core enters reset) is answered with ``reg_error``, and the master copy keeps the new value, which the next reload carries into the core.
+
+Resets
+------
+
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings (about 1,600 Ethernet cycles in the unit testbench).
+
+An Ethernet reset returns the master copy to the identity table (every factor 128) and the active half to 0, and register accesses are not answered while it lasts. The core keeps running, but the crossing reset marks its table as not loaded, so its records are flagged empty until the default table has been reloaded.
+
+Timing
+------
+
+The core meets its latency. ``rec_valid`` is asserted in cycle J+10 for every event, and the record is held in J+10 and J+11.
+
+Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 166.7 MHz for ``clk_eth``). The ``clk_core`` target is not met. The committed seed gives 108.38 MHz, and other seeds gave up to 118.41 MHz. ``clk_eth`` reaches 176.65 MHz with the committed seed. Three kinds of stage remain between 8.4 and 9.3 ns: the calibration multiplier with its rounding adder, the rounded product into the vector multipliers, and the CORDIC stages of two steps. ``runs/core/README.md`` gives the runs, their paths and the resources.
+
+Verification
+------------
+
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (|M| = 2048 + 4096k). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
+
+``make core-test`` runs the directed unit testbench (Icarus). It checks nine records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset and after an Ethernet reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset, and a read in the first Ethernet cycle after an Ethernet reset.

@@ -1,0 +1,107 @@
+// Missing-sum magnitude and angle
+
+module cordic (
+  input  logic        clk,
+  input  logic [17:0] x0,
+  input  logic [17:0] y0,
+  input  logic        x_negative,
+  input  logic        y_negative,
+  output logic [15:0] magnitude,
+  output logic [5:0]  angle
+);
+
+  localparam int STAGES = 3;
+
+  // The phase register W holds the quadrant base plus the angle rounding constant plus or
+  // minus Z, counting down where the quadrant mirrors Z, so the angle is W[15:10] with no adder.
+  typedef struct packed {
+    logic signed [19:0] x;
+    logic signed [19:0] y;
+    logic [15:0]        w;
+    logic               mirror;
+    logic               zero;
+  } state_t;
+
+  logic [1:0] quadrant_q;
+  logic       step1_up_q;
+
+  state_t stage_q [STAGES];
+
+  function automatic logic [15:0] step_angle(input int i);
+    case (i)
+      1: return 16'd4836;
+      2: return 16'd2555;
+      3: return 16'd1297;
+      4: return 16'd651;
+      5: return 16'd326;
+      6: return 16'd163;
+      default: return 16'd81;
+    endcase
+  endfunction
+
+  function automatic state_t rotate(input state_t s, input int i);
+    state_t n;
+    n = s;
+    if (!s.y[19]) begin
+      n.x = s.x + (s.y >>> i);
+      n.y = s.y - (s.x >>> i);
+    end else begin
+      n.x = s.x - (s.y >>> i);
+      n.y = s.y + (s.x >>> i);
+    end
+    if (s.y[19] == s.mirror)
+      n.w = s.w + step_angle(i);
+    else
+      n.w = s.w - step_angle(i);
+    return n;
+  endfunction
+
+  // Steps 0 and 1, step 0 has no decision because the folded Y is never negative.
+  // The quadrant is only registered here, and W starts one stage later, because the
+  // jet quadrant comes from a zero test on the 29-bit sum.
+  always_ff @(posedge clk) begin
+    state_t s;
+    s.x      = 20'(x0) + 20'(y0);
+    s.y      = 20'(y0) - 20'(x0);
+    s.w      = '0;
+    s.mirror = 1'b0;
+    s.zero   = x0 == '0 && y0 == '0;
+    step1_up_q <= !s.y[19];
+    quadrant_q <= {x_negative, y_negative};
+    stage_q[0] <= rotate(s, 1);
+  end
+
+  // Phase after steps 0 and 1, then steps 2 and 3
+  always_ff @(posedge clk) begin
+    state_t s;
+    logic [15:0] phase;
+    phase = step1_up_q ? 16'd13028 : 16'd3356;
+    s = stage_q[0];
+    s.mirror = quadrant_q[1] != quadrant_q[0];
+    case (quadrant_q)
+      2'b00: s.w = 16'd512 + phase;
+      2'b10: s.w = 16'd33280 - phase;
+      2'b11: s.w = 16'd33280 + phase;
+      default: s.w = 16'd512 - phase;
+    endcase
+    stage_q[1] <= rotate(rotate(s, 2), 3);
+  end
+
+  // Steps 4 and 5
+  always_ff @(posedge clk)
+    stage_q[2] <= rotate(rotate(stage_q[1], 4), 5);
+
+  // Steps 6 and 7 with the magnitude rounding constant carried along X, the last Y is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_ff @(posedge clk) begin
+    state_t s, n;
+    s = stage_q[STAGES - 1];
+    n = rotate(s, 6);
+    n.x = s.y[19] ? s.x - (s.y >>> 6) + 20'sd8 : s.x + (s.y >>> 6) + 20'sd8;
+    n = rotate(n, 7);
+    magnitude <= 16'(n.x >>> 4);
+    angle   <= s.zero ? 6'd0 : n.w[15:10];
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,218 @@
+// Jet and tower sums
+
+module core_sums (
+  input  logic                     clk,
+  input  logic [347:0]             jets,
+  input  logic [11:0][11:0]        et2_rounded,
+  input  logic [81:0]              towers,
+  input  logic [11:0][28:0]        cal_jets,
+  output logic [17:0]              jet_x0,
+  output logic [17:0]              jet_y0,
+  output logic                     jet_x_negative,
+  output logic                     jet_y_negative,
+  output logic [17:0]              tower_x0,
+  output logic [17:0]              tower_y0,
+  output logic                     tower_x_negative,
+  output logic                     tower_y_negative,
+  output logic [11:0]              ht,
+  output logic                     ht_saturated,
+  output logic [11:0]              et,
+  output logic                     et_saturated
+);
+
+  localparam logic [16:0] GAIN = 17'd39797;
+
+  logic [347:0]             jets_q1;
+  logic [11:0][15:0]        cos_q, sin_q;
+  logic [11:0][26:0]        full_x, full_y;
+  logic [11:0][26:0]        product_x, product_y;
+  logic [2:0][3:0][28:0]    partial_x, partial_y;
+  logic [28:0]              sum_x, sum_y;
+  logic [14:0]              tower_abs_x, tower_abs_y;
+  logic                     tower_neg_x, tower_neg_y;
+  logic [30:0]              tower_scaled_x, tower_scaled_y;
+  logic [5:4]               tower_neg_x_q, tower_neg_y_q;
+  logic [12:0]              ht_low, ht_high;
+
+  // Cosine of the phi bin centre times the CORDIC gain, 15 fraction bits
+  function automatic logic signed [15:0] cos_gain(input int phi);
+    case (phi < 16 ? phi : 31 - phi)
+      0:  return 16'sd19803;
+      1:  return 16'sd19042;
+      2:  return 16'sd17549;
+      3:  return 16'sd15382;
+      4:  return 16'sd12623;
+      5:  return 16'sd9380;
+      6:  return 16'sd5776;
+      7:  return 16'sd1950;
+      8:  return -16'sd1950;
+      9:  return -16'sd5776;
+      10: return -16'sd9380;
+      11: return -16'sd12623;
+      12: return -16'sd15382;
+      13: return -16'sd17549;
+      14: return -16'sd19042;
+      default: return -16'sd19803;
+    endcase
+  endfunction
+
+  // Tables of the factor and of its product with 1023, the sine being the cosine 24 bins on
+  function automatic logic [32*16-1:0] factor_table(input int shift);
+    logic [32*16-1:0] entries;
+    for (int phi = 0; phi < 32; phi++)
+      entries[16*phi +: 16] = cos_gain((phi + shift) % 32);
+    return entries;
+  endfunction
+
+  function automatic logic [32*27-1:0] full_table(input int shift);
+    logic [32*27-1:0] entries;
+    for (int phi = 0; phi < 32; phi++)
+      entries[27*phi +: 27] = 27'(cos_gain((phi + shift) % 32) * 1023);
+    return entries;
+  endfunction
+
+  localparam logic [32*16-1:0] COS_TABLE = factor_table(0);
+  localparam logic [32*16-1:0] SIN_TABLE = factor_table(24);
+  localparam logic [32*27-1:0] COS_FULL = full_table(0);
+  localparam logic [32*27-1:0] SIN_FULL = full_table(24);
+
+  // Reduce thirteen terms to four with three rows of carry-save adders
+  function automatic logic [3:0][28:0] compress(input logic [12:0][28:0] terms);
+    logic [8:0][28:0] level1;
+    logic [5:0][28:0] level2;
+    logic [3:0][28:0] level3;
+    for (int g = 0; g < 4; g++)
+      {level1[2*g + 1], level1[2*g]} = add3(terms[3*g], terms[3*g + 1], terms[3*g + 2]);
+    level1[8] = terms[12];
+    for (int g = 0; g < 3; g++)
+      {level2[2*g + 1], level2[2*g]} = add3(level1[3*g], level1[3*g + 1], level1[3*g + 2]);
+    for (int g = 0; g < 2; g++)
+      {level3[2*g + 1], level3[2*g]} = add3(level2[3*g], level2[3*g + 1], level2[3*g + 2]);
+    return level3;
+  endfunction
+
+  function automatic logic [57:0] add3(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
+    logic [28:0] carry;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, a ^ b ^ c};
+  endfunction
+
+  function automatic logic [28:0] total(input logic [3:0][28:0] terms);
+    return terms[0] + terms[1] + terms[2] + terms[3];
+  endfunction
+
+  // Look up the table one cycle ahead of the calibrated energies
+  always_ff @(posedge clk) begin
+    jets_q1 <= jets;
+    for (int j = 0; j < 12; j++) begin
+      cos_q[j]  <= COS_TABLE[16*jets_q1[29*j+24 +: 5] +: 16];
+      sin_q[j]  <= SIN_TABLE[16*jets_q1[29*j+24 +: 5] +: 16];
+      full_x[j] <= COS_FULL[27*jets_q1[29*j+24 +: 5] +: 27];
+      full_y[j] <= SIN_FULL[27*jets_q1[29*j+24 +: 5] +: 27];
+    end
+  end
+
+  // Vector products, a saturated energy takes the product of 1023 from a register after the multiplier
+  for (genvar j = 0; j < 12; j++) begin : g_product
+    logic [11:0] rounded;
+    logic        saturated;
+
+    assign rounded = et2_rounded[j];
+    assign saturated = |rounded[11:10];
+
+    always_ff @(posedge clk) begin
+      product_x[j] <= saturated ? full_x[j] : 27'($signed({1'b0, rounded[9:0]}) * $signed(cos_q[j]));
+      product_y[j] <= saturated ? full_y[j] : 27'($signed({1'b0, rounded[9:0]}) * $signed(sin_q[j]));
+    end
+  end
+
+  // Partial sums of S, S + 1024 and 1024 - S
+  // The inverted products sum to 12 less than the negated ones, which the constant 1036 makes up.
+  always_ff @(posedge clk) begin
+    logic [12:0][28:0] terms_x, terms_y, inverted_x, inverted_y;
+    for (int j = 0; j < 12; j++) begin
+      terms_x[j]    = 29'($signed(product_x[j]));
+      terms_y[j]    = 29'($signed(product_y[j]));
+      inverted_x[j] = ~terms_x[j];
+      inverted_y[j] = ~terms_y[j];
+    end
+    terms_x[12] = '0;
+    terms_y[12] = '0;
+    partial_x[0] <= compress(terms_x);
+    partial_y[0] <= compress(terms_y);
+    terms_x[12] = 29'd1024;
+    terms_y[12] = 29'd1024;
+    partial_x[1] <= compress(terms_x);
+    partial_y[1] <= compress(terms_y);
+    inverted_x[12] = 29'd1036;
+    inverted_y[12] = 29'd1036;
+    partial_x[2] <= compress(inverted_x);
+    partial_y[2] <= compress(inverted_y);
+  end
+
+  // Missing jet vector is the negated sum, its magnitude rounded to four fraction bits
+  /* verilator lint_off UNUSEDSIGNAL */
+  always_ff @(posedge clk) begin
+    logic [28:0] plain_x, up_x, down_x, plain_y, up_y, down_y;
+    plain_x = total(partial_x[0]);
+    plain_y = total(partial_y[0]);
+    up_x    = total(partial_x[1]);
+    up_y    = total(partial_y[1]);
+    down_x  = total(partial_x[2]);
+    down_y  = total(partial_y[2]);
+    sum_x   <= plain_x;
+    sum_y   <= plain_y;
+    jet_x0  <= plain_x[28] ? down_x[28:11] : up_x[28:11];
+    jet_y0  <= plain_y[28] ? down_y[28:11] : up_y[28:11];
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign jet_x_negative = !sum_x[28] && (sum_x != '0);
+  assign jet_y_negative = !sum_y[28] && (sum_y != '0);
+
+  // Tower vector, folded as it arrives
+  always_ff @(posedge clk) begin
+    logic signed [14:0] total_x, total_y;
+    logic [13:0] et_sum;
+    total_x = 15'($signed(towers[26:13])) + 15'($signed(towers[67:54]));
+    total_y = 15'($signed(towers[40:27])) + 15'($signed(towers[81:68]));
+    tower_abs_x <= total_x[14] ? 15'(-total_x) : 15'(total_x);
+    tower_abs_y <= total_y[14] ? 15'(-total_y) : 15'(total_y);
+    tower_neg_x <= !total_x[14] && (total_x != '0);
+    tower_neg_y <= !total_y[14] && (total_y != '0);
+    et_sum = {1'b0, towers[12:0]} + {1'b0, towers[53:41]};
+    et_saturated <= et_sum > 14'd4095;
+    et <= (et_sum > 14'd4095) ? 12'd4095 : et_sum[11:0];
+  end
+
+  // Scale by the CORDIC gain compensation
+  always_ff @(posedge clk) begin
+    tower_scaled_x <= 31'(tower_abs_x) * 31'(GAIN);
+    tower_scaled_y <= 31'(tower_abs_y) * 31'(GAIN);
+    tower_neg_x_q  <= {tower_neg_x_q[4], tower_neg_x};
+    tower_neg_y_q  <= {tower_neg_y_q[4], tower_neg_y};
+    tower_x0       <= 18'((tower_scaled_x + 31'd2048) >> 12);
+    tower_y0       <= 18'((tower_scaled_y + 31'd2048) >> 12);
+  end
+
+  assign tower_x_negative = tower_neg_x_q[5];
+  assign tower_y_negative = tower_neg_y_q[5];
+
+  // Scalar sum of calibrated jet energies, over two cycles because it has slack
+  always_ff @(posedge clk) begin
+    logic [12:0] low, high;
+    logic [13:0] ht_sum;
+    low  = '0;
+    high = '0;
+    for (int j = 0; j < 6; j++) begin
+      low  = low + 13'(cal_jets[j] >> 9 & 29'h3FF);
+      high = high + 13'(cal_jets[j + 6] >> 9 & 29'h3FF);
+    end
+    ht_low  <= low;
+    ht_high <= high;
+    ht_sum = 14'(ht_low) + 14'(ht_high);
+    ht_saturated <= ht_sum > 14'd4095;
+    ht           <= (ht_sum > 14'd4095) ? 12'd4095 : ht_sum[11:0];
+  end
+
+endmodule
