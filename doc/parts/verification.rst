@@ -37,8 +37,20 @@ the package ``tb_pkg``.
 
 The testbench keeps a machine crossing count that advances every 25 ns even while the bunch
 clock pin is stopped, as the nodes do. Crossing ``c`` has BCN ``(c - c_BCR) mod 3564``, where
-``c_BCR`` is a fixed crossing of the run. BCR and accept change on the falling edge of the bunch
-clock, so the board samples them half a period later.
+``c_BCR`` is a fixed crossing of the run. A case can move the machine orbit, and from then on the
+BCN counts from a new ``c_BCR``. BCR and accept change on the falling edge of the bunch clock, so
+the board samples them half a period later. The BCR is sampled in the crossing before the one
+with BCN 0, because the board loads the offset into the crossing after the one in which it
+samples the BCR.
+
+The testbench instantiates ``merger_top`` with ``WINDOW_CYCLES`` = 2500, so the clock
+qualification window is 20 us in place of 1 ms. A board reset then takes about 64 us of simulated
+time. A node whose clock returns is held in reset for up to three windows (2400 crossings).
+
+The simulation is built with ``SIMULATION`` defined, which turns on the collision model of
+``ram_sdp``. A read within 1.5 ns of a write to the same address on the other clock returns a
+random mix of old and new bits, and the memory counts such reads (``collisions``) for the
+testbench.
 
 Node model
 ----------
@@ -47,6 +59,12 @@ Each node sends the frame of every crossing whose count modulo 8 equals its phas
 positions are permuted against phases (positions 0 to 7 carry phases 3, 6, 0, 5, 1, 7, 2, 4).
 The frame of crossing ``c`` starts at the time of crossing ``c`` plus a common node latency,
 the node's own offset and its wander. Frames follow each other without a gap.
+
+The testbench has no host model, so it cannot set ``READ_DELAY``. It moves the nodes instead,
+which has the same effect on the phase margin and on the latency. With the default read delay
+of 20, the latest node reads a phase margin of 2 at a node latency of 234.125 ns, 1 from
+234.5 ns to at least 245.5 ns, and 0 at 248.5 ns. Every case except ``latency`` uses 240 ns,
+inside that range. You can override it with ``+node_latency_ns=``.
 
 A frame is packed by the model (``model_frame_pack``) from jets, tower sums and a BCN. The
 jet energies are a hash of the crossing count and the seed, so a run repeats exactly. The
@@ -73,7 +91,8 @@ the second.
    * - ``force_kind``, ``forced_kind``
      - every frame of the given kind, for example CRC failures only
    * - ``boundary_shift_ns``
-     - frame start moved by whole words while the clock keeps running
+     - frame start moved by whole words, with zero words sent in the gap so the clock keeps
+       running
    * - ``orbit_coded``
      - the orbit number (modulo 64) is coded into the Et2 of every jet
 
@@ -97,11 +116,20 @@ frame. From then on the record of crossing ``c`` is compared bit for bit with:
   BCN.
 
 The busy bit is taken from the received record, because the testbench does not model the
-derandomizer fill. A good frame may also give the flagged empty record while its crossing lies
-in a grace window. A grace window opens when the board leaves reset (it lasts to the next BCR
-plus 600 crossings) and for 40 frames of a node after that node sends a bad frame, stops or
-moves its frame boundary. A record that matches neither is wrong, so a stale frame or wrong
-jets with good status always fail the case.
+derandomizer fill. Accepts are held while the last record reports busy. A good frame may also
+give the flagged empty record while its crossing lies in a grace window. A grace window opens
+when the board leaves reset (it lasts to the next BCR plus 600 crossings) and for 40 frames of
+a node after that node sends a bad frame, stops or moves its frame boundary. A node whose clock
+stops also gets the three qualification windows. A record that matches neither is wrong, so a
+stale frame or wrong jets with good status always fail the case.
+
+Three kinds of record are accepted only around a reset:
+
+* the link's filler record (BCN 0, status[0] and status[2] set) inside the global grace window,
+* a flagged empty record with any BCN for a crossing before the first BCR after the reset,
+  because the board's BCN is not valid until then,
+* one record per board reset or bunch clock stop whose clock-lane pattern is cut, if it starts
+  within 100 ns of the disturbance. It is counted as cut, not as a clock-lane error.
 
 Latency
 -------
@@ -112,6 +140,13 @@ bit of the record appears on the link pins (the rising edge of the clock lane). 
 are reported per node in picoseconds and in core cycles of 12.5 ns. The limit for every node,
 the earliest frame included, is 19 core cycles (237.5 ns), which leaves the spare cycle of the
 latency budget.
+
+The ``latency`` case sets the node latency to 234.5 ns, the earliest phase at which the latest
+node still reads a margin of 1, and so the phase with the longest latency. Steps 1 to 7 move the
+latest node later by 1.5625 ns each, across the rest of the margin. The case fails if the latest
+node does not read a margin of exactly 1, as the read-delay procedure of the input part requires.
+At the end of every case the smallest phase margin of each receiver is printed from the aligner's
+monitor.
 
 Cases
 -----
@@ -134,17 +169,27 @@ coverage.
        earlier, latency of every node at most 237.5 ns
    * - ``relock``
      - bunch clock outages of 1 to 2 us at random times, so the system PLL relocks and the
-       link divider restarts in a random phase, with latency identical to the picosecond
+       link divider restarts in a random phase, with latency identical to the picosecond. The
+       case counts the ALIGNWD pulses and fails if the divider never started in the wrong
+       phase. The list sets ``+clkdivf_seed=12345``, because the first five draws from seed 1
+       all give the same phase.
    * - ``orbit``
      - orbit-coded energies across more than three orbit wraps, one node stopped for 10 us that
        then sends CRC failures for three orbits (only flagged records for its crossings), and in
        variant 2 relocks afterwards
    * - ``bunch_stop``
      - bunch clock stopped for 20 us in mid-run with accepts continuing, no stale record after
-       the restart and good records again without host action
+       the restart and good records again without host action. In variant 2 the machine orbit
+       moves by 3 crossings during the stop. In variant 3 it moves with the bunch clock running,
+       so the first BCR corrects a valid BCN by 3 crossings and the aligner must relearn.
    * - ``boundary``
-     - a locked node moves its frame boundary by one word with its clock running, and must
-       relock without host action
+     - node 0 restarts its frames one word later (``+shift_ns=``, 12.5 by default) with its
+       clock running. It must lose its frame boundary and relock without host action.
+   * - ``late_frame``
+     - node 7 is moved 20 ns later than its margin allows and swept by ±6 ns at 100 ppm, so its
+       word and tag reads meet its writes in the collision model. At least one read must meet a
+       write and at least one of its records must be flagged. Its records may be flagged but
+       never wrong.
 
 The cases that need register access (calibration writes and half switches, host restarts,
 settings kept over an outage, accesses around resets) need the RGMII host model, which the

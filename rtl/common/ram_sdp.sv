@@ -35,8 +35,10 @@ module ram_sdp #(
   /* verilator lint_off MULTIDRIVEN */
   // Collision model. A read within COLLISION_WINDOW of a write to the same address on
   // the other clock returns a random mix of old and new bits, as the block RAM may.
+  // Testbenches read the count of such reads.
   localparam realtime COLLISION_WINDOW = 1.5ns;
 
+  int               collisions = 0;
   realtime          write_time [DEPTH];
   realtime          read_time;
   logic [WIDTH-1:0] old_data [DEPTH];
@@ -63,6 +65,7 @@ module ram_sdp #(
       if (wr_addr == read_addr_last && $realtime - read_time < COLLISION_WINDOW) begin
         logic [WIDTH-1:0] mask;
         mask = random_mask();
+        collisions++;
         rd_data <= (rd_data & ~mask) | (wr_data & mask);
       end
     end
@@ -76,6 +79,7 @@ module ram_sdp #(
       if ($realtime - write_time[rd_addr] < COLLISION_WINDOW) begin
         logic [WIDTH-1:0] mask;
         mask = random_mask();
+        collisions++;
         rd_data <= (old_data[rd_addr] & ~mask) | (memory[rd_addr] & mask);
       end else begin
         rd_data <= memory[rd_addr];

@@ -90,7 +90,7 @@ module event_aligner
   logic [7:0]  desc_claims;
   logic [7:0]  reader_free;
   logic [7:0]  reader_start;
-  event_t      line [LINE_DEPTH];
+  event_t [LINE_DEPTH-1:0] line;
 
   // Readers
   logic [7:0]  reader_active;
@@ -420,8 +420,9 @@ module event_aligner
     end
     for (int k = 0; k < 7; k++) begin
       if (line[2*k+3].valid) begin
-        for (int w = 0; w <= 2*k; w++)
-          stage_word[k+1][w] <= stage_word[k][w];
+        for (int w = 0; w < 15; w++)
+          if (w <= 2*k)
+            stage_word[k+1][w] <= stage_word[k][w];
         stage_word[k+1][2*k+1] <= cross_word[k];
       end
     end

@@ -34,7 +34,6 @@ module link_serializer
 
   logic                   core_down;
   logic [1:0]             capture_phase;
-  logic [1:0]             second_phase;
   logic [RECORD_BITS-1:0] next_record;
   logic [RECORD_BITS-1:0] held_record;
   logic [4*LINK_LANES-1:0] lane_nibble;
@@ -48,30 +47,40 @@ module link_serializer
   );
 
   assign capture_phase = capture_late ? 2'd2 : 2'd0;
-  assign second_phase  = capture_late ? 2'd0 : 2'd1;
   assign next_record   = (record_live && !core_down) ? rec_data : FILLER;
 
   // Step through the three nibbles of every lane. Nibble 0 is taken straight from the
-  // core register, which is the timed core-to-link crossing.
+  // core register, which is the timed core-to-link crossing. A capture waits until the
+  // last record has sent its third nibble, so that a change of the capture edge, or the
+  // release of the link reset in any link phase, sends idle bits and never a cut record.
+  logic [1:0] nibble_next;
+
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
       held_record    <= FILLER;
       lane_nibble    <= '0;
       clock_nibble   <= '0;
+      nibble_next    <= '0;
       sending_filler <= 1'b1;
-    end else if (link_phase == capture_phase) begin
+    end else if (nibble_next == 2'd0 && link_phase == capture_phase) begin
       held_record    <= next_record;
       sending_filler <= !(record_live && !core_down);
       for (int lane = 0; lane < LINK_LANES; lane++)
         lane_nibble[4*lane +: 4] <= next_record[LANE_BITS*lane +: 4];
       clock_nibble <= 4'b1111;
-    end else if (link_phase == second_phase) begin
+      nibble_next  <= 2'd1;
+    end else if (nibble_next == 2'd1) begin
       for (int lane = 0; lane < LINK_LANES; lane++)
         lane_nibble[4*lane +: 4] <= held_record[LANE_BITS*lane + 4 +: 4];
       clock_nibble <= 4'b0011;
-    end else begin
+      nibble_next  <= 2'd2;
+    end else if (nibble_next == 2'd2) begin
       for (int lane = 0; lane < LINK_LANES; lane++)
         lane_nibble[4*lane +: 4] <= held_record[LANE_BITS*lane + 8 +: 4];
+      clock_nibble <= 4'b0000;
+      nibble_next  <= 2'd0;
+    end else begin
+      lane_nibble  <= '0;
       clock_nibble <= 4'b0000;
     end
   end

@@ -113,15 +113,17 @@ module timing_clock_monitor #(
         in_range <= (lower_high[1] || (lower_high[0] && lower_low)) &&
                     (upper_high[1] || (upper_high[0] && upper_low));
 
-      // The window in which a lost clock returns is partial, so it never counts
+      // The window in which a lost clock returns is partial, so it never counts. Its
+      // judgement ends it even when its count is out of range, or the next full window
+      // would be taken as partial too.
       if (lost) begin
         good_windows <= '0;
         partial      <= 1'b1;
-      end else if (judge[2] && !in_range) begin
-        good_windows <= '0;
       end else if (judge[2]) begin
         partial <= 1'b0;
-        if (!partial && good_windows != 4'hF)
+        if (!in_range)
+          good_windows <= '0;
+        else if (!partial && good_windows != 4'hF)
           good_windows <= good_windows + 1'b1;
       end
     end

@@ -2,7 +2,9 @@
 
 module merger_top
   import merger_pkg::*;
-(
+#(
+  parameter int WINDOW_CYCLES = 125000
+) (
   input  logic         bunch_clk,
   input  logic         eth_osc,
 
@@ -94,7 +96,9 @@ module merger_top
   logic timing_error;
   logic [31:0] timing_rdata;
 
-  timing_control timing (
+  timing_control #(
+    .WINDOW_CYCLES (WINDOW_CYCLES)
+  ) timing (
     .clk_bunch         (clk_bunch),
     .clk_core          (clk_core),
     .clk_eth           (clk_eth),
@@ -178,6 +182,14 @@ module merger_top
     .reg_rdata        (input_rdata)
   );
 
+  // The aligner holds ev_bcn in cycle J only, and the core takes it with the
+  // verdict at J+6, when it already belongs to the event three crossings later.
+  // Delay it here by the six cycles, so each unit keeps its own timing.
+  logic [5:0][11:0] verdict_bcn;
+
+  always_ff @(posedge clk_core)
+    verdict_bcn <= {verdict_bcn[4:0], ev_bcn};
+
   // Core
   logic rec_valid;
   logic [RECORD_BITS-1:0] rec_data;
@@ -196,7 +208,7 @@ module merger_top
     .rst_eth          (rst_eth),
     .ev_jets_valid    (ev_jets_valid),
     .ev_jets          (ev_jets),
-    .ev_bcn           (ev_bcn),
+    .ev_bcn           (verdict_bcn[5]),
     .ev_test          (ev_test),
     .ev_sums_valid    (ev_sums_valid),
     .ev_towers        (ev_towers),

@@ -35,7 +35,11 @@ module link_receiver (
             clock_bits[t] = clock_lane;
         end
         if (enabled) begin
-            if (clock_bits != 12'b000000111111) begin
+            if (clock_bits != 12'b000000111111 && start > disturbance_time - 100.0 &&
+                start < disturbance_time + 100.0 && records_cut < disturbances) begin
+                records_cut++;
+                $display("  %0.3f ns: record cut by the reset, clock lane %b", start, clock_bits);
+            end else if (clock_bits != 12'b000000111111) begin
                 pattern_errors++;
                 if (pattern_errors <= 5)
                     $display("  WRONG clock lane pattern at %0.3f ns: %b (bit 0 on the right)", start, clock_bits);

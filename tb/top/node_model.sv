@@ -29,6 +29,8 @@ module node_model #(
     real wander_direction = 1.0;
     longint next_crossing = 0;
     int  frames_sent = 0;
+    real last_end = -1.0;
+    real shift_sent = 0.0;
 
     // A receiver may unlock after a bad frame and needs up to 32 good frames to
     // lock again, so later frames of this node may be flagged for a while.
@@ -70,23 +72,39 @@ module node_model #(
         endcase
     endfunction
 
+    // Send one word from a start time, with a clock rising in the middle of the
+    // first half and falling in the middle of the second.
+    task automatic send_word(input bit [31:0] word, input real start);
+        real half = CROSSING_NS / 4.0;
+        for (int h = 0; h < 2; h++) begin
+            real edge_time = start + h * half;
+            if (edge_time > $realtime)
+                #(edge_time - $realtime);
+            for (int l = 0; l < 16; l++)
+                line[l] = clock_stopped ? 1'b0 : word[16 * h + l];
+            #(half / 2);
+            clock = clock_stopped ? 1'b0 : (h == 0);
+        end
+    endtask
+
     // send one frame, two bits per line per clock cycle
     task automatic send_frame(input bit [511:0] frame, input real start);
         bit [31:0] lines [16];
-        real half = CROSSING_NS / 4.0;
+        bit [31:0] word;
         model_frame_to_lines(frame, lines);
         for (int w = 0; w < 16; w++) begin
-            for (int h = 0; h < 2; h++) begin
-                real edge_time = start + (2 * w + h) * half;
-                if (edge_time > $realtime)
-                    #(edge_time - $realtime);
-                for (int l = 0; l < 16; l++)
-                    line[l] = clock_stopped ? 1'b0 : lines[l][2 * w + h];
-                #(half / 2);
-                clock = clock_stopped ? 1'b0 : (h == 0);
+            for (int l = 0; l < 16; l++) begin
+                word[l] = lines[l][2 * w];
+                word[16 + l] = lines[l][2 * w + 1];
             end
+            send_word(word, start + w * CROSSING_NS / 2.0);
         end
     endtask
+
+    // A stopped clock also loses the frames still in the receiver's pipeline
+    always @(posedge clock_stopped)
+        if (grace_until[INDEX] < crossing + 8 * GRACE_FRAMES)
+            grace_until[INDEX] = crossing + 8 * GRACE_FRAMES;
 
     // Wait for the first crossing of this node's phase, then send one frame per
     // eight crossings.
@@ -106,7 +124,7 @@ module node_model #(
                 @(crossing);
             start = crossing_time[slot(c)] + latency_ns + offset_ns + wander_at($realtime) + boundary_shift_ns;
             kind = clock_stopped ? FRAME_SILENT : choose_kind(c);
-            if (kind != FRAME_GOOD)
+            if (kind != FRAME_GOOD && grace_until[INDEX] < c + 8 * GRACE_FRAMES)
                 grace_until[INDEX] = c + 8 * GRACE_FRAMES;
             frame = make_frame(c, kind, orbit_coded);
             sent_frame[slot(c)] = frame;
@@ -114,7 +132,18 @@ module node_model #(
             sent_node[slot(c)] = INDEX;
             sent_last_bit[slot(c)] = start + 31 * CROSSING_NS / 4.0;
             sent_valid[slot(c)] = 1'b1;
+
+            // keep the clock running through the words that a boundary shift inserts
+            if (boundary_shift_ns != shift_sent) begin
+                while (last_end >= 0.0 && start - last_end > CROSSING_NS / 2.0 - 0.001 && !clock_stopped) begin
+                    send_word('0, last_end);
+                    last_end = last_end + CROSSING_NS / 2.0;
+                end
+                shift_sent = boundary_shift_ns;
+            end
+
             send_frame(frame, start);
+            last_end = start + 16 * CROSSING_NS / 2.0;
             frames_sent++;
             next_crossing = c + 8;
         end

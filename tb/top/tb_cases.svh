@@ -41,9 +41,15 @@
         nodes[7].node.error_per_mille = per_mille;
     endtask
 
+    task automatic mark_disturbance();
+        disturbance_time = $realtime;
+        disturbances++;
+    endtask
+
     // stop the bunch clock pin, keeping the machine and the nodes running
     task automatic bunch_outage(input real length_ns);
         $display("  %0.3f ns: bunch clock stopped for %0.0f ns", $realtime, length_ns);
+        mark_disturbance();
         clocks.bunch_enabled = 1'b0;
         #(length_ns);
         clocks.bunch_enabled = 1'b1;
@@ -75,10 +81,11 @@
         nodes[2].node.clock_stopped = 1'b1;
         #1500;
         nodes[2].node.clock_stopped = 1'b0;
-        grace_until[2] = crossing + 8 * 40;
+        grace_until[2] = crossing + QUALIFY_CROSSINGS + 8 * 40;
         wait_crossings(crossings / 10);
 
         $display("  %0.3f ns: board reset", $realtime);
+        mark_disturbance();
         board_reset_n = 1'b0;
         #500;
         board_reset_n = 1'b1;
@@ -87,20 +94,30 @@
         expect_recovered("board reset");
     endtask
 
-    // R4: latest node at each phase step, the others up to 37.5 ns earlier
+    // R4: latest node at each phase step, the others up to 37.5 ns earlier. Step 0
+    // is the earliest phase at which the latest node still reads a margin of 1, so it
+    // has the longest latency.
     task automatic case_latency();
         int step_index = 0;
         real latest;
+        real earliest_latency = 234.5;
         if ($value$plusargs("latency_step=%d", step_index)) ;
+        if ($value$plusargs("node_latency_ns=%f", earliest_latency)) ;
         latest = 12.5 * real'(step_index) / 8.0;
-        set_latency(node_latency_ns);
+        set_latency(earliest_latency);
         place_nodes(37.5, latest, 0.0, 0.0);
+        while (crossing < global_grace_until)
+            @(crossing);
         wait_crossings(crossings);
         for (int n = 0; n < 8; n++)
             if (latency_count[n] == 0 || latency_max[n] > 237500.0) begin
                 $display("  FAIL node %0d latency above 237500 ps or not measured", n);
                 failures++;
             end
+        if (margin_of(7) != 1) begin
+            $display("  FAIL latest node reads a phase margin of %0d, not 1", margin_of(7));
+            failures++;
+        end
     endtask
 
     // R3: bunch clock outages at random times, latency identical to the picosecond
@@ -118,10 +135,15 @@
             expect_recovered($sformatf("relock %0d", r));
         end
         for (int n = 0; n < 8; n++)
-            if (latency_count[n] == 0 || latency_max[n] != latency_min[n]) begin
-                $display("  FAIL node %0d latency not identical over relocks", n);
+            if (latency_count[n] == 0 || latency_max[n] - latency_min[n] >= 0.5) begin
+                $display("  FAIL node %0d latency not identical to the picosecond over relocks", n);
                 failures++;
             end
+        $display("  link clock slipped %0d times over %0d relocks", link_slips, relocks);
+        if (link_slips == 0) begin
+            $display("  FAIL the link clock divider never started in the wrong phase");
+            failures++;
+        end
     endtask
 
     // R2: orbit-coded energies, a node stopped for 10 us that restarts with CRC failures
@@ -160,29 +182,95 @@
         end
     endtask
 
-    // R6: bunch clock stop in mid-run with accepts continuing
+    // R6: bunch clock stop in mid-run with accepts continuing. In variant 2 the machine
+    // restarts its orbit 3 crossings away while the pin is stopped, and in variant 3 the
+    // orbit moves with the bunch clock running, so the first BCR corrects a valid BCN.
     task automatic case_bunch_stop();
+        int variant = 1;
+        if ($value$plusargs("variant=%d", variant)) ;
         set_latency(node_latency_ns);
         place_nodes(25.0, 0.0, 0.2, 10.0);
         clocks.accepts_enabled = 1'b1;
         wait_crossings(crossings / 2);
+        if (variant == 3) begin
+            move_orbit(3);
+            grace_global(600);
+            for (int n = 0; n < 8; n++)
+                grace_until[n] = global_grace_until;
+            while (crossing < global_grace_until + crossings / 2)
+                @(crossing);
+            expect_recovered("orbit moved by 3 crossings");
+            return;
+        end
+        if (variant == 2)
+            move_orbit(3);
         bunch_outage(20000.0);
         while (crossing < global_grace_until + crossings / 2)
             @(crossing);
         expect_recovered("bunch clock outage");
     endtask
 
-    // a locked node moves its frame boundary by one word, clock running
+    // Restart the machine orbit some crossings later, with nodes and BCR following
+    task automatic move_orbit(input int shift);
+        orbit_moved_bcr = (orbit_moved_at >= 0 ? orbit_moved_bcr : longint'(bcr_crossing)) + shift;
+        orbit_moved_at = crossing + 2;
+        $display("  %0.3f ns: machine orbit moved by %0d crossings from crossing %0d", $realtime, shift,
+                 orbit_moved_at);
+    endtask
+
+    // A locked node restarts its frames one word later with its clock running. Node 0
+    // is the earliest, so the move stays within its phase margin.
     task automatic case_boundary();
+        real shift_ns = 12.5;
+        if ($value$plusargs("shift_ns=%f", shift_ns)) ;
         set_latency(node_latency_ns);
         place_nodes(25.0, 0.0, 0.0, 0.0);
         wait_crossings(crossings / 2);
-        $display("  %0.3f ns: node 7 frames move one word earlier", $realtime);
-        nodes[7].node.boundary_shift_ns = -12.5;
-        grace_until[7] = crossing + 8 * 40;
+        $display("  %0.3f ns: node 0 frames move %0.3f ns later", $realtime, shift_ns);
+        nodes[0].node.boundary_shift_ns = shift_ns;
+        grace_until[0] = crossing + 8 * 40;
         wait_crossings(crossings / 2);
-        if (last_good_node[7] <= grace_until[7]) begin
-            $display("  FAIL no good record after node 7 moved its boundary");
+        if (last_good_node[0] <= grace_until[0]) begin
+            $display("  FAIL no good record after node 0 moved its boundary");
+            failures++;
+        end
+        if (flagged_of_node[0] == 0) begin
+            $display("  FAIL node 0 never lost its frame boundary");
+            failures++;
+        end
+    endtask
+
+    // A frame later than the phase margin, so the reads of node 7 meet its writes
+    // in the alignment buffer. Its records may be flagged but never wrong.
+    task automatic case_late_frame();
+        real late_ns = 20.0;
+        real sweep_ns = 6.0;
+        real sweep_ppm = 100.0;
+        int collisions_before;
+        if ($value$plusargs("late_ns=%f", late_ns)) ;
+        if ($value$plusargs("sweep_ns=%f", sweep_ns)) ;
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        while (crossing < global_grace_until)
+            @(crossing);
+        wait_crossings(400);
+
+        $display("  %0.3f ns: node 7 frames %0.3f ns later, swept by %0.3f ns", $realtime, late_ns, sweep_ns);
+        collisions_before = late_collisions();
+        nodes[7].node.offset_ns = late_ns;
+        nodes[7].node.wander_ns = sweep_ns;
+        nodes[7].node.wander_ppm = sweep_ppm;
+        grace_until[7] = crossing + crossings + 1000;
+        wait_crossings(crossings);
+
+        $display("  node 7: %0d buffer reads met a write, %0d good and %0d flagged records",
+                 late_collisions() - collisions_before, latency_count[7], flagged_of_node[7]);
+        if (late_collisions() == collisions_before) begin
+            $display("  FAIL no read of node 7 met a write");
+            failures++;
+        end
+        if (flagged_of_node[7] == 0) begin
+            $display("  FAIL no record of node 7 was flagged");
             failures++;
         end
     endtask
@@ -195,6 +283,7 @@
             "orbit": case_orbit();
             "bunch_stop": case_bunch_stop();
             "boundary": case_boundary();
+            "late_frame": case_late_frame();
             default: begin
                 $display("  FAIL unknown case %s", name);
                 failures++;

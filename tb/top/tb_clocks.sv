@@ -45,8 +45,10 @@ module tb_clocks (
             #(half);
             bunch_clk = 1'b0;
 
-            // change the trigger inputs half a period before they are sampled
-            bcr = bunch_enabled && bcn_of(crossing + 1) == bcr_bcn;
+            // Change the trigger inputs half a period before they are sampled. A BCR
+            // sampled in one crossing loads the offset into the next, so it is sent
+            // for the crossing before the one with BCN bcr_bcn.
+            bcr = bunch_enabled && bcn_of(crossing + 2) == bcr_bcn;
             accept = bunch_enabled && accepts_enabled && !hold_accepts &&
                      $urandom_range(999999) < accept_per_million;
             if (accept)

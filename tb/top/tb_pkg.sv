@@ -15,6 +15,13 @@ package tb_pkg;
     localparam int HISTORY = 8192;
     localparam real CROSSING_NS = 25.0;
 
+    // Shorten the clock qualification window from 1 ms to 20 us, so a reset takes
+    // about 60 us of simulated time in place of 3 ms.
+    localparam int WINDOW_CYCLES = 2500;
+
+    // A node whose clock returns stays in reset for up to three windows
+    localparam longint QUALIFY_CROSSINGS = longint'(3 * WINDOW_CYCLES * 8) / 25;
+
     // Frame kinds a node can send for one crossing
     typedef enum int { FRAME_GOOD, FRAME_BAD_CRC, FRAME_BAD_BCN, FRAME_DROPPED, FRAME_SILENT } frame_kind_t;
 
@@ -22,6 +29,11 @@ package tb_pkg;
     longint crossing = -1;
     real    crossing_time [HISTORY];
     int     bcr_crossing = 0;
+
+    // The machine may restart its orbit elsewhere: from crossing orbit_moved_at on,
+    // the BCN counts from orbit_moved_bcr.
+    longint orbit_moved_at = -1;
+    longint orbit_moved_bcr = 0;
 
     // frames as sent, indexed by crossing
     bit [511:0]  sent_frame [HISTORY];
@@ -34,11 +46,22 @@ package tb_pkg;
     longint grace_until [8];
     longint global_grace_until = 0;
 
+    // Board resets and bunch clock stops cut the record in flight. The receiver
+    // allows one cut record per disturbance, starting at most 100 ns before it.
+    real    disturbance_time = -1.0e9;
+    int     disturbances = 0;
+    int     records_cut = 0;
+
+    // Before the first BCR after a reset the board's BCN is not valid
+    longint bcn_valid_from = 0;
+
     int  orbit_energy = 0;
     int  seed = 1;
 
     function automatic int bcn_of(longint c);
         longint value = (c - bcr_crossing) % ORBIT;
+        if (orbit_moved_at >= 0 && c >= orbit_moved_at)
+            value = (c - orbit_moved_bcr) % ORBIT;
         if (value < 0)
             value += ORBIT;
         return int'(value);
@@ -91,14 +114,14 @@ package tb_pkg;
     int     records_empty = 0;
     int     records_wrong = 0;
     int     records_bad_crc = 0;
+    int     flagged_of_node [8];
     int     record_latency = -1;
     longint last_good_crossing = -1;
     longint last_good_node [8] = '{default: -1};
     real    latency_min [8];
     real    latency_max [8];
     int     latency_count [8];
-    bit     check_busy = 1'b0;
-    bit     busy_seen = 1'b0;
+    bit     busy_now = 1'b0;
 
     function automatic void report_wrong(string what, longint c, bit [191:0] record, bit [191:0] expected);
         records_wrong++;
@@ -150,8 +173,7 @@ package tb_pkg;
                 $display("  WRONG record CRC at %0.3f ns: %h", first_bit, record);
             return;
         end
-        if (record[182])
-            busy_seen = 1'b1;
+        busy_now = record[182];
         if (record_latency < 0) begin
             if (record[180])
                 return;
@@ -175,6 +197,23 @@ package tb_pkg;
         end
         node = sent_node[slot(c)];
         graced = c <= global_grace_until || c <= grace_until[node];
+
+        // accept the link's filler record while the board restarts
+        model_record_empty(0, 0, 1, empty);
+        if (record == empty && c <= global_grace_until) begin
+            records_empty++;
+            return;
+        end
+
+        // accept a flagged empty record with any BCN before the first BCR
+        if (c < bcn_valid_from) begin
+            model_record_empty(int'(record[179:176]), 0, int'(record[182]), empty);
+            if (record == empty) begin
+                records_empty++;
+                return;
+            end
+        end
+
         model_record_empty(bcn_of(c), 0, int'(record[182]), empty);
         if (sent_kind[slot(c)] == FRAME_GOOD) begin
             model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
@@ -190,6 +229,7 @@ package tb_pkg;
                 latency_count[node]++;
             end else if (record == empty && graced) begin
                 records_empty++;
+                flagged_of_node[node]++;
             end else begin
                 report_wrong(graced ? "neither the good nor the flagged record" : "good frame not passed",
                              c, record, expected);

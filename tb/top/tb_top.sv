@@ -24,7 +24,7 @@ module tb_top;
 
     string  case_name = "smoke";
     longint crossings = 4000;
-    real    node_latency_ns = 100.0;
+    real    node_latency_ns = 240.0;
     int     failures = 0;
 
     tb_clocks clocks (.bunch_clk(bunch_clk), .eth_osc(eth_osc), .rgmii_rxc(rgmii_rxc), .bcr(bcr),
@@ -37,7 +37,7 @@ module tb_top;
         node_model #(.INDEX(n)) node (.line(node_line[16 * n +: 16]), .clock(node_clk[n]));
     end
 
-    merger_top dut (
+    merger_top #(.WINDOW_CYCLES(WINDOW_CYCLES)) dut (
         .bunch_clk     (bunch_clk),
         .eth_osc       (eth_osc),
         .board_reset_n (board_reset_n),
@@ -76,9 +76,15 @@ module tb_top;
     always @(led)
         $display("  %0.3f ns: status LEDs %b", $realtime, led);
 
+    // count the ALIGNWD pulses that slip the link clock
+    int link_slips = 0;
+
+    always @(posedge dut.clocks.align_word)
+        link_slips++;
+
     // hold accepts while the records report busy
     always @(posedge bunch_clk)
-        clocks.hold_accepts <= busy_seen;
+        clocks.hold_accepts <= busy_now;
 
     // Wait for the core to leave reset, then allow flagged records until the
     // board has seen a BCR and every node has locked.
@@ -106,6 +112,7 @@ module tb_top;
     task automatic grace_global(input int extra_crossings);
         longint next_bcr = crossing + ((clocks.bcr_bcn - bcn_of(crossing)) % ORBIT + ORBIT) % ORBIT;
         global_grace_until = next_bcr + extra_crossings;
+        bcn_valid_from = next_bcr;
     endtask
 
     initial begin
@@ -117,8 +124,7 @@ module tb_top;
             seed = value;
         if ($value$plusargs("bcr_bcn=%d", value))
             clocks.bcr_bcn = value;
-        if ($value$plusargs("node_latency_ns=%d", value))
-            node_latency_ns = real'(value);
+        if ($value$plusargs("node_latency_ns=%f", node_latency_ns)) ;
         void'($urandom(seed));
         model_cal_reset();
         bcr_crossing = 200;
@@ -151,11 +157,25 @@ module tb_top;
         finish_run();
     end
 
+    // count reads of node 7's buffer that met a write
+    function automatic int late_collisions();
+        return dut.inputs.g_node[7].u_node.u_receiver.u_words.collisions +
+               dut.inputs.g_node[7].u_node.u_receiver.u_tags.collisions;
+    endfunction
+
+    // read the aligner's phase margin monitor
+    function automatic int margin_of(input int n);
+        return int'(dut.inputs.u_aligner.margin_min[5 * n +: 5]);
+    endfunction
+
     // print the figures and the verdict
     task automatic finish_run();
-        $display("tb_top: %0d records, %0d good, %0d flagged, %0d wrong, %0d bad CRC, %0d clock-lane errors, %0d accepts",
+        $display("tb_top: %0d records, %0d good, %0d flagged, %0d wrong, %0d bad CRC, %0d clock-lane errors, %0d cut by resets, %0d accepts",
                  records_seen, records_good, records_empty, records_wrong, records_bad_crc,
-                 receiver.pattern_errors, clocks.accepts_sent);
+                 receiver.pattern_errors, records_cut, clocks.accepts_sent);
+        $display("tb_top: smallest phase margin per receiver %0d %0d %0d %0d %0d %0d %0d %0d node periods",
+                 margin_of(0), margin_of(1), margin_of(2), margin_of(3), margin_of(4), margin_of(5),
+                 margin_of(6), margin_of(7));
         for (int n = 0; n < 8; n++)
             if (latency_count[n] > 0)
                 $display("tb_top: node %0d (phase %0d) latency %0.0f to %0.0f ps, %0.3f to %0.3f core cycles, %0d records",

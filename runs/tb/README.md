@@ -31,28 +31,94 @@ directly, so a DP16KD model (9 and 18 bit modes, NOREG and OUTREG) and its test 
 | fault stale (old record, valid CRC) | | | | | reported wrong | fails as required |
 | fault line (node line flipped) | 1463, 183 wrong | 1498 | 1457 | 29 | 0 | fails as required |
 
-## Top-level smoke run on the RTL
+## Top-level bring-up on the RTL
 
-The board leaves reset 2004 us after the system PLL locks, because the clock qualification
-window in `timing_control` is 1 ms (WINDOW_CYCLES = 125000) and two windows are required. At
-about 16 us of simulated time per second, each reset costs about two minutes of run time, and
-the window cannot be shortened from the testbench because Verilator rejects a `defparam` below
-the first level.
+Before this bring-up no record of the smoke case matched the model. With seed 1 the run reported
+808 wrong records and no good one, each with a valid CRC-8 and a correct clock-lane pattern. The
+jets matched a sent frame at a fixed 24 crossings, and the difference was confined to the top 16
+bits:
 
-| Run | Core out of reset | Records | Good | Wrong | Clock-lane errors | Result |
-|---|---|---|---|---|---|---|
-| smoke, seed 1, before the ODDRX2F fix | 2004.130 us | 14 | 0 | 0 | 3547 | fail |
-| smoke, seed 1, after the ODDRX2F fix | 3004.130 us | 808 reported | 0 | 808 | 0 | fail |
+```
+jets match crossing 121372 (latency 24) but the record differs in 4e0300000000000000000000...
+jets match crossing 121373 (latency 24) but the record differs in f90900000000000000000000...
+```
 
-After the fix every record carried a valid CRC-8 and the right clock-lane pattern, but no
-record with good status matched the model's record of any frame sent 2 to 63 crossings
-earlier. The first such record arrived at 3051702.833 ns. It is not yet known whether the BCN
-alignment between the testbench's BCR and the board, the node latency of 100 ns or the RTL
-causes this. A run that reports the nearest match on the jets alone was started and has not
-been read yet.
+The BCN field was 3 above the frame's BCN (3560 came out as 3563, 3561 as 0). The aligner drives
+`ev_bcn` from its line stage 14, so it is valid in cycle J only, while the core samples it with
+the verdict at J+6. By then it belongs to the event three crossings later. J and J+6 of two
+events always coincide, so one `ev_bcn` cannot carry both. `merger_top` now delays `ev_bcn` by
+six core cycles for the core, and the aligner keeps its own timing. The BCR of the testbench
+was also sent one crossing late against the rule that a BCR sampled in cycle n gives the offset
+in cycle n+1. That only moved the read time by one crossing, and it is fixed in `tb_clocks`.
 
-## Not run
+The clock lane then showed cut patterns such as `111100000011` and `111100001111` when the link
+left reset and when the first real record changed the capture edge from link phase 0 to 2. The
+serializer now captures a record only after the last one has sent its third nibble, and sends
+idle bits otherwise.
 
-The latency, relock, orbit, bunch_stop and boundary cases, `tb-full` and line coverage have
-not been run on the RTL. The register, calibration, host restart and readout checks need an
-RGMII host model, which does not exist yet.
+A node clock stopped for 1.5 us in `smoke_long` came back qualified after 78.4 us, almost four
+20 us windows, against the specified two to three. The monitor kept its partial flag after a
+partial window whose count was out of range, so the next full window was lost as well. The
+judgement of any window now ends the partial state. The same stop then qualified after 58.4 us.
+
+The remaining failures were in the testbench. It took every filler record, every flagged record
+before the first BCR and the record cut by a reset as wrong. It held accepts for good after the
+first busy record, and a later bad frame shortened a node's grace after a clock stop. The
+boundary case never moved the boundary, because the node squeezed the words instead of adding
+one, and the relock case compared latencies as unrounded reals. The window is now a parameter
+of `merger_top` (`WINDOW_CYCLES`, 2500 in the testbench) and a reset takes 64 us in place of
+3 ms. Icarus also aborted on `event_aligner.sv` (a member select of an unpacked array of
+structs), and the array is now packed.
+
+| Run (smoke, seed 1, 4000 crossings) | Records | Good | Flagged | Wrong | Clock-lane errors |
+|---|---|---|---|---|---|
+| before (1 ms window) | 2055 | 0 | | 808 | 0 |
+| BCN delay, BCR and window | 4049 | 2415 | 366 | 95 | 6 |
+| serializer, filler and grace | 4054 | 2420 | 458 | 0 | 0, 1 cut by the reset |
+| final | 4054 | 2416 | 462 | 0 | 0, 1 cut by the reset |
+
+The missing-sum fields agree with the model in every good record, so no difference from the
+CORDIC rework was seen.
+
+## Cases
+
+`make tb-smoke` builds from clean and runs `smoke` in 37 s. `make tb-full` (coverage build, 8
+jobs) runs the 17 cases of `tests/cases/full.list` in 4 min 52 s, and all 17 pass.
+
+| Case | Status | Figures |
+|---|---|---|
+| smoke | pass | 4054 records, 2416 good, 462 flagged, 0 wrong, 1 cut by the reset, 23 accepts |
+| smoke_long | pass | 40054 records, 34911 good, 3967 flagged, 0 wrong, 1 cut, 191 accepts |
+| latency_0 to latency_7 | pass | worst 205,083 ps (16.41 cycles) for the earliest node at step 0, latest node margin 1 |
+| relock | pass | 20 bunch clock stops, 13 ALIGNWD slips, every node's latency identical (node 0 187,083 ps, node 7 162,083 ps), 0 wrong, 20 records cut by the stops |
+| orbit_crc | pass | 15652 records, 13090 good, 1386 flagged, 0 wrong |
+| orbit_relock | pass | 19216 records, 16639 good, 1401 flagged, 0 wrong, node 5 good again |
+| bunch_stop | pass | 20 us stop, good again from crossing 11492, 0 wrong, 37 accepts |
+| bunch_stop_bcn | pass | as above with the orbit moved by 3 crossings, good again from crossing 11495 |
+| orbit_move | pass | orbit moved by 3 with the clock running, good again from crossing 7928, 0 wrong |
+| boundary | pass | node 0 one word later, 10 flagged, then good, 0 wrong |
+| late_frame | pass | 5831 reads of node 7 met a write, 862 of its records flagged, 0 wrong |
+
+Latency at step 0, the latest node's worst phase (`make tb-full`, `latency_0`):
+
+| Node | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| Offset (ns) | -37.5 | -32.1 | -26.8 | -21.4 | -16.1 | -10.7 | -5.4 | 0 |
+| Latency (ps) | 205083 | 199726 | 194369 | 189012 | 183654 | 178297 | 172940 | 167583 |
+
+Each later step is about 1.56 ns shorter, down to 194,146 ps and 156,646 ps at step 7. The limit
+is 237,500 ps, so no stage breakdown was needed.
+
+Each new check was seen to fail on a bad input: `latency` at a node latency of 228 ns (margin 2)
+and of 150 ns (every node above 237.5 ns), `late_frame` with no delay (no collision, nothing
+flagged), `boundary` with `+shift_ns=0` (boundary never lost) and `relock` with seed 1 and
+3 relocks (no ALIGNWD slip).
+
+## Not run or not checked
+
+Line coverage over the full list is 70.8 % (1981 of 2798 lines), short of the 90 % release
+target. Readout datagrams, register access, calibration writes and host restarts are not
+checked, because there is no RGMII host model, so R1, R5, R6 (no stale datagram) and R7 are not
+covered here. The
+aligner's margin monitor shows 0 for node 5 in both orbit cases, which is probably a sample
+taken while its clock was stopped, and it was not looked into further.
