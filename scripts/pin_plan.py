@@ -174,7 +174,8 @@ def lpf_text(rows):
         if io_type == "LVDS" and direction == "input":
             attrs.append("DIFFRESISTOR=100")
         elif io_type == "LVCMOS25" and direction != "input":
-            attrs += ["DRIVE=8", "SLEWRATE=FAST" if port.startswith("rgmii") else "SLEWRATE=SLOW"]
+            # Leave DRIVE at its default, because Trellis sets it only on 3.3 V pins
+            attrs.append("SLEWRATE=FAST" if port.startswith("rgmii") else "SLEWRATE=SLOW")
         if io_type == "LVCMOS25" and direction == "input" and port.startswith("node"):
             attrs.append("PULLMODE=NONE")
         return f'IOBUF PORT "{port}" {" ".join(attrs)};'
