@@ -67,7 +67,11 @@ def read_ports(path):
         raise SystemExit(f"check_pins: FAIL no merger_top header in {path}")
     ports = {}
     errors = []
-    for line in match.group(1).splitlines():
+    header = match.group(1)
+
+    # Skip the parameter list
+    header = re.sub(r"#\s*\((.*?)\)\s*\(", "(", header, count=1, flags=re.S)
+    for line in header.splitlines():
         line = line.split("//")[0].strip().rstrip(",")
         if not line or line in ("(", ")") or line.startswith(("import", "#(")):
             continue
