@@ -48,14 +48,16 @@ def main():
     parser.add_argument("config", type=Path, help="ecpunpack output (or nextpnr --textcfg)")
     parser.add_argument("lpf", type=Path, help="the LPF the image was built from")
     parser.add_argument("--banks", type=lambda text: {int(b) for b in text.split(",")},
-                        help="banks that must carry VREF (default: the banks of referenced inputs)")
+                        help="banks that must carry VREF (default: 2, 3, 6 and 7, every bank with node inputs or link outputs)")
     args = parser.parse_args()
 
     for path in (args.config, args.lpf):
         if not path.is_file():
             print(f"check_vref: FAIL missing file {path}")
             return 1
-    required = args.banks if args.banks is not None else referenced_banks(args.lpf)
+    required = args.banks if args.banks is not None else set(REFERENCED_BANKS)
+    referenced = referenced_banks(args.lpf)
+    print(f"check_vref: referenced inputs in banks {sorted(referenced)}")
     settings = read_bank_settings(args.config)
     if not settings:
         print(f"check_vref: FAIL no BANKREF tile in {args.config}")
