@@ -3,10 +3,10 @@ Formats and arithmetic
 
 The merger board reads one 512-bit node frame per crossing, computes one 192-bit
 record from it and sends the record on the link. On an accept the frame and the
-record leave together in a readout datagram. This part gives every one of these
-formats to the bit, and the core arithmetic exactly as the reference model in
-``model/`` implements it. The RTL must match the model bit for bit, so where the two
-disagree the model is the reference.
+record leave together in a readout datagram. Every format is given here to the bit,
+and the core arithmetic exactly as the reference model in ``model/`` implements it.
+The RTL must match the model bit for bit, so where the two disagree the model is the
+reference.
 
 Bits are numbered from the LSB, starting at 0. ``F`` is the frame and ``R`` is the
 record. Energies and sums are in GeV with an LSB of 1 GeV. Signed fields are two's
@@ -266,59 +266,76 @@ A sum of exactly 4095 is not an overflow. A sum above 4095 sets the overflow bit
 Missing vectors
 ~~~~~~~~~~~~~~~
 
-The tower vector is ``Ex = ExA + ExB`` and ``Ey = EyA + EyB``, each 15 bits signed.
-The jet vector uses a cosine and sine table with 11 fractional bits,
+The tower vector is ``Ex = ExA + ExB`` and ``Ey = EyA + EyB``, each 15 bits signed,
+and its components reach at most 16384. The tower missing vector is
+``(Mx, My) = (-Ex, -Ey)``.
+
+The jet vector is formed with a cosine and sine table that already carries the CORDIC
+gain compensation ``K = 0.6072529350``, with 15 fractional bits:
 
 .. code-block:: text
 
-   C[phi] = round(2048 * cos((phi + 0.5) * 2pi / 32))
-   S[phi] = round(2048 * sin((phi + 0.5) * 2pi / 32))
+   CK[phi] = round(32768 * K * cos((phi + 0.5) * 2pi / 32))
+   SK[phi] = round(32768 * K * sin((phi + 0.5) * 2pi / 32)) = CK[(phi + 24) mod 32]
 
-rounded half away from zero. Its magnitudes are 201, 595, 965, 1299, 1583, 1806, 1960
-and 2038, so no entry reaches the 12-bit limit of 2047. The jet sums are rounded once,
-after all twelve products are added:
+rounded half away from zero. For phi = 0 to 31, CK is 19803, 19042, 17549, 15382,
+12623, 9380, 5776, 1950, -1950, -5776, -9380, -12623, -15382, -17549, -19042,
+-19803, -19803, -19042, -17549, -15382, -12623, -9380, -5776, -1950, 1950, 5776,
+9380, 12623, 15382, 17549, 19042 and 19803. The sums are kept at full width:
 
 .. code-block:: text
 
-   Ex_j = (sum of Et2'[j] * C[phi[j]] + 1024) >>> 11
-   Ey_j = (sum of Et2'[j] * S[phi[j]] + 1024) >>> 11
+   Sx = sum over the twelve jets of Et2'[j] * CK[phi[j]]
+   Sy = sum over the twelve jets of Et2'[j] * SK[phi[j]]
 
-Here ``>>>`` is an arithmetic shift, which rounds toward minus infinity. The largest
-jet component is 12215 and the largest tower component is 16384. Each missing vector
-is the negated sum, ``(-Ex, -Ey)``.
+The jet missing vector is ``(Mx, My) = (-Sx, -Sy)``.
+
+The model also forms the unscaled jet vector ``Ex_j = (sum of Et2'[j] * C[phi[j]] +
+1024) >>> 11`` from a table ``C[phi] = round(2048 * cos((phi + 0.5) * 2pi / 32))``
+(and ``Ey_j`` with the sine) for the accuracy report. It is not part of the record.
 
 Magnitude and angle
 ~~~~~~~~~~~~~~~~~~~
 
-Both missing vectors go through the same integer CORDIC in vectoring mode. You can
-pipeline it in any way, but the arithmetic below is exact.
+Both missing vectors go through the same integer CORDIC in vectoring mode
+(``cordic_folded`` in the model). Its input is the vector folded into the first
+quadrant and scaled by K, with 4 fractional bits, together with the signs of the two
+components:
 
-1. A zero vector gives magnitude 0 and angle 0, with no iterations.
-2. The vector is folded to the first quadrant, ``X = |x| << 2``, ``Y = |y| << 2``,
-   ``Z = 0``.
-3. Twelve iterations run for i = 0 to 11, using the values from before the step.
-   When ``Y >= 0``, ``X += Y >>> i``, ``Y -= X >>> i`` and ``Z += A[i]``. Otherwise
-   ``X -= Y >>> i``, ``Y += X >>> i`` and ``Z -= A[i]``.
+.. code-block:: text
+
+   tower:  X0 = (|Mx| * 39797 + 2048) >> 12,  Y0 = (|My| * 39797 + 2048) >> 12
+   jet:    X0 = (|Mx| + 1024) >> 11,          Y0 = (|My| + 1024) >> 11
+   x_negative = Mx < 0,  y_negative = My < 0
+
+Here 39797 is ``round(2^16 * K)``. You can pipeline the CORDIC in any way, but the
+arithmetic below is exact.
+
+1. If ``X0 = Y0 = 0``, the magnitude and the angle are 0 and no step is made.
+2. Start with ``X = X0``, ``Y = Y0`` and ``Z = 0``.
+3. Eight steps run for i = 0 to 7, using the values from before the step. When
+   ``Y >= 0``, ``X += Y >>> i``, ``Y -= X >>> i`` and ``Z += A[i]``. Otherwise
+   ``X -= Y >>> i``, ``Y += X >>> i`` and ``Z -= A[i]``. Here ``>>>`` is an arithmetic
+   shift, which rounds toward minus infinity.
 4. ``A[i] = round(atan(2^-i) * 65536 / 2pi)``, which is 8192, 4836, 2555, 1297, 651,
-   326, 163, 81, 41, 20, 10 and 5.
-5. The magnitude is ``(X * 39797 + 2^17) >> 18``, saturated at 4095. A saturation
-   sets the overflow bit.
-6. The phase is unfolded modulo 65536: ``P = Z`` for ``x >= 0, y >= 0``,
-   ``32768 - Z`` for ``x < 0, y >= 0``, ``32768 + Z`` for ``x < 0, y < 0`` and
-   ``65536 - Z`` for ``x >= 0, y < 0``.
+   326, 163 and 81.
+5. The magnitude is ``(X + 8) >> 4``, saturated at 4095. A saturation sets the
+   overflow bit.
+6. The phase is unfolded modulo 65536: ``P = Z`` when neither component is negative,
+   ``32768 - Z`` when only x is negative, ``32768 + Z`` when both are negative and
+   ``65536 - Z`` when only y is negative.
 7. The angle is ``((P + 512) >> 10) mod 64`` in units of 2pi/64. Angle 0 points along
    +x and the angle grows toward +y.
 
-For inputs up to 2^16 in each component, X grows to at most 4 x 1.6468 x 92,682,
-about 610,500, so X and Y fit 21-bit signed registers. Z never leaves the sum of the
-table, 18,177, and fits 17 bits. In this design no input exceeds 16384, and X then
-stays below 152,700.
+The largest input the frame formats allow is the tower vector (16384, 16384), which
+gives X0 = Y0 = 159,188. X then stays below about 371,000 and fits a 20-bit signed
+register. For inputs up to 2^16 in each component X reaches 1,482,861, which needs
+22 bits. Z never leaves the sum of the table, 18,101.
 
-Note that the two guard bits are not enough for very short vectors. Once Y reaches
--1, the arithmetic shift keeps it at -1 and every later step subtracts its angle
-from Z. The vector (1, 0) therefore gives angle 62 and magnitude 2. For vectors
-shorter than about 20 GeV the angle can be 2 units off, so the testbench must compare
-against the model rather than against atan2.
+The angle of a short vector can be one unit off the rounded atan2, because the four
+fractional bits leave little residue for the last steps. The vector (0, 1) gives
+angle 17, where atan2 rounds to 16. Compare the RTL against the model, never against
+atan2.
 
 Output record
 -------------
@@ -550,9 +567,10 @@ You can regenerate the figures below with ``make model-accuracy``, which writes
 ``runs/accuracy/report.txt``. Calibration errors are taken against
 ``Et * factor / 128`` in double precision, with Et uniform over its full range and the
 factor codes uniform over 64 to 256 (0.5 to 2.0). CORDIC errors are taken against
-``hypot`` and ``atan2`` of the same integer vector. The jet path is taken end to end
-against the double-precision sum at the phi bin centres, for two to six jets with
-Et2 drawn from an exponential of mean 60 GeV.
+``hypot`` and ``atan2`` of the same integer vector, so they hold the CORDIC and the
+6-bit rounding only. The jet path is taken end to end against the double-precision
+sum at the phi bin centres, for two to six jets with Et2 drawn from an exponential of
+mean 60 GeV and the identity calibration.
 
 .. list-table::
    :header-rows: 1
@@ -571,41 +589,53 @@ Et2 drawn from an exponential of mean 60 GeV.
      - 1.18 GeV
    * - CORDIC magnitude
      - uniform, length below 4095
-     - 1.60 GeV
-     - 0.45 GeV
+     - 0.817 GeV
+     - 0.300 GeV
    * - angle, 6-bit rounding alone
      - uniform, length below 4095
      - 0.500 unit
      - 0.288 unit
    * - record angle
      - uniform, length below 4095
-     - 2.00 units
-     - 0.289 unit
+     - 1.000 unit
+     - 0.292 unit
+   * - record angle
+     - uniform over the tower range
+     - 0.572 unit
+     - 0.292 unit
    * - record angle
      - uniform, length 20 to 200 GeV
-     - 0.633 unit
-     - 0.290 unit
+     - 0.595 unit
+     - 0.292 unit
    * - record angle
      - every vector with components up to 16 GeV
-     - 2.00 units
-     - 0.382 unit
-   * - jet Ex and Ey
+     - 1.000 unit
+     - 0.298 unit
+   * - jet Ex and Ey (unscaled jet vector)
      - physics-like jets
      - 0.695 GeV
      - 0.290 GeV
    * - jet missing magnitude
      - physics-like jets
-     - 2.27 GeV
-     - 0.667 GeV
+     - 0.811 GeV
+     - 0.302 GeV
+   * - jet missing angle
+     - physics-like jets, length 1 GeV or more
+     - 1.433 units
+     - 0.291 unit
    * - jet missing angle
      - physics-like jets, length 20 GeV or more
-     - 0.839 unit
-     - 0.292 unit
+     - 0.631 unit
+     - 0.290 unit
 
-An angle unit is 2pi/64. The CORDIC magnitude is 0.26 GeV high on average over the
-uniform vectors and 0.43 GeV high over the physics-like jets. The record angle differs from the
-rounded atan2 for 0.31 % of the uniform vectors, for 1.9 % of those between 20 and
-200 GeV and for 14 % of those with components up to 16 GeV.
+An angle unit is 2pi/64. About 20 % of the uniformly drawn energies saturate at
+factors up to 2.0 and are left out of the calibration errors. The CORDIC magnitude is
+on average 0.02 GeV low over the uniform vectors and 0.06 GeV high over the
+physics-like jets. The record angle differs from the rounded atan2 for 3.8 % of the
+uniform vectors, the same between 20 and 200 GeV, for 5.3 % of those with components
+up to 16 GeV and for 3.9 % of the physics-like jets of 20 GeV or more. The
+physics-like distribution is synthetic, and none of these figures comes from an RTL
+run.
 
 Reference model
 ---------------

@@ -1,25 +1,29 @@
 Protocols
 =========
 
-Two protocols carry most of the board's ordering and replay rules. The alignment slot protocol moves every node frame from its receiver, in the node clock, to the event aligner in the core clock. The register protocol carries host accesses over UDP. Both are model-checked in Murphi (rumur) before their RTL is written, and the rules below are the ones the models check. You run the models with ``make model``, and ``runs/model/README.md`` holds the figures of the last run.
-
 Alignment slot protocol
 -----------------------
+
+The alignment slot protocol moves every node frame from its receiver, in the node clock, to the event aligner in the core clock. It is model-checked in Murphi (rumur), and the rules below are the ones the model checks. You run the models with ``make model``, and ``runs/model/README.md`` holds the figures of the last run.
 
 Slot map
 ~~~~~~~~
 
-Each node receiver owns one alignment buffer (``ram_sdp``, 36-bit words, written in the node clock, read in the core clock). The buffer holds two slots of 16 frame words and one tag word per slot.
+Each node receiver owns one alignment buffer, written in the node clock and read in the core clock. The frame words of its two slots are held in a 32 x 32 dual-clock memory, and the tag of each slot in a separate 2 x 15 memory with its own read port, so that the tag can be read after the last word while the words of the next crossing are read. Both memories are ``ram_sdp`` instances and map to distributed RAM.
 
 .. list-table::
    :header-rows: 1
 
-   * - Address
+   * - Memory
+     - Address
      - Content
-   * - 16 s + w (s = 0, 1, w = 0 to 15)
-     - frame word w of the frame in slot s, bits 31:0
-   * - 32 + s
+   * - words, 32 x 32
+     - 16 s + w (s = 0, 1, w = 0 to 15)
+     - frame word w of the frame in slot s
+   * - tags, 2 x 15
+     - s
      - tag of slot s
+
 
 The slot of a frame is computed from the predicted BCN and the receiver's own two-bit orbit count, never from the received BCN field::
 
@@ -30,7 +34,7 @@ This is bit 3 of the continuous crossing count plus a constant, because 3564 mod
 Tag
 ~~~
 
-The tag word is written one node cycle after the last frame word of the slot. A matching tag therefore shows that the whole frame had been written when the tag was read, but not that each word was read after its write. That is why the core also checks the words it read (see Read and acceptance).
+The tag is written one node cycle after the last frame word of the slot. A matching tag therefore shows that the whole frame had been written when the tag was read, but not that each word was read after its write. That is why the core also checks the words it read (see Read and acceptance).
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +51,6 @@ The tag word is written one node cycle after the last frame word of the slot. A 
    * - 14
      - ``tag_good``
      - receiver locked and the frame passed both the CRC and the BCN check
-   * - 35:15
-     - reserved
-     - written as zero
 
 Receiver lock
 ~~~~~~~~~~~~~
@@ -133,37 +134,54 @@ Resets
 
 A node reset clears only that receiver's state. The buffer contents are kept, and the tag and the ``CONFIRM`` writes keep them from being accepted. A core reset clears the aligner entries and the read pipeline, and the core emits no good record until a bunch-counter reset has set the BCN and the entries are learned again. The buffer needs no joint reset, because no pointer crosses the boundary.
 
-Register protocol
------------------
+Slot model
+~~~~~~~~~~
 
-Header
-~~~~~~
+The slot model (``proto/slot.m``) steps the whole system one bunch crossing at a time. Each crossing advances the machine and the core counters, applies the bunch-counter reset, lets every running receiver write one word, reads the first word of crossing t-2 and the second word and the tag of crossing t-3, and updates the lock synchronizers and the aligner entries. A late frame writes each word in the crossing in which it is read, and the read then returns the old word, the new word or a mixed word. Every word carries its true crossing and orbit as a label that the logic never reads, and the model fails if a good record holds a word of another crossing or orbit. It also fails if, 16 crossings after the last fault, a record is flagged or a receiver is not locked. Up to 3 faults are drawn from core reset (with any BCN), node clock stop and return, a restart at another word boundary, a corrupted frame and a late frame.
 
-Every register datagram (UDP port 0x4D52 on the board) begins with this header, big-endian.
+The model runs at the smallest size in which the carrier of a BCN alternates from orbit to orbit: 2 nodes, an orbit of 3 crossings, 2 words per frame and the 2-bit orbit count. An orbit of 3 crossings leaves a remainder of half the round robin, as 3564 mod 8 = 4 does, and 4 orbits of 3 crossings are a multiple of 2 x 2 crossings, as 4 x 3564 is of 16, so the slot map alternates in the same way. Lock needs 2 good frames, one per slot, and unlock needs 2 failed frames, the smallest count at which one failure does not unlock.
+
+It leaves out the CRC arithmetic (a frame passes only when both words come from one frame and neither is corrupted, and a word that aged out keeps its BCN and passes), the 32 half-word offsets (a receiver tries 2 word offsets), synchronizer delays longer than one crossing, a late frame by more than one crossing (its tag is read before it is written and the tag check flags it), and every timing inside a crossing other than the collision of a late frame.
+
+What the slot model found
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row gives a rule that was left out or changed in a copy of the model, and the counterexample that the model then found.
 
 .. list-table::
    :header-rows: 1
 
-   * - Field
-     - Bits
-     - Value
-   * - magic
-     - 16
-     - 0x4D52
-   * - version
-     - 8
-     - 1
-   * - type
-     - 8
-     - 0x01 OPEN, 0x02 REQUEST, 0x81 OPEN reply, 0x82 RESPONSE, 0xE0 REJECT
-   * - session
-     - 16
-     - session number (ignored in OPEN)
-   * - sequence
-     - 16
-     - request sequence number (echoed in every reply)
+   * - Rule left out or changed
+     - Counterexample
+     - Rule now required
+   * - entries learned while ``core_bcn_valid`` = 0 and kept over a bunch-counter reset (run ``slot_learn``)
+     - after a core reset the entries are learned from a wrong BCN and the first bunch-counter reset moves the BCN. Every record of a wrongly learned receiver then stays flagged. With a late frame as well, the wrong carrier's slot still holds a frame with the same BCN from the previous orbit, the wrong orbit offset makes its tag match, and a good record carries that frame
+     - clear at core reset and at a changed BCN, learn only after a bunch-counter reset
+   * - no core recheck of the words read (run ``slot_recheck``)
+     - a late frame is read while it is written, the slot still holds the frame from two frames earlier, and the matching tag makes it a good record
+     - CRC and BCN recheck in ``ev_good``
+   * - no unlock on repeated failures (run ``slot_unlock``)
+     - a node restarts at another word boundary, the receiver stays locked with failing frames, and its records stay flagged
+     - unlock after 4 failed frames
+   * - no slot writes in ``CONFIRM`` (run ``slot_confirm``)
+     - a receiver drops lock and locks again, its first locked frame is late, and the slot still holds a frame with the same BCN from an earlier orbit
+     - write both slots in ``CONFIRM``
 
-A REQUEST body is a 16-bit count and then that many 8-byte operations (op 8 bits, 1 read, 2 write, address 24 bits, data 32 bits). A RESPONSE echoes each operation with its read data and a status (0 ok, 1 unit in reset, 2 bad address). A REJECT carries one reason byte (1 old sequence, 2 stale session, 3 restarting).
+Slot test cases
+~~~~~~~~~~~~~~~
+
+The testbench must run each of these cases. Cases 1 to 4 are model counterexamples. The top-level case that runs each one is named in brackets.
+
+1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset. (``orbit_move`` and ``bunch_stop_bcn`` run the first part. The repeat with a late frame is not run.)
+2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing. (``late_frame``)
+3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames. (``boundary`` runs a shift of one word, 2 half-words.)
+4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (not run)
+5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563. (``orbit_crc`` and ``orbit_relock``)
+
+Register protocol
+-----------------
+
+The register protocol carries host accesses over UDP, in the register datagrams given with the formats. It is model-checked in Murphi (rumur) like the slot protocol, and the rules below are the ones the model checks.
 
 Board state
 ~~~~~~~~~~~
@@ -250,18 +268,6 @@ A delayed datagram is judged by serial arithmetic, which is only correct while a
 
 After an Ethernet domain reset the board has no current session and ``issued`` restarts at 0. It answers every REQUEST with REJECT stale session, and it answers OPEN only after 10 ms have passed since the reset ended. Until then it rejects OPEN with reason 3 (restarting). This keeps a datagram sent before the reset from matching a session number issued after it. This rule follows from the lifetime argument and is not part of the model.
 
-Models
-------
-
-Slot model
-~~~~~~~~~~
-
-The slot model (``proto/slot.m``) steps the whole system one bunch crossing at a time. Each crossing advances the machine and the core counters, applies the bunch-counter reset, lets every running receiver write one word, reads the first word of crossing t-2 and the second word and the tag of crossing t-3, and updates the lock synchronizers and the aligner entries. A late frame writes each word in the crossing in which it is read, and the read then returns the old word, the new word or a mixed word. Every word carries its true crossing and orbit as a label that the logic never reads, and the model fails if a good record holds a word of another crossing or orbit. It also fails if, 16 crossings after the last fault, a record is flagged or a receiver is not locked. Up to 3 faults are drawn from core reset (with any BCN), node clock stop and return, a restart at another word boundary, a corrupted frame and a late frame.
-
-The model runs at the smallest size in which the carrier of a BCN alternates from orbit to orbit: 2 nodes, an orbit of 3 crossings, 2 words per frame and the 2-bit orbit count. An orbit of 3 crossings leaves a remainder of half the round robin, as 3564 mod 8 = 4 does, and 4 orbits of 3 crossings are a multiple of 2 x 2 crossings, as 4 x 3564 is of 16, so the slot map alternates in the same way. Lock needs 2 good frames, one per slot, and unlock needs 2 failed frames, the smallest count at which one failure does not unlock.
-
-It leaves out the CRC arithmetic (a frame passes only when both words come from one frame and neither is corrupted, and a word that aged out keeps its BCN and passes), the 32 half-word offsets (a receiver tries 2 word offsets), synchronizer delays longer than one crossing, a late frame by more than one crossing (its tag is read before it is written and the tag check flags it), and every timing inside a crossing other than the collision of a late frame.
-
 Register model
 ~~~~~~~~~~~~~~
 
@@ -269,8 +275,8 @@ The register model (``proto/regproto.m``) has one host, one board, one register 
 
 Session and sequence numbers are 2 bits wide, and a datagram with its reply expires after 2 newer sequence numbers or 2 issued sessions. A lifetime of 2 at 2 bits keeps every delayed sequence number at or beyond half the window, as 14,881 is below 32,768 at 16 bits. It leaves out the operation body (every request is one write), reads, several hosts, the Ethernet domain reset and the lower protocol layers. The millisecond counter of host rule 1 is modelled by letting the host accept only replies to its own start.
 
-What the models found
----------------------
+What the register model found
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -278,40 +284,23 @@ What the models found
    * - Rule left out or changed
      - Counterexample
      - Rule now required
-   * - entries learned while ``core_bcn_valid`` = 0 and kept over a bunch-counter reset
-     - after a core reset the entries are learned from a wrong BCN and the first bunch-counter reset moves the BCN. Every record of a wrongly learned receiver then stays flagged. With a late frame as well, the wrong carrier's slot still holds a frame with the same BCN from the previous orbit, the wrong orbit offset makes its tag match, and a good record carries that frame
-     - clear at core reset and at a changed BCN, learn only after a bunch-counter reset
-   * - no core recheck of the words read
-     - a late frame is read while it is written, the slot still holds the frame from two frames earlier, and the matching tag makes it a good record
-     - CRC and BCN recheck in ``ev_good``
-   * - no unlock on repeated failures
-     - a node restarts at another word boundary, the receiver stays locked with failing frames, and its records stay flagged
-     - unlock after 4 failed frames
-   * - no slot writes in ``CONFIRM``
-     - a receiver drops lock and locks again, its first locked frame is late, and the slot still holds a frame with the same BCN from an earlier orbit
-     - write both slots in ``CONFIRM``
-   * - any session issued after ``current`` accepted by serial arithmetic, and ``current`` issued again
+   * - any session issued after ``current`` accepted by serial arithmetic, and ``current`` issued again (run ``reg_sessions``)
      - a restarted host loses two OPEN replies, its session is half the window ahead and rejected as stale, it opens again until ``issued`` wraps onto ``current``, and its first request is then rejected as old or answered from the cache of the earlier host
      - only the latest issued session becomes current, and OPEN skips ``current``
-   * - lifetime of 3 numbers at 2 bits
+   * - lifetime of 3 numbers at 2 bits (run ``reg_lifetime``)
      - a duplicate of an executed request arrives after 3 newer requests and looks newer again
      - lifetime below half the sequence space
 
 Two rules came from counterexamples seen while the register model was written. A reply sent fresh for a delayed request outlived the datagram lifetime and matched a new request with a wrapped sequence number, so the lifetime now covers a request and its reply together. A restarted host accepted an OPEN reply meant for its earlier start and was handed that start's session, so the host now takes the OPEN sequence from a millisecond counter.
 
-Test cases
-----------
+Register test cases
+~~~~~~~~~~~~~~~~~~~
 
-The testbench must run each of these cases. Cases 1 to 4, 6 and 7 are model counterexamples.
+The numbering continues from the slot test cases. Cases 6 and 7 are model counterexamples. The unit testbench that runs each case is named in brackets. The top-level case ``registers`` runs cases 7 to 11.
 
-1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset.
-2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing.
-3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames.
-4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run.
-5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563.
-6. Open a session and write. Restart the host, and let the board receive OPEN until ``issued`` has passed ``current`` by 32,768 and wrapped onto it (65,536 OPENs without a request). The next write with sequence 0 must execute. This case belongs to the full-length run.
-7. Write once with sequence s, then deliver duplicates of sequence s - 1 and s - 2. Both must be rejected as old, and the register must keep the last write.
-8. In session 5 write 1 with sequence 7 and hold back a duplicate. Restart the host, open session 6, write 2 with sequence 0, then deliver the duplicate. It must be rejected as stale, the register must read 2, and a repeat of the session 6 request must be answered from the cache without a second write.
-9. Send OPEN with sequence 100, restart the host, and send OPEN with sequence 200. Deliver the reply to the first OPEN after the second OPEN. The host model must ignore it and use the session of the second reply.
-10. Write to a unit held in reset, repeat the same request, then release the unit and send the write again as a new request. The first two answers must carry status 1 and only the third write may take effect.
-11. Reset the Ethernet domain with a request of the old session in flight, then deliver it. It must be rejected as stale, and OPEN must be rejected as restarting for 10 ms after the reset.
+6. Open a session and write. Restart the host, and let the board receive OPEN until ``issued`` has passed ``current`` by 32,768 and wrapped onto it (65,536 OPENs without a request). The next write with sequence 0 must execute. This case belongs to the full-length run. (not run)
+7. Write once with sequence s, then deliver duplicates of sequence s - 1 and s - 2. Both must be rejected as old, and the register must keep the last write. (``make eth-tb`` rejects one older sequence.)
+8. In session 5 write 1 with sequence 7 and hold back a duplicate. Restart the host, open session 6, write 2 with sequence 0, then deliver the duplicate. It must be rejected as stale, the register must read 2, and a repeat of the session 6 request must be answered from the cache without a second write. (``make eth-tb``)
+9. Send OPEN with sequence 100, restart the host, and send OPEN with sequence 200. Deliver the reply to the first OPEN after the second OPEN. The host model must ignore it and use the session of the second reply. (no unit testbench)
+10. Write to a unit held in reset, repeat the same request, then release the unit and send the write again as a new request. The first two answers must carry status 1 and only the third write may take effect. (``make eth-tb``)
+11. Reset the Ethernet domain with a request of the old session in flight, then deliver it. It must be rejected as stale, and OPEN must be rejected as restarting for 10 ms after the reset. (``make eth-tb`` resets the domain during a request and rejects OPEN during the start-up hold.)

@@ -21,7 +21,7 @@ module clock_gen (
   localparam logic [5:0] SETTLE_LAST = 6'd63;
   localparam logic [3:0] GOOD_LAST = 4'd15;
   localparam logic [1:0] BAD_LAST = 2'd2;
-  localparam int RESTART_BITS = 17;
+  localparam int RESTART_BITS = 21;
 
   logic eclk_source;
   logic eclk_bridged;
@@ -331,7 +331,7 @@ module clock_gen (
       link_phase <= link_phase + 2'd1;
   end
 
-  // Restart the system PLL after about 1 ms without lock
+  // Restart the system PLL after 16.8 ms without lock, longer than the data-sheet lock time
   logic sys_locked_eth;
   logic [RESTART_BITS-1:0] unlocked_count;
   logic restart;

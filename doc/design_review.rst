@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written.
+
+The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 30 21
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Twelve jets need twelve eta lookups in two core cycles. With the host on the second port of each of four table RAMs, only eight lookups fit, so four jets get no factor.
+     - serious
+     - Every jet has its own read port on the core clock, and host writes never stall the core. The host writes the inactive half, and the half switch takes effect at an event boundary. The core chapter of the specification gives the storage used.
+     - ``make core-model-test`` (6,000 back-to-back events with host writes and half switches), top-level case ``calibration`` (no recorded run yet)
+   * - R2
+     - A tag of BCN and verdict alone matches again two orbits later. Because 3564 mod 8 = 4 moves the carrier of a BCN between two nodes, a stopped node's old slot is read as good.
+     - serious
+     - Tags carry a two-bit orbit count. The aligner learns each receiver's crossings and orbit offset, and accepts a slot only from a locked receiver whose tag matches BCN and orbit.
+     - model run ``slot``, top-level cases ``orbit_crc`` and ``orbit_relock``
+   * - R3
+     - CLKDIVF divides the edge clock from whichever edge follows its release, so the record moves by 4.17 ns between resets.
+     - serious
+     - After every PLL lock the link clock is compared with the bunch phase and slipped with ALIGNWD, and only then is the link reset released.
+     - top-level case ``relock`` (20 relocks with a randomly starting divider model, latency equal to the picosecond)
+   * - R4
+     - The stages added to 16 cycles plus 4 of alignment depth, exactly the limit, with no spare cycle for the later change.
+     - serious
+     - The alignment depth is 3 cycles, which leaves one spare cycle.
+     - top-level cases ``latency_0`` to ``latency_7`` (latest node at its worst phase, others at full skew, at most 19 core cycles pin to pin)
+   * - R5
+     - A reset of one side of a FIFO or handshake replays or loses transfers, or hangs the register engine.
+     - serious
+     - Both ends of every crossing are held in reset together. The register engine answers unit in reset after a time-out.
+     - ``make link-tb`` (40 core resets in mid-readout across the FIFO pointer range), ``make eth-tb`` (1024-cycle time-out), top-level cases ``readout`` and ``reset_access`` (node clock stop around a spy command, no recorded run yet)
+   * - R6
+     - Accepts during a core reset are lost without a gap, and accepts naming crossings from the reset read stale pipeline entries.
+     - serious
+     - Busy during resets, a no-data flag for crossings before the refilled pipeline or the first bunch-counter reset, and a restart count in every datagram.
+     - ``make link-tb`` (no-data flag and restart count), top-level cases ``bunch_stop`` and ``bunch_stop_bcn`` (records only), top-level case ``readout`` (datagrams, no recorded run yet)
+   * - R7
+     - A restarted host that reuses the stored sequence number gets an old cached response.
+     - moderate
+     - Sessions restart the sequence window.
+     - model run ``reg``, ``make eth-tb`` (new host with the last sequence of the old session), top-level case ``registers`` (no recorded run yet)
+   * - R8
+     - The forward partial sums need 56 bits at 14 bits each, and 54 are reserved.
+     - moderate
+     - Four 13-bit signed forward sums, range -4096 to 4095, LSB 1 GeV.
+     - ``make model-test`` (frame packing at every field's extremes, forward sums at 4095 and -4096)
+   * - S1
+     - The bunch clock stops and returns while the node clocks run. The core learns the nodes' crossings from a BCN that the first bunch-counter reset later corrects, so every read goes to the wrong node and nothing relearns.
+     - serious
+     - Learned crossings and orbit offsets are cleared at every core reset and at every bunch-counter reset that moves the BCN, and learned again only after a bunch-counter reset.
+     - model run ``slot_learn``, top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``orbit_move``
+   * - S2
+     - A late frame makes reads coincide with writes. The RAM returns old, new or mixed words, yet the tag read later matches, so wrong jets leave with good status.
+     - serious
+     - The core recomputes the CRC and checks the BCN on the words actually read, and gates the record on that as well as on the tag.
+     - model run ``slot_recheck``, top-level case ``late_frame`` (RAM collision model)
+   * - S3
+     - A locked receiver whose node restarts its frames at another boundary, with its clock running, keeps failing forever.
+     - serious
+     - The receiver drops lock after four consecutive CRC or BCN failures and hunts again, and the aligner relearns it at its next lock.
+     - model run ``slot_unlock``, top-level case ``boundary``
+   * - S4
+     - Host settings held in a domain that resets are lost when its clock stops, so the latency or the calibration changes after an outage.
+     - serious
+     - Every host setting, the active calibration half and the table included, has its master copy in the Ethernet domain and is applied again after each domain's reset, before that domain accepts traffic.
+     - ``make core-test`` (table reload after a core reset), ``make link-tb`` (settings applied again after a lock loss), top-level case ``settings`` (no recorded run yet)
+   * - S5
+     - A delayed datagram of an old host session arrives after the host restarted and is taken as a new session, undoing a write.
+     - serious
+     - Only the most recently issued session can become current, and every other session is rejected without execution.
+     - model run ``reg_sessions``, ``make eth-tb`` (delayed duplicate of session 5 rejected as stale)
+   * - M1
+     - After a relock, a late first frame is read over a frame with the same BCN from an earlier orbit, and the tag written after it matches.
+     - serious
+     - The receiver writes both slots while it confirms lock.
+     - model run ``slot_confirm``
+   * - M2
+     - A reply to a delayed request outlives the datagram lifetime and later matches a wrapped sequence number.
+     - moderate
+     - The stated datagram lifetime covers a request and its reply.
+     - model runs ``reg`` and ``reg_lifetime``
+   * - M3
+     - A restarted host takes an OPEN reply meant for its earlier start.
+     - moderate
+     - The OPEN reply echoes the sequence field of its OPEN, which the host takes from a millisecond counter.
+     - model run ``reg``

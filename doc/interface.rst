@@ -1,0 +1,740 @@
+.. Generated from doc/parts and doc/chapters by doc/assemble.py.
+   Do not edit by hand, edit the sources and run the script again.
+
+======================
+Merger board interface
+======================
+
+Top-level ports
+===============
+
+The top level is ``merger_top``. Every user bank runs at 2.5 V. The pin of every bit, with its bank and pin function, is given in the pin table of the specification (chapter on clocks, pins and banks), which ``scripts/pin_plan.py`` generates together with ``constraints/merger.lpf``.
+
+Port list
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - I/O standard
+     - Pins
+     - Clock
+     - Description
+   * - ``bunch_clk``
+     - input
+     - 1
+     - LVDS
+     - W25 and W24, bank 3
+     - itself
+     - 40 MHz bunch clock into the system PLL, on-chip 100 ohm termination
+   * - ``eth_osc``
+     - input
+     - 1
+     - LVCMOS25
+     - A2, bank 0
+     - itself
+     - 25 MHz oscillator into the Ethernet PLL
+   * - ``node_line[47:0]``
+     - input
+     - 48
+     - SSTL18_I
+     - banks 6 and 7
+     - ``node_clk[n]``
+     - lines of nodes 0 to 2, line l of node n on bit 16n + l, 160 Mb/s double data rate
+   * - ``node_line[127:48]``
+     - input
+     - 80
+     - LVCMOS25
+     - banks 3, 2, 0 and 1
+     - ``node_clk[n]``
+     - lines of nodes 3 to 7, as above
+   * - ``node_clk[2:0]``
+     - input
+     - 3
+     - SSTL18_I
+     - PCLKT pins, banks 6 and 7
+     - itself
+     - forwarded 80 MHz clocks of nodes 0 to 2, edges centred in the half-words
+   * - ``node_clk[7:3]``
+     - input
+     - 5
+     - LVCMOS25
+     - PCLKT pins, banks 3, 2, 0 and 1
+     - itself
+     - forwarded clocks of nodes 3 to 7
+   * - ``link_data[15:0]``
+     - output
+     - 16
+     - LVDS
+     - A pins of true LVDS pairs, banks 2 and 3
+     - ``eclk``
+     - output link lanes at 480 Mb/s, lane k carries R[12k+11:12k], R[12k] first
+   * - ``link_clk``
+     - output
+     - 1
+     - LVDS
+     - V24, bank 3
+     - ``eclk``
+     - clock lane, six ones and six zeros per crossing, first one beside R[12k]
+   * - ``rgmii_rxc``
+     - input
+     - 1
+     - LVCMOS25
+     - A12 (PCLKT0_0), bank 0
+     - itself
+     - RGMII receive clock, 125 MHz
+   * - ``rgmii_rx_ctl``
+     - input
+     - 1
+     - LVCMOS25
+     - bank 0
+     - ``rgmii_rxc``
+     - RX_DV on the rising edge, RX_DV xor RX_ER on the falling edge
+   * - ``rgmii_rxd[3:0]``
+     - input
+     - 4
+     - LVCMOS25
+     - bank 0
+     - ``rgmii_rxc``
+     - receive data, bits 3:0 on the rising edge and 7:4 on the falling edge
+   * - ``rgmii_txc``
+     - output
+     - 1
+     - LVCMOS25
+     - bank 0
+     - ``clk_eth_tx90``
+     - RGMII transmit clock, 90 degrees behind the data
+   * - ``rgmii_tx_ctl``
+     - output
+     - 1
+     - LVCMOS25
+     - bank 0
+     - ``clk_eth``
+     - TX_EN on the rising edge, TX_EN xor TX_ER on the falling edge
+   * - ``rgmii_txd[3:0]``
+     - output
+     - 4
+     - LVCMOS25
+     - bank 0
+     - ``clk_eth``
+     - transmit data, bits 3:0 on the rising edge and 7:4 on the falling edge
+   * - ``mdc``
+     - output
+     - 1
+     - LVCMOS25
+     - D5, bank 0
+     - ``clk_eth``
+     - MDIO clock, 1.95 MHz
+   * - ``mdio``
+     - inout
+     - 1
+     - LVCMOS25
+     - A4, bank 0
+     - ``clk_eth``
+     - MDIO data
+   * - ``phy_reset_n``
+     - output
+     - 1
+     - LVCMOS25
+     - AA24, bank 4
+     - ``clk_eth``
+     - PHY reset, active low, held during the start-up hold and by ``PHY_CONTROL``
+   * - ``accept``
+     - input
+     - 1
+     - LVCMOS25
+     - AA22, bank 4
+     - ``clk_bunch``
+     - level-1 accept, sampled on the rising edge, one accept for every bunch-clock cycle in which it is high
+   * - ``bcr``
+     - input
+     - 1
+     - LVCMOS25
+     - AA23, bank 4
+     - ``clk_bunch``
+     - bunch-counter reset, sampled on the rising edge
+   * - ``board_reset_n``
+     - input
+     - 1
+     - LVCMOS25
+     - AB24, bank 4
+     - asynchronous
+     - board reset, active low, resets both PLLs and every domain
+   * - ``led[3:0]``
+     - output
+     - 4
+     - LVCMOS25
+     - bank 4
+     - asynchronous
+     - status, high while true: bit 3 core out of reset, bit 2 link aligned, bit 1 system PLL locked, bit 0 Ethernet PLL locked
+
+The RGMII pad timing budget is given with the Ethernet port in the specification, and the link lane format with the output record.
+
+Parameter
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Description
+   * - ``WINDOW_CYCLES``
+     - 125000
+     - Ethernet cycles per clock-monitor window (1 ms). The top-level testbench sets 2500 (20 us) to shorten qualification.
+
+Registers
+=========
+
+The host reaches every register through the register protocol on UDP port 0x4D52. An operation carries a 24-bit address, of which bits 23:16 must be zero, bits 15:12 select the unit and bits 11:0 the 32-bit register within it. Each operation is answered with a status.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - 0
+     - done, the answer carries the read data or the written data
+   * - 1
+     - unit in reset, or no answer within 1024 Ethernet cycles. The operation was not performed
+   * - 2
+     - bad address, a read-only or write-only register accessed the wrong way, a value out of range, or a unit that does not exist. The operation was not performed
+
+A unit reports status 1 by answering with ``reg_error`` and ``reg_rdata`` = 1, and status 2 by ``reg_error`` with any other ``reg_rdata``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Content
+     - Clock domains behind it
+   * - 0
+     - board and Ethernet port
+     - Ethernet
+   * - 1
+     - timing and control
+     - bunch, core, Ethernet
+   * - 2
+     - core and calibration table
+     - core, Ethernet
+   * - 3
+     - output link and readout
+     - core, link, Ethernet
+   * - 4
+     - event aligner
+     - core, Ethernet
+   * - 5 to 7
+     - none, every access gets status 2
+     -
+   * - 8 + n
+     - node receiver n (n = 0 to 7)
+     - node n, Ethernet
+
+Every register is 32 bits wide. Bits that a table does not name read as 0 and are ignored on write. The reset value is the value after a board reset. A register without a reset value is a status that follows its source.
+
+Unit 0, board and Ethernet
+--------------------------
+
+Addresses are 32-bit word offsets within unit 0. A write to a read-only or unused offset, and a read of an unused offset, is answered with status 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Description
+   * - 0x000
+     - FIRMWARE_ID
+     - R
+     - 0x4D455247
+     - firmware identifier
+   * - 0x001
+     - FIRMWARE_VERSION
+     - R
+     - 0x00010000
+     - major version in bits 31:16, minor in 15:0
+   * - 0x002
+     - SCRATCH
+     - RW
+     - 0
+     - free for the host
+   * - 0x003
+     - BOARD_MAC_HIGH
+     - RW
+     - 0x0200
+     - board MAC address bits 47:32 in bits 15:0
+   * - 0x004
+     - BOARD_MAC_LOW
+     - RW
+     - 0x4D520001
+     - board MAC address bits 31:0
+   * - 0x005
+     - BOARD_IP
+     - RW
+     - 0xC0A8010A
+     - board IP address (192.168.1.10)
+   * - 0x006
+     - READOUT_MAC_HIGH
+     - RW
+     - 0
+     - readout destination MAC bits 47:32 in bits 15:0
+   * - 0x007
+     - READOUT_MAC_LOW
+     - RW
+     - 0
+     - readout destination MAC bits 31:0
+   * - 0x008
+     - READOUT_IP
+     - RW
+     - 0
+     - readout destination IP address
+   * - 0x009
+     - READOUT_PORT
+     - RW
+     - 0x4D45
+     - readout destination UDP port in bits 15:0
+   * - 0x00A
+     - READOUT_CONTROL
+     - RW
+     - 0
+     - bit 0 enables readout datagrams
+   * - 0x00B
+     - PHY_CONTROL
+     - RW
+     - 0
+     - bit 0 holds the PHY in reset
+   * - 0x00C
+     - MDIO_COMMAND
+     - RW
+     - 0
+     - a write starts an MDIO frame: bit 26 read, bits 25:21 PHY address, 20:16 register, 15:0 write data. Refused with status 2 while busy
+   * - 0x00D
+     - MDIO_STATUS
+     - R
+     - 0
+     - bit 31 busy, bits 15:0 data of the last read
+   * - 0x010
+     - COUNT_RECEIVED
+     - R
+     - 0
+     - frames with a good FCS addressed to the board or broadcast
+   * - 0x011
+     - COUNT_DROPPED
+     - R
+     - 0
+     - frames to be answered that found no free slot, and frames over 1023 bytes
+   * - 0x012
+     - COUNT_FCS_ERRORS
+     - R
+     - 0
+     - frames with a bad FCS or RX_ER
+   * - 0x013
+     - COUNT_REJECTED
+     - R
+     - 0
+     - REJECT replies sent
+   * - 0x014
+     - COUNT_READOUT_SENT
+     - R
+     - 0
+     - readout datagrams sent
+   * - 0x015
+     - COUNT_READOUT_DISCARDED
+     - R
+     - 0
+     - readout payloads discarded (malformed or readout disabled)
+   * - 0x016
+     - SESSION
+     - R
+     - 0
+     - ``issued`` in bits 31:16, ``current`` in bits 15:0
+   * - 0x017
+     - PORT_STATUS
+     - R
+     - 0x6
+     - bit 0 a session is current, bit 1 start-up hold, bit 2 PHY in reset
+
+The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64), so an MDIO frame takes 32.8 us. A write to BOARD_MAC or BOARD_IP takes effect at once, and the RESPONSE to that request already carries the new source address.
+
+Unit 1, timing and control
+--------------------------
+
+Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, or of a BCN or latency of 3564 or more, is refused with ``reg_error``. A read of the bunch counters while the bunch domain is in reset, or of the offset and latency before they are taken back after an Ethernet reset, returns ``reg_error`` (unit in reset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``BCN_OFFSET``
+     - RW
+     - 0
+     - BCN loaded by the BCR, 0 to 3563
+   * - 0x001
+     - ``ACCEPT_LATENCY``
+     - RW
+     - 160
+     - crossings between the accepted crossing and the accept, 0 to 3563
+   * - 0x002
+     - ``QUALIFY_WINDOWS``
+     - RW
+     - 2
+     - bits 3:0, full windows in range before a clock is qualified
+   * - 0x003
+     - ``TOLERANCE_SHIFT``
+     - RW
+     - 6
+     - bits 3:0, a window is in range within nominal ± (nominal >> shift)
+   * - 0x008
+     - ``STATUS``
+     - R
+     -
+     - bit 0 Ethernet PLL locked, 1 system PLL locked, 2 link aligned, 3 system qualified, 4 BCN valid
+   * - 0x009
+     - ``CLOCK_PRESENT``
+     - R
+     -
+     - bits 11:0 present, bits 27:16 qualified, by clock index
+   * - 0x00A
+     - ``UNLOCK_COUNT``
+     - R
+     - 0
+     - system PLL lock losses
+   * - 0x00B
+     - ``BUNCH_COUNTERS``
+     - R
+     -
+     - bits 31:16 orbit, bits 11:0 BCN, from the bunch domain
+   * - 0x00C
+     - ``BCR_ERRORS``
+     - R
+     - 0
+     - BCRs that found the counter away from the offset
+   * - 0x00D
+     - ``ACCEPT_COUNT``
+     - R
+     - 0
+     - accepts sampled since the bunch reset
+   * - 0x010 + i
+     - ``CLOCK_COUNT[i]``
+     - R
+     - 0
+     - edges of clock i in the last window, one per four cycles
+
+Unit 2, core and calibration
+----------------------------
+
+The master copy of the table and the active half are held in the Ethernet domain. The unit registers every request before it decodes it. A read of CAL_HALF or CAL_STATUS is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Description
+   * - 0x000 to 0x03F
+     - CAL_WORD
+     - RW
+     - 0x00010080
+     - table word at address {half, eta} (offset bit 5 is the half), factor1 in bits 8:0, factor2 in bits 17:9, bits 31:18 are ignored on write and read as 0
+   * - 0x040
+     - CAL_HALF
+     - RW
+     - 0x00000000
+     - bit 0 is the active half
+   * - 0x041
+     - CAL_STATUS
+     - RO
+     - 0x00000000
+     - bit 0 table loaded into the core, bit 1 a write or reload item is in flight, bit 2 the core marks records good
+
+A write gets ``reg_error`` and changes nothing when it goes to CAL_STATUS or an unused offset, to a word of the active half, while the core is in reset or reloading, or while an earlier item is still in flight. A write that is not applied within 899 cycles (for example because the core enters reset) is answered with ``reg_error``, and the master copy keeps the new value, which the next reload carries into the core.
+
+Unit 3, link and readout
+------------------------
+
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``BUSY_THRESHOLD``
+     - RW
+     - 312
+     - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value
+   * - 0x004
+     - ``READOUT_STATUS``
+     - R
+     -
+     - bit 16 busy, bit 15 settings in place, bits 14:10 queued descriptors, bits 9:0 FIFO level
+   * - 0x005
+     - ``EVENT_COUNT``
+     - R
+     - 0
+     - accepts since the core reset
+   * - 0x006
+     - ``OVERFLOW_COUNT``
+     - R
+     - 0
+     - accepts not shipped, queue full or settings missing
+   * - 0x007
+     - ``NODATA_COUNT``
+     - R
+     - 0
+     - datagrams shipped with the no-data flag
+   * - 0x008
+     - ``RESTART_COUNT``
+     - R
+     - 0
+     - core resets, as carried in the datagrams
+   * - 0x009
+     - ``DISCARD_COUNT``
+     - R
+     - 0
+     - datagrams dropped by the staging check
+   * - 0x00A
+     - ``LINK_STATUS``
+     - R
+     -
+     - bit 1 capture at link phase 2 (``rec_valid`` in phase 1), bit 0 sending filler records
+
+Units 4 and 8 to 15, input subsystem
+------------------------------------
+
+Every register is 32 bits wide. A write to a read-only register, a read of a write-only register and an access to an unused offset get ``reg_error``, and units 5 to 7 answer every access with ``reg_error``.
+
+Unit 4, aligner
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Description
+   * - 0x000
+     - ``CONTROL``
+     - read/write
+     - 0x00000014
+     - bits 7:0 ``READ_DELAY`` (values below 4 act as 4), bit 8 ``PLAYBACK``
+   * - 0x001
+     - ``ENTRIES``
+     - read
+     - 0
+     - bits 4r+3 valid and 4r+2:4r carried phase of receiver r
+   * - 0x002
+     - ``OFFSETS``
+     - read
+     - 0
+     - bits 2r+1:2r orbit offset of receiver r, bits 23:16 lock flags as seen by the core
+   * - 0x003
+     - ``CONFLICT``
+     - read
+     - 0
+     - bit r set when receiver r took part in a claim conflict
+   * - 0x004
+     - ``MARGIN_LOW``
+     - read
+     - 0x1F1F1F1F
+     - bits 8r+4:8r smallest margin of receiver r (r = 0 to 3) in node periods, 31 when none measured
+   * - 0x005
+     - ``MARGIN_HIGH``
+     - read
+     - 0x1F1F1F1F
+     - the same for receivers 4 to 7
+   * - 0x006
+     - ``COMMAND``
+     - write
+     - none
+     - bit 0 clears the margins and the conflict bits
+
+Units 8 to 15, node receivers 0 to 7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Description
+   * - 0x000
+     - ``CONTROL``
+     - read/write
+     - 0x00000044
+     - bits 3:0 ``LOCK_FRAMES``, bits 7:4 ``UNLOCK_FAILURES``
+   * - 0x001
+     - ``STATUS``
+     - read
+     - 0
+     - bits 1:0 state (0 ``HUNT``, 1 ``CONFIRM``, 2 ``LOCKED``), bit 2 locked, bit 3 delays applied, bit 8 odd offset, bits 7:4 offset step within the parity
+   * - 0x002
+     - ``FRAMES``
+     - read
+     - 0
+     - frames checked in ``CONFIRM`` and ``LOCKED``
+   * - 0x003
+     - ``CRC_ERRORS``
+     - read
+     - 0
+     - frames with a CRC failure in ``CONFIRM`` and ``LOCKED``
+   * - 0x004
+     - ``BCN_ERRORS``
+     - read
+     - 0
+     - frames with a correct CRC and a BCN other than the prediction
+   * - 0x005
+     - ``LOCKS``
+     - read
+     - 0
+     - entries into ``LOCKED``
+   * - 0x006
+     - ``LOCK_LOSSES``
+     - read
+     - 0
+     - exits from ``LOCKED``
+   * - 0x007
+     - ``COMMAND``
+     - write
+     - none
+     - bit 0 clears the five counters, bit 1 arms the spy
+   * - 0x008
+     - ``SPY_CONTROL``
+     - read/write
+     - 0x04000000
+     - bits 1:0 ``MODE``, bits 26:16 ``POST``
+   * - 0x009
+     - ``SPY_STATUS``
+     - read
+     - 0
+     - bits 1:0 state (0 idle, 1 armed, 2 after trigger, 3 done), bits 26:16 trigger address
+   * - 0x00A
+     - ``SPY_ADDRESS``
+     - read/write
+     - 0
+     - bits 10:0 next spy address to read
+   * - 0x00B
+     - ``SPY_DATA``
+     - read
+     - none
+     - spy word at ``SPY_ADDRESS``, which then advances
+   * - 0x00C
+     - ``PLAYBACK_ADDRESS``
+     - read/write
+     - 0
+     - bits 10:0 next playback address to write
+   * - 0x00D
+     - ``PLAYBACK_DATA``
+     - write
+     - none
+     - word written at ``PLAYBACK_ADDRESS``, which then advances
+   * - 0x010 + l
+     - ``DELAY``\ l
+     - read/write
+     - 0
+     - bits 6:0 delay taps of line l (l = 0 to 15)
+
+The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. Node unit reads are answered 7 Ethernet cycles after the request, ``SPY_DATA`` after 9 and ``COMMAND`` writes after about 70. Aligner registers answer after 6 cycles.
+
+Where requests meet
+===================
+
+This chapter gives the outcome wherever two requests can meet on one address or resource, or states that their order is free. The cases within the input subsystem and within the Ethernet port follow the table, which holds the cases of the other units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Host write to the calibration table and a core lookup of the same word
+     - They cannot meet in normal operation. A write to a word of the active half is refused with status 2, and the inactive half is never read. Only the reload after a core reset writes the active half, and every event that starts before the reload has finished gives a flagged empty record.
+   * - Host write to the calibration table while an earlier write, a half switch or the reload is in flight
+     - refused with status 2, nothing changes
+   * - Half switch and the events around it
+     - The switch takes effect with the next cycle J after the core has applied it, and all twelve lookups of an event use one half. An event that starts between the write of ``CAL_HALF`` and its answer may use either half, so the order is free within that window.
+   * - Calibration write that is not applied within 899 Ethernet cycles (the core enters reset)
+     - status 2, and the master copy keeps the new value, which the next reload carries into the core
+   * - Register access to unit 1 while the bunch domain is in reset
+     - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1. The settings can be read and written, and they are copied in when the domain leaves reset.
+   * - Register access to unit 2 while the core is in reset
+     - reads are answered, writes get status 1
+   * - Register access to unit 3 while the core or the link is in reset
+     - A read of offsets 0x004 to 0x007 during a core reset, or of 0x00A during a link reset, gets status 1. The other registers are answered.
+   * - Register access in the first Ethernet cycle after any unit leaves reset
+     - answered as usual
+   * - Accept during a core reset
+     - not seen by the readout. The restart count advances, so the host can see that accepts may be missing.
+   * - Accept whose crossing precedes the refilled readout pipeline or the first bunch-counter reset, or whose pipeline entry has been overwritten
+     - shipped with the no-data flag
+   * - Accept that finds the descriptor queue full or the readout settings missing
+     - counted in ``OVERFLOW_COUNT`` and not shipped, which leaves a gap in the event counter
+
+Input subsystem
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Host read of ``SPY_DATA`` while the spy writes
+     - refused with ``reg_error`` from arming to done, so the two never meet on one address
+   * - Two receivers claim one crossing (equal learned phases)
+     - the event is a flagged empty frame, the frame is zero, and the ``CONFLICT`` bits of both receivers are set until cleared
+   * - A carrier's reader is still busy (after a change of ``D`` or of the playback mode)
+     - the event is a flagged empty frame
+   * - Register access to unit ``8 + n`` while node ``n`` is in reset, or a node reset during a command access
+     - ``reg_error``, and the command is not executed
+   * - Register access to unit 4 while the core is in reset
+     - ``reg_error``
+   * - Word read of a slot that is being written (late frame)
+     - the recomputed CRC or BCN fails and the event is flagged
+   * - Host playback write while the aligner reads the same word
+     - the read returns old, new or mixed bits, so change playback frames only with playback off
+
+Ethernet port
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Register access to a unit whose domain is in reset, or enters reset during the access
+     - status 1 from the unit, or from the time-out after 1024 cycles. The operation is not performed and the request still counts as executed
+   * - Access in the first cycle after a unit leaves reset
+     - the unit answers as usual
+   * - Two requests in flight from one host
+     - handled in arrival order. If the later sequence arrives first it executes, and the earlier one is then rejected as old
+   * - Repeat of a request while the original still executes
+     - the repeat waits in the second slot and is answered from the cache after the original RESPONSE
+   * - A third frame while two wait
+     - dropped and counted in COUNT_DROPPED
+   * - ARP request, register reply and readout datagram ready together
+     - sent in turn, one frame each, starting after the kind sent last
+   * - Readout payload arriving during a long register RESPONSE
+     - staged, sent after that frame. A third payload waits in the readout FIFO
+   * - Reset of the link side in the middle of a payload
+     - the cut payload and the first payload after the reset are discarded and counted, later payloads are sent
+   * - Ethernet reset during a request
+     - the request is lost without an answer, the host times out and opens a new session after the start-up hold

@@ -1,0 +1,4223 @@
+.. Generated from doc/parts and doc/chapters by doc/assemble.py.
+   Do not edit by hand, edit the sources and run the script again.
+
+==========================
+Merger board specification
+==========================
+
+Design
+======
+
+The merger board sits between eight time-multiplexed processor nodes of the level-1 calorimeter trigger and the central trigger. Each node takes every eighth bunch crossing and sends the board one 512-bit frame for it, spread over the following eight crossings. The board puts the frames back in crossing order, calibrates and sorts the twelve jets of each crossing, forms the jet and tower sums and the two missing sums, and sends a 192-bit record per crossing to the central trigger. On every accept it ships the frame and the record of the accepted crossing to the host over gigabit Ethernet, which also carries the register bus. The device is an LFE5U-85F, speed grade 7, in the CABGA554 package, and the board has no external memory.
+
+Data flow
+---------
+
+A crossing passes through these stages:
+
+1. Each node drives 16 lines at 160 Mb/s with a forwarded 80 MHz clock. Its receiver captures the lines in the node clock, finds the frame boundary by the CRC, checks every frame and writes it with a tag into a small alignment buffer.
+2. The event aligner reads the buffer of the node that carries each crossing at a fixed time after the crossing, set by the read-delay register, and streams the frame into the core. A node that stops, fails its CRC or arrives late gives a flagged empty frame and never moves this read time.
+3. The core calibrates the jets from the calibration table, sorts them, forms HT, ET and the jet and tower vectors, and runs both missing vectors through a CORDIC. It hands one record per crossing to the output link.
+4. The output link sends the record on 16 LVDS lanes and a clock lane at 480 Mb/s. The readout pipeline keeps every crossing's frame and record, and an accept copies its crossing into a datagram for the Ethernet port.
+5. The Ethernet port sends the readout datagrams and executes register requests from the host on every unit.
+
+The aligner hands the core each event in three steps, two core cycles apart from one event to the next. J is the core cycle in which the jets of a crossing are presented.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Signals
+   * - J
+     - ``ev_jets_valid``, ``ev_jets[347:0]``, ``ev_test``
+   * - J+2
+     - ``ev_sums_valid``, ``ev_towers[81:0]``
+   * - J+6
+     - ``ev_verdict_valid``, ``ev_good``, ``ev_frame[511:0]``, ``ev_forward[51:0]``, ``ev_bcn[11:0]``
+
+The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. ``ev_forward`` is taken from the frame and therefore arrives with the verdict. The core returns ``rec_valid`` with the record in cycle J+10.
+
+Clock domains
+-------------
+
+The board has six kinds of clock domain. The bunch, core and link clocks come from the system PLL and keep a fixed phase to each other. The node clocks and the Ethernet receive clock come from outside with unknown phase. The Ethernet clock has its own oscillator, so the register bus and the clock monitors keep running while the bunch clock is absent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Clock
+     - Reset
+     - Logic
+   * - bunch
+     - ``clk_bunch``
+     - ``rst_bunch``
+     - crossing and orbit counters, accept and bunch-counter reset sampling
+   * - core
+     - ``clk_core``
+     - ``rst_core``
+     - event aligner, core, readout pipeline and copy engine, write side of the readout FIFO
+   * - link
+     - ``clk_link`` and ``eclk``
+     - ``rst_link``
+     - record capture and serializer
+   * - node n (n = 0 to 7)
+     - ``clk_node[n]``
+     - ``node_arst[n]``
+     - line delays and capture, receiver, alignment buffer writes, spy and playback
+   * - Ethernet
+     - ``clk_eth`` and ``clk_eth_tx90``
+     - ``rst_eth``
+     - MAC, IPv4 and UDP, register engine, master copy of every host setting, clock monitors, reset generation
+   * - Ethernet receive
+     - ``clk_eth_rx``
+     - ``rst_eth``, synchronized to RXC
+     - RGMII receive capture, write side of the receive FIFO
+
+Every data transfer between two domains goes through one of the crossings listed in the chapter on clock crossings, and each reset is described in the chapter on resets.
+
+Formats and arithmetic
+======================
+
+The merger board reads one 512-bit node frame per crossing, computes one 192-bit
+record from it and sends the record on the link. On an accept the frame and the
+record leave together in a readout datagram. Every format is given here to the bit,
+and the core arithmetic exactly as the reference model in ``model/`` implements it.
+The RTL must match the model bit for bit, so where the two disagree the model is the
+reference.
+
+Bits are numbered from the LSB, starting at 0. ``F`` is the frame and ``R`` is the
+record. Energies and sums are in GeV with an LSB of 1 GeV. Signed fields are two's
+complement.
+
+Node frame
+----------
+
+A node sends its frame as 16 words of 32 bits, word ``w`` being ``F[32w+31:32w]``.
+Word 0 is sent first, and the next frame follows without a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+     - Saturation
+   * - BCN
+     - F[11:0]
+     - 12
+     - 1 crossing
+     - 0 to 3563
+     - none, larger values fail the frame check
+   * - jet j (j = 0 to 11)
+     - F[40+29j:12+29j]
+     - 29
+     - see jet object
+     - see jet object
+     - by the node
+   * - tower ET, half A
+     - F[372:360]
+     - 13
+     - 1 GeV
+     - 0 to 8191
+     - by the node
+   * - tower Ex, half A
+     - F[386:373]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - tower Ey, half A
+     - F[400:387]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - tower ET, half B
+     - F[413:401]
+     - 13
+     - 1 GeV
+     - 0 to 8191
+     - by the node
+   * - tower Ex, half B
+     - F[427:414]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - tower Ey, half B
+     - F[441:428]
+     - 14, signed
+     - 1 GeV
+     - -8192 to 8191
+     - by the node
+   * - forward ExA
+     - F[454:442]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - forward EyA
+     - F[467:455]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - forward ExB
+     - F[480:468]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - forward EyB
+     - F[493:481]
+     - 13, signed
+     - 1 GeV
+     - -4096 to 4095
+     - by the node
+   * - spare
+     - F[495:494]
+     - 2
+     -
+     - 0
+     -
+   * - CRC-16
+     - F[511:496]
+     - 16
+     -
+     -
+     -
+
+Jets 0 to 5 are list A, ranks 1 to 6, and jets 6 to 11 are list B, ranks 1 to 6.
+List A is complete in word 5, list B in word 11 and the tower sums in word 13.
+
+The jet object follows the JetTOB record of the CMX base FPGA firmware description
+(appendix, Data types in base FPGA firmware). The same 29 bits are used in the
+record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+   * - Et1 (small window)
+     - [8:0]
+     - 9
+     - 1 GeV
+     - 0 to 511
+   * - Et2 (large window)
+     - [18:9]
+     - 10
+     - 1 GeV
+     - 0 to 1023
+   * - eta
+     - [23:19]
+     - 5
+     - 1 bin
+     - 0 to 31
+   * - phi
+     - [28:24]
+     - 5
+     - 2pi/32
+     - 0 to 31
+
+Forward partial sums
+~~~~~~~~~~~~~~~~~~~~
+
+The forward Ex and Ey of each half are four 13-bit signed values in F[493:442].
+At the tower sums' 14-bit width they would need 56 bits, and only 54 bits remain
+between the tower sums and the CRC, so the node saturates each forward sum to
+-4096..4095 GeV before sending it. In the first release the node sends them as zero.
+The receiver covers them by the CRC only and never checks their range, and the core
+does not use them.
+
+Frame CRC
+~~~~~~~~~
+
+The frame CRC has the polynomial x^16 + x^12 + x^5 + 1 (0x1021), a preset of 0xFFFF
+and no final inversion. It covers F[495:0], taken in transmission order F[0], F[1],
+up to F[495]. One bit is shifted in per step:
+
+.. code-block:: text
+
+   feedback = crc[15] ^ bit
+   crc      = (crc << 1) ^ (feedback ? 0x1021 : 0)
+
+Bit k of the result goes to F[496+k]. The preset is non-zero because an all-zero
+frame from a stuck node would otherwise pass at every word offset.
+
+As a check value, a frame with F[495:0] all zero has the CRC 0xC9DB, so its words 0
+to 14 are zero and word 15 is ``C9DB0000``. The same register fed the ASCII string ``123456789`` with
+each byte MSB first gives 0x29B1.
+
+Frame check
+~~~~~~~~~~~
+
+A frame is good when all three checks below pass. The model returns them as a bit
+mask from ``check_frame`` and ``model_frame_check``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Failure
+   * - 0
+     - CRC mismatch
+   * - 1
+     - BCN above 3563
+   * - 2
+     - spare bits not zero
+
+Node lines
+~~~~~~~~~~
+
+Node line ``l`` (0 to 15) carries bit ``l`` of the word in the first half of the node
+clock cycle and bit ``16+l`` in the second half. A whole frame therefore puts 32 bits
+on each line, in the order word 0 bit ``l``, word 0 bit ``16+l``, word 1 bit ``l``
+and so on. ``frame_to_lines`` and ``lines_to_frame`` give this mapping for the node
+models of the testbench.
+
+Core arithmetic
+---------------
+
+Calibration
+~~~~~~~~~~~
+
+The calibration table holds two halves of 32 words, addressed by ``{half, eta}``.
+Every jet of both lists is calibrated from the active half, and the host writes the
+other half before it switches. At power-up every factor is 128 (identity). The model
+starts with half 0 active.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - Weight
+   * - factor1, applied to Et1
+     - [8:0]
+     - 9
+     - 1/128
+   * - factor2, applied to Et2
+     - [17:9]
+     - 9
+     - 1/128
+
+The calibrated energies are
+
+.. code-block:: text
+
+   Et1' = min(511,  (Et1 * factor1 + 64) >> 7)
+   Et2' = min(1023, (Et2 * factor2 + 64) >> 7)
+
+so the product is rounded half up before saturation. Et2' saturates once
+Et2 * factor2 reaches 131008, and Et1' once Et1 * factor1 reaches 65472. Eta and phi
+pass unchanged. A saturation in any of the twelve jets, in Et1' or in Et2', sets the
+record's overflow bit, including jets that do not reach the leading four.
+
+Sort
+~~~~
+
+The sort ranks all twelve jets by Et2' in descending order. Each of the 66 pairs
+``(i, j)`` with ``i < j`` is compared once: jet ``j`` wins only when its Et2' is
+strictly larger, so on a tie the lower input position comes first. The rank of a jet
+is the number of comparisons it lost, and the jets of rank 0 to 3 become record jets
+0 to 3. Jets with Et2' = 0 still take part, so a record of four zero jets is legal
+and keeps their input order.
+
+Scalar sums
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   HT = min(4095, sum of Et2' over all twelve jets)
+   ET = min(4095, ETA + ETB)
+
+A sum of exactly 4095 is not an overflow. A sum above 4095 sets the overflow bit.
+
+Missing vectors
+~~~~~~~~~~~~~~~
+
+The tower vector is ``Ex = ExA + ExB`` and ``Ey = EyA + EyB``, each 15 bits signed,
+and its components reach at most 16384. The tower missing vector is
+``(Mx, My) = (-Ex, -Ey)``.
+
+The jet vector is formed with a cosine and sine table that already carries the CORDIC
+gain compensation ``K = 0.6072529350``, with 15 fractional bits:
+
+.. code-block:: text
+
+   CK[phi] = round(32768 * K * cos((phi + 0.5) * 2pi / 32))
+   SK[phi] = round(32768 * K * sin((phi + 0.5) * 2pi / 32)) = CK[(phi + 24) mod 32]
+
+rounded half away from zero. For phi = 0 to 31, CK is 19803, 19042, 17549, 15382,
+12623, 9380, 5776, 1950, -1950, -5776, -9380, -12623, -15382, -17549, -19042,
+-19803, -19803, -19042, -17549, -15382, -12623, -9380, -5776, -1950, 1950, 5776,
+9380, 12623, 15382, 17549, 19042 and 19803. The sums are kept at full width:
+
+.. code-block:: text
+
+   Sx = sum over the twelve jets of Et2'[j] * CK[phi[j]]
+   Sy = sum over the twelve jets of Et2'[j] * SK[phi[j]]
+
+The jet missing vector is ``(Mx, My) = (-Sx, -Sy)``.
+
+The model also forms the unscaled jet vector ``Ex_j = (sum of Et2'[j] * C[phi[j]] +
+1024) >>> 11`` from a table ``C[phi] = round(2048 * cos((phi + 0.5) * 2pi / 32))``
+(and ``Ey_j`` with the sine) for the accuracy report. It is not part of the record.
+
+Magnitude and angle
+~~~~~~~~~~~~~~~~~~~
+
+Both missing vectors go through the same integer CORDIC in vectoring mode
+(``cordic_folded`` in the model). Its input is the vector folded into the first
+quadrant and scaled by K, with 4 fractional bits, together with the signs of the two
+components:
+
+.. code-block:: text
+
+   tower:  X0 = (|Mx| * 39797 + 2048) >> 12,  Y0 = (|My| * 39797 + 2048) >> 12
+   jet:    X0 = (|Mx| + 1024) >> 11,          Y0 = (|My| + 1024) >> 11
+   x_negative = Mx < 0,  y_negative = My < 0
+
+Here 39797 is ``round(2^16 * K)``. You can pipeline the CORDIC in any way, but the
+arithmetic below is exact.
+
+1. If ``X0 = Y0 = 0``, the magnitude and the angle are 0 and no step is made.
+2. Start with ``X = X0``, ``Y = Y0`` and ``Z = 0``.
+3. Eight steps run for i = 0 to 7, using the values from before the step. When
+   ``Y >= 0``, ``X += Y >>> i``, ``Y -= X >>> i`` and ``Z += A[i]``. Otherwise
+   ``X -= Y >>> i``, ``Y += X >>> i`` and ``Z -= A[i]``. Here ``>>>`` is an arithmetic
+   shift, which rounds toward minus infinity.
+4. ``A[i] = round(atan(2^-i) * 65536 / 2pi)``, which is 8192, 4836, 2555, 1297, 651,
+   326, 163 and 81.
+5. The magnitude is ``(X + 8) >> 4``, saturated at 4095. A saturation sets the
+   overflow bit.
+6. The phase is unfolded modulo 65536: ``P = Z`` when neither component is negative,
+   ``32768 - Z`` when only x is negative, ``32768 + Z`` when both are negative and
+   ``65536 - Z`` when only y is negative.
+7. The angle is ``((P + 512) >> 10) mod 64`` in units of 2pi/64. Angle 0 points along
+   +x and the angle grows toward +y.
+
+The largest input the frame formats allow is the tower vector (16384, 16384), which
+gives X0 = Y0 = 159,188. X then stays below about 371,000 and fits a 20-bit signed
+register. For inputs up to 2^16 in each component X reaches 1,482,861, which needs
+22 bits. Z never leaves the sum of the table, 18,101.
+
+The angle of a short vector can be one unit off the rounded atan2, because the four
+fractional bits leave little residue for the last steps. The vector (0, 1) gives
+angle 17, where atan2 rounds to 16. Compare the RTL against the model, never against
+atan2.
+
+Output record
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+     - Saturation
+   * - jet k (k = 0 to 3, leading first), calibrated
+     - R[29k+28:29k]
+     - 29
+     - see jet object
+     -
+     - Et1' at 511, Et2' at 1023
+   * - HT
+     - R[127:116]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - ET
+     - R[139:128]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - tower missing magnitude
+     - R[151:140]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - tower missing angle
+     - R[157:152]
+     - 6
+     - 2pi/64
+     - 0 to 63
+     - wraps
+   * - jet missing magnitude
+     - R[169:158]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - jet missing angle
+     - R[175:170]
+     - 6
+     - 2pi/64
+     - 0 to 63
+     - wraps
+   * - BCN[3:0]
+     - R[179:176]
+     - 4
+     - 1 crossing
+     - 0 to 15
+     -
+   * - status[0], frame missing or failed
+     - R[180]
+     - 1
+     -
+     -
+     -
+   * - status[1], sum overflow
+     - R[181]
+     - 1
+     -
+     -
+     -
+   * - status[2], readout busy
+     - R[182]
+     - 1
+     -
+     -
+     -
+   * - status[3], test pattern
+     - R[183]
+     - 1
+     -
+     -
+     -
+   * - CRC-8
+     - R[191:184]
+     - 8
+     -
+     -
+     -
+
+Status[1] is set by any saturation of a calibrated energy, HT, ET or either
+magnitude. Status[3] is set for a frame from the playback memory.
+
+When the frame is missing or failed, the core sends a flagged empty record. Its jets,
+HT, ET, magnitudes and angles are zero, status[0] is set, status[1] is clear, and the
+BCN bits, status[2], status[3] and the CRC are formed as usual.
+
+Record CRC
+~~~~~~~~~~
+
+The record CRC has the polynomial x^8 + x^2 + x + 1 (0x07), a preset of 0xFF and no
+final inversion. It covers R[183:0] in the order R[0] to R[183], bit-serially as for
+the frame CRC, and bit k of the result goes to R[184+k]. As a check value, the
+flagged empty record for BCN 0 with busy and test clear has word 5 (``R[191:160]``)
+equal to ``B0100000`` and words 0 to 4 zero.
+
+Link lanes
+~~~~~~~~~~
+
+The record leaves on 16 data lanes and a clock lane at 480 Mb/s, 12 bits per lane per
+crossing. Lane k (0 to 15) carries R[12k+11:12k], R[12k] first. The clock lane carries
+1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0, with its first 1 in the bit time of R[12k], so a
+receiver finds the record boundary at the rising edge of the clock lane. The model's
+``LinkReceiver`` does this for the testbench, and it accepts a record only when the
+clock lane shows exactly this pattern.
+
+Readout datagram
+----------------
+
+Every accepted crossing is sent to the host as one UDP datagram with a 104-byte
+payload. Multi-byte fields are big-endian.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - magic
+     - 0x4D45
+   * - 2
+     - version
+     - 1
+   * - 3
+     - type
+     - 0x10
+   * - 4 to 7
+     - event counter
+     - counts shipped events
+   * - 8 to 9
+     - restart count
+     -
+   * - 10 to 11
+     - flags
+     - bit 0 no data, bit 1 frame failed, bit 2 test pattern
+   * - 12 to 13
+     - BCN
+     - 0 to 3563
+   * - 14 to 15
+     - orbit
+     - low 16 bits of the core's orbit count
+   * - 16 to 79
+     - frame words 0 to 15
+     - word 0 first
+   * - 80 to 103
+     - record words 0 to 5
+     - R[31:0] first
+
+The readout FIFO carries the payload as 26 words of 32 bits, and the first byte on
+the wire is bits [31:24] of each word. Word 0 of a datagram is therefore
+``4D450110``.
+
+Register datagrams
+------------------
+
+The register protocol runs over UDP on board port 0x4D52. Every datagram starts with
+an 8-byte header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Value
+   * - 0 to 1
+     - magic
+     - 0x4D52
+   * - 2
+     - version
+     - 1
+   * - 3
+     - type
+     - see below
+   * - 4 to 5
+     - session
+     -
+   * - 6 to 7
+     - sequence
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Body
+   * - 0x01
+     - OPEN
+     - none
+   * - 0x02
+     - REQUEST
+     - count (2 bytes), then count operations of 8 bytes
+   * - 0x81
+     - OPEN reply
+     - none, the new session is in the header
+   * - 0x82
+     - RESPONSE
+     - count (2 bytes), then count operations of 12 bytes
+   * - 0xE0
+     - REJECT
+     - reason (1 byte)
+
+A request operation is the op code (1 byte, 1 read, 2 write), the address (3 bytes)
+and the data (4 bytes). A response operation echoes the op code and the address,
+carries the read data or the written data, and adds a status byte (0 ok, 1 unit in
+reset, 2 bad address) and three zero bytes. The address is the register bus word
+address, with the unit in bits [15:12], and bits [23:16] must be zero. The reject
+reasons are 1 for an old sequence, 2 for a stale session and 3 while the board is
+restarting. The decoder in the model rejects a datagram whose length does not match
+its type and count exactly, and a response whose padding bytes are not zero.
+
+Clocks, pins and banks
+======================
+
+The board runs from two references. The 40 MHz bunch clock enters bank 3 as an LVDS pair and feeds the system PLL, which makes the bunch, core and edge clocks in one phase. A local 25 MHz oscillator feeds the Ethernet PLL, so the register bus stays up while the bunch clock is absent. The eight node clocks and the RGMII receive clock come in on clock pins beside their data.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Network
+   * - ``clk_bunch``
+     - 40 MHz
+     - system PLL CLKOS2
+     - global
+   * - ``clk_core``
+     - 80 MHz
+     - system PLL CLKOS
+     - global
+   * - ``eclk``
+     - 240 MHz
+     - system PLL CLKOP through ECLKBRIDGECS and one ECLKSYNCB
+     - edge, banks 2 and 3
+   * - ``clk_link``
+     - 120 MHz
+     - CLKDIVF of ``eclk``, divide by 2
+     - global
+   * - ``clk_node[7:0]``
+     - 80 MHz, any phase
+     - ``node_clk[n]`` on a PCLKT pin of the node's bank
+     - global, eight
+   * - ``clk_eth``
+     - 125 MHz
+     - Ethernet PLL CLKOP
+     - global
+   * - ``clk_eth_tx90``
+     - 125 MHz, 90 degrees
+     - Ethernet PLL CLKOS
+     - global
+   * - ``clk_eth_rx``
+     - 125 MHz
+     - ``rgmii_rxc`` on PCLKT0_0
+     - global
+
+The design uses 14 of the 16 global clocks. Each of them passes through its own DCCA (five in ``clock_gen`` and nine in ``merger_top``). Resets and enables never pass through a DCCA, so they stay on general routing. Note that nextpnr can still promote a high-fanout reset to one of the two free globals by itself. You should read the ``Promoting globals`` lines of the place-and-route log after a run, and every promoted net there must be a clock.
+
+PLL settings
+~~~~~~~~~~~~
+
+Both PLLs take their feedback from CLKOP. A CPHASE of DIV - 1 is phase zero. Each FPHASE step is one eighth of a VCO cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PLL
+     - Input
+     - CLKI_DIV
+     - CLKFB_DIV
+     - VCO
+     - Output
+     - DIV
+     - CPHASE
+     - FPHASE
+     - Result
+   * - system
+     - 40 MHz
+     - 1
+     - 6
+     - 480 MHz
+     - CLKOP
+     - 2
+     - 1
+     - 0
+     - 240 MHz, 0 degrees
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS
+     - 6
+     - 5
+     - 0
+     - 80 MHz, 0 degrees
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS2
+     - 12
+     - 11
+     - 0
+     - 40 MHz, 0 degrees
+   * - Ethernet
+     - 25 MHz
+     - 1
+     - 5
+     - 625 MHz
+     - CLKOP
+     - 5
+     - 4
+     - 0
+     - 125 MHz, 0 degrees
+   * -
+     -
+     -
+     -
+     -
+     - CLKOS
+     - 5
+     - 5
+     - 2
+     - 125 MHz, 90 degrees
+
+The 90 degree output is 1.25 VCO cycles (2.0 ns) late. The rising edges of the bunch, core and edge clocks coincide at every bunch-clock rising edge, so one crossing is 2 core cycles, 3 link cycles and 6 edge-clock cycles.
+
+The system PLL restarts by itself. When it has been unlocked for 2^17 Ethernet cycles (1.05 ms), ``clock_gen`` asserts its RST input for 16 cycles and starts counting again. The board reset (``board_reset_n`` low) resets both PLLs.
+
+Edge clock
+~~~~~~~~~~
+
+One ECLKSYNCB behind the ECLKBRIDGECS drives the edge clock of both right-hand banks, and nextpnr promotes it to ECLK0 of bank 2 and of bank 3. Every ODDRX2F of the link therefore uses the same edge clock in the same phase. A second ECLKSYNCB behind the bridge cannot be placed, because nextpnr has one bridge synchronizer site for it.
+
+Link clock alignment
+~~~~~~~~~~~~~~~~~~~~
+
+CLKDIVF can leave reset on either edge-clock phase. The specified phase puts a rising edge of ``clk_link`` on every rising edge of ``clk_bunch``, so link cycle 0 of a crossing starts at the bunch-clock edge. ``clock_gen`` finds and keeps this phase after every lock of the system PLL:
+
+1. The core domain samples a bunch-clock toggle and a link-clock toggle on both core edges of a crossing. The bunch toggle moves at the second core edge, which marks it.
+2. In the specified phase both core edges of a crossing see the same link toggle value, and in the other phase they see different values.
+3. After 64 core cycles of settling, three wrong verdicts in a row pulse ALIGNWD for one core cycle. The divider slips by one edge-clock cycle and the settling starts again.
+4. Sixteen right verdicts in a row assert ``link_aligned``. Three wrong verdicts drop it and slip again.
+
+The link domain is held in reset through the first half of every settling time, and ``timing_control`` holds ``rst_link`` until ``link_aligned`` is asserted. Alignment therefore takes 64 core cycles and 16 crossings (1.2 us) after lock, or about twice that with a slip.
+
+The verdict relies on one timing assumption. In the specified phase the mid-crossing core edge lies one edge-clock cycle (4.17 ns) after a link edge. The check works while the insertion delay of ``clk_link`` behind ``clk_core`` stays above zero and below 4.17 ns less the flip-flop setup time and the route. The same margin applies to ``link_phase``, which the link domain counts from the crossing mark and which is 0 in the link cycle that starts at a bunch-clock rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port of ``clock_gen``
+     - Direction
+     - Domain
+     - Description
+   * - ``bunch_clk``
+     - in
+     - pad
+     - bunch clock, 40 MHz
+   * - ``eth_osc``
+     - in
+     - pad
+     - oscillator, 25 MHz
+   * - ``board_reset``
+     - in
+     - async
+     - resets both PLLs, active high
+   * - ``clk_bunch``, ``clk_core``, ``eclk``, ``clk_link``, ``clk_eth``, ``clk_eth_tx90``
+     - out
+     -
+     - clocks of the table above
+   * - ``sys_pll_locked``, ``eth_pll_locked``
+     - out
+     - async
+     - PLL LOCK outputs
+   * - ``link_aligned``
+     - out
+     - ``clk_core``
+     - the link clock has the specified phase
+   * - ``link_phase[1:0]``
+     - out
+     - ``clk_link``
+     - 0, 1, 2 within the crossing, 0 in the link cycle that starts at a bunch-clock rising edge
+
+Pin and bank plan
+-----------------
+
+The plan is kept in ``scripts/pin_plan.py``, which reads the pin functions from the Trellis I/O database (``$TRELLIS_DB/ECP5/LFE5U-85F/iodb.json``). It writes ``constraints/merger.lpf`` and the tables of this section. You change the plan in the script and run it again. ``scripts/pin_plan.py --check`` fails if either output is out of date.
+
+Every user bank runs at 2.5 V. The link lanes use the A pin of a true LVDS pair in banks 2 and 3, and the complementary pin is left to the pair. Each node's clock is on a PCLKT pin of its bank and its 16 lines are on the nearest free pins of that bank. The bunch clock pair is on the PLL input of the lower right PLL (W25, W24) with the on-chip 100 ohm termination. The oscillator is on the PLL input A2 and ``rgmii_rxc`` on PCLKT0_0. The VREF pins of banks 2, 3, 6 and 7 are never used as I/O.
+
+Nodes 0, 1 and 2 (banks 6 and 7) use SSTL18_I receivers against the board VREF. Nodes 3 to 7 use LVCMOS25 receivers, because no referenced standard can join the 2.5 V LVDS drivers in banks 2 and 3 (see the known issues).
+
+The LPF is arranged by clock and interface. It locates every port, gives its I/O standard, and sets the frequency of every clock port and every PLL and divider output.
+
+Banks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Pins
+     - VREF pin
+     - Used
+     - Reserved
+     - Spare
+     - VCCIO (V)
+   * - 0
+     - 32
+     - none
+     - 32
+     - 0
+     - 0
+     - 2.5
+   * - 1
+     - 40
+     - none
+     - 34
+     - 0
+     - 6
+     - 2.5
+   * - 2
+     - 32
+     - H22
+     - 24
+     - 8
+     - 0
+     - 2.5
+   * - 3
+     - 48
+     - N25
+     - 28
+     - 12
+     - 8
+     - 2.5
+   * - 4
+     - 14
+     - none
+     - 8
+     - 0
+     - 6
+     - 2.5
+   * - 6
+     - 48
+     - N2
+     - 34
+     - 1
+     - 13
+     - 2.5
+   * - 7
+     - 32
+     - H5
+     - 17
+     - 1
+     - 14
+     - 2.5
+   * - 8
+     - 13
+     - none
+     - 0
+     - 0
+     - 13
+     - config
+
+Reserved pins are the VREF pins of banks 2, 3, 6 and 7 and the complementary pins of the LVDS pairs.
+
+Referenced banks
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Pins
+     - Link pins
+     - Bunch clock pins
+     - Left after VREF
+     - Whole nodes
+   * - 2
+     - 32
+     - 14
+     - 0
+     - 17
+     - 1
+   * - 3
+     - 48
+     - 20
+     - 2
+     - 25
+     - 1
+   * - 6
+     - 48
+     - 0
+     - 0
+     - 47
+     - 2
+   * - 7
+     - 32
+     - 0
+     - 0
+     - 31
+     - 1
+
+The four banks hold 5 whole nodes of 17 pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin
+     - Function
+     - Bank
+     - I/O standard
+     - VCCIO (V)
+     - VREF pin
+   * - ``link_data[0]``
+     - C25
+     - URC_GPLL0T_IN, pair C26
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[1]``
+     - D23
+     - A, pair D24
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[2]``
+     - D25
+     - A, pair E26
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[3]``
+     - F25
+     - A, pair F26
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[4]``
+     - F22
+     - A, pair F23
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[5]``
+     - J21
+     - A, pair K21
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[6]``
+     - K22
+     - GR_PCLK2_1, pair J23
+     - 2
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[7]``
+     - K25
+     - GR_PCLK3_0, pair J26
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[8]``
+     - L25
+     - A, pair M26
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[9]``
+     - P23
+     - A, pair P22
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[10]``
+     - R23
+     - A, pair T22
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[11]``
+     - V23
+     - A, pair U22
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[12]``
+     - W23
+     - A, pair V21
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[13]``
+     - T24
+     - A, pair U24
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[14]``
+     - P25
+     - A, pair P26
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_data[15]``
+     - V26
+     - A, pair U25
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``link_clk``
+     - V24
+     - A, pair W26
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``bunch_clk``
+     - W25
+     - LRC_GPLL0T_IN, pair W24
+     - 3
+     - LVDS
+     - 2.5
+     - -
+   * - ``eth_osc``
+     - A2
+     - ULC_GPLL1T_IN
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_rxc``
+     - A12
+     - PCLKT0_0
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_rx_ctl``
+     - C8
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_rxd[0]``
+     - B8
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_rxd[1]``
+     - A9
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_rxd[2]``
+     - A8
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_rxd[3]``
+     - A6
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_txc``
+     - A5
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_tx_ctl``
+     - B6
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_txd[0]``
+     - C6
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_txd[1]``
+     - D6
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_txd[2]``
+     - E6
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``rgmii_txd[3]``
+     - C5
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``mdc``
+     - D5
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``mdio``
+     - A4
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``accept``
+     - AA22
+     - A
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``bcr``
+     - AA23
+     - B
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``board_reset_n``
+     - AB24
+     - A
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``phy_reset_n``
+     - AA24
+     - B
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``led[0]``
+     - AB25
+     - A
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``led[1]``
+     - AA25
+     - B
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``led[2]``
+     - AE25
+     - A
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``led[3]``
+     - AD25
+     - B
+     - 4
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_clk[0]``
+     - H3
+     - PCLKT6_1
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_clk[1]``
+     - H2
+     - PCLKT6_0
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_clk[2]``
+     - N6
+     - PCLKT7_0
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_clk[3]``
+     - H25
+     - PCLKT3_0
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_clk[4]``
+     - N21
+     - PCLKT2_0
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_clk[5]``
+     - E11
+     - PCLKT0_1
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_clk[6]``
+     - D13
+     - PCLKT1_0
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_clk[7]``
+     - E13
+     - PCLKT1_1
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[0]``
+     - J3
+     - PCLKC6_1
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[1]``
+     - H1
+     - PCLKC6_0
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[2]``
+     - K2
+     - GR_PCLK6_0
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[3]``
+     - J1
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[4]``
+     - K3
+     - GR_PCLK6_1
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[5]``
+     - L3
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[6]``
+     - L2
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[7]``
+     - M1
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[8]``
+     - K1
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[9]``
+     - L1
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[10]``
+     - N1
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[11]``
+     - N3
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[12]``
+     - M3
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[13]``
+     - P4
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[14]``
+     - P5
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[15]``
+     - P6
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[16]``
+     - N4
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[17]``
+     - R4
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[18]``
+     - T5
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[19]``
+     - R6
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[20]``
+     - T4
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[21]``
+     - V4
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[22]``
+     - U5
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[23]``
+     - U6
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[24]``
+     - U4
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[25]``
+     - W4
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[26]``
+     - V6
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[27]``
+     - W5
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[28]``
+     - W6
+     - D
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[29]``
+     - T3
+     - A
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[30]``
+     - U3
+     - B
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[31]``
+     - R3
+     - C
+     - 6
+     - SSTL18_I
+     - 2.5
+     - N2
+   * - ``node_line[32]``
+     - K4
+     - PCLKT7_1
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[33]``
+     - L4
+     - PCLKC7_1
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[34]``
+     - N5
+     - PCLKC7_0
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[35]``
+     - K5
+     - GR_PCLK7_1
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[36]``
+     - J4
+     - B
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[37]``
+     - M6
+     - GR_PCLK7_0
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[38]``
+     - M4
+     - D
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[39]``
+     - J6
+     - A
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[40]``
+     - K6
+     - B
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[41]``
+     - H4
+     - C
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[42]``
+     - L5
+     - D
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[43]``
+     - F5
+     - A
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[44]``
+     - F4
+     - B
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[45]``
+     - H6
+     - D
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[46]``
+     - F2
+     - A
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[47]``
+     - F1
+     - B
+     - 7
+     - SSTL18_I
+     - 2.5
+     - H5
+   * - ``node_line[48]``
+     - H24
+     - PCLKT3_1
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[49]``
+     - J24
+     - PCLKC3_1
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[50]``
+     - H26
+     - PCLKC3_0
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[51]``
+     - K24
+     - GR_PCLK3_1
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[52]``
+     - L24
+     - D
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[53]``
+     - K26
+     - C
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[54]``
+     - L26
+     - D
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[55]``
+     - N26
+     - A
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[56]``
+     - N24
+     - C
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[57]``
+     - M24
+     - D
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[58]``
+     - P21
+     - C
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[59]``
+     - N23
+     - D
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[60]``
+     - R21
+     - C
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[61]``
+     - T23
+     - D
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[62]``
+     - U21
+     - C
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[63]``
+     - U23
+     - D
+     - 3
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[64]``
+     - K23
+     - PCLKT2_1
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[65]``
+     - L23
+     - PCLKC2_1
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[66]``
+     - N22
+     - PCLKC2_0
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[67]``
+     - M21
+     - GR_PCLK2_0
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[68]``
+     - M23
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[69]``
+     - H23
+     - C
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[70]``
+     - L22
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[71]``
+     - H21
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[72]``
+     - E23
+     - C
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[73]``
+     - F24
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[74]``
+     - E24
+     - C
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[75]``
+     - D26
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[76]``
+     - B26
+     - C
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[77]``
+     - B24
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[78]``
+     - C23
+     - C
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[79]``
+     - C24
+     - D
+     - 2
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[80]``
+     - D11
+     - PCLKC0_1
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[81]``
+     - A13
+     - PCLKC0_0
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[82]``
+     - C11
+     - GR_PCLK0_1
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[83]``
+     - B11
+     - GR_PCLK0_0
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[84]``
+     - A10
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[85]``
+     - A11
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[86]``
+     - C10
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[87]``
+     - B10
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[88]``
+     - E10
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[89]``
+     - D10
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[90]``
+     - D9
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[91]``
+     - C9
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[92]``
+     - E8
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[93]``
+     - D8
+     - B
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[94]``
+     - B4
+     - A
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[95]``
+     - A3
+     - ULC_GPLL1C_IN
+     - 0
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[96]``
+     - D14
+     - PCLKC1_0
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[97]``
+     - E14
+     - PCLKC1_1
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[98]``
+     - C13
+     - GR_PCLK1_0
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[99]``
+     - C14
+     - GR_PCLK1_1
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[100]``
+     - B13
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[101]``
+     - B14
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[102]``
+     - A14
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[103]``
+     - A15
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[104]``
+     - D16
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[105]``
+     - E16
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[106]``
+     - B16
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[107]``
+     - C16
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[108]``
+     - A16
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[109]``
+     - A17
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[110]``
+     - B17
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[111]``
+     - C17
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[112]``
+     - D17
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[113]``
+     - E17
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[114]``
+     - C18
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[115]``
+     - D18
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[116]``
+     - E19
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[117]``
+     - D19
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[118]``
+     - C19
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[119]``
+     - B19
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[120]``
+     - A18
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[121]``
+     - A19
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[122]``
+     - A21
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[123]``
+     - A22
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[124]``
+     - B21
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[125]``
+     - C21
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[126]``
+     - D21
+     - A
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+   * - ``node_line[127]``
+     - E21
+     - B
+     - 1
+     - LVCMOS25
+     - 2.5
+     - -
+
+Checking the pins
+~~~~~~~~~~~~~~~~~
+
+``scripts/check_pins.py`` reads the LPF, the port list of ``merger_top`` and the I/O database. It fails on any of these:
+
+* a port without a pin or an I/O standard, or a constraint for a port that does not exist
+* a pin outside the package, a pin used twice (the complementary pin of an LVDS pair counts as used), or a VREF pin used as I/O
+* a node clock off the PCLK pins of its own bank, or a node line in another bank than its clock
+* an LVDS output that is not the A pin of a pair in bank 2 or 3
+* a referenced standard outside banks 2, 3, 6 and 7
+* two I/O voltages in one bank
+* a clock without its FREQUENCY, or with a wrong one
+* the bunch clock or the oscillator off a PLL input pin, or ``rgmii_rxc`` off a PCLK pin
+* any LPF statement it cannot parse
+
+``scripts/test_pins.sh`` runs it on the committed LPF and on the broken copies that the edits in ``tests/cases/pins/`` make from it. Each copy must fail with its own message.
+
+Bank VREF setting
+~~~~~~~~~~~~~~~~~
+
+nextpnr sets BANK.VREF in every bank that holds a referenced input and configures the bank's VREF pin as the reference input. It also sets BANK.VCCIO of such a bank from the referenced standard, so banks 6 and 7 are written with 1V8. The flow does not edit the configuration. ``scripts/check_vref.py`` reads the unpacked bitstream (``ecpunpack``) and fails if a bank that holds referenced inputs in the LPF lacks BANK.VREF ON. With ``--banks`` you can name the banks yourself.
+
+Known issues
+------------
+
+**Referenced inputs for five nodes only.** Banks 2, 3, 6 and 7 are the only banks with a VREF pin. After the VREF pins, the 17 link pairs and the bunch clock pair, they hold five whole nodes of 17 pins (see the table of referenced banks above). The requirement that every node uses a referenced standard cannot hold for eight nodes on this package.
+
+**Referenced inputs for three nodes with nextpnr.** nextpnr accepts referenced inputs only in a bank whose VCCIO is 1.2 V to 1.8 V, and it takes the VCCIO of a bank with SSTL18_I inputs to be 1.8 V. The LVDS drivers in banks 2 and 3 need 2.5 V, so nodes 3 and 4 cannot use SSTL18_I there. The ECP5 has no 2.5 V referenced standard (``ecppack`` refuses INPUT_SSTL25_I). Nodes 3 and 4 therefore use LVCMOS25 like nodes 5 to 7, and only banks 6 and 7 carry the VREF setting.
+
+**VCCIO setting of banks 6 and 7.** The bitstream sets BANK.VCCIO 1V8 in banks 6 and 7 while the board supplies 2.5 V. Whether SSTL18_I receivers work correctly in that state has not been checked on hardware.
+
+**Hold checks.** nextpnr prints hold lines only when it finds a violation. The report has no hold section, so ``timing_report.py`` can only confirm that none were printed.
+
+Latency budget
+==============
+
+Latency is counted from the last bit of a frame at the node pins to the first bit of its record at the link pins. The limit is ten crossings (250 ns, 20 core cycles), and the latency must be the same after every reset. One core cycle is kept spare for the forward-excluded sums of the later change, which leave the CORDIC one cycle later, so the design target is 19 core cycles (237.5 ns) for every node, the earliest one included.
+
+Frames of one crossing reach the board from different nodes at different times, and the earlier frames wait for the common read time of the aligner. The budget is therefore the pipeline of the latest node plus the alignment depth, which covers the unknown node phase (one cycle) and 25 ns of skew between nodes.
+
+Stages
+------
+
+The table follows the frame of the latest node, with the read delay set by the procedure of the input subsystem so that this node reads a phase margin of 1. ``T`` is the core period of 12.5 ns, and J is the core cycle in which the aligner presents the jets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - From
+     - To
+     - Allocation
+     - Design figure
+   * - Input centring
+     - start of the last half-word at the pins
+     - its sampling edge at the ``IDDRX1F``
+     - part of 2 cycles
+     - 3.125 ns (clock edge centred in the 6.25 ns half-word), plus the input buffer and ``DELAYF`` delay
+   * - Capture, buffer write, margin, read and transport
+     - sampling edge
+     - start of J+4 (word 15 in a core register)
+     - 7 cycles (87.5 ns)
+     - 4.5 ``T`` to 6 ``T`` (56.25 ns to 75.0 ns)
+   * - Core
+     - start of J+4
+     - start of J+10 (``rec_valid``)
+     - 6 cycles (75 ns)
+     - 6 cycles (75 ns)
+   * - Hand-off, serializer and wait for the crossing slot
+     - start of J+10
+     - first record bit at the ``ODDRX2F`` output
+     - 3 cycles (37.5 ns)
+     - 20.83 ns when J is in core phase 0, 25.00 ns in phase 1
+   * - Output buffer and pad
+     - ``ODDRX2F`` output
+     - link pin
+     - rest of the 3 cycles
+     - not modelled, 16.7 ns or 12.5 ns left
+   * - Pipeline, latest node
+     -
+     -
+     - 16 cycles (200 ns)
+     - 155.2 ns to 178.1 ns (12.42 to 14.25 cycles)
+   * - Alignment depth
+     -
+     -
+     - 3 cycles (37.5 ns)
+     - 37.5 ns
+   * - Spare for the later change
+     -
+     -
+     - 1 cycle
+     -
+   * - Earliest frame
+     -
+     -
+     - 20 cycles (250 ns)
+     - at most 215.6 ns (17.25 cycles)
+
+The range of the second stage comes from the margin rule. The write-to-read margin of word 15 of the latest node lies between one and two node periods, which puts the start of J+4 between 4.5 ``T`` and 5.5 ``T`` after the last sampling edge for a frame that starts in the first half of a node cycle, and between 5 ``T`` and 6 ``T`` for one that starts in the second half. The core figure is fixed, because ``rec_valid`` is asserted in cycle J+10 for every event. The hand-off figure depends only on the core phase of J, which the read delay sets. The smallest latest-node figure adds 3.125, 56.25, 75 and 20.83 ns, and the largest adds 3.125, 75, 75 and 25 ns.
+
+The later change moves the record to J+11. The earliest frame then takes at most 228.1 ns, which is within the 237.5 ns target.
+
+The node clocks have a fixed phase to the bunch clock through the machine clock, and the link clock is aligned to the bunch phase after every PLL lock. The read delay is a register whose master copy is applied again after a core reset, so every stage above is the same after every reset of the bunch, core, link or node domains. Note that an Ethernet reset returns the read delay to its default of 20, so you must write it again after one, or the latency changes.
+
+Measured latency
+----------------
+
+The top-level testbench measures every good record from pin to pin, with the cell models and without any pad or board delay. ``make tb-full`` runs the cases ``latency_0`` to ``latency_7`` of ``tests/cases/full.list``, which put the latest node at its worst phase and move it across its margin in steps of 1.5625 ns, with the other nodes spread up to 37.5 ns earlier. The figures below are taken from ``runs/tb/README.md``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Latest node
+     - Earliest node
+     - Target
+   * - ``latency_0``
+     - 167,583 ps (13.41 cycles)
+     - 205,083 ps (16.41 cycles)
+     - 237,500 ps (19 cycles)
+   * - ``latency_7``
+     - 156,646 ps (12.53 cycles)
+     - 194,146 ps (15.53 cycles)
+     - 237,500 ps (19 cycles)
+
+The measured figures agree with the stages. With the default read delay of 20, J is in core phase 0, and 167.583 ns less 3.125 ns, 75 ns and 20.83 ns leaves 68.6 ns for the second stage, inside its range. The ``relock`` case restarts the system PLL 20 times with the link divider starting in a random phase and finds every node's latency identical to the picosecond.
+
+The input buffer, the ``DELAYF`` insertion delay, the output buffer and the board traces are not in these figures. Together they must stay below 32.4 ns, the gap between the worst measured figure and the target.
+
+Alignment slot protocol
+=======================
+
+The alignment slot protocol moves every node frame from its receiver, in the node clock, to the event aligner in the core clock. It is model-checked in Murphi (rumur), and the rules below are the ones the model checks. You run the models with ``make model``, and ``runs/model/README.md`` holds the figures of the last run.
+
+Slot map
+--------
+
+Each node receiver owns one alignment buffer, written in the node clock and read in the core clock. The frame words of its two slots are held in a 32 x 32 dual-clock memory, and the tag of each slot in a separate 2 x 15 memory with its own read port, so that the tag can be read after the last word while the words of the next crossing are read. Both memories are ``ram_sdp`` instances and map to distributed RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Content
+   * - words, 32 x 32
+     - 16 s + w (s = 0, 1, w = 0 to 15)
+     - frame word w of the frame in slot s
+   * - tags, 2 x 15
+     - s
+     - tag of slot s
+
+
+The slot of a frame is computed from the predicted BCN and the receiver's own two-bit orbit count, never from the received BCN field::
+
+   s = bit 3 of ((predicted_bcn + 12 * orbit_count) mod 16)
+
+This is bit 3 of the continuous crossing count plus a constant, because 3564 mod 16 = 12 and 4 x 3564 is a multiple of 16. Consecutive frames of one node therefore always use alternate slots, across the orbit wrap too, and a slot is rewritten exactly two frames (32 node cycles, 400 ns) after its previous write. A plain bit 3 of the BCN would put two consecutive frames into slot 0 at the wrap for the nodes whose last BCN of the orbit is 3556 to 3559.
+
+Tag
+---
+
+The tag is written one node cycle after the last frame word of the slot. A matching tag therefore shows that the whole frame had been written when the tag was read, but not that each word was read after its write. That is why the core also checks the words it read (see Read and acceptance).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - ``tag_bcn``
+     - predicted BCN of the frame
+   * - 13:12
+     - ``tag_orbit``
+     - receiver orbit count, advanced when the predicted BCN wraps from 3563 to 0
+   * - 14
+     - ``tag_good``
+     - receiver locked and the frame passed both the CRC and the BCN check
+
+Receiver lock
+-------------
+
+The receiver has three states. A node domain reset (clock absent or not yet qualified) puts it in ``HUNT`` with the orbit count at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Frame passes CRC (and BCN equals prediction where one exists)
+     - Frame fails
+     - Slot write
+   * - ``HUNT``
+     - go to ``CONFIRM``, prediction = received BCN + 8 (mod 3564), good count = 1
+     - move to the next of the 32 half-word offsets
+     - none
+   * - ``CONFIRM``
+     - good count + 1, go to ``LOCKED`` when it reaches 4
+     - go to ``HUNT`` at the next offset
+     - every frame, ``tag_good`` = 0
+   * - ``LOCKED``
+     - bad count = 0
+     - bad count + 1, go to ``HUNT`` when it reaches 4
+     - every frame, ``tag_good`` as checked
+
+The prediction steps by 8 modulo 3564 after every frame in ``CONFIRM`` and ``LOCKED``, and the orbit count steps when the prediction wraps. A frame that fails in ``LOCKED`` is still written, with ``tag_good`` = 0, so that the slot never keeps an older frame under a fresh tag. The receiver writes both slots in ``CONFIRM`` before it can lock, so a slot left over from before a node reset is never read under a new lock. The lock flag crosses to the core through ``sync_bit``.
+
+A node that restarts its frames at a different word boundary while its clock keeps running fails the CRC on every frame. After 4 failed frames the receiver drops lock and hunts again, and the aligner learns that receiver again when it locks.
+
+Carrier learning
+----------------
+
+The aligner keeps one entry per receiver: a valid bit, the crossing phase it carries (the core's continuous crossing count modulo 8) and the offset between the core orbit count and the receiver orbit count (2 bits).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Action on the entries
+   * - core reset
+     - clear every entry
+   * - ``core_bcr`` that loads a BCN other than the one the core predicted, or the first ``core_bcr`` after reset
+     - clear every entry
+   * - synchronized lock flag of receiver r low
+     - clear entry r
+   * - ``core_bcn_valid`` = 1, lock flag of r high, entry r clear
+     - learn entry r from the tag of the last frame of r, within 8 crossings of its write
+
+To learn, the aligner takes the tag's BCN x and orbit count q. With d = (``core_bcn`` - x) mod 3564 crossings since crossing x, the carried phase is the continuous crossing count minus d, modulo 8, and the orbit offset is the core orbit count of crossing x minus q, modulo 4. Entries are never learned while ``core_bcn_valid`` is 0, because a BCN that a later bunch-counter reset moves by k crossings would leave the phase wrong by k mod 8 and the orbit offset wrong near the wrap, and every record from that receiver would be flagged until it lost lock.
+
+Read and acceptance
+-------------------
+
+For crossing b the aligner reads the slot of the receiver whose entry carries b's phase, at a fixed time after b set by the read-delay register. The slot number is computed with the receiver's orbit count (core orbit minus the learned offset). Every word must be read at least one node period after its write and before the slot is rewritten two frames later. The tag is read after the last word.
+
+The event is good only if every condition below holds. Otherwise the core emits a flagged empty record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Catches
+   * - ``core_bcn_valid`` = 1
+     - BCN not yet set by a bunch-counter reset
+   * - exactly one valid entry carries b's phase and that receiver's synchronized lock flag is high
+     - unlearned, unlocked or conflicting receivers
+   * - ``tag_bcn`` = BCN of b and ``tag_orbit`` = core orbit of b minus the offset
+     - stopped node, frame from an earlier orbit
+   * - ``tag_good`` = 1
+     - CRC or BCN failure seen by the receiver
+   * - CRC recomputed by the core over the 16 words as read is correct
+     - late frame, words read while being written
+   * - BCN field of word 0 as read = BCN of b
+     - late frame whose slot still held an older complete frame
+
+The last two checks are needed because a frame that arrives later than the phase margin is read while it is being written. The dual-clock RAM then returns old, new or mixed words, but the tag is read later and matches. The core's own CRC and BCN check on the words actually read is the only guard in that case, and ``ev_good`` must include it.
+
+Resets
+------
+
+A node reset clears only that receiver's state. The buffer contents are kept, and the tag and the ``CONFIRM`` writes keep them from being accepted. A core reset clears the aligner entries and the read pipeline, and the core emits no good record until a bunch-counter reset has set the BCN and the entries are learned again. The buffer needs no joint reset, because no pointer crosses the boundary.
+
+Slot model
+----------
+
+The slot model (``proto/slot.m``) steps the whole system one bunch crossing at a time. Each crossing advances the machine and the core counters, applies the bunch-counter reset, lets every running receiver write one word, reads the first word of crossing t-2 and the second word and the tag of crossing t-3, and updates the lock synchronizers and the aligner entries. A late frame writes each word in the crossing in which it is read, and the read then returns the old word, the new word or a mixed word. Every word carries its true crossing and orbit as a label that the logic never reads, and the model fails if a good record holds a word of another crossing or orbit. It also fails if, 16 crossings after the last fault, a record is flagged or a receiver is not locked. Up to 3 faults are drawn from core reset (with any BCN), node clock stop and return, a restart at another word boundary, a corrupted frame and a late frame.
+
+The model runs at the smallest size in which the carrier of a BCN alternates from orbit to orbit: 2 nodes, an orbit of 3 crossings, 2 words per frame and the 2-bit orbit count. An orbit of 3 crossings leaves a remainder of half the round robin, as 3564 mod 8 = 4 does, and 4 orbits of 3 crossings are a multiple of 2 x 2 crossings, as 4 x 3564 is of 16, so the slot map alternates in the same way. Lock needs 2 good frames, one per slot, and unlock needs 2 failed frames, the smallest count at which one failure does not unlock.
+
+It leaves out the CRC arithmetic (a frame passes only when both words come from one frame and neither is corrupted, and a word that aged out keeps its BCN and passes), the 32 half-word offsets (a receiver tries 2 word offsets), synchronizer delays longer than one crossing, a late frame by more than one crossing (its tag is read before it is written and the tag check flags it), and every timing inside a crossing other than the collision of a late frame.
+
+What the slot model found
+-------------------------
+
+Each row gives a rule that was left out or changed in a copy of the model, and the counterexample that the model then found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule left out or changed
+     - Counterexample
+     - Rule now required
+   * - entries learned while ``core_bcn_valid`` = 0 and kept over a bunch-counter reset (run ``slot_learn``)
+     - after a core reset the entries are learned from a wrong BCN and the first bunch-counter reset moves the BCN. Every record of a wrongly learned receiver then stays flagged. With a late frame as well, the wrong carrier's slot still holds a frame with the same BCN from the previous orbit, the wrong orbit offset makes its tag match, and a good record carries that frame
+     - clear at core reset and at a changed BCN, learn only after a bunch-counter reset
+   * - no core recheck of the words read (run ``slot_recheck``)
+     - a late frame is read while it is written, the slot still holds the frame from two frames earlier, and the matching tag makes it a good record
+     - CRC and BCN recheck in ``ev_good``
+   * - no unlock on repeated failures (run ``slot_unlock``)
+     - a node restarts at another word boundary, the receiver stays locked with failing frames, and its records stay flagged
+     - unlock after 4 failed frames
+   * - no slot writes in ``CONFIRM`` (run ``slot_confirm``)
+     - a receiver drops lock and locks again, its first locked frame is late, and the slot still holds a frame with the same BCN from an earlier orbit
+     - write both slots in ``CONFIRM``
+
+Slot test cases
+---------------
+
+The testbench must run each of these cases. Cases 1 to 4 are model counterexamples. The top-level case that runs each one is named in brackets.
+
+1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset. (``orbit_move`` and ``bunch_stop_bcn`` run the first part. The repeat with a late frame is not run.)
+2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing. (``late_frame``)
+3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames. (``boundary`` runs a shift of one word, 2 half-words.)
+4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (not run)
+5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563. (``orbit_crc`` and ``orbit_relock``)
+
+Input subsystem
+===============
+
+The input subsystem (``input_subsystem``) takes the eight node links at the pins and hands the core one event per crossing, in crossing order. Each node has its own receiver in its own 80 MHz clock, which captures the lines, finds the frame boundary, checks every frame and writes it into a small alignment buffer. The event aligner in the core clock reads the buffer of the node that carries each crossing at a fixed time after that crossing and streams the frame into the core. A node that stops, fails its CRC or arrives late gives flagged empty frames and never moves the read time of the other nodes.
+
+The alignment slot rules (slot map, tag, lock states, carrier learning and acceptance) are those of the alignment slot protocol in the protocols part. This part gives the numbers, the timing and the registers.
+
+Node receiver
+-------------
+
+Capture
+~~~~~~~
+
+Every line passes through a ``DELAYF`` into an ``IDDRX1F`` clocked by the node's own forwarded clock. Line ``l`` of node ``n`` is pad bit ``node_line[16n+l]``. The rising-edge sample is the first half-word and the falling-edge sample the second, so a word is ``{fall, rise}`` when the frame starts in the first half of a node cycle, and ``{rise, previous fall}`` when it starts in the second half.
+
+Each line has a 7-bit delay setting (0 to 127 taps). The receiver keeps its own tap count per line and moves the cell one tap at a time towards the setting, with ``DIRECTION`` set one cycle before ``MOVE`` rises. A step takes five node cycles. After a node reset the receiver pulls ``LOADN`` low to return every cell to tap 0, waits for the first complete copy of the settings and steps every line to its setting. The receiver starts framing only after all 16 lines have reached their settings. A delay written later is applied in the same way while the receiver runs, so you can scan a line without a reset.
+
+Hunting and lock
+~~~~~~~~~~~~~~~~
+
+The receiver has the three states of the protocol (``HUNT``, ``CONFIRM``, ``LOCKED``). It checks one frame candidate every 16 node cycles. The CRC is accumulated a word at a time and checked as word 15 arrives, and the BCN of word 0 is compared with the prediction. The verdict acts in the cycle after word 15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Value
+   * - Offsets tried in ``HUNT``
+     - all 32 half-word offsets, the 16 even ones first, then the 16 odd ones, one per failed candidate
+   * - Time to find an offset
+     - at most 32 candidates of 17 node cycles each (6.8 us)
+   * - Frames to lock (``CONTROL.LOCK_FRAMES``, default 4)
+     - passing frames counted from the one that left ``HUNT``, values below 3 act as 3
+   * - Consecutive failures to unlock (``CONTROL.UNLOCK_FAILURES``, default 4)
+     - CRC or BCN failures in ``LOCKED``, 0 acts as 1
+   * - Failure in ``CONFIRM``
+     - back to ``HUNT`` at the same offset
+
+A candidate that fails in ``HUNT`` moves the offset by two half-words (one node cycle of slip) within the current parity, and after 16 failures the parity changes. The lock count of at least 3 makes sure that both slots are written in ``CONFIRM`` before the lock flag rises. A receiver that loses lock hunts again from its current offset, so a node that only dropped a few frames locks again within 4 frames.
+
+Prediction and orbit count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The prediction is set to the received BCN plus 8 (modulo 3564) when a frame leaves ``HUNT``, and steps by 8 after every frame in ``CONFIRM`` and ``LOCKED`` whether the frame passed or not. The 2-bit orbit count starts at 0 after a node reset and steps whenever the new prediction wraps past 3563.
+
+Slot map and tag
+~~~~~~~~~~~~~~~~
+
+A frame is written to slot ``s = bit 3 of ((prediction + 12 x orbit) mod 16)``, word ``w`` at buffer address ``16s + w``. The received BCN field never chooses the slot. Word 0 is written in the cycle in which the previous frame's verdict is formed, and the tag one node cycle after word 15. The words are held in a 32 x 32 dual-clock memory and the two tags in a separate 2 x 15 memory with its own read port, because the aligner reads a receiver's words in every core cycle and still has to read the tag after the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tag bits
+     - Field
+   * - 11:0
+     - predicted BCN
+   * - 13:12
+     - orbit count
+   * - 14
+     - good: ``LOCKED``, CRC correct and BCN equal to the prediction
+
+Frames are written in ``CONFIRM`` (tag good 0) and in ``LOCKED``, failed ones included.
+
+Event aligner
+-------------
+
+Carrier learning
+~~~~~~~~~~~~~~~~
+
+The aligner keeps one entry per receiver: a valid bit, the carried phase (the continuous crossing count modulo 8) and a 2-bit orbit offset. The continuous count modulo 8 of crossing ``b`` in core orbit ``o`` is ``(b + 4 o) mod 8``, because 3564 mod 8 = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Entries
+   * - core reset
+     - all cleared
+   * - ``core_bcr`` that loads a BCN other than the one the core counter would have had, or the first ``core_bcr`` after the core reset
+     - all cleared
+   * - synchronized lock flag of receiver ``r`` low
+     - entry ``r`` cleared
+   * - ``core_bcn_valid`` = 1, lock flag high, entry clear
+     - entry learned
+
+To learn, the aligner reads the slot 0 tag of the receiver twice, four core cycles apart, and takes it only if both reads agree, because a single read can meet the tag write and return mixed bits. With the tag's BCN ``x`` and orbit count ``q``, crossing ``x`` lies in the current core orbit ``o`` if ``x`` is not above the current core BCN and in orbit ``o - 1`` otherwise. The carried phase is ``(x + 4 o_x) mod 8`` and the offset is ``o_x - q`` modulo 4. Learning takes 7 core cycles, so a locked receiver is normally learned within 100 ns of the first bunch-counter reset or of its lock.
+
+Read time
+~~~~~~~~~
+
+Let cycle ``I_b`` be the core cycle in which ``core_bcn = b`` and ``core_phase = 0`` are presented to the subsystem. The read-delay setting ``D`` (``CONTROL.READ_DELAY``, 4 to 255, default 20) fixes the whole event timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycle
+   * - word 0 address presented to the buffer (read edge at its end)
+     - ``I_b + D``
+   * - word ``w`` read edge
+     - end of ``I_b + D + w``
+   * - jets (``ev_jets_valid``), ``J``
+     - ``I_b + D + 14``
+   * - tower sums (``ev_sums_valid``)
+     - ``J + 2``
+   * - word 15 in the core domain
+     - ``J + 4``
+   * - verdict and frame (``ev_verdict_valid``)
+     - ``J + 6``
+
+An event starts every second cycle, and ``J`` falls in the phase given by ``D mod 2``. Each receiver is read by one reader, word by word, for 16 cycles per frame, so the reads of consecutive frames of one node follow each other without a gap. The read time depends only on ``D`` and the core timing, never on a node's arrival.
+
+The carrier of crossing ``b`` is the receiver whose entry is valid, whose lock flag is high and whose carried phase equals the phase of ``b``. Its slot is computed with its orbit count, the core orbit of ``b`` minus the offset. A new entry or a change of the synchronized lock flag takes part in this choice one core cycle later, while a forget takes effect at once.
+
+Acceptance and core-side check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ev_good`` is 1 only if every condition holds:
+
+- ``core_bcn_valid`` was 1 when the read started,
+- exactly one receiver claimed the crossing and its reader was free,
+- the tag, read one core cycle after word 15, has the BCN of ``b``, the expected orbit count and good set,
+- the CRC recomputed over the 16 words as read is correct,
+- the BCN field of word 0 as read equals ``b``.
+
+The last two conditions guard against a frame that arrives later than the read time. Its words are then read while they are written, and the dual-clock memory returns old, new or mixed bits, although a tag read later can still match. Any other case gives a flagged empty frame (``ev_good`` = 0). The frame is all zeros when no receiver was read, and otherwise it is exactly what was read.
+
+Phase margin
+~~~~~~~~~~~~
+
+Each receiver publishes the buffer address it is writing, in Gray code, and the aligner samples it at the read edge of word 15. The difference is the margin in whole node periods between the write and the read of word 15, read out as the smallest value since the last clear (``MARGIN_LOW``, ``MARGIN_HIGH``). The address runs through both slots, so the figure is unique from 0 to 31. A margin of 0 means that the read came less than one node period after the write. The monitor only reports, and never gates an event.
+
+Latency and the choice of the read delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``C`` be the time from the start of ``I_b`` to the node clock edge at the ``IDDRX1F`` that samples the last half-word of the frame of ``b``, and ``T`` = 12.5 ns. The edge that writes word 15 follows 1.5 ``T`` later when the frame starts in the first half of a node cycle (the last half-word is sampled on a falling edge) and 2 ``T`` later when it starts in the second half. Word 15 is in a core register 2 ``T`` after its read edge. The latency from the last sample to the start of ``J + 4`` is therefore
+
+.. math::
+
+   L = (D + 18)\,T - C
+
+and the write-to-read margin of word 15 is ``m = L - 3.5 T`` for a frame starting in the first half and ``m = L - 4 T`` for one starting in the second.
+
+The read must come at least one node period after the write (``m`` >= ``T``), and you choose the smallest ``D`` that keeps this for the latest node:
+
+1. Set ``D`` large enough that every locked node reads a margin of 2 or more. The default of 20 is enough when every frame of crossing ``b`` starts at the pins no later than 200 ns after the start of ``I_b``.
+2. Clear the monitor (``COMMAND`` bit 0) and let it run for at least one orbit.
+3. Read the smallest margin ``M`` over all locked nodes and set ``D`` to ``D - (M - 1)``.
+4. Clear the monitor again and confirm that the smallest margin is 1 and no node shows 0.
+
+For the latest node this gives ``T`` <= ``m`` < 2 ``T``, so ``L`` lies between 4.5 ``T`` and 5.5 ``T`` (56 ns to 69 ns) for a frame starting in the first half of a node cycle and between 5 ``T`` and 6 ``T`` (62.5 ns to 75 ns) otherwise. The allocation for this path (pins to node word, buffer write, margin and read, transport) is 7 cycles (87.5 ns), so at least one cycle is left. An earlier node waits up to the alignment depth (3 cycles) longer. The time from the pins to the sampling edge is the input buffer and ``DELAYF`` delay of the data line (up to 127 taps) and is not part of ``L``. The phase of the node clocks to the core clock is fixed by the machine clock, so ``D`` and ``L`` are the same after every reset. Reads of the earliest node must also finish before its slot is rewritten 32 node cycles after the write, so every margin must stay below 30.
+
+A change of ``D`` takes effect in the next core cycle. When it changes by an odd number, one event start is skipped so that events stay at least two cycles apart, and events whose reader is still busy are flagged.
+
+Spy and playback
+----------------
+
+Spy
+~~~
+
+Each receiver has a 2048-word spy memory that records the 32-bit words at the receiver's current half-word offset, one per node cycle, before any check. You arm it by writing ``COMMAND`` bit 1. The spy then writes continuously from address 0, wrapping at 2047, until its trigger, and stops after ``SPY_CONTROL.POST`` further words. ``SPY_STATUS`` then shows done and the address of the trigger word, so the words before the trigger are still in memory when ``POST`` is below 2047.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SPY_CONTROL.MODE``
+     - Trigger word
+   * - 0
+     - the first word after arming
+   * - 1
+     - word 0 after a frame that failed in ``CONFIRM`` or ``LOCKED`` (the failed frame starts 16 words earlier)
+   * - 2
+     - word 0 after the frame that dropped the lock
+   * - 3
+     - word 0 after the frame that set the lock
+
+You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets ``reg_error`` from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
+
+Playback
+~~~~~~~~
+
+Each receiver also has a 2048-word playback memory that you write through ``PLAYBACK_ADDRESS`` and ``PLAYBACK_DATA`` (the address advances by one on every data write). It holds 128 frames of 16 words, frame ``f`` at addresses ``16f`` to ``16f + 15``, word 0 first. With ``CONTROL.PLAYBACK`` set in the aligner, every event is read from playback memory ``(b + 4 o) mod 8`` at frame ``(b div 8) mod 128``, where ``o`` is the core orbit of crossing ``b``. Because the memory that serves a BCN alternates between ``n`` and ``n + 4`` from orbit to orbit, you write every frame into both memories if it must play in every orbit. Playback events carry ``ev_test`` = 1. Lock, carrier and tag are not used, and ``ev_good`` requires only that the recomputed CRC is correct and word 0 carries ``b``. A frame written with a wrong CRC or BCN therefore plays as a flagged empty frame. Events already started when you switch the mode finish in the old mode, and up to 8 events around the switch can be flagged because their reader is still busy.
+
+Core
+====
+
+The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums and the two missing-sum magnitudes and angles, and assembles the record with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. The calibration table is held in the Ethernet domain and copied into the core, and the host reaches it through register unit 2.
+
+In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The sums follow at J+2 and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+10 for every event and holds ``rec_data``, ``rec_bcn`` and ``rec_frame`` for two cycles. J+10 is the latest cycle that the latency budget allows, so the core has no spare cycle.
+
+Calibration table
+-----------------
+
+The table has 64 words of 18 bits, addressed by {half, eta}, with factor1 in bits 8:0 and factor2 in bits 17:9. The core keeps twelve identical replicas in distributed RAM, one per jet, each 64 x 18 with an asynchronous read port and a write port on the core clock. All twelve lookups of an event are made in cycle J with the active half of that cycle, and the words are registered at J+1.
+
+This departs from the plan, which placed the table in four DP16KD block RAMs with both ports on the core clock and shared the sixteen port slots of an event between the twelve lookups and the host (design review R1). The reason is timing. The block RAM has a clock-to-output delay of 5.05 ns without its output register, and with the calibration multiplier behind it the path took 12.24 ns against the 8.33 ns target. The output register would cost a cycle that the latency budget does not have. The replicas take 240 TRELLIS_DPR16X4 cells and their read multiplexers, and they remove the port-slot schedule.
+
+The replicas keep the property that the plan's table was built for:
+
+* Every event gets its twelve lookups, in one cycle.
+* Host writes use the separate write port, so they never stall or delay an event. A forwarded word is written one cycle after it arrives, to all twelve replicas at once. The write is registered because its strobe reaches 240 RAM cells spread over the twelve DSP blocks, and the next item can only arrive after a round trip of both crossings.
+* A change of the active half is applied in the cycle it arrives and takes effect with the next cycle J. It can never split an event, because all lookups of an event are made in one cycle.
+* The master copy and the active half are held in the Ethernet domain and are reloaded into the core after every core reset.
+
+You change factors by writing the inactive half and then switching halves. The register unit refuses a write to a word of the active half with ``reg_error`` and acknowledges a write only after the core has applied it. A write and a lookup can meet on one word only while the table is reloaded after a reset, because the reload also rewrites the active half. Every event that starts before the reload has finished gives a flagged empty record, so such a lookup never reaches a record.
+
+Calibration
+-----------
+
+Calibration follows the fixed arithmetic (round half up, saturate at 511 and 1023). Twenty-four multipliers form both products of all twelve jets in cycle J+1, and the unrounded products P1 = Et1 x factor1 and P2 = Et2 x factor2 are registered straight from the multipliers. The rounding constant and the saturation are applied at J+2 for the sort, HT and the record. The 24 saturation flags are combined at J+3, because they come from every DSP block.
+
+Sort
+----
+
+The compare stage forms the 66 comparisons ``Et2[i] >= Et2[j]`` for i < j. Jet j is ranked ahead of jet i when its calibrated Et2 is larger, or when the two are equal and j < i. The rank stage counts, for every jet, the jets ranked ahead of it, and the select stage copies the jets of rank 0 to 3 into record positions 0 to 3. Jets with a calibrated Et2 of zero take part like any other.
+
+Sums
+----
+
+HT is the sum of the twelve calibrated Et2 values and ET is ET_A + ET_B, each saturated at 4095.
+
+The jet vector is formed from the gain-scaled table CK and SK (15 fraction bits), so the CORDIC gain compensation is already in the sum. Twenty-four multipliers form the vector products at J+2 from the unrounded P2, with no adder in front of them. For a calibrated Et2 that is not saturated, P2 is below 131,008 and::
+
+    Et2cal = (P2 + 64) >> 7 = P2[16:7] + P2[6]
+    Et2cal x CK = P2[16:7] x CK + P2[6] x CK
+
+The multiplier takes P2[16:7], and the second product is a correction term, CK or zero, registered beside it. A saturated energy (P2 of 131,008 or more) is not clamped in front of the multiplier. Its product is replaced behind the multiplier by ``1023 x CK[phi]``, which is taken from a constant table into a register one cycle earlier, and its correction term is zero. The result is bit-exact with the fixed arithmetic.
+
+The twelve products and twelve correction terms of each axis are summed over two cycles. At J+3 a carry-save tree of five rows reduces the 24 terms and a constant to four terms. Three constants are needed, 0 for S, 1024 for S + 1024 and -1025 for S - 1025. The constant enters the tree in its last rows, so the three trees share all but two rows. At J+4 each tree is finished with two more carry-save rows and one carry chain, and the sign of S selects the folded start value::
+
+    X0 = S < 0 ? ~(S - 1025) >> 11 : (S + 1024) >> 11
+
+which equals ``(|S| + 1024) >> 11`` without an adder after the sum, because ~(S - 1025) = 1024 - S. The missing vector is (-S_x, -S_y), so its x component is negative when S_x is positive and not zero.
+
+The tower vector is summed and folded as it arrives at J+2, multiplied by K = 39797 at J+3 and rounded at J+4, ``X0 = (|M| x 39797 + 2048) >> 12``.
+
+Missing-sum units
+-----------------
+
+Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folded and scaled vector, with X0 and Y0 at most 159,188. It accepts a new vector every cycle. The first release feeds both units in the same cycle of the event slot, and the other cycle is free for the forward-excluded sums of the later change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+     - Result in cycle
+   * - input
+     - X0, Y0 and the quadrant of both units
+     - J+5
+   * - 1
+     - zero test, quadrant, steps 0 and 1
+     - J+6
+   * - 2
+     - phase register loaded, steps 2 and 3
+     - J+7
+   * - 3
+     - steps 4 and 5
+     - J+8
+   * - 4
+     - step 6, both outcomes of step 7, magnitude rounding constant
+     - J+9
+   * - record
+     - selection of step 7, saturation of the magnitude, angle, CRC
+     - J+10
+
+Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and |Y| below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the record cycle. The record stage takes bits 15:4 of the selected X and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+
+Record
+------
+
+The verdict gates the record. The record is a normal record when ``ev_good`` was set and the table was loaded in cycle J, and a flagged empty record otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status bit
+     - Source
+   * - 0 frame missing or failed
+     - not (``ev_good`` and table loaded at J)
+   * - 1 overflow
+     - saturation of any of the 24 calibrated energies, HT, ET or either magnitude, and 0 in a flagged empty record
+   * - 2 readout busy
+     - ``ro_busy`` as sampled in cycle J+8
+   * - 3 test pattern
+     - ``ev_test`` of cycle J
+
+The CRC-8 is linear apart from its preset, so the core splits it. At J+9 it registers the CRC of the record with the magnitudes, angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of those 37 bits. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Held in registers
+   * - J
+     - jets from the aligner, twelve table lookups
+   * - J+1
+     - table words of all twelve jets
+   * - J+2
+     - unrounded Et1 and Et2 products, cosine and sine factors and their products with 1023, towers from the aligner
+   * - J+3
+     - calibrated jets, jet vector products and correction terms, folded tower vector, ET
+   * - J+4
+     - carry-save sums of S, S + 1024 and S - 1025, scaled tower vector, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
+   * - J+5
+     - X0, Y0 and quadrant of both units, ranks, HT
+   * - J+6
+     - CORDIC steps 0 and 1, leading four jets
+   * - J+7
+     - CORDIC steps 2 and 3, verdict and frame from the aligner
+   * - J+8
+     - CORDIC steps 4 and 5
+   * - J+9
+     - CORDIC step 6 and both outcomes of step 7, record without the missing sums and its CRC
+   * - J+10
+     - ``rec_valid`` and the complete record
+
+Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
+
+Placement
+---------
+
+The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
+
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet goes on the fourth site. It is matched to its jet through the table replica that it reads (cells named ``g_table[j]`` within three cells of its inputs). The two tower gain multipliers are kept in a region over the same rows and columns, and the tower path and both CORDIC units in a region 33 columns wide around the middle of the jets, between the two rows. Rows 34 and 58 must therefore stay free of other multipliers in the full device.
+
+Timing
+------
+
+The core meets its latency. ``rec_valid`` is asserted in cycle J+10 for every event, and the record is held in J+10 and J+11.
+
+Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 166.7 MHz for ``clk_eth``). The ``clk_core`` target is not met. The committed seed gives 108.38 MHz, and other seeds gave up to 118.41 MHz. ``clk_eth`` reaches 176.65 MHz with the committed seed. Three kinds of stage remain between 8.4 and 9.3 ns: the calibration multiplier with its rounding adder, the rounded product into the vector multipliers, and the CORDIC stages of two steps. ``runs/core/README.md`` gives the runs, their paths and the resources.
+
+Timing, link and readout
+========================
+
+Two modules sit between the machine, the core and the host. ``timing_control`` counts crossings and orbits in the bunch clock, names the crossing of every accept, watches every clock against the Ethernet clock and generates the reset of every clock domain. ``link_readout`` sends each record to the central trigger on 16 LVDS lanes and keeps every crossing long enough to ship the accepted ones to the host. The host reaches them as register units 1 and 3.
+
+Timing unit
+-----------
+
+The accept and bunch-counter reset (BCR) pins are sampled with the rising edge of ``clk_bunch``. Bunch cycle n is the cycle that the sampling edge starts. A BCR sampled in cycle n makes cycle n+1 carry BCN = ``BCN_OFFSET``. Between BCRs the BCN counts up by one per crossing and wraps from 3563 to 0, and the 16-bit orbit counter advances after every crossing with BCN 3563. A BCR that arrives when the counter would not have reached the offset by itself is still taken and is counted in ``BCR_ERRORS``. The BCN is valid from the first BCR after the bunch domain leaves reset.
+
+An accept sampled in bunch cycle m names the crossing whose BCN was current in cycle m, less ``ACCEPT_LATENCY`` crossings (160 by default, modulo 3564). You set the two registers so that this is the crossing that the central trigger accepted. The orbit of the named crossing is one less when the subtraction wraps.
+
+The core sees the same counters one crossing later. The core cycle that starts at a bunch-clock rising edge has ``core_phase`` = 0. All core-domain timing outputs change at the start of phase 0 and hold for the crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning in the core domain
+   * - ``core_phase``
+     - 0 in the core cycle that starts at a bunch-clock rising edge
+   * - ``core_bcn[11:0]``, ``core_orbit[15:0]``
+     - BCN and orbit of bunch cycle n-1 during the crossing that starts at bunch edge n
+   * - ``core_bcn_valid``
+     - a BCR has been seen since the bunch and core resets and the phase is locked
+   * - ``core_bcr``
+     - one cycle, phase 0, in the first crossing in which ``core_bcn`` equals the offset
+   * - ``core_accept``
+     - one cycle, phase 0
+   * - ``core_accept_bcn[11:0]``, ``core_accept_orbit[1:0]``
+     - the named crossing. In the cycle of ``core_accept`` it equals ``core_bcn`` − ``ACCEPT_LATENCY`` − 1, modulo 3564
+
+Core phase and the bunch-to-core crossing
+-----------------------------------------
+
+The bunch and core clocks leave the system PLL with coincident rising edges, so every bunch-domain register changes at a core edge that starts phase 0. The core captures the bunch registers only at the end of phase 0, half a crossing after they change, and presents them at the start of the next phase 0. The capture registers have a clock enable, so the coincident edge never loads them.
+
+The phase comes from a bunch-domain tick that toggles every crossing. The core samples it at every edge. Because of the coincident edges the sampled tick changes only at the mid-crossing edge, so the cycle that follows a change is phase 1. The core flywheels the phase and locks when the prediction and the tick agree. The result is the same after every reset. The phase locks within three crossings after both domains leave reset, and ``core_phase`` may be wrong before that. ``core_bcn_valid`` is never asserted before the phase has locked.
+
+The crossing is checked in the routed timing report against these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Launch
+     - Capture
+     - Bound
+   * - bunch registers to the core capture registers
+     - bunch edge
+     - next core edge, 12.5 ns later
+     - data delay plus clock skew at most 10.0 ns
+   * - bunch tick to the core phase sampler
+     - bunch edge
+     - every core edge
+     - as above, and the data delay must exceed the skew between the two clock networks (same-edge hold)
+
+Clock monitors
+--------------
+
+Every clock is counted against ``clk_eth``: bunch, core, link, the eight node clocks and the Ethernet receive clock. Each watched clock runs a three-bit counter whose top bit is synchronized into the Ethernet domain, so one edge is seen for every four cycles. The window is 125,000 Ethernet cycles (1 ms), which gives these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Index
+     - Nominal count per window
+   * - ``clk_bunch``
+     - 0
+     - 10,000
+   * - ``clk_core``
+     - 1
+     - 20,000
+   * - ``clk_link``
+     - 2
+     - 30,000
+   * - ``clk_node[n]``
+     - 3 + n
+     - 20,000
+   * - ``clk_eth_rx``
+     - 11
+     - 31,250
+
+The frequency in kHz is four times the count. A window is in range when its count lies within the nominal count ± (nominal >> ``TOLERANCE_SHIFT``), which is ± 1.56 % with the reset value 6. A clock is present while its last window was in range and an edge has been seen within the last 64 Ethernet cycles (512 ns), so a stopped clock is marked absent at once. A clock is qualified after ``QUALIFY_WINDOWS`` full windows in range (2 by default). The window in which a lost clock returns is partial and never counts, so qualification takes between 2 and 3 ms.
+
+Output link
+-----------
+
+The core holds ``rec_data`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rec_valid`` in core phase
+     - Capture edge (end of link phase)
+     - First record bit at the ODDRX2F output
+     - Core-to-link setup window
+     - Hold margin
+   * - 0
+     - 0, 8.33 ns after the bunch edge
+     - 20.83 ns after the start of the ``rec_valid`` cycle (1.67 core cycles)
+     - 8.33 ns
+     - 16.7 ns
+   * - 1
+     - 2, at the next bunch edge
+     - 25.00 ns after the start of the ``rec_valid`` cycle (2 core cycles)
+     - 12.5 ns
+     - 12.5 ns
+
+The figures include the ODDRX2F cell model's own delay of one edge-clock period from the sampling SCLK edge to D0 at Q. They fit the board allowance of three core cycles (37.5 ns) for hand-off, serializer, output buffer and the wait for the crossing slot, with 16.7 ns or 12.5 ns left for the output buffer and pad. The first record bit leaves 20.83 ns after the bunch edge for phase 0 and 12.5 ns after the following bunch edge for phase 1. The routed core-to-link delay, skew included, must stay below 6.5 ns for phase 0 and 10.0 ns for phase 1.
+
+Busy at the central trigger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
+
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with a valid CRC.
+* While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
+
+``ro_busy`` is also asserted while the bunch domain is in reset or before the first BCR (``core_bcn_valid`` low), while the readout settings have not arrived, while the Ethernet domain is in reset, and while the derandomizer holds ``BUSY_THRESHOLD`` words or more.
+
+Readout
+-------
+
+Readout pipeline
+~~~~~~~~~~~~~~~~
+
+Every record is written, with its frame, into a 512-entry block RAM in the cycle of ``rec_valid``, at the address BCN[8:0]. An entry is 720 bits: the frame (bits 511:0), the record (703:512) and a tag (719:704) holding a written-while-valid bit, BCN[11:9] and the orbit bits 11:0 of the crossing. The orbit of a record is ``core_orbit``, or one less when ``rec_bcn`` is above ``core_bcn``. The RAM takes 20 DP16KD.
+
+Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN comes round to its address again. With the default latency an accept reaches the readout 162 crossings after its crossing, and it is read after its descriptor has waited in the queue. With the trigger rules below at most 8 accepts wait and each copy takes 15 crossings, so the wait is at most 120 crossings and the read comes by crossing 282. This leaves 210 crossings of margin. If the entry has been overwritten all the same, its tag no longer matches and the datagram is shipped with the no-data flag.
+
+Accepts and no-data
+~~~~~~~~~~~~~~~~~~~
+
+Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when the crossing came before the first record written since ``core_bcn_valid`` last rose. The second condition is dropped once 512 records have been written, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
+
+The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record.
+
+Datagram payload
+~~~~~~~~~~~~~~~~
+
+The FIFO carries 33-bit words, bit 32 marking the last word of a datagram. The Ethernet port adds the MAC, IPv4 and UDP headers and sends each 32-bit word most significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits 31:16
+     - Bits 15:0
+   * - 0
+     - magic 0x4D45
+     - version 0x01, type 0x10
+   * - 1
+     - event counter, bits 31:16
+     - event counter, bits 15:0
+   * - 2
+     - restart count
+     - flags: bit 0 no data, bit 1 frame failed (status[0]), bit 2 test pattern (status[3])
+   * - 3
+     - BCN
+     - orbit
+   * - 4 to 19
+     - frame word 0 to 15, F[32w+31:32w]
+     -
+   * - 20 to 25
+     - R[31:0] to R[191:160]
+     -
+
+The payload is 104 bytes.
+
+Restart count and event counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The restart count is kept in the Ethernet domain and advances when the core reset is asserted, so the new value is in place before the core leaves reset. The core takes it with its settings and puts it in every datagram. After an Ethernet reset alone the Ethernet domain takes the value back from the running core, so one restart count never covers two core runs. The event counter restarts at 0 with every core reset.
+
+You identify a datagram by its restart count and event counter. Within one restart count the event numbers are consecutive from 0, and a gap means a datagram that was lost on the way or an accept that could not be shipped. A new restart count means that the datagrams queued at the reset and the accepts during it are lost.
+
+Readout FIFO and staging
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The readout FIFO is an ``async_fifo`` of 512 words, which holds 19 datagrams. Both ends are reset while either the core or the Ethernet domain is in reset. Its storage is two DP16KD of 1024 x 18 bits with the output register enabled (``OUTPUT_REG``), because without that register the block RAM's 5.05 ns clock-to-output leaves no room at 125 MHz with the out-of-context margin.
+
+The FIFO keeps the show-ahead interface with registered flags. The read side fetches entries from a registered address into a four-entry prefetch buffer, and ``rd_data`` is the head of that buffer while ``rd_empty`` is low, so ``rd_en`` never reaches the block RAM. A word written in the core clock can be popped after the sixth Ethernet clock edge that follows the write (two synchronizer stages, the fetch decision, the fetch and the two RAM stages), and a popped entry is free for the writer after the third core clock edge. The writer's view (``wr_full``, ``wr_level``) counts an entry until it is popped, so the capacity is exactly 512 words. ``wr_level`` is registered and lags the pointers by one cycle. A read that continues in every cycle sustains one word per cycle. On the Ethernet side a 64-word staging ring in LUT RAM takes the words and offers only complete datagrams to the Ethernet port, through the same show-ahead interface (``ro_rd_en``, ``ro_rd_data``, ``ro_rd_empty``). The ring drops its incomplete datagram as soon as the core reset is seen, with the same timing as the FIFO's own read-side reset. It also checks that each datagram starts with the header word and is 26 words long, and drops one that is not (``DISCARD_COUNT``). After a reset the Ethernet port therefore sees only whole datagrams, each of them once.
+
+Derandomizer depth
+~~~~~~~~~~~~~~~~~~
+
+The depth follows from the trigger rules and from the rate at which the Ethernet port empties the FIFO. These figures are assumed and must be agreed with the central trigger:
+
+* at least 4 crossings between two accepts,
+* at most 8 accepts in any 512 consecutive crossings (12.8 us),
+* the Ethernet port starts the next readout datagram within 1.6 us (64 crossings), which leaves room for one register response between datagrams.
+
+The worst case is a burst of 8 accepts in 32 crossings, which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
+
+Ethernet bandwidth
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bytes
+   * - payload
+     - 104
+   * - UDP and IPv4 headers
+     - 28
+   * - Ethernet header and FCS
+     - 18
+   * - preamble and interframe gap
+     - 20
+   * - on the wire
+     - 170
+
+One datagram takes 1,360 bits, or 1.36 us at 1 Gb/s. At 200 kHz the readout uses 272 Mb/s (27 % of the link). At the 625 kHz that the rules allow over a short window it uses 850 Mb/s.
+
+Readout on the Ethernet port
+----------------------------
+
+The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 30 words, the last flag is on word 30 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
+
+A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. ARP replies, register replies and readout datagrams take turns. After a frame of one kind, the next waiting kind in the order ARP, register, readout is sent, so no kind waits for more than one frame of each other kind.
+
+A readout datagram takes 186 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 120 payload, 4 FCS, 12 gap), which is 1.488 us at 1 Gb/s. At 200 kHz of accepts this is 297.6 Mb/s, or 30 % of the link, and with the 56 ns of preparation per frame the transmitter is busy 30.9 % of the time. The largest register RESPONSE takes 1516 byte times (12.1 us), so a payload waits at most about 12.9 us behind one ARP reply and one register reply. In that time 200 kHz of accepts bring 2.6 payloads on average, which the readout FIFO on the link side holds.
+
+Register protocol
+=================
+
+The register protocol carries host accesses over UDP, in the register datagrams given with the formats. It is model-checked in Murphi (rumur) like the slot protocol, and the rules below are the ones the model checks.
+
+Board state
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Width
+     - Reset value
+     - Meaning
+   * - ``issued``
+     - 16
+     - 0
+     - the session number most recently returned in an OPEN reply
+   * - ``current``
+     - 16 and a valid bit
+     - invalid
+     - the session whose requests are executed
+   * - ``last_seq``
+     - 16
+     - none
+     - sequence number of the last executed request of ``current``
+   * - ``cache``
+     - one RESPONSE
+     - empty
+     - the response of the last executed request
+
+Sequence number a is newer than b when (a - b) mod 65536 is between 1 and 32767.
+
+Actions
+-------
+
+Each received datagram is handled in the first row whose condition holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - Condition
+     - Action
+   * - OPEN
+     - always
+     - ``issued`` = ``issued`` + 1, and + 1 again if it then equals ``current``. Send an OPEN reply with ``issued`` in the session field and the OPEN's sequence echoed. Nothing else changes.
+   * - REQUEST
+     - session = ``current``, sequence = ``last_seq``
+     - resend ``cache``, execute nothing
+   * - REQUEST
+     - session = ``current``, sequence newer than ``last_seq``
+     - execute, ``last_seq`` = sequence, store the response in ``cache`` and send it
+   * - REQUEST
+     - session = ``current``, any other sequence
+     - REJECT old sequence
+   * - REQUEST
+     - session = ``issued`` and ``current`` invalid or different
+     - ``current`` = session, execute, ``last_seq`` = sequence, store the response in ``cache`` and send it
+   * - REQUEST
+     - any other session
+     - REJECT stale session
+   * - anything else
+     - 
+     - drop
+
+An operation on a unit in reset is answered with status 1 and is not performed. The request still counts as executed, so a repeat is answered from ``cache`` and the host must send the operation again in a new request.
+
+Only the most recently issued session can become current. A session issued earlier and never used is stale as soon as a later one is issued. The board skips ``current`` when it issues a number, so a new host can never be handed the session whose window and cache belong to an earlier host.
+
+Host rules
+----------
+
+The host keeps one request outstanding and follows these rules, and the testbench host model must follow them too.
+
+1. After every start the host opens a session. It takes the sequence field of each OPEN from a free-running 16-bit millisecond counter and accepts only an OPEN reply that echoes the sequence of its latest OPEN. A reply to an OPEN sent before a restart then never matches, because a restart takes longer than a millisecond and the counter does not repeat within the datagram lifetime.
+2. The first request of a session has sequence 0, and every new request has the next sequence number.
+3. After a time-out the host resends the outstanding request with the same session and sequence.
+4. On REJECT stale session it opens a new session and sends the same operations as a new request.
+5. On status 1 (unit in reset) it sends the operation again as a new request.
+6. It never receives REJECT old sequence for its outstanding request. The testbench host model treats one as an error.
+
+Widths and datagram lifetime
+----------------------------
+
+A delayed datagram is judged by serial arithmetic, which is only correct while a datagram cannot arrive after the host has issued 32,768 newer sequence numbers. The lifetime counts from the request to the arrival of its reply, because the board answers a delayed request with a new datagram that carries the old session and sequence. The smallest request is one minimum Ethernet frame, 84 byte times with preamble and gap, or 672 ns at 1 Gb/s, so 32,768 requests take at least 22.0 ms. The specification assumes that a request and its reply together live at most 10 ms between host and board (one switched segment, assumed figure). Within 10 ms the host can issue at most 14,881 sequence numbers, which is less than 32,768. Sessions need no serial comparison, because only the most recently issued one can become current. An old datagram could match it only after 65,536 OPENs (44.0 ms) within its lifetime.
+
+After an Ethernet domain reset the board has no current session and ``issued`` restarts at 0. It answers every REQUEST with REJECT stale session, and it answers OPEN only after 10 ms have passed since the reset ended. Until then it rejects OPEN with reason 3 (restarting). This keeps a datagram sent before the reset from matching a session number issued after it. This rule follows from the lifetime argument and is not part of the model.
+
+Register model
+--------------
+
+The register model (``proto/regproto.m``) has one host, one board, one register and two channels of up to 4 datagrams each. The network can deliver any datagram in flight, so it reorders and delays freely, and it loses 1 and duplicates 1 datagram. The host makes 3 write requests and restarts once, and one unit can be in reset for a while. The model fails if a write executes twice, if an older write overwrites a newer one, if a request of an earlier host start executes after one of a later start, if the host accepts the response of another request or sees its request rejected as old, if the host retries more often than datagrams were lost, or if some state cannot reach the end of the host's requests.
+
+Session and sequence numbers are 2 bits wide, and a datagram with its reply expires after 2 newer sequence numbers or 2 issued sessions. A lifetime of 2 at 2 bits keeps every delayed sequence number at or beyond half the window, as 14,881 is below 32,768 at 16 bits. It leaves out the operation body (every request is one write), reads, several hosts, the Ethernet domain reset and the lower protocol layers. The millisecond counter of host rule 1 is modelled by letting the host accept only replies to its own start.
+
+What the register model found
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule left out or changed
+     - Counterexample
+     - Rule now required
+   * - any session issued after ``current`` accepted by serial arithmetic, and ``current`` issued again (run ``reg_sessions``)
+     - a restarted host loses two OPEN replies, its session is half the window ahead and rejected as stale, it opens again until ``issued`` wraps onto ``current``, and its first request is then rejected as old or answered from the cache of the earlier host
+     - only the latest issued session becomes current, and OPEN skips ``current``
+   * - lifetime of 3 numbers at 2 bits (run ``reg_lifetime``)
+     - a duplicate of an executed request arrives after 3 newer requests and looks newer again
+     - lifetime below half the sequence space
+
+Two rules came from counterexamples seen while the register model was written. A reply sent fresh for a delayed request outlived the datagram lifetime and matched a new request with a wrapped sequence number, so the lifetime now covers a request and its reply together. A restarted host accepted an OPEN reply meant for its earlier start and was handed that start's session, so the host now takes the OPEN sequence from a millisecond counter.
+
+Register test cases
+-------------------
+
+The numbering continues from the slot test cases. Cases 6 and 7 are model counterexamples. The unit testbench that runs each case is named in brackets. The top-level case ``registers`` runs cases 7 to 11.
+
+6. Open a session and write. Restart the host, and let the board receive OPEN until ``issued`` has passed ``current`` by 32,768 and wrapped onto it (65,536 OPENs without a request). The next write with sequence 0 must execute. This case belongs to the full-length run. (not run)
+7. Write once with sequence s, then deliver duplicates of sequence s - 1 and s - 2. Both must be rejected as old, and the register must keep the last write. (``make eth-tb`` rejects one older sequence.)
+8. In session 5 write 1 with sequence 7 and hold back a duplicate. Restart the host, open session 6, write 2 with sequence 0, then deliver the duplicate. It must be rejected as stale, the register must read 2, and a repeat of the session 6 request must be answered from the cache without a second write. (``make eth-tb``)
+9. Send OPEN with sequence 100, restart the host, and send OPEN with sequence 200. Deliver the reply to the first OPEN after the second OPEN. The host model must ignore it and use the session of the second reply. (no unit testbench)
+10. Write to a unit held in reset, repeat the same request, then release the unit and send the write again as a new request. The first two answers must carry status 1 and only the third write may take effect. (``make eth-tb``)
+11. Reset the Ethernet domain with a request of the old session in flight, then deliver it. It must be rejected as stale, and OPEN must be rejected as restarting for 10 ms after the reset. (``make eth-tb`` resets the domain during a request and rejects OPEN during the start-up hold.)
+
+Handling on the Ethernet port
+-----------------------------
+
+Datagrams
+~~~~~~~~~
+
+Every register datagram starts with the 8-byte header of the register protocol (magic 0x4D52, version 1, type, session, sequence), in network byte order. The bodies are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Body
+   * - OPEN (0x01)
+     - none
+   * - REQUEST (0x02)
+     - count (16 bits, at most 120), then count operations of 8 bytes: op (1 read, 2 write), address (24 bits), data (32 bits)
+   * - OPEN reply (0x81)
+     - none, the session field holds the issued session and the sequence echoes the OPEN
+   * - RESPONSE (0x82)
+     - count, then one 12-byte answer per operation: op, address (24 bits), data (32 bits), status (8 bits), three zero bytes
+   * - REJECT (0xE0)
+     - one reason byte: 1 old sequence, 2 stale session, 3 restarting
+
+The answer data is the read data of a read and the written data of a write, and zero whenever the status is not 0. The limit of 120 operations keeps the largest RESPONSE (1450 bytes) within one 1500-byte IP datagram. A REQUEST whose count exceeds the limit or does not fit its UDP length is dropped without an answer.
+
+Sessions and sequences
+~~~~~~~~~~~~~~~~~~~~~~
+
+The board keeps ``issued`` (the last session handed out), ``current`` with a valid bit, ``last_seq`` and the cached RESPONSE. Sequence number a is newer than b when (a - b) mod 65536 lies between 1 and 32767. Each received datagram takes the first row that matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Received
+     - Condition
+     - Action
+   * - OPEN
+     - within the start-up hold
+     - REJECT restarting
+   * - OPEN
+     - otherwise
+     - ``issued`` + 1, or + 2 when + 1 equals ``current``, sent in the OPEN reply
+   * - REQUEST
+     - session = ``current``, sequence = ``last_seq``
+     - resend the cache, execute nothing
+   * - REQUEST
+     - session = ``current``, sequence newer than ``last_seq``
+     - execute, store the RESPONSE in the cache and send it
+   * - REQUEST
+     - session = ``current``, any other sequence
+     - REJECT old sequence
+   * - REQUEST
+     - session = ``issued``, and ``current`` invalid or different
+     - make the session current, execute, store and send
+   * - REQUEST
+     - any other session
+     - REJECT stale session
+
+OPEN replies and REJECTs are never cached, so a rejected datagram leaves the cache of the current session as it was. For example, take session 5 with ``last_seq`` = 7 and a delayed duplicate of its request still in the network. The restarted host opens session 6 and writes with sequence 0, which executes. The duplicate then arrives, is rejected as stale and executes nothing, and a repeat of the session 6 request is answered from the cache.
+
+Datagrams are handled one at a time in the order in which they arrived. A request is executed completely and its RESPONSE is sent before the next datagram is looked at.
+
+Register engine
+---------------
+
+The engine executes the operations of a request in order, one at a time. For each one it raises the strobe of the addressed unit for one cycle and holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` until the answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outcome
+     - Status
+   * - ``reg_ack`` without ``reg_error``
+     - 0 ok
+   * - ``reg_ack`` with ``reg_error`` and ``reg_rdata`` = 1
+     - 1 unit in reset
+   * - ``reg_ack`` with ``reg_error`` and any other ``reg_rdata``
+     - 2 bad address
+   * - no ``reg_ack`` within 1024 cycles
+     - 1 unit in reset
+   * - unit not in ``UNITS_PRESENT``, address bits 23:16 not zero, or op not 1 or 2
+     - 2 bad address, no bus access
+
+A unit therefore answers ``reg_error`` with ``reg_rdata`` = 1 while its domain is in reset, and with 2 for a bad address or a read-only register. The time-out keeps the engine from hanging on a unit whose clock has stopped. A unit must still answer within the 900 cycles that the bus allows, because an acknowledge that comes after the time-out would be taken as the answer to the next access of that unit.
+
+Ethernet port
+=============
+
+The Ethernet port (``eth_port``) connects the board to the host over gigabit RGMII. It answers ARP, carries the register protocol over UDP, masters the register bus of every unit and sends the readout datagrams. It also holds register unit 0, which keeps the board and Ethernet settings. Everything except the receive capture runs on the 125 MHz Ethernet clock (``clk_eth``), and that is where the master copy of every host setting lives.
+
+The port runs at 1000 Mb/s only. The PHY must be strapped or programmed for 1000BASE-T with RGMII, and no 10 or 100 Mb/s link is served.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Description
+   * - ``clk_eth``, ``rst_eth``
+     - in
+     - 
+     - Ethernet clock (125 MHz, Ethernet PLL CLKOP) and its synchronous reset
+   * - ``clk_eth_tx90``
+     - in
+     - 
+     - Ethernet clock shifted by 90 degrees (Ethernet PLL CLKOS), only for TXC
+   * - ``rgmii_rxc``, ``rgmii_rx_ctl``, ``rgmii_rxd[3:0]``
+     - in
+     - RXC
+     - RGMII receive pads. RXC must be on a PCLK pin and becomes the receive clock ``clk_eth_rx``
+   * - ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd[3:0]``
+     - out
+     - 
+     - RGMII transmit pads
+   * - ``mdc``, ``mdio_i``, ``mdio_o``, ``mdio_oe``
+     - out, in, out, out
+     - ``clk_eth``
+     - management interface. The top level connects the three MDIO signals to one bidirectional buffer
+   * - ``phy_rst_n``
+     - out
+     - ``clk_eth``
+     - PHY reset, active low
+   * - ``ro_rd_en``, ``ro_rd_data[32:0]``, ``ro_rd_empty``
+     - out, in, in
+     - ``clk_eth``
+     - read side of the readout FIFO (show-ahead, ``{last, data}``)
+   * - ``reg_req_unit[15:0]``, ``reg_write``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - out
+     - ``clk_eth``
+     - register bus requests, one strobe bit per unit. Bit 0 stays low because unit 0 is inside the port
+   * - ``reg_ack_unit[15:0]``, ``reg_error_unit[15:0]``, ``reg_rdata_unit[511:0]``
+     - in
+     - ``clk_eth``
+     - answers of units 1 to 15, unit u in bit u and in ``reg_rdata_unit[32u+31:32u]``. The unit 0 bits are not used
+
+Two parameters are set by the top level. ``UNITS_PRESENT`` (default 0xFF1F) marks the units that exist, and ``STARTUP_CYCLES`` (default 1,250,000, which is 10 ms) sets the start-up hold described under resets.
+
+RGMII and MAC
+-------------
+
+Receive
+~~~~~~~
+
+Each receive pad goes into an IDDRX1F clocked by RXC. The rising edge carries bits 3:0 and RX_DV, and the falling edge carries bits 7:4 and RX_DV xor RX_ER. The receive clock domain strips the preamble and the SFD, marks the last byte of each frame and writes the bytes into an ``async_fifo`` of 16 words of 10 bits (byte, error, last). A frame with RX_ER asserted anywhere is marked in error. The Ethernet domain reads one byte per cycle and pauses for 4 cycles only after the last byte of a frame, while at least 20 byte times (gap, preamble and SFD) separate two frames, so the pause never adds to the next frame. A byte can be popped after the fifth ``clk_eth`` edge that follows its write, and its entry is free for the writer after the third RXC edge that follows the pop. A continuous stream into a reader 100 ppm faster therefore keeps at most 9 of the 16 entries in use, and 8 were seen in the FIFO testbench (``make fifo-tb``).
+
+The Ethernet domain checks the FCS by the CRC-32 residue (0xDEBB20E3) and parses the headers as the bytes pass. A frame is taken only when its destination is the board MAC address or broadcast. Its bytes are written into one of two receive slots of 1024 bytes, which hold the largest REQUEST (1016 bytes with its FCS), and a longer frame is dropped. When both slots are waiting to be handled, a new frame is dropped and counted.
+
+Transmit
+~~~~~~~~
+
+A frame is sent as 7 preamble bytes, the SFD, the frame padded with zeros to 60 bytes, and the FCS. The transmitter then leaves 12 idle byte times and takes 7 more cycles to choose the next frame and prepare its header, so back-to-back frames are 19 byte times apart. TXD and TX_CTL leave through ODDRX1F cells on ``clk_eth``. TXC is forwarded by an ODDRX1F on ``clk_eth_tx90``, so its edges sit in the middle of each nibble and the PHY must have its own transmit delay switched off.
+
+Interface timing budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+nextpnr does not time the pads, so the budgets below are the check of the RGMII interface. Figures marked (assumed) must be confirmed against the chosen PHY and the board layout.
+
+.. list-table:: Transmit, board to PHY, per nibble
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - Window around the TXC edge with TXC 90 degrees late (half of the 4 ns nibble time)
+     - 2.00 ns
+     - 2.00 ns
+   * - Skew between ODDRX1F outputs in bank 0 (assumed)
+     - -0.25 ns
+     - -0.25 ns
+   * - Phase error between PLL outputs CLKOP and CLKOS (assumed)
+     - -0.15 ns
+     - -0.15 ns
+   * - Trace mismatch of TXC against TXD, 15 mm (assumed)
+     - -0.10 ns
+     - -0.10 ns
+   * - Available at the PHY pins
+     - 1.50 ns
+     - 1.50 ns
+   * - PHY requirement with its transmit delay off (assumed)
+     - 1.00 ns
+     - 1.00 ns
+   * - Margin
+     - 0.50 ns
+     - 0.50 ns
+
+.. list-table:: Receive, PHY to board, per nibble
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - PHY output window around RXC with its receive delay on (assumed)
+     - 1.20 ns
+     - 1.20 ns
+   * - Trace mismatch of RXC against RXD, 15 mm (assumed)
+     - -0.10 ns
+     - -0.10 ns
+   * - IDDRX1F requirement, clock on a PCLK pin and data centred (assumed data-sheet figure for grade 7)
+     - 0.52 ns
+     - 0.52 ns
+   * - Margin
+     - 0.58 ns
+     - 0.58 ns
+
+If the PHY has no receive delay, its pad-skew registers are set over MDIO to centre the data before the board is used.
+
+ARP, IPv4 and UDP
+-----------------
+
+The port answers an ARP request (hardware type 1, protocol 0x0800, lengths 6 and 4, operation 1) whose target address is the board IP address. The reply goes to the Ethernet source address of the request. There is no ARP cache, so register replies go to the source addresses of their request and readout datagrams go to the addresses in unit 0.
+
+An IPv4 datagram is accepted when its version is 4 with a 20-byte header (no options), it is not a fragment, its protocol is UDP, its destination is the board IP address and its header checksum is correct. The UDP destination port must be 0x4D52. The UDP checksum is not checked on receive, because the FCS already covers the frame, and it is sent as zero, which UDP over IPv4 allows. Transmitted datagrams have identification 0, the don't-fragment flag set and a TTL of 64. ICMP is not answered.
+
+Resets
+======
+
+Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags and the clock monitors. A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
+
+Each reset alone
+----------------
+
+The table gives what a reset of one domain does to the board as a whole. The sections below give the effect on each unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted while
+     - Effect on the board
+   * - ``node_arst[n]``
+     - board reset, or node clock n lost and not yet qualified again
+     - Receiver n hunts again and its crossings give flagged empty frames. The other nodes, the event stream and the record timing are not affected. Accesses to unit 8 + n are refused until the receiver is running again.
+   * - ``rst_bunch``, ``rst_core``
+     - board reset, system PLL unlocked, or system not qualified
+     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, the event counter restarts and the restart count advances. After the release records stay flagged until a bunch-counter reset has set the BCN, the receivers have been learned again and the calibration table has been reloaded.
+   * - ``rst_link``
+     - as ``rst_core``, or the link clock not aligned or not qualified
+     - Every lane and the clock lane stay low, which the central trigger must treat as busy. Readout is not affected.
+   * - ``rst_eth``
+     - board reset, or Ethernet PLL unlocked
+     - The register protocol loses its session, and every OPEN is refused for the 10 ms start-up hold. The readout FIFO is reset at both ends and the datagrams in flight are lost. No other domain is reset.
+
+The bunch and core resets have the same conditions, so neither is ever asserted without the other. The Ethernet receive domain takes ``rst_eth`` through its own synchronizer.
+
+The settings after an Ethernet reset depend on the unit. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains, so these survive. The input subsystem and the core return to their reset values (line delays 0, read delay 20, playback off, identity calibration table, half 0), and you must write them again.
+
+Joint reset of crossings
+------------------------
+
+Both ends of every FIFO and handshake between two domains are held in reset while either domain is in reset, and are released together once both are out of reset. This covers ``cdc_bus``, ``cdc_pulse`` and ``async_fifo`` wherever they are used. A pointer or toggle that is reset on one side only would make the other side replay old transfers or lose new ones. A command in flight when either side resets is lost and never executed twice.
+
+The alignment buffers need no joint reset, because no pointer crosses from the node clock to the core clock. The slot tags carry the crossing and orbit, and a slot left from before a reset is never accepted under a new lock.
+
+No port accepts a transfer while the logic behind it is in reset. A register unit whose domain is in reset answers with status 1 (unit in reset), the bunch domain ignores the accept and bunch-counter reset pins until its settings have arrived, the readout refuses accepts until its settings have arrived, and a receiver starts framing only after its line delays are applied.
+
+Register engine time-out
+------------------------
+
+The register engine waits at most 1024 Ethernet cycles (8.2 us) for an answer. If none comes, it answers the operation with status 1 (unit in reset) and goes on with the next one, so an access to a unit whose clock has stopped never hangs the engine. Every unit must answer within 900 cycles, so that a late acknowledge is never taken as the answer to the next access.
+
+Reset generation and recovery
+-----------------------------
+
+Every reset is asserted asynchronously and released through a two-stage synchronizer in its own clock. The conditions are evaluated as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted while
+   * - ``rst_eth``
+     - board reset, or the Ethernet PLL unlocked
+   * - ``rst_bunch``, ``rst_core``
+     - board reset, the system PLL unlocked, or the system not yet qualified
+   * - ``rst_link``
+     - as ``rst_core``, or ``link_aligned`` low, or the link clock not qualified
+   * - ``node_arst[n]``
+     - board reset, or from the loss of node clock n until it is qualified again. The output is asynchronous, and the node subsystem synchronizes it into its own clock.
+
+The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Effect of its reset alone
+   * - bunch
+     - BCN, orbit, the sampled pins and the bunch status clear. ``core_bcn_valid`` drops, so readout asserts busy and ships accepts with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
+   * - core
+     - The core timing outputs clear and the phase locks again. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
+   * - link
+     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected.
+   * - Ethernet
+     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` return to their reset values. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
+   * - node n
+     - Only ``node_arst[n]``. Nothing else in these units.
+
+Settings are held in the Ethernet domain. Each destination domain takes them through a ``cdc_bus`` that is reset together with both domains, and it accepts no traffic until a copy has arrived that the Ethernet side marks as valid. The bunch domain ignores both pins until then. The core side of readout refuses accepts until then, which leaves a gap in the event counter. The Ethernet side marks its copy valid at once while the destination domain is in reset. After an Ethernet reset alone it first takes the values back from the running domain, unless you have written them since, so the board keeps its settings and latency. A domain keeps the last applied values while the Ethernet domain is in reset.
+
+Recovery budget
+~~~~~~~~~~~~~~~
+
+The board must resume within 50 ms of the bunch clock returning. The node clocks come back with the bunch clock, and their qualification runs alongside the PLL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - System PLL lock, data-sheet maximum (assumed, not measured)
+     - 15 ms
+   * - Lock and clock qualification, at most three windows
+     - 3 ms
+   * - Reset release and settings copy
+     - below 10 us
+   * - Next BCR, one orbit
+     - 89.1 us
+   * - Node frame lock, 32 frames of 200 ns
+     - 6.4 us
+   * - Total
+     - 18.1 ms
+
+This leaves 31.9 ms of the 50 ms. The unit testbench measures the release after lock with a 100 us window in place of 1 ms.
+
+Recovery after a bunch-clock outage
+-----------------------------------
+
+When the bunch clock stops, the system PLL loses lock and the bunch, core and link domains are reset. The board resumes without host action when the clock returns, and the recovery budget above must stay within 50 ms.
+
+``clock_gen`` restarts the system PLL after 2^21 Ethernet cycles (16.8 ms) without lock, which is longer than the assumed lock time of 15 ms, so a PLL that is still locking is never cut short. In the worst case the bunch clock returns just before a restart, and the PLL then locks within 16.8 ms plus 15 ms. The other items of the recovery budget add less than 3.1 ms, so the board resumes within 35 ms of the bunch clock returning, inside the 50 ms limit.
+
+Input subsystem
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect alone
+   * - node ``n`` (``node_arst[n]``, asserted while its clock is absent and during qualification)
+     - Receiver ``n`` returns to ``HUNT`` with orbit count 0, its counters and spy state are cleared, its delays are reloaded and stepped again, and its lock flag drops, which clears its carrier entry. The buffer contents stay. Every access to unit ``8 + n`` gets ``reg_error`` until the receiver's status has crossed again after the release. The other nodes and the event stream continue, and the crossings of node ``n`` become flagged empty frames.
+   * - core (``rst_core``)
+     - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get ``reg_error`` until the monitor has crossed again. The receivers continue.
+   * - Ethernet (``rst_eth``)
+     - The register copies return to their reset values. The receivers and the aligner keep running on the last settings they received, and take the reset values (delays 0, read delay 20, playback off) as soon as the crossings have restarted, so you must write the settings again after an Ethernet reset.
+
+Both ends of every settings, status and command crossing are reset together. A command in flight when either side resets is lost and never executed twice.
+
+Core
+----
+
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings (about 1,600 Ethernet cycles in the unit testbench).
+
+An Ethernet reset returns the master copy to the identity table (every factor 128) and the active half to 0, and register accesses are not answered while it lasts. The core keeps running, but the crossing reset marks its table as not loaded, so its records are flagged empty until the default table has been reloaded.
+
+Ethernet port
+-------------
+
+``rst_eth`` resets the whole port. The receive domain takes its reset from ``rst_eth`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After the reset:
+
+- every unit 0 setting is back at its reset value, and so are the settings of the other units, whose master copies also live in this domain. The host must write them again,
+- no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
+- for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
+- a frame or request in progress is lost without an answer, and so is a payload in the staging memory.
+
+The PHY reset can also be held from unit 0. A reset of another domain reaches the port only through the readout FIFO, as described under readout datagrams. An access to a unit in reset gets status 1 from the unit or from the time-out.
+
+Clock crossings
+===============
+
+Every path between two clock domains uses one of five methods:
+
+* A level that may be sampled at any time (lock flag, clock presence, phase-margin pointer) passes through ``sync_bit``, a two-stage synchronizer.
+* A setting or a status word is copied continuously by ``cdc_bus``, a handshake whose destination marks its copy valid only after the first complete transfer since either reset.
+* A command crosses as a toggle with acknowledge in ``cdc_pulse``. A new command waits until the previous one has been acknowledged.
+* A stream crosses through ``async_fifo`` with Gray-coded pointers.
+* Between the bunch, core and link clocks, which come from one PLL with coincident edges, data is captured on a fixed edge and its routed delay is bounded.
+
+Listed crossings
+----------------
+
+nextpnr applies no false-path exception on the ECP5 (its ``set_false_path`` has no effect), so its report times every path between two clocks as if the clocks were related. Its pass or fail for these paths is not used. ``scripts/check_crossings.py`` reads every pair of clocks in the routed report of ``make pnr`` and fails when a pair is not listed below or when its worst routed delay exceeds the bound. The list is kept in ``constraints/crossings.tsv``, from which the table is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Method
+     - Bound (ns)
+   * - ``clk_bunch``
+     - ``clk_core``
+     - related clocks of the system PLL, BCN, BCR and accept captured on the next core edge
+     - 10.0
+   * - ``clk_core``
+     - ``clk_link``
+     - related clocks, record held two core cycles, captured at a fixed link phase
+     - 6.5
+   * - ``clk_link``
+     - ``clk_core``
+     - related clocks, link phase sampled for the ALIGNWD check
+     - 4.1
+   * - ``clk_bunch``
+     - ``clk_eth``
+     - cdc_bus status and joint reset
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_bunch``
+     - cdc_bus settings and joint reset
+     - 25.0
+   * - ``clk_core``
+     - ``clk_eth``
+     - cdc_bus status, calibration acknowledge, readout FIFO Gray pointer, joint reset
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_core``
+     - cdc_bus settings and calibration words, cdc_pulse commands, readout FIFO Gray pointer, joint reset
+     - 12.5
+   * - ``clk_link``
+     - ``clk_eth``
+     - cdc_bus status and joint reset
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_link``
+     - cdc_bus settings and joint reset
+     - 8.3
+   * - ``clk_eth_rx``
+     - ``clk_eth``
+     - receive FIFO Gray pointer and joint reset
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_eth_rx``
+     - receive FIFO Gray pointer and joint reset
+     - 8.0
+   * - ``clk_node[n]``
+     - ``clk_core``
+     - lock flag and slot pointer synchronizers, joint reset
+     - 12.5
+   * - ``clk_node[n]``
+     - ``clk_eth``
+     - cdc_bus counters and status, spy memory read port, joint reset
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_node[n]``
+     - cdc_bus delay settings, cdc_pulse commands, joint reset
+     - 12.5
+   * - asynchronous
+     - any
+     - asynchronous reset assertion and external inputs, budgeted per interface
+     - none
+   * - any
+     - asynchronous
+     - outputs to pins, budgeted per interface
+     - none
+
+The bound of a handshake or FIFO crossing limits the skew between the bits of one word or pointer, which the synchronizer cannot correct. It is one period of the destination clock. The bounds of the related-clock crossings follow from their capture edges:
+
+* Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so its data delay must also exceed the skew between the two clock networks.
+* Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
+* Link to core. The ALIGNWD check samples a link-clock toggle in the core clock one edge-clock cycle (4.17 ns) after the link edge, so the insertion delay of ``clk_link`` behind ``clk_core`` plus the route must stay below 4.1 ns.
+
+Alignment buffer
+----------------
+
+The frame words and tags pass from the node clock to the core clock through each receiver's alignment buffer in distributed RAM. The write is in the node clock and the read is registered in the core clock, and nextpnr does not report this path, so ``check_crossings.py`` cannot bound it. It is bounded by design instead:
+
+* The read delay is set so that every word is read at least one node period after its write, and before the slot is written again two frames later.
+* The phase-margin monitor measures the write-to-read margin of word 15 of every locked node and shows the smallest value since the last clear (``MARGIN_LOW`` and ``MARGIN_HIGH`` of unit 4). A margin of 0 means that a read came less than one node period after its write.
+* The tag is written one node cycle after the last word and read after it, so a complete frame is needed for a match.
+* The core recomputes the CRC over the 16 words as read and compares word 0 with the BCN of the crossing. A frame read while it is being written fails one of the two checks and gives a flagged empty frame, never wrong data.
+
+Routed results
+--------------
+
+``make pnr`` runs the check on the routed design of the committed seed, and ``make pnr-seeds`` on all four seeds. Their results go into ``runs/pnr/README.md``. No routed run of the whole design is recorded there yet, so no bound has been checked against routed delays.
+
+Calibration and angle accuracy
+==============================
+
+You can regenerate the figures below with ``make model-accuracy``, which writes
+``runs/accuracy/report.txt``. Calibration errors are taken against
+``Et * factor / 128`` in double precision, with Et uniform over its full range and the
+factor codes uniform over 64 to 256 (0.5 to 2.0). CORDIC errors are taken against
+``hypot`` and ``atan2`` of the same integer vector, so they hold the CORDIC and the
+6-bit rounding only. The jet path is taken end to end against the double-precision
+sum at the phi bin centres, for two to six jets with Et2 drawn from an exponential of
+mean 60 GeV and the identity calibration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Distribution
+     - Max error
+     - RMS error
+   * - calibrated Et2
+     - uniform, unsaturated (79.5 %)
+     - 0.500 GeV
+     - 0.289 GeV
+   * - calibrated Et2 against a real factor
+     - real factor 0.5 to 2.0 rounded to 1/128
+     - 4.46 GeV
+     - 1.18 GeV
+   * - CORDIC magnitude
+     - uniform, length below 4095
+     - 0.817 GeV
+     - 0.300 GeV
+   * - angle, 6-bit rounding alone
+     - uniform, length below 4095
+     - 0.500 unit
+     - 0.288 unit
+   * - record angle
+     - uniform, length below 4095
+     - 1.000 unit
+     - 0.292 unit
+   * - record angle
+     - uniform over the tower range
+     - 0.572 unit
+     - 0.292 unit
+   * - record angle
+     - uniform, length 20 to 200 GeV
+     - 0.595 unit
+     - 0.292 unit
+   * - record angle
+     - every vector with components up to 16 GeV
+     - 1.000 unit
+     - 0.298 unit
+   * - jet Ex and Ey (unscaled jet vector)
+     - physics-like jets
+     - 0.695 GeV
+     - 0.290 GeV
+   * - jet missing magnitude
+     - physics-like jets
+     - 0.811 GeV
+     - 0.302 GeV
+   * - jet missing angle
+     - physics-like jets, length 1 GeV or more
+     - 1.433 units
+     - 0.291 unit
+   * - jet missing angle
+     - physics-like jets, length 20 GeV or more
+     - 0.631 unit
+     - 0.290 unit
+
+An angle unit is 2pi/64. About 20 % of the uniformly drawn energies saturate at
+factors up to 2.0 and are left out of the calibration errors. The CORDIC magnitude is
+on average 0.02 GeV low over the uniform vectors and 0.06 GeV high over the
+physics-like jets. The record angle differs from the rounded atan2 for 3.8 % of the
+uniform vectors, the same between 20 and 200 GeV, for 5.3 % of those with components
+up to 16 GeV and for 3.9 % of the physics-like jets of 20 GeV or more. The
+physics-like distribution is synthetic, and none of these figures comes from an RTL
+run.
+
+Verification
+============
+
+The board is verified in a self-checking top-level testbench that drives the real pins of
+``merger_top`` and compares every output record with the C++ reference model. The testbench
+runs under Verilator with ``--timing``. The reference model is linked in through DPI-C, so the
+testbench and the model share one packing of frames, records and link lanes.
+
+Testbench structure
+-------------------
+
+The testbench top (``tb/top/tb_top.sv``) contains the board, eight node models, the bunch clock
+and trigger source, the link receiver, the host on the RGMII port and the scoreboard. State
+shared between them (the crossing timeline, the frames as sent, the accepts, the link records as
+received, the calibration tables as switched, the grace windows and the scoreboard counts) is
+held in the package ``tb_pkg``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``tb/top/tb_pkg.sv``
+     - crossing timeline, frame generation, scoreboard, DPI-C imports
+   * - ``tb/top/tb_clocks.sv``
+     - bunch clock with frequency offset and outages, BCR, random accepts, 25 MHz oscillator
+       with outages
+   * - ``tb/top/node_model.sv``
+     - one processor node: 16 DDR lines and a forwarded clock
+   * - ``tb/top/link_receiver.sv``
+     - output link receiver
+   * - ``tb/top/host_pkg.sv``
+     - Ethernet, ARP, IPv4, UDP and register datagram building and parsing, CRC-32
+   * - ``tb/top/rgmii_host.sv``
+     - PHY side of RGMII: receive clock, frame transmission, capture of the board's frames
+   * - ``tb/top/tb_host.svh``
+     - host following the host rules of the register protocol, readout datagram checker
+   * - ``tb/top/tb_top.sv``, ``tb/top/tb_cases.svh``, ``tb/top/tb_host_cases.svh``
+     - board instance, status monitor and the cases
+   * - ``tb/top/tb_selftest.sv``
+     - self-test of the testbench on an ideal board, with planted faults
+   * - ``tb/top/run_cases.py``
+     - case runner, line coverage summary
+
+The testbench keeps a machine crossing count that advances every 25 ns even while the bunch
+clock pin is stopped, as the nodes do. Crossing ``c`` has BCN ``(c - c_BCR) mod 3564``, where
+``c_BCR`` is a fixed crossing of the run. A case can move the machine orbit, and from then on the
+BCN counts from a new ``c_BCR``. BCR and accept change on the falling edge of the bunch clock, so
+the board samples them half a period later. The BCR is sampled in the crossing before the one
+with BCN 0, because the board loads the offset into the crossing after the one in which it
+samples the BCR.
+
+The testbench instantiates ``merger_top`` with ``WINDOW_CYCLES`` = 2500, so the clock
+qualification window is 20 us in place of 1 ms. A board reset then takes about 64 us of simulated
+time. A node whose clock returns is held in reset for up to three windows (2400 crossings).
+
+The Ethernet start-up hold is shortened in the same way, from 10 ms to 20 us. The top level has
+no parameter for it, so 20 us after every release of ``rst_eth`` the testbench forces the hold
+counter of ``eth_port`` to two cycles before its end and releases it again.
+
+The simulation is built with ``SIMULATION`` defined, which turns on the collision model of
+``ram_sdp``. A read within 1.5 ns of a write to the same address on the other clock returns a
+random mix of old and new bits, and the memory counts such reads (``collisions``) for the
+testbench.
+
+Node model
+----------
+
+Each node sends the frame of every crossing whose count modulo 8 equals its phase. Node
+positions are permuted against phases (positions 0 to 7 carry phases 3, 6, 0, 5, 1, 7, 2, 4).
+The frame of crossing ``c`` starts at the time of crossing ``c`` plus a common node latency,
+the node's own offset and its wander. Frames follow each other without a gap.
+
+The cases without a host keep ``READ_DELAY`` at its default of 20 and move the nodes instead,
+which has the same effect on the phase margin and on the latency. With the default read delay
+of 20, the latest node reads a phase margin of 2 at a node latency of 234.125 ns, 1 from
+234.5 ns to at least 245.5 ns, and 0 at 248.5 ns. Every case except ``latency`` uses 240 ns,
+inside that range. You can override it with ``+node_latency_ns=``.
+
+A frame is packed by the model (``model_frame_pack``) from jets, tower sums and a BCN. The
+jet energies are a hash of the crossing count and the seed, so a run repeats exactly. The
+lines carry word bit ``l`` in the first half of each node clock cycle and bit ``16+l`` in the
+second. The forwarded clock rises in the middle of the first half and falls in the middle of
+the second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Effect
+   * - ``offset_ns``
+     - static skew and node clock phase, up to 37.5 ns between nodes
+   * - ``wander_ns``, ``wander_ppm``
+     - slow triangular phase wander of the given amplitude, with a slope of the given
+       number of ppm
+   * - ``error_per_mille``
+     - random frames with a wrong CRC, a wrong BCN (CRC recomputed) or all zeros
+   * - ``frames_stopped``
+     - all-zero lines while the clock runs
+   * - ``clock_stopped``
+     - lines and clock held low
+   * - ``force_kind``, ``forced_kind``
+     - every frame of the given kind, for example CRC failures only
+   * - ``boundary_shift_ns``
+     - frame start moved by whole words, with zero words sent in the gap so the clock keeps
+       running
+   * - ``orbit_coded``
+     - the orbit number (modulo 64) is coded into the Et2 of every jet
+   * - ``early_lines``, ``early_ns``
+     - the lines of the mask change the given time before the other lines and the clock, so
+       the node is received correctly only with matching line delays
+
+Link receiver model
+-------------------
+
+The receiver takes every rising edge of the clock lane as the start of a record. It measures
+the bit time from consecutive record starts and samples all 17 lanes in the middle of each of
+the 12 bit times. Lane ``k`` bit ``t`` is record bit ``12k+t``. The clock lane must read six
+ones followed by six zeros, or the record counts as a clock-lane error.
+
+Scoreboard
+----------
+
+Every record must carry a valid CRC-8. The first good record fixes the record latency in
+crossings, which is the one latency for which the record equals the model's record of a sent
+frame. From then on the record of crossing ``c`` is compared bit for bit with:
+
+* the model's record of the frame sent for ``c`` when that frame was good,
+* the flagged empty record of ``c`` when the frame was dropped, silent, or had a wrong CRC or
+  BCN.
+
+The busy bit is taken from the received record, because the testbench does not model the
+derandomizer fill. Accepts are held while the last record reports busy. A good frame may also
+give the flagged empty record while its crossing lies in a grace window. A grace window opens
+when the board leaves reset (it lasts to the next BCR plus 600 crossings) and for 40 frames of
+a node after that node sends a bad frame, stops or moves its frame boundary. A node whose clock
+stops also gets the three qualification windows. A record that matches neither is wrong, so a
+stale frame or wrong jets with good status always fail the case.
+
+Three kinds of record are accepted only around a reset:
+
+* the link's filler record (BCN 0, status[0] and status[2] set) inside the global grace window,
+* a flagged empty record with any BCN for a crossing before the first BCR after the reset,
+  because the board's BCN is not valid until then,
+* one record per board reset or bunch clock stop whose clock-lane pattern is cut, if it starts
+  within 100 ns of the disturbance. It is counted as cut, not as a clock-lane error.
+
+Host model
+----------
+
+The host stands in for the PHY and the host computer. It drives RXC at 125 MHz plus 100 ppm,
+with the data centred between the edges as a PHY with its receive delay on gives it, and it
+captures TXD and TX_CTL on both edges of TXC. Every frame of the board is taken apart at once:
+
+* a register reply must carry exactly the Ethernet, IPv4 and UDP headers that the board sends
+  to the host, and goes to the waiting request,
+* an ARP reply is counted,
+* a readout datagram goes to the readout checker,
+* anything else, or a frame with a wrong preamble, is an error.
+
+The host follows the host rules of the register protocol. It takes the sequence of each OPEN
+from a free-running counter of microseconds (a run lasts less than a few milliseconds, so a
+millisecond counter would not move), accepts only the OPEN reply that echoes it, waits 5 us and
+opens again on REJECT restarting, resends after 100 us without a reply, and opens a new session
+on REJECT stale session. A REJECT old sequence for its own request is an error. All exchanges
+run in one process of the testbench, and the cases hand their requests to it.
+
+The readout checker requires that the event counter runs on by one within a restart count and
+that a new restart count is larger than the last. Each datagram must name the crossing of the
+oldest accept not yet shipped (the accepted crossing is the crossing of the sampling edge less
+``ACCEPT_LATENCY``), and its orbit must stay at a fixed offset from the machine orbit within a
+restart count. The whole frame is then compared byte for byte with a frame built from the
+model's datagram (``model_readout_datagram``). Its frame is the frame as sent for that crossing
+and its record is the link record received for that crossing, which the scoreboard has already
+compared with the model. A flagged record may come with its frame or with zeros. A datagram with
+the no-data flag must carry zeros and is accepted only for a crossing inside the grace window
+of a reset. Accepts that never get a datagram are counted.
+
+Calibration changes
+~~~~~~~~~~~~~~~~~~~
+
+The testbench keeps every table that the host has made active as a version, with the
+crossings between which it may have taken effect. Before it sends the write to ``CAL_HALF``,
+it opens a window from 24 crossings before the request (the jets of a crossing reach the core
+about 17 crossings after it) to the crossing in which the answer arrives. A record in that
+window must match the model with either the old or the new table. Once a record has used the
+new table, no later crossing may use the old one, so every switch must fall on one event
+boundary and all twelve lookups of an event come from one half.
+
+Latency
+-------
+
+Latency is measured from pin to pin for every good record. It starts when the last bit of the
+frame appears on the node lines (the start of the last half-word) and ends when the first
+bit of the record appears on the link pins (the rising edge of the clock lane). The figures
+are reported per node in picoseconds and in core cycles of 12.5 ns. The limit for every node,
+the earliest frame included, is 19 core cycles (237.5 ns), which leaves the spare cycle of the
+latency budget.
+
+The ``latency`` case sets the node latency to 234.5 ns, the earliest phase at which the latest
+node still reads a margin of 1, and so the phase with the longest latency. Steps 1 to 7 move the
+latest node later by 1.5625 ns each, across the rest of the margin. The case fails if the latest
+node does not read a margin of exactly 1, as the read-delay procedure of the input part requires.
+At the end of every case the smallest phase margin of each receiver is printed from the aligner's
+monitor.
+
+Cases
+-----
+
+You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the plusargs of each
+run. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
+coverage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``smoke``
+     - node skew of 25 ns, wander of 0.3 ns at 20 ppm, bunch clock 15 ppm fast, 0.5 % bad frames,
+       random accepts, one node clock stopped for 1.5 us, a board reset in mid-traffic and
+       recovery after it
+   * - ``latency``
+     - latest node at one of eight phase steps of 1.5625 ns, the others spread up to 37.5 ns
+       earlier, latency of every node at most 237.5 ns
+   * - ``relock``
+     - bunch clock outages of 1 to 2 us at random times, so the system PLL relocks and the
+       link divider restarts in a random phase, with latency identical to the picosecond. The
+       case counts the ALIGNWD pulses and fails if the divider never started in the wrong
+       phase. The list sets ``+clkdivf_seed=12345``, because the first five draws from seed 1
+       all give the same phase.
+   * - ``orbit``
+     - orbit-coded energies across more than three orbit wraps, one node stopped for 10 us that
+       then sends CRC failures for three orbits (only flagged records for its crossings), and in
+       variant 2 relocks afterwards
+   * - ``bunch_stop``
+     - bunch clock stopped for 20 us in mid-run with accepts continuing, no stale record after
+       the restart and good records again without host action. In variant 2 the machine orbit
+       moves by 3 crossings during the stop. In variant 3 it moves with the bunch clock running,
+       so the first BCR corrects a valid BCN by 3 crossings and the aligner must relearn.
+   * - ``boundary``
+     - node 0 restarts its frames one word later (``+shift_ns=``, 12.5 by default) with its
+       clock running. It must lose its frame boundary and relock without host action.
+   * - ``late_frame``
+     - node 7 is moved 20 ns later than its margin allows and swept by ±6 ns at 100 ppm, so its
+       word and tag reads meet its writes in the collision model. At least one read must meet a
+       write and at least one of its records must be flagged. Its records may be flagged but
+       never wrong.
+   * - ``registers``
+     - reads and writes of every unit with their exact answers, refusals (read-only, unused
+       offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
+       protocol cases 7 to 11, and two host restarts whose first writes use the old session's
+       last sequence number and a lower one (design review R7)
+   * - ``calibration``
+     - twelve different eta values in every frame, every crossing a good frame, the inactive
+       half written with random factors (with 511 and 0 among them) and read back, and the halves
+       switched every 100 to 300 crossings after that (R1)
+   * - ``settings``
+     - line delays of node 3 (its lines 0 to 7 change 3.5 ns early), ``READ_DELAY`` 21,
+       ``BCN_OFFSET`` 17 and calibration half 1 with random factors, then a bunch clock stop of
+       20 us and a node 3 clock stop of 2 us. Without host action the records must be bit-exact
+       with the same record latency and the same pin-to-pin latency of every node to the
+       picosecond, and the settings must read back at the end.
+   * - ``readout``
+     - random accepts at 200 kHz, every readout datagram checked, and a bunch clock stop just
+       after an accepted crossing has reached the readout, so that the core resets in
+       mid-readout. The counters ``COUNT_READOUT_SENT``, ``RESTART_COUNT`` and ``EVENT_COUNT``
+       must agree with the datagrams (R5, R6).
+   * - ``reset_access``
+     - a node clock stop, a bunch clock stop, an Ethernet oscillator stop and a board reset in
+       mid-traffic. Registers behind the reset are polled in requests of 24 reads through the
+       reset and its release. A node clock stop right after an answered spy arm command and
+       another while the command is in flight must leave the spy idle afterwards (R5).
+
+In ``settings`` the scoreboard counts the records that arrive while the settings are written
+without checking them, and it learns the record latency again afterwards. Node 3 is allowed
+two more windows than the other nodes after its clock stop, and 2 crossings per delay tap for
+its lines to be stepped to their settings.
+
+In ``reset_access`` a refused read must have status 1 and zero data, and a register must be
+refused over one stretch only. The case prints how long after the release of each reset the
+first register strobe reached the unit. The bunch, core and link domains reset together,
+because the bunch clock pin is the only way to reset them from the pins, and the Ethernet
+reset is made by stopping the 25 MHz oscillator. After an Ethernet reset the clock monitors
+keep their flags for two windows, so the case waits three windows before it stops a node
+clock again.
+
+Testbench self-test
+-------------------
+
+``make tb-selftest`` runs the node models, the link receiver and the scoreboard against an
+ideal board that sends the model's record of each crossing 12 crossings later. It also checks
+every frame as captured from the lines on both clock edges. ``make tb-selftest-faults`` plants
+four faults (a flipped lane bit, a wrong clock-lane bit, a stale record with a valid CRC and a
+flipped node line). Each must make the self-test fail.
+
+Cell models
+-----------
+
+Yosys provides only black boxes for several ECP5 cells, so behavioural models are kept in
+``sim/ecp5/``, one module per file under the cell's own name. You add them to a simulation
+with ``-y sim/ecp5``. They work under Verilator with ``--timing`` and under Icarus, and pass
+``verilator --lint-only -Wall`` with the waivers in ``sim/ecp5/lint.vlt``. ``make prims-test``
+runs every cell test on both simulators and lints the models. ``make prims-mutants`` plants
+one fault per row of ``tb/ecp5/mutants.txt`` and requires the cell's test to fail.
+
+Note that the DP16KD in the installed Yosys cell library is a black box too, so a netlist
+simulation needs a model for it that is not yet in ``sim/ecp5/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Documented behaviour checked by its test
+     - Source
+   * - IDDRX1F
+     - Q0 is the sample at the rising edge, Q1 the sample at the following falling edge, both
+       presented at the next rising edge. RST clears both.
+     - ECP5 and ECP5-5G High-Speed I/O Interface, IDDRX1F primitive
+   * - ODDRX1F
+     - D0 is driven while SCLK is high and D1 while it is low. RST clears the output.
+     - same guide, ODDRX1F primitive
+   * - ODDRX2F
+     - D0, D1, D2 and D3 leave in that order on ECLK edges, starting one ECLK cycle after the
+       rising SCLK edge that captured them. RST clears the output.
+     - same guide, ODDRX2F primitive
+   * - DELAYF
+     - USER_DEFINED mode starts at DEL_VALUE taps, LOADN low reloads it, each MOVE pulse steps
+       one tap (DIRECTION 0 adds delay, 1 removes it), the count stops at 0 and 127, CFLAG marks
+       the end in the current direction. The model uses 25 ps per tap (parameter ``TAP_PS``)
+       and passes pulses shorter than the delay.
+     - same guide, DELAYF primitive
+   * - EHXPLLL
+     - outputs at VCO / DIV with the VCO at input / CLKI_DIV x CLKFB_DIV x feedback DIV,
+       phase in VCO cycles of CPHASE - (DIV - 1) plus FPHASE eighths, coincident edges on
+       every reference edge, LOCK after the lock time, tracking of a 300 ppm change, outputs
+       and LOCK dropped when the input stops or RST is asserted
+     - ECP5 and ECP5-5G sysCLOCK PLL/DCS/DCC Design and Usage Guide, EHXPLLL primitive
+   * - ECLKSYNCB
+     - STOP gates the edge clock low, changing only while the clock is low, without a runt
+       pulse
+     - ECP5 and ECP5-5G High-Speed I/O Interface, ECLKSYNCB primitive
+   * - ECLKBRIDGECS
+     - SEL 0 passes CLK0 and SEL 1 passes CLK1
+     - same guide, ECLKBRIDGECS primitive
+   * - CLKDIVF
+     - DIV 2.0 halves the clock, the divider leaves RST in either phase, and one ALIGNWD pulse
+       slips the output by one input cycle
+     - same guide, CLKDIVF primitive
+   * - MULT18X18D
+     - 36-bit product with SIGNEDA and SIGNEDB setting the sign of each operand, SIGNEDP set
+       when either is signed (combinational mode only)
+     - ECP5 and ECP5-5G sysDSP Usage Guide, MULT18X18D primitive
+   * - DCCA
+     - CE low holds the clock output low with whole pulses only
+     - ECP5 and ECP5-5G sysCLOCK PLL/DCS/DCC Design and Usage Guide, DCCA primitive
+
+The models differ from the silicon in these points:
+
+* The PLL lock time is 100 reference cycles by default (parameter ``LOCK_CYCLES``), far shorter
+  than the data sheet's figure. Recovery times measured in simulation must add the difference.
+* Dynamic phase steps, standby and the trim delays of the PLL are not modelled.
+* CLKDIVF draws its start phase from an xorshift generator seeded by ``+clkdivf_seed=N``
+  (default 1), or by the ``SEED`` parameter, so a run repeats for a given seed.
+* MULT18X18D refuses registered and bypass modes at start-up instead of simulating them.
+* DELAYF models only the USER_DEFINED mode and has no insertion delay at tap 0.
+
+Core testbenches
+----------------
+
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (|M| = 2048 + 4096k). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
+
+``make core-test`` runs the directed unit testbench (Icarus). It checks nine records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset and after an Ethernet reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset, and a read in the first Ethernet cycle after an Ethernet reset.
+
+Timing, link and readout testbenches
+------------------------------------
+
+``make link-tb`` runs two unit testbenches under Verilator with the ODDRX2F cell model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Checks
+   * - ``link_readout_tb``
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone, entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+   * - ``timing_control_tb``
+     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied.
+
+Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
+
+``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
+
+``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records.
+
+Reset tests
+-----------
+
+Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this so far.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Alone, in mid-traffic
+     - Access in the first cycle after the reset
+   * - node
+     - top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped)
+     - not run
+   * - bunch and core
+     - ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``
+     - not run
+   * - link
+     - ``link_readout_tb`` (link reset alone)
+     - not run
+   * - Ethernet
+     - ``make eth-tb`` (reset during a request), ``make link-tb`` and ``make core-test``
+     - ``make link-tb`` (both testbenches) and ``make core-test``, each with a register access in the first Ethernet cycle, and ``make eth-tb`` with an ARP frame that starts as the reset ends
+
+The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. No run of it is recorded yet.
+
+Reference model
+---------------
+
+The model is a C++17 library (``build/model/libmerger_model.a``, header
+``model/merger_model.h``). The C++ API works on ``std::array`` words. A flat
+``extern "C"`` layer with the ``model_`` prefix takes ``uint32_t`` arrays in the
+``svBitVecVal`` layout, so you can import it by DPI-C. That layer keeps one
+calibration table of its own, which the testbench must write and switch in step with
+the host writes it sends to the board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make model-lib``
+     - the library
+   * - ``make model-test``
+     - the unit tests, ending with a pass and fail count
+   * - ``make model-accuracy``
+     - the accuracy report
+   * - ``make model-dpi``
+     - a Verilator smoke test that calls the C layer by DPI-C
+   * - ``make model-tool``
+     - ``build/model/merger_tool``, which decodes frames, runs events and prints lanes
+
+Implementation flow
+-------------------
+
+The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inputs or its command changes, because ``scripts/run_stage.sh`` keeps a hash of both beside the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``pins``
+     - ``pin_plan.py --check``, ``check_pins.py`` and ``test_pins.sh``
+   * - ``synth``
+     - yosys ``read_slang`` of ``rtl/files.f`` and ``synth_ecp5 -nowidelut``
+   * - ``pack-check``
+     - ``nextpnr-ecp5 --pack-only`` with the LPF, for CI
+   * - ``pnr``
+     - ``nextpnr-ecp5 --placer static`` on ``SEED`` (1 by default) and ``timing_report.py``
+   * - ``bitstream``
+     - ``ecppack``, ``ecpunpack`` and ``check_vref.py``
+   * - ``pnr-seeds``
+     - seeds 1 to 4 side by side, one core each, and a summary
+
+``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock. Outputs go to ``build/top``.
