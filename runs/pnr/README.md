@@ -1,0 +1,66 @@
+# Full-device place and route
+
+Each run places and routes the whole design with `make pnr-seeds` (yosys `synth_ecp5 -nowidelut`,
+then nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 7 --placer static`, four seeds side by
+side, one core each). No allow-fail or allow-unconstrained option is used.
+
+## Run 1, commit 22f712a
+
+The first complete design, with the RTL file list regenerated as committed next in f2ffdf7. Seeds
+2, 3 and 4 met every clock but the Ethernet clock, hold included. Seed 1's router was still
+converging when the other three finished, and its figures are added below when it ends.
+
+| Clock | Target MHz | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| clk_core | 80 | 95.49 | 103.18 | 97.19 |
+| clk_bunch | 40 | 144.34 | 142.25 | 146.35 |
+| clk_link | 120 | 170.24 | 178.06 | 155.96 |
+| clk_node[0..7], worst | 80 | 113.24 | 108.12 | 108.13 |
+| clk_eth_rx | 125 | 171.09 | 173.85 | 158.81 |
+| clk_eth | 125 | **107.83** | **109.84** | **108.15** |
+| clk_eth_tx90 | 125 | no interior paths | | |
+| hold violations | 0 | 0 | 0 | 0 |
+| placement / routing time | | 304 s / 1214 s | 198 s / 979 s | 204 s / 1322 s |
+
+All three seeds fail on the same path, the read multiplexer of a node unit's registers in the
+Ethernet clock (seed 3 shown, 9.10 ns, 2.12 ns logic and 6.98 ns routing over eight LUT levels):
+
+```
+clk-to-q  0.46  0.46 Source inputs.g_node[7].u_node.request_offset_TRELLIS_FF_Q_6.Q
+routing   0.83  1.29 Net inputs.g_node[7].u_node.request_offset[6] (83,23) -> (83,23)
+...
+routing   1.07  8.77 Net ...spy_mode_LUT4_A_Z_LUT4_D_Z_LUT4_D_Z_LUT4_Z_1_D[3] (88,19) -> (88,23)
+setup     0.00  9.10 Source inputs.g_node[7].u_node.answer_data_TRELLIS_FF_Q_9.DI
+```
+
+The node units sit beside their banks on all four sides of the die, so this multiplexer spreads
+over several tiles. Out of context the input subsystem's Ethernet clock also fell short (110.6 MHz
+against 166.7 MHz, `runs/input/README.md`), on the register decode. The fix is a register stage
+in the node unit's read path, which the register bus allows because an access may take up to
+900 cycles.
+
+Every clock crossing in the routed reports is within its bound in `constraints/crossings.tsv`
+(`scripts/check_crossings.py`, 35 clock pairs on each of seeds 2, 3 and 4; on seed 3 the worst is 6.65 ns for clk_eth to clk_eth_rx
+against 8.0 ns). The bank VREF check on seed 3's configuration passes for banks 6 and 7 and fails
+for banks 2 and 3, which carry no referenced input.
+
+Utilization (seed 3) against the customer's unit estimates:
+
+| Resource | Used | Device | Estimate |
+|---|---|---|---|
+| TRELLIS_COMB (LUT4, carry and RAM halves) | 39,978 | 83,640 | 47,000 LUTs |
+| TRELLIS_FF | 35,404 | 83,640 | |
+| DP16KD | 87 | 208 | 129 |
+| MULT18X18D | 50 | 156 | 28 |
+| Global clocks (DCCA) | 14 | 16 | 14 |
+| I/O | 177 | 259 in the package | about 200 |
+
+Per unit, from the out-of-context runs: input subsystem 12,583 LUT4 and 1,225 CCU2C with 64 EBR
+(estimate 18,400 LUTs and 80 EBR, the alignment buffers went to distributed RAM), core 14,176 LUTs,
+0 EBR and 50 multipliers (15,200, 4 and 28; the table went to distributed RAM for timing and all
+24 calibration products are formed in one cycle), link and readout 2,955 LUTs and 21 EBR (4,500
+and 29), timing and control 2,388 LUTs and no EBR (4,100 and 4), Ethernet port 4,030 LUTs and 2 EBR
+(4,800 and 12).
+
+No placement picture was drawn for this run, because the flow did not yet write the routed
+netlist. `make pnr` now writes it and draws `placement.png`.
