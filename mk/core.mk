@@ -41,7 +41,7 @@ core-ooc: $(CORE_BUILD)/clocks.py
 	yosys -q -l $(CORE_BUILD)/synth.log -p "read_slang --top core $(CORE_RTL); synth_ecp5 -nowidelut -top core -json $(CORE_BUILD)/core.json"
 	rm -f $(CORE_BUILD)/pnr.log $(CORE_BUILD)/report.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(CORE_SEED) \
-	  --json $(CORE_BUILD)/core.json --pre-pack $(CORE_BUILD)/clocks.py \
+	  --json $(CORE_BUILD)/core.json --pre-pack $(CORE_BUILD)/clocks.py --pre-place constraints/core_dsp.py \
 	  --report $(CORE_BUILD)/report.json -l $(CORE_BUILD)/pnr.log > /dev/null 2>&1; \
 	status=$$?; \
 	for cell in TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D; do \

@@ -15,7 +15,7 @@ This departs from the plan, which placed the table in four DP16KD block RAMs wit
 The replicas keep the property that the plan's table was built for:
 
 * Every event gets its twelve lookups, in one cycle.
-* Host writes use the separate write port, so they never stall or delay an event. A forwarded word is written in the cycle it arrives, to all twelve replicas at once.
+* Host writes use the separate write port, so they never stall or delay an event. A forwarded word is written one cycle after it arrives, to all twelve replicas at once. The write is registered because its strobe reaches 240 RAM cells spread over the twelve DSP blocks, and the next item can only arrive after a round trip of both crossings.
 * A change of the active half is applied in the cycle it arrives and takes effect with the next cycle J. It can never split an event, because all lookups of an event are made in one cycle.
 * The master copy and the active half are held in the Ethernet domain and are reloaded into the core after every core reset.
 
@@ -24,7 +24,7 @@ You change factors by writing the inactive half and then switching halves. The r
 Calibration
 -----------
 
-Calibration follows the fixed arithmetic (round half up, saturate at 511 and 1023). Twenty-four multipliers form both products of all twelve jets in cycle J+1, and the rounding constant is added behind the multiplier in the same cycle. Saturation is applied at J+2 for the sort, HT and the record.
+Calibration follows the fixed arithmetic (round half up, saturate at 511 and 1023). Twenty-four multipliers form both products of all twelve jets in cycle J+1, and the unrounded products P1 = Et1 x factor1 and P2 = Et2 x factor2 are registered straight from the multipliers. The rounding constant and the saturation are applied at J+2 for the sort, HT and the record. The 24 saturation flags are combined at J+3, because they come from every DSP block.
 
 Sort
 ----
@@ -36,13 +36,18 @@ Sums
 
 HT is the sum of the twelve calibrated Et2 values and ET is ET_A + ET_B, each saturated at 4095.
 
-The jet vector is formed from the gain-scaled table CK and SK (15 fraction bits), so the CORDIC gain compensation is already in the sum. Twenty-four multipliers form ``Et2cal x CK[phi]`` and ``Et2cal x SK[phi]`` at J+2 directly from the rounded product. A saturated energy is not clamped in front of the multiplier, because the clamp LUT and its route to the DSP made the longest path of an earlier layout. Its product is replaced behind the multiplier by ``1023 x CK[phi]``, which is taken from a constant table into a register one cycle earlier.
+The jet vector is formed from the gain-scaled table CK and SK (15 fraction bits), so the CORDIC gain compensation is already in the sum. Twenty-four multipliers form the vector products at J+2 from the unrounded P2, with no adder in front of them. For a calibrated Et2 that is not saturated, P2 is below 131,008 and::
 
-The twelve products of each axis are summed over two cycles. At J+3 three carry-save trees reduce them to four terms each, one tree for S, one for S + 1024 and one for 1024 - S (the inverted products plus 1036). At J+4 each tree is finished with two more carry-save rows and one carry chain, and the sign of S selects the folded start value::
+    Et2cal = (P2 + 64) >> 7 = P2[16:7] + P2[6]
+    Et2cal x CK = P2[16:7] x CK + P2[6] x CK
 
-    X0 = S < 0 ? (1024 - S) >> 11 : (S + 1024) >> 11
+The multiplier takes P2[16:7], and the second product is a correction term, CK or zero, registered beside it. A saturated energy (P2 of 131,008 or more) is not clamped in front of the multiplier. Its product is replaced behind the multiplier by ``1023 x CK[phi]``, which is taken from a constant table into a register one cycle earlier, and its correction term is zero. The result is bit-exact with the fixed arithmetic.
 
-which equals ``(|S| + 1024) >> 11`` without an adder after the sum. The missing vector is (-S_x, -S_y), so its x component is negative when S_x is positive and not zero.
+The twelve products and twelve correction terms of each axis are summed over two cycles. At J+3 a carry-save tree of five rows reduces the 24 terms and a constant to four terms. Three constants are needed, 0 for S, 1024 for S + 1024 and -1025 for S - 1025. The constant enters the tree in its last rows, so the three trees share all but two rows. At J+4 each tree is finished with two more carry-save rows and one carry chain, and the sign of S selects the folded start value::
+
+    X0 = S < 0 ? ~(S - 1025) >> 11 : (S + 1024) >> 11
+
+which equals ``(|S| + 1024) >> 11`` without an adder after the sum, because ~(S - 1025) = 1024 - S. The missing vector is (-S_x, -S_y), so its x component is negative when S_x is positive and not zero.
 
 The tower vector is summed and folded as it arrives at J+2, multiplied by K = 39797 at J+3 and rounded at J+4, ``X0 = (|M| x 39797 + 2048) >> 12``.
 
@@ -70,15 +75,15 @@ Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folde
      - steps 4 and 5
      - J+8
    * - 4
-     - steps 6 and 7, magnitude rounding constant, angle
+     - step 6, both outcomes of step 7, magnitude rounding constant
      - J+9
    * - record
-     - saturation of the magnitude, CRC
+     - selection of step 7, saturation of the magnitude, angle, CRC
      - J+10
 
-Step 0 needs no decision, because a folded Y0 is never negative. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and |Y| below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and |Y| below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
 
-The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added to X in step 6, where X is not yet used by the Y step, so that step 7 delivers X + 8 directly. The record stage takes bits 15:4 of that sum and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the record cycle. The record stage takes bits 15:4 of the selected X and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
 Record
 ------
@@ -114,11 +119,11 @@ Pipeline
    * - J+1
      - table words of all twelve jets
    * - J+2
-     - rounded Et1 and Et2 products, cosine and sine factors and their products with 1023, towers from the aligner
+     - unrounded Et1 and Et2 products, cosine and sine factors and their products with 1023, towers from the aligner
    * - J+3
-     - calibrated jets, jet vector products, folded tower vector, ET
+     - calibrated jets, jet vector products and correction terms, folded tower vector, ET
    * - J+4
-     - carry-save sums of S, S + 1024 and 1024 - S, scaled tower vector, pair comparisons, HT of jets 0 to 5 and of jets 6 to 11
+     - carry-save sums of S, S + 1024 and S - 1025, scaled tower vector, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
    * - J+5
      - X0, Y0 and quadrant of both units, ranks, HT
    * - J+6
@@ -128,11 +133,18 @@ Pipeline
    * - J+8
      - CORDIC steps 4 and 5
    * - J+9
-     - CORDIC steps 6 and 7, record without the missing sums and its CRC
+     - CORDIC step 6 and both outcomes of step 7, record without the missing sums and its CRC
    * - J+10
      - ``rec_valid`` and the complete record
 
 Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
+
+Placement
+---------
+
+The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
+
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 and tower gain multipliers are kept in a region over the same rows and columns, and the tower path and both CORDIC units in a region 33 columns wide around the middle of the jets, between the two rows. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Register unit 2
 ---------------

@@ -26,6 +26,11 @@ module cordic (
   logic       step1_up_q;
 
   state_t stage_q [STAGES];
+  /* verilator lint_off UNUSEDSIGNAL */
+  state_t last_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [19:0] x_up_q, x_down_q;
+  logic [5:0]         angle_plus_q, angle_minus_q;
 
   function automatic logic [15:0] step_angle(input int i);
     case (i)
@@ -39,21 +44,34 @@ module cordic (
     endcase
   endfunction
 
-  function automatic state_t rotate(input state_t s, input int i);
+  function automatic state_t turn(input state_t s, input int i, input logic negative);
     state_t n;
     n = s;
-    if (!s.y[19]) begin
+    if (!negative) begin
       n.x = s.x + (s.y >>> i);
       n.y = s.y - (s.x >>> i);
     end else begin
       n.x = s.x - (s.y >>> i);
       n.y = s.y + (s.x >>> i);
     end
-    if (s.y[19] == s.mirror)
+    if (negative == s.mirror)
       n.w = s.w + step_angle(i);
     else
       n.w = s.w - step_angle(i);
     return n;
+  endfunction
+
+  function automatic state_t rotate(input state_t s, input int i);
+    return turn(s, i, s.y[19]);
+  endfunction
+
+  // Second step of a stage, both directions computed and selected after the carry chains,
+  // so that the sign of the first step's Y drives multiplexers rather than carry inputs
+  function automatic state_t rotate_late(input state_t s, input int i);
+    state_t up, down;
+    up = turn(s, i, 1'b0);
+    down = turn(s, i, 1'b1);
+    return s.y[19] ? down : up;
   endfunction
 
   // Steps 0 and 1, step 0 has no decision because the folded Y is never negative.
@@ -68,7 +86,7 @@ module cordic (
     s.zero   = x0 == '0 && y0 == '0;
     step1_up_q <= !s.y[19];
     quadrant_q <= {x_negative, y_negative};
-    stage_q[0] <= rotate(s, 1);
+    stage_q[0] <= rotate_late(s, 1);
   end
 
   // Phase after steps 0 and 1, then steps 2 and 3
@@ -84,24 +102,42 @@ module cordic (
       2'b11: s.w = 16'd33280 + phase;
       default: s.w = 16'd512 - phase;
     endcase
-    stage_q[1] <= rotate(rotate(s, 2), 3);
+    stage_q[1] <= rotate_late(rotate(s, 2), 3);
   end
 
   // Steps 4 and 5
   always_ff @(posedge clk)
-    stage_q[2] <= rotate(rotate(stage_q[1], 4), 5);
+    stage_q[2] <= rotate_late(rotate(stage_q[1], 4), 5);
 
-  // Steps 6 and 7 with the magnitude rounding constant carried along X, the last Y is not needed
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Sum of three terms as one carry-save row and one carry chain
+  function automatic logic signed [19:0] add3(input logic signed [19:0] a, input logic signed [19:0] b,
+                                              input logic signed [19:0] c);
+    return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+  endfunction
+
+  // Step 6, and both outcomes of step 7 with the magnitude rounding constant 8.
+  // The decision of step 7 only selects in the record cycle, so it never drives a carry chain.
   always_ff @(posedge clk) begin
-    state_t s, n;
-    s = stage_q[STAGES - 1];
-    n = rotate(s, 6);
-    n.x = s.y[19] ? s.x - (s.y >>> 6) + 20'sd8 : s.x + (s.y >>> 6) + 20'sd8;
-    n = rotate(n, 7);
-    magnitude <= 16'(n.x >>> 4);
-    angle   <= s.zero ? 6'd0 : n.w[15:10];
+    state_t n;
+    logic signed [19:0] shifted;
+    n = rotate(stage_q[STAGES - 1], 6);
+    shifted = n.y >>> 7;
+    last_q        <= n;
+    x_up_q        <= add3(n.x, shifted, 20'sd8);
+    x_down_q      <= add3(n.x, ~shifted, 20'sd9);
+    angle_plus_q  <= 6'((n.w + step_angle(7)) >> 10);
+    angle_minus_q <= 6'((n.w - step_angle(7)) >> 10);
   end
-  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Select step 7 in the record cycle
+  always_comb begin
+    logic signed [19:0] x;
+    x = last_q.y[19] ? x_down_q : x_up_q;
+    magnitude = 16'(x >>> 4);
+    if (last_q.zero)
+      angle = 6'd0;
+    else
+      angle = (last_q.y[19] == last_q.mirror) ? angle_plus_q : angle_minus_q;
+  end
 
 endmodule

@@ -44,6 +44,8 @@ module core
   logic         half;
   logic         item_pending;
   logic         table_write;
+  logic [5:0]   table_addr;
+  logic [17:0]  table_data;
 
   logic [8:0]   valid;
   logic [8:1]   test_q;
@@ -52,10 +54,10 @@ module core
   logic         good_q1, good_q2;
   logic [511:0] frame_q1, frame_q2;
 
-  logic [11:0][11:0]  et2_rounded;
+  logic [11:0][18:0]  et2_product;
   logic [11:0][28:0]  cal_jets;
   logic               cal_saturated;
-  logic [8:4]         cal_sat_q;
+  logic [8:5]         cal_sat_q;
   logic [3:0][28:0]   leading, leading_q1, leading_q2;
   logic [17:0]        jet_x0, jet_y0, tower_x0, tower_y0;
   logic               jet_x_negative, jet_y_negative, tower_x_negative, tower_y_negative;
@@ -124,9 +126,8 @@ module core
     .dst_clk(clk_eth), .dst_rst(rst_eth), .dst_data(status_eth), .dst_valid(status_valid)
   );
 
-  // Apply forwarded items at once, all twelve lookups of an event read the table in cycle J
+  // Apply forwarded items, all twelve lookups of an event read the table in cycle J
   assign item_pending = item_valid && (item[28:25] != applied_sequence);
-  assign table_write = item_pending && !item[24];
 
   always_ff @(posedge clk_core) begin
     if (rst_core || !item_valid) begin
@@ -141,6 +142,17 @@ module core
         cal_ready <= 1'b1;
       end
     end
+  end
+
+  // Write the table one cycle after the item is applied. The strobe reaches 240 RAM cells
+  // spread over the jets' DSP blocks, and the next item is at least a crossing round trip later.
+  always_ff @(posedge clk_core) begin
+    if (rst_core)
+      table_write <= 1'b0;
+    else
+      table_write <= item_pending && !item[24];
+    table_addr <= item[23:18];
+    table_data <= item[17:0];
   end
 
   // Event pipeline
@@ -164,13 +176,13 @@ module core
   core_calib u_calib (
     .clk(clk_core),
     .jets(ev_jets), .half(half),
-    .table_write(table_write), .table_addr(item[23:18]), .table_data(item[17:0]),
-    .et2_rounded(et2_rounded), .cal_jets(cal_jets), .cal_saturated(cal_saturated)
+    .table_write(table_write), .table_addr(table_addr), .table_data(table_data),
+    .et2_product(et2_product), .cal_jets(cal_jets), .cal_saturated(cal_saturated)
   );
 
   core_sums u_sums (
     .clk(clk_core),
-    .jets(ev_jets), .et2_rounded(et2_rounded), .towers(ev_towers), .cal_jets(cal_jets),
+    .jets(ev_jets), .et2_product(et2_product), .towers(ev_towers), .cal_jets(cal_jets),
     .jet_x0(jet_x0), .jet_y0(jet_y0), .jet_x_negative(jet_x_negative), .jet_y_negative(jet_y_negative),
     .tower_x0(tower_x0), .tower_y0(tower_y0),
     .tower_x_negative(tower_x_negative), .tower_y_negative(tower_y_negative),
@@ -195,7 +207,7 @@ module core
   always_ff @(posedge clk_core) begin
     leading_q1 <= leading;
     leading_q2 <= leading_q1;
-    cal_sat_q  <= {cal_sat_q[7:4], cal_saturated};
+    cal_sat_q  <= {cal_sat_q[7:5], cal_saturated};
     ht_q       <= {ht_q[7:6], ht};
     ht_sat_q   <= {ht_sat_q[7:6], ht_saturated};
     et_q       <= {et_q[7:4], et};

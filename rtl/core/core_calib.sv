@@ -7,7 +7,7 @@ module core_calib (
   input  logic               table_write,
   input  logic [5:0]         table_addr,
   input  logic [17:0]        table_data,
-  output logic [11:0][11:0]  et2_rounded,
+  output logic [11:0][18:0]  et2_product,
   output logic [11:0][28:0]  cal_jets,
   output logic               cal_saturated
 );
@@ -16,8 +16,9 @@ module core_calib (
   logic [11:0][17:0]  factors_q;
   logic [347:0]       jets_q1;
   logic [11:0][9:0]   position_q2;
-  logic [11:0][10:0]  et1_rounded;
+  logic [11:0][17:0]  et1_product;
   logic [11:0]        et2_saturated, et1_saturated;
+  logic [23:0]        saturated_q;
 
   // Look up every jet in its own replica
   for (genvar j = 0; j < 12; j++) begin : g_table
@@ -33,7 +34,7 @@ module core_calib (
     jets_q1   <= jets;
   end
 
-  // Multiply and round half up
+  // Multiply, with nothing behind the multiplier in the same cycle
   for (genvar j = 0; j < 12; j++) begin : g_multiply
     logic [9:0] et2;
     logic [8:0] et1;
@@ -42,18 +43,18 @@ module core_calib (
     assign et1 = jets_q1[29*j +: 9];
 
     always_ff @(posedge clk) begin
-      et2_rounded[j] <= 12'((19'(et2) * 19'(factors_q[j][17:9]) + 19'd64) >> 7);
-      et1_rounded[j] <= 11'((18'(et1) * 18'(factors_q[j][8:0]) + 18'd64) >> 7);
+      et2_product[j] <= 19'(et2) * 19'(factors_q[j][17:9]);
+      et1_product[j] <= 18'(et1) * 18'(factors_q[j][8:0]);
     end
   end
 
-  // Saturate and assemble the calibrated objects
+  // Round half up, saturate and assemble the calibrated objects
   for (genvar j = 0; j < 12; j++) begin : g_saturate
     logic [11:0] et2;
     logic [10:0] et1;
 
-    assign et2 = et2_rounded[j];
-    assign et1 = et1_rounded[j];
+    assign et2 = 12'((et2_product[j] + 19'd64) >> 7);
+    assign et1 = 11'((et1_product[j] + 18'd64) >> 7);
     assign et2_saturated[j] = |et2[11:10];
     assign et1_saturated[j] = |et1[10:9];
 
@@ -64,7 +65,10 @@ module core_calib (
     end
   end
 
-  always_ff @(posedge clk)
-    cal_saturated <= |{et2_saturated, et1_saturated};
+  // Combine the 24 flags one cycle later, because they come from every DSP block
+  always_ff @(posedge clk) begin
+    saturated_q   <= {et2_saturated, et1_saturated};
+    cal_saturated <= |saturated_q;
+  end
 
 endmodule

@@ -29,11 +29,13 @@ module core_regs (
   logic              in_flight;
   logic              loaded;
   logic [6:0]        reload_index;
+  logic              reload_end;
   logic              waiting;
   logic [9:0]        wait_cycles;
   logic [3:0]        next_sequence;
   logic              applied;
   logic              is_word, is_half, is_status;
+  logic              active_word;
   logic              request, write;
   logic [5:0]        offset;
   logic [17:0]       data;
@@ -55,9 +57,10 @@ module core_regs (
     write   <= reg_write;
     offset  <= reg_addr[5:0];
     data    <= reg_wdata[17:0];
-    is_word   <= reg_addr[11:0] < 12'h040;
-    is_half   <= reg_addr[11:0] == ADDR_HALF;
-    is_status <= reg_addr[11:0] == ADDR_STATUS;
+    is_word     <= reg_addr[11:0] < 12'h040;
+    is_half     <= reg_addr[11:0] == ADDR_HALF;
+    is_status   <= reg_addr[11:0] == ADDR_STATUS;
+    active_word <= reg_addr[11:0] < 12'h040 && reg_addr[5] == half;
   end
 
 
@@ -89,6 +92,7 @@ module core_regs (
       in_flight       <= 1'b0;
       loaded          <= 1'b0;
       reload_index    <= '0;
+      reload_end      <= 1'b0;
       reload_wait     <= '0;
       waiting         <= 1'b0;
       wait_cycles     <= '0;
@@ -117,18 +121,20 @@ module core_regs (
         in_flight    <= 1'b0;
         loaded       <= 1'b0;
         reload_index <= '0;
+        reload_end   <= 1'b0;
       end else if (applied) begin
         in_flight <= 1'b0;
         if (!loaded) begin
           reload_index <= reload_index + 7'd1;
+          reload_end   <= reload_index == 7'd63;
           reload_wait  <= 2'b11;
-          if (reload_index == 7'd64)
+          if (reload_end)
             loaded <= 1'b1;
         end
       end else if (!in_flight && !loaded && reload_wait == 2'b00) begin
         sequence_number <= next_sequence;
         in_flight       <= 1'b1;
-        if (reload_index == 7'd64)
+        if (reload_end)
           item <= {next_sequence, 1'b1, 6'd0, 17'd0, half};
         else
           item <= {next_sequence, 1'b0, reload_index[5:0], reload_word};
@@ -156,7 +162,7 @@ module core_regs (
             reg_rdata <= {29'd0, status_valid && status[4], in_flight, loaded};
           else if (!is_word)
             reg_error <= 1'b1;
-        end else if (!(is_word || is_half) || (is_word && offset[5] == half) || !loaded || !status_valid || in_flight) begin
+        end else if (!(is_word || is_half) || active_word || !loaded || !status_valid || in_flight) begin
           reg_ack   <= 1'b1;
           reg_error <= 1'b1;
         end else begin

@@ -3,7 +3,7 @@
 module core_sums (
   input  logic                     clk,
   input  logic [347:0]             jets,
-  input  logic [11:0][11:0]        et2_rounded,
+  input  logic [11:0][18:0]        et2_product,
   input  logic [81:0]              towers,
   input  logic [11:0][28:0]        cal_jets,
   output logic [17:0]              jet_x0,
@@ -26,6 +26,7 @@ module core_sums (
   logic [11:0][15:0]        cos_q, sin_q;
   logic [11:0][26:0]        full_x, full_y;
   logic [11:0][26:0]        product_x, product_y;
+  logic [11:0][15:0]        correction_x, correction_y;
   logic [2:0][3:0][28:0]    partial_x, partial_y;
   logic [28:0]              sum_x, sum_y;
   logic [14:0]              tower_abs_x, tower_abs_y;
@@ -76,19 +77,29 @@ module core_sums (
   localparam logic [32*27-1:0] COS_FULL = full_table(0);
   localparam logic [32*27-1:0] SIN_FULL = full_table(24);
 
-  // Reduce thirteen terms to four with three rows of carry-save adders
-  function automatic logic [3:0][28:0] compress(input logic [12:0][28:0] terms);
-    logic [8:0][28:0] level1;
-    logic [5:0][28:0] level2;
-    logic [3:0][28:0] level3;
-    for (int g = 0; g < 4; g++)
+  // Reduce twenty-five terms to four with five rows of carry-save adders
+  function automatic logic [3:0][28:0] compress(input logic [24:0][28:0] terms);
+    logic [16:0][28:0] level1;
+    logic [11:0][28:0] level2;
+    logic [7:0][28:0]  level3;
+    logic [5:0][28:0]  level4;
+    logic [3:0][28:0]  level5;
+    for (int g = 0; g < 8; g++)
       {level1[2*g + 1], level1[2*g]} = add3(terms[3*g], terms[3*g + 1], terms[3*g + 2]);
-    level1[8] = terms[12];
-    for (int g = 0; g < 3; g++)
+    level1[16] = terms[24];
+    for (int g = 0; g < 5; g++)
       {level2[2*g + 1], level2[2*g]} = add3(level1[3*g], level1[3*g + 1], level1[3*g + 2]);
-    for (int g = 0; g < 2; g++)
+    level2[10] = level1[15];
+    level2[11] = level1[16];
+    for (int g = 0; g < 4; g++)
       {level3[2*g + 1], level3[2*g]} = add3(level2[3*g], level2[3*g + 1], level2[3*g + 2]);
-    return level3;
+    for (int g = 0; g < 2; g++)
+      {level4[2*g + 1], level4[2*g]} = add3(level3[3*g], level3[3*g + 1], level3[3*g + 2]);
+    level4[4] = level3[6];
+    level4[5] = level3[7];
+    for (int g = 0; g < 2; g++)
+      {level5[2*g + 1], level5[2*g]} = add3(level4[3*g], level4[3*g + 1], level4[3*g + 2]);
+    return level5;
   endfunction
 
   function automatic logic [57:0] add3(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
@@ -98,7 +109,10 @@ module core_sums (
   endfunction
 
   function automatic logic [28:0] total(input logic [3:0][28:0] terms);
-    return terms[0] + terms[1] + terms[2] + terms[3];
+    logic [28:0] sum1, carry1, sum2, carry2;
+    {carry1, sum1} = add3(terms[0], terms[1], terms[2]);
+    {carry2, sum2} = add3(sum1, carry1, terms[3]);
+    return sum2 + carry2;
   endfunction
 
   // Look up the table one cycle ahead of the calibrated energies
@@ -112,45 +126,50 @@ module core_sums (
     end
   end
 
-  // Vector products, a saturated energy takes the product of 1023 from a register after the multiplier
+  // Vector products on the truncated product, its rounding bit added as a correction term.
+  // A saturated energy takes the product of 1023 from a register after the multiplier.
   for (genvar j = 0; j < 12; j++) begin : g_product
-    logic [11:0] rounded;
-    logic        saturated;
+    logic [18:0] raw;
+    logic        saturated, round_up;
 
-    assign rounded = et2_rounded[j];
-    assign saturated = |rounded[11:10];
+    assign raw = et2_product[j];
+    assign saturated = raw >= 19'd131008;
+    assign round_up = raw[6] && !saturated;
 
     always_ff @(posedge clk) begin
-      product_x[j] <= saturated ? full_x[j] : 27'($signed({1'b0, rounded[9:0]}) * $signed(cos_q[j]));
-      product_y[j] <= saturated ? full_y[j] : 27'($signed({1'b0, rounded[9:0]}) * $signed(sin_q[j]));
+      product_x[j]    <= saturated ? full_x[j] : 27'($signed({1'b0, raw[16:7]}) * $signed(cos_q[j]));
+      product_y[j]    <= saturated ? full_y[j] : 27'($signed({1'b0, raw[16:7]}) * $signed(sin_q[j]));
+      correction_x[j] <= round_up ? cos_q[j] : '0;
+      correction_y[j] <= round_up ? sin_q[j] : '0;
     end
   end
 
-  // Partial sums of S, S + 1024 and 1024 - S
-  // The inverted products sum to 12 less than the negated ones, which the constant 1036 makes up.
+  // Reduce S, S + 1024 and S - 1025 to four terms each. The constant enters the tree late,
+  // so the three trees share everything but two rows of carry-save adders.
   always_ff @(posedge clk) begin
-    logic [12:0][28:0] terms_x, terms_y, inverted_x, inverted_y;
+    logic [24:0][28:0] terms_x, terms_y;
     for (int j = 0; j < 12; j++) begin
-      terms_x[j]    = 29'($signed(product_x[j]));
-      terms_y[j]    = 29'($signed(product_y[j]));
-      inverted_x[j] = ~terms_x[j];
-      inverted_y[j] = ~terms_y[j];
+      terms_x[j]      = 29'($signed(product_x[j]));
+      terms_y[j]      = 29'($signed(product_y[j]));
+      terms_x[12 + j] = 29'($signed(correction_x[j]));
+      terms_y[12 + j] = 29'($signed(correction_y[j]));
     end
-    terms_x[12] = '0;
-    terms_y[12] = '0;
+    terms_x[24] = '0;
+    terms_y[24] = '0;
     partial_x[0] <= compress(terms_x);
     partial_y[0] <= compress(terms_y);
-    terms_x[12] = 29'd1024;
-    terms_y[12] = 29'd1024;
+    terms_x[24] = 29'd1024;
+    terms_y[24] = 29'd1024;
     partial_x[1] <= compress(terms_x);
     partial_y[1] <= compress(terms_y);
-    inverted_x[12] = 29'd1036;
-    inverted_y[12] = 29'd1036;
-    partial_x[2] <= compress(inverted_x);
-    partial_y[2] <= compress(inverted_y);
+    terms_x[24] = -29'sd1025;
+    terms_y[24] = -29'sd1025;
+    partial_x[2] <= compress(terms_x);
+    partial_y[2] <= compress(terms_y);
   end
 
-  // Missing jet vector is the negated sum, its magnitude rounded to four fraction bits
+  // Missing jet vector is the negated sum, its magnitude rounded to four fraction bits.
+  // 1024 - S is the inverse of S - 1025, so its upper bits are inverted in the select.
   /* verilator lint_off UNUSEDSIGNAL */
   always_ff @(posedge clk) begin
     logic [28:0] plain_x, up_x, down_x, plain_y, up_y, down_y;
@@ -162,8 +181,8 @@ module core_sums (
     down_y  = total(partial_y[2]);
     sum_x   <= plain_x;
     sum_y   <= plain_y;
-    jet_x0  <= plain_x[28] ? down_x[28:11] : up_x[28:11];
-    jet_y0  <= plain_y[28] ? down_y[28:11] : up_y[28:11];
+    jet_x0  <= plain_x[28] ? ~down_x[28:11] : up_x[28:11];
+    jet_y0  <= plain_y[28] ? ~down_y[28:11] : up_y[28:11];
   end
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -1,6 +1,6 @@
 # Core out-of-context timing
 
-The core is timed alone with `make core-ooc`: yosys `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`. The targets, set in `mk/core.mk`, are a third above the operating clocks, 120 MHz for `clk_core` and 166.7 MHz for `clk_eth`. The target fails when either clock misses its target. Runs 1 to 4 used the first CORDIC (twelve steps, gain applied to the magnitude) and the block RAM table, and runs 5 on use the eight-step CORDIC on gain-scaled inputs and the distributed table.
+The core is timed alone with `make core-ooc`: yosys `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`. The targets, set in `mk/core.mk`, are a third above the operating clocks, 120 MHz for `clk_core` and 166.7 MHz for `clk_eth`. The target fails when either clock misses its target. Runs 1 to 4 used the first CORDIC (twelve steps, gain applied to the magnitude) and the block RAM table, and runs 5 on use the eight-step CORDIC on gain-scaled inputs and the distributed table. From run 16 on, nextpnr loads `constraints/core_dsp.py` with `--pre-place`, and `make core-ooc` does the same.
 
 ## Runs
 
@@ -24,7 +24,21 @@ The core is timed alone with `make core-ooc`: yosys `synth_ecp5 -nowidelut`, the
 | 13, seed 2 | as run 13 | 118.41 MHz | 157.80 MHz | calibration multiplier into its rounding adder |
 | 13, seed 3 | as run 13 | 108.98 MHz | 173.49 MHz | calibration multiplier into its rounding adder |
 | 13, seed 4 | as run 13 | 108.54 MHz | 159.01 MHz | rounded product into the vector multiplier |
-| 14 | run 13 without the merged register copies, the delivered design | 108.38 MHz | 176.65 MHz | rounded product into the vector multiplier |
+| 14 | run 13 without the merged register copies | 108.38 MHz | 176.65 MHz | rounded product into the vector multiplier |
+| 15 | unrounded product registered at J+1, rounding bit as a correction term in the sum tree | 114.21 MHz | 162.07 MHz | unrounded product into the vector multiplier |
+| 16 | run 15 with each jet's three multipliers pinned to one DSP block, rows 34 and 58 | 107.70 MHz | 155.21 MHz | table write strobe into 240 RAM cells |
+| 16, row 34 only | as run 16 | 117.44 MHz | 166.31 MHz | sum tree at J+3 |
+| 17 | table write registered | 118.82 MHz | 170.39 MHz | tower gain product to its register, 64 columns |
+| 17, seed 2 | as run 17 | 120.60 MHz | 162.65 MHz | CORDIC stage 4, steps 6 and 7 |
+| 18 | flags combined at J+3, step 7 moved to the record cycle, one sum tree, other multipliers in a region | 120.57 MHz | 179.34 MHz | S + 1024 finished at J+4 |
+| 18, seeds 2 to 4 | as run 18 | 119.95 to 123.52 MHz | 167.67 to 185.84 MHz | tower gain product, S + 1024 |
+| 19 | constants back in the J+3 tree, tower path and CORDIC units in a region | 120.08 MHz | 178.95 MHz | step 7 into the record CRC |
+| 19, seeds 2 to 4 | as run 19 | 114.52 to 119.59 MHz | 152.16 to 168.98 MHz | step 7 into the record CRC |
+| 20 | both outcomes of step 7 formed in stage 4, reload end flag in the register unit | 122.91 MHz | 187.62 MHz | CORDIC stage of two steps |
+| 20, seeds 2 to 6 | as run 20 | 118.79 to 123.12 MHz | 165.62 to 183.79 MHz | vector product, register-unit decode |
+| 21 | second step of every CORDIC stage by carry select, active-half test decoded with the request | 121.30 MHz | 185.74 MHz | vector product, 17 rows from its registers |
+| 21, seeds 2 to 6 | as run 21 | 117.45 to 123.41 MHz | 172.24 to 186.22 MHz | phase load in stage 2, Et1 product |
+| 22 | Et1 multipliers pinned beside their jets, seeds 1 to 6 | | | placer did not finish |
 
 Run 1. The record CRC was written as the bit-serial loop of the package function. Synthesis kept it as a chain, from the verdict register through 27 LUTs to `early_crc_q` (27.32 ns, 21.03 ns of it routing). The CRC is now formed from a constant matrix, so each CRC bit is a balanced XOR tree, and the CRC is split into the part known at J+8 and the 37 bits that arrive at J+9.
 
@@ -101,24 +115,81 @@ run 13  clk-to-q 0.46  u_calib.factors_q_TRELLIS_FF_Q_96
         total    8.85  (4.99 logic, 3.85 routing)
 ```
 
-## Resources (run 14)
+Run 15 starts the third attempt on the two stages around the calibration multiplier. The rounding adder of J+1 was removed. The unrounded product P2 is registered straight from the multiplier, and the vector multipliers take P2[16:7] with P2[6] x CK added as a correction term in the J+3 tree, which then sums 25 terms in five carry-save rows. J+1 left the list of long paths, but without a placement constraint the route into the vector multiplier grew:
+
+```
+clk-to-q  0.46  u_calib.et2_product_TRELLIS_FF_Q_16
+routing   3.25  (45,35) -> (18,58)
+logic     3.50  u_sums.product_x..._MULT18X18D_P9
+routing   1.22
+logic     0.21  saturation multiplexer
+total     8.76  (4.16 logic, 4.59 routing)
+```
+
+Run 16 pins each jet's calibration multiplier and its two vector multipliers to one DSP block, with `constraints/core_dsp.py`. The script finds the jets by connectivity and stops nextpnr when it does not find twelve. The DSP paths became short, and the write strobe of the calibration table became the longest path (9.28 ns, five LUT levels from the item comparison into the write enables of 240 RAM cells that are now spread over twelve blocks). Run 17 registers the table write, which is harmless because the next item arrives a crossing round trip later.
+
+Runs 17 and 18 then showed three new limits, each fixed in the cause. The 24 saturation flags were ORed in the cycle that forms them, across every block, so they are now registered first and combined at J+3 (the record pipeline is one register shorter). The tower gain product was placed 64 columns from its register, so the Et1 and tower multipliers were kept in a region over the jets' blocks, and from run 19 the tower path and both CORDIC units are kept in a region 33 columns wide between the two rows. The CORDIC stage 4 (step 6, the sign of Y into the X adder of step 7, 8.62 ns) moved step 7 into the record cycle in run 18.
+
+Run 18 also reduced the sum to one tree at J+3 and added the constants 1024 and 1028 at J+4, which put three carry-save rows in front of the J+4 carry chain (8.10 to 8.34 ns). Run 19 moved the constants back into the J+3 tree, where they enter in the last rows, so the three trees share all but two rows. The third constant is -1025, because 1024 - S is the bit inverse of S - 1025 and the inversion costs nothing in the select. With step 7 in the record cycle, the step-7 carry chain then fed the record CRC trees:
+
+```
+clk-to-q  0.46  u_tower_cordic.last_q_TRELLIS_FF_Q_3
+routing   1.06
+logic     0.78  step 7 carry chain
+routing   1.30
+logic     1.05  five LUT levels of the record CRC
+total     8.33  (2.56 logic, 5.77 routing)
+```
+
+Run 20 forms both outcomes of step 7 in stage 4 and lets the registered sign of Y select them in the record cycle, so that the sign never drives a carry input. Run 21 does the same for the second step of every CORDIC stage, where the sign of Y after the first step used to drive the operand inversion of the second adder through a route of 1 to 1.3 ns. On the Ethernet side the register unit now keeps the end of the reload as a flag (run 20) and decodes the active-half test with the request (run 21), which removed the limits of seeds 3 and 4 (6.04 and 6.57 ns).
+
+Run 21 leaves three kinds of path between 8.1 and 8.5 ns. In the first, the factor register of a vector multiplier is placed 17 rows away from the pinned multiplier, towards the sum tree, and the product register as far back:
+
+```
+clk-to-q  0.46  u_sums.sin_q_TRELLIS_FF_Q_133
+routing   1.94  (33,51) -> (35,34)
+logic     3.50  u_sums.product_y..._MULT18X18D_P9
+routing   2.02  (35,34) -> (35,53)
+logic     0.21  saturation multiplexer
+total     8.24  (4.16 logic, 4.08 routing)
+```
+
+The second is a CORDIC stage of two steps (5.3 to 5.6 ns of routing, and in seed 2 the phase load of stage 2 from the quadrant register), and the third an Et1 multiplier that the region let the placer put 51 columns from its factor register (seed 3, 3.38 ns of routing).
+
+Run 22 pinned each Et1 multiplier to the fourth site of its jet's block, found from the table replica that it reads, and left only the two tower multipliers in the region. The static placer then stopped at `Strict legalising 2 cells...` on all six seeds and did not finish within six minutes, so the runs were stopped and the script went back to the region of run 21. Pinning the tower multipliers as well was not tried.
+
+## Resources (run 21)
 
 | Resource | Core | Estimate (calibration and sort, sums, two missing-sum units) |
 |---|---|---|
-| LUT4 (TRELLIS_COMB) | 14,176 | 15,200 |
+| LUT4 (TRELLIS_COMB) | 15,149 | 15,200 |
 | distributed RAM (TRELLIS_DPR16X4) | 240 | |
-| FF | 8,680 | |
+| FF | 9,070 | |
 | DP16KD | 0 | 4 |
 | MULT18X18D | 50 | 28 |
 
-The core figures include the register unit and its two crossings. The TRELLIS_COMB figure includes the LUTs used as distributed RAM. The multipliers are 24 for calibration (both energies of all twelve jets in cycle J+1, estimate 12), 24 for the jet vector (estimate 16) and 2 for the gain compensation of the tower vector, which the estimate does not list. The block RAMs of the estimate are not used, because the table is in distributed RAM.
+The core figures include the register unit and its two crossings. The TRELLIS_COMB figure includes the LUTs used as distributed RAM. Against run 14 the core has 973 more LUTs and 390 more FFs. They go to the correction terms, the duplicated rows of the sum trees and the carry-select steps of the CORDIC units, in shares that were not measured. The multipliers are 24 for calibration, 24 for the jet vector and 2 for the gain compensation of the tower vector.
 
-## Not met
+## Result
 
-The `clk_core` target of 120 MHz is not met. The delivered design gives 108.38 MHz with the committed seed 1 (run 14). The same netlist under other names and seeds gave 108.54 to 118.41 MHz (run 13), and run 12, one change earlier, reached 118.95 MHz. The latency of J+10 is kept in every run, and the test against the reference model passes on the delivered design.
+The out-of-context targets are met with the committed seed 1. `make core-ooc` gives 121.30 MHz for `clk_core` and 185.74 MHz for `clk_eth` (the design of run 21):
 
-Three kinds of stage remain between 8.4 and 9.3 ns, and the limiting path moves between them from seed to seed: the calibration multiplier into its rounding adder (J+1), the rounded product into the vector multipliers (J+2) and the CORDIC stages of two steps. The first two are set by the distance between the calibration DSP of a jet and its two vector DSPs, 2.4 to 3.9 ns of routing across the two cycles, which placement alone has not shortened. Every cycle up to J+10 is used, so a fix must shorten a stage rather than add one. Candidates not yet tried are a floorplan region that keeps the three DSPs of a jet together, and a vector product on the unrounded product with the rounding bit added as a correction term in the carry-save tree.
+```
+Info: Max frequency for clock  'clk_eth': 185.74 MHz (PASS at 166.72 MHz)
+Info: Max frequency for clock 'clk_core': 121.30 MHz (PASS at 120.00 MHz)
+```
 
-`clk_eth` meets 166.7 MHz with seed 1 (176.65 MHz in run 14) and seed 3, but not with seeds 2 and 4 (157.80 and 159.01 MHz), where the reload and item tracking logic of the register unit is the longest path (from `reload_index` and from the valid flag of the status crossing).
+| Seed | clk_core, run 14 | clk_core, run 21 | clk_eth, run 21 |
+|---|---|---|---|
+| 1 | 108.38 MHz | 121.30 MHz | 185.74 MHz |
+| 2 | 118.41 MHz (run 13) | 117.45 MHz | 178.48 MHz |
+| 3 | 108.98 MHz (run 13) | 120.54 MHz | 180.47 MHz |
+| 4 | 108.54 MHz (run 13) | 122.29 MHz | 178.83 MHz |
+| 5 | | 120.58 MHz | 186.22 MHz |
+| 6 | | 123.41 MHz | 172.24 MHz |
 
-Not checked here: paths that start at ports (the table lookups in cycle J and the tower fold in cycle J+2 start at the aligner's registers) are not timed out of context, hold time is not reported by these runs, and only the seeds listed above were run.
+The margin is small. Seed 2 misses `clk_core` by 2 %, and four of the five passing seeds are less than 2 % above the target. The limit is now routing inside the floorplan rather than logic depth: a vector multiplier whose factor and product registers the placer pulls towards the sum tree, the two-step CORDIC stages, and the Et1 multipliers, which the region does not keep beside their jets.
+
+The latency of J+10 is kept in every run, and `make core-test` (6808 passed, 0 failed) and `make core-model-test` (24673 passed, 0 failed) pass on the RTL of every run from 15 on. The placement script was run once on the netlist of run 14, where a carry chain sits between the calibration multiplier and its register, and it stopped nextpnr as intended (`expected 12 jets, found 0`). A copy of the core with the rounding bit taken from P2[5] fails `make core-model-test` (1585 failed), but a copy with the constant -1024 in place of -1025 passes it. That constant only matters when S is negative and exactly half way between two values of X0, which the random events reach too rarely to show in a record.
+
+Not checked here: paths that start at ports (the table lookups in cycle J and the tower fold in cycle J+2 start at the aligner's registers) are not timed out of context, hold time is not reported by these runs, and the placement constraint has not been tried in the full-device flow, which must add `--pre-place constraints/core_dsp.py` to its nextpnr command. In the full device the DSP rows 34 and 58 must stay free for the core, because the script fixes the core's multipliers there.
