@@ -38,9 +38,9 @@ pnr: pins synth
 # Timing, crossing bounds and the placement picture are reported even when nextpnr fails timing
 pnr-only:
 	status=0; \
-	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.config $(TOP_BUILD)/merger.json $(LPF) -- \
+	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.config $(TOP_BUILD)/merger.json $(LPF) constraints/core_dsp.py -- \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(TOP_BUILD)/merger.json \
-	    --placer static --seed $(SEED) --threads 1 \
+	    --placer static --seed $(SEED) --threads 1 --pre-place constraints/core_dsp.py \
 	    --report $(TOP_BUILD)/seed$(SEED)/report.json \
 	    --write $(TOP_BUILD)/seed$(SEED)/routed.json \
 	    --textcfg $(TOP_BUILD)/seed$(SEED)/merger.config \
