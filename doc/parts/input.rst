@@ -13,12 +13,12 @@ Capture
 
 Every line passes through a ``DELAYF`` into an ``IDDRX1F`` clocked by the node's own forwarded clock. Line ``l`` of node ``n`` is pad bit ``node_line[16n+l]``. The rising-edge sample is the first half-word and the falling-edge sample the second, so a word is ``{fall, rise}`` when the frame starts in the first half of a node cycle, and ``{rise, previous fall}`` when it starts in the second half.
 
-Each line has a 7-bit delay setting (0 to 127 taps). The receiver keeps its own tap count per line and moves the cell one tap at a time towards the setting, with ``DIRECTION`` set one cycle before ``MOVE`` rises. A step takes four node cycles. After a node reset the receiver pulls ``LOADN`` low to return every cell to tap 0, waits for the first complete copy of the settings and steps every line to its setting. The receiver starts framing only after all 16 lines have reached their settings. A delay written later is applied in the same way while the receiver runs, so you can scan a line without a reset.
+Each line has a 7-bit delay setting (0 to 127 taps). The receiver keeps its own tap count per line and moves the cell one tap at a time towards the setting, with ``DIRECTION`` set one cycle before ``MOVE`` rises. A step takes five node cycles. After a node reset the receiver pulls ``LOADN`` low to return every cell to tap 0, waits for the first complete copy of the settings and steps every line to its setting. The receiver starts framing only after all 16 lines have reached their settings. A delay written later is applied in the same way while the receiver runs, so you can scan a line without a reset.
 
 Hunting and lock
 ~~~~~~~~~~~~~~~~
 
-The receiver has the three states of the protocol (``HUNT``, ``CONFIRM``, ``LOCKED``). It checks one frame candidate every 16 node cycles. The CRC is accumulated a word at a time and compared in the cycle after word 15, and the BCN of word 0 is compared with the prediction.
+The receiver has the three states of the protocol (``HUNT``, ``CONFIRM``, ``LOCKED``). It checks one frame candidate every 16 node cycles. The CRC is accumulated a word at a time and checked as word 15 arrives, and the BCN of word 0 is compared with the prediction. The verdict acts in the cycle after word 15.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +111,7 @@ Let cycle ``I_b`` be the core cycle in which ``core_bcn = b`` and ``core_phase =
 
 An event starts every second cycle, and ``J`` falls in the phase given by ``D mod 2``. Each receiver is read by one reader, word by word, for 16 cycles per frame, so the reads of consecutive frames of one node follow each other without a gap. The read time depends only on ``D`` and the core timing, never on a node's arrival.
 
-The carrier of crossing ``b`` is the receiver whose entry is valid, whose lock flag is high and whose carried phase equals the phase of ``b``. Its slot is computed with its orbit count, the core orbit of ``b`` minus the offset.
+The carrier of crossing ``b`` is the receiver whose entry is valid, whose lock flag is high and whose carried phase equals the phase of ``b``. Its slot is computed with its orbit count, the core orbit of ``b`` minus the offset. A new entry or a change of the synchronized lock flag takes part in this choice one core cycle later, while a forget takes effect at once.
 
 Acceptance and core-side check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -151,7 +151,7 @@ The read must come at least one node period after the write (``m`` >= ``T``), an
 
 For the latest node this gives ``T`` <= ``m`` < 2 ``T``, so ``L`` lies between 4.5 ``T`` and 5.5 ``T`` (56 ns to 69 ns) for a frame starting in the first half of a node cycle and between 5 ``T`` and 6 ``T`` (62.5 ns to 75 ns) otherwise. The allocation for this path (pins to node word, buffer write, margin and read, transport) is 7 cycles (87.5 ns), so at least one cycle is left. An earlier node waits up to the alignment depth (3 cycles) longer. The time from the pins to the sampling edge is the input buffer and ``DELAYF`` delay of the data line (up to 127 taps) and is not part of ``L``. The phase of the node clocks to the core clock is fixed by the machine clock, so ``D`` and ``L`` are the same after every reset. Reads of the earliest node must also finish before its slot is rewritten 32 node cycles after the write, so every margin must stay below 30.
 
-A change of ``D`` takes effect at once. When it changes by an odd number, one event start is skipped so that events stay at least two cycles apart, and events whose reader is still busy are flagged.
+A change of ``D`` takes effect in the next core cycle. When it changes by an odd number, one event start is skipped so that events stay at least two cycles apart, and events whose reader is still busy are flagged.
 
 Spy and playback
 ----------------
@@ -175,7 +175,7 @@ Each receiver has a 2048-word spy memory that records the 32-bit words at the re
    * - 3
      - word 0 after the frame that set the lock
 
-You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets ``reg_error`` from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
+You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets status 2 from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
 
 Playback
 ~~~~~~~~
@@ -191,9 +191,9 @@ Resets
    * - Reset
      - Effect alone
    * - node ``n`` (``node_arst[n]``, asserted while its clock is absent and during qualification)
-     - Receiver ``n`` returns to ``HUNT`` with orbit count 0, its counters and spy state are cleared, its delays are reloaded and stepped again, and its lock flag drops, which clears its carrier entry. The buffer contents stay. Every access to unit ``8 + n`` gets ``reg_error`` until the receiver's status has crossed again after the release. The other nodes and the event stream continue, and the crossings of node ``n`` become flagged empty frames.
+     - Receiver ``n`` returns to ``HUNT`` with orbit count 0, its counters and spy state are cleared, its delays are reloaded and stepped again, and its lock flag drops, which clears its carrier entry. The buffer contents stay. Every access to unit ``8 + n`` gets status 1 until the receiver's status has crossed again after the release. The other nodes and the event stream continue, and the crossings of node ``n`` become flagged empty frames.
    * - core (``rst_core``)
-     - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get ``reg_error`` until the monitor has crossed again. The receivers continue.
+     - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get status 1 until the monitor has crossed again. The receivers continue.
    * - Ethernet (``rst_eth``)
      - The register copies return to their reset values. The receivers and the aligner keep running on the last settings they received, and take the reset values (delays 0, read delay 20, playback off) as soon as the crossings have restarted, so you must write the settings again after an Ethernet reset.
 
@@ -208,15 +208,15 @@ Where requests meet
    * - Requests
      - Outcome
    * - Host read of ``SPY_DATA`` while the spy writes
-     - refused with ``reg_error`` from arming to done, so the two never meet on one address
+     - refused with status 2 from arming to done, so the two never meet on one address
    * - Two receivers claim one crossing (equal learned phases)
      - the event is a flagged empty frame, the frame is zero, and the ``CONFLICT`` bits of both receivers are set until cleared
    * - A carrier's reader is still busy (after a change of ``D`` or of the playback mode)
      - the event is a flagged empty frame
    * - Register access to unit ``8 + n`` while node ``n`` is in reset, or a node reset during a command access
-     - ``reg_error``, and the command is not executed
+     - status 1, and the command is not executed
    * - Register access to unit 4 while the core is in reset
-     - ``reg_error``
+     - status 1
    * - Word read of a slot that is being written (late frame)
      - the recomputed CRC or BCN fails and the event is flagged
    * - Host playback write while the aligner reads the same word
@@ -225,7 +225,7 @@ Where requests meet
 Registers
 ---------
 
-Every register is 32 bits wide. A write to a read-only register, a read of a write-only register and an access to an unused offset get ``reg_error``, and units 5 to 7 answer every access with ``reg_error``.
+Every register is 32 bits wide. An error answer carries ``reg_error`` with the status in ``reg_rdata``. An access while the unit's clock domain is in reset gets status 1 (``reg_rdata`` = 1). A write to a read-only register, a read of a write-only register and an access to an unused offset get status 2, and units 5 to 7 answer every access with status 2.
 
 Unit 4, aligner
 ~~~~~~~~~~~~~~~
@@ -361,4 +361,4 @@ Units 8 to 15, node receivers 0 to 7
      - 0
      - bits 6:0 delay taps of line l (l = 0 to 15)
 
-The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. Node unit reads are answered 3 Ethernet cycles after the request, ``SPY_DATA`` after 5 and ``COMMAND`` writes after about 70. Aligner registers answer after 2 cycles.
+The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. Node unit reads are answered 7 Ethernet cycles after the request, ``SPY_DATA`` after 9 and ``COMMAND`` writes after about 70. Aligner registers answer after 6 cycles.

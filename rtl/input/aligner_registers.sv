@@ -39,6 +39,18 @@ module aligner_registers (
   logic        clear_busy;
   logic        clear_pending;
   logic [31:0] entries_word;
+  logic        request_valid;
+  logic        request_write;
+  logic [11:0] request_offset;
+  logic [8:0]  request_data;
+  logic        decode_valid;
+  logic        decode_write;
+  logic [8:0]  decode_data;
+  logic [6:0]  offset_select;
+  logic [31:0] read_value;
+
+  localparam logic [31:0] ANSWER_IN_RESET = 32'd1;
+  localparam logic [31:0] ANSWER_REFUSED  = 32'd2;
   logic        answer_due;
   logic        answer_error;
   logic [31:0] answer_data;
@@ -80,6 +92,18 @@ module aligner_registers (
 
   assign clear_request = clear_pending && status_valid && !clear_busy;
 
+  always_comb begin
+    read_value = '0;
+    if (offset_select[0]) read_value |= {23'd0, playback_master, delay_master};
+    if (offset_select[1]) read_value |= entries_word;
+    if (offset_select[2]) read_value |= {8'd0, status_eth[55:48], status_eth[47:32]};
+    if (offset_select[3]) read_value |= {24'd0, status_eth[63:56]};
+    if (offset_select[4]) read_value |= {3'd0, status_eth[83:79], 3'd0, status_eth[78:74],
+                                         3'd0, status_eth[73:69], 3'd0, status_eth[68:64]};
+    if (offset_select[5]) read_value |= {3'd0, status_eth[103:99], 3'd0, status_eth[98:94],
+                                         3'd0, status_eth[93:89], 3'd0, status_eth[88:84]};
+  end
+
   // Register access
   always_ff @(posedge clk_eth) begin
     reg_ack   <= 1'b0;
@@ -89,10 +113,29 @@ module aligner_registers (
       delay_master    <= 8'd20;
       playback_master <= 1'b0;
       clear_pending   <= 1'b0;
+      request_valid   <= 1'b0;
+      request_write   <= 1'b0;
+      request_offset  <= '0;
+      request_data    <= '0;
+      decode_valid    <= 1'b0;
+      decode_write    <= 1'b0;
+      decode_data     <= '0;
+      offset_select   <= '0;
       answer_due      <= 1'b0;
       answer_error    <= 1'b0;
       answer_data     <= '0;
     end else begin
+      // Decode the offset to one-hot
+      request_valid  <= reg_select;
+      request_write  <= reg_write;
+      request_offset <= reg_offset;
+      request_data   <= reg_wdata;
+      decode_valid   <= request_valid;
+      decode_write   <= request_write;
+      decode_data    <= request_data;
+      for (int k = 0; k < 7; k++)
+        offset_select[k] <= request_offset == 12'(k);
+
       if (answer_due && !clear_pending) begin
         answer_due <= 1'b0;
         reg_ack    <= 1'b1;
@@ -102,35 +145,32 @@ module aligner_registers (
       if (clear_pending && (clear_request || !status_valid)) begin
         clear_pending <= 1'b0;
         answer_error  <= !status_valid;
+        if (!status_valid)
+          answer_data <= ANSWER_IN_RESET;
       end
 
-      if (reg_select) begin
+      if (decode_valid) begin
         answer_due   <= 1'b1;
         answer_error <= 1'b0;
         answer_data  <= '0;
         if (!status_valid) begin
           answer_error <= 1'b1;
-        end else if (reg_write) begin
-          case (reg_offset)
-            12'h000: begin
-              delay_master    <= reg_wdata[7:0];
-              playback_master <= reg_wdata[8];
-            end
-            12'h006: clear_pending <= reg_wdata[0];
-            default: answer_error <= 1'b1;
-          endcase
+          answer_data  <= ANSWER_IN_RESET;
+        end else if (decode_write) begin
+          if (offset_select[0]) begin
+            delay_master    <= decode_data[7:0];
+            playback_master <= decode_data[8];
+          end else if (offset_select[6]) begin
+            clear_pending <= decode_data[0];
+          end else begin
+            answer_error <= 1'b1;
+            answer_data  <= ANSWER_REFUSED;
+          end
+        end else if (offset_select[5:0] == 6'd0) begin
+          answer_error <= 1'b1;
+          answer_data  <= ANSWER_REFUSED;
         end else begin
-          case (reg_offset)
-            12'h000: answer_data <= {23'd0, playback_master, delay_master};
-            12'h001: answer_data <= entries_word;
-            12'h002: answer_data <= {8'd0, status_eth[55:48], status_eth[47:32]};
-            12'h003: answer_data <= {24'd0, status_eth[63:56]};
-            12'h004: answer_data <= {3'd0, status_eth[83:79], 3'd0, status_eth[78:74],
-                                     3'd0, status_eth[73:69], 3'd0, status_eth[68:64]};
-            12'h005: answer_data <= {3'd0, status_eth[103:99], 3'd0, status_eth[98:94],
-                                     3'd0, status_eth[93:89], 3'd0, status_eth[88:84]};
-            default: answer_error <= 1'b1;
-          endcase
+          answer_data <= read_value;
         end
       end
     end

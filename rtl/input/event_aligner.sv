@@ -71,8 +71,11 @@ module event_aligner
 
   // Read schedule
   logic [7:0]  delay_used;
+  logic [6:0]  back_next;
   logic [6:0]  back;
+  logic [11:0] back_wrapped;
   logic        start_due;
+  logic [12:0] plan_difference;
   logic [1:0]  spacing;
   logic        plan_start;
   logic [11:0] plan_bcn;
@@ -80,7 +83,10 @@ module event_aligner
   logic        plan_bcn_valid;
   logic        plan_test;
   logic [2:0]  plan_phase;
+  logic [7:0]  carrier_ready;
   logic [7:0]  claims;
+  logic        claim_low;
+  logic        claim_high;
   logic        claim_single;
   logic        desc_start;
   logic [11:0] desc_bcn;
@@ -112,6 +118,9 @@ module event_aligner
   logic [11:0] carry_bcn [8];
   logic [31:0] carry_data [8];
   logic [15:0] crc [8];
+  logic [15:0] crc_data [8];
+  logic [15:0] crc_carry [8];
+  logic [15:0] crc_last [8];
   logic        bcn_ok [8];
   logic [15:0] crc_final [8];
   logic [15:0] crc_sent [8];
@@ -142,14 +151,35 @@ module event_aligner
     return 1'((bcn_low + {orbit_count[0], 3'b000} + {orbit_count, 2'b00}) >> 3);
   endfunction
 
+  // Find the data bits (31:0) and CRC bits (47:32) that feed one CRC bit
+  function automatic logic [47:0] crc_parity(input logic [3:0] bit_index, input int data_bits);
+    logic [47:0] value [16];
+    logic [47:0] feedback;
+    for (int j = 0; j < 16; j++)
+      value[j] = 48'(1) << (32 + j);
+    for (int i = 0; i < data_bits; i++) begin
+      feedback = value[15] ^ (48'(1) << i);
+      for (int j = 15; j > 0; j--)
+        value[j] = value[j-1] ^ (FRAME_CRC_POLY[j] ? feedback : 48'd0);
+      value[0] = FRAME_CRC_POLY[0] ? feedback : 48'd0;
+    end
+    return value[bit_index];
+  endfunction
+
   function automatic logic [4:0] from_gray(input logic [4:0] value);
     return {value[4], ^value[4:3], ^value[4:2], ^value[4:1], ^value[4:0]};
   endfunction
 
-  // Register the timing inputs
+  // Register the timing inputs and read offset
+  assign delay_used = !settings_valid ? 8'd4 : read_delay < 8'd4 ? 8'd4 : read_delay;
+  assign back_next  = 7'((delay_used - 8'd4 - {7'd0, core_phase}) >> 1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       phase_in     <= 1'b0;
+      back         <= '0;
+      back_wrapped <= 12'(ORBIT_LENGTH);
+      start_due    <= 1'b1;
       bcn_in       <= '0;
       orbit_in     <= '0;
       bcn_valid_in <= 1'b0;
@@ -160,6 +190,9 @@ module event_aligner
       forget_all   <= 1'b0;
     end else begin
       phase_in     <= core_phase;
+      back         <= back_next;
+      back_wrapped <= 12'(ORBIT_LENGTH) - {5'd0, back_next};
+      start_due    <= core_phase == delay_used[0];
       bcn_in       <= core_bcn;
       orbit_in     <= core_orbit;
       bcn_valid_in <= core_bcn_valid;
@@ -176,9 +209,7 @@ module event_aligner
   assign bcn_expected = phase_in ? bcn_last : bcn_next;
 
   // Pick the crossing whose word 0 is read four cycles from now
-  assign delay_used = !settings_valid ? 8'd4 : read_delay < 8'd4 ? 8'd4 : read_delay;
-  assign back       = 7'((delay_used - 8'd4 - {7'd0, phase_in}) >> 1);
-  assign start_due  = phase_in == delay_used[0];
+  assign plan_difference = {1'b0, bcn_in} - {6'd0, back};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -192,11 +223,11 @@ module event_aligner
       plan_start     <= start_due && spacing == 2'd0;
       plan_bcn_valid <= bcn_valid_in;
       plan_test      <= playback && settings_valid;
-      if (bcn_in >= 12'(back)) begin
-        plan_bcn   <= bcn_in - 12'(back);
+      if (!plan_difference[12]) begin
+        plan_bcn   <= plan_difference[11:0];
         plan_orbit <= orbit_in;
       end else begin
-        plan_bcn   <= bcn_in + 12'(ORBIT_LENGTH) - 12'(back);
+        plan_bcn   <= bcn_in + back_wrapped;
         plan_orbit <= orbit_in - 1'b1;
       end
 
@@ -211,12 +242,26 @@ module event_aligner
   // Find the carrier: the continuous crossing count modulo 8 selects it
   assign plan_phase = {plan_bcn[2] ^ plan_orbit[0], plan_bcn[1:0]};
 
-  for (genvar r = 0; r < 8; r++) begin : g_claim
-    assign claims[r] = plan_test ? plan_phase == 3'(r)
-                                 : entry_valid[r] && locked[r] && phase_of[r] == plan_phase;
+  // Hold the carrier flags close to the claim logic. A lock flag or a newly learned
+  // entry therefore takes effect one cycle later, while a forget clears at once.
+  always_ff @(posedge clk) begin
+    if (rst || forget_all)
+      carrier_ready <= '0;
+    else
+      carrier_ready <= entry_valid & locked;
   end
 
-  assign claim_single = claims != 8'd0 && (claims & (claims - 1'b1)) == 8'd0;
+  for (genvar r = 0; r < 8; r++) begin : g_claim
+    assign claims[r] = plan_test ? plan_phase == 3'(r)
+                                 : carrier_ready[r] && phase_of[r] == plan_phase;
+  end
+
+  // Check for a single claim
+  assign claim_low    = claims[3:0] == 4'b0001 || claims[3:0] == 4'b0010
+                        || claims[3:0] == 4'b0100 || claims[3:0] == 4'b1000;
+  assign claim_high   = claims[7:4] == 4'b0001 || claims[7:4] == 4'b0010
+                        || claims[7:4] == 4'b0100 || claims[7:4] == 4'b1000;
+  assign claim_single = (claim_low && claims[7:4] == 4'd0) || (claim_high && claims[3:0] == 4'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -270,7 +315,9 @@ module event_aligner
     logic [14:0] tag_word;
     logic [4:0]  margin_now;
     logic [4:0]  margin_seen;
+    logic [4:0]  margin_kept;
     logic        margin_due;
+    logic        margin_lower;
 
     assign buffer_word = word_rd_data[32*r +: 32];
     assign played_word = playback_rd_data[32*r +: 32];
@@ -337,12 +384,12 @@ module event_aligner
         final_due[r] <= 1'b0;
         if (carry_valid[r]) begin
           if (carry_word[r] == 4'd0) begin
-            crc[r]    <= frame_crc_word(FRAME_CRC_PRESET, carry_data[r], 32);
+            crc[r]    <= crc_data[r];
             bcn_ok[r] <= carry_data[r][11:0] == carry_bcn[r];
           end else if (carry_word[r] != 4'd15) begin
-            crc[r] <= frame_crc_word(crc[r], carry_data[r], 32);
+            crc[r] <= crc_carry[r] ^ crc_data[r];
           end else begin
-            crc_final[r]    <= frame_crc_word(crc[r], carry_data[r], 16);
+            crc_final[r]    <= crc_last[r];
             crc_sent[r]     <= carry_data[r][31:16];
             final_bcn_ok[r] <= bcn_ok[r];
             final_due[r]    <= 1'b1;
@@ -358,17 +405,36 @@ module event_aligner
       end
     end
 
+    // Expand the CRC into XOR trees
+    for (genvar k = 0; k < 16; k++) begin : g_crc
+      localparam logic [47:0] WORD_TERMS = crc_parity(k, 32);
+      localparam logic [47:0] HALF_TERMS = crc_parity(k, 16);
+      localparam logic        SEED = ^(FRAME_CRC_PRESET & WORD_TERMS[47:32]);
+
+      assign crc_data[r][k]  = ^(carry_data[r] & WORD_TERMS[31:0])
+                               ^ (carry_word[r] == 4'd0 ? SEED : 1'b0);
+      assign crc_carry[r][k] = ^(crc[r] & WORD_TERMS[47:32]);
+      assign crc_last[r][k]  = ^(crc[r] & HALF_TERMS[47:32]) ^ ^(carry_data[r][15:0] & HALF_TERMS[15:0]);
+    end
+
     // Phase margin: node cycles from the write of word 15 to its read. The written
     // address counts through both slots, so the figure is unique up to 31 cycles.
     assign margin_now = from_gray(written_gray[5*r +: 5]) - {carry_slot[r], 4'd15};
 
+    // Compare in one cycle and update in the next, which is safe because a reader sees
+    // word 15 at most once in 16 cycles
     always_ff @(posedge clk) begin
-      margin_seen <= margin_now;
-      margin_due  <= carry_valid[r] && carry_word[r] == 4'd15 && !carry_test[r];
+      margin_seen  <= margin_now;
+      margin_due   <= carry_valid[r] && carry_word[r] == 4'd15 && !carry_test[r];
+      margin_kept  <= margin_seen;
+      margin_lower <= margin_due && margin_seen < margin_of[r] && !clear_monitor;
       if (rst || clear_monitor)
         margin_of[r] <= 5'd31;
-      else if (margin_due && margin_seen < margin_of[r])
-        margin_of[r] <= margin_seen;
+      else if (margin_lower)
+        margin_of[r] <= margin_kept;
+
+      // Report a copy of the minimum
+      margin_min[5*r +: 5] <= margin_of[r];
     end
 
     // Learn the carried phase and orbit offset from two equal reads of a tag
@@ -398,7 +464,6 @@ module event_aligner
 
     assign entry_phase[3*r +: 3]  = phase_of[r];
     assign entry_offset[2*r +: 2] = offset_of[r];
-    assign margin_min[5*r +: 5]   = margin_of[r];
   end
 
   // Word crossbar, one per pipeline stage

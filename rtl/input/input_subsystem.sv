@@ -66,14 +66,39 @@ module input_subsystem (
   logic [8:0]   unit_error;
   logic [31:0]  unit_rdata [9];
   logic         stray_ack;
+  logic         request_valid;
+  logic         request_write;
+  logic [15:0]  request_addr;
+  logic [31:0]  request_wdata;
+  logic         answer_ack;
+  logic         answer_error;
+  logic [31:0]  answer_rdata;
+
+  // Register the bus at the boundary
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      request_valid <= 1'b0;
+      reg_ack       <= 1'b0;
+      reg_error     <= 1'b0;
+      reg_rdata     <= '0;
+    end else begin
+      request_valid <= reg_req;
+      reg_ack       <= answer_ack;
+      reg_error     <= answer_error;
+      reg_rdata     <= answer_rdata;
+    end
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
 
   // Node receivers, units 8 to 15
   for (genvar n = 0; n < 8; n++) begin : g_node
     node_unit u_node (
       .clk_node(node_clk[n]), .arst_node(node_arst[n]), .line(node_line[16*n +: 16]),
       .clk_core(clk_core), .clk_eth(clk_eth), .rst_eth(rst_eth),
-      .reg_select(reg_req && reg_addr[15:12] == 4'(8 + n)), .reg_write(reg_write),
-      .reg_offset(reg_addr[11:0]), .reg_wdata(reg_wdata),
+      .reg_select(request_valid && request_addr[15:12] == 4'(8 + n)), .reg_write(request_write),
+      .reg_offset(request_addr[11:0]), .reg_wdata(request_wdata),
       .reg_ack(unit_ack[n]), .reg_error(unit_error[n]), .reg_rdata(unit_rdata[n]),
       .word_rd_addr(word_rd_addr[5*n +: 5]), .word_rd_data(word_rd_data[32*n +: 32]),
       .tag_rd_addr(tag_rd_addr[n]), .tag_rd_data(tag_rd_data[15*n +: 15]),
@@ -86,8 +111,8 @@ module input_subsystem (
   // Aligner, unit 4
   aligner_registers u_aligner_registers (
     .clk_eth(clk_eth), .rst_eth(rst_eth), .clk_core(clk_core), .rst_core(rst_core),
-    .reg_select(reg_req && reg_addr[15:12] == 4'd4), .reg_write(reg_write),
-    .reg_offset(reg_addr[11:0]), .reg_wdata(reg_wdata[8:0]),
+    .reg_select(request_valid && request_addr[15:12] == 4'd4), .reg_write(request_write),
+    .reg_offset(request_addr[11:0]), .reg_wdata(request_wdata[8:0]),
     .reg_ack(unit_ack[8]), .reg_error(unit_error[8]), .reg_rdata(unit_rdata[8]),
     .settings_valid(settings_valid), .read_delay(read_delay), .playback(playback),
     .clear_monitor(clear_monitor), .locked(locked), .entry_valid(entry_valid),
@@ -117,18 +142,18 @@ module input_subsystem (
     if (rst_eth)
       stray_ack <= 1'b0;
     else
-      stray_ack <= reg_req && reg_addr[15:12] != 4'd4 && !reg_addr[15];
+      stray_ack <= request_valid && request_addr[15:12] != 4'd4 && !request_addr[15];
   end
 
-  // Merge the answers; only one request is outstanding
+  // Merge the answers, with status 2 for a missing unit
   always_comb begin
-    reg_ack   = stray_ack;
-    reg_error = stray_ack;
-    reg_rdata = '0;
+    answer_ack   = stray_ack;
+    answer_error = stray_ack;
+    answer_rdata = {30'd0, stray_ack, 1'b0};
     for (int u = 0; u < 9; u++) begin
-      reg_ack   = reg_ack | unit_ack[u];
-      reg_error = reg_error | unit_error[u];
-      reg_rdata = reg_rdata | unit_rdata[u];
+      answer_ack   = answer_ack | unit_ack[u];
+      answer_error = answer_error | unit_error[u];
+      answer_rdata = answer_rdata | unit_rdata[u];
     end
   end
 

@@ -25,6 +25,7 @@ module node_capture (
   logic [6:0]  target;
   logic [6:0]  target_seen;
   logic [6:0]  tap_seen;
+  logic [6:0]  tap_next;
 
   // Delay and demultiplex every line. The tap count is kept in the fabric, so CFLAG
   // is left open.
@@ -56,6 +57,7 @@ module node_capture (
       delays_ready <= 1'b0;
       target_seen  <= '0;
       tap_seen     <= '0;
+      tap_next     <= '0;
       for (int l = 0; l < 16; l++)
         tap[l] <= '0;
     end else begin
@@ -91,17 +93,16 @@ module node_capture (
           end
         end
 
+        // Form the new tap count
         SET_DIRECTION: begin
           move[line_index] <= 1'b1;
+          tap_next <= direction ? tap_seen - 1'b1 : tap_seen + 1'b1;
           step <= PULSE;
         end
 
         PULSE: begin
           move <= '0;
-          if (direction)
-            tap[line_index] <= tap[line_index] - 1'b1;
-          else
-            tap[line_index] <= tap[line_index] + 1'b1;
+          tap[line_index] <= tap_next;
           step <= RELEASE;
         end
 

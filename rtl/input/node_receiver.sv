@@ -51,7 +51,8 @@ module node_receiver
   logic [3:0]  attempts;
   logic [3:0]  position;
   logic [15:0] crc;
-  logic        crc_good;
+  logic        crc_ok;
+  logic        frame_pass;
   logic        lock_reached;
   logic        unlock_reached;
   logic        frame_end;
@@ -68,13 +69,23 @@ module node_receiver
   logic        write_slot;
   logic        writing;
 
-  logic        crc_ok;
-  logic        frame_pass;
+  logic [15:0] crc_data;
+  logic [15:0] crc_carry;
+  logic [15:0] crc_check;
+  logic        crc_match;
+  state_t      state_pass;
+  state_t      state_fail;
+  logic        keep_on_fail;
+  logic        trigger_any;
+  logic        trigger_pass;
+  logic        trigger_fail;
+  logic [11:0] next_prediction_held;
+  logic [1:0]  next_orbit_held;
+  logic        next_slot_held;
   state_t      next_state;
   logic [11:0] next_prediction;
   logic [1:0]  next_orbit;
   logic        next_slot;
-  logic        checked;
   logic        word_write;
   logic        tag_write;
   logic [4:0]  word_wr_addr;
@@ -92,45 +103,99 @@ module node_receiver
     return 1'((bcn_low + {orbit_count[0], 3'b000} + {orbit_count, 2'b00}) >> 3);
   endfunction
 
+  // Find the data bits (31:0) and CRC bits (47:32) that feed one CRC bit
+  function automatic logic [47:0] crc_parity(input logic [3:0] bit_index, input int data_bits);
+    logic [47:0] value [16];
+    logic [47:0] feedback;
+    for (int j = 0; j < 16; j++)
+      value[j] = 48'(1) << (32 + j);
+    for (int i = 0; i < data_bits; i++) begin
+      feedback = value[15] ^ (48'(1) << i);
+      for (int j = 15; j > 0; j--)
+        value[j] = value[j-1] ^ (FRAME_CRC_POLY[j] ? feedback : 48'd0);
+      value[0] = FRAME_CRC_POLY[0] ? feedback : 48'd0;
+    end
+    return value[bit_index];
+  endfunction
+
   // Form words at the current half-word offset
   always_ff @(posedge clk)
     fall_last <= fall_bits;
 
   assign word = odd ? {rise_bits, fall_last} : {fall_bits, rise_bits};
 
-  // Frame verdict, one cycle after the last word
-  assign crc_ok     = crc_good;
-  assign frame_pass = crc_ok && (state == HUNT || bcn_match);
-  assign checked    = frame_end && state != HUNT;
+  // Expand the CRC into XOR trees. The bit-serial form maps to a LUT chain about
+  // seven deep, which does not meet the node clock.
+  for (genvar k = 0; k < 16; k++) begin : g_crc
+    localparam logic [47:0] WORD_TERMS = crc_parity(k, 32);
+    localparam logic [47:0] HALF_TERMS = crc_parity(k, 16);
+    localparam logic        SEED = ^(FRAME_CRC_PRESET & WORD_TERMS[47:32]);
+
+    assign crc_data[k]  = ^(word & WORD_TERMS[31:0]) ^ (position == 4'd0 ? SEED : 1'b0);
+    assign crc_carry[k] = ^(crc & WORD_TERMS[47:32]);
+    assign crc_check[k] = ^(crc & HALF_TERMS[47:32]) ^ ^(word[15:0] & HALF_TERMS[15:0]) ^ word[16+k];
+  end
+
+  assign crc_match = crc_check == 16'd0;
 
   // Lock a frame count of at least 3 so that both slots are written before the lock
   assign lock_limit   = lock_frames < 4'd3 ? 4'd3 : lock_frames;
   assign unlock_limit = unlock_failures == 4'd0 ? 4'd1 : unlock_failures;
 
   always_comb begin
-    next_state      = state;
     next_prediction = step_locked;
     next_orbit      = orbit + {1'b0, wrap_locked};
     if (state == HUNT) begin
       next_prediction = step_hunt;
       next_orbit      = orbit + {1'b0, wrap_hunt};
     end
-    case (state)
-      HUNT:    if (frame_pass) next_state = CONFIRM;
-      CONFIRM: if (!frame_pass) next_state = HUNT;
-               else if (lock_reached) next_state = LOCKED;
-      LOCKED:  if (!frame_pass && unlock_reached) next_state = HUNT;
-      default: next_state = HUNT;
-    endcase
+    if (frame_pass)
+      next_state = state_pass;
+    else
+      next_state = state_fail;
   end
 
   assign next_slot = slot_of(next_prediction[3:0], next_orbit);
   assign slip      = frame_end && state == HUNT && !frame_pass;
 
-  // Compare the counts ahead of the verdict cycle, which is the critical one
+  // Prepare both outcomes of the verdict ahead of the verdict cycle. The inputs change
+  // only in the verdict cycle and at word 2, so the copies are current at every verdict.
   always_ff @(posedge clk) begin
     lock_reached   <= good_count + 1'b1 >= lock_limit;
     unlock_reached <= bad_count + 1'b1 >= unlock_limit;
+
+    next_prediction_held <= next_prediction;
+    next_orbit_held      <= next_orbit;
+    next_slot_held       <= next_slot;
+
+    case (state)
+      HUNT: begin
+        state_pass <= CONFIRM;
+        state_fail <= HUNT;
+      end
+      CONFIRM: begin
+        state_pass <= CONFIRM;
+        if (lock_reached)
+          state_pass <= LOCKED;
+        state_fail <= HUNT;
+      end
+      LOCKED: begin
+        state_pass <= LOCKED;
+        state_fail <= LOCKED;
+        if (unlock_reached)
+          state_fail <= HUNT;
+      end
+      default: begin
+        state_pass <= HUNT;
+        state_fail <= HUNT;
+      end
+    endcase
+    keep_on_fail <= state == LOCKED && !unlock_reached;
+
+    trigger_any  <= spy_mode == 2'd0;
+    trigger_pass <= spy_mode == 2'd3 && state == CONFIRM && lock_reached;
+    trigger_fail <= (spy_mode == 2'd1 && state != HUNT)
+                    || (spy_mode == 2'd2 && state == LOCKED && unlock_reached);
   end
 
   // Framing, hunting and lock
@@ -141,7 +206,8 @@ module node_receiver
       attempts    <= '0;
       position    <= '0;
       crc         <= FRAME_CRC_PRESET;
-      crc_good    <= 1'b0;
+      crc_ok      <= 1'b0;
+      frame_pass  <= 1'b0;
       frame_end   <= 1'b0;
       bcn_seen    <= '0;
       bcn_match   <= 1'b0;
@@ -156,16 +222,18 @@ module node_receiver
       write_slot  <= 1'b0;
       writing     <= 1'b0;
     end else begin
-      // Accumulate the CRC word by word
+      // Accumulate and check the CRC
       if (position == 4'd0) begin
-        crc       <= frame_crc_word(FRAME_CRC_PRESET, word, 32);
+        crc       <= crc_data;
         bcn_seen  <= word[11:0];
-        bcn_match <= word[11:0] == (frame_end ? next_prediction : prediction);
+        bcn_match <= word[11:0] == (frame_end ? next_prediction_held : prediction);
       end else if (position != 4'd15) begin
-        crc <= frame_crc_word(crc, word, 32);
+        crc <= crc_carry ^ crc_data;
       end
-      if (position == 4'd15)
-        crc_good <= frame_crc_word(crc, word, 16) == word[31:16];
+      if (position == 4'd15) begin
+        crc_ok     <= crc_match;
+        frame_pass <= crc_match && (state == HUNT || bcn_match);
+      end
       frame_end <= position == 4'd15;
 
       // Precompute both predictions for the next frame
@@ -187,10 +255,10 @@ module node_receiver
 
       if (frame_end) begin
         state      <= next_state;
-        prediction <= next_prediction;
-        orbit      <= next_orbit;
-        write_slot <= next_slot;
-        writing    <= next_state != HUNT;
+        prediction <= next_prediction_held;
+        orbit      <= next_orbit_held;
+        write_slot <= next_slot_held;
+        writing    <= frame_pass || keep_on_fail;
         if (state == HUNT)
           good_count <= 4'd1;
         else if (frame_pass)
@@ -208,9 +276,9 @@ module node_receiver
   assign offset     = {odd, attempts};
 
   // Buffer writes. Word 0 of a frame is written in the verdict cycle of the frame before,
-  // so its enable and slot come straight from the next state.
-  assign word_write   = enable && (frame_end ? next_state != HUNT : writing);
-  assign word_wr_addr = {frame_end ? next_slot : write_slot, position};
+  // so its enable comes straight from the verdict and its slot from the held next slot.
+  assign word_write   = enable && (frame_end ? frame_pass || keep_on_fail : writing);
+  assign word_wr_addr = {frame_end ? next_slot_held : write_slot, position};
   assign tag_write    = enable && frame_end && writing;
   assign tag_word     = {state == LOCKED && frame_pass, orbit, prediction};
 
@@ -243,22 +311,15 @@ module node_receiver
         crc_error_count <= crc_error_count + 1'b1;
       if (state != HUNT && crc_ok && !bcn_match)
         bcn_error_count <= bcn_error_count + 1'b1;
-      if (state == CONFIRM && next_state == LOCKED)
+      if (state == CONFIRM && frame_pass && lock_reached)
         lock_count <= lock_count + 1'b1;
-      if (state == LOCKED && next_state == HUNT)
+      if (state == LOCKED && !frame_pass && unlock_reached)
         lock_loss_count <= lock_loss_count + 1'b1;
     end
   end
 
   // Spy: ring capture while armed, then a fixed count after the trigger
-  always_comb begin
-    case (spy_mode)
-      2'd0:    spy_trigger = 1'b1;
-      2'd1:    spy_trigger = checked && !frame_pass;
-      2'd2:    spy_trigger = frame_end && state == LOCKED && next_state == HUNT;
-      default: spy_trigger = frame_end && state == CONFIRM && next_state == LOCKED;
-    endcase
-  end
+  assign spy_trigger = trigger_any || (frame_end && (frame_pass ? trigger_pass : trigger_fail));
 
   always_ff @(posedge clk) begin
     if (rst) begin

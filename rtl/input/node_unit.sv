@@ -31,7 +31,11 @@ module node_unit (
   localparam int SETTINGS_BITS = 133;
   localparam int STATUS_BITS   = 184;
 
-  typedef enum logic [2:0] {IDLE, DECODE, COMMAND_WAIT, SPY_READ, SPY_FETCH, RESPOND} access_t;
+  // Error answers for the register engine
+  localparam logic [31:0] ANSWER_IN_RESET = 32'd1;
+  localparam logic [31:0] ANSWER_REFUSED  = 32'd2;
+
+  typedef enum logic [2:0] {IDLE, DECODE, SELECT, EXECUTE, COMMAND_WAIT, SPY_READ, SPY_FETCH, RESPOND} access_t;
 
   // Node domain
   logic        rst_node;
@@ -84,16 +88,36 @@ module node_unit (
   logic [1:0]  arm_issued;
   logic        spy_busy;
   logic [31:0] spy_rd_data;
+  logic [31:0] spy_data;
   logic        playback_write;
   access_t     access;
+  logic        respond;
   logic        request_write;
   logic [11:0] request_offset;
   logic [31:0] request_data;
   logic        answer_error;
   logic [31:0] answer_data;
   logic [31:0] read_value;
+  logic [31:0] status_read;
+  logic [31:0] status_read_held;
+  logic [6:0]  delay_read;
+  logic [6:0]  delay_pick;
+  logic [15:0] offset_select;
+  logic        base_page;
   logic        read_known;
   logic        write_known;
+  logic        read_known_seen;
+  logic        write_known_seen;
+  logic        delay_page;
+  logic        status_ok;
+  logic        spy_busy_seen;
+  logic        select_command;
+  logic        select_spy_data;
+  logic        write_control;
+  logic        write_spy_control;
+  logic        write_spy_address;
+  logic        write_playback_address;
+  logic        write_delay;
 
   // Node domain reset, released in the node clock
   reset_sync u_node_reset (.clk(clk_node), .arst(arst_node), .rst(rst_node));
@@ -183,71 +207,124 @@ module node_unit (
   assign spy_busy = arm_issued != status_eth[172:171] || status_eth[170:169] == 2'd1
                     || status_eth[170:169] == 2'd2;
 
-  // Register decode
+  // Select the read values by one-hot offset
   always_comb begin
-    read_value = '0;
-    read_known = 1'b1;
-    case (request_offset)
-      12'h000: read_value = {24'd0, unlock_failures, lock_frames};
-      12'h001: read_value = {23'd0, status_eth[168:160]};
-      12'h002: read_value = status_eth[31:0];
-      12'h003: read_value = status_eth[63:32];
-      12'h004: read_value = status_eth[95:64];
-      12'h005: read_value = status_eth[127:96];
-      12'h006: read_value = status_eth[159:128];
-      12'h008: read_value = {5'd0, spy_post, 14'd0, spy_mode};
-      12'h009: read_value = {5'd0, status_eth[183:173], 14'd0, status_eth[170:169]};
-      12'h00A: read_value = {21'd0, spy_read_address};
-      12'h00C: read_value = {21'd0, playback_address};
-      default: begin
-        if (request_offset[11:4] == 8'h01)
-          read_value = {25'd0, delay[request_offset[3:0]]};
-        else
-          read_known = 1'b0;
-      end
-    endcase
+    status_read = '0;
+    if (offset_select[0])  status_read |= {24'd0, unlock_failures, lock_frames};
+    if (offset_select[1])  status_read |= {23'd0, status_eth[168:160]};
+    if (offset_select[2])  status_read |= status_eth[31:0];
+    if (offset_select[3])  status_read |= status_eth[63:32];
+    if (offset_select[4])  status_read |= status_eth[95:64];
+    if (offset_select[5])  status_read |= status_eth[127:96];
+    if (offset_select[6])  status_read |= status_eth[159:128];
+    if (offset_select[8])  status_read |= {5'd0, spy_post, 14'd0, spy_mode};
+    if (offset_select[9])  status_read |= {5'd0, status_eth[183:173], 14'd0, status_eth[170:169]};
+    if (offset_select[10]) status_read |= {21'd0, spy_read_address};
+    if (offset_select[12]) status_read |= {21'd0, playback_address};
   end
 
-  assign write_known = request_offset == 12'h000 || request_offset == 12'h007
-                       || request_offset == 12'h008 || request_offset == 12'h00A
-                       || request_offset == 12'h00C || request_offset == 12'h00D
-                       || request_offset[11:4] == 8'h01;
+  always_comb begin
+    delay_pick = '0;
+    for (int l = 0; l < 16; l++)
+      if (offset_select[l])
+        delay_pick |= delay[l];
+  end
+
+  assign read_known  = delay_page || (base_page && (offset_select & 16'h177F) != 16'd0);
+  assign write_known = delay_page || (base_page && (offset_select & 16'h3581) != 16'd0);
+  assign read_value = delay_page ? {25'd0, delay_read} : status_read_held;
 
   // Issue both commands in the same cycle, so that neither is sent twice
-  assign command_ready  = access == COMMAND_WAIT && wait_count == 6'd63 && status_valid
-                          && !(pending_clear && clear_busy) && !(pending_arm && arm_busy);
-  assign clear_request  = command_ready && pending_clear;
-  assign arm_request    = command_ready && pending_arm;
-  assign playback_write = access == DECODE && request_write && request_offset == 12'h00D
-                          && status_valid;
+  assign command_ready = access == COMMAND_WAIT && wait_count == 6'd63 && status_valid
+                         && !(pending_clear && clear_busy) && !(pending_arm && arm_busy);
+  assign clear_request = command_ready && pending_clear;
+  assign arm_request   = command_ready && pending_arm;
+
+  // Register the spy word alone, because the block RAM leaves no time for logic in
+  // the Ethernet clock
+  always_ff @(posedge clk_eth)
+    spy_data <= spy_rd_data;
+
+  // Drive the answer from its own flag
+  always_ff @(posedge clk_eth) begin
+    reg_ack   <= respond;
+    reg_error <= respond && answer_error;
+    reg_rdata <= respond ? answer_data : 32'd0;
+    if (rst_eth) begin
+      reg_ack   <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end
+  end
 
   // Register access
   always_ff @(posedge clk_eth) begin
-    reg_ack   <= 1'b0;
-    reg_error <= 1'b0;
-    reg_rdata <= '0;
     if (rst_eth) begin
-      access           <= IDLE;
-      lock_frames      <= 4'd4;
-      unlock_failures  <= 4'd4;
-      spy_mode         <= '0;
-      spy_post         <= 11'd1024;
-      spy_read_address <= '0;
-      playback_address <= '0;
-      pending_clear    <= 1'b0;
-      pending_arm      <= 1'b0;
-      wait_count       <= '0;
-      arm_issued       <= '0;
-      answer_error     <= 1'b0;
-      answer_data      <= '0;
-      request_write    <= 1'b0;
-      request_offset   <= '0;
-      request_data     <= '0;
+      access                  <= IDLE;
+      respond                 <= 1'b0;
+      lock_frames             <= 4'd4;
+      unlock_failures         <= 4'd4;
+      spy_mode                <= '0;
+      spy_post                <= 11'd1024;
+      spy_read_address        <= '0;
+      playback_address        <= '0;
+      playback_write          <= 1'b0;
+      pending_clear           <= 1'b0;
+      pending_arm             <= 1'b0;
+      wait_count              <= '0;
+      arm_issued              <= '0;
+      answer_error            <= 1'b0;
+      answer_data             <= '0;
+      request_write           <= 1'b0;
+      request_offset          <= '0;
+      request_data            <= '0;
+      status_read_held        <= '0;
+      delay_read              <= '0;
+      delay_page              <= 1'b0;
+      base_page               <= 1'b0;
+      offset_select           <= '0;
+      read_known_seen         <= 1'b0;
+      write_known_seen        <= 1'b0;
+      status_ok               <= 1'b0;
+      spy_busy_seen           <= 1'b0;
+      select_command          <= 1'b0;
+      select_spy_data         <= 1'b0;
+      write_control           <= 1'b0;
+      write_spy_control       <= 1'b0;
+      write_spy_address       <= 1'b0;
+      write_playback_address  <= 1'b0;
+      write_delay             <= 1'b0;
       for (int l = 0; l < 16; l++)
         delay[l] <= '0;
     end else begin
+      playback_write         <= 1'b0;
+      write_control          <= 1'b0;
+      write_spy_control      <= 1'b0;
+      write_spy_address      <= 1'b0;
+      write_playback_address <= 1'b0;
+      write_delay            <= 1'b0;
+      respond                <= 1'b0;
       if (!status_valid)
         arm_issued <= '0;
+
+      // Carry out the plain writes
+      if (write_control) begin
+        lock_frames     <= request_data[3:0];
+        unlock_failures <= request_data[7:4];
+      end
+      if (write_spy_control) begin
+        spy_mode <= request_data[1:0];
+        spy_post <= request_data[26:16];
+      end
+      if (write_spy_address)
+        spy_read_address <= request_data[10:0];
+      if (write_playback_address)
+        playback_address <= request_data[10:0];
+      if (playback_write)
+        playback_address <= playback_address + 1'b1;
+      for (int l = 0; l < 16; l++)
+        if (write_delay && offset_select[l])
+          delay[l] <= request_data[6:0];
 
       case (access)
         IDLE: if (reg_select) begin
@@ -257,45 +334,66 @@ module node_unit (
           access         <= DECODE;
         end
 
+        // Decode the page and the offset
         DECODE: begin
+          base_page     <= request_offset[11:4] == 8'h00;
+          delay_page    <= request_offset[11:4] == 8'h01;
+          offset_select <= 16'd1 << request_offset[3:0];
+          status_ok     <= status_valid;
+          spy_busy_seen <= spy_busy;
+          access        <= SELECT;
+        end
+
+        // Select the register and raise the write strobe
+        SELECT: begin
+          status_read_held       <= status_read;
+          delay_read             <= delay_pick;
+          read_known_seen        <= read_known;
+          write_known_seen       <= write_known;
+          select_command         <= base_page && offset_select[7];
+          select_spy_data        <= base_page && offset_select[11];
+          write_control          <= request_write && status_ok && base_page && offset_select[0];
+          write_spy_control      <= request_write && status_ok && base_page && offset_select[8];
+          write_spy_address      <= request_write && status_ok && base_page && offset_select[10];
+          write_playback_address <= request_write && status_ok && base_page && offset_select[12];
+          playback_write         <= request_write && status_ok && base_page && offset_select[13];
+          write_delay            <= request_write && status_ok && delay_page;
+          access                 <= EXECUTE;
+        end
+
+        // Answer the access
+        EXECUTE: begin
           access       <= RESPOND;
+          respond      <= 1'b1;
           answer_error <= 1'b0;
           answer_data  <= '0;
-          if (!status_valid) begin
+          if (!status_ok) begin
             answer_error <= 1'b1;
+            answer_data  <= ANSWER_IN_RESET;
           end else if (!request_write) begin
-            if (request_offset == 12'h00B) begin
-              if (spy_busy)
+            if (select_spy_data) begin
+              if (spy_busy_seen) begin
                 answer_error <= 1'b1;
-              else
-                access <= SPY_READ;
+                answer_data  <= ANSWER_REFUSED;
+              end else begin
+                access  <= SPY_READ;
+                respond <= 1'b0;
+              end
+            end else if (!read_known_seen) begin
+              answer_error <= 1'b1;
+              answer_data  <= ANSWER_REFUSED;
             end else begin
-              answer_error <= !read_known;
-              answer_data  <= read_value;
+              answer_data <= read_value;
             end
-          end else if (!write_known) begin
+          end else if (!write_known_seen) begin
             answer_error <= 1'b1;
-          end else begin
-            case (request_offset)
-              12'h000: begin
-                lock_frames     <= request_data[3:0];
-                unlock_failures <= request_data[7:4];
-              end
-              12'h007: begin
-                pending_clear <= request_data[0];
-                pending_arm   <= request_data[1];
-                wait_count    <= '0;
-                access        <= COMMAND_WAIT;
-              end
-              12'h008: begin
-                spy_mode <= request_data[1:0];
-                spy_post <= request_data[26:16];
-              end
-              12'h00A: spy_read_address <= request_data[10:0];
-              12'h00C: playback_address <= request_data[10:0];
-              12'h00D: playback_address <= playback_address + 1'b1;
-              default: delay[request_offset[3:0]] <= request_data[6:0];
-            endcase
+            answer_data  <= ANSWER_REFUSED;
+          end else if (select_command) begin
+            pending_clear <= request_data[0];
+            pending_arm   <= request_data[1];
+            wait_count    <= '0;
+            access        <= COMMAND_WAIT;
+            respond       <= 1'b0;
           end
         end
 
@@ -304,30 +402,29 @@ module node_unit (
         COMMAND_WAIT: begin
           if (!status_valid) begin
             answer_error <= 1'b1;
+            answer_data  <= ANSWER_IN_RESET;
             access       <= RESPOND;
+            respond      <= 1'b1;
           end else if (wait_count != 6'd63) begin
             wait_count <= wait_count + 1'b1;
           end else if (command_ready) begin
             if (pending_arm)
               arm_issued <= arm_issued + 1'b1;
-            access <= RESPOND;
+            access  <= RESPOND;
+            respond <= 1'b1;
           end
         end
 
         SPY_READ: access <= SPY_FETCH;
 
         SPY_FETCH: begin
-          answer_data      <= spy_rd_data;
+          answer_data      <= spy_data;
           spy_read_address <= spy_read_address + 1'b1;
           access           <= RESPOND;
+          respond          <= 1'b1;
         end
 
-        default: begin
-          reg_ack   <= 1'b1;
-          reg_error <= answer_error;
-          reg_rdata <= answer_error ? 32'd0 : answer_data;
-          access    <= IDLE;
-        end
+        default: access <= IDLE;
       endcase
     end
   end

@@ -61,6 +61,9 @@ module input_tb;
 
   int            passed = 0;
   int            failed = 0;
+  longint        eth_cycle = 0;
+  longint        request_cycle = 0;
+  longint        answer_cycles = 0;
 
   always #6.25 clk_core = ~clk_core;
   always #4.0  clk_eth = ~clk_eth;
@@ -111,6 +114,15 @@ module input_tb;
       $display("[%0t] FAIL %s %s", $realtime, name, detail);
     end
   endtask
+
+  // Count Ethernet cycles from the edge that takes a request to the edge that takes its answer
+  always @(posedge clk_eth) begin
+    eth_cycle <= eth_cycle + 1;
+    if (reg_req)
+      request_cycle <= eth_cycle;
+    if (reg_ack)
+      answer_cycles <= eth_cycle - request_cycle;
+  end
 
   // Register access on the Ethernet clock
   task automatic access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -307,15 +319,17 @@ module input_tb;
 
     // Access to a node held in reset and to a missing unit
     access(1'b0, 16'hA001, 32'd0, value, error);
-    check("reg_error for node 2 in reset", error);
+    check("status 1 for node 2 in reset", error && value == 32'd1, $sformatf("status %0d", value));
     access(1'b0, 16'h5000, 32'd0, value, error);
-    check("reg_error for unit 5", error);
+    check("status 2 for unit 5", error && value == 32'd2, $sformatf("status %0d", value));
 
     $display("input_tb: set the read delay to %0d", read_delay);
     #500;
     write_register(16'h4000, 32'(read_delay));
     read_register(16'h4000, value);
     check("read delay register", value[7:0] == 8'(read_delay), $sformatf("read %0d", value[7:0]));
+    @(posedge clk_eth);
+    $display("input_tb: aligner register read answered after %0d Ethernet cycles", answer_cycles);
 
     $display("input_tb: hunting");
     wait_lock(0, 40, locked_a, when);
@@ -324,6 +338,11 @@ module input_tb;
     check("node 1 locks (odd offset)", locked_b, $sformatf("at %0t", when));
     read_register(16'h9001, value);
     check("node 1 found half-word offset 1", value[8] == 1'b1, $sformatf("offset field %0d", value[8:4]));
+    @(posedge clk_eth);
+    $display("input_tb: node register read answered after %0d Ethernet cycles", answer_cycles);
+    read_register(16'h900B, value);
+    @(posedge clk_eth);
+    $display("input_tb: spy word read answered after %0d Ethernet cycles", answer_cycles);
 
     // Entries are learned only after the first bunch-counter reset
     read_register(16'h4001, value);

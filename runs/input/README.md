@@ -2,7 +2,7 @@
 
 ## Out-of-context timing
 
-`make input-ooc` synthesizes `input_subsystem` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1`. The node and core clocks are constrained to 120 MHz (8.33 ns, a third past 80 MHz) and the Ethernet clock to its own 125 MHz. An out-of-context netlist has no pads, and nextpnr refuses a `DELAYF` that is not driven by a top-level port, so the flow maps `DELAYF` to a wire and `IDDRX1F` to its four fabric flip-flops before place and route. The pad-to-`IDDRX1F` and `IDDRX1F`-to-fabric paths are therefore not timed here and must be checked in the full-chip run.
+`make input-ooc` synthesizes `input_subsystem` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1` (set `INPUT_SEED` for another seed). The node and core clocks are constrained to 120 MHz (8.33 ns) and the Ethernet clock to 166.7 MHz (6.0 ns). The target passes only if every clock passes in the routed figures of the log. An out-of-context netlist has no pads, and nextpnr refuses a `DELAYF` that is not driven by a top-level port, so the flow maps `DELAYF` to a wire and each `IDDRX1F` output to one rising-edge flip-flop before place and route. What this leaves untimed is listed at the end of this section.
 
 ### Run 1: first netlist
 
@@ -41,19 +41,110 @@ ERROR: Max frequency for clock     'clk_eth': 110.60 MHz (FAIL at 125.00 MHz)
 ERROR: Max frequency for clock    'clk_core': 114.48 MHz (FAIL at 120.00 MHz)
 ```
 
+### Run 4: one more stage in each clock, Ethernet target restored
+
+Runs 2 and 3 constrained the Ethernet clock at 125 MHz, its own frequency, which eased the 166.7 MHz target. From run 4 on it is constrained at 166.7 MHz again. Runs 4 and 5 were placed and routed on seeds 1, 2 and 3 side by side, and the later runs on seeds 1 and 2, to see how much of each result is placement.
+
+The fixes follow the run 3 paths:
+
+- Delay stepper. The pulse step read the current tap through the 16-way select, added or subtracted one and wrote it back. The new tap count is now formed one state earlier from the copy fetched for the compare.
+- Receiver verdict. The CRC check, the state update, the spy trigger and the counter enables formed one cone behind the last word. The pass and fail outcome of every verdict consumer is now prepared while the frame arrives, and the verdict cycle only selects. The CRC was written bit-serially, which yosys maps to a chain about seven LUTs deep. It is now one XOR tree per CRC bit, in the receiver and in the aligner's read-side check.
+- Read schedule. The read-delay offset of the next phase and its wrapped form are registered with the timing inputs, so the planned crossing is one subtraction and a select.
+- Register bus. The subsystem registers the request and the merged answer, and the node unit decodes in one cycle and acts in the next.
+
+Every node clock passed on seeds 2 and 3. The seed 1 failure on node 5 was the half-cycle path between two flip-flops of the old `IDDRX1F` model (falling-edge sample to its retiming flip-flop), placed 3.87 ns of routing apart. On the device that path lies inside the I/O cell. The core path ran from the learned entries through the claim compare and the carry chain of `claims & (claims - 1)` into the descriptor, and the Ethernet path from the access state decode to the reset of the answer register.
+
+```
+ERROR: Max frequency for clock 'node_clk[5]': 115.53 MHz (FAIL at 120.00 MHz)
+clk-to-q  0.46  0.46 Source g_node[5].u_node.u_capture.g_line[0].u_iddr.u_fall.Q
+routing  3.87  4.33 Net g_node[5].u_node.u_capture.g_line[0].u_iddr.fall (86,60) -> (60,20)
+```
+
+### Run 5: I/O cell model, claim logic, answer flag
+
+The `IDDRX1F` model now has one rising-edge flip-flop per output, which is where the I/O cell launches its outputs into the fabric. The entry-valid and lock flags are registered beside the claim logic, and the one-hot test is two 4-bit tests without a carry chain. A new entry or a change of a synchronized lock flag therefore counts one core cycle later, while a forget still clears at once. The node unit answers from a flag of its own instead of the state decode.
+
+All node clocks passed on all three seeds and the core passed on seeds 2 and 3. On seed 1 the core path was the margin minimum, whose register was placed 2.75 ns of routing away from its own compare. The Ethernet path on seed 1 was the spy memory read. The block RAM without its output register takes 5.05 ns from clock to data.
+
+```
+clk-to-q  5.05  5.05 Source g_node[7].u_node.u_spy.g_inferred.memory.0.1.DOB0
+routing  1.77  6.81 Net g_node[7].u_node.spy_rd_data[9] (37,46) -> (54,42)
+```
+
+### Runs 6 and 7: register decode over two cycles, margin update split
+
+Run 6 decoded the node register page and a one-hot offset in one cycle and formed the selects and both candidate read values in the next. The core then failed on seed 2 on the margin minimum again (3.44 ns and 2.91 ns of routing around one compare), and the Ethernet clock on the aligner register decode (a 12-bit compare per register, seven LUTs). In run 7 the margin minimum is compared in one cycle and written in the next, which is safe because a reader sees word 15 at most once in 16 cycles, and the aligner registers decode the offset to one-hot in a cycle of their own. The flow now hands the cell library to `read_slang` with `-v`, so that block RAM tiles instantiated in the RTL keep their parameters.
+
+Node and core clocks passed on both seeds. The Ethernet clock was left at the spy memory read (142.61 MHz and 144.78 MHz).
+
+### Run 8: write strobes and status codes
+
+The node unit now raises a one-cycle strobe for each plain write in the cycle before it acts, in place of the priority chain over the register selects. In the same change every error answer carries its status in `reg_rdata` (1 for a unit in reset, 2 for a refused access), as the register bus requires. This run is the current source.
+
+```
+Info: Max frequency for clock 'node_clk[7]': 140.96 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock    'clk_core': 139.10 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock     'clk_eth': 145.41 MHz (FAIL at 166.69 MHz)
+clk-to-q  0.46  0.46 Source request_addr_TRELLIS_FF_Q_15.Q
+setup  0.00  6.88 Source g_node[0].u_node.request_offset_TRELLIS_FF_Q_6.CE
+1.08 ns logic, 5.79 ns routing
+```
+
+The Ethernet path is now the request bus itself. One register at the subsystem boundary drives the unit select and the request capture of eight node units, and 5.79 ns of the 6.88 ns is routing.
+
+### Spy memory with the block RAM output register
+
+To see what remains behind the spy read, the sources of runs 7 and 8 were built once more on seed 1 with the spy memory switched to the output-registered block RAM tiles that the common RAM module is gaining. These copies are not part of the repository.
+
+| Source | Ethernet | Limiting path |
+|---|---|---|
+| run 7 | 148.02 MHz | node register write decode (priority chain into the delay enables, 6.76 ns) |
+| run 8 | 147.06 MHz | command issue (`wait_count`, crossing busy flags, state update, 6.80 ns) |
+
 ### Summary
 
-| Clock | Target | Run 1 | Run 2 | Run 3 |
-|---|---|---|---|---|
-| node (worst of 8) | 120 MHz | 88.66 MHz | 115.34 MHz | 115.04 MHz |
-| core | 120 MHz | 92.48 MHz | 109.57 MHz | 114.48 MHz |
-| Ethernet | 125 MHz | 113.21 MHz (at 166.7 target) | 120.79 MHz | 110.60 MHz |
+The node figure is the worst of the eight node clocks. Seeds are separated by a slash.
 
-The 120 MHz target is not met on any run. The targets stay as they are. Hold was not reported separately in these runs, and paths between clocks are not constrained out of context.
+| Clock | Target | Run 3 | Run 4 | Run 5 | Run 6 | Run 7 | Run 8 |
+|---|---|---|---|---|---|---|---|
+| node | 120 MHz | 115.04 | 115.53 / 132.00 / 137.38 | 147.17 / 143.47 / 139.22 | 141.36 / 137.06 | 140.81 / 132.22 | 140.96 / 143.08 |
+| core | 120 MHz | 114.48 | 111.53 / 107.33 / 119.83 | 117.08 / 130.24 / 123.82 | 136.61 / 109.00 | 135.39 / 131.94 | 139.10 / 134.07 |
+| Ethernet | 166.7 MHz | 110.60 (at 125) | 123.92 / 133.33 / 115.19 | 146.80 / 141.88 / 132.50 | 138.81 / 137.31 | 142.61 / 144.78 | 145.41 / 132.87 |
+
+The node and core targets are met on both seeds of run 8. The Ethernet target is not met, and its best figure is 145.41 MHz. Three paths stand in the way, each about 7 ns against 6.0 ns:
+
+1. The spy memory read. It needs the output register of the block RAM, which belongs to the common RAM module.
+2. The request bus fan-out from the boundary register to eight node units. A registered select per unit, placed with its unit, is the next step.
+3. The command issue in the node unit, which appears once the first two are gone.
+
+No source change of runs 4 to 8 moves the event stream. `make tb-full` measured at most 205,083 ps from pin to pin over the eight `latency` cases, the same as before these runs.
+
+### Top-level runs on the run 8 source
+
+`make tb-smoke` passed `smoke` (4054 records, 2414 good, 463 flagged, 0 wrong) and `calibration`, and failed `registers`, where a write to unit 0 was answered with a response of the wrong length. Before the status codes were added the same case also failed on node 2, whose refusals in reset came back as status 2. `make tb-full` passed 19 of 22 cases, with 94.0 % line coverage. The seventeen cases of the earlier list all passed. `registers`, `reset_access` and `readout` failed. In `reset_access` the failing answers came from units 1 and 3, while node 5 refused 59 accesses during its reset and unit 4 refused 34 during the system reset, all with status 1. In `readout` no datagram was received. None of these failures involves an input unit, and they were left to the owners of those units.
+
+### What the out-of-context run times
+
+Timed, in each node clock: every fabric path from the two flip-flops that stand for an `IDDRX1F` through word forming, the CRC, the buffer and spy writes, and the delay stepper up to the flip-flops that drive `MOVE`, `DIRECTION` and `LOADN`. In the core and Ethernet clocks every path inside the subsystem is timed, block RAM and distributed RAM ports included.
+
+Not timed out of context:
+
+- the pad, the input buffer and `DELAYF` up to the `IDDRX1F` sampling edges. The flow gives nextpnr no input delay, and the sampling point is set at run time by the delay scan,
+- the falling-edge sample and its retiming inside the `IDDRX1F`,
+- the `DELAYF` control pins, because the cell is a wire here. `DIRECTION` settles a full node cycle before `MOVE` by design,
+- the route from each I/O cell at the bank edge into the receiver. Out of context the two flip-flops are placed freely beside the receiver logic, so this route is shorter than on the device,
+- paths between clocks, which are not constrained and are bounded by the crossing check of the release run,
+- hold, which nextpnr does not report in this flow.
+
+A small placed design with one `DELAYF` and one `IDDRX1F` on a node pin showed that nextpnr times the I/O cell outputs into the fabric (0.50 ns from clock to `RXDATA1`) and checks the `MOVE` setup at the I/O cell once the cells sit on pads. The route from the bank into each receiver must therefore be read from the full-chip run.
+
+### Checks of the flow
+
+`make input-ooc` fails when nextpnr does not finish, when the log holds no routed timing figures and when a clock misses its target. Each was seen to fail: a truncated netlist gave "nextpnr did not finish", a netlist without flip-flops gave "no routed timing figures in the log", and runs 6 to 8 gave "a clock misses its target".
 
 ## Resources
 
-Figures from `synth_ecp5 -nowidelut`. The per-unit rows come from separate runs on the run 1 source, and the whole-subsystem row from run 3. A `CCU2C` is two LUT4s of carry logic, and a `TRELLIS_DPR16X4` is a 16 x 4 distributed RAM.
+Figures from `synth_ecp5 -nowidelut`. The per-unit rows come from separate runs on the run 1 source, and the whole-subsystem row from run 8. A `CCU2C` is two LUT4s of carry logic, and a `TRELLIS_DPR16X4` is a 16 x 4 distributed RAM.
 
 | Unit | Estimate | LUT4 | CCU2C | FF | EBR | DPR16X4 |
 |---|---|---|---|---|---|---|
@@ -61,13 +152,13 @@ Figures from `synth_ecp5 -nowidelut`. The per-unit rows come from separate runs 
 | Node unit (one: capture, receiver, spy, playback, registers and crossings) | 1,950 LUTs, 10 EBR | 1,061 | 138 | 1,590 | 8 | 20 |
 | Event aligner | 2,800 LUTs, 0 EBR | 3,648 | 120 | 5,068 | 0 | 0 |
 | Aligner registers and crossings | | 157 | 0 | 341 | 0 | 0 |
-| Whole subsystem | 18,400 LUTs, 80 EBR | 12,583 | 1,225 | 18,479 | 64 | 160 |
+| Whole subsystem | 18,400 LUTs, 80 EBR | 13,071 | 1,227 | 19,724 | 64 | 160 |
 
-After placement in run 3 the subsystem uses 16,663 of 83,640 `TRELLIS_COMB` (19 %), 18,991 flip-flops and 64 of 208 DP16KD. The alignment buffers (32 x 32 words and two tags per receiver) fit in distributed RAM, so the 16 EBR estimated for them are not used. The spy and playback memories take the estimated 64 EBR. The aligner is about 1,100 LUTs above its estimate, mostly in the eight 32-bit word crossbars between the readers and the assembly stages and in the eight CRC checkers on the read side.
+After placement in run 8 (seed 1) the subsystem uses 17,155 of 83,640 `TRELLIS_COMB` (20 %), 19,980 flip-flops and 64 of 208 DP16KD. Runs 4 to 8 added 1,245 flip-flops in synthesis. The alignment buffers (32 x 32 words and two tags per receiver) fit in distributed RAM, so the 16 EBR estimated for them are not used. The spy and playback memories take the estimated 64 EBR. The aligner is about 1,100 LUTs above its estimate, mostly in the eight 32-bit word crossbars between the readers and the assembly stages and in the eight CRC checkers on the read side.
 
 ## Unit testbench
 
-`make input-tb` builds `tb/input/` with Verilator (`--timing`) and runs two node models (one at an even and one at an odd half-word offset), the other six nodes held in reset. The last run ended with `23 passed, 0 failed`. The latency printed for node 0 at the read delay chosen by the margin rule (12) was 74.83 ns (5.99 core cycles) from the last sampling edge to the start of J + 4, which agrees with (D + 18) T - C.
+`make input-tb` builds `tb/input/` with Verilator (`--timing`) and runs two node models (one at an even and one at an odd half-word offset), the other six nodes held in reset. The last run, on the run 8 source, ended with `23 passed, 0 failed`. The first two checks read the status code of an access to a node in reset (1) and to a missing unit (2). The testbench also prints the register answer times, which were 6 Ethernet cycles for the aligner, 7 for a node register and 9 for `SPY_DATA`. The latency printed for node 0 at the read delay chosen by the margin rule (12) was 74.83 ns (5.99 core cycles) from the last sampling edge to the start of J + 4, which agrees with (D + 18) T - C.
 
 To see the checks fail, four copies of the RTL were changed and run against the same testbench:
 
@@ -77,5 +168,6 @@ To see the checks fail, four copies of the RTL were changed and run against the 
 | jets flagged one cycle early | 3 checks failed (event timing and content) |
 | learned orbit offset with the wrong sign | 2 checks failed (good events after the relock) |
 | core-side CRC and BCN check disabled | no check failed |
+| status 2 for a node in reset and no code for a missing unit (run 8 source) | 2 checks failed (both status checks) |
 
 The last change is not caught, because this testbench has no frame that arrives inside the collision window of the buffer, where only the core-side check can flag it. That case (protocol test 2) is left to the top-level testbench. The spy, the playback memory and the Ethernet and core resets are not exercised here.
