@@ -13,7 +13,7 @@ ETH_PINS := rgmii_rxc=E11 rgmii_rx_ctl=D11 rgmii_rxd=C11 rgmii_rxd_1=B11 rgmii_r
             rgmii_rxd_3=A11 rgmii_txc=C10 rgmii_tx_ctl=B10 rgmii_txd=E10 rgmii_txd_1=D10 \
             rgmii_txd_2=D9 rgmii_txd_3=C9
 
-.PHONY: eth-lint eth-tb eth-mutant eth-ooc
+.PHONY: eth-lint eth-tb eth-mutant eth-ooc eth-ooc-seeds
 
 ETH_TB_FLAGS := --binary --timing -j 8 -Wall -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
                 --timescale 1ns/1ps -DSIMULATION --top-module eth_port_tb
@@ -57,7 +57,7 @@ eth-tb:
 eth-mutant:
 	@mkdir -p $(ETH_DIR)/mutant
 	@echo "eth-mutant: duplicate requests executed again"
-	sed 's/<= (sequence_step != 16.d0) \&\& !sequence_step\[15\];/<= !sequence_step[15];/' rtl/eth/eth_proto.sv \
+	sed 's/? (sequence_step != 16.d0) \&\& !sequence_step\[15\] :/? !sequence_step[15] :/' rtl/eth/eth_proto.sv \
 	  > $(ETH_DIR)/mutant/eth_proto.sv
 	@! cmp -s rtl/eth/eth_proto.sv $(ETH_DIR)/mutant/eth_proto.sv || { echo "eth-mutant: mutation did not apply"; exit 1; }
 	@printf '`verilator_config\nlint_off -file "sim/ecp5/*"\nlint_off -file "tb/eth/dp16kd_model.v"\n' > $(ETH_DIR)/mutant/models.vlt
@@ -70,7 +70,21 @@ eth-mutant:
 	  && echo "eth-mutant: caught" || { echo "eth-mutant: NOT caught"; exit 1; }
 
 # Out-of-context timing of eth_port, 188 MHz on clk_eth and the receive clock
-eth-ooc: $(ETH_RAM_BB)
+ETH_OOC_DIR = $(ETH_DIR)/seed$(ETH_SEED)
+
+eth-ooc: $(ETH_DIR)/eth_port.json
+	@mkdir -p $(ETH_OOC_DIR)
+	@printf 'for net in ("clk_eth", "clk_eth_rx", "clk_eth_tx90"):\n    ctx.addClock(net, %s)\n' $(ETH_FREQ) \
+	  > $(ETH_OOC_DIR)/clocks.py
+	@echo "eth-ooc: place and route, seed $(ETH_SEED)"
+	timeout 1200 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
+	  --seed $(ETH_SEED) --json $(ETH_DIR)/eth_port.json --pre-pack $(ETH_OOC_DIR)/clocks.py \
+	  --report $(ETH_OOC_DIR)/report.json --log $(ETH_OOC_DIR)/pnr.log > /dev/null 2>&1; status=$$?; \
+	  grep -aE "Max frequency for clock|Hold/min time violations|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" \
+	    $(ETH_OOC_DIR)/pnr.log | tail -8; \
+	  echo "eth-ooc: seed $(ETH_SEED), nextpnr exit status $$status"; exit $$status
+
+$(ETH_DIR)/eth_port.json: $(ETH_RTL) $(ETH_RAM_BB) mk/eth.mk
 	@mkdir -p $(ETH_DIR)
 	@echo "eth-ooc: synthesis"
 	@{ echo 'read_verilog -lib -specify +/ecp5/cells_bb.v'; \
@@ -79,14 +93,17 @@ eth-ooc: $(ETH_RAM_BB)
 	   echo 'iopadmap -bits -inpad IB O:I -outpad OB I:O eth_port/w:rgmii_*'; \
 	   echo 'techmap -map +/lattice/cells_io.vh t:IB t:OB'; \
 	   for pin in $(ETH_PINS); do echo "setattr -set LOC \"$${pin#*=}\" c:*.$${pin%=*}"; done; \
-	   echo 'write_json $(ETH_DIR)/eth_port.json'; } > $(ETH_DIR)/synth.ys
+	   echo 'write_json $@'; } > $(ETH_DIR)/synth.ys
 	yosys -l $(ETH_DIR)/synth.log -s $(ETH_DIR)/synth.ys > /dev/null
-	@printf 'for net in ("clk_eth", "clk_eth_rx", "clk_eth_tx90"):\n    ctx.addClock(net, %s)\n' $(ETH_FREQ) \
-	  > $(ETH_DIR)/clocks.py
-	@echo "eth-ooc: place and route, seed $(ETH_SEED)"
-	timeout 1200 nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static \
-	  --seed $(ETH_SEED) --json $(ETH_DIR)/eth_port.json --pre-pack $(ETH_DIR)/clocks.py \
-	  --report $(ETH_DIR)/report.json --log $(ETH_DIR)/pnr.log > /dev/null 2>&1; status=$$?; \
-	  grep -aE "Max frequency for clock|Hold/min time violations|TRELLIS_COMB:|TRELLIS_FF:|DP16KD:" \
-	    $(ETH_DIR)/pnr.log | tail -8; \
-	  echo "eth-ooc: nextpnr exit status $$status"; exit $$status
+
+# Four seeds side by side, one core each; every seed is reported and any failure fails the target
+ETH_SEEDS := 1 2 3 4
+
+eth-ooc-seeds: $(ETH_DIR)/eth_port.json
+	@for seed in $(ETH_SEEDS); do \
+	  $(MAKE) --no-print-directory eth-ooc ETH_SEED=$$seed > $(ETH_DIR)/ooc-seed$$seed.out 2>&1 & \
+	done; wait; status=0; \
+	for seed in $(ETH_SEEDS); do \
+	  echo "eth-ooc-seeds: seed $$seed"; grep -E "Max frequency|Hold/min|exit status" $(ETH_DIR)/ooc-seed$$seed.out; \
+	  grep -q "exit status 0" $(ETH_DIR)/ooc-seed$$seed.out || status=1; \
+	done; exit $$status

@@ -17,19 +17,24 @@ LINK_CLOCKS_link_readout := clk_core:120 clk_link:180 clk_eth:188 eclk:320
 # synthesis and only the fabric is timed.
 LINK_OOC_EDIT_link_readout := delete t:ODDRX2F
 
-.PHONY: link-lint link-tb link-ooc link-clean
+.PHONY: link-lint link-tb fifo-tb fifo-mutant link-ooc link-clean
+
+# ram_sdp instantiates DP16KD, which the installed black boxes do not declare, so the
+# cell model stands in for it
+LINK_LINT_CELLS = $(LINK_CELLS) sim/ecp5/DP16KD.v
 
 link-lint:
 	@mkdir -p $(LINK_BUILD)
-	@printf '`verilator_config\nlint_off -file "%s"\n' "$(LINK_CELLS)" > $(LINK_BUILD)/cells.vlt
+	@printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "sim/ecp5/*"\n' "$(LINK_CELLS)" > $(LINK_BUILD)/cells.vlt
 	@set -e; for top in timing_control link_readout; do \
 	  echo "link-lint: verilator $$top"; \
-	  verilator --lint-only -Wall --top-module $$top $(LINK_BUILD)/cells.vlt $(LINK_CELLS) $(LINK_RTL); \
+	  verilator --lint-only -Wall --timescale 1ns/1ps --top-module $$top $(LINK_BUILD)/cells.vlt $(LINK_LINT_CELLS) $(LINK_RTL); \
 	  echo "link-lint: slang $$top"; \
-	  yosys -q -p "read_verilog -lib -specify +/ecp5/cells_bb.v; read_slang --top $$top $(LINK_RTL); hierarchy -check -top $$top"; \
+	  yosys -q -p "read_slang --allow-lib-module-redef -v $(LINK_CELLS) -v $(dir $(LINK_CELLS))cells_sim.v \
+	    --top $$top $(LINK_RTL); hierarchy -check -top $$top"; \
 	  echo "link-lint: iverilog $$top"; \
-	  iverilog -g2012 -Wall -s $$top -o $(LINK_BUILD)/$$top.vvp $(LINK_CELLS) $(LINK_RTL) 2>&1 \
-	    | grep -v "$(LINK_CELLS)" | tee $(LINK_BUILD)/$$top.icarus.log; \
+	  iverilog -g2012 -Wall -Wno-timescale -s $$top -o $(LINK_BUILD)/$$top.vvp $(LINK_LINT_CELLS) $(LINK_RTL) 2>&1 \
+	    | grep -v -e "$(LINK_CELLS)" -e "sim/ecp5/" | tee $(LINK_BUILD)/$$top.icarus.log; \
 	  if grep -qiE 'warning|error|sorry' $(LINK_BUILD)/$$top.icarus.log; then \
 	    echo "link-lint: iverilog $$top FAILED"; exit 1; fi; \
 	done
@@ -57,11 +62,63 @@ link-tb:
 	echo "$$total_passed passed, $$total_failed failed"; \
 	test $$total_failed -eq 0
 
+# Common FIFO in three builds: the receive FIFO's shape, the readout FIFO's shape with
+# the RAM collision model, and the readout FIFO's shape on the DP16KD cell model
+FIFO_TB_VARIANTS := receive:-GWIDTH=10:-GDEPTH_LOG2=4:-GOUTPUT_REG=0:-DSIMULATION \
+  readout:-GWIDTH=33:-GDEPTH_LOG2=9:-GOUTPUT_REG=1:-DSIMULATION \
+  tiles:-GWIDTH=33:-GDEPTH_LOG2=9:-GOUTPUT_REG=1:sim/ecp5/DP16KD.v
+FIFO_TB_RTL ?= rtl/common/reset_sync.sv rtl/common/sync_bit.sv rtl/common/ram_sdp.sv rtl/common/async_fifo.sv
+
+fifo-tb:
+	@mkdir -p $(LINK_BUILD)/fifo
+	@total_passed=0; total_failed=0; \
+	for variant in $(FIFO_TB_VARIANTS); do \
+	  name=$${variant%%:*}; options=$$(echo $${variant#*:} | tr ':' ' '); \
+	  echo "fifo-tb: building $$name"; \
+	  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+	      --top-module async_fifo_tb -Mdir $(LINK_BUILD)/fifo/$$name -o async_fifo_tb $$options \
+	      $(FIFO_TB_RTL) tb/link/async_fifo_tb.sv > $(LINK_BUILD)/fifo/$$name.build.log 2>&1; then \
+	    echo "fifo-tb: $$name does not build"; tail -20 $(LINK_BUILD)/fifo/$$name.build.log; \
+	    total_failed=$$((total_failed + 1)); continue; fi; \
+	  echo "fifo-tb: running $$name"; \
+	  timeout 300 $(LINK_BUILD)/fifo/$$name/async_fifo_tb | tee $(LINK_BUILD)/fifo/$$name.log; \
+	  result=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(LINK_BUILD)/fifo/$$name.log | tail -n 1); \
+	  if [ -z "$$result" ]; then echo "fifo-tb: $$name gave no result line"; total_failed=$$((total_failed + 1)); \
+	  else total_passed=$$((total_passed + $${result%% *})); \
+	    failed_here=$${result#*, }; total_failed=$$((total_failed + $${failed_here%% *})); fi; \
+	done; \
+	echo "$$total_passed passed, $$total_failed failed"; \
+	test $$total_failed -eq 0
+
+# Every fault planted in a copy of the common FIFO or RAM must make fifo-tb fail
+fifo-mutant:
+	@mkdir -p $(LINK_BUILD)/fifo-mutant
+	@caught=0; missed=0; \
+	while IFS='|' read -r name file expression; do \
+	  name=$$(echo $$name); file=$$(echo $$file); expression=$$(echo $$expression); \
+	  case "$$name" in ''|\#*) continue;; esac; \
+	  copy=$(LINK_BUILD)/fifo-mutant/$$name; mkdir -p $$copy; \
+	  cp $(FIFO_TB_RTL) $$copy/; \
+	  sed -i "$$expression" $$copy/$$file; \
+	  if cmp -s rtl/common/$$file $$copy/$$file; then \
+	    echo "fifo-mutant: $$name did not apply"; missed=$$((missed + 1)); continue; fi; \
+	  echo "fifo-mutant: $$name"; \
+	  if $(MAKE) --no-print-directory fifo-tb LINK_BUILD=$$copy/build \
+	      FIFO_TB_RTL="$(addprefix $$copy/,$(notdir $(FIFO_TB_RTL)))" > $$copy/fifo-tb.log 2>&1; then \
+	    echo "fifo-mutant: $$name NOT caught"; missed=$$((missed + 1)); \
+	  else \
+	    echo "fifo-mutant: $$name caught, $$(grep -E "^[0-9]+ passed" $$copy/fifo-tb.log | tail -n 1)"; caught=$$((caught + 1)); fi; \
+	done < tb/link/fifo_mutants.txt; \
+	echo "$$caught passed, $$missed failed"; \
+	test $$missed -eq 0
+
+# Hand the cell library to read_slang itself, because it cannot see the parameters of
+# cells read by read_verilog -lib and ram_sdp's block RAM tiles set them
 $(LINK_BUILD)/%.synth.json: $(LINK_RTL)
 	@mkdir -p $(LINK_BUILD)
-	yosys -l $(LINK_BUILD)/$*.yosys.log -p "read_verilog -lib -specify +/ecp5/cells_bb.v; \
-	  read_slang --top $* $(LINK_RTL); synth_ecp5 -nowidelut -top $*; $(LINK_OOC_EDIT_$*); \
-	  write_json $@" > /dev/null
+	yosys -l $(LINK_BUILD)/$*.yosys.log -p "read_slang --allow-lib-module-redef \
+	  -v $(LINK_CELLS) -v $(dir $(LINK_CELLS))cells_sim.v --top $* $(LINK_RTL); synth_ecp5 -nowidelut -top $*; \
+	  $(LINK_OOC_EDIT_$*); write_json $@" > /dev/null
 
 $(LINK_BUILD)/%.routed.json: $(LINK_BUILD)/%.synth.json
 	@printf 'ctx.addClock("%s", %s)\n' $(subst :, ,$(LINK_CLOCKS_$*)) > $(LINK_BUILD)/$*.clocks.py

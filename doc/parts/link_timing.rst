@@ -245,7 +245,9 @@ You identify a datagram by its restart count and event counter. Within one resta
 Readout FIFO and staging
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The readout FIFO is an ``async_fifo`` of 512 words, which holds 19 datagrams. Both ends are reset while either the core or the Ethernet domain is in reset. On the Ethernet side a 64-word staging ring in LUT RAM takes the words and offers only complete datagrams to the Ethernet port, through the same show-ahead interface (``ro_rd_en``, ``ro_rd_data``, ``ro_rd_empty``). The ring drops its incomplete datagram as soon as the core reset is seen, with the same timing as the FIFO's own read-side reset. It also checks that each datagram starts with the header word and is 26 words long, and drops one that is not (``DISCARD_COUNT``). After a reset the Ethernet port therefore sees only whole datagrams, each of them once.
+The readout FIFO is an ``async_fifo`` of 512 words, which holds 19 datagrams. Both ends are reset while either the core or the Ethernet domain is in reset. Its storage is two DP16KD of 1024 x 18 bits with the output register enabled (``OUTPUT_REG``), because without that register the block RAM's 5.05 ns clock-to-output leaves no room at 125 MHz with the out-of-context margin.
+
+The FIFO keeps the show-ahead interface with registered flags. The read side fetches entries from a registered address into a four-entry prefetch buffer, and ``rd_data`` is the head of that buffer while ``rd_empty`` is low, so ``rd_en`` never reaches the block RAM. After a write, ``rd_empty`` falls on the sixth Ethernet clock edge (two synchronizer stages, the fetch decision, the two RAM stages and the prefetch buffer). After a pop, ``wr_full`` falls on the third core clock edge and ``wr_level`` follows one edge later. The writer counts an entry until it is popped, so the capacity is exactly 512 words. A read that continues in every cycle sustains one word per cycle. On the Ethernet side a 64-word staging ring in LUT RAM takes the words and offers only complete datagrams to the Ethernet port, through the same show-ahead interface (``ro_rd_en``, ``ro_rd_data``, ``ro_rd_empty``). The ring drops its incomplete datagram as soon as the core reset is seen, with the same timing as the FIFO's own read-side reset. It also checks that each datagram starts with the header word and is 26 words long, and drops one that is not (``DISCARD_COUNT``). After a reset the Ethernet port therefore sees only whole datagrams, each of them once.
 
 Derandomizer depth
 ~~~~~~~~~~~~~~~~~~
@@ -418,5 +420,7 @@ Verification
      - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied.
 
 Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
+
+``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
 
 ``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records.

@@ -21,11 +21,26 @@ module eth_mdio (
   logic [63:0] frame;
   logic        reading;
   logic        mdio_in;
+  logic        at_drive;
+  logic        at_sample;
+  logic        at_step;
 
   sync_bit u_mdio_sync (.clk(clk_eth), .d(mdio_i), .q(mdio_in));
 
   // MDC is clk_eth / 64 (1.95 MHz), data changes after the falling edge and is sampled
-  // at the rising edge
+  // at the rising edge. The three phases of a bit are flagged one cycle ahead.
+  always_ff @(posedge clk_eth) begin
+    if (!busy) begin
+      at_drive  <= start;
+      at_sample <= 1'b0;
+      at_step   <= 1'b0;
+    end else begin
+      at_drive  <= (phase == 6'd63);
+      at_sample <= (phase == 6'd31);
+      at_step   <= (phase == 6'd62);
+    end
+  end
+
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       busy    <= 1'b0;
@@ -47,21 +62,21 @@ module eth_mdio (
       phase <= phase + 1'b1;
 
       // Drive the next bit while MDC is low
-      if (phase == 6'd0) begin
+      if (at_drive) begin
         mdc     <= 1'b0;
         mdio_o  <= frame[63];
         mdio_oe <= !(reading && bit_index >= 6'd46);
-        frame   <= {frame[62:0], 1'b0};
+        frame   <= {frame[62:0], frame[63]};
       end
 
       // Raise MDC and sample
-      if (phase == 6'd32) begin
+      if (at_sample) begin
         mdc <= 1'b1;
         if (reading && bit_index >= 6'd48)
           read_data <= {read_data[14:0], mdio_in};
       end
 
-      if (phase == 6'd63) begin
+      if (at_step) begin
         bit_index <= bit_index + 1'b1;
         if (bit_index == 6'd63) begin
           busy    <= 1'b0;

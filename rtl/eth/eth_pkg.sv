@@ -31,7 +31,7 @@ package eth_pkg;
 
   // Readout payload, first word and length
   localparam logic [31:0] READOUT_FIRST_WORD = 32'h4D45_0110;
-  localparam int READOUT_WORDS = 30;
+  localparam int READOUT_WORDS = 26;
 
   // Receive FCS residue of the reflected CRC-32 register
   localparam logic [31:0] FCS_RESIDUE = 32'hDEBB_20E3;

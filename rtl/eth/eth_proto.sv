@@ -44,7 +44,7 @@ module eth_proto
 );
 
   typedef enum logic [3:0] {
-    IDLE, CLASSIFY, DISPATCH, FETCH, DECODE, ISSUE, WAIT, RESULT, ANSWER, STORE, HEADER, FINISH
+    IDLE, CLASSIFY, VERDICT, DISPATCH, ACT, FETCH, DECODE, ISSUE, WAIT, RESULT, ANSWER, STORE, HEADER, FINISH
   } proto_state_t;
 
   proto_state_t state;
@@ -60,10 +60,14 @@ module eth_proto
   logic [15:0]  issued_plus_two;
   logic         issued_skip;
   logic         last_operation;
-  logic         newer;
-  logic         duplicate;
+  logic         take_arp;
+  logic         take_execute;
+  logic         take_open;
+  logic         take_cached;
+  logic         take_reject;
+  logic         empty_request;
+  logic [7:0]   reject_reason;
 
-  assign sequence_step = active.sequence_number - last_sequence;
   assign issued_next   = issued_skip ? issued_plus_two : issued_plus_one;
 
   // Prepare the next session numbers while the port is idle
@@ -74,7 +78,11 @@ module eth_proto
 
   // Engine state
   logic [6:0]  operation;
+  logic [7:0]  operation_count;
+  // Byte position within an operation or the header, in binary for the cache address
+  // and one-hot for the decisions
   logic [3:0]  byte_count;
+  logic [11:0] byte_step;
   logic [63:0] operation_bytes;
   logic [95:0] answer_bytes;
   logic [79:0] header_bytes;
@@ -114,12 +122,42 @@ module eth_proto
   );
 
   // Keep the answer of the addressed unit, then decode it
+  // The unit is selected by a one-hot mask in two registered steps, four units at a
+  // time and then the four groups, to keep the 16-way multiplexer out of one cycle.
+  logic [15:0] bus_select;
+  logic [3:0]  group_ack;
+  logic [3:0]  group_error;
+  logic [31:0] group_rdata [4];
+  logic [3:0]  group_ack_value;
+  logic [3:0]  group_error_value;
+  logic [31:0] group_rdata_value [4];
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      group_ack_value[group]   = 1'b0;
+      group_error_value[group] = 1'b0;
+      group_rdata_value[group] = '0;
+      for (int i = 0; i < 4; i++)
+        if (bus_select[4 * group + i]) begin
+          group_ack_value[group]   = group_ack_value[group] | reg_ack_unit[4 * group + i];
+          group_error_value[group] = group_error_value[group] | reg_error_unit[4 * group + i];
+          group_rdata_value[group] = group_rdata_value[group] | reg_rdata_unit[32 * (4 * group + i) +: 32];
+        end
+    end
+  end
+
   always_ff @(posedge clk_eth) begin
-    bus_ack <= reg_ack_unit[bus_unit] && state == WAIT;
+    bus_select  <= 16'd1 << bus_unit;
+    group_ack   <= group_ack_value;
+    group_error <= group_error_value;
+    for (int group = 0; group < 4; group++)
+      group_rdata[group] <= group_rdata_value[group];
+
+    bus_ack <= (|group_ack) && state == WAIT;
     ack     <= bus_ack && state == WAIT;
-    if (reg_ack_unit[bus_unit]) begin
-      bus_error <= reg_error_unit[bus_unit];
-      bus_rdata <= reg_rdata_unit[32*bus_unit +: 32];
+    if (|group_ack) begin
+      bus_error <= |group_error;
+      bus_rdata <= group_rdata[0] | group_rdata[1] | group_rdata[2] | group_rdata[3];
     end
     if (bus_ack) begin
       error     <= bus_error;
@@ -163,40 +201,61 @@ module eth_proto
           same_session   <= session_current_valid && active.session == session_current;
           issued_session <= issued_valid && active.session == session_issued;
           open           <= (active.kind == TYPE_OPEN);
-          duplicate      <= (sequence_step == 16'd0);
-          newer          <= (sequence_step != 16'd0) && !sequence_step[15];
+          sequence_step  <= active.sequence_number - last_sequence;
           issued_skip    <= session_current_valid && issued_plus_one == session_current;
-          state <= DISPATCH;
+          state <= VERDICT;
         end
 
-        // Decide on the request
+        // Reduce the comparisons to one flag for each outcome
+        VERDICT: begin
+          take_arp      <= active.arp;
+          take_execute  <= !active.arp && !open
+                           && (same_session ? (sequence_step != 16'd0) && !sequence_step[15] : issued_session);
+          take_open     <= !active.arp && open;
+          take_cached   <= !active.arp && !open && same_session && (sequence_step == 16'd0);
+          take_reject   <= !active.arp && !open && (same_session ? sequence_step[15] : !issued_session);
+          empty_request <= (active.count == 16'd0);
+          reject_reason <= same_session ? REASON_OLD_SEQUENCE : REASON_STALE_SESSION;
+          state         <= DISPATCH;
+        end
+
+        // Wait until the reply can be queued
         DISPATCH: begin
-          if (active.arp) begin
-            if (!arp_pending) begin
-              arp_pending     <= 1'b1;
-              arp_mac         <= active.mac;
-              arp_ip          <= active.ip;
-              request_release <= 1'b1;
-              state           <= IDLE;
-            end
-          end else if (!reply_pending) begin
+          if (take_arp ? !arp_pending : !reply_pending)
+            state <= ACT;
+        end
+
+        // Act on the request
+        // The start-up hold is tested here and not in VERDICT, because it may end while
+        // the request waits for the previous reply.
+        ACT: begin
+          if (take_arp) begin
+            arp_pending     <= 1'b1;
+            arp_mac         <= active.mac;
+            arp_ip          <= active.ip;
+            request_release <= 1'b1;
+            state           <= IDLE;
+          end
+
+          if (!take_arp) begin
             reply_mac      <= active.mac;
             reply_ip       <= active.ip;
             reply_port     <= active.port;
             reply_session  <= active.session;
             reply_sequence <= active.sequence_number;
-            reply_cached   <= 1'b0;
-            if (!open && (same_session ? newer : issued_session)) begin
+            reply_cached   <= take_execute || take_cached;
+
+            if (take_execute) begin
               session_current       <= active.session;
               session_current_valid <= 1'b1;
               last_sequence         <= active.sequence_number;
-              reply_kind            <= TYPE_RESPONSE;
-              reply_cached          <= 1'b1;
               operation             <= '0;
+              operation_count       <= 8'd1;
               cache_pointer         <= 11'(REQUEST_HEADER_BYTES);
               slot_rd_addr          <= 10'd52;
               byte_count            <= '0;
-              if (active.count == 16'd0)
+              byte_step             <= 12'd1;
+              if (empty_request)
                 state <= HEADER;
               else
                 state <= FETCH;
@@ -204,41 +263,41 @@ module eth_proto
               reply_pending   <= 1'b1;
               request_release <= 1'b1;
               state           <= IDLE;
-              if (open && restarting) begin
-                reply_kind     <= TYPE_REJECT;
-                reply_reason   <= REASON_RESTARTING;
-                count_rejected <= 1'b1;
-              end else if (open) begin
-                session_issued <= issued_next;
-                issued_valid   <= 1'b1;
-                reply_kind     <= TYPE_OPEN_REPLY;
-                reply_session  <= issued_next;
-              end else if (same_session && duplicate) begin
-                reply_kind   <= TYPE_RESPONSE;
-                reply_cached <= 1'b1;
-              end else begin
-                reply_kind     <= TYPE_REJECT;
-                reply_reason   <= same_session ? REASON_OLD_SEQUENCE : REASON_STALE_SESSION;
-                count_rejected <= 1'b1;
-              end
+            end
+
+            if (take_execute || take_cached)
+              reply_kind <= TYPE_RESPONSE;
+
+            if (take_open && !restarting) begin
+              session_issued <= issued_next;
+              issued_valid   <= 1'b1;
+              reply_kind     <= TYPE_OPEN_REPLY;
+              reply_session  <= issued_next;
+            end
+
+            if ((take_open && restarting) || take_reject) begin
+              reply_kind     <= TYPE_REJECT;
+              reply_reason   <= take_open ? REASON_RESTARTING : reject_reason;
+              count_rejected <= 1'b1;
             end
           end
         end
 
         // Read the eight bytes of one operation, two cycles behind their addresses
         FETCH: begin
-          if (byte_count < 4'd8)
+          if (byte_step[11:8] == '0)
             slot_rd_addr <= slot_rd_addr + 1'b1;
           byte_count <= byte_count + 1'b1;
-          if (byte_count >= 4'd2)
+          byte_step  <= byte_step << 1;
+          if (byte_step[1:0] == '0)
             operation_bytes <= {operation_bytes[55:0], slot_rd_data};
-          if (byte_count == 4'd9)
+          if (byte_step[9])
             state <= DECODE;
         end
 
         DECODE: begin
           operation_valid <= operation_ok;
-          last_operation  <= ({9'd0, operation} + 16'd1 == active.count);
+          last_operation  <= ({8'd0, operation_count} == active.count);
           reg_write       <= (operation_bytes[63:56] == 8'd2);
           reg_addr        <= operation_bytes[47:32];
           reg_wdata       <= operation_bytes[31:0];
@@ -285,6 +344,7 @@ module eth_proto
         ANSWER: begin
           answer_bytes <= {operation_bytes[63:32], answer_data, status, 24'd0};
           byte_count   <= '0;
+          byte_step    <= 12'd1;
           state        <= STORE;
         end
 
@@ -296,9 +356,12 @@ module eth_proto
           answer_bytes  <= {answer_bytes[87:0], 8'h00};
           cache_pointer <= cache_pointer + 1'b1;
           byte_count    <= byte_count + 1'b1;
-          if (byte_count == 4'(RESPONSE_OPERATION_BYTES - 1)) begin
-            operation  <= operation + 1'b1;
+          byte_step     <= byte_step << 1;
+          if (byte_step[RESPONSE_OPERATION_BYTES - 1]) begin
+            operation       <= operation + 1'b1;
+            operation_count <= operation_count + 1'b1;
             byte_count <= '0;
+            byte_step  <= 12'd1;
             if (last_operation)
               state <= HEADER;
             else
@@ -308,18 +371,20 @@ module eth_proto
 
         // Write the response header in front
         HEADER: begin
-          if (byte_count == 4'd0) begin
+          if (byte_step[0]) begin
             cache_length <= cache_pointer;
             header_bytes <= {REGISTER_MAGIC, PROTOCOL_VERSION, TYPE_RESPONSE, active.session,
                              active.sequence_number, active.count};
             byte_count   <= 4'd1;
+            byte_step    <= 12'd2;
           end else begin
             cache_wr_en   <= 1'b1;
             cache_wr_addr <= 11'(byte_count) - 11'd1;
             cache_wr_data <= header_bytes[79:72];
             header_bytes  <= {header_bytes[71:0], 8'h00};
             byte_count    <= byte_count + 1'b1;
-            if (byte_count == 4'd10)
+            byte_step     <= byte_step << 1;
+            if (byte_step[10])
               state <= FINISH;
           end
         end

@@ -100,15 +100,29 @@ module eth_regs (
   assign read_value[22] = {session_issued, session_current};
   assign read_value[23] = {29'd0, phy_in_reset, restarting, session_current_valid};
 
+  // Select within four groups of six offsets, then join the groups a cycle later
+  logic [31:0] group_value [4];
+  logic [31:0] group_data [4];
+
   always_comb begin
-    read_data = '0;
-    for (int i = 0; i < 24; i++)
-      if (read_select[i])
-        read_data = read_data | read_value[i];
+    for (int group = 0; group < 4; group++) begin
+      group_value[group] = '0;
+      for (int i = 0; i < 6; i++)
+        if (read_select[6 * group + i])
+          group_value[group] = group_value[group] | read_value[6 * group + i];
+    end
   end
 
+  always_ff @(posedge clk_eth) begin
+    for (int group = 0; group < 4; group++)
+      group_data[group] <= group_value[group];
+  end
+
+  assign read_data = group_data[0] | group_data[1] | group_data[2] | group_data[3];
+
   logic        reading;
-  logic        write_ok;
+  logic        bad_access;
+  logic        answer_pending;
   logic [23:0] address_select;
   logic [12:2] write_select;
 
@@ -122,22 +136,24 @@ module eth_regs (
       write_select[i] <= reg_addr == 12'(i);
   end
 
-  // Write in the cycle of the request, answer in the next one
-  // A read decodes its offset in the first cycle and selects the value in the second,
-  // which keeps the wide read multiplexer out of the decode path.
+  // Write in the cycle of the request, answer two cycles later
+  // The offset is judged in the cycle of the request, and the read value is selected
+  // over the next two cycles, which keeps the wide read multiplexer in two short steps.
   always_ff @(posedge clk_eth) begin
-    reg_ack      <= read_pending;
-    read_pending <= 1'b0;
-    mdio_start   <= 1'b0;
-    if (read_pending) begin
-      reg_error <= reading ? (read_select == '0) : !write_ok;
-      if (reading ? (read_select == '0) : !write_ok)
+    answer_pending <= read_pending;
+    reg_ack        <= answer_pending;
+    read_pending   <= 1'b0;
+    mdio_start     <= 1'b0;
+    if (answer_pending) begin
+      reg_error <= bad_access;
+      if (bad_access)
         reg_rdata <= ERROR_BAD_ADDRESS;
       else
         reg_rdata <= reading ? read_data : 32'd0;
     end
     if (rst_eth) begin
       reg_ack        <= 1'b0;
+      answer_pending <= 1'b0;
       scratch        <= '0;
       board_mac      <= 48'h0200_4D52_0001;
       board_ip       <= 32'hC0A8_010A;
@@ -151,7 +167,8 @@ module eth_regs (
       read_pending <= 1'b1;
       reading      <= !reg_write;
       read_select  <= address_select;
-      write_ok     <= |write_select && !(write_select[12] && mdio_busy);
+      bad_access   <= reg_write ? !(|write_select && !(write_select[12] && mdio_busy))
+                                : (address_select == '0);
       if (reg_write) begin
         if (write_select[2])
           scratch <= reg_wdata;

@@ -31,11 +31,15 @@ module eth_rx_frame
   logic         byte_valid;
   logic         byte_last;
   logic [9:0]   index;
+  logic [9:0]   next_index;
+  logic         index_at_checksum;
+  logic         index_after_checksum;
+  logic         index_at_end;
   logic         first_byte;
   logic         in_checksum;
   logic         in_destination;
   logic         in_source;
-  logic [3:0]   field;
+  logic [14:1]  field;
   logic [18:0]  request_bytes;
   logic         too_long;
   logic         error;
@@ -43,7 +47,7 @@ module eth_rx_frame
   logic [31:0]  crc;
   logic [23:0]  shift;
   logic [31:0]  shift_next;
-  logic [39:0]  mac_window;
+  logic [47:0]  mac_window;
   logic         unicast;
   logic         broadcast;
 
@@ -115,44 +119,77 @@ module eth_rx_frame
     .rd_data (slot_rd_data)
   );
 
-  // Header field that ends at a byte position
-  function automatic logic [3:0] field_at(input logic [9:0] position);
-    case (position)
-      10'd13: return 4'd1;
-      10'd17: return 4'd2;
-      10'd21: return 4'd3;
-      10'd23: return 4'd4;
-      10'd29: return 4'd5;
-      10'd31: return 4'd6;
-      10'd33: return 4'd7;
-      10'd35: return 4'd8;
-      10'd37: return 4'd9;
-      10'd39: return 4'd10;
-      10'd41: return 4'd11;
-      10'd45: return 4'd12;
-      10'd49: return 4'd13;
-      10'd51: return 4'd14;
-      default: return 4'd0;
-    endcase
+  // Header fields that end at a byte position, one bit each
+  // The two target addresses (bits 7 and 11) are taken one byte after they end, when
+  // the compare of their last byte has been registered.
+  function automatic logic [14:1] field_at(input logic [9:0] position);
+    logic [14:1] fields;
+    fields[1]  = (position == 10'd13);
+    fields[2]  = (position == 10'd17);
+    fields[3]  = (position == 10'd21);
+    fields[4]  = (position == 10'd23);
+    fields[5]  = (position == 10'd29);
+    fields[6]  = (position == 10'd31);
+    fields[7]  = (position == 10'd34);
+    fields[8]  = (position == 10'd35);
+    fields[9]  = (position == 10'd37);
+    fields[10] = (position == 10'd39);
+    fields[11] = (position == 10'd42);
+    fields[12] = (position == 10'd45);
+    fields[13] = (position == 10'd49);
+    fields[14] = (position == 10'd51);
+    return fields;
   endfunction
 
+  // Match the fixed fields byte by byte as they pass
+  // Bit k of each chain is set when the last k + 1 bytes equal the start of the field,
+  // so a 32-bit compare never sits in one cycle.
+  logic [3:0] board_ip_match;
+  logic [2:0] arp_a_match;
+  logic [2:0] arp_b_match;
+  logic [2:0] header_match;
+
+  always_ff @(posedge clk_eth) begin
+    if (byte_valid) begin
+      board_ip_match <= {board_ip_match[2] && data == board_ip[7:0], board_ip_match[1] && data == board_ip[15:8],
+                         board_ip_match[0] && data == board_ip[23:16], data == board_ip[31:24]};
+      arp_a_match    <= {arp_a_match[1] && data == 8'h08, arp_a_match[0] && data == 8'h01, data == 8'h00};
+      arp_b_match    <= {arp_b_match[1] && data == 8'h00, arp_b_match[0] && data == 8'h04, data == 8'h06};
+      header_match   <= {header_match[1] && data == PROTOCOL_VERSION,
+                         header_match[0] && data == REGISTER_MAGIC[7:0], data == REGISTER_MAGIC[15:8]};
+    end
+  end
+
+  // Add the header lengths ahead of the length checks
+  logic [16:0] udp_length_limit;
+  logic [16:0] ip_length_limit;
+
+  always_ff @(posedge clk_eth) begin
+    udp_length_limit <= {1'b0, udp_length} + 17'd20;
+    ip_length_limit  <= {1'b0, ip_length} + 17'd18;
+  end
+
   // Parse bytes as they pass
+  // The CRC preset and the whole board address are loaded while the parser waits for
+  // a frame, so the first byte takes the same path as every other one.
   always_ff @(posedge clk_eth) begin
     request_bytes <= {count, 3'b000} + 19'd18;
+    if (first_byte && !byte_valid) begin
+      crc        <= 32'hFFFF_FFFF;
+      mac_window <= board_mac;
+    end
     if (byte_valid) begin
       shift <= shift_next[23:0];
-      crc   <= crc32_byte(first_byte ? 32'hFFFF_FFFF : crc, data);
+      crc   <= crc32_byte(crc, data);
 
+      if (first_byte || in_destination) begin
+        unicast    <= (first_byte || unicast) && (data == mac_window[47:40]);
+        broadcast  <= (first_byte || broadcast) && (data == 8'hFF);
+        mac_window <= {mac_window[39:0], 8'h00};
+      end
       if (first_byte) begin
-        unicast    <= (data == board_mac[47:40]);
-        broadcast  <= (data == 8'hFF);
-        mac_window <= board_mac[39:0];
-        slot_free  <= !slot_full[write_slot];
+        slot_free    <= !slot_full[write_slot];
         checksum_sum <= '0;
-      end else if (in_destination) begin
-        unicast    <= unicast && (data == mac_window[39:32]);
-        broadcast  <= broadcast && (data == 8'hFF);
-        mac_window <= {mac_window[31:0], 8'h00};
       end else if (in_source) begin
         source_mac <= {source_mac[39:0], data};
       end
@@ -160,36 +197,44 @@ module eth_rx_frame
       if (in_checksum && index[0])
         checksum_sum <= checksum_sum + 20'(shift_next[15:0]);
 
-      case (field)
-        4'd1: ethertype <= shift_next[15:0];
-        4'd2: begin
-          arp_fixed_a <= (shift_next == 32'h0001_0800);
-          ip_fixed_a  <= (shift_next[31:24] == 8'h45);
-          ip_length   <= shift_next[15:0];
-        end
-        4'd3: begin
-          arp_fixed_b <= (shift_next == 32'h0604_0001);
-          ip_fixed_b  <= (shift_next[13:0] == 14'd0);
-        end
-        4'd4: ip_udp <= (data == 8'd17);
-        4'd5: ip_source <= shift_next;
-        4'd6: arp_sender_ip <= shift_next;
-        4'd7: ip_target_ok <= (shift_next == board_ip);
-        4'd8: udp_source <= shift_next[15:0];
-        4'd9: udp_port_ok <= (shift_next[15:0] == REGISTER_PORT);
-        4'd10: udp_length <= shift_next[15:0];
-        4'd11: arp_target_ok <= (shift_next == board_ip);
-        4'd12: begin
-          header_ok <= (shift_next[31:8] == {REGISTER_MAGIC, PROTOCOL_VERSION});
-          kind      <= data;
-        end
-        4'd13: begin
-          session  <= shift_next[31:16];
-          sequence_number <= shift_next[15:0];
-        end
-        4'd14: count <= shift_next[15:0];
-        default: ;
-      endcase
+      // The header fields end on different bytes, so each one tests its own bit
+      if (field[1])
+        ethertype <= shift_next[15:0];
+      if (field[2]) begin
+        arp_fixed_a <= arp_a_match[2] && (data == 8'h00);
+        ip_fixed_a  <= (shift_next[31:24] == 8'h45);
+        ip_length   <= shift_next[15:0];
+      end
+      if (field[3]) begin
+        arp_fixed_b <= arp_b_match[2] && (data == 8'h01);
+        ip_fixed_b  <= (shift_next[13:0] == 14'd0);
+      end
+      if (field[4])
+        ip_udp <= (data == 8'd17);
+      if (field[5])
+        ip_source <= shift_next;
+      if (field[6])
+        arp_sender_ip <= shift_next;
+      if (field[7])
+        ip_target_ok <= board_ip_match[3];
+      if (field[8])
+        udp_source <= shift_next[15:0];
+      if (field[9])
+        udp_port_ok <= (shift_next[15:0] == REGISTER_PORT);
+      if (field[10])
+        udp_length <= shift_next[15:0];
+      if (field[11])
+        arp_target_ok <= board_ip_match[3];
+      if (field[12]) begin
+        header_ok <= header_match[2];
+        kind      <= data;
+      end
+      if (field[13]) begin
+        session  <= shift_next[31:16];
+        sequence_number <= shift_next[15:0];
+      end
+      if (field[14])
+        count <= shift_next[15:0];
     end
   end
 
@@ -203,14 +248,32 @@ module eth_rx_frame
   logic        body_ok;
   logic [16:0] checksum_fold;
 
-  // Count bytes and judge the frame at its end
+  // Count the bytes of a frame
+  // The byte positions tested while receiving are decoded from the next index one byte
+  // ahead, so each test is a flip-flop.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth || state == DECIDE) begin
+      index                <= '0;
+      next_index           <= 10'd1;
+      index_at_checksum    <= 1'b0;
+      index_after_checksum <= 1'b0;
+      index_at_end         <= 1'b0;
+    end else if (state == RECEIVE && byte_valid && !index_at_end) begin
+      index                <= index + 1'b1;
+      next_index           <= next_index + 1'b1;
+      index_at_checksum    <= (next_index == 10'd13);
+      index_after_checksum <= (next_index == 10'd33);
+      index_at_end         <= (next_index == 10'h3FF);
+    end
+  end
+
+  // Judge the frame at its end
   always_ff @(posedge clk_eth) begin
     count_received  <= 1'b0;
     count_dropped   <= 1'b0;
     count_fcs_error <= 1'b0;
     if (rst_eth) begin
       state      <= RECEIVE;
-      index      <= '0;
       first_byte <= 1'b1;
       in_checksum <= 1'b0;
       field       <= '0;
@@ -226,17 +289,15 @@ module eth_rx_frame
         RECEIVE: begin
           if (byte_valid) begin
             first_byte     <= 1'b0;
-            field          <= field_at(index + 1'b1);
-            in_destination <= (index + 1'b1 < 10'd6);
-            in_source      <= (index + 1'b1 >= 10'd6) && (index + 1'b1 < 10'd12);
-            if (index == 10'd13)
+            field          <= field_at(next_index);
+            in_destination <= (next_index < 10'd6);
+            in_source      <= (next_index >= 10'd6) && (next_index < 10'd12);
+            if (index_at_checksum)
               in_checksum <= 1'b1;
-            else if (index == 10'd33)
+            else if (index_after_checksum)
               in_checksum <= 1'b0;
-            if (index == 10'h3FF)
+            if (index_at_end)
               too_long <= 1'b1;
-            else
-              index <= index + 1'b1;
             if (byte_last) begin
               error       <= popped[8];
               frame_bytes <= {1'b0, index} + 1'b1;
@@ -252,8 +313,8 @@ module eth_rx_frame
                        && frame_bytes >= 11'd46;
           udp_fields_ok   <= (ethertype == ETHERTYPE_IPV4) && ip_fixed_a && ip_fixed_b && ip_udp
                              && ip_target_ok && udp_port_ok && header_ok && udp_length >= 16'd16;
-          ip_length_ok    <= {1'b0, ip_length} >= {1'b0, udp_length} + 17'd20;
-          frame_length_ok <= {6'd0, frame_bytes} >= {1'b0, ip_length} + 17'd18;
+          ip_length_ok    <= {1'b0, ip_length} >= udp_length_limit;
+          frame_length_ok <= {6'd0, frame_bytes} >= ip_length_limit;
           body_ok   <= (kind == TYPE_OPEN)
                        || (kind == TYPE_REQUEST && count <= 16'(MAX_OPERATIONS)
                            && {3'b0, udp_length} >= request_bytes);
@@ -283,7 +344,6 @@ module eth_rx_frame
           end
           if (!fcs_ok)
             count_fcs_error <= 1'b1;
-          index       <= '0;
           first_byte  <= 1'b1;
           in_checksum <= 1'b0;
           field       <= '0;

@@ -81,8 +81,17 @@ module eth_tx_frame
   logic [18:0] sum;
   logic [16:0] fold;
   logic [15:0] checksum;
-  logic [1:0]  step;
+  logic [3:0]  step;
   logic [10:0] remaining;
+  logic        count_end;
+  logic        count_small;
+  logic        has_payload;
+  logic        data_end_one;
+  logic        data_end_small;
+  logic [10:0] reload;
+  logic        reload_one;
+  logic        reload_small;
+  tx_state_t   reload_state;
   logic [10:0] frame_length;
   logic [415:0] header;
   logic [79:0] short_payload;
@@ -119,8 +128,7 @@ module eth_tx_frame
   end
 
   // Read the payload two cycles ahead of its bytes
-  assign fetching = (state == HEADER && remaining <= 11'd2 && ram_length != 11'd0)
-                    || (state == PAYLOAD && remaining > 11'd2);
+  assign fetching = (state == HEADER && count_small && has_payload) || (state == PAYLOAD && !count_small);
 
   always_ff @(posedge clk_eth) begin
     arp_done     <= 1'b0;
@@ -138,6 +146,7 @@ module eth_tx_frame
 
     if (rst_eth) begin
       state       <= IDLE;
+      step        <= '0;
       last_source <= SOURCE_READOUT;
     end else begin
       case (state)
@@ -148,143 +157,59 @@ module eth_tx_frame
           end
         end
 
-        // Take the addresses and lengths of the chosen source
         LOAD: begin
-          arp     <= (source == SOURCE_ARP);
-          readout <= (source == SOURCE_READOUT);
-          fetch   <= '0;
-          step    <= '0;
-          short_payload <= {REGISTER_MAGIC, PROTOCOL_VERSION, reply_kind, reply_session, reply_sequence,
-                            reply_reason, 8'h00};
-          case (source)
-            SOURCE_ARP: begin
-              target_mac     <= arp_mac;
-              target_ip      <= arp_ip;
-              header_length  <= 6'(HEADER_BYTES);
-              ram_length     <= '0;
-            end
-            SOURCE_REPLY: begin
-              target_mac  <= reply_mac;
-              target_ip   <= reply_ip;
-              source_port <= REGISTER_PORT;
-              target_port <= reply_port;
-              if (reply_cached) begin
-                header_length <= 6'(HEADER_BYTES);
-                ip_length     <= 16'(cache_length) + 16'd28;
-                udp_length    <= 16'(cache_length) + 16'd8;
-                ram_length    <= cache_length;
-              end else begin
-                header_length <= (reply_kind == TYPE_REJECT) ? 6'(HEADER_BYTES + 9) : 6'(HEADER_BYTES + 8);
-                ip_length     <= (reply_kind == TYPE_REJECT) ? 16'd37 : 16'd36;
-                udp_length    <= (reply_kind == TYPE_REJECT) ? 16'd17 : 16'd16;
-                ram_length    <= '0;
-              end
-            end
-            default: begin
-              target_mac     <= readout_mac;
-              target_ip      <= readout_ip;
-              source_port    <= READOUT_PORT;
-              target_port    <= readout_port;
-              header_length  <= 6'(HEADER_BYTES);
-              ip_length      <= 16'(READOUT_WORDS * 4 + 28);
-              udp_length     <= 16'(READOUT_WORDS * 4 + 8);
-              ram_length     <= 11'(READOUT_WORDS * 4);
-            end
-          endcase
+          fetch <= '0;
+          step  <= 4'b0001;
           state <= PREPARE;
         end
 
         // Header checksum and the whole header
         PREPARE: begin
-          step <= step + 1'b1;
-          case (step)
-            2'd0: begin
-              sum_a        <= 18'h0C511 + 18'(ip_length) + 18'(board_ip[31:16]);
-              sum_b        <= 18'(board_ip[15:0]) + 18'(target_ip[31:16]) + 18'(target_ip[15:0]);
-              frame_length <= 11'(header_length) + ram_length;
-            end
-            2'd1: begin
-              sum        <= 19'(sum_a) + 19'(sum_b);
-              padding    <= frame_length < 11'(MIN_FRAME);
-              pad_length <= 11'(MIN_FRAME) - frame_length;
-            end
-            2'd2: fold <= 17'(sum[15:0]) + 17'(sum[18:16]);
-            default: begin
-              if (arp)
-                header <= {target_mac, board_mac, ETHERTYPE_ARP, 16'h0001, ETHERTYPE_IPV4, 8'd6, 8'd4,
-                           16'h0002, board_mac, board_ip, target_mac, target_ip, 80'd0};
-              else
-                header <= {target_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_length, 16'h0000,
-                           16'h4000, 8'd64, 8'd17, checksum, board_ip, target_ip, source_port,
-                           target_port, udp_length, 16'h0000, short_payload};
-              remaining <= 11'd8;
-              state     <= PREAMBLE;
-            end
-          endcase
+          step <= {step[2:0], 1'b0};
+          if (step[3])
+            state <= PREAMBLE;
         end
 
         PREAMBLE: begin
           a_en      <= 1'b1;
-          a_byte    <= (remaining == 11'd1) ? 8'hD5 : 8'h55;
-          a_sfd     <= (remaining == 11'd1);
-          remaining <= remaining - 1'b1;
-          if (remaining == 11'd1) begin
-            remaining <= 11'(header_length);
-            state     <= HEADER;
-          end
+          a_byte    <= count_end ? 8'hD5 : 8'h55;
+          a_sfd     <= count_end;
+          if (count_end)
+            state <= reload_state;
         end
 
         HEADER: begin
           a_en      <= 1'b1;
           a_crc     <= 1'b1;
           a_byte    <= header[415:408];
-          header    <= {header[407:0], 8'h00};
-          remaining <= remaining - 1'b1;
-          if (remaining == 11'd1) begin
-            if (ram_length != 11'd0) begin
-              remaining <= ram_length;
-              state     <= PAYLOAD;
-            end else begin
-              remaining <= data_end_remaining;
-              state     <= data_end_state;
-            end
-          end
+          if (count_end)
+            state <= reload_state;
         end
 
         PAYLOAD: begin
           a_en      <= 1'b1;
           a_crc     <= 1'b1;
           a_byte    <= !readout ? cache_rd_data : word_rd_data[{~lane, 3'b000} +: 8];
-          remaining <= remaining - 1'b1;
-          if (remaining == 11'd1) begin
-            remaining <= data_end_remaining;
-            state     <= data_end_state;
-          end
+          if (count_end)
+            state <= reload_state;
         end
 
         PAD: begin
           a_en      <= 1'b1;
           a_crc     <= 1'b1;
-          remaining <= remaining - 1'b1;
-          if (remaining == 11'd1) begin
-            remaining <= 11'd4;
-            state     <= FCS;
-          end
+          if (count_end)
+            state <= reload_state;
         end
 
         FCS: begin
           a_en      <= 1'b1;
           a_fcs     <= 1'b1;
-          remaining <= remaining - 1'b1;
-          if (remaining == 11'd1) begin
-            remaining <= 11'd12;
-            state     <= GAP;
-          end
+          if (count_end)
+            state <= reload_state;
         end
 
         default: begin
-          remaining <= remaining - 1'b1;
-          if (remaining == 11'd1) begin
+          if (count_end) begin
             arp_done     <= (source == SOURCE_ARP);
             reply_done   <= (source == SOURCE_REPLY);
             payload_done <= (source == SOURCE_READOUT);
@@ -292,6 +217,168 @@ module eth_tx_frame
             state        <= IDLE;
           end
         end
+      endcase
+    end
+  end
+
+  // Take the addresses and lengths of the chosen source
+  // The reply lengths are chosen while the reply waits, and the load is flagged by its
+  // own register, so these registers see a clock enable and a three-way choice.
+  logic        loading;
+  logic [5:0]  reply_header_length;
+  logic [15:0] reply_ip_length;
+  logic [15:0] reply_udp_length;
+  logic [10:0] reply_ram_length;
+  logic        reply_has_payload;
+  logic        reply_reject;
+
+  assign reply_reject = (reply_kind == TYPE_REJECT);
+
+  always_ff @(posedge clk_eth) begin
+    loading <= !rst_eth && state == IDLE && grant_valid && !any_done;
+
+    if (reply_cached) begin
+      reply_header_length <= 6'(HEADER_BYTES);
+      reply_ip_length     <= 16'(cache_length) + 16'd28;
+      reply_udp_length    <= 16'(cache_length) + 16'd8;
+      reply_ram_length    <= cache_length;
+      reply_has_payload   <= (cache_length != 11'd0);
+    end else begin
+      reply_header_length <= reply_reject ? 6'(HEADER_BYTES + 9) : 6'(HEADER_BYTES + 8);
+      reply_ip_length     <= reply_reject ? 16'd37 : 16'd36;
+      reply_udp_length    <= reply_reject ? 16'd17 : 16'd16;
+      reply_ram_length    <= '0;
+      reply_has_payload   <= 1'b0;
+    end
+
+    if (loading) begin
+      arp     <= (source == SOURCE_ARP);
+      readout <= (source == SOURCE_READOUT);
+      short_payload <= {REGISTER_MAGIC, PROTOCOL_VERSION, reply_kind, reply_session, reply_sequence,
+                        reply_reason, 8'h00};
+      case (source)
+        SOURCE_ARP: begin
+          target_mac    <= arp_mac;
+          target_ip     <= arp_ip;
+          header_length <= 6'(HEADER_BYTES);
+          ram_length    <= '0;
+          has_payload   <= 1'b0;
+        end
+        SOURCE_REPLY: begin
+          target_mac    <= reply_mac;
+          target_ip     <= reply_ip;
+          source_port   <= REGISTER_PORT;
+          target_port   <= reply_port;
+          header_length <= reply_header_length;
+          ip_length     <= reply_ip_length;
+          udp_length    <= reply_udp_length;
+          ram_length    <= reply_ram_length;
+          has_payload   <= reply_has_payload;
+        end
+        default: begin
+          target_mac    <= readout_mac;
+          target_ip     <= readout_ip;
+          source_port   <= READOUT_PORT;
+          target_port   <= readout_port;
+          header_length <= 6'(HEADER_BYTES);
+          ip_length     <= 16'(READOUT_WORDS * 4 + 28);
+          udp_length    <= 16'(READOUT_WORDS * 4 + 8);
+          ram_length    <= 11'(READOUT_WORDS * 4);
+          has_payload   <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // Prepare the checksum and the lengths in four one-hot steps
+  always_ff @(posedge clk_eth) begin
+    if (step[0]) begin
+      sum_a        <= 18'h0C511 + 18'(ip_length) + 18'(board_ip[31:16]);
+      sum_b        <= 18'(board_ip[15:0]) + 18'(target_ip[31:16]) + 18'(target_ip[15:0]);
+      frame_length <= 11'(header_length) + ram_length;
+    end
+    if (step[1]) begin
+      sum            <= 19'(sum_a) + 19'(sum_b);
+      padding        <= frame_length < 11'(MIN_FRAME);
+      pad_length     <= 11'(MIN_FRAME) - frame_length;
+      data_end_one   <= frame_length == 11'(MIN_FRAME - 1);
+      data_end_small <= frame_length == 11'(MIN_FRAME - 1) || frame_length == 11'(MIN_FRAME - 2);
+    end
+    if (step[2])
+      fold <= 17'(sum[15:0]) + 17'(sum[18:16]);
+  end
+
+  // Load the header at the end of PREPARE and shift it out while in HEADER
+  // Both controls are registered a cycle ahead and the header rotates instead of
+  // filling with zeros, so its 416 flip-flops see only a clock enable and no reset.
+  logic header_load;
+  logic header_shift;
+
+  always_ff @(posedge clk_eth) begin
+    header_load  <= step[2];
+    header_shift <= (state == PREAMBLE && count_end) || (state == HEADER && !count_end);
+    if (header_load) begin
+      if (arp)
+        header <= {target_mac, board_mac, ETHERTYPE_ARP, 16'h0001, ETHERTYPE_IPV4, 8'd6, 8'd4,
+                   16'h0002, board_mac, board_ip, target_mac, target_ip, 80'd0};
+      else
+        header <= {target_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_length, 16'h0000,
+                   16'h4000, 8'd64, 8'd17, checksum, board_ip, target_ip, source_port,
+                   target_port, udp_length, 16'h0000, short_payload};
+    end else if (header_shift) begin
+      header <= {header[407:0], header[415:408]};
+    end
+  end
+
+  // Count the bytes of each part and load the next length at the last one
+  // The length, its end flags and the next state are prepared in registers one part
+  // ahead, so the counter only chooses between a decrement and a register.
+  always_ff @(posedge clk_eth) begin
+    remaining   <= remaining - 1'b1;
+    count_end   <= (remaining == 11'd2);
+    count_small <= (remaining <= 11'd3);
+
+    if (step[3]) begin
+      remaining    <= 11'd8;
+      count_end    <= 1'b0;
+      count_small  <= 1'b0;
+      reload       <= 11'(header_length);
+      reload_one   <= 1'b0;
+      reload_small <= 1'b0;
+      reload_state <= HEADER;
+    end else if (count_end) begin
+      remaining    <= reload;
+      count_end    <= reload_one;
+      count_small  <= reload_small;
+      reload_one   <= 1'b0;
+      reload_small <= 1'b0;
+      case (reload_state)
+        HEADER: begin
+          if (has_payload) begin
+            reload       <= ram_length;
+            reload_state <= PAYLOAD;
+          end else begin
+            reload       <= data_end_remaining;
+            reload_one   <= data_end_one;
+            reload_small <= data_end_small;
+            reload_state <= data_end_state;
+          end
+        end
+        PAYLOAD: begin
+          reload       <= data_end_remaining;
+          reload_one   <= data_end_one;
+          reload_small <= data_end_small;
+          reload_state <= data_end_state;
+        end
+        PAD: begin
+          reload       <= 11'd4;
+          reload_state <= FCS;
+        end
+        FCS: begin
+          reload       <= 11'd12;
+          reload_state <= GAP;
+        end
+        default: reload_state <= IDLE;
       endcase
     end
   end

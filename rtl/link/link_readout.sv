@@ -427,7 +427,7 @@ module link_readout
   logic        core_down_eth;
   logic [15:0] discard_count;
 
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_LOG2), .OUTPUT_REG(1'b1)) u_fifo (
     .wr_clk   (clk_core),
     .wr_rst   (rst_core),
     .wr_en    (fifo_write),

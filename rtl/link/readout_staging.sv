@@ -39,22 +39,33 @@ module readout_staging (
   logic        word_last;
   logic        bad_word;
 
-  // Take a word when the ring has room. The room flag is a cycle old, so it keeps
-  // space for the three words that may be in flight.
+  // Take a word when the ring has room. The room flag is two cycles old, because the
+  // occupancy is registered before it is compared, so it keeps space for the four
+  // words that may be in flight.
+  logic [6:0] occupancy;
+
   always_ff @(posedge clk_eth) begin
-    if (rst_eth)
-      room <= 1'b0;
-    else
-      room <= (write_pointer - read_pointer) <= 7'd59;
+    if (rst_eth) begin
+      occupancy <= '0;
+      room      <= 1'b0;
+    end else begin
+      occupancy <= write_pointer - read_pointer;
+      room      <= occupancy <= 7'd58;
+    end
   end
 
-  // The read enable leaves out the empty flag, which the FIFO applies itself, to keep
-  // it off the FIFO's read-address path
+  // Pop while the ring has room
   assign fifo_rd_en = !core_down && room;
   assign pop        = fifo_rd_en && !fifo_rd_empty;
 
-  // Register the word twice and judge it in between, because the FIFO's block RAM
-  // output is slow
+  // Compare the header in four parts, kept apart so that synthesis builds a tree and
+  // not a chain of LUTs
+  (* keep *) logic [3:0] header_part;
+
+  assign header_part = {arrived_word[32:24] == HEADER[32:24], arrived_word[23:16] == HEADER[23:16],
+                        arrived_word[15:8] == HEADER[15:8], arrived_word[7:0] == HEADER[7:0]};
+
+  // Register the word twice and judge it in between
   always_ff @(posedge clk_eth) begin
     if (rst_eth || core_down) begin
       arrived      <= 1'b0;
@@ -67,7 +78,7 @@ module readout_staging (
       arrived_word <= fifo_rd_data;
       taken        <= arrived;
       word         <= arrived_word;
-      word_header  <= arrived_word == HEADER;
+      word_header  <= &header_part;
     end
   end
 

@@ -1,6 +1,6 @@
 # Ethernet port runs
 
-These runs time `eth_port` out of context and check it in its unit testbench. The target is 188 MHz on `clk_eth` and on the receive clock `clk_eth_rx`, a third above the 125 MHz of the interface. You repeat them with `make eth-lint`, `make eth-tb`, `make eth-mutant` and `make eth-ooc` (seed in `ETH_SEED`, default 1).
+These runs time `eth_port` out of context and check it in its unit testbench. The target is 188 MHz on `clk_eth` and on the receive clock `clk_eth_rx`, a third above the 125 MHz of the interface. You repeat them with `make eth-lint`, `make eth-tb`, `make eth-mutant` and `make eth-ooc` (seed in `ETH_SEED`, default 1). `make eth-ooc-seeds` places and routes seeds 1 to 4 side by side from one synthesis and fails unless every seed passes.
 
 ## Timing
 
@@ -48,7 +48,62 @@ ERROR: Max frequency for clock    'clk_eth': 161.92 MHz (FAIL at 188.01 MHz)
 Info: Max frequency for clock 'clk_eth_rx': 200.32 MHz (PASS at 188.01 MHz)
 ```
 
-The four seeds end on four different paths (unit 0 read answer, transmitter done flags, payload fetch counter), so no single path remains to be cut. This stays a known issue.
+The four seeds end on four different paths (unit 0 read answer, transmitter done flags, payload fetch counter), so no single path remains to be cut.
+
+## Closing at 188 MHz
+
+The common `async_fifo` was reworked first (see the link and readout runs). Its flags are now registered and its RAM is read from a registered address into a prefetch buffer, which took the receive FIFO off the list. `clk_eth_rx` rose to between 220 and 290 MHz on every later run.
+
+What remained on `clk_eth` were paths of four to six LUTs whose hops each cost 0.6 to 1.2 ns of routing. Every run moved the worst path to another block, so each fix removed logic levels from a whole group of paths. No placer or router setting was changed.
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst paths |
+|---|---|---|---|---|---|---|
+| 7 | final run above | 161.9 | 153.8 | 148.9 | 160.4 | unit 0 answer, transmitter, fetch counter |
+| 8 | FIFO flags registered, prefetch buffer | 162.5 | 159.4 | 167.4 | 150.2 | field decode behind `index + 1`, sequence compare, IP compare |
+| 9 | next index in a register, fixed fields compared a byte ahead, `VERDICT` state | 138.4 | 158.2 | 148.6 | 150.9 | padding into the byte counter, unit 0 answer, byte position tests |
+| 10 | byte positions as flags, unit 0 answer in two steps, end-of-count flags | 170.1 | 158.7 | 160.5 | 153.7 | sequence subtraction, byte counter reload |
+| 11 | sequence difference registered, reload value and next state in registers | 161.3 | 165.8 | 144.8 | 169.8 | header shift register reset (all four) |
+| 12 | header rotates under a registered load and shift | 179.8 | 174.7 | 167.4 | 164.9 | length checks, register bus answer, IP compare |
+| 13 | fixed fields matched byte by byte, lengths added ahead, bus answer in two steps | 165.5 | 170.1 | 172.4 | 178.7 | prepare steps, IP compare, MDIO phase |
+| 14 | one-hot prepare steps and header fields, MDIO phases flagged ahead | 177.7 | 191.8 | 189.3 | 171.9 | IP compare, frame parameter load |
+| 15 | target addresses taken a byte after their end | 163.9 | 171.3 | 174.4 | 179.3 | frame parameter load |
+| 16 | frame parameters loaded outside the state machine | 187.1 | 183.1 | 191.5 | 192.5 | engine byte counter |
+| 17 | one-hot engine byte step | 187.6 | 193.8 | 193.8 | 194.1 | destination address compare |
+| 18 | CRC preset and board address loaded between frames | 175.4 | 186.6 | 187.5 | 191.3 | request dispatch |
+| 19 | one flag per request outcome | 180.5 | 176.7 | 168.1 | 188.6 | request dispatch, last operation compare |
+| 20 | dispatch split into a wait and an `ACT` cycle, operation count kept ahead | 192.6 | 198.1 | 203.1 | 192.9 | request dispatch |
+
+All figures are `clk_eth` in MHz. Within one run the seeds spread by up to 20 MHz (runs 14 and 19), so a single seed does not rank two netlists. The run 11 header path was typical. Its 416 flip-flops took a synchronous reset, for the zeros shifted in, from a decode of the state, so the reset net had the whole fan-out:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tx_frame.state_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  4.46 Source u_tx_frame.header_TRELLIS_FF_Q_LSR_LUT4_Z.F
+Info:      setup  0.36  6.20 Source u_tx_frame.header_TRELLIS_FF_Q_353.LSR
+Info: 1.65 ns logic, 4.55 ns routing
+```
+
+The final netlist (run 20) on four seeds:
+
+| Seed | `clk_eth` | `clk_eth_rx` | Hold violations | nextpnr |
+|---|---|---|---|---|
+| 1 | 192.60 MHz | 233.10 MHz | 2 | fails |
+| 2 | 198.14 MHz | 273.15 MHz | 0 | passes |
+| 3 | 203.13 MHz | 267.88 MHz | 0 | passes |
+| 4 | 192.94 MHz | 244.20 MHz | 0 | passes |
+
+Setup is met on every seed, with 2.4 % of margin on the worst. The worst path is the request dispatch in `eth_proto`, four LUTs into a synchronous reset:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_proto.state_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  4.26 Source u_proto.byte_step_TRELLIS_FF_Q_LSR_LUT4_Z.F
+Info:      setup  0.36  5.19 Source u_proto.byte_step_TRELLIS_FF_Q_9.LSR
+Info: 1.65 ns logic, 3.54 ns routing
+Info: Max frequency for clock    'clk_eth': 192.60 MHz (PASS at 188.01 MHz)
+```
+
+Seed 1 fails on hold inside the receive FIFO's pointer synchronizer (`u_rd_gray_sync`, stage 1 to stage 2, slack -0.05 ns and -0.01 ns) because out of context RXC is routed in the fabric with about 1 ns of skew. Seed 3 of run 14 and seed 2 of run 17 failed hold in the same way on `clk_eth_rx`. Seed 2 of run 18 reported 4 hold violations that were not looked at. On the board RXC is on a PCLK pin and a global network, so the top-level run must show these paths clean.
+
+The changes cost latency only where it is free. The engine takes two more cycles per request (`VERDICT` and `ACT`) and one more per register access, and unit 0 answers one cycle later than before. The transmitter timing is unchanged (19 byte times between frames), and the parser still pauses 4 cycles after each frame.
 
 ## Static placer
 
@@ -56,12 +111,12 @@ With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), th
 
 ## Resources
 
-| Resource | Estimate | Final run, seed 1 |
+| Resource | Estimate | Run 20, seed 1 |
 |---|---|---|
-| LUT4 (TRELLIS_COMB, with carry and RAM logic) | 4,800 | 4,030 |
-| Flip-flops (TRELLIS_FF) | | 3,337 |
+| LUT4 (TRELLIS_COMB, with carry and RAM logic) | 4,800 | 4,170 |
+| Flip-flops (TRELLIS_FF) | | 3,851 |
 | Block RAM (DP16KD) | 12 | 2 |
-| Distributed RAM write ports (TRELLIS_RAMW) | | 35 |
+| Distributed RAM write ports (TRELLIS_RAMW) | | 38 |
 
 The port needs 2 block RAMs (the two receive slots and the response cache) against the 12 of the estimate. The readout staging memory and the receive FIFO use distributed RAM.
 
@@ -80,12 +135,13 @@ The port needs 2 block RAMs (the two receive slots and the response cache) again
 - the largest request (120 operations, a 1450-byte response) and one of 121 operations, which is dropped,
 - the shortest gap between transmitted frames (19 byte times), all unit 0 counters, an Ethernet reset in the middle of a request, the state after it, and an ARP frame that starts as the reset ends.
 
-`make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `62 passed, 2 failed` (the cache check and the single-write check), so the testbench catches it. The gap check was also seen to fail once with its limit raised to 20 byte times.
+The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `62 passed, 2 failed` (the cache check and the single-write check), so the testbench catches it. The gap check was also seen to fail once with its limit raised to 20 byte times.
 
 ## Not checked
 
 - The RGMII pad timing is covered only by the budget in the specification. nextpnr does not time the pads.
-- Out of context the clocks are routed in the fabric. Earlier runs reported hold violations inside the receive FIFO for that reason, and the final four seeds report none. The top-level run must show the same with global clocks.
+- Out of context the clocks are routed in the fabric. Hold violations on `clk_eth_rx` inside the receive FIFO and its synchronizer come and go with the seed for that reason (2 on seed 1 of run 20). The top-level run must show them clean with global clocks.
+- The latency changes of runs 9 to 20 (engine, unit 0, parser) are checked by `make eth-tb` only. The new top-level `registers` case fails with two host errors (a RESPONSE carrying the wrong write data). It also fails, with five host errors, when `rtl/eth` is taken back to the last commit, so its cause was not looked for here.
 - The DP16KD model in `tb/eth/` covers only the modes `eth_ram` uses and has not been compared with the device.
 - The session skip (OPEN issuing `issued` + 2 when + 1 equals `current`) needs 65,536 OPENs and is not run in the testbench.
 - ICMP echo is not implemented. MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.

@@ -80,14 +80,67 @@ LUT RAM, which took the pop off a block RAM address.
 For `link_readout` the first routed run already held the entry in fabric. The log
 before it gave 61.89 MHz (core) and 91.07 MHz (Ethernet) after placement.
 
-## Open
+## Ethernet side of link_readout
 
-The Ethernet constraint of `link_readout` fails at the common `async_fifo`. On every
-seed the worst path is the unregistered DP16KD output of the FIFO (5.05 ns clock to
-output) into the first fabric register, 6.08 to 6.31 ns in all. Earlier runs also
-showed the empty compare of the Gray pointers through `rd_ptr_next` into the RAM read
-address at up to 6.92 ns. Both fit the 8 ns of 125 MHz but not the 5.3 ns target. They
-need the DP16KD output register and a registered read address in the common modules.
+The `clk_eth` failure above came from the common modules. The readout FIFO's DP16KD
+was read without its output register, so the worst path on every seed was the 5.05 ns
+clock to output plus the route into the first register (6.08 to 6.31 ns). Earlier runs
+also showed the empty compare of the Gray pointers running through `rd_ptr_next` into
+the RAM read address (6.92 ns).
+
+`ram_sdp` got an `OUTPUT_REG` parameter. When it is set, the memory is built from
+DP16KD tiles with `REGMODE_B = "OUTREG"` and the read takes two cycles. yosys never
+maps an inferred memory with that register, so the tiles are instantiated. Every other
+`ram_sdp` keeps its one-cycle read. `async_fifo` now has registered flags and reads its
+RAM from a registered address into a four-entry prefetch buffer, and `link_readout`
+builds its readout FIFO with `OUTPUT_REG` set. The installed black-box file does not
+declare DP16KD, so `read_slang` no longer elaborated `link_readout` after
+`read_verilog -lib`. The flow now hands `cells_bb.v` and `cells_sim.v` to `read_slang`
+itself, and `make link-lint` reads the DP16KD cell model.
+
+Three more paths showed up, one at a time, once the block RAM was gone:
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst path (worst seed) |
+|---|---|---|---|---|---|---|
+| before | record above | 161.03 | 158.48 | 161.45 | 164.50 | DP16KD read into fabric |
+| A | `OUTPUT_REG` FIFO, registered flags, prefetch | 192.42 | 199.84 | 190.59 | 198.93 | FIFO `available` flag |
+| B | both pointer compares kept apart | 206.83 | 194.63 | 187.72 | 201.05 | staging header compare |
+| C | header compared in four kept parts | 182.78 | 190.15 | 181.32 | 198.73 | staging room flag |
+| D | staging occupancy registered before its compare | 220.07 | 202.35 | 209.82 | 197.82 | unit 3 register answer |
+
+All figures are `clk_eth` of `link_readout` in MHz. In run A yosys shared one
+comparator between the two Gray pointer compares behind a multiplexer on the fetch
+decision, which put five LUTs in series:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_fifo.reserved_TRELLIS_FF_Q_2.Q
+Info:      logic  0.21  1.50 Source u_fifo.fetch_LUT4_Z.F
+Info:      logic  0.21  5.12 Source u_fifo.available_TRELLIS_FF_Q_DI_LUT4_Z.F
+Info:      setup  0.00  5.25 Source u_fifo.available_TRELLIS_FF_Q.DI
+Info: 1.50 ns logic, 3.75 ns routing
+```
+
+Both compares are now `keep` wires. The 33-bit header compare of the staging ring had
+become a chain of five LUTs, and the ring's room flag was a subtraction and a compare
+in one cycle (5.51 ns on seed 3 of run C). The room flag is now two cycles old and its
+limit went from 59 to 58 words, so the ring still has space for every word in flight.
+
+Final netlist (run D), every seed with 0 hold violations:
+
+| Clock | Constraint | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_eth | 188.01 | 220.07 | 202.35 | 209.82 | 197.82 |
+| clk_core | 120.00 | 148.81 | 145.56 | 130.46 | 136.41 |
+| clk_link | 180.02 | 319.69 | 324.78 | 287.27 | 316.46 |
+
+The worst `clk_eth` path is now the unit 3 register answer (5.05 ns on seed 4), which
+leaves 5 % of margin. Resources on seed 1 are 3,123 TRELLIS_COMB, 3,370 TRELLIS_FF,
+22 DP16KD and 61 TRELLIS_RAMW. The readout FIFO takes two DP16KD (1024 x 18 each)
+instead of one, because the cell model covers only the 9-bit and 18-bit widths.
+
+`timing_control` was not run again. It does not use `async_fifo` or `ram_sdp`.
+
+## Open
 
 Not checked here: the ODDRX2F input timing, hold and minimum delays of the
 cross-domain paths, and the skew between the clock networks.
@@ -95,7 +148,8 @@ cross-domain paths, and the skew between the clock networks.
 ## Unit tests
 
 `make link-tb` (Verilator, ODDRX2F cell model): `link_readout_tb` 9 passed, 0 failed,
-`timing_control_tb` 11 passed, 0 failed. The first-bit time measured at the ODDRX2F
+`timing_control_tb` 11 passed, 0 failed. The same 20 checks passed again after the
+FIFO change. In the run before it, the first-bit time measured at the ODDRX2F
 output was 20.833 ns after the start of the `rec_valid` cycle in core phase 0 and
 25.000 ns in core phase 1, on every record. The 40 core resets in mid-readout hit the
 FIFO write pointer at values from 0 to 995 and at 4 after the wrap.
@@ -107,3 +161,12 @@ partial window, link reset condition, phase sampler, BCR load, the valid mark ig
 in the bunch domain and in the core, and the Ethernet reset clearing the reset
 qualification. A restart-count latch in the core was found equivalent to the
 take-back and was removed.
+
+`make fifo-tb` checks `async_fifo` alone in three builds (receive shape, readout shape
+with the collision model, readout shape on the DP16KD cell model) and ended with
+`56 passed, 0 failed`. A continuous stream into a reader 100 ppm faster peaked at 8
+words in the 16-word FIFO and 9 in the 512-word one, a slower reader popped in 400 of
+400 cycles, and no read met a write. `make fifo-mutant` plants five faults
+(prefetch overrun, full flag on one bit, empty flag ignoring the reset, stale
+`available` flag, one byte enable of the tiles) and each one made `fifo-tb` fail
+(`5 passed, 0 failed`).
