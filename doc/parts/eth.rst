@@ -219,11 +219,11 @@ A unit therefore answers ``reg_error`` with ``reg_rdata`` = 1 while its domain i
 Readout datagrams
 -----------------
 
-The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 30 words, the last flag is on word 30 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
+The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
 
 A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. ARP replies, register replies and readout datagrams take turns. After a frame of one kind, the next waiting kind in the order ARP, register, readout is sent, so no kind waits for more than one frame of each other kind.
 
-A readout datagram takes 186 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 120 payload, 4 FCS, 12 gap), which is 1.488 us at 1 Gb/s. At 200 kHz of accepts this is 297.6 Mb/s, or 30 % of the link, and with the 56 ns of preparation per frame the transmitter is busy 30.9 % of the time. The largest register RESPONSE takes 1516 byte times (12.1 us), so a payload waits at most about 12.9 us behind one ARP reply and one register reply. In that time 200 kHz of accepts bring 2.6 payloads on average, which the readout FIFO on the link side holds.
+A readout datagram takes 170 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 104 payload, 4 FCS, 12 gap), which is 1.36 us at 1 Gb/s. At 200 kHz of accepts this is 272 Mb/s, or 27.2 % of the link, and with the 56 ns of preparation per frame the transmitter is busy 28.3 % of the time. The largest register RESPONSE takes 1516 byte times (12.1 us), so a payload waits at most about 12.9 us behind one ARP reply and one register reply. In that time 200 kHz of accepts bring 2.6 payloads on average, which the readout FIFO on the link side holds.
 
 Resets
 ------
