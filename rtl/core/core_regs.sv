@@ -147,6 +147,7 @@ module core_regs (
           waiting   <= 1'b0;
           reg_ack   <= 1'b1;
           reg_error <= !applied;
+          reg_rdata <= applied ? 32'd0 : 32'd1;
         end
       end
 
@@ -160,11 +161,16 @@ module core_regs (
             reg_rdata <= {31'd0, half};
           else if (is_status)
             reg_rdata <= {29'd0, status_valid && status[4], in_flight, loaded};
-          else if (!is_word)
+          else if (!is_word) begin
             reg_error <= 1'b1;
+            reg_rdata <= 32'd2;
+          end
+
+        // Status code with an error: 1 unit in reset, 2 refused
         end else if (!(is_word || is_half) || active_word || !loaded || !status_valid || in_flight) begin
           reg_ack   <= 1'b1;
           reg_error <= 1'b1;
+          reg_rdata <= (!loaded || !status_valid) && (is_word || is_half) && !active_word ? 32'd1 : 32'd2;
         end else begin
           sequence_number <= next_sequence;
           in_flight       <= 1'b1;

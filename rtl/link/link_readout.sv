@@ -577,15 +577,19 @@ module link_readout
       reg_error <= 1'b0;
       reg_rdata <= '0;
 
+      // Status code with an error: 1 unit in reset, 2 refused
       if (reg_req && reg_addr[15:12] != 4'(UNIT_LINK)) begin
         reg_error <= 1'b1;
+        reg_rdata <= 32'd2;
       end else if (reg_req && reg_write) begin
         reg_error <= !threshold_write;
+        reg_rdata <= threshold_write ? 32'd0 : 32'd2;
       end else if (reg_req) begin
         if ((core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
-            (offset == REG_BUSY_THRESHOLD && !master_valid))
+            (offset == REG_BUSY_THRESHOLD && !master_valid)) begin
           reg_error <= 1'b1;
-        else
+          reg_rdata <= 32'd1;
+        end else
           case (offset)
             REG_BUSY_THRESHOLD: reg_rdata <= {22'd0, threshold_setting};
             REG_READOUT_STATUS: reg_rdata <= {15'd0, core_status_eth[80:64]};
@@ -595,7 +599,10 @@ module link_readout
             REG_RESTART_COUNT:  reg_rdata <= {16'd0, restart_master};
             REG_DISCARD_COUNT:  reg_rdata <= {16'd0, discard_count};
             REG_LINK_STATUS:    reg_rdata <= {30'd0, link_status_eth};
-            default:            reg_error <= 1'b1;
+            default: begin
+              reg_error <= 1'b1;
+              reg_rdata <= 32'd2;
+            end
           endcase
       end
     end

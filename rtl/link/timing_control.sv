@@ -448,6 +448,8 @@ module timing_control
   logic        bunch_read;
   logic        answer;
   logic        answer_error;
+  logic        refuse_in_reset;
+  logic        answer_in_reset;
   logic [31:0] read_value;
 
   // Decode the request, its write strobes and the clock count one cycle ahead
@@ -483,6 +485,7 @@ module timing_control
       select          <= SELECT_NONE;
       request_data    <= '0;
       refuse          <= 1'b1;
+      refuse_in_reset <= 1'b0;
       write_strobe    <= '0;
       count_value     <= '0;
     end else begin
@@ -497,6 +500,8 @@ module timing_control
                          (reg_write && !writable_next) ||
                          (!reg_write && bunch_read && !bunch_status_valid) ||
                          (!reg_write && select_next <= SELECT_ACCEPT_LATENCY && !master_valid);
+      refuse_in_reset <= (!reg_write && bunch_read && !bunch_status_valid) ||
+                         (!reg_write && select_next <= SELECT_ACCEPT_LATENCY && !master_valid);
     end
   end
 
@@ -509,11 +514,13 @@ module timing_control
       tolerance_shift <= 4'd6;
       answer          <= 1'b0;
       answer_error    <= 1'b0;
+      answer_in_reset <= 1'b0;
       master_valid    <= 1'b0;
       host_wrote      <= '0;
     end else begin
       answer       <= request;
       answer_error <= refuse;
+      answer_in_reset <= refuse_in_reset;
       host_wrote   <= host_wrote | write_strobe[1:0];
 
       // After an Ethernet reset alone, take the copy back from the running bunch
@@ -560,7 +567,12 @@ module timing_control
     end else begin
       reg_ack   <= answer;
       reg_error <= answer && answer_error;
-      reg_rdata <= read_value;
+
+      // Status code with an error: 1 unit in reset, 2 refused
+      if (answer && answer_error)
+        reg_rdata <= answer_in_reset ? 32'd1 : 32'd2;
+      else
+        reg_rdata <= read_value;
     end
   end
 
