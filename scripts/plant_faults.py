@@ -2,7 +2,6 @@
 """Planted faults: draw rows into tests/faults.tsv, or run every row and require its check to fail."""
 
 import argparse
-import csv
 import random
 import re
 import shutil
@@ -16,10 +15,13 @@ FIELDS = ["id", "file", "line", "operator", "before", "after", "build", "check",
 
 # Source pools: files, the target that shows the copy still builds, the check that must fail
 POOLS = {
-    "core": ("rtl/core/*.sv", "core-lint", "core-test"),
-    "link": ("rtl/link/*.sv", "link-lint", "link-tb"),
+    "core": ("rtl/core/*.sv", "rtl", "core-test"),
+    "link": ("rtl/link/*.sv", "rtl", "link-tb"),
     "constraints": ("constraints/merger.lpf", "", "pins"),
 }
+
+# A planted RTL fault must still elaborate; lint warnings do not count as a failed build
+RTL_BUILD = "verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timing -y sim/ecp5 --top-module merger_top"
 
 # Fixed operator list, each a pattern and its replacement for one occurrence
 RTL_OPERATORS = [
@@ -44,18 +46,25 @@ LPF_OPERATORS = [
 def read_table():
     if not TABLE.exists():
         return []
-    with TABLE.open() as handle:
-        rows = [row for row in csv.DictReader(handle, delimiter="\t", quoting=csv.QUOTE_NONE)
-                if not row["id"].startswith("#")]
+    lines = TABLE.read_text().splitlines()
+    if not lines or lines[0].split("\t") != FIELDS:
+        sys.exit("plant_faults: tests/faults.tsv has no header line")
+    rows = []
+    for line in lines[1:]:
+        fields = line.split("\t")
+        if len(fields) != len(FIELDS):
+            sys.exit(f"plant_faults: unparsed row '{line}'")
+        rows.append(dict(zip(FIELDS, fields)))
     return rows
 
 
 def write_table(rows):
-    with TABLE.open("w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=FIELDS, delimiter="\t", lineterminator="\n",
-                                quoting=csv.QUOTE_NONE, escapechar="\\")
-        writer.writeheader()
-        writer.writerows(rows)
+    text = "\t".join(FIELDS) + "\n"
+    for row in rows:
+        if any("\t" in row[field] for field in FIELDS):
+            sys.exit(f"plant_faults: a tab in row {row['id']}")
+        text += "\t".join(row[field] for field in FIELDS) + "\n"
+    TABLE.write_text(text)
 
 
 def mutate(text, operators, rng):
@@ -157,7 +166,14 @@ def run(ids):
         path.write_text("\n".join(lines) + "\n")
         print(f"plant_faults: {row['id']} {row['file']}:{number + 1} {row['operator']}, check {row['check']}")
 
-        if row["build"] and make(copy, row["build"], copy / "fault_build.log") != 0:
+        if row["build"] == "rtl":
+            files = (copy / "rtl" / "files.f").read_text().split()
+            with (copy / "fault_build.log").open("w") as handle:
+                built = subprocess.run(RTL_BUILD.split() + files, cwd=copy, stdout=handle,
+                                       stderr=subprocess.STDOUT).returncode == 0
+        else:
+            built = True
+        if not built:
             print(f"plant_faults: {row['id']} does not build")
             unusable += 1
             continue
