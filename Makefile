@@ -4,12 +4,10 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 BUILD ?= build
-TRELLIS_DB ?= /usr/local/share/trellis/database
-export TRELLIS_DB
 
 RTL_FILES := $(shell cat rtl/files.f)
 
-.PHONY: ci lint rtl-files release
+.PHONY: ci lint rtl-files release unit-tests faults doc-check
 
 include $(sort $(wildcard mk/*.mk))
 
@@ -20,8 +18,19 @@ rtl-files:
 lint:
 	scripts/lint.sh
 
+# Unit testbenches
+unit-tests: core-test core-model-test input-tb link-tb fifo-tb eth-tb
+
+# Every planted fault must make its check fail
+faults:
+	python3 scripts/plant_faults.py run
+
+# Generated documents up to date and free of docutils errors
+doc-check:
+	python3 doc/assemble.py --check
+
 # Continuous integration, about 20 minutes
-ci: lint model-test prims-test tb-smoke synth pack-check
+ci: lint model-test prims-test unit-tests tb-smoke faults synth pack-check doc-check
 
 # Release run from a clean checkout
-release: ci model pnr-seeds bitstream tb-full
+release: ci model pnr-seeds bitstream tb-full tb-fourstate tb-netlist

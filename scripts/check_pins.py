@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import shutil
 import sys
 from pathlib import Path
 
@@ -35,9 +36,18 @@ def is_referenced(io_type):
     return io_type.startswith(("SSTL", "HSUL"))
 
 
+def trellis_database():
+    """TRELLIS_DB, or the database installed beside ecppack."""
+    if "TRELLIS_DB" in os.environ:
+        return Path(os.environ["TRELLIS_DB"])
+    ecppack = shutil.which("ecppack")
+    if ecppack is None:
+        raise SystemExit("check_pins: FAIL no ecppack on the path and no TRELLIS_DB")
+    return Path(ecppack).resolve().parent.parent / "share" / "trellis" / "database"
+
+
 def load_iodb():
-    root = Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
-    path = root / "ECP5" / DEVICE / "iodb.json"
+    path = trellis_database() / "ECP5" / DEVICE / "iodb.json"
     if not path.is_file():
         raise SystemExit(f"check_pins: FAIL no Trellis I/O database at {path} (set TRELLIS_DB)")
     data = json.loads(path.read_text())

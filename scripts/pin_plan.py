@@ -3,9 +3,11 @@
 
 import argparse
 import json
-import os
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import check_pins  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 LPF_PATH = ROOT / "constraints" / "merger.lpf"
@@ -51,8 +53,7 @@ CONTROL_PINS = [
 
 
 def load_iodb():
-    root = Path(os.environ.get("TRELLIS_DB", "/usr/local/share/trellis/database"))
-    path = root / "ECP5" / DEVICE / "iodb.json"
+    path = check_pins.trellis_database() / "ECP5" / DEVICE / "iodb.json"
     if not path.is_file():
         sys.exit(f"pin_plan: no Trellis I/O database at {path} (set TRELLIS_DB)")
     data = json.loads(path.read_text())
