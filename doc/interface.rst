@@ -518,7 +518,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
 Units 4 and 8 to 15, input subsystem
 ------------------------------------
 
-Every register is 32 bits wide. A write to a read-only register, a read of a write-only register and an access to an unused offset get ``reg_error``, and units 5 to 7 answer every access with ``reg_error``.
+Every register is 32 bits wide. An error answer carries ``reg_error`` with the status in ``reg_rdata``. An access while the unit's clock domain is in reset gets status 1 (``reg_rdata`` = 1). A write to a read-only register, a read of a write-only register and an access to an unused offset get status 2, and units 5 to 7 answer every access with status 2.
 
 Unit 4, aligner
 ~~~~~~~~~~~~~~~
@@ -698,15 +698,15 @@ Input subsystem
    * - Requests
      - Outcome
    * - Host read of ``SPY_DATA`` while the spy writes
-     - refused with ``reg_error`` from arming to done, so the two never meet on one address
+     - refused with status 2 from arming to done, so the two never meet on one address
    * - Two receivers claim one crossing (equal learned phases)
      - the event is a flagged empty frame, the frame is zero, and the ``CONFLICT`` bits of both receivers are set until cleared
    * - A carrier's reader is still busy (after a change of ``D`` or of the playback mode)
      - the event is a flagged empty frame
    * - Register access to unit ``8 + n`` while node ``n`` is in reset, or a node reset during a command access
-     - ``reg_error``, and the command is not executed
+     - status 1, and the command is not executed
    * - Register access to unit 4 while the core is in reset
-     - ``reg_error``
+     - status 1
    * - Word read of a slot that is being written (late frame)
      - the recomputed CRC or BCN fails and the event is flagged
    * - Host playback write while the aligner reads the same word

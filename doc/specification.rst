@@ -2675,7 +2675,7 @@ Each receiver has a 2048-word spy memory that records the 32-bit words at the re
    * - 3
      - word 0 after the frame that set the lock
 
-You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets ``reg_error`` from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
+You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets status 2 from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
 
 Playback
 ~~~~~~~~
@@ -2765,7 +2765,7 @@ Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folde
      - selection of step 7, saturation of the magnitude, angle, CRC
      - J+10
 
-Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and |Y| below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and ``|Y|`` below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
 
 The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the record cycle. The record stage takes bits 15:4 of the selected X and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
@@ -2828,7 +2828,7 @@ Placement
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet goes on the fourth site. It is matched to its jet through the table replica that it reads (cells named ``g_table[j]`` within three cells of its inputs). The two tower gain multipliers are kept in a region over the same rows and columns, and the tower path and both CORDIC units in a region 33 columns wide around the middle of the jets, between the two rows. Rows 34 and 58 must therefore stay free of other multipliers in the full device.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 and tower gain multipliers are kept in a region over the same rows and columns, and the tower path and both CORDIC units in a region 33 columns wide around the middle of the jets, between the two rows. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Timing
 ------
@@ -3020,7 +3020,7 @@ Readout FIFO and staging
 
 The readout FIFO is an ``async_fifo`` of 512 words, which holds 19 datagrams. Both ends are reset while either the core or the Ethernet domain is in reset. Its storage is two DP16KD of 1024 x 18 bits with the output register enabled (``OUTPUT_REG``), because without that register the block RAM's 5.05 ns clock-to-output leaves no room at 125 MHz with the out-of-context margin.
 
-The FIFO keeps the show-ahead interface with registered flags. The read side fetches entries from a registered address into a four-entry prefetch buffer, and ``rd_data`` is the head of that buffer while ``rd_empty`` is low, so ``rd_en`` never reaches the block RAM. A word written in the core clock can be popped after the sixth Ethernet clock edge that follows the write (two synchronizer stages, the fetch decision, the fetch and the two RAM stages), and a popped entry is free for the writer after the third core clock edge. The writer's view (``wr_full``, ``wr_level``) counts an entry until it is popped, so the capacity is exactly 512 words. ``wr_level`` is registered and lags the pointers by one cycle. A read that continues in every cycle sustains one word per cycle. On the Ethernet side a 64-word staging ring in LUT RAM takes the words and offers only complete datagrams to the Ethernet port, through the same show-ahead interface (``ro_rd_en``, ``ro_rd_data``, ``ro_rd_empty``). The ring drops its incomplete datagram as soon as the core reset is seen, with the same timing as the FIFO's own read-side reset. It also checks that each datagram starts with the header word and is 26 words long, and drops one that is not (``DISCARD_COUNT``). After a reset the Ethernet port therefore sees only whole datagrams, each of them once.
+The FIFO keeps the show-ahead interface with registered flags. The read side fetches entries from a registered address into a four-entry prefetch buffer, and ``rd_data`` is the head of that buffer while ``rd_empty`` is low, so ``rd_en`` never reaches the block RAM. After a write, ``rd_empty`` falls on the sixth Ethernet clock edge (two synchronizer stages, the fetch decision, the two RAM stages and the prefetch buffer). After a pop, ``wr_full`` falls on the third core clock edge and ``wr_level`` follows one edge later. The writer counts an entry until it is popped, so the capacity is exactly 512 words. A read that continues in every cycle sustains one word per cycle. On the Ethernet side a 64-word staging ring in LUT RAM takes the words and offers only complete datagrams to the Ethernet port, through the same show-ahead interface (``ro_rd_en``, ``ro_rd_data``, ``ro_rd_empty``). The ring drops its incomplete datagram as soon as the core reset is seen, with the same timing as the FIFO's own read-side reset. It also checks that each datagram starts with the header word and is 26 words long, and drops one that is not (``DISCARD_COUNT``). After a reset the Ethernet port therefore sees only whole datagrams, each of them once.
 
 Derandomizer depth
 ~~~~~~~~~~~~~~~~~~
@@ -3057,11 +3057,11 @@ One datagram takes 1,360 bits, or 1.36 us at 1 Gb/s. At 200 kHz the readout uses
 Readout on the Ethernet port
 ----------------------------
 
-The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 30 words, the last flag is on word 30 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
+The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
 
 A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. ARP replies, register replies and readout datagrams take turns. After a frame of one kind, the next waiting kind in the order ARP, register, readout is sent, so no kind waits for more than one frame of each other kind.
 
-A readout datagram takes 186 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 120 payload, 4 FCS, 12 gap), which is 1.488 us at 1 Gb/s. At 200 kHz of accepts this is 297.6 Mb/s, or 30 % of the link, and with the 56 ns of preparation per frame the transmitter is busy 30.9 % of the time. The largest register RESPONSE takes 1516 byte times (12.1 us), so a payload waits at most about 12.9 us behind one ARP reply and one register reply. In that time 200 kHz of accepts bring 2.6 payloads on average, which the readout FIFO on the link side holds.
+A readout datagram takes 170 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 104 payload, 4 FCS, 12 gap), which is 1.36 us at 1 Gb/s. At 200 kHz of accepts this is 272 Mb/s, or 27.2 % of the link, and with the 56 ns of preparation per frame the transmitter is busy 28.3 % of the time. The largest register RESPONSE takes 1516 byte times (12.1 us), so a payload waits at most about 12.9 us behind one ARP reply and one register reply. In that time 200 kHz of accepts bring 2.6 payloads on average, which the readout FIFO on the link side holds.
 
 Register protocol
 =================
@@ -3338,7 +3338,7 @@ RGMII and MAC
 Receive
 ~~~~~~~
 
-Each receive pad goes into an IDDRX1F clocked by RXC. The rising edge carries bits 3:0 and RX_DV, and the falling edge carries bits 7:4 and RX_DV xor RX_ER. The receive clock domain strips the preamble and the SFD, marks the last byte of each frame and writes the bytes into an ``async_fifo`` of 16 words of 10 bits (byte, error, last). A frame with RX_ER asserted anywhere is marked in error. The Ethernet domain reads one byte per cycle and pauses for 4 cycles only after the last byte of a frame, while at least 20 byte times (gap, preamble and SFD) separate two frames, so the pause never adds to the next frame. A byte can be popped after the fifth ``clk_eth`` edge that follows its write, and its entry is free for the writer after the third RXC edge that follows the pop. A continuous stream into a reader 100 ppm faster therefore keeps at most 9 of the 16 entries in use, and 8 were seen in the FIFO testbench (``make fifo-tb``).
+Each receive pad goes into an IDDRX1F clocked by RXC. The rising edge carries bits 3:0 and RX_DV, and the falling edge carries bits 7:4 and RX_DV xor RX_ER. The receive clock domain strips the preamble and the SFD, marks the last byte of each frame and writes the bytes into an ``async_fifo`` of 16 words of 10 bits (byte, error, last). A frame with RX_ER asserted anywhere is marked in error. The Ethernet domain reads one byte per cycle and pauses for 4 cycles only after the last byte of a frame, while at least 20 byte times (gap, preamble and SFD) separate two frames, so the pause never adds to the next frame. After a write, ``rd_empty`` falls on the fifth ``clk_eth`` edge, and after a pop the entry is free for the writer on the third RXC edge. A continuous stream into a reader 100 ppm faster therefore keeps about 9 of the 16 entries in use, and the FIFO testbench (``make fifo-tb``) measured a peak of 8.
 
 The Ethernet domain checks the FCS by the CRC-32 residue (0xDEBB20E3) and parses the headers as the bytes pass. A frame is taken only when its destination is the board MAC address or broadcast. Its bytes are written into one of two receive slots of 1024 bytes, which hold the largest REQUEST (1016 bytes with its FCS), and a longer frame is dropped. When both slots are waiting to be handled, a new frame is dropped and counted.
 
@@ -3537,9 +3537,9 @@ Input subsystem
    * - Reset
      - Effect alone
    * - node ``n`` (``node_arst[n]``, asserted while its clock is absent and during qualification)
-     - Receiver ``n`` returns to ``HUNT`` with orbit count 0, its counters and spy state are cleared, its delays are reloaded and stepped again, and its lock flag drops, which clears its carrier entry. The buffer contents stay. Every access to unit ``8 + n`` gets ``reg_error`` until the receiver's status has crossed again after the release. The other nodes and the event stream continue, and the crossings of node ``n`` become flagged empty frames.
+     - Receiver ``n`` returns to ``HUNT`` with orbit count 0, its counters and spy state are cleared, its delays are reloaded and stepped again, and its lock flag drops, which clears its carrier entry. The buffer contents stay. Every access to unit ``8 + n`` gets status 1 until the receiver's status has crossed again after the release. The other nodes and the event stream continue, and the crossings of node ``n`` become flagged empty frames.
    * - core (``rst_core``)
-     - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get ``reg_error`` until the monitor has crossed again. The receivers continue.
+     - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get status 1 until the monitor has crossed again. The receivers continue.
    * - Ethernet (``rst_eth``)
      - The register copies return to their reset values. The receivers and the aligner keep running on the last settings they received, and take the reset values (delays 0, read delay 20, playback off) as soon as the crossings have restarted, so you must write the settings again after an Ethernet reset.
 
@@ -3961,7 +3961,8 @@ Cases
 
 You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the plusargs of each
 run. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
-coverage.
+coverage. The runner merges the coverage of all cases, counts the annotated lines of the files
+in ``rtl/`` only, and fails when less than 90 % of them were executed.
 
 .. list-table::
    :header-rows: 1
@@ -4004,9 +4005,10 @@ coverage.
        protocol cases 7 to 11, and two host restarts whose first writes use the old session's
        last sequence number and a lower one (design review R7)
    * - ``calibration``
-     - twelve different eta values in every frame, every crossing a good frame, the inactive
-       half written with random factors (with 511 and 0 among them) and read back, and the halves
-       switched every 100 to 300 crossings after that (R1)
+     - twelve different eta values in every frame and a good frame on every crossing. In each
+       round eight words of the inactive half are written with random factors (511 and 0 among
+       them) and read back, and the halves are switched 50 to 150 crossings later, so a switch
+       comes about every 600 crossings (R1)
    * - ``settings``
      - line delays of node 3 (its lines 0 to 7 change 3.5 ns early), ``READ_DELAY`` 21,
        ``BCN_OFFSET`` 17 and calibration half 1 with random factors, then a bunch clock stop of
@@ -4120,7 +4122,7 @@ The models differ from the silicon in these points:
 Core testbenches
 ----------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (|M| = 2048 + 4096k). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
 
 ``make core-test`` runs the directed unit testbench (Icarus). It checks nine records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset and after an Ethernet reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset, and a read in the first Ethernet cycle after an Ethernet reset.
 

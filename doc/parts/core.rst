@@ -81,7 +81,7 @@ Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folde
      - selection of step 7, saturation of the magnitude, angle, CRC
      - J+10
 
-Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and |Y| below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and ``|Y|`` below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
 
 The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the record cycle. The record stage takes bits 15:4 of the selected X and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
@@ -194,6 +194,6 @@ Out of context the core is placed with a third of margin on both clocks (120 MHz
 Verification
 ------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (|M| = 2048 + 4096k). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
 
 ``make core-test`` runs the directed unit testbench (Icarus). It checks nine records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset and after an Ethernet reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset, and a read in the first Ethernet cycle after an Ethernet reset.
