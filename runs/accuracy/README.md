@@ -15,29 +15,39 @@ energies saturate.
   saturation rate: Et1 0.2046, Et2 0.2045
 ```
 
-The run shows one weakness of the CORDIC with two guard bits. For short vectors the
-residue Y stops at -1, because an arithmetic shift of -1 stays -1, and the later
-steps keep turning Z away from the true angle. The vector (1, 0) comes out at angle
-62, and for components up to 16 GeV the record angle differs from the rounded atan2
-in 14 % of cases. Above 20 GeV the record angle stays within 0.63 units of atan2.
+## Eight-step CORDIC on K-scaled inputs
+
+The first run used twelve CORDIC steps on the folded vector with two guard bits. For short
+vectors the residue Y stopped at -1, because an arithmetic shift of -1 stays -1, and the
+later steps turned Z away from the true angle. The vector (1, 0) came out at angle 62, and
+for components up to 16 GeV the record angle differed from the rounded atan2 in 14 % of
+cases, by up to 2 units.
+
+The algorithm now scales the folded vector by the gain compensation K before the CORDIC,
+keeps four fraction bits and runs eight steps (see the formats chapter of the
+specification). The scaling gives the short vectors their fraction bits, and eight steps
+leave a residual angle below 0.08 of the 6-bit LSB, so the four steps that were dropped
+bought nothing the record can show. The figures below are from `make model-accuracy` on
+the eight-step model.
+
+| Distribution | Before, record angle max error | After | After, differs from rounded atan2 | After, magnitude max error |
+|---|---|---|---|---|
+| uniform over the tower range | 0.513 units | 0.572 units | 3.7 % | 0.76 GeV |
+| uniform, length below 4095 | 2.00 units | 1.00 units | 3.8 % | 0.82 GeV |
+| length 20 to 200 GeV | 0.633 units | 0.595 units | 3.8 % | 0.81 GeV |
+| components up to 16 GeV | 2.00 units | 1.00 units | 5.3 % | 0.72 GeV |
+| physics-like jets, 20 GeV or more, against the double-precision sum | 0.839 units | 0.631 units | 3.9 % | |
+
+For long vectors the share of angles that differ from the rounded atan2 rose from 0.3 to
+1.9 % to about 4 %, because the residual angle of eight steps moves more vectors across a rounding boundary,
+but no record angle is now more than one unit away, where short vectors were two units
+away before. The magnitude error halved, from 1.55 GeV to 0.82 GeV at most.
 
 ```
   C. every vector with |x|, |y| <= 16
-  angle, record against atan2                       1088     2.000     0.382    -0.000  2pi/64
-  record angle differs from rounded atan2: 0.14154 of 1088, magnitude saturated: 0.0000
-  D. uniform, length 20..200
-  angle, record against atan2                    1000000     0.633     0.290     0.000  2pi/64
+  angle, record against atan2                       1088     1.000     0.298    -0.000  2pi/64
+  record angle differs from rounded atan2: 0.05331 of 1088, magnitude saturated: 0.0000
 ```
 
-| Distribution | Record angle max error | Differs from rounded atan2 |
-|---|---|---|
-| uniform over the tower range | 0.513 units | 0.27 % |
-| uniform, length below 4095 | 2.00 units | 0.31 % |
-| length 20 to 200 GeV | 0.633 units | 1.9 % |
-| components up to 16 GeV | 2.00 units | 14 % |
-| physics-like jets, 20 GeV or more, against the double-precision sum | 0.839 units | 3.4 % |
-
-The algorithm is kept as specified, so the RTL and the model agree on these cases.
-More guard bits would reduce the error but change the register widths of the RTL,
-and that change was not made. Nothing here was compared with RTL output, and the
-physics-like jet distribution is synthetic.
+The physics-like jet distribution is synthetic. The model is compared with the RTL record
+for record by `make core-model-test` and the top-level testbench, not here.
