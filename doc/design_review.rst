@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, reviewed in the same way.
 
 The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
 
@@ -94,3 +94,23 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - moderate
      - The OPEN reply echoes the sequence field of its OPEN, which the host takes from a millisecond counter.
      - model run ``reg``
+   * - D1
+     - nextpnr ties an SSTL18_I input to a 1.8 V bank and refuses a referenced input in a 2.5 V bank, and the ECP5 has no 2.5 V referenced standard, so no node beside the LVDS drivers of banks 2 and 3 can be referenced and banks 6 and 7 cannot be both referenced and at 2.5 V.
+     - serious
+     - None that meets the requirement. Nodes 0 to 2 use SSTL18_I in banks 6 and 7, which the configuration sets to 1.8 V, and nodes 3 to 7 use LVCMOS25. This stays in the known issues.
+     - ``make pins``; ``scripts/check_vref.py`` on the packed image (banks 2 and 3 fail)
+   * - D2
+     - A calibration table in block RAM puts the RAM's 5.05 ns clock-to-output in front of the calibration multiplier, which kept the core at 81.7 MHz out of context against 120 MHz.
+     - serious
+     - The table is held in twelve distributed-RAM replicas, one read port per jet, written from the Ethernet-domain master copy. The R1 properties are kept.
+     - ``make core-ooc`` (``runs/core/README.md``); ``make core-model-test``; case ``calibration``
+   * - D3
+     - Twelve CORDIC steps and a gain multiply after them do not fit J+10 at 120 MHz out of context, and two guard bits leave short vectors up to two angle units off.
+     - serious
+     - Eight steps on inputs scaled by K with four fraction bits, K folded into the jet cos and sin table. Model, tests and RTL changed together.
+     - ``make model-test``; ``make core-model-test``; ``make model-accuracy``
+   * - D4
+     - The aligner drives ``ev_bcn`` only with the jets at J, while the core takes it with the verdict at J+6, when it already belongs to the event three crossings later.
+     - serious
+     - The top level delays ``ev_bcn`` by six core cycles for the core.
+     - case ``smoke`` and every top-level case
