@@ -154,7 +154,6 @@ module timing_control
       link_ready   <= 1'b0;
       locked_last  <= 1'b0;
       unlock_count <= '0;
-      node_arst    <= '1;
     end else begin
       locked_last <= locked_eth;
       if (locked_last && !locked_eth && unlock_count != 16'hFFFF)
@@ -175,12 +174,20 @@ module timing_control
       else if (monitors_valid && qualified[2])
         link_ready <= 1'b1;
 
+    end
+  end
+
+  // Assert the node resets with the board reset itself, because the Ethernet clock may
+  // not run yet while the board reset also holds the Ethernet PLL
+  always_ff @(posedge clk_eth or posedge board_rst_eth) begin
+    if (board_rst_eth)
+      node_arst <= '1;
+    else
       for (int n = 0; n < 8; n++)
         if (monitors_valid && !clock_present[3 + n])
           node_arst[n] <= 1'b1;
         else if (monitors_valid && qualified[3 + n])
           node_arst[n] <= 1'b0;
-    end
   end
 
   // Domain resets

@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Fit a flattened merger_top netlist to the top-level testbench and the DP16KD model."""
+
+import argparse
+import re
+import sys
+
+# Flattened nets that the top-level testbench reads or forces
+NETS = [
+    "\\clocks.align_word ",
+    "\\ethernet.restarting ",
+    "\\ethernet.startup_count ",
+    "\\inputs.u_aligner.margin_min ",
+] + ["\\inputs.g_node[%d].u_node.rst_node " % n for n in range(8)]
+
+STARTUP_BITS = 21
+
+
+def counter_flops(text):
+    flops = {}
+    pattern = re.compile(r"\) (\\ethernet\.startup_count_TRELLIS_FF_Q\S*) +\(.*?\.Q\(\\ethernet\.startup_count \[(\d+)\]\)",
+                         re.S)
+    for match in pattern.finditer(text):
+        flops[int(match.group(2))] = match.group(1)
+    return flops
+
+
+# Drop the DP16KD settings that the model in sim/ecp5 does not declare, once they are shown
+# to be the identity pin routing, empty contents and the default wide-port id
+def strip_ram_defaults(text):
+    problems = []
+    count = 0
+
+    def strip(match):
+        nonlocal count
+        kept = []
+        for line in match.group(1).split("\n"):
+            setting = re.match(r"\s*\.(\w+)\((.*)\),?$", line)
+            if setting is None:
+                kept.append(line)
+                continue
+            name, value = setting.groups()
+            if name.endswith("MUX"):
+                if value != '"%s"' % name[:-3]:
+                    problems.append("%s = %s" % (name, value))
+            elif name.startswith("INITVAL_"):
+                if re.fullmatch(r"320'h0+", value) is None:
+                    problems.append("%s is not empty" % name)
+            elif name == "WID":
+                pass
+            else:
+                kept.append(line)
+        count += 1
+        body = "\n".join(kept).rstrip().rstrip(",")
+        return "DP16KD #(" + body + "\n  )"
+
+    text = re.sub(r"DP16KD #\((.*?)\n  \)", strip, text, flags=re.S)
+    return text, count, problems
+
+
+def probe_block(window_cycles, flops):
+    lines = []
+    lines.append("")
+    lines.append("  // Testbench probes")
+    lines.append("  initial")
+    lines.append("    if (WINDOW_CYCLES != %d)" % window_cycles)
+    lines.append("      $fatal(1, \"netlist built with WINDOW_CYCLES %d, testbench asks for %%0d\", WINDOW_CYCLES);"
+                 % window_cycles)
+    lines.append("")
+    lines.append("  if (1) begin : clocks")
+    lines.append("    wire align_word = \\clocks.align_word ;")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  // A count forced here is copied into the counter flops, because a force on the net")
+    lines.append("  // alone would be lost at its release.")
+    lines.append("  if (1) begin : ethernet")
+    lines.append("    wire restarting = \\ethernet.restarting ;")
+    lines.append("    logic [%d:0] startup_count;" % (STARTUP_BITS - 1))
+    lines.append("")
+    lines.append("    always @*")
+    lines.append("      startup_count = \\ethernet.startup_count ;")
+    lines.append("")
+    lines.append("    always @(startup_count)")
+    lines.append("      if (startup_count !== \\ethernet.startup_count ) begin")
+    for bit in range(STARTUP_BITS):
+        lines.append("        %s .Q = startup_count[%d];" % (flops[bit], bit))
+    lines.append("      end")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  // The netlist has no collision model, so its reads never count as meeting a write")
+    lines.append("  if (1) begin : inputs")
+    lines.append("    if (1) begin : u_aligner")
+    lines.append("      wire [39:0] margin_min = \\inputs.u_aligner.margin_min ;")
+    lines.append("    end")
+    lines.append("")
+    lines.append("    for (genvar n = 0; n < 8; n++) begin : g_node")
+    lines.append("      if (1) begin : u_node")
+    lines.append("        wire rst_node;")
+    lines.append("")
+    lines.append("        case (n)")
+    for n in range(8):
+        lines.append("          %d: assign rst_node = \\inputs.g_node[%d].u_node.rst_node ;" % (n, n))
+    lines.append("        endcase")
+    lines.append("")
+    lines.append("        if (1) begin : u_receiver")
+    lines.append("          if (1) begin : u_words")
+    lines.append("            int collisions = 0;")
+    lines.append("          end")
+    lines.append("          if (1) begin : u_tags")
+    lines.append("            int collisions = 0;")
+    lines.append("          end")
+    lines.append("        end")
+    lines.append("      end")
+    lines.append("    end")
+    lines.append("  end")
+    lines.append("")
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--window-cycles", type=int, required=True)
+    arguments = parser.parse_args()
+
+    print("netlist_probes: reading %s" % arguments.netlist, flush=True)
+    with open(arguments.netlist) as source:
+        text = source.read()
+
+    # Check the netlist holds one flattened merger_top with every probed name
+    modules = re.findall(r"^module (\S+?)\(", text, re.M)
+    if modules != ["merger_top"]:
+        print("netlist_probes: FAIL expected the single module merger_top, found %s" % modules)
+        return 1
+    missing = [net.strip() for net in NETS if re.search(r"wire (\[\d+:0\] )?" + re.escape(net) + ";", text) is None]
+    flops = counter_flops(text)
+    if sorted(flops) != list(range(STARTUP_BITS)):
+        missing.append("flops of \\ethernet.startup_count (found bits %s)" % sorted(flops))
+    if missing:
+        for net in missing:
+            print("netlist_probes: FAIL no %s in the netlist" % net)
+        return 1
+
+    text, rams, problems = strip_ram_defaults(text)
+    if problems:
+        for problem in sorted(set(problems)):
+            print("netlist_probes: FAIL DP16KD setting the model cannot take: %s" % problem)
+        return 1
+    print("netlist_probes: %d DP16KD with default routing and empty contents" % rams, flush=True)
+
+    # Give the module the parameter that the testbench sets
+    text = text.replace("module merger_top(", "module merger_top #(\n  parameter int WINDOW_CYCLES = %d\n) ("
+                        % arguments.window_cycles, 1)
+
+    # Add the probes before the end of the module
+    end = text.rstrip().rfind("endmodule")
+    text = text[:end] + probe_block(arguments.window_cycles, flops) + "\n" + text[end:]
+
+    with open(arguments.output, "w") as output:
+        output.write(text)
+    print("netlist_probes: wrote %s with %d probed nets and %d counter flops" % (arguments.output, len(NETS),
+                                                                                   len(flops)), flush=True)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
