@@ -10,9 +10,10 @@ Testbench structure
 -------------------
 
 The testbench top (``tb/top/tb_top.sv``) contains the board, eight node models, the bunch clock
-and trigger source, the link receiver and the scoreboard. State shared between them (the
-crossing timeline, the frames as sent, the grace windows and the scoreboard counts) is held in
-the package ``tb_pkg``.
+and trigger source, the link receiver, the host on the RGMII port and the scoreboard. State
+shared between them (the crossing timeline, the frames as sent, the accepts, the link records as
+received, the calibration tables as switched, the grace windows and the scoreboard counts) is
+held in the package ``tb_pkg``.
 
 .. list-table::
    :header-rows: 1
@@ -22,13 +23,19 @@ the package ``tb_pkg``.
    * - ``tb/top/tb_pkg.sv``
      - crossing timeline, frame generation, scoreboard, DPI-C imports
    * - ``tb/top/tb_clocks.sv``
-     - bunch clock with frequency offset and outages, BCR, random accepts, 25 MHz oscillator,
-       RGMII receive clock
+     - bunch clock with frequency offset and outages, BCR, random accepts, 25 MHz oscillator
+       with outages
    * - ``tb/top/node_model.sv``
      - one processor node: 16 DDR lines and a forwarded clock
    * - ``tb/top/link_receiver.sv``
      - output link receiver
-   * - ``tb/top/tb_top.sv``, ``tb/top/tb_cases.svh``
+   * - ``tb/top/host_pkg.sv``
+     - Ethernet, ARP, IPv4, UDP and register datagram building and parsing, CRC-32
+   * - ``tb/top/rgmii_host.sv``
+     - PHY side of RGMII: receive clock, frame transmission, capture of the board's frames
+   * - ``tb/top/tb_host.svh``
+     - host following the host rules of the register protocol, readout datagram checker
+   * - ``tb/top/tb_top.sv``, ``tb/top/tb_cases.svh``, ``tb/top/tb_host_cases.svh``
      - board instance, status monitor and the cases
    * - ``tb/top/tb_selftest.sv``
      - self-test of the testbench on an ideal board, with planted faults
@@ -47,6 +54,10 @@ The testbench instantiates ``merger_top`` with ``WINDOW_CYCLES`` = 2500, so the 
 qualification window is 20 us in place of 1 ms. A board reset then takes about 64 us of simulated
 time. A node whose clock returns is held in reset for up to three windows (2400 crossings).
 
+The Ethernet start-up hold is shortened in the same way, from 10 ms to 20 us. The top level has
+no parameter for it, so 20 us after every release of ``rst_eth`` the testbench forces the hold
+counter of ``eth_port`` to two cycles before its end and releases it again.
+
 The simulation is built with ``SIMULATION`` defined, which turns on the collision model of
 ``ram_sdp``. A read within 1.5 ns of a write to the same address on the other clock returns a
 random mix of old and new bits, and the memory counts such reads (``collisions``) for the
@@ -60,7 +71,7 @@ positions are permuted against phases (positions 0 to 7 carry phases 3, 6, 0, 5,
 The frame of crossing ``c`` starts at the time of crossing ``c`` plus a common node latency,
 the node's own offset and its wander. Frames follow each other without a gap.
 
-The testbench has no host model, so it cannot set ``READ_DELAY``. It moves the nodes instead,
+The cases without a host keep ``READ_DELAY`` at its default of 20 and move the nodes instead,
 which has the same effect on the phase margin and on the latency. With the default read delay
 of 20, the latest node reads a phase margin of 2 at a node latency of 234.125 ns, 1 from
 234.5 ns to at least 245.5 ns, and 0 at 248.5 ns. Every case except ``latency`` uses 240 ns,
@@ -95,6 +106,9 @@ the second.
        running
    * - ``orbit_coded``
      - the orbit number (modulo 64) is coded into the Et2 of every jet
+   * - ``early_lines``, ``early_ns``
+     - the lines of the mask change the given time before the other lines and the clock, so
+       the node is received correctly only with matching line delays
 
 Link receiver model
 -------------------
@@ -131,6 +145,48 @@ Three kinds of record are accepted only around a reset:
 * one record per board reset or bunch clock stop whose clock-lane pattern is cut, if it starts
   within 100 ns of the disturbance. It is counted as cut, not as a clock-lane error.
 
+Host model
+----------
+
+The host stands in for the PHY and the host computer. It drives RXC at 125 MHz plus 100 ppm,
+with the data centred between the edges as a PHY with its receive delay on gives it, and it
+captures TXD and TX_CTL on both edges of TXC. Every frame of the board is taken apart at once:
+
+* a register reply must carry exactly the Ethernet, IPv4 and UDP headers that the board sends
+  to the host, and goes to the waiting request,
+* an ARP reply is counted,
+* a readout datagram goes to the readout checker,
+* anything else, or a frame with a wrong preamble, is an error.
+
+The host follows the host rules of the register protocol. It takes the sequence of each OPEN
+from a free-running counter of microseconds (a run lasts less than a few milliseconds, so a
+millisecond counter would not move), accepts only the OPEN reply that echoes it, waits 5 us and
+opens again on REJECT restarting, resends after 100 us without a reply, and opens a new session
+on REJECT stale session. A REJECT old sequence for its own request is an error. All exchanges
+run in one process of the testbench, and the cases hand their requests to it.
+
+The readout checker requires that the event counter runs on by one within a restart count and
+that a new restart count is larger than the last. Each datagram must name the crossing of the
+oldest accept not yet shipped (the accepted crossing is the crossing of the sampling edge less
+``ACCEPT_LATENCY``), and its orbit must stay at a fixed offset from the machine orbit within a
+restart count. The whole frame is then compared byte for byte with a frame built from the
+model's datagram (``model_readout_datagram``). Its frame is the frame as sent for that crossing
+and its record is the link record received for that crossing, which the scoreboard has already
+compared with the model. A flagged record may come with its frame or with zeros. A datagram with
+the no-data flag must carry zeros and is accepted only for a crossing inside the grace window
+of a reset. Accepts that never get a datagram are counted.
+
+Calibration changes
+~~~~~~~~~~~~~~~~~~~
+
+The testbench keeps every table that the host has made active as a version, with the
+crossings between which it may have taken effect. Before it sends the write to ``CAL_HALF``,
+it opens a window from 24 crossings before the request (the jets of a crossing reach the core
+about 17 crossings after it) to the crossing in which the answer arrives. A record in that
+window must match the model with either the old or the new table. Once a record has used the
+new table, no later crossing may use the old one, so every switch must fall on one event
+boundary and all twelve lookups of an event come from one half.
+
 Latency
 -------
 
@@ -153,7 +209,8 @@ Cases
 
 You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the plusargs of each
 run. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
-coverage.
+coverage. The runner merges the coverage of all cases, counts the annotated lines of the files
+in ``rtl/`` only, and fails when less than 90 % of them were executed.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +247,45 @@ coverage.
        word and tag reads meet its writes in the collision model. At least one read must meet a
        write and at least one of its records must be flagged. Its records may be flagged but
        never wrong.
+   * - ``registers``
+     - reads and writes of every unit with their exact answers, refusals (read-only, unused
+       offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
+       protocol cases 7 to 11, and two host restarts whose first writes use the old session's
+       last sequence number and a lower one (design review R7)
+   * - ``calibration``
+     - twelve different eta values in every frame and a good frame on every crossing. In each
+       round eight words of the inactive half are written with random factors (511 and 0 among
+       them) and read back, and the halves are switched 50 to 150 crossings later, so a switch
+       comes about every 600 crossings (R1)
+   * - ``settings``
+     - line delays of node 3 (its lines 0 to 7 change 3.5 ns early), ``READ_DELAY`` 21,
+       ``BCN_OFFSET`` 17 and calibration half 1 with random factors, then a bunch clock stop of
+       20 us and a node 3 clock stop of 2 us. Without host action the records must be bit-exact
+       with the same record latency and the same pin-to-pin latency of every node to the
+       picosecond, and the settings must read back at the end.
+   * - ``readout``
+     - random accepts at 200 kHz, every readout datagram checked, and a bunch clock stop just
+       after an accepted crossing has reached the readout, so that the core resets in
+       mid-readout. The counters ``COUNT_READOUT_SENT``, ``RESTART_COUNT`` and ``EVENT_COUNT``
+       must agree with the datagrams (R5, R6).
+   * - ``reset_access``
+     - a node clock stop, a bunch clock stop, an Ethernet oscillator stop and a board reset in
+       mid-traffic. Registers behind the reset are polled in requests of 24 reads through the
+       reset and its release. A node clock stop right after an answered spy arm command and
+       another while the command is in flight must leave the spy idle afterwards (R5).
 
-The cases that need register access (calibration writes and half switches, host restarts,
-settings kept over an outage, accesses around resets) need the RGMII host model, which the
-testbench does not have yet. Readout datagrams are not checked for the same reason.
+In ``settings`` the scoreboard counts the records that arrive while the settings are written
+without checking them, and it learns the record latency again afterwards. Node 3 is allowed
+two more windows than the other nodes after its clock stop, and 2 crossings per delay tap for
+its lines to be stepped to their settings.
+
+In ``reset_access`` a refused read must have status 1 and zero data, and a register must be
+refused over one stretch only. The case prints how long after the release of each reset the
+first register strobe reached the unit. The bunch, core and link domains reset together,
+because the bunch clock pin is the only way to reset them from the pins, and the Ethernet
+reset is made by stopping the 25 MHz oscillator. After an Ethernet reset the clock monitors
+keep their flags for two windows, so the case waits three windows before it stops a node
+clock again.
 
 Testbench self-test
 -------------------

@@ -2,9 +2,11 @@
 
 `timescale 1ns / 1ps
 
-module eth_port_tb;
+`include "tb/top/host_pkg.sv"
+`include "tb/top/rgmii_host.sv"
 
-  typedef byte unsigned bytes_t[$];
+module eth_port_tb;
+  import host_pkg::*;
 
   localparam int STARTUP_CYCLES = 3000;
   localparam logic [47:0] BOARD_MAC = 48'h0200_4D52_0001;
@@ -32,7 +34,7 @@ module eth_port_tb;
   // Clocks
   logic clk_eth = 1'b0;
   logic clk_eth_tx90 = 1'b0;
-  logic rgmii_rxc = 1'b0;
+  logic rgmii_rxc;
   logic clk_core = 1'b0;
 
   always #4.000 clk_eth = !clk_eth;
@@ -40,15 +42,14 @@ module eth_port_tb;
     #2.000;
     forever #4.000 clk_eth_tx90 = !clk_eth_tx90;
   end
-  always #3.9996 rgmii_rxc = !rgmii_rxc;
   always #6.25 clk_core = !clk_core;
 
   logic rst_eth = 1'b1;
   logic rst_core = 1'b1;
 
   // Device under test
-  logic         rgmii_rx_ctl = 1'b0;
-  logic [3:0]   rgmii_rxd = 4'h0;
+  logic         rgmii_rx_ctl;
+  logic [3:0]   rgmii_rxd;
   logic         rgmii_txc;
   logic         rgmii_tx_ctl;
   logic [3:0]   rgmii_txd;
@@ -76,7 +77,7 @@ module eth_port_tb;
   logic        ro_wr_full;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9)) u_readout_fifo (
+  async_fifo #(.WIDTH(33), .DEPTH_LOG2(9), .OUTPUT_REG(1'b1)) u_readout_fifo (
     .wr_clk (clk_core), .wr_rst (rst_core), .wr_en (ro_wr_en), .wr_data (ro_wr_data),
     .wr_full (ro_wr_full), .wr_level (),
     .rd_clk (clk_eth), .rd_rst (rst_eth), .rd_en (ro_rd_en), .rd_data (ro_rd_data),
@@ -168,96 +169,9 @@ module eth_port_tb;
     end
   end
 
-  // Frame building
-  function automatic logic [31:0] crc32(input bytes_t data);
-    logic [31:0] crc;
-    crc = 32'hFFFF_FFFF;
-    foreach (data[i])
-      for (int b = 0; b < 8; b++)
-        crc = (crc[0] ^ data[i][b]) ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
-    return ~crc;
-  endfunction
-
-  function automatic void put(ref bytes_t data, input logic [63:0] value, input int count);
-    for (int i = count - 1; i >= 0; i--)
-      data.push_back(value[8*i +: 8]);
-  endfunction
-
-  function automatic bytes_t finish_frame(input bytes_t frame, input bit corrupt);
-    bytes_t result;
-    logic [31:0] fcs;
-    result = frame;
-    while (result.size() < 60)
-      result.push_back(8'h00);
-    fcs = crc32(result);
-    if (corrupt)
-      fcs = fcs ^ 32'h0000_0100;
-    for (int i = 0; i < 4; i++)
-      result.push_back(fcs[8*i +: 8]);
-    return result;
-  endfunction
-
-  function automatic bytes_t udp_frame(input logic [47:0] destination_mac, input logic [47:0] source_mac,
-                                       input logic [31:0] source_ip, input logic [31:0] destination_ip,
-                                       input logic [15:0] source_port, input logic [15:0] destination_port,
-                                       input bytes_t payload, input bit corrupt);
-    bytes_t frame;
-    logic [31:0] sum;
-    logic [15:0] ip_length;
-    ip_length = 16'(payload.size() + 28);
-    sum = 32'h4500 + 32'(ip_length) + 32'h4000 + 32'h4011 + 32'(source_ip[31:16]) + 32'(source_ip[15:0])
-          + 32'(destination_ip[31:16]) + 32'(destination_ip[15:0]);
-    sum = (sum & 32'hFFFF) + (sum >> 16);
-    sum = (sum & 32'hFFFF) + (sum >> 16);
-    put(frame, 64'(destination_mac), 6);
-    put(frame, 64'(source_mac), 6);
-    put(frame, 64'h0800_4500, 4);
-    put(frame, 64'(ip_length), 2);
-    put(frame, 64'h0000_4000_4011, 6);
-    put(frame, 64'(~sum[15:0]), 2);
-    put(frame, 64'(source_ip), 4);
-    put(frame, 64'(destination_ip), 4);
-    put(frame, 64'(source_port), 2);
-    put(frame, 64'(destination_port), 2);
-    put(frame, 64'(payload.size() + 8), 2);
-    put(frame, 64'h0, 2);
-    foreach (payload[i])
-      frame.push_back(payload[i]);
-    return finish_frame(frame, corrupt);
-  endfunction
-
-  function automatic bytes_t arp_frame(input bit request, input logic [47:0] sender_mac,
-                                       input logic [31:0] sender_ip, input logic [47:0] target_mac,
-                                       input logic [31:0] target_ip);
-    bytes_t frame;
-    put(frame, request ? 64'hFFFF_FFFF_FFFF : 64'(target_mac), 6);
-    put(frame, 64'(sender_mac), 6);
-    put(frame, 64'h0806_0001_0800_0604, 8);
-    put(frame, request ? 64'h1 : 64'h2, 2);
-    put(frame, 64'(sender_mac), 6);
-    put(frame, 64'(sender_ip), 4);
-    put(frame, request ? 64'h0 : 64'(target_mac), 6);
-    put(frame, 64'(target_ip), 4);
-    return finish_frame(frame, 1'b0);
-  endfunction
-
-  function automatic bytes_t register_header(input logic [7:0] kind, input logic [15:0] session,
-                                             input logic [15:0] sequence_number);
-    bytes_t payload;
-    put(payload, {16'h4D52, 8'h01, kind, session, sequence_number}, 8);
-    return payload;
-  endfunction
-
-  // Operations as {op, address, data}
-  function automatic bytes_t request_payload(input logic [15:0] session, input logic [15:0] sequence_number,
-                                             input logic [63:0] operations[$]);
-    bytes_t payload;
-    payload = register_header(8'h02, session, sequence_number);
-    put(payload, 64'(operations.size()), 2);
-    foreach (operations[i])
-      put(payload, operations[i], 8);
-    return payload;
-  endfunction
+  // Host side of RGMII
+  rgmii_host host (.rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd), .txc(rgmii_txc),
+                   .tx_ctl(rgmii_tx_ctl), .txd(rgmii_txd));
 
   function automatic bytes_t host_frame(input bytes_t payload, input bit corrupt);
     return udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h4D52, payload, corrupt);
@@ -269,113 +183,21 @@ module eth_port_tb;
 
   function automatic bytes_t reject_frame(input logic [15:0] session, input logic [15:0] sequence_number,
                                           input logic [7:0] reason);
-    bytes_t payload;
-    payload = register_header(8'hE0, session, sequence_number);
-    payload.push_back(reason);
-    return board_frame(payload);
+    return board_frame(reject_payload(session, sequence_number, reason));
   endfunction
 
-  // Answers as {op, address, data, status}
   function automatic bytes_t response_frame(input logic [15:0] session, input logic [15:0] sequence_number,
                                             input logic [71:0] answers[$]);
-    bytes_t payload;
-    payload = register_header(8'h82, session, sequence_number);
-    put(payload, 64'(answers.size()), 2);
-    foreach (answers[i]) begin
-      put(payload, answers[i][71:8], 8);
-      put(payload, 64'(answers[i][7:0]) << 24, 4);
-    end
-    return board_frame(payload);
+    return board_frame(response_payload(session, sequence_number, answers));
   endfunction
 
-  // Host transmit on RGMII, centred data as a PHY with internal delay gives it
   task automatic send_frame(input bytes_t frame);
-    bytes_t wire_bytes;
-    for (int i = 0; i < 7; i++)
-      wire_bytes.push_back(8'h55);
-    wire_bytes.push_back(8'hD5);
-    foreach (frame[i])
-      wire_bytes.push_back(frame[i]);
-    foreach (wire_bytes[i]) begin
-      @(negedge rgmii_rxc);
-      #2;
-      rgmii_rxd    = wire_bytes[i][3:0];
-      rgmii_rx_ctl = 1'b1;
-      @(posedge rgmii_rxc);
-      #2;
-      rgmii_rxd    = wire_bytes[i][7:4];
-    end
-    @(negedge rgmii_rxc);
-    #2;
-    rgmii_rx_ctl = 1'b0;
-    rgmii_rxd    = 4'h0;
-    repeat (12) @(posedge rgmii_rxc);
+    host.send_frame(frame);
   endtask
 
-  // Board transmit, captured at both edges of TXC
-  byte unsigned captured [64][2048];
-  int           captured_length [64];
-  int           captured_count = 0;
-  int           taken = 0;
-  int           current_length = 0;
-  logic [3:0]   low_nibble;
-  logic         low_enable;
-
-  always @(posedge rgmii_txc) begin
-    low_nibble = rgmii_txd;
-    low_enable = rgmii_tx_ctl;
-  end
-
-  int           idle_cycles = 0;
-  int           shortest_gap = 1000000;
-
-  always @(negedge rgmii_txc) begin
-    if (low_enable && rgmii_tx_ctl) begin
-      if (current_length == 0 && captured_count > 0 && idle_cycles < shortest_gap)
-        shortest_gap = idle_cycles;
-      idle_cycles = 0;
-      if (current_length < 2048)
-        captured[captured_count % 64][current_length] = {rgmii_txd, low_nibble};
-      current_length++;
-    end else begin
-      idle_cycles++;
-      if (current_length != 0) begin
-        captured_length[captured_count % 64] = current_length;
-        captured_count++;
-        current_length = 0;
-      end
-    end
-  end
-
-  // Take the next transmitted frame, preamble removed
   task automatic receive_frame(output bytes_t frame, output bit preamble_ok, input int timeout_cycles);
-    int waited;
-    waited = 0;
-    frame = {};
-    preamble_ok = 1'b0;
-    while (taken == captured_count && waited < timeout_cycles) begin
-      @(posedge clk_eth);
-      waited++;
-    end
-    if (taken == captured_count)
-      return;
-    preamble_ok = 1'b1;
-    for (int i = 0; i < captured_length[taken % 64]; i++) begin
-      if (i < 8)
-        preamble_ok &= (captured[taken % 64][i] == ((i == 7) ? 8'hD5 : 8'h55));
-      else
-        frame.push_back(captured[taken % 64][i]);
-    end
-    taken++;
+    host.receive_frame(frame, preamble_ok, 8.0 * timeout_cycles);
   endtask
-
-  function automatic string show(input bytes_t data);
-    string text;
-    text = "";
-    foreach (data[i])
-      text = {text, $sformatf("%02x", data[i])};
-    return text;
-  endfunction
 
   task automatic expect_frame(input bytes_t expected, input string name);
     bytes_t frame;
@@ -390,8 +212,8 @@ module eth_port_tb;
 
   task automatic expect_silence(input int cycles, input string name);
     repeat (cycles) @(posedge clk_eth);
-    check(taken == captured_count, name);
-    taken = captured_count;
+    check(host.pending() == 0, name);
+    host.discard_pending();
   endtask
 
   // Register access tasks
@@ -403,18 +225,6 @@ module eth_port_tb;
   int          requests_rejected = 0;
   int          readout_sent = 0;
   int          readout_discarded = 0;
-
-  function automatic logic [63:0] read_op(input logic [23:0] address);
-    return {8'd1, address, 32'd0};
-  endfunction
-
-  function automatic logic [63:0] write_op(input logic [23:0] address, input logic [31:0] data);
-    return {8'd2, address, data};
-  endfunction
-
-  function automatic logic [71:0] answer(input logic [63:0] operation, input logic [7:0] status);
-    return {operation, status};
-  endfunction
 
   task automatic send_host(input bytes_t payload);
     send_frame(host_frame(payload, 1'b0));
@@ -454,7 +264,7 @@ module eth_port_tb;
 
   function automatic bytes_t readout_frame(input logic [31:0] seed);
     bytes_t payload;
-    for (int i = 0; i < 30; i++)
+    for (int i = 0; i < eth_pkg::READOUT_WORDS; i++)
       put(payload, (i == 0) ? 64'h4D45_0110 : 64'(seed + 32'(i) * 32'h0101_0101), 4);
     return udp_frame(DAQ_MAC, BOARD_MAC, BOARD_IP, DAQ_IP, 16'h4D45, DAQ_PORT, payload, 1'b0);
   endfunction
@@ -588,7 +398,7 @@ module eth_port_tb;
     request(16'd12, 16'd4, "MDIO read returns the PHY register");
 
     $display("eth_port_tb: readout");
-    push_payload(30, 32'h0100_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0100_0000);
     repeat (200) @(posedge clk_eth);
     readout_discarded++;
     operations = {write_op(24'h000006, 32'(DAQ_MAC[47:32])), write_op(24'h000007, DAQ_MAC[31:0]),
@@ -600,25 +410,25 @@ module eth_port_tb;
     request(16'd12, 16'd5, "readout destination set and enabled");
     expect_silence(2000, "payload that arrived while readout was disabled is not sent");
 
-    push_payload(30, 32'h0200_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0200_0000);
     expect_frame(readout_frame(32'h0200_0000), "readout datagram sent byte for byte");
     readout_sent++;
-    push_payload(29, 32'h0300_0000);
+    push_payload(eth_pkg::READOUT_WORDS - 1, 32'h0300_0000);
     readout_discarded++;
-    push_payload(30, 32'h0400_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0400_0000);
     expect_frame(readout_frame(32'h0400_0000), "short payload dropped, next payload sent");
     readout_sent++;
     expect_silence(2000, "no payload is sent twice");
 
     $display("eth_port_tb: readout against register traffic");
-    push_payload(30, 32'h0500_0000);
-    push_payload(30, 32'h0600_0000);
-    push_payload(30, 32'h0700_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0500_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0600_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0700_0000);
     operations = {read_op(24'h000002)};
     answers = {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)};
     fork
       send_host(request_payload(16'd12, 16'd6, operations));
-      push_payload(30, 32'h0800_0000);
+      push_payload(eth_pkg::READOUT_WORDS, 32'h0800_0000);
     join
     begin
       bit seen [5];
@@ -649,8 +459,8 @@ module eth_port_tb;
     repeat (10) @(posedge clk_core);
     rst_core = 1'b0;
     repeat (20) @(posedge clk_core);
-    push_payload(30, 32'h0A00_0000);
-    push_payload(30, 32'h0B00_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0A00_0000);
+    push_payload(eth_pkg::READOUT_WORDS, 32'h0B00_0000);
     readout_discarded++;
     expect_frame(readout_frame(32'h0B00_0000), "after the reset the joined payload is dropped and the next one sent");
     readout_sent++;
@@ -669,7 +479,8 @@ module eth_port_tb;
     frames_dropped++;
     expect_silence(6000, "request of 121 operations (1024 bytes) is dropped without an answer");
 
-    check(shortest_gap >= 12, $sformatf("gap between transmitted frames at least 12 bytes (shortest %0d)", shortest_gap));
+    check(host.shortest_gap >= 12, $sformatf("gap between transmitted frames at least 12 bytes (shortest %0d)",
+                                           host.shortest_gap));
 
     $display("eth_port_tb: counters");
     operations = {read_op(24'h000010), read_op(24'h000011), read_op(24'h000012), read_op(24'h000013),

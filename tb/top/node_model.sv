@@ -73,17 +73,36 @@ module node_model #(
     endfunction
 
     // Send one word from a start time, with a clock rising in the middle of the
-    // first half and falling in the middle of the second.
+    // first half and falling in the middle of the second. Lines in early_lines
+    // change early_ns before the others and the clock.
+    bit [15:0] early_lines = '0;
+    real early_ns = 0.0;
+
     task automatic send_word(input bit [31:0] word, input real start);
         real half = CROSSING_NS / 4.0;
         for (int h = 0; h < 2; h++) begin
             real edge_time = start + h * half;
+            bit level = (h == 0);
             if (edge_time > $realtime)
                 #(edge_time - $realtime);
             for (int l = 0; l < 16; l++)
-                line[l] = clock_stopped ? 1'b0 : word[16 * h + l];
-            #(half / 2);
-            clock = clock_stopped ? 1'b0 : (h == 0);
+                if (early_lines[l])
+                    line[l] = clock_stopped ? 1'b0 : word[16 * h + l];
+            if (edge_time + early_ns > $realtime)
+                #(edge_time + early_ns - $realtime);
+            for (int l = 0; l < 16; l++)
+                if (!early_lines[l])
+                    line[l] = clock_stopped ? 1'b0 : word[16 * h + l];
+
+            // The falling edge comes after the early lines of the next word have changed
+            fork
+                automatic bit edge_level = level;
+                automatic real edge_delay = half / 2;
+                begin
+                    #(edge_delay);
+                    clock = clock_stopped ? 1'b0 : edge_level;
+                end
+            join_none
         end
     endtask
 
@@ -99,6 +118,10 @@ module node_model #(
             end
             send_word(word, start + w * CROSSING_NS / 2.0);
         end
+
+        // return after the last falling edge, where the frame ends
+        if (early_ns == 0.0)
+            #(CROSSING_NS / 8.0);
     endtask
 
     // A stopped clock also loses the frames still in the receiver's pipeline
@@ -130,7 +153,7 @@ module node_model #(
             sent_frame[slot(c)] = frame;
             sent_kind[slot(c)] = kind;
             sent_node[slot(c)] = INDEX;
-            sent_last_bit[slot(c)] = start + 31 * CROSSING_NS / 4.0;
+            sent_last_bit[slot(c)] = start + early_ns + 31 * CROSSING_NS / 4.0;
             sent_valid[slot(c)] = 1'b1;
 
             // keep the clock running through the words that a boundary shift inserts

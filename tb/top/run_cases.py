@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import glob
 import os
 import re
 import shlex
@@ -29,7 +30,7 @@ def run_case(binary, name, plusargs, log_dir, coverage, time_limit):
     return name, ok, log_path, figures
 
 
-def line_coverage(log_dir, names):
+def line_coverage(log_dir, names, minimum):
     files = [os.path.join(log_dir, n + ".dat") for n in names if os.path.exists(os.path.join(log_dir, n + ".dat"))]
     if not files:
         print("FAIL coverage: no coverage data written")
@@ -37,24 +38,29 @@ def line_coverage(log_dir, names):
     merged = os.path.join(log_dir, "coverage.dat")
     annotate = os.path.join(log_dir, "annotated")
     subprocess.run(["verilator_coverage", "--write", merged] + files, check=True)
-    subprocess.run(["verilator_coverage", "--annotate", annotate, "--annotate-all", merged],
+    subprocess.run(["verilator_coverage", "--annotate", annotate, "--annotate-all", "--annotate-min", "1", merged],
                    check=True, stdout=subprocess.DEVNULL)
+    # Count the lines of the design only, not those of the testbench or the cell models
+    design = {os.path.basename(path) for path in glob.glob("rtl/*.sv") + glob.glob("rtl/*/*.sv")}
     covered = total = 0
     for root, _, entries in os.walk(annotate):
         for entry in entries:
-            if "rtl" not in os.path.join(root, entry) and not entry.endswith(".sv"):
+            if entry not in design:
                 continue
             with open(os.path.join(root, entry), errors="replace") as source:
                 for line in source:
-                    if re.match(r"^%0+\s", line):
+                    count = re.match(r"^[ %~](\d+)\s", line)
+                    if count:
                         total += 1
-                    elif re.match(r"^ 0*\d+\s", line) or re.match(r"^~0*\d+\s", line):
-                        total += 1
-                        covered += 1
+                        covered += int(count.group(1)) > 0
     if total == 0:
         print("FAIL coverage: no annotated lines found")
         return False
-    print("line coverage %.1f %% (%d of %d lines)" % (100.0 * covered / total, covered, total))
+    percent = 100.0 * covered / total
+    print("line coverage %.1f %% (%d of %d lines)" % (percent, covered, total))
+    if percent < minimum:
+        print("FAIL coverage: below the target of %.1f %%" % minimum)
+        return False
     return True
 
 
@@ -65,6 +71,7 @@ def main():
     parser.add_argument("--log-dir", required=True)
     parser.add_argument("--jobs", type=int, default=8)
     parser.add_argument("--coverage", action="store_true")
+    parser.add_argument("--coverage-target", type=float, default=90.0, help="least line coverage of the design, in percent")
     parser.add_argument("--time-limit", type=int, default=3600)
     parser.add_argument("--expect-fail", action="store_true",
                         help="planted-fault cases: a case passes here only if the testbench reports FAIL")
@@ -99,7 +106,7 @@ def main():
                 passed += 1
             else:
                 failed += 1
-    if arguments.coverage and not line_coverage(arguments.log_dir, [name for name, _ in cases]):
+    if arguments.coverage and not line_coverage(arguments.log_dir, [name for name, _ in cases], arguments.coverage_target):
         failed += 1
     print("%d passed, %d failed" % (passed, failed))
     return 0 if failed == 0 and passed > 0 else 1

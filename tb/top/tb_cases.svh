@@ -284,6 +284,11 @@
             "bunch_stop": case_bunch_stop();
             "boundary": case_boundary();
             "late_frame": case_late_frame();
+            "registers": case_registers();
+            "calibration": case_calibration();
+            "settings": case_settings();
+            "readout": case_readout();
+            "reset_access": case_reset_access();
             default: begin
                 $display("  FAIL unknown case %s", name);
                 failures++;

@@ -4,7 +4,6 @@
 module tb_clocks (
     output logic bunch_clk,
     output logic eth_osc,
-    output logic rgmii_rxc,
     output logic bcr,
     output logic accept
 );
@@ -17,17 +16,16 @@ module tb_clocks (
     bit  accepts_enabled = 1'b0;
     bit  hold_accepts = 1'b0;
     int  accepts_sent = 0;
+    bit  eth_enabled = 1'b1;
 
     initial begin
         bunch_clk = 1'b0;
         eth_osc = 1'b0;
-        rgmii_rxc = 1'b0;
         bcr = 1'b0;
         accept = 1'b0;
     end
 
-    always #20.0 eth_osc = ~eth_osc;
-    always #4.0 rgmii_rxc = ~rgmii_rxc;
+    always #20.0 eth_osc = eth_enabled ? ~eth_osc : 1'b0;
 
     // The machine keeps counting crossings while the pin is stopped, as the
     // nodes do.
@@ -38,6 +36,7 @@ module tb_clocks (
             half = CROSSING_NS * (1.0 + bunch_ppm * 1.0e-6) / 2.0;
             crossing_time[slot(crossing + 1)] = $realtime;
             sent_valid[slot(crossing + 1)] = 1'b0;
+            link_record_valid[slot(crossing + 1)] = 1'b0;
             crossing = crossing + 1;
             if (bcn_of(crossing) == 0)
                 orbit_energy = (orbit_energy + 1) % 64;
@@ -51,8 +50,10 @@ module tb_clocks (
             bcr = bunch_enabled && bcn_of(crossing + 2) == bcr_bcn;
             accept = bunch_enabled && accepts_enabled && !hold_accepts &&
                      $urandom_range(999999) < accept_per_million;
-            if (accept)
+            if (accept) begin
                 accepts_sent++;
+                accept_sampled.push_back(crossing + 1);
+            end
             #(half);
         end
     end

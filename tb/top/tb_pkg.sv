@@ -10,6 +10,8 @@ package tb_pkg;
                                                     output bit [191:0] record_out);
     import "DPI-C" function int model_record_check(input bit [191:0] record);
     import "DPI-C" function void model_cal_reset();
+    import "DPI-C" function void model_cal_write(input int half, input int eta, input int unsigned word);
+    import "DPI-C" function void model_cal_select(input int half);
 
     localparam int ORBIT = 3564;
     localparam int HISTORY = 8192;
@@ -58,6 +60,33 @@ package tb_pkg;
     int  orbit_energy = 0;
     int  seed = 1;
 
+    // twelve different eta values in every frame
+    bit  distinct_eta = 1'b0;
+
+    // accepts as sampled by the board, by the crossing of the sampling edge
+    longint accept_sampled [$];
+
+    // link records as received, by crossing
+    bit [191:0] link_record [HISTORY];
+    bit         link_record_valid [HISTORY];
+
+    // Records that arrive while the testbench rewrites the settings are counted only
+    bit     checking_paused = 1'b0;
+    int     records_unchecked = 0;
+
+    // Calibration as the host switched it. Table version v is active from a crossing
+    // between cal_first[v] and cal_last[v], and the records in that window may use
+    // version v - 1 or v.
+    int         cal_versions = 1;
+    longint     cal_first [$] = '{-1};
+    longint     cal_last [$] = '{-1};
+    int         cal_half [$] = '{0};
+    bit [17:0]  cal_words [$];
+    longint     cal_new_from [$] = '{-1};
+    longint     cal_old_until [$] = '{-1};
+    int         cal_loaded = -1;
+    int         cal_order_errors = 0;
+
     function automatic int bcn_of(longint c);
         longint value = (c - bcr_crossing) % ORBIT;
         if (orbit_moved_at >= 0 && c >= orbit_moved_at)
@@ -89,6 +118,9 @@ package tb_pkg;
             if (orbit_coded)
                 jets[j][18:9] = 10'(orbit_energy * 16 + j);
         end
+        if (distinct_eta)
+            for (int j = 0; j < 12; j++)
+                jets[j][23:19] = 5'(int'(hash[31:27]) + 7 * j);
         towers[0] = int'(hash[12:0]);
         towers[1] = int'($signed(hash[26:13]));
         towers[2] = int'($signed({hash[5:0], hash[31:24]}));
@@ -106,6 +138,69 @@ package tb_pkg;
         if (kind == FRAME_DROPPED || kind == FRAME_SILENT)
             frame = '0;
         return frame;
+    endfunction
+
+    // version 0 is the identity table in half 0
+    function automatic void cal_init();
+        for (int e = 0; e < 32; e++)
+            cal_words.push_back(18'h10080);
+    endfunction
+
+    // Start a new table version, 32 words of the half that becomes active
+    function automatic void cal_switch(input int half, input bit [17:0] words [32], input longint first,
+                                       input longint last);
+        cal_first.push_back(first);
+        cal_last.push_back(last);
+        cal_half.push_back(half);
+        for (int e = 0; e < 32; e++)
+            cal_words.push_back(words[e]);
+        cal_new_from.push_back(-1);
+        cal_old_until.push_back(-1);
+        cal_versions++;
+    endfunction
+
+    // load table version v into the model
+    function automatic void cal_load(input int v);
+        if (v == cal_loaded)
+            return;
+        if (cal_words.size() == 0)
+            cal_init();
+        for (int e = 0; e < 32; e++)
+            model_cal_write(cal_half[v], e, int'(cal_words[32 * v + e]) );
+        model_cal_select(cal_half[v]);
+        cal_loaded = v;
+    endfunction
+
+    // the newest version that may be active at crossing c
+    function automatic int cal_version_at(input longint c);
+        int v = 0;
+        for (int i = 1; i < cal_versions; i++)
+            if (cal_first[i] <= c)
+                v = i;
+        return v;
+    endfunction
+
+    // Note which version a record used, and require that no record uses the
+    // older version after one has used the newer.
+    function automatic void cal_note(input int v, input longint c, input bit used_new);
+        if (used_new && (cal_new_from[v] < 0 || c < cal_new_from[v]))
+            cal_new_from[v] = c;
+        if (!used_new && c > cal_old_until[v])
+            cal_old_until[v] = c;
+        if (cal_new_from[v] >= 0 && cal_old_until[v] >= cal_new_from[v]) begin
+            cal_order_errors++;
+            if (cal_order_errors <= 5)
+                $display("  WRONG crossing %0d uses table version %0d after crossing %0d used version %0d",
+                         cal_old_until[v], v - 1, cal_new_from[v], v);
+        end
+    endfunction
+
+    function automatic void model_expected(longint c, int busy, output bit [191:0] expected, output int version,
+                                           output bit ambiguous);
+        version = cal_version_at(c);
+        ambiguous = version > 0 && c <= cal_last[version];
+        cal_load(version);
+        model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, busy, expected);
     endfunction
 
     // scoreboard counts
@@ -137,6 +232,7 @@ package tb_pkg;
             longint c = c_now - l;
             if (c < 0 || !sent_valid[slot(c)] || sent_kind[slot(c)] != FRAME_GOOD)
                 continue;
+            cal_load(cal_version_at(c));
             model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
             if (expected == record)
                 return l;
@@ -168,12 +264,23 @@ package tb_pkg;
 
         records_seen++;
         if (model_record_check(record) == 0) begin
+            // A reset late in a record leaves its clock lane intact but cuts the data
+            if (first_bit > disturbance_time - CROSSING_NS && first_bit < disturbance_time &&
+                records_cut < disturbances) begin
+                records_cut++;
+                $display("  %0.3f ns: record cut by the reset, bad CRC", first_bit);
+                return;
+            end
             records_bad_crc++;
             if (records_bad_crc <= 10)
                 $display("  WRONG record CRC at %0.3f ns: %h", first_bit, record);
             return;
         end
         busy_now = record[182];
+        if (checking_paused) begin
+            records_unchecked++;
+            return;
+        end
         if (record_latency < 0) begin
             if (record[180])
                 return;
@@ -188,6 +295,10 @@ package tb_pkg;
         end
 
         c = c_now - record_latency;
+        if (c >= 0) begin
+            link_record[slot(c)] = record;
+            link_record_valid[slot(c)] = 1'b1;
+        end
         if (c < 0 || !sent_valid[slot(c)]) begin
             if (!record[180])
                 report_wrong("good status for a crossing with no frame", c, record, '0);
@@ -216,7 +327,21 @@ package tb_pkg;
 
         model_record_empty(bcn_of(c), 0, int'(record[182]), empty);
         if (sent_kind[slot(c)] == FRAME_GOOD) begin
-            model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
+            int version;
+            bit ambiguous;
+            bit used_new = 1'b1;
+            model_expected(c, int'(record[182]), expected, version, ambiguous);
+            if (record != expected && ambiguous) begin
+                bit [191:0] older;
+                cal_load(version - 1);
+                model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), older);
+                if (record == older) begin
+                    expected = older;
+                    used_new = 1'b0;
+                end
+            end
+            if (record == expected && ambiguous)
+                cal_note(version, c, used_new);
             if (record == expected) begin
                 records_good++;
                 last_good_crossing = c;

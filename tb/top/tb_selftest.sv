@@ -11,7 +11,6 @@ module tb_selftest;
 
     logic         bunch_clk;
     logic         eth_osc;
-    logic         rgmii_rxc;
     logic         bcr;
     logic         accept;
     logic [127:0] node_line;
@@ -23,7 +22,7 @@ module tb_selftest;
     int           frames_wrong = 0;
     int           failures = 0;
 
-    tb_clocks clocks (.bunch_clk(bunch_clk), .eth_osc(eth_osc), .rgmii_rxc(rgmii_rxc), .bcr(bcr),
+    tb_clocks clocks (.bunch_clk(bunch_clk), .eth_osc(eth_osc), .bcr(bcr),
                       .accept(accept));
 
     link_receiver receiver (.lane(link_data), .clock_lane(link_clk));

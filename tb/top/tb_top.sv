@@ -3,10 +3,13 @@
 // Merger board testbench
 module tb_top;
     import tb_pkg::*;
+    import host_pkg::*;
 
     logic         bunch_clk;
     logic         eth_osc;
     logic         rgmii_rxc;
+    logic         rgmii_rx_ctl;
+    logic [3:0]   rgmii_rxd;
     logic         bcr;
     logic         accept;
     logic         board_reset_n = 1'b0;
@@ -27,7 +30,7 @@ module tb_top;
     real    node_latency_ns = 240.0;
     int     failures = 0;
 
-    tb_clocks clocks (.bunch_clk(bunch_clk), .eth_osc(eth_osc), .rgmii_rxc(rgmii_rxc), .bcr(bcr),
+    tb_clocks clocks (.bunch_clk(bunch_clk), .eth_osc(eth_osc), .bcr(bcr),
                       .accept(accept));
 
     // nodes, cabled in an order that differs from their phases
@@ -48,8 +51,8 @@ module tb_top;
         .link_data     (link_data),
         .link_clk      (link_clk),
         .rgmii_rxc     (rgmii_rxc),
-        .rgmii_rx_ctl  (1'b0),
-        .rgmii_rxd     (4'd0),
+        .rgmii_rx_ctl  (rgmii_rx_ctl),
+        .rgmii_rxd     (rgmii_rxd),
         .rgmii_txc     (rgmii_txc),
         .rgmii_tx_ctl  (rgmii_tx_ctl),
         .rgmii_txd     (rgmii_txd),
@@ -127,6 +130,7 @@ module tb_top;
         if ($value$plusargs("node_latency_ns=%f", node_latency_ns)) ;
         void'($urandom(seed));
         model_cal_reset();
+        cal_init();
         bcr_crossing = 200;
         $display("tb_top: case %s, %0d crossings, seed %0d", case_name, crossings, seed);
     end
@@ -144,7 +148,9 @@ module tb_top;
         nodes[7].node.phase = CABLE_PHASE[7];
     end
 
+    `include "tb_host.svh"
     `include "tb_cases.svh"
+    `include "tb_host_cases.svh"
 
     initial begin
         #2;
@@ -185,7 +191,13 @@ module tb_top;
             $display("tb_top: no good record was received");
             failures++;
         end
-        if (records_wrong != 0 || records_bad_crc != 0 || receiver.pattern_errors != 0)
+        if (records_unchecked > 0)
+            $display("tb_top: %0d records not checked while the settings were written", records_unchecked);
+        if (host.frames_sent > 0)
+            $display("tb_top: host sent %0d frames, %0d register replies, %0d ignored, %0d host errors, %0d datagrams, %0d wrong",
+                     host.frames_sent, replies_received, replies_ignored, host_errors, ro_datagrams, ro_errors);
+        if (records_wrong != 0 || records_bad_crc != 0 || receiver.pattern_errors != 0 || host_errors != 0 ||
+            ro_errors != 0)
             failures++;
         if (failures == 0)
             $display("RESULT %s PASS", case_name);
