@@ -110,20 +110,45 @@ module ram_sdp #(
   end
 `else
   /* verilator lint_off BLKSEQ */
-  /* verilator lint_off MULTIDRIVEN */
   // Collision model. A read within COLLISION_WINDOW of a write to the same address on
   // the other clock returns a random mix of old and new bits, as the block RAM may.
   // Testbenches read the count of such reads.
+  // Every variable below is written by one process only. Verilator drops the read of a
+  // shared edge when a process on the other clock also assigns the read word, and the
+  // read then returned the word read before it.
   localparam realtime COLLISION_WINDOW = 1.5ns;
 
   logic [WIDTH-1:0] memory [DEPTH];
   logic [WIDTH-1:0] read_word;
+  logic [WIDTH-1:0] read_value;
+  /* verilator lint_off UNUSEDSIGNAL */
+  int               collisions;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  int               collisions = 0;
-  realtime          write_time [DEPTH];
-  realtime          read_time;
-  logic [WIDTH-1:0] old_data [DEPTH];
+  // Kept by the write side
+  int                    write_collisions;
+  realtime               write_time;
+  logic [DEPTH_LOG2-1:0] write_addr_last;
+  logic [WIDTH-1:0]      write_old;
+  logic [WIDTH-1:0]      write_new;
+  int                    late_read;
+  logic [WIDTH-1:0]      late_mask;
+  logic [WIDTH-1:0]      late_data;
+
+  // Kept by the read side
+  int                    read_collisions;
+  int                    read_count;
+  realtime               read_time;
   logic [DEPTH_LOG2-1:0] read_addr_last;
+
+  initial begin
+    write_collisions = 0;
+    write_time       = -1.0e9;
+    late_read        = -1;
+    read_collisions  = 0;
+    read_count       = 0;
+    read_time        = -1.0e9;
+  end
 
   function automatic logic [WIDTH-1:0] random_mask();
     logic [WIDTH-1:0] mask;
@@ -132,27 +157,25 @@ module ram_sdp #(
     return mask;
   endfunction
 
-  initial begin
-    for (int i = 0; i < DEPTH; i++)
-      write_time[i] = -1.0e9;
-    read_time = -1.0e9;
-  end
-
   always_ff @(posedge wr_clk) begin
     if (wr_en)
       memory[wr_addr] <= wr_data;
   end
 
   // Write shortly after a read of the same address
+  // The mix is kept apart and applied to that read only, because the read word has its
+  // own process.
   always @(posedge wr_clk) begin
     if (wr_en) begin
-      old_data[wr_addr]   = memory[wr_addr];
-      write_time[wr_addr] = $realtime;
+      write_time      = $realtime;
+      write_addr_last = wr_addr;
+      write_old       = memory[wr_addr];
+      write_new       = wr_data;
       if (wr_addr == read_addr_last && $realtime - read_time < COLLISION_WINDOW) begin
-        logic [WIDTH-1:0] mask;
-        mask = random_mask();
-        collisions++;
-        read_word <= (read_word & ~mask) | (wr_data & mask);
+        write_collisions++;
+        late_read = read_count;
+        late_mask = random_mask();
+        late_data = wr_data;
       end
     end
   end
@@ -160,27 +183,30 @@ module ram_sdp #(
   // Read shortly after a write of the same address
   always @(posedge rd_clk) begin
     if (rd_en) begin
+      read_count++;
       read_time      = $realtime;
       read_addr_last = rd_addr;
-      if ($realtime - write_time[rd_addr] < COLLISION_WINDOW) begin
+      if (rd_addr == write_addr_last && $realtime - write_time < COLLISION_WINDOW) begin
         logic [WIDTH-1:0] mask;
         mask = random_mask();
-        collisions++;
-        read_word <= (old_data[rd_addr] & ~mask) | (memory[rd_addr] & mask);
+        read_collisions++;
+        read_word <= (write_old & ~mask) | (write_new & mask);
       end else begin
         read_word <= memory[rd_addr];
       end
     end
   end
-  /* verilator lint_on MULTIDRIVEN */
   /* verilator lint_on BLKSEQ */
+
+  assign collisions = read_collisions + write_collisions;
+  assign read_value = (late_read == read_count) ? (read_word & ~late_mask) | (late_data & late_mask) : read_word;
 
   // Add the output register stage
   if (OUTPUT_REG) begin : g_output_register
     always_ff @(posedge rd_clk)
-      rd_data <= read_word;
+      rd_data <= read_value;
   end else begin : g_direct
-    assign rd_data = read_word;
+    assign rd_data = read_value;
   end
 `endif
 

@@ -516,6 +516,24 @@ module eth_port_tb;
     answers = {answer(read_op(24'h000002), 8'd0)};
     request(16'd1, 16'd0, "scratch is back at its reset value");
 
+    $display("eth_port_tb: skipped sequence numbers after a cached repeat");
+    operations = {write_op(24'h000002, 32'h5CA7_0001), read_op(24'h000002)};
+    answers = {answer(operations[0], 8'd0), answer(read_op(24'h000002) | 64'h5CA7_0001, 8'd0)};
+    request(16'd1, 16'd1, "sequence 1 executes");
+    request(16'd1, 16'd1, "repeat of sequence 1 is answered from the cache");
+    writes_before = unit1_writes;
+    operations = {write_op(24'h001006, 32'h0000_0004)};
+    answers = {answer(operations[0], 8'd0)};
+    request(16'd1, 16'd4, "sequence 4 after the repeat executes its own operation");
+    check(unit1_writes == writes_before + 1 && unit1_memory[6] == 32'h4, "sequence 4 wrote unit 1 once");
+    operations = {write_op(24'h001006, 32'h0000_0008)};
+    send_host(request_payload(16'd1, 16'd4, operations));
+    expect_frame(response_frame(16'd1, 16'd4, answers), "other operations under sequence 4 get the cached answer");
+    check(unit1_writes == writes_before + 1 && unit1_memory[6] == 32'h4, "other operations under sequence 4 not executed");
+    operations = {read_op(24'h000002), read_op(24'h001006)};
+    answers = {answer(read_op(24'h000002) | 64'h5CA7_0001, 8'd0), answer(read_op(24'h001006) | 64'h4, 8'd0)};
+    request(16'd1, 16'd9, "sequence 9 after sequence 4 executes");
+
     $display("eth_port_tb: access in the first cycle after a reset");
     reset_ethernet();
     send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));

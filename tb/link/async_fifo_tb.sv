@@ -27,8 +27,38 @@ module async_fifo_tb;
 
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .OUTPUT_REG(OUTPUT_REG)) dut (.*);
 
-  always #(wr_period / 2) wr_clk = !wr_clk;
-  always #(rd_period / 2) rd_clk = !rd_clk;
+  // Clocks, from one process on a 0.25 ns grid while common_edges is set
+  // The two clocks then rise in the same time step, as the PLL outputs of the board do.
+  // The write clock follows one delta cycle later, as behind the clock buffer models,
+  // because a read on such an edge was lost when a write-side process also assigned the
+  // read word.
+  bit common_edges = 1'b0;
+
+  initial forever begin
+    if (!common_edges) begin
+      fork
+        forever #(wr_period / 2) wr_clk = !wr_clk;
+        forever #(rd_period / 2) rd_clk = !rd_clk;
+        wait (common_edges);
+      join_any
+      disable fork;
+    end else begin
+      wr_clk = 1'b0;
+      rd_clk = 1'b0;
+      #0.25ns;
+      rd_clk = 1'b1;
+      #0;
+      wr_clk = 1'b1;
+      for (int tick = 1; common_edges; tick++) begin
+        #0.25ns;
+        if (tick % int'(rd_period / 0.5ns) == 0)
+          rd_clk = !rd_clk;
+        #0;
+        if (tick % int'(wr_period / 0.5ns) == 0)
+          wr_clk = !wr_clk;
+      end
+    end
+  end
 
   int passed = 0;
   int failed = 0;
@@ -106,11 +136,13 @@ module async_fifo_tb;
   endtask
 
   task automatic run_mixed(input string name, input realtime wr_ns, input realtime rd_ns,
-                           input int write_chance, input int read_chance, input int count);
+                           input int write_chance, input int read_chance, input int count,
+                           input bit common = 1'b0);
     int errors_before;
     $display("async_fifo_tb: %s", name);
     wr_period     = wr_ns;
     rd_period     = rd_ns;
+    common_edges  = common;
     errors_before = mismatches;
     write_percent = write_chance;
     read_percent  = read_chance;
@@ -140,6 +172,9 @@ module async_fifo_tb;
     run_mixed("random, write clock faster", 8.0ns, 12.5ns, 60, 50, 4 * DEPTH + 2000);
     run_mixed("random, read clock faster", 12.5ns, 8.0ns, 70, 30, 4 * DEPTH + 2000);
     run_mixed("random, nearly equal clocks", 8.0ns, 8.0008ns, 50, 50, 4 * DEPTH + 2000);
+    run_mixed("random, read clock faster, common edges", 12.5ns, 8.0ns, 80, 100, 4 * DEPTH + 2000, 1'b1);
+    run_mixed("random, write clock faster, common edges", 8.0ns, 12.5ns, 60, 50, 4 * DEPTH + 2000, 1'b1);
+    common_edges = 1'b0;
 
     // Capacity with the reader stopped
     $display("async_fifo_tb: capacity");

@@ -122,7 +122,7 @@ The port needs 2 block RAMs (the two receive slots and the response cache) again
 
 ## Testbench
 
-`make eth-tb` builds `tb/eth/eth_port_tb.sv` in Verilator 5.046 with the ECP5 cell models and runs the cases below. The last run ended with `64 passed, 0 failed`.
+`make eth-tb` builds `tb/eth/eth_port_tb.sv` in Verilator 5.046 with the ECP5 cell models and runs the cases below. The last run ended with `71 passed, 0 failed`.
 
 - ARP request for the board and for another address,
 - OPEN during the start-up hold, OPEN of sessions 1 to 5, a REQUEST before any OPEN,
@@ -133,15 +133,17 @@ The port needs 2 block RAMs (the two receive slots and the response cache) again
 - a frame with a bad FCS, an MDIO read through a PHY model,
 - readout while disabled, datagrams checked byte for byte, a 29-word payload dropped, four datagrams and a response mixed, a reset of the readout FIFO in the middle of a payload,
 - the largest request (120 operations, a 1450-byte response) and one of 121 operations, which is dropped,
-- the shortest gap between transmitted frames (19 byte times), all unit 0 counters, an Ethernet reset in the middle of a request, the state after it, and an ARP frame that starts as the reset ends.
+- the shortest gap between transmitted frames (19 byte times), all unit 0 counters, an Ethernet reset in the middle of a request, the state after it,
+- after a repeat answered from the cache, a request three sequence numbers later that must execute its own operation, other operations sent under that same sequence number, which get the cached answer and write nothing, and a further skip of five,
+- an ARP frame that starts as the reset ends.
 
-The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `62 passed, 2 failed` (the cache check and the single-write check), so the testbench catches it. The gap check was also seen to fail once with its limit raised to 20 byte times.
+The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `66 passed, 5 failed` in the last run (the cache and single-write checks of the session 6 repeat and of the other operations sent under sequence 4, and the request after them), so the testbench catches it. The seven checks after a cached repeat failed 5 times on a copy of `eth_proto.sv` that executes only the next sequence number. The gap check was also seen to fail once with its limit raised to 20 byte times.
 
 ## Not checked
 
 - The RGMII pad timing is covered only by the budget in the specification. nextpnr does not time the pads.
 - Out of context the clocks are routed in the fabric. Hold violations on `clk_eth_rx` inside the receive FIFO and its synchronizer come and go with the seed for that reason (2 on seed 1 of run 20). The top-level run must show them clean with global clocks.
-- The latency changes of runs 9 to 20 (engine, unit 0, parser) are checked by `make eth-tb` only. The new top-level `registers` case fails with two host errors (a RESPONSE carrying the wrong write data). It also fails, with five host errors, when `rtl/eth` is taken back to the last commit, so its cause was not looked for here.
+- The latency changes of runs 9 to 20 (engine, unit 0, parser) are checked by `make eth-tb` only. The top-level `registers` case fails with two host errors, and the port behaves as specified there. The case sends a request with sequence 6 after a repeat of sequence 6 itself, because the MDIO steps before it have already moved the host to that number. The board resends the cache, as the sessions table requires for a sequence equal to `last_seq`. A trace of `eth_proto` showed `seq=0006 last=0006 step=0000` and the cached path for that request.
 - The DP16KD model in `tb/eth/` covers only the modes `eth_ram` uses and has not been compared with the device.
 - The session skip (OPEN issuing `issued` + 2 when + 1 equals `current`) needs 65,536 OPENs and is not run in the testbench.
 - ICMP echo is not implemented. MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.

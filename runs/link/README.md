@@ -170,3 +170,38 @@ words in the 16-word FIFO and 9 in the 512-word one, a slower reader popped in 4
 (prefetch overrun, full flag on one bit, empty flag ignoring the reset, stale
 `available` flag, one byte enable of the tiles) and each one made `fifo-tb` fail
 (`5 passed, 0 failed`).
+
+## Readout words lost on a shared clock edge
+
+The top-level `readout` case received datagrams in which one word was replaced by the
+word before it, and `DISCARD_COUNT` rose when the hit word was the header or the last
+one. A trace of the readout FIFO showed that the RAM had been read at the right
+address, but the prefetch buffer took the previous word:
+
+```
+fetch 7 at 109924 ns, fetch 8 at 109932 ns (a core edge as well)
+arrive 109940 ns  07727d644   word 7
+arrive 109948 ns  07727d644   word 8 expected, 06601a0d6 written at 109907 ns
+```
+
+The fault was in the collision model of `ram_sdp`, which all the Verilator builds use,
+and not in the FIFO, the staging ring or the copy engine. The write-side process also
+assigned the read word, for a write that follows a read of the same address. When
+the 80 MHz and 125 MHz clocks rose in the same time step, Verilator reloaded its copy
+of the read word for that process after the read had set it, so the read was lost.
+This happened every 200 ns at the common edge of the two PLL outputs. The FIFO
+testbench never saw it, because its clocks come from two free-running processes
+whose edges never coincide. The collision model now writes every variable from one
+process. A late write keeps its mix apart, tagged with the number of the read it
+hits, and the read side applies it. The tile path for synthesis is unchanged.
+
+`async_fifo_tb` now has two runs in which one process drives both clocks from a
+0.25 ns grid, so they rise together every 200 ns, with the write clock one delta
+cycle behind as behind the clock buffer models. `fifo_mutants.txt` has a new row
+(`shared_read_word`) that puts the write-side assignment back. That copy, built by hand in the readout shape, ended with `17 passed, 4 failed`. `make fifo-mutant` as a whole was not run again.
+
+| Run | Before the fix | After the fix |
+|---|---|---|
+| `make fifo-tb`, readout build with the old `ram_sdp` | 13 passed, 8 failed (first FAIL: read clock faster, common edges) | |
+| `make fifo-tb`, three builds | 56 passed, 0 failed (without the new runs) | 62 passed, 0 failed |
+| top-level `readout`, seed 24, 6000 crossings | 27 datagrams, 38 errors, `DISCARD_COUNT` 18, FAIL | 37 datagrams, 0 wrong, PASS |
