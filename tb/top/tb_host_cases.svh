@@ -46,6 +46,7 @@
         bytes_t held;
         logic [15:0] old_session;
         logic [15:0] opened;
+        logic [15:0] skipped;
 
         set_latency(node_latency_ns);
         place_nodes(25.0, 0.0, 0.2, 10.0);
@@ -111,27 +112,29 @@
         host_raw(request_payload(host_session, host_sequence - 16'd1, operations), reply);
         require(reply.size() > 0 && reply == first_reply, "repeated request answered from the cache, not executed");
 
-        // case 7: older sequence numbers are rejected and change nothing
-        host_sequence = 16'd6;
-        host_write(24'h000002, 32'h0000_0011, "sequence 6 writes scratch");
-        held = request_payload(host_session, 16'd7, {write_op(24'h000002, 32'h0000_0022)});
-        host_write(24'h000002, 32'h0000_0022, "sequence 7 writes scratch");
+        // case 7: older sequence numbers are rejected and change nothing. Skip ahead of the
+        // last number used, because a new request under a used number is a repeat.
+        host_sequence = host_sequence + 16'd3;
+        skipped = host_sequence;
+        host_write(24'h000002, 32'h0000_0011, "skipped sequence writes scratch");
+        held = request_payload(host_session, skipped + 16'd1, {write_op(24'h000002, 32'h0000_0022)});
+        host_write(24'h000002, 32'h0000_0022, "next sequence writes scratch");
         old_session = host_session;
-        host_raw(request_payload(host_session, 16'd6, {write_op(24'h000002, 32'hBAD0_0006)}), reply);
-        require(reply == reject_payload(host_session, 16'd6, 8'd1), "sequence 6 again is rejected as old");
-        host_raw(request_payload(host_session, 16'd5, {write_op(24'h000002, 32'hBAD0_0005)}), reply);
-        require(reply == reject_payload(host_session, 16'd5, 8'd1), "sequence 5 again is rejected as old");
+        host_raw(request_payload(host_session, skipped, {write_op(24'h000002, 32'hBAD0_0006)}), reply);
+        require(reply == reject_payload(host_session, skipped, 8'd1), "the skipped sequence again is rejected as old");
+        host_raw(request_payload(host_session, skipped - 16'd1, {write_op(24'h000002, 32'hBAD0_0005)}), reply);
+        require(reply == reject_payload(host_session, skipped - 16'd1, 8'd1), "one below it is rejected as old");
 
         // R7: a restarted host with an equal sequence number
         host_restart();
-        host_sequence = 16'd7;
+        host_sequence = skipped + 16'd1;
         host_expect({read_op(24'h000002), write_op(24'h000002, 32'h0000_0033), read_op(24'h000002)},
                     {read_answer(24'h000002, 32'h22), write_answer(24'h000002, 32'h33), read_answer(24'h000002, 32'h33)},
-                    "new session, equal sequence 7, executes");
+                    "new session, equal sequence, executes");
 
         // case 8: the delayed duplicate of the old session is stale
         host_raw(held, reply);
-        require(reply == reject_payload(old_session, 16'd7, 8'd2), "delayed duplicate of the old session is rejected as stale");
+        require(reply == reject_payload(old_session, skipped + 16'd1, 8'd2), "delayed duplicate of the old session is rejected as stale");
 
         // R7: a restarted host with a lower sequence number
         host_restart();
@@ -686,6 +689,10 @@
         board_reset_n = 1'b0;
         #500;
         board_reset_n = 1'b1;
+
+        // The board reset clears the restart count kept in the Ethernet domain, so the
+        // datagram checker starts counting afresh
+        ro_restart = -1;
         wait (dut.rst_eth === 1'b0);
         host_flush_replies();
         host_raw(request_payload(host_session, host_sequence, {read_op(24'h000002)}), reply);
