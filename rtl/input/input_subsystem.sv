@@ -94,9 +94,14 @@ module input_subsystem (
 
   // Node receivers, units 8 to 15
   for (genvar n = 0; n < 8; n++) begin : g_node
+
+    // Synchronize the Ethernet reset beside each node, which sits by its own bank
+    logic rst_eth_node;
+    reset_sync u_eth_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_node));
+
     node_unit u_node (
       .clk_node(node_clk[n]), .arst_node(node_arst[n]), .line(node_line[16*n +: 16]),
-      .clk_core(clk_core), .clk_eth(clk_eth), .rst_eth(rst_eth),
+      .clk_core(clk_core), .clk_eth(clk_eth), .rst_eth(rst_eth_node),
       .reg_select(request_valid && request_addr[15:12] == 4'(8 + n)), .reg_write(request_write),
       .reg_offset(request_addr[11:0]), .reg_wdata(request_wdata),
       .reg_ack(unit_ack[n]), .reg_error(unit_error[n]), .reg_rdata(unit_rdata[n]),

@@ -72,6 +72,10 @@ module merger_top
   logic rst_bunch;
   logic rst_link;
   logic rst_eth;
+  logic rst_eth_inputs;
+  logic rst_eth_core;
+  logic rst_eth_readout;
+  logic rst_eth_port;
   logic [7:0] node_arst;
   logic core_phase;
   logic [11:0] core_bcn;
@@ -150,13 +154,20 @@ module merger_top
   logic input_error;
   logic [31:0] input_rdata;
 
+  // Give every subsystem its own Ethernet reset synchronizer. One shared reset register
+  // drove every Ethernet-domain flip-flop across the die and limited clk_eth.
+  reset_sync u_eth_reset_inputs  (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_inputs));
+  reset_sync u_eth_reset_core    (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_core));
+  reset_sync u_eth_reset_readout (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_readout));
+  reset_sync u_eth_reset_port    (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_port));
+
   input_subsystem inputs (
     .node_line        (node_line),
     .node_clk         (clk_node),
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .clk_eth          (clk_eth),
-    .rst_eth          (rst_eth),
+    .rst_eth          (rst_eth_inputs),
     .node_arst        (node_arst),
     .core_phase       (core_phase),
     .core_bcn         (core_bcn),
@@ -205,7 +216,7 @@ module merger_top
     .clk_core         (clk_core),
     .rst_core         (rst_core),
     .clk_eth          (clk_eth),
-    .rst_eth          (rst_eth),
+    .rst_eth          (rst_eth_core),
     .ev_jets_valid    (ev_jets_valid),
     .ev_jets          (ev_jets),
     .ev_bcn           (verdict_bcn[5]),
@@ -248,7 +259,7 @@ module merger_top
     .link_phase        (link_phase),
     .eclk              (eclk),
     .clk_eth           (clk_eth),
-    .rst_eth           (rst_eth),
+    .rst_eth           (rst_eth_readout),
     .rec_valid         (rec_valid),
     .rec_data          (rec_data),
     .rec_bcn           (rec_bcn),
@@ -280,7 +291,7 @@ module merger_top
 
   eth_port ethernet (
     .clk_eth        (clk_eth),
-    .rst_eth        (rst_eth),
+    .rst_eth        (rst_eth_port),
     .clk_eth_tx90   (clk_eth_tx90),
     .rgmii_rxc      (clk_eth_rx),
     .rgmii_rx_ctl   (rgmii_rx_ctl),
