@@ -99,11 +99,33 @@ module input_subsystem (
     logic rst_eth_node;
     reset_sync u_eth_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_node));
 
+    // Register the request once more per node, so that the decode sits beside the node
+    // and only plain wires cross the die
+    logic        node_request;
+    logic [3:0]  node_unit_number;
+    logic        node_write;
+    logic [11:0] node_offset;
+    logic [31:0] node_wdata;
+    logic        node_select;
+
+    always_ff @(posedge clk_eth) begin
+      if (rst_eth_node)
+        node_request <= 1'b0;
+      else
+        node_request <= request_valid;
+      node_unit_number <= request_addr[15:12];
+      node_write       <= request_write;
+      node_offset      <= request_addr[11:0];
+      node_wdata       <= request_wdata;
+    end
+
+    assign node_select = node_request && node_unit_number == 4'(8 + n);
+
     node_unit u_node (
       .clk_node(node_clk[n]), .arst_node(node_arst[n]), .line(node_line[16*n +: 16]),
       .clk_core(clk_core), .clk_eth(clk_eth), .rst_eth(rst_eth_node),
-      .reg_select(request_valid && request_addr[15:12] == 4'(8 + n)), .reg_write(request_write),
-      .reg_offset(request_addr[11:0]), .reg_wdata(request_wdata),
+      .reg_select(node_select), .reg_write(node_write),
+      .reg_offset(node_offset), .reg_wdata(node_wdata),
       .reg_ack(unit_ack[n]), .reg_error(unit_error[n]), .reg_rdata(unit_rdata[n]),
       .word_rd_addr(word_rd_addr[5*n +: 5]), .word_rd_data(word_rd_data[32*n +: 32]),
       .tag_rd_addr(tag_rd_addr[n]), .tag_rd_data(tag_rd_data[15*n +: 15]),
