@@ -64,3 +64,49 @@ and 29), timing and control 2,388 LUTs and no EBR (4,100 and 4), Ethernet port 4
 
 No placement picture was drawn for this run, because the flow did not yet write the routed
 netlist. `make pnr` now writes it and draws `placement.png`.
+
+## Run 2, commit cad31a8
+
+The core's multipliers are placed by `constraints/core_dsp.py`, the node, core, Ethernet and
+readout units carry their out-of-context timing fixes, and the register answers carry the status
+code. The pre-place script found all 50 multipliers and the 12 jet groups in the full design.
+Seeds 3 and 4 finished; seed 1 was still routing and seed 2 was stopped after 25 minutes of
+routing with 76,000 arcs left, to free its core for run 3.
+
+| Clock | Target MHz | Seed 3 | Seed 4 | Run 1, best seed |
+|---|---|---|---|---|
+| clk_core | 80 | 107.07 | 105.43 | 103.18 |
+| clk_bunch | 40 | 154.87 | 150.90 | 146.35 |
+| clk_link | 120 | 167.00 | 149.43 | 178.06 |
+| clk_node[0..7], worst | 80 | 124.55 | 121.79 | 113.24 |
+| clk_eth_rx | 125 | 198.26 | 185.84 | 173.85 |
+| clk_eth | 125 | **115.33** | **105.47** | **109.84** |
+| hold violations | 0 | 0 | 0 | 0 |
+
+The core gained 4 MHz and the node clocks about 10 MHz, but clk_eth still fails, now on two
+causes that only show in the full device. On seed 4 the path starts at the single Ethernet reset
+register, which fed every Ethernet-domain flip-flop on all four sides of the die:
+
+```
+clk-to-q  0.46  core_unit.rst_eth_TRELLIS_FF_Q
+routing   4.97  ethernet.u_regs.mdio_start_LUT4_C
+...
+total     9.48
+```
+
+On seed 3 it is the request decode from the input subsystem's boundary register to a node unit
+(8.67 ns, of which 7.8 ns is routing). Both fixes went into run 3: every subsystem and every node
+unit now synchronizes the Ethernet reset itself, and each node unit takes the request through a
+register stage of its own and decodes its select locally.
+
+Every routed clock crossing of seeds 3 and 4 is within its bound (35 pairs each). Utilization of
+seed 4: 41,830 TRELLIS_COMB, 37,714 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA.
+
+![Placement of run 2, seed 4](placement_run2_seed4.png)
+
+The picture shows one tile per pixel group, coloured by the unit with the most cells there: node
+units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
+Ethernet port green. The node units sit beside their banks on all four sides, and the core takes
+the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
+at the lower left, away from its RGMII pins in bank 0 at the top, which lengthens its receive
+and transmit paths.
