@@ -99,7 +99,9 @@ On seed 3 it is the request decode from the input subsystem's boundary register 
 unit now synchronizes the Ethernet reset itself, and each node unit takes the request through a
 register stage of its own and decodes its select locally.
 
-Every routed clock crossing of seeds 3 and 4 is within its bound (35 pairs each). Utilization of
+Every routed clock crossing of seeds 3 and 4 is within its bound (35 pairs each). Seed 4's
+configuration packs with `ecppack --compress` (1,235,508 bytes) and unpacks again; the VREF check
+on it passes banks 6 and 7 and fails banks 2 and 3, as in run 1. Utilization of
 seed 4: 41,830 TRELLIS_COMB, 37,714 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA.
 
 ![Placement of run 2, seed 4](placement_run2_seed4.png)

@@ -144,62 +144,82 @@ each run rebuilt from the tree as it was. The last run is the one in the tables.
 | with the host cases | 22 | 19 | 3 | 94.5 % (2637 of 2790) | 5 min 23 s |
 
 `make tb-smoke` now runs `smoke`, `registers` and `calibration` and takes 1 min 17 s with the
-build. It ends `2 passed, 1 failed`, because `registers` fails on the RTL as described below.
+build. It ends `2 passed, 1 failed`, because `registers` reuses a sequence number as described below.
+
+The rows for `registers`, `readout` and `reset_access` are from the run after the fix of
+`ram_sdp` (`make tb-smoke` and the three cases alone, seeds of `full.list`). The other rows are
+from the earlier run.
 
 | Case | Status | Figures |
 |---|---|---|
-| registers | fail (RTL) | 10898 records, 0 wrong, 52 frames sent, 50 replies, 2 host errors |
+| registers | fail (testbench) | 10898 records, 0 wrong, 52 frames sent, 50 replies, 2 host errors, the cached answer to a reused sequence 6 |
 | calibration | pass | 14 switches at most 650 crossings apart, 10395 records, 9218 good, 0 wrong, 0 ordering errors |
 | settings | pass | 0 wrong, latency of every node identical to the picosecond before and after both stops (node 0 203,750 ps, node 7 178,750 ps), 4464 records not checked while the settings were written |
-| readout | fail (RTL) | 227 accepts, 181 datagrams, 167 good, 12 no data, 245 errors, 48 accepts without a datagram, `DISCARD_COUNT` 71 |
-| reset_access | fail (RTL) | every register check passes, 54 datagrams with 61 errors |
+| readout | pass | 237 accepts, 222 datagrams, 219 good, 1 flagged, 2 no data, 0 wrong, 15 accepts without a datagram, `DISCARD_COUNT` 0 |
+| reset_access | fail (testbench) | every register check passes, 55 datagrams, 1 wrong (restart count 1 after 2, after the board reset) |
 
 ### registers
 
-The board answered a new request (session 1, sequence 6, one write to `SCRATCH`) with the
-operations of the previous request (sequence 3), which had just been answered again from the
-cache:
+The board answered a request (session 1, sequence 6, one write to `SCRATCH`) with the cached
+RESPONSE of the two operations before it:
 
 ```
 WRONG host: RESPONSE of wrong length 4d520182000100060002020000025ca7000200000000010000100000000900000000
 ```
 
-A sequence 3 higher than the last must execute. This appeared with the rework of
-`eth_proto.sv` for timing, and the earlier runs passed this step. The unit testbench never skips
-sequence numbers after a cached repeat, which is probably why it still passes. Earlier runs also
-failed protocol case 10, because a node receiver in reset answered status 2, and that was fixed
-in the input part during the session.
+The header of that RESPONSE carries sequence 6 and a count of 2, so it is the answer of the
+request with the write of 0x5CA70002, and that request itself had sequence 6. Case 7 then sets
+`host_sequence` to 6 and sends a new write under the number that was just repeated. A trace of `eth_proto` shows the decision:
+
+```
+classify seq=0006 last=0005 step=0001   execute, 2 operations
+classify seq=0006 last=0006 step=0000   cached (the repeat of the case)
+classify seq=0006 last=0006 step=0000   cached (the write of case 7), count 1
+```
+
+The sessions table of the specification requires exactly this answer for a REQUEST whose session
+is current and whose sequence equals `last_seq` (resend the cache, execute nothing), and host
+rule 2 requires every new request to take the next sequence number. The port is therefore
+correct, and the case must start case 7 above the last number used, for example at
+`host_sequence + 3`, with the two old-sequence checks derived from it. The unit testbench now
+checks a skip of three after a cached repeat, other operations under the cached number (cached
+answer, no write) and a further skip, and all of them pass on the present RTL.
 
 ### readout
 
 In the first runs `READOUT_WORDS` was 30 in `rtl/eth/eth_pkg.sv` while the link side sends the
-specified 26 words, so every payload was discarded and no datagram left the board. It is 26 now,
-and datagrams arrive, but many differ from the model. In most of the wrong datagrams printed,
-one word is replaced by the word before it, for example
+specified 26 words, so every payload was discarded. With 26, one word of many datagrams was
+replaced by the word before it, for example
 
 ```
 got      ...0b25e5f50b25e5f5cdc09574...
 expected ...0b25e5f5ae1e3226cdc09574...
 ```
 
-When word 1 or 2 is hit, the event counter or the restart count reads wrong, which gives the
-gaps and the 44 restart counts reported. `DISCARD_COUNT` was 71, so the staging check on the
-link side also saw malformed datagrams, and 48 accepts got no datagram. The repeated word points
-to the readout path between the copy engine and the staging ring on the link side. This has to
-be confirmed by the owners of that path. The stop of the bunch clock in mid-readout could not be
-judged for stale frames while this fault is present.
+The readout FIFO had read the right address, but the prefetch buffer took the previous word.
+The cause was the collision model of `ram_sdp`, which every Verilator build uses. Its write-side
+process also assigned the read word, and when the core and Ethernet clocks rose in the same time
+step (every 200 ns), Verilator reloaded that process's copy of the read word after the read had
+set it, so the read was lost. A hit on the header or the last word made the staging ring discard
+the datagram, which gave `DISCARD_COUNT` 71 and the accepts without a datagram, and a hit on word
+1 or 2 gave the event gaps and the extra restart counts. The model now writes each variable from
+one process. The run record of the link unit has the trace and the new FIFO check.
 
 ### reset_access
 
-Every register check of the case passes in the last run: each register was refused over one
-stretch only and with status 1 and zero data, every request was answered, and the spy stayed
-idle after a node clock stop both right after an answered arm command and while one was in
-flight. In earlier runs the node receivers, the aligner, the timing unit and the link unit
-answered status 2 while in reset, and that was fixed in those parts during the session. The case
-fails only on the readout datagrams described above. The first register strobe after a release
-came 290 ns after the node 5 reset ended, and 3.1 to 3.9 us after the bunch and core resets
-ended. The host cannot time a frame to a given Ethernet cycle, so the first cycle after a release
-was not hit.
+Every register check of the case passes. In the last run the case fails on one datagram only:
+
+```
+WRONG datagram at 634888.000 ns: restart count 1 after 2
+```
+
+It is the first datagram after the board reset. The restart count is kept in the Ethernet
+domain, an Ethernet reset puts every unit 0 and unit 3 setting back to its reset value
+(`RESTART_COUNT` 0), and the count then advances once with the core reset, so 1 follows 2 as
+specified. The readout checker takes every decrease as an error and must accept one after a
+board reset. The first register strobe after a release came 290 ns after the node 5 reset ended,
+and 3.1 to 3.9 us after the bunch and core resets ended. The host cannot time a frame to a given
+Ethernet cycle, so the first cycle after a release was not hit.
 
 ### Checks seen to fail
 
@@ -209,6 +229,24 @@ records), `registers` with the repeat sent under a new sequence number (`FAIL re
 answered from the cache, not executed`), and `settings` with the node 3 delays not written (`FAIL
 node 3 locks with its delays`). The readout checker, the status 1 rule and the polling checks
 failed on the RTL itself, as above. The coverage target failed when set to 95 %.
+
+## Final run, commit 34b48c9
+
+After the two testbench fixes (the `registers` case skips ahead of the last sequence number used,
+and the datagram checker restarts its restart count after the board reset) and the RTL fixes of
+that commit, `make tb-full` (coverage build, 8 jobs) ran every case of `full.list`.
+
+| Run | Cases | Passed | Failed | Line coverage of `rtl/` | Time |
+|---|---|---|---|---|---|
+| `make tb-full` | 22 | 22 | 0 | 94.2 % (2643 of 2806) | 5 min 21 s |
+| `make tb-smoke` | 3 | 3 | 0 | | about 1 min with the build |
+
+| Case | Figures from this run |
+|---|---|
+| latency_0 | node 0 205,083 ps (16.41 core cycles) to node 7 167,583 ps, against 237,500 ps |
+| readout | 46,128 records, 43,532 good, 1,419 flagged, 0 wrong; 227 accepts, 218 datagrams, 0 wrong; `COUNT_READOUT_SENT` and `RESTART_COUNT` match the datagrams |
+| registers | 52 frames, 50 register replies, 0 host errors |
+| reset_access | 65 frames, 65 replies, 60 datagrams, 0 wrong, 0 host errors |
 
 ## Not run or not checked
 
