@@ -3,6 +3,8 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, reviewed in the same way.
 
+Every test or run named below passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise.
+
 The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
 
 .. list-table::
@@ -18,7 +20,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - Twelve jets need twelve eta lookups in two core cycles. With the host on the second port of each of four table RAMs, only eight lookups fit, so four jets get no factor.
      - serious
      - Every jet has its own read port on the core clock, and host writes never stall the core. The host writes the inactive half, and the half switch takes effect at an event boundary. The core chapter of the specification gives the storage used.
-     - ``make core-model-test`` (6,000 back-to-back events with host writes and half switches), top-level case ``calibration`` (no recorded run yet)
+     - ``make core-model-test`` (6,000 back-to-back events with host writes and half switches), top-level case ``calibration``
    * - R2
      - A tag of BCN and verdict alone matches again two orbits later. Because 3564 mod 8 = 4 moves the carrier of a BCN between two nodes, a stopped node's old slot is read as good.
      - serious
@@ -38,17 +40,17 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - A reset of one side of a FIFO or handshake replays or loses transfers, or hangs the register engine.
      - serious
      - Both ends of every crossing are held in reset together. The register engine answers unit in reset after a time-out.
-     - ``make link-tb`` (40 core resets in mid-readout across the FIFO pointer range), ``make eth-tb`` (1024-cycle time-out), top-level cases ``readout`` and ``reset_access`` (node clock stop around a spy command, no recorded run yet)
+     - ``make link-tb`` (40 core resets in mid-readout across the FIFO pointer range), ``make eth-tb`` (1024-cycle time-out), top-level cases ``readout`` and ``reset_access`` (node clock stop around a spy command)
    * - R6
      - Accepts during a core reset are lost without a gap, and accepts naming crossings from the reset read stale pipeline entries.
      - serious
      - Busy during resets, a no-data flag for crossings before the refilled pipeline or the first bunch-counter reset, and a restart count in every datagram.
-     - ``make link-tb`` (no-data flag and restart count), top-level cases ``bunch_stop`` and ``bunch_stop_bcn`` (records only), top-level case ``readout`` (datagrams, no recorded run yet)
+     - ``make link-tb`` (no-data flag and restart count), top-level cases ``bunch_stop`` and ``bunch_stop_bcn`` (records only), top-level case ``readout`` (datagrams)
    * - R7
      - A restarted host that reuses the stored sequence number gets an old cached response.
      - moderate
      - Sessions restart the sequence window.
-     - model run ``reg``, ``make eth-tb`` (new host with the last sequence of the old session), top-level case ``registers`` (no recorded run yet)
+     - model run ``reg``, ``make eth-tb`` (new host with the last sequence of the old session), top-level case ``registers``
    * - R8
      - The forward partial sums need 56 bits at 14 bits each, and 54 are reserved.
      - moderate
@@ -73,7 +75,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - Host settings held in a domain that resets are lost when its clock stops, so the latency or the calibration changes after an outage.
      - serious
      - Every host setting, the active calibration half and the table included, has its master copy in the Ethernet domain and is applied again after each domain's reset, before that domain accepts traffic.
-     - ``make core-test`` (table reload after a core reset), ``make link-tb`` (settings applied again after a lock loss), top-level case ``settings`` (no recorded run yet)
+     - ``make core-test`` (table reload after a core reset), ``make link-tb`` (settings applied again after a lock loss), top-level case ``settings``
    * - S5
      - A delayed datagram of an old host session arrives after the host restarted and is taken as a new session, undoing a write.
      - serious
