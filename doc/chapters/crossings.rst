@@ -35,4 +35,4 @@ The frame words and tags pass from the node clock to the core clock through each
 Routed results
 --------------
 
-``make pnr`` runs the check on the routed design of the committed seed, and ``make pnr-seeds`` on all four seeds. Their results go into ``runs/pnr/README.md``. On runs 1 and 2 every finished seed had 35 clock pairs, every one listed and within its bound, the worst 6.65 ns for the Ethernet to receive clock pair against 8.0 ns.
+``make pnr`` runs the check on the routed design of the committed seed, and ``make pnr-seeds`` on all four seeds. Their results go into ``runs/pnr/README.md``. On runs 1 and 2 every finished seed had 35 clock pairs, every one listed and within its bound.
