@@ -98,6 +98,27 @@ package merger_pkg;
     return value;
   endfunction
 
+  // Alignment slot: bit 3 of (BCN + 12 x orbit) modulo 16
+  function automatic logic slot_of(input logic [3:0] bcn_low, input logic [1:0] orbit_count);
+    return 1'((bcn_low + {orbit_count[0], 3'b000} + {orbit_count, 2'b00}) >> 3);
+  endfunction
+
+  // Frame CRC as a parity matrix: the data bits (31:0) and CRC bits (47:32) that feed one
+  // CRC bit after data_bits word bits
+  function automatic logic [47:0] crc_parity(input logic [3:0] bit_index, input int data_bits);
+    logic [47:0] value [16];
+    logic [47:0] feedback;
+    for (int j = 0; j < 16; j++)
+      value[j] = 48'(1) << (32 + j);
+    for (int i = 0; i < data_bits; i++) begin
+      feedback = value[15] ^ (48'(1) << i);
+      for (int j = 15; j > 0; j--)
+        value[j] = value[j-1] ^ (FRAME_CRC_POLY[j] ? feedback : 48'd0);
+      value[0] = FRAME_CRC_POLY[0] ? feedback : 48'd0;
+    end
+    return value[bit_index];
+  endfunction
+
   // Next BCN modulo the orbit
   function automatic logic [11:0] bcn_add(input logic [11:0] bcn, input int step);
     int sum;
