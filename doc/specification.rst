@@ -4058,8 +4058,10 @@ with ``-y sim/ecp5``. They work under Verilator with ``--timing`` and under Icar
 runs every cell test on both simulators and lints the models. ``make prims-mutants`` plants
 one fault per row of ``tb/ecp5/mutants.txt`` and requires the cell's test to fail.
 
-Note that the DP16KD in the installed Yosys cell library is a black box too, so a netlist
-simulation needs a model for it that is not yet in ``sim/ecp5/``.
+Note that the DP16KD in the installed Yosys cell library is a black box too, so the netlist
+simulation takes the model in ``sim/ecp5/``. It covers the 9, 18 and 36 bit modes with NOREG and
+OUTREG. A 36-bit port must be paired with another 36-bit port, and only the plain pin routing of
+the ``*MUX`` parameters is accepted. Any other use stops the simulation at time zero.
 
 .. list-table::
    :header-rows: 1
@@ -4090,6 +4092,12 @@ simulation needs a model for it that is not yet in ``sim/ecp5/``.
        every reference edge, LOCK after the lock time, tracking of a 300 ppm change, outputs
        and LOCK dropped when the input stops or RST is asserted
      - ECP5 and ECP5-5G sysCLOCK PLL/DCS/DCC Design and Usage Guide, EHXPLLL primitive
+   * - DP16KD
+     - 9 and 18 bit ports and the 512 x 36 mode (data on DIA and DIB, byte enables on ADA0 to
+       ADA3, read data on DOA and DOB), INITVAL presets, CE holding the output, OUTREG adding a
+       cycle
+     - ECP5 and ECP5-5G Memory Usage Guide, DP16KD and pseudo dual-port sections. The 36-bit
+       bit split follows the mapping Yosys writes and has not been compared with the guide
    * - ECLKSYNCB
      - STOP gates the edge clock low, changing only while the clock is low, without a runt
        pulse

@@ -112,7 +112,7 @@ $(NETLIST_BUILD)/merger_top_probed.v: $(NETLIST_BUILD)/merger_top.v tb/fourstate
 # Take the cell models that cells_sim.v includes, not cells_sim.v itself. Its DP16KD is an
 # empty black box, which would hide the model in sim/ecp5.
 $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/merger_top_probed.v $(TB_SOURCES) tb/top/tb_top.sv tb/top/tb_cases.svh \
-		tb/top/tb_host.svh tb/top/tb_host_cases.svh $(MODEL_LIBRARY)
+		tb/top/tb_host.svh tb/top/tb_host_cases.svh $(MODEL_LIBRARY) $(wildcard sim/ecp5/*.v)
 	@mkdir -p $(@D)
 	@echo "building the top-level testbench on the netlist"
 	@$(TB_VERILATOR) -I$(YOSYS_DATDIR)/ecp5 --top-module tb_top -Mdir $(@D) $< \

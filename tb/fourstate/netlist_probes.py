@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fit a flattened merger_top netlist to the top-level testbench and the DP16KD model."""
+"""Fit a flattened merger_top netlist to the top-level testbench."""
 
 import argparse
 import re
@@ -23,39 +23,6 @@ def counter_flops(text):
     for match in pattern.finditer(text):
         flops[int(match.group(2))] = match.group(1)
     return flops
-
-
-# Drop the DP16KD settings that the model in sim/ecp5 does not declare, once they are shown
-# to be the identity pin routing, empty contents and the default wide-port id
-def strip_ram_defaults(text):
-    problems = []
-    count = 0
-
-    def strip(match):
-        nonlocal count
-        kept = []
-        for line in match.group(1).split("\n"):
-            setting = re.match(r"\s*\.(\w+)\((.*)\),?$", line)
-            if setting is None:
-                kept.append(line)
-                continue
-            name, value = setting.groups()
-            if name.endswith("MUX"):
-                if value != '"%s"' % name[:-3]:
-                    problems.append("%s = %s" % (name, value))
-            elif name.startswith("INITVAL_"):
-                if re.fullmatch(r"320'h0+", value) is None:
-                    problems.append("%s is not empty" % name)
-            elif name == "WID":
-                pass
-            else:
-                kept.append(line)
-        count += 1
-        body = "\n".join(kept).rstrip().rstrip(",")
-        return "DP16KD #(" + body + "\n  )"
-
-    text = re.sub(r"DP16KD #\((.*?)\n  \)", strip, text, flags=re.S)
-    return text, count, problems
 
 
 def probe_block(window_cycles, flops):
@@ -141,13 +108,6 @@ def main():
         for net in missing:
             print("netlist_probes: FAIL no %s in the netlist" % net)
         return 1
-
-    text, rams, problems = strip_ram_defaults(text)
-    if problems:
-        for problem in sorted(set(problems)):
-            print("netlist_probes: FAIL DP16KD setting the model cannot take: %s" % problem)
-        return 1
-    print("netlist_probes: %d DP16KD with default routing and empty contents" % rams, flush=True)
 
     # Give the module the parameter that the testbench sets
     text = text.replace("module merger_top(", "module merger_top #(\n  parameter int WINDOW_CYCLES = %d\n) ("

@@ -70,19 +70,19 @@ behind `phy_reset_n`, 1 us into the checked interval. Each run must fail on the 
 `read_slang -G WINDOW_CYCLES=2500` sets the qualification window of the top-level testbench,
 and writes `build/release/netlist/merger_top.v` with `write_verilog -noattr`. The value is read
 from `tb/top/tb_pkg.sv`, and the netlist stops the simulation if the testbench asks for another
-one. Synthesis took 3 min 27 s.
+one. Synthesis took 2 min 18 s.
 
 | Cell | Count |
 |---|---|
-| LUT4 | 29504 |
-| TRELLIS_FF | 37658 |
+| LUT4 | 29292 |
+| TRELLIS_FF | 37698 |
 | CCU2C | 3674 |
 | TRELLIS_DPR16X4 | 499 |
 | DP16KD | 88 |
 | MULT18X18D | 50 |
 | IDDRX1F | 133 |
 | DELAYF | 128 |
-| All cells | 71777 |
+| All cells | 71605 |
 
 The top-level testbench reads internal signals of `merger_top` by name, such as
 `clocks.align_word`, `inputs.u_aligner.margin_min` and `inputs.g_node[5].u_node.rst_node`, and
@@ -94,36 +94,95 @@ counters of `ram_sdp` read zero, so `late_frame` cannot run on the netlist. The 
 a probed name or a counter flop is missing (checked on a netlist with `\clocks.align_word`
 renamed).
 
-The DP16KD model in `sim/ecp5/` does not declare the pin routing, `INITVAL_*` and `WID`
-parameters that yosys writes on every DP16KD, and Verilator stops with an internal error
-(`V3Param.cpp:1073: Parameter not found in sub-module`). The script removes them after checking
-that the routing is the identity and the contents are empty, and fails otherwise (checked with
-one `ADA0MUX` set to `INV`). `cells_sim.v` itself is not read, because its DP16KD is an empty
-black box that would hide the model. Its included files (`common_sim.vh`, `ccu2c_sim.vh`) are read
-instead, with `simcells.v` for the `$_TBUF_` of MDIO.
+`cells_sim.v` itself is not read, because its DP16KD is an empty black box that would hide the
+model in `sim/ecp5/`. Its included files (`common_sim.vh`, `ccu2c_sim.vh`) are read instead, with
+`simcells.v` for the `$_TBUF_` of MDIO.
 
-| DP16KD use | Width | Write mode | Tiles |
-|---|---|---|---|
-| node spy memory | 9 | READBEFOREWRITE | 32 |
-| node playback memory | 9 | READBEFOREWRITE | 32 |
-| readout pipeline | 36 | | 20 |
-| readout FIFO | 18 | NORMAL | 2 |
-| Ethernet reply cache and receive slots | 9 | NORMAL | 2 |
+| DP16KD use | Width | Output | Write mode | Tiles |
+|---|---|---|---|---|
+| node spy memory | 9 | NOREG | READBEFOREWRITE | 32 |
+| node playback memory | 9 | NOREG | READBEFOREWRITE | 32 |
+| readout pipeline | 36 | NOREG | | 20 |
+| readout FIFO | 18 | OUTREG | NORMAL | 2 |
+| Ethernet reply cache and receive slots | 9 | OUTREG | NORMAL | 2 |
 
-Verilator built the testbench on the netlist in 18 min 34 s with `-j 6`, with a peak of 3.0 GB.
-The smoke case then stopped at time zero, so no record was checked:
+### 36-bit DP16KD
+
+The first netlist run stopped at time zero, so no record was checked:
 
 ```
 %Fatal: DP16KD.v:140: Assertion failed in tb_top.dut.readout.u_pipeline.g_inferred.memory.0.0: DP16KD tb_top.dut.readout.u_pipeline.g_inferred.memory.0.0: only the 9 and 18 bit modes are modelled
 0 passed, 1 failed
 ```
 
+Yosys maps the readout pipeline memory as a pseudo dual-port RAM of 512 x 36 on DP16KD with both
+data widths at 36. In the netlist every one of the 20 tiles writes on port A in `clk_core` with
+`WEA` tied high, `CEA` high and the same write strobe on `ADA0` to `ADA3`. `ADA4` is tied low and
+the word address is on `ADA5` to `ADA13`. The tiles read on port B with `CEB` driven by
+`readout.entry_read`, `OCEB` high and `RSTB` low.
+
+The model now covers this mode as the ECP5 and ECP5-5G Memory Usage Guide describes it (DP16KD
+and pseudo dual-port RAM sections). Port A writes `DIA` as bits 0 to 17 and `DIB` as bits 18 to
+35, and `ADA0` to `ADA3` enable the four 9-bit bytes, low byte first. Port B reads the word with
+bits 0 to 17 on `DOA` and bits 18 to 35 on `DOB`, and `CEB`, `OCEB`, `RSTB` and `REGMODE_B`
+apply to the whole word. A 36-bit port paired with a narrower one stops the simulation at time
+zero, because that split is not modelled.
+
+The model also declares every parameter that yosys writes on DP16KD (the `*MUX` pin routing,
+`INITVAL_00` to `INITVAL_3F` and `WID`), so the probe script no longer strips them. The
+`INITVAL_*` contents are loaded at time zero, 16 words of 18 bits to a value, each in a 20-bit
+field. Any `*MUX` value other than the plain pin stops the simulation at time zero. This was
+seen to fail with `CLKAMUX` set to `INV` on a readout pipeline tile taken from the netlist, under
+both Verilator and Icarus.
+
+`tb/ecp5/dp16kd_test.sv` now has a 36-bit instance wired as synthesis maps it. It checks a word
+preset through `INITVAL_3F`, 64 words written with all byte enables, one byte written alone in
+each of four words, and an output held while `CEB` is low. `make prims-test` passes 33 of 33 on
+Verilator and Icarus (11 tests on each, 11 lints). Three rows were added to
+`tb/ecp5/mutants.txt`, and `make prims-mutants` catches 17 of 17.
+
+| Planted fault in `DP16KD.v` | Failing check |
+|---|---|
+| byte enable `ADA[i / 18]` in place of `ADA[i / 9]` | 36-bit words read back, 4 wrong |
+| `DOA` taken from the high half | 36-bit words read back, 64 wrong |
+| `INITVAL` read without the 20-bit fields | word 511 preset |
+
+Both `make prims-test` and `make prims-mutants` were run as `tb/ecp5/run_prims.py` with
+`--jobs 1`. The netlist build now depends on the models in `sim/ecp5/`, so a change to a model
+rebuilds the testbench.
+
+### Results
+
+Verilator built the testbench on the netlist in 21 min 14 s with `-j 6`, and `make tb-netlist`
+took 24 min 20 s in all. The smoke case ran 231 us of simulated time in 43 s.
+
+```
+tb_top: 4054 records, 2417 good, 460 flagged, 0 wrong, 0 bad CRC, 0 clock-lane errors, 1 cut by resets, 26 accepts
+tb_top: smallest phase margin per receiver 3 3 2 2 2 2 1 1 node periods
+RESULT smoke PASS
+```
+
 | Run | Records checked | Wrong | Result |
 |---|---|---|---|
-| smoke on the netlist | 0 | | fails, no 36-bit DP16KD model |
+| smoke on the netlist, before | 0 | | fails at time zero, no 36-bit DP16KD model |
+| smoke on the netlist, after | 4054 | 0 | pass |
+| readout on the netlist | 337391 | 0 | time-out, no host session |
 
-The model in `sim/ecp5/` covers only the 9 and 18 bit modes. Yosys maps the readout pipeline
-memory (`readout.u_pipeline`, 20 tiles) in the 36-bit mode, with the write on port A, the byte
-enables on `ADA0` to `ADA3` and `WEA` tied high. The netlist smoke test stays in the known issues
-until the model covers that mode with its own test. The 64 READBEFOREWRITE tiles run in the
-model, which reads the old word before every write on either port.
+The node latencies, from 12.943 to 14.991 core cycles, equal those of the last RTL smoke run.
+The RTL smoke case was not run again against the current testbench, so the counts of good
+records and accepts are not compared.
+
+The smoke case has no host, so it does not read the readout pipeline back. To exercise the
+36-bit tiles, the `readout` case of `tests/cases/full.list` was also run on the netlist through
+`tb/top/run_cases.py` with a limit of 1800 s. It checked 337391 link records up to 8.5 ms of
+simulated time, none wrong, and then timed out. The host never opened a session. Every OPEN
+from 66.532 us onwards was answered as restarting (1301 times), so no readout datagram was
+compared and the read path of the pipeline tiles is still unchecked.
+
+The start-up hold of `eth_port` is the likely cause. `ethernet.restarting` must fall once
+`tb_host.svh` forces the probe `ethernet.startup_count` to 1249998, 20 us after `rst_eth` falls,
+but the netlist kept answering as restarting. The probe maps each of the 21 flops to the right
+bit of the count. The same probe on a yosys netlist of the counter alone, under Verilator 5.046,
+lets `restarting` fall within 100 ns of the force. The cause in the full netlist was not found,
+and a run with the probe traced is the next step. Until then only cases without a host can run
+on the netlist.
