@@ -8,8 +8,9 @@ module reset_sync (
 
   (* async_reg = "true" *) logic [1:0] stages;
 
-  // Assert at once, release after two clock edges
-  always_ff @(posedge clk or posedge arst) begin
+  // Assert at once, release after two clock edges. Keep every copy, because synthesis
+  // would otherwise merge the local reset synchronizers back into one far-reaching net.
+  (* keep *) always_ff @(posedge clk or posedge arst) begin
     if (arst)
       stages <= 2'b11;
     else

@@ -100,7 +100,7 @@ module input_subsystem (
     reset_sync u_eth_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_node));
 
     // Register the request once more per node, so that the decode sits beside the node
-    // and only plain wires cross the die
+    // and only plain wires cross the die. Keep the copies apart in synthesis.
     logic        node_request;
     logic [3:0]  node_unit_number;
     logic        node_write;
@@ -108,7 +108,7 @@ module input_subsystem (
     logic [31:0] node_wdata;
     logic        node_select;
 
-    always_ff @(posedge clk_eth) begin
+    (* keep *) always_ff @(posedge clk_eth) begin
       if (rst_eth_node)
         node_request <= 1'b0;
       else

@@ -100,6 +100,29 @@ module merger_top
   logic timing_error;
   logic [31:0] timing_rdata;
 
+  // Register the bus once more towards units 1 to 3, which decode it straight from their
+  // inputs, so that only register-to-register wires cross from the Ethernet port. Keep
+  // the three copies apart in synthesis.
+  logic        timing_bus_req, core_bus_req, link_bus_req;
+  logic        timing_bus_write, core_bus_write, link_bus_write;
+  logic [15:0] timing_bus_addr, core_bus_addr, link_bus_addr;
+  logic [31:0] timing_bus_wdata, core_bus_wdata, link_bus_wdata;
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    timing_bus_req <= !rst_eth && reg_req_unit[UNIT_TIMING];
+    {timing_bus_write, timing_bus_addr, timing_bus_wdata} <= {reg_write, reg_addr, reg_wdata};
+  end
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    core_bus_req <= !rst_eth && reg_req_unit[UNIT_CORE];
+    {core_bus_write, core_bus_addr, core_bus_wdata} <= {reg_write, reg_addr, reg_wdata};
+  end
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    link_bus_req <= !rst_eth && reg_req_unit[UNIT_LINK];
+    {link_bus_write, link_bus_addr, link_bus_wdata} <= {reg_write, reg_addr, reg_wdata};
+  end
+
   timing_control #(
     .WINDOW_CYCLES (WINDOW_CYCLES)
   ) timing (
@@ -129,10 +152,10 @@ module merger_top
     .core_accept_bcn   (core_accept_bcn),
     .core_accept_orbit (core_accept_orbit),
     .clock_present     (clock_present),
-    .reg_req           (reg_req_unit[UNIT_TIMING]),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_req           (timing_bus_req),
+    .reg_write         (timing_bus_write),
+    .reg_addr          (timing_bus_addr),
+    .reg_wdata         (timing_bus_wdata),
     .reg_ack           (timing_ack),
     .reg_error         (timing_error),
     .reg_rdata         (timing_rdata)
@@ -232,10 +255,10 @@ module merger_top
     .rec_data         (rec_data),
     .rec_bcn          (rec_bcn),
     .rec_frame        (rec_frame),
-    .reg_req          (reg_req_unit[UNIT_CORE]),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
+    .reg_req          (core_bus_req),
+    .reg_write        (core_bus_write),
+    .reg_addr         (core_bus_addr),
+    .reg_wdata        (core_bus_wdata),
     .reg_ack          (core_ack),
     .reg_error        (core_error),
     .reg_rdata        (core_rdata)
@@ -276,10 +299,10 @@ module merger_top
     .ro_rd_en          (ro_rd_en),
     .ro_rd_data        (ro_rd_data),
     .ro_rd_empty       (ro_rd_empty),
-    .reg_req           (reg_req_unit[UNIT_LINK]),
-    .reg_write         (reg_write),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
+    .reg_req           (link_bus_req),
+    .reg_write         (link_bus_write),
+    .reg_addr          (link_bus_addr),
+    .reg_wdata         (link_bus_wdata),
     .reg_ack           (link_ack),
     .reg_error         (link_error),
     .reg_rdata         (link_rdata)
