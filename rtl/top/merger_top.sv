@@ -308,6 +308,23 @@ module merger_top
     .reg_rdata         (link_rdata)
   );
 
+  // Slice the readout words between the readout stage and the Ethernet port, which are
+  // placed far apart
+  logic port_rd_en;
+  logic [32:0] port_rd_data;
+  logic port_rd_empty;
+
+  fifo_slice #(.WIDTH(33)) u_readout_slice (
+    .clk      (clk_eth),
+    .rst      (rst_eth_port),
+    .up_rd_en (ro_rd_en),
+    .up_data  (ro_rd_data),
+    .up_empty (ro_rd_empty),
+    .dn_rd_en (port_rd_en),
+    .dn_data  (port_rd_data),
+    .dn_empty (port_rd_empty)
+  );
+
   // Ethernet port and register engine
   logic mdio_out;
   logic mdio_enable;
@@ -327,9 +344,9 @@ module merger_top
     .mdio_o         (mdio_out),
     .mdio_oe        (mdio_enable),
     .phy_rst_n      (phy_reset_n),
-    .ro_rd_en       (ro_rd_en),
-    .ro_rd_data     (ro_rd_data),
-    .ro_rd_empty    (ro_rd_empty),
+    .ro_rd_en       (port_rd_en),
+    .ro_rd_data     (port_rd_data),
+    .ro_rd_empty    (port_rd_empty),
     .reg_req_unit   (reg_req_unit),
     .reg_write      (reg_write),
     .reg_addr       (reg_addr),
