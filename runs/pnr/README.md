@@ -112,3 +112,31 @@ Ethernet port green. The node units sit beside their banks on all four sides, an
 the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
 at the lower left, away from its RGMII pins in bank 0 at the top, which lengthens its receive
 and transmit paths.
+
+## Run 3, commit 34b48c9
+
+Run 3 had the local Ethernet reset synchronizers and the per-node request registers of the input
+subsystem. All four seeds finished, and every clock but clk_eth met its target with no hold
+violation.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 107.07 | 110.74 | 108.64 | 107.22 |
+| clk_eth | 125 | **108.94** | **105.74** | **104.81** | **120.31** |
+| clk_node[0..7], worst | 80 | | 119.83 | 119.90 | 118.18 |
+
+The routed netlist showed that the fix had not reached the device: yosys merges registers with
+identical inputs, so the eight per-node request registers and every local reset synchronizer had
+been folded back into one copy each (`inputs.g_node[7].node_request` was the only one left).
+Seeds 1, 2 and 3 then failed on a new path from the readout stage's staging ring to the Ethernet
+port's payload logic (9.2 to 9.5 ns), which sit on opposite sides of the die, and seed 4 on the
+link unit's register decode straight from the engine's address register (8.31 ns). On seed 1
+the crossing check also failed: the worst clk_eth to clk_eth_rx path, the assertion of the
+receive FIFO's joint reset into its synchronizer, took 8.94 ns against the 8.0 ns bound. The
+report gives only the worst path of each clock pair, so the check stays conservative and the
+Gray-pointer paths of that pair were not seen separately.
+
+Fixes for run 4 and run 5: `keep` on the always blocks of `reset_sync` and of the per-node request
+registers (a small test design keeps two identical registers apart with it), a register stage on
+the bus towards units 1 to 3 (run 4), and a two-entry register slice between the readout stage and
+the Ethernet port (run 5).
