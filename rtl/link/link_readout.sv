@@ -531,10 +531,40 @@ module link_readout
   logic        threshold_write;
   logic        host_wrote;
 
-  assign offset          = reg_addr[11:0];
-  assign core_read       = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
+  logic        request_q;
+  logic        write_q;
+  logic        unit_q;
+  logic        threshold_write_q;
+  logic [9:0]  threshold_data_q;
+
   assign threshold_write = reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_LINK) &&
-                           offset == REG_BUSY_THRESHOLD && reg_wdata <= 32'(FIFO_WORDS);
+                           reg_addr[11:0] == REG_BUSY_THRESHOLD && reg_wdata <= 32'(FIFO_WORDS);
+
+  logic [7:0]  select_q;
+  logic        in_reset_q;
+
+  assign offset    = reg_addr[11:0];
+  assign core_read = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
+
+  // Decode the request into a one-hot select, then answer from the registered copy
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      request_q         <= 1'b0;
+      threshold_write_q <= 1'b0;
+    end else begin
+      request_q         <= reg_req;
+      threshold_write_q <= threshold_write;
+    end
+    write_q          <= reg_write;
+    unit_q           <= reg_addr[15:12] == 4'(UNIT_LINK);
+    threshold_data_q <= reg_wdata[9:0];
+    select_q         <= {offset == REG_LINK_STATUS, offset == REG_DISCARD_COUNT,
+                         offset == REG_RESTART_COUNT, offset == REG_NODATA_COUNT,
+                         offset == REG_OVERFLOW_COUNT, offset == REG_EVENT_COUNT,
+                         offset == REG_READOUT_STATUS, offset == REG_BUSY_THRESHOLD};
+    in_reset_q       <= (core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
+                        (offset == REG_BUSY_THRESHOLD && !master_valid);
+  end
 
   // Count core resets, so the new value is in place before the core leaves reset. After
   // an Ethernet reset alone the count and the threshold are taken back from the
@@ -548,7 +578,7 @@ module link_readout
       core_down_last    <= 1'b0;
     end else begin
       core_down_last <= core_down_eth;
-      host_wrote     <= host_wrote || threshold_write;
+      host_wrote     <= host_wrote || threshold_write_q;
 
       if (core_down_eth && !core_down_last) begin
         restart_master <= restart_master + 1'b1;
@@ -562,8 +592,8 @@ module link_readout
         end
       end
 
-      if (threshold_write)
-        threshold_setting <= reg_wdata[9:0];
+      if (threshold_write_q)
+        threshold_setting <= threshold_data_q;
     end
   end
 
@@ -573,37 +603,34 @@ module link_readout
       reg_error <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      reg_ack   <= reg_req;
+      reg_ack   <= request_q;
       reg_error <= 1'b0;
       reg_rdata <= '0;
 
       // Status code with an error: 1 unit in reset, 2 refused
-      if (reg_req && reg_addr[15:12] != 4'(UNIT_LINK)) begin
+      if (request_q && !unit_q) begin
         reg_error <= 1'b1;
         reg_rdata <= 32'd2;
-      end else if (reg_req && reg_write) begin
-        reg_error <= !threshold_write;
-        reg_rdata <= threshold_write ? 32'd0 : 32'd2;
-      end else if (reg_req) begin
-        if ((core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
-            (offset == REG_BUSY_THRESHOLD && !master_valid)) begin
+      end else if (request_q && write_q) begin
+        reg_error <= !threshold_write_q;
+        reg_rdata <= threshold_write_q ? 32'd0 : 32'd2;
+      end else if (request_q) begin
+        if (in_reset_q) begin
           reg_error <= 1'b1;
           reg_rdata <= 32'd1;
-        end else
-          case (offset)
-            REG_BUSY_THRESHOLD: reg_rdata <= {22'd0, threshold_setting};
-            REG_READOUT_STATUS: reg_rdata <= {15'd0, core_status_eth[80:64]};
-            REG_EVENT_COUNT:    reg_rdata <= core_status_eth[63:32];
-            REG_OVERFLOW_COUNT: reg_rdata <= {16'd0, core_status_eth[31:16]};
-            REG_NODATA_COUNT:   reg_rdata <= {16'd0, core_status_eth[15:0]};
-            REG_RESTART_COUNT:  reg_rdata <= {16'd0, restart_master};
-            REG_DISCARD_COUNT:  reg_rdata <= {16'd0, discard_count};
-            REG_LINK_STATUS:    reg_rdata <= {30'd0, link_status_eth};
-            default: begin
-              reg_error <= 1'b1;
-              reg_rdata <= 32'd2;
-            end
-          endcase
+        end else if (select_q == '0) begin
+          reg_error <= 1'b1;
+          reg_rdata <= 32'd2;
+        end else begin
+          reg_rdata <= ({32{select_q[0]}} & {22'd0, threshold_setting}) |
+                       ({32{select_q[1]}} & {15'd0, core_status_eth[80:64]}) |
+                       ({32{select_q[2]}} & core_status_eth[63:32]) |
+                       ({32{select_q[3]}} & {16'd0, core_status_eth[31:16]}) |
+                       ({32{select_q[4]}} & {16'd0, core_status_eth[15:0]}) |
+                       ({32{select_q[5]}} & {16'd0, restart_master}) |
+                       ({32{select_q[6]}} & {16'd0, discard_count}) |
+                       ({32{select_q[7]}} & {30'd0, link_status_eth});
+        end
       end
     end
   end
