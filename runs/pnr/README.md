@@ -104,14 +104,7 @@ configuration packs with `ecppack --compress` (1,235,508 bytes) and unpacks agai
 on it passes banks 6 and 7 and fails banks 2 and 3, as in run 1. Utilization of
 seed 4: 41,830 TRELLIS_COMB, 37,714 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA.
 
-![Placement of run 2, seed 4](placement_run2_seed4.png)
-
-The picture shows one tile per pixel group, coloured by the unit with the most cells there: node
-units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
-Ethernet port green. The node units sit beside their banks on all four sides, and the core takes
-the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
-at the lower left, away from its RGMII pins in bank 0 at the top, which lengthens its receive
-and transmit paths.
+The placement of run 2 looks like that of run 5, shown below.
 
 ## Run 3, commit 34b48c9
 
@@ -140,3 +133,55 @@ Fixes for run 4 and run 5: `keep` on the always blocks of `reset_sync` and of th
 registers (a small test design keeps two identical registers apart with it), a register stage on
 the bus towards units 1 to 3 (run 4), and a two-entry register slice between the readout stage and
 the Ethernet port (run 5).
+
+## Run 4, commit 8cf5d3f
+
+`keep` on the duplicated registers and a register stage on the bus towards units 1 to 3.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 106.20 | 112.33 | 114.74 | 112.71 |
+| clk_eth | 125 | **103.08** | **110.33** | **104.30** | **112.40** |
+| clk_node[0..7], worst | 80 | 118.78 | 119.18 | 125.96 | 117.22 |
+
+Every seed failed clk_eth on the link unit's register answer, from the new bus register to
+`readout.reg_rdata` (8.9 to 9.7 ns). The status-code checks added to that unit in cad31a8 had
+deepened the decode: out of context its Ethernet clock had fallen from 220 MHz to 147 MHz, which
+no out-of-context run had been repeated to show. The fix in 08a5bb8 decodes the request into a
+registered one-hot select and answers with an AND-OR of the selected value (`make link-ooc`,
+seed 1: 215.3 MHz against 188 MHz). It was made after run 5 had started.
+
+## Run 5, commit 1143e17
+
+Run 4 plus the two-entry register slice between the readout stage and the Ethernet port. The
+routed netlist keeps the eight per-node request registers and 13 separate reset synchronizer
+chains, so `keep` works.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 106.27 | 103.51 | 108.38 | 110.25 |
+| clk_bunch | 40 | 140.59 | 147.23 | 148.46 | 140.49 |
+| clk_link | 120 | 158.96 | 151.58 | 144.84 | 142.13 |
+| clk_node[0..7], worst | 80 | 123.69 | 118.60 | 127.00 | 122.41 |
+| clk_eth_rx | 125 | 184.95 | 175.99 | 169.41 | 194.44 |
+| clk_eth | 125 | 126.82 | **120.38** | **113.95** | **113.75** |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| crossings within bound | 35 | 35 | 35 | 35 | 35 |
+| placement / routing time | | 366 s / 716 s | 247 s / 660 s | 290 s / 708 s | 275 s / 725 s |
+
+The committed seed 1 meets every clock, hold included, and every crossing is within its bound.
+Seeds 2, 3 and 4 still fail clk_eth, all three on the link unit's register answer that 08a5bb8
+fixes (8.31 to 8.79 ns from `link_bus_addr` or `link_bus_wdata` to `readout.reg_rdata`). So the
+requirement of the committed seed and one of three others is not met on this run, and the fix has
+been timed only out of context.
+
+Utilization of seed 1: 41,891 TRELLIS_COMB, 38,444 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA.
+
+![Placement of run 5, seed 1](placement_run5_seed1.png)
+
+The picture shows one tile per pixel group, coloured by the unit with the most cells there: node
+units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
+Ethernet port green. The node units sit beside their banks on all four sides, and the core takes
+the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
+at the lower left, away from its RGMII pins in bank 0 at the top, which lengthens its receive
+and transmit paths.
