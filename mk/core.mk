@@ -34,7 +34,7 @@ core-model-test: model-lib
 # Out-of-context targets, a third above the operating clocks
 $(CORE_BUILD)/clocks.py:
 	@mkdir -p $(@D)
-	printf 'ctx.addClock("clk_core", 120.0)\nctx.addClock("clk_eth", 166.7)\n' > $@
+	printf 'ctx.addClock("clk_core", 120.0)\nctx.addClock("clk_eth", 187.5)\n' > $@
 
 # Fails when either clock misses its target or a figure is missing from the log
 core-ooc: $(CORE_BUILD)/clocks.py

@@ -19,7 +19,7 @@ input-tb: $(INPUT_RTL) $(INPUT_TB) $(INPUT_MODELS)
 	@tail -1 $(INPUT_BUILD)/tb.log | grep -q '^[0-9]* passed, 0 failed$$'
 
 # Out-of-context timing. Node and core clocks are timed at 120 MHz (8.33 ns) and the
-# Ethernet clock at 166.7 MHz (6.0 ns). Run other seeds with INPUT_SEED once the netlist
+# Ethernet clock at 187.5 MHz (5.33 ns, two thirds of its period). Run other seeds with INPUT_SEED once the netlist
 # exists.
 
 # Hand the cell library to read_slang itself, because it cannot see the parameters that
@@ -46,7 +46,7 @@ $(INPUT_BUILD)/input_ooc.json: $(INPUT_RTL)
 	  'endmodule' > $(INPUT_BUILD)/ooc_cells.v
 	yosys -q -l $(INPUT_BUILD)/ooc_map.log -p "read_json $(INPUT_BUILD)/input_subsystem.json; \
 	  techmap -map $(INPUT_BUILD)/ooc_cells.v; write_json $(INPUT_BUILD)/input_ooc.json"
-	{ echo 'ctx.addClock("clk_core", 120)'; echo 'ctx.addClock("clk_eth", 166.67)'; \
+	{ echo 'ctx.addClock("clk_core", 120)'; echo 'ctx.addClock("clk_eth", 187.5)'; \
 	  for n in 0 1 2 3 4 5 6 7; do echo "ctx.addClock(\"node_clk[$$n]\", 120)"; done; } \
 	  > $(INPUT_BUILD)/clocks.py
 
