@@ -62,7 +62,7 @@ which `make tb-smoke` and the registers, readout and reset_access cases passed a
 | every port pinned with its I/O standard | `make pins`: 15 passed, 0 failed | yes |
 | banks 2, 3, 6 and 7 referenced at 2.5 V | banks 6 and 7 referenced at 1.8 V, banks 2 and 3 not referenced | no |
 | bitstream packs | `ecppack` of run 2 seed 4 (1,235,508 bytes compressed), unpacked again for the VREF check | yes, not repeated on run 5 |
-| each unit out of context a third faster than its clock (two thirds of the period) | met except the Ethernet clock of the input subsystem (145.4 MHz) and of the core (185.7 MHz), against 187.5 MHz | no |
+| each unit out of context a third faster than its clock (two thirds of the period) | met except the Ethernet clock of the input subsystem (145.4 MHz) and the core (174.8 MHz on the final RTL, target 187.5 MHz) and the core clock on the final RTL (117.1 MHz, target 120 MHz) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed, 2 min 37 s in all | yes |
 | readout at 200 kHz | case `readout`: random accepts at 200 kHz on average, every datagram checked | yes, short run only |
 | CI | `.ci/run` from a fresh clone with an empty HOME: every stage passed in 6 min 55 s (commit 6274bae) | yes |
@@ -93,10 +93,13 @@ Each entry gives the reason. Nothing here is waived.
    request fan-out to eight node units (`runs/input/README.md`, run 8). Three different changes
    were made (registered bus at the boundary, two-stage decode, registered request per node
    unit in the full design).
-4. **Core out of context.** The committed seed 1 reaches 121.3 MHz on clk_core against 120 MHz,
-   but seed 2 reaches 117.45 MHz; routing inside the floorplan limits it (`runs/core/README.md`).
-   Its Ethernet side reached 185.7 MHz, which met the 166.7 MHz its flow used, but misses the
-   187.5 MHz that two thirds of the 8 ns period gives; the flow now asks for 187.5 MHz.
+4. **Core out of context.** With the core as committed by its timing work, seed 1 reached
+   121.3 MHz on clk_core (target 120 MHz) and 185.7 MHz on clk_eth; seed 2 reached 117.45 MHz.
+   The status codes later added to the core's register answer changed the netlist, and on the
+   final RTL seed 1 gives 117.1 MHz on clk_core, limited by an Et1 calibration multiplier placed
+   away from its factor register, and 174.8 MHz on clk_eth, limited by the status-to-acknowledge
+   path, against 187.5 MHz (`runs/core/README.md`). Three rounds of restructuring are recorded
+   there; in the full device clk_core keeps 103.5 to 110.3 MHz against 80 MHz.
 5. **Hold out of context.** `eth_port`'s seed 1 misses hold by 0.05 ns on the RXC synchronizer,
    which is routed in the fabric out of context. The full-device runs report no hold violation.
 6. **Host cases on the netlist.** The smoke case passes on the synthesized netlist, but the host

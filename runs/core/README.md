@@ -193,3 +193,18 @@ The margin is small. Seed 2 misses `clk_core` by 2 %, and four of the five passi
 The latency of J+10 is kept in every run, and `make core-test` (6808 passed, 0 failed) and `make core-model-test` (24673 passed, 0 failed) pass on the RTL of every run from 15 on. The placement script was run once on the netlist of run 14, where a carry chain sits between the calibration multiplier and its register, and it stopped nextpnr as intended (`expected 12 jets, found 0`). A copy of the core with the rounding bit taken from P2[5] fails `make core-model-test` (1585 failed), but a copy with the constant -1024 in place of -1025 passes it. That constant only matters when S is negative and exactly half way between two values of X0, which the random events reach too rarely to show in a record.
 
 Not checked here: paths that start at ports (the table lookups in cycle J and the tower fold in cycle J+2 start at the aligner's registers) are not timed out of context, hold time is not reported by these runs, and the placement constraint has not been tried in the full-device flow, which must add `--pre-place constraints/core_dsp.py` to its nextpnr command. In the full device the DSP rows 34 and 58 must stay free for the core, because the script fixes the core's multipliers there.
+
+## Final RTL, seed 1
+
+After the core's register answer gained the status codes (1 unit in reset, 2 refused), `make
+core-ooc` on seed 1 with the Ethernet target corrected to 187.5 MHz gave:
+
+| Clock | Target | Run 21 | Final RTL |
+|---|---|---|---|
+| clk_core | 120 MHz | 121.30 MHz | 117.08 MHz |
+| clk_eth | 187.5 MHz (166.7 MHz in run 21) | 185.74 MHz | 174.76 MHz |
+
+The clk_core path is again an Et1 calibration multiplier fed from a factor register placed away
+from it (8.54 ns, `u_calib.factors_q` to `u_calib.et1_product`), the one that run 22 tried and
+failed to pin. The clk_eth path runs from the status crossing to the register acknowledge
+(5.72 ns). Neither was worked on further.
