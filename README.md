@@ -65,7 +65,7 @@ which `make tb-smoke` and the registers, readout and reset_access cases passed a
 | each unit out of context a third faster than its clock (two thirds of the period) | met except the Ethernet clock of the input subsystem (145.4 MHz) and the core (174.8 MHz on the final RTL, target 187.5 MHz) and the core clock on the final RTL (117.1 MHz, target 120 MHz) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed, 2 min 37 s in all | yes |
 | readout at 200 kHz | case `readout`: random accepts at 200 kHz on average, every datagram checked | yes, short run only |
-| CI | `.ci/run` from a fresh clone with an empty HOME: every stage passed in 6 min 55 s (commit 6274bae) | yes |
+| CI | `.ci/run` from a fresh clone with an empty HOME: every stage passed in 7 min 1 s (commit 34b477a) | yes |
 
 
 ## Known issues
