@@ -5,12 +5,18 @@ INPUT_RTL := rtl/merger_pkg.sv rtl/common/cdc_bus.sv rtl/common/cdc_pulse.sv rtl
   rtl/common/reset_sync.sv rtl/common/sync_bit.sv $(sort $(wildcard rtl/input/*.sv))
 INPUT_TB := tb/input/node_frames_pkg.sv tb/input/node_model.sv tb/input/input_tb.sv
 INPUT_MODELS := sim/ecp5/DELAYF.v sim/ecp5/IDDRX1F.v
+INPUT_RAM_TB := tb/input/spy_ram_tb.sv
 INPUT_SEED ?= 1
 
 .PHONY: input-tb input-ooc input-clean
 
-input-tb: $(INPUT_RTL) $(INPUT_TB) $(INPUT_MODELS)
+input-tb: $(INPUT_RTL) $(INPUT_TB) $(INPUT_MODELS) $(INPUT_RAM_TB) sim/ecp5/DP16KD.v
 	@mkdir -p $(INPUT_BUILD)
+	iverilog -g2012 -o $(INPUT_BUILD)/spy_ram.vvp sim/ecp5/DP16KD.v rtl/common/ram_sdp.sv \
+	  $(INPUT_RAM_TB) > $(INPUT_BUILD)/spy_ram_build.log 2>&1 \
+	  || { tail -20 $(INPUT_BUILD)/spy_ram_build.log; exit 1; }
+	vvp -n $(INPUT_BUILD)/spy_ram.vvp | grep -v '\$$finish called' | tee $(INPUT_BUILD)/spy_ram.log
+	@tail -1 $(INPUT_BUILD)/spy_ram.log | grep -q '^1 passed, 0 failed$$'
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -DSIMULATION \
 	  --timescale 1ns/1ps --top-module input_tb -Mdir $(INPUT_BUILD)/tb \
 	  $(INPUT_MODELS) $(INPUT_RTL) $(INPUT_TB) > $(INPUT_BUILD)/tb_build.log 2>&1 \

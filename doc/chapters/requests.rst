@@ -17,15 +17,31 @@ This chapter gives the outcome wherever two requests can meet on one address or 
    * - Calibration write that is not applied within 899 Ethernet cycles (the core enters reset)
      - status 2, and the master copy keeps the new value, which the next reload carries into the core
    * - Register access to unit 1 while the bunch domain is in reset
-     - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1. The settings can be read and written, and they are copied in when the domain leaves reset.
+     - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1, and so does one after the release until the first status copy has arrived. The settings can be read and written, and they are copied in when the domain leaves reset.
+   * - ``DOMAIN_RESET`` write of a bit whose hold is still running
+     - The hold starts its 64 cycles again from the new write, and the reset stays asserted throughout.
+   * - ``DOMAIN_RESET`` write with any of bits 31:12 set
+     - status 2, and no reset is asserted
+   * - ``DOMAIN_RESET`` write for a domain that is already in reset from a clock loss, a lock loss or the board reset
+     - answered with status 0. The domain stays in reset while either its own condition or the hold lasts.
+   * - ``DOMAIN_RESET`` write and a read of ``DOMAIN_RESET`` or of another register of unit 1
+     - The register engine sends one operation at a time, so they never overlap. The write is answered once its resets are asserted, and a read after it returns the holds still running.
+   * - Accept or BCR at the pins while the bunch domain is in reset
+     - ignored. The accept is not counted and takes no event number, and the BCN stays invalid until the first BCR after the release.
    * - Register access to unit 2 while the core is in reset
      - reads are answered, writes get status 1
    * - Register access to unit 3 while the core or the link is in reset
      - A read of offsets 0x004 to 0x007 during a core reset, or of 0x00A during a link reset, gets status 1. The other registers are answered.
    * - Register access in the first Ethernet cycle after any unit leaves reset
-     - answered as usual
+     - A register that the unit holds in the Ethernet domain is answered as usual. A register that is a copy from the domain that was reset gets status 1 until the first copy after the release has arrived, and never status 2 or stale data. The top-level reset cases accept either outcome for that access and check that the answer is correct when it is status 0.
    * - Accept during a core reset
-     - not seen by the readout. The restart count advances, so the host can see that accepts may be missing.
+     - not seen by the readout. The restart count advances, so the host can see that accepts may be missing. The bunch domain still counts it in ``ACCEPT_COUNT``.
+   * - Accept after a core reset alone and before the next BCR
+     - shipped with the no-data flag, because the core takes the BCN as valid only from that BCR
+   * - Record made while the link is in reset
+     - not sent. The lanes stay low, and the first record after the release is sent whole.
+   * - Frame at the RGMII pins while the Ethernet receive domain is in reset
+     - dropped without an answer. A frame that the port had started to parse is closed as an FCS error, so the next frame is received whole. The host's retry recovers a lost request within the session.
    * - Accept whose crossing precedes the refilled readout pipeline or the first bunch-counter reset, or whose pipeline entry has been overwritten
      - shipped with the no-data flag
    * - Accept that finds the descriptor queue full or the readout settings missing

@@ -1,7 +1,7 @@
 Resets
 ======
 
-Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags and the clock monitors. A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
+Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags, the clock monitors and the host's ``DOMAIN_RESET`` register (unit 1, offset 0x004). A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
 
 Each reset alone
 ----------------
@@ -13,23 +13,52 @@ The table gives what a reset of one domain does to the board as a whole. The sec
 
    * - Reset
      - Asserted while
-     - Effect on the board
+     - While in reset
+     - Afterwards
    * - ``node_arst[n]``
-     - board reset, or node clock n lost and not yet qualified again
-     - Receiver n hunts again and its crossings give flagged empty frames. The other nodes, the event stream and the record timing are not affected. Accesses to unit 8 + n are refused until the receiver is running again.
-   * - ``rst_bunch``, ``rst_core``
-     - board reset, system PLL unlocked, or system not qualified
-     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, the event counter restarts and the restart count advances. After the release records stay flagged until a bunch-counter reset has set the BCN, the receivers have been learned again and the calibration table has been reloaded.
+     - board reset, node clock n lost and not yet qualified again, or ``DOMAIN_RESET`` bit n
+     - Receiver n ignores its lines and hunts again, and its crossings give flagged empty frames. Unit 8 + n answers status 1. The other nodes, the event stream and the record timing are not affected.
+     - Receiver n takes its line delays and settings again from the Ethernet-domain master copy and locks, and the aligner learns it again at that lock. Its records are good from then on. The restart count, busy and every other unit are unchanged, and so is the latency.
+   * - ``rst_bunch``
+     - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 8
+     - The accept and bunch-counter reset pins are ignored, so an accept in this time is lost and not counted. ``BUNCH_COUNTERS``, ``BCR_ERRORS`` and ``ACCEPT_COUNT`` answer status 1. Records go on at the same latency but are flagged, because the BCN is not valid. The core phase is kept.
+     - BCN valid (``STATUS`` bit 4) stays 0 until the next BCR, and records are good again once the aligner has learned the nodes after that BCR. ``ACCEPT_COUNT`` and ``BCR_ERRORS`` start again from 0, and the BCN offset and accept latency are copied in again before the pins are sampled. The restart count is unchanged and the core is not reset. The latency is unchanged.
+   * - ``rst_core``
+     - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 9
+     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
+     - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
    * - ``rst_link``
-     - as ``rst_core``, or the link clock not aligned or not qualified
-     - Every lane and the clock lane stay low, which the central trigger must treat as busy. Readout is not affected.
+     - as ``rst_core``, the link clock not aligned or not qualified, or ``DOMAIN_RESET`` bit 10
+     - Every lane and the clock lane stay low, which the central trigger must treat as busy. Records made in this time are not sent. ``LINK_STATUS`` answers status 1. Readout is not affected.
+     - The serializer resumes with the next record, at the same latency and link phase. The restart count is unchanged.
+   * - Ethernet receive (``clk_eth_rx``)
+     - ``rst_eth``, or ``DOMAIN_RESET`` bit 11
+     - The RGMII receiver drops every frame. The receive FIFO is reset at both ends and a frame in flight is lost.
+     - The register session is kept, and a lost request is recovered by the host's retry. Readout and every other domain are unchanged.
    * - ``rst_eth``
      - board reset, or Ethernet PLL unlocked
-     - The register protocol loses its session, and every OPEN is refused for the 10 ms start-up hold. The readout FIFO is reset at both ends and the datagrams in flight are lost. No other domain is reset.
+     - The register protocol loses its session, and every OPEN is refused for the 10 ms start-up hold. The readout FIFO is reset at both ends and the datagrams in flight are lost.
+     - No other domain is reset.
 
-The bunch and core resets have the same conditions, so neither is ever asserted without the other. The Ethernet receive domain takes ``rst_eth`` through its own synchronizer.
+The bunch and core resets share the conditions that come from the board and the system PLL, so a clock or lock loss resets both together. ``DOMAIN_RESET`` resets either of them alone. ``rst_eth`` is not in the register, because the host cannot reset the domain that answers it. An Ethernet reset alone comes only from an Ethernet PLL lock loss or the board reset.
 
-The settings after an Ethernet reset depend on the unit. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains, so these survive. The input subsystem and the core return to their reset values (line delays 0, read delay 20, playback off, identity calibration table, half 0), and you must write them again.
+Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies and the calibration table with its active half are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
+
+Host reset actions
+~~~~~~~~~~~~~~~~~~
+
+A write to ``DOMAIN_RESET`` starts a hold of 64 Ethernet cycles (512 ns) for every bit set, and each hold asserts its domain's reset alone. When the hold ends, the reset is released through the domain's own synchronizer. A write of a bit whose hold is still running starts its 64 cycles again, and the reset is not released in between. A read returns 1 in bits 11:0 while the hold of that domain runs, not while its reset is asserted.
+
+The node holds drive ``node_arst`` directly, and the receive hold reaches the port's RXC synchronizer one Ethernet cycle later. The bunch, core and link holds first pass a two-stage synchronizer in the domain's own clock, so their resets assert just after a clock edge of the domain. The core then never captures a bunch register that is half cleared, and the link never captures a half-cleared core record. These resets therefore last 64 Ethernet cycles plus up to three cycles of the domain's clock (72, 67 and 66 Ethernet cycles for the bunch, core and link in ``timing_control_tb``).
+
+The write is answered with status 0 once every reset it requested is asserted. The unit waits 16 cycles and then for the bunch, core and link resets to be seen in the Ethernet domain. In ``timing_control_tb`` the answer comes 20 Ethernet cycles after the unit samples the request, for every bit. A domain that is already in reset from its own condition stays in reset while that condition lasts, whatever the hold does.
+
+In the receive domain the port closes a frame that its parser has started with one byte marked as an error. The cut frame is then counted in ``COUNT_FCS_ERRORS`` and dropped alone, and the next frame is not joined to it.
+
+Bunch and core apart
+~~~~~~~~~~~~~~~~~~~~
+
+Every path between the bunch and core domains lies in ``timing_control``. While the bunch domain is in reset its tick stops, so the core phase runs on by itself and stays correct, and ``core_bcn_valid``, ``core_bcr`` and ``core_accept`` stay low. When the bunch domain restarts its tick resumes in the same phase. After a core reset alone the core ignores the tick until it has two real samples, so a reset value is never taken as a tick edge, and it locks on the running tick within three crossings. ``core_bcn_valid`` then waits for the next BCR, as after a bunch reset. The crossings to and from the Ethernet domain are ``cdc_bus`` instances with the joint reset described below.
 
 Joint reset of crossings
 ------------------------
@@ -38,7 +67,16 @@ Both ends of every FIFO and handshake between two domains are held in reset whil
 
 The alignment buffers need no joint reset, because no pointer crosses from the node clock to the core clock. The slot tags carry the crossing and orbit, and a slot left from before a reset is never accepted under a new lock.
 
-No port accepts a transfer while the logic behind it is in reset. A register unit whose domain is in reset answers with status 1 (unit in reset), the bunch domain ignores the accept and bunch-counter reset pins until its settings have arrived, the readout refuses accepts until its settings have arrived, and a receiver starts framing only after its line delays are applied.
+No port accepts a transfer while the logic behind it is in reset:
+
+* a register unit whose domain is in reset answers with status 1 (unit in reset),
+* node lines are ignored, and a receiver starts framing only after its line delays are applied,
+* the accept and bunch-counter reset pins are ignored during a bunch reset and until the bunch settings have arrived after it,
+* the link lanes stay low,
+* the readout FIFO refuses writes, and the readout refuses accepts until its settings have arrived,
+* the RGMII receiver drops frames.
+
+A status read through a crossing answers status 1 until the first copy after the release has arrived (96 ns after ``rst_bunch`` falls for the bunch counters in ``timing_control_tb``).
 
 Register engine time-out
 ------------------------
@@ -64,16 +102,27 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
      - Alone, in mid-traffic
      - Access in the first cycle after the reset
    * - node
-     - top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped)
-     - not run
-   * - bunch and core
-     - ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bits 0 to 7, each asserting its own ``node_arst`` alone for 64 cycles), top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped), top-level case ``reset_node``
+     - top-level case ``reset_node`` (unit 8 + n). ``timing_control_tb`` reads unit 1 in the first Ethernet cycle after each ``node_arst`` falls
+   * - bunch
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 8 with accepts and a BCR around it, core phase checked in every core cycle), ``link_readout_tb`` (BCN invalid while the core and the link run), top-level case ``reset_bunch``
+     - ``timing_control_tb`` (unit 1 ``STATUS``), top-level case ``reset_bunch``
+   * - core
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 9, the bunch domain counting accepts throughout), ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level case ``reset_core``
+     - ``timing_control_tb`` (unit 1 ``STATUS``), ``link_readout_tb`` (unit 3 ``READOUT_STATUS``, status 1 until the status copy), top-level case ``reset_core``
+   * - bunch and core together
+     - top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``
      - not run
    * - link
-     - ``link_readout_tb`` (link reset alone)
-     - not run
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 10), ``link_readout_tb`` (link reset alone), top-level case ``reset_link``
+     - ``timing_control_tb`` (unit 1), ``link_readout_tb`` (``LINK_STATUS`` status 1, ``READOUT_STATUS`` answered), top-level case ``reset_link``
+   * - Ethernet receive
+     - top-level case ``reset_eth_rx``. ``timing_control_tb`` checks only the hold that leaves unit 1 (``DOMAIN_RESET`` bit 11)
+     - top-level case ``reset_eth_rx``
    * - Ethernet
-     - ``make eth-tb`` (reset during a request), ``make link-tb`` and ``make core-test``
-     - ``make link-tb`` (both testbenches) and ``make core-test``, each with a register access in the first Ethernet cycle, and ``make eth-tb`` with an ARP frame that starts as the reset ends
+     - ``make eth-tb`` (reset during a request), ``make link-tb`` and ``make core-test``, top-level case ``reset_eth``
+     - ``make link-tb`` (both testbenches) and ``make core-test``, each with a register access in the first Ethernet cycle, ``make eth-tb`` with an ARP frame that starts as the reset ends, top-level case ``reset_eth``
+
+``timing_control_tb`` also checks that every ``DOMAIN_RESET`` bit asserts its own reset and no other, that the write is answered only once the reset is asserted, that bits 31:12 are refused with status 2 and assert nothing, that the register reads back the running holds, and that a second write restarts the hold.
 
 The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. No run of it is recorded yet.

@@ -17,7 +17,7 @@ The replicas keep the property that the plan's table was built for:
 * Every event gets its twelve lookups, in one cycle.
 * Host writes use the separate write port, so they never stall or delay an event. A forwarded word is written one cycle after it arrives, to all twelve replicas at once. The write is registered because its strobe reaches 240 RAM cells spread over the twelve DSP blocks, and the next item can only arrive after a round trip of both crossings.
 * A change of the active half is applied in the cycle it arrives and takes effect with the next cycle J. It can never split an event, because all lookups of an event are made in one cycle.
-* The master copy and the active half are held in the Ethernet domain and are reloaded into the core after every core reset.
+* The master copy and the active half are held in the Ethernet domain. They are reloaded into the core after every core reset and kept through an Ethernet reset alone.
 
 You change factors by writing the inactive half and then switching halves. The register unit refuses a write to a word of the active half with ``reg_error`` and acknowledges a write only after the core has applied it. A write and a lookup can meet on one word only while the table is reloaded after a reset, because the reload also rewrites the active half. Every event that starts before the reload has finished gives a flagged empty record, so such a lookup never reaches a record.
 
@@ -144,7 +144,7 @@ Placement
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 and tower gain multipliers are kept in a region over the same rows and columns, and the tower path and both CORDIC units in a region 33 columns wide around the middle of the jets, between the two rows. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Register unit 2
 ---------------
@@ -175,25 +175,87 @@ The master copy of the table and the active half are held in the Ethernet domain
      - 0x00000000
      - bit 0 table loaded into the core, bit 1 a write or reload item is in flight, bit 2 the core marks records good
 
+The reset values of CAL_WORD and CAL_HALF are loaded by the board reset only. An Ethernet reset alone keeps both, as described under resets.
+
 A write gets ``reg_error`` and changes nothing when it goes to CAL_STATUS or an unused offset, to a word of the active half, while the core is in reset or reloading, or while an earlier item is still in flight. A write that is not applied within 899 cycles (for example because the core enters reset) is answered with ``reg_error``, and the master copy keeps the new value, which the next reload carries into the core.
 
 Resets
 ------
 
-A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings (about 1,600 Ethernet cycles in the unit testbench).
+The core and register unit 2 take three resets.
 
-An Ethernet reset returns the master copy to the identity table (every factor 128) and the active half to 0, and register accesses are not answered while it lasts. The core keeps running, but the crossing reset marks its table as not loaded, so its records are flagged empty until the default table has been reloaded.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted by
+     - Clears
+   * - ``rst_core``
+     - ``clk_core``
+     - every core reset
+     - event pipeline, ``rec_valid``, the core's active half, sequence and loaded flag, both crossings
+   * - ``rst_eth``
+     - ``clk_eth``
+     - Ethernet PLL lock loss and the board reset
+     - request, item and status logic of unit 2, both crossings
+   * - ``rst_eth_board``
+     - ``clk_eth``
+     - the board reset only
+     - master copy of the table and the active half
+
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings.
+
+An Ethernet reset alone leaves the table of the core untouched. The master copy and the active half are held under ``rst_eth_board``, so they keep the values that the core runs with, and the core keeps its table, its half and its loaded flag, because only ``rst_core`` clears them. While the crossings restart, the core sees item 0, which it never applies. Once the status crossing runs again, unit 2 takes the core's sequence number from it. When the core reports its table loaded, unit 2 marks the table loaded and sends nothing. When it does not, because the Ethernet reset met a reload, the reload starts again from word 0. Records therefore carry on at the same values through an Ethernet reset alone. Register requests are not taken while ``rst_eth`` is asserted, and afterwards reads are answered at once. Writes get status 1 until unit 2 has taken the core's status, which takes a few Ethernet cycles.
+
+The master copy is kept rather than taken back from the core, because the single read port of every replica belongs to the lookups of the events. Reading the table back would need a thirteenth replica and a return crossing for 64 words. The board reset returns the master copy to the identity table and the active half to 0, and since it also resets the core, the identity table is then reloaded. Both registers also start from these values at configuration, because the board reset pin may stay high from power-up.
+
+A host write that is in flight when the Ethernet reset comes loses its answer. The master copy then holds the new word or half, and the core may not. The host retries an unanswered write, and the retry brings both copies together again, because a word of the inactive half and the half itself can always be written again with the same value.
 
 Timing
 ------
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+10 for every event, and the record is held in J+10 and J+11.
 
-Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 166.7 MHz for ``clk_eth``). The ``clk_core`` target is not met. The committed seed gives 108.38 MHz, and other seeds gave up to 118.41 MHz. ``clk_eth`` reaches 176.65 MHz with the committed seed. Three kinds of stage remain between 8.4 and 9.3 ns: the calibration multiplier with its rounding adder, the rounded product into the vector multipliers, and the CORDIC stages of two steps. ``runs/core/README.md`` gives the runs, their paths and the resources.
+Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. Both targets are met on seeds 1 to 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_core``
+     - ``clk_eth``
+   * - 1
+     - 124.21 MHz
+     - 196.54 MHz
+   * - 2
+     - 122.74 MHz
+     - 201.21 MHz
+   * - 3
+     - 120.15 MHz
+     - 205.47 MHz
+   * - 4
+     - 121.62 MHz
+     - 187.62 MHz
+   * - 5
+     - 123.09 MHz
+     - 210.48 MHz
+   * - 6
+     - 123.29 MHz
+     - 201.01 MHz
+
+The margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
 
 Verification
 ------------
 
 ``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
 
-``make core-test`` runs the directed unit testbench (Icarus). It checks nine records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset and after an Ethernet reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset, and a read in the first Ethernet cycle after an Ethernet reset.
+Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
+
+After the last half switch the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow. Every record must still match the model, and the 64 table words and the active half must read back as written.
+
+``make core-test`` runs the directed unit testbench (Icarus). It checks records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset.
+
+The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth`` and ``rst_core`` together) must give the identity table, half 0 and the identity record again.
+

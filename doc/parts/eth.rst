@@ -228,9 +228,9 @@ A readout datagram takes 170 byte times on the wire (8 preamble and SFD, 14 MAC 
 Resets
 ------
 
-``rst_eth`` resets the whole port. The receive domain takes its reset from ``rst_eth`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After the reset:
+``rst_eth`` resets the whole port except its settings. The receive domain takes its reset from ``rst_eth`` or from the receive hold of ``DOMAIN_RESET`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After an Ethernet reset alone:
 
-- every unit 0 setting is back at its reset value, and so are the settings of the other units, whose master copies also live in this domain. The host must write them again,
+- every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` returns to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
 - no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
 - for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
 - a frame or request in progress is lost without an answer, and so is a payload in the staging memory.

@@ -175,7 +175,7 @@ Each receiver has a 2048-word spy memory that records the 32-bit words at the re
    * - 3
      - word 0 after the frame that set the lock
 
-You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets status 2 from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
+You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets status 2 from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued at least 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
 
 Playback
 ~~~~~~~~
@@ -195,9 +195,23 @@ Resets
    * - core (``rst_core``)
      - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get status 1 until the monitor has crossed again. The receivers continue.
    * - Ethernet (``rst_eth``)
-     - The register copies return to their reset values. The receivers and the aligner keep running on the last settings they received, and take the reset values (delays 0, read delay 20, playback off) as soon as the crossings have restarted, so you must write the settings again after an Ethernet reset.
+     - The register logic, the status crossings and the command crossings restart. The settings are kept, so the receivers and the aligner run on unchanged, with the same read delay and latency. The subsystem answers a request in the first two cycles after the release with status 1 itself, and each unit answers with status 1 until its status has crossed again, which takes a few node clock cycles.
+   * - board (``rst_eth_board`` together with every other reset)
+     - Every setting returns to its reset value, and the receivers and the aligner take the reset values once their domains are out of reset.
 
-Both ends of every settings, status and command crossing are reset together. A command in flight when either side resets is lost and never executed twice.
+Settings over an Ethernet reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The master copy of every read/write register of units 4 and 8 to 15 sits in the Ethernet clock under a reset of its own, ``rst_eth_board``, which only the board reset asserts. An Ethernet reset alone therefore leaves the copy as it was, and because the source side of each settings crossing is held under the same reset, the crossing keeps sending those values throughout. The node and core domains never see a setting change or a default, even for a cycle. Writes cannot reach the copy while ``rst_eth`` is asserted, because the write strobes are cleared by it.
+
+The copies are kept rather than taken back from the running domains, as the timing and readout units do, because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
+
+``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while it and ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
+
+Crossings
+~~~~~~~~~
+
+Both ends of every status and command crossing are reset together. A settings crossing has its source end under ``rst_eth_board`` instead of ``rst_eth``, and both of its ends are reset by a node or core reset. After a node reset alone the node's settings are therefore sent again from the master copy and applied, and the delays are stepped to them as after any node reset. A command in flight when either side resets is lost and never executed twice.
 
 Where requests meet
 -------------------
@@ -217,6 +231,10 @@ Where requests meet
      - status 1, and the command is not executed
    * - Register access to unit 4 while the core is in reset
      - status 1
+   * - Register access in the first two Ethernet cycles after an Ethernet reset
+     - status 1 from the subsystem, and the units do not see the access
+   * - Register write to unit 4 or 8 to 15 when an Ethernet reset starts
+     - the write is either carried out in full or lost, so read the register back once the session is open again
    * - Word read of a slot that is being written (late frame)
      - the recomputed CRC or BCN fails and the event is flagged
    * - Host playback write while the aligner reads the same word
@@ -225,7 +243,7 @@ Where requests meet
 Registers
 ---------
 
-Every register is 32 bits wide. An error answer carries ``reg_error`` with the status in ``reg_rdata``. An access while the unit's clock domain is in reset gets status 1 (``reg_rdata`` = 1). A write to a read-only register, a read of a write-only register and an access to an unused offset get status 2, and units 5 to 7 answer every access with status 2.
+Every register is 32 bits wide. The reset value is the value after a board reset. Every read/write register of units 4 and 8 to 15 keeps its value over an Ethernet reset alone, and over a node or core reset, after which the node or the aligner takes it again. An error answer carries ``reg_error`` with the status in ``reg_rdata``. An access while the unit's clock domain is in reset gets status 1 (``reg_rdata`` = 1). A write to a read-only register, a read of a write-only register and an access to an unused offset get status 2, and units 5 to 7 answer every access with status 2.
 
 Unit 4, aligner
 ~~~~~~~~~~~~~~~
@@ -361,4 +379,4 @@ Units 8 to 15, node receivers 0 to 7
      - 0
      - bits 6:0 delay taps of line l (l = 0 to 15)
 
-The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. Node unit reads are answered 7 Ethernet cycles after the request, ``SPY_DATA`` after 9 and ``COMMAND`` writes after about 70. Aligner registers answer after 6 cycles.
+The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. The request is registered twice more on its way to each node unit, and the answer twice on its way back and once more where the answers are merged. Node unit reads are answered 13 Ethernet cycles after the request, ``SPY_DATA`` after 15 and ``COMMAND`` writes after 79. Aligner registers answer after 7 cycles. These are the figures that ``make input-tb`` prints.

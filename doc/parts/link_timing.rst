@@ -97,11 +97,13 @@ Every reset is asserted asynchronously and released through a two-stage synchron
    * - ``rst_eth``
      - board reset, or the Ethernet PLL unlocked
    * - ``rst_bunch``, ``rst_core``
-     - board reset, the system PLL unlocked, or the system not yet qualified
+     - board reset, the system PLL unlocked, or the system not yet qualified. Each also while its own ``DOMAIN_RESET`` hold runs (bit 8 bunch, bit 9 core).
    * - ``rst_link``
-     - as ``rst_core``, or ``link_aligned`` low, or the link clock not qualified
+     - the system conditions of ``rst_core``, or ``link_aligned`` low, or the link clock not qualified, or the hold of ``DOMAIN_RESET`` bit 10
    * - ``node_arst[n]``
-     - board reset, or from the loss of node clock n until it is qualified again. The output is asynchronous, and the node subsystem synchronizes it into its own clock.
+     - board reset, or from the loss of node clock n until it is qualified again, or the hold of ``DOMAIN_RESET`` bit n. The output is a single register, asynchronous to the node, and the node subsystem synchronizes it into its own clock.
+   * - ``eth_rx_hold``
+     - the hold of ``DOMAIN_RESET`` bit 11. The Ethernet port registers it and adds it to ``rst_eth`` at its RXC reset synchronizer.
 
 The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
 
@@ -113,13 +115,13 @@ What each reset does alone:
    * - Domain
      - Effect of its reset alone
    * - bunch
-     - BCN, orbit, the sampled pins and the bunch status clear. ``core_bcn_valid`` drops, so readout asserts busy and ships accepts with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
+     - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts after the release ship with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
    * - core
-     - The core timing outputs clear and the phase locks again. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
+     - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
    * - link
-     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected.
+     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge.
    * - Ethernet
-     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` return to their reset values. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
+     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
    * - node n
      - Only ``node_arst[n]``. Nothing else in these units.
 
@@ -284,7 +286,7 @@ One datagram takes 1,360 bits, or 1.36 us at 1 Gb/s. At 200 kHz the readout uses
 Registers, unit 1
 -----------------
 
-Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, or of a BCN or latency of 3564 or more, is refused with ``reg_error``. A read of the bunch counters while the bunch domain is in reset, or of the offset and latency before they are taken back after an Ethernet reset, returns ``reg_error`` (unit in reset).
+Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, of a BCN or latency of 3564 or more, or to ``DOMAIN_RESET`` with any of bits 31:12 set, is refused with status 2 and changes nothing. A read of the bunch counters while the bunch domain is in reset and until their first copy after it, or of the offset and latency before they are taken back after an Ethernet reset, gets status 1 (unit in reset).
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +316,11 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
      - RW
      - 6
      - bits 3:0, a window is in range within nominal ± (nominal >> shift)
+   * - 0x004
+     - ``DOMAIN_RESET``
+     - RW
+     - 0
+     - Write: every bit set asserts its domain's reset alone for 64 Ethernet cycles (512 ns), then releases it through the domain's own synchronizer. Bits 7:0 node n, bit 8 bunch, bit 9 core, bit 10 link, bit 11 Ethernet receive. Bits 31:12 must be 0. A bit written while its hold runs starts the 64 cycles again. The write is answered with status 0 once the requested resets are asserted. Read: bits 11:0 are 1 while the hold of that domain runs.
    * - 0x008
      - ``STATUS``
      - R
@@ -415,9 +422,9 @@ Verification
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone, entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
    * - ``timing_control_tb``
-     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied.
+     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
 Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
 

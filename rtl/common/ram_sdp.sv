@@ -43,17 +43,17 @@ module ram_sdp #(
     localparam int TILE_DEPTH_LOG2 = (DEPTH_LOG2 <= 10) ? 10 : 11;
     localparam int COLUMNS         = (WIDTH + TILE_WIDTH - 1) / TILE_WIDTH;
 
-    logic [COLUMNS*18-1:0]      padded_wr_data;
+    logic [COLUMNS*TILE_WIDTH-1:0] padded_wr_data;
     // The padding bits of the last column are written as zero and never read
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [COLUMNS*18-1:0]      padded_rd_data;
+    logic [COLUMNS*TILE_WIDTH-1:0] padded_rd_data;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [TILE_DEPTH_LOG2-1:0] tile_wr_index;
     logic [TILE_DEPTH_LOG2-1:0] tile_rd_index;
     logic [13:0]                tile_wr_addr;
     logic [13:0]                tile_rd_addr;
 
-    assign padded_wr_data = (COLUMNS*18)'(wr_data);
+    assign padded_wr_data = (COLUMNS*TILE_WIDTH)'(wr_data);
     assign tile_wr_index  = TILE_DEPTH_LOG2'(wr_addr);
     assign tile_rd_index  = TILE_DEPTH_LOG2'(rd_addr);
     assign rd_data        = padded_rd_data[WIDTH-1:0];
@@ -69,10 +69,13 @@ module ram_sdp #(
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
       logic [17:0] tile_wr_data;
+      // The 9-bit mode uses pins 0 to 8 only
+      /* verilator lint_off UNUSEDSIGNAL */
       logic [17:0] tile_rd_data;
+      /* verilator lint_on UNUSEDSIGNAL */
 
-      assign tile_wr_data = padded_wr_data[18*column +: 18];
-      assign padded_rd_data[18*column +: 18] = tile_rd_data;
+      assign tile_wr_data = 18'(padded_wr_data[TILE_WIDTH*column +: TILE_WIDTH]);
+      assign padded_rd_data[TILE_WIDTH*column +: TILE_WIDTH] = tile_rd_data[TILE_WIDTH-1:0];
 
       /* verilator lint_off PINCONNECTEMPTY */
       DP16KD #(

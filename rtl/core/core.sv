@@ -7,6 +7,7 @@ module core
   input  logic         rst_core,
   input  logic         clk_eth,
   input  logic         rst_eth,
+  input  logic         rst_eth_board,
 
   input  logic         ev_jets_valid,
   input  logic [347:0] ev_jets,
@@ -108,7 +109,7 @@ module core
 
   // Settings and status crossings
   core_regs u_regs (
-    .clk(clk_eth), .rst(rst_eth),
+    .clk(clk_eth), .rst(rst_eth), .rst_board(rst_eth_board),
     .reg_req(reg_req), .reg_write(reg_write), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_error(reg_error), .reg_rdata(reg_rdata),
     .item(item_eth), .status_valid(status_valid), .status(status_eth)
@@ -126,15 +127,16 @@ module core
     .dst_clk(clk_eth), .dst_rst(rst_eth), .dst_data(status_eth), .dst_valid(status_valid)
   );
 
-  // Apply forwarded items, all twelve lookups of an event read the table in cycle J
-  assign item_pending = item_valid && (item[28:25] != applied_sequence);
+  // Apply forwarded items, all twelve lookups of an event read the table in cycle J.
+  // Keep the table, the half and the sequence while only the Ethernet side restarts. Its
+  // crossing then delivers item 0, which is never applied.
+  assign item_pending = item_valid && (item[28:25] != '0) && (item[28:25] != applied_sequence);
 
   always_ff @(posedge clk_core) begin
-    if (rst_core || !item_valid) begin
+    if (rst_core) begin
       applied_sequence <= '0;
       cal_ready        <= 1'b0;
-      if (rst_core)
-        half <= 1'b0;
+      half             <= 1'b0;
     end else if (item_pending) begin
       applied_sequence <= item[28:25];
       if (item[24]) begin

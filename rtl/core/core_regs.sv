@@ -5,6 +5,7 @@
 module core_regs (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_board,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [15:0] reg_addr,
@@ -23,19 +24,29 @@ module core_regs (
   localparam logic [11:0] ADDR_STATUS = 12'h041;
   localparam int ACK_LIMIT = 899;
 
-  logic [63:0][17:0] master;
-  logic              half;
+  // Start from the identity table at configuration as well, because the board reset pin
+  // may stay high from power-up
+  /* verilator lint_off PROCASSINIT */
+  logic [63:0][17:0] master = {64{IDENTITY}};
+  logic              half = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [3:0]        sequence_number;
   logic              in_flight;
   logic              loaded;
+  logic              restarted;
   logic [6:0]        reload_index;
   logic              reload_end;
   logic              waiting;
   logic [9:0]        wait_cycles;
+  logic              time_out;
+  logic              write_done, read_done, accepted, refused, in_reset, unknown;
+  logic              forward, forward_word;
+  logic [28:0]       forward_item;
   logic [3:0]        next_sequence;
   logic              applied;
+  logic              status_match;
   logic              is_word, is_half, is_status;
-  logic              active_word;
+  logic              writable;
   logic              request, write;
   logic [5:0]        offset;
   logic [17:0]       data;
@@ -49,7 +60,18 @@ module core_regs (
   logic [1:0]        reload_wait;
 
   assign next_sequence = (sequence_number == 4'd15) ? 4'd1 : sequence_number + 4'd1;
-  assign applied = in_flight && status_valid && (status[3:0] == sequence_number);
+
+  // Compare the status with the item in flight one cycle late, so that the status crossing
+  // drives no logic in front of the acknowledge. The match is taken only while the item is
+  // still in flight, because it lags the clearing of in_flight by one cycle.
+  always_ff @(posedge clk)
+    status_match <= in_flight && status_valid && (status[3:0] == sequence_number);
+
+  assign applied = in_flight && status_match;
+
+  // Decode the answer time-out a cycle ahead, to keep the counter compare off the acknowledge
+  always_ff @(posedge clk)
+    time_out <= waiting && wait_cycles == 10'(ACK_LIMIT - 1);
 
   // Register the request before decoding it
   always_ff @(posedge clk) begin
@@ -60,13 +82,15 @@ module core_regs (
     is_word     <= reg_addr[11:0] < 12'h040;
     is_half     <= reg_addr[11:0] == ADDR_HALF;
     is_status   <= reg_addr[11:0] == ADDR_STATUS;
-    active_word <= reg_addr[11:0] < 12'h040 && reg_addr[5] == half;
+    writable    <= (reg_addr[11:0] < 12'h040 && reg_addr[5] != half) || reg_addr[11:0] == ADDR_HALF;
   end
 
 
-  // Store an accepted word one cycle later, to keep the acceptance logic off the enables of the master copy
+  // Reset the master copy and the active half by the board reset only, so that they outlive an
+  // Ethernet reset alone and keep matching the table that the core runs with. Store an accepted
+  // word from its registered item, to keep the acceptance logic off the enables of the master copy.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst_board)
       master <= {64{IDENTITY}};
     else if (store)
       master[store_index] <= store_data;
@@ -84,34 +108,32 @@ module core_regs (
     reload_word  <= reload_group[reload_index[2:0]];
   end
 
+  // Switch the active half on an accepted write
+  always_ff @(posedge clk) begin
+    if (rst_board)
+      half <= 1'b0;
+    else if (!rst && accepted && is_half)
+      half <= data[0];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      half            <= 1'b0;
       sequence_number <= 4'd1;
       item            <= '0;
       in_flight       <= 1'b0;
       loaded          <= 1'b0;
+      restarted       <= 1'b1;
       reload_index    <= '0;
       reload_end      <= 1'b0;
       reload_wait     <= '0;
       waiting         <= 1'b0;
       wait_cycles     <= '0;
-      reg_ack         <= 1'b0;
-      reg_error       <= 1'b0;
-      reg_rdata       <= '0;
       store           <= 1'b0;
       read_word       <= 1'b0;
+      forward         <= 1'b0;
     end else begin
-      reg_ack     <= 1'b0;
       store       <= 1'b0;
-      read_word   <= 1'b0;
-
-      // Answer a word read once its group is settled
-      if (read_word) begin
-        reg_ack   <= 1'b1;
-        reg_rdata <= {14'd0, read_group[offset[2:0]]};
-      end
-      reg_error   <= 1'b0;
+      read_word   <= request && !write && is_word;
       reload_wait <= {1'b0, reload_wait[1]};
 
       // Track the forwarded item
@@ -120,8 +142,16 @@ module core_regs (
         item         <= '0;
         in_flight    <= 1'b0;
         loaded       <= 1'b0;
+        restarted    <= 1'b1;
         reload_index <= '0;
         reload_end   <= 1'b0;
+
+      // Take the core's state once the status crossing runs again. A core that still holds
+      // a complete table was not reset, so it is not reloaded and its sequence carries on.
+      end else if (restarted) begin
+        restarted       <= 1'b0;
+        sequence_number <= status[3:0];
+        loaded          <= status[4];
       end else if (applied) begin
         in_flight <= 1'b0;
         if (!loaded) begin
@@ -131,6 +161,10 @@ module core_regs (
           if (reload_end)
             loaded <= 1'b1;
         end
+      end else if (forward) begin
+        sequence_number <= next_sequence;
+        in_flight       <= 1'b1;
+        item            <= forward_item;
       end else if (!in_flight && !loaded && reload_wait == 2'b00) begin
         sequence_number <= next_sequence;
         in_flight       <= 1'b1;
@@ -140,53 +174,57 @@ module core_regs (
           item <= {next_sequence, 1'b0, reload_index[5:0], reload_word};
       end
 
-      // Answer a forwarded write
+      // Wait for the core to apply a forwarded write
       if (waiting) begin
         wait_cycles <= wait_cycles + 10'd1;
-        if (applied || !status_valid || wait_cycles == 10'(ACK_LIMIT)) begin
-          waiting   <= 1'b0;
-          reg_ack   <= 1'b1;
-          reg_error <= !applied;
-          reg_rdata <= applied ? 32'd0 : 32'd1;
-        end
+        if (write_done)
+          waiting <= 1'b0;
       end
 
-      // Host access
-      if (request) begin
-        reg_rdata <= '0;
-        if (!write) begin
-          reg_ack <= !is_word;
-          read_word <= is_word;
-          if (is_half)
-            reg_rdata <= {31'd0, half};
-          else if (is_status)
-            reg_rdata <= {29'd0, status_valid && status[4], in_flight, loaded};
-          else if (!is_word) begin
-            reg_error <= 1'b1;
-            reg_rdata <= 32'd2;
-          end
-
-        // Status code with an error: 1 unit in reset, 2 refused
-        end else if (!(is_word || is_half) || active_word || !loaded || !status_valid || in_flight) begin
-          reg_ack   <= 1'b1;
-          reg_error <= 1'b1;
-          reg_rdata <= (!loaded || !status_valid) && (is_word || is_half) && !active_word ? 32'd1 : 32'd2;
-        end else begin
-          sequence_number <= next_sequence;
-          in_flight       <= 1'b1;
-          waiting         <= 1'b1;
-          wait_cycles     <= '0;
-          if (is_word) begin
-            store       <= 1'b1;
-            store_index <= offset[5:0];
-            store_data  <= data;
-            item <= {next_sequence, 1'b0, offset[5:0], data};
-          end else begin
-            half <= data[0];
-            item <= {next_sequence, 1'b1, 6'd0, 17'd0, data[0]};
-          end
-        end
+      // Forward an accepted host write in the next cycle, so that the acceptance drives only one
+      // register. Nothing else can issue an item in between, because a write is accepted only
+      // with the table loaded and nothing in flight.
+      forward <= accepted;
+      if (forward) begin
+        store       <= forward_word;
+        store_index <= forward_item[23:18];
+        store_data  <= forward_item[17:0];
+        waiting     <= 1'b1;
+        wait_cycles <= '0;
       end
+    end
+  end
+
+  // Form the item of a host write in every cycle
+  always_ff @(posedge clk) begin
+    forward_word <= is_word;
+    forward_item <= is_word ? {next_sequence, 1'b0, offset[5:0], data} : {next_sequence, 1'b1, 6'd0, 17'd0, data[0]};
+  end
+
+  // Answer sources. The bus keeps one request outstanding, so at most one of them is active
+  // in a cycle, and the answer is their OR rather than a chain of priorities.
+  assign write_done = waiting && (applied || !status_valid || time_out);
+  assign read_done  = request && !write && !is_word;
+  assign accepted   = request && write && writable && loaded && status_valid && !in_flight;
+  assign refused    = request && write && !accepted;
+  assign in_reset   = (!loaded || !status_valid) && writable;
+  assign unknown    = !(is_word || is_half || is_status);
+
+  // Answer the host, an error with status code 1 (unit in reset) or 2 (refused)
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reg_ack   <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ack   <= read_word || write_done || read_done || refused;
+      reg_error <= (write_done && !applied) || (read_done && unknown) || refused;
+      reg_rdata <= ({32{read_word}} & {14'd0, read_group[offset[2:0]]})
+                 | {31'd0, write_done && !applied}
+                 | ({32{read_done && is_half}} & {31'd0, half})
+                 | ({32{read_done && is_status}} & {29'd0, status_valid && status[4], in_flight, loaded})
+                 | ({32{read_done && unknown}} & 32'd2)
+                 | ({32{refused}} & (in_reset ? 32'd1 : 32'd2));
     end
   end
 

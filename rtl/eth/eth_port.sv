@@ -11,6 +11,8 @@ module eth_port
   /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_eth,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic         rst_board,
+  input  logic         rx_hold,
   input  logic         clk_eth_tx90,
   input  logic         rgmii_rxc,
   input  logic         rgmii_rx_ctl,
@@ -47,7 +49,20 @@ module eth_port
 
   assign clk_eth_rx = rgmii_rxc;
 
-  reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_eth), .rst(rst_rx));
+  // Register the host's receive reset here, because it comes from the timing unit
+  logic rx_hold_q;
+  logic rx_fifo_empty;
+  logic [9:0] rx_fifo_data;
+  logic frame_open;
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      rx_hold_q <= 1'b0;
+    else
+      rx_hold_q <= rx_hold;
+  end
+
+  reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_eth || rx_hold_q), .rst(rst_rx));
 
   eth_rgmii_rx u_rgmii_rx (
     .clk_eth_rx   (clk_eth_rx),
@@ -71,10 +86,22 @@ module eth_port
     .rd_clk   (clk_eth),
     .rd_rst   (rst_eth),
     .rd_en    (rx_rd_en),
-    .rd_data  (rx_rd_data),
-    .rd_empty (rx_rd_empty)
+    .rd_data  (rx_fifo_data),
+    .rd_empty (rx_fifo_empty)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // Close a frame cut by the receive reset with one errored last byte. The parser then
+  // drops the cut frame alone, and does not join its start to the next frame.
+  assign rx_rd_data  = rx_hold_q ? 10'b11_0000_0000 : rx_fifo_data;
+  assign rx_rd_empty = rx_hold_q ? !frame_open : rx_fifo_empty;
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      frame_open <= 1'b0;
+    else if (rx_rd_en && !rx_rd_empty)
+      frame_open <= !rx_rd_data[9];
+  end
 
   // Start-up hold
   // The PHY is held in reset and OPEN is refused until 10 ms after the Ethernet reset, so a
@@ -222,6 +249,7 @@ module eth_port
   eth_regs u_regs (
     .clk_eth                 (clk_eth),
     .rst_eth                 (rst_eth),
+    .rst_board               (rst_board),
     .reg_req                 (bus_req[0]),
     .reg_write               (reg_write),
     .reg_addr                (reg_addr[11:0]),

@@ -3,6 +3,7 @@
 module eth_regs (
   input  logic        clk_eth,
   input  logic        rst_eth,
+  input  logic        rst_board,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
@@ -154,13 +155,6 @@ module eth_regs (
     if (rst_eth) begin
       reg_ack        <= 1'b0;
       answer_pending <= 1'b0;
-      scratch        <= '0;
-      board_mac      <= 48'h0200_4D52_0001;
-      board_ip       <= 32'hC0A8_010A;
-      readout_mac    <= '0;
-      readout_ip     <= '0;
-      readout_port   <= 16'h4D45;
-      readout_enable <= 1'b0;
       phy_reset      <= 1'b0;
       mdio_command   <= '0;
     end else if (reg_req) begin
@@ -170,24 +164,6 @@ module eth_regs (
       bad_access   <= reg_write ? !(|write_select && !(write_select[12] && mdio_busy))
                                 : (address_select == '0);
       if (reg_write) begin
-        if (write_select[2])
-          scratch <= reg_wdata;
-        if (write_select[3])
-          board_mac[47:32] <= reg_wdata[15:0];
-        if (write_select[4])
-          board_mac[31:0] <= reg_wdata;
-        if (write_select[5])
-          board_ip <= reg_wdata;
-        if (write_select[6])
-          readout_mac[47:32] <= reg_wdata[15:0];
-        if (write_select[7])
-          readout_mac[31:0] <= reg_wdata;
-        if (write_select[8])
-          readout_ip <= reg_wdata;
-        if (write_select[9])
-          readout_port <= reg_wdata[15:0];
-        if (write_select[10])
-          readout_enable <= reg_wdata[0];
         if (write_select[11])
           phy_reset <= reg_wdata[0];
         if (write_select[12] && !mdio_busy) begin
@@ -195,6 +171,40 @@ module eth_regs (
           mdio_start   <= 1'b1;
         end
       end
+    end
+  end
+
+  // Keep the addresses and the readout switch through an Ethernet reset alone, so that
+  // readout resumes without the host. Only the board reset returns them to defaults, and
+  // no request arrives while rst_eth is high.
+  always_ff @(posedge clk_eth) begin
+    if (rst_board) begin
+      scratch        <= '0;
+      board_mac      <= 48'h0200_4D52_0001;
+      board_ip       <= 32'hC0A8_010A;
+      readout_mac    <= '0;
+      readout_ip     <= '0;
+      readout_port   <= 16'h4D45;
+      readout_enable <= 1'b0;
+    end else if (reg_req && reg_write && !rst_eth) begin
+      if (write_select[2])
+        scratch <= reg_wdata;
+      if (write_select[3])
+        board_mac[47:32] <= reg_wdata[15:0];
+      if (write_select[4])
+        board_mac[31:0] <= reg_wdata;
+      if (write_select[5])
+        board_ip <= reg_wdata;
+      if (write_select[6])
+        readout_mac[47:32] <= reg_wdata[15:0];
+      if (write_select[7])
+        readout_mac[31:0] <= reg_wdata;
+      if (write_select[8])
+        readout_ip <= reg_wdata;
+      if (write_select[9])
+        readout_port <= reg_wdata[15:0];
+      if (write_select[10])
+        readout_enable <= reg_wdata[0];
     end
   end
 

@@ -3,6 +3,7 @@
 module aligner_registers (
   input  logic        clk_eth,
   input  logic        rst_eth,
+  input  logic        rst_settings,
   input  logic        clk_core,
   input  logic        rst_core,
 
@@ -47,6 +48,8 @@ module aligner_registers (
   logic        decode_write;
   logic [8:0]  decode_data;
   logic [6:0]  offset_select;
+  logic        write_control;
+  logic [8:0]  control_data;
   logic [31:0] read_value;
 
   localparam logic [31:0] ANSWER_IN_RESET = 32'd1;
@@ -55,9 +58,9 @@ module aligner_registers (
   logic        answer_error;
   logic [31:0] answer_data;
 
-  // Settings into the core domain, held over an Ethernet reset
+  // Settings into the core domain, reset with the master copy alone
   cdc_bus #(.WIDTH(9)) u_settings (
-    .src_clk(clk_eth), .src_rst(rst_eth), .src_data({playback_master, delay_master}),
+    .src_clk(clk_eth), .src_rst(rst_settings), .src_data({playback_master, delay_master}),
     .dst_clk(clk_core), .dst_rst(rst_core), .dst_data(settings_core), .dst_valid(settings_core_valid)
   );
 
@@ -104,14 +107,24 @@ module aligner_registers (
                                          3'd0, status_eth[93:89], 3'd0, status_eth[88:84]};
   end
 
+  // Master copy, cleared by a board reset only. The strobe is cleared by rst_eth, so
+  // no write reaches the copy while the Ethernet domain is in reset.
+  always_ff @(posedge clk_eth) begin
+    if (rst_settings) begin
+      delay_master    <= 8'd20;
+      playback_master <= 1'b0;
+    end else if (write_control) begin
+      delay_master    <= control_data[7:0];
+      playback_master <= control_data[8];
+    end
+  end
+
   // Register access
   always_ff @(posedge clk_eth) begin
     reg_ack   <= 1'b0;
     reg_error <= 1'b0;
     reg_rdata <= '0;
     if (rst_eth) begin
-      delay_master    <= 8'd20;
-      playback_master <= 1'b0;
       clear_pending   <= 1'b0;
       request_valid   <= 1'b0;
       request_write   <= 1'b0;
@@ -121,6 +134,8 @@ module aligner_registers (
       decode_write    <= 1'b0;
       decode_data     <= '0;
       offset_select   <= '0;
+      write_control   <= 1'b0;
+      control_data    <= '0;
       answer_due      <= 1'b0;
       answer_error    <= 1'b0;
       answer_data     <= '0;
@@ -133,6 +148,7 @@ module aligner_registers (
       decode_valid   <= request_valid;
       decode_write   <= request_write;
       decode_data    <= request_data;
+      write_control  <= 1'b0;
       for (int k = 0; k < 7; k++)
         offset_select[k] <= request_offset == 12'(k);
 
@@ -158,8 +174,8 @@ module aligner_registers (
           answer_data  <= ANSWER_IN_RESET;
         end else if (decode_write) begin
           if (offset_select[0]) begin
-            delay_master    <= decode_data[7:0];
-            playback_master <= decode_data[8];
+            write_control <= 1'b1;
+            control_data  <= decode_data;
           end else if (offset_select[6]) begin
             clear_pending <= decode_data[0];
           end else begin

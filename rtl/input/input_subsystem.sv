@@ -5,6 +5,9 @@ module input_subsystem (
   input  logic          rst_core,
   input  logic          clk_eth,
   input  logic          rst_eth,
+  // Asserted by the board reset only, synchronized again here. Left open it follows
+  // rst_eth, and the settings then return to their reset values on every Ethernet reset.
+  input  logic          rst_eth_board = 1'b1,
   input  logic [7:0]    node_arst,
 
   // Node pads
@@ -66,6 +69,8 @@ module input_subsystem (
   logic [8:0]   unit_error;
   logic [31:0]  unit_rdata [9];
   logic         stray_ack;
+  logic         early_ack;
+  logic         rst_units;
   logic         request_valid;
   logic         request_write;
   logic [15:0]  request_addr;
@@ -73,16 +78,25 @@ module input_subsystem (
   logic         answer_ack;
   logic         answer_error;
   logic [31:0]  answer_rdata;
+  logic [2:0]   group_ack;
+  logic [2:0]   group_error;
+  logic [31:0]  group_rdata [3];
+
+  // Answer a request with status 1 while the node units' own reset synchronizers still
+  // hold them, because a request passed on in those two cycles would be lost there
+  reset_sync u_units_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_units));
 
   // Register the bus at the boundary
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       request_valid <= 1'b0;
+      early_ack     <= 1'b0;
       reg_ack       <= 1'b0;
       reg_error     <= 1'b0;
       reg_rdata     <= '0;
     end else begin
-      request_valid <= reg_req;
+      request_valid <= reg_req && !rst_units;
+      early_ack     <= reg_req && rst_units;
       reg_ack       <= answer_ack;
       reg_error     <= answer_error;
       reg_rdata     <= answer_rdata;
@@ -99,45 +113,86 @@ module input_subsystem (
     logic rst_eth_node;
     reset_sync u_eth_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_node));
 
-    // Register the request once more per node, so that the decode sits beside the node
-    // and only plain wires cross the die. Keep the copies apart in synthesis.
+    // Clear the master copy only when a board reset and the Ethernet reset meet
+    logic rst_settings_node;
+    reset_sync u_settings_reset (.clk(clk_eth), .arst(rst_eth_board && rst_eth), .rst(rst_settings_node));
+
+    // Register the request twice more per node, so that only plain wires cross the die
+    // and the unit select is decoded beside the node. Keep the copies apart in synthesis.
+    // The stages take no reset, because request_valid stays low from the start of rst_eth
+    // until the node's own reset has ended.
     logic        node_request;
     logic [3:0]  node_unit_number;
     logic        node_write;
     logic [11:0] node_offset;
     logic [31:0] node_wdata;
     logic        node_select;
+    logic        select_write;
+    logic [11:0] select_offset;
+    logic [31:0] select_wdata;
+    logic        node_ack;
+    logic        node_error;
+    logic [31:0] node_rdata;
 
     (* keep *) always_ff @(posedge clk_eth) begin
-      if (rst_eth_node)
-        node_request <= 1'b0;
-      else
-        node_request <= request_valid;
+      node_request     <= request_valid;
+      node_select      <= node_request && node_unit_number == 4'(8 + n);
       node_unit_number <= request_addr[15:12];
       node_write       <= request_write;
       node_offset      <= request_addr[11:0];
       node_wdata       <= request_wdata;
+      select_write     <= node_write;
+      select_offset    <= node_offset;
+      select_wdata     <= node_wdata;
     end
-
-    assign node_select = node_request && node_unit_number == 4'(8 + n);
 
     node_unit u_node (
       .clk_node(node_clk[n]), .arst_node(node_arst[n]), .line(node_line[16*n +: 16]),
       .clk_core(clk_core), .clk_eth(clk_eth), .rst_eth(rst_eth_node),
-      .reg_select(node_select), .reg_write(node_write),
-      .reg_offset(node_offset), .reg_wdata(node_wdata),
-      .reg_ack(unit_ack[n]), .reg_error(unit_error[n]), .reg_rdata(unit_rdata[n]),
+      .rst_settings(rst_settings_node),
+      .reg_select(node_select), .reg_write(select_write),
+      .reg_offset(select_offset), .reg_wdata(select_wdata),
+      .reg_ack(node_ack), .reg_error(node_error), .reg_rdata(node_rdata),
       .word_rd_addr(word_rd_addr[5*n +: 5]), .word_rd_data(word_rd_data[32*n +: 32]),
       .tag_rd_addr(tag_rd_addr[n]), .tag_rd_data(tag_rd_data[15*n +: 15]),
       .playback_rd_addr(playback_rd_addr[11*n +: 11]),
       .playback_rd_data(playback_rd_data[32*n +: 32]),
       .locked_core(locked[n]), .written_gray_core(written_gray[5*n +: 5])
     );
+
+    // Register the answer twice on its way to the merge, so that its route across the die
+    // is split. The stages need no reset, because the node unit's answer is low from the
+    // second cycle of its reset on.
+    logic        return_ack;
+    logic        return_error;
+    logic [31:0] return_rdata;
+    logic        answer_ack_node;
+    logic        answer_error_node;
+    logic [31:0] answer_rdata_node;
+
+    (* keep *) always_ff @(posedge clk_eth) begin
+      return_ack        <= node_ack;
+      return_error      <= node_error;
+      return_rdata      <= node_rdata;
+      answer_ack_node   <= return_ack;
+      answer_error_node <= return_error;
+      answer_rdata_node <= return_rdata;
+    end
+
+    assign unit_ack[n]   = answer_ack_node;
+    assign unit_error[n] = answer_error_node;
+    assign unit_rdata[n] = answer_rdata_node;
   end
 
   // Aligner, unit 4
+  logic rst_aligner_settings;
+  reset_sync u_aligner_settings_reset (
+    .clk(clk_eth), .arst(rst_eth_board && rst_eth), .rst(rst_aligner_settings)
+  );
+
   aligner_registers u_aligner_registers (
-    .clk_eth(clk_eth), .rst_eth(rst_eth), .clk_core(clk_core), .rst_core(rst_core),
+    .clk_eth(clk_eth), .rst_eth(rst_eth), .rst_settings(rst_aligner_settings),
+    .clk_core(clk_core), .rst_core(rst_core),
     .reg_select(request_valid && request_addr[15:12] == 4'd4), .reg_write(request_write),
     .reg_offset(request_addr[11:0]), .reg_wdata(request_wdata[8:0]),
     .reg_ack(unit_ack[8]), .reg_error(unit_error[8]), .reg_rdata(unit_rdata[8]),
@@ -172,16 +227,29 @@ module input_subsystem (
       stray_ack <= request_valid && request_addr[15:12] != 4'd4 && !request_addr[15];
   end
 
-  // Merge the answers, with status 2 for a missing unit
-  always_comb begin
-    answer_ack   = stray_ack;
-    answer_error = stray_ack;
-    answer_rdata = {30'd0, stray_ack, 1'b0};
-    for (int u = 0; u < 9; u++) begin
-      answer_ack   = answer_ack | unit_ack[u];
-      answer_error = answer_error | unit_error[u];
-      answer_rdata = answer_rdata | unit_rdata[u];
+  // Merge the answers in two registered levels of one LUT each, with status 2 for a
+  // missing unit
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      group_ack   <= '0;
+      group_error <= '0;
+      for (int g = 0; g < 3; g++)
+        group_rdata[g] <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        group_ack[g]   <= |unit_ack[4*g +: 4];
+        group_error[g] <= |unit_error[4*g +: 4];
+        group_rdata[g] <= unit_rdata[4*g] | unit_rdata[4*g + 1] | unit_rdata[4*g + 2]
+                          | unit_rdata[4*g + 3];
+      end
+      group_ack[2]   <= unit_ack[8] | stray_ack | early_ack;
+      group_error[2] <= unit_error[8] | stray_ack | early_ack;
+      group_rdata[2] <= unit_rdata[8] | {30'd0, stray_ack, early_ack};
     end
   end
+
+  assign answer_ack   = |group_ack;
+  assign answer_error = |group_error;
+  assign answer_rdata = group_rdata[0] | group_rdata[1] | group_rdata[2];
 
 endmodule

@@ -7,6 +7,7 @@ module node_unit (
   input  logic        clk_core,
   input  logic        clk_eth,
   input  logic        rst_eth,
+  input  logic        rst_settings,
 
   // Register access, Ethernet clock
   input  logic        reg_select,
@@ -35,7 +36,9 @@ module node_unit (
   localparam logic [31:0] ANSWER_IN_RESET = 32'd1;
   localparam logic [31:0] ANSWER_REFUSED  = 32'd2;
 
-  typedef enum logic [2:0] {IDLE, DECODE, SELECT, EXECUTE, COMMAND_WAIT, SPY_READ, SPY_FETCH, RESPOND} access_t;
+  typedef enum logic [3:0] {
+    IDLE, DECODE, SELECT, JUDGE, EXECUTE, COMMAND_WAIT, SPY_READ, SPY_FETCH, RESPOND
+  } access_t;
 
   // Node domain
   logic        rst_node;
@@ -84,7 +87,7 @@ module node_unit (
   logic        arm_busy;
   logic        pending_clear;
   logic        pending_arm;
-  logic [5:0]  wait_count;
+  logic [6:0]  wait_count;
   logic [1:0]  arm_issued;
   logic        spy_busy;
   logic [31:0] spy_rd_data;
@@ -97,9 +100,15 @@ module node_unit (
   logic [31:0] request_data;
   logic        answer_error;
   logic [31:0] answer_data;
-  logic [31:0] read_value;
-  logic [31:0] status_read;
-  logic [31:0] status_read_held;
+  logic [31:0] status_read_low;
+  logic [31:0] status_read_high;
+  logic [31:0] status_low_held;
+  logic [31:0] status_high_held;
+  logic [31:0] read_value_held;
+  logic        answer_in_reset;
+  logic        answer_refused;
+  logic        start_spy_read;
+  logic        start_command;
   logic [6:0]  delay_read;
   logic [6:0]  delay_pick;
   logic [15:0] offset_select;
@@ -122,10 +131,10 @@ module node_unit (
   // Node domain reset, released in the node clock
   reset_sync u_node_reset (.clk(clk_node), .arst(arst_node), .rst(rst_node));
 
-  // Settings into the node domain. Keep the last complete copy, so that an Ethernet
-  // reset alone leaves the receiver running on its old settings.
+  // Settings into the node domain. The source side follows the master copy's own reset,
+  // so an Ethernet reset alone never interrupts the crossing or re-applies a default.
   cdc_bus #(.WIDTH(SETTINGS_BITS)) u_settings (
-    .src_clk(clk_eth), .src_rst(rst_eth), .src_data(settings_eth),
+    .src_clk(clk_eth), .src_rst(rst_settings), .src_data(settings_eth),
     .dst_clk(clk_node), .dst_rst(rst_node), .dst_data(settings_node), .dst_valid(settings_node_valid)
   );
 
@@ -185,7 +194,7 @@ module node_unit (
   sync_bit #(.WIDTH(5)) u_gray_sync (.clk(clk_core), .d(written_gray), .q(written_gray_core));
 
   // Spy memory, read by the host
-  ram_sdp #(.WIDTH(32), .DEPTH_LOG2(11)) u_spy (
+  ram_sdp #(.WIDTH(32), .DEPTH_LOG2(11), .OUTPUT_REG(1'b1)) u_spy (
     .wr_clk(clk_node), .wr_en(spy_write), .wr_addr(spy_address), .wr_data(spy_word),
     .rd_clk(clk_eth), .rd_en(1'b1), .rd_addr(spy_read_address), .rd_data(spy_rd_data)
   );
@@ -207,20 +216,24 @@ module node_unit (
   assign spy_busy = arm_issued != status_eth[172:171] || status_eth[170:169] == 2'd1
                     || status_eth[170:169] == 2'd2;
 
-  // Select the read values by one-hot offset
+  // Select the read values by one-hot offset, in two halves
   always_comb begin
-    status_read = '0;
-    if (offset_select[0])  status_read |= {24'd0, unlock_failures, lock_frames};
-    if (offset_select[1])  status_read |= {23'd0, status_eth[168:160]};
-    if (offset_select[2])  status_read |= status_eth[31:0];
-    if (offset_select[3])  status_read |= status_eth[63:32];
-    if (offset_select[4])  status_read |= status_eth[95:64];
-    if (offset_select[5])  status_read |= status_eth[127:96];
-    if (offset_select[6])  status_read |= status_eth[159:128];
-    if (offset_select[8])  status_read |= {5'd0, spy_post, 14'd0, spy_mode};
-    if (offset_select[9])  status_read |= {5'd0, status_eth[183:173], 14'd0, status_eth[170:169]};
-    if (offset_select[10]) status_read |= {21'd0, spy_read_address};
-    if (offset_select[12]) status_read |= {21'd0, playback_address};
+    status_read_low = '0;
+    if (offset_select[0])  status_read_low |= {24'd0, unlock_failures, lock_frames};
+    if (offset_select[1])  status_read_low |= {23'd0, status_eth[168:160]};
+    if (offset_select[2])  status_read_low |= status_eth[31:0];
+    if (offset_select[3])  status_read_low |= status_eth[63:32];
+    if (offset_select[4])  status_read_low |= status_eth[95:64];
+    if (offset_select[5])  status_read_low |= status_eth[127:96];
+  end
+
+  always_comb begin
+    status_read_high = '0;
+    if (offset_select[6])  status_read_high |= status_eth[159:128];
+    if (offset_select[8])  status_read_high |= {5'd0, spy_post, 14'd0, spy_mode};
+    if (offset_select[9])  status_read_high |= {5'd0, status_eth[183:173], 14'd0, status_eth[170:169]};
+    if (offset_select[10]) status_read_high |= {21'd0, spy_read_address};
+    if (offset_select[12]) status_read_high |= {21'd0, playback_address};
   end
 
   always_comb begin
@@ -232,28 +245,68 @@ module node_unit (
 
   assign read_known  = delay_page || (base_page && (offset_select & 16'h177F) != 16'd0);
   assign write_known = delay_page || (base_page && (offset_select & 16'h3581) != 16'd0);
-  assign read_value = delay_page ? {25'd0, delay_read} : status_read_held;
 
-  // Issue both commands in the same cycle, so that neither is sent twice
-  assign command_ready = access == COMMAND_WAIT && wait_count == 6'd63 && status_valid
-                         && !(pending_clear && clear_busy) && !(pending_arm && arm_busy);
-  assign clear_request = command_ready && pending_clear;
-  assign arm_request   = command_ready && pending_arm;
+  // Issue both commands in the same cycle, so that neither is sent twice. The ready flag
+  // is registered, so the busy flags it saw are a cycle old. Only this unit raises them,
+  // and a reset that raises them in that cycle also drops the pulse in the crossing.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      command_ready <= 1'b0;
+    else
+      command_ready <= access == COMMAND_WAIT && wait_count[6] && !command_ready
+                       && !(pending_clear && clear_busy) && !(pending_arm && arm_busy);
+  end
 
-  // Register the spy word alone, because the block RAM leaves no time for logic in
-  // the Ethernet clock
+  assign clear_request = command_ready && status_valid && pending_clear;
+  assign arm_request   = command_ready && status_valid && pending_arm;
+
+  // Register the spy word beside the block RAM. With the output register the word
+  // for an address is in spy_data three cycles after the address, which the access
+  // states leave between a new address and SPY_FETCH.
   always_ff @(posedge clk_eth)
     spy_data <= spy_rd_data;
 
-  // Drive the answer from its own flag
+  // Drive the answer from its own flag. It takes no reset, because respond is reset and
+  // the answer register is placed towards the merge, far from the reset synchronizer.
   always_ff @(posedge clk_eth) begin
     reg_ack   <= respond;
     reg_error <= respond && answer_error;
     reg_rdata <= respond ? answer_data : 32'd0;
-    if (rst_eth) begin
-      reg_ack   <= 1'b0;
-      reg_error <= 1'b0;
-      reg_rdata <= '0;
+  end
+
+  // Master copy of the settings. Only rst_settings clears it, which a board reset
+  // asserts and an Ethernet reset alone does not. The strobes are cleared by rst_eth,
+  // so no write reaches the copy while the Ethernet domain is in reset.
+  always_ff @(posedge clk_eth) begin
+    if (rst_settings) begin
+      lock_frames      <= 4'd4;
+      unlock_failures  <= 4'd4;
+      spy_mode         <= '0;
+      spy_post         <= 11'd1024;
+      spy_read_address <= '0;
+      playback_address <= '0;
+      for (int l = 0; l < 16; l++)
+        delay[l] <= '0;
+    end else begin
+      if (write_control) begin
+        lock_frames     <= request_data[3:0];
+        unlock_failures <= request_data[7:4];
+      end
+      if (write_spy_control) begin
+        spy_mode <= request_data[1:0];
+        spy_post <= request_data[26:16];
+      end
+      if (write_spy_address)
+        spy_read_address <= request_data[10:0];
+      else if (access == SPY_FETCH)
+        spy_read_address <= spy_read_address + 1'b1;
+      if (write_playback_address)
+        playback_address <= request_data[10:0];
+      else if (playback_write)
+        playback_address <= playback_address + 1'b1;
+      for (int l = 0; l < 16; l++)
+        if (write_delay && offset_select[l])
+          delay[l] <= request_data[6:0];
     end
   end
 
@@ -262,12 +315,6 @@ module node_unit (
     if (rst_eth) begin
       access                  <= IDLE;
       respond                 <= 1'b0;
-      lock_frames             <= 4'd4;
-      unlock_failures         <= 4'd4;
-      spy_mode                <= '0;
-      spy_post                <= 11'd1024;
-      spy_read_address        <= '0;
-      playback_address        <= '0;
       playback_write          <= 1'b0;
       pending_clear           <= 1'b0;
       pending_arm             <= 1'b0;
@@ -278,7 +325,13 @@ module node_unit (
       request_write           <= 1'b0;
       request_offset          <= '0;
       request_data            <= '0;
-      status_read_held        <= '0;
+      status_low_held         <= '0;
+      status_high_held        <= '0;
+      read_value_held         <= '0;
+      answer_in_reset         <= 1'b0;
+      answer_refused          <= 1'b0;
+      start_spy_read          <= 1'b0;
+      start_command           <= 1'b0;
       delay_read              <= '0;
       delay_page              <= 1'b0;
       base_page               <= 1'b0;
@@ -294,8 +347,6 @@ module node_unit (
       write_spy_address       <= 1'b0;
       write_playback_address  <= 1'b0;
       write_delay             <= 1'b0;
-      for (int l = 0; l < 16; l++)
-        delay[l] <= '0;
     end else begin
       playback_write         <= 1'b0;
       write_control          <= 1'b0;
@@ -307,31 +358,14 @@ module node_unit (
       if (!status_valid)
         arm_issued <= '0;
 
-      // Carry out the plain writes
-      if (write_control) begin
-        lock_frames     <= request_data[3:0];
-        unlock_failures <= request_data[7:4];
-      end
-      if (write_spy_control) begin
-        spy_mode <= request_data[1:0];
-        spy_post <= request_data[26:16];
-      end
-      if (write_spy_address)
-        spy_read_address <= request_data[10:0];
-      if (write_playback_address)
-        playback_address <= request_data[10:0];
-      if (playback_write)
-        playback_address <= playback_address + 1'b1;
-      for (int l = 0; l < 16; l++)
-        if (write_delay && offset_select[l])
-          delay[l] <= request_data[6:0];
-
       case (access)
-        IDLE: if (reg_select) begin
+        // Take the bus in every idle cycle, so that the select drives no enable
+        IDLE: begin
           request_write  <= reg_write;
           request_offset <= reg_offset;
           request_data   <= reg_wdata;
-          access         <= DECODE;
+          if (reg_select)
+            access <= DECODE;
         end
 
         // Decode the page and the offset
@@ -346,7 +380,8 @@ module node_unit (
 
         // Select the register and raise the write strobe
         SELECT: begin
-          status_read_held       <= status_read;
+          status_low_held        <= status_read_low;
+          status_high_held       <= status_read_high;
           delay_read             <= delay_pick;
           read_known_seen        <= read_known;
           write_known_seen       <= write_known;
@@ -358,42 +393,44 @@ module node_unit (
           write_playback_address <= request_write && status_ok && base_page && offset_select[12];
           playback_write         <= request_write && status_ok && base_page && offset_select[13];
           write_delay            <= request_write && status_ok && delay_page;
-          access                 <= EXECUTE;
+          access                 <= JUDGE;
+        end
+
+        // Judge the access and form the read value
+        JUDGE: begin
+          answer_in_reset <= !status_ok;
+          answer_refused  <= status_ok && (request_write ? !write_known_seen
+                                           : select_spy_data ? spy_busy_seen : !read_known_seen);
+          start_spy_read  <= status_ok && !request_write && select_spy_data && !spy_busy_seen;
+          start_command   <= status_ok && request_write && write_known_seen && select_command;
+          if (request_write)
+            read_value_held <= '0;
+          else if (delay_page)
+            read_value_held <= {25'd0, delay_read};
+          else
+            read_value_held <= status_low_held | status_high_held;
+          access <= EXECUTE;
         end
 
         // Answer the access
         EXECUTE: begin
-          access       <= RESPOND;
-          respond      <= 1'b1;
-          answer_error <= 1'b0;
-          answer_data  <= '0;
-          if (!status_ok) begin
-            answer_error <= 1'b1;
-            answer_data  <= ANSWER_IN_RESET;
-          end else if (!request_write) begin
-            if (select_spy_data) begin
-              if (spy_busy_seen) begin
-                answer_error <= 1'b1;
-                answer_data  <= ANSWER_REFUSED;
-              end else begin
-                access  <= SPY_READ;
-                respond <= 1'b0;
-              end
-            end else if (!read_known_seen) begin
-              answer_error <= 1'b1;
-              answer_data  <= ANSWER_REFUSED;
-            end else begin
-              answer_data <= read_value;
-            end
-          end else if (!write_known_seen) begin
-            answer_error <= 1'b1;
-            answer_data  <= ANSWER_REFUSED;
-          end else if (select_command) begin
+          answer_error <= answer_in_reset || answer_refused;
+          if (answer_in_reset)
+            answer_data <= ANSWER_IN_RESET;
+          else if (answer_refused)
+            answer_data <= ANSWER_REFUSED;
+          else
+            answer_data <= read_value_held;
+          if (start_spy_read) begin
+            access <= SPY_READ;
+          end else if (start_command) begin
             pending_clear <= request_data[0];
             pending_arm   <= request_data[1];
             wait_count    <= '0;
             access        <= COMMAND_WAIT;
-            respond       <= 1'b0;
+          end else begin
+            access  <= RESPOND;
+            respond <= 1'b1;
           end
         end
 
@@ -405,23 +442,22 @@ module node_unit (
             answer_data  <= ANSWER_IN_RESET;
             access       <= RESPOND;
             respond      <= 1'b1;
-          end else if (wait_count != 6'd63) begin
-            wait_count <= wait_count + 1'b1;
           end else if (command_ready) begin
             if (pending_arm)
               arm_issued <= arm_issued + 1'b1;
             access  <= RESPOND;
             respond <= 1'b1;
+          end else if (!wait_count[6]) begin
+            wait_count <= wait_count + 1'b1;
           end
         end
 
         SPY_READ: access <= SPY_FETCH;
 
         SPY_FETCH: begin
-          answer_data      <= spy_data;
-          spy_read_address <= spy_read_address + 1'b1;
-          access           <= RESPOND;
-          respond          <= 1'b1;
+          answer_data <= spy_data;
+          access      <= RESPOND;
+          respond     <= 1'b1;
         end
 
         default: access <= IDLE;

@@ -30,6 +30,7 @@ module timing_control
   output logic        rst_eth,
   /* verilator lint_on SYNCASYNCNET */
   output logic [7:0]  node_arst,
+  output logic        eth_rx_hold,
 
   // Timing signals, core domain
   output logic        core_phase,
@@ -177,17 +178,61 @@ module timing_control
     end
   end
 
+  // Host reset actions, one 64-cycle hold per domain. Bits 7:0 are the nodes, then
+  // bunch, core, link and the Ethernet receive domain.
+  localparam int ACTION_COUNT = 12;
+  localparam int HOLD_CYCLES  = 64;
+
+  logic                    action_strobe;
+  logic [ACTION_COUNT-1:0] action_request;
+  logic [ACTION_COUNT-1:0] hold;
+  logic [ACTION_COUNT-1:0] hold_next;
+  logic [5:0]              hold_count [ACTION_COUNT];
+
+  always_comb
+    for (int i = 0; i < ACTION_COUNT; i++)
+      hold_next[i] = (action_strobe && action_request[i]) || hold_count[i] != '0;
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      hold <= '0;
+      for (int i = 0; i < ACTION_COUNT; i++)
+        hold_count[i] <= '0;
+    end else begin
+      hold <= hold_next;
+      for (int i = 0; i < ACTION_COUNT; i++)
+        if (action_strobe && action_request[i])
+          hold_count[i] <= 6'(HOLD_CYCLES - 1);
+        else if (hold_count[i] != '0)
+          hold_count[i] <= hold_count[i] - 1'b1;
+    end
+  end
+
+  assign eth_rx_hold = hold[11];
+
   // Assert the node resets with the board reset itself, because the Ethernet clock may
-  // not run yet while the board reset also holds the Ethernet PLL
+  // not run yet while the board reset also holds the Ethernet PLL. The output stays a
+  // single register, because it is an asynchronous reset.
+  logic [7:0] node_lost;
+  logic [7:0] node_lost_next;
+
+  always_comb
+    for (int n = 0; n < 8; n++)
+      if (monitors_valid && !clock_present[3 + n])
+        node_lost_next[n] = 1'b1;
+      else if (monitors_valid && qualified[3 + n])
+        node_lost_next[n] = 1'b0;
+      else
+        node_lost_next[n] = node_lost[n];
+
   always_ff @(posedge clk_eth or posedge board_rst_eth) begin
-    if (board_rst_eth)
+    if (board_rst_eth) begin
+      node_lost <= '1;
       node_arst <= '1;
-    else
-      for (int n = 0; n < 8; n++)
-        if (monitors_valid && !clock_present[3 + n])
-          node_arst[n] <= 1'b1;
-        else if (monitors_valid && qualified[3 + n])
-          node_arst[n] <= 1'b0;
+    end else begin
+      node_lost <= node_lost_next;
+      node_arst <= node_lost_next | hold_next[7:0];
+    end
   end
 
   // Domain resets
@@ -197,11 +242,22 @@ module timing_control
   logic system_down;
   assign system_down = board_reset || !sys_pll_locked || !system_ready;
 
-  reset_sync u_bunch_reset (.clk(clk_bunch), .arst(system_down), .rst(rst_bunch));
-  reset_sync u_core_reset  (.clk(clk_core),  .arst(system_down), .rst(rst_core));
+  // Bring each host hold into its domain's clock before it reaches the reset. The reset
+  // then asserts just after a clock edge, so the bunch-to-core and core-to-link captures
+  // never see a register half cleared, and a bunch reset alone leaves the core phase alone.
+  logic hold_bunch;
+  logic hold_core;
+  logic hold_link;
+
+  sync_bit u_hold_bunch (.clk(clk_bunch), .d(hold[8]),  .q(hold_bunch));
+  sync_bit u_hold_core  (.clk(clk_core),  .d(hold[9]),  .q(hold_core));
+  sync_bit u_hold_link  (.clk(clk_link),  .d(hold[10]), .q(hold_link));
+
+  reset_sync u_bunch_reset (.clk(clk_bunch), .arst(system_down || hold_bunch), .rst(rst_bunch));
+  reset_sync u_core_reset  (.clk(clk_core),  .arst(system_down || hold_core),  .rst(rst_core));
   reset_sync u_link_reset (
     .clk  (clk_link),
-    .arst (system_down || !link_aligned || !link_ready),
+    .arst (system_down || !link_aligned || !link_ready || hold_link),
     .rst  (rst_link)
   );
 
@@ -338,6 +394,7 @@ module timing_control
   logic        tick_sample;
   logic        tick_last;
   logic        tick_edge;
+  logic [1:0]  tick_primed;
   logic        phase_locked;
   logic [11:0] capture_bcn;
   logic [15:0] capture_orbit;
@@ -346,21 +403,26 @@ module timing_control
   logic        capture_accept;
   logic [11:0] capture_accept_bcn;
   logic [1:0]  capture_accept_orbit;
+  logic        bcr_since_reset;
 
   // Find the event phase from the bunch tick. The sampler sees the tick change only on
   // the core edge between bunch edges, because both clocks leave one PLL with
-  // coincident rising edges. This path must meet the same-edge hold bound.
+  // coincident rising edges. This path must meet the same-edge hold bound. The tick is
+  // taken only once both samples are real, because after a core reset alone the reset
+  // value against a running tick would show an edge in the wrong phase.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       tick_sample <= 1'b0;
       tick_last   <= 1'b0;
+      tick_primed <= '0;
     end else begin
       tick_sample <= bunch_tick;
       tick_last   <= tick_sample;
+      tick_primed <= {tick_primed[0], 1'b1};
     end
   end
 
-  assign tick_edge = tick_sample != tick_last;
+  assign tick_edge = tick_primed[1] && tick_sample != tick_last;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -396,7 +458,8 @@ module timing_control
     end
   end
 
-  // Present them from the start of the next phase 0
+  // Present them from the start of the next phase 0. After a core reset the BCN counts
+  // as valid only from the next BCR, as it does after a bunch reset.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       core_bcn          <= '0;
@@ -406,13 +469,16 @@ module timing_control
       core_accept       <= 1'b0;
       core_accept_bcn   <= '0;
       core_accept_orbit <= '0;
+      bcr_since_reset   <= 1'b0;
     end else begin
       core_bcr    <= 1'b0;
       core_accept <= 1'b0;
       if (core_phase) begin
+        if (capture_bcr && phase_locked)
+          bcr_since_reset <= 1'b1;
         core_bcn          <= capture_bcn;
         core_orbit        <= capture_orbit;
-        core_bcn_valid    <= capture_valid && phase_locked;
+        core_bcn_valid    <= capture_valid && phase_locked && (bcr_since_reset || capture_bcr);
         core_bcr          <= capture_bcr && phase_locked;
         core_accept       <= capture_accept && phase_locked;
         core_accept_bcn   <= capture_accept_bcn;
@@ -427,6 +493,7 @@ module timing_control
   localparam logic [11:0] REG_ACCEPT_LATENCY  = 12'h001;
   localparam logic [11:0] REG_QUALIFY_WINDOWS = 12'h002;
   localparam logic [11:0] REG_TOLERANCE_SHIFT = 12'h003;
+  localparam logic [11:0] REG_DOMAIN_RESET    = 12'h004;
   localparam logic [11:0] REG_STATUS          = 12'h008;
   localparam logic [11:0] REG_CLOCK_PRESENT   = 12'h009;
   localparam logic [11:0] REG_UNLOCK_COUNT    = 12'h00A;
@@ -437,8 +504,8 @@ module timing_control
 
   typedef enum logic [3:0] {
     SELECT_BCN_OFFSET, SELECT_ACCEPT_LATENCY, SELECT_QUALIFY_WINDOWS, SELECT_TOLERANCE_SHIFT,
-    SELECT_STATUS, SELECT_CLOCK_PRESENT, SELECT_UNLOCK_COUNT, SELECT_BUNCH_COUNTERS,
-    SELECT_BCR_ERRORS, SELECT_ACCEPT_COUNT, SELECT_CLOCK_COUNT, SELECT_NONE
+    SELECT_DOMAIN_RESET, SELECT_STATUS, SELECT_CLOCK_PRESENT, SELECT_UNLOCK_COUNT,
+    SELECT_BUNCH_COUNTERS, SELECT_BCR_ERRORS, SELECT_ACCEPT_COUNT, SELECT_CLOCK_COUNT, SELECT_NONE
   } select_t;
 
   logic        request;
@@ -450,6 +517,7 @@ module timing_control
   logic [11:0] request_data;
   logic [15:0] count_value;
   logic        in_orbit;
+  logic        action_clean;
   logic [3:0]  write_strobe;
   logic [1:0]  host_wrote;
   logic        bunch_read;
@@ -462,8 +530,10 @@ module timing_control
   // Decode the request, its write strobes and the clock count one cycle ahead
   assign offset_next   = reg_addr[11:0];
   assign in_orbit      = reg_wdata < ORBIT_LENGTH;
+  assign action_clean  = reg_wdata[31:12] == '0;
   assign writable_next = (offset_next <= REG_ACCEPT_LATENCY && in_orbit) ||
-                         offset_next == REG_QUALIFY_WINDOWS || offset_next == REG_TOLERANCE_SHIFT;
+                         offset_next == REG_QUALIFY_WINDOWS || offset_next == REG_TOLERANCE_SHIFT ||
+                         (offset_next == REG_DOMAIN_RESET && action_clean);
   assign bunch_read    = select_next >= SELECT_BUNCH_COUNTERS && select_next <= SELECT_ACCEPT_COUNT;
 
   always_comb begin
@@ -472,6 +542,7 @@ module timing_control
       REG_ACCEPT_LATENCY:  select_next = SELECT_ACCEPT_LATENCY;
       REG_QUALIFY_WINDOWS: select_next = SELECT_QUALIFY_WINDOWS;
       REG_TOLERANCE_SHIFT: select_next = SELECT_TOLERANCE_SHIFT;
+      REG_DOMAIN_RESET:    select_next = SELECT_DOMAIN_RESET;
       REG_STATUS:          select_next = SELECT_STATUS;
       REG_CLOCK_PRESENT:   select_next = SELECT_CLOCK_PRESENT;
       REG_UNLOCK_COUNT:    select_next = SELECT_UNLOCK_COUNT;
@@ -495,6 +566,8 @@ module timing_control
       refuse_in_reset <= 1'b0;
       write_strobe    <= '0;
       count_value     <= '0;
+      action_strobe   <= 1'b0;
+      action_request  <= '0;
     end else begin
       request         <= reg_req;
       request_data    <= reg_wdata[11:0];
@@ -502,6 +575,9 @@ module timing_control
       for (int i = 0; i < 4; i++)
         write_strobe[i] <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
                            offset_next == 12'(i) && (in_orbit || i >= 2);
+      action_strobe   <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
+                         offset_next == REG_DOMAIN_RESET && action_clean;
+      action_request  <= reg_wdata[ACTION_COUNT-1:0];
       select          <= select_next;
       refuse          <= reg_addr[15:12] != 4'(UNIT_TIMING) || select_next == SELECT_NONE ||
                          (reg_write && !writable_next) ||
@@ -512,21 +588,61 @@ module timing_control
     end
   end
 
+  // Answer a reset action once every requested reset is seen asserted. Wait 16 cycles
+  // first, because the bunch hold takes up to three bunch cycles to reach its reset and a
+  // reset still releasing from an earlier hold would otherwise count. The node resets
+  // follow the hold at once and the receive reset one cycle later, without a clock.
+  logic [2:0]  system_reset_seen;
+  logic        action_waiting;
+  logic [3:0]  action_wait;
+  logic [2:0]  action_pending;
+  logic        action_missing;
+  logic        action_done;
+
+  sync_bit #(.WIDTH(3)) u_reset_seen (
+    .clk (clk_eth),
+    .d   ({rst_link, rst_core, rst_bunch}),
+    .q   (system_reset_seen)
+  );
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      action_waiting <= 1'b0;
+      action_wait    <= '0;
+      action_pending <= '0;
+      action_missing <= 1'b0;
+      action_done    <= 1'b0;
+    end else begin
+      action_done    <= 1'b0;
+      action_missing <= (action_pending & ~system_reset_seen) != '0;
+      if (action_strobe) begin
+        action_waiting <= 1'b1;
+        action_wait    <= '1;
+        action_pending <= action_request[10:8];
+      end else if (action_waiting) begin
+        if (action_wait != '0) begin
+          action_wait <= action_wait - 1'b1;
+        end else if (!action_missing) begin
+          action_waiting <= 1'b0;
+          action_done    <= 1'b1;
+        end
+      end
+    end
+  end
+
   // Write the settings and judge the access
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       bcn_offset      <= '0;
       accept_latency  <= 12'd160;
-      qualify_windows <= 4'd2;
-      tolerance_shift <= 4'd6;
       answer          <= 1'b0;
       answer_error    <= 1'b0;
       answer_in_reset <= 1'b0;
       master_valid    <= 1'b0;
       host_wrote      <= '0;
     end else begin
-      answer       <= request;
-      answer_error <= refuse;
+      answer       <= (request && !action_strobe) || action_done;
+      answer_error <= refuse && !action_done;
       answer_in_reset <= refuse_in_reset;
       host_wrote   <= host_wrote | write_strobe[1:0];
 
@@ -543,6 +659,16 @@ module timing_control
 
       if (write_strobe[0]) bcn_offset      <= request_data;
       if (write_strobe[1]) accept_latency  <= request_data;
+    end
+  end
+
+  // Keep the monitor settings through an Ethernet reset alone. Only the board reset
+  // returns them to their defaults, and no write strobe is raised while rst_eth is high.
+  always_ff @(posedge clk_eth) begin
+    if (board_rst_eth) begin
+      qualify_windows <= 4'd2;
+      tolerance_shift <= 4'd6;
+    end else if (!rst_eth) begin
       if (write_strobe[2]) qualify_windows <= request_data[3:0];
       if (write_strobe[3]) tolerance_shift <= request_data[3:0];
     end
@@ -554,6 +680,7 @@ module timing_control
       SELECT_ACCEPT_LATENCY:  read_value <= {20'd0, accept_latency};
       SELECT_QUALIFY_WINDOWS: read_value <= {28'd0, qualify_windows};
       SELECT_TOLERANCE_SHIFT: read_value <= {28'd0, tolerance_shift};
+      SELECT_DOMAIN_RESET:    read_value <= {20'd0, hold};
       SELECT_STATUS:          read_value <= {27'd0, bunch_status_valid && bunch_status_eth[12],
                                              system_ready, aligned_eth, locked_eth, 1'b1};
       SELECT_CLOCK_PRESENT:   read_value <= {4'd0, qualified, 4'd0, clock_present};

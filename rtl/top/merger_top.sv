@@ -77,6 +77,7 @@ module merger_top
   logic rst_eth_readout;
   logic rst_eth_port;
   logic [7:0] node_arst;
+  logic eth_rx_hold;
   logic core_phase;
   logic [11:0] core_bcn;
   logic [15:0] core_orbit;
@@ -143,6 +144,7 @@ module merger_top
     .rst_link          (rst_link),
     .rst_eth           (rst_eth),
     .node_arst         (node_arst),
+    .eth_rx_hold       (eth_rx_hold),
     .core_phase        (core_phase),
     .core_bcn          (core_bcn),
     .core_orbit        (core_orbit),
@@ -184,6 +186,15 @@ module merger_top
   reset_sync u_eth_reset_readout (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_readout));
   reset_sync u_eth_reset_port    (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_port));
 
+  // Settings that must survive an Ethernet reset alone are cleared by the board reset only
+  logic rst_eth_board_inputs;
+  logic rst_eth_board_core;
+  logic rst_eth_board_port;
+
+  reset_sync u_eth_board_reset_inputs (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_inputs));
+  reset_sync u_eth_board_reset_core   (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_core));
+  reset_sync u_eth_board_reset_port   (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_port));
+
   input_subsystem inputs (
     .node_line        (node_line),
     .node_clk         (clk_node),
@@ -191,6 +202,7 @@ module merger_top
     .rst_core         (rst_core),
     .clk_eth          (clk_eth),
     .rst_eth          (rst_eth_inputs),
+    .rst_eth_board    (rst_eth_board_inputs),
     .node_arst        (node_arst),
     .core_phase       (core_phase),
     .core_bcn         (core_bcn),
@@ -240,6 +252,7 @@ module merger_top
     .rst_core         (rst_core),
     .clk_eth          (clk_eth),
     .rst_eth          (rst_eth_core),
+    .rst_eth_board    (rst_eth_board_core),
     .ev_jets_valid    (ev_jets_valid),
     .ev_jets          (ev_jets),
     .ev_bcn           (verdict_bcn[5]),
@@ -332,6 +345,8 @@ module merger_top
   eth_port ethernet (
     .clk_eth        (clk_eth),
     .rst_eth        (rst_eth_port),
+    .rst_board      (rst_eth_board_port),
+    .rx_hold        (eth_rx_hold),
     .clk_eth_tx90   (clk_eth_tx90),
     .rgmii_rxc      (clk_eth_rx),
     .rgmii_rx_ctl   (rgmii_rx_ctl),

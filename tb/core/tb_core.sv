@@ -12,6 +12,7 @@ module tb_core;
   logic clk_eth = 1'b0;
   logic rst_core = 1'b1;
   logic rst_eth = 1'b1;
+  logic rst_eth_board = 1'b1;
 
   always #6.25 clk_core = ~clk_core;
   always #4 clk_eth = ~clk_eth;
@@ -250,12 +251,43 @@ module tb_core;
     $display("tb_core: table loaded after %0d status reads", tries);
   endtask
 
+  // Read back every table word, identity apart from words 0x22 and 0x25
+  task automatic read_table(input logic [31:0] word_22, input logic [31:0] word_25);
+    logic [31:0] value, wanted;
+    bit error;
+    int wrong;
+    wrong = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      access(1'b0, 12'(offset), '0, value, error);
+      wanted = offset == 'h22 ? word_22 : offset == 'h25 ? word_25 : {14'd0, 9'd128, 9'd128};
+      if (error || value != wanted) begin
+        wrong++;
+        $display("tb_core: word %h reads %h, expected %h", offset, value, wanted);
+      end
+    end
+    check(wrong == 0, $sformatf("table read back, %0d words wrong", wrong));
+  endtask
+
+  // Watch the core's copy of the table while only the Ethernet side is reset
+  bit watch_table = 1'b0;
+  int table_writes = 0;
+  int ready_drops = 0;
+
+  always @(posedge clk_core)
+    if (watch_table) begin
+      if (dut.table_write)
+        table_writes++;
+      if (!dut.cal_ready)
+        ready_drops++;
+    end
+
   logic [347:0] jets_plain, jets_half, jets_saturating;
   logic [81:0]  sums_plain, sums_saturating;
   logic [191:0] expected;
   logic [31:0]  value;
   bit           error;
   int           n;
+  int           first_event;
 
   initial begin
     jets_plain = '0;
@@ -272,6 +304,7 @@ module tb_core;
     $display("tb_core: reset");
     repeat (5) @(posedge clk_eth);
     rst_eth = 1'b0;
+    rst_eth_board = 1'b0;
     repeat (3) @(posedge clk_core);
     rst_core = 1'b0;
     start_stream();
@@ -345,17 +378,66 @@ module tb_core;
                              1229, 3000, 133, 28, 356, 46, table_bcn[n], 4'b0000);
     wait_record(n);
 
-    $display("tb_core: Ethernet reset in mid-traffic");
+    $display("tb_core: Ethernet reset alone in mid-traffic");
+    for (int k = 0; k < 100; k++) begin
+      schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+      table_record[n] = record({jet(0, 50, 4, 24), jet(7, 300, 3, 16), jet(9, 400, 31, 31), jet(50, 469, 2, 8)},
+                               1229, 3000, 133, 28, 356, 46, table_bcn[n], 4'b0000);
+      if (k == 0)
+        first_event = n;
+    end
+    while (event_at(0) < first_event + 10)
+      @(posedge clk_core);
+    watch_table = 1'b1;
     @(posedge clk_eth);
     rst_eth = 1'b1;
-    repeat (4) @(posedge clk_eth);
+    repeat (64) @(posedge clk_eth);
     rst_eth <= 1'b0;
     access_now(1'b0, 12'h022, '0, value, error);
-    check(!error && value == {14'd0, 9'd128, 9'd128}, "first access after the Ethernet reset");
+    check(!error && value == {14'd0, 9'd200, 9'd64}, "first access after the Ethernet reset reads the kept word");
+    access(1'b0, 12'h040, '0, value, error);
+    check(!error && value == 32'd1, "active half kept across the Ethernet reset");
+    wait_record(n);
+    watch_table = 1'b0;
+    check(table_writes == 0, $sformatf("%0d table writes in the core during the Ethernet reset", table_writes));
+    check(ready_drops == 0, $sformatf("table marked not loaded for %0d cycles during the Ethernet reset", ready_drops));
+    wait_loaded();
+    read_table({14'd0, 9'd200, 9'd64}, {14'd0, 9'd511, 9'd511});
+    access(1'b1, 12'h003, {14'd0, 9'd64, 9'd64}, value, error);
+    check(!error, "write to the inactive half accepted after the Ethernet reset");
+    access(1'b0, 12'h003, '0, value, error);
+    check(!error && value == {14'd0, 9'd64, 9'd64}, "read-back of the word written after the Ethernet reset");
+
+    $display("tb_core: core reset after the Ethernet reset reloads the kept table");
+    stop_stream();
+    rst_core = 1'b1;
+    repeat (4) @(posedge clk_core);
+    rst_core = 1'b0;
+    start_stream();
+    wait_loaded();
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_record[n] = record({jet(0, 50, 4, 24), jet(7, 300, 3, 16), jet(9, 400, 31, 31), jet(50, 469, 2, 8)},
+                             1229, 3000, 133, 28, 356, 46, table_bcn[n], 4'b0000);
+    wait_record(n);
+
+    $display("tb_core: board reset returns the identity table and half 0");
+    stop_stream();
+    rst_eth_board = 1'b1;
+    rst_eth = 1'b1;
+    rst_core = 1'b1;
+    repeat (5) @(posedge clk_eth);
+    rst_eth_board = 1'b0;
+    rst_eth = 1'b0;
+    repeat (3) @(posedge clk_core);
+    rst_core = 1'b0;
+    start_stream();
     schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
     table_record[n] = record('0, 0, 0, 0, 0, 0, 0, table_bcn[n], 4'b0001);
     wait_record(n);
     wait_loaded();
+    access(1'b0, 12'h040, '0, value, error);
+    check(!error && value == 32'd0, "half 0 after the board reset");
+    read_table({14'd0, 9'd128, 9'd128}, {14'd0, 9'd128, 9'd128});
     schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
     table_record[n] = record({jet(0, 50, 4, 24), jet(7, 300, 3, 16), jet(100, 300, 2, 8), jet(9, 400, 31, 31)},
                              1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);

@@ -18,6 +18,7 @@ module input_tb;
   logic          clk_eth = 1'b0;
   logic          rst_core = 1'b1;
   logic          rst_eth = 1'b1;
+  logic          rst_eth_board = 1'b1;
   logic [7:0]    node_arst = 8'hFF;
   logic [7:0]    node_clk;
   logic [127:0]  node_line;
@@ -273,6 +274,87 @@ module input_tb;
     end
   end
 
+  // Settings of units 8 to 15 that survive an Ethernet reset: CONTROL, SPY_CONTROL,
+  // SPY_ADDRESS, PLAYBACK_ADDRESS and DELAY0 to DELAY15
+  localparam int SETTING_COUNT = 20;
+
+  function automatic logic [11:0] setting_offset(input int index);
+    case (index)
+      0:       return 12'h000;
+      1:       return 12'h008;
+      2:       return 12'h00A;
+      3:       return 12'h00C;
+      default: return 12'(16 + index - 4);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] setting_default(input int index);
+    case (index)
+      0:       return 32'h0000_0044;
+      1:       return 32'h0400_0000;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  // Non-default values, with delays inside the half-word window of the node model
+  function automatic logic [31:0] setting_written(input int node, input int index);
+    case (index)
+      0:       return node == 0 ? 32'h0000_0065 : 32'h0000_0056;
+      1:       return {5'd0, 11'(300 + node), 14'd0, 2'(3 - node)};
+      2:       return 32'(12'h123 + node);
+      3:       return 32'(12'h456 + node);
+      default: return 32'((index - 4) % 8 + 1 + 2 * node);
+    endcase
+  endfunction
+
+  // The node's settings word as the receiver holds it
+  function automatic logic [132:0] settings_word(input logic [31:0] values [SETTING_COUNT]);
+    logic [111:0] delays;
+    for (int l = 0; l < 16; l++)
+      delays[7*l +: 7] = values[4 + l][6:0];
+    return {values[1][26:16], values[1][1:0], values[0][7:4], values[0][3:0], delays};
+  endfunction
+
+  // Watch the applied settings in the node and core clocks
+  logic          watch_settings = 1'b0;
+  logic [132:0]  expected_node [2];
+  logic [8:0]    expected_core;
+  int            node_changes [2] = '{0, 0};
+  int            core_changes = 0;
+
+  always @(posedge node_clk[0])
+    if (watch_settings && (!dut.g_node[0].u_node.settings_seen
+                           || dut.g_node[0].u_node.settings_held != expected_node[0]))
+      node_changes[0]++;
+
+  always @(posedge node_clk[1])
+    if (watch_settings && (!dut.g_node[1].u_node.settings_seen
+                           || dut.g_node[1].u_node.settings_held != expected_node[1]))
+      node_changes[1]++;
+
+  always @(posedge clk_core)
+    if (watch_settings && (!dut.u_aligner_registers.settings_valid
+                           || {dut.u_aligner_registers.playback, dut.u_aligner_registers.read_delay}
+                              != expected_core))
+      core_changes++;
+
+  // Read every setting of a node and count the values other than expected
+  task automatic read_settings(input int node, input bit defaults, output int wrong);
+    logic [31:0] value;
+    logic [31:0] expected;
+    wrong = 0;
+    for (int i = 0; i < SETTING_COUNT; i++) begin
+      expected = defaults ? setting_default(i) : setting_written(node, i);
+      read_register(16'((8 + node) << 12) | 16'(setting_offset(i)), value);
+      if (value != expected) begin
+        if (wrong < 3)
+          $display("  node %0d offset %h: read %h, expected %h", node, setting_offset(i), value,
+                   expected);
+        wrong++;
+      end
+    end
+  endtask
+
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk_core);
   endtask
@@ -311,7 +393,8 @@ module input_tb;
     $display("input_tb: reset");
     node_arst[1:0] = 2'b11;
     #100;
-    rst_eth = 1'b0;
+    rst_eth       = 1'b0;
+    rst_eth_board = 1'b0;
     #100;
     rst_core = 1'b0;
     #50;
@@ -426,6 +509,140 @@ module input_tb;
           $sformatf("%0d good, %0d missed, %0d content errors", good_events, missed_events,
                     content_errors));
 
+    // Spy capture and read-back through the block RAM output register
+    $display("input_tb: spy capture on node 0");
+    write_register(16'h8008, {5'd0, 11'd64, 16'd0});
+    write_register(16'h8007, 32'd2);
+    @(posedge clk_eth);
+    $display("input_tb: COMMAND write answered after %0d Ethernet cycles", answer_cycles);
+    begin
+      int attempts;
+      int wrong;
+      logic [10:0] trigger;
+      attempts = 0;
+      value = '0;
+      while (value[1:0] != 2'd3 && attempts < 40) begin
+        read_register(16'h8009, value);
+        attempts++;
+      end
+      check("spy done", value[1:0] == 2'd3, $sformatf("SPY_STATUS %h", value));
+      trigger = value[26:16];
+      write_register(16'h800A, 32'(trigger));
+      wrong = 0;
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] stored;
+        read_register(16'h800B, value);
+        stored = dut.g_node[0].u_node.u_spy.memory[11'(trigger + 11'(i))];
+        if (value != stored) begin
+          if (wrong < 3)
+            $display("  spy word %0d: read %h, memory holds %h", i, value, stored);
+          wrong++;
+        end
+      end
+      check("spy words read in order from the trigger", wrong == 0,
+            $sformatf("%0d of 16 wrong", wrong));
+    end
+
+    // Ethernet reset alone in mid-traffic
+    $display("input_tb: non-default settings on nodes 0 and 1");
+    for (int node = 0; node < 2; node++) begin
+      logic [31:0] values [SETTING_COUNT];
+      for (int i = 0; i < SETTING_COUNT; i++) begin
+        values[i] = setting_written(node, i);
+        write_register(16'((8 + node) << 12) | 16'(setting_offset(i)), values[i]);
+      end
+      expected_node[node] = settings_word(values);
+    end
+    expected_core = {1'b0, 8'(read_delay)};
+    wait_cycles(200);
+    node_changes  = '{0, 0};
+    core_changes  = 0;
+    watch_settings = 1'b1;
+    clear_scores();
+    last_event = -1;
+    steady = 1'b1;
+    wait_cycles(100);
+
+    $display("input_tb: Ethernet reset alone");
+    #3.3;
+    rst_eth = 1'b1;
+    wait_cycles(120);
+
+    // Request in the first cycle after the release, driven between edges
+    @(negedge clk_eth);
+    rst_eth   = 1'b0;
+    reg_req   = 1'b1;
+    reg_write = 1'b0;
+    reg_addr  = 16'h8000;
+    @(negedge clk_eth);
+    reg_req = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      while (!reg_ack && waited < 1000) begin
+        @(posedge clk_eth);
+        waited++;
+      end
+      check("request in the first cycle after the Ethernet reset answered",
+            reg_ack && (reg_error ? reg_rdata == 32'd1 : reg_rdata == setting_written(0, 0)),
+            $sformatf("after %0d cycles, error %b, data %h", waited, reg_error, reg_rdata));
+    end
+
+    // Wait for the status crossings, then read every setting back
+    begin
+      int attempts;
+      attempts = 0;
+      error = 1'b1;
+      while (error && attempts < 50) begin
+        access(1'b0, 16'h9001, 32'd0, value, error);
+        attempts++;
+      end
+      check("node units answer again after the Ethernet reset", !error,
+            $sformatf("%0d attempts", attempts));
+    end
+    wait_cycles(2 * 200);
+    watch_settings = 1'b0;
+    check("applied node settings unchanged by the Ethernet reset",
+          node_changes[0] == 0 && node_changes[1] == 0,
+          $sformatf("node 0 %0d, node 1 %0d cycles differ", node_changes[0], node_changes[1]));
+    check("applied aligner settings unchanged by the Ethernet reset", core_changes == 0,
+          $sformatf("%0d core cycles differ", core_changes));
+    check("events through the Ethernet reset", timing_errors == 0 && missed_events == 0
+          && content_errors == 0 && good_events > 40,
+          $sformatf("%0d good, %0d missed, %0d timing, %0d content errors", good_events,
+                    missed_events, timing_errors, content_errors));
+    for (int node = 0; node < 2; node++) begin
+      int wrong;
+      read_settings(node, 1'b0, wrong);
+      check($sformatf("node %0d settings read back after the Ethernet reset", node), wrong == 0,
+            $sformatf("%0d of %0d wrong", wrong, SETTING_COUNT));
+    end
+    read_register(16'h4000, value);
+    check("aligner CONTROL read back after the Ethernet reset", value == 32'(expected_core),
+          $sformatf("read %h", value));
+
+    // Node 0 reset alone takes the master copy again
+    $display("input_tb: node 0 reset alone");
+    steady = 1'b0;
+    node_arst[0] = 1'b1;
+    wait_cycles(20);
+    node_arst[0] = 1'b0;
+    begin
+      int waited;
+      waited = 0;
+      while (!dut.g_node[0].u_node.settings_seen && waited < 200) begin
+        @(posedge node_clk[0]);
+        waited++;
+      end
+      check("node 0 settings re-applied after its reset",
+            dut.g_node[0].u_node.settings_seen
+            && dut.g_node[0].u_node.settings_held == expected_node[0],
+            $sformatf("after %0d node cycles", waited));
+    end
+    wait_lock(0, 20, locked_a, when);
+    check("node 0 locks again after its reset", locked_a, $sformatf("at %0t", when));
+    wait_cycles(300);
+
     // Node 1 clock stopped
     $display("input_tb: node 1 clock stopped");
     steady = 1'b0;
@@ -438,6 +655,40 @@ module input_tb;
     wait_cycles(2 * 100);
     check("node 0 unaffected by node 1 loss", content_errors == 0 && good_events >= 10,
           $sformatf("%0d good", good_events));
+
+    // Board reset returns every setting to its reset value
+    $display("input_tb: board reset");
+    steady        = 1'b0;
+    rst_eth_board = 1'b1;
+    rst_eth       = 1'b1;
+    rst_core      = 1'b1;
+    node_arst     = 8'hFF;
+    #200;
+    rst_eth       = 1'b0;
+    rst_eth_board = 1'b0;
+    run_b         = 1'b1;
+    #100;
+    rst_core = 1'b0;
+    #50;
+    node_arst[1:0] = 2'b00;
+    #2000;
+    for (int node = 0; node < 2; node++) begin
+      int wrong;
+      logic [31:0] values [SETTING_COUNT];
+      read_settings(node, 1'b1, wrong);
+      check($sformatf("node %0d settings at reset values after a board reset", node), wrong == 0,
+            $sformatf("%0d of %0d wrong", wrong, SETTING_COUNT));
+      for (int i = 0; i < SETTING_COUNT; i++)
+        values[i] = setting_default(i);
+      check($sformatf("node %0d applies the reset values", node),
+            node == 0 ? dut.g_node[0].u_node.settings_held == settings_word(values)
+                      : dut.g_node[1].u_node.settings_held == settings_word(values));
+    end
+    read_register(16'h4000, value);
+    check("aligner CONTROL at its reset value after a board reset", value == 32'h14,
+          $sformatf("read %h", value));
+    check("aligner applies the reset values",
+          {dut.u_aligner_registers.playback, dut.u_aligner_registers.read_delay} == 9'd20);
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish(0);

@@ -557,10 +557,44 @@ module link_readout_tb;
     link_queue.delete();
     grace_until = $realtime + 60.0;
     words = records_seen;
+    @(posedge clk_eth);
+    reg_access(1'b0, 12'h00A, '0, value, error);
+    expect_true(error && value == 32'd1, "link status readable in the first cycle after the link reset");
+    reg_access(1'b0, 12'h004, '0, value, error);
+    expect_true(!error, "readout status refused after the link reset");
     wait_crossings(100);
     expect_true(records_seen - words >= 95, $sformatf("%0d records after the link reset", records_seen - words));
     drain(20000);
     check_epochs(1'b1);
+    end_test();
+
+    // Bunch reset alone: the BCN turns invalid while the core and the link run on
+    begin_test("bunch reset alone, BCN invalid while the core runs");
+    reg_access(1'b0, 12'h008, '0, value, error);
+    words = int'(value);
+    cycles = records_seen;
+    valid_from = tick / 12 + 1000000;
+    wait_crossings(4);
+    expect_true(ro_busy, "not busy while the BCN is invalid");
+    for (int i = 0; i < 4; i++) begin
+      accept_once();
+      wait_crossings(19);
+    end
+    valid_from = tick / 12 + 100;
+    wait_crossings(120);
+    expect_true(core_bcn_valid, "BCN still invalid");
+    for (int i = 0; i < 6; i++) begin
+      accept_once();
+      wait_crossings(19);
+    end
+    drain(20000);
+    check_epochs(1'b1);
+    wait_crossings(4);
+    expect_true(!ro_busy, "busy after the BCN is valid again");
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(!error && int'(value) == words, $sformatf("restart count %0d after a bunch reset, was %0d", value, words));
+    expect_true(records_seen - cycles >= 280, $sformatf("%0d records on the link", records_seen - cycles));
+    expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
     end_test();
 
     // Entries overwritten while their descriptors wait must not ship another crossing

@@ -64,6 +64,7 @@ module timing_control_tb;
   logic        rst_link;
   logic        rst_eth;
   logic [7:0]  node_arst;
+  logic        eth_rx_hold;
   logic        core_phase;
   logic [11:0] core_bcn;
   logic [15:0] core_orbit;
@@ -83,7 +84,10 @@ module timing_control_tb;
 
   timing_control #(.WINDOW_CYCLES(WINDOW_CYCLES)) dut (.*);
 
-  // Register access on the Ethernet clock
+  // Register access on the Ethernet clock. The answer time counts from the edge that
+  // samples the request.
+  int answer_cycles = 0;
+
   task automatic reg_access(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
     int wait_cycles;
@@ -103,6 +107,7 @@ module timing_control_tb;
       wait_cycles = wait_cycles + 1;
     end
     expect_true(reg_ack, "register access not acknowledged");
+    answer_cycles = wait_cycles + 1;
     rdata = reg_rdata;
     error = reg_error;
   endtask
@@ -152,6 +157,76 @@ module timing_control_tb;
 
   realtime released_at;
 
+  // Reset actions: cycles each reset is asserted, counted on the Ethernet clock
+  localparam logic [11:0] DOMAIN_RESET = 12'h004;
+
+  bit      action_counting = 1'b0;
+  int      asserted_cycles [12];
+  longint  eth_cycle = 0;
+  longint  strobe_cycles [$];
+
+  function automatic bit reset_level(input int index);
+    if (index < 8)
+      return node_arst[index];
+    case (index)
+      8:       return rst_bunch;
+      9:       return rst_core;
+      10:      return rst_link;
+      default: return eth_rx_hold;
+    endcase
+  endfunction
+
+  always @(posedge clk_eth) begin
+    eth_cycle = eth_cycle + 1;
+    if (dut.action_strobe)
+      strobe_cycles.push_back(eth_cycle);
+    if (action_counting)
+      for (int i = 0; i < 12; i++)
+        if (reset_level(i))
+          asserted_cycles[i] = asserted_cycles[i] + 1;
+  end
+
+  task automatic clear_counts();
+    for (int i = 0; i < 12; i++)
+      asserted_cycles[i] = 0;
+    strobe_cycles.delete();
+  endtask
+
+  // Core phase checked in every cycle, locked or not
+  bit strict_phase = 1'b0;
+  int strict_phase_errors = 0;
+
+  always @(posedge clk_core) begin
+    int expected_phase;
+    expected_phase = int'((tick % 12) / 6);
+    #1;
+    if (strict_phase && core_phase != 1'(expected_phase))
+      strict_phase_errors = strict_phase_errors + 1;
+  end
+
+  // Any assertion of the other system resets while one domain is reset alone
+  bit watch_bunch = 1'b0;
+  bit watch_core = 1'b0;
+  int bunch_resets_seen = 0;
+  int core_resets_seen = 0;
+
+  always @(posedge clk_eth) begin
+    if (watch_bunch && rst_bunch)
+      bunch_resets_seen = bunch_resets_seen + 1;
+    if (watch_core && rst_core)
+      core_resets_seen = core_resets_seen + 1;
+  end
+
+  // Longest time from the release of a synchronized reset to the end of its hold
+  function automatic int hold_slack(input int index);
+    case (index)
+      8:       return 16;
+      9:       return 8;
+      10:      return 8;
+      default: return 0;
+    endcase
+  endfunction
+
   task automatic wait_release(output realtime taken, input realtime limit);
     realtime start;
     start = $realtime;
@@ -166,6 +241,7 @@ module timing_control_tb;
   realtime     taken;
   int          first_bcn;
   int          orbit_before;
+  int          written_answer;
 
   initial begin
     $display("timing_control_tb: resets, clock monitors, BCN, accept, settings");
@@ -338,6 +414,153 @@ module timing_control_tb;
                 "latency not re-applied");
     reg_access(1'b0, 12'h00A, '0, value, error);
     expect_true(value == 1, $sformatf("unlock count %0d", value));
+    end_test();
+
+
+    // Host reset actions, one bit at a time
+    begin_test("DOMAIN_RESET: each bit resets its own domain alone");
+    action_counting = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      clear_counts();
+      reg_access(1'b1, DOMAIN_RESET, 32'(1) << i, value, error);
+      expect_true(!error, $sformatf("bit %0d: write answered with status %0d", i, value));
+      expect_true(reset_level(i), $sformatf("bit %0d: answered before its reset was asserted", i));
+      expect_true(answer_cycles <= 24, $sformatf("bit %0d: answered after %0d cycles", i, answer_cycles));
+      written_answer = answer_cycles;
+      reg_access(1'b0, DOMAIN_RESET, '0, value, error);
+      expect_true(!error && value == 32'(1) << i, $sformatf("bit %0d: read back %03h while holding", i, value));
+      while (reset_level(i)) @(posedge clk_eth);
+      reg_access(1'b0, DOMAIN_RESET, '0, value, error);
+      expect_true(!error && value == 0, $sformatf("bit %0d: first access after the reset gave %0d, %03h", i, error, value));
+      repeat (40) @(posedge clk_eth);
+      expect_true(asserted_cycles[i] >= 64 && asserted_cycles[i] <= 64 + hold_slack(i),
+                  $sformatf("bit %0d: reset asserted for %0d Ethernet cycles", i, asserted_cycles[i]));
+      for (int j = 0; j < 12; j++)
+        if (j != i)
+          expect_true(asserted_cycles[j] == 0, $sformatf("bit %0d also asserted reset %0d for %0d cycles",
+                                                         i, j, asserted_cycles[j]));
+      $display("    bit %0d: answered after %0d cycles, reset asserted for %0d Ethernet cycles", i,
+               written_answer, asserted_cycles[i]);
+    end
+    action_counting = 1'b0;
+    end_test();
+
+    begin_test("DOMAIN_RESET: bits 31:12 refused with status 2");
+    clear_counts();
+    action_counting = 1'b1;
+    for (int b = 12; b < 32; b++) begin
+      reg_access(1'b1, DOMAIN_RESET, (32'(1) << b) | 32'hFFF, value, error);
+      expect_true(error && value == 2, $sformatf("bit %0d set: error %0d status %0d", b, error, value));
+    end
+    repeat (40) @(posedge clk_eth);
+    action_counting = 1'b0;
+    for (int j = 0; j < 12; j++)
+      expect_true(asserted_cycles[j] == 0, $sformatf("refused write asserted reset %0d", j));
+    reg_access(1'b0, DOMAIN_RESET, '0, value, error);
+    expect_true(!error && value == 0, $sformatf("hold %03h after refused writes", value));
+    end_test();
+
+    begin_test("DOMAIN_RESET: a second write restarts the hold");
+    clear_counts();
+    action_counting = 1'b1;
+    reg_access(1'b1, DOMAIN_RESET, 32'h001, value, error);
+    repeat (20) @(posedge clk_eth);
+    reg_access(1'b1, DOMAIN_RESET, 32'h001, value, error);
+    while (node_arst[0]) @(posedge clk_eth);
+    repeat (4) @(posedge clk_eth);
+    action_counting = 1'b0;
+    expect_true(strobe_cycles.size() == 2, $sformatf("%0d writes decoded", strobe_cycles.size()));
+    if (strobe_cycles.size() == 2)
+      expect_true(asserted_cycles[0] == int'(strobe_cycles[1] - strobe_cycles[0]) + 64,
+                  $sformatf("node 0 reset %0d cycles for writes %0d cycles apart", asserted_cycles[0],
+                            strobe_cycles[1] - strobe_cycles[0]));
+    end_test();
+
+    // Bunch reset alone in mid-traffic
+    begin_test("bunch reset alone, in mid-traffic");
+    fork
+      pulse_pin(1'b1);
+      wait_core_event(1'b1, seen, 20);
+    join
+    expect_true(seen && core_bcn_valid, "no valid BCN before the bunch reset");
+    strict_phase = 1'b1;
+    watch_core = 1'b1;
+    fork
+      pulse_pin(1'b0);
+      reg_access(1'b1, DOMAIN_RESET, 32'h100, value, error);
+    join
+    expect_true(!error && rst_bunch, "bunch reset not asserted when answered");
+    reg_access(1'b0, 12'h00B, '0, value, error);
+    expect_true(error && value == 1, $sformatf("bunch counters in reset gave %0d, %0d", error, value));
+    reg_access(1'b0, 12'h00D, '0, value, error);
+    expect_true(error && value == 1, $sformatf("accept count in reset gave %0d, %0d", error, value));
+    pulse_pin(1'b0);
+    expect_true(rst_bunch, "bunch reset ended too early for the test");
+    while (rst_bunch) @(posedge clk_eth);
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(!error && value[4] == 1'b0, $sformatf("first access after the bunch reset: status %02h", value));
+    taken = $realtime;
+    do
+      reg_access(1'b0, 12'h00B, '0, value, error);
+    while (error && $realtime - taken < 2000);
+    $display("    bunch counters readable %0.0f ns after the reset ended", $realtime - taken);
+    expect_true(!error, "bunch counters not readable after the bunch reset");
+    expect_true(!core_bcn_valid, "BCN valid after the bunch reset without a BCR");
+    reg_access(1'b0, 12'h00D, '0, value, error);
+    expect_true(!error && value == 0, $sformatf("accept count %0d after accepts in reset", value));
+    reg_access(1'b0, 12'h00C, '0, value, error);
+    expect_true(!error && value == 0, $sformatf("BCR errors %0d after the bunch reset", value));
+    fork
+      pulse_pin(1'b1);
+      wait_core_event(1'b1, seen, 20);
+    join
+    expect_true(seen && core_bcn == 12'd100 && core_bcn_valid, $sformatf("BCR after the bunch reset gave BCN %0d", core_bcn));
+    #300;
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(!error && value[4] == 1'b1, $sformatf("status %02h after the BCR", value));
+    fork
+      pulse_pin(1'b0);
+      wait_core_event(1'b0, seen, 20);
+    join
+    expect_true(seen && int'(core_accept_bcn) == (int'(core_bcn) + ORBIT_LENGTH - 151) % ORBIT_LENGTH,
+                "latency changed by the bunch reset");
+    #300;
+    reg_access(1'b0, 12'h00D, '0, value, error);
+    expect_true(!error && value == 1, $sformatf("accept count %0d after one accept", value));
+    strict_phase = 1'b0;
+    watch_core = 1'b0;
+    expect_true(strict_phase_errors == 0, $sformatf("%0d core cycles with the wrong phase", strict_phase_errors));
+    expect_true(core_resets_seen == 0, "core reset during the bunch reset");
+    end_test();
+
+    // Core reset alone in mid-traffic
+    begin_test("core reset alone, in mid-traffic");
+    watch_bunch = 1'b1;
+    reg_access(1'b0, 12'h00D, '0, value, error);
+    orbit_before = int'(value);
+    reg_access(1'b1, DOMAIN_RESET, 32'h200, value, error);
+    expect_true(!error && rst_core && !rst_link, "core reset not asserted when answered");
+    while (rst_core) @(posedge clk_eth);
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(!error && value[4] == 1'b1, $sformatf("first access after the core reset: status %02h", value));
+    repeat (20) @(posedge clk_bunch);
+    expect_true(!core_bcn_valid, "core BCN valid after the core reset without a BCR");
+    fork
+      pulse_pin(1'b0);
+      wait_core_event(1'b0, seen, 20);
+    join
+    expect_true(seen && int'(core_accept_bcn) == (int'(core_bcn) + ORBIT_LENGTH - 151) % ORBIT_LENGTH,
+                "latency changed by the core reset");
+    #300;
+    reg_access(1'b0, 12'h00D, '0, value, error);
+    expect_true(!error && int'(value) == orbit_before + 1, $sformatf("accept count %0d, was %0d", value, orbit_before));
+    fork
+      pulse_pin(1'b1);
+      wait_core_event(1'b1, seen, 20);
+    join
+    expect_true(seen && core_bcn == 12'd100 && core_bcn_valid, "no valid BCN after the BCR");
+    watch_bunch = 1'b0;
+    expect_true(bunch_resets_seen == 0, "bunch reset during the core reset");
     end_test();
 
     phase_checking = 1'b0;
