@@ -1,5 +1,8 @@
 # Core multiplier placement
 
+import os
+import re
+
 ROWS = (34, 58)
 BLOCKS_PER_ROW = 6
 JETS = 12
@@ -80,11 +83,91 @@ for jet, ((calibration, (vector_x, vector_y)), block) in enumerate(zip(groups, s
         ctx.cells[name].setAttr("BEL", bel)
     print("core_dsp: jet group %d at %s" % (jet, block[1]))
 
-# Keep the core's other multipliers (Et1 and the tower gain) within the rows and columns of the jets
+# Find the table replica that feeds a multiplier through its operand registers. The replicas
+# keep the names of their generate blocks, unlike the multipliers.
+def replica_of(name):
+    votes = {}
+    for port, info in ctx.cells[name].ports:
+        if port[:1] not in ("A", "B") or not port[1:].isdigit() or info.net is None:
+            continue
+        source = info.net.driver.cell
+        if source is None or source.type != "TRELLIS_FF":
+            continue
+        stack = [(source, 0)]
+        while stack:
+            cell, depth = stack.pop()
+            for cell_port, cell_info in cell.ports:
+                net = cell_info.net
+                if net is None or net.driver.cell is None or net.driver.cell.name == cell.name:
+                    continue
+                match = re.search(r"g_table\[(\d+)\]", net.driver.cell.name)
+                if match:
+                    votes[int(match.group(1))] = votes.get(int(match.group(1)), 0) + 1
+                elif depth < 2 and net.driver.cell.type == "TRELLIS_COMB":
+                    stack.append((net.driver.cell, depth + 1))
+    if not votes:
+        return None
+    return max(sorted(votes), key=lambda candidate: votes[candidate])
+
+
+# Pin each Et1 multiplier to the fourth site of its jet's block, found from the replica it reads
+block_of_replica = {}
+for (calibration, _), block in zip(groups, sites):
+    replica = replica_of(calibration)
+    if replica is None or replica in block_of_replica:
+        fail("no table replica of its own for %s" % calibration)
+    block_of_replica[replica] = block
+
 pinned = set()
 for calibration, (vector_x, vector_y) in groups:
     pinned.update((calibration, vector_x, vector_y))
 
+et1_count = 0
+for name in multipliers:
+    if name in pinned or ".u_calib." not in "." + name:
+        continue
+    replica = replica_of(name)
+    if replica not in block_of_replica:
+        fail("multiplier %s reads no jet's replica" % name)
+    ctx.cells[name].setAttr("BEL", block_of_replica[replica][3])
+    pinned.add(name)
+    et1_count += 1
+if et1_count != JETS:
+    fail("expected %d Et1 multipliers, found %d" % (JETS, et1_count))
+print("core_dsp: %d Et1 multipliers pinned beside their jets" % et1_count)
+
+# Keep the factor registers of each vector multiplier beside its block. The placer otherwise
+# pulls them towards the sum tree, because they also feed the correction terms.
+factor_count = 0
+for jet, ((calibration, (vector_x, vector_y)), block) in enumerate(zip(groups, sites)):
+    locations = [ctx.getBelLocation(bel) for bel in block]
+    low = min(location.x for location in locations)
+    high = max(location.x for location in locations)
+    row = locations[0].y
+    region = "core_factor_%d" % jet
+    ctx.createRectangularRegion(region, low - 2, row - 4, high + 2, row + 4)
+    for name in (vector_x, vector_y):
+        for port, info in ctx.cells[name].ports:
+            if port[:1] not in ("A", "B") or not port[1:].isdigit() or info.net is None:
+                continue
+            source = info.net.driver.cell
+            if source is None or source.type != "TRELLIS_FF" or source.name in pinned:
+                continue
+            feeds_from_multiplier = False
+            for source_port, source_info in source.ports:
+                net = source_info.net
+                if net is not None and net.driver.cell is not None and net.driver.cell.type == "MULT18X18D":
+                    feeds_from_multiplier = True
+            if feeds_from_multiplier:
+                continue
+            ctx.constrainCellToRegion(source.name, region)
+            pinned.add(source.name)
+            factor_count += 1
+if factor_count < 2 * JETS:
+    fail("found %d factor registers of the vector multipliers" % factor_count)
+print("core_dsp: %d factor registers kept beside their blocks" % factor_count)
+
+# Keep the core's other multipliers (the tower gain) within the rows and columns of the jets
 marker = groups[0][0].find("u_calib.")
 if marker < 0:
     fail("calibration multiplier %s is not inside u_calib" % groups[0][0])
@@ -106,8 +189,85 @@ centre = (min(columns) + max(columns)) // 2
 ctx.createRectangularRegion("core_vector", centre - 16, min(ROWS) - 6, centre + 16, max(ROWS) + 6)
 vector_cells = []
 for name, cell in ctx.cells:
+    # Leave the tower multipliers and their registers to the wider region, because the jets
+    # fill every DSP site in this one
+    if cell.type == "MULT18X18D" or name.startswith(prefix + "u_sums.tower_abs") or name.startswith(prefix + "u_sums.tower_scaled"):
+        continue
     if name.startswith(prefix + "u_tower_cordic.") or name.startswith(prefix + "u_jet_cordic.") or name.startswith(prefix + "u_sums.tower_"):
         vector_cells.append(name)
 for name in vector_cells:
     ctx.constrainCellToRegion(name, "core_vector")
 print("core_dsp: %d cells of the tower path and CORDIC units kept in columns %d to %d" % (len(vector_cells), centre - 16, centre + 16))
+
+
+# Ethernet port floorplan
+
+LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+LOGIC_ROWS = (1, 93)
+
+# Grow the region from the top edge across the columns of the RGMII and MDIO pins in bank 0.
+# It is applied only with ETHERNET_REGION=1, because in run 7 it helped seed 1 but cost clk_eth on
+# seeds 2 and 4. Regions for the node units and the rest of the core were left out, because the
+# static placer's legaliser did not finish with them (runs/pnr/README.md, run 7).
+EDGE_COLUMNS = (2, 43)
+UNIT = "ethernet."
+
+# Count the sites of every tile
+sites_at = {}
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in LOGIC_TYPES:
+        location = ctx.getBelLocation(bel)
+        tile = sites_at.setdefault((location.x, location.y), {})
+        tile[kind] = tile.get(kind, 0) + 1
+
+
+def sites_in(x0, y0, x1, y1):
+    total = dict.fromkeys(LOGIC_TYPES, 0)
+    for (x, y), tile in sites_at.items():
+        if x0 <= x <= x1 and y0 <= y <= y1:
+            for kind, count in tile.items():
+                total[kind] += count
+    return total
+
+
+# List the movable logic cells of the port
+claimed = set(pinned) | set(others) | set(vector_cells)
+port_cells = []
+need = dict.fromkeys(LOGIC_TYPES, 0)
+for name, cell in ctx.cells:
+    if name.startswith(UNIT) and name not in claimed and cell.type in LOGIC_TYPES and "BEL" not in cell.attrs:
+        port_cells.append(name)
+        need[cell.type] += 1
+if not port_cells:
+    fail("region ethernet: no cells match %s" % UNIT)
+
+
+# Give twice the logic and flip-flop sites that the port needs, and block RAM for every one
+def fits(have):
+    for kind in LOGIC_TYPES:
+        factor = 1 if kind == "DP16KD" else 2
+        if have[kind] < factor * need[kind]:
+            return False
+    return True
+
+
+box = None
+for bottom in range(LOGIC_ROWS[0], LOGIC_ROWS[1] + 1):
+    if fits(sites_in(EDGE_COLUMNS[0], LOGIC_ROWS[0], EDGE_COLUMNS[1], bottom)):
+        box = (EDGE_COLUMNS[0], LOGIC_ROWS[0], EDGE_COLUMNS[1], bottom)
+        break
+if box is None:
+    fail("region ethernet: no rectangle on the top edge holds %s" % need)
+
+have = sites_in(*box)
+counts = (box[0], box[2], box[1], box[3], len(port_cells), need["TRELLIS_COMB"], have["TRELLIS_COMB"],
+          need["TRELLIS_FF"], have["TRELLIS_FF"], need["DP16KD"], have["DP16KD"])
+if os.environ.get("ETHERNET_REGION") == "1":
+    ctx.createRectangularRegion("ethernet", *box)
+    for name in port_cells:
+        ctx.constrainCellToRegion(name, "ethernet")
+    print("core_dsp: region ethernet x %d to %d, y %d to %d, %d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
+else:
+    print("core_dsp: Ethernet region not applied (ETHERNET_REGION=1 applies it) x %d to %d, y %d to %d, "
+          "%d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)

@@ -5,6 +5,8 @@ CORE_RTL := rtl/merger_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rt
             rtl/core/cal_ram.sv rtl/core/core_calib.sv rtl/core/core_sums.sv rtl/core/core_sort.sv \
             rtl/core/cordic.sv rtl/core/core_regs.sv rtl/core/core.sv
 CORE_SEED ?= 1
+CORE_JOBS ?= 4
+CORE_PRE_PLACE ?= constraints/core_dsp.py
 
 .PHONY: core-lint core-test core-model-test core-ooc
 
@@ -25,7 +27,7 @@ CORE_MODEL_BUILD ?= $(CORE_BUILD)/model_tb
 
 core-model-test: model-lib
 	@mkdir -p $(CORE_MODEL_BUILD)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 4 --top-module tb_core_model \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(CORE_JOBS) --top-module tb_core_model \
 	  -Mdir $(CORE_MODEL_BUILD)/obj -o tb_core_model $(CORE_RTL) tb/core/tb_core_model.sv $(abspath $(MODEL_LIBRARY)) \
 	  > $(CORE_MODEL_BUILD)/build.log
 	$(CORE_MODEL_BUILD)/obj/tb_core_model | grep -v '^- ' | tee $(CORE_MODEL_BUILD)/run.log
@@ -41,7 +43,7 @@ core-ooc: $(CORE_BUILD)/clocks.py
 	yosys -q -l $(CORE_BUILD)/synth.log -p "read_slang --top core $(CORE_RTL); synth_ecp5 -nowidelut -top core -json $(CORE_BUILD)/core.json"
 	rm -f $(CORE_BUILD)/pnr.log $(CORE_BUILD)/report.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(CORE_SEED) \
-	  --json $(CORE_BUILD)/core.json --pre-pack $(CORE_BUILD)/clocks.py --pre-place constraints/core_dsp.py \
+	  --json $(CORE_BUILD)/core.json --pre-pack $(CORE_BUILD)/clocks.py --pre-place $(CORE_PRE_PLACE) \
 	  --report $(CORE_BUILD)/report.json -l $(CORE_BUILD)/pnr.log > /dev/null 2>&1; \
 	status=$$?; \
 	for cell in TRELLIS_COMB TRELLIS_FF DP16KD MULT18X18D; do \

@@ -14,12 +14,16 @@ module tb_core_model;
 
   localparam int LATENCY = 10;
   localparam int EVENTS = 6000;
-  localparam int MODES = 10;
+  localparam int MODES = 11;
+  localparam int RANDOM_MODES = 10;
+  localparam int HALFWAY_FIRST = 64;
+  localparam int HALFWAY_EVENTS = 48;
 
   logic clk_core = 1'b0;
   logic clk_eth = 1'b0;
   logic rst_core = 1'b1;
   logic rst_eth = 1'b1;
+  logic rst_eth_board = 1'b1;
 
   always #6.25 clk_core = ~clk_core;
   always #4 clk_eth = ~clk_eth;
@@ -74,6 +78,7 @@ module tb_core_model;
   bit [191:0] expected_new [EVENTS];
 
   int  model_half = 0;
+  logic [31:0] table_copy [2][32];
   bit  switch_pending = 1'b0;
   int  cycle = 0;
   int  stream_start = -1;
@@ -211,6 +216,117 @@ module tb_core_model;
     busys[n] = pick(0, 7) == 0;
   endtask
 
+  // Cosine of the phi bin centre times the CORDIC gain, 15 fraction bits
+  localparam int COS_GAIN [32] = '{
+    19803,  19042,  17549,  15382,  12623,  9380,   5776,   1950,   -1950,  -5776,  -9380,
+    -12623, -15382, -17549, -19042, -19803, -19803, -19042, -17549, -15382, -12623, -9380,
+    -5776,  -1950,  1950,   5776,   9380,   12623,  15382,  17549,  19042,  19803};
+  localparam longint ANGLES [8] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81};
+
+  // Jet magnitude (saturated at 4096) and angle of the missing vector of S, with the rounding
+  // constant of |S| given for each sign of S. Used only to pick events, the record comes from the model.
+  function automatic int missing_polar(input longint sum_x, input longint sum_y,
+                                       input longint round_negative, input longint round_positive);
+    longint x, y, z, dx, dy, magnitude, phase;
+    bit x_negative, y_negative;
+    x = ((sum_x < 0 ? -sum_x : sum_x) + (sum_x < 0 ? round_negative : round_positive)) >>> 11;
+    y = ((sum_y < 0 ? -sum_y : sum_y) + (sum_y < 0 ? round_negative : round_positive)) >>> 11;
+    x_negative = sum_x > 0;
+    y_negative = sum_y > 0;
+    if (x == 0 && y == 0)
+      return 0;
+    z = 0;
+    for (int i = 0; i < 8; i++) begin
+      dx = y >>> i;
+      dy = x >>> i;
+      if (y >= 0) begin
+        x = x + dx;
+        y = y - dy;
+        z = z + ANGLES[i];
+      end else begin
+        x = x - dx;
+        y = y + dy;
+        z = z - ANGLES[i];
+      end
+    end
+    magnitude = (x + 8) >>> 4;
+    if (magnitude > 4095)
+      magnitude = 4096;
+    if (!x_negative && !y_negative)
+      phase = z;
+    else if (x_negative && !y_negative)
+      phase = 32768 - z;
+    else if (x_negative)
+      phase = 32768 + z;
+    else
+      phase = 65536 - z;
+    phase = ((phase % 65536) + 65536) % 65536;
+    return int'(magnitude) + 8192 * int'(((phase + 512) >>> 10) & 63);
+  endfunction
+
+  // Build an event whose jet sum on one axis lies exactly half way between two values of X0
+  // under the identity table, with the sign of S given by the group (x or y, negative or
+  // positive). Keep it only when one unit less in X0 changes the magnitude or the angle,
+  // so that a wrong rounding constant of that sign shows in the record.
+  task automatic make_halfway(input int n, input int group);
+    bit [31:0] jets[12];
+    int towers[6];
+    int forward[4];
+    int energy[12], phi[12];
+    int used, axis, tries;
+    bit negative, found;
+    longint sum_x, sum_y, sum, coefficient;
+    axis = group / 2;
+    negative = group % 2 == 0;
+    found = 1'b0;
+    tries = 0;
+    while (!found && tries < 100000) begin
+      tries++;
+      used = pick(1, 5);
+      sum_x = 0;
+      sum_y = 0;
+      for (int j = 0; j < 12; j++) begin
+        energy[j] = j < used - 1 ? pick(0, 1023) : 0;
+        phi[j] = pick(0, 31);
+        sum_x += longint'(energy[j]) * COS_GAIN[phi[j]];
+        sum_y += longint'(energy[j]) * COS_GAIN[(phi[j] + 24) % 32];
+      end
+
+      // Solve for the energy of the last jet
+      coefficient = axis == 0 ? COS_GAIN[phi[used - 1]] : COS_GAIN[(phi[used - 1] + 24) % 32];
+      for (int e = pick(0, 1023), k = 0; k < 1024 && !found; k++, e = (e + 1) % 1024) begin
+        sum = (axis == 0 ? sum_x : sum_y) + longint'(e) * coefficient;
+        if (((sum % 2048) + 2048) % 2048 == 1024 && (sum < 0) == negative) begin
+          energy[used - 1] = e;
+          sum_x += longint'(e) * COS_GAIN[phi[used - 1]];
+          sum_y += longint'(e) * COS_GAIN[(phi[used - 1] + 24) % 32];
+          found = negative ? missing_polar(sum_x, sum_y, 1024, 1024) != missing_polar(sum_x, sum_y, 1023, 1024)
+                           : missing_polar(sum_x, sum_y, 1024, 1024) != missing_polar(sum_x, sum_y, 1024, 1023);
+          if (!found) begin
+            sum_x -= longint'(e) * COS_GAIN[phi[used - 1]];
+            sum_y -= longint'(e) * COS_GAIN[(phi[used - 1] + 24) % 32];
+          end
+        end
+      end
+    end
+    if (!found)
+      $display("FAIL: no half-way event found for group %0d", group);
+    check(found, $sformatf("half-way event %0d built", n));
+
+    for (int j = 0; j < 12; j++)
+      jets[j] = jet(pick(0, 511), energy[j], pick(0, 31), phi[j]);
+    for (int i = 0; i < 6; i++)
+      towers[i] = i % 3 == 0 ? pick(0, 8191) : pick(-8192, 8191);
+    for (int i = 0; i < 4; i++)
+      forward[i] = 0;
+    bcns[n] = n % 3564;
+    model_frame_pack(bcns[n], jets, towers, forward, frames[n]);
+    modes[n] = 10;
+    goods[n] = 1'b1;
+    tests[n] = pick(0, 7) == 0;
+    busys[n] = pick(0, 7) == 0;
+  endtask
+
   // Expected records for the half the host has selected, and for the new half during a switch
   task automatic predict(input int n);
     bit [191:0] record;
@@ -330,6 +446,7 @@ module tb_core_model;
       endcase
       value = {14'd0, 9'(factor2), 9'(factor1)};
       model_cal_write(inactive, eta, value);
+      table_copy[inactive][eta] = value;
       access(1'b1, 12'(32 * inactive + eta), value, value, error);
       check(!error, $sformatf("write of word %0d in half %0d", eta, inactive));
     end
@@ -341,6 +458,23 @@ module tb_core_model;
     $display("tb_core_model: half %0d active after %0d events", model_half, issued);
   endtask
 
+  // Read the whole table and the active half back from the register unit
+  task automatic read_back();
+    logic [31:0] value;
+    bit error;
+    int wrong;
+    wrong = 0;
+    for (int half = 0; half < 2; half++)
+      for (int eta = 0; eta < 32; eta++) begin
+        access(1'b0, 12'(32 * half + eta), '0, value, error);
+        if (error || value != table_copy[half][eta])
+          wrong++;
+      end
+    check(wrong == 0, $sformatf("table read back, %0d words wrong", wrong));
+    access(1'b0, 12'h040, '0, value, error);
+    check(!error && value == 32'(model_half), $sformatf("active half reads %0d, expected %0d", value, model_half));
+  endtask
+
   initial begin
     logic [31:0] value;
     bit error;
@@ -348,12 +482,19 @@ module tb_core_model;
 
     $display("tb_core_model: building %0d events", EVENTS);
     model_cal_reset();
+    for (int half = 0; half < 2; half++)
+      for (int eta = 0; eta < 32; eta++)
+        table_copy[half][eta] = {14'd0, 9'd128, 9'd128};
     for (int n = 0; n < EVENTS; n++)
-      make_event(n, n < 64 ? n % MODES : pick(0, MODES - 1));
+      if (n >= HALFWAY_FIRST && n < HALFWAY_FIRST + HALFWAY_EVENTS)
+        make_halfway(n, (n - HALFWAY_FIRST) % 4);
+      else
+        make_event(n, n < 64 ? n % RANDOM_MODES : pick(0, RANDOM_MODES - 1));
 
     $display("tb_core_model: reset and table load");
     repeat (5) @(posedge clk_eth);
     rst_eth = 1'b0;
+    rst_eth_board = 1'b0;
     repeat (3) @(posedge clk_core);
     rst_core = 1'b0;
     value = '0;
@@ -373,6 +514,14 @@ module tb_core_model;
     load_half(1);
     load_half(2);
     load_half(0);
+
+    $display("tb_core_model: Ethernet reset alone after %0d events", issued);
+    @(posedge clk_eth);
+    rst_eth = 1'b1;
+    repeat (64) @(posedge clk_eth);
+    rst_eth = 1'b0;
+    read_back();
+    $display("tb_core_model: table and half read back after %0d events", issued);
     while (next_record < EVENTS)
       @(posedge clk_core);
     repeat (4) @(posedge clk_core);

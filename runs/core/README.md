@@ -208,3 +208,121 @@ The clk_core path is again an Et1 calibration multiplier fed from a factor regis
 from it (8.54 ns, `u_calib.factors_q` to `u_calib.et1_product`), the one that run 22 tried and
 failed to pin. The clk_eth path runs from the status crossing to the register acknowledge
 (5.72 ns). Neither was worked on further.
+
+## Runs 23 to 31: Et1 multipliers, factor registers and the register answer
+
+Runs 23 to 31 were made with `make core-ooc CORE_SEED=N` on the design of each row, three seeds
+side by side. The flow placed them with a copy of `constraints/core_dsp.py` taken at each step,
+because the full-device floorplan was being added to the end of that file at the same time, and
+the new floorplan part stops nextpnr out of context (it finds no Ethernet or node cells). Run 23
+is the final RTL of the section above, and it reproduces its seed 1 figures to the last digit.
+
+| Run | Change | clk_core, seeds 1 / 2 / 3 | clk_eth, seeds 1 / 2 / 3 |
+|---|---|---|---|
+| 23 | final RTL as committed | 117.08 / 123.12 / 119.85 MHz | 174.76 / 173.97 / 170.01 MHz |
+| 24 | Et1 multipliers pinned, status match registered, settings kept through an Ethernet reset | 120.83 / 124.70 / 120.05 MHz | 162.21 / 152.14 / 158.91 MHz |
+| 25 | write time-out decoded a cycle ahead | 124.01 / 120.06 / 121.26 MHz | 158.48 / 158.55 / 171.88 MHz |
+| 26 | register answer as an OR of one-hot sources | 119.33 / 123.62 / 118.92 MHz | 174.25 / 172.50 / 207.04 MHz |
+| 27 | write acceptance decoded with the request, tower registers out of the vector region | 117.07 / 117.21 / 123.26 MHz | 198.93 / 182.82 / 173.64 MHz |
+| 28 | a separate factor copy for the vector multipliers (synthesis merged part of it again) | 118.88 / 119.35 MHz, seed 3 stopped | 192.34 / 197.82 MHz |
+| 29 | run 27 with the factor registers of each vector multiplier kept beside its block | 121.80 / 121.79 / 123.44 MHz | 200.04 / 188.32 / 196.16 MHz |
+| 29, seeds 4 / 5 / 6 | as run 29 | 124.61 / 123.89 / 123.33 MHz | 184.67 / 183.42 / 167.14 MHz |
+| 30, seeds 4 / 5 / 6 | accepted host write forwarded one cycle later | 123.98 / 123.33 / 123.20 MHz | 175.65 / 173.19 / 188.39 MHz |
+| 31, seeds 4 / 5 / 6 | item of the host write formed in every cycle, without an enable | 121.62 / 123.09 / 123.29 MHz | 187.62 / 210.48 / 201.01 MHz |
+| 31 | as above | 124.21 / 122.74 / 120.15 MHz | 196.54 / 201.21 / 205.47 MHz |
+
+Run 22 most likely stopped in the placer's legaliser because of a region rather than the pins.
+The tower gain multipliers were also kept in the 33-column region of the tower path, and with the
+Et1 multipliers on the fourth site of every jet block that region holds no free DSP site. This
+was not tried again in the form of run 22, but with the tower multipliers outside that region the
+legaliser finished on every seed of runs 24 to 29. Run 24 pins the Et1
+multipliers again, each to the fourth site of its own jet's block, and leaves the tower
+multipliers to the wider region over both rows. The script finds each Et1 multiplier from the
+table replica behind its factor register, because the replicas keep their generate-block names
+(`u_calib.g_table[j].u_ram`) while the multipliers are named after nets. The Et1 path of run 23
+went away on every seed:
+
+```
+run 23  clk-to-q 0.46  u_calib.factors_q_TRELLIS_FF_Q_194
+        routing  3.59  (42,39) -> (83,58)
+        logic    3.50  u_calib.et1_product_..._MULT18X18D_P9
+        routing  1.00
+        total    8.54  (3.96 logic, 4.58 routing)
+```
+
+On the Ethernet side each fix uncovered the next stage of the same answer logic. The status
+crossing drove the applied test and then a chain of priorities into `reg_ack` (run 23, 5.72 ns,
+five LUT levels). Run 24 compares the status with the item in flight one cycle late, which moves
+the write acknowledge and each reload step one Ethernet cycle later. The 10-bit time-out compare
+then led (6.16 ns), and run 25 decodes it a cycle ahead. The answer itself was the next limit
+(6.31 ns): read answer, write answer and host request were written as overriding assignments.
+The bus keeps one request outstanding, so run 26 forms `reg_ack`, `reg_error` and `reg_rdata`
+as the OR of the three sources. The write acceptance then fed about 70 enables through five
+levels (5.74 to 5.80 ns), and run 27 decodes whether the address is writable (a word of the
+inactive half, or the half) when the request is registered, which leaves two levels.
+
+Run 26 seed 3 showed the cost of moving the tower multipliers out of the vector region: the
+multiplier sat at (87,58) with its output register at (56,44), 8.41 ns. Run 27 lets the tower
+multipliers' input and output registers follow them. Runs 27 and 28 were then limited on every
+seed by the same vector multiplier in the westmost block of row 34, whose factor register the
+placer put 13 to 17 rows away:
+
+```
+run 27  clk-to-q 0.46  u_sums.sin_q_TRELLIS_FF_Q_120   (33,51)
+        routing  2.06  -> (35,34)
+        logic    3.50  u_sums.product_y_..._MULT18X18D_P9
+        routing  2.19  (35,34) -> (35,54)
+        logic    0.21  saturation multiplexer
+        total    8.54  (4.16 logic, 4.38 routing)
+```
+
+The register also feeds the correction term and, merged by synthesis, the product of 1023, so
+the placer pulls it towards the sum tree. A separate copy for the multiplier (run 28) was merged
+back in part and placed the same way, so it was taken out again. Run 29 keeps the registers that
+feed each vector multiplier, other than the calibration product, within four rows and two
+columns of its block (384 registers). Seeds 1 to 3 then met both targets, and seeds 4 to 6 met
+`clk_core` but not `clk_eth`. All three Ethernet paths ran from the write acceptance through the
+priority chain of the item tracking into the enable of `in_flight` and the item (5.41 to 5.98 ns,
+five LUT levels). Run 30 forwards an accepted write one cycle later, from a register, which is
+safe because nothing else can issue an item while a write is accepted (the table is loaded and
+nothing is in flight). Synthesis then turned the half-or-word choice of the registered item into
+a synchronous reset gated by the acceptance (5.69 and 5.77 ns into the `forward_item` LSR on
+seeds 4 and 5). Run 31
+forms that item in every cycle without an enable, and the acceptance drives a single register.
+
+| Clock | Target | Run 23, seeds 1 / 2 / 3 | Run 31, seeds 1 / 2 / 3 | Run 31, seeds 4 / 5 / 6 |
+|---|---|---|---|---|
+| clk_core | 120 MHz | 117.08 / 123.12 / 119.85 MHz | 124.21 / 122.74 / 120.15 MHz | 121.62 / 123.09 / 123.29 MHz |
+| clk_eth | 187.5 MHz | 174.76 / 173.97 / 170.01 MHz | 196.54 / 201.21 / 205.47 MHz | 187.62 / 210.48 / 201.01 MHz |
+
+Run 31 meets both targets on all six seeds. Its longest `clk_core` paths are the two-step CORDIC
+stages and, on seed 1, a calibrated jet into the sort compare (8.05 to 8.32 ns, 5.0 to 6.1 ns of
+routing). On `clk_eth` they are the decode of a registered request and, on seed 4, the write
+strobe of the master copy into its 64 word enables (4.75 to 5.33 ns):
+
+```
+run 31 seed 3  clk-to-q 0.46  u_tower_cordic.stage_q[0]_TRELLIS_FF_Q_87
+               a CORDIC stage of two steps
+               total    8.32  (2.76 logic, 5.56 routing)
+run 31 seed 4  clk-to-q 0.46  u_regs.store_TRELLIS_FF_Q
+               total    5.33  (0.88 logic, 4.45 routing)
+```
+
+Resources of run 31 seed 1 against run 23: 15,074 TRELLIS_COMB (15,184), 9,108 TRELLIS_FF
+(9,088), 240 TRELLIS_RAMW, 50 MULT18X18D, no DP16KD.
+
+The placement script was seen to stop nextpnr on a bad input twice, on the netlist of run 31: with
+the replica names not found (`no table replica of its own for u_calib.et2_product_..._MULT18X18D_P9`)
+and with the factor registers not found (`found 0 factor registers of the vector multipliers`).
+
+The latency is unchanged (J+10). Run 24 moves each reload step and the write acknowledge one
+Ethernet cycle later, and run 30 one more for the acknowledge. `make core-test` (10709 passed,
+0 failed) and `make core-model-test` (24789 passed, 0 failed) pass on the RTL of run 31.
+
+Not checked: the new placement has not been run in the full device, where the script now pins
+twelve more multipliers and keeps 384 more registers in regions, and hold is not reported by these
+runs. The margin is small: seed 3 is 0.1 % above the `clk_core` target and seed 4 0.1 % above the
+`clk_eth` target, so another seed or a small change can fall below them again. `make core-ooc`
+with the committed `constraints/core_dsp.py` as it stands in the working tree stops in the
+floorplan part that was added for the full device (`region ethernet: no cells match ethernet.`),
+so the figures above come from the copy of the script without that part.
