@@ -2,7 +2,7 @@
 
 ## Out-of-context timing
 
-`make input-ooc` synthesizes `input_subsystem` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1` (set `INPUT_SEED` for another seed). The node and core clocks are constrained to 120 MHz (8.33 ns) and the Ethernet clock to 166.7 MHz (6.0 ns). The target passes only if every clock passes in the routed figures of the log. An out-of-context netlist has no pads, and nextpnr refuses a `DELAYF` that is not driven by a top-level port, so the flow maps `DELAYF` to a wire and each `IDDRX1F` output to one rising-edge flip-flop before place and route. What this leaves untimed is listed at the end of this section.
+`make input-ooc` synthesizes `input_subsystem` with `synth_ecp5 -nowidelut` and places and routes it with `nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed 1` (set `INPUT_SEED` for another seed). The node and core clocks are constrained to 120 MHz (8.33 ns). The Ethernet clock is constrained to 187.5 MHz (5.33 ns, two thirds of its 8 ns period) from run 9 on. Runs 1 and 4 to 8 used 166.7 MHz and runs 2 and 3 used 125 MHz. The target passes only if every clock passes in the routed figures of the log. An out-of-context netlist has no pads, and nextpnr refuses a `DELAYF` that is not driven by a top-level port, so the flow maps `DELAYF` to a wire and each `IDDRX1F` output to one rising-edge flip-flop before place and route. What this leaves untimed is listed at the end of this section.
 
 ### Run 1: first netlist
 
@@ -123,6 +123,68 @@ No source change of runs 4 to 8 moves the event stream. `make tb-full` measured 
 
 `make tb-smoke` passed `smoke` (4054 records, 2414 good, 463 flagged, 0 wrong) and `calibration`, and failed `registers`, where a write to unit 0 was answered with a response of the wrong length. Before the status codes were added the same case also failed on node 2, whose refusals in reset came back as status 2. `make tb-full` passed 19 of 22 cases, with 94.0 % line coverage. The seventeen cases of the earlier list all passed. `registers`, `reset_access` and `readout` failed. In `reset_access` the failing answers came from units 1 and 3, while node 5 refused 59 accesses during its reset and unit 4 refused 34 during the system reset, all with status 1. In `readout` no datagram was received. None of these failures involves an input unit, and they were left to the owners of those units.
 
+### Run 9: the current source at 187.5 MHz
+
+The target of the Ethernet clock was raised to 187.5 MHz (5.33 ns), and the source as it stood after run 8 and the per-node request register was placed and routed on seeds 1, 2 and 3 side by side. Node and core clocks passed on all three seeds. The Ethernet clock failed on every seed at the spy memory read, whose block RAM has no output register and takes 5.05 ns from clock to data.
+
+```
+ERROR: Max frequency for clock     'clk_eth': 137.31 MHz (FAIL at 187.51 MHz)
+clk-to-q  5.05  5.05 Source g_node[2].u_node.u_spy.g_inferred.memory.0.3.DOB1
+routing  2.24  7.28 Net g_node[2].u_node.spy_rd_data[28] (73,22) -> (53,40)
+```
+
+### Runs 10 to 12: spy output register, bus stages, access pipeline
+
+Each run placed and routed seeds 1 to 3 and fixed the paths that the previous one showed.
+
+- Run 10. The source also holds the master copies of the settings under `rst_eth_board` (README known issue 13). The spy memory uses the output-registered block RAM tiles of `ram_sdp`, so the word reaches the fabric from the RAM's own register. The request takes one more register stage per node unit, in which the unit select is decoded, and the answer of each node unit one register stage on its way to the merge. The command issue flag is registered. The Ethernet clock rose to between 157.9 and 179.7 MHz. What remained was the command wait count, whose 6-bit compare fed the access state through six LUTs (seeds 1 and 3), and the registered select, which still drove the clock enable of the node unit's request capture 3.78 ns away (seed 2).
+- Run 11. The wait count has a seventh bit that marks the end of the wait, and the node unit takes the bus in every idle cycle, so the select drives no clock enable. The limits moved to the answer decision in `EXECUTE` (five LUTs from the spy-busy flag to `answer_data`) and to the 11-way status read multiplexer (five LUTs into `status_read_held`).
+- Run 12. A `JUDGE` state between `SELECT` and `EXECUTE` forms the error flags, the next state and the read value from registered terms, and the status read is selected in two registered halves. Seeds 2 and 3 met 187.5 MHz. Seed 1 was limited by the node's Ethernet reset, which reached the reset of the new answer stage near the boundary over 5.06 ns of routing.
+
+Runs 10 and 11 were made with a `ram_sdp` whose 9-bit tiles, used in the 2048-word mode, took only bits 0 to 8 of each 18-bit column. The spy memory then kept two of its four tiles (48 instead of 64 `DP16KD` in synthesis), which showed the fault. `ram_sdp` was fixed before run 12 and is checked by `tb/input/spy_ram_tb.sv` (see the unit testbench below). The figures of runs 10 and 11 come from that smaller netlist. The run 8 experiment above used the same tiles and may have been affected in the same way.
+
+```
+Info: Max frequency for clock     'clk_eth': 188.43 MHz (PASS at 187.51 MHz)
+Info: Max frequency for clock     'clk_eth': 191.24 MHz (PASS at 187.51 MHz)
+ERROR: Max frequency for clock     'clk_eth': 170.07 MHz (FAIL at 187.51 MHz)
+routing  5.06  5.52 Net g_node[5].node_select_LUT4_D_Z_LUT4_Z_1_D[0] (50,90) -> (68,15)
+Sink g_node[5].answer_rdata_node_TRELLIS_FF_Q_13.LSR
+```
+
+### Runs 13 to 15: no reset on the bus stages, registered answer merge
+
+Run 13 removed the reset from the answer registers of the node unit and from the request and answer stages, which are held quiet by the reset of their neighbours. It placed worse on all three seeds, each limited by a different route across the die: the answer merge from a node's stage to the boundary (seed 1, 5.07 ns of routing), the clock enable of the settings crossing's 133-bit hold register (seed 2, 4.66 ns), and the joint reset of the same crossing (seed 3, 5.48 ns).
+
+Run 14 added a second answer stage per node. Seed 2 met the target, but on every seed the limit was still the answer merge, a route of 2.1 to 3.4 ns from a node's last stage into an OR tree of three LUTs. The placer left the OR tree between the nodes rather than beside the boundary.
+
+Run 15 merges the answers in two registered levels of one LUT each (nodes 0 to 3, nodes 4 to 7, and the aligner with the two local answers). Seeds 1 and 2 met 187.5 MHz, limited inside a node unit by the answer formed in `EXECUTE` (four LUTs, 3.9 ns of routing). Seed 3 missed, limited by a plain route of 5.08 ns from the boundary request register to the first request stage of node 7, with no logic on it.
+
+```
+Info: Max frequency for clock     'clk_eth': 192.68 MHz (PASS at 187.51 MHz)
+Info: Max frequency for clock     'clk_eth': 193.95 MHz (PASS at 187.51 MHz)
+ERROR: Max frequency for clock     'clk_eth': 180.60 MHz (FAIL at 187.51 MHz)
+routing  5.08  5.54 Net request_wdata[16] (95,28) -> (48,75)
+Sink g_node[7].node_wdata_TRELLIS_FF_Q_17.M
+```
+
+### Summary of runs 9 to 15
+
+The node figure is the worst of the eight node clocks. Seeds 1, 2 and 3 are separated by slashes.
+
+| Clock | Target | Run 9 | Run 10 | Run 11 | Run 12 | Run 13 | Run 14 | Run 15 |
+|---|---|---|---|---|---|---|---|---|
+| node | 120 MHz | 141.86 / 136.50 / 139.74 | 143.80 / 141.64 / 131.79 | 139.88 / 143.55 / 144.99 | 142.53 / 139.59 / 140.92 | 142.25 / 138.31 / 142.23 | 131.18 / 145.50 / 135.74 | 140.10 / 129.58 / 136.59 |
+| core | 120 MHz | 135.59 / 140.63 / 126.37 | 130.11 / 134.97 / 133.99 | 133.62 / 139.90 / 140.75 | 134.86 / 135.65 / 142.80 | 128.14 / 138.66 / 138.66 | 136.00 / 128.34 / 135.57 | 135.94 / 137.67 / 136.04 |
+| Ethernet | 187.5 MHz | 137.31 / 132.08 / 141.38 | 179.66 / 157.88 / 164.80 | 174.83 / 182.78 / 180.93 | 170.07 / 188.43 / 191.24 | 162.52 / 167.93 / 153.68 | 168.89 / 188.68 / 176.46 | 192.68 / 193.95 / 180.60 |
+
+Run 15 is the current source. It meets every clock on seeds 1 and 2 and misses the Ethernet clock on seed 3 (180.60 MHz). Seed 4, placed and routed afterwards, also meets every clock (Ethernet 190.40 MHz, core 136.24 MHz, worst node 142.05 MHz), limited by the 16-way delay read select (four LUTs, 5.25 ns). Every miss of runs 12 to 15 is dominated by 4.5 to 5.5 ns of routing between the boundary and a node unit placed far across the die, with at most three LUTs on the path. Out of context nothing holds a node unit near its bank, so each seed spreads the eight units differently. Another register stage on the request side would cover seed 3's path, but no such run was made.
+
+After placement in run 15 (seed 1) the subsystem uses 17,479 `TRELLIS_COMB` (21 %), 22,113 flip-flops and 64 `DP16KD`. Synthesis gives 13,379 LUT4 and 21,857 flip-flops against 13,095 and 20,244 for run 9.
+
+The changes of runs 10 to 15 add register cycles to the register bus only. Node reads are answered after 13 Ethernet cycles instead of 8 and aligner reads after 7 instead of 6, well inside the 900 that the bus allows. The event stream is not touched, and the latency printed by `make input-tb` is unchanged (74.83 ns).
+
+The top-level testbench was built on the run 15 source with the rest of the tree as it stood (Verilator, `-j 2`) and ran the `smoke` and `registers` cases, with `rst_eth_board` of the subsystem left unconnected in `merger_top`. `smoke` passed (4054 records, 1171 good, 904 flagged, 0 wrong). `registers` failed on one operation, a read of unit 1 offset 3 that returned 0 where 6 was expected. Unit 1 is outside the subsystem and was being changed at the same time, and every access to units 4 to 15 in that case was answered as expected. `calibration`, `reset_core` and `make tb-full` were not run.
+
 ### What the out-of-context run times
 
 Timed, in each node clock: every fabric path from the two flip-flops that stand for an `IDDRX1F` through word forming, the CRC, the buffer and spy writes, and the delay stepper up to the flip-flops that drive `MOVE`, `DIRECTION` and `LOADN`. In the core and Ethernet clocks every path inside the subsystem is timed, block RAM and distributed RAM ports included.
@@ -158,9 +220,20 @@ After placement in run 8 (seed 1) the subsystem uses 17,155 of 83,640 `TRELLIS_C
 
 ## Unit testbench
 
-`make input-tb` builds `tb/input/` with Verilator (`--timing`) and runs two node models (one at an even and one at an odd half-word offset), the other six nodes held in reset. The last run, on the run 8 source, ended with `23 passed, 0 failed`. The first two checks read the status code of an access to a node in reset (1) and to a missing unit (2). The testbench also prints the register answer times, which were 6 Ethernet cycles for the aligner, 7 for a node register and 9 for `SPY_DATA`. The latency printed for node 0 at the read delay chosen by the margin rule (12) was 74.83 ns (5.99 core cycles) from the last sampling edge to the start of J + 4, which agrees with (D + 18) T - C.
+`make input-tb` first runs `tb/input/spy_ram_tb.sv` in Icarus, which writes 2048 random words into `ram_sdp` in the spy configuration (32 bits, 2048 words, output register) built from the `DP16KD` model, and reads each back. It then builds the subsystem testbench with Verilator (`--timing`) and runs two node models (one at an even and one at an odd half-word offset), the other six nodes held in reset.
 
-To see the checks fail, four copies of the RTL were changed and run against the same testbench:
+The last run, on the run 15 source, ended with `1 passed, 0 failed` for the RAM and `41 passed, 0 failed` for the subsystem. The first two checks read the status code of an access to a node in reset (1) and to a missing unit (2). The testbench prints the register answer times, which were 7 Ethernet cycles for the aligner, 13 for a node register, 15 for `SPY_DATA` and 79 for a `COMMAND` write. The latency printed for node 0 at the read delay chosen by the margin rule (12) was 74.83 ns (5.99 core cycles) from the last sampling edge to the start of J + 4, which agrees with (D + 18) T - C.
+
+The later steps of the testbench check the resets and the spy:
+
+| Step | What is checked |
+|---|---|
+| spy capture on node 0 | arm in mode 0, wait for done, then 16 `SPY_DATA` reads from the trigger address against the words in the memory model |
+| Ethernet reset alone | non-default values in all 20 settings of nodes 0 and 1 and a read delay of 12, then `rst_eth` for 1.5 us in mid-traffic. In every node and core cycle the applied settings (`settings_held` and its valid flag in each node, read delay and playback in the core) must equal the written ones. Events must keep their timing and content. A request in the first Ethernet cycle after the release must be answered (status 1), and every setting is read back |
+| node 0 reset alone | the node's applied settings equal the written ones again once the first copy arrives, and the node locks again |
+| board reset | every setting reads back at its reset value, and both nodes and the core apply the reset values |
+
+To see the checks fail, copies of the RTL were changed and run against the same testbench:
 
 | Change | Result |
 |---|---|
@@ -169,5 +242,8 @@ To see the checks fail, four copies of the RTL were changed and run against the 
 | learned orbit offset with the wrong sign | 2 checks failed (good events after the relock) |
 | core-side CRC and BCN check disabled | no check failed |
 | status 2 for a node in reset and no code for a missing unit (run 8 source) | 2 checks failed (both status checks) |
+| `rtl/input` as committed before the settings change, with the run 15 testbench | 8 checks failed: the first-cycle request got no answer, the applied settings changed in 1039 node cycles and 1040 core cycles, 512 event timing errors, all 40 node settings and the read delay read back at their defaults, node 0 re-applied defaults after its reset |
+| `SPY_ADDRESS` not advanced by a `SPY_DATA` read | 1 check failed (15 of 16 spy words wrong) |
+| `ram_sdp` as committed before run 12 (the 9-bit tiles took bits 0 to 8 of each 18-bit column) | `spy_ram_tb`: 2048 of 2048 words wrong, `0 passed, 1 failed` |
 
-The last change is not caught, because this testbench has no frame that arrives inside the collision window of the buffer, where only the core-side check can flag it. That case (protocol test 2) is left to the top-level testbench. The spy, the playback memory and the Ethernet and core resets are not exercised here.
+The core-side check change is not caught, because this testbench has no frame that arrives inside the collision window of the buffer, where only the core-side check can flag it. That case (protocol test 2) is left to the top-level testbench. The playback memory and the core reset are not exercised here, and the reset tests use two running nodes only.
