@@ -2,6 +2,8 @@
 
 TOP_BUILD := $(BUILD)/top
 LPF := constraints/merger.lpf
+PNR_LPF := $(TOP_BUILD)/merger_pnr.lpf
+PRE_PLACE ?= constraints/core_dsp.py
 DEVICE_FLAGS := --85k --package CABGA554 --speed 7
 SEED ?= 1
 SEEDS := 1 2 3 4
@@ -9,11 +11,18 @@ ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds $(addprefix pnr-seed-,$(SEEDS))
 
-# Pin plan and pin rules
+# Pin plan, pin rules and the referenced-bank step on a small design
 pins:
 	scripts/pin_plan.py --check
 	scripts/check_pins.py $(LPF)
 	scripts/test_pins.sh
+	scripts/test_vref.sh
+
+# nextpnr refuses a referenced input in a 2.5 V bank, so the node inputs are placed and routed
+# as LVCMOS25 and scripts/vref_config.py sets their referenced receivers before packing.
+$(PNR_LPF): $(LPF)
+	mkdir -p $(@D)
+	sed 's/IO_TYPE=SSTL18_I;/IO_TYPE=LVCMOS25 PULLMODE=NONE;/' $< > $@
 
 # Synthesis of the whole design
 synth:
@@ -25,37 +34,45 @@ synth:
 	@grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_COMB" $(TOP_BUILD)/synth_stat.txt | sed 's/^/synth: /'
 
 # Packing with the pin constraints, for CI
-pack-check: pins synth
-	scripts/run_stage.sh $(TOP_BUILD)/pack.log $(TOP_BUILD)/merger.json $(LPF) -- \
-	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(TOP_BUILD)/merger.json \
+pack-check: pins synth $(PNR_LPF)
+	scripts/run_stage.sh $(TOP_BUILD)/pack.log $(TOP_BUILD)/merger.json $(PNR_LPF) -- \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $(TOP_BUILD)/merger.json \
 	    --pack-only -l $(TOP_BUILD)/pack.log
 	@echo "pack-check: passed"
 
 # Place and route one seed
-pnr: pins synth
+pnr: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory pnr-only SEED=$(SEED)
 
-# Timing, crossing bounds and the placement picture are reported even when nextpnr fails timing
-pnr-only:
+# Timing, crossing bounds and the placement picture are reported even when nextpnr fails timing.
+# The crossings are timed by a second nextpnr run on the routed netlist, so that an error in the
+# walk never costs the routed result.
+pnr-only: $(PNR_LPF)
 	status=0; \
-	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.config $(TOP_BUILD)/merger.json $(LPF) constraints/core_dsp.py -- \
-	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(LPF) --json $(TOP_BUILD)/merger.json \
-	    --placer static --seed $(SEED) --threads 1 --pre-place constraints/core_dsp.py \
+	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.config $(TOP_BUILD)/merger.json $(PNR_LPF) $(PRE_PLACE) -- \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $(TOP_BUILD)/merger.json \
+	    --placer static --seed $(SEED) --threads 1 --pre-place $(PRE_PLACE) \
 	    --report $(TOP_BUILD)/seed$(SEED)/report.json \
 	    --write $(TOP_BUILD)/seed$(SEED)/routed.json \
 	    --textcfg $(TOP_BUILD)/seed$(SEED)/merger.config \
 	    -l $(TOP_BUILD)/seed$(SEED)/pnr.log || status=1; \
 	scripts/timing_report.py $(TOP_BUILD)/seed$(SEED)/report.json $(TOP_BUILD)/seed$(SEED)/pnr.log || status=1; \
-	scripts/check_crossings.py $(TOP_BUILD)/seed$(SEED)/report.json constraints/crossings.tsv || status=1; \
+	ROUTED_CROSSINGS=$(TOP_BUILD)/seed$(SEED)/crossings.tsv \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $(TOP_BUILD)/seed$(SEED)/routed.json \
+	    --run constraints/route_crossings.py -l $(TOP_BUILD)/seed$(SEED)/crossings.log > /dev/null || status=1; \
+	scripts/check_crossings.py $(TOP_BUILD)/seed$(SEED)/crossings.tsv constraints/crossings.tsv \
+	  --report $(TOP_BUILD)/seed$(SEED)/report.json || status=1; \
 	scripts/placement_picture.py $(TOP_BUILD)/seed$(SEED)/routed.json $(TOP_BUILD)/seed$(SEED)/placement.png || status=1; \
 	exit $$status
 
 # Bitstream of the committed seed, with the bank VREF check on the packed image. The routed
 # design is packed even when it misses timing, which make pnr reports on its own.
-bitstream: pins synth
+bitstream: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory pnr-only SEED=$(SEED) || echo "bitstream: seed $(SEED) missed timing, see make pnr"
-	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.bit $(TOP_BUILD)/seed$(SEED)/merger.config -- \
-	  ecppack --compress --input $(TOP_BUILD)/seed$(SEED)/merger.config --bit $(TOP_BUILD)/seed$(SEED)/merger.bit
+	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger_vref.config $(TOP_BUILD)/seed$(SEED)/merger.config $(LPF) scripts/vref_config.py -- \
+	  scripts/vref_config.py $(TOP_BUILD)/seed$(SEED)/merger.config $(LPF) $(TOP_BUILD)/seed$(SEED)/merger_vref.config
+	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.bit $(TOP_BUILD)/seed$(SEED)/merger_vref.config -- \
+	  ecppack --compress --input $(TOP_BUILD)/seed$(SEED)/merger_vref.config --bit $(TOP_BUILD)/seed$(SEED)/merger.bit
 	ecpunpack $(TOP_BUILD)/seed$(SEED)/merger.bit $(TOP_BUILD)/seed$(SEED)/unpacked.config
 	scripts/check_vref.py $(TOP_BUILD)/seed$(SEED)/unpacked.config $(LPF)
 
@@ -64,6 +81,6 @@ $(addprefix pnr-seed-,$(SEEDS)): pnr-seed-%:
 	$(MAKE) --no-print-directory pnr-only SEED=$* > $(TOP_BUILD)/pnr-seed-$*.out 2>&1; \
 	  echo $$? > $(TOP_BUILD)/pnr-seed-$*.status
 
-pnr-seeds: pins synth
+pnr-seeds: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory -j4 $(addprefix pnr-seed-,$(SEEDS))
 	scripts/seed_summary.sh $(TOP_BUILD) $(SEEDS)

@@ -16,6 +16,7 @@ REFERENCED_BANKS = {2, 3, 6, 7}
 LVDS_OUTPUT_BANKS = {2, 3}
 NODE_COUNT = 8
 NODE_LINES = 16
+BOARD_VCCIO = "2.5"
 
 VOLTAGE = {
     "LVCMOS33": "3.3", "LVTTL33": "3.3", "LVCMOS25": "2.5", "LVCMOS18": "1.8",
@@ -173,14 +174,23 @@ def check(lpf_path, top_path):
         direction = ports.get(port, "input")
         if is_referenced(io_type) and pin["bank"] not in REFERENCED_BANKS:
             errors.append(f"port {port}: referenced standard {io_type} in bank {pin['bank']}")
+        if port.startswith("node_") and pin["bank"] in REFERENCED_BANKS and not is_referenced(io_type):
+            errors.append(f"port {port}: {io_type} in referenced bank {pin['bank']}, "
+                          f"a referenced standard expected")
         if io_type == "LVDS":
             if direction == "output" and (pin["bank"] not in LVDS_OUTPUT_BANKS or pin["pio"] != "A"):
                 errors.append(f"port {port}: LVDS output on {locate[port]} (bank {pin['bank']} "
                               f"PIO {pin['pio']}) is not the A pin of a true pair in banks 2 or 3")
             if direction == "input" and pin["pio"] not in ("A", "C"):
                 errors.append(f"port {port}: LVDS input on {locate[port]} is not a true pin of a pair")
-        if io_type != "LVDS" or direction != "input":
-            bank_voltages.setdefault(pin["bank"], {}).setdefault(VOLTAGE[io_type], []).append(port)
+
+        # Referenced receivers compare against VREF and take no part in the bank voltage
+        if is_referenced(io_type) or (io_type == "LVDS" and direction == "input"):
+            continue
+        bank_voltages.setdefault(pin["bank"], {}).setdefault(VOLTAGE[io_type], []).append(port)
+        if VOLTAGE[io_type] != BOARD_VCCIO:
+            errors.append(f"port {port}: {io_type} needs VCCIO {VOLTAGE[io_type]} V, "
+                          f"the board gives bank {pin['bank']} {BOARD_VCCIO} V")
     for bank, voltages in sorted(bank_voltages.items()):
         if len(voltages) > 1:
             summary = ", ".join(f"{v} V ({ports_[0]} and {len(ports_) - 1} more)"

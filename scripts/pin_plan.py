@@ -20,14 +20,13 @@ PACKAGE = "CABGA554"
 REFERENCED_BANKS = (2, 3, 6, 7)
 BOARD_VCCIO = {0: "2.5", 1: "2.5", 2: "2.5", 3: "2.5", 4: "2.5", 6: "2.5", 7: "2.5"}
 
-# Node bank, clock pin and receiver standard. Nodes 3 and 4 share their banks
-# with the 2.5 V LVDS link drivers, which no referenced standard can join.
+# Node bank, clock pin and receiver standard. Banks 0 and 1 have no VREF pin.
 NODES = [
     (6, "H3", "SSTL18_I"),
     (6, "H2", "SSTL18_I"),
     (7, "N6", "SSTL18_I"),
-    (3, "H25", "LVCMOS25"),
-    (2, "N21", "LVCMOS25"),
+    (3, "H25", "SSTL18_I"),
+    (2, "N21", "SSTL18_I"),
     (0, "E11", "LVCMOS25"),
     (1, "D13", "LVCMOS25"),
     (1, "E13", "LVCMOS25"),
@@ -251,7 +250,9 @@ def rst_table(pins, rows, taken):
     for bank, total, link, bunch, left, count in lines:
         out += [f"   * - {bank}", f"     - {total}", f"     - {link}", f"     - {bunch}",
                 f"     - {left}", f"     - {count}"]
-    out += ["", f"The four banks hold {nodes} whole nodes of 17 pins.", "",
+    out += ["", f"The four banks hold {nodes} whole nodes of 17 pins. Each of them runs at VCCIO 2.5 V with "
+            "BANK.VREF on, and its node inputs use SSTL18_I against the board VREF. nextpnr's bank rule "
+            "says otherwise, and the flow sets these banks after routing (see Bank VREF setting).", "",
             "Pins",
             "~~~~",
             "",

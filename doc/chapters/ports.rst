@@ -30,34 +30,34 @@ Port list
      - A2, bank 0
      - itself
      - 25 MHz oscillator into the Ethernet PLL
-   * - ``node_line[47:0]``
-     - input
-     - 48
-     - SSTL18_I
-     - banks 6 and 7
-     - ``node_clk[n]``
-     - lines of nodes 0 to 2, line l of node n on bit 16n + l, 160 Mb/s double data rate
-   * - ``node_line[127:48]``
+   * - ``node_line[79:0]``
      - input
      - 80
-     - LVCMOS25
-     - banks 3, 2, 0 and 1
-     - ``node_clk[n]``
-     - lines of nodes 3 to 7, as above
-   * - ``node_clk[2:0]``
-     - input
-     - 3
      - SSTL18_I
-     - PCLKT pins, banks 6 and 7
-     - itself
-     - forwarded 80 MHz clocks of nodes 0 to 2, edges centred in the half-words
-   * - ``node_clk[7:3]``
+     - banks 6, 7, 3 and 2
+     - ``node_clk[n]``
+     - lines of nodes 0 to 4, line l of node n on bit 16n + l, 160 Mb/s double data rate
+   * - ``node_line[127:80]``
+     - input
+     - 48
+     - LVCMOS25
+     - banks 0 and 1
+     - ``node_clk[n]``
+     - lines of nodes 5 to 7, as above
+   * - ``node_clk[4:0]``
      - input
      - 5
-     - LVCMOS25
-     - PCLKT pins, banks 3, 2, 0 and 1
+     - SSTL18_I
+     - PCLKT pins, banks 6, 7, 3 and 2
      - itself
-     - forwarded clocks of nodes 3 to 7
+     - forwarded 80 MHz clocks of nodes 0 to 4, edges centred in the half-words
+   * - ``node_clk[7:5]``
+     - input
+     - 3
+     - LVCMOS25
+     - PCLKT pins, banks 0 and 1
+     - itself
+     - forwarded clocks of nodes 5 to 7
    * - ``link_data[15:0]``
      - output
      - 16

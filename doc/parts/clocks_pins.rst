@@ -183,7 +183,7 @@ The plan is kept in ``scripts/pin_plan.py``, which reads the pin functions from 
 
 Every user bank runs at 2.5 V. The link lanes use the A pin of a true LVDS pair in banks 2 and 3, and the complementary pin is left to the pair. Each node's clock is on a PCLKT pin of its bank and its 16 lines are on the nearest free pins of that bank. The bunch clock pair is on the PLL input of the lower right PLL (W25, W24) with the on-chip 100 ohm termination. The oscillator is on the PLL input A2 and ``rgmii_rxc`` on PCLKT0_0. The VREF pins of banks 2, 3, 6 and 7 are never used as I/O.
 
-Nodes 0, 1 and 2 (banks 6 and 7) use SSTL18_I receivers against the board VREF. Nodes 3 to 7 use LVCMOS25 receivers, because no referenced standard can join the 2.5 V LVDS drivers in banks 2 and 3 (see the known issues).
+Nodes 0 to 4 (banks 2, 3, 6 and 7) use SSTL18_I receivers against the board VREF. This is the backplane scheme of the CMX prototype review (Common Merger eXtended module Prototype Review, section 3.2, Backplane Inputs), in which the VREF pins of every bank with processor inputs are fed from an adjustable supply of 1.25 V and the inputs swing from 0 to 2.5 V. Nodes 5 to 7 use LVCMOS25 receivers in banks 0 and 1, which have no VREF pin (see the known issues).
 
 The LPF is arranged by clock and interface. It locates every port, gives its I/O standard, and sets the frequency of every clock port and every PLL and divider output.
 
@@ -299,7 +299,7 @@ Referenced banks
      - 31
      - 1
 
-The four banks hold 5 whole nodes of 17 pins.
+The four banks hold 5 whole nodes of 17 pins. Each of them runs at VCCIO 2.5 V with BANK.VREF on, and its node inputs use SSTL18_I against the board VREF. nextpnr's bank rule says otherwise, and the flow sets these banks after routing (see Bank VREF setting).
 
 Pins
 ~~~~
@@ -626,16 +626,16 @@ Pins
      - H25
      - PCLKT3_0
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_clk[4]``
      - N21
      - PCLKT2_0
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_clk[5]``
      - E11
      - PCLKT0_1
@@ -997,226 +997,226 @@ Pins
      - H24
      - PCLKT3_1
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[49]``
      - J24
      - PCLKC3_1
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[50]``
      - H26
      - PCLKC3_0
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[51]``
      - K24
      - GR_PCLK3_1
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[52]``
      - L24
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[53]``
      - K26
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[54]``
      - L26
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[55]``
      - N26
      - A
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[56]``
      - N24
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[57]``
      - M24
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[58]``
      - P21
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[59]``
      - N23
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[60]``
      - R21
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[61]``
      - T23
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[62]``
      - U21
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[63]``
      - U23
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[64]``
      - K23
      - PCLKT2_1
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[65]``
      - L23
      - PCLKC2_1
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[66]``
      - N22
      - PCLKC2_0
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[67]``
      - M21
      - GR_PCLK2_0
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[68]``
      - M23
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[69]``
      - H23
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[70]``
      - L22
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[71]``
      - H21
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[72]``
      - E23
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[73]``
      - F24
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[74]``
      - E24
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[75]``
      - D26
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[76]``
      - B26
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[77]``
      - B24
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[78]``
      - C23
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[79]``
      - C24
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[80]``
      - D11
      - PCLKC0_1
@@ -1564,8 +1564,8 @@ Checking the pins
 * a pin outside the package, a pin used twice (the complementary pin of an LVDS pair counts as used), or a VREF pin used as I/O
 * a node clock off the PCLK pins of its own bank, or a node line in another bank than its clock
 * an LVDS output that is not the A pin of a pair in bank 2 or 3
-* a referenced standard outside banks 2, 3, 6 and 7
-* two I/O voltages in one bank
+* a referenced standard outside banks 2, 3, 6 and 7, or a node input in those banks without one
+* two I/O voltages in one bank, or a standard whose VCCIO is not the board's 2.5 V (referenced inputs and LVDS inputs do not set the bank voltage and are not counted)
 * a clock without its FREQUENCY, or with a wrong one
 * the bunch clock or the oscillator off a PLL input pin, or ``rgmii_rxc`` off a PCLK pin
 * any LPF statement it cannot parse
@@ -1575,7 +1575,59 @@ Checking the pins
 Bank VREF setting
 ~~~~~~~~~~~~~~~~~
 
-nextpnr sets BANK.VREF in every bank that holds a referenced input and configures the bank's VREF pin as the reference input. It also sets BANK.VCCIO of such a bank from the referenced standard, so banks 6 and 7 are written with 1V8. The flow does not edit the configuration. ``scripts/check_vref.py`` reads the unpacked bitstream (``ecpunpack``) and fails if a bank that holds referenced inputs in the LPF lacks BANK.VREF ON. With ``--banks`` you can name the banks yourself.
+Banks 2, 3, 6 and 7 run at VCCIO 2.5 V with BANK.VREF on, and every node input in them uses the SSTL18_I receiver against the board VREF. nextpnr's bank rule says otherwise. It takes the VCCIO of a bank with SSTL18_I inputs to be 1.8 V, so it writes banks 6 and 7 as 1V8 and refuses banks 2 and 3, where the link drivers need 2.5 V (``incompatible IO voltages 1V8 and 2V5 on bank 2``). The ECP5 has no 2.5 V referenced standard (``ecppack`` refuses INPUT_SSTL25_I). The Trellis database, however, encodes BANK.VCCIO, BANK.VREF and the input type of each PIO as separate settings, so the flow sets them itself:
+
+1. ``mk/top.mk`` derives ``merger_pnr.lpf`` in the build folder from ``constraints/merger.lpf``, with every SSTL18_I input changed to LVCMOS25 and PULLMODE=NONE. nextpnr packs, places and routes with this copy.
+2. ``scripts/vref_config.py`` edits nextpnr's text configuration (``--textcfg``) before ``ecppack``. It reads the committed LPF for the referenced inputs and the Trellis I/O database and tile grid for their tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Tiles
+     - Written by nextpnr
+     - After ``vref_config.py``
+   * - ``PIOx.BASE_TYPE`` of each node input
+     - the PIO tile (PICL1 or PICR1, one row below the pin) and the PIC tile beside it
+     - INPUT_LVCMOS25
+     - INPUT_SSTL18_I
+   * - ``PIOx.HYSTERESIS`` of each node input
+     - PIO tile
+     - ON
+     - removed
+   * - ``PIOx.PULLMODE`` of each node input
+     - PIO tile
+     - NONE
+     - NONE
+   * - ``PIOx.BASE_TYPE`` and ``PIOx.PULLMODE`` of the VREF pin
+     - PIO tile of the VREF pin
+     - not written
+     - OUTPUT_SSTL18_I and NONE
+   * - ``BANK.VCCIO``
+     - BANKREF2, 3, 6 and 7
+     - 2V5 in banks 2 and 3, not written in banks 6 and 7
+     - 2V5
+   * - ``BANK.DIFF_REF``
+     - same
+     - ON in banks 2 and 3 (LVDS)
+     - ON
+   * - ``BANK.VREF``
+     - same
+     - not written
+     - ON
+
+These are the words that nextpnr itself writes for an SSTL18_I input in a 1.8 V bank, with 2V5 in place of 1V8. ``scripts/test_vref.sh`` checks this on the small design in ``tests/cases/vref``. It places and routes the design once with SSTL18_I in 1.8 V banks and once through the step, and the two configurations must be identical apart from the BANK.VCCIO value. The step refuses a configuration in which a referenced input is not INPUT_LVCMOS25, a VREF pin is in use or a bank has another VCCIO than 2V5, and then writes nothing.
+
+``scripts/check_vref.py`` reads the unpacked image (``ecpunpack`` of the packed bitstream) and the committed LPF. It fails unless each of banks 2, 3, 6 and 7 has BANK.VCCIO 2V5 and BANK.VREF ON, every port of the bank other than LVDS has a referenced standard in the LPF, and the PIO tiles of these inputs and of the VREF pin hold exactly the input-type bits of INPUT_SSTL18_I and OUTPUT_SSTL18_I. With ``--banks`` you can name the banks yourself.
+
+The check compares bits because the names that ``ecpunpack`` prints are not reliable here. The PIO tile gives every referenced input standard (SSTL18, SSTL15, SSTL135 and HSUL12, classes I and II) the same bits, so the image shows a referenced receiver but not which one, and the threshold comes from the VREF voltage. Where two referenced inputs share a pin pair, ``ecpunpack`` names the first one INPUT_SUBLVDS and leaves one bit as unknown, and it names the VREF pin setting OUTPUT_SSTL18D_I. Note also that OUTPUT_SSTL18_I of the VREF pin has the same bits in that tile as OUTPUT_LVCMOS25. The step copies this setting from nextpnr as it is.
+
+``scripts/test_vref.sh`` also packs the small design without the step and requires ``check_vref.py`` to reject it, and it requires nextpnr to refuse the board LPF as it stands. If a later nextpnr accepts it, the test fails, and you should check whether the step is still needed.
+
+The following are assumed and must be confirmed from the ECP5 data sheet before the board is built:
+
+* the SSTL18_I input receiver works at VCCIO 2.5 V
+* the VREF input range of banks 2, 3, 6 and 7 covers the board VREF, which is 1.25 V and adjustable by 0.5 V either way in the reference design
 
 Implementation flow
 -------------------
@@ -1588,27 +1640,25 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - Target
      - What it runs
    * - ``pins``
-     - ``pin_plan.py --check``, ``check_pins.py`` and ``test_pins.sh``
+     - ``pin_plan.py --check``, ``check_pins.py``, ``test_pins.sh`` and ``test_vref.sh``
    * - ``synth``
      - yosys ``read_slang`` of ``rtl/files.f`` and ``synth_ecp5 -nowidelut``
    * - ``pack-check``
-     - ``nextpnr-ecp5 --pack-only`` with the LPF, for CI
+     - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static`` on ``SEED`` (1 by default) and ``timing_report.py``
+     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default) and ``timing_report.py``
    * - ``bitstream``
-     - ``ecppack``, ``ecpunpack`` and ``check_vref.py``
+     - ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``
    * - ``pnr-seeds``
      - seeds 1 to 4 side by side, one core each, and a summary
 
-``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock. Outputs go to ``build/top``.
+``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock. Outputs go to ``build/top``, or to the ``top`` folder under ``BUILD`` when you set it. ``PRE_PLACE`` names the pre-placement script given to nextpnr (``constraints/core_dsp.py`` by default).
 
 Known issues
 ------------
 
-**Referenced inputs for five nodes only.** Banks 2, 3, 6 and 7 are the only banks with a VREF pin. After the VREF pins, the 17 link pairs and the bunch clock pair, they hold five whole nodes of 17 pins (see the table of referenced banks above). The requirement that every node uses a referenced standard cannot hold for eight nodes on this package.
+**Referenced inputs for five nodes only.** Banks 2, 3, 6 and 7 are the only banks with a VREF pin. After the VREF pins, the 17 link pairs and the bunch clock pair, they hold five whole nodes of 17 pins (see the table of referenced banks above). The requirement that every node uses a referenced standard cannot hold for eight nodes on this package, so nodes 5 to 7 are in banks 0 and 1 on LVCMOS25.
 
-**Referenced inputs for three nodes with nextpnr.** nextpnr accepts referenced inputs only in a bank whose VCCIO is 1.2 V to 1.8 V, and it takes the VCCIO of a bank with SSTL18_I inputs to be 1.8 V. The LVDS drivers in banks 2 and 3 need 2.5 V, so nodes 3 and 4 cannot use SSTL18_I there. The ECP5 has no 2.5 V referenced standard (``ecppack`` refuses INPUT_SSTL25_I). Nodes 3 and 4 therefore use LVCMOS25 like nodes 5 to 7, and only banks 6 and 7 carry the VREF setting.
-
-**VCCIO setting of banks 6 and 7.** The bitstream sets BANK.VCCIO 1V8 in banks 6 and 7 while the board supplies 2.5 V. Whether SSTL18_I receivers work correctly in that state has not been checked on hardware.
+**Referenced banks outside nextpnr's rule.** nextpnr does not accept a referenced input in a 2.5 V bank, so the node inputs of banks 2, 3, 6 and 7 are placed and routed as LVCMOS25 and ``vref_config.py`` sets the referenced receivers, the VREF pins and the bank settings before packing (see Bank VREF setting). The I/O type does not change nextpnr's result. On one netlist, seed 1 gave a byte-identical timing report with nodes 0 to 2 on SSTL18_I and with every node input placed as LVCMOS25 (``runs/vref/README.md``). The receiver's support at VCCIO 2.5 V and the VREF range are assumed until they are confirmed from the data sheet, and nothing has been checked on hardware.
 
 **Hold checks.** nextpnr prints hold lines only when it finds a violation. The report has no hold section, so ``timing_report.py`` can only confirm that none were printed.
