@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, reviewed in the same way.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way.
 
 Every test or run named below passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise.
 
@@ -99,8 +99,8 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
    * - D1
      - nextpnr ties an SSTL18_I input to a 1.8 V bank and refuses a referenced input in a 2.5 V bank, and the ECP5 has no 2.5 V referenced standard, so no node beside the LVDS drivers of banks 2 and 3 can be referenced and banks 6 and 7 cannot be both referenced and at 2.5 V.
      - serious
-     - None that meets the requirement. Nodes 0 to 2 use SSTL18_I in banks 6 and 7, which the configuration sets to 1.8 V, and nodes 3 to 7 use LVCMOS25. This stays in the known issues.
-     - ``make pins``; ``scripts/check_vref.py`` on the packed image (banks 2 and 3 fail)
+     - The constraints name SSTL18_I for nodes 0 to 4, the board standard. nextpnr places and routes them as LVCMOS25, and ``scripts/vref_config.py`` then sets VCCIO 2.5 V, VREF and the SSTL18_I receiver in the text configuration of banks 2, 3, 6 and 7 before packing, with the words that nextpnr itself writes for a referenced bank. The receiver's support at VCCIO 2.5 V is an assumption to be confirmed from the data sheet. Nodes 5 to 7 in banks 0 and 1, which have no VREF pin, stay LVCMOS25 (known issue).
+     - ``make pins`` (``test_vref``: the check passes with the step and fails without it); ``scripts/check_vref.py`` on the unpacked image of the full design (``runs/vref/README.md``)
    * - D2
      - A calibration table in block RAM puts the RAM's 5.05 ns clock-to-output in front of the calibration multiplier, which kept the core at 81.7 MHz out of context against 120 MHz.
      - serious
@@ -116,3 +116,18 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - serious
      - The top level delays ``ev_bcn`` by six core cycles for the core.
      - case ``smoke`` and every top-level case
+   * - D5
+     - No pin or register resets the bunch, core or link domain alone, and a node domain only through its clock monitor, so no reset can be tested alone in mid-traffic. Once the bunch and core resets are apart, a core reset alone locks the core phase wrongly for one cycle, and a reset that lands between two edges of the other domain lets it capture a half-cleared word.
+     - serious
+     - ``DOMAIN_RESET`` in unit 1 holds the reset of any node, bunch, core, link or Ethernet receive domain alone for 64 Ethernet cycles. The bunch, core and link holds pass a synchronizer in their own clock, the phase sampler ignores the tick until it has two real samples, ``core_bcn_valid`` waits for a BCR after a core reset, and the RGMII receiver closes a cut frame with an error byte.
+     - ``make link-tb``; top-level cases ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link``, ``reset_eth_rx`` and ``reset_eth``, each with a transfer on every port in the last cycle before and the first cycle after the reset
+   * - D6
+     - An Ethernet reset alone (Ethernet PLL lock loss) returns units 0, 2, 4 and 8 to 15 and the monitor settings of unit 1 to their defaults. The read delay and the calibration table change, so the latency and the records change, and readout stops until the host writes them again.
+     - serious
+     - The master copies of these settings are cleared by the board reset only and are never written while the Ethernet domain is in reset. Units 1 and 3 still take the BCN offset, accept latency and busy threshold back from their running domains. A node whose clock is stopped has no running copy, which is why the other units hold their copies.
+     - top-level case ``settings_eth`` (every setting read back, latency identical to the picosecond); ``make core-test``, ``make input-tb``
+   * - D7
+     - On the synthesized netlist every OPEN is answered "restarting". The testbench forced the start-up counter in the same time step as a ``clk_eth`` edge, and the netlist's flip-flops overwrote the forced count with their own update.
+     - moderate (testbench)
+     - The force is made on a falling edge, and the netlist probe stops the run if a forced count does not reach the flip-flops.
+     - ``make tb-netlist`` (smoke, registers, readout on the netlist)

@@ -37,34 +37,34 @@ Port list
      - A2, bank 0
      - itself
      - 25 MHz oscillator into the Ethernet PLL
-   * - ``node_line[47:0]``
-     - input
-     - 48
-     - SSTL18_I
-     - banks 6 and 7
-     - ``node_clk[n]``
-     - lines of nodes 0 to 2, line l of node n on bit 16n + l, 160 Mb/s double data rate
-   * - ``node_line[127:48]``
+   * - ``node_line[79:0]``
      - input
      - 80
-     - LVCMOS25
-     - banks 3, 2, 0 and 1
-     - ``node_clk[n]``
-     - lines of nodes 3 to 7, as above
-   * - ``node_clk[2:0]``
-     - input
-     - 3
      - SSTL18_I
-     - PCLKT pins, banks 6 and 7
-     - itself
-     - forwarded 80 MHz clocks of nodes 0 to 2, edges centred in the half-words
-   * - ``node_clk[7:3]``
+     - banks 6, 7, 3 and 2
+     - ``node_clk[n]``
+     - lines of nodes 0 to 4, line l of node n on bit 16n + l, 160 Mb/s double data rate
+   * - ``node_line[127:80]``
+     - input
+     - 48
+     - LVCMOS25
+     - banks 0 and 1
+     - ``node_clk[n]``
+     - lines of nodes 5 to 7, as above
+   * - ``node_clk[4:0]``
      - input
      - 5
-     - LVCMOS25
-     - PCLKT pins, banks 3, 2, 0 and 1
+     - SSTL18_I
+     - PCLKT pins, banks 6, 7, 3 and 2
      - itself
-     - forwarded clocks of nodes 3 to 7
+     - forwarded 80 MHz clocks of nodes 0 to 4, edges centred in the half-words
+   * - ``node_clk[7:5]``
+     - input
+     - 3
+     - LVCMOS25
+     - PCLKT pins, banks 0 and 1
+     - itself
+     - forwarded clocks of nodes 5 to 7
    * - ``link_data[15:0]``
      - output
      - 16
@@ -364,7 +364,7 @@ The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64),
 Unit 1, timing and control
 --------------------------
 
-Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, or of a BCN or latency of 3564 or more, is refused with ``reg_error``. A read of the bunch counters while the bunch domain is in reset, or of the offset and latency before they are taken back after an Ethernet reset, returns ``reg_error`` (unit in reset).
+Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, of a BCN or latency of 3564 or more, or to ``DOMAIN_RESET`` with any of bits 31:12 set, is refused with status 2 and changes nothing. A read of the bunch counters while the bunch domain is in reset and until their first copy after it, or of the offset and latency before they are taken back after an Ethernet reset, gets status 1 (unit in reset).
 
 .. list-table::
    :header-rows: 1
@@ -394,6 +394,11 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
      - RW
      - 6
      - bits 3:0, a window is in range within nominal ± (nominal >> shift)
+   * - 0x004
+     - ``DOMAIN_RESET``
+     - RW
+     - 0
+     - Write: every bit set asserts its domain's reset alone for 64 Ethernet cycles (512 ns), then releases it through the domain's own synchronizer. Bits 7:0 node n, bit 8 bunch, bit 9 core, bit 10 link, bit 11 Ethernet receive. Bits 31:12 must be 0. A bit written while its hold runs starts the 64 cycles again. The write is answered with status 0 once the requested resets are asserted. Read: bits 11:0 are 1 while the hold of that domain runs.
    * - 0x008
      - ``STATUS``
      - R
@@ -459,6 +464,8 @@ The master copy of the table and the active half are held in the Ethernet domain
      - 0x00000000
      - bit 0 table loaded into the core, bit 1 a write or reload item is in flight, bit 2 the core marks records good
 
+The reset values of CAL_WORD and CAL_HALF are loaded by the board reset only. An Ethernet reset alone keeps both, as described under resets.
+
 A write gets ``reg_error`` and changes nothing when it goes to CAL_STATUS or an unused offset, to a word of the active half, while the core is in reset or reloading, or while an earlier item is still in flight. A write that is not applied within 899 cycles (for example because the core enters reset) is answered with ``reg_error``, and the master copy keeps the new value, which the next reload carries into the core.
 
 Unit 3, link and readout
@@ -518,7 +525,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
 Units 4 and 8 to 15, input subsystem
 ------------------------------------
 
-Every register is 32 bits wide. An error answer carries ``reg_error`` with the status in ``reg_rdata``. An access while the unit's clock domain is in reset gets status 1 (``reg_rdata`` = 1). A write to a read-only register, a read of a write-only register and an access to an unused offset get status 2, and units 5 to 7 answer every access with status 2.
+Every register is 32 bits wide. The reset value is the value after a board reset. Every read/write register of units 4 and 8 to 15 keeps its value over an Ethernet reset alone, and over a node or core reset, after which the node or the aligner takes it again. An error answer carries ``reg_error`` with the status in ``reg_rdata``. An access while the unit's clock domain is in reset gets status 1 (``reg_rdata`` = 1). A write to a read-only register, a read of a write-only register and an access to an unused offset get status 2, and units 5 to 7 answer every access with status 2.
 
 Unit 4, aligner
 ~~~~~~~~~~~~~~~
@@ -654,7 +661,7 @@ Units 8 to 15, node receivers 0 to 7
      - 0
      - bits 6:0 delay taps of line l (l = 0 to 15)
 
-The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. Node unit reads are answered 7 Ethernet cycles after the request, ``SPY_DATA`` after 9 and ``COMMAND`` writes after about 70. Aligner registers answer after 6 cycles.
+The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. The request is registered twice more on its way to each node unit, and the answer twice on its way back and once more where the answers are merged. Node unit reads are answered 13 Ethernet cycles after the request, ``SPY_DATA`` after 15 and ``COMMAND`` writes after 79. Aligner registers answer after 7 cycles. These are the figures that ``make input-tb`` prints.
 
 Where requests meet
 ===================
@@ -675,15 +682,31 @@ This chapter gives the outcome wherever two requests can meet on one address or 
    * - Calibration write that is not applied within 899 Ethernet cycles (the core enters reset)
      - status 2, and the master copy keeps the new value, which the next reload carries into the core
    * - Register access to unit 1 while the bunch domain is in reset
-     - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1. The settings can be read and written, and they are copied in when the domain leaves reset.
+     - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1, and so does one after the release until the first status copy has arrived. The settings can be read and written, and they are copied in when the domain leaves reset.
+   * - ``DOMAIN_RESET`` write of a bit whose hold is still running
+     - The hold starts its 64 cycles again from the new write, and the reset stays asserted throughout.
+   * - ``DOMAIN_RESET`` write with any of bits 31:12 set
+     - status 2, and no reset is asserted
+   * - ``DOMAIN_RESET`` write for a domain that is already in reset from a clock loss, a lock loss or the board reset
+     - answered with status 0. The domain stays in reset while either its own condition or the hold lasts.
+   * - ``DOMAIN_RESET`` write and a read of ``DOMAIN_RESET`` or of another register of unit 1
+     - The register engine sends one operation at a time, so they never overlap. The write is answered once its resets are asserted, and a read after it returns the holds still running.
+   * - Accept or BCR at the pins while the bunch domain is in reset
+     - ignored. The accept is not counted and takes no event number, and the BCN stays invalid until the first BCR after the release.
    * - Register access to unit 2 while the core is in reset
      - reads are answered, writes get status 1
    * - Register access to unit 3 while the core or the link is in reset
      - A read of offsets 0x004 to 0x007 during a core reset, or of 0x00A during a link reset, gets status 1. The other registers are answered.
    * - Register access in the first Ethernet cycle after any unit leaves reset
-     - answered as usual
+     - A register that the unit holds in the Ethernet domain is answered as usual. A register that is a copy from the domain that was reset gets status 1 until the first copy after the release has arrived, and never status 2 or stale data. The top-level reset cases accept either outcome for that access and check that the answer is correct when it is status 0.
    * - Accept during a core reset
-     - not seen by the readout. The restart count advances, so the host can see that accepts may be missing.
+     - not seen by the readout. The restart count advances, so the host can see that accepts may be missing. The bunch domain still counts it in ``ACCEPT_COUNT``.
+   * - Accept after a core reset alone and before the next BCR
+     - shipped with the no-data flag, because the core takes the BCN as valid only from that BCR
+   * - Record made while the link is in reset
+     - not sent. The lanes stay low, and the first record after the release is sent whole.
+   * - Frame at the RGMII pins while the Ethernet receive domain is in reset
+     - dropped without an answer. A frame that the port had started to parse is closed as an FCS error, so the next frame is received whole. The host's retry recovers a lost request within the session.
    * - Accept whose crossing precedes the refilled readout pipeline or the first bunch-counter reset, or whose pipeline entry has been overwritten
      - shipped with the no-data flag
    * - Accept that finds the descriptor queue full or the readout settings missing
@@ -707,6 +730,10 @@ Input subsystem
      - status 1, and the command is not executed
    * - Register access to unit 4 while the core is in reset
      - status 1
+   * - Register access in the first two Ethernet cycles after an Ethernet reset
+     - status 1 from the subsystem, and the units do not see the access
+   * - Register write to unit 4 or 8 to 15 when an Ethernet reset starts
+     - the write is either carried out in full or lost, so read the register back once the session is open again
    * - Word read of a slot that is being written (late frame)
      - the recomputed CRC or BCN fails and the event is flagged
    * - Host playback write while the aligner reads the same word

@@ -823,7 +823,7 @@ The plan is kept in ``scripts/pin_plan.py``, which reads the pin functions from 
 
 Every user bank runs at 2.5 V. The link lanes use the A pin of a true LVDS pair in banks 2 and 3, and the complementary pin is left to the pair. Each node's clock is on a PCLKT pin of its bank and its 16 lines are on the nearest free pins of that bank. The bunch clock pair is on the PLL input of the lower right PLL (W25, W24) with the on-chip 100 ohm termination. The oscillator is on the PLL input A2 and ``rgmii_rxc`` on PCLKT0_0. The VREF pins of banks 2, 3, 6 and 7 are never used as I/O.
 
-Nodes 0, 1 and 2 (banks 6 and 7) use SSTL18_I receivers against the board VREF. Nodes 3 to 7 use LVCMOS25 receivers, because no referenced standard can join the 2.5 V LVDS drivers in banks 2 and 3 (see the known issues).
+Nodes 0 to 4 (banks 2, 3, 6 and 7) use SSTL18_I receivers against the board VREF. This is the backplane scheme of the CMX prototype review (Common Merger eXtended module Prototype Review, section 3.2, Backplane Inputs), in which the VREF pins of every bank with processor inputs are fed from an adjustable supply of 1.25 V and the inputs swing from 0 to 2.5 V. Nodes 5 to 7 use LVCMOS25 receivers in banks 0 and 1, which have no VREF pin (see the known issues).
 
 The LPF is arranged by clock and interface. It locates every port, gives its I/O standard, and sets the frequency of every clock port and every PLL and divider output.
 
@@ -936,7 +936,7 @@ Referenced banks
      - 31
      - 1
 
-The four banks hold 5 whole nodes of 17 pins.
+The four banks hold 5 whole nodes of 17 pins. Each of them runs at VCCIO 2.5 V with BANK.VREF on, and its node inputs use SSTL18_I against the board VREF. nextpnr's bank rule says otherwise, and the flow sets these banks after routing (see Bank VREF setting).
 
 Pins
 ~~~~
@@ -1263,16 +1263,16 @@ Pins
      - H25
      - PCLKT3_0
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_clk[4]``
      - N21
      - PCLKT2_0
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_clk[5]``
      - E11
      - PCLKT0_1
@@ -1634,226 +1634,226 @@ Pins
      - H24
      - PCLKT3_1
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[49]``
      - J24
      - PCLKC3_1
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[50]``
      - H26
      - PCLKC3_0
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[51]``
      - K24
      - GR_PCLK3_1
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[52]``
      - L24
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[53]``
      - K26
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[54]``
      - L26
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[55]``
      - N26
      - A
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[56]``
      - N24
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[57]``
      - M24
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[58]``
      - P21
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[59]``
      - N23
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[60]``
      - R21
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[61]``
      - T23
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[62]``
      - U21
      - C
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[63]``
      - U23
      - D
      - 3
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - N25
    * - ``node_line[64]``
      - K23
      - PCLKT2_1
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[65]``
      - L23
      - PCLKC2_1
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[66]``
      - N22
      - PCLKC2_0
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[67]``
      - M21
      - GR_PCLK2_0
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[68]``
      - M23
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[69]``
      - H23
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[70]``
      - L22
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[71]``
      - H21
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[72]``
      - E23
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[73]``
      - F24
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[74]``
      - E24
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[75]``
      - D26
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[76]``
      - B26
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[77]``
      - B24
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[78]``
      - C23
      - C
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[79]``
      - C24
      - D
      - 2
-     - LVCMOS25
+     - SSTL18_I
      - 2.5
-     - -
+     - H22
    * - ``node_line[80]``
      - D11
      - PCLKC0_1
@@ -2200,8 +2200,8 @@ Checking the pins
 * a pin outside the package, a pin used twice (the complementary pin of an LVDS pair counts as used), or a VREF pin used as I/O
 * a node clock off the PCLK pins of its own bank, or a node line in another bank than its clock
 * an LVDS output that is not the A pin of a pair in bank 2 or 3
-* a referenced standard outside banks 2, 3, 6 and 7
-* two I/O voltages in one bank
+* a referenced standard outside banks 2, 3, 6 and 7, or a node input in those banks without one
+* two I/O voltages in one bank, or a standard whose VCCIO is not the board's 2.5 V (referenced inputs and LVDS inputs do not set the bank voltage and are not counted)
 * a clock without its FREQUENCY, or with a wrong one
 * the bunch clock or the oscillator off a PLL input pin, or ``rgmii_rxc`` off a PCLK pin
 * any LPF statement it cannot parse
@@ -2211,18 +2211,214 @@ Checking the pins
 Bank VREF setting
 ~~~~~~~~~~~~~~~~~
 
-nextpnr sets BANK.VREF in every bank that holds a referenced input and configures the bank's VREF pin as the reference input. It also sets BANK.VCCIO of such a bank from the referenced standard, so banks 6 and 7 are written with 1V8. The flow does not edit the configuration. ``scripts/check_vref.py`` reads the unpacked bitstream (``ecpunpack``) and fails if a bank that holds referenced inputs in the LPF lacks BANK.VREF ON. With ``--banks`` you can name the banks yourself.
+Banks 2, 3, 6 and 7 run at VCCIO 2.5 V with BANK.VREF on, and every node input in them uses the SSTL18_I receiver against the board VREF. nextpnr's bank rule says otherwise. It takes the VCCIO of a bank with SSTL18_I inputs to be 1.8 V, so it writes banks 6 and 7 as 1V8 and refuses banks 2 and 3, where the link drivers need 2.5 V (``incompatible IO voltages 1V8 and 2V5 on bank 2``). The ECP5 has no 2.5 V referenced standard (``ecppack`` refuses INPUT_SSTL25_I). The Trellis database, however, encodes BANK.VCCIO, BANK.VREF and the input type of each PIO as separate settings, so the flow sets them itself:
+
+1. ``mk/top.mk`` derives ``merger_pnr.lpf`` in the build folder from ``constraints/merger.lpf``, with every SSTL18_I input changed to LVCMOS25 and PULLMODE=NONE. nextpnr packs, places and routes with this copy.
+2. ``scripts/vref_config.py`` edits nextpnr's text configuration (``--textcfg``) before ``ecppack``. It reads the committed LPF for the referenced inputs and the Trellis I/O database and tile grid for their tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Tiles
+     - Written by nextpnr
+     - After ``vref_config.py``
+   * - ``PIOx.BASE_TYPE`` of each node input
+     - the PIO tile (PICL1 or PICR1, one row below the pin) and the PIC tile beside it
+     - INPUT_LVCMOS25
+     - INPUT_SSTL18_I
+   * - ``PIOx.HYSTERESIS`` of each node input
+     - PIO tile
+     - ON
+     - removed
+   * - ``PIOx.PULLMODE`` of each node input
+     - PIO tile
+     - NONE
+     - NONE
+   * - ``PIOx.BASE_TYPE`` and ``PIOx.PULLMODE`` of the VREF pin
+     - PIO tile of the VREF pin
+     - not written
+     - OUTPUT_SSTL18_I and NONE
+   * - ``BANK.VCCIO``
+     - BANKREF2, 3, 6 and 7
+     - 2V5 in banks 2 and 3, not written in banks 6 and 7
+     - 2V5
+   * - ``BANK.DIFF_REF``
+     - same
+     - ON in banks 2 and 3 (LVDS)
+     - ON
+   * - ``BANK.VREF``
+     - same
+     - not written
+     - ON
+
+These are the words that nextpnr itself writes for an SSTL18_I input in a 1.8 V bank, with 2V5 in place of 1V8. ``scripts/test_vref.sh`` checks this on the small design in ``tests/cases/vref``. It places and routes the design once with SSTL18_I in 1.8 V banks and once through the step, and the two configurations must be identical apart from the BANK.VCCIO value. The step refuses a configuration in which a referenced input is not INPUT_LVCMOS25, a VREF pin is in use or a bank has another VCCIO than 2V5, and then writes nothing.
+
+``scripts/check_vref.py`` reads the unpacked image (``ecpunpack`` of the packed bitstream) and the committed LPF. It fails unless each of banks 2, 3, 6 and 7 has BANK.VCCIO 2V5 and BANK.VREF ON, every port of the bank other than LVDS has a referenced standard in the LPF, and the PIO tiles of these inputs and of the VREF pin hold exactly the input-type bits of INPUT_SSTL18_I and OUTPUT_SSTL18_I. With ``--banks`` you can name the banks yourself.
+
+The check compares bits because the names that ``ecpunpack`` prints are not reliable here. The PIO tile gives every referenced input standard (SSTL18, SSTL15, SSTL135 and HSUL12, classes I and II) the same bits, so the image shows a referenced receiver but not which one, and the threshold comes from the VREF voltage. Where two referenced inputs share a pin pair, ``ecpunpack`` names the first one INPUT_SUBLVDS and leaves one bit as unknown, and it names the VREF pin setting OUTPUT_SSTL18D_I. Note also that OUTPUT_SSTL18_I of the VREF pin has the same bits in that tile as OUTPUT_LVCMOS25. The step copies this setting from nextpnr as it is.
+
+``scripts/test_vref.sh`` also packs the small design without the step and requires ``check_vref.py`` to reject it, and it requires nextpnr to refuse the board LPF as it stands. If a later nextpnr accepts it, the test fails, and you should check whether the step is still needed.
+
+The following are assumed and must be confirmed from the ECP5 data sheet before the board is built:
+
+* the SSTL18_I input receiver works at VCCIO 2.5 V
+* the VREF input range of banks 2, 3, 6 and 7 covers the board VREF, which is 1.25 V and adjustable by 0.5 V either way in the reference design
 
 Known issues
 ------------
 
-**Referenced inputs for five nodes only.** Banks 2, 3, 6 and 7 are the only banks with a VREF pin. After the VREF pins, the 17 link pairs and the bunch clock pair, they hold five whole nodes of 17 pins (see the table of referenced banks above). The requirement that every node uses a referenced standard cannot hold for eight nodes on this package.
+**Referenced inputs for five nodes only.** Banks 2, 3, 6 and 7 are the only banks with a VREF pin. After the VREF pins, the 17 link pairs and the bunch clock pair, they hold five whole nodes of 17 pins (see the table of referenced banks above). The requirement that every node uses a referenced standard cannot hold for eight nodes on this package, so nodes 5 to 7 are in banks 0 and 1 on LVCMOS25.
 
-**Referenced inputs for three nodes with nextpnr.** nextpnr accepts referenced inputs only in a bank whose VCCIO is 1.2 V to 1.8 V, and it takes the VCCIO of a bank with SSTL18_I inputs to be 1.8 V. The LVDS drivers in banks 2 and 3 need 2.5 V, so nodes 3 and 4 cannot use SSTL18_I there. The ECP5 has no 2.5 V referenced standard (``ecppack`` refuses INPUT_SSTL25_I). Nodes 3 and 4 therefore use LVCMOS25 like nodes 5 to 7, and only banks 6 and 7 carry the VREF setting.
-
-**VCCIO setting of banks 6 and 7.** The bitstream sets BANK.VCCIO 1V8 in banks 6 and 7 while the board supplies 2.5 V. Whether SSTL18_I receivers work correctly in that state has not been checked on hardware.
+**Referenced banks outside nextpnr's rule.** nextpnr does not accept a referenced input in a 2.5 V bank, so the node inputs of banks 2, 3, 6 and 7 are placed and routed as LVCMOS25 and ``vref_config.py`` sets the referenced receivers, the VREF pins and the bank settings before packing (see Bank VREF setting). The I/O type does not change nextpnr's result. On one netlist, seed 1 gave a byte-identical timing report with nodes 0 to 2 on SSTL18_I and with every node input placed as LVCMOS25 (``runs/vref/README.md``). The receiver's support at VCCIO 2.5 V and the VREF range are assumed until they are confirmed from the data sheet, and nothing has been checked on hardware.
 
 **Hold checks.** nextpnr prints hold lines only when it finds a violation. The report has no hold section, so ``timing_report.py`` can only confirm that none were printed.
+
+Interface timing budgets
+========================
+
+nextpnr does not time the pads, so every external interface has a budget of its own. The RGMII budget is given with the Ethernet port. The budgets below cover the node inputs, the link outputs, the bunch clock with the accept and bunch-counter reset inputs, and MDIO. Figures marked (assumed) must be confirmed against the device data sheet, the node and central trigger designs and the board layout before the board is built.
+
+Node inputs
+-----------
+
+Each node line carries 160 Mb/s, so a bit lasts 6.25 ns. The node forwards its 80 MHz clock with an edge in the centre of every bit, and the ``IDDRX1F`` of the line samples on both clock edges. The clock enters on a PCLK pin of the bank, and the data passes through a ``DELAYF`` of 128 taps. A line starts at tap 0, where the clock edge sits in the centre of the bit at the pins.
+
+.. list-table:: Node line at tap 0, per half-bit
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - Half of the bit on either side of the centred clock edge
+     - 3.125 ns
+     - 3.125 ns
+   * - Node output, data valid for 50 % of the bit (assumed, from the window that the base FPGA firmware description of the CMX gives for its input module)
+     - -1.563 ns
+     - -1.563 ns
+   * - Forwarded clock jitter, 1 ns peak to peak (assumed, same source)
+     - -0.500 ns
+     - -0.500 ns
+   * - Backplane and board skew of a line against its clock (assumed)
+     - -0.400 ns
+     - -0.400 ns
+   * - Available at the ``IDDRX1F``
+     - 0.662 ns
+     - 0.662 ns
+   * - ``IDDRX1F`` requirement, clock on a PCLK pin and data centred (assumed data-sheet figure for grade 7)
+     - 0.520 ns
+     - 0.520 ns
+   * - Margin
+     - 0.142 ns
+     - 0.142 ns
+
+The skew row is static, so training removes it on the hold side. With the node sending a known frame, you step one line at a time from tap 0 upwards by writing its ``DELAY``\ l register of unit 8 + n, and read the node's spy memory at each setting. The passing taps of a line form one range. Set the line to the middle of the range between tap 0 and its upper end. A line that arrives early by ``s`` then gains ``s`` on the hold side, less half a tap. A line that arrives late cannot be moved earlier, because the delay acts on the data only, so its setup column keeps the full skew, as in the table. After training the margin is therefore at least 0.142 ns on the setup side and 0.142 ns plus the recovered skew, less 0.013 ns, on the hold side.
+
+.. list-table:: Delay line
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Tap step (assumed data-sheet figure)
+     - 25 ps
+   * - Range, 127 steps
+     - 3.18 ns, which covers half a bit
+   * - Drift of a setting of up to 64 taps over temperature and voltage, 5 % (assumed)
+     - 0.08 ns, within the margin on both sides
+
+Repeat the training when a node, its cable or the board temperature range changes. The receiver applies a written setting one tap at a time while it runs, so training does not need a reset.
+
+Link outputs
+------------
+
+Each link lane carries 480 Mb/s, so a bit lasts 2.083 ns. Every lane, the clock lane included, leaves through an ``ODDRX2F`` on the 240 MHz edge clock, and one ``ECLKSYNCB`` drives the edge clocks of banks 2 and 3 so that all 17 pairs share one phase. The central trigger recovers the bit timing from the clock lane, whose pattern is six ones and six zeros per crossing.
+
+.. list-table:: Link lane against the clock lane, per bit
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Bit time
+     - 2.083 ns
+   * - Edge-clock skew between banks 2 and 3 (assumed)
+     - -0.150 ns
+   * - ``ODDRX2F`` and LVDS25 output skew within a bank (assumed)
+     - -0.150 ns
+   * - System PLL jitter on the edge clock, peak to peak (assumed)
+     - -0.100 ns
+   * - Board and cable skew of a lane against the clock lane (assumed)
+     - -0.200 ns
+   * - Window left at the central trigger's receiver
+     - 1.483 ns
+   * - Receiver setup and hold window, phase error of its recovered clock included (assumed)
+     - 0.800 ns
+   * - Margin, split over both sides
+     - 0.683 ns
+
+The receiver must sample every lane with the clock lane's timing and needs no per-lane deskew within this budget. If its window is wider than assumed, it needs per-lane delay adjustment.
+
+Bunch clock, accept and bunch-counter reset
+-------------------------------------------
+
+The bunch clock enters the system PLL, which makes ``clk_bunch`` in phase with the clock at the pin, up to the insertion delay of the global clock network behind the PLL. The central trigger sends ``accept`` and ``bcr`` as single-ended LVCMOS25 signals with its own bunch clock, and fabric registers in ``timing_control`` sample them on the rising edge of ``clk_bunch``. What counts at the register is the routed delay from the pad, less the insertion delay of ``clk_bunch`` at the register, and it must lie between 0 and 6.5 ns.
+
+.. list-table:: Accept and bunch-counter reset, per 25 ns crossing
+   :header-rows: 1
+
+   * - Item
+     - Setup
+     - Hold
+   * - Central trigger output valid from 8 ns to 27 ns after its clock edge (assumed)
+     - 17.0 ns
+     - 2.0 ns
+   * - Cable and board skew against the bunch clock (assumed)
+     - -1.0 ns
+     - -1.0 ns
+   * - PLL phase error of ``clk_bunch`` against the pin (assumed)
+     - -0.3 ns
+     - -0.3 ns
+   * - Pad-to-register delay less the clock insertion, 0 to 6.5 ns
+     - -6.5 ns
+     - 0.0 ns
+   * - Register setup and hold (assumed)
+     - -0.2 ns
+     - -0.1 ns
+   * - Margin
+     - 9.0 ns
+     - 0.6 ns
+
+Neither the pad-to-register path nor the clock insertion is in nextpnr's report, so the flow does not check the 0 to 6.5 ns window. Read both from the routed design before the board is built.
+
+A change of ``ACCEPT_LATENCY`` moves the named crossing, not the sampling, so the budget is the same for every setting.
+
+MDIO
+----
+
+``mdc`` runs at ``clk_eth`` / 64 (1.95 MHz, 512 ns per bit) and is low for 256 ns and high for 256 ns. The board changes ``mdio`` when ``mdc`` falls and the PHY samples it when ``mdc`` rises. On a read, the PHY drives ``mdio`` after the rising edge, and the board samples it through a two-stage synchronizer just before the next rising edge. Both pins are LVCMOS25 with a slow slew rate.
+
+.. list-table:: MDIO
+   :header-rows: 1
+
+   * - Item
+     - Available
+     - Required
+     - Margin
+   * - Clock period, at most 2.5 MHz (IEEE 802.3 clause 22)
+     - 512 ns
+     - 400 ns
+     - 112 ns
+   * - Setup of ``mdio`` to the rising ``mdc`` at the PHY, less 20 ns of board and buffer skew (assumed)
+     - 236 ns
+     - 10 ns
+     - 226 ns
+   * - Hold of ``mdio`` after the rising ``mdc`` at the PHY, less 20 ns of skew (assumed)
+     - 236 ns
+     - 10 ns
+     - 226 ns
+   * - Read data valid before the board samples it, the PHY driving within 300 ns of the rising edge (IEEE 802.3 clause 22), sampled 24 ns before the next rising edge at the latest
+     - 488 ns
+     - 300 ns
+     - 188 ns
 
 Latency budget
 ==============
@@ -2675,7 +2871,7 @@ Each receiver has a 2048-word spy memory that records the 32-bit words at the re
    * - 3
      - word 0 after the frame that set the lock
 
-You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets status 2 from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
+You read the memory by writing ``SPY_ADDRESS`` and reading ``SPY_DATA``, which returns the word at the address and advances it by one. A read of ``SPY_DATA`` gets status 2 from the moment you arm the spy until it is done, so a host read never meets a spy write on one address. The arm command is issued at least 64 Ethernet cycles after the register write, so the mode and post count written just before it have crossed.
 
 Playback
 ~~~~~~~~
@@ -2701,7 +2897,7 @@ The replicas keep the property that the plan's table was built for:
 * Every event gets its twelve lookups, in one cycle.
 * Host writes use the separate write port, so they never stall or delay an event. A forwarded word is written one cycle after it arrives, to all twelve replicas at once. The write is registered because its strobe reaches 240 RAM cells spread over the twelve DSP blocks, and the next item can only arrive after a round trip of both crossings.
 * A change of the active half is applied in the cycle it arrives and takes effect with the next cycle J. It can never split an event, because all lookups of an event are made in one cycle.
-* The master copy and the active half are held in the Ethernet domain and are reloaded into the core after every core reset.
+* The master copy and the active half are held in the Ethernet domain. They are reloaded into the core after every core reset and kept through an Ethernet reset alone.
 
 You change factors by writing the inactive half and then switching halves. The register unit refuses a write to a word of the active half with ``reg_error`` and acknowledges a write only after the core has applied it. A write and a lookup can meet on one word only while the table is reloaded after a reset, because the reload also rewrites the active half. Every event that starts before the reload has finished gives a flagged empty record, so such a lookup never reaches a record.
 
@@ -2828,14 +3024,41 @@ Placement
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 and tower gain multipliers are kept in a region over the same rows and columns, and the tower path and both CORDIC units in a region 33 columns wide around the middle of the jets, between the two rows. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Timing
 ------
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+10 for every event, and the record is held in J+10 and J+11.
 
-Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 166.7 MHz for ``clk_eth``). The ``clk_core`` target is not met. The committed seed gives 108.38 MHz, and other seeds gave up to 118.41 MHz. ``clk_eth`` reaches 176.65 MHz with the committed seed. Three kinds of stage remain between 8.4 and 9.3 ns: the calibration multiplier with its rounding adder, the rounded product into the vector multipliers, and the CORDIC stages of two steps. ``runs/core/README.md`` gives the runs, their paths and the resources.
+Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. Both targets are met on seeds 1 to 6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ``clk_core``
+     - ``clk_eth``
+   * - 1
+     - 124.21 MHz
+     - 196.54 MHz
+   * - 2
+     - 122.74 MHz
+     - 201.21 MHz
+   * - 3
+     - 120.15 MHz
+     - 205.47 MHz
+   * - 4
+     - 121.62 MHz
+     - 187.62 MHz
+   * - 5
+     - 123.09 MHz
+     - 210.48 MHz
+   * - 6
+     - 123.29 MHz
+     - 201.01 MHz
+
+The margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
 
 Timing, link and readout
 ========================
@@ -3411,7 +3634,7 @@ An IPv4 datagram is accepted when its version is 4 with a 20-byte header (no opt
 Resets
 ======
 
-Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags and the clock monitors. A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
+Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags, the clock monitors and the host's ``DOMAIN_RESET`` register (unit 1, offset 0x004). A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
 
 Each reset alone
 ----------------
@@ -3423,23 +3646,52 @@ The table gives what a reset of one domain does to the board as a whole. The sec
 
    * - Reset
      - Asserted while
-     - Effect on the board
+     - While in reset
+     - Afterwards
    * - ``node_arst[n]``
-     - board reset, or node clock n lost and not yet qualified again
-     - Receiver n hunts again and its crossings give flagged empty frames. The other nodes, the event stream and the record timing are not affected. Accesses to unit 8 + n are refused until the receiver is running again.
-   * - ``rst_bunch``, ``rst_core``
-     - board reset, system PLL unlocked, or system not qualified
-     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, the event counter restarts and the restart count advances. After the release records stay flagged until a bunch-counter reset has set the BCN, the receivers have been learned again and the calibration table has been reloaded.
+     - board reset, node clock n lost and not yet qualified again, or ``DOMAIN_RESET`` bit n
+     - Receiver n ignores its lines and hunts again, and its crossings give flagged empty frames. Unit 8 + n answers status 1. The other nodes, the event stream and the record timing are not affected.
+     - Receiver n takes its line delays and settings again from the Ethernet-domain master copy and locks, and the aligner learns it again at that lock. Its records are good from then on. The restart count, busy and every other unit are unchanged, and so is the latency.
+   * - ``rst_bunch``
+     - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 8
+     - The accept and bunch-counter reset pins are ignored, so an accept in this time is lost and not counted. ``BUNCH_COUNTERS``, ``BCR_ERRORS`` and ``ACCEPT_COUNT`` answer status 1. Records go on at the same latency but are flagged, because the BCN is not valid. The core phase is kept.
+     - BCN valid (``STATUS`` bit 4) stays 0 until the next BCR, and records are good again once the aligner has learned the nodes after that BCR. ``ACCEPT_COUNT`` and ``BCR_ERRORS`` start again from 0, and the BCN offset and accept latency are copied in again before the pins are sampled. The restart count is unchanged and the core is not reset. The latency is unchanged.
+   * - ``rst_core``
+     - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 9
+     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
+     - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
    * - ``rst_link``
-     - as ``rst_core``, or the link clock not aligned or not qualified
-     - Every lane and the clock lane stay low, which the central trigger must treat as busy. Readout is not affected.
+     - as ``rst_core``, the link clock not aligned or not qualified, or ``DOMAIN_RESET`` bit 10
+     - Every lane and the clock lane stay low, which the central trigger must treat as busy. Records made in this time are not sent. ``LINK_STATUS`` answers status 1. Readout is not affected.
+     - The serializer resumes with the next record, at the same latency and link phase. The restart count is unchanged.
+   * - Ethernet receive (``clk_eth_rx``)
+     - ``rst_eth``, or ``DOMAIN_RESET`` bit 11
+     - The RGMII receiver drops every frame. The receive FIFO is reset at both ends and a frame in flight is lost.
+     - The register session is kept, and a lost request is recovered by the host's retry. Readout and every other domain are unchanged.
    * - ``rst_eth``
      - board reset, or Ethernet PLL unlocked
-     - The register protocol loses its session, and every OPEN is refused for the 10 ms start-up hold. The readout FIFO is reset at both ends and the datagrams in flight are lost. No other domain is reset.
+     - The register protocol loses its session, and every OPEN is refused for the 10 ms start-up hold. The readout FIFO is reset at both ends and the datagrams in flight are lost.
+     - No other domain is reset.
 
-The bunch and core resets have the same conditions, so neither is ever asserted without the other. The Ethernet receive domain takes ``rst_eth`` through its own synchronizer.
+The bunch and core resets share the conditions that come from the board and the system PLL, so a clock or lock loss resets both together. ``DOMAIN_RESET`` resets either of them alone. ``rst_eth`` is not in the register, because the host cannot reset the domain that answers it. An Ethernet reset alone comes only from an Ethernet PLL lock loss or the board reset.
 
-The settings after an Ethernet reset depend on the unit. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains, so these survive. The input subsystem and the core return to their reset values (line delays 0, read delay 20, playback off, identity calibration table, half 0), and you must write them again.
+Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies and the calibration table with its active half are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
+
+Host reset actions
+~~~~~~~~~~~~~~~~~~
+
+A write to ``DOMAIN_RESET`` starts a hold of 64 Ethernet cycles (512 ns) for every bit set, and each hold asserts its domain's reset alone. When the hold ends, the reset is released through the domain's own synchronizer. A write of a bit whose hold is still running starts its 64 cycles again, and the reset is not released in between. A read returns 1 in bits 11:0 while the hold of that domain runs, not while its reset is asserted.
+
+The node holds drive ``node_arst`` directly, and the receive hold reaches the port's RXC synchronizer one Ethernet cycle later. The bunch, core and link holds first pass a two-stage synchronizer in the domain's own clock, so their resets assert just after a clock edge of the domain. The core then never captures a bunch register that is half cleared, and the link never captures a half-cleared core record. These resets therefore last 64 Ethernet cycles plus up to three cycles of the domain's clock (72, 67 and 66 Ethernet cycles for the bunch, core and link in ``timing_control_tb``).
+
+The write is answered with status 0 once every reset it requested is asserted. The unit waits 16 cycles and then for the bunch, core and link resets to be seen in the Ethernet domain. In ``timing_control_tb`` the answer comes 20 Ethernet cycles after the unit samples the request, for every bit. A domain that is already in reset from its own condition stays in reset while that condition lasts, whatever the hold does.
+
+In the receive domain the port closes a frame that its parser has started with one byte marked as an error. The cut frame is then counted in ``COUNT_FCS_ERRORS`` and dropped alone, and the next frame is not joined to it.
+
+Bunch and core apart
+~~~~~~~~~~~~~~~~~~~~
+
+Every path between the bunch and core domains lies in ``timing_control``. While the bunch domain is in reset its tick stops, so the core phase runs on by itself and stays correct, and ``core_bcn_valid``, ``core_bcr`` and ``core_accept`` stay low. When the bunch domain restarts its tick resumes in the same phase. After a core reset alone the core ignores the tick until it has two real samples, so a reset value is never taken as a tick edge, and it locks on the running tick within three crossings. ``core_bcn_valid`` then waits for the next BCR, as after a bunch reset. The crossings to and from the Ethernet domain are ``cdc_bus`` instances with the joint reset described below.
 
 Joint reset of crossings
 ------------------------
@@ -3448,7 +3700,16 @@ Both ends of every FIFO and handshake between two domains are held in reset whil
 
 The alignment buffers need no joint reset, because no pointer crosses from the node clock to the core clock. The slot tags carry the crossing and orbit, and a slot left from before a reset is never accepted under a new lock.
 
-No port accepts a transfer while the logic behind it is in reset. A register unit whose domain is in reset answers with status 1 (unit in reset), the bunch domain ignores the accept and bunch-counter reset pins until its settings have arrived, the readout refuses accepts until its settings have arrived, and a receiver starts framing only after its line delays are applied.
+No port accepts a transfer while the logic behind it is in reset:
+
+* a register unit whose domain is in reset answers with status 1 (unit in reset),
+* node lines are ignored, and a receiver starts framing only after its line delays are applied,
+* the accept and bunch-counter reset pins are ignored during a bunch reset and until the bunch settings have arrived after it,
+* the link lanes stay low,
+* the readout FIFO refuses writes, and the readout refuses accepts until its settings have arrived,
+* the RGMII receiver drops frames.
+
+A status read through a crossing answers status 1 until the first copy after the release has arrived (96 ns after ``rst_bunch`` falls for the bunch counters in ``timing_control_tb``).
 
 Register engine time-out
 ------------------------
@@ -3468,11 +3729,13 @@ Every reset is asserted asynchronously and released through a two-stage synchron
    * - ``rst_eth``
      - board reset, or the Ethernet PLL unlocked
    * - ``rst_bunch``, ``rst_core``
-     - board reset, the system PLL unlocked, or the system not yet qualified
+     - board reset, the system PLL unlocked, or the system not yet qualified. Each also while its own ``DOMAIN_RESET`` hold runs (bit 8 bunch, bit 9 core).
    * - ``rst_link``
-     - as ``rst_core``, or ``link_aligned`` low, or the link clock not qualified
+     - the system conditions of ``rst_core``, or ``link_aligned`` low, or the link clock not qualified, or the hold of ``DOMAIN_RESET`` bit 10
    * - ``node_arst[n]``
-     - board reset, or from the loss of node clock n until it is qualified again. The output is asynchronous, and the node subsystem synchronizes it into its own clock.
+     - board reset, or from the loss of node clock n until it is qualified again, or the hold of ``DOMAIN_RESET`` bit n. The output is a single register, asynchronous to the node, and the node subsystem synchronizes it into its own clock.
+   * - ``eth_rx_hold``
+     - the hold of ``DOMAIN_RESET`` bit 11. The Ethernet port registers it and adds it to ``rst_eth`` at its RXC reset synchronizer.
 
 The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
 
@@ -3484,13 +3747,13 @@ What each reset does alone:
    * - Domain
      - Effect of its reset alone
    * - bunch
-     - BCN, orbit, the sampled pins and the bunch status clear. ``core_bcn_valid`` drops, so readout asserts busy and ships accepts with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
+     - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts after the release ship with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
    * - core
-     - The core timing outputs clear and the phase locks again. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
+     - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
    * - link
-     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected.
+     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge.
    * - Ethernet
-     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` return to their reset values. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
+     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
    * - node n
      - Only ``node_arst[n]``. Nothing else in these units.
 
@@ -3541,23 +3804,63 @@ Input subsystem
    * - core (``rst_core``)
      - The aligner clears its entries, readers and pipeline, and no event is produced during the reset. After the release events start again at once, flagged until the first bunch-counter reset has set ``core_bcn_valid`` and the entries have been learned. Accesses to unit 4 get status 1 until the monitor has crossed again. The receivers continue.
    * - Ethernet (``rst_eth``)
-     - The register copies return to their reset values. The receivers and the aligner keep running on the last settings they received, and take the reset values (delays 0, read delay 20, playback off) as soon as the crossings have restarted, so you must write the settings again after an Ethernet reset.
+     - The register logic, the status crossings and the command crossings restart. The settings are kept, so the receivers and the aligner run on unchanged, with the same read delay and latency. The subsystem answers a request in the first two cycles after the release with status 1 itself, and each unit answers with status 1 until its status has crossed again, which takes a few node clock cycles.
+   * - board (``rst_eth_board`` together with every other reset)
+     - Every setting returns to its reset value, and the receivers and the aligner take the reset values once their domains are out of reset.
 
-Both ends of every settings, status and command crossing are reset together. A command in flight when either side resets is lost and never executed twice.
+Settings over an Ethernet reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The master copy of every read/write register of units 4 and 8 to 15 sits in the Ethernet clock under a reset of its own, ``rst_eth_board``, which only the board reset asserts. An Ethernet reset alone therefore leaves the copy as it was, and because the source side of each settings crossing is held under the same reset, the crossing keeps sending those values throughout. The node and core domains never see a setting change or a default, even for a cycle. Writes cannot reach the copy while ``rst_eth`` is asserted, because the write strobes are cleared by it.
+
+The copies are kept rather than taken back from the running domains, as the timing and readout units do, because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
+
+``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while it and ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
+
+Crossings
+~~~~~~~~~
+
+Both ends of every status and command crossing are reset together. A settings crossing has its source end under ``rst_eth_board`` instead of ``rst_eth``, and both of its ends are reset by a node or core reset. After a node reset alone the node's settings are therefore sent again from the master copy and applied, and the delays are stepped to them as after any node reset. A command in flight when either side resets is lost and never executed twice.
 
 Core
 ----
 
-A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings (about 1,600 Ethernet cycles in the unit testbench).
+The core and register unit 2 take three resets.
 
-An Ethernet reset returns the master copy to the identity table (every factor 128) and the active half to 0, and register accesses are not answered while it lasts. The core keeps running, but the crossing reset marks its table as not loaded, so its records are flagged empty until the default table has been reloaded.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Asserted by
+     - Clears
+   * - ``rst_core``
+     - ``clk_core``
+     - every core reset
+     - event pipeline, ``rec_valid``, the core's active half, sequence and loaded flag, both crossings
+   * - ``rst_eth``
+     - ``clk_eth``
+     - Ethernet PLL lock loss and the board reset
+     - request, item and status logic of unit 2, both crossings
+   * - ``rst_eth_board``
+     - ``clk_eth``
+     - the board reset only
+     - master copy of the table and the active half
+
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings.
+
+An Ethernet reset alone leaves the table of the core untouched. The master copy and the active half are held under ``rst_eth_board``, so they keep the values that the core runs with, and the core keeps its table, its half and its loaded flag, because only ``rst_core`` clears them. While the crossings restart, the core sees item 0, which it never applies. Once the status crossing runs again, unit 2 takes the core's sequence number from it. When the core reports its table loaded, unit 2 marks the table loaded and sends nothing. When it does not, because the Ethernet reset met a reload, the reload starts again from word 0. Records therefore carry on at the same values through an Ethernet reset alone. Register requests are not taken while ``rst_eth`` is asserted, and afterwards reads are answered at once. Writes get status 1 until unit 2 has taken the core's status, which takes a few Ethernet cycles.
+
+The master copy is kept rather than taken back from the core, because the single read port of every replica belongs to the lookups of the events. Reading the table back would need a thirteenth replica and a return crossing for 64 words. The board reset returns the master copy to the identity table and the active half to 0, and since it also resets the core, the identity table is then reloaded. Both registers also start from these values at configuration, because the board reset pin may stay high from power-up.
+
+A host write that is in flight when the Ethernet reset comes loses its answer. The master copy then holds the new word or half, and the core may not. The host retries an unanswered write, and the retry brings both copies together again, because a word of the inactive half and the half itself can always be written again with the same value.
 
 Ethernet port
 -------------
 
-``rst_eth`` resets the whole port. The receive domain takes its reset from ``rst_eth`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After the reset:
+``rst_eth`` resets the whole port except its settings. The receive domain takes its reset from ``rst_eth`` or from the receive hold of ``DOMAIN_RESET`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After an Ethernet reset alone:
 
-- every unit 0 setting is back at its reset value, and so are the settings of the other units, whose master copies also live in this domain. The host must write them again,
+- every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` returns to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
 - no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
 - for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
 - a frame or request in progress is lost without an answer, and so is a payload in the staging memory.
@@ -3575,10 +3878,47 @@ Every path between two clock domains uses one of five methods:
 * A stream crosses through ``async_fifo`` with Gray-coded pointers.
 * Between the bunch, core and link clocks, which come from one PLL with coincident edges, data is captured on a fixed edge and its routed delay is bounded.
 
-Listed crossings
-----------------
+The frame words reach the core through the alignment buffers, which are written in the node clock and read in the core clock (see Alignment buffer below). Resets are asserted asynchronously into the ``reset_sync`` of each domain, including the joint resets of the handshakes and FIFOs.
 
-nextpnr applies no false-path exception on the ECP5 (its ``set_false_path`` has no effect), so its report times every path between two clocks as if the clocks were related. Its pass or fail for these paths is not used. ``scripts/check_crossings.py`` reads every pair of clocks in the routed report of ``make pnr`` and fails when a pair is not listed below or when its worst routed delay exceeds the bound. The list is kept in ``constraints/crossings.tsv``, from which the table is built.
+Routed check
+------------
+
+nextpnr applies no false-path exception on the ECP5 (its ``set_false_path`` has no effect), so it times every path between two clocks as if the clocks were related, and its report keeps only the worst path of each pair of clocks. Its pass or fail for these paths is not used. Instead, ``constraints/route_crossings.py`` runs in a second nextpnr run on the routed netlist (``--run``) and times every path from a register in one clock domain to a register in another. It adds the routed delay of every net (``getNetinfoRouteDelay``) to the cell delays of the speed-grade 7 timing database of Trellis, which nextpnr itself uses, and writes one row for every pair of clocks and method with the worst delay, the number of endpoints and the worst path's start and end.
+
+The method comes from the destination register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Destination
+   * - ``related clocks``
+     - any other register, between two of the bunch, core and link clocks
+   * - ``alignment buffer``
+     - read register of a receiver's ``u_words`` or ``u_tags``
+   * - ``alignment buffer write``
+     - write port of the same memories, from the node clock
+   * - ``reset_sync``
+     - a stage of a reset synchronizer (asynchronous assertion), also between related clocks
+   * - ``Gray pointer``
+     - the first stage of a ``*_gray_sync`` synchronizer
+   * - ``async_fifo data``
+     - read register of a FIFO memory
+   * - ``cdc_bus``, ``cdc_pulse``
+     - the request or acknowledge synchronizer of a handshake, or the copy of ``cdc_bus``
+   * - ``sync_bit``
+     - the first stage of any other ``sync_bit``
+   * - ``asynchronous``
+     - a path from or to a pin
+
+An error in the script, such as an unrouted data net or a missing ``ROUTED_CROSSINGS``, fails the check. Because the script runs after the routed netlist and the report are written, it never costs the routed result.
+
+The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` to ``F``) that nextpnr leaves out. Without it the paths through the alignment buffers and the FIFO memories would start at the read address and never appear as crossings. ``make pnr`` runs it as follows, and you can run it on the routed netlist of an earlier run in the same way::
+
+   ROUTED_CROSSINGS=crossings.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+       --lpf constraints/merger.lpf --json routed.json --run constraints/route_crossings.py
+
+``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays.
 
 .. list-table::
    :header-rows: 1
@@ -3589,70 +3929,206 @@ nextpnr applies no false-path exception on the ECP5 (its ``set_false_path`` has 
      - Bound (ns)
    * - ``clk_bunch``
      - ``clk_core``
-     - related clocks of the system PLL, BCN, BCR and accept captured on the next core edge
+     - related clocks
      - 10.0
    * - ``clk_core``
      - ``clk_link``
-     - related clocks, record held two core cycles, captured at a fixed link phase
+     - related clocks
      - 6.5
    * - ``clk_link``
      - ``clk_core``
-     - related clocks, link phase sampled for the ALIGNWD check
+     - related clocks
      - 4.1
    * - ``clk_bunch``
+     - ``clk_core``
+     - reset_sync
+     - 12.5
+   * - ``clk_core``
+     - ``clk_link``
+     - reset_sync
+     - 8.3
+   * - ``clk_link``
+     - ``clk_core``
+     - reset_sync
+     - 12.5
+   * - ``clk_node[n]``
+     - ``clk_node[n]``
+     - alignment buffer write
+     - 12.5
+   * - ``clk_node[n]``
+     - ``clk_core``
+     - alignment buffer
+     - 12.5
+   * - ``clk_node[n]``
+     - ``clk_core``
+     - Gray pointer
+     - 12.5
+   * - ``clk_node[n]``
+     - ``clk_core``
+     - sync_bit
+     - 12.5
+   * - ``clk_node[n]``
+     - ``clk_core``
+     - reset_sync
+     - 12.5
+   * - ``clk_bunch``
      - ``clk_eth``
-     - cdc_bus status and joint reset
+     - cdc_bus
+     - 8.0
+   * - ``clk_bunch``
+     - ``clk_eth``
+     - sync_bit
+     - 8.0
+   * - ``clk_bunch``
+     - ``clk_eth``
+     - reset_sync
      - 8.0
    * - ``clk_eth``
      - ``clk_bunch``
-     - cdc_bus settings and joint reset
+     - cdc_bus
+     - 25.0
+   * - ``clk_eth``
+     - ``clk_bunch``
+     - sync_bit
+     - 25.0
+   * - ``clk_eth``
+     - ``clk_bunch``
+     - reset_sync
      - 25.0
    * - ``clk_core``
      - ``clk_eth``
-     - cdc_bus status, calibration acknowledge, readout FIFO Gray pointer, joint reset
+     - cdc_bus
+     - 8.0
+   * - ``clk_core``
+     - ``clk_eth``
+     - cdc_pulse
+     - 8.0
+   * - ``clk_core``
+     - ``clk_eth``
+     - Gray pointer
+     - 8.0
+   * - ``clk_core``
+     - ``clk_eth``
+     - sync_bit
+     - 8.0
+   * - ``clk_core``
+     - ``clk_eth``
+     - reset_sync
      - 8.0
    * - ``clk_eth``
      - ``clk_core``
-     - cdc_bus settings and calibration words, cdc_pulse commands, readout FIFO Gray pointer, joint reset
+     - cdc_bus
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_core``
+     - cdc_pulse
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_core``
+     - Gray pointer
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_core``
+     - sync_bit
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_core``
+     - reset_sync
      - 12.5
    * - ``clk_link``
      - ``clk_eth``
-     - cdc_bus status and joint reset
+     - cdc_bus
+     - 8.0
+   * - ``clk_link``
+     - ``clk_eth``
+     - sync_bit
+     - 8.0
+   * - ``clk_link``
+     - ``clk_eth``
+     - reset_sync
      - 8.0
    * - ``clk_eth``
      - ``clk_link``
-     - cdc_bus settings and joint reset
+     - cdc_bus
+     - 8.3
+   * - ``clk_eth``
+     - ``clk_link``
+     - sync_bit
+     - 8.3
+   * - ``clk_eth``
+     - ``clk_link``
+     - reset_sync
      - 8.3
    * - ``clk_eth_rx``
      - ``clk_eth``
-     - receive FIFO Gray pointer and joint reset
+     - Gray pointer
+     - 8.0
+   * - ``clk_eth_rx``
+     - ``clk_eth``
+     - async_fifo data
+     - 8.0
+   * - ``clk_eth_rx``
+     - ``clk_eth``
+     - sync_bit
+     - 8.0
+   * - ``clk_eth_rx``
+     - ``clk_eth``
+     - reset_sync
      - 8.0
    * - ``clk_eth``
      - ``clk_eth_rx``
-     - receive FIFO Gray pointer and joint reset
+     - Gray pointer
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_eth_rx``
+     - sync_bit
+     - 8.0
+   * - ``clk_eth``
+     - ``clk_eth_rx``
+     - reset_sync
      - 8.0
    * - ``clk_node[n]``
-     - ``clk_core``
-     - lock flag and slot pointer synchronizers, joint reset
-     - 12.5
+     - ``clk_eth``
+     - cdc_bus
+     - 8.0
    * - ``clk_node[n]``
      - ``clk_eth``
-     - cdc_bus counters and status, spy memory read port, joint reset
+     - cdc_pulse
+     - 8.0
+   * - ``clk_node[n]``
+     - ``clk_eth``
+     - sync_bit
+     - 8.0
+   * - ``clk_node[n]``
+     - ``clk_eth``
+     - reset_sync
      - 8.0
    * - ``clk_eth``
      - ``clk_node[n]``
-     - cdc_bus delay settings, cdc_pulse commands, joint reset
+     - cdc_bus
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_node[n]``
+     - cdc_pulse
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_node[n]``
+     - sync_bit
+     - 12.5
+   * - ``clk_eth``
+     - ``clk_node[n]``
+     - reset_sync
      - 12.5
    * - asynchronous
      - any
-     - asynchronous reset assertion and external inputs, budgeted per interface
+     - asynchronous
      - none
    * - any
      - asynchronous
-     - outputs to pins, budgeted per interface
+     - asynchronous
      - none
 
-The bound of a handshake or FIFO crossing limits the skew between the bits of one word or pointer, which the synchronizer cannot correct. It is one period of the destination clock. The bounds of the related-clock crossings follow from their capture edges:
+The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset it keeps both ends of a joint reset within one destination cycle of each other, which is shorter than the two-stage synchronizer of the handshake behind it. The bounds of the related-clock crossings follow from their capture edges:
 
 * Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so its data delay must also exceed the skew between the two clock networks.
 * Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
@@ -3661,7 +4137,14 @@ The bound of a handshake or FIFO crossing limits the skew between the bits of on
 Alignment buffer
 ----------------
 
-The frame words and tags pass from the node clock to the core clock through each receiver's alignment buffer in distributed RAM. The write is in the node clock and the read is registered in the core clock, and nextpnr does not report this path, so ``check_crossings.py`` cannot bound it. It is bounded by design instead:
+The frame words and tags pass from the node clock to the core clock through each receiver's alignment buffer in distributed RAM. The write is synchronous to the node clock and the read is asynchronous, registered in the core clock (``rd_data`` of ``ram_sdp``). A word is stored at the node edge W that samples its write enable, and from W the new content takes the RAM's write-clock-to-output delay, the read multiplexer and the route to reach the read register. The alignment slot protocol reads every word at least one node period after its write, so the read edge R is at least W + 12.5 ns. Two paths must therefore be bounded:
+
+* Write side. The node registers must bring the word, address and enable to the RAM's write port within one node period, setup included, so that the word is stored at W. Bound 12.5 ns.
+* Read side. From the write clock at the RAM to the core read register, setup included, the new word must settle before R. Because R - W is at least 12.5 ns, the bound is 12.5 ns.
+
+The read address is a core-domain path that nextpnr times against the core clock. The global clock networks are modelled without insertion delay, and the phase-margin monitor measures the write-to-read margin with a synchronizer that lags by at least two core cycles, so the margin in the device is larger than the one the rule assumes. The check prints both sides for every node with the margin left on the read side, and fails when either exceeds its bound.
+
+The alignment buffer is also guarded by design:
 
 * The read delay is set so that every word is read at least one node period after its write, and before the slot is written again two frames later.
 * The phase-margin monitor measures the write-to-read margin of word 15 of every locked node and shows the smallest value since the last clear (``MARGIN_LOW`` and ``MARGIN_HIGH`` of unit 4). A margin of 0 means that a read came less than one node period after its write.
@@ -3671,7 +4154,129 @@ The frame words and tags pass from the node clock to the core clock through each
 Routed results
 --------------
 
-``make pnr`` runs the check on the routed design of the committed seed, and ``make pnr-seeds`` on all four seeds. Their results go into ``runs/pnr/README.md``. On runs 1 and 2 every finished seed had 35 clock pairs, every one listed and within its bound.
+The script was run on the routed netlists of run 6 seed 1 (commit 738822e, about 1.5 minutes) and of run 7 seed 1 (``runs/pnr/README.md``), each checked with ``check_crossings.py --report``. Later it also ran on seeds 2 and 4 of run 7. Each of these four gave 118 rows within their bounds and 0 failed, and every one of the 41 clock pairs of nextpnr's report matched the table. The figures below are from run 6 seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Worst routed delay (ns)
+     - Bound (ns)
+   * - ``clk_eth`` to ``clk_eth_rx``, ``reset_sync`` (receive FIFO joint reset)
+     - 7.13
+     - 8.0
+   * - ``clk_node[4]`` to ``clk_eth``, ``reset_sync``
+     - 6.79
+     - 8.0
+   * - ``clk_eth`` to ``clk_core``, ``reset_sync``
+     - 6.05
+     - 12.5
+   * - ``clk_core`` to ``clk_link``, ``related clocks``
+     - 4.35
+     - 6.5
+   * - ``clk_node[n]`` to ``clk_core``, ``Gray pointer``, worst node
+     - 1.95
+     - 12.5
+   * - alignment buffer write side, worst node (node 1)
+     - 5.68
+     - 12.5
+   * - alignment buffer read side, worst node (node 1)
+     - 2.71
+     - 12.5
+
+Floorplan
+=========
+
+The multipliers of the core are placed on DSP rows 34 and 58 with the regions described in the placement section of the core, and every other unit is placed freely. ``constraints/core_dsp.py`` creates these before placement, so every nextpnr run of the full device must load it with ``--pre-place``. The script also sizes a region for the Ethernet port, readout sender included, beside its RGMII pins in bank 0, and applies it when you set ``ETHERNET_REGION=1`` in the environment of nextpnr. It is off by default, because on run 7 it raised clk_eth on one seed and lowered it on two.
+
+Die map
+-------
+
+The LFE5U-85F has logic tiles in columns 2 to 124 and rows 2 to 93. Rows 10, 34 and 58 hold the multipliers and rows 22, 46, 70 and 82 the block RAMs, and these rows have no logic tiles. A logic tile holds 8 LUT4 (carry and distributed-RAM halves included) and 8 flip-flops. The pins of each unit, from the LPF and the Trellis I/O database of the device, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bank
+     - Pins
+   * - Ethernet port (RGMII, MDIO, oscillator)
+     - 0, top
+     - columns 4 to 20, and the receive clock at column 65
+   * - node 5
+     - 0, top
+     - columns 49 to 65, two lines at columns 4 and 6
+   * - nodes 6 and 7
+     - 1, top
+     - columns 69 to 96 and 98 to 114
+   * - nodes 0 and 1
+     - 6, left
+     - rows 47 to 56 and 71 to 83
+   * - node 2
+     - 7, left
+     - rows 20 to 44
+   * - nodes 4 and 3
+     - 2 and 3, right
+     - rows 11 to 44 and 47 to 77
+   * - output link
+     - 2 and 3, right
+     - rows 11 to 92
+
+Ethernet region
+---------------
+
+The region spans columns 2 to 43 above the RGMII and MDIO pins and grows down from the top edge one row at a time until it holds twice the LUT4 and flip-flop sites that the port's cells need, and at least one block-RAM site for each of its block RAMs. Twice the sites matches the use of the whole device (41,907 of 83,640 LUT4 sites), so the region is as full as the die around it. The script prints the region with its counts, and it stops nextpnr with an error when no cell matches the instance ``ethernet`` or when no rectangle on the edge is large enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Used by the port
+     - Sites in columns 2 to 43, rows 1 to 26
+   * - LUT4
+     - 3,742
+     - 7,728
+   * - flip-flops
+     - 3,847
+     - 7,728
+   * - block RAM
+     - 2
+     - 18
+
+The flip-flops set the size. The port needs 481 tiles, so the region needs 962, which 42 columns reach at 23 logic rows (rows 2 to 9, 11 to 21 and 23 to 26). Row 1 has no logic tiles and adds none.
+
+The region was made because the placer put the port at the lower left (run 5) or the left middle (run 6) of the die, away from bank 0, and clk_eth was the tightest clock on every seed. On run 6 seed 1 the worst clk_eth path was inside the readout sender, 9.61 ns of which 7.98 ns were routing.
+
+Regions not used
+----------------
+
+Regions for the eight node units beside their banks (twice their sites, each reaching a block-RAM row for its spy memories) and for the rest of the core between the multiplier rows (columns 23 to 91, rows 23 to 69) were tried in run 7. With any node region the static placer did not finish its final legalisation within 9 to 64 minutes, also with the spy memories left free or with only the node-clock flip-flops in the regions, while the Ethernet region alone was placed within 7 minutes. Its analytic solver ignores regions, and its legaliser searches at random around each cell's solved position. The cause was not found, so these regions are left out. In runs 5 to 7 the placer put the node units near their banks without a region (see the picture).
+
+Placement
+---------
+
+.. image:: ../runs/pnr/placement_run7_seed1.png
+   :alt: Placement of run 7, seed 1, with the Ethernet region outlined
+
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of run 7 seed 1, placed with the Ethernet region applied, with the region outlined from the pre-place output (``--regions``). A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_eth (target 125 MHz)
+     - Seed 1
+     - Seed 2
+     - Seed 4
+   * - run 7, Ethernet region
+     - 117.30 MHz
+     - 122.55 MHz
+     - 120.12 MHz
+   * - run 6, no region
+     - 104.11 MHz
+     - 127.75 MHz
+     - 121.77 MHz
+
+With the region the worst clk_eth path leaves the port and moves to the core's Ethernet-side register unit (``core_unit.u_regs``) or to a reset synchronizer of the aligner registers, because those cells follow the port to the left (on seed 1 the register unit spreads over rows 17 to 66). Every other clock meets its target on all three seeds, but the core-to-link record path grows from 4.35 ns (run 6 seed 1) to 6.38 ns (run 7 seed 2) against its 6.5 ns bound. A region for the core's register unit between the port and the core is the next step. The runs are recorded in ``runs/pnr/README.md`` (runs 6 and 7).
 
 Calibration and angle accuracy
 ==============================
@@ -4132,7 +4737,13 @@ Core testbenches
 
 ``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
 
-``make core-test`` runs the directed unit testbench (Icarus). It checks nine records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset and after an Ethernet reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset, and a read in the first Ethernet cycle after an Ethernet reset.
+Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
+
+After the last half switch the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow. Every record must still match the model, and the 64 table words and the active half must read back as written.
+
+``make core-test`` runs the directed unit testbench (Icarus). It checks records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset.
+
+The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth`` and ``rst_core`` together) must give the identity table, half 0 and the identity record again.
 
 Timing, link and readout testbenches
 ------------------------------------
@@ -4145,9 +4756,9 @@ Timing, link and readout testbenches
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone, entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
    * - ``timing_control_tb``
-     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied.
+     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
 Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
 
@@ -4167,17 +4778,28 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
      - Alone, in mid-traffic
      - Access in the first cycle after the reset
    * - node
-     - top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped)
-     - not run
-   * - bunch and core
-     - ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bits 0 to 7, each asserting its own ``node_arst`` alone for 64 cycles), top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped), top-level case ``reset_node``
+     - top-level case ``reset_node`` (unit 8 + n). ``timing_control_tb`` reads unit 1 in the first Ethernet cycle after each ``node_arst`` falls
+   * - bunch
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 8 with accepts and a BCR around it, core phase checked in every core cycle), ``link_readout_tb`` (BCN invalid while the core and the link run), top-level case ``reset_bunch``
+     - ``timing_control_tb`` (unit 1 ``STATUS``), top-level case ``reset_bunch``
+   * - core
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 9, the bunch domain counting accepts throughout), ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level case ``reset_core``
+     - ``timing_control_tb`` (unit 1 ``STATUS``), ``link_readout_tb`` (unit 3 ``READOUT_STATUS``, status 1 until the status copy), top-level case ``reset_core``
+   * - bunch and core together
+     - top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``
      - not run
    * - link
-     - ``link_readout_tb`` (link reset alone)
-     - not run
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 10), ``link_readout_tb`` (link reset alone), top-level case ``reset_link``
+     - ``timing_control_tb`` (unit 1), ``link_readout_tb`` (``LINK_STATUS`` status 1, ``READOUT_STATUS`` answered), top-level case ``reset_link``
+   * - Ethernet receive
+     - top-level case ``reset_eth_rx``. ``timing_control_tb`` checks only the hold that leaves unit 1 (``DOMAIN_RESET`` bit 11)
+     - top-level case ``reset_eth_rx``
    * - Ethernet
-     - ``make eth-tb`` (reset during a request), ``make link-tb`` and ``make core-test``
-     - ``make link-tb`` (both testbenches) and ``make core-test``, each with a register access in the first Ethernet cycle, and ``make eth-tb`` with an ARP frame that starts as the reset ends
+     - ``make eth-tb`` (reset during a request), ``make link-tb`` and ``make core-test``, top-level case ``reset_eth``
+     - ``make link-tb`` (both testbenches) and ``make core-test``, each with a register access in the first Ethernet cycle, ``make eth-tb`` with an ARP frame that starts as the reset ends, top-level case ``reset_eth``
+
+``timing_control_tb`` also checks that every ``DOMAIN_RESET`` bit asserts its own reset and no other, that the write is answered only once the reset is asserted, that bits 31:12 are refused with status 2 and assert nothing, that the register reads back the running holds, and that a second write restarts the hold.
 
 The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. No run of it is recorded yet.
 
@@ -4218,16 +4840,16 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - Target
      - What it runs
    * - ``pins``
-     - ``pin_plan.py --check``, ``check_pins.py`` and ``test_pins.sh``
+     - ``pin_plan.py --check``, ``check_pins.py``, ``test_pins.sh`` and ``test_vref.sh``
    * - ``synth``
      - yosys ``read_slang`` of ``rtl/files.f`` and ``synth_ecp5 -nowidelut``
    * - ``pack-check``
-     - ``nextpnr-ecp5 --pack-only`` with the LPF, for CI
+     - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static`` on ``SEED`` (1 by default) and ``timing_report.py``
+     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default) and ``timing_report.py``
    * - ``bitstream``
-     - ``ecppack``, ``ecpunpack`` and ``check_vref.py``
+     - ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``
    * - ``pnr-seeds``
      - seeds 1 to 4 side by side, one core each, and a summary
 
-``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock. Outputs go to ``build/top``.
+``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock. Outputs go to ``build/top``, or to the ``top`` folder under ``BUILD`` when you set it. ``PRE_PLACE`` names the pre-placement script given to nextpnr (``constraints/core_dsp.py`` by default).

@@ -1,23 +1,28 @@
 #!/usr/bin/env python3
-"""Check every clock crossing in a nextpnr report against the listed crossings and their bounds."""
+"""Check every routed clock crossing against its listed method and bound."""
 
 import argparse
 import json
 import re
 import sys
 
+ALIGNMENT = ("alignment buffer write", "alignment buffer")
 
-def read_table(path):
+
+def read_rows(path, fields, label):
     rows = []
-    with open(path) as handle:
-        for line in handle:
+    try:
+        handle = open(path)
+    except OSError as error:
+        sys.exit(f"check_crossings: FAIL cannot read {label} {path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
             if not line.strip() or line.startswith("#"):
                 continue
-            fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4:
-                sys.exit(f"check_crossings: FAIL unparsed table line '{line.strip()}'")
-            source, target, method, bound = fields
-            rows.append((source, target, method, None if bound == "none" else float(bound)))
+            values = line.rstrip("\n").split("\t")
+            if len(values) != fields:
+                sys.exit(f"check_crossings: FAIL unparsed line {number} of {path}: '{line.strip()}'")
+            rows.append(values)
     return rows
 
 
@@ -25,51 +30,106 @@ def matches(name, pattern):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
-def clock_name(text):
+def canonical(text):
     match = re.fullmatch(r"(?:posedge|negedge) (\S+)|(<async>)", text.strip())
     if not match:
-        sys.exit(f"check_crossings: FAIL unparsed clock '{text}'")
-    return match.group(1) or match.group(2)
+        sys.exit(f"check_crossings: FAIL unparsed clock '{text}' in the report")
+    name = re.sub(r"^\$glbnet\$", "", match.group(1) or match.group(2))
+    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
+    if name == "rgmii_rxc":
+        return "clk_eth_rx"
+    node = re.fullmatch(r"node_clk\[(\d)\]", name)
+    return f"clk_node[{node.group(1)}]" if node else name
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("report")
-    parser.add_argument("table")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("routed", help="table written by constraints/route_crossings.py")
+    parser.add_argument("bounds", help="constraints/crossings.tsv")
+    parser.add_argument("--report", help="nextpnr JSON report of the same run, to compare its worst paths")
     args = parser.parse_args()
 
-    rows = read_table(args.table)
-    with open(args.report) as handle:
-        report = json.load(handle)
-    if "critical_paths" not in report:
-        sys.exit("check_crossings: FAIL no critical_paths section in the report")
+    bounds = []
+    for source, target, method, bound in read_rows(args.bounds, 4, "bounds"):
+        try:
+            bounds.append((source, target, method, None if bound == "none" else float(bound)))
+        except ValueError:
+            sys.exit(f"check_crossings: FAIL unparsed bound '{bound}' in {args.bounds}")
+    routed = []
+    for source, target, method, delay, count, start, end in read_rows(args.routed, 7, "routed table"):
+        try:
+            routed.append((source, target, method, float(delay), int(count), start, end))
+        except ValueError:
+            sys.exit(f"check_crossings: FAIL unparsed delay '{delay}' in {args.routed}")
+    print(f"check_crossings: {len(routed)} routed rows from {args.routed}, {len(bounds)} bounds from {args.bounds}")
 
-    failures = checked = unchecked = 0
-    for path in report["critical_paths"]:
-        source, target = clock_name(path["from"]), clock_name(path["to"])
-        if source == target:
-            continue
-        delay = sum(step["delay"] for step in path["path"])
-        endpoint = f'{path["path"][-1]["to"]["cell"]}.{path["path"][-1]["to"]["port"]}'
-        row = next((r for r in rows if matches(source, r[0]) and matches(target, r[1])),
-                   None)
+    passed = failed = 0
+
+    # Check each crossing against the bound of its pair and method
+    for source, target, method, delay, count, start, end in routed:
+        row = next((b for b in bounds if matches(source, b[0]) and matches(target, b[1]) and b[2] == method), None)
+        label = f"{source} -> {target} {method} {delay:.2f} ns ({count} endpoints)"
         if row is None:
-            print(f"check_crossings: FAIL {source} -> {target} {delay:.2f} ns is not a listed crossing ({endpoint})")
-            failures += 1
+            print(f"check_crossings: FAIL {label} is not a listed crossing, worst from {start} to {end}")
+            failed += 1
         elif row[3] is None:
-            print(f"check_crossings: {source} -> {target} {delay:.2f} ns, {row[2]}, not bounded here")
-            unchecked += 1
+            print(f"check_crossings: {label}, not bounded here")
         elif delay > row[3]:
-            print(f"check_crossings: FAIL {source} -> {target} {delay:.2f} ns over its bound {row[3]} ns ({endpoint})")
-            failures += 1
+            print(f"check_crossings: FAIL {label} over its bound {row[3]} ns, from {start} to {end}")
+            failed += 1
         else:
-            print(f"check_crossings: {source} -> {target} {delay:.2f} ns within {row[3]} ns")
-            checked += 1
-    if checked == 0:
-        print("check_crossings: FAIL no crossing found in the report")
-        failures += 1
-    print(f"{checked} passed, {failures} failed")
-    return 1 if failures else 0
+            print(f"check_crossings: {label} within {row[3]} ns")
+            passed += 1
+
+    # Show the alignment buffer of every node, write side and read side
+    nodes = sorted({re.sub(r"^clk_node\[(\d)\]$", r"\1", r[0]) for r in routed if r[2] in ALIGNMENT})
+    for node in nodes:
+        sides = {}
+        for source, target, method, delay, *rest in routed:
+            if source == f"clk_node[{node}]" and method in ALIGNMENT:
+                sides[method] = delay
+        write_side = sides.get(ALIGNMENT[0])
+        read_side = sides.get(ALIGNMENT[1])
+        limit = next((b[3] for b in bounds if b[2] == ALIGNMENT[1] and matches(f"clk_node[{node}]", b[0])), None)
+        if write_side is None or read_side is None or limit is None:
+            print(f"check_crossings: FAIL alignment buffer of node {node} lacks its write side, read side or bound")
+            failed += 1
+            continue
+        print(f"check_crossings: alignment buffer node {node}: write side {write_side:.2f} ns, "
+              f"read side {read_side:.2f} ns, read-side bound {limit:.2f} ns, margin {limit - read_side:.2f} ns")
+    if len(nodes) != 8:
+        print(f"check_crossings: FAIL alignment buffers of {len(nodes)} nodes found, expected 8")
+        failed += 1
+
+    # Compare with the worst path of each clock pair in the nextpnr report
+    if args.report:
+        try:
+            with open(args.report) as handle:
+                report = json.load(handle)
+        except (OSError, json.JSONDecodeError) as error:
+            sys.exit(f"check_crossings: FAIL cannot read the report {args.report}: {error}")
+        if "critical_paths" not in report:
+            sys.exit("check_crossings: FAIL no critical_paths section in the report")
+        compared = 0
+        for path in report["critical_paths"]:
+            source, target = canonical(path["from"]), canonical(path["to"])
+            if source == target:
+                continue
+            reported = sum(step["delay"] for step in path["path"])
+            ours = [r[3] for r in routed if r[0] == source and r[1] == target and r[2] not in ALIGNMENT]
+            if not ours or max(ours) + 0.01 < reported:
+                found = f"{max(ours):.2f} ns" if ours else "nothing"
+                print(f"check_crossings: FAIL {source} -> {target}: nextpnr reports {reported:.2f} ns, the routed table {found}")
+                failed += 1
+            else:
+                compared += 1
+        print(f"check_crossings: {compared} clock pairs of the report agree with the routed table")
+
+    if passed == 0:
+        print("check_crossings: FAIL no bounded crossing found")
+        failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

@@ -21,6 +21,7 @@ UNITS = [
 ]
 OTHER = (200, 200, 200)
 EMPTY = (255, 255, 255)
+OUTLINE = (0, 0, 0)
 SCALE = 4
 
 
@@ -48,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed_json")
     parser.add_argument("png")
+    parser.add_argument("--regions", help="output of the pre-place script, whose region lines are outlined")
     args = parser.parse_args()
 
     print(f"placement_picture: reading {args.routed_json}")
@@ -81,6 +83,27 @@ def main():
         for dy in range(SCALE):
             for dx in range(SCALE):
                 pixels[y * SCALE + dy][x * SCALE + dx] = colour
+
+    # Outline the floorplan regions
+    if args.regions:
+        outlined = 0
+        with open(args.regions) as handle:
+            for line in handle:
+                match = re.match(r"core_dsp: region (\S+) x (\d+) to (\d+), y (\d+) to (\d+),", line)
+                if not match:
+                    continue
+                x0, x1, y0, y1 = (int(value) for value in match.group(2, 3, 4, 5))
+                left, right = x0 * SCALE, min((x1 + 1) * SCALE, width * SCALE) - 1
+                top, bottom = y0 * SCALE, min((y1 + 1) * SCALE, height * SCALE) - 1
+                for x in range(left, right + 1):
+                    pixels[top][x] = pixels[bottom][x] = OUTLINE
+                for y in range(top, bottom + 1):
+                    pixels[y][left] = pixels[y][right] = OUTLINE
+                print(f"placement_picture: region {match.group(1)} outlined")
+                outlined += 1
+        if not outlined:
+            sys.exit(f"placement_picture: no region lines in {args.regions}")
+
     write_png(args.png, width * SCALE, height * SCALE, pixels)
 
     totals = Counter()

@@ -9,14 +9,51 @@ Every path between two clock domains uses one of five methods:
 * A stream crosses through ``async_fifo`` with Gray-coded pointers.
 * Between the bunch, core and link clocks, which come from one PLL with coincident edges, data is captured on a fixed edge and its routed delay is bounded.
 
-Listed crossings
-----------------
+The frame words reach the core through the alignment buffers, which are written in the node clock and read in the core clock (see Alignment buffer below). Resets are asserted asynchronously into the ``reset_sync`` of each domain, including the joint resets of the handshakes and FIFOs.
 
-nextpnr applies no false-path exception on the ECP5 (its ``set_false_path`` has no effect), so its report times every path between two clocks as if the clocks were related. Its pass or fail for these paths is not used. ``scripts/check_crossings.py`` reads every pair of clocks in the routed report of ``make pnr`` and fails when a pair is not listed below or when its worst routed delay exceeds the bound. The list is kept in ``constraints/crossings.tsv``, from which the table is built.
+Routed check
+------------
+
+nextpnr applies no false-path exception on the ECP5 (its ``set_false_path`` has no effect), so it times every path between two clocks as if the clocks were related, and its report keeps only the worst path of each pair of clocks. Its pass or fail for these paths is not used. Instead, ``constraints/route_crossings.py`` runs in a second nextpnr run on the routed netlist (``--run``) and times every path from a register in one clock domain to a register in another. It adds the routed delay of every net (``getNetinfoRouteDelay``) to the cell delays of the speed-grade 7 timing database of Trellis, which nextpnr itself uses, and writes one row for every pair of clocks and method with the worst delay, the number of endpoints and the worst path's start and end.
+
+The method comes from the destination register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Method
+     - Destination
+   * - ``related clocks``
+     - any other register, between two of the bunch, core and link clocks
+   * - ``alignment buffer``
+     - read register of a receiver's ``u_words`` or ``u_tags``
+   * - ``alignment buffer write``
+     - write port of the same memories, from the node clock
+   * - ``reset_sync``
+     - a stage of a reset synchronizer (asynchronous assertion), also between related clocks
+   * - ``Gray pointer``
+     - the first stage of a ``*_gray_sync`` synchronizer
+   * - ``async_fifo data``
+     - read register of a FIFO memory
+   * - ``cdc_bus``, ``cdc_pulse``
+     - the request or acknowledge synchronizer of a handshake, or the copy of ``cdc_bus``
+   * - ``sync_bit``
+     - the first stage of any other ``sync_bit``
+   * - ``asynchronous``
+     - a path from or to a pin
+
+An error in the script, such as an unrouted data net or a missing ``ROUTED_CROSSINGS``, fails the check. Because the script runs after the routed netlist and the report are written, it never costs the routed result.
+
+The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` to ``F``) that nextpnr leaves out. Without it the paths through the alignment buffers and the FIFO memories would start at the read address and never appear as crossings. ``make pnr`` runs it as follows, and you can run it on the routed netlist of an earlier run in the same way::
+
+   ROUTED_CROSSINGS=crossings.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
+       --lpf constraints/merger.lpf --json routed.json --run constraints/route_crossings.py
+
+``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays.
 
 .. crossings table
 
-The bound of a handshake or FIFO crossing limits the skew between the bits of one word or pointer, which the synchronizer cannot correct. It is one period of the destination clock. The bounds of the related-clock crossings follow from their capture edges:
+The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset it keeps both ends of a joint reset within one destination cycle of each other, which is shorter than the two-stage synchronizer of the handshake behind it. The bounds of the related-clock crossings follow from their capture edges:
 
 * Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so its data delay must also exceed the skew between the two clock networks.
 * Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
@@ -25,7 +62,14 @@ The bound of a handshake or FIFO crossing limits the skew between the bits of on
 Alignment buffer
 ----------------
 
-The frame words and tags pass from the node clock to the core clock through each receiver's alignment buffer in distributed RAM. The write is in the node clock and the read is registered in the core clock, and nextpnr does not report this path, so ``check_crossings.py`` cannot bound it. It is bounded by design instead:
+The frame words and tags pass from the node clock to the core clock through each receiver's alignment buffer in distributed RAM. The write is synchronous to the node clock and the read is asynchronous, registered in the core clock (``rd_data`` of ``ram_sdp``). A word is stored at the node edge W that samples its write enable, and from W the new content takes the RAM's write-clock-to-output delay, the read multiplexer and the route to reach the read register. The alignment slot protocol reads every word at least one node period after its write, so the read edge R is at least W + 12.5 ns. Two paths must therefore be bounded:
+
+* Write side. The node registers must bring the word, address and enable to the RAM's write port within one node period, setup included, so that the word is stored at W. Bound 12.5 ns.
+* Read side. From the write clock at the RAM to the core read register, setup included, the new word must settle before R. Because R - W is at least 12.5 ns, the bound is 12.5 ns.
+
+The read address is a core-domain path that nextpnr times against the core clock. The global clock networks are modelled without insertion delay, and the phase-margin monitor measures the write-to-read margin with a synchronizer that lags by at least two core cycles, so the margin in the device is larger than the one the rule assumes. The check prints both sides for every node with the margin left on the read side, and fails when either exceeds its bound.
+
+The alignment buffer is also guarded by design:
 
 * The read delay is set so that every word is read at least one node period after its write, and before the slot is written again two frames later.
 * The phase-margin monitor measures the write-to-read margin of word 15 of every locked node and shows the smallest value since the last clear (``MARGIN_LOW`` and ``MARGIN_HIGH`` of unit 4). A margin of 0 means that a read came less than one node period after its write.
@@ -35,4 +79,32 @@ The frame words and tags pass from the node clock to the core clock through each
 Routed results
 --------------
 
-``make pnr`` runs the check on the routed design of the committed seed, and ``make pnr-seeds`` on all four seeds. Their results go into ``runs/pnr/README.md``. On runs 1 and 2 every finished seed had 35 clock pairs, every one listed and within its bound.
+The script was run on the routed netlists of run 6 seed 1 (commit 738822e, about 1.5 minutes) and of run 7 seed 1 (``runs/pnr/README.md``), each checked with ``check_crossings.py --report``. Later it also ran on seeds 2 and 4 of run 7. Each of these four gave 118 rows within their bounds and 0 failed, and every one of the 41 clock pairs of nextpnr's report matched the table. The figures below are from run 6 seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Worst routed delay (ns)
+     - Bound (ns)
+   * - ``clk_eth`` to ``clk_eth_rx``, ``reset_sync`` (receive FIFO joint reset)
+     - 7.13
+     - 8.0
+   * - ``clk_node[4]`` to ``clk_eth``, ``reset_sync``
+     - 6.79
+     - 8.0
+   * - ``clk_eth`` to ``clk_core``, ``reset_sync``
+     - 6.05
+     - 12.5
+   * - ``clk_core`` to ``clk_link``, ``related clocks``
+     - 4.35
+     - 6.5
+   * - ``clk_node[n]`` to ``clk_core``, ``Gray pointer``, worst node
+     - 1.95
+     - 12.5
+   * - alignment buffer write side, worst node (node 1)
+     - 5.68
+     - 12.5
+   * - alignment buffer read side, worst node (node 1)
+     - 2.71
+     - 12.5

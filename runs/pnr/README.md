@@ -185,3 +185,83 @@ Ethernet port green. The node units sit beside their banks on all four sides, an
 the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
 at the lower left, away from its RGMII pins in bank 0 at the top, which lengthens its receive
 and transmit paths.
+
+## Run 7 (floorplan trial)
+
+Tree state: commit 738822e (the commit of run 6) with the floorplan section of
+`constraints/core_dsp.py` added, not committed. The run used a `git archive` copy of 738822e
+with only that file replaced, and the synthesized netlist of run 6, whose RTL is identical. Each
+variant placed and routed seed 1 with the flags of `make pnr` and one core, and variant B also
+seeds 2 and 4.
+
+The pre-place script gave the Ethernet port (`ethernet`, readout sender included) a region beside
+bank 0, grown from the top edge across columns 2 to 43 until it held twice the LUT4 and flip-flop
+sites of the port: rows 1 to 26, 3,742 LUT4 and 3,847 flip-flops in 7,728 sites each, 2 of 18
+block RAMs. Four variants also gave regions to the node units and the core:
+
+| Variant | Regions | Outcome |
+|---|---|---|
+| A | Ethernet, 8 node units beside their banks, core in columns 23 to 91 and rows 23 to 69 | stopped after 71 min, 64 of them in the final strict legalisation |
+| C | Ethernet and the 8 node units | stopped after 23 min, at least 13 of them in the final strict legalisation |
+| D | as C, spy memories left free | stopped after 24 min, about 19 of them in the final strict legalisation |
+| E | Ethernet, and only the node-clock flip-flops of each node unit | stopped after 14 min, at least 9 of them in the final strict legalisation |
+| B | Ethernet only | finished, figures below |
+
+The static placer's solver does not see regions. Its legaliser then searches at random around
+each cell's solved position with a slowly growing radius and tests every candidate against the
+region and the slice rules, and with any node region it did not finish. The Ethernet region alone
+legalised within 7 minutes of the start. Leaving the spy memories free (D) or constraining only the
+node-clock flip-flops (E) did not help, so neither the block-RAM count nor the mix of clocks in a
+node unit explains it, and the cause was not found. Variants A, C, D and E are kept out of
+`core_dsp.py`, which now holds the Ethernet region only.
+
+| Clock | Target MHz | Run 7 B seed 1 | Run 7 B seed 2 | Run 7 B seed 4 | Run 6 seed 1 | Run 6 seed 2 | Run 6 seed 4 |
+|---|---|---|---|---|---|---|---|
+| clk_core | 80 | 112.76 | 113.83 | 112.66 | 114.88 | 114.57 | 110.53 |
+| clk_bunch | 40 | 141.04 | 147.19 | 143.95 | 149.72 | 154.51 | 143.60 |
+| clk_link | 120 | 144.68 | 134.92 | 152.88 | 159.97 | 150.33 | 141.06 |
+| clk_node[0..7], worst | 80 | 126.06 | 118.91 | 122.67 | 121.37 | 121.05 | 127.32 |
+| clk_eth_rx | 125 | 262.33 | 283.29 | 279.25 | 215.05 | 232.50 | 185.36 |
+| clk_eth | 125 | **117.30** | **122.55** | **120.12** | **104.11** | 127.75 | **121.77** |
+| hold violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| SA refinement / routing time | | 383 s / 1510 s | 250 s / 962 s | 182 s / 1126 s | 420 s / 1966 s | 522 s / 1962 s | 594 s / 1844 s |
+
+Run 6 is `make pnr-seeds` on 738822e. Its seed 3 was still placing after two hours and is not
+in the table. Seeds 2 and 4 of variant B ran side by side after seed 1. The region raised clk_eth
+on seed 1 from 104.11 to 117.30 MHz, but lowered it on seed 2 from 127.75 to 122.55 MHz and on
+seed 4 from 121.77 to 120.12 MHz. Run 6 had one seed that meets every clock and variant B has
+none, so the region made the result worse and is not applied by default: `core_dsp.py` computes
+and prints it on every run, and applies it only with `ETHERNET_REGION=1`. Every other clock
+still meets its target on all three seeds. In run 6 the worst clk_eth path of every finished seed
+was in or into the readout sender, with most of the delay in routing:
+
+```
+run 6 seed 1  9.61 ns (routing 7.98)  ethernet.u_readout.fill_slot -> ethernet.u_readout.stage...WRE
+run 6 seed 2  7.83 ns (routing 6.12)  ethernet.u_readout.ready -> ethernet.u_readout.ready
+run 6 seed 4  8.21 ns (routing 6.71)  readout.u_staging.read_pointer -> ethernet.u_readout.last.CE
+run 7 B s1    8.53 ns (routing 6.82)  core_unit.u_regs.wait_cycles -> core_unit.u_regs.reg_ack
+run 7 B s2    8.16 ns (routing 6.45)  core_unit.u_status_cdc.dst_data -> core_unit.u_regs.reg_ack
+run 7 B s4    8.32 ns (routing 7.30)  inputs.g_node[0].u_eth_reset.arst -> ...u_aligner_registers.u_status.u_dst_reset
+```
+
+With the port packed in its region (7,624 of its cells inside, 5 outside), the worst path moved to
+the core's Ethernet-side register unit. Its 3,809 cells followed the port to the left and spread
+over rows 17 to 66, so two hops of the acknowledge path take 2.26 and 2.00 ns. A region for
+`core_unit.u_regs` between the port and the core is the next step and was not run. The placement
+HPWL of seed 1 after legalisation was 448,939 against 394,330 in run 6 seed 1. The region also
+moved the readout away from the link: the core-to-link record path grew from 4.35 ns (run 6
+seed 1) to 6.23 and 6.38 ns on seeds 1 and 2 of variant B, against its 6.5 ns bound.
+
+The crossing walk and `check_crossings.py --report` ran alone on the routed netlists of run 6
+seed 1 and of variant B seeds 1, 2 and 4. Each gave 118 passed, 0 failed, and every clock pair of
+nextpnr's report matched the walk's worst path. The old check
+of `make pnr` failed seed 2 of B on clk_core to clk_link, 7.10 ns against 6.5 ns, which is the
+assertion of the link reset into its synchronizer (`clocks.link_aligned` to
+`readout.rst_link` LSR). The new check classes it as `reset_sync` with the link period, 8.3 ns.
+
+![Placement of run 7 variant B, seed 1, with the Ethernet region outlined](placement_run7_seed1.png)
+
+Not done: seed 3 with the region, any finished seed with the node and core regions, a region
+for the core's register unit, and the crossing walk as a post-route step of `make pnr` (it ran
+alone on the routed netlists, see the clock crossings chapter). With the region no seed meets
+clk_eth, so the release rule is not met on this run.
