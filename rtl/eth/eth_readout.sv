@@ -23,8 +23,33 @@ module eth_readout
   logic       skipping;
   logic       first_ok;
   logic       last;
+  logic       fill_commit;
+  logic [1:0] ready_next;
+  logic       fill_next;
+  logic       pop_allowed;
 
-  assign ro_rd_en      = !ready[fill_slot] && !ro_rd_empty;
+  // Decide one cycle ahead whether the filling slot is free, so that the pop is one
+  // gate from registers. The pop drives the register slice, which may sit far from here.
+  assign fill_commit = ro_rd_en && !skipping && last && word == 5'(READOUT_WORDS - 1) &&
+                       first_ok && readout_enable;
+  assign fill_next   = fill_commit ? !fill_slot : fill_slot;
+
+  always_comb begin
+    ready_next = ready;
+    if (fill_commit)
+      ready_next[fill_slot] = 1'b1;
+    if (payload_done)
+      ready_next[send_slot] = 1'b0;
+  end
+
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      pop_allowed <= 1'b1;
+    else
+      pop_allowed <= !ready_next[fill_next];
+  end
+
+  assign ro_rd_en      = pop_allowed && !ro_rd_empty;
   assign last          = ro_rd_data[32];
   assign payload_ready = ready[send_slot];
 

@@ -125,14 +125,24 @@ module readout_staging (
   end
 
   // Show-ahead read of committed words
+  // The empty flag is a register, compared against the commit pointer of the cycle
+  // before, so that no path runs from the pointers through the register slice into
+  // the Ethernet port. It may show a new commit one cycle late, never too early,
+  // because the commit pointer only moves forward between resets.
+  logic [6:0] read_next;
+
+  assign read_next = read_pointer + 7'(ro_rd_en && !ro_rd_empty);
+
   always_ff @(posedge clk_eth) begin
-    if (rst_eth)
+    if (rst_eth) begin
       read_pointer <= '0;
-    else if (ro_rd_en && !ro_rd_empty)
-      read_pointer <= read_pointer + 1'b1;
+      ro_rd_empty  <= 1'b1;
+    end else begin
+      read_pointer <= read_next;
+      ro_rd_empty  <= read_next == commit_pointer;
+    end
   end
 
-  assign ro_rd_empty = read_pointer == commit_pointer;
-  assign ro_rd_data  = ring[read_pointer[5:0]];
+  assign ro_rd_data = ring[read_pointer[5:0]];
 
 endmodule
