@@ -289,6 +289,14 @@
             "settings": case_settings();
             "readout": case_readout();
             "reset_access": case_reset_access();
+`ifndef NETLIST
+            "reset_domain": case_reset_domain();
+            "reset_eth": case_reset_eth();
+            "settings_eth": case_settings_eth();
+`endif
+            "long_readout": case_long_readout();
+            "long_bunch": case_long_bunch();
+            "long_node": case_long_node();
             default: begin
                 $display("  FAIL unknown case %s", name);
                 failures++;

@@ -18,6 +18,54 @@ module tb_clocks (
     int  accepts_sent = 0;
     bit  eth_enabled = 1'b1;
 
+    // Accepts drawn under the trigger rules. Every rule_burst_every accepts, a burst of
+    // rule_window_count accepts at the least spacing goes into an empty window, which
+    // is the derandomizer's worst case.
+    bit     rule_accepts = 1'b0;
+    int     rule_spacing = 4;
+    int     rule_window = 512;
+    int     rule_window_count = 8;
+    real    rule_mean_gap = 190.0;
+    int     rule_burst_every = 200;
+    int     rule_drop_at = -1;
+    longint rule_recent [$];
+    longint rule_next = 0;
+    int     rule_burst_left = 0;
+    int     rule_bursts = 0;
+
+    // Decide the accept sampled in crossing sampled_at
+    function automatic bit rule_accept(input longint sampled_at);
+        real draw;
+        while (rule_recent.size() > 0 && rule_recent[0] <= sampled_at - rule_window)
+            void'(rule_recent.pop_front());
+        if (sampled_at < rule_next)
+            return 1'b0;
+        if (rule_recent.size() > 0 && sampled_at - rule_recent[$] < rule_spacing)
+            return 1'b0;
+        if (rule_recent.size() >= rule_window_count)
+            return 1'b0;
+
+        // start a burst only into an empty window
+        if (rule_burst_left == 0 && rule_burst_every > 0 && accepts_sent > 0 &&
+            accepts_sent % rule_burst_every == 0) begin
+            if (rule_recent.size() > 0)
+                return 1'b0;
+            rule_burst_left = rule_window_count;
+            rule_bursts++;
+        end
+
+        rule_recent.push_back(sampled_at);
+        if (rule_burst_left > 0)
+            rule_burst_left--;
+        if (rule_burst_left > 0) begin
+            rule_next = sampled_at + rule_spacing;
+        end else begin
+            draw = real'($urandom_range(32'hFFFF_FFFE) + 1) / 4294967296.0;
+            rule_next = sampled_at + longint'($ceil(-rule_mean_gap * $ln(draw)));
+        end
+        return 1'b1;
+    endfunction
+
     initial begin
         bunch_clk = 1'b0;
         eth_osc = 1'b0;
@@ -48,11 +96,18 @@ module tb_clocks (
             // sampled in one crossing loads the offset into the next, so it is sent
             // for the crossing before the one with BCN bcr_bcn.
             bcr = bunch_enabled && bcn_of(crossing + 2) == bcr_bcn;
-            accept = bunch_enabled && accepts_enabled && !hold_accepts &&
-                     $urandom_range(999999) < accept_per_million;
+            accept = 1'b0;
+            if (bunch_enabled && accepts_enabled && !hold_accepts)
+                accept = rule_accepts ? rule_accept(crossing + 1) : $urandom_range(999999) < accept_per_million;
             if (accept) begin
                 accepts_sent++;
                 accept_sampled.push_back(crossing + 1);
+
+                // Withhold one accept from the pin to plant a lost datagram
+                if (accepts_sent == rule_drop_at) begin
+                    $display("  %0.3f ns: accept %0d withheld from the board", $realtime, accepts_sent);
+                    accept = 1'b0;
+                end
             end
             #(half);
         end

@@ -18,8 +18,12 @@
     // for it, so the hold counter is moved to two cycles before its end.
     localparam real STARTUP_NS = 20000.0;
 
+    // Apply the force half a cycle after a clock edge. The netlist copies the count into
+    // the counter flops, and a copy made in the time step of an edge is overwritten by
+    // their own update.
     always @(negedge dut.rst_eth) begin
         #(STARTUP_NS);
+        @(negedge dut.clk_eth);
         if (dut.ethernet.restarting === 1'b1 && dut.rst_eth === 1'b0) begin
             force dut.ethernet.startup_count = 21'(1_250_000 - 2);
             #1;
@@ -46,6 +50,28 @@
             $display("  WRONG host: %s at %0.3f ns", what, $realtime);
     endfunction
 
+    // An Ethernet reset cuts the frame that the board is sending, which then ends without
+    // its FCS. Such a frame is dropped as a receiving port would drop it.
+    real eth_reset_time = -1.0e9;
+    int  frames_cut = 0;
+
+    always @(posedge dut.rst_eth)
+        eth_reset_time = $realtime;
+
+    function automatic bit fcs_ok(input bytes_t frame);
+        bytes_t body;
+        logic [31:0] fcs;
+        if (frame.size() < 64)
+            return 1'b0;
+        for (int i = 0; i < frame.size() - 4; i++)
+            body.push_back(frame[i]);
+        fcs = crc32(body);
+        for (int i = 0; i < 4; i++)
+            if (frame[frame.size() - 4 + i] != fcs[8*i +: 8])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
     initial begin
         forever begin
             bytes_t frame;
@@ -55,7 +81,10 @@
             if (frame.size() == 0)
                 continue;
             payload = udp_payload(frame);
-            if (!preamble_ok)
+            if (!fcs_ok(frame) && $realtime - eth_reset_time < 1000.0) begin
+                frames_cut++;
+                $display("  %0.3f ns: frame of %0d bytes cut by the Ethernet reset, dropped", $realtime, frame.size());
+            end else if (!preamble_ok)
                 host_error("frame without a correct preamble");
             else if (get(frame, 12, 2) == 64'h0806) begin
                 arp_replies++;
@@ -329,6 +358,18 @@
     int     ro_start_gaps = 0;
     bit     ro_no_data_allowed = 1'b0;
 
+    // Exceptions that a reset case allows: event numbers skipped across an Ethernet reset,
+    // the orbit learned again from the first crossing with a valid BCN after a bunch
+    // reset, and the record taken from the model for a crossing that a link reset kept
+    // off the lanes
+    bit     ro_gap_allowed = 1'b0;
+    int     ro_gaps = 0;
+    longint ro_orbit_from = -1;
+    longint ro_orbit_lost_from = -1;
+    int     ro_orbit_unchecked = 0;
+    bit     ro_record_from_model = 1'b0;
+    int     ro_model_records = 0;
+
     function automatic void ro_error(input string what);
         ro_errors++;
         if (ro_errors <= 10)
@@ -374,6 +415,11 @@
                 ro_start_gaps++;
             ro_restart = restart;
             ro_orbit_known = 1'b0;
+        end else if (ro_gap_allowed && longint'(event_number) > ro_event + 1) begin
+            ro_gaps++;
+            ro_gap_allowed = 1'b0;
+            $display("  %0.3f ns: events %0d to %0d of restart %0d lost with the Ethernet reset", $realtime, ro_event + 1,
+                     event_number - 1, restart);
         end else if (longint'(event_number) != ro_event + 1) begin
             ro_error($sformatf("event %0d follows event %0d in restart %0d", event_number, ro_event, restart));
         end
@@ -393,7 +439,17 @@
             return;
         end
 
-        if (!ro_orbit_known) begin
+        // An accept within four crossings of the bunch reset may be named before or after it
+        if (ro_orbit_from >= 0 && c >= ro_orbit_from) begin
+            ro_orbit_known = 1'b0;
+            ro_orbit_from = -1;
+        end
+        if (ro_orbit_from >= 0 && c >= ro_orbit_lost_from + 4) begin
+            if (!flags[0])
+                ro_error($sformatf("event %0d for crossing %0d carries data before the BCN is valid", event_number, c));
+        end else if (ro_orbit_from >= 0 && c >= ro_orbit_lost_from - 4) begin
+            ro_orbit_unchecked++;
+        end else if (!ro_orbit_known) begin
             ro_orbit_offset = orbit - machine_orbit(c);
             ro_orbit_known = 1'b1;
         end else if (((orbit - machine_orbit(c) - ro_orbit_offset) & 16'hFFFF) != 0)
@@ -406,6 +462,22 @@
             if (!ro_no_data_allowed && c > global_grace_until)
                 ro_error($sformatf("event %0d for crossing %0d flagged no data outside a restart", event_number, c));
         end else begin
+            if (!link_record_valid[slot(c)] && ro_record_from_model && sent_valid[slot(c)]) begin
+                int version;
+                bit ambiguous;
+                bit [191:0] busy_record;
+                link_record[slot(c)] = '0;
+                for (int busy = 0; busy < 2; busy++) begin
+                    if (sent_kind[slot(c)] == FRAME_GOOD)
+                        model_expected(c, busy, busy_record, version, ambiguous);
+                    else
+                        model_record_empty(bcn_of(c), 0, busy, busy_record);
+                    if (get(payload, 80, 4) == 64'(busy_record[31:0]) && get(payload, 100, 4) == 64'(busy_record[191:160]))
+                        link_record[slot(c)] = busy_record;
+                end
+                link_record_valid[slot(c)] = 1'b1;
+                ro_model_records++;
+            end
             if (!link_record_valid[slot(c)]) begin
                 ro_error($sformatf("event %0d for crossing %0d, whose link record was not received", event_number, c));
                 return;

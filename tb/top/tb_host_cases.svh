@@ -206,7 +206,7 @@
         host_raw(held, reply);
         require(reply == reject_payload(host_session, host_sequence, 8'd2), "request of the old session is stale");
         host_open();
-        host_check_read(24'h000002, 32'h0, "scratch is back at its reset value");
+        host_check_read(24'h000002, 32'h44, "scratch kept over the Ethernet reset, the cut write not executed");
         wait_crossings(crossings);
     endtask
 
@@ -711,3 +711,1178 @@
         expect_recovered("board reset");
         $display("  %0d datagrams, %0d wrong, %0d no data", ro_datagrams, ro_errors, ro_no_data);
     endtask
+
+    // Leave the single-domain reset cases out of the netlist build, because they read and
+    // force nets inside the RTL hierarchy that the flattened netlist does not keep
+`ifndef NETLIST
+
+    // Domain resets from unit 1. Index 0 to 7 are the nodes, then bunch, core, link and
+    // Ethernet receive, in the bit order of DOMAIN_RESET. Index 12 is the Ethernet domain.
+    localparam int DOMAIN_BUNCH = 8;
+    localparam int DOMAIN_CORE = 9;
+    localparam int DOMAIN_LINK = 10;
+    localparam int DOMAIN_RX = 11;
+    localparam int DOMAIN_ETH = 12;
+    localparam logic [23:0] DOMAIN_RESET = 24'h001004;
+
+    logic [12:0] domain_reset;
+    logic [12:0] domain_clock;
+
+    for (genvar n = 0; n < 8; n++) begin : domain_node
+        assign domain_reset[n] = dut.inputs.g_node[n].u_node.rst_node;
+        assign domain_clock[n] = dut.clk_node[n];
+    end
+
+    assign domain_reset[DOMAIN_BUNCH] = dut.rst_bunch;
+    assign domain_reset[DOMAIN_CORE] = dut.rst_core;
+    assign domain_reset[DOMAIN_LINK] = dut.rst_link;
+    assign domain_reset[DOMAIN_RX] = dut.ethernet.rst_rx;
+    assign domain_reset[DOMAIN_ETH] = dut.rst_eth;
+    assign domain_clock[DOMAIN_BUNCH] = dut.clk_bunch;
+    assign domain_clock[DOMAIN_CORE] = dut.clk_core;
+    assign domain_clock[DOMAIN_LINK] = dut.clk_link;
+    assign domain_clock[DOMAIN_RX] = dut.clk_eth_rx;
+    assign domain_clock[DOMAIN_ETH] = dut.clk_eth;
+
+    // Edges and reset changes of every domain. At a reset rise the edge of each clock at or
+    // before it is kept, which is the last edge at which that reset was still sampled low.
+    real    domain_rise [13];
+    real    domain_fall [13];
+    real    domain_last_edge [13];
+    longint domain_edges [13];
+    longint edges_at_rise [13];
+    real    edge_before_rise [13][13];
+    real    domain_write_time = -1.0;
+    int     reset_case_domain = -1;
+    int     records_at_rise [13];
+    int     records_at_fall [13];
+    longint frame_at_rise [8];
+    logic   rx_ctl_at_rise;
+    logic   link_clock_at_rise;
+
+    initial
+        for (int d = 0; d < 13; d++) begin
+            domain_rise[d] = -1.0;
+            domain_fall[d] = -1.0;
+            domain_last_edge[d] = -1.0;
+            domain_edges[d] = 0;
+        end
+
+    for (genvar d = 0; d < 13; d++) begin : domain_watch
+        always @(posedge domain_clock[d]) begin
+            domain_last_edge[d] = $realtime;
+            domain_edges[d]++;
+        end
+
+        always @(posedge domain_reset[d]) begin
+            domain_rise[d] = $realtime;
+            if (d == reset_case_domain)
+                disturbance_time = $realtime;
+
+            // the bunch reset clears the orbit, so the datagrams learn it again after the next BCR
+            if (d == reset_case_domain && d == DOMAIN_BUNCH) begin
+                ro_orbit_lost_from = crossing - accept_latency;
+                ro_orbit_from = crossing + ((clocks.bcr_bcn - bcn_of(crossing)) % ORBIT + ORBIT) % ORBIT;
+            end
+            records_at_rise[d] = records_seen;
+            edges_at_rise[d] = domain_edges[d];
+            for (int c = 0; c < 13; c++)
+                edge_before_rise[d][c] = domain_last_edge[c];
+            if (d < 8)
+                frame_at_rise[d % 8] = node_frame(d);
+            if (d == DOMAIN_RX)
+                rx_ctl_at_rise = rgmii_rx_ctl;
+            if (d == DOMAIN_LINK)
+                link_clock_at_rise = link_clk;
+        end
+
+        always @(negedge domain_reset[d]) begin
+            domain_fall[d] = $realtime;
+            records_at_fall[d] = records_seen;
+        end
+    end
+
+    // Note the Ethernet edge at which unit 1 takes a DOMAIN_RESET write, and the last edge
+    // of every clock at the next Ethernet edge, when the hold rises. An edge at the same
+    // instant as the hold is taken as before it.
+    real hold_time = -1.0;
+    real edge_at_hold [13];
+    real previous_write_time = -1.0;
+
+    always @(posedge dut.clk_eth)
+        if (dut.timing_bus_req && dut.timing_bus_write && dut.timing_bus_addr == 16'h1004) begin
+            previous_write_time = domain_write_time;
+            domain_write_time = $realtime;
+            fork
+                begin
+                    #8.01;
+                    for (int d = 0; d < 13; d++)
+                        edge_at_hold[d] = domain_last_edge[d];
+                    hold_time = $realtime - 0.01;
+                end
+            join_none
+        end
+
+    function automatic string domain_name(input int d);
+        case (d)
+            DOMAIN_BUNCH: return "bunch";
+            DOMAIN_CORE: return "core";
+            DOMAIN_LINK: return "link";
+            DOMAIN_RX: return "Ethernet receive";
+            DOMAIN_ETH: return "Ethernet";
+            default: return $sformatf("node %0d", d);
+        endcase
+    endfunction
+
+    function automatic real domain_period(input int d);
+        case (d)
+            DOMAIN_BUNCH: return 25.0;
+            DOMAIN_CORE: return 12.5;
+            DOMAIN_LINK: return 25.0 / 3.0;
+            DOMAIN_RX: return 7.9992;
+            DOMAIN_ETH: return 8.0;
+            default: return 12.5;
+        endcase
+    endfunction
+
+    // Frame that node n is sending
+    function automatic longint node_frame(input int n);
+        case (n)
+            0: return nodes[0].node.next_crossing;
+            1: return nodes[1].node.next_crossing;
+            2: return nodes[2].node.next_crossing;
+            3: return nodes[3].node.next_crossing;
+            4: return nodes[4].node.next_crossing;
+            5: return nodes[5].node.next_crossing;
+            6: return nodes[6].node.next_crossing;
+            default: return nodes[7].node.next_crossing;
+        endcase
+    endfunction
+
+    task automatic domain_edge(input int d);
+        case (d)
+            0: @(posedge dut.clk_node[0]);
+            1: @(posedge dut.clk_node[1]);
+            2: @(posedge dut.clk_node[2]);
+            3: @(posedge dut.clk_node[3]);
+            4: @(posedge dut.clk_node[4]);
+            5: @(posedge dut.clk_node[5]);
+            6: @(posedge dut.clk_node[6]);
+            7: @(posedge dut.clk_node[7]);
+            DOMAIN_BUNCH: @(posedge dut.clk_bunch);
+            DOMAIN_CORE: @(posedge dut.clk_core);
+            DOMAIN_LINK: @(posedge dut.clk_link);
+            DOMAIN_RX: @(posedge dut.clk_eth_rx);
+            default: @(posedge dut.clk_eth);
+        endcase
+    endtask
+
+    // Return just after the edge of clock c that precedes its last edge at or before
+    // reset_time, so that a transfer driven now is taken at that last edge
+    task automatic before_last_edge(input int c, input real reset_time, output bit placed);
+        real period = domain_period(c);
+        real last = domain_last_edge[c];
+        placed = 1'b0;
+        forever begin
+            if (last + period > reset_time + 0.01)
+                break;
+            if (last + 2.0 * period > reset_time + 0.01) begin
+                placed = 1'b1;
+                break;
+            end
+            domain_edge(c);
+            last = $realtime;
+        end
+        #0.05;
+    endtask
+
+    // Return just after the synchronized reset of domain d falls, so that a transfer
+    // driven now is taken at the first edge at which the reset is low
+    task automatic after_release(input int d);
+        while (domain_reset[d] !== 1'b1)
+            @(domain_reset);
+        while (domain_reset[d] !== 1'b0)
+            @(domain_reset);
+        #0.05;
+    endtask
+
+    // Test that no other domain reset since a time
+    task automatic require_alone(input int d, input real since, input string what);
+        int others = 0;
+        for (int e = 0; e < 13; e++)
+            if ((e != d || planted("alone")) && domain_rise[e] >= since) begin
+                $display("  %s: the %s domain also reset at %0.3f ns", what, domain_name(e), domain_rise[e]);
+                others++;
+            end
+        require(others == 0, $sformatf("%s: no other domain reset", what));
+    endtask
+
+    // Check that a transfer on clock c was taken at the last edge before the reset of d
+    task automatic require_last_edge(input int d, input int c, input real taken, input string what);
+        require(taken > 0.0 && taken > edge_before_rise[d][c] - 0.01 && taken < edge_before_rise[d][c] + 0.01,
+                $sformatf("%s taken at %0.3f ns, the last %s edge before the %s reset (%0.3f ns, reset at %0.3f ns)",
+                          what, taken, domain_name(c), domain_name(d), edge_before_rise[d][c], domain_rise[d]));
+    endtask
+
+    // Bus drive from the testbench. Units 1 to 3 take the registered copies in merger_top
+    // (timing_bus_*, core_bus_*, link_bus_*), and units 4 and 8 to 15 the input subsystem's
+    // port through reg_req_unit, which also feeds the copies one edge later. The host must
+    // be idle, because the engine's own requests would be overridden. A released copy
+    // keeps its forced value until its next edge, so the request is forced low for one
+    // more edge before the release.
+    bit          bus_write_value [4];
+    logic [15:0] bus_address_value [4];
+    logic [31:0] bus_data_value [4];
+    logic [15:0] bus_unit_mask;
+
+    function automatic int bus_path(input int unit);
+        return unit >= 1 && unit <= 3 ? unit : 0;
+    endfunction
+
+    task automatic bus_drive(input int unit, input bit write, input logic [11:0] offset, input logic [31:0] data,
+                             input bit upstream, output real taken);
+        int path = upstream ? 0 : bus_path(unit);
+        bus_write_value[path] = write;
+        bus_address_value[path] = {4'(unit), offset};
+        bus_data_value[path] = data;
+        case (path)
+            1: begin
+                force dut.timing_bus_req = 1'b1;
+                force dut.timing_bus_write = bus_write_value[1];
+                force dut.timing_bus_addr = bus_address_value[1];
+                force dut.timing_bus_wdata = bus_data_value[1];
+            end
+            2: begin
+                force dut.core_bus_req = 1'b1;
+                force dut.core_bus_write = bus_write_value[2];
+                force dut.core_bus_addr = bus_address_value[2];
+                force dut.core_bus_wdata = bus_data_value[2];
+            end
+            3: begin
+                force dut.link_bus_req = 1'b1;
+                force dut.link_bus_write = bus_write_value[3];
+                force dut.link_bus_addr = bus_address_value[3];
+                force dut.link_bus_wdata = bus_data_value[3];
+            end
+            default: begin
+                bus_unit_mask = 16'd1 << unit;
+                force dut.reg_req_unit = bus_unit_mask;
+                force dut.reg_write = bus_write_value[0];
+                force dut.reg_addr = bus_address_value[0];
+                force dut.reg_wdata = bus_data_value[0];
+            end
+        endcase
+        @(posedge dut.clk_eth);
+        taken = $realtime;
+        #0.05;
+        case (path)
+            1: force dut.timing_bus_req = 1'b0;
+            2: force dut.core_bus_req = 1'b0;
+            3: force dut.link_bus_req = 1'b0;
+            default: force dut.reg_req_unit = 16'h0;
+        endcase
+        @(posedge dut.clk_eth);
+        #0.05;
+        case (path)
+            1: begin
+                release dut.timing_bus_req;
+                release dut.timing_bus_write;
+                release dut.timing_bus_addr;
+                release dut.timing_bus_wdata;
+            end
+            2: begin
+                release dut.core_bus_req;
+                release dut.core_bus_write;
+                release dut.core_bus_addr;
+                release dut.core_bus_wdata;
+            end
+            3: begin
+                release dut.link_bus_req;
+                release dut.link_bus_write;
+                release dut.link_bus_addr;
+                release dut.link_bus_wdata;
+            end
+            default: begin
+                release dut.reg_req_unit;
+                release dut.reg_write;
+                release dut.reg_addr;
+                release dut.reg_wdata;
+            end
+        endcase
+    endtask
+
+    // Take the first answer of the unit's own outputs, at most 1100 Ethernet cycles later.
+    // A request cut by the Ethernet reset is never answered, so the wait ends there when
+    // answer_until_eth_reset is set.
+    bit answer_until_eth_reset = 1'b0;
+
+    task automatic bus_answer(input int unit, output bit acked, output logic [7:0] status, output logic [31:0] data);
+        acked = 1'b0;
+        status = 8'hFF;
+        data = '0;
+        for (int i = 0; i < 1100 && !acked && !(answer_until_eth_reset && dut.rst_eth === 1'b1); i++) begin
+            bit ack;
+            bit error;
+            logic [31:0] rdata;
+            @(posedge dut.clk_eth);
+            case (bus_path(unit))
+                1: begin ack = dut.timing_ack; error = dut.timing_error; rdata = dut.timing_rdata; end
+                2: begin ack = dut.core_ack; error = dut.core_error; rdata = dut.core_rdata; end
+                3: begin ack = dut.link_ack; error = dut.link_error; rdata = dut.link_rdata; end
+                default: begin ack = dut.input_ack; error = dut.input_error; rdata = dut.input_rdata; end
+            endcase
+            if (ack === 1'b1) begin
+                acked = 1'b1;
+                status = error ? rdata[7:0] : 8'd0;
+                data = rdata;
+            end
+        end
+    endtask
+
+    // One read from the bus, taken at the next Ethernet edge
+    task automatic bus_read(input int unit, input logic [11:0] offset, output bit acked, output logic [7:0] status,
+                            output logic [31:0] data, output real taken);
+        fork
+            bus_drive(unit, 1'b0, offset, 32'h0, 1'b0, taken);
+            bus_answer(unit, acked, status, data);
+        join
+    endtask
+
+    // A read at a reset boundary is answered as usual, or refused with status 1. Status 2,
+    // a wrong value or no answer is an error, unless the unit itself was reset.
+    task automatic check_boundary_read(input int unit, input logic [11:0] offset, input bit acked,
+                                       input logic [7:0] status, input logic [31:0] data, input bit known,
+                                       input logic [31:0] expected, input bit may_be_lost, input string what);
+        string where = $sformatf("%s: read of unit %0d offset %h", what, unit, offset);
+        if (planted("boundary")) begin
+            known = 1'b1;
+            expected = ~data;
+            status = status == 8'd1 ? 8'd2 : status;
+        end
+        if (!acked)
+            require(may_be_lost, $sformatf("%s not answered", where));
+        else if (status == 8'd1)
+            require(data == 32'd1, $sformatf("%s refused with status 1 (unit in reset)", where));
+        else
+            require(status == 8'd0 && (!known || data == expected),
+                    $sformatf("%s answered status %0d, data %h%s", where, status, data,
+                              known ? $sformatf(" (expected %h)", expected) : ""));
+    endtask
+
+    // One read at the last Ethernet edge at or before reset_time, checked afterwards
+    task automatic read_before(input int d, input int unit, input logic [11:0] offset, input real reset_time,
+                               input bit known, input logic [31:0] expected, input bit may_be_lost, input string what);
+        bit placed;
+        bit acked;
+        logic [7:0] status;
+        logic [31:0] data;
+        real taken;
+        before_last_edge(DOMAIN_ETH, reset_time, placed);
+        require(placed, $sformatf("%s placed ahead of the reset at %0.3f ns", what, reset_time));
+        bus_read(unit, offset, acked, status, data, taken);
+        require_last_edge(d, DOMAIN_ETH, taken, what);
+        check_boundary_read(unit, offset, acked, status, data, known, expected, may_be_lost, "last cycle before");
+    endtask
+
+    // One read at the first Ethernet edge after the reset of domain d, or of the
+    // Ethernet reset of the unit when d is the Ethernet domain
+    task automatic read_after(input int d, input int unit, input logic [11:0] offset, input bit known,
+                              input logic [31:0] expected, input string what);
+        bit acked;
+        logic [7:0] status;
+        logic [31:0] data;
+        real taken;
+        after_release(d);
+        bus_read(unit, offset, acked, status, data, taken);
+        $display("  %0.3f ns: %s taken at the first Ethernet edge after the %s reset fell at %0.3f ns", taken, what,
+                 domain_name(d), domain_fall[d]);
+        require(taken > domain_fall[d] && taken <= domain_fall[d] + 8.0 + 0.01,
+                $sformatf("%s taken in the first Ethernet cycle", what));
+        check_boundary_read(unit, offset, acked, status, data, known, expected, 1'b0, "first cycle after");
+    endtask
+
+    // One read while the domain is held in reset, which must be refused
+    task automatic read_during(input int d, input int unit, input logic [11:0] offset, input string what);
+        bit acked;
+        logic [7:0] status;
+        logic [31:0] data;
+        real taken;
+        while (domain_reset[d] !== 1'b1)
+            @(domain_reset);
+        #200;
+        @(posedge dut.clk_eth);
+        #0.05;
+        bus_read(unit, offset, acked, status, data, taken);
+        require(acked && status == (planted("during") ? 8'd0 : 8'd1) && data == 32'd1,
+                $sformatf("%s during the %s reset answered status 1 (acknowledge %b, status %0d)", what, domain_name(d),
+                          acked, status));
+    endtask
+
+    // A planted wrong expectation, to see each check of the reset cases fail once
+    // (+plant=latency, restart, alone, hold, boundary, during, edge, frames, lanes, rx,
+    // accepts, stray, busy, status, refuse, rearm)
+    function automatic bit planted(input string name);
+        string value;
+        return $value$plusargs("plant=%s", value) && value == name;
+    endfunction
+
+    // A calibration write to the inactive half while the core is in reset gets status 1,
+    // answered before the core leaves reset. The master copy is read back at the end of
+    // the case.
+    task automatic write_during_core();
+        bit acked = 1'b0;
+        logic [7:0] status = 8'hFF;
+        logic [31:0] data;
+        real taken;
+        while (domain_reset[DOMAIN_CORE] !== 1'b1)
+            @(domain_reset);
+        #100;
+        @(posedge dut.clk_eth);
+        #0.05;
+        fork
+            bus_drive(2, 1'b1, 12'h000, 32'h0000_1234, 1'b0, taken);
+            begin
+                fork
+                    bus_answer(2, acked, status, data);
+                    wait (domain_reset[DOMAIN_CORE] === 1'b0);
+                join_any
+                disable fork;
+            end
+        join
+        require(acked && status == 8'd1,
+                $sformatf("CAL_WORD write taken at %0.3f ns during the core reset answered status 1 before the release (%0s, status %0d)",
+                          taken, acked ? "answered" : "no answer", status));
+    endtask
+
+    // Latency of every node before and after a reset
+    real saved_min [8];
+    real saved_max [8];
+    int  saved_latency;
+
+    task automatic latency_save(input longint window);
+        clear_latency();
+        wait_crossings(window);
+        saved_latency = record_latency;
+        for (int n = 0; n < 8; n++) begin
+            saved_min[n] = latency_min[n] + (planted("latency") ? 1.0 : 0.0);
+            saved_max[n] = latency_max[n];
+        end
+        clear_latency();
+    endtask
+
+    task automatic latency_compare(input longint window, input string what);
+        clear_latency();
+        wait_crossings(window);
+        require(record_latency == saved_latency,
+                $sformatf("%s: records follow their crossing by %0d crossings, as before", what, record_latency));
+        for (int n = 0; n < 8; n++) begin
+            if (latency_count[n] == 0)
+                $display("  %s: node %0d latency before %0.0f to %0.0f ps, no good record after", what, n, saved_min[n],
+                         saved_max[n]);
+            else
+                $display("  %s: node %0d latency before %0.0f to %0.0f ps, after %0.0f to %0.0f ps (%0d records)", what, n,
+                         saved_min[n], saved_max[n], latency_min[n], latency_max[n], latency_count[n]);
+            if (latency_count[n] == 0 || latency_min[n] < saved_min[n] - 0.5 || latency_min[n] > saved_min[n] + 0.5 ||
+                latency_max[n] < saved_max[n] - 0.5 || latency_max[n] > saved_max[n] + 0.5) begin
+                $display("  FAIL %s: node %0d latency not identical to the picosecond", what, n);
+                failures++;
+            end
+        end
+    endtask
+
+    // Crossings in which the latest record carried busy
+    int busy_records = 0;
+
+    always @(crossing)
+        if (busy_now)
+            busy_records++;
+
+    // Grace for the records that the reset of domain d may flag
+    task automatic grace_domain(input int d);
+        if (d < 8) begin
+            if (grace_until[d] < crossing + 8 * 60)
+                grace_until[d] = crossing + 8 * 60;
+        end else if (d == DOMAIN_BUNCH || d == DOMAIN_CORE) begin
+            grace_global(600);
+            grace_all(global_grace_until);
+        end
+    endtask
+
+    // The first reset comes from the host in mid-traffic. One request writes the bit and
+    // reads the register back while the hold runs.
+    real    write_to_rise [13];
+    longint edges_to_rise [13];
+    bit     rise_on_edge [13];
+
+    task automatic host_domain_reset(input int d);
+        logic [31:0] bits = 32'd1 << d;
+        real start = $realtime;
+        real hold_ns;
+
+        // a write with bit 12 set is refused and resets nothing
+        host_expect({write_op(DOMAIN_RESET, bits | 32'h1000)},
+                    {refused(write_op(DOMAIN_RESET, bits | 32'h1000), planted("refuse") ? 8'd0 : 8'd2)},
+                    "DOMAIN_RESET write with bit 12 set refused with status 2");
+        require(domain_rise[d] < start, $sformatf("the refused write left the %s domain running", domain_name(d)));
+        start = $realtime;
+        mark_disturbance();
+        grace_domain(d);
+        host_expect({write_op(DOMAIN_RESET, bits), read_op(DOMAIN_RESET)},
+                    {write_answer(DOMAIN_RESET, bits), read_answer(DOMAIN_RESET, planted("hold") ? 32'h0 : bits)},
+                    $sformatf("DOMAIN_RESET bit %0d written, and read back as set while the hold runs", d));
+        if (domain_rise[d] < start) begin
+            require(1'b0, $sformatf("%s reset asserted by the write", domain_name(d)));
+            return;
+        end
+        while (domain_fall[d] < domain_rise[d])
+            @(domain_reset);
+        hold_ns = domain_fall[d] - domain_rise[d];
+        write_to_rise[d] = domain_rise[d] - domain_write_time;
+        edges_to_rise[d] = longint'((domain_rise[d] - edge_at_hold[d]) / domain_period(d));
+        rise_on_edge[d] = d >= DOMAIN_BUNCH && d <= DOMAIN_LINK;
+        $display("  %s reset asserted %0.3f ns after unit 1 took the write (%0d of its edges after the hold), %0s, held %0.3f ns",
+                 domain_name(d), write_to_rise[d], edges_to_rise[d],
+                 rise_on_edge[d] ? "through its own synchronizer" : "from an Ethernet register", hold_ns);
+        require(hold_ns >= 504.0 && hold_ns < 512.0 + 4.0 * domain_period(d) + 16.0,
+                $sformatf("%s reset held %0.3f ns, 64 Ethernet cycles and its synchronizer", domain_name(d), hold_ns));
+        grace_domain(d);
+        require_alone(d, start, $sformatf("%s reset from the host", domain_name(d)));
+        host_check_read(DOMAIN_RESET, 32'h0, "DOMAIN_RESET reads 0 once the hold has ended");
+    endtask
+
+    // The second reset is written from the bus at a known edge, with transfers on every
+    // port behind the domain at the last edge before it and the first edge after it.
+    // The bunch case writes through reg_req_unit, because its own read uses unit 1's copy.
+    real predicted_reset;
+    real boundary_taken [2];
+    longint boundary_frame_after;
+
+    task automatic boundary_reset(input int d);
+        logic [7:0] status;
+        logic [31:0] data;
+        real taken;
+        real start;
+        int discards = 0;
+
+        wait_crossings(200);
+        host_flush_replies();
+        if (d == DOMAIN_CORE) begin
+            host_read(24'h003009, data, status);
+            discards = int'(data);
+        end
+        if (d == DOMAIN_RX) begin
+            rx_request = request_payload(host_session, host_sequence, {read_op(24'h000001)});
+            fork
+                rx_frame_cut();
+            join_none
+            #300;
+        end
+        @(posedge dut.clk_eth);
+        #0.05;
+        start = $realtime;
+        mark_disturbance();
+        grace_domain(d);
+        $display("  %0.3f ns: DOMAIN_RESET bit %0d driven on %0s", $realtime, d,
+                 d == DOMAIN_BUNCH ? "reg_req_unit" : "timing_bus_req");
+        predicted_reset = -1.0;
+        fork
+            begin
+                bus_drive(1, 1'b1, 12'h004, 32'd1 << d, d == DOMAIN_BUNCH, taken);
+            end
+            begin
+                wait (domain_write_time > start);
+                #0.01;
+                if (rise_on_edge[d]) begin
+                    wait (hold_time > start);
+                    #0.01;
+                    predicted_reset = edge_at_hold[d] + real'(edges_to_rise[d]) * domain_period(d);
+                end else
+                    predicted_reset = domain_write_time + write_to_rise[d];
+                if (planted("edge"))
+                    predicted_reset += domain_period(d);
+                $display("  %0.3f ns: unit 1 took the write, %s reset expected at %0.3f ns", domain_write_time,
+                         domain_name(d), predicted_reset);
+                boundary_before(d, predicted_reset);
+            end
+            boundary_after(d);
+            if (d < 8)
+                read_during(d, 8 + d, 12'h000, "node unit read");
+            else if (d == DOMAIN_BUNCH)
+                read_during(d, 1, 12'h00B, "BUNCH_COUNTERS read");
+            else if (d == DOMAIN_CORE)
+                fork
+                    read_during(d, 3, 12'h005, "EVENT_COUNT read");
+                    write_during_core();
+                join
+            else if (d == DOMAIN_LINK)
+                read_during(d, 3, 12'h00A, "LINK_STATUS read");
+        join
+        require(domain_rise[d] > predicted_reset - 0.01 && domain_rise[d] < predicted_reset + 0.01,
+                $sformatf("%s reset asserted at %0.3f ns as predicted", domain_name(d), domain_rise[d]));
+        grace_domain(d);
+        require_alone(d, start, $sformatf("%s reset from the bus", domain_name(d)));
+
+        // observed ports
+        if (d < 8)
+            $display("  node %0d lines carried crossing %0d at the last edge before and %0d at the first edge after",
+                     d, frame_at_rise[d], boundary_frame_after);
+        if (d == DOMAIN_RX)
+            require(rx_ctl_at_rise === 1'b1, "RGMII receive carried a frame at the last RXC edge before the reset");
+        if (d == DOMAIN_LINK) begin
+            $display("  clock lane %b at the last link edge before the reset", link_clock_at_rise);
+            require(records_at_fall[d] - records_at_rise[d] <= int'(!planted("lanes")),
+                    $sformatf("%0d records received while the link was in reset, the one cut by the reset at most",
+                              records_at_fall[d] - records_at_rise[d]));
+        end
+        if (d == DOMAIN_BUNCH || d == DOMAIN_CORE)
+            require_last_edge(d, d, boundary_taken[0], d == DOMAIN_BUNCH ? "accept and BCR pins" : "stray readout FIFO word");
+        if (d == DOMAIN_CORE) begin
+            wait_crossings(100);
+            host_read(24'h003009, data, status);
+            $display("  stray readout FIFO word before the reset %0s", stray_taken[0] ? "taken by the FIFO" : "refused");
+            require(status == 8'd0 && int'(data) == discards + int'(stray_taken[1] != planted("stray")),
+                    $sformatf("DISCARD_COUNT %0d after %0d: the stray word after the reset is %0s", data, discards,
+                              stray_taken[1] ? "dropped by the staging check" : "not counted"));
+        end
+    endtask
+
+    // Transfers at the last edge before the reset
+    task automatic boundary_before(input int d, input real reset_time);
+        bit placed;
+        if (d < 8)
+            read_before(d, 8 + d, 12'h000, reset_time, 1'b1, 32'h44, 1'b1, "node unit read (reg_req_unit)");
+        else if (d == DOMAIN_BUNCH)
+            fork
+                read_before(d, 1, 12'h00B, reset_time, 1'b0, 32'h0, 1'b0, "BUNCH_COUNTERS read (timing_bus_req)");
+                begin
+                    before_last_edge(DOMAIN_BUNCH, reset_time, placed);
+                    require(placed, "accept and BCR pulse placed ahead of the reset");
+                    pins_pulse(0);
+                end
+            join
+        else if (d == DOMAIN_CORE)
+            fork
+                read_before(d, 2, 12'h040, reset_time, 1'b1, 32'h1, 1'b0, "CAL_HALF read (core_bus_req)");
+                read_before(d, 3, 12'h005, reset_time, 1'b0, 32'h0, 1'b0, "EVENT_COUNT read (link_bus_req)");
+                read_before(d, 4, 12'h000, reset_time, 1'b1, 32'h14, 1'b0, "aligner CONTROL read (reg_req_unit)");
+                begin
+                    before_last_edge(DOMAIN_CORE, reset_time, placed);
+                    require(placed, "stray readout FIFO word placed ahead of the reset");
+                    stray_fifo_word(0);
+                end
+            join
+        else if (d == DOMAIN_LINK)
+            read_before(d, 3, 12'h00A, reset_time, 1'b0, 32'h0, 1'b0, "LINK_STATUS read (link_bus_req)");
+    endtask
+
+    // Transfers at the first edge after the reset
+    task automatic boundary_after(input int d);
+        if (d < 8)
+            fork
+                read_after(d, 8 + d, 12'h000, 1'b1, 32'h44, "node unit read (reg_req_unit)");
+                begin
+                    after_release(d);
+                    domain_edge(d);
+                    boundary_frame_after = node_frame(d);
+                end
+            join
+        else if (d == DOMAIN_BUNCH)
+            fork
+                read_after(d, 1, 12'h00B, 1'b0, 32'h0, "BUNCH_COUNTERS read (timing_bus_req)");
+                begin
+                    after_release(d);
+                    pins_pulse(1);
+                    $display("  %0.3f ns: accept and BCR pins taken at the first bunch edge with the reset low",
+                             boundary_taken[1]);
+                end
+            join
+        else if (d == DOMAIN_CORE)
+            fork
+                read_after(d, 2, 12'h040, 1'b1, 32'h1, "CAL_HALF read (core_bus_req)");
+                read_after(d, 3, 12'h005, 1'b0, 32'h0, "EVENT_COUNT read (link_bus_req)");
+                read_after(d, 4, 12'h000, 1'b1, 32'h14, "aligner CONTROL read (reg_req_unit)");
+                begin
+                    after_release(d);
+                    stray_fifo_word(1);
+                    $display("  %0.3f ns: stray readout FIFO word at the first core edge with the reset low, %0s", boundary_taken[1],
+                             stray_taken[1] ? "taken by the FIFO" : "refused by the FIFO (full flag set)");
+                end
+            join
+        else if (d == DOMAIN_LINK)
+            fork
+                read_after(d, 3, 12'h00A, 1'b0, 32'h0, "LINK_STATUS read (link_bus_req)");
+                begin
+                    after_release(d);
+                    domain_edge(DOMAIN_LINK);
+                    require(link_data === 16'h0 && link_clk === planted("lanes"),
+                            $sformatf("first link edge with the reset low: lanes %h and clock lane %b are low", link_data,
+                                      link_clk));
+                end
+            join
+        else if (d == DOMAIN_RX)
+            rx_frame_first();
+    endtask
+
+    // Accept and BCR pins pulsed for one bunch cycle. Both must be lost: before the reset
+    // the sampled pins are cleared by it, and after it the pins are ignored until the
+    // settings have crossed again.
+    int boundary_accepts = 0;
+
+    task automatic pins_pulse(input int index);
+        force accept = 1'b1;
+        force bcr = 1'b1;
+        domain_edge(DOMAIN_BUNCH);
+        boundary_taken[index] = $realtime;
+        #0.05;
+        release accept;
+        release bcr;
+        accept_sampled.push_back(crossing);
+        boundary_accepts++;
+    endtask
+
+    // Write one word into the readout FIFO from the testbench. It carries the end mark
+    // and no header, so the staging must drop it if the FIFO takes it.
+    bit stray_taken [2];
+
+    task automatic stray_fifo_word(input int index);
+        force dut.readout.fifo_write = 1'b1;
+        force dut.readout.fifo_data = {1'b1, 32'h5A5A_0001};
+        domain_edge(DOMAIN_CORE);
+        boundary_taken[index] = $realtime;
+        stray_taken[index] = !dut.readout.fifo_full;
+        #0.05;
+        force dut.readout.fifo_write = 1'b0;
+        domain_edge(DOMAIN_CORE);
+        #0.05;
+        release dut.readout.fifo_write;
+        release dut.readout.fifo_data;
+    endtask
+
+    // A register request in flight on RGMII when the receive reset comes is lost, and the
+    // same request sent at the first receive edge after the reset is answered.
+    bytes_t rx_request;
+
+    real rx_cut_end;
+
+    task automatic rx_frame_cut();
+        $display("  %0.3f ns: register request sent on RGMII, to be cut by the receive reset", $realtime);
+        host.send_frame(udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h4D52, rx_request, 1'b0));
+        rx_cut_end = $realtime;
+    endtask
+
+    task automatic rx_frame_first();
+        bytes_t reply;
+        after_release(DOMAIN_RX);
+        require(rx_cut_end > domain_rise[DOMAIN_RX] && rx_cut_end < domain_fall[DOMAIN_RX],
+                $sformatf("the request ended at %0.3f ns, inside the receive reset", rx_cut_end));
+        $display("  %0.3f ns: receive reset low, the same request starts at the next RXC edge", $realtime);
+        host.send_frame(udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h4D52, rx_request, 1'b0));
+        serve_next_reply(reply, reply_timeout_ns);
+        require(reply == response_payload(host_session, host_sequence, {read_answer(24'h000001, 32'h0001_0000)}),
+                "the cut request got no answer, and the same request sent at the first RXC edge after the reset is answered in the same session");
+        serve_next_reply(reply, 2000.0);
+        require((reply.size() == 0) != planted("rx"), "exactly one answer");
+        host_sequence++;
+    endtask
+
+    // Unit 1 STATUS with every flag set: PLLs locked, link aligned, system qualified, BCN valid
+    localparam logic [31:0] STATUS_ALL = 32'h1F;
+
+    // Reset one domain alone from the host and then from the bus, in mid-traffic
+    task automatic case_reset_domain();
+        int d = 0;
+        int restarts_before;
+        int lost_before;
+        int busy_before;
+        logic [31:0] data;
+        logic [31:0] restart_count;
+        logic [31:0] present;
+        logic [7:0] status;
+        bit [17:0] words [32];
+        string name;
+
+        if ($value$plusargs("domain=%d", d)) ;
+        name = domain_name(d);
+        reset_case_domain = d;
+        ro_record_from_model = d == DOMAIN_LINK;
+        $display("  resetting the %s domain alone", name);
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        host_readout_enable();
+        wait_table_loaded();
+
+        // a table other than the identity in the active half, so that a reload is seen
+        for (int e = 0; e < 32; e++)
+            words[e] = random_factors(0);
+        write_words(1, 0, 32, words);
+        cal_switch(1, words, crossing, crossing + 1000);
+        host_write(24'h002040, 32'd1, "half 1 made active");
+        cal_last[cal_versions - 1] = crossing;
+        while (crossing < global_grace_until)
+            @(crossing);
+        clocks.rule_accepts = 1'b1;
+        clocks.accepts_enabled = 1'b1;
+        latency_save(1000);
+
+        host_read(24'h003008, restart_count, status);
+        host_read(24'h001009, present, status);
+        $display("  RESTART_COUNT %0d, CLOCK_PRESENT %h before", restart_count, present);
+        host_check_read(24'h001008, STATUS_ALL, "STATUS before, every flag set");
+        restarts_before = ro_restarts_seen;
+        busy_before = busy_records;
+
+        // host write in mid-traffic
+        host_domain_reset(d);
+        if (d == DOMAIN_BUNCH) begin
+            host_read(24'h001008, data, status);
+            if (crossing < bcn_valid_from)
+                require(status == 8'd0 && data == (planted("status") ? STATUS_ALL : STATUS_ALL & ~32'h10),
+                        $sformatf("STATUS %h, BCN not valid before the next BCR", data));
+        end else if (d != DOMAIN_CORE) begin
+            host_read(24'h001008, data, status);
+            require(status == 8'd0 && data == STATUS_ALL, $sformatf("STATUS %h unchanged", data));
+        end
+        while (crossing < global_grace_until + 200 || (d < 8 && crossing < grace_until[d] + 200))
+            @(crossing);
+        if (d < 8)
+            require(last_good_node[d] > grace_until[d], $sformatf("node %0d good again after the host reset", d));
+        else
+            expect_recovered($sformatf("%s reset from the host", name));
+
+        // a second write while the hold runs starts it again
+        if (d == DOMAIN_LINK) begin
+            real hold_ns;
+            mark_disturbance();
+            host_expect({write_op(DOMAIN_RESET, 32'h400), write_op(DOMAIN_RESET, 32'h400)},
+                        {write_answer(DOMAIN_RESET, 32'h400), write_answer(DOMAIN_RESET, 32'h400)},
+                        "DOMAIN_RESET bit 10 written twice in one request");
+            while (domain_fall[d] < domain_rise[d])
+                @(domain_reset);
+            hold_ns = domain_fall[d] - domain_rise[d];
+            require(hold_ns >= domain_write_time - previous_write_time + 504.0 + (planted("rearm") ? 100.0 : 0.0),
+                    $sformatf("link reset held %0.3f ns, 64 Ethernet cycles from the second write %0.3f ns after the first",
+                              hold_ns, domain_write_time - previous_write_time));
+            wait_crossings(200);
+        end
+
+        // bus write with the boundary transfers
+        if (d == DOMAIN_BUNCH) begin
+            clocks.accepts_enabled = 1'b0;
+            lost_before = ro_accepts_lost;
+        end
+        boundary_reset(d);
+        if (d < 8) begin
+            while (crossing < grace_until[d] + 200)
+                @(crossing);
+            require(link_record_valid[slot(frame_at_rise[d])] && link_record[slot(frame_at_rise[d])][180] != planted("frames"),
+                    $sformatf("record of crossing %0d, on the lines at the last edge before the reset, is flagged",
+                              frame_at_rise[d]));
+            require(link_record_valid[slot(boundary_frame_after)] && link_record[slot(boundary_frame_after)][180],
+                    $sformatf("record of crossing %0d, on the lines at the first edge after the reset, is flagged",
+                              boundary_frame_after));
+            require(last_good_node[d] > grace_until[d], $sformatf("node %0d good again after the bus reset", d));
+        end else begin
+            if (d == DOMAIN_BUNCH) begin
+                host_read(24'h001008, data, status);
+                if (crossing < bcn_valid_from)
+                    require(status == 8'd0 && data == (STATUS_ALL & ~32'h10),
+                            $sformatf("STATUS %h, BCN not valid: the BCR pulses at the reset were ignored", data));
+                else
+                    $display("  STATUS not checked for BCN valid, the next BCR came first");
+                host_read(24'h00100D, data, status);
+                require(status == 8'd0 && data == 32'(planted("accepts")),
+                        $sformatf("ACCEPT_COUNT %0d after the reset, the accept in the first cycle was not counted", data));
+                clocks.accepts_enabled = 1'b1;
+            end
+            while (crossing < global_grace_until + 400)
+                @(crossing);
+            expect_recovered($sformatf("%s reset from the bus", name));
+        end
+
+        // figures after both resets
+        latency_compare(1000, $sformatf("%s resets", name));
+        host_read(24'h003008, data, status);
+        require(status == 8'd0 && data == restart_count + (d == DOMAIN_CORE ? 2 : 0) + int'(planted("restart")),
+                $sformatf("RESTART_COUNT %0d after two %s resets (%0d before)", data, name, restart_count));
+        require(ro_restarts_seen - restarts_before == (d == DOMAIN_CORE ? 2 : 0),
+                $sformatf("datagrams show %0d new restart counts", ro_restarts_seen - restarts_before));
+        host_check_read(24'h001008, STATUS_ALL, "STATUS after, every flag set");
+        host_check_read(24'h001009, present, "CLOCK_PRESENT unchanged");
+        host_check_read(24'h002040, 32'd1, "CAL_HALF still 1");
+        host_check_read(24'h00100C, 32'd0, "BCR_ERRORS 0");
+        if (d == DOMAIN_CORE)
+            host_check_read(24'h002000, 32'h10080, "CAL_WORD 0 of half 0 unchanged by the write during the core reset");
+        if ((d == DOMAIN_BUNCH || d == DOMAIN_CORE) != planted("busy"))
+            require(busy_records > busy_before, $sformatf("%0d crossings with busy records", busy_records - busy_before));
+        else
+            require(busy_records == busy_before, $sformatf("no busy record (%0d)", busy_records - busy_before));
+        clocks.accepts_enabled = 1'b0;
+        wait_crossings(600);
+        if (d == DOMAIN_BUNCH)
+            require(ro_accepts_lost - lost_before >= boundary_accepts,
+                    $sformatf("%0d accepts without a datagram, the %0d boundary accepts among them",
+                              ro_accepts_lost - lost_before, boundary_accepts));
+        $display("  %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram, %0d records taken from the model",
+                 ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost, ro_model_records);
+        require(ro_datagrams > 0 && ro_good > 0, "datagrams received");
+    endtask
+
+    // Ethernet reset of one unit's own synchronizer
+    task automatic unit_eth_release(input int unit);
+        case (unit)
+            1: begin wait (dut.rst_eth === 1'b1); wait (dut.rst_eth === 1'b0); end
+            2: begin wait (dut.rst_eth_core === 1'b1); wait (dut.rst_eth_core === 1'b0); end
+            3: begin wait (dut.rst_eth_readout === 1'b1); wait (dut.rst_eth_readout === 1'b0); end
+            4: begin wait (dut.rst_eth_inputs === 1'b1); wait (dut.rst_eth_inputs === 1'b0); end
+            default: begin
+                wait (dut.inputs.g_node[0].rst_eth_node === 1'b1);
+                wait (dut.inputs.g_node[0].rst_eth_node === 1'b0);
+            end
+        endcase
+        #0.05;
+    endtask
+
+    // Reopen the session and the readout after an Ethernet reset
+    task automatic host_resume();
+        bytes_t reply;
+        host_flush_replies();
+        host_raw(register_header(8'h01, 16'h0, 16'd500), reply);
+        require(reply == reject_payload(16'h0, 16'd500, 8'd3), "OPEN just after the Ethernet reset is refused as restarting");
+        host_open();
+        host_readout_enable();
+    endtask
+
+    task automatic require_eth_alone(input real since, input string what);
+        int others = 0;
+        for (int e = 0; e < DOMAIN_RX; e++)
+            if (domain_rise[e] >= since) begin
+                $display("  %s: the %s domain also reset at %0.3f ns", what, domain_name(e), domain_rise[e]);
+                others++;
+            end
+        require(others == 0, $sformatf("%s: no domain other than Ethernet and Ethernet receive reset", what));
+    endtask
+
+    // Ethernet domain alone: the oscillator stopped in mid-traffic, then the Ethernet PLL
+    // lock dropped just after a known edge, with reads of each unit at both boundaries.
+    // Each unit has its own Ethernet reset synchronizer, so each gets its own reset.
+    task automatic case_reset_eth();
+        logic [31:0] restart_count;
+        logic [31:0] unlocks;
+        logic [31:0] data;
+        logic [7:0] status;
+        int restarts_before;
+        int busy_before;
+        real start;
+        int units [5] = '{1, 2, 3, 4, 8};
+        logic [11:0] offsets [5] = '{12'h000, 12'h040, 12'h000, 12'h000, 12'h000};
+        logic [31:0] values [5] = '{32'h0, 32'h0, 32'd312, 32'h14, 32'h44};
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        host_readout_enable();
+        wait_table_loaded();
+        while (crossing < global_grace_until)
+            @(crossing);
+        clocks.rule_accepts = 1'b1;
+        clocks.accepts_enabled = 1'b1;
+        latency_save(1000);
+        host_read(24'h003008, restart_count, status);
+        host_read(24'h00100A, unlocks, status);
+        host_check_read(24'h001008, STATUS_ALL, "STATUS before, every flag set");
+        restarts_before = ro_restarts_seen;
+        busy_before = busy_records;
+
+        // oscillator stop in mid-traffic, with no grace for the records
+        start = $realtime;
+        $display("  %0.3f ns: Ethernet oscillator stopped for 2 us", $realtime);
+        ro_gap_allowed = 1'b1;
+        clocks.eth_enabled = 1'b0;
+        #2000;
+        clocks.eth_enabled = 1'b1;
+        wait (dut.rst_eth === 1'b0);
+        $display("  %0.3f ns: Ethernet domain out of reset after %0.3f ns", $realtime, domain_fall[DOMAIN_ETH] - domain_rise[DOMAIN_ETH]);
+        host_resume();
+        require_eth_alone(start, "oscillator stop");
+        host_check_read(24'h003008, restart_count, "RESTART_COUNT unchanged by the Ethernet reset");
+        host_check_read(24'h00100A, unlocks, "UNLOCK_COUNT unchanged");
+        host_check_read(24'h001008, STATUS_ALL, "STATUS after, every flag set");
+        latency_compare(1000, "oscillator stop");
+
+        // PLL lock dropped after the edge that takes a read
+        foreach (units[i]) begin
+            bit acked;
+            logic [7:0] answer_status;
+            logic [31:0] answer_data;
+            real taken;
+            host_flush_replies();
+            wait_crossings(100);
+            @(posedge dut.clk_eth);
+            #0.05;
+            start = $realtime;
+            answer_until_eth_reset = 1'b1;
+            fork
+                begin
+                    bus_read(units[i], offsets[i], acked, answer_status, answer_data, taken);
+                    answer_until_eth_reset = 1'b0;
+                    require(taken < domain_rise[DOMAIN_ETH] && taken + 8.0 > domain_rise[DOMAIN_ETH],
+                            $sformatf("read of unit %0d taken at %0.3f ns, the last Ethernet edge before the reset at %0.3f ns",
+                                      units[i], taken, domain_rise[DOMAIN_ETH]));
+                    check_boundary_read(units[i], offsets[i], acked, answer_status, answer_data, 1'b1, values[i], 1'b1,
+                                        "last cycle before");
+                end
+                begin
+                    @(posedge dut.clk_eth);
+                    #0.05;
+                    ro_gap_allowed = 1'b1;
+                    force dut.eth_pll_locked = 1'b0;
+                    $display("  %0.3f ns: Ethernet PLL lock forced low for 2 us", $realtime);
+                    #2000;
+                    release dut.eth_pll_locked;
+                end
+                begin
+                    unit_eth_release(units[i]);
+                    bus_read(units[i], offsets[i], acked, answer_status, answer_data, taken);
+                    $display("  %0.3f ns: read of unit %0d taken at the first Ethernet edge with its own reset low", taken,
+                             units[i]);
+                    check_boundary_read(units[i], offsets[i], acked, answer_status, answer_data, 1'b1, values[i], 1'b0,
+                                        "first cycle after");
+                end
+            join
+            host_resume();
+            require_eth_alone(start, $sformatf("PLL lock loss %0d", i));
+        end
+
+        // figures after every reset
+        latency_compare(1000, "Ethernet resets");
+        host_check_read(24'h003008, restart_count, "RESTART_COUNT unchanged after six Ethernet resets");
+        require(ro_restarts_seen == restarts_before, "datagrams keep their restart count");
+        require(busy_records > busy_before, $sformatf("busy records while the Ethernet domain was in reset (%0d crossings)",
+                                                      busy_records - busy_before));
+        clocks.accepts_enabled = 1'b0;
+        wait_crossings(600);
+        $display("  %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram",
+                 ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost);
+        require(ro_datagrams > 0 && ro_good > 0, "datagrams received");
+    endtask
+
+    // Every setting of units 1 to 4 and 8 to 15, as written and read back
+    logic [23:0] setting_address [$];
+    logic [31:0] setting_value [$];
+
+    task automatic add_setting(input logic [23:0] address, input logic [31:0] value);
+        setting_address.push_back(address);
+        setting_value.push_back(value);
+    endtask
+
+    // Read every setting back, one request per unit
+    task automatic check_settings(input string what);
+        logic [63:0] operations [$];
+        logic [71:0] expected [$];
+        int errors_before = host_errors;
+        foreach (setting_address[i]) begin
+            operations.push_back(read_op(setting_address[i]));
+            expected.push_back(read_answer(setting_address[i], setting_value[i]));
+            if (i == setting_address.size() - 1 || setting_address[i + 1][15:12] != setting_address[i][15:12]) begin
+                host_expect(operations, expected, $sformatf("%s, unit %0d", what, setting_address[i][15:12]));
+                operations = {};
+                expected = {};
+            end
+        end
+        require(host_errors == errors_before, $sformatf("%s: every one of %0d settings equal to what was written",
+                                                        what, setting_address.size()));
+    endtask
+
+    // Settings over an Ethernet reset alone, with no host action after it
+    task automatic case_settings_eth();
+        bit [17:0] words [32];
+        logic [63:0] operations [$];
+        logic [71:0] expected [$];
+        logic [31:0] value;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+
+        // lines 0 to 7 of node 3 change 3.5 ns early, so it locks only with its delays set
+        nodes[3].node.early_lines = 16'h00FF;
+        nodes[3].node.early_ns = 3.5;
+        grace_until[3] = 1000000000;
+        host_open();
+        wait_table_loaded();
+        checking_paused = 1'b1;
+
+        // node units
+        for (int n = 0; n < 8; n++) begin
+            logic [23:0] unit = 24'(8 + n) << 12;
+            add_setting(unit | 24'h000, 32'h45);
+            add_setting(unit | 24'h008, 32'h0010_0000);
+            add_setting(unit | 24'h00A, 32'h100 + 32'(n));
+            add_setting(unit | 24'h00C, 32'h200 + 32'(n));
+            for (int l = 0; l < 16; l++)
+                add_setting(unit | 24'h010 | 24'(l), (n == 3 && l < 8) ? 32'd120 : 32'(l % 4));
+        end
+
+        // board unit, aligner, readout, timing
+        add_setting(24'h000002, 32'h5CA7_0E7E);
+        add_setting(24'h000009, 32'h0000_4D46);
+        add_setting(24'h004000, 32'd21);
+        add_setting(24'h003000, 32'd300);
+        add_setting(24'h001001, 32'd170);
+        add_setting(24'h001002, 32'd3);
+        add_setting(24'h001003, 32'd5);
+        foreach (setting_address[i]) begin
+            operations.push_back(write_op(setting_address[i], setting_value[i]));
+            expected.push_back(write_answer(setting_address[i], setting_value[i]));
+            if (i == setting_address.size() - 1 || setting_address[i + 1][15:12] != setting_address[i][15:12]) begin
+                host_expect(operations, expected, $sformatf("settings of unit %0d written", setting_address[i][15:12]));
+                operations = {};
+                expected = {};
+            end
+        end
+
+        // calibration: half 1 written and made active, then half 0
+        for (int e = 0; e < 32; e++)
+            words[e] = random_factors(0);
+        write_words(1, 0, 32, words);
+        host_write(24'h002040, 32'd1, "half 1 made active");
+        cal_switch(1, words, crossing, crossing);
+        for (int e = 0; e < 32; e++)
+            add_setting(24'h002000 | 24'(32 + e), 32'(words[e]));
+        for (int e = 0; e < 32; e++)
+            words[e] = random_factors(0);
+        write_words(0, 0, 32, words);
+        for (int e = 0; e < 32; e++)
+            add_setting(24'h002000 | 24'(e), 32'(words[e]));
+        add_setting(24'h002040, 32'd1);
+
+        // BCN offset, written away from the BCR
+        while (bcn_of(crossing) != 100)
+            @(crossing);
+        host_write(24'h001000, 32'd17, "BCN offset 17");
+        clocks.bcr_bcn = 17;
+        add_setting(24'h001000, 32'd17);
+        grace_until[3] = crossing + 8 * 60;
+        grace_all(crossing + 200);
+        record_latency = -1;
+        clear_latency();
+        checking_paused = 1'b0;
+        wait_crossings(4000);
+        require(last_good_node[3] > grace_until[3], "node 3 locks with its delays");
+        check_settings("settings before the Ethernet reset");
+        latency_save(1000);
+
+        // Ethernet reset alone, with no grace for any record
+        $display("  %0.3f ns: Ethernet oscillator stopped for 2 us", $realtime);
+        clocks.eth_enabled = 1'b0;
+        #2000;
+        clocks.eth_enabled = 1'b1;
+        wait (dut.rst_eth === 1'b0);
+        $display("  %0.3f ns: Ethernet domain out of reset, no setting written from here on", $realtime);
+        wait_crossings(2000);
+        latency_compare(2000, "Ethernet reset");
+        require(last_good_node[3] > crossing - 100, "node 3 still good");
+        host_open();
+        check_settings("settings after the Ethernet reset");
+    endtask
+`endif

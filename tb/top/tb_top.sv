@@ -12,7 +12,8 @@ module tb_top;
     logic [3:0]   rgmii_rxd;
     logic         bcr;
     logic         accept;
-    logic         board_reset_n = 1'b0;
+    // High at time 0, so that the board reset pulse below gives every synchronizer an edge
+    logic         board_reset_n = 1'b1;
     logic [127:0] node_line;
     logic [7:0]   node_clk;
     logic [15:0]  link_data;
@@ -151,6 +152,7 @@ module tb_top;
     `include "tb_host.svh"
     `include "tb_cases.svh"
     `include "tb_host_cases.svh"
+    `include "tb_long_cases.svh"
 
     initial begin
         #2;

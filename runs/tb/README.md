@@ -262,3 +262,172 @@ lines are stepped one after the other, so the testbench allows for that, but the
 steps was not checked. The aligner's margin monitor
 shows 0 for node 5 in both orbit cases, which is probably a sample taken while its clock was
 stopped, and it was not looked into further.
+
+## Single-domain resets
+
+Unit 1 now has `DOMAIN_RESET` (offset 0x004), so each domain is reset alone at the top level.
+The case `reset_domain` (`+domain=` the register bit) resets one domain twice in mid-traffic,
+with accepts under the trigger rules and a calibration table other than the identity active in
+half 1. The first reset is a host request that writes the bit and reads the register back while
+the hold runs. The second write is driven from the testbench on unit 1's bus copy
+(`timing_bus_req`) at a known Ethernet edge, or on `reg_req_unit` in the bunch case because its
+own read uses `timing_bus_req`. The first reset gives the time from the write to the reset, and
+the second uses it to place a transfer on every port behind the domain at the last edge before
+the reset, as well as at the first edge at which the domain's synchronized reset is low. Each
+transfer checks afterwards that it was taken at that edge. The node and receive resets follow
+the hold register at a fixed time. The bunch, core and link resets come two edges of their own
+clock after the hold, so their prediction counts those edges.
+
+Register requests are forced onto the unit's own bus input (`timing_bus_*`, `core_bus_*`,
+`link_bus_*` in `merger_top`, or `reg_req_unit`, which the input subsystem takes directly), and
+the answer is taken from the unit's outputs while the host is idle. The case `reset_eth` stops
+the Ethernet oscillator for 2 us in mid-traffic. It then forces `eth_pll_locked` low for 2 us
+five times, once for each of units 1, 2, 3, 4 and 8, because each has its own Ethernet reset
+synchronizer, with a read at the last Ethernet edge before the reset and at the first edge
+after the unit's own reset.
+
+Every record and datagram is checked against the model as in the other cases, and the latency
+of every node must be identical to the picosecond before and after. Each case also checks that
+no other domain was reset, and reads the restart count, `STATUS`, `CLOCK_PRESENT`, `BCR_ERRORS`
+and `CAL_HALF` and counts the busy records. A write with bit 12 set must be refused with status 2 and reset nothing. In
+`reset_link` a request with two writes must hold the reset for 64 cycles from the second write.
+
+### Transfers at the reset boundaries
+
+The outcomes below are from `make tb-full`. A register read at a boundary passes if it is
+answered with the right value or refused with status 1. Status 2, a wrong value or no answer
+fails, except at the last edge before an Ethernet reset, which resets the unit before it can
+answer.
+
+| Domain | Port (path driven) | Last edge before the reset | During the reset | First edge after the reset |
+|---|---|---|---|---|
+| node n | unit 8 + n `CONTROL` read (`reg_req_unit`) | status 1 | status 1 | status 1 |
+| node n | node lines (observed) | record of that crossing flagged | | record of that crossing flagged |
+| bunch | unit 1 `BUNCH_COUNTERS` read (`timing_bus_req`) | answered | status 1 | status 1 |
+| bunch | accept and BCR pins (forced for one bunch cycle) | lost | | ignored, `ACCEPT_COUNT` 0 and BCN still not valid |
+| core | unit 2 `CAL_HALF` read (`core_bus_req`) | answered 1 | `CAL_WORD` write status 1 | answered 1 |
+| core | unit 3 `EVENT_COUNT` read (`link_bus_req`) | answered | status 1 | status 1 |
+| core | unit 4 `CONTROL` read (`reg_req_unit`) | status 1 | | status 1 |
+| core | readout FIFO (stray word forced on `fifo_write`) | taken, lost with the FIFO reset | | refused, full flag of the joint reset |
+| link | unit 3 `LINK_STATUS` read (`link_bus_req`) | answered | status 1 | status 1 |
+| link | lanes (observed) | record cut, one allowed per reset | no record received | lanes and clock lane low |
+| Ethernet receive | RGMII (register request) | frame cut, no answer | | same request answered once, same session |
+| Ethernet | reads of units 1, 2, 3, 4 and 8 | not answered | | unit 2 answered, the others status 1 |
+
+### Results
+
+`make tb-full` (coverage build, 8 jobs, on a machine shared with other runs) on the working tree
+with the RTL of `DOMAIN_RESET` ended `29 passed, 1 failed` with line coverage of `rtl/` at 95.5 %
+(2778 of 2909 lines), in 11 min 22 s with the build. The one failure is `settings_eth`.
+`reset_core` is also in `tests/cases/smoke.list`, and `make tb-smoke` then ended `4 passed,
+0 failed` in 2 min 15 s with the build.
+
+| Case | Result | Figures |
+|---|---|---|
+| reset_node0 | pass | reset 8 ns after the write, held 528 ns; 6727 records, 5514 good, 36 flagged, 0 wrong; 27 datagrams, 0 wrong; no busy record |
+| reset_node7 | pass | reset 8 ns after the write, held 534 ns; 6749 records, 5536 good, 36 flagged, 0 wrong; 28 datagrams, 0 wrong; no busy record |
+| reset_bunch | pass | reset 48 ns after the write, held 550 ns; 11243 records, 5932 good, 4134 flagged, 0 wrong; 25 datagrams, 9 no data, 0 wrong; `STATUS` 0x0F until the next BCR |
+| reset_core | pass | reset 32.5 ns after the write, held 537.5 ns; 11363 records, 6020 good, 4166 flagged, 0 wrong; `RESTART_COUNT` 1 to 3; 27 datagrams, 3 no data, 0 wrong |
+| reset_link | pass | reset 23 ns after the write, held 525 ns, 942 ns with a second write 408 ns later; 5936 records, 4757 good, 0 wrong, 3 cut by the resets; 27 datagrams, 0 wrong |
+| reset_eth_rx | pass | reset 16 ns after the write, held 528 ns; 5738 records, 0 flagged, 0 wrong; 16 datagrams, 0 wrong |
+| reset_eth | pass | six Ethernet resets; 13166 records, 0 flagged, 0 wrong; 16 datagrams, 0 wrong, 29 accepts lost while the port restarted; busy in 660 crossings |
+| settings_eth | fail, expected | see below |
+
+In every passing case the latency of every node was identical to the picosecond before and
+after, from 187,083 ps for node 0 to 162,083 ps for node 7, and the restart count changed only in
+`reset_core`. The records after a node, link or receive reset carried no busy bit.
+
+### settings_eth
+
+The case writes every setting of units 1 to 4 and 8 to 15 (231 registers, both calibration
+halves and the active half included), lets node 3 lock with line delays of 120 taps, stops the
+Ethernet oscillator for 2 us and writes nothing afterwards. It fails, as it must until the
+settings of units 4 and 8 to 15 survive an Ethernet reset alone:
+
+```
+FAIL Ethernet reset: node 3 latency not identical to the picosecond
+FAIL node 3 still good
+    operation 0: expected 010080000000004500, got 010080000000004400
+    operation 0: expected 010040000000001500, got 010040000000001400
+    operation 1: expected 010010020000000300, got 010010020000000200
+```
+
+Units 2 and 3 kept their settings, and so did the BCN offset and the accept latency. Every
+setting of units 8 to 15 and the read delay of unit 4 returned to its reset value, and so did
+`QUALIFY_WINDOWS` and `TOLERANCE_SHIFT`, which the specification lets return to their reset
+values. After the reset no node had a good record, and 9093 records were wrong.
+
+With the settings of units 0, 2, 4 and 8 to 15 and the monitor settings of unit 1 held under the
+board reset (commit c8f0575), the case passes. The run was made on a build of the working tree
+that also held the readout change of a4b4b48 and the testbench changes below:
+
+```
+538948.000 ns: Ethernet domain out of reset, no setting written from here on
+Ethernet reset: node 0 latency before 203750 to 203750 ps, after 203750 to 203750 ps (250 records)
+Ethernet reset: node 3 latency before 189536 to 189536 ps, after 189536 to 189536 ps (250 records)
+771652.000 ns: settings after the Ethernet reset: every one of 233 settings equal to what was written
+tb_top: 28257 records, 19802 good, 0 flagged, 0 wrong, 0 bad CRC, 0 clock-lane errors
+```
+
+The 233 settings now include `SCRATCH` and `READOUT_PORT` of unit 0. Two testbench changes came
+with the fix. The board reset input now starts high, so that the pulse at the start of every case
+is an edge: Verilator runs no `always_ff @(posedge clk or posedge arst)` block for a reset that is
+already high at time 0, and the Ethernet clock does not run during the board reset, so the new
+board-reset synchronizers never asserted and every setting started at 0 (the host got no reply,
+because the board IP address was 0). The `registers` case now expects `SCRATCH` to keep its value
+over the Ethernet reset of protocol case 11, and the cut write not to execute, where it expected
+the reset value before.
+
+### Checks seen to fail
+
+Each check was made to fail once with a planted wrong expectation (`+plant=` on the case's own
+seed, run from a list in the build folder with `--expect-fail`). The runs were made on the
+testbench before its last three fixes (orbit window, write during the core reset, cut frames),
+which did not change these checks. All 16 runs failed on the planted check:
+
+| Plant | Case | Failing line |
+|---|---|---|
+| latency | reset_node0 | `node 0 latency not identical to the picosecond` |
+| restart | reset_core | `RESTART_COUNT 3 after two core resets` |
+| alone | reset_link | `link reset from the host: no other domain reset` |
+| hold | reset_node7 | `WRONG host: DOMAIN_RESET bit 7 written, and read back as set` |
+| boundary | reset_link | `last cycle before: read of unit 3 offset 00a answered status 0` |
+| during | reset_link | `LINK_STATUS read during the link reset answered status 1` |
+| edge | reset_core | `CAL_HALF read (core_bus_req) taken at 210052.000 ns, the last Ethernet edge` |
+| frames | reset_node0 | `record of crossing 6603 ... is flagged` |
+| lanes | reset_link | `first link edge with the reset low`, `1 records received while the link was in reset` |
+| rx | reset_eth_rx | `exactly one answer` |
+| accepts | reset_bunch | `ACCEPT_COUNT 0 after the reset` |
+| stray | reset_core | `DISCARD_COUNT 0 after 0` |
+| busy | reset_node7 | `0 crossings with busy records` |
+| status | reset_bunch | `STATUS 0000000f, BCN not valid before the next BCR` |
+| refuse | reset_node0 | `WRONG host: DOMAIN_RESET write with bit 12 set refused with status 2` |
+| rearm | reset_link | `link reset held 933.333 ns, 64 Ethernet cycles from the second write` |
+
+The settings read-back failed on the RTL itself, as above, and passed before the reset.
+
+### Testbench changes and what was found
+
+The datagram checker now allows three things, each only in the case that needs it. A bunch reset
+clears the orbit counter, so after it the orbit is learned again from the first crossing with a
+valid BCN, and every datagram in between must carry the no-data flag. Datagrams lost with an
+Ethernet reset leave one gap in the event numbers. A datagram whose record a link reset kept off
+the lanes is compared with the model's record. The host drops a frame without a valid FCS that
+ends within 1 us of an Ethernet reset, because the reset cuts the frame being sent (one frame of
+46 bytes in `reset_eth`). The cases are left out of the netlist build (`-DNETLIST`), because they
+force nets inside the RTL hierarchy.
+
+The first full run (`make tb-full`, 26 passed, 4 failed, 95.2 % line coverage, 17 min 34 s)
+failed `reset_bunch`, `reset_core` and `reset_eth` on three testbench faults, which are fixed
+above. It found no RTL fault beyond the settings of `settings_eth`.
+
+### Not checked
+
+The specification says both that a register access in the first Ethernet cycle after a unit
+leaves reset is answered as usual and that units answer status 1 until their status copy has
+crossed. The cases accept either, and every unit except unit 2 answered status 1 in that cycle.
+The boundary prediction assumes that the node and receive resets follow the hold register at a
+fixed time and that the bunch, core and link resets follow it by edges of their own clock, as
+the present RTL does. The playback and spy memories are not read back in `settings_eth`, because
+they are write-only or change while read. A `DOMAIN_RESET` write for a domain already held in
+reset by its own condition was not tested at the top level.
