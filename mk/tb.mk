@@ -115,10 +115,15 @@ $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/merger_top_probed.v $(TB_SOURCES)
 		tb/top/tb_host.svh tb/top/tb_host_cases.svh $(MODEL_LIBRARY) $(wildcard sim/ecp5/*.v)
 	@mkdir -p $(@D)
 	@echo "building the top-level testbench on the netlist"
-	@$(TB_VERILATOR) -I$(YOSYS_DATDIR)/ecp5 --top-module tb_top -Mdir $(@D) $< \
+	@$(TB_VERILATOR) -DNETLIST -I$(YOSYS_DATDIR)/ecp5 --top-module tb_top -Mdir $(@D) $< \
 		$(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v \
 		$(TB_SOURCES) tb/top/tb_top.sv $(abspath $(MODEL_LIBRARY)) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; false)
 
+# Run the smoke case and the two host cases that read the readout pipeline back
 tb-netlist: $(NETLIST_BUILD)/obj/Vtb_top
-	grep -E '^smoke\s' tests/cases/smoke.list > $(NETLIST_BUILD)/smoke.list
-	$(TB_RUN) --binary $< --list $(NETLIST_BUILD)/smoke.list --log-dir $(NETLIST_BUILD)/smoke --time-limit 7200
+	cat tests/cases/smoke.list tests/cases/full.list | sort -s -u -k1,1 | \
+	  grep -E '^(smoke|registers|readout)\s' > $(NETLIST_BUILD)/cases.list
+	@test $$(wc -l < $(NETLIST_BUILD)/cases.list) -eq 3 || \
+	  (echo "tb-netlist: FAIL expected the cases smoke, registers and readout in the case lists"; false)
+	$(TB_RUN) --binary $< --list $(NETLIST_BUILD)/cases.list --log-dir $(NETLIST_BUILD)/cases --time-limit 7200 \
+		--jobs 3

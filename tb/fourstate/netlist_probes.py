@@ -18,14 +18,17 @@ STARTUP_BITS = 21
 
 def counter_flops(text):
     flops = {}
-    pattern = re.compile(r"\) (\\ethernet\.startup_count_TRELLIS_FF_Q\S*) +\(.*?\.Q\(\\ethernet\.startup_count \[(\d+)\]\)",
+    clocks = set()
+    pattern = re.compile(r"\) (\\ethernet\.startup_count_TRELLIS_FF_Q\S*) +\((.*?)\.Q\(\\ethernet\.startup_count \[(\d+)\]\)",
                          re.S)
     for match in pattern.finditer(text):
-        flops[int(match.group(2))] = match.group(1)
-    return flops
+        flops[int(match.group(3))] = match.group(1)
+        clock = re.search(r"\.CLK\((.+?)\),", match.group(2))
+        clocks.add(clock.group(1) if clock else None)
+    return flops, clocks
 
 
-def probe_block(window_cycles, flops):
+def probe_block(window_cycles, flops, clock):
     lines = []
     lines.append("")
     lines.append("  // Testbench probes")
@@ -43,15 +46,39 @@ def probe_block(window_cycles, flops):
     lines.append("  if (1) begin : ethernet")
     lines.append("    wire restarting = \\ethernet.restarting ;")
     lines.append("    logic [%d:0] startup_count;" % (STARTUP_BITS - 1))
+    lines.append("    logic [%d:0] copied_count;" % (STARTUP_BITS - 1))
+    lines.append("    realtime     copied_time;")
+    lines.append("    realtime     edge_time = -1.0;")
+    lines.append("    realtime     copied_edge;")
+    lines.append("    event        copied;")
     lines.append("")
     lines.append("    always @*")
     lines.append("      startup_count = \\ethernet.startup_count ;")
+    lines.append("")
+    lines.append("    always @(posedge %s)" % clock)
+    lines.append("      edge_time = $realtime;")
     lines.append("")
     lines.append("    always @(startup_count)")
     lines.append("      if (startup_count !== \\ethernet.startup_count ) begin")
     for bit in range(STARTUP_BITS):
         lines.append("        %s .Q = startup_count[%d];" % (flops[bit], bit))
+    lines.append("        copied_count = startup_count;")
+    lines.append("        copied_time = $realtime;")
+    lines.append("        -> copied;")
     lines.append("      end")
+    lines.append("")
+    lines.append("    // Stop when a copied count does not survive the next clock edge. A copy made in the")
+    lines.append("    // time step of a clock edge can be overwritten by the counter's own update.")
+    lines.append("    always @(copied) begin")
+    lines.append("      copied_edge = edge_time;")
+    lines.append("      @(posedge %s);" % clock)
+    lines.append("      #1;")
+    lines.append("      $display(\"netlist_probes: startup_count %0d copied at %0.3f ns, clock edges at %0.3f and %0.3f ns, \",")
+    lines.append("               copied_count, copied_time, copied_edge, edge_time,")
+    lines.append("               \"reads %0d at %0.3f ns\", \\ethernet.startup_count , $realtime);")
+    lines.append("      if (\\ethernet.startup_count - copied_count > %d'd2)" % STARTUP_BITS)
+    lines.append("        $fatal(1, \"netlist_probes: the copy of startup_count was lost\");")
+    lines.append("    end")
     lines.append("  end")
     lines.append("")
     lines.append("  // The netlist has no collision model, so its reads never count as meeting a write")
@@ -101,9 +128,11 @@ def main():
         print("netlist_probes: FAIL expected the single module merger_top, found %s" % modules)
         return 1
     missing = [net.strip() for net in NETS if re.search(r"wire (\[\d+:0\] )?" + re.escape(net) + ";", text) is None]
-    flops = counter_flops(text)
+    flops, clocks = counter_flops(text)
     if sorted(flops) != list(range(STARTUP_BITS)):
         missing.append("flops of \\ethernet.startup_count (found bits %s)" % sorted(flops))
+    if len(clocks) != 1 or None in clocks:
+        missing.append("single clock of the \\ethernet.startup_count flops (found %s)" % sorted(map(str, clocks)))
     if missing:
         for net in missing:
             print("netlist_probes: FAIL no %s in the netlist" % net)
@@ -115,7 +144,7 @@ def main():
 
     # Add the probes before the end of the module
     end = text.rstrip().rfind("endmodule")
-    text = text[:end] + probe_block(arguments.window_cycles, flops) + "\n" + text[end:]
+    text = text[:end] + probe_block(arguments.window_cycles, flops, clocks.pop()) + "\n" + text[end:]
 
     with open(arguments.output, "w") as output:
         output.write(text)

@@ -70,7 +70,8 @@ behind `phy_reset_n`, 1 us into the checked interval. Each run must fail on the 
 `read_slang -G WINDOW_CYCLES=2500` sets the qualification window of the top-level testbench,
 and writes `build/release/netlist/merger_top.v` with `write_verilog -noattr`. The value is read
 from `tb/top/tb_pkg.sv`, and the netlist stops the simulation if the testbench asks for another
-one. Synthesis took 2 min 18 s.
+one. Synthesis took 2 min 18 s. The target then runs the cases `smoke`, `registers` and `readout`
+on the netlist, each checked against the reference model as on the RTL.
 
 | Cell | Count |
 |---|---|
@@ -89,10 +90,12 @@ The top-level testbench reads internal signals of `merger_top` by name, such as
 it forces `ethernet.startup_count`. The flattened netlist keeps these as escaped names
 (`\clocks.align_word`), so `tb/fourstate/netlist_probes.py` adds generate blocks with the
 hierarchical names that the testbench uses. A count forced onto the probe is copied into the 21
-counter flops, because a force on the net alone would be lost when it is released. The collision
+counter flops, because a force on the net alone would be lost when it is released. One clock edge
+after a copy the probe prints the count, and it stops the run if the copy was lost. The collision
 counters of `ram_sdp` read zero, so `late_frame` cannot run on the netlist. The script fails when
-a probed name or a counter flop is missing (checked on a netlist with `\clocks.align_word`
-renamed).
+a probed name or a counter flop is missing, or when the counter flops do not share one clock
+(checked on a netlist with `\clocks.align_word` renamed, and on one with a counter flop moved to
+`\clocks.eth_clock`).
 
 `cells_sim.v` itself is not read, because its DP16KD is an empty black box that would hide the
 model in `sim/ecp5/`. Its included files (`common_sim.vh`, `ccu2c_sim.vh`) are read instead, with
@@ -179,10 +182,88 @@ simulated time, none wrong, and then timed out. The host never opened a session.
 from 66.532 us onwards was answered as restarting (1301 times), so no readout datagram was
 compared and the read path of the pipeline tiles is still unchecked.
 
-The start-up hold of `eth_port` is the likely cause. `ethernet.restarting` must fall once
-`tb_host.svh` forces the probe `ethernet.startup_count` to 1249998, 20 us after `rst_eth` falls,
-but the netlist kept answering as restarting. The probe maps each of the 21 flops to the right
-bit of the count. The same probe on a yosys netlist of the counter alone, under Verilator 5.046,
-lets `restarting` fall within 100 ns of the force. The cause in the full netlist was not found,
-and a run with the probe traced is the next step. Until then only cases without a host can run
-on the netlist.
+`ethernet.restarting` should have fallen once `tb_host.svh` forced the probe
+`ethernet.startup_count` to 1249998, 20 us after `rst_eth` fell. The probe maps each of the 21
+flops to the right bit of the count, and the same probe on a yosys netlist of the counter alone
+let `restarting` fall within 100 ns of the force, so the cause was not found in that run. It is
+described in the next section.
+
+### Host cases
+
+The host could not open a session on the netlist because the shortened start-up hold never took
+effect there. `tb_host.svh` forced `ethernet.startup_count` exactly 20 us after `rst_eth` fell.
+`rst_eth` falls at a rising edge of `clk_eth`, and 20 us is 2500 periods of 8 ns, so the force
+came in the time step of a rising edge. On the RTL a force on the register wins over its own
+update in that step. On the netlist the probe copies the count into the 21 flop outputs with
+blocking assignments, and the flops' own update at that edge, computed from the count before the
+copy, was applied after it and overwrote it. The hold then ran its full 10 ms, longer than the
+earlier readout run reached. In a small netlist of the counter alone, driven by a plain testbench
+clock, the copy at an edge came before the flops sampled their inputs and survived, which is why
+that earlier test passed.
+
+To show this, the netlist of commit 738822e was built with the probe check described above and
+with a plusarg, not committed, that delays the force. With the force at the edge, the check
+stopped the `registers` case.
+
+```
+netlist_probes: startup_count 1249998 copied at 25068.000 ns, clock edges at 25068.000 and 25076.000 ns, reads 2499 at 25077.000 ns
+[25077000] %Fatal: merger_top_probed.v:913804: Assertion failed in tb_top.dut.ethernet: netlist_probes: the copy of startup_count was lost
+```
+
+With the force 4 ns later the copy held, and the host opened its first session at the same time
+as on the RTL.
+
+```
+netlist_probes: startup_count 1249998 copied at 25072.000 ns, clock edges at 25068.000 and 25076.000 ns, reads 1249999 at 25077.000 ns
+  66532.000 ns: host opened session 1
+```
+
+The design is not at fault. Once the count is in the flops, the netlist ends the hold at the same
+cycle as the RTL. `tb_host.svh` now waits for the next falling edge of `clk_eth` after the 20 us
+and forces the count there. The forced value stays in the register until the next rising edge in
+both versions, so the RTL hold ends at the same cycle as before. The RTL `registers` case printed
+the same log with the old and the new force, and the RTL cases of `tests/cases/smoke.list` pass
+with the new one. The probe check stays in, so a lost copy stops the run instead of leaving the
+host waiting.
+
+`make tb-netlist` was run on commit 738822e with the changed `tb_host.svh`, `netlist_probes.py`
+and `mk/tb.mk`, with `-j 3` for Verilator. It took 39 min 0 s, of which synthesis took 3 min 50 s
+and the testbench build 30 min 32 s, and the three cases ran side by side. The netlist has 72475
+cells (29414 LUT4, 38440 TRELLIS_FF, 88 DP16KD).
+
+```
+tb_top: 10927 records, 8799 good, 951 flagged, 0 wrong, 0 bad CRC, 0 clock-lane errors, 0 cut by resets, 53 accepts
+RESULT registers PASS
+  228 datagrams, 225 good, 1 flagged, 2 no data, 0 wrong, 10 accepts without a datagram
+tb_top: 46182 records, 43592 good, 1413 flagged, 0 wrong, 0 bad CRC, 0 clock-lane errors, 1 cut by resets, 238 accepts
+RESULT readout PASS
+3 passed, 0 failed
+```
+
+| Case | Records | Wrong records | Datagrams | Wrong datagrams | Simulated | Run time |
+|---|---|---|---|---|---|---|
+| `smoke` | 4054 | 0 | none | | 231 us | 33 s |
+| `registers` | 10927 | 0 | none, 50 register replies | 0 | 338 us | 53 s |
+| `readout` | 46182 | 0 | 228 (225 good, 1 flagged, 2 no data) | 0 | 1 ms | 4 min 29 s |
+
+| Run | Host session | Checked | Result |
+|---|---|---|---|
+| `readout`, force at the edge, earlier netlist | never, 1301 OPENs answered restarting | 337391 records, no datagram | time-out |
+| `registers`, force at the edge | never | stopped at 25.077 us by the probe check | fail |
+| `registers`, force at the falling edge, `make tb-netlist` | at 66.532 us | 10927 records, 50 replies | pass |
+| `readout`, force at the falling edge, `make tb-netlist` | at 66.532 us | 46182 records, 228 datagrams | pass |
+
+The read path of the 36-bit pipeline tiles is now checked on the netlist, for the 228 datagrams
+of the `readout` case.
+
+The RTL and the netlist give different counts for the same case (the RTL `readout` case has 222
+datagrams and 237 accepts against 228 and 238). This comes from the testbench. The collision
+model of `ram_sdp`, which only the RTL has, draws its bit masks from `$urandom`, and Verilator
+gives that call one random stream with the accept draws of `tb_clocks.sv` and the frame errors
+of `node_model.sv`. With the draw replaced by a fixed mask in a scratch copy, the RTL logs of
+`registers` and `readout` equal the netlist logs line for line. The one line left over is an
+`led` value of `1000` for zero time at 0 ns on the RTL, where Verilator starts every register at
+zero, while the TRELLIS_FF model starts each flop at its set or reset value.
+
+Not checked on the netlist are the full 10 ms hold, which the force always skips, and
+`late_frame`, which needs the collision counters.
