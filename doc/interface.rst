@@ -162,7 +162,7 @@ Port list
      - LVCMOS25
      - AB24, bank 4
      - asynchronous
-     - board reset, active low, resets both PLLs and every domain
+     - board reset, active low, resets both PLLs and every domain. The board must assert it for at least 1 us after configuration, because only this reset gives the settings of units 0 to 4 and 8 to 15 their reset values
    * - ``led[3:0]``
      - output
      - 4

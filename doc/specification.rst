@@ -3789,7 +3789,9 @@ Recovery after a bunch-clock outage
 
 When the bunch clock stops, the system PLL loses lock and the bunch, core and link domains are reset. The board resumes without host action when the clock returns, and the recovery budget above must stay within 50 ms.
 
-``clock_gen`` restarts the system PLL after 2^21 Ethernet cycles (16.8 ms) without lock, which is longer than the assumed lock time of 15 ms, so a PLL that is still locking is never cut short. In the worst case the bunch clock returns just before a restart, and the PLL then locks within 16.8 ms plus 15 ms. The other items of the recovery budget add less than 3.1 ms, so the board resumes within 35 ms of the bunch clock returning, inside the 50 ms limit.
+``clock_gen`` restarts the system PLL after 2^21 Ethernet cycles (16.8 ms) without lock. The timer counts from the loss of lock, not from the return of the clock, so a PLL that started to lock while the timer ran is cut short by the restart unless it locks first. With the assumed lock time of 15 ms this happens when the clock returns more than 1.8 ms after the loss of lock and less than 15 ms before the restart. The worst case is a return just after 1.8 ms, when the restart cuts a lock that was about to finish, and the PLL then locks 15 ms after the restart, at most 16.8 ms plus 15 ms after the return. The other items of the recovery budget add less than 3.1 ms, so the board resumes within 35 ms of the bunch clock returning, inside the 50 ms limit.
+
+The full-length recovery runs (``make long-recovery``, ``runs/long/README.md``) simulate this with the real restart timer, the real 1 ms qualification windows and a PLL model that locks in 15 ms. Good records came back 17.2 ms after a return just before a restart, and 32.2 ms after the worst case above.
 
 Input subsystem
 ---------------
@@ -4769,7 +4771,7 @@ Both testbenches make a register access in the first Ethernet cycle after reset,
 Reset tests
 -----------
 
-Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this so far.
+Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this. Each top-level case ``reset_<domain>`` resets its domain once by a host write of ``DOMAIN_RESET`` and once from the testbench at a known edge, and places a transfer on every port behind the domain at the last clock edge before the reset and at the first edge with the synchronized reset low. Register requests that the host cannot place on an exact cycle are driven onto the unit's own bus input, and the log names the path. Every record and datagram is compared with the reference model and the latency of every node with the latency before the reset, to the picosecond.
 
 .. list-table::
    :header-rows: 1
@@ -4778,8 +4780,8 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
      - Alone, in mid-traffic
      - Access in the first cycle after the reset
    * - node
-     - ``timing_control_tb`` (``DOMAIN_RESET`` bits 0 to 7, each asserting its own ``node_arst`` alone for 64 cycles), top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped), top-level case ``reset_node``
-     - top-level case ``reset_node`` (unit 8 + n). ``timing_control_tb`` reads unit 1 in the first Ethernet cycle after each ``node_arst`` falls
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bits 0 to 7, each asserting its own ``node_arst`` alone for 64 cycles), top-level cases ``smoke``, ``orbit_crc`` and ``orbit_relock`` (node clock stopped), top-level cases ``reset_node0`` and ``reset_node7`` (the earliest and the latest node)
+     - top-level cases ``reset_node0`` and ``reset_node7`` (unit 8 + n). ``timing_control_tb`` reads unit 1 in the first Ethernet cycle after each ``node_arst`` falls
    * - bunch
      - ``timing_control_tb`` (``DOMAIN_RESET`` bit 8 with accepts and a BCR around it, core phase checked in every core cycle), ``link_readout_tb`` (BCN invalid while the core and the link run), top-level case ``reset_bunch``
      - ``timing_control_tb`` (unit 1 ``STATUS``), top-level case ``reset_bunch``
@@ -4801,7 +4803,7 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
 
 ``timing_control_tb`` also checks that every ``DOMAIN_RESET`` bit asserts its own reset and no other, that the write is answered only once the reset is asserted, that bits 31:12 are refused with status 2 and assert nothing, that the register reads back the running holds, and that a second write restarts the hold.
 
-The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. No run of it is recorded yet.
+The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. The case ``settings_eth`` writes every setting of units 0 to 4 and 8 to 15, the calibration table and its active half included, resets the Ethernet domain alone and reads every setting back, with the latency compared to the picosecond. The results are in ``runs/tb/README.md``.
 
 Reference model
 ---------------

@@ -100,6 +100,15 @@ module EHXPLLL (
     longint    period_index = 0;
     integer    k;
 
+    // Lock no earlier than lock_ns after the reference became stable. The default
+    // of 0 leaves LOCK_CYCLES alone in force.
+    real       lock_ns = 0.0;
+    real       stable_since = 0.0;
+
+    initial
+        if ($value$plusargs("pll_lock_ns=%f", lock_ns))
+            $display("EHXPLLL %m: lock time %0.0f ns", lock_ns);
+
     initial begin
         divide[0] = CLKOP_DIV;
         divide[1] = CLKOS_DIV;
@@ -157,8 +166,10 @@ module EHXPLLL (
                         stable_count = 0;
                         lock_reg = 1'b0;
                     end else if (stable_count < LOCK_CYCLES) begin
+                        if (stable_count == 0)
+                            stable_since = $realtime;
                         stable_count = stable_count + 1;
-                    end else begin
+                    end else if ($realtime - stable_since >= lock_ns) begin
                         lock_reg = 1'b1;
                     end
                     period = $realtime - last_edge;

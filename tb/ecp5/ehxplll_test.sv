@@ -193,6 +193,18 @@ module ehxplll_test;
         expect_near(lock_time - start_time, 25.0 * 42, 25.0 * 2, "lock time after RST");
         check_periods(25.0, "after RST");
         check_coincident(20, "after RST");
+
+        // a lock time longer than LOCK_CYCLES holds LOCK back
+        step("lock time of 3 us");
+        system_pll.lock_ns = 3000.0;
+        rst = 1'b1;
+        #100;
+        rst = 1'b0;
+        start_time = $realtime;
+        wait (lock);
+        #0.001;
+        expect_near(lock_time - start_time, 3000.0 + 25.0 * 2, 25.0 * 2, "lock time of 3 us after RST");
+        system_pll.lock_ns = 0.0;
         finish_test("ehxplll");
     end
 

@@ -45,6 +45,9 @@ module eth_port_tb;
   always #6.25 clk_core = !clk_core;
 
   logic rst_eth = 1'b1;
+  logic rx_hold = 1'b0;
+  // Every reset of this testbench is a board reset
+  wire  rst_board = rst_eth;
   logic rst_core = 1'b1;
 
   // Device under test
@@ -281,6 +284,52 @@ module eth_port_tb;
   bit     preamble_ok;
   int     writes_before;
 
+  // Protocol case 6. A restarted host sends 65,536 OPENs without a request, so issued
+  // passes current and meets it again, and the board must skip it.
+  task automatic open_wrap();
+    logic [15:0] expected_session;
+    int          wrong_replies;
+    bytes_t      reply;
+    bit          reply_preamble;
+
+    $display("eth_port_tb: session 1 writes with sequence 0");
+    open_session(16'd1000, 16'd1);
+    operations = {write_op(24'h001007, 32'h0000_0001)};
+    answers = {answer(operations[0], 8'd0)};
+    writes_before = unit1_writes;
+    request(16'd1, 16'd0, "session 1 sequence 0 executes");
+    check(unit1_writes == writes_before + 1 && unit1_memory[7] == 32'h1, "session 1 wrote 1 once");
+
+    $display("eth_port_tb: host restart, 65536 OPENs");
+    expected_session = 16'd1;
+    wrong_replies = 0;
+    for (int n = 1; n <= 65536; n++) begin
+      expected_session++;
+      if (expected_session == 16'd1)
+        expected_session++;
+      send_host(register_header(8'h01, 16'h0, 16'(n)));
+      receive_frame(reply, reply_preamble, 40000);
+      if (!reply_preamble || reply != board_frame(register_header(8'h81, expected_session, 16'(n)))) begin
+        wrong_replies++;
+        if (wrong_replies <= 5)
+          $display("  OPEN %0d: expected session %0d, received %s", n, expected_session, show(reply));
+      end
+      if (n % 8192 == 0) begin
+        $display("[%0t] %0d OPENs, %0d wrong replies", $time, n, wrong_replies);
+        $fflush();
+      end
+    end
+    check(wrong_replies == 0, "every OPEN reply issues the next session and skips session 1");
+    check(expected_session == 16'd2, "the last OPEN issues session 2");
+
+    $display("eth_port_tb: write with sequence 0 in the wrapped session");
+    operations = {write_op(24'h001007, 32'h0000_0002)};
+    answers = {answer(operations[0], 8'd0)};
+    writes_before = unit1_writes;
+    request(expected_session, 16'd0, "sequence 0 of the new session is answered fresh");
+    check(unit1_writes == writes_before + 1 && unit1_memory[7] == 32'h2, "sequence 0 of the new session wrote 2 once");
+  endtask
+
   initial begin
     $display("eth_port_tb: start");
     repeat (20) @(posedge clk_eth);
@@ -295,6 +344,12 @@ module eth_port_tb;
     expect_frame(reject_frame(16'h0, 16'd40, 8'd3), "OPEN during the start-up hold is rejected as restarting");
     repeat (STARTUP_CYCLES) @(posedge clk_eth);
     check(phy_rst_n == 1'b1, "PHY released after the start-up hold");
+    if ($test$plusargs("open_wrap")) begin
+      open_wrap();
+      $finish;
+      // Under Verilator the process runs on to its next wait after $finish
+      wait (1'b0);
+    end
 
     $display("eth_port_tb: ARP");
     send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
@@ -545,7 +600,10 @@ module eth_port_tb;
 
   // Overall time limit
   initial begin
-    #20ms;
+    if ($test$plusargs("open_wrap"))
+      #300ms;
+    else
+      #20ms;
     $display("eth_port_tb: time limit reached");
     failed++;
     $finish;

@@ -1,0 +1,175 @@
+# Full-length runs
+
+These runs check the stated rates and the recovery time on the whole design in the top-level
+testbench, and protocol case 6 on the Ethernet port's unit testbench. They are outside CI. Each
+target builds its own testbench, writes its log and a `summary.txt` under `build/long/<name>/`
+and ends with a pass/fail line.
+
+| Target | Cases in `tests/cases/long.list` | What it runs |
+|---|---|---|
+| `make long-readout` | `long_readout` | 20,000 accepts under the trigger rules, every datagram checked |
+| `make long-recovery` | `long_bunch_restart`, `long_bunch_cut`, `long_bunch` | bunch-clock outages with the assumed 15 ms PLL lock time |
+| `make long-recovery-node` | `long_node` | a node-clock outage of 5 ms |
+| `make long-protocol` | eth_port_tb `+open_wrap` | protocol case 6, 65,536 OPENs |
+| `make long-protocol-mutant` | eth_port_tb `+open_wrap` | case 6 on a copy of `eth_proto` that never skips `current`, which must fail |
+
+The figures below come from commit 738822e. The runs were made in a copy of that commit
+(`git archive`) with the testbench files of this record added, because the RTL was being changed
+in the working tree at the time.
+
+## Simulation speed
+
+The top-level testbench was built in five ways and timed on the existing `readout` case
+(`+case=readout +crossings=40000 +seed=24`, 1.29 ms simulated). Speed is simulated time per
+second of CPU time as Verilator reports it. The host was shared with place-and-route runs (load
+average 25 to 29 on 15 cores), so the wall-clock time was 1.3 to 1.7 times the CPU time and is
+given only for comparison.
+
+| Build | Build time (jobs) | CPU time | Wall time | Speed |
+|---|---|---|---|---|
+| line coverage, `-Os` (as `make tb-full`) | 163 s (2) | 209.5 s | 370.6 s | 6.17 us/s |
+| plain, `-Os` (Verilator default) | 70 s (3) | 170.9 s | 219.3 s | 7.56 us/s |
+| plain, `OPT_FAST=-O2 OPT_GLOBAL=-O2` | 91 s (3) | 132.1 s | 219.2 s | 9.78 us/s |
+| plain, Verilator `-O3` and C++ `-O2` | 249 s (2) | 127.2 s | 212.3 s | 10.16 us/s |
+| plain, C++ `-O2`, `--threads 2` | 244 s (1) | 120 s for 0.3 ms | 163 s for 0.3 ms | 1.8 us/s of wall time |
+
+The three plain single-thread builds gave the same records and datagrams (46,122 records, 43,534
+good, 237 accepts, 222 datagrams, 0 wrong). The coverage build drew a different accept sequence
+(227 accepts), also without a wrong record. The threaded run was stopped at 0.3 ms. The `long`
+targets build with C++ `-O2`, which is 29 % faster than the default. Verilator's `-O3` adds 4 %
+for almost three times the build time, and was measured only after the full runs had started.
+Two threads ran more than three times slower in wall time on the loaded host. The cause was not
+analysed. The options `--x-assign fast` and `--x-initial fast` were not used, since they give
+unknown values a different meaning, and the design and the checks were left as they are.
+
+## Readout at 200 kHz
+
+`long_readout` runs the whole design as the `readout` case does (node error rate 2 per mille,
+nodes spread over 25 ns with 0.2 ns of wander), opens a register session, enables the readout and
+then draws accepts under the trigger rules of the specification's derandomizer depth section.
+The generator in `tb_clocks` keeps accepted crossings at least 4 apart and at most 8 in any 512
+consecutive crossings, which is the reading under which the specification's worst case of 8
+accepts in 32 crossings exists. Gaps are exponential with a mean of 190 crossings, and every
+200th accept starts a burst of 8 accepts 4 crossings apart into an empty window. A separate
+monitor on the accept pin checks both rules and counts the accepts. The readout checker compares
+every datagram byte for byte with the model, requires one datagram for each accept and no accept
+left over, and the case reads the peak FIFO words, queued descriptors and occupancy of
+`link_readout` every core cycle.
+
+`make long-readout` passed. It simulated 93.8 ms in 7,736 s of CPU time (12.1 us/s) and
+9,183 s of wall time.
+
+| Figure | Result | Bound |
+|---|---|---|
+| accepts | 20,000 in 3,746,374 crossings, 99 bursts of 8 | at least 20,000 |
+| average rate | 213.5 kHz | at least 200 kHz |
+| trigger rules on the pin | at most 8 in 512 crossings, 0 spacing and 0 window violations | 0 |
+| datagrams | 20,000 (19,958 good, 42 flagged, 0 no data), 0 wrong | one per accept |
+| accepts without a datagram, left over, dropped by the board | 0, 0, 0 | 0 |
+| peak FIFO words | 65 | 512 |
+| peak queued descriptors | 7 | 16 |
+| peak occupancy (FIFO words and 26 per descriptor) | 189 words | 208 words (8 datagrams), busy at 312 |
+| busy while accepts ran | 0 of 7,500,746 core cycles | 0 |
+| `COUNT_READOUT_SENT`, `EVENT_COUNT` | 20,000, 20,000 | the datagrams received |
+
+```
+tb_long: 20000 accepts in 3746374 crossings (93.759 ms), 213.5 kHz on average, 99 bursts of 8
+tb_long: derandomizer peak 65 FIFO words of 512, 7 descriptors of 16, occupancy 189 words (8 datagrams are 208, busy at 312)
+tb_long: busy in 0 of 7500746 core cycles while accepts ran, 0 accepts dropped by the board
+```
+
+The peaks come from the bursts. At most seven descriptors were queued, so at least one datagram
+of each burst had been copied out before its eighth accept, as the specification's derivation
+assumes, and the occupancy stayed below the eight datagrams of the derived depth. The rate is above 200 kHz because the bursts add
+to the exponential gaps. The records were checked as well (3,752,272 records, 0 wrong).
+
+## Recovery after a clock outage
+
+The recovery cases build `merger_top` with its own `WINDOW_CYCLES` of 125,000 (1 ms), so the
+clock monitors qualify a returning clock as they will on the board. The restart timer of
+`clock_gen` is the real one (2^21 Ethernet cycles, 16.78 ms). Once the board runs, the case
+sets the system PLL model's lock time to the assumed 15 ms. The start-up lock keeps the model's
+2.5 us, which saves 15 ms of simulated time and does not take part in the measurement. No host
+frame is sent during a case, and the case fails if one is. The time is measured from the return
+of the clock to the arrival of the first good record of a later crossing.
+
+| Case | Outage | Clock returns | PLL restarts | PLL lock | Core out of reset | Good records | Result |
+|---|---|---|---|---|---|---|---|
+| `long_bunch_restart` | 16.776 ms | 1 us (125 cycles) before the restart | 1 | 15.001 ms | 17.130 ms | 17.196 ms | pass |
+| `long_bunch` | 2.000 ms | 14.78 ms before the restart | 1 | 29.777 ms | 31.906 ms | 31.972 ms | pass |
+| `long_bunch_cut` | 1.778 ms | 14.999 ms before the restart | 1 | 29.999 ms | 32.128 ms | 32.194 ms | pass |
+| `long_node` (node 3) | 5.000 ms | | | | reset released 2.906 ms | 2.908 ms | pass |
+
+```
+tb_long: bunch clock outage of 16.776 ms, good records 17.196 ms after the return (PLL lock 15.001 ms, core 17.130 ms), 1 PLL restarts
+tb_long: bunch clock outage of 2.000 ms, good records 31.972 ms after the return (PLL lock 29.777 ms, core 31.906 ms), 1 PLL restarts
+tb_long: bunch clock outage of 1.778 ms, good records 32.194 ms after the return (PLL lock 29.999 ms, core 32.128 ms), 1 PLL restarts
+tb_long: node 3 clock outage of 5.000 ms, good records 2.908 ms after the return (reset released 2.906 ms)
+```
+
+The case in which the clock returns just before a restart is not the slowest. The restart timer
+counts from the loss of lock, not from the return of the clock, so a PLL that started to lock
+while the timer ran is cut by the restart unless it locks first. The clock must return at least
+1.78 ms after the loss of lock for this to happen (16.78 ms less the 15 ms lock time), and the
+lock then comes 15 ms after the restart. The worst case is a return just after 1.78 ms, when the
+restart cuts a lock that was 1 us from done, and `long_bunch_cut` runs that case. The
+specification's bound of 16.8 ms plus 15 ms still covers it, but its remark that a PLL still
+locking is never cut short holds only for a clock that returns within 1.78 ms of the loss of
+lock. After the lock, the core left reset 2.13 ms later (the qualification windows) and the
+first good record came 66 us after that, which includes the wait for the next bunch-counter reset.
+
+The slowest recovery, 32.2 ms, leaves 17.8 ms of the 50 ms limit. During the node outage the
+other seven nodes gave only good records, and node 3 gave good records to the end of the run.
+
+Each bunch case simulated 37 ms in 2,850 to 3,240 s of CPU time (11.5 to 13.1 us/s), and the
+node case 11 ms in 848 s. `long_bunch_restart` and `long_bunch` ran through `make
+long-recovery`. `long_bunch_cut` was added to the list after them, once the 2 ms case had shown
+the cut lock, and ran alone from the same target's build and case runner. Its testbench differs
+from the first build only in the delay before the restart counter is polled, which the two
+earlier cases do not depend on.
+
+## Protocol case 6
+
+The case runs on `eth_port_tb` with `+open_wrap`, after the start-up hold. The host opens
+session 1 and writes 1 to a register of unit 1 with sequence 0. It then restarts and sends
+65,536 OPENs without a request, each answered before the next is sent. Every reply must carry
+the next session number with session 1 skipped, so the last reply issues session 2. The write of
+2 with sequence 0 in session 2 must then be answered fresh and reach the register once. Had the
+board issued session 1 again, that write would have been answered from the cache of the first
+host.
+
+| Run | OPENs | Wrong replies | Write after the wrap | Simulated | CPU time | Result |
+|---|---|---|---|---|---|---|
+| `make long-protocol` | 65,536 | 0 | executed once | 91.3 ms | 34.8 s | 10 passed, 0 failed |
+| `make long-protocol-mutant` | 65,536 | 1 (the last, session 1) | answered from the cache | 91.3 ms | 37.1 s | 7 passed, 3 failed, caught |
+
+```
+[91254956000] 65536 OPENs, 0 wrong replies
+[91256756000] pass: sequence 0 of the new session is answered fresh
+[91256756000] pass: sequence 0 of the new session wrote 2 once
+```
+
+Each OPEN and its reply take 1.39 us on the link, so the case needs 91 ms of simulated time and
+under a minute of CPU time. On the whole design it would take hours.
+
+## Checks seen to fail
+
+Each check of these cases was made to fail once on a bad input. The readout and recovery
+planted runs used a short build with the testbench's 20 us qualification window. For the
+recovery time, a copy of `tb_long_cases.svh` with the limit lowered to 10 us stood in for a
+board that recovers too late, because a PLL model slow enough to miss 50 ms would need over an
+hour of simulation.
+
+| Planted input | Check that failed | Result |
+|---|---|---|
+| generator spacing 3 crossings (`+rule_spacing=3`, 300 accepts) | 9 accepts less than 4 crossings apart on the pin | `RESULT long_readout FAIL` |
+| generator window of 20, mean gap 260 (`+rule_window_count=20 +accept_gap=260`) | 13 window violations, 166.0 kHz on average, busy asserted in 398 core cycles | FAIL, 3 checks |
+| accept 100 withheld from the pin but recorded as sent (`+drop_accept=100`) | 299 datagrams for 300 accepts, 1 accept without a datagram | FAIL |
+| bunch outage with a 50 us lock time and a 10 us recovery limit | good records after 0.153 ms, lock time not the assumed 15 ms | FAIL, 2 checks |
+| node outage of 0.1 ms with a 10 us recovery limit | good records of node 3 after 0.049 ms | FAIL |
+| `eth_proto` that never skips `current` (`make long-protocol-mutant`) | OPEN 65,536 issued session 1, the write got the cached answer | 7 passed, 3 failed |
+| EHXPLLL that ignores `lock_ns` (row of `tb/ecp5/mutants.txt`) | lock after 1.05 us in place of 3.05 us | `ehxplll` test fails |
+
+The checks that every datagram matches the model and that no descriptor overflowed were not
+planted here. The first is the existing readout checker, used unchanged. The overflow counter
+stayed at 0 in every run, including the one with bursts of 20.
