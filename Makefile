@@ -33,4 +33,4 @@ doc-check:
 ci: lint model-test prims-test unit-tests tb-smoke faults synth pack-check doc-check
 
 # Release run from a clean checkout
-release: ci model pnr-seeds bitstream tb-full tb-fourstate tb-netlist
+release: ci model pnr-seeds bitstream tb-full tb-fourstate tb-netlist long

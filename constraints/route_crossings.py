@@ -187,6 +187,12 @@ for name, cell in ctx.cells:
                 launch[(name, port)] = ("<async>", 0.0)
             elif port in ("I", "T"):
                 capture[(name, port)] = ("<async>", 0.0)
+    # The divider's word alignment and the resets of the divider and the PLLs are timed as
+    # asynchronous inputs, as nextpnr reports them
+    elif kind in ("CLKDIVF", "EHXPLLL"):
+        for port, is_output in ports:
+            if not is_output and port in ("ALIGNWD", "RST", "STDBY") and connected(cell, port):
+                capture[(name, port)] = ("<async>", 0.0)
 print("route_crossings: %d cells, %d launch points, %d capture points" % (cell_count, len(launch), len(capture)))
 
 
@@ -345,7 +351,9 @@ def method(source_clock, target_clock, cell_name, port):
         return "cdc_bus" if has_child(parent, "dst_data") else "cdc_pulse"
     if leaf.startswith("dst_data") and has_child(instance, "u_req_sync"):
         return "cdc_bus"
-    if module_of.get(instance) == "sync_bit":
+    # Synthesis may credit a synchronizer's flip-flops to the module around it, so its
+    # instance name decides as well
+    if module_of.get(instance) == "sync_bit" or re.fullmatch(r"(u_\w+|lock)_sync|u_hold_\w+", own):
         return "sync_bit"
     return "other (%s)" % (instance or cell_name)
 

@@ -1,11 +1,16 @@
 # Full-length runs, outside CI
 
+# This file is read after tb.mk and model.mk, whose variables the prerequisites below use
+
 LONG_BUILD := $(BUILD)/long
 LONG_VERILATOR := verilator --quiet-exit --binary --timing -j 3 --timescale 1ns/1ps -DSIMULATION -Wno-fatal \
 	-Wno-lint -Wno-style -Itb/top -y sim/ecp5 -Irtl -Irtl/common -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 LONG_TB := tb/top/tb_top.sv tb/top/tb_cases.svh tb/top/tb_host.svh tb/top/tb_host_cases.svh tb/top/tb_long_cases.svh
 
-.PHONY: long-readout long-recovery long-recovery-node long-protocol long-protocol-mutant
+.PHONY: long long-readout long-recovery long-recovery-node long-protocol long-protocol-mutant
+
+# Every full-length run
+long: long-readout long-recovery long-recovery-node long-protocol long-protocol-mutant
 
 # Plain build, with the testbench's short qualification window
 $(LONG_BUILD)/top/Vtb_top: $(TB_SOURCES) $(LONG_TB) $(TB_RTL) $(MODEL_LIBRARY)
