@@ -4257,10 +4257,12 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_run7_seed1.png
-   :alt: Placement of run 7, seed 1, with the Ethernet region outlined
+.. image:: ../runs/pnr/placement_run8_seed1.png
+   :alt: Placement of run 8, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of run 7 seed 1, placed with the Ethernet region applied, with the region outlined from the pre-place output (``--regions``). A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green.
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of run 8 seed 1, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, and the readout path to it meets clk_eth on seeds 1, 3 and 4 of run 8 through its register slices (132.4 to 142.2 MHz).
+
+The region trial of run 7 gave these clk_eth figures:
 
 .. list-table::
    :header-rows: 1
@@ -4640,9 +4642,10 @@ its lines to be stepped to their settings.
 
 In ``reset_access`` a refused read must have status 1 and zero data, and a register must be
 refused over one stretch only. The case prints how long after the release of each reset the
-first register strobe reached the unit. The bunch, core and link domains reset together,
-because the bunch clock pin is the only way to reset them from the pins, and the Ethernet
-reset is made by stopping the 25 MHz oscillator. After an Ethernet reset the clock monitors
+first register strobe reached the unit. It resets the bunch, core and link domains together
+through the bunch clock pin, and the Ethernet domain by stopping the 25 MHz oscillator. The
+cases ``reset_<domain>`` reset each domain alone through ``DOMAIN_RESET``, as the reset tests
+section describes. After an Ethernet reset the clock monitors
 keep their flags for two windows, so the case waits three windows before it stops a node
 clock again.
 
@@ -4727,7 +4730,8 @@ the ``*MUX`` parameters is accepted. Any other use stops the simulation at time 
 The models differ from the silicon in these points:
 
 * The PLL lock time is 100 reference cycles by default (parameter ``LOCK_CYCLES``), far shorter
-  than the data sheet's figure. Recovery times measured in simulation must add the difference.
+  than the data sheet's figure. The full-length recovery runs set it to the assumed 15 ms with
+  ``+pll_lock_ns`` once the board runs (``make long-recovery``).
 * Dynamic phase steps, standby and the trim delays of the PLL are not modelled.
 * CLKDIVF draws its start phase from an xorshift generator seeded by ``+clkdivf_seed=N``
   (default 1), or by the ``SEED`` parameter, so a run repeats for a given seed.
@@ -4848,7 +4852,7 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pack-check``
      - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default) and ``timing_report.py``
+     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py``, and the placement picture
    * - ``bitstream``
      - ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``
    * - ``pnr-seeds``

@@ -69,10 +69,12 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_run7_seed1.png
-   :alt: Placement of run 7, seed 1, with the Ethernet region outlined
+.. image:: ../runs/pnr/placement_run8_seed1.png
+   :alt: Placement of run 8, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of run 7 seed 1, placed with the Ethernet region applied, with the region outlined from the pre-place output (``--regions``). A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green.
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of run 8 seed 1, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, and the readout path to it meets clk_eth on seeds 1, 3 and 4 of run 8 through its register slices (132.4 to 142.2 MHz).
+
+The region trial of run 7 gave these clk_eth figures:
 
 .. list-table::
    :header-rows: 1

@@ -1646,7 +1646,7 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pack-check``
      - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default) and ``timing_report.py``
+     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py``, and the placement picture
    * - ``bitstream``
      - ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``
    * - ``pnr-seeds``

@@ -281,9 +281,10 @@ its lines to be stepped to their settings.
 
 In ``reset_access`` a refused read must have status 1 and zero data, and a register must be
 refused over one stretch only. The case prints how long after the release of each reset the
-first register strobe reached the unit. The bunch, core and link domains reset together,
-because the bunch clock pin is the only way to reset them from the pins, and the Ethernet
-reset is made by stopping the 25 MHz oscillator. After an Ethernet reset the clock monitors
+first register strobe reached the unit. It resets the bunch, core and link domains together
+through the bunch clock pin, and the Ethernet domain by stopping the 25 MHz oscillator. The
+cases ``reset_<domain>`` reset each domain alone through ``DOMAIN_RESET``, as the reset tests
+section describes. After an Ethernet reset the clock monitors
 keep their flags for two windows, so the case waits three windows before it stops a node
 clock again.
 
@@ -368,7 +369,8 @@ the ``*MUX`` parameters is accepted. Any other use stops the simulation at time 
 The models differ from the silicon in these points:
 
 * The PLL lock time is 100 reference cycles by default (parameter ``LOCK_CYCLES``), far shorter
-  than the data sheet's figure. Recovery times measured in simulation must add the difference.
+  than the data sheet's figure. The full-length recovery runs set it to the assumed 15 ms with
+  ``+pll_lock_ns`` once the board runs (``make long-recovery``).
 * Dynamic phase steps, standby and the trim delays of the PLL are not modelled.
 * CLKDIVF draws its start phase from an xorshift generator seeded by ``+clkdivf_seed=N``
   (default 1), or by the ``SEED`` parameter, so a run repeats for a given seed.

@@ -177,9 +177,7 @@ been timed only out of context.
 
 Utilization of seed 1: 41,891 TRELLIS_COMB, 38,444 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA.
 
-![Placement of run 5, seed 1](placement_run5_seed1.png)
-
-The picture shows one tile per pixel group, coloured by the unit with the most cells there: node
+The picture of this run is no longer kept; run 8 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node
 units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
 Ethernet port green. The node units sit beside their banks on all four sides, and the core takes
 the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
@@ -259,9 +257,59 @@ of `make pnr` failed seed 2 of B on clk_core to clk_link, 7.10 ns against 6.5 ns
 assertion of the link reset into its synchronizer (`clocks.link_aligned` to
 `readout.rst_link` LSR). The new check classes it as `reset_sync` with the link period, 8.3 ns.
 
-![Placement of run 7 variant B, seed 1, with the Ethernet region outlined](placement_run7_seed1.png)
-
 Not done: seed 3 with the region, any finished seed with the node and core regions, a region
 for the core's register unit, and the crossing walk as a post-route step of `make pnr` (it ran
 alone on the routed netlists, see the clock crossings chapter). With the region no seed meets
 clk_eth, so the release rule is not met on this run.
+
+## Run 8, commit a4b4b48
+
+`make pnr-seeds` on the tree of commit a4b4b48 (RTL, constraints and flow identical to that
+commit): the settings and reset work of c8f0575, the core's Et1 placement and registered
+acknowledge path of 590047e, the input subsystem's register stages, and the two readout-path
+changes of a4b4b48 (registered staging empty flag, pop decided one cycle ahead). No region is
+applied. Seed 3, which did not finish placement in run 6, placed in 289 s.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 105.04 | 103.83 | 98.83 | 104.52 |
+| clk_bunch | 40 | 151.52 | 159.92 | 151.52 | 153.56 |
+| clk_link | 120 | 213.31 | 222.77 | 197.16 | 212.95 |
+| clk_node[0..7], worst | 80 | 120.93 | 119.73 | 125.79 | 125.79 |
+| clk_eth_rx | 125 | 185.29 | 183.49 | 192.20 | 173.28 |
+| clk_eth | 125 | 132.43 | **118.08** | 142.23 | 139.39 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| crossing check (walk of 87989bb) | | 120 passed | 1 failed | 120 passed | 120 passed |
+| SA placement / routing time | | 320 s / 727 s | 262 s / 907 s | 289 s / 914 s | 284 s / 798 s |
+
+Seeds 1, 3 and 4 meet every clock with hold and pass the crossing check, so the committed seed and
+two of the three others meet the release rule. Seed 2 misses clk_eth on the link unit's register
+answer, from its request register to the answer (8.47 ns, 7.03 ns of it routing):
+
+```
+routing  4.91  5.37 Net readout.write_q (49,6) -> (77,69)
+setup    0.36  8.47 Source readout.reg_rdata_TRELLIS_FF_Q_6.LSR
+```
+
+The readout sender no longer appears among the worst clk_eth paths of any seed. On seed 2 the
+crossing check also fails one bound, the assertion of the core reset into the joint reset of the
+aligner registers' status copy, 8.30 ns against the 8.0 ns of a reset into the Ethernet clock.
+
+`make pnr` ran the crossing check of a4b4b48, which failed every seed on two faults of the walk:
+node 4's lock synchronizer was classed as an unknown crossing, because synthesis credited its
+flip-flops to `node_unit`, and the walk missed the path from the core clock to the link divider's
+`ALIGNWD` input, which nextpnr reports (3.47 ns against 3.33 ns on seed 3). Commit 87989bb names a
+synchronizer by its instance name as well and times the `ALIGNWD`, `RST` and `STDBY` inputs of the
+divider and the PLLs. The row of the table above is that walk, run alone on the routed netlists of
+this run. The lock synchronizer's input is `locked & ~rst_node`, a gate of two node-clock
+registers that both fall on a reset, so it cannot pulse high.
+
+Utilization of seed 1: 42,420 TRELLIS_COMB, 40,212 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA,
+177 I/O.
+
+![Placement of run 8, seed 1](placement_run8_seed1.png)
+
+One tile per pixel group, coloured by the unit with the most cells there: node units blue,
+aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
+green. The node units sit beside their banks, the core between the multiplier rows, and the
+Ethernet port at the lower left, away from bank 0.
