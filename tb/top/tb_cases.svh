@@ -293,10 +293,10 @@
             "reset_domain": case_reset_domain();
             "reset_eth": case_reset_eth();
             "settings_eth": case_settings_eth();
-`endif
             "long_readout": case_long_readout();
             "long_bunch": case_long_bunch();
             "long_node": case_long_node();
+`endif
             default: begin
                 $display("  FAIL unknown case %s", name);
                 failures++;

@@ -1,5 +1,8 @@
 // Full-length cases
 
+// The cases read the clock generator's hierarchy, which the flattened netlist does not keep
+`ifndef NETLIST
+
     localparam longint RESTART_COUNT = (longint'(1) << 21) - 16;
     localparam real    RECOVERY_LIMIT_NS = 50.0e6;
     localparam real    ASSUMED_LOCK_NS = 15.0e6;
@@ -346,3 +349,4 @@
             default: nodes[7].node.clock_stopped = stopped;
         endcase
     endtask
+`endif
