@@ -205,3 +205,27 @@ cycle behind as behind the clock buffer models. `fifo_mutants.txt` has a new row
 | `make fifo-tb`, readout build with the old `ram_sdp` | 13 passed, 8 failed (first FAIL: read clock faster, common edges) | |
 | `make fifo-tb`, three builds | 56 passed, 0 failed (without the new runs) | 62 passed, 0 failed |
 | top-level `readout`, seed 24, 6000 crossings | 27 datagrams, 38 errors, `DISCARD_COUNT` 18, FAIL | 37 datagrams, 0 wrong, PASS |
+
+## Out of context on release 1.0
+
+`make link-ooc` (seed 1) in the release checkout of 61c56d0:
+
+| Unit and clock | Target MHz | 08a5bb8 | 61c56d0 |
+|---|---|---|---|
+| timing_control, clk_eth | 188 | 204.16 | 201.69 |
+| link_readout, clk_eth | 188 | 215.33 | **180.60** |
+| link_readout, clk_core | 120 | | 136.22 and 149.08 |
+
+`link_readout.sv` itself did not change between the two commits; the staging ring's registered
+empty flag of a4b4b48 changed its netlist and placement. The limit is again the register answer,
+four gates from the registered one-hot select to the clear of the answer register:
+
+```
+clk-to-q  0.46  0.46 Source select_q_TRELLIS_FF_Q_4.Q
+setup     0.36  5.54 Source reg_rdata_TRELLIS_FF_Q_31.LSR
+1.65 ns logic, 3.89 ns routing
+```
+
+It is the path on which seed 2 of the release run misses clk_eth in the full device. Registering
+the answer's error term before the clear would take it off the select; that change was not made,
+because it would have come after the release run.
