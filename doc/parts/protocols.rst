@@ -298,7 +298,7 @@ Register test cases
 
 The numbering continues from the slot test cases. Cases 6 and 7 are model counterexamples. The unit testbench that runs each case is named in brackets. The top-level case ``registers`` runs cases 7 to 11.
 
-6. Open a session and write. Restart the host, and let the board receive OPEN until ``issued`` has passed ``current`` by 32,768 and wrapped onto it (65,536 OPENs without a request). The next write with sequence 0 must execute. This case belongs to the full-length run. (not run)
+6. Open a session and write. Restart the host, and let the board receive OPEN until ``issued`` has passed ``current`` by 32,768 and wrapped onto it (65,536 OPENs without a request). The next write with sequence 0 must execute. (``make long-protocol`` on ``eth_port_tb``, with ``make long-protocol-mutant`` as its planted fault)
 7. Write once with sequence s, then deliver duplicates of sequence s - 1 and s - 2. Both must be rejected as old, and the register must keep the last write. (``make eth-tb`` rejects one older sequence.)
 8. In session 5 write 1 with sequence 7 and hold back a duplicate. Restart the host, open session 6, write 2 with sequence 0, then deliver the duplicate. It must be rejected as stale, the register must read 2, and a repeat of the session 6 request must be answered from the cache without a second write. (``make eth-tb``)
 9. Send OPEN with sequence 100, restart the host, and send OPEN with sequence 200. Deliver the reply to the first OPEN after the second OPEN. The host model must ignore it and use the session of the second reply. (no unit testbench)
