@@ -79,6 +79,9 @@ module eth_readout
       skipping  <= 1'b0;
       first_ok  <= 1'b0;
     end else begin
+      ready     <= ready_next;
+      fill_slot <= fill_next;
+
       if (ro_rd_en) begin
         if (word == 5'd0)
           first_ok <= (ro_rd_data[31:0] == READOUT_FIRST_WORD);
@@ -88,12 +91,8 @@ module eth_readout
             skipping <= 1'b0;
         end else if (last) begin
           word <= '0;
-          if (word == 5'(READOUT_WORDS - 1) && first_ok && readout_enable) begin
-            ready[fill_slot] <= 1'b1;
-            fill_slot        <= !fill_slot;
-          end else begin
+          if (!fill_commit)
             count_discarded <= 1'b1;
-          end
         end else if (word == 5'(READOUT_WORDS - 1)) begin
           word            <= '0;
           skipping        <= 1'b1;
@@ -103,10 +102,8 @@ module eth_readout
         end
       end
 
-      if (payload_done) begin
-        ready[send_slot] <= 1'b0;
-        send_slot        <= !send_slot;
-      end
+      if (payload_done)
+        send_slot <= !send_slot;
     end
   end
 

@@ -45,7 +45,7 @@ checkouts; it is never committed.
 
 ## Status
 
-Release 1.0 is commit 61c56d0; the commits after it add only the records of its release run. The release run is recorded in `runs/release/README.md`: the
+Release 1.0 is commit 61c56d0. The commits after it add the records of its release run and one change of `rtl/eth/eth_readout.sv` that takes the slot state from the next-state logic in place of a second copy of it; that change ran `make eth-tb`, `make lint` and the `readout`, `registers` and `reset_eth` cases, and no release run. The release run is recorded in `runs/release/README.md`: the
 targets of `make release` ran from clean checkouts, `make ci`, `make model`, `make pnr-seeds`,
 `make bitstream`, `make tb-full`, `make tb-fourstate` and `make long` on commit 87989bb and
 `make tb-netlist` on 61c56d0, which differs from 87989bb only by the netlist guard of the
