@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
-Every test or run named below passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise.
+The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
+
+Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows C1 to C3 and L1 to L7 belong to release 2.0 and have not been run yet.
 
 The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
 
@@ -131,3 +133,53 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - moderate (testbench)
      - The force is made on a falling edge, and the netlist probe stops the run if a forced count does not reach the flip-flops.
      - ``make tb-netlist`` (smoke, registers, readout on the netlist)
+   * - C1
+     - On seed 2 of the release run ``clk_eth`` reaches 118.1 MHz against 125 MHz. The path is the register answer of the link unit, four gates from the registered one-hot select to the clear of the answer register, with 3.9 ns of routing. Out of context the same path gives 180.6 MHz against 188 MHz.
+     - moderate
+     - The error term of the answer is registered before the clear, which takes it off the select path.
+     - ``make link-ooc`` on seeds 1 to 4, release 2.0 run on the committed seed and seeds 2 to 4
+   * - C2
+     - The settings of units 0 to 4 and 8 to 15 took their reset values only from the board reset. A board that holds ``board_reset_n`` high from power-up starts the image with undefined settings, so the read delay, the calibration table and the readout settings are unknown.
+     - serious
+     - Every setting register has an initial value equal to its reset value, which the ECP5 loads at configuration. The board reset still returns every setting to the same values.
+     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist
+   * - C3
+     - The reset cases force or read nets of the RTL hierarchy that the flattened netlist does not keep, so no reset alone ran on the netlist, and a reset that synthesis handles differently from the RTL would go unseen.
+     - moderate (testbench)
+     - Host-only variants of the reset cases reset each domain through ``DOMAIN_RESET`` and check only the pins, and ``make tb-netlist`` runs them.
+     - ``make tb-netlist``
+   * - L1
+     - The forward fields are in frame words 13 to 15, and word 15 reaches the core at J+4. Behind the full tower vector through fold, gain and rounding, the tower variant reaches the CORDIC at J+8 and the record at J+13, which puts the earliest frame of ``latency_0`` at 253.1 ns, over the 250 ns limit.
+     - critical
+     - K is linear and the product exact, so the gain multipliers scale the forward sums by K in their free cycle at J+4, and the core adds them to the scaled tower vector before the fold and the rounding. The excluded jet sum comes from the held products with the forward jets' terms zero in the event's second cycle. Both variants enter their CORDIC at J+6, and the record stage is J+11 in both layouts.
+     - ``make core-model-test`` in both layouts (forward fields over their whole range, every record at J+11 and bit-exact with the model)
+   * - L2
+     - In layout 2 a core reset or a system PLL relock makes the link send its constant filler record, whose CRC has the layout 1 preset. A layout 2 receiver rejects every filler, so busy never reaches the central trigger while the core is in reset.
+     - serious
+     - The link keeps its own copy of the layout, taken from every record and cleared only by the board reset (``rst_link_board``), and forms the filler with the preset of that copy.
+     - top-level case ``reset_core_l2`` (every filler record accepted with the layout 2 CRC and busy set)
+   * - L3
+     - With the default read delay, J is in core phase 0, so ``rec_valid`` at J+11 is in phase 1 and the first record bit leaves 16.67 ns later than in release 1.0 (earliest frame of ``latency_0`` about 221.75 ns). A receiver timed for release 1.0 takes the previous crossing's record.
+     - serious
+     - Both layouts use J+11, so a layout change never moves a record. The latency chapter gives the new figures for an even and an odd read delay and states that the central trigger's receive timing must be set again. The target of 19 core cycles and the limit of ten crossings are unchanged.
+     - top-level cases ``latency_0`` to ``latency_7`` and ``latency_0_l2`` to ``latency_7_l2`` (equal figures in both layouts, at most 237.5 ns), release 2.0 run
+   * - L4
+     - Half A has central Ex 0 and forward Ex +4500, half B central Ex -1000. The node saturates forward ExA to 4095, so the excluded sum is (4500 - 4095) - 1000 = -595 and the record shows about 595 GeV instead of 1000 GeV, with the overflow bit clear.
+     - serious
+     - A forward field at -4096 or 4095 sets the overflow bit of a layout 2 record.
+     - ``make core-model-test`` in layout 2 (forward fields at both ends of their range), top-level cases in layout 2 checked against the model
+   * - L5
+     - A layout or mask write that took effect only after the next bunch-counter reset could wait 89.1 us, while unit 2 answers status 1 (not performed) after 899 Ethernet cycles (7.2 us). The host would be told that the change failed, and the board would switch anyway.
+     - serious
+     - Both settings cross into the core as items, like the table words and the half, are applied when they arrive and are answered once applied. Every event uses the settings of its cycle J, and every datagram carries its record's layout in flags bit 3.
+     - top-level case ``layout_change`` (writes answered with status 0, every record checked with the settings of its event, never a mix)
+   * - L6
+     - The excluded tower vector reaches ``|Mx_f|`` = 24,574, because each half's difference ``ExA - fExA`` reaches 12,287. X0 is then 238,763 and X in the CORDIC about 556,000, above the 2^19 of the 20-bit X and Y of release 1.0, so X wraps and the magnitude is wrong with the overflow bit clear.
+     - serious
+     - X and Y of the tower CORDIC are 21-bit signed registers. The magnitude saturates at 4095 as before.
+     - ``make core-model-test`` in both layouts (tower and forward fields at the ends of their ranges)
+   * - L7
+     - If a core reset cleared the core's copy of the layout, the flagged empty records of the reload after it would be in layout 1 while the host has set layout 2, and a layout 2 receiver would reject them. A layout write cut by a core reset would also leave the master copy and the core apart, so the read-back would not show the layout of the records.
+     - serious
+     - The core's layout and mask are cleared by the board reset only (``rst_core_board``). The reload after a core reset sends both again, before the active half.
+     - top-level case ``reset_core_l2``. A write cut by a core reset is not covered by a named test.

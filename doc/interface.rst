@@ -171,7 +171,7 @@ Port list
      - asynchronous
      - status, high while true: bit 3 core out of reset, bit 2 link aligned, bit 1 system PLL locked, bit 0 Ethernet PLL locked
 
-The RGMII pad timing budget is given with the Ethernet port in the specification, and the link lane format with the output record.
+The RGMII pad timing budget is given with the Ethernet port in the specification, and the link lane format with the output record. Record layout 2 and the forward-excluded sums add no port. The host selects them through register unit 2, and the link lanes carry either layout in the same 192 bits.
 
 Parameter
 ---------
@@ -218,7 +218,7 @@ A unit reports status 1 by answering with ``reg_error`` and ``reg_rdata`` = 1, a
      - timing and control
      - bunch, core, Ethernet
    * - 2
-     - core and calibration table
+     - core, calibration table, record layout and forward mask
      - core, Ethernet
    * - 3
      - output link and readout
@@ -438,7 +438,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
 Unit 2, core and calibration
 ----------------------------
 
-The master copy of the table and the active half are held in the Ethernet domain. The unit registers every request before it decodes it. A read of CAL_HALF or CAL_STATUS is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
+The master copies of the table, the active half, the record layout and the forward mask are held in the Ethernet domain. The unit registers every request before it decodes it. A read of any register other than a table word is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset, and they show the master copy. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
 
 .. list-table::
    :header-rows: 1
@@ -463,10 +463,45 @@ The master copy of the table and the active half are held in the Ethernet domain
      - RO
      - 0x00000000
      - bit 0 table loaded into the core, bit 1 a write or reload item is in flight, bit 2 the core marks records good
+   * - 0x042
+     - RECORD_LAYOUT
+     - RW
+     - 0x00000000
+     - bit 0 is the record layout, 0 for layout 1 and 1 for layout 2. Bits 31:1 are ignored on write and read as 0.
+   * - 0x043
+     - FORWARD_ETA
+     - RW
+     - 0xF000000F (assumed)
+     - bit n set marks eta bin n as forward
 
-The reset values of CAL_WORD and CAL_HALF are loaded by the board reset only. An Ethernet reset alone keeps both, as described under resets.
+The reset value of FORWARD_ETA (eta bins 0 to 3 and 28 to 31) is an assumption. The mask must describe the same region as the forward towers of the nodes, and you must set it to match them.
 
-A write gets ``reg_error`` and changes nothing when it goes to CAL_STATUS or an unused offset, to a word of the active half, while the core is in reset or reloading, or while an earlier item is still in flight. A write that is not applied within 899 cycles (for example because the core enters reset) is answered with ``reg_error``, and the master copy keeps the new value, which the next reload carries into the core.
+The reset values of all four settings are loaded by the board reset only, and they are also the values at configuration. An Ethernet reset alone keeps them, as described under resets.
+
+A write of RECORD_LAYOUT or FORWARD_ETA crosses into the core as an item, like a table word or the half. The core applies it when it arrives, and the first event whose cycle J follows is computed with the new value. The write is answered with status 0 once the core has applied it, so the answer never comes before the change. Every record carries its layout into the readout datagram (flags bit 3), so you can see the crossing at which a layout change took effect.
+
+A write is refused and changes nothing in these cases:
+
+* status 1 while the core is in reset or reloading, including the few Ethernet cycles after an Ethernet reset in which unit 2 has not yet taken the core's status,
+* status 2 when it goes to CAL_STATUS or an unused offset, to a word of the active half, or while an earlier item is still in flight.
+
+A write that is not applied within 899 cycles (for example because the core enters reset) is answered with status 1. The master copy keeps the new value, and the next reload carries it into the core.
+
+The layout and the mask are kept through every reset but the board reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - RECORD_LAYOUT and FORWARD_ETA
+   * - core alone
+     - The core keeps its copies, so the flagged empty records during the reload are in the layout in force. The reload sends both settings again, before the active half.
+   * - Ethernet alone
+     - The master copies and the core's copies are kept, and the read-back is unchanged.
+   * - link alone
+     - The link keeps its own copy of the layout, and its filler records keep the CRC preset of that layout.
+   * - board
+     - Every copy returns to its reset value (layout 1, mask 0xF000000F). These are also the values at configuration.
 
 Unit 3, link and readout
 ------------------------
@@ -675,12 +710,20 @@ This chapter gives the outcome wherever two requests can meet on one address or 
      - Outcome
    * - Host write to the calibration table and a core lookup of the same word
      - They cannot meet in normal operation. A write to a word of the active half is refused with status 2, and the inactive half is never read. Only the reload after a core reset writes the active half, and every event that starts before the reload has finished gives a flagged empty record.
-   * - Host write to the calibration table while an earlier write, a half switch or the reload is in flight
+   * - Host write to unit 2 while an earlier write, a half switch, a layout or a mask write is in flight
      - refused with status 2, nothing changes
+   * - Host write to unit 2 while the table is reloaded after a core reset
+     - refused with status 1, nothing changes
    * - Half switch and the events around it
      - The switch takes effect with the next cycle J after the core has applied it, and all twelve lookups of an event use one half. An event that starts between the write of ``CAL_HALF`` and its answer may use either half, so the order is free within that window.
-   * - Calibration write that is not applied within 899 Ethernet cycles (the core enters reset)
-     - status 2, and the master copy keeps the new value, which the next reload carries into the core
+   * - ``RECORD_LAYOUT`` or ``FORWARD_ETA`` write and the events around it
+     - Every event takes the layout and the mask in force in its cycle J and carries them to its record. The first event whose cycle J follows the core's applying the write uses the new value, and the answer (status 0) comes after that. An event that starts between the write and its answer may use the old or the new value, so the order is free within that window. No event is computed with a mix, and the record time does not change with the layout.
+   * - ``RECORD_LAYOUT`` or ``FORWARD_ETA`` write and a core reset
+     - A write made while the core is in reset or reloading gets status 1 and changes nothing. A write still in flight when the core reset comes is answered with status 1, and the master copy keeps the new value. The core's own copy survives the reset, so the flagged empty records of the reset and the reload keep the layout the core held. The reload sends the layout and the mask before the active half, so every normal record after the reset uses the master copy's values.
+   * - Layout change and the link's filler records
+     - The link takes the layout from every record it captures, so a filler record always has the layout of the last record sent. A core reset or a link reset does not change it.
+   * - Unit 2 write that is not applied within 899 Ethernet cycles (the core enters reset)
+     - status 1, and the master copy keeps the new value, which the next reload carries into the core
    * - Register access to unit 1 while the bunch domain is in reset
      - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1, and so does one after the release until the first status copy has arrived. The settings can be read and written, and they are copied in when the domain leaves reset.
    * - ``DOMAIN_RESET`` write of a bit whose hold is still running

@@ -17,11 +17,11 @@ A crossing passes through these stages:
 
 1. Each node drives 16 lines at 160 Mb/s with a forwarded 80 MHz clock. Its receiver captures the lines in the node clock, finds the frame boundary by the CRC, checks every frame and writes it with a tag into a small alignment buffer.
 2. The event aligner reads the buffer of the node that carries each crossing at a fixed time after the crossing, set by the read-delay register, and streams the frame into the core. A node that stops, fails its CRC or arrives late gives a flagged empty frame and never moves this read time.
-3. The core calibrates the jets from the calibration table, sorts them, forms HT, ET and the jet and tower vectors, and runs both missing vectors through a CORDIC. It hands one record per crossing to the output link.
+3. The core calibrates the jets from the calibration table, sorts them, forms HT, ET and the jet and tower vectors, and runs both missing vectors and their forward-excluded variants through a CORDIC. It hands one record per crossing to the output link, in the record layout that the host has set.
 4. The output link sends the record on 16 LVDS lanes and a clock lane at 480 Mb/s. The readout pipeline keeps every crossing's frame and record, and an accept copies its crossing into a datagram for the Ethernet port.
 5. The Ethernet port sends the readout datagrams and executes register requests from the host on every unit.
 
-The aligner hands the core each event in three steps, two core cycles apart from one event to the next. J is the core cycle in which the jets of a crossing are presented.
+The aligner hands the core each event in four steps, two core cycles apart from one event to the next. J is the core cycle in which the jets of a crossing are presented.
 
 .. list-table::
    :header-rows: 1
@@ -32,10 +32,20 @@ The aligner hands the core each event in three steps, two core cycles apart from
      - ``ev_jets_valid``, ``ev_jets[347:0]``, ``ev_test``
    * - J+2
      - ``ev_sums_valid``, ``ev_towers[81:0]``
+   * - J+4 and J+5
+     - ``ev_forward[51:0]``
    * - J+6
-     - ``ev_verdict_valid``, ``ev_good``, ``ev_frame[511:0]``, ``ev_forward[51:0]``, ``ev_bcn[11:0]``
+     - ``ev_verdict_valid``, ``ev_good``, ``ev_frame[511:0]``, ``ev_bcn[11:0]``
 
-The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. ``ev_forward`` is taken from the frame and therefore arrives with the verdict. The core returns ``rec_valid`` with the record in cycle J+10.
+The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. ``ev_forward`` is F[493:442], taken from the aligner's frame assembly register as soon as word 15 is in the core domain, and it is held for the two cycles of the event. The core returns the record in cycle J+11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Signals
+   * - J+11
+     - ``rec_valid``, ``rec_data[191:0]``, ``rec_bcn[11:0]``, ``rec_frame[511:0]``, ``rec_layout`` (1 for layout 2), all but ``rec_valid`` held for two cycles
 
 Clock domains
 -------------
@@ -56,11 +66,11 @@ The board has six kinds of clock domain. The bunch, core and link clocks come fr
    * - core
      - ``clk_core``
      - ``rst_core``
-     - event aligner, core, readout pipeline and copy engine, write side of the readout FIFO
+     - event aligner, core, readout pipeline and copy engine, write side of the readout FIFO. The core's record layout and forward mask are under ``rst_core_board``, which only the board reset asserts.
    * - link
      - ``clk_link`` and ``eclk``
      - ``rst_link``
-     - record capture and serializer
+     - record capture and serializer. The link's copy of the record layout is under ``rst_link_board``, which only the board reset asserts.
    * - node n (n = 0 to 7)
      - ``clk_node[n]``
      - ``node_arst[n]``
@@ -2423,7 +2433,7 @@ MDIO
 Latency budget
 ==============
 
-Latency is counted from the last bit of a frame at the node pins to the first bit of its record at the link pins. The limit is ten crossings (250 ns, 20 core cycles), and the latency must be the same after every reset. One core cycle is kept spare for the forward-excluded sums of the later change, which leave the CORDIC one cycle later, so the design target is 19 core cycles (237.5 ns) for every node, the earliest one included.
+Latency is counted from the last bit of a frame at the node pins to the first bit of its record at the link pins. The limit is ten crossings (250 ns, 20 core cycles), and the latency must be the same after every reset. The design target is 19 core cycles (237.5 ns) for every node, the earliest one included. Release 1.0 kept one core cycle of the budget spare for the forward-excluded sums, which leave the CORDIC one cycle after the full sums. This release uses that cycle, and the record stage is J+11 in both layouts.
 
 Frames of one crossing reach the board from different nodes at different times, and the earlier frames wait for the common read time of the aligner. The budget is therefore the pipeline of the latest node plus the alignment depth, which covers the unknown node phase (one cycle) and 25 ns of skew between nodes.
 
@@ -2452,14 +2462,14 @@ The table follows the frame of the latest node, with the read delay set by the p
      - 4.5 ``T`` to 6 ``T`` (56.25 ns to 75.0 ns)
    * - Core
      - start of J+4
-     - start of J+10 (``rec_valid``)
-     - 6 cycles (75 ns)
-     - 6 cycles (75 ns)
+     - start of J+11 (``rec_valid``)
+     - 7 cycles (87.5 ns)
+     - 7 cycles (87.5 ns)
    * - Hand-off, serializer and wait for the crossing slot
-     - start of J+10
+     - start of J+11
      - first record bit at the ``ODDRX2F`` output
      - 3 cycles (37.5 ns)
-     - 20.83 ns when J is in core phase 0, 25.00 ns in phase 1
+     - 20.83 ns when J is in core phase 1 (odd read delay), 25.00 ns in phase 0 (even read delay)
    * - Output buffer and pad
      - ``ODDRX2F`` output
      - link pin
@@ -2468,54 +2478,64 @@ The table follows the frame of the latest node, with the read delay set by the p
    * - Pipeline, latest node
      -
      -
-     - 16 cycles (200 ns)
-     - 155.2 ns to 178.1 ns (12.42 to 14.25 cycles)
+     - 17 cycles (212.5 ns)
+     - 167.7 ns to 190.6 ns (13.42 to 15.25 cycles)
    * - Alignment depth
      -
      -
      - 3 cycles (37.5 ns)
      - 37.5 ns
-   * - Spare for the later change
-     -
-     -
-     - 1 cycle
-     -
    * - Earliest frame
      -
      -
      - 20 cycles (250 ns)
-     - at most 215.6 ns (17.25 cycles)
+     - at most 228.1 ns (18.25 cycles)
 
-The range of the second stage comes from the margin rule. The write-to-read margin of word 15 of the latest node lies between one and two node periods, which puts the start of J+4 between 4.5 ``T`` and 5.5 ``T`` after the last sampling edge for a frame that starts in the first half of a node cycle, and between 5 ``T`` and 6 ``T`` for one that starts in the second half. The core figure is fixed, because ``rec_valid`` is asserted in cycle J+10 for every event. The hand-off figure depends only on the core phase of J, which the read delay sets. The smallest latest-node figure adds 3.125, 56.25, 75 and 20.83 ns, and the largest adds 3.125, 75, 75 and 25 ns.
+The range of the second stage comes from the margin rule. The write-to-read margin of word 15 of the latest node lies between one and two node periods, which puts the start of J+4 between 4.5 ``T`` and 5.5 ``T`` after the last sampling edge for a frame that starts in the first half of a node cycle, and between 5 ``T`` and 6 ``T`` for one that starts in the second half. The core figure is fixed, because ``rec_valid`` is asserted in cycle J+11 for every event in both layouts. The hand-off figure depends only on the core phase of ``rec_valid``, which is the other phase than that of J. The read delay ``D`` puts J in core phase ``D mod 2``. The smallest latest-node figure adds 3.125, 56.25, 87.5 and 20.83 ns, and the largest adds 3.125, 75, 87.5 and 25 ns. The earliest frame then takes at most 228.1 ns, within the 237.5 ns target.
 
-The later change moves the record to J+11. The earliest frame then takes at most 228.1 ns, which is within the 237.5 ns target.
+Against release 1.0 the record leaves one core cycle later and in the other core phase. The latency of every node therefore grows by 16.67 ns at an even read delay (``rec_valid`` moves from phase 0 to phase 1) and by 8.33 ns at an odd read delay (from phase 1 to phase 0). A receiver set for the release 1.0 timing would take the record of the previous crossing, so the receive timing of the central trigger must be set again for this release, from the figures of this chapter.
 
-The node clocks have a fixed phase to the bunch clock through the machine clock, and the link clock is aligned to the bunch phase after every PLL lock. The read delay is a register whose master copy is applied again after a core reset, so every stage above is the same after every reset of the bunch, core, link or node domains. Note that an Ethernet reset returns the read delay to its default of 20, so you must write it again after one, or the latency changes.
+The node clocks have a fixed phase to the bunch clock through the machine clock, and the link clock is aligned to the bunch phase after every PLL lock. The read delay is a register whose master copy is held in the Ethernet domain under the board reset only. It is applied again after a core reset and kept through an Ethernet reset alone, so every stage above is the same after every reset of the bunch, core, link, node or Ethernet domains. The record layout never changes the latency, because both layouts use J+11.
 
 Measured latency
 ----------------
 
-The top-level testbench measures every good record from pin to pin, with the cell models and without any pad or board delay. ``make tb-full`` runs the cases ``latency_0`` to ``latency_7`` of ``tests/cases/full.list``, which put the latest node at its worst phase and move it across its margin in steps of 1.5625 ns, with the other nodes spread up to 37.5 ns earlier. The figures below are taken from ``runs/tb/README.md``.
+The top-level testbench measures every good record from pin to pin, with the cell models and without any pad or board delay. ``make tb-full`` runs the cases ``latency_0`` to ``latency_7`` of ``tests/cases/full.list``, which put the latest node at its worst phase and move it across its margin in steps of 1.5625 ns, with the other nodes spread up to 37.5 ns earlier. The cases ``latency_0_l2`` to ``latency_7_l2`` repeat them in layout 2 and must give the same figures to the picosecond. Every case runs at the default read delay of 20, an even read delay.
+
+The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the measured figures of the release 2.0 run replace it.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Latest node
-     - Earliest node
+     - Node
+     - Release 1.0, measured
+     - Release 2.0, expected
      - Target
    * - ``latency_0``
+     - latest
      - 167,583 ps (13.41 cycles)
+     - about 184,250 ps (14.74 cycles)
+     - 237,500 ps (19 cycles)
+   * - ``latency_0``
+     - earliest
      - 205,083 ps (16.41 cycles)
+     - about 221,750 ps (17.74 cycles)
      - 237,500 ps (19 cycles)
    * - ``latency_7``
+     - latest
      - 156,646 ps (12.53 cycles)
+     - about 173,313 ps (13.87 cycles)
+     - 237,500 ps (19 cycles)
+   * - ``latency_7``
+     - earliest
      - 194,146 ps (15.53 cycles)
+     - about 210,813 ps (16.87 cycles)
      - 237,500 ps (19 cycles)
 
-The measured figures agree with the stages. With the default read delay of 20, J is in core phase 0, and 167.583 ns less 3.125 ns, 75 ns and 20.83 ns leaves 68.6 ns for the second stage, inside its range. The ``relock`` case restarts the system PLL 20 times with the link divider starting in a random phase and finds every node's latency identical to the picosecond.
+The release 1.0 figures agree with the stages of that release. With the default read delay of 20, J is in core phase 0, and 167.583 ns less 3.125 ns, 75 ns and 20.83 ns leaves 68.6 ns for the second stage, inside its range. In this release the same frame gives 184.25 ns less 3.125 ns, 87.5 ns and 25 ns, which leaves the same 68.6 ns. The ``relock`` case restarts the system PLL 20 times with the link divider starting in a random phase and finds every node's latency identical to the picosecond.
 
-The input buffer, the ``DELAYF`` insertion delay, the output buffer and the board traces are not in these figures. Together they must stay below 32.4 ns, the gap between the worst measured figure and the target.
+The input buffer, the ``DELAYF`` insertion delay, the output buffer and the board traces are not in these figures. Together they must stay below the gap between the worst figure and the target, which is 15.75 ns with the expected release 2.0 figure (32.4 ns in release 1.0).
 
 Alignment slot protocol
 =======================
@@ -2881,9 +2901,11 @@ Each receiver also has a 2048-word playback memory that you write through ``PLAY
 Core
 ====
 
-The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums and the two missing-sum magnitudes and angles, and assembles the record with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. The calibration table is held in the Ethernet domain and copied into the core, and the host reaches it through register unit 2.
+The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums, the tower and jet missing sums and their forward-excluded variants, and assembles the record in the layout set by the host, with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. Each stage of the vector path carries the full vector in one cycle of the slot and its forward-excluded variant in the other, so the variants need no unit of their own. The calibration table, the record layout and the forward mask are held in the Ethernet domain and copied into the core, and the host reaches them through register unit 2.
 
-In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The sums follow at J+2 and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+10 for every event and holds ``rec_data``, ``rec_bcn`` and ``rec_frame`` for two cycles. J+10 is the latest cycle that the latency budget allows, so the core has no spare cycle.
+In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The tower sums follow at J+2, the forward partial sums (``ev_forward``) at J+4, and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+11 for every event, in both layouts, and holds ``rec_data``, ``rec_bcn``, ``rec_frame`` and ``rec_layout`` for two cycles. ``rec_layout`` is 1 when the record is in layout 2. Release 1.0 asserted ``rec_valid`` at J+10. The extra cycle is the spare cycle that the latency budget kept for the forward-excluded sums, and a record stage after J+11 would exceed the latency target.
+
+Every event takes the record layout and the forward mask in force in its cycle J and carries them to its record, so an event is never computed with a mix of two settings. A layout change therefore never moves a record in time.
 
 Calibration table
 -----------------
@@ -2931,44 +2953,66 @@ which equals ``(|S| + 1024) >> 11`` without an adder after the sum, because ~(S 
 
 The tower vector is summed and folded as it arrives at J+2, multiplied by K = 39797 at J+3 and rounded at J+4, ``X0 = (|M| x 39797 + 2048) >> 12``.
 
+Forward-excluded sums
+---------------------
+
+The forward-excluded tower vector leaves out the forward towers of both halves, ``Ex_f = (ExA - fExA) + (ExB - fExB)`` and the same for y, and the forward-excluded jet vector leaves out the forward jets. The model's arithmetic is the same as for the full vectors, without saturation before the CORDIC. The format chapter gives the fields and the rounding.
+
+The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. The two gain multipliers are free in the second cycle of the event, and in cycle J+4 they scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
+
+The jet vector products and correction terms of an event stay in their registers for both cycles of the event. In the first cycle the sum trees take every jet's terms, as above. In the second they take the same registers with the terms of every forward jet zero, so the trees deliver the forward-excluded sum S_f one cycle after S. Jet j is forward when bit eta[j] of the event's ``FORWARD_ETA`` is set. S_f is folded exactly like S and is in the jet CORDIC input register at J+6. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
+
+No CORDIC unit, gain multiplier or sum tree is added. In layout 1 the variants are computed too, but they do not reach the record.
+
 Missing-sum units
 -----------------
 
-Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folded and scaled vector, with X0 and Y0 at most 159,188. It accepts a new vector every cycle. The first release feeds both units in the same cycle of the event slot, and the other cycle is free for the forward-excluded sums of the later change.
+Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folded and scaled vector. It accepts a new vector every cycle. Each unit takes the full vector at J+5 and its forward-excluded variant at J+6, so the two results leave one cycle apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-     - Result in cycle
+     - Full vector
+     - Variant
    * - input
-     - X0, Y0 and the quadrant of both units
+     - X0, Y0 and the quadrant
      - J+5
+     - J+6
    * - 1
      - zero test, quadrant, steps 0 and 1
      - J+6
+     - J+7
    * - 2
      - phase register loaded, steps 2 and 3
      - J+7
+     - J+8
    * - 3
      - steps 4 and 5
      - J+8
+     - J+9
    * - 4
      - step 6, both outcomes of step 7, magnitude rounding constant
      - J+9
-   * - record
-     - selection of step 7, saturation of the magnitude, angle, CRC
      - J+10
+   * - output
+     - selection of step 7, saturation of the magnitude, angle, CRC term
+     - J+10
+     - J+11
 
-Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and ``|Y|`` below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain.
 
-The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the record cycle. The record stage takes bits 15:4 of the selected X and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+The width of X and Y is set by the tower variant. Each of ``ExA - fExA`` and ``ExB - fExB`` reaches 12,287 in magnitude, because the node's fields are independent and a frame with a good CRC can carry any value, so ``|Mx_f|`` reaches 24,574. Then X0 reaches (24,574 x 39,797 + 2048) >> 12 = 238,763, and X stays below the CORDIC gain times √2 times X0, 1.6467 x 1.4142 x 238,763 (about 556,000), which is above 2^19 (524,288). X and Y are therefore 21-bit signed registers in the tower unit, where release 1.0 used 20 bits for X0 of at most 159,188 (X below about 371,000). The full vectors and the jet variant stay within 159,188. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the extra bit would only lengthen the carry chains.
+
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the output stage. The output stage takes bits 15:4 of the selected X and saturates to 4095 when any higher bit is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
 Record
 ------
 
-The verdict gates the record. The record is a normal record when ``ev_good`` was set and the table was loaded in cycle J, and a flagged empty record otherwise.
+The verdict gates the record. The record is a normal record when ``ev_good`` was set and the table was loaded in cycle J, and a flagged empty record otherwise. A flagged empty record has every field below R[176] zero in both layouts.
+
+The layout of the event decides what R[115:0] carry. In layout 1 they carry the four leading jets as 29-bit objects. In layout 2 they carry the same jets in the same order as 20-bit objects (calibrated Et2, eta and phi, without Et1), followed by the forward-excluded tower and jet missing sums in R[115:80]. The fields from R[116] upwards are the same in both layouts. The format chapter gives every field.
 
 .. list-table::
    :header-rows: 1
@@ -2978,13 +3022,15 @@ The verdict gates the record. The record is a normal record when ``ev_good`` was
    * - 0 frame missing or failed
      - not (``ev_good`` and table loaded at J)
    * - 1 overflow
-     - saturation of any of the 24 calibrated energies, HT, ET or either magnitude, and 0 in a flagged empty record
+     - layout 1: saturation of any of the 24 calibrated energies, HT, ET or either full magnitude. Layout 2: the same, or saturation of either forward-excluded magnitude, or any of the four forward fields at -4096 or 4095. 0 in a flagged empty record in both layouts.
    * - 2 readout busy
      - ``ro_busy`` as sampled in cycle J+8
    * - 3 test pattern
      - ``ev_test`` of cycle J
 
-The CRC-8 is linear apart from its preset, so the core splits it. At J+9 it registers the CRC of the record with the magnitudes, angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of those 37 bits. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
+A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record.
+
+The CRC-8 is linear apart from its preset, so the core splits it and adds the parts through the CRC's linear part in successive stages. At J+9 it registers the CRC of the record with the missing sums, their angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of the full magnitudes and angles, and at J+11 that of the forward-excluded magnitudes and angles and the rest of the overflow bit. In layout 1 the last part adds nothing. The preset enters as a constant selected by the event's layout (0xFF for layout 1, 0x5A for layout 2), so both layouts share every XOR tree, and a record of one layout fails the CRC check of the other. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
 
 Pipeline
 --------
@@ -2995,7 +3041,7 @@ Pipeline
    * - Cycle
      - Held in registers
    * - J
-     - jets from the aligner, twelve table lookups
+     - jets from the aligner, twelve table lookups, the record layout and the forward mask of the event
    * - J+1
      - table words of all twelve jets
    * - J+2
@@ -3003,19 +3049,21 @@ Pipeline
    * - J+3
      - calibrated jets, jet vector products and correction terms, folded tower vector, ET
    * - J+4
-     - carry-save sums of S, S + 1024 and S - 1025, scaled tower vector, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
+     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward partial sums from the aligner, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
    * - J+5
-     - X0, Y0 and quadrant of both units, ranks, HT
+     - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K, ranks, HT
    * - J+6
-     - CORDIC steps 0 and 1, leading four jets
+     - CORDIC steps 0 and 1 of the full vectors, X0, Y0 and quadrant of both variants, leading four jets
    * - J+7
-     - CORDIC steps 2 and 3, verdict and frame from the aligner
+     - CORDIC steps 2 and 3 (full) and 0 and 1 (variants), verdict and frame from the aligner
    * - J+8
-     - CORDIC steps 4 and 5
+     - CORDIC steps 4 and 5 (full) and 2 and 3 (variants)
    * - J+9
-     - CORDIC step 6 and both outcomes of step 7, record without the missing sums and its CRC
+     - CORDIC step 6 and both outcomes of step 7 (full), steps 4 and 5 (variants), record without the missing sums and its CRC
    * - J+10
-     - ``rec_valid`` and the complete record
+     - full magnitudes and angles added to the record and its CRC, CORDIC step 6 and both outcomes of step 7 (variants)
+   * - J+11
+     - ``rec_valid``, ``rec_layout`` and the complete record
 
 Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
 
@@ -3029,9 +3077,9 @@ The script finds the jets by connectivity, because synthesis names the multiplie
 Timing
 ------
 
-The core meets its latency. ``rec_valid`` is asserted in cycle J+10 for every event, and the record is held in J+10 and J+11.
+The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. Both targets are met on seeds 1 to 6.
+Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. The figures below are those of release 1.0, on the release 1.0 RTL without the forward-excluded sums. Both targets were met on seeds 1 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -3058,7 +3106,7 @@ Out of context the core is placed with a third of margin on both clocks (120 MHz
      - 123.29 MHz
      - 201.01 MHz
 
-The margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
+The release 1.0 margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
 
 Timing, link and readout
 ========================
@@ -3149,7 +3197,7 @@ The frequency in kHz is four times the count. A window is in range when its coun
 Output link
 -----------
 
-The core holds ``rec_data`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
+The core holds ``rec_data`` and ``rec_layout`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
 
 .. list-table::
    :header-rows: 1
@@ -3170,6 +3218,8 @@ The core holds ``rec_data`` for two core cycles after ``rec_valid``. The link ca
      - 12.5 ns
      - 12.5 ns
 
+The core asserts ``rec_valid`` in cycle J+11, in the core phase opposite to that of J, so an even read delay puts it in phase 1 and an odd one in phase 0. In release 1.0 it came at J+10, in the phase of J.
+
 The figures include the ODDRX2F cell model's own delay of one edge-clock period from the sampling SCLK edge to D0 at Q. They fit the board allowance of three core cycles (37.5 ns) for hand-off, serializer, output buffer and the wait for the crossing slot, with 16.7 ns or 12.5 ns left for the output buffer and pad. The first record bit leaves 20.83 ns after the bunch edge for phase 0 and 12.5 ns after the following bunch edge for phase 1. The routed core-to-link delay, skew included, must stay below 6.5 ns for phase 0 and 10.0 ns for phase 1.
 
 Busy at the central trigger
@@ -3177,8 +3227,10 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with a valid CRC.
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
+
+The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
 
 ``ro_busy`` is also asserted while the bunch domain is in reset or before the first BCR (``core_bcn_valid`` low), while the readout settings have not arrived, while the Ethernet domain is in reset, and while the derandomizer holds ``BUSY_THRESHOLD`` words or more.
 
@@ -3188,7 +3240,7 @@ Readout
 Readout pipeline
 ~~~~~~~~~~~~~~~~
 
-Every record is written, with its frame, into a 512-entry block RAM in the cycle of ``rec_valid``, at the address BCN[8:0]. An entry is 720 bits: the frame (bits 511:0), the record (703:512) and a tag (719:704) holding a written-while-valid bit, BCN[11:9] and the orbit bits 11:0 of the crossing. The orbit of a record is ``core_orbit``, or one less when ``rec_bcn`` is above ``core_bcn``. The RAM takes 20 DP16KD.
+Every record is written, with its frame and its layout bit, into a 512-entry block RAM in the cycle of ``rec_valid``, at the address BCN[8:0]. An entry is 721 bits: the frame (bits 511:0), the record (703:512), a tag (719:704) holding a written-while-valid bit, BCN[11:9] and the orbit bits 11:0 of the crossing, and the record's layout bit (720). The orbit of a record is ``core_orbit``, or one less when ``rec_bcn`` is above ``core_bcn``. The tag has no spare bit, so the layout bit widens the entry by one bit beyond a multiple of 36, and the RAM takes 21 DP16KD where release 1.0 took 20.
 
 Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN comes round to its address again. With the default latency an accept reaches the readout 162 crossings after its crossing, and it is read after its descriptor has waited in the queue. With the trigger rules below at most 8 accepts wait and each copy takes 15 crossings, so the wait is at most 120 crossings and the read comes by crossing 282. This leaves 210 crossings of margin. If the entry has been overwritten all the same, its tag no longer matches and the datagram is shipped with the no-data flag.
 
@@ -3197,7 +3249,7 @@ Accepts and no-data
 
 Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when the crossing came before the first record written since ``core_bcn_valid`` last rose. The second condition is dropped once 512 records have been written, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
 
-The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record.
+The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record, and its flags are 0x0001, with the layout bit clear.
 
 Datagram payload
 ~~~~~~~~~~~~~~~~
@@ -3218,7 +3270,7 @@ The FIFO carries 33-bit words, bit 32 marking the last word of a datagram. The E
      - event counter, bits 15:0
    * - 2
      - restart count
-     - flags: bit 0 no data, bit 1 frame failed (status[0]), bit 2 test pattern (status[3])
+     - flags: bit 0 no data, bit 1 frame failed (status[0]), bit 2 test pattern (status[3]), bit 3 record layout 2
    * - 3
      - BCN
      - orbit
@@ -3229,7 +3281,7 @@ The FIFO carries 33-bit words, bit 32 marking the last word of a datagram. The E
      - R[31:0] to R[191:160]
      -
 
-The payload is 104 bytes.
+The payload is 104 bytes. The record is carried as it was sent on the link, in its own layout, and flags bit 3 gives that layout. The version byte is still 0x01.
 
 Restart count and event counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -3658,12 +3710,12 @@ The table gives what a reset of one domain does to the board as a whole. The sec
      - BCN valid (``STATUS`` bit 4) stays 0 until the next BCR, and records are good again once the aligner has learned the nodes after that BCR. ``ACCEPT_COUNT`` and ``BCR_ERRORS`` start again from 0, and the BCN offset and accept latency are copied in again before the pins are sampled. The restart count is unchanged and the core is not reset. The latency is unchanged.
    * - ``rst_core``
      - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 9
-     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
-     - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
+     - No event is produced. The link sends filler records with busy set, in the record layout in force. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
+     - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy, and the record layout and forward mask are sent again before the half. The core's own layout and mask were kept through the reset. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
    * - ``rst_link``
      - as ``rst_core``, the link clock not aligned or not qualified, or ``DOMAIN_RESET`` bit 10
      - Every lane and the clock lane stay low, which the central trigger must treat as busy. Records made in this time are not sent. ``LINK_STATUS`` answers status 1. Readout is not affected.
-     - The serializer resumes with the next record, at the same latency and link phase. The restart count is unchanged.
+     - The serializer resumes with the next record, at the same latency and link phase. The link's copy of the record layout is kept, so its filler records keep their CRC preset. The restart count is unchanged.
    * - Ethernet receive (``clk_eth_rx``)
      - ``rst_eth``, or ``DOMAIN_RESET`` bit 11
      - The RGMII receiver drops every frame. The receive FIFO is reset at both ends and a frame in flight is lost.
@@ -3675,7 +3727,7 @@ The table gives what a reset of one domain does to the board as a whole. The sec
 
 The bunch and core resets share the conditions that come from the board and the system PLL, so a clock or lock loss resets both together. ``DOMAIN_RESET`` resets either of them alone. ``rst_eth`` is not in the register, because the host cannot reset the domain that answers it. An Ethernet reset alone comes only from an Ethernet PLL lock loss or the board reset.
 
-Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies and the calibration table with its active half are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
+Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies, the calibration table with its active half, the record layout and the forward mask are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
 
 Host reset actions
 ~~~~~~~~~~~~~~~~~~
@@ -3736,6 +3788,8 @@ Every reset is asserted asynchronously and released through a two-stage synchron
      - board reset, or from the loss of node clock n until it is qualified again, or the hold of ``DOMAIN_RESET`` bit n. The output is a single register, asynchronous to the node, and the node subsystem synchronizes it into its own clock.
    * - ``eth_rx_hold``
      - the hold of ``DOMAIN_RESET`` bit 11. The Ethernet port registers it and adds it to ``rst_eth`` at its RXC reset synchronizer.
+   * - ``rst_core_board``, ``rst_link_board``
+     - the board reset only. ``merger_top`` synchronizes the board reset pin into the core and the link clock. They clear the record layout and forward mask of the core and the layout copy of the link, which every other reset leaves alone.
 
 The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
 
@@ -3749,9 +3803,9 @@ What each reset does alone:
    * - bunch
      - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts after the release ship with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
    * - core
-     - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
+     - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records in the layout of its own copy, which the core reset does not clear.
    * - link
-     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge.
+     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge. The link keeps its copy of the record layout.
    * - Ethernet
      - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
    * - node n
@@ -3827,7 +3881,7 @@ Both ends of every status and command crossing are reset together. A settings cr
 Core
 ----
 
-The core and register unit 2 take three resets.
+The core and register unit 2 take four resets.
 
 .. list-table::
    :header-rows: 1
@@ -3840,6 +3894,10 @@ The core and register unit 2 take three resets.
      - ``clk_core``
      - every core reset
      - event pipeline, ``rec_valid``, the core's active half, sequence and loaded flag, both crossings
+   * - ``rst_core_board``
+     - ``clk_core``
+     - the board reset only, synchronized into the core clock
+     - the core's copies of the record layout and the forward mask
    * - ``rst_eth``
      - ``clk_eth``
      - Ethernet PLL lock loss and the board reset
@@ -3847,15 +3905,19 @@ The core and register unit 2 take three resets.
    * - ``rst_eth_board``
      - ``clk_eth``
      - the board reset only
-     - master copy of the table and the active half
+     - master copies of the table, the active half, the record layout and the forward mask
 
-A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings.
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy, then the record layout and the forward mask, and then the active half. Records stay flagged empty until the half arrives. The reload takes about 67 round trips of the two crossings.
+
+The core's copies of the layout and the mask are kept through a core reset, because only ``rst_core_board`` clears them. The flagged empty records of the reload are therefore already in the layout in force, and so are the link's filler records. The reload still sends both settings, before the half, because a write that a core reset cut may have reached the master copy and not the core. Both copies agree again before the first normal record.
 
 An Ethernet reset alone leaves the table of the core untouched. The master copy and the active half are held under ``rst_eth_board``, so they keep the values that the core runs with, and the core keeps its table, its half and its loaded flag, because only ``rst_core`` clears them. While the crossings restart, the core sees item 0, which it never applies. Once the status crossing runs again, unit 2 takes the core's sequence number from it. When the core reports its table loaded, unit 2 marks the table loaded and sends nothing. When it does not, because the Ethernet reset met a reload, the reload starts again from word 0. Records therefore carry on at the same values through an Ethernet reset alone. Register requests are not taken while ``rst_eth`` is asserted, and afterwards reads are answered at once. Writes get status 1 until unit 2 has taken the core's status, which takes a few Ethernet cycles.
 
-The master copy is kept rather than taken back from the core, because the single read port of every replica belongs to the lookups of the events. Reading the table back would need a thirteenth replica and a return crossing for 64 words. The board reset returns the master copy to the identity table and the active half to 0, and since it also resets the core, the identity table is then reloaded. Both registers also start from these values at configuration, because the board reset pin may stay high from power-up.
+The master copy is kept rather than taken back from the core, because the single read port of every replica belongs to the lookups of the events. Reading the table back would need a thirteenth replica and a return crossing for 64 words. The record layout and the forward mask behave like the table through an Ethernet reset alone. Their master copies are held under ``rst_eth_board``, and the core keeps its own copies.
 
-A host write that is in flight when the Ethernet reset comes loses its answer. The master copy then holds the new word or half, and the core may not. The host retries an unanswered write, and the retry brings both copies together again, because a word of the inactive half and the half itself can always be written again with the same value.
+The board reset returns the master copy to the identity table, the active half to 0, the record layout to layout 1 and the forward mask to 0xF000000F, in the master copies and in the core. Since it also resets the core, the identity table is then reloaded. All of these also start from their reset values at configuration, because the board reset pin may stay high from power-up.
+
+A host write that is in flight when the Ethernet reset comes loses its answer. The master copy then holds the new word, half, layout or mask, and the core may not. The host retries an unanswered write, and the retry brings both copies together again, because a word of the inactive half and the three other settings can always be written again with the same value.
 
 Ethernet port
 -------------
@@ -4482,7 +4544,7 @@ ones followed by six zeros, or the record counts as a clock-lane error.
 Scoreboard
 ----------
 
-Every record must carry a valid CRC-8. The first good record fixes the record latency in
+Every record must carry a valid CRC-8 with the preset of the layout in force. The first good record fixes the record latency in
 crossings, which is the one latency for which the record equals the model's record of a sent
 frame. From then on the record of crossing ``c`` is compared bit for bit with:
 
@@ -4500,7 +4562,7 @@ stale frame or wrong jets with good status always fail the case.
 
 Three kinds of record are accepted only around a reset:
 
-* the link's filler record (BCN 0, status[0] and status[2] set) inside the global grace window,
+* the link's filler record (BCN 0, status[0] and status[2] set, CRC of the layout in force) inside the global grace window,
 * a flagged empty record with any BCN for a crossing before the first BCR after the reset,
   because the board's BCN is not valid until then,
 * one record per board reset or bunch clock stop whose clock-lane pattern is cut, if it starts
@@ -4555,8 +4617,8 @@ Latency is measured from pin to pin for every good record. It starts when the la
 frame appears on the node lines (the start of the last half-word) and ends when the first
 bit of the record appears on the link pins (the rising edge of the clock lane). The figures
 are reported per node in picoseconds and in core cycles of 12.5 ns. The limit for every node,
-the earliest frame included, is 19 core cycles (237.5 ns), which leaves the spare cycle of the
-latency budget.
+the earliest frame included, is 19 core cycles (237.5 ns), the design target of the latency
+budget.
 
 The ``latency`` case sets the node latency to 234.5 ns, the earliest phase at which the latest
 node still reads a margin of 1, and so the phase with the longest latency. Steps 1 to 7 move the
@@ -4569,7 +4631,11 @@ Cases
 -----
 
 You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the plusargs of each
-run. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
+run. Every case runs in layout 1 unless you add ``+layout=2``, which makes the host write
+``RECORD_LAYOUT`` before any record is checked, and ``+forward_eta=`` sets ``FORWARD_ETA`` in hex.
+The model then computes every record in that layout and with that mask. The lists run
+``reset_core`` as ``reset_core_l2`` and ``latency_0`` to ``latency_7`` as ``latency_0_l2`` to
+``latency_7_l2`` in layout 2. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
 coverage. The runner merges the coverage of all cases, counts the annotated lines of the files
 in ``rtl/`` only, and fails when less than 90 % of them were executed.
 
@@ -4608,6 +4674,11 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        word and tag reads meet its writes in the collision model. At least one read must meet a
        write and at least one of its records must be flagged. Its records may be flagged but
        never wrong.
+   * - ``layout_change``
+     - the layout changes from 1 to 2 and back and ``FORWARD_ETA`` changes in mid-run. Every write
+       must be answered with status 0, and every record must match the model with the layout and
+       mask of its event, one or the other in the window between a write and its answer, never a
+       mix. The layout of every datagram must match its record (design review L5).
    * - ``registers``
      - reads and writes of every unit with their exact answers, refusals (read-only, unused
        offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
@@ -4741,7 +4812,9 @@ The models differ from the silicon in these points:
 Core testbenches
 ----------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+11 with the BCN and frame of its event and is held for two cycles.
+
+The test runs in both layouts. The forward fields cover their whole range, -4096 and 4095 included, so the excluded tower sums reach the widest CORDIC input and the overflow bit of layout 2 is exercised. The model computes every record with the layout and the mask in force at the event's cycle J, and ``rec_layout`` must match that layout.
 
 Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
 
@@ -4790,7 +4863,7 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
      - ``timing_control_tb`` (``DOMAIN_RESET`` bit 8 with accepts and a BCR around it, core phase checked in every core cycle), ``link_readout_tb`` (BCN invalid while the core and the link run), top-level case ``reset_bunch``
      - ``timing_control_tb`` (unit 1 ``STATUS``), top-level case ``reset_bunch``
    * - core
-     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 9, the bunch domain counting accepts throughout), ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level case ``reset_core``
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 9, the bunch domain counting accepts throughout), ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level cases ``reset_core`` and ``reset_core_l2`` (layout 2, every filler record checked with the layout 2 CRC and busy set)
      - ``timing_control_tb`` (unit 1 ``STATUS``), ``link_readout_tb`` (unit 3 ``READOUT_STATUS``, status 1 until the status copy), top-level case ``reset_core``
    * - bunch and core together
      - top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``

@@ -51,9 +51,11 @@ tb-build: $(TB_BUILD)/top/Vtb_top
 tb-smoke: $(TB_BUILD)/top/Vtb_top
 	$(TB_RUN) --binary $< --list tests/cases/smoke.list --log-dir $(TB_BUILD)/smoke
 
+TB_FULL_JOBS ?= 8
+
 tb-full: $(TB_BUILD)/coverage/Vtb_top
 	$(TB_RUN) --binary $< --list tests/cases/full.list --log-dir $(TB_BUILD)/full --coverage \
-		--jobs 8
+		--jobs $(TB_FULL_JOBS)
 
 # Release checks on the whole design: four-state run and netlist smoke test
 

@@ -10,11 +10,11 @@ A crossing passes through these stages:
 
 1. Each node drives 16 lines at 160 Mb/s with a forwarded 80 MHz clock. Its receiver captures the lines in the node clock, finds the frame boundary by the CRC, checks every frame and writes it with a tag into a small alignment buffer.
 2. The event aligner reads the buffer of the node that carries each crossing at a fixed time after the crossing, set by the read-delay register, and streams the frame into the core. A node that stops, fails its CRC or arrives late gives a flagged empty frame and never moves this read time.
-3. The core calibrates the jets from the calibration table, sorts them, forms HT, ET and the jet and tower vectors, and runs both missing vectors through a CORDIC. It hands one record per crossing to the output link.
+3. The core calibrates the jets from the calibration table, sorts them, forms HT, ET and the jet and tower vectors, and runs both missing vectors and their forward-excluded variants through a CORDIC. It hands one record per crossing to the output link, in the record layout that the host has set.
 4. The output link sends the record on 16 LVDS lanes and a clock lane at 480 Mb/s. The readout pipeline keeps every crossing's frame and record, and an accept copies its crossing into a datagram for the Ethernet port.
 5. The Ethernet port sends the readout datagrams and executes register requests from the host on every unit.
 
-The aligner hands the core each event in three steps, two core cycles apart from one event to the next. J is the core cycle in which the jets of a crossing are presented.
+The aligner hands the core each event in four steps, two core cycles apart from one event to the next. J is the core cycle in which the jets of a crossing are presented.
 
 .. list-table::
    :header-rows: 1
@@ -25,10 +25,20 @@ The aligner hands the core each event in three steps, two core cycles apart from
      - ``ev_jets_valid``, ``ev_jets[347:0]``, ``ev_test``
    * - J+2
      - ``ev_sums_valid``, ``ev_towers[81:0]``
+   * - J+4 and J+5
+     - ``ev_forward[51:0]``
    * - J+6
-     - ``ev_verdict_valid``, ``ev_good``, ``ev_frame[511:0]``, ``ev_forward[51:0]``, ``ev_bcn[11:0]``
+     - ``ev_verdict_valid``, ``ev_good``, ``ev_frame[511:0]``, ``ev_bcn[11:0]``
 
-The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. ``ev_forward`` is taken from the frame and therefore arrives with the verdict. The core returns ``rec_valid`` with the record in cycle J+10.
+The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. ``ev_forward`` is F[493:442], taken from the aligner's frame assembly register as soon as word 15 is in the core domain, and it is held for the two cycles of the event. The core returns the record in cycle J+11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Signals
+   * - J+11
+     - ``rec_valid``, ``rec_data[191:0]``, ``rec_bcn[11:0]``, ``rec_frame[511:0]``, ``rec_layout`` (1 for layout 2), all but ``rec_valid`` held for two cycles
 
 Clock domains
 -------------
@@ -49,11 +59,11 @@ The board has six kinds of clock domain. The bunch, core and link clocks come fr
    * - core
      - ``clk_core``
      - ``rst_core``
-     - event aligner, core, readout pipeline and copy engine, write side of the readout FIFO
+     - event aligner, core, readout pipeline and copy engine, write side of the readout FIFO. The core's record layout and forward mask are under ``rst_core_board``, which only the board reset asserts.
    * - link
      - ``clk_link`` and ``eclk``
      - ``rst_link``
-     - record capture and serializer
+     - record capture and serializer. The link's copy of the record layout is under ``rst_link_board``, which only the board reset asserts.
    * - node n (n = 0 to 7)
      - ``clk_node[n]``
      - ``node_arst[n]``

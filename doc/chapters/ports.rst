@@ -164,7 +164,7 @@ Port list
      - asynchronous
      - status, high while true: bit 3 core out of reset, bit 2 link aligned, bit 1 system PLL locked, bit 0 Ethernet PLL locked
 
-The RGMII pad timing budget is given with the Ethernet port in the specification, and the link lane format with the output record.
+The RGMII pad timing budget is given with the Ethernet port in the specification, and the link lane format with the output record. Record layout 2 and the forward-excluded sums add no port. The host selects them through register unit 2, and the link lanes carry either layout in the same 192 bits.
 
 Parameter
 ---------

@@ -30,7 +30,7 @@ A unit reports status 1 by answering with ``reg_error`` and ``reg_rdata`` = 1, a
      - timing and control
      - bunch, core, Ethernet
    * - 2
-     - core and calibration table
+     - core, calibration table, record layout and forward mask
      - core, Ethernet
    * - 3
      - output link and readout

@@ -10,12 +10,20 @@ This chapter gives the outcome wherever two requests can meet on one address or 
      - Outcome
    * - Host write to the calibration table and a core lookup of the same word
      - They cannot meet in normal operation. A write to a word of the active half is refused with status 2, and the inactive half is never read. Only the reload after a core reset writes the active half, and every event that starts before the reload has finished gives a flagged empty record.
-   * - Host write to the calibration table while an earlier write, a half switch or the reload is in flight
+   * - Host write to unit 2 while an earlier write, a half switch, a layout or a mask write is in flight
      - refused with status 2, nothing changes
+   * - Host write to unit 2 while the table is reloaded after a core reset
+     - refused with status 1, nothing changes
    * - Half switch and the events around it
      - The switch takes effect with the next cycle J after the core has applied it, and all twelve lookups of an event use one half. An event that starts between the write of ``CAL_HALF`` and its answer may use either half, so the order is free within that window.
-   * - Calibration write that is not applied within 899 Ethernet cycles (the core enters reset)
-     - status 2, and the master copy keeps the new value, which the next reload carries into the core
+   * - ``RECORD_LAYOUT`` or ``FORWARD_ETA`` write and the events around it
+     - Every event takes the layout and the mask in force in its cycle J and carries them to its record. The first event whose cycle J follows the core's applying the write uses the new value, and the answer (status 0) comes after that. An event that starts between the write and its answer may use the old or the new value, so the order is free within that window. No event is computed with a mix, and the record time does not change with the layout.
+   * - ``RECORD_LAYOUT`` or ``FORWARD_ETA`` write and a core reset
+     - A write made while the core is in reset or reloading gets status 1 and changes nothing. A write still in flight when the core reset comes is answered with status 1, and the master copy keeps the new value. The core's own copy survives the reset, so the flagged empty records of the reset and the reload keep the layout the core held. The reload sends the layout and the mask before the active half, so every normal record after the reset uses the master copy's values.
+   * - Layout change and the link's filler records
+     - The link takes the layout from every record it captures, so a filler record always has the layout of the last record sent. A core reset or a link reset does not change it.
+   * - Unit 2 write that is not applied within 899 Ethernet cycles (the core enters reset)
+     - status 1, and the master copy keeps the new value, which the next reload carries into the core
    * - Register access to unit 1 while the bunch domain is in reset
      - A read of ``BUNCH_COUNTERS``, ``BCR_ERRORS`` or ``ACCEPT_COUNT`` gets status 1, and so does one after the release until the first status copy has arrived. The settings can be read and written, and they are copied in when the domain leaves reset.
    * - ``DOMAIN_RESET`` write of a bit whose hold is still running

@@ -25,12 +25,12 @@ The table gives what a reset of one domain does to the board as a whole. The sec
      - BCN valid (``STATUS`` bit 4) stays 0 until the next BCR, and records are good again once the aligner has learned the nodes after that BCR. ``ACCEPT_COUNT`` and ``BCR_ERRORS`` start again from 0, and the BCN offset and accept latency are copied in again before the pins are sampled. The restart count is unchanged and the core is not reset. The latency is unchanged.
    * - ``rst_core``
      - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 9
-     - No event is produced. The link sends filler records with busy set. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
-     - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
+     - No event is produced. The link sends filler records with busy set, in the record layout in force. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
+     - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy, and the record layout and forward mask are sent again before the half. The core's own layout and mask were kept through the reset. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
    * - ``rst_link``
      - as ``rst_core``, the link clock not aligned or not qualified, or ``DOMAIN_RESET`` bit 10
      - Every lane and the clock lane stay low, which the central trigger must treat as busy. Records made in this time are not sent. ``LINK_STATUS`` answers status 1. Readout is not affected.
-     - The serializer resumes with the next record, at the same latency and link phase. The restart count is unchanged.
+     - The serializer resumes with the next record, at the same latency and link phase. The link's copy of the record layout is kept, so its filler records keep their CRC preset. The restart count is unchanged.
    * - Ethernet receive (``clk_eth_rx``)
      - ``rst_eth``, or ``DOMAIN_RESET`` bit 11
      - The RGMII receiver drops every frame. The receive FIFO is reset at both ends and a frame in flight is lost.
@@ -42,7 +42,7 @@ The table gives what a reset of one domain does to the board as a whole. The sec
 
 The bunch and core resets share the conditions that come from the board and the system PLL, so a clock or lock loss resets both together. ``DOMAIN_RESET`` resets either of them alone. ``rst_eth`` is not in the register, because the host cannot reset the domain that answers it. An Ethernet reset alone comes only from an Ethernet PLL lock loss or the board reset.
 
-Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies and the calibration table with its active half are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
+Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies, the calibration table with its active half, the record layout and the forward mask are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
 
 Host reset actions
 ~~~~~~~~~~~~~~~~~~
@@ -110,7 +110,7 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
      - ``timing_control_tb`` (``DOMAIN_RESET`` bit 8 with accepts and a BCR around it, core phase checked in every core cycle), ``link_readout_tb`` (BCN invalid while the core and the link run), top-level case ``reset_bunch``
      - ``timing_control_tb`` (unit 1 ``STATUS``), top-level case ``reset_bunch``
    * - core
-     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 9, the bunch domain counting accepts throughout), ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level case ``reset_core``
+     - ``timing_control_tb`` (``DOMAIN_RESET`` bit 9, the bunch domain counting accepts throughout), ``link_readout_tb`` (40 core resets in mid-readout), ``make core-test`` (frames during and after the table reload), top-level cases ``reset_core`` and ``reset_core_l2`` (layout 2, every filler record checked with the layout 2 CRC and busy set)
      - ``timing_control_tb`` (unit 1 ``STATUS``), ``link_readout_tb`` (unit 3 ``READOUT_STATUS``, status 1 until the status copy), top-level case ``reset_core``
    * - bunch and core together
      - top-level cases ``bunch_stop``, ``bunch_stop_bcn`` and ``relock``

@@ -1,9 +1,11 @@
 Core
 ====
 
-The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums and the two missing-sum magnitudes and angles, and assembles the record with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. The calibration table is held in the Ethernet domain and copied into the core, and the host reaches it through register unit 2.
+The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums, the tower and jet missing sums and their forward-excluded variants, and assembles the record in the layout set by the host, with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. Each stage of the vector path carries the full vector in one cycle of the slot and its forward-excluded variant in the other, so the variants need no unit of their own. The calibration table, the record layout and the forward mask are held in the Ethernet domain and copied into the core, and the host reaches them through register unit 2.
 
-In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The sums follow at J+2 and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+10 for every event and holds ``rec_data``, ``rec_bcn`` and ``rec_frame`` for two cycles. J+10 is the latest cycle that the latency budget allows, so the core has no spare cycle.
+In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The tower sums follow at J+2, the forward partial sums (``ev_forward``) at J+4, and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+11 for every event, in both layouts, and holds ``rec_data``, ``rec_bcn``, ``rec_frame`` and ``rec_layout`` for two cycles. ``rec_layout`` is 1 when the record is in layout 2. Release 1.0 asserted ``rec_valid`` at J+10. The extra cycle is the spare cycle that the latency budget kept for the forward-excluded sums, and a record stage after J+11 would exceed the latency target.
+
+Every event takes the record layout and the forward mask in force in its cycle J and carries them to its record, so an event is never computed with a mix of two settings. A layout change therefore never moves a record in time.
 
 Calibration table
 -----------------
@@ -51,44 +53,66 @@ which equals ``(|S| + 1024) >> 11`` without an adder after the sum, because ~(S 
 
 The tower vector is summed and folded as it arrives at J+2, multiplied by K = 39797 at J+3 and rounded at J+4, ``X0 = (|M| x 39797 + 2048) >> 12``.
 
+Forward-excluded sums
+---------------------
+
+The forward-excluded tower vector leaves out the forward towers of both halves, ``Ex_f = (ExA - fExA) + (ExB - fExB)`` and the same for y, and the forward-excluded jet vector leaves out the forward jets. The model's arithmetic is the same as for the full vectors, without saturation before the CORDIC. The format chapter gives the fields and the rounding.
+
+The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. The two gain multipliers are free in the second cycle of the event, and in cycle J+4 they scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
+
+The jet vector products and correction terms of an event stay in their registers for both cycles of the event. In the first cycle the sum trees take every jet's terms, as above. In the second they take the same registers with the terms of every forward jet zero, so the trees deliver the forward-excluded sum S_f one cycle after S. Jet j is forward when bit eta[j] of the event's ``FORWARD_ETA`` is set. S_f is folded exactly like S and is in the jet CORDIC input register at J+6. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
+
+No CORDIC unit, gain multiplier or sum tree is added. In layout 1 the variants are computed too, but they do not reach the record.
+
 Missing-sum units
 -----------------
 
-Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folded and scaled vector, with X0 and Y0 at most 159,188. It accepts a new vector every cycle. The first release feeds both units in the same cycle of the event slot, and the other cycle is free for the forward-excluded sums of the later change.
+Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folded and scaled vector. It accepts a new vector every cycle. Each unit takes the full vector at J+5 and its forward-excluded variant at J+6, so the two results leave one cycle apart.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
      - Work
-     - Result in cycle
+     - Full vector
+     - Variant
    * - input
-     - X0, Y0 and the quadrant of both units
+     - X0, Y0 and the quadrant
      - J+5
+     - J+6
    * - 1
      - zero test, quadrant, steps 0 and 1
      - J+6
+     - J+7
    * - 2
      - phase register loaded, steps 2 and 3
      - J+7
+     - J+8
    * - 3
      - steps 4 and 5
      - J+8
+     - J+9
    * - 4
      - step 6, both outcomes of step 7, magnitude rounding constant
      - J+9
-   * - record
-     - selection of step 7, saturation of the magnitude, angle, CRC
      - J+10
+   * - output
+     - selection of step 7, saturation of the magnitude, angle, CRC term
+     - J+10
+     - J+11
 
-Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain. X and Y are 20-bit signed registers. With X0 and Y0 at most 159,188, X stays below 1.65 x 1.42 x 159,188 (about 371,000) and ``|Y|`` below X, which is inside 2^19. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the two extra bits would only lengthen the carry chains.
+Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain.
 
-The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the record cycle. The record stage takes bits 15:4 of the selected X and saturates to 4095 when any of bits 19:16 is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+The width of X and Y is set by the tower variant. Each of ``ExA - fExA`` and ``ExB - fExB`` reaches 12,287 in magnitude, because the node's fields are independent and a frame with a good CRC can carry any value, so ``|Mx_f|`` reaches 24,574. Then X0 reaches (24,574 x 39,797 + 2048) >> 12 = 238,763, and X stays below the CORDIC gain times √2 times X0, 1.6467 x 1.4142 x 238,763 (about 556,000), which is above 2^19 (524,288). X and Y are therefore 21-bit signed registers in the tower unit, where release 1.0 used 20 bits for X0 of at most 159,188 (X below about 371,000). The full vectors and the jet variant stay within 159,188. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the extra bit would only lengthen the carry chains.
+
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the output stage. The output stage takes bits 15:4 of the selected X and saturates to 4095 when any higher bit is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
 Record
 ------
 
-The verdict gates the record. The record is a normal record when ``ev_good`` was set and the table was loaded in cycle J, and a flagged empty record otherwise.
+The verdict gates the record. The record is a normal record when ``ev_good`` was set and the table was loaded in cycle J, and a flagged empty record otherwise. A flagged empty record has every field below R[176] zero in both layouts.
+
+The layout of the event decides what R[115:0] carry. In layout 1 they carry the four leading jets as 29-bit objects. In layout 2 they carry the same jets in the same order as 20-bit objects (calibrated Et2, eta and phi, without Et1), followed by the forward-excluded tower and jet missing sums in R[115:80]. The fields from R[116] upwards are the same in both layouts. The format chapter gives every field.
 
 .. list-table::
    :header-rows: 1
@@ -98,13 +122,15 @@ The verdict gates the record. The record is a normal record when ``ev_good`` was
    * - 0 frame missing or failed
      - not (``ev_good`` and table loaded at J)
    * - 1 overflow
-     - saturation of any of the 24 calibrated energies, HT, ET or either magnitude, and 0 in a flagged empty record
+     - layout 1: saturation of any of the 24 calibrated energies, HT, ET or either full magnitude. Layout 2: the same, or saturation of either forward-excluded magnitude, or any of the four forward fields at -4096 or 4095. 0 in a flagged empty record in both layouts.
    * - 2 readout busy
      - ``ro_busy`` as sampled in cycle J+8
    * - 3 test pattern
      - ``ev_test`` of cycle J
 
-The CRC-8 is linear apart from its preset, so the core splits it. At J+9 it registers the CRC of the record with the magnitudes, angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of those 37 bits. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
+A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record.
+
+The CRC-8 is linear apart from its preset, so the core splits it and adds the parts through the CRC's linear part in successive stages. At J+9 it registers the CRC of the record with the missing sums, their angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of the full magnitudes and angles, and at J+11 that of the forward-excluded magnitudes and angles and the rest of the overflow bit. In layout 1 the last part adds nothing. The preset enters as a constant selected by the event's layout (0xFF for layout 1, 0x5A for layout 2), so both layouts share every XOR tree, and a record of one layout fails the CRC check of the other. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
 
 Pipeline
 --------
@@ -115,7 +141,7 @@ Pipeline
    * - Cycle
      - Held in registers
    * - J
-     - jets from the aligner, twelve table lookups
+     - jets from the aligner, twelve table lookups, the record layout and the forward mask of the event
    * - J+1
      - table words of all twelve jets
    * - J+2
@@ -123,19 +149,21 @@ Pipeline
    * - J+3
      - calibrated jets, jet vector products and correction terms, folded tower vector, ET
    * - J+4
-     - carry-save sums of S, S + 1024 and S - 1025, scaled tower vector, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
+     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward partial sums from the aligner, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
    * - J+5
-     - X0, Y0 and quadrant of both units, ranks, HT
+     - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K, ranks, HT
    * - J+6
-     - CORDIC steps 0 and 1, leading four jets
+     - CORDIC steps 0 and 1 of the full vectors, X0, Y0 and quadrant of both variants, leading four jets
    * - J+7
-     - CORDIC steps 2 and 3, verdict and frame from the aligner
+     - CORDIC steps 2 and 3 (full) and 0 and 1 (variants), verdict and frame from the aligner
    * - J+8
-     - CORDIC steps 4 and 5
+     - CORDIC steps 4 and 5 (full) and 2 and 3 (variants)
    * - J+9
-     - CORDIC step 6 and both outcomes of step 7, record without the missing sums and its CRC
+     - CORDIC step 6 and both outcomes of step 7 (full), steps 4 and 5 (variants), record without the missing sums and its CRC
    * - J+10
-     - ``rec_valid`` and the complete record
+     - full magnitudes and angles added to the record and its CRC, CORDIC step 6 and both outcomes of step 7 (variants)
+   * - J+11
+     - ``rec_valid``, ``rec_layout`` and the complete record
 
 Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
 
@@ -149,7 +177,7 @@ The script finds the jets by connectivity, because synthesis names the multiplie
 Register unit 2
 ---------------
 
-The master copy of the table and the active half are held in the Ethernet domain. The unit registers every request before it decodes it. A read of CAL_HALF or CAL_STATUS is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
+The master copies of the table, the active half, the record layout and the forward mask are held in the Ethernet domain. The unit registers every request before it decodes it. A read of any register other than a table word is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset, and they show the master copy. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
 
 .. list-table::
    :header-rows: 1
@@ -174,15 +202,50 @@ The master copy of the table and the active half are held in the Ethernet domain
      - RO
      - 0x00000000
      - bit 0 table loaded into the core, bit 1 a write or reload item is in flight, bit 2 the core marks records good
+   * - 0x042
+     - RECORD_LAYOUT
+     - RW
+     - 0x00000000
+     - bit 0 is the record layout, 0 for layout 1 and 1 for layout 2. Bits 31:1 are ignored on write and read as 0.
+   * - 0x043
+     - FORWARD_ETA
+     - RW
+     - 0xF000000F (assumed)
+     - bit n set marks eta bin n as forward
 
-The reset values of CAL_WORD and CAL_HALF are loaded by the board reset only. An Ethernet reset alone keeps both, as described under resets.
+The reset value of FORWARD_ETA (eta bins 0 to 3 and 28 to 31) is an assumption. The mask must describe the same region as the forward towers of the nodes, and you must set it to match them.
 
-A write gets ``reg_error`` and changes nothing when it goes to CAL_STATUS or an unused offset, to a word of the active half, while the core is in reset or reloading, or while an earlier item is still in flight. A write that is not applied within 899 cycles (for example because the core enters reset) is answered with ``reg_error``, and the master copy keeps the new value, which the next reload carries into the core.
+The reset values of all four settings are loaded by the board reset only, and they are also the values at configuration. An Ethernet reset alone keeps them, as described under resets.
+
+A write of RECORD_LAYOUT or FORWARD_ETA crosses into the core as an item, like a table word or the half. The core applies it when it arrives, and the first event whose cycle J follows is computed with the new value. The write is answered with status 0 once the core has applied it, so the answer never comes before the change. Every record carries its layout into the readout datagram (flags bit 3), so you can see the crossing at which a layout change took effect.
+
+A write is refused and changes nothing in these cases:
+
+* status 1 while the core is in reset or reloading, including the few Ethernet cycles after an Ethernet reset in which unit 2 has not yet taken the core's status,
+* status 2 when it goes to CAL_STATUS or an unused offset, to a word of the active half, or while an earlier item is still in flight.
+
+A write that is not applied within 899 cycles (for example because the core enters reset) is answered with status 1. The master copy keeps the new value, and the next reload carries it into the core.
+
+The layout and the mask are kept through every reset but the board reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - RECORD_LAYOUT and FORWARD_ETA
+   * - core alone
+     - The core keeps its copies, so the flagged empty records during the reload are in the layout in force. The reload sends both settings again, before the active half.
+   * - Ethernet alone
+     - The master copies and the core's copies are kept, and the read-back is unchanged.
+   * - link alone
+     - The link keeps its own copy of the layout, and its filler records keep the CRC preset of that layout.
+   * - board
+     - Every copy returns to its reset value (layout 1, mask 0xF000000F). These are also the values at configuration.
 
 Resets
 ------
 
-The core and register unit 2 take three resets.
+The core and register unit 2 take four resets.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +258,10 @@ The core and register unit 2 take three resets.
      - ``clk_core``
      - every core reset
      - event pipeline, ``rec_valid``, the core's active half, sequence and loaded flag, both crossings
+   * - ``rst_core_board``
+     - ``clk_core``
+     - the board reset only, synchronized into the core clock
+     - the core's copies of the record layout and the forward mask
    * - ``rst_eth``
      - ``clk_eth``
      - Ethernet PLL lock loss and the board reset
@@ -202,22 +269,26 @@ The core and register unit 2 take three resets.
    * - ``rst_eth_board``
      - ``clk_eth``
      - the board reset only
-     - master copy of the table and the active half
+     - master copies of the table, the active half, the record layout and the forward mask
 
-A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy and then the active half. Records stay flagged empty until the half arrives. The reload takes about 65 round trips of the two crossings.
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy, then the record layout and the forward mask, and then the active half. Records stay flagged empty until the half arrives. The reload takes about 67 round trips of the two crossings.
+
+The core's copies of the layout and the mask are kept through a core reset, because only ``rst_core_board`` clears them. The flagged empty records of the reload are therefore already in the layout in force, and so are the link's filler records. The reload still sends both settings, before the half, because a write that a core reset cut may have reached the master copy and not the core. Both copies agree again before the first normal record.
 
 An Ethernet reset alone leaves the table of the core untouched. The master copy and the active half are held under ``rst_eth_board``, so they keep the values that the core runs with, and the core keeps its table, its half and its loaded flag, because only ``rst_core`` clears them. While the crossings restart, the core sees item 0, which it never applies. Once the status crossing runs again, unit 2 takes the core's sequence number from it. When the core reports its table loaded, unit 2 marks the table loaded and sends nothing. When it does not, because the Ethernet reset met a reload, the reload starts again from word 0. Records therefore carry on at the same values through an Ethernet reset alone. Register requests are not taken while ``rst_eth`` is asserted, and afterwards reads are answered at once. Writes get status 1 until unit 2 has taken the core's status, which takes a few Ethernet cycles.
 
-The master copy is kept rather than taken back from the core, because the single read port of every replica belongs to the lookups of the events. Reading the table back would need a thirteenth replica and a return crossing for 64 words. The board reset returns the master copy to the identity table and the active half to 0, and since it also resets the core, the identity table is then reloaded. Both registers also start from these values at configuration, because the board reset pin may stay high from power-up.
+The master copy is kept rather than taken back from the core, because the single read port of every replica belongs to the lookups of the events. Reading the table back would need a thirteenth replica and a return crossing for 64 words. The record layout and the forward mask behave like the table through an Ethernet reset alone. Their master copies are held under ``rst_eth_board``, and the core keeps its own copies.
 
-A host write that is in flight when the Ethernet reset comes loses its answer. The master copy then holds the new word or half, and the core may not. The host retries an unanswered write, and the retry brings both copies together again, because a word of the inactive half and the half itself can always be written again with the same value.
+The board reset returns the master copy to the identity table, the active half to 0, the record layout to layout 1 and the forward mask to 0xF000000F, in the master copies and in the core. Since it also resets the core, the identity table is then reloaded. All of these also start from their reset values at configuration, because the board reset pin may stay high from power-up.
+
+A host write that is in flight when the Ethernet reset comes loses its answer. The master copy then holds the new word, half, layout or mask, and the core may not. The host retries an unanswered write, and the retry brings both copies together again, because a word of the inactive half and the three other settings can always be written again with the same value.
 
 Timing
 ------
 
-The core meets its latency. ``rec_valid`` is asserted in cycle J+10 for every event, and the record is held in J+10 and J+11.
+The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. Both targets are met on seeds 1 to 6.
+Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. The figures below are those of release 1.0, on the release 1.0 RTL without the forward-excluded sums. Both targets were met on seeds 1 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -244,12 +315,14 @@ Out of context the core is placed with a third of margin on both clocks (120 MHz
      - 123.29 MHz
      - 201.01 MHz
 
-The margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
+The release 1.0 margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
 
 Verification
 ------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+10 with the BCN and frame of its event and is held for two cycles.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+11 with the BCN and frame of its event and is held for two cycles.
+
+The test runs in both layouts. The forward fields cover their whole range, -4096 and 4095 included, so the excluded tower sums reach the widest CORDIC input and the overflow bit of layout 2 is exercised. The model computes every record with the layout and the mask in force at the event's cycle J, and ``rec_layout`` must match that layout.
 
 Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
 

@@ -104,6 +104,8 @@ Every reset is asserted asynchronously and released through a two-stage synchron
      - board reset, or from the loss of node clock n until it is qualified again, or the hold of ``DOMAIN_RESET`` bit n. The output is a single register, asynchronous to the node, and the node subsystem synchronizes it into its own clock.
    * - ``eth_rx_hold``
      - the hold of ``DOMAIN_RESET`` bit 11. The Ethernet port registers it and adds it to ``rst_eth`` at its RXC reset synchronizer.
+   * - ``rst_core_board``, ``rst_link_board``
+     - the board reset only. ``merger_top`` synchronizes the board reset pin into the core and the link clock. They clear the record layout and forward mask of the core and the layout copy of the link, which every other reset leaves alone.
 
 The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
 
@@ -117,9 +119,9 @@ What each reset does alone:
    * - bunch
      - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts after the release ship with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
    * - core
-     - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records.
+     - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records in the layout of its own copy, which the core reset does not clear.
    * - link
-     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge.
+     - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge. The link keeps its copy of the record layout.
    * - Ethernet
      - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
    * - node n
@@ -155,7 +157,7 @@ This leaves 31.9 ms of the 50 ms. The unit testbench measures the release after 
 Output link
 -----------
 
-The core holds ``rec_data`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
+The core holds ``rec_data`` and ``rec_layout`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
 
 .. list-table::
    :header-rows: 1
@@ -176,6 +178,8 @@ The core holds ``rec_data`` for two core cycles after ``rec_valid``. The link ca
      - 12.5 ns
      - 12.5 ns
 
+The core asserts ``rec_valid`` in cycle J+11, in the core phase opposite to that of J, so an even read delay puts it in phase 1 and an odd one in phase 0. In release 1.0 it came at J+10, in the phase of J.
+
 The figures include the ODDRX2F cell model's own delay of one edge-clock period from the sampling SCLK edge to D0 at Q. They fit the board allowance of three core cycles (37.5 ns) for hand-off, serializer, output buffer and the wait for the crossing slot, with 16.7 ns or 12.5 ns left for the output buffer and pad. The first record bit leaves 20.83 ns after the bunch edge for phase 0 and 12.5 ns after the following bunch edge for phase 1. The routed core-to-link delay, skew included, must stay below 6.5 ns for phase 0 and 10.0 ns for phase 1.
 
 Busy at the central trigger
@@ -183,8 +187,10 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with a valid CRC.
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
+
+The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
 
 ``ro_busy`` is also asserted while the bunch domain is in reset or before the first BCR (``core_bcn_valid`` low), while the readout settings have not arrived, while the Ethernet domain is in reset, and while the derandomizer holds ``BUSY_THRESHOLD`` words or more.
 
@@ -194,7 +200,7 @@ Readout
 Readout pipeline
 ~~~~~~~~~~~~~~~~
 
-Every record is written, with its frame, into a 512-entry block RAM in the cycle of ``rec_valid``, at the address BCN[8:0]. An entry is 720 bits: the frame (bits 511:0), the record (703:512) and a tag (719:704) holding a written-while-valid bit, BCN[11:9] and the orbit bits 11:0 of the crossing. The orbit of a record is ``core_orbit``, or one less when ``rec_bcn`` is above ``core_bcn``. The RAM takes 20 DP16KD.
+Every record is written, with its frame and its layout bit, into a 512-entry block RAM in the cycle of ``rec_valid``, at the address BCN[8:0]. An entry is 721 bits: the frame (bits 511:0), the record (703:512), a tag (719:704) holding a written-while-valid bit, BCN[11:9] and the orbit bits 11:0 of the crossing, and the record's layout bit (720). The orbit of a record is ``core_orbit``, or one less when ``rec_bcn`` is above ``core_bcn``. The tag has no spare bit, so the layout bit widens the entry by one bit beyond a multiple of 36, and the RAM takes 21 DP16KD where release 1.0 took 20.
 
 Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN comes round to its address again. With the default latency an accept reaches the readout 162 crossings after its crossing, and it is read after its descriptor has waited in the queue. With the trigger rules below at most 8 accepts wait and each copy takes 15 crossings, so the wait is at most 120 crossings and the read comes by crossing 282. This leaves 210 crossings of margin. If the entry has been overwritten all the same, its tag no longer matches and the datagram is shipped with the no-data flag.
 
@@ -203,7 +209,7 @@ Accepts and no-data
 
 Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when the crossing came before the first record written since ``core_bcn_valid`` last rose. The second condition is dropped once 512 records have been written, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
 
-The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record.
+The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record, and its flags are 0x0001, with the layout bit clear.
 
 Datagram payload
 ~~~~~~~~~~~~~~~~
@@ -224,7 +230,7 @@ The FIFO carries 33-bit words, bit 32 marking the last word of a datagram. The E
      - event counter, bits 15:0
    * - 2
      - restart count
-     - flags: bit 0 no data, bit 1 frame failed (status[0]), bit 2 test pattern (status[3])
+     - flags: bit 0 no data, bit 1 frame failed (status[0]), bit 2 test pattern (status[3]), bit 3 record layout 2
    * - 3
      - BCN
      - orbit
@@ -235,7 +241,7 @@ The FIFO carries 33-bit words, bit 32 marking the last word of a datagram. The E
      - R[31:0] to R[191:160]
      -
 
-The payload is 104 bytes.
+The payload is 104 bytes. The record is carried as it was sent on the link, in its own layout, and flags bit 3 gives that layout. The version byte is still 0x01.
 
 Restart count and event counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -121,7 +121,7 @@ ones followed by six zeros, or the record counts as a clock-lane error.
 Scoreboard
 ----------
 
-Every record must carry a valid CRC-8. The first good record fixes the record latency in
+Every record must carry a valid CRC-8 with the preset of the layout in force. The first good record fixes the record latency in
 crossings, which is the one latency for which the record equals the model's record of a sent
 frame. From then on the record of crossing ``c`` is compared bit for bit with:
 
@@ -139,7 +139,7 @@ stale frame or wrong jets with good status always fail the case.
 
 Three kinds of record are accepted only around a reset:
 
-* the link's filler record (BCN 0, status[0] and status[2] set) inside the global grace window,
+* the link's filler record (BCN 0, status[0] and status[2] set, CRC of the layout in force) inside the global grace window,
 * a flagged empty record with any BCN for a crossing before the first BCR after the reset,
   because the board's BCN is not valid until then,
 * one record per board reset or bunch clock stop whose clock-lane pattern is cut, if it starts
@@ -194,8 +194,8 @@ Latency is measured from pin to pin for every good record. It starts when the la
 frame appears on the node lines (the start of the last half-word) and ends when the first
 bit of the record appears on the link pins (the rising edge of the clock lane). The figures
 are reported per node in picoseconds and in core cycles of 12.5 ns. The limit for every node,
-the earliest frame included, is 19 core cycles (237.5 ns), which leaves the spare cycle of the
-latency budget.
+the earliest frame included, is 19 core cycles (237.5 ns), the design target of the latency
+budget.
 
 The ``latency`` case sets the node latency to 234.5 ns, the earliest phase at which the latest
 node still reads a margin of 1, and so the phase with the longest latency. Steps 1 to 7 move the
@@ -208,7 +208,11 @@ Cases
 -----
 
 You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the plusargs of each
-run. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
+run. Every case runs in layout 1 unless you add ``+layout=2``, which makes the host write
+``RECORD_LAYOUT`` before any record is checked, and ``+forward_eta=`` sets ``FORWARD_ETA`` in hex.
+The model then computes every record in that layout and with that mask. The lists run
+``reset_core`` as ``reset_core_l2`` and ``latency_0`` to ``latency_7`` as ``latency_0_l2`` to
+``latency_7_l2`` in layout 2. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
 coverage. The runner merges the coverage of all cases, counts the annotated lines of the files
 in ``rtl/`` only, and fails when less than 90 % of them were executed.
 
@@ -247,6 +251,11 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        word and tag reads meet its writes in the collision model. At least one read must meet a
        write and at least one of its records must be flagged. Its records may be flagged but
        never wrong.
+   * - ``layout_change``
+     - the layout changes from 1 to 2 and back and ``FORWARD_ETA`` changes in mid-run. Every write
+       must be answered with status 0, and every record must match the model with the layout and
+       mask of its event, one or the other in the window between a write and its answer, never a
+       mix. The layout of every datagram must match its record (design review L5).
    * - ``registers``
      - reads and writes of every unit with their exact answers, refusals (read-only, unused
        offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
