@@ -358,6 +358,74 @@ def method(source_clock, target_clock, cell_name, port):
     return "other (%s)" % (instance or cell_name)
 
 
+# Latest arrival at any capture point from a launch, through its own clock's logic. It gives
+# the time a reset synchronizer's output takes to reach every flip-flop it resets.
+users_of = {}
+for name, net in ctx.nets:
+    if net.driver.cell is None:
+        continue
+    key = (net.driver.cell.name, net.driver.port)
+    for user in net.users:
+        users_of.setdefault(key, []).append((user.cell.name, user.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))))
+
+reach = {}
+
+
+def output_reach(key):
+    if key in reach:
+        return reach[key]
+    # Walk forward with an explicit stack for the same reason as the arrival walk
+    stack = [key]
+    while stack:
+        current = stack[-1]
+        pending = []
+        for cell_name, port, route in users_of.get(current, []):
+            if (cell_name, port) in capture:
+                continue
+            for target, delay in arcs.get((cell_name, port), []):
+                if (cell_name, target) not in reach and (cell_name, target) not in stack:
+                    pending.append((cell_name, target))
+        if pending:
+            stack.extend(pending)
+            continue
+        stack.pop()
+        latest = 0.0
+        for cell_name, port, route in users_of.get(current, []):
+            if (cell_name, port) in capture:
+                latest = max(latest, route + capture[(cell_name, port)][1])
+            for target, delay in arcs.get((cell_name, port), []):
+                latest = max(latest, route + delay + reach.get((cell_name, target), 0.0))
+        reach[current] = latest
+    return reach[key]
+
+
+# A joint reset holds both ends of a handshake or FIFO, which exchange only synchronized
+# toggles and Gray pointers. The far end can act on a change that the near end's reset causes no
+# earlier than two of its own edges after the change, so the assertion, the synchronizer's clear
+# and the spread of its output to every flip-flop must fit in two destination periods. The clear
+# to output delay is not in the Trellis database and is taken as the clock to output delay.
+JOINT_SIDES = {"u_src_reset": "src", "u_dst_reset": "dst", "u_wr_reset": "wr", "u_rd_reset": "rd"}
+
+
+def joint_output(cell_name):
+    instance, leaf = cell_name.rsplit(".", 1) if "." in cell_name else ("", cell_name)
+    own = instance.rsplit(".", 1)[-1]
+    if re.match(r"(src|dst|wr|rd)_joint_rst", leaf):
+        return (cell_name, "Q")
+    if own not in JOINT_SIDES:
+        return None
+    if leaf.startswith("rst_"):
+        return (cell_name, "Q")
+    # The first stage feeds the second, whose output is the joint reset
+    stages = [user for user, port, route in users_of.get((cell_name, "Q"), [])
+              if ctx.cells[user].type == "TRELLIS_FF" and port in ("DI", "M") and user != cell_name]
+    if len(stages) != 1:
+        fail("joint reset stage %s feeds %d flip-flops, expected one" % (cell_name, len(stages)))
+    return (stages[0], "Q")
+
+
+spread = {}
+
 # Time every capture point against every launch clock that reaches it
 worst = {}
 for (cell_name, port), (target_clock, setup) in sorted(capture.items()):
@@ -369,6 +437,13 @@ for (cell_name, port), (target_clock, setup) in sorted(capture.items()):
         if source_clock == target_clock and not alignment_write:
             continue
         kind = "alignment buffer write" if source_clock == target_clock else method(source_clock, target_clock, cell_name, port)
+        if kind == "reset_sync" and port == "LSR":
+            output_pin = joint_output(cell_name)
+            if output_pin is not None:
+                if output_pin not in spread:
+                    spread[output_pin] = output_reach(output_pin)
+                kind = "joint reset"
+                total = delay + CLOCK_TO_Q + spread[output_pin]
         key = (source_clock, target_clock, kind)
         count = worst[key][3] + 1 if key in worst else 1
         if key not in worst or worst[key][0] < total:

@@ -31,6 +31,8 @@ The method comes from the destination register:
      - write port of the same memories, from the node clock
    * - ``reset_sync``
      - a stage of a reset synchronizer (asynchronous assertion), also between related clocks
+   * - ``joint reset``
+     - a stage of the reset synchronizer of one end of a handshake or FIFO (``u_src_reset``, ``u_dst_reset``, ``u_wr_reset``, ``u_rd_reset``), timed with the spread of its output
    * - ``Gray pointer``
      - the first stage of a ``*_gray_sync`` synchronizer
    * - ``async_fifo data``
@@ -53,7 +55,9 @@ The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` t
 
 .. crossings table
 
-The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset it keeps both ends of a joint reset within one destination cycle of each other, which is shorter than the two-stage synchronizer of the handshake behind it. The bounds of the related-clock crossings follow from their capture edges:
+The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset into a domain it keeps the assertion within one destination cycle. A joint reset is bounded by what its destination needs instead. Both ends of a handshake or FIFO exchange only toggles and Gray pointers through two-stage synchronizers, and each end is reset through its own synchronizer from the same assertion. When the near end's reset changes a toggle or a pointer, the far end can act on that change no earlier than its own second edge after the change arrives, which is at least two destination periods after the assertion started. The far end is safe when its reset has reached every flip-flop it clears by then. The walk therefore adds, for each joint reset, the assertion delay into the synchronizer, the clear-to-output delay of the synchronizer's flip-flop and the latest arrival of its output at any flip-flop it drives, setup included, and the bound on that sum is two destination periods. The Trellis database has no clear-to-output arc, so the clock-to-output delay (0.46 ns) is taken in its place. On seed 2 of the release 1.0 run the worst joint reset, the core reset into the Ethernet end of the aligner registers' status copy, took 8.31 ns to the synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns against 16.0 ns. The one-period bound of ``reset_sync``, which it exceeded by 0.3 ns, assumed that the spread could take a whole period. A reset into a domain that is not one end of a handshake or FIFO keeps the one-period bound.
+
+The bounds of the related-clock crossings follow from their capture edges:
 
 * Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so its data delay must also exceed the skew between the two clock networks.
 * Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
