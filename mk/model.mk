@@ -1,6 +1,6 @@
 # Reference model
 
-MODEL_BUILD := build/model
+MODEL_BUILD := $(BUILD)/model
 MODEL_CXX := g++
 MODEL_CXXFLAGS := -std=c++17 -O2 -Wall -Wextra -Wpedantic -Wconversion -Werror
 MODEL_HEADERS := model/merger_model.h model/bits.h

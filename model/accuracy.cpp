@@ -2,7 +2,9 @@
 #include "merger_model.h"
 
 #include <cmath>
+#include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 #include <random>
 
 using namespace merger;
@@ -264,6 +266,184 @@ void jet_report()
                 double(large_mismatch) / double(large_angle.count));
 }
 
+// Forward-excluded sums through the core in layout 2
+
+struct RecordErrors {
+    Statistic magnitude;
+    Statistic quantization;
+    Statistic angle;
+    Statistic large_angle;
+    long saturated = 0;
+    long angle_mismatch = 0;
+    long large_mismatch = 0;
+    long total = 0;
+
+    // Take the exact missing vector and the record's fields
+    void add(double x, double y, uint32_t record_magnitude, uint32_t record_angle, bool magnitude_saturated)
+    {
+        ++total;
+        double exact = std::atan2(y, x);
+        double length = std::hypot(x, y);
+        if (magnitude_saturated)
+            ++saturated;
+        else if (length < 4095.0)
+            magnitude.add(double(record_magnitude) - length);
+
+        double error = wrap(record_angle * angle_lsb - exact) / angle_lsb;
+        double ideal_index = std::fmod(std::floor(exact / angle_lsb + 0.5) + 64.0, 64.0);
+        quantization.add(wrap(ideal_index * angle_lsb - exact) / angle_lsb);
+        angle.add(error);
+        bool mismatch = uint32_t(ideal_index) != record_angle;
+        angle_mismatch += mismatch;
+        if (length >= 20.0) {
+            large_angle.add(error);
+            large_mismatch += mismatch;
+        }
+    }
+
+    void print(const char* title, bool large_rows) const
+    {
+        std::printf("  %s\n", title);
+        print_row("magnitude, record against hypot", magnitude, "GeV");
+        print_row("angle, 6-bit rounding of exact atan2", quantization, "2pi/64");
+        print_row("angle, record against atan2", angle, "2pi/64");
+        if (large_rows)
+            print_row("same, missing length 20 GeV or more", large_angle, "2pi/64");
+        std::printf("  record angle differs from rounded atan2: %.5f of %ld, magnitude saturated: %.4f\n",
+                    double(angle_mismatch) / double(total), total, double(saturated) / double(total));
+        if (large_rows)
+            std::printf("  missing length 20 GeV or more %ld, angle differs from rounded atan2: %.5f\n",
+                        large_angle.count, double(large_mismatch) / double(large_angle.count));
+        std::printf("\n");
+    }
+};
+
+// Split one missing component into tower and forward fields, each uniform over what still fits
+void split_component(int32_t missing, int32_t& tower_a, int32_t& tower_b, int32_t& forward_a, int32_t& forward_b)
+{
+    int32_t towers = uniform_int(std::max(-16384, -8192 - missing), std::min(16382, 8190 - missing));
+    int32_t forward = towers + missing;
+    forward_a = uniform_int(std::max(-4096, forward - 4095), std::min(4095, forward + 4096));
+    forward_b = forward - forward_a;
+    tower_a = uniform_int(std::max(-8192, towers - 8191), std::min(8191, towers + 8192));
+    tower_b = towers - tower_a;
+}
+
+void add_tower_event(RecordErrors& errors, int32_t x, int32_t y, const CalibrationTable& table)
+{
+    if (x == 0 && y == 0)
+        return;
+
+    Frame frame;
+    split_component(x, frame.towers[0].ex, frame.towers[1].ex, frame.forward[forward_ex_a],
+                    frame.forward[forward_ex_b]);
+    split_component(y, frame.towers[0].ey, frame.towers[1].ey, frame.forward[forward_ey_a],
+                    frame.forward[forward_ey_b]);
+
+    EventDetail detail;
+    Record record = unpack_record(process_event(encode_frame(frame), 0, true, false, false, table, &detail, 2), 2);
+    if (detail.excluded_tower_missing.x != x || detail.excluded_tower_missing.y != y) {
+        std::fprintf(stderr, "excluded tower vector (%d, %d) came out as (%d, %d)\n", x, y,
+                     detail.excluded_tower_missing.x, detail.excluded_tower_missing.y);
+        std::exit(1);
+    }
+    errors.add(double(x), double(y), record.excluded_tower_magnitude, record.excluded_tower_angle,
+               detail.excluded_tower_polar.saturated);
+}
+
+void excluded_tower_report()
+{
+    std::printf("Forward-excluded tower missing sum, through the core in layout 2\n\n");
+    std::printf("  The excluded missing vector is drawn as in the missing-sum section, A over the excluded\n");
+    std::printf("  range -24574..24574. Each component is then split into ExA, ExB, fExA and fExB drawn\n");
+    std::printf("  uniformly over the values that fit the frame fields, so the forward fields are\n");
+    std::printf("  synthetic and reach both ends of their range. The vector is exact, so the errors hold\n");
+    std::printf("  the scaling, the CORDIC and the 6-bit rounding. Magnitude errors leave out vectors\n");
+    std::printf("  longer than 4095.\n\n");
+    print_heading();
+    std::printf("\n");
+
+    CalibrationTable table;
+    const long samples = 1000000;
+
+    RecordErrors full;
+    for (long i = 0; i < samples; ++i)
+        add_tower_event(full, uniform_int(-24574, 24574), uniform_int(-24574, 24574), table);
+    full.print("A. x, y uniform over the excluded range -24574..24574", false);
+
+    RecordErrors disc;
+    for (long i = 0; i < samples;) {
+        int32_t x = uniform_int(-4095, 4095);
+        int32_t y = uniform_int(-4095, 4095);
+        if (std::hypot(double(x), double(y)) < 4095.0) {
+            add_tower_event(disc, x, y, table);
+            ++i;
+        }
+    }
+    disc.print("B. uniform over the unsaturated disc, length below 4095", false);
+
+    RecordErrors small;
+    for (int32_t x = -16; x <= 16; ++x)
+        for (int32_t y = -16; y <= 16; ++y)
+            add_tower_event(small, x, y, table);
+    small.print("C. every vector with |x|, |y| <= 16", false);
+
+    RecordErrors medium;
+    for (long i = 0; i < samples;) {
+        int32_t x = uniform_int(-200, 200);
+        int32_t y = uniform_int(-200, 200);
+        double length = std::hypot(double(x), double(y));
+        if (length >= 20.0 && length < 200.0) {
+            add_tower_event(medium, x, y, table);
+            ++i;
+        }
+    }
+    medium.print("D. uniform, length 20..200", false);
+}
+
+void excluded_jet_report()
+{
+    std::printf("Forward-excluded jet missing sum, through the core in layout 2\n\n");
+    std::printf("  Jets as in the jet section, with eta uniform 0..31 and the reset mask F000000F, so a\n");
+    std::printf("  jet is forward with probability 1/4. Tower and forward fields are zero. The reference\n");
+    std::printf("  is the double-precision sum over the jets that are not forward, at the phi bin centre.\n\n");
+    print_heading();
+
+    CalibrationTable table;
+    const long samples = 500000;
+    RecordErrors errors;
+    long empty = 0;
+    for (long i = 0; i < samples; ++i) {
+        Frame frame;
+        int count = uniform_int(2, 6);
+        double x = 0.0;
+        double y = 0.0;
+        for (int j = 0; j < count; ++j) {
+            Jet& jet = frame.jets[size_t(j)];
+            double energy = std::min(1023.0, std::floor(-60.0 * std::log(1.0 - uniform())));
+            jet.et2 = uint32_t(energy);
+            jet.phi = uint32_t(uniform_int(0, 31));
+            jet.eta = uint32_t(uniform_int(0, 31));
+            if (jet_is_forward(jet, forward_eta_reset))
+                continue;
+            double centre = (jet.phi + 0.5) * two_pi / 32.0;
+            x += energy * std::cos(centre);
+            y += energy * std::sin(centre);
+        }
+
+        EventDetail detail;
+        Record record = unpack_record(
+            process_event(encode_frame(frame), 0, true, false, false, table, &detail, 2, forward_eta_reset), 2);
+        if (std::hypot(x, y) < 1.0 || detail.excluded_jet_polar.saturated) {
+            ++empty;
+            continue;
+        }
+        errors.add(-x, -y, record.excluded_jet_magnitude, record.excluded_jet_angle, false);
+    }
+    errors.print("events with a missing length of 1 GeV or more", true);
+    std::printf("  events %ld, left out (length below 1 GeV or saturated) %ld\n", samples, empty);
+}
+
 }  // namespace
 
 int main()
@@ -276,6 +456,11 @@ int main()
     cordic_report();
     std::fprintf(stderr, "jet missing sum\n");
     jet_report();
+    std::printf("\n");
+    std::fprintf(stderr, "forward-excluded tower missing sum\n");
+    excluded_tower_report();
+    std::fprintf(stderr, "forward-excluded jet missing sum\n");
+    excluded_jet_report();
     std::fprintf(stderr, "done\n");
     return 0;
 }

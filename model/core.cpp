@@ -3,6 +3,8 @@
 #include "bits.h"
 
 #include <algorithm>
+#include <stdexcept>
+#include <string>
 
 namespace merger {
 
@@ -49,6 +51,17 @@ int64_t shift_right(int64_t value, int amount)
 int64_t absolute(int64_t value)
 {
     return value < 0 ? -value : value;
+}
+
+void check_layout(int layout)
+{
+    if (layout != 1 && layout != 2)
+        throw std::invalid_argument("record layout " + std::to_string(layout) + ", expected 1 or 2");
+}
+
+bool forward_at_limit(int32_t value)
+{
+    return value <= forward_low_limit || value >= forward_high_limit;
 }
 
 }  // namespace
@@ -149,11 +162,26 @@ Vector tower_vector(const std::array<TowerSums, 2>& towers)
     return sum;
 }
 
-Vector jet_vector(const std::array<Jet, jet_count>& calibrated)
+Vector excluded_tower_vector(const std::array<TowerSums, 2>& towers, const std::array<int32_t, 4>& forward)
+{
+    Vector sum;
+    sum.x = (towers[0].ex - forward[forward_ex_a]) + (towers[1].ex - forward[forward_ex_b]);
+    sum.y = (towers[0].ey - forward[forward_ey_a]) + (towers[1].ey - forward[forward_ey_b]);
+    return sum;
+}
+
+bool jet_is_forward(const Jet& jet, uint32_t forward_eta)
+{
+    return (forward_eta >> (jet.eta & 31u)) & 1u;
+}
+
+Vector jet_vector(const std::array<Jet, jet_count>& calibrated, uint32_t forward_eta)
 {
     int64_t x = 0;
     int64_t y = 0;
     for (const Jet& jet : calibrated) {
+        if (jet_is_forward(jet, forward_eta))
+            continue;
         x += int64_t(jet.et2) * jet_cos(jet.phi);
         y += int64_t(jet.et2) * jet_sin(jet.phi);
     }
@@ -220,11 +248,13 @@ Polar cordic(int32_t x, int32_t y)
     return cordic_folded(x_scaled, y_scaled, x < 0, y < 0);
 }
 
-Polar jet_polar(const std::array<Jet, jet_count>& calibrated)
+Polar jet_polar(const std::array<Jet, jet_count>& calibrated, uint32_t forward_eta)
 {
     int64_t x = 0;
     int64_t y = 0;
     for (const Jet& jet : calibrated) {
+        if (jet_is_forward(jet, forward_eta))
+            continue;
         x += int64_t(jet.et2) * cos_gain_table[jet.phi & 31];
         y += int64_t(jet.et2) * sin_gain_table[jet.phi & 31];
     }
@@ -237,13 +267,30 @@ Polar jet_polar(const std::array<Jet, jet_count>& calibrated)
     return cordic_folded(x_scaled, y_scaled, missing_x < 0, missing_y < 0);
 }
 
-RecordWords pack_record(const Record& record)
+RecordWords pack_record(const Record& record, int layout)
 {
+    check_layout(layout);
     RecordWords words{};
     uint32_t* w = words.data();
-    for (int k = 0; k < leading_count; ++k)
-        set_field(w, 29 * k, 29, pack_jet(record.jets[k]));
 
+    // Layout-specific part below R[116]
+    if (layout == 1) {
+        for (int k = 0; k < leading_count; ++k)
+            set_field(w, 29 * k, 29, pack_jet(record.jets[k]));
+    } else {
+        for (int k = 0; k < leading_count; ++k) {
+            const Jet& jet = record.jets[k];
+            set_field(w, 20 * k, 10, jet.et2);
+            set_field(w, 20 * k + 10, 5, jet.eta);
+            set_field(w, 20 * k + 15, 5, jet.phi);
+        }
+        set_field(w, 80, 12, record.excluded_tower_magnitude);
+        set_field(w, 92, 6, record.excluded_tower_angle);
+        set_field(w, 98, 12, record.excluded_jet_magnitude);
+        set_field(w, 110, 6, record.excluded_jet_angle);
+    }
+
+    // Common part
     set_field(w, 116, 12, record.ht);
     set_field(w, 128, 12, record.et);
     set_field(w, 140, 12, record.tower_magnitude);
@@ -259,19 +306,32 @@ RecordWords pack_record(const Record& record)
     return words;
 }
 
-RecordWords encode_record(const Record& record)
+RecordWords encode_record(const Record& record, int layout)
 {
-    RecordWords words = pack_record(record);
-    set_field(words.data(), 184, 8, record_crc(words));
+    RecordWords words = pack_record(record, layout);
+    set_field(words.data(), 184, 8, record_crc(words, layout));
     return words;
 }
 
-Record unpack_record(const RecordWords& words)
+Record unpack_record(const RecordWords& words, int layout)
 {
+    check_layout(layout);
     const uint32_t* w = words.data();
     Record record;
-    for (int k = 0; k < leading_count; ++k)
-        record.jets[k] = unpack_jet(get_field(w, 29 * k, 29));
+    if (layout == 1) {
+        for (int k = 0; k < leading_count; ++k)
+            record.jets[k] = unpack_jet(get_field(w, 29 * k, 29));
+    } else {
+        for (int k = 0; k < leading_count; ++k) {
+            record.jets[k].et2 = get_field(w, 20 * k, 10);
+            record.jets[k].eta = get_field(w, 20 * k + 10, 5);
+            record.jets[k].phi = get_field(w, 20 * k + 15, 5);
+        }
+        record.excluded_tower_magnitude = get_field(w, 80, 12);
+        record.excluded_tower_angle = get_field(w, 92, 6);
+        record.excluded_jet_magnitude = get_field(w, 98, 12);
+        record.excluded_jet_angle = get_field(w, 110, 6);
+    }
 
     record.ht = get_field(w, 116, 12);
     record.et = get_field(w, 128, 12);
@@ -288,31 +348,34 @@ Record unpack_record(const RecordWords& words)
     return record;
 }
 
-uint8_t record_crc(const RecordWords& words)
+// The layouts differ only in the preset, so a record never passes the other layout's check
+uint8_t record_crc(const RecordWords& words, int layout)
 {
-    return crc8_bits(words.data(), 184, 0xFF);
+    check_layout(layout);
+    return crc8_bits(words.data(), 184, layout == 1 ? record_preset_layout1 : record_preset_layout2);
 }
 
-bool record_crc_ok(const RecordWords& words)
+bool record_crc_ok(const RecordWords& words, int layout)
 {
-    return record_crc(words) == get_field(words.data(), 184, 8);
+    return record_crc(words, layout) == get_field(words.data(), 184, 8);
 }
 
-RecordWords empty_record(uint32_t bcn, bool test, bool busy)
+RecordWords empty_record(uint32_t bcn, bool test, bool busy, int layout)
 {
     Record record;
     record.bcn_low = bcn & 15u;
     record.missing = true;
     record.busy = busy;
     record.test = test;
-    return encode_record(record);
+    return encode_record(record, layout);
 }
 
 RecordWords process_event(const FrameWords& words, uint32_t bcn, bool good, bool test, bool busy,
-                          const CalibrationTable& table, EventDetail* detail)
+                          const CalibrationTable& table, EventDetail* detail, int layout, uint32_t forward_eta)
 {
+    check_layout(layout);
     if (!good)
-        return empty_record(bcn, test, busy);
+        return empty_record(bcn, test, busy, layout);
 
     EventDetail local;
     EventDetail& d = detail ? *detail : local;
@@ -348,10 +411,28 @@ RecordWords process_event(const FrameWords& words, uint32_t bcn, bool good, bool
     d.jet_polar = jet_polar(d.calibrated);
     overflow = overflow || d.tower_polar.saturated || d.jet_polar.saturated;
 
+    // Forward-excluded missing vectors
+    Vector excluded_towers = excluded_tower_vector(frame.towers, frame.forward);
+    Vector excluded_jets = jet_vector(d.calibrated, forward_eta);
+    for (int j = 0; j < jet_count; ++j)
+        d.forward_jet[j] = jet_is_forward(d.calibrated[j], forward_eta);
+    d.excluded_tower_missing = {-excluded_towers.x, -excluded_towers.y};
+    d.excluded_jet_missing = {-excluded_jets.x, -excluded_jets.y};
+    d.excluded_tower_polar = cordic(d.excluded_tower_missing.x, d.excluded_tower_missing.y);
+    d.excluded_jet_polar = jet_polar(d.calibrated, forward_eta);
+    d.forward_saturated = std::any_of(frame.forward.begin(), frame.forward.end(), forward_at_limit);
+    if (layout == 2)
+        overflow = overflow || d.excluded_tower_polar.saturated || d.excluded_jet_polar.saturated ||
+                   d.forward_saturated;
+
     // Assemble the record
     Record record;
     for (int k = 0; k < leading_count; ++k)
         record.jets[k] = d.calibrated[d.leading[k]];
+    record.excluded_tower_magnitude = d.excluded_tower_polar.magnitude;
+    record.excluded_tower_angle = d.excluded_tower_polar.angle;
+    record.excluded_jet_magnitude = d.excluded_jet_polar.magnitude;
+    record.excluded_jet_angle = d.excluded_jet_polar.angle;
     record.ht = std::min(d.ht_sum, sum_limit);
     record.et = std::min(d.et_sum, sum_limit);
     record.tower_magnitude = d.tower_polar.magnitude;
@@ -362,7 +443,7 @@ RecordWords process_event(const FrameWords& words, uint32_t bcn, bool good, bool
     record.overflow = overflow;
     record.busy = busy;
     record.test = test;
-    return encode_record(record);
+    return encode_record(record, layout);
 }
 
 }  // namespace merger

@@ -2,6 +2,8 @@
 #include "merger_model.h"
 
 #include <algorithm>
+#include <cstdio>
+#include <cstdlib>
 
 using namespace merger;
 
@@ -21,6 +23,17 @@ RecordWords record_from(const uint32_t* words)
     RecordWords record;
     std::copy(words, words + record_words, record.begin());
     return record;
+}
+
+// Stop on a bad layout here, because an exception must not unwind into the simulator.
+// A caller passing the RECORD_LAYOUT bit (0 or 1) instead of the layout lands here.
+int checked_layout(int layout, const char* caller)
+{
+    if (layout != 1 && layout != 2) {
+        std::fprintf(stderr, "%s: record layout %d, expected 1 or 2\n", caller, layout);
+        std::abort();
+    }
+    return layout;
 }
 
 }  // namespace
@@ -140,6 +153,32 @@ int model_record_crc(const uint32_t record[6])
 int model_record_check(const uint32_t record[6])
 {
     return record_crc_ok(record_from(record)) ? 1 : 0;
+}
+
+void model_process_layout(const uint32_t frame[16], int bcn, int good, int test, int busy, int layout,
+                          uint32_t forward_eta, uint32_t record_out[6])
+{
+    checked_layout(layout, "model_process_layout");
+    RecordWords record = process_event(frame_from(frame), uint32_t(bcn), good != 0, test != 0, busy != 0, table,
+                                       nullptr, layout, forward_eta);
+    std::copy(record.begin(), record.end(), record_out);
+}
+
+void model_record_empty_layout(int bcn, int test, int busy, int layout, uint32_t record_out[6])
+{
+    checked_layout(layout, "model_record_empty_layout");
+    RecordWords record = empty_record(uint32_t(bcn), test != 0, busy != 0, layout);
+    std::copy(record.begin(), record.end(), record_out);
+}
+
+int model_record_crc_layout(const uint32_t record[6], int layout)
+{
+    return record_crc(record_from(record), checked_layout(layout, "model_record_crc_layout"));
+}
+
+int model_record_check_layout(const uint32_t record[6], int layout)
+{
+    return record_crc_ok(record_from(record), checked_layout(layout, "model_record_check_layout")) ? 1 : 0;
 }
 
 void model_cordic(int x, int y, int* magnitude, int* angle, int* saturated)

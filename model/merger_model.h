@@ -21,6 +21,9 @@ constexpr int lane_bits = 12;
 constexpr uint32_t bcn_count = 3564;
 constexpr uint32_t identity_factor = 128;
 constexpr uint16_t clock_lane_pattern = 0x03F;
+constexpr uint32_t forward_eta_reset = 0xF000000Fu;
+constexpr int32_t forward_low_limit = -4096;
+constexpr int32_t forward_high_limit = 4095;
 
 using FrameWords = std::array<uint32_t, frame_words>;
 using RecordWords = std::array<uint32_t, record_words>;
@@ -113,7 +116,13 @@ struct Vector {
 };
 
 Vector tower_vector(const std::array<TowerSums, 2>& towers);
-Vector jet_vector(const std::array<Jet, jet_count>& calibrated);
+
+// Tower vector without the forward towers, (ExA - fExA) + (ExB - fExB)
+Vector excluded_tower_vector(const std::array<TowerSums, 2>& towers, const std::array<int32_t, 4>& forward);
+
+// Jets whose eta bit is set in forward_eta are left out, so 0 takes all twelve
+bool jet_is_forward(const Jet& jet, uint32_t forward_eta);
+Vector jet_vector(const std::array<Jet, jet_count>& calibrated, uint32_t forward_eta = 0);
 
 struct Polar {
     uint32_t magnitude = 0;
@@ -128,15 +137,21 @@ struct Polar {
 // scaled by the gain compensation with four fraction bits
 Polar cordic_folded(int64_t x_scaled, int64_t y_scaled, bool x_negative, bool y_negative);
 
-// Tower missing sum: |x| and |y| at most 2^16, scaled by K before the CORDIC
+// Tower missing sum, scaled by K before the CORDIC. Any |x| and |y| up to 2^16 is exact,
+// which covers the forward-excluded vector (24574 at most).
 Polar cordic(int32_t x, int32_t y);
 
 // Jet missing sum from the calibrated jets, with K folded into the cos and sin table
-Polar jet_polar(const std::array<Jet, jet_count>& calibrated);
+Polar jet_polar(const std::array<Jet, jet_count>& calibrated, uint32_t forward_eta = 0);
 
-// Output record
+// Output record. Layout 2 drops Et1 of the jets and carries the forward-excluded sums,
+// which layout 1 does not have.
 struct Record {
     std::array<Jet, leading_count> jets{};
+    uint32_t excluded_tower_magnitude = 0;
+    uint32_t excluded_tower_angle = 0;
+    uint32_t excluded_jet_magnitude = 0;
+    uint32_t excluded_jet_angle = 0;
     uint32_t ht = 0;
     uint32_t et = 0;
     uint32_t tower_magnitude = 0;
@@ -151,12 +166,16 @@ struct Record {
     uint32_t crc = 0;
 };
 
-RecordWords pack_record(const Record& record);
-RecordWords encode_record(const Record& record);
-Record unpack_record(const RecordWords& words);
-uint8_t record_crc(const RecordWords& words);
-bool record_crc_ok(const RecordWords& words);
-RecordWords empty_record(uint32_t bcn, bool test, bool busy);
+// Record layouts 1 and 2, any other layout throws std::invalid_argument
+constexpr uint8_t record_preset_layout1 = 0xFF;
+constexpr uint8_t record_preset_layout2 = 0x5A;
+
+RecordWords pack_record(const Record& record, int layout = 1);
+RecordWords encode_record(const Record& record, int layout = 1);
+Record unpack_record(const RecordWords& words, int layout = 1);
+uint8_t record_crc(const RecordWords& words, int layout = 1);
+bool record_crc_ok(const RecordWords& words, int layout = 1);
+RecordWords empty_record(uint32_t bcn, bool test, bool busy, int layout = 1);
 
 // Intermediate values of one event, for debugging a mismatch
 struct EventDetail {
@@ -169,10 +188,18 @@ struct EventDetail {
     Vector jet_missing;
     Polar tower_polar;
     Polar jet_polar;
+    std::array<bool, jet_count> forward_jet{};
+    bool forward_saturated = false;
+    Vector excluded_tower_missing;
+    Vector excluded_jet_missing;
+    Polar excluded_tower_polar;
+    Polar excluded_jet_polar;
 };
 
+// The forward-excluded sums are computed in both layouts and reach the record in layout 2 only
 RecordWords process_event(const FrameWords& frame, uint32_t bcn, bool good, bool test, bool busy,
-                          const CalibrationTable& table, EventDetail* detail = nullptr);
+                          const CalibrationTable& table, EventDetail* detail = nullptr, int layout = 1,
+                          uint32_t forward_eta = forward_eta_reset);
 
 // Link lanes, bit t of lanes[k] is sent in bit time t, lanes[16] is the clock lane
 using LinkLanes = std::array<uint16_t, link_lanes + 1>;
@@ -205,6 +232,7 @@ enum ReadoutFlag : uint16_t {
     readout_no_data = 1u << 0,
     readout_frame_failed = 1u << 1,
     readout_test_pattern = 1u << 2,
+    readout_layout2 = 1u << 3,
 };
 
 struct ReadoutEvent {
@@ -298,6 +326,13 @@ void model_process_crossing(const uint32_t frame[16], int bcn, int good, int tes
 void model_record_empty(int bcn, int test, int busy, uint32_t record_out[6]);
 int model_record_crc(const uint32_t record[6]);
 int model_record_check(const uint32_t record[6]);
+
+// Layout 1 or 2, forward_eta is the FORWARD_ETA mask. The calls above are layout 1.
+void model_process_layout(const uint32_t frame[16], int bcn, int good, int test, int busy, int layout,
+                          uint32_t forward_eta, uint32_t record_out[6]);
+void model_record_empty_layout(int bcn, int test, int busy, int layout, uint32_t record_out[6]);
+int model_record_crc_layout(const uint32_t record[6], int layout);
+int model_record_check_layout(const uint32_t record[6], int layout);
 
 void model_cordic(int x, int y, int* magnitude, int* angle, int* saturated);
 

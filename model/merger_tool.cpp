@@ -13,16 +13,21 @@ using namespace merger;
 
 namespace {
 
+int layout = 1;
+uint32_t forward_eta = forward_eta_reset;
+
 int usage()
 {
     std::fprintf(stderr,
                  "usage: merger_tool frame W0 .. W15\n"
-                 "       merger_tool event BCN GOOD TEST BUSY W0 .. W15\n"
-                 "       merger_tool events FILE\n"
+                 "       merger_tool [--layout N] [--forward-eta MASK] event BCN GOOD TEST BUSY W0 .. W15\n"
+                 "       merger_tool [--layout N] [--forward-eta MASK] events FILE\n"
+                 "       merger_tool [--layout N] record R0 .. R5\n"
                  "       merger_tool cordic X Y\n"
                  "       merger_tool lanes R0 .. R5\n"
-                 "Words are hexadecimal, word 0 first. An events file holds one event a line in the\n"
-                 "event argument order, and # starts a comment.\n");
+                 "Words and the mask are hexadecimal, word 0 first. The layout is 1 (default) or 2, and the\n"
+                 "mask defaults to F000000F. An events file holds one event a line in the event argument\n"
+                 "order, and # starts a comment.\n");
     return 2;
 }
 
@@ -71,13 +76,17 @@ void print_record(const RecordWords& words)
         std::printf(" %08X", word);
     std::printf("\n");
 
-    Record record = unpack_record(words);
+    Record record = unpack_record(words, layout);
     for (int k = 0; k < leading_count; ++k)
         print_jet(("jet " + std::to_string(k)).c_str(), record.jets[k]);
     std::printf("HT %u  ET %u  tower %u/%u  jet %u/%u  BCN %u\n", record.ht, record.et, record.tower_magnitude,
                 record.tower_angle, record.jet_magnitude, record.jet_angle, record.bcn_low);
-    std::printf("status     missing %d  overflow %d  busy %d  test %d  CRC %02X %s\n", record.missing,
-                record.overflow, record.busy, record.test, record.crc, record_crc_ok(words) ? "ok" : "bad");
+    if (layout == 2)
+        std::printf("excluded   tower %u/%u  jet %u/%u\n", record.excluded_tower_magnitude,
+                    record.excluded_tower_angle, record.excluded_jet_magnitude, record.excluded_jet_angle);
+    std::printf("status     missing %d  overflow %d  busy %d  test %d  CRC %02X %s (layout %d)\n", record.missing,
+                record.overflow, record.busy, record.test, record.crc, record_crc_ok(words, layout) ? "ok" : "bad",
+                layout);
 }
 
 bool run_event(char** arguments, CalibrationTable& table)
@@ -88,7 +97,8 @@ bool run_event(char** arguments, CalibrationTable& table)
     FrameWords frame;
     if (!parse_words(arguments + 4, frame_words, frame.data()))
         return false;
-    print_record(process_event(frame, header[0], header[1] != 0, header[2] != 0, header[3] != 0, table));
+    print_record(process_event(frame, header[0], header[1] != 0, header[2] != 0, header[3] != 0, table, nullptr,
+                               layout, forward_eta));
     return true;
 }
 
@@ -96,6 +106,26 @@ bool run_event(char** arguments, CalibrationTable& table)
 
 int main(int argc, char** argv)
 {
+    // Take the options ahead of the command
+    while (argc >= 3 && argv[1][0] == '-') {
+        std::string option = argv[1];
+        char* end = nullptr;
+        if (option == "--layout") {
+            layout = int(std::strtol(argv[2], &end, 10));
+            if (*end != '\0' || (layout != 1 && layout != 2))
+                return usage();
+        } else if (option == "--forward-eta") {
+            unsigned long value = std::strtoul(argv[2], &end, 16);
+            if (*end != '\0' || value > 0xFFFFFFFFul)
+                return usage();
+            forward_eta = uint32_t(value);
+        } else {
+            return usage();
+        }
+        argc -= 2;
+        argv += 2;
+    }
+
     if (argc < 2)
         return usage();
     std::string command = argv[1];
@@ -143,6 +173,14 @@ int main(int argc, char** argv)
                 return 1;
         }
         std::printf("%d events\n", events);
+        return 0;
+    }
+
+    if (command == "record" && argc == 2 + record_words) {
+        RecordWords record;
+        if (!parse_words(argv + 2, record_words, record.data()))
+            return 1;
+        print_record(record);
         return 0;
     }
 

@@ -2,7 +2,10 @@ Formats and arithmetic
 ======================
 
 The merger board reads one 512-bit node frame per crossing, computes one 192-bit
-record from it and sends the record on the link. On an accept the frame and the
+record from it and sends the record on the link. The record has two layouts, selected
+by the RECORD_LAYOUT register. Layout 1 is the release 1.0 format and the reset value,
+and layout 2 replaces the small-window jet energies with the forward-excluded missing
+sums. On an accept the frame and the
 record leave together in a readout datagram. Every format is given here to the bit,
 and the core arithmetic exactly as the reference model in ``model/`` implements it.
 The RTL must match the model bit for bit, so where the two disagree the model is the
@@ -154,9 +157,11 @@ Forward partial sums
 The forward Ex and Ey of each half are four 13-bit signed values in F[493:442].
 At the tower sums' 14-bit width they would need 56 bits, and only 54 bits remain
 between the tower sums and the CRC, so the node saturates each forward sum to
--4096..4095 GeV before sending it. In the first release the node sends them as zero.
-The receiver covers them by the CRC only and never checks their range, and the core
-does not use them.
+-4096..4095 GeV before sending it. The receiver covers them by the CRC only and never
+checks their range. The core subtracts them from the tower sums to form the
+forward-excluded tower vector, which reaches the record in layout 2 only. A forward
+field at -4096 or 4095 may have been saturated by the node, so it sets the overflow bit
+of a layout 2 record.
 
 Frame CRC
 ~~~~~~~~~
@@ -294,18 +299,48 @@ The model also forms the unscaled jet vector ``Ex_j = (sum of Et2'[j] * C[phi[j]
 1024) >>> 11`` from a table ``C[phi] = round(2048 * cos((phi + 0.5) * 2pi / 32))``
 (and ``Ey_j`` with the sine) for the accuracy report. It is not part of the record.
 
+Forward-excluded vectors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The forward-excluded tower vector leaves out the forward towers of both halves:
+
+.. code-block:: text
+
+   Ex_f = (ExA - fExA) + (ExB - fExB)
+   Ey_f = (EyA - fEyA) + (EyB - fEyB)
+
+Each difference is 15 bits signed (-12287 to 12287) and the sum is 16 bits signed
+(-24574 to 24574). The vector is not saturated. Its missing vector is
+``(Mx, My) = (-Ex_f, -Ey_f)``, and it is folded, scaled and rotated exactly like the
+tower missing vector.
+
+The forward-excluded jet vector leaves out the forward jets. Jet j is forward when bit
+``eta[j]`` of FORWARD_ETA is set, and the reset value F000000F marks eta bins 0 to 3
+and 28 to 31 as forward.
+
+.. code-block:: text
+
+   Sx_f = sum over the jets that are not forward of Et2'[j] * CK[phi[j]]
+   Sy_f = sum over the jets that are not forward of Et2'[j] * SK[phi[j]]
+
+Its missing vector ``(-Sx_f, -Sy_f)`` takes exactly the jet path below. When no jet is
+forward it equals the full jet vector, and when every jet is forward it is zero. The
+mask applies to this vector only. HT, the sort, the record jets and the full jet vector
+always use all twelve jets. Both forward-excluded vectors are computed in either
+layout, but only layout 2 records them.
+
 Magnitude and angle
 ~~~~~~~~~~~~~~~~~~~
 
-Both missing vectors go through the same integer CORDIC in vectoring mode
+Every missing vector goes through the same integer CORDIC in vectoring mode
 (``cordic_folded`` in the model). Its input is the vector folded into the first
 quadrant and scaled by K, with 4 fractional bits, together with the signs of the two
 components:
 
 .. code-block:: text
 
-   tower:  X0 = (|Mx| * 39797 + 2048) >> 12,  Y0 = (|My| * 39797 + 2048) >> 12
-   jet:    X0 = (|Mx| + 1024) >> 11,          Y0 = (|My| + 1024) >> 11
+   tower and excluded tower:  X0 = (|Mx| * 39797 + 2048) >> 12,  Y0 = (|My| * 39797 + 2048) >> 12
+   jet and excluded jet:      X0 = (|Mx| + 1024) >> 11,          Y0 = (|My| + 1024) >> 11
    x_negative = Mx < 0,  y_negative = My < 0
 
 Here 39797 is ``round(2^16 * K)``. You can pipeline the CORDIC in any way, but the
@@ -320,17 +355,19 @@ arithmetic below is exact.
 4. ``A[i] = round(atan(2^-i) * 65536 / 2pi)``, which is 8192, 4836, 2555, 1297, 651,
    326, 163 and 81.
 5. The magnitude is ``(X + 8) >> 4``, saturated at 4095. A saturation sets the
-   overflow bit.
+   overflow bit, for the forward-excluded magnitudes in layout 2 only.
 6. The phase is unfolded modulo 65536: ``P = Z`` when neither component is negative,
    ``32768 - Z`` when only x is negative, ``32768 + Z`` when both are negative and
    ``65536 - Z`` when only y is negative.
 7. The angle is ``((P + 512) >> 10) mod 64`` in units of 2pi/64. Angle 0 points along
    +x and the angle grows toward +y.
 
-The largest input the frame formats allow is the tower vector (16384, 16384), which
-gives X0 = Y0 = 159,188. X then stays below about 371,000 and fits a 20-bit signed
-register. For inputs up to 2^16 in each component X reaches 1,482,861, which needs
-22 bits. Z never leaves the sum of the table, 18,101.
+The largest input the frame formats allow is the forward-excluded tower vector
+(24574, 24574), which gives X0 = Y0 = 238,763 (18 bits). X then reaches 556,030 and
+needs a 21-bit signed register, where the full tower vector alone, at most
+(16384, 16384) with X0 = 159,188, stays below 370,718 and fits 20 bits. For inputs up
+to 2^16 in each component X reaches 1,482,861, which needs 22 bits. Z never leaves the
+sum of the table, 18,101.
 
 The angle of a short vector can be one unit off the rounded atan2, because the four
 fractional bits leave little residue for the last steps. The vector (0, 1) gives
@@ -339,6 +376,9 @@ atan2.
 
 Output record
 -------------
+
+Both layouts hold the same four leading jets in the same order, and every field from
+R[116] upward is at the same position. Only R[115:0] differs. Layout 1 is given first.
 
 .. list-table::
    :header-rows: 1
@@ -428,21 +468,123 @@ Output record
      -
      -
 
-Status[1] is set by any saturation of a calibrated energy, HT, ET or either
-magnitude. Status[3] is set for a frame from the playback memory.
+Layout 2 drops the calibrated Et1' of each jet and carries the two forward-excluded
+sums in the bits freed.
 
-When the frame is missing or failed, the core sends a flagged empty record. Its jets,
-HT, ET, magnitudes and angles are zero, status[0] is set, status[1] is clear, and the
-BCN bits, status[2], status[3] and the CRC are formed as usual.
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - LSB
+     - Range
+     - Saturation
+   * - jet k (k = 0 to 3, leading first), calibrated Et2'
+     - R[20k+9:20k]
+     - 10
+     - 1 GeV
+     - 0 to 1023
+     - 1023
+   * - jet k, eta
+     - R[20k+14:20k+10]
+     - 5
+     - 1 bin
+     - 0 to 31
+     -
+   * - jet k, phi
+     - R[20k+19:20k+15]
+     - 5
+     - 2pi/32
+     - 0 to 31
+     -
+   * - forward-excluded tower missing magnitude
+     - R[91:80]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - forward-excluded tower missing angle
+     - R[97:92]
+     - 6
+     - 2pi/64
+     - 0 to 63
+     - wraps
+   * - forward-excluded jet missing magnitude
+     - R[109:98]
+     - 12
+     - 1 GeV
+     - 0 to 4095
+     - 4095
+   * - forward-excluded jet missing angle
+     - R[115:110]
+     - 6
+     - 2pi/64
+     - 0 to 63
+     - wraps
+   * - HT to status[3]
+     - R[183:116]
+     - 68
+     -
+     -
+     - as in layout 1
+   * - CRC-8
+     - R[191:184]
+     - 8
+     -
+     -
+     -
+
+Status[3] is set for a frame from the playback memory. Status[1] (overflow) depends on
+the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Status[1] is set by
+   * - 1
+     - a saturation of any calibrated energy (Et1' or Et2' of any of the twelve jets), HT,
+       ET, the tower magnitude or the jet magnitude
+   * - 2
+     - every layout 1 term, a saturation of either forward-excluded magnitude, and any of
+       the four forward fields at -4096 or 4095
+
+Note that a jet magnitude, full or forward-excluded, cannot saturate unless HT does,
+because it never exceeds HT. The forward-excluded tower magnitude can saturate alone.
+
+When the frame is missing or failed, the core sends a flagged empty record in the
+layout in force. Every bit below R[176] is zero, status[0] is set, status[1] is clear,
+and the BCN bits, status[2], status[3] and the CRC are formed as usual, with the
+preset of the layout. The link's filler record is the flagged empty record for BCN 0
+with busy set, in the layout of the link's own copy of RECORD_LAYOUT. Its word 5 is
+``BE500000`` in layout 1 and ``BB500000`` in layout 2.
 
 Record CRC
 ~~~~~~~~~~
 
-The record CRC has the polynomial x^8 + x^2 + x + 1 (0x07), a preset of 0xFF and no
-final inversion. It covers R[183:0] in the order R[0] to R[183], bit-serially as for
-the frame CRC, and bit k of the result goes to R[184+k]. As a check value, the
-flagged empty record for BCN 0 with busy and test clear has word 5 (``R[191:160]``)
-equal to ``B0100000`` and words 0 to 4 zero.
+The record CRC has the polynomial x^8 + x^2 + x + 1 (0x07) and no final inversion.
+It covers R[183:0] in the order R[0] to R[183], bit-serially as for the frame CRC, and
+bit k of the result goes to R[184+k]. The preset is 0xFF in layout 1 and 0x5A in
+layout 2. The record carries no layout bit, so the preset tells the layouts apart. The
+two CRCs of any record differ by the constant 0x05, so a receiver set for one layout
+rejects every record of the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Preset
+     - Check value, word 5 (R[191:160])
+   * - 1
+     - 0xFF
+     - ``B0100000``
+   * - 2
+     - 0x5A
+     - ``B5100000``
+
+The check value is the flagged empty record for BCN 0 with busy and test clear, whose
+words 0 to 4 are zero.
 
 Link lanes
 ~~~~~~~~~~
@@ -483,7 +625,7 @@ payload. Multi-byte fields are big-endian.
      -
    * - 10 to 11
      - flags
-     - bit 0 no data, bit 1 frame failed, bit 2 test pattern
+     - bit 0 no data, bit 1 frame failed, bit 2 test pattern, bit 3 record layout 2
    * - 12 to 13
      - BCN
      - 0 to 3563
@@ -496,6 +638,9 @@ payload. Multi-byte fields are big-endian.
    * - 80 to 103
      - record words 0 to 5
      - R[31:0] first
+
+The record words are the record as sent, in the layout given by flags bit 3. The
+version stays 1 in both layouts.
 
 The readout FIFO carries the payload as 26 words of 32 bits, and the first byte on
 the wire is bits [31:24] of each word. Word 0 of a datagram is therefore
@@ -572,6 +717,15 @@ factor codes uniform over 64 to 256 (0.5 to 2.0). CORDIC errors are taken agains
 sum at the phi bin centres, for two to six jets with Et2 drawn from an exponential of
 mean 60 GeV and the identity calibration.
 
+Both forward-excluded sums are taken through the core in layout 2 and read back from
+the record. The excluded tower vector is drawn from the CORDIC distributions, with the
+uniform one widened to -24574 to 24574, and each component is split into tower and
+forward fields drawn uniformly over the values that fit the frame. The forward fields
+are therefore a synthetic distribution that reaches both ends of their range. The
+excluded jet sum uses the jet events above with eta uniform over 0 to 31 and the reset
+FORWARD_ETA, so a quarter of the jets are forward, and its reference is the
+double-precision sum over the jets that are not forward.
+
 .. list-table::
    :header-rows: 1
 
@@ -627,15 +781,50 @@ mean 60 GeV and the identity calibration.
      - physics-like jets, length 20 GeV or more
      - 0.631 unit
      - 0.290 unit
+   * - excluded tower magnitude
+     - uniform, length below 4095
+     - 0.814 GeV
+     - 0.300 GeV
+   * - excluded tower angle
+     - uniform over -24574 to 24574
+     - 0.572 unit
+     - 0.292 unit
+   * - excluded tower angle
+     - uniform, length below 4095
+     - 1.000 unit
+     - 0.292 unit
+   * - excluded tower angle
+     - uniform, length 20 to 200 GeV
+     - 0.595 unit
+     - 0.292 unit
+   * - excluded tower angle
+     - every vector with components up to 16 GeV
+     - 1.000 unit
+     - 0.298 unit
+   * - excluded jet magnitude
+     - physics-like jets, a quarter forward
+     - 0.863 GeV
+     - 0.283 GeV
+   * - excluded jet angle
+     - physics-like jets, a quarter forward, length 1 GeV or more
+     - 1.408 units
+     - 0.273 unit
+   * - excluded jet angle
+     - physics-like jets, a quarter forward, length 20 GeV or more
+     - 0.623 unit
+     - 0.276 unit
 
 An angle unit is 2pi/64. About 20 % of the uniformly drawn energies saturate at
 factors up to 2.0 and are left out of the calibration errors. The CORDIC magnitude is
 on average 0.02 GeV low over the uniform vectors and 0.06 GeV high over the
 physics-like jets. The record angle differs from the rounded atan2 for 3.8 % of the
 uniform vectors, the same between 20 and 200 GeV, for 5.3 % of those with components
-up to 16 GeV and for 3.9 % of the physics-like jets of 20 GeV or more. The
-physics-like distribution is synthetic, and none of these figures comes from an RTL
-run.
+up to 16 GeV and for 3.9 % of the physics-like jets of 20 GeV or more. The excluded
+tower vector is exact, so its errors match those of the tower CORDIC, and the angle
+stays within 0.572 unit over the widest vectors, whose magnitude saturates in 97.9 %
+of the uniform draw. The excluded jet angle differs from the rounded atan2 for 3.6 % of
+the events of 20 GeV or more. The physics-like distribution and the forward fields are
+synthetic, and none of these figures comes from an RTL run.
 
 Reference model
 ---------------
@@ -646,6 +835,20 @@ The model is a C++17 library (``build/model/libmerger_model.a``, header
 ``svBitVecVal`` layout, so you can import it by DPI-C. That layer keeps one
 calibration table of its own, which the testbench must write and switch in step with
 the host writes it sends to the board.
+
+The calls without a layout argument (``model_process_crossing``,
+``model_record_empty``, ``model_record_crc`` and ``model_record_check``) work in
+layout 1. Their layout counterparts take the layout as 1 or 2, never as the
+RECORD_LAYOUT bit, and stop the simulation on any other value. The testbench must pass
+the layout and FORWARD_ETA in force in the event's cycle J.
+
+.. code-block:: c
+
+   void model_process_layout(const uint32_t frame[16], int bcn, int good, int test, int busy,
+                             int layout, uint32_t forward_eta, uint32_t record_out[6]);
+   void model_record_empty_layout(int bcn, int test, int busy, int layout, uint32_t record_out[6]);
+   int  model_record_crc_layout(const uint32_t record[6], int layout);
+   int  model_record_check_layout(const uint32_t record[6], int layout);  /* 1 when the CRC matches */
 
 .. list-table::
    :header-rows: 1
@@ -661,4 +864,5 @@ the host writes it sends to the board.
    * - ``make model-dpi``
      - a Verilator smoke test that calls the C layer by DPI-C
    * - ``make model-tool``
-     - ``build/model/merger_tool``, which decodes frames, runs events and prints lanes
+     - ``build/model/merger_tool``, which decodes frames and records, runs events and
+       prints lanes (``--layout 2`` and ``--forward-eta`` select layout 2 and the mask)

@@ -14,6 +14,13 @@ module dpi_check;
   import "DPI-C" function void model_process_crossing(input bit [511:0] frame, input int bcn, input int good,
                                                       input int test, input int busy, output bit [191:0] record_out);
   import "DPI-C" function int model_record_check(input bit [191:0] record);
+  import "DPI-C" function void model_process_layout(input bit [511:0] frame, input int bcn, input int good,
+                                                    input int test, input int busy, input int layout,
+                                                    input int unsigned forward_eta, output bit [191:0] record_out);
+  import "DPI-C" function void model_record_empty_layout(input int bcn, input int test, input int busy,
+                                                         input int layout, output bit [191:0] record_out);
+  import "DPI-C" function int model_record_crc_layout(input bit [191:0] record, input int layout);
+  import "DPI-C" function int model_record_check_layout(input bit [191:0] record, input int layout);
   import "DPI-C" function void model_cordic(input int x, input int y, output int magnitude, output int angle,
                                             output int saturated);
   import "DPI-C" function void model_link_serialize(input bit [191:0] record, output bit [31:0] lanes[17]);
@@ -79,6 +86,16 @@ module dpi_check;
     expect_equal("leading jet calibrated Et2", int'(record[18:9]), 1023);
     expect_equal("overflow from calibration", int'(record[181]), 1);
     expect_equal("BCN low bits", int'(record[179:176]), 3563 % 16);
+
+    // Run the same frame in layout 2
+    model_process_layout(frame, 3563, 1, 0, 0, 2, 32'hF000_000F, record);
+    expect_equal("layout 2 record crc good", model_record_check_layout(record, 2), 1);
+    expect_equal("layout 2 record fails layout 1", model_record_check(record), 0);
+    expect_equal("layout 2 crc field", model_record_crc_layout(record, 2), int'(record[191:184]));
+    expect_equal("layout 2 leading jet Et2", int'(record[9:0]), 1023);
+    model_record_empty_layout(0, 0, 0, 2, record);
+    expect_equal("layout 2 check value", int'(record[191:160]), 'hB510_0000);
+    expect_equal("layout 2 check value low bits", int'(record[159:0] == '0), 1);
 
     model_process_crossing(frame, 77, 0, 1, 1, record);
     expect_equal("empty record status", int'(record[183:176]), 'b1101_1101);

@@ -87,6 +87,20 @@ def main():
         value = crc_by_division(message_bits(words, 184), 8, 0x07, 0xFF)
         print(f"  {name:8s} 0x{value:02X}")
 
+    print("record crc8, preset 0x5A (layout 2), bits 0..183")
+    for name, words in records.items():
+        value = crc_by_division(message_bits(words, 184), 8, 0x07, 0x5A)
+        print(f"  {name:8s} 0x{value:02X}")
+
+    # Flagged empty record: only status[0] (R[180]) below the CRC, BCN 0
+    print("flagged empty record, BCN 0, word 5 for layout 1 and 2")
+    empty = [0, 0, 0, 0, 0, 1 << (180 - 160)]
+    filler = [0, 0, 0, 0, 0, (1 << (180 - 160)) | (1 << (182 - 160))]
+    for name, words in (("empty", empty), ("filler", filler)):
+        for preset in (0xFF, 0x5A):
+            value = crc_by_division(message_bits(words, 184), 8, 0x07, preset)
+            print(f"  {name:8s} preset 0x{preset:02X} 0x{words[5] | value << 24:08X}")
+
     print("catalogue check strings, bytes MSB first")
     check = ascii_bits("123456789")
     print(f"  crc16 preset 0xFFFF 0x{crc_by_division(check, 16, 0x1021, 0xFFFF):04X}")

@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <functional>
 #include <random>
+#include <stdexcept>
 #include <string>
 
 using namespace merger;
@@ -929,6 +930,446 @@ void test_c_layer()
           "C layer request round trip");
 }
 
+// Record layout 2
+
+void test_layout2_fields()
+{
+    const int fields[][2] = {{80, 91},   {92, 97},   {98, 109},  {110, 115}, {116, 127}, {128, 139},
+                             {140, 151}, {152, 157}, {158, 169}, {170, 175}, {176, 179}, {180, 183}};
+    for (int field = 0; field < 12; ++field) {
+        Record record;
+        switch (field) {
+        case 0: record.excluded_tower_magnitude = 4095; break;
+        case 1: record.excluded_tower_angle = 63; break;
+        case 2: record.excluded_jet_magnitude = 4095; break;
+        case 3: record.excluded_jet_angle = 63; break;
+        case 4: record.ht = 4095; break;
+        case 5: record.et = 4095; break;
+        case 6: record.tower_magnitude = 4095; break;
+        case 7: record.tower_angle = 63; break;
+        case 8: record.jet_magnitude = 4095; break;
+        case 9: record.jet_angle = 63; break;
+        case 10: record.bcn_low = 15; break;
+        default: record.missing = record.overflow = record.busy = record.test = true; break;
+        }
+        check_mask(pack_record(record, 2).data(), 192, fields[field][0], fields[field][1],
+                   "layout 2 field " + std::to_string(field));
+    }
+
+    // Jets are 20 bits, Et1 has no place
+    for (int k = 0; k < leading_count; ++k) {
+        Record record;
+        record.jets[k] = {511, 1023, 31, 31};
+        check_mask(pack_record(record, 2).data(), 192, 20 * k, 20 * k + 19, "layout 2 jet " + std::to_string(k));
+        record.jets[k] = {511, 1023, 0, 0};
+        check_mask(pack_record(record, 2).data(), 192, 20 * k, 20 * k + 9, "layout 2 jet Et2 " + std::to_string(k));
+        record.jets[k] = {511, 0, 31, 0};
+        check_mask(pack_record(record, 2).data(), 192, 20 * k + 10, 20 * k + 14,
+                   "layout 2 jet eta " + std::to_string(k));
+        record.jets[k] = {511, 0, 0, 31};
+        check_mask(pack_record(record, 2).data(), 192, 20 * k + 15, 20 * k + 19,
+                   "layout 2 jet phi " + std::to_string(k));
+    }
+
+    // Excluded sums have no place in layout 1
+    Record record;
+    record.excluded_tower_magnitude = 4095;
+    record.excluded_tower_angle = 63;
+    record.excluded_jet_magnitude = 4095;
+    record.excluded_jet_angle = 63;
+    check(pack_record(record) == RecordWords{}, "layout 1 ignores the excluded sums");
+
+    for (int trial = 0; trial < 500; ++trial) {
+        RecordWords words = random_record();
+        check(pack_record(unpack_record(words, 2), 2) == words, "layout 2 round trip");
+        Record fields = unpack_record(words, 2);
+        check_equal(fields.excluded_jet_angle, (words[3] >> 14) & 63u, "layout 2 excluded jet angle from R[115:110]");
+        check_equal(fields.jets[1].phi, (words[1] >> 3) & 31u, "layout 2 jet 1 phi from R[39:35]");
+    }
+}
+
+void test_layout2_crc()
+{
+    // Literals from model/tests/reference_vectors.py, by polynomial division
+    RecordWords record{};
+    check_equal(record_crc(record, 2), 0x8D, "layout 2 crc8 of zero record");
+    record.fill(0xFFFFFFFFu);
+    check_equal(record_crc(record, 2), 0x6F, "layout 2 crc8 of all-ones record");
+    std::vector<uint32_t> words = pattern_words(6, 0x89ABCDEFu);
+    std::copy(words.begin(), words.end(), record.begin());
+    check_equal(record_crc(record, 2), 0x8E, "layout 2 crc8 of pattern record");
+
+    RecordWords empty = empty_record(0, false, false, 2);
+    check(empty == RecordWords{0, 0, 0, 0, 0, 0xB5100000u}, "layout 2 check value, word 5 B5100000");
+    check_equal(record_crc(empty, 2), 0xB5, "layout 2 check value CRC");
+    check(empty_record(0, false, false) == RecordWords{0, 0, 0, 0, 0, 0xB0100000u}, "layout 1 check value kept");
+
+    // Every record fails the other layout's check
+    for (int trial = 0; trial < 2000; ++trial) {
+        RecordWords random = random_record();
+        check_equal(crc_linear<8>(random.data(), 184, 0x07, 0x5A), record_crc(random, 2),
+                    "layout 2 crc8 linear against bit-serial");
+        RecordWords first = encode_record(unpack_record(random, 1), 1);
+        RecordWords second = encode_record(unpack_record(random, 2), 2);
+        check(record_crc_ok(first, 1) && !record_crc_ok(first, 2), "layout 1 record fails the layout 2 check");
+        check(record_crc_ok(second, 2) && !record_crc_ok(second, 1), "layout 2 record fails the layout 1 check");
+    }
+    for (uint32_t bcn = 0; bcn < 16; ++bcn) {
+        for (int flags = 0; flags < 4; ++flags) {
+            bool test = flags & 1;
+            bool busy = flags & 2;
+            check(!record_crc_ok(empty_record(bcn, test, busy, 1), 2), "layout 1 empty record fails layout 2");
+            check(!record_crc_ok(empty_record(bcn, test, busy, 2), 1), "layout 2 empty record fails layout 1");
+        }
+    }
+
+    RecordWords sent = encode_record(unpack_record(random_record(), 2), 2);
+    for (int bit = 0; bit < 192; ++bit) {
+        RecordWords bad = sent;
+        bad[size_t(bit / 32)] ^= 1u << (bit % 32);
+        check(!record_crc_ok(bad, 2), "layout 2 record bit " + std::to_string(bit) + " flip detected");
+    }
+}
+
+void test_layout2_empty_record()
+{
+    CalibrationTable table;
+    Frame frame = random_frame();
+    frame.bcn = 1234;
+    frame.forward = {4095, -4096, 4095, -4096};
+    RecordWords words = process_event(encode_frame(frame), 1234, false, true, true, table, nullptr, 2);
+    Record record = unpack_record(words, 2);
+    check(record_crc_ok(words, 2), "layout 2 empty record CRC valid");
+    check(record.missing && !record.overflow && record.busy && record.test, "layout 2 empty record status");
+    check_equal(record.bcn_low, 1234 & 15, "layout 2 empty record BCN");
+    check(words == empty_record(1234, true, true, 2), "layout 2 empty record matches the helper");
+    for (int bit = 0; bit < 176; ++bit)
+        check(!bit_at(words.data(), bit), "layout 2 empty record bit " + std::to_string(bit) + " is zero");
+
+    // Link filler, BCN bits 0 and busy
+    check(empty_record(0, false, true, 1) == RecordWords{0, 0, 0, 0, 0, 0xBE500000u}, "layout 1 filler");
+    check(empty_record(0, false, true, 2) == RecordWords{0, 0, 0, 0, 0, 0xBB500000u}, "layout 2 filler");
+
+    bool thrown = false;
+    try {
+        empty_record(0, false, false, 0);
+    } catch (const std::invalid_argument&) {
+        thrown = true;
+    }
+    check(thrown, "layout 0 refused");
+}
+
+Frame frame_with_forward(int32_t ex, int32_t ey, const std::array<int32_t, 4>& forward)
+{
+    Frame frame;
+    frame.bcn = 9;
+    frame.towers[0] = {0, ex, ey};
+    frame.towers[1] = {0, ex, ey};
+    frame.forward = forward;
+    return frame;
+}
+
+// Split an excluded component (up to 24574) into tower and forward fields within their ranges
+void split_excluded(int32_t total, int32_t& tower_a, int32_t& tower_b, int32_t& forward_a, int32_t& forward_b)
+{
+    tower_a = std::clamp(total, -8192, 8191);
+    int32_t rest = total - tower_a;
+    tower_b = std::clamp(rest, -8192, 8191);
+    rest -= tower_b;
+    forward_a = -std::clamp(rest, -4095, 4096);
+    forward_b = -(rest + forward_a);
+}
+
+void test_excluded_tower_sum()
+{
+    CalibrationTable table;
+    EventDetail detail;
+
+    // No forward energy, the excluded sum is the full sum
+    for (int trial = 0; trial < 500; ++trial) {
+        Frame frame = random_frame();
+        Record record = unpack_record(process_event(encode_frame(frame), 9, true, false, false, table, &detail, 2), 2);
+        check(detail.excluded_tower_missing.x == detail.tower_missing.x &&
+                  detail.excluded_tower_missing.y == detail.tower_missing.y,
+              "no forward energy, excluded vector is the full vector");
+        check(record.excluded_tower_magnitude == record.tower_magnitude &&
+                  record.excluded_tower_angle == record.tower_angle,
+              "no forward energy, excluded tower fields equal the full ones");
+    }
+
+    // Every tower forward, nothing left
+    Frame frame = frame_with_forward(1000, -3000, {1000, -3000, 1000, -3000});
+    Record record = unpack_record(process_event(encode_frame(frame), 9, true, false, false, table, &detail, 2), 2);
+    check(detail.excluded_tower_missing.x == 0 && detail.excluded_tower_missing.y == 0, "all forward, zero vector");
+    check(record.excluded_tower_magnitude == 0 && record.excluded_tower_angle == 0, "all forward, zero fields");
+    check_equal(record.tower_magnitude, 4095, "all forward, full sum kept");
+
+    // One forward field at a time moves only its own component
+    const char* names[4] = {"fExA", "fEyA", "fExB", "fEyB"};
+    for (int i = 0; i < 4; ++i) {
+        std::array<int32_t, 4> forward{};
+        forward[size_t(i)] = 300;
+        frame = random_frame();
+        frame.forward = forward;
+        process_event(encode_frame(frame), 9, true, false, false, table, &detail, 2);
+        bool is_x = i == forward_ex_a || i == forward_ex_b;
+        check_equal(detail.excluded_tower_missing.x - detail.tower_missing.x, is_x ? 300 : 0,
+                    std::string(names[i]) + " on x");
+        check_equal(detail.excluded_tower_missing.y - detail.tower_missing.y, is_x ? 0 : 300,
+                    std::string(names[i]) + " on y");
+        Polar expected = cordic(detail.excluded_tower_missing.x, detail.excluded_tower_missing.y);
+        check(detail.excluded_tower_polar.magnitude == expected.magnitude &&
+                  detail.excluded_tower_polar.angle == expected.angle,
+              std::string(names[i]) + " goes through the tower CORDIC");
+    }
+
+    // Signed differences, forward energy toward -x leaves a missing vector toward -x
+    frame = frame_with_forward(0, 0, {-100, 0, -200, 0});
+    record = unpack_record(process_event(encode_frame(frame), 9, true, false, false, table, &detail, 2), 2);
+    check_equal(detail.excluded_tower_missing.x, -300, "excluded missing x is -(Ex - fEx)");
+    check_equal(record.excluded_tower_magnitude, 300, "excluded magnitude 300");
+    check_equal(record.excluded_tower_angle, 32, "excluded angle along -x");
+}
+
+void test_excluded_tower_widest()
+{
+    CalibrationTable table;
+    struct Corner {
+        int32_t tower, forward, missing;
+        uint32_t angle;
+    };
+    const Corner corners[] = {{-8192, 4095, 24574, 8}, {8191, -4096, -24574, 40}};
+    for (const Corner& corner : corners) {
+        Frame frame = frame_with_forward(corner.tower, corner.tower,
+                                         {corner.forward, corner.forward, corner.forward, corner.forward});
+        EventDetail detail;
+        RecordWords words = process_event(encode_frame(frame), 9, true, false, false, table, &detail, 2);
+        Record record = unpack_record(words, 2);
+        std::string name = "corner " + std::to_string(corner.missing);
+        check_equal(detail.excluded_tower_missing.x, corner.missing, name + " missing x");
+        check_equal(detail.excluded_tower_missing.y, corner.missing, name + " missing y");
+        check_equal(record.excluded_tower_magnitude, 4095, name + " magnitude saturates");
+        check_equal(record.excluded_tower_angle, corner.angle, name + " angle");
+        check(detail.excluded_tower_polar.saturated && record.overflow, name + " sets overflow");
+
+        // X0 = (24574 * 39797 + 2048) >> 12 = 238763, and X must stay within 21 bits signed
+        check(detail.excluded_tower_polar.xy_peak >= 238763, name + " peak at least X0");
+        check(detail.excluded_tower_polar.xy_peak < (int64_t(1) << 20),
+              name + " X within 21 bits signed, peak " + std::to_string(detail.excluded_tower_polar.xy_peak));
+    }
+
+    // Every sector centre on the widest ring
+    for (int k = 0; k < 64; ++k) {
+        double angle = k * 2.0 * M_PI / 64.0;
+        int32_t x = int32_t(std::lround(24574.0 * std::cos(angle)));
+        int32_t y = int32_t(std::lround(24574.0 * std::sin(angle)));
+        std::array<TowerSums, 2> towers{};
+        std::array<int32_t, 4> forward{};
+        split_excluded(-x, towers[0].ex, towers[1].ex, forward[forward_ex_a], forward[forward_ex_b]);
+        split_excluded(-y, towers[0].ey, towers[1].ey, forward[forward_ey_a], forward[forward_ey_b]);
+        Vector excluded = excluded_tower_vector(towers, forward);
+        check(excluded.x == -x && excluded.y == -y, "ring vector " + std::to_string(k) + " built");
+        Polar polar = cordic(-excluded.x, -excluded.y);
+        check_equal(polar.angle, k, "ring sector " + std::to_string(k));
+        check(polar.xy_peak < (int64_t(1) << 20), "ring sector X within 21 bits signed");
+    }
+}
+
+std::array<Jet, jet_count> jets_in_bins(const std::array<uint32_t, jet_count>& eta)
+{
+    std::array<Jet, jet_count> jets{};
+    for (int j = 0; j < jet_count; ++j)
+        jets[j] = {0, uint32_t(100 + 50 * j), eta[j], uint32_t((7 * j) % 32)};
+    return jets;
+}
+
+void test_excluded_jet_sum()
+{
+    std::array<uint32_t, jet_count> eta;
+    for (int j = 0; j < jet_count; ++j)
+        eta[j] = uint32_t(4 + 2 * j);
+    std::array<Jet, jet_count> jets = jets_in_bins(eta);
+
+    // No jet forward
+    Polar full = jet_polar(jets);
+    Polar excluded = jet_polar(jets, forward_eta_reset);
+    check(full.magnitude == excluded.magnitude && full.angle == excluded.angle && full.phase == excluded.phase,
+          "no jet forward, excluded equals full");
+    check(jet_vector(jets, forward_eta_reset).x == jet_vector(jets).x, "no jet forward, same unscaled vector");
+
+    // Every jet forward
+    excluded = jet_polar(jets, 0xFFFFFFFFu);
+    check(excluded.magnitude == 0 && excluded.angle == 0 && !excluded.saturated, "every jet forward, zero");
+    Vector zero = jet_vector(jets, 0xFFFFFFFFu);
+    check(zero.x == 0 && zero.y == 0, "every jet forward, zero unscaled vector");
+
+    // One bin forward at a time, compared with the jet removed
+    for (uint32_t bin = 0; bin < 32; ++bin) {
+        std::array<Jet, jet_count> removed = jets;
+        for (Jet& jet : removed)
+            if (jet.eta == bin)
+                jet.et2 = 0;
+        Polar expected = jet_polar(removed);
+        Polar actual = jet_polar(jets, 1u << bin);
+        check(actual.magnitude == expected.magnitude && actual.phase == expected.phase,
+              "bin " + std::to_string(bin) + " forward");
+    }
+
+    // Through the core with the reset mask, bins 0..3 and 28..31 forward
+    CalibrationTable table;
+    Frame frame;
+    frame.bcn = 5;
+    frame.jets[0] = {0, 500, 2, 0};
+    frame.jets[1] = {0, 400, 29, 8};
+    frame.jets[2] = {0, 300, 15, 16};
+    frame.jets[3] = {0, 200, 4, 24};
+    EventDetail detail;
+    Record record = unpack_record(process_event(encode_frame(frame), 5, true, false, false, table, &detail, 2), 2);
+    std::array<Jet, jet_count> central{};
+    central[2] = frame.jets[2];
+    central[3] = frame.jets[3];
+    Polar expected = jet_polar(central);
+    check(record.excluded_jet_magnitude == expected.magnitude && record.excluded_jet_angle == expected.angle,
+          "reset mask leaves out eta 2 and 29");
+    check(detail.forward_jet[0] && detail.forward_jet[1] && !detail.forward_jet[2] && !detail.forward_jet[3],
+          "forward flags of the jets");
+    check_equal(record.ht, 1400, "HT keeps every jet");
+    check(record.jet_magnitude == jet_polar(frame.jets).magnitude, "full jet sum keeps every jet");
+    check_equal(record.jets[0].et2, 500, "forward jet still leads");
+
+    record = unpack_record(process_event(encode_frame(frame), 5, true, false, false, table, nullptr, 2, 0), 2);
+    check(record.excluded_jet_magnitude == record.jet_magnitude && record.excluded_jet_angle == record.jet_angle,
+          "mask 0, excluded equals full through the core");
+}
+
+void test_layout2_overflow()
+{
+    CalibrationTable table;
+
+    // Forward fields at either end of their range, with both tower magnitudes near 2048
+    for (int i = 0; i < 4; ++i) {
+        for (int32_t value : {-4096, 4095, -4095, 4094}) {
+            std::array<int32_t, 4> forward{};
+            forward[size_t(i)] = value;
+            int32_t half = value / 2;
+            bool is_x = i == forward_ex_a || i == forward_ex_b;
+            Frame frame = frame_with_forward(0, 0, forward);
+            frame.towers[0] = {0, is_x ? half : 0, is_x ? 0 : half};
+            frame.towers[1] = {};
+            FrameWords words = encode_frame(frame);
+            bool limit = value == -4096 || value == 4095;
+            std::string name = "forward " + std::to_string(i) + " at " + std::to_string(value);
+            check_equal(unpack_record(process_event(words, 9, true, false, false, table, nullptr, 2), 2).overflow,
+                        limit, name + ", layout 2");
+            check_equal(unpack_record(process_event(words, 9, true, false, false, table, nullptr, 1), 1).overflow, 0,
+                        name + ", layout 1");
+        }
+    }
+
+    // Excluded tower magnitude alone saturates
+    Frame frame = frame_with_forward(0, 0, {2500, 0, 2500, 0});
+    FrameWords words = encode_frame(frame);
+    Record record = unpack_record(process_event(words, 9, true, false, false, table, nullptr, 2), 2);
+    check(record.overflow && record.excluded_tower_magnitude == 4095 && record.tower_magnitude == 0,
+          "excluded tower saturation sets overflow in layout 2");
+    check(!unpack_record(process_event(words, 9, true, false, false, table), 1).overflow,
+          "excluded tower saturation ignored in layout 1");
+    frame = frame_with_forward(0, 0, {2047, 0, 2047, 0});
+    record = unpack_record(process_event(encode_frame(frame), 9, true, false, false, table, nullptr, 2), 2);
+    check(!record.overflow && record.excluded_tower_magnitude == 4094, "excluded tower 4094 is no overflow");
+
+    // Excluded jet saturation, the forward jets cancel the full sum. HT always saturates with
+    // it, because no jet magnitude can exceed HT.
+    frame = Frame();
+    frame.bcn = 9;
+    for (int j = 0; j < 5; ++j) {
+        frame.jets[size_t(j)] = {0, 1023, 10, 0};
+        frame.jets[size_t(j + 5)] = {0, 1023, 0, 16};
+    }
+    EventDetail detail;
+    record = unpack_record(process_event(encode_frame(frame), 9, true, false, false, table, &detail, 2), 2);
+    check(detail.excluded_jet_polar.saturated && record.excluded_jet_magnitude == 4095, "excluded jet saturates");
+    check(!detail.jet_polar.saturated && record.jet_magnitude == 0, "full jet sum cancels");
+    check(record.overflow, "excluded jet saturation with overflow");
+}
+
+void test_layout2_event()
+{
+    CalibrationTable table;
+    for (int trial = 0; trial < 300; ++trial) {
+        Frame frame = random_frame();
+        for (int32_t& forward : frame.forward)
+            forward = random_signed(13);
+        uint32_t mask = random_bits(32);
+        FrameWords words = encode_frame(frame);
+        EventDetail detail;
+        RecordWords first = process_event(words, frame.bcn, true, false, true, table, nullptr, 1, mask);
+        RecordWords second = process_event(words, frame.bcn, true, false, true, table, &detail, 2, mask);
+        Record one = unpack_record(first, 1);
+        Record two = unpack_record(second, 2);
+        check(first == process_event(words, frame.bcn, true, false, true, table), "layout 1 ignores the mask");
+        check(record_crc_ok(second, 2), "layout 2 event CRC");
+        for (int k = 0; k < leading_count; ++k)
+            check(one.jets[k].et2 == two.jets[k].et2 && one.jets[k].eta == two.jets[k].eta &&
+                      one.jets[k].phi == two.jets[k].phi && two.jets[k].et1 == 0,
+                  "same leading jets, Et1 dropped");
+        check(one.ht == two.ht && one.et == two.et && one.tower_magnitude == two.tower_magnitude &&
+                  one.tower_angle == two.tower_angle && one.jet_magnitude == two.jet_magnitude &&
+                  one.jet_angle == two.jet_angle && one.bcn_low == two.bcn_low && one.busy == two.busy,
+              "common fields agree between layouts");
+        bool extra = detail.forward_saturated || detail.excluded_tower_polar.saturated ||
+                     detail.excluded_jet_polar.saturated;
+        check_equal(two.overflow, one.overflow || extra, "layout 2 overflow adds the excluded terms");
+        check(two.excluded_tower_magnitude == detail.excluded_tower_polar.magnitude &&
+                  two.excluded_jet_angle == detail.excluded_jet_polar.angle,
+              "excluded fields from the detail");
+    }
+}
+
+void test_c_layer_layout()
+{
+    Frame frame = random_frame();
+    frame.forward = {-4096, 12, 300, -7};
+    frame.jets[3].eta = 30;
+    FrameWords words = encode_frame(frame);
+    CalibrationTable table;
+    model_cal_reset();
+
+    uint32_t record[6];
+    model_process_layout(words.data(), 17, 1, 1, 0, 2, 0x80000001u, record);
+    RecordWords expected = process_event(words, 17, true, true, false, table, nullptr, 2, 0x80000001u);
+    check(std::equal(record, record + 6, expected.begin()), "C layer layout 2 event matches the C++ API");
+    check_equal(model_record_check_layout(record, 2), 1, "C layer layout 2 check");
+    check_equal(model_record_check_layout(record, 1), 0, "C layer layout 2 record fails layout 1");
+    check_equal(model_record_crc_layout(record, 2), record[5] >> 24, "C layer layout 2 CRC");
+    check_equal(model_record_check(record), 0, "layout 1 check refuses a layout 2 record");
+
+    uint32_t first[6];
+    model_process_crossing(words.data(), 17, 1, 1, 0, first);
+    model_process_layout(words.data(), 17, 1, 1, 0, 1, 0x80000001u, record);
+    check(std::equal(record, record + 6, first), "C layer layout 1 equals model_process_crossing");
+    check_equal(model_record_crc_layout(record, 1), model_record_crc(record), "layout 1 CRC unchanged");
+
+    model_process_layout(words.data(), 17, 0, 0, 1, 2, forward_eta_reset, record);
+    RecordWords empty = empty_record(17, false, true, 2);
+    check(std::equal(record, record + 6, empty.begin()), "C layer layout 2 failed frame");
+    model_record_empty_layout(0, 0, 0, 2, record);
+    check(record[5] == 0xB5100000u && record[0] == 0, "C layer layout 2 check value");
+    model_record_empty_layout(0, 0, 1, 1, record);
+    check(record[5] == 0xBE500000u, "C layer layout 1 filler");
+
+    // Readout flag bit 3 carries the layout
+    uint32_t datagram[26], frame_back[16], record_back[6], counter = 0;
+    int restart = 0, flags = 0, bcn = 0, orbit = 0;
+    model_readout_datagram(3, 1, readout_layout2 | readout_test_pattern, 17, 4, words.data(), expected.data(),
+                           datagram);
+    check_equal(datagram[2] & 0xFFFFu, 0x000C, "flags word carries bit 3");
+    check_equal(model_readout_decode(datagram, &counter, &restart, &flags, &bcn, &orbit, frame_back, record_back), 0,
+                "C layer readout decode");
+    check_equal(flags, readout_layout2 | readout_test_pattern, "flags bit 3 decoded");
+    check(std::equal(record_back, record_back + 6, expected.begin()), "layout 2 record carried as sent");
+}
+
 struct Test {
     const char* name;
     std::function<void()> run;
@@ -963,6 +1404,15 @@ int main()
         {"readout layout", test_readout_layout},
         {"register datagrams", test_register_datagrams},
         {"c layer", test_c_layer},
+        {"layout 2 fields", test_layout2_fields},
+        {"layout 2 crc", test_layout2_crc},
+        {"layout 2 empty record", test_layout2_empty_record},
+        {"excluded tower sum", test_excluded_tower_sum},
+        {"excluded tower widest", test_excluded_tower_widest},
+        {"excluded jet sum", test_excluded_jet_sum},
+        {"layout 2 overflow", test_layout2_overflow},
+        {"layout 2 event", test_layout2_event},
+        {"c layer layout", test_c_layer_layout},
     };
 
     int passed = 0;

@@ -51,3 +51,37 @@ away before. The magnitude error halved, from 1.55 GeV to 0.82 GeV at most.
 
 The physics-like jet distribution is synthetic. The model is compared with the RTL record
 for record by `make core-model-test` and the top-level testbench, not here.
+
+## Forward-excluded sums
+
+The report now also runs both forward-excluded sums through `process_event` in layout 2
+and reads them back from the record. The excluded tower vector is drawn from the same four
+distributions as the CORDIC section, with the uniform one widened to the excluded range of
+-24574 to 24574, and each component is split into tower and forward fields drawn uniformly
+over the values that fit the frame. The forward fields are therefore synthetic and reach
+both ends of their range. The excluded jet sum uses the jet section's events with eta
+uniform over 0 to 31 and the reset mask F000000F, so a quarter of the jets are forward.
+The earlier sections of the report did not change.
+
+| Sum | Distribution | Magnitude max error | Record angle max error | Differs from rounded atan2 |
+|---|---|---|---|---|
+| excluded tower | uniform over -24574..24574 | 0.78 GeV | 0.572 units | 3.7 % |
+| excluded tower | uniform, length below 4095 | 0.81 GeV | 1.000 units | 3.8 % |
+| excluded tower | components up to 16 GeV | 0.72 GeV | 1.000 units | 5.3 % |
+| excluded tower | length 20 to 200 GeV | 0.81 GeV | 0.595 units | 3.8 % |
+| excluded jet | physics-like jets, 1 GeV or more | 0.86 GeV | 1.408 units | 3.7 % |
+| excluded jet | physics-like jets, 20 GeV or more | | 0.623 units | 3.6 % |
+
+The excluded tower vector is exact, so its errors are those of the tower CORDIC over the
+same vectors. At the widest vectors the magnitude saturates (97.9 % of the uniform draw)
+while the angle stays within 0.572 units, which shows that nothing in the fold, the
+scaling or the CORDIC overflows up to 24574 per component.
+
+```
+  A. x, y uniform over the excluded range -24574..24574
+  angle, record against atan2                    1000000     0.572     0.292    -0.000  2pi/64
+  record angle differs from rounded atan2: 0.03728 of 1000000, magnitude saturated: 0.9785
+```
+
+The jet distribution and the forward fields are synthetic, and none of these figures comes
+from an RTL run.
