@@ -231,43 +231,50 @@ def sites_in(x0, y0, x1, y1):
     return total
 
 
-# List the movable logic cells of the port
-claimed = set(pinned) | set(others) | set(vector_cells)
-port_cells = []
-need = dict.fromkeys(LOGIC_TYPES, 0)
-for name, cell in ctx.cells:
-    if name.startswith(UNIT) and name not in claimed and cell.type in LOGIC_TYPES and "BEL" not in cell.attrs:
-        port_cells.append(name)
-        need[cell.type] += 1
-if not port_cells:
-    fail("region ethernet: no cells match %s" % UNIT)
+# Place the Ethernet port in the full device only. Out of context the core is the top level,
+# so its cells have no instance path and there is no port to place.
+def ethernet_floorplan():
+    # List the movable logic cells of the port
+    claimed = set(pinned) | set(others) | set(vector_cells)
+    port_cells = []
+    need = dict.fromkeys(LOGIC_TYPES, 0)
+    for name, cell in ctx.cells:
+        if name.startswith(UNIT) and name not in claimed and cell.type in LOGIC_TYPES and "BEL" not in cell.attrs:
+            port_cells.append(name)
+            need[cell.type] += 1
+    if not port_cells:
+        fail("region ethernet: no cells match %s" % UNIT)
+
+    # Give twice the logic and flip-flop sites that the port needs, and block RAM for every one
+    def fits(have):
+        for kind in LOGIC_TYPES:
+            factor = 1 if kind == "DP16KD" else 2
+            if have[kind] < factor * need[kind]:
+                return False
+        return True
+
+    box = None
+    for bottom in range(LOGIC_ROWS[0], LOGIC_ROWS[1] + 1):
+        if fits(sites_in(EDGE_COLUMNS[0], LOGIC_ROWS[0], EDGE_COLUMNS[1], bottom)):
+            box = (EDGE_COLUMNS[0], LOGIC_ROWS[0], EDGE_COLUMNS[1], bottom)
+            break
+    if box is None:
+        fail("region ethernet: no rectangle on the top edge holds %s" % need)
+
+    have = sites_in(*box)
+    counts = (box[0], box[2], box[1], box[3], len(port_cells), need["TRELLIS_COMB"], have["TRELLIS_COMB"],
+              need["TRELLIS_FF"], have["TRELLIS_FF"], need["DP16KD"], have["DP16KD"])
+    if os.environ.get("ETHERNET_REGION") == "1":
+        ctx.createRectangularRegion("ethernet", *box)
+        for name in port_cells:
+            ctx.constrainCellToRegion(name, "ethernet")
+        print("core_dsp: region ethernet x %d to %d, y %d to %d, %d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
+    else:
+        print("core_dsp: Ethernet region not applied (ETHERNET_REGION=1 applies it) x %d to %d, y %d to %d, "
+              "%d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
 
 
-# Give twice the logic and flip-flop sites that the port needs, and block RAM for every one
-def fits(have):
-    for kind in LOGIC_TYPES:
-        factor = 1 if kind == "DP16KD" else 2
-        if have[kind] < factor * need[kind]:
-            return False
-    return True
-
-
-box = None
-for bottom in range(LOGIC_ROWS[0], LOGIC_ROWS[1] + 1):
-    if fits(sites_in(EDGE_COLUMNS[0], LOGIC_ROWS[0], EDGE_COLUMNS[1], bottom)):
-        box = (EDGE_COLUMNS[0], LOGIC_ROWS[0], EDGE_COLUMNS[1], bottom)
-        break
-if box is None:
-    fail("region ethernet: no rectangle on the top edge holds %s" % need)
-
-have = sites_in(*box)
-counts = (box[0], box[2], box[1], box[3], len(port_cells), need["TRELLIS_COMB"], have["TRELLIS_COMB"],
-          need["TRELLIS_FF"], have["TRELLIS_FF"], need["DP16KD"], have["DP16KD"])
-if os.environ.get("ETHERNET_REGION") == "1":
-    ctx.createRectangularRegion("ethernet", *box)
-    for name in port_cells:
-        ctx.constrainCellToRegion(name, "ethernet")
-    print("core_dsp: region ethernet x %d to %d, y %d to %d, %d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
+if prefix:
+    ethernet_floorplan()
 else:
-    print("core_dsp: Ethernet region not applied (ETHERNET_REGION=1 applies it) x %d to %d, y %d to %d, "
-          "%d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
+    print("core_dsp: out of context, no Ethernet port floorplan")

@@ -8,7 +8,7 @@ CORE_SEED ?= 1
 CORE_JOBS ?= 4
 CORE_PRE_PLACE ?= constraints/core_dsp.py
 
-.PHONY: core-lint core-test core-model-test core-ooc
+.PHONY: core-lint core-test core-model-test core-ooc core-ooc-seeds
 
 core-lint:
 	@mkdir -p $(CORE_BUILD)
@@ -22,25 +22,29 @@ core-test:
 	vvp -n $(CORE_BUILD)/tb_core.vvp | grep -v '\$$finish called' | tee $(CORE_BUILD)/tb_core.log
 	@tail -n 1 $(CORE_BUILD)/tb_core.log | grep -q '^[0-9]* passed, 0 failed$$'
 
-# Records against the reference model through DPI-C, under Verilator
+# Records against the reference model through DPI-C, under Verilator, in both record layouts
 CORE_MODEL_BUILD ?= $(CORE_BUILD)/model_tb
+CORE_MODEL_SEED ?= 1
 
 core-model-test: model-lib
 	@mkdir -p $(CORE_MODEL_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j $(CORE_JOBS) --top-module tb_core_model \
 	  -Mdir $(CORE_MODEL_BUILD)/obj -o tb_core_model $(CORE_RTL) tb/core/tb_core_model.sv $(abspath $(MODEL_LIBRARY)) \
-	  > $(CORE_MODEL_BUILD)/build.log
-	$(CORE_MODEL_BUILD)/obj/tb_core_model | grep -v '^- ' | tee $(CORE_MODEL_BUILD)/run.log
+	  > $(CORE_MODEL_BUILD)/build.log 2>&1 || { tail -n 20 $(CORE_MODEL_BUILD)/build.log; exit 1; }
+	$(CORE_MODEL_BUILD)/obj/tb_core_model +verilator+seed+$(CORE_MODEL_SEED) | grep -v '^- ' | tee $(CORE_MODEL_BUILD)/run.log
 	@tail -n 1 $(CORE_MODEL_BUILD)/run.log | grep -q '^[0-9]* passed, 0 failed$$'
 
-# Out-of-context targets, a third above the operating clocks
-$(CORE_BUILD)/clocks.py:
+# Out-of-context targets, a third above the 80 MHz core clock and the Ethernet target of every unit
+$(CORE_BUILD)/clocks.py: mk/core.mk
 	@mkdir -p $(@D)
-	printf 'ctx.addClock("clk_core", 120.0)\nctx.addClock("clk_eth", 187.5)\n' > $@
+	printf 'ctx.addClock("clk_core", 106.67)\nctx.addClock("clk_eth", 187.5)\n' > $@
+
+$(CORE_BUILD)/core.json: $(CORE_RTL)
+	@mkdir -p $(@D)
+	yosys -q -l $(CORE_BUILD)/synth.log -p "read_slang --top core $(CORE_RTL); synth_ecp5 -nowidelut -top core -json $@"
 
 # Fails when either clock misses its target or a figure is missing from the log
-core-ooc: $(CORE_BUILD)/clocks.py
-	yosys -q -l $(CORE_BUILD)/synth.log -p "read_slang --top core $(CORE_RTL); synth_ecp5 -nowidelut -top core -json $(CORE_BUILD)/core.json"
+core-ooc: $(CORE_BUILD)/clocks.py $(CORE_BUILD)/core.json
 	rm -f $(CORE_BUILD)/pnr.log $(CORE_BUILD)/report.json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $(CORE_SEED) \
 	  --json $(CORE_BUILD)/core.json --pre-pack $(CORE_BUILD)/clocks.py --pre-place $(CORE_PRE_PLACE) \
@@ -51,3 +55,28 @@ core-ooc: $(CORE_BUILD)/clocks.py
 	done; \
 	grep -E "Max frequency for clock" $(CORE_BUILD)/pnr.log | tail -n 2 | grep . || { echo "core-ooc: no frequency figures"; exit 1; }; \
 	exit $$status
+
+# Place the same netlist with several seeds side by side, one folder each
+CORE_SEEDS ?= 1 2 3 4
+
+core-ooc-seeds: $(CORE_BUILD)/clocks.py $(CORE_BUILD)/core.json
+	@pids=""; \
+	for seed in $(CORE_SEEDS); do \
+	  mkdir -p $(CORE_BUILD)/seed$$seed; \
+	  rm -f $(CORE_BUILD)/seed$$seed/pnr.log; \
+	  echo "core-ooc-seeds: seed $$seed started"; \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context --placer static --seed $$seed \
+	    --json $(CORE_BUILD)/core.json --pre-pack $(CORE_BUILD)/clocks.py --pre-place $(CORE_PRE_PLACE) \
+	    --report $(CORE_BUILD)/seed$$seed/report.json -l $(CORE_BUILD)/seed$$seed/pnr.log > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; \
+	for pid in $$pids; do wait $$pid || failed=$$((failed + 1)); done; \
+	passed=0; \
+	for seed in $(CORE_SEEDS); do \
+	  figures=$$(grep -E "Max frequency for clock" $(CORE_BUILD)/seed$$seed/pnr.log | tail -n 2); \
+	  if [ $$(echo "$$figures" | grep -c PASS) -eq 2 ]; then passed=$$((passed + 1)); else echo "core-ooc-seeds: seed $$seed missed a target or has no figures"; fi; \
+	  echo "$$figures" | sed "s/^/seed $$seed: /"; \
+	done; \
+	echo "$$passed passed, $$(( $(words $(CORE_SEEDS)) - passed )) failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -eq $(words $(CORE_SEEDS)) ]

@@ -17,7 +17,7 @@ LINK_CLOCKS_link_readout := clk_core:120 clk_link:180 clk_eth:188 eclk:320
 # synthesis and only the fabric is timed.
 LINK_OOC_EDIT_link_readout := delete t:ODDRX2F
 
-.PHONY: link-lint link-tb fifo-tb fifo-mutant link-ooc link-clean
+.PHONY: link-lint link-tb fifo-tb fifo-mutant link-mutant link-ooc link-clean
 
 # ram_sdp instantiates DP16KD, which the installed black boxes do not declare, so the
 # cell model stands in for it
@@ -109,6 +109,30 @@ fifo-mutant:
 	  else \
 	    echo "fifo-mutant: $$name caught, $$(grep -E "^[0-9]+ passed" $$copy/fifo-tb.log | tail -n 1)"; caught=$$((caught + 1)); fi; \
 	done < tb/link/fifo_mutants.txt; \
+	echo "$$caught passed, $$missed failed"; \
+	test $$missed -eq 0
+
+# Every fault planted in a copy of the link RTL must make link-tb fail
+link-mutant:
+	@mkdir -p $(LINK_BUILD)/link-mutant
+	@caught=0; missed=0; \
+	while IFS='|' read -r name file expression; do \
+	  name=$$(echo $$name); file=$$(echo $$file); expression=$$(printf '%s' "$$expression" | sed 's/^ *//; s/ *$$//'); \
+	  case "$$name" in ''|\#*) continue;; esac; \
+	  copy=$(LINK_BUILD)/link-mutant/$$name; rm -rf $$copy; mkdir -p $$copy; \
+	  cp rtl/link/*.sv $$copy/; \
+	  sed -i "$$expression" $$copy/$$file; \
+	  if cmp -s rtl/link/$$file $$copy/$$file; then \
+	    echo "link-mutant: $$name did not apply"; missed=$$((missed + 1)); continue; fi; \
+	  echo "link-mutant: $$name"; \
+	  if $(MAKE) --no-print-directory link-tb LINK_BUILD=$$copy/build \
+	      LINK_RTL="rtl/merger_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $$(ls $$copy/*.sv | sort | tr '\n' ' ')" \
+	      > $$copy/link-tb.log 2>&1; then \
+	    echo "link-mutant: $$name NOT caught"; missed=$$((missed + 1)); \
+	  else \
+	    echo "link-mutant: $$name caught, $$(grep -E "^[0-9]+ passed" $$copy/link-tb.log | tail -n 1), first $$(grep -m 1 -E '^  FAIL' $$copy/link-tb.log)"; \
+	    caught=$$((caught + 1)); fi; \
+	done < tb/link/link_mutants.txt; \
 	echo "$$caught passed, $$missed failed"; \
 	test $$missed -eq 0
 

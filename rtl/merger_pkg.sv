@@ -50,6 +50,14 @@ package merger_pkg;
   localparam int REC_STATUS_LSB      = 180;
   localparam int REC_CRC_LSB         = 184;
 
+  // Record layout 2, from R[116] up as layout 1
+  localparam int REC2_JET_BITS             = 20;
+  localparam int REC2_JETS_LSB             = 0;
+  localparam int REC2_FWD_TOWER_MAG_LSB    = 80;
+  localparam int REC2_FWD_TOWER_ANGLE_LSB  = 92;
+  localparam int REC2_FWD_JET_MAG_LSB      = 98;
+  localparam int REC2_FWD_JET_ANGLE_LSB    = 110;
+
   localparam int STATUS_EMPTY    = 0;
   localparam int STATUS_OVERFLOW = 1;
   localparam int STATUS_BUSY     = 2;
@@ -60,6 +68,16 @@ package merger_pkg;
   localparam logic [15:0] FRAME_CRC_PRESET = 16'hFFFF;
   localparam logic [7:0]  RECORD_CRC_POLY   = 8'h07;
   localparam logic [7:0]  RECORD_CRC_PRESET = 8'hFF;
+  localparam logic [7:0]  RECORD_CRC_PRESET_LAYOUT2 = 8'h5A;
+
+  // Core settings of register unit 2, and the items that carry them into the core:
+  // sequence [43:40], kind [39:38], table address [37:32], data [31:0]
+  localparam logic [31:0] FORWARD_ETA_RESET = 32'hF000000F;
+  localparam int          CORE_ITEM_BITS    = 44;
+  localparam logic [1:0]  ITEM_WORD         = 2'd0;
+  localparam logic [1:0]  ITEM_HALF         = 2'd1;
+  localparam logic [1:0]  ITEM_LAYOUT       = 2'd2;
+  localparam logic [1:0]  ITEM_FORWARD      = 2'd3;
 
   // Register units
   localparam int UNIT_BOARD   = 0;
@@ -85,10 +103,10 @@ package merger_pkg;
     return value;
   endfunction
 
-  // Record CRC over R[183:0], bits taken LSB first
-  function automatic logic [7:0] record_crc(input logic [RECORD_BITS-1:0] record);
+  // Record CRC over R[183:0] from a given preset, bits taken LSB first
+  function automatic logic [7:0] record_crc_preset(input logic [RECORD_BITS-1:0] record, input logic [7:0] preset);
     logic [7:0] value;
-    value = RECORD_CRC_PRESET;
+    value = preset;
     for (int i = 0; i < REC_CRC_LSB; i++) begin
       if (value[7] ^ record[i])
         value = {value[6:0], 1'b0} ^ RECORD_CRC_POLY;
@@ -96,6 +114,16 @@ package merger_pkg;
         value = {value[6:0], 1'b0};
     end
     return value;
+  endfunction
+
+  // Record CRC of layout 1
+  function automatic logic [7:0] record_crc(input logic [RECORD_BITS-1:0] record);
+    return record_crc_preset(record, RECORD_CRC_PRESET);
+  endfunction
+
+  // Record CRC of either layout, layout2 set for layout 2
+  function automatic logic [7:0] record_crc_layout(input logic [RECORD_BITS-1:0] record, input logic layout2);
+    return record_crc_preset(record, layout2 ? RECORD_CRC_PRESET_LAYOUT2 : RECORD_CRC_PRESET);
   endfunction
 
   // Alignment slot: bit 3 of (BCN + 12 x orbit) modulo 16

@@ -16,6 +16,7 @@ FIELDS = ["id", "file", "line", "operator", "before", "after", "build", "check",
 # Source pools: files, the target that shows the copy still builds, the check that must fail
 POOLS = {
     "core": ("rtl/core/*.sv", "rtl", "core-test"),
+    "core-model": ("rtl/core/*.sv", "rtl", "core-model-test"),
     "link": ("rtl/link/*.sv", "rtl", "link-tb"),
     "constraints": ("constraints/merger.lpf", "", "pins"),
 }
@@ -94,7 +95,20 @@ def code_line(text, is_lpf):
     return not stripped.startswith("//") and not stripped.startswith("`")
 
 
-def draw(count, seed, pool_names):
+def changed_lines(path, since):
+    """Line numbers (from 1) that were added or changed since a revision."""
+    diff = subprocess.run(["git", "diff", "-U0", since, "--", str(path.relative_to(ROOT))], cwd=ROOT,
+                          capture_output=True, text=True)
+    if diff.returncode != 0:
+        sys.exit(f"plant_faults: git diff {since} failed for {path}: {diff.stderr.strip()}")
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", diff.stdout, re.MULTILINE):
+        first, length = int(match.group(1)), int(match.group(2) or "1")
+        numbers.update(range(first, first + length))
+    return numbers
+
+
+def draw(count, seed, pool_names, since=None):
     rng = random.Random(seed)
     rows = read_table()
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
@@ -104,10 +118,19 @@ def draw(count, seed, pool_names):
         files = sorted(ROOT.glob(pattern))
         is_lpf = pool == "constraints"
         operators = LPF_OPERATORS if is_lpf else RTL_OPERATORS
+        # Draw only from lines added since a revision, when one is given
+        allowed = {path: changed_lines(path, since) for path in files} if since else None
+        if allowed is not None:
+            files = [path for path in files if allowed[path]]
+            if not files:
+                sys.exit(f"plant_faults: no line of pool {pool} changed since {since}")
         for _ in range(1000):
             path = rng.choice(files)
             lines = path.read_text().splitlines()
-            number = rng.randrange(len(lines))
+            if allowed is not None:
+                number = rng.choice(sorted(allowed[path])) - 1
+            else:
+                number = rng.randrange(len(lines))
             if not code_line(lines[number], is_lpf):
                 continue
             result = mutate(lines[number], operators, rng)
@@ -144,6 +167,9 @@ def run(ids):
             continue
         if row["state"] == "equivalent":
             print(f"plant_faults: {row['id']} listed as equivalent, not run")
+            continue
+        if row["state"] == "gone":
+            print(f"plant_faults: {row['id']} line gone from {row['file']}, kept as a record and not run")
             continue
         copy = ROOT / "build" / "faults" / row["id"]
         shutil.rmtree(copy, ignore_errors=True)
@@ -196,11 +222,12 @@ def main():
     draw_parser.add_argument("--count", type=int, required=True)
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--pools", default="core,link,constraints")
+    draw_parser.add_argument("--since", help="draw only from lines added since this revision")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.pools.split(","))
+        draw(args.count, args.seed, args.pools.split(","), args.since)
         return 0
     return run(set(args.ids))
 

@@ -1,12 +1,14 @@
 // Missing-sum magnitude and angle
 
-module cordic (
+module cordic #(
+  parameter int WIDTH = 20
+) (
   input  logic        clk,
   input  logic [17:0] x0,
   input  logic [17:0] y0,
   input  logic        x_negative,
   input  logic        y_negative,
-  output logic [15:0] magnitude,
+  output logic [WIDTH-5:0] magnitude,
   output logic [5:0]  angle
 );
 
@@ -15,8 +17,8 @@ module cordic (
   // The phase register W holds the quadrant base plus the angle rounding constant plus or
   // minus Z, counting down where the quadrant mirrors Z, so the angle is W[15:10] with no adder.
   typedef struct packed {
-    logic signed [19:0] x;
-    logic signed [19:0] y;
+    logic signed [WIDTH-1:0] x;
+    logic signed [WIDTH-1:0] y;
     logic [15:0]        w;
     logic               mirror;
     logic               zero;
@@ -29,7 +31,7 @@ module cordic (
   /* verilator lint_off UNUSEDSIGNAL */
   state_t last_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [19:0] x_up_q, x_down_q;
+  logic signed [WIDTH-1:0] x_up_q, x_down_q;
   logic [5:0]         angle_plus_q, angle_minus_q;
 
   function automatic logic [15:0] step_angle(input int i);
@@ -62,7 +64,7 @@ module cordic (
   endfunction
 
   function automatic state_t rotate(input state_t s, input int i);
-    return turn(s, i, s.y[19]);
+    return turn(s, i, s.y[WIDTH-1]);
   endfunction
 
   // Second step of a stage, both directions computed and selected after the carry chains,
@@ -71,7 +73,7 @@ module cordic (
     state_t up, down;
     up = turn(s, i, 1'b0);
     down = turn(s, i, 1'b1);
-    return s.y[19] ? down : up;
+    return s.y[WIDTH-1] ? down : up;
   endfunction
 
   // Steps 0 and 1, step 0 has no decision because the folded Y is never negative.
@@ -79,12 +81,12 @@ module cordic (
   // jet quadrant comes from a zero test on the 29-bit sum.
   always_ff @(posedge clk) begin
     state_t s;
-    s.x      = 20'(x0) + 20'(y0);
-    s.y      = 20'(y0) - 20'(x0);
+    s.x      = WIDTH'(x0) + WIDTH'(y0);
+    s.y      = WIDTH'(y0) - WIDTH'(x0);
     s.w      = '0;
     s.mirror = 1'b0;
     s.zero   = x0 == '0 && y0 == '0;
-    step1_up_q <= !s.y[19];
+    step1_up_q <= !s.y[WIDTH-1];
     quadrant_q <= {x_negative, y_negative};
     stage_q[0] <= rotate_late(s, 1);
   end
@@ -110,8 +112,9 @@ module cordic (
     stage_q[2] <= rotate_late(rotate(stage_q[1], 4), 5);
 
   // Sum of three terms as one carry-save row and one carry chain
-  function automatic logic signed [19:0] add3(input logic signed [19:0] a, input logic signed [19:0] b,
-                                              input logic signed [19:0] c);
+  function automatic logic signed [WIDTH-1:0] add3(input logic signed [WIDTH-1:0] a,
+                                                   input logic signed [WIDTH-1:0] b,
+                                                   input logic signed [WIDTH-1:0] c);
     return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
   endfunction
 
@@ -119,25 +122,25 @@ module cordic (
   // The decision of step 7 only selects in the record cycle, so it never drives a carry chain.
   always_ff @(posedge clk) begin
     state_t n;
-    logic signed [19:0] shifted;
+    logic signed [WIDTH-1:0] shifted;
     n = rotate(stage_q[STAGES - 1], 6);
     shifted = n.y >>> 7;
     last_q        <= n;
-    x_up_q        <= add3(n.x, shifted, 20'sd8);
-    x_down_q      <= add3(n.x, ~shifted, 20'sd9);
+    x_up_q        <= add3(n.x, shifted, WIDTH'(8));
+    x_down_q      <= add3(n.x, ~shifted, WIDTH'(9));
     angle_plus_q  <= 6'((n.w + step_angle(7)) >> 10);
     angle_minus_q <= 6'((n.w - step_angle(7)) >> 10);
   end
 
   // Select step 7 in the record cycle
   always_comb begin
-    logic signed [19:0] x;
-    x = last_q.y[19] ? x_down_q : x_up_q;
-    magnitude = 16'(x >>> 4);
+    logic signed [WIDTH-1:0] x;
+    x = last_q.y[WIDTH-1] ? x_down_q : x_up_q;
+    magnitude = (WIDTH-4)'(x >>> 4);
     if (last_q.zero)
       angle = 6'd0;
     else
-      angle = (last_q.y[19] == last_q.mirror) ? angle_plus_q : angle_minus_q;
+      angle = (last_q.y[WIDTH-1] == last_q.mirror) ? angle_plus_q : angle_minus_q;
   end
 
 endmodule

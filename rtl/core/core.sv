@@ -8,6 +8,7 @@ module core
   input  logic         clk_eth,
   input  logic         rst_eth,
   input  logic         rst_eth_board,
+  input  logic         rst_core_board,
 
   input  logic         ev_jets_valid,
   input  logic [347:0] ev_jets,
@@ -26,6 +27,7 @@ module core
   output logic [191:0] rec_data,
   output logic [11:0]  rec_bcn,
   output logic [511:0] rec_frame,
+  output logic         rec_layout,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -36,7 +38,7 @@ module core
   output logic [31:0]  reg_rdata
 );
 
-  logic [28:0]  item_eth, item;
+  logic [CORE_ITEM_BITS-1:0] item_eth, item;
   logic         item_valid;
   logic [4:0]   status_core, status_eth;
   logic         status_valid;
@@ -48,9 +50,12 @@ module core
   logic [5:0]   table_addr;
   logic [17:0]  table_data;
 
-  logic [8:0]   valid;
+  logic [9:0]   valid;
   logic [8:1]   test_q;
   logic [8:1]   ready_q;
+  logic [10:1]  layout_q;
+  logic [8:5]   forward_sat_q;
+  logic         forward_saturated;
   logic [11:0]  bcn_q, bcn_q2;
   logic         good_q1, good_q2;
   logic [511:0] frame_q1, frame_q2;
@@ -68,15 +73,18 @@ module core
   logic [8:4][11:0]   et_q;
   logic [8:6]         ht_sat_q;
   logic [8:4]         et_sat_q;
-  logic [15:0]        tower_magnitude, jet_magnitude;
+  logic [16:0]        tower_magnitude;
+  logic [15:0]        jet_magnitude;
   logic [5:0]         tower_angle, jet_angle;
   logic               tower_saturated, jet_saturated;
 
   logic [191:0] early_record, early_q;
   logic [7:0]   early_crc_q;
-  logic         good_q9;
-  logic [191:0] late_record;
-  logic [7:0]   late_crc;
+  logic         good_q, extend_q;
+  logic [191:0] full_record, full_q;
+  logic [7:0]   full_crc, full_crc_q;
+  logic [191:0] excluded_record;
+  logic [7:0]   excluded_crc;
 
   // Record CRC as a matrix, so that each bit is a balanced XOR tree
   function automatic logic [8*184-1:0] crc_matrix();
@@ -92,6 +100,7 @@ module core
 
   localparam logic [8*184-1:0] CRC_MATRIX = crc_matrix();
   localparam logic [7:0] CRC_OFFSET = record_crc('0);
+  localparam logic [7:0] CRC_OFFSET_LAYOUT2 = record_crc_layout('0, 1'b1);
 
   function automatic logic [7:0] crc_linear(input logic [183:0] data);
     logic [7:0] value;
@@ -100,11 +109,10 @@ module core
     return value;
   endfunction
 
-  // The forward partial sums wait for the later forward-excluded sums, and the tower
-  // path folds its input in every cycle, so only the J+2 result is used
+  // The tower path folds its input in every cycle, so only the J+2 result is used
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [52:0] inputs_unused;
-  assign inputs_unused = {ev_forward, ev_sums_valid};
+  logic inputs_unused;
+  assign inputs_unused = ev_sums_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Settings and status crossings
@@ -115,7 +123,7 @@ module core
     .item(item_eth), .status_valid(status_valid), .status(status_eth)
   );
 
-  cdc_bus #(.WIDTH(29)) u_item_cdc (
+  cdc_bus #(.WIDTH(CORE_ITEM_BITS)) u_item_cdc (
     .src_clk(clk_eth), .src_rst(rst_eth), .src_data(item_eth),
     .dst_clk(clk_core), .dst_rst(rst_core), .dst_data(item), .dst_valid(item_valid)
   );
@@ -130,7 +138,7 @@ module core
   // Apply forwarded items, all twelve lookups of an event read the table in cycle J.
   // Keep the table, the half and the sequence while only the Ethernet side restarts. Its
   // crossing then delivers item 0, which is never applied.
-  assign item_pending = item_valid && (item[28:25] != '0) && (item[28:25] != applied_sequence);
+  assign item_pending = item_valid && (item[43:40] != '0) && (item[43:40] != applied_sequence);
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -138,11 +146,29 @@ module core
       cal_ready        <= 1'b0;
       half             <= 1'b0;
     end else if (item_pending) begin
-      applied_sequence <= item[28:25];
-      if (item[24]) begin
+      applied_sequence <= item[43:40];
+      if (item[39:38] == ITEM_HALF) begin
         half      <= item[0];
         cal_ready <= 1'b1;
       end
+    end
+  end
+
+  // Keep the layout and the forward mask through a core reset, so that the flagged empty
+  // records of the reload are already in the layout in force. Only the board reset clears them.
+  /* verilator lint_off PROCASSINIT */
+  logic        layout = 1'b0;
+  logic [31:0] forward_eta = FORWARD_ETA_RESET;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_board) begin
+      layout      <= 1'b0;
+      forward_eta <= FORWARD_ETA_RESET;
+    end else if (item_pending && item[39:38] == ITEM_LAYOUT) begin
+      layout <= item[0];
+    end else if (item_pending && item[39:38] == ITEM_FORWARD) begin
+      forward_eta <= item[31:0];
     end
   end
 
@@ -152,8 +178,8 @@ module core
     if (rst_core)
       table_write <= 1'b0;
     else
-      table_write <= item_pending && !item[24];
-    table_addr <= item[23:18];
+      table_write <= item_pending && item[39:38] == ITEM_WORD;
+    table_addr <= item[37:32];
     table_data <= item[17:0];
   end
 
@@ -162,18 +188,32 @@ module core
     if (rst_core)
       valid <= '0;
     else
-      valid <= {valid[7:0], ev_jets_valid};
-    test_q  <= {test_q[7:1], ev_test};
-    ready_q <= {ready_q[7:1], cal_ready};
+      valid <= {valid[8:0], ev_jets_valid};
+    test_q   <= {test_q[7:1], ev_test};
+    ready_q  <= {ready_q[7:1], cal_ready};
+    layout_q <= {layout_q[9:1], layout};
     if (ev_verdict_valid) begin
       good_q1  <= ev_good;
       bcn_q    <= ev_bcn;
       frame_q1 <= ev_frame;
     end
-    good_q2  <= good_q1;
-    bcn_q2   <= bcn_q;
-    frame_q2 <= frame_q1;
+    good_q2 <= good_q1;
+    if (valid[7]) begin
+      bcn_q2   <= bcn_q;
+      frame_q2 <= frame_q1;
+    end
   end
+
+  // Flag a forward field that the node saturated, taken while the fields are valid at J+4
+  always_comb begin
+    forward_saturated = 1'b0;
+    for (int i = 0; i < 4; i++)
+      forward_saturated |= ev_forward[13*i + 12] != ev_forward[13*i + 11]
+                           && (&ev_forward[13*i +: 12] || !(|ev_forward[13*i +: 12]));
+  end
+
+  always_ff @(posedge clk_core)
+    forward_sat_q <= {forward_sat_q[7:5], forward_saturated};
 
   core_calib u_calib (
     .clk(clk_core),
@@ -183,8 +223,8 @@ module core
   );
 
   core_sums u_sums (
-    .clk(clk_core),
-    .jets(ev_jets), .et2_product(et2_product), .towers(ev_towers), .cal_jets(cal_jets),
+    .clk(clk_core), .start(ev_jets_valid), .forward_eta(forward_eta),
+    .jets(ev_jets), .et2_product(et2_product), .towers(ev_towers), .forward(ev_forward), .cal_jets(cal_jets),
     .jet_x0(jet_x0), .jet_y0(jet_y0), .jet_x_negative(jet_x_negative), .jet_y_negative(jet_y_negative),
     .tower_x0(tower_x0), .tower_y0(tower_y0),
     .tower_x_negative(tower_x_negative), .tower_y_negative(tower_y_negative),
@@ -193,13 +233,13 @@ module core
 
   core_sort u_sort (.clk(clk_core), .jets(cal_jets), .leading(leading));
 
-  cordic u_tower_cordic (
+  cordic #(.WIDTH(21)) u_tower_cordic (
     .clk(clk_core), .x0(tower_x0), .y0(tower_y0),
     .x_negative(tower_x_negative), .y_negative(tower_y_negative),
     .magnitude(tower_magnitude), .angle(tower_angle)
   );
 
-  cordic u_jet_cordic (
+  cordic #(.WIDTH(20)) u_jet_cordic (
     .clk(clk_core), .x0(jet_x0), .y0(jet_y0),
     .x_negative(jet_x_negative), .y_negative(jet_y_negative),
     .magnitude(jet_magnitude), .angle(jet_angle)
@@ -218,68 +258,98 @@ module core
 
   // Record without the missing sums, gated by the verdict
   always_comb begin
-    logic good;
+    logic good, layout2;
     good = good_q2 && ready_q[8];
+    layout2 = layout_q[8];
     early_record = '0;
     if (good) begin
       for (int k = 0; k < 4; k++)
-        early_record[REC_JETS_LSB + JET_BITS*k +: JET_BITS] = leading_q2[k];
+        if (layout2)
+          early_record[REC2_JETS_LSB + REC2_JET_BITS*k +: REC2_JET_BITS] = 20'(leading_q2[k] >> JET_ET2_LSB);
+        else
+          early_record[REC_JETS_LSB + JET_BITS*k +: JET_BITS] = leading_q2[k];
       early_record[REC_HT_LSB +: 12] = ht_q[8];
       early_record[REC_ET_LSB +: 12] = et_q[8];
     end
     early_record[REC_BCN_LSB +: 4] = bcn_q[3:0];
     early_record[REC_STATUS_LSB + STATUS_EMPTY] = !good;
-    early_record[REC_STATUS_LSB + STATUS_OVERFLOW] = good && (cal_sat_q[8] || ht_sat_q[8] || et_sat_q[8]);
+    early_record[REC_STATUS_LSB + STATUS_OVERFLOW] = good && (cal_sat_q[8] || ht_sat_q[8] || et_sat_q[8]
+                                                              || (layout2 && forward_sat_q[8]));
     early_record[REC_STATUS_LSB + STATUS_BUSY] = ro_busy;
     early_record[REC_STATUS_LSB + STATUS_TEST] = test_q[8];
   end
 
+  // Hold the record without the missing sums in J+9 and J+10
   always_ff @(posedge clk_core) begin
-    early_q     <= early_record;
-    early_crc_q <= CRC_OFFSET ^ crc_linear(early_record[183:0]);
-    good_q9     <= !early_record[REC_STATUS_LSB + STATUS_EMPTY];
+    if (valid[7]) begin
+      early_q     <= early_record;
+      early_crc_q <= (layout_q[8] ? CRC_OFFSET_LAYOUT2 : CRC_OFFSET) ^ crc_linear(early_record[183:0]);
+      good_q      <= !early_record[REC_STATUS_LSB + STATUS_EMPTY];
+      extend_q    <= !early_record[REC_STATUS_LSB + STATUS_EMPTY] && layout_q[8];
+    end
   end
 
-  // Missing sums, added to the CRC through its linear part
-  assign tower_saturated = |tower_magnitude[15:12];
+  // Add the full missing sums at J+9 and the forward-excluded ones at J+10, each through the
+  // linear part of the CRC. A saturated magnitude's CRC term is taken as a constant so that
+  // saturation is not in series with the XOR trees.
+  assign tower_saturated = |tower_magnitude[16:12];
   assign jet_saturated = |jet_magnitude[15:12];
 
-  always_comb begin
-    late_record = '0;
-    late_record[REC_TOWER_MAG_LSB +: 12]  = tower_magnitude[11:0] | {12{tower_saturated}};
-    late_record[REC_TOWER_ANGLE_LSB +: 6] = tower_angle;
-    late_record[REC_JET_MAG_LSB +: 12]    = jet_magnitude[11:0] | {12{jet_saturated}};
-    late_record[REC_JET_ANGLE_LSB +: 6]   = jet_angle;
-    late_record[REC_STATUS_LSB + STATUS_OVERFLOW] = (tower_saturated || jet_saturated)
-                                                    && !early_q[REC_STATUS_LSB + STATUS_OVERFLOW];
-  end
+  function automatic logic [7:0] magnitude_crc(input logic [11:0] magnitude, input logic saturated, input int lsb);
+    return saturated ? crc_linear(184'(12'hFFF) << lsb) : crc_linear(184'(magnitude) << lsb);
+  endfunction
 
-  // Take a saturated magnitude's CRC term as a constant so that saturation is not in series with the XOR trees
   always_comb begin
-    logic [183:0] tower_field, jet_field, rest;
-    logic [7:0] tower_crc, jet_crc;
-    tower_field = '0;
-    jet_field = '0;
-    rest = late_record[183:0];
-    tower_field[REC_TOWER_MAG_LSB +: 12] = tower_magnitude[11:0];
-    jet_field[REC_JET_MAG_LSB +: 12] = jet_magnitude[11:0];
+    logic [183:0] rest;
+    full_record = '0;
+    full_record[REC_TOWER_MAG_LSB +: 12]  = tower_magnitude[11:0] | {12{tower_saturated}};
+    full_record[REC_TOWER_ANGLE_LSB +: 6] = tower_angle;
+    full_record[REC_JET_MAG_LSB +: 12]    = jet_magnitude[11:0] | {12{jet_saturated}};
+    full_record[REC_JET_ANGLE_LSB +: 6]   = jet_angle;
+    full_record[REC_STATUS_LSB + STATUS_OVERFLOW] = (tower_saturated || jet_saturated)
+                                                    && !early_q[REC_STATUS_LSB + STATUS_OVERFLOW];
+    rest = full_record[183:0];
     rest[REC_TOWER_MAG_LSB +: 12] = '0;
     rest[REC_JET_MAG_LSB +: 12] = '0;
-    tower_crc = tower_saturated ? crc_linear(184'(12'hFFF) << REC_TOWER_MAG_LSB) : crc_linear(tower_field);
-    jet_crc = jet_saturated ? crc_linear(184'(12'hFFF) << REC_JET_MAG_LSB) : crc_linear(jet_field);
-    late_crc = tower_crc ^ jet_crc ^ crc_linear(rest);
+    full_crc = magnitude_crc(tower_magnitude[11:0], tower_saturated, REC_TOWER_MAG_LSB)
+             ^ magnitude_crc(jet_magnitude[11:0], jet_saturated, REC_JET_MAG_LSB)
+             ^ crc_linear(rest);
+  end
+
+  always_ff @(posedge clk_core) begin
+    full_q     <= good_q ? full_record : '0;
+    full_crc_q <= good_q ? early_crc_q ^ full_crc : early_crc_q;
+  end
+
+  always_comb begin
+    logic [183:0] rest;
+    excluded_record = '0;
+    excluded_record[REC2_FWD_TOWER_MAG_LSB +: 12]  = tower_magnitude[11:0] | {12{tower_saturated}};
+    excluded_record[REC2_FWD_TOWER_ANGLE_LSB +: 6] = tower_angle;
+    excluded_record[REC2_FWD_JET_MAG_LSB +: 12]    = jet_magnitude[11:0] | {12{jet_saturated}};
+    excluded_record[REC2_FWD_JET_ANGLE_LSB +: 6]   = jet_angle;
+    excluded_record[REC_STATUS_LSB + STATUS_OVERFLOW] =
+      (tower_saturated || jet_saturated)
+      && !(early_q[REC_STATUS_LSB + STATUS_OVERFLOW] || full_q[REC_STATUS_LSB + STATUS_OVERFLOW]);
+    rest = excluded_record[183:0];
+    rest[REC2_FWD_TOWER_MAG_LSB +: 12] = '0;
+    rest[REC2_FWD_JET_MAG_LSB +: 12] = '0;
+    excluded_crc = magnitude_crc(tower_magnitude[11:0], tower_saturated, REC2_FWD_TOWER_MAG_LSB)
+                 ^ magnitude_crc(jet_magnitude[11:0], jet_saturated, REC2_FWD_JET_MAG_LSB)
+                 ^ crc_linear(rest);
   end
 
   always_ff @(posedge clk_core) begin
     if (rst_core)
       rec_valid <= 1'b0;
     else
-      rec_valid <= valid[8];
-    if (valid[8]) begin
-      rec_data  <= good_q9 ? early_q | late_record : early_q;
-      rec_data[REC_CRC_LSB +: 8] <= good_q9 ? early_crc_q ^ late_crc : early_crc_q;
-      rec_bcn   <= bcn_q2;
-      rec_frame <= frame_q2;
+      rec_valid <= valid[9];
+    if (valid[9]) begin
+      rec_data   <= extend_q ? early_q | full_q | excluded_record : early_q | full_q;
+      rec_data[REC_CRC_LSB +: 8] <= extend_q ? full_crc_q ^ excluded_crc : full_crc_q;
+      rec_bcn    <= bcn_q2;
+      rec_frame  <= frame_q2;
+      rec_layout <= layout_q[10];
     end
   end
 

@@ -2,9 +2,12 @@
 
 module core_sums (
   input  logic                     clk,
+  input  logic                     start,
+  input  logic [31:0]              forward_eta,
   input  logic [347:0]             jets,
   input  logic [11:0][18:0]        et2_product,
   input  logic [81:0]              towers,
+  input  logic [51:0]              forward,
   input  logic [11:0][28:0]        cal_jets,
   output logic [17:0]              jet_x0,
   output logic [17:0]              jet_y0,
@@ -20,8 +23,11 @@ module core_sums (
   output logic                     et_saturated
 );
 
-  localparam logic [16:0] GAIN = 17'd39797;
+  localparam logic signed [17:0] GAIN = 18'sd39797;
 
+  logic [4:1]               slot_q;
+  logic [31:0]              forward_eta_q;
+  logic [11:0]              forward_q2, forward_q3;
   logic [347:0]             jets_q1;
   logic [11:0][15:0]        cos_q, sin_q;
   logic [11:0][26:0]        full_x, full_y;
@@ -31,7 +37,11 @@ module core_sums (
   logic [28:0]              sum_x, sum_y;
   logic [14:0]              tower_abs_x, tower_abs_y;
   logic                     tower_neg_x, tower_neg_y;
+  logic signed [13:0]       forward_x, forward_y;
+  logic signed [15:0]       gain_operand_x, gain_operand_y;
+  logic signed [30:0]       gain_product_x, gain_product_y;
   logic [30:0]              tower_scaled_x, tower_scaled_y;
+  logic [30:0]              tower_held_x, tower_held_y;
   logic [5:4]               tower_neg_x_q, tower_neg_y_q;
   logic [12:0]              ht_low, ht_high;
 
@@ -115,6 +125,18 @@ module core_sums (
     return sum2 + carry2;
   endfunction
 
+  // Mark the cycles of an event, slot_q[k] in cycle J+k
+  always_ff @(posedge clk)
+    slot_q <= {slot_q[3:1], start};
+
+  // Mark the forward jets with the mask of cycle J
+  always_ff @(posedge clk) begin
+    forward_eta_q <= forward_eta;
+    for (int j = 0; j < 12; j++)
+      forward_q2[j] <= forward_eta_q[jets_q1[29*j+19 +: 5]];
+    forward_q3 <= forward_q2;
+  end
+
   // Look up the table one cycle ahead of the calibrated energies
   always_ff @(posedge clk) begin
     jets_q1 <= jets;
@@ -128,6 +150,8 @@ module core_sums (
 
   // Vector products on the truncated product, its rounding bit added as a correction term.
   // A saturated energy takes the product of 1023 from a register after the multiplier.
+  // The terms are held through the event's second cycle, where a forward jet's are cleared
+  // so that the trees form the forward-excluded sum one cycle after the full one.
   for (genvar j = 0; j < 12; j++) begin : g_product
     logic [18:0] raw;
     logic        saturated, round_up;
@@ -137,10 +161,17 @@ module core_sums (
     assign round_up = raw[6] && !saturated;
 
     always_ff @(posedge clk) begin
-      product_x[j]    <= saturated ? full_x[j] : 27'($signed({1'b0, raw[16:7]}) * $signed(cos_q[j]));
-      product_y[j]    <= saturated ? full_y[j] : 27'($signed({1'b0, raw[16:7]}) * $signed(sin_q[j]));
-      correction_x[j] <= round_up ? cos_q[j] : '0;
-      correction_y[j] <= round_up ? sin_q[j] : '0;
+      if (!slot_q[3]) begin
+        product_x[j]    <= saturated ? full_x[j] : 27'($signed({1'b0, raw[16:7]}) * $signed(cos_q[j]));
+        product_y[j]    <= saturated ? full_y[j] : 27'($signed({1'b0, raw[16:7]}) * $signed(sin_q[j]));
+        correction_x[j] <= round_up ? cos_q[j] : '0;
+        correction_y[j] <= round_up ? sin_q[j] : '0;
+      end else if (forward_q3[j]) begin
+        product_x[j]    <= '0;
+        product_y[j]    <= '0;
+        correction_x[j] <= '0;
+        correction_y[j] <= '0;
+      end
     end
   end
 
@@ -204,18 +235,61 @@ module core_sums (
     et <= (et_sum > 14'd4095) ? 12'd4095 : et_sum[11:0];
   end
 
-  // Scale by the CORDIC gain compensation
-  always_ff @(posedge clk) begin
-    tower_scaled_x <= 31'(tower_abs_x) * 31'(GAIN);
-    tower_scaled_y <= 31'(tower_abs_y) * 31'(GAIN);
-    tower_neg_x_q  <= {tower_neg_x_q[4], tower_neg_x};
-    tower_neg_y_q  <= {tower_neg_y_q[4], tower_neg_y};
-    tower_x0       <= 18'((tower_scaled_x + 31'd2048) >> 12);
-    tower_y0       <= 18'((tower_scaled_y + 31'd2048) >> 12);
+  // Scale by the CORDIC gain compensation, the folded tower vector in the event's first cycle
+  // (J+3) and the forward sums in its second (J+4), when the forward fields are valid.
+  // The forward adders start at the aligner's registers.
+  always_comb begin
+    forward_x = 14'($signed(forward[12:0])) + 14'($signed(forward[38:26]));
+    forward_y = 14'($signed(forward[25:13])) + 14'($signed(forward[51:39]));
+    gain_operand_x = slot_q[4] ? 16'(forward_x) : {1'b0, tower_abs_x};
+    gain_operand_y = slot_q[4] ? 16'(forward_y) : {1'b0, tower_abs_y};
+    gain_product_x = gain_operand_x * GAIN;
+    gain_product_y = gain_operand_y * GAIN;
   end
 
-  assign tower_x_negative = tower_neg_x_q[5];
-  assign tower_y_negative = tower_neg_y_q[5];
+  always_ff @(posedge clk) begin
+    tower_scaled_x <= gain_product_x;
+    tower_scaled_y <= gain_product_y;
+    tower_held_x   <= tower_scaled_x;
+    tower_held_y   <= tower_scaled_y;
+    tower_neg_x_q  <= {tower_neg_x_q[4], tower_neg_x};
+    tower_neg_y_q  <= {tower_neg_y_q[4], tower_neg_y};
+  end
+
+  // Round the full vector at J+4. At J+5 add the scaled forward sum to the signed scaled
+  // missing vector, then fold and round as the jet sum does: 2048 - S is the inverse of S - 2049.
+  function automatic logic [30:0] add3_wide(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
+    return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+  endfunction
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [18:0] excluded(input logic [30:0] forward_scaled, input logic [30:0] scaled,
+                                           input logic negative);
+    logic [30:0] signed_scaled, plain, up, down;
+    signed_scaled = scaled ^ {31{negative}};
+    plain = add3_wide(forward_scaled, signed_scaled, 31'(negative));
+    up    = add3_wide(forward_scaled, signed_scaled, negative ? 31'd2049 : 31'd2048);
+    down  = add3_wide(forward_scaled, signed_scaled, negative ? -31'sd2048 : -31'sd2049);
+    return {plain[30], plain[30] ? ~down[29:12] : up[29:12]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    logic [18:0] excluded_x, excluded_y;
+    excluded_x = excluded(tower_scaled_x, tower_held_x, tower_neg_x_q[5]);
+    excluded_y = excluded(tower_scaled_y, tower_held_y, tower_neg_y_q[5]);
+    if (slot_q[4]) begin
+      tower_x0         <= 18'((tower_scaled_x + 31'd2048) >> 12);
+      tower_y0         <= 18'((tower_scaled_y + 31'd2048) >> 12);
+      tower_x_negative <= tower_neg_x_q[4];
+      tower_y_negative <= tower_neg_y_q[4];
+    end else begin
+      tower_x0         <= excluded_x[17:0];
+      tower_y0         <= excluded_y[17:0];
+      tower_x_negative <= excluded_x[18];
+      tower_y_negative <= excluded_y[18];
+    end
+  end
 
   // Scalar sum of calibrated jet energies, over two cycles because it has slack
   always_ff @(posedge clk) begin

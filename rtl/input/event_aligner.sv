@@ -502,6 +502,6 @@ module event_aligner
   assign ev_sums_valid = line[16].valid;
   assign ev_towers     = {stage_word[7][13][25:0], stage_word[7][12], stage_word[7][11][31:8]};
   assign ev_frame      = frame_out;
-  assign ev_forward    = frame_out[493:442];
+  assign ev_forward    = frame_full[493:442];
 
 endmodule

@@ -12,6 +12,7 @@ module link_readout
   input  logic                   core_phase,
   input  logic                   clk_link,
   input  logic                   rst_link,
+  input  logic                   rst_link_board,
   input  logic [1:0]             link_phase,
   input  logic                   eclk,
   input  logic                   clk_eth,
@@ -20,6 +21,7 @@ module link_readout
   // Record from the core
   input  logic                   rec_valid,
   input  logic [RECORD_BITS-1:0] rec_data,
+  input  logic                   rec_layout,
   input  logic [11:0]            rec_bcn,
   input  logic [FRAME_BITS-1:0]  rec_frame,
   output logic                   ro_busy,
@@ -53,7 +55,7 @@ module link_readout
 
   localparam int PIPELINE_LOG2  = 9;
   localparam int TAG_BITS       = 16;
-  localparam int ENTRY_BITS     = TAG_BITS + RECORD_BITS + FRAME_BITS;
+  localparam int ENTRY_BITS     = 1 + TAG_BITS + RECORD_BITS + FRAME_BITS;
   localparam int QUEUE_LOG2     = 4;
   localparam int FIFO_LOG2      = 9;
   localparam int DATAGRAM_WORDS = 26;
@@ -92,10 +94,12 @@ module link_readout
   link_serializer u_serializer (
     .clk_link       (clk_link),
     .rst_link       (rst_link),
+    .rst_link_board (rst_link_board),
     .link_phase     (link_phase),
     .eclk           (eclk),
     .rst_core       (rst_core),
     .rec_data       (rec_data),
+    .rec_layout     (rec_layout),
     .record_live    (record_live),
     .record_phase   (record_phase),
     .capture_late   (capture_late),
@@ -104,7 +108,9 @@ module link_readout
     .link_clk       (link_clk)
   );
 
-  // Pipeline write, one entry per crossing addressed by the low BCN bits
+  // Pipeline write, one entry per crossing addressed by the low BCN bits. The entry
+  // holds the layout, the tag, the record and the frame, from the top down. The tag has
+  // no spare bit, so the layout widens the entry by one bit.
   logic [15:0]            rec_orbit;
   logic [TAG_BITS-1:0]    write_tag;
   logic [ENTRY_BITS-1:0]  entry;
@@ -145,7 +151,7 @@ module link_readout
     .wr_clk  (clk_core),
     .wr_en   (rec_valid),
     .wr_addr (rec_bcn[PIPELINE_LOG2-1:0]),
-    .wr_data ({write_tag, rec_data, rec_frame}),
+    .wr_data ({rec_layout, write_tag, rec_data, rec_frame}),
     .rd_clk  (clk_core),
     .rd_en   (entry_read),
     .rd_addr (entry_address),
@@ -230,6 +236,7 @@ module link_readout
   logic [15:0]            flags;
   logic [RECORD_BITS-1:0] entry_record;
   logic [FRAME_BITS-1:0]  entry_frame;
+  logic                   entry_layout;
   logic                   last_word;
   logic                   fifo_room;
   logic                   copy_ready;
@@ -316,12 +323,13 @@ module link_readout
       data_valid <= 1'b0;
     else if (copy_state == COPY_CHECK)
       data_valid <= !head.no_data && !entry_collided &&
-                    entry_held[ENTRY_BITS-1 -: TAG_BITS] == expected_tag;
+                    entry_held[FRAME_BITS + RECORD_BITS +: TAG_BITS] == expected_tag;
   end
 
   assign entry_record = entry_held[FRAME_BITS +: RECORD_BITS];
   assign entry_frame  = entry_held[0 +: FRAME_BITS];
-  assign flags        = data_valid ? {13'd0, entry_record[REC_STATUS_LSB + STATUS_TEST],
+  assign entry_layout = entry_held[ENTRY_BITS-1];
+  assign flags        = data_valid ? {12'd0, entry_layout, entry_record[REC_STATUS_LSB + STATUS_TEST],
                                       entry_record[REC_STATUS_LSB + STATUS_EMPTY], 1'b0}
                                    : 16'h0001;
 
@@ -528,42 +536,51 @@ module link_readout
 
   logic [11:0] offset;
   logic        core_read;
+  logic        unit_match;
+  logic        in_reset;
+  logic [7:0]  select_next;
   logic        threshold_write;
   logic        host_wrote;
 
   logic        request_q;
-  logic        write_q;
-  logic        unit_q;
+  logic [7:0]  select_q;
   logic        threshold_write_q;
   logic [9:0]  threshold_data_q;
+  logic        answer_read_q;
+  logic        answer_error_q;
+  logic        answer_in_reset_q;
 
-  assign threshold_write = reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_LINK) &&
-                           reg_addr[11:0] == REG_BUSY_THRESHOLD && reg_wdata <= 32'(FIFO_WORDS);
+  assign offset      = reg_addr[11:0];
+  assign unit_match  = reg_addr[15:12] == 4'(UNIT_LINK);
+  assign core_read   = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
+  assign in_reset    = (core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
+                       (offset == REG_BUSY_THRESHOLD && !master_valid);
+  assign select_next = {offset == REG_LINK_STATUS, offset == REG_DISCARD_COUNT,
+                        offset == REG_RESTART_COUNT, offset == REG_NODATA_COUNT,
+                        offset == REG_OVERFLOW_COUNT, offset == REG_EVENT_COUNT,
+                        offset == REG_READOUT_STATUS, offset == REG_BUSY_THRESHOLD};
 
-  logic [7:0]  select_q;
-  logic        in_reset_q;
+  assign threshold_write = reg_req && reg_write && unit_match && offset == REG_BUSY_THRESHOLD &&
+                           reg_wdata <= 32'(FIFO_WORDS);
 
-  assign offset    = reg_addr[11:0];
-  assign core_read = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
-
-  // Decode the request into a one-hot select, then answer from the registered copy
+  // Decode the request into a one-hot select and judge it in the same cycle, so that
+  // the answer register sees only registered terms on its clear
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       request_q         <= 1'b0;
       threshold_write_q <= 1'b0;
+      answer_read_q     <= 1'b0;
+      answer_error_q    <= 1'b0;
     end else begin
       request_q         <= reg_req;
       threshold_write_q <= threshold_write;
+      answer_read_q     <= reg_req && unit_match && !reg_write && !in_reset && select_next != '0;
+      answer_error_q    <= reg_req && (!unit_match || (reg_write ? !threshold_write
+                                                                 : in_reset || select_next == '0));
     end
-    write_q          <= reg_write;
-    unit_q           <= reg_addr[15:12] == 4'(UNIT_LINK);
-    threshold_data_q <= reg_wdata[9:0];
-    select_q         <= {offset == REG_LINK_STATUS, offset == REG_DISCARD_COUNT,
-                         offset == REG_RESTART_COUNT, offset == REG_NODATA_COUNT,
-                         offset == REG_OVERFLOW_COUNT, offset == REG_EVENT_COUNT,
-                         offset == REG_READOUT_STATUS, offset == REG_BUSY_THRESHOLD};
-    in_reset_q       <= (core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
-                        (offset == REG_BUSY_THRESHOLD && !master_valid);
+    threshold_data_q  <= reg_wdata[9:0];
+    select_q          <= select_next;
+    answer_in_reset_q <= unit_match && !reg_write && in_reset;
   end
 
   // Count core resets, so the new value is in place before the core leaves reset. After
@@ -597,6 +614,18 @@ module link_readout
     end
   end
 
+  // Answer. Status code with an error: 1 unit in reset, 2 refused.
+  logic [31:0] read_value;
+
+  assign read_value = ({32{select_q[0]}} & {22'd0, threshold_setting}) |
+                      ({32{select_q[1]}} & {15'd0, core_status_eth[80:64]}) |
+                      ({32{select_q[2]}} & core_status_eth[63:32]) |
+                      ({32{select_q[3]}} & {16'd0, core_status_eth[31:16]}) |
+                      ({32{select_q[4]}} & {16'd0, core_status_eth[15:0]}) |
+                      ({32{select_q[5]}} & {16'd0, restart_master}) |
+                      ({32{select_q[6]}} & {16'd0, discard_count}) |
+                      ({32{select_q[7]}} & {30'd0, link_status_eth});
+
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       reg_ack   <= 1'b0;
@@ -604,34 +633,9 @@ module link_readout
       reg_rdata <= '0;
     end else begin
       reg_ack   <= request_q;
-      reg_error <= 1'b0;
-      reg_rdata <= '0;
-
-      // Status code with an error: 1 unit in reset, 2 refused
-      if (request_q && !unit_q) begin
-        reg_error <= 1'b1;
-        reg_rdata <= 32'd2;
-      end else if (request_q && write_q) begin
-        reg_error <= !threshold_write_q;
-        reg_rdata <= threshold_write_q ? 32'd0 : 32'd2;
-      end else if (request_q) begin
-        if (in_reset_q) begin
-          reg_error <= 1'b1;
-          reg_rdata <= 32'd1;
-        end else if (select_q == '0) begin
-          reg_error <= 1'b1;
-          reg_rdata <= 32'd2;
-        end else begin
-          reg_rdata <= ({32{select_q[0]}} & {22'd0, threshold_setting}) |
-                       ({32{select_q[1]}} & {15'd0, core_status_eth[80:64]}) |
-                       ({32{select_q[2]}} & core_status_eth[63:32]) |
-                       ({32{select_q[3]}} & {16'd0, core_status_eth[31:16]}) |
-                       ({32{select_q[4]}} & {16'd0, core_status_eth[15:0]}) |
-                       ({32{select_q[5]}} & {16'd0, restart_master}) |
-                       ({32{select_q[6]}} & {16'd0, discard_count}) |
-                       ({32{select_q[7]}} & {30'd0, link_status_eth});
-        end
-      end
+      reg_error <= answer_error_q;
+      reg_rdata <= ({32{answer_read_q}} & read_value) |
+                   {30'd0, answer_error_q && !answer_in_reset_q, answer_error_q && answer_in_reset_q};
     end
   end
 

@@ -5,12 +5,14 @@ module link_serializer
 (
   input  logic                   clk_link,
   input  logic                   rst_link,
+  input  logic                   rst_link_board,
   input  logic [1:0]             link_phase,
   input  logic                   eclk,
 
   // Core domain, related clock
   input  logic                   rst_core,
   input  logic [RECORD_BITS-1:0] rec_data,
+  input  logic                   rec_layout,
   input  logic                   record_live,
   input  logic                   record_phase,
 
@@ -20,17 +22,19 @@ module link_serializer
   output logic                   link_clk
 );
 
-  // Filler record with frame missing and busy
-  function automatic logic [RECORD_BITS-1:0] filler_record();
+  // Filler record with frame missing and busy, one per layout. They differ only in
+  // the CRC, which sits in nibbles 1 and 2 of the top lane.
+  function automatic logic [RECORD_BITS-1:0] filler_record(input logic layout2);
     logic [RECORD_BITS-1:0] record;
     record = '0;
     record[REC_STATUS_LSB + STATUS_EMPTY] = 1'b1;
     record[REC_STATUS_LSB + STATUS_BUSY]  = 1'b1;
-    record[REC_CRC_LSB +: 8] = record_crc(record);
+    record[REC_CRC_LSB +: 8] = record_crc_layout(record, layout2);
     return record;
   endfunction
 
-  localparam logic [RECORD_BITS-1:0] FILLER = filler_record();
+  localparam logic [RECORD_BITS-1:0] FILLER_LAYOUT1 = filler_record(1'b0);
+  localparam logic [RECORD_BITS-1:0] FILLER_LAYOUT2 = filler_record(1'b1);
 
   logic                   core_down;
   logic [1:0]             capture_phase;
@@ -38,6 +42,8 @@ module link_serializer
   logic [RECORD_BITS-1:0] held_record;
   logic [4*LINK_LANES-1:0] lane_nibble;
   logic [3:0]             clock_nibble;
+  logic                   capture;
+  logic                   record_taken;
 
   // Choose the capture edge from the core phase of rec_valid
   sync_bit #(.WIDTH(2)) u_core_sync (
@@ -46,8 +52,23 @@ module link_serializer
     .q   ({core_down, capture_late})
   );
 
+  // Keep the layout of the last record sent, for the filler. Only the board reset
+  // clears it, so the filler of a core reset or a PLL relock keeps the layout in force.
+  // rec_layout is held with rec_data and taken on the same timed core-to-link edge.
+  /* verilator lint_off PROCASSINIT */
+  logic link_layout = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   assign capture_phase = capture_late ? 2'd2 : 2'd0;
-  assign next_record   = (record_live && !core_down) ? rec_data : FILLER;
+  assign record_taken  = record_live && !core_down;
+  assign next_record   = record_taken ? rec_data : link_layout ? FILLER_LAYOUT2 : FILLER_LAYOUT1;
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link_board)
+      link_layout <= 1'b0;
+    else if (!rst_link && capture && record_taken)
+      link_layout <= rec_layout;
+  end
 
   // Step through the three nibbles of every lane. Nibble 0 is taken straight from the
   // core register, which is the timed core-to-link crossing. A capture waits until the
@@ -55,16 +76,18 @@ module link_serializer
   // release of the link reset in any link phase, sends idle bits and never a cut record.
   logic [1:0] nibble_next;
 
+  assign capture = nibble_next == 2'd0 && link_phase == capture_phase;
+
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
-      held_record    <= FILLER;
+      held_record    <= '0;
       lane_nibble    <= '0;
       clock_nibble   <= '0;
       nibble_next    <= '0;
       sending_filler <= 1'b1;
-    end else if (nibble_next == 2'd0 && link_phase == capture_phase) begin
+    end else if (capture) begin
       held_record    <= next_record;
-      sending_filler <= !(record_live && !core_down);
+      sending_filler <= !record_taken;
       for (int lane = 0; lane < LINK_LANES; lane++)
         lane_nibble[4*lane +: 4] <= next_record[LANE_BITS*lane +: 4];
       clock_nibble <= 4'b1111;

@@ -73,17 +73,24 @@ module timing_control
   logic        window_end;
   logic [11:0] bcn_offset;
   logic [11:0] accept_latency;
-  logic [3:0]  qualify_windows;
-  logic [3:0]  tolerance_shift;
   logic [15:0] window_count [CLOCK_COUNT];
   logic [CLOCK_COUNT-1:0] qualified;
   logic [CLOCK_COUNT-1:0] watched_clock;
-  logic        system_ready;
-  logic [3:0]  lock_windows;
   logic        board_rst_eth;
-  logic        link_ready;
-  logic        locked_last;
-  logic [15:0] unlock_count;
+
+  // Load the registers under the board reset alone with their reset values at
+  // configuration as well, because the board reset may not be asserted after power-up
+  /* verilator lint_off PROCASSINIT */
+  logic [3:0]  qualify_windows = 4'd2;
+  logic [3:0]  tolerance_shift = 4'd6;
+  logic        system_ready = 1'b0;
+  logic [3:0]  lock_windows = '0;
+  logic        link_ready = 1'b0;
+  logic        locked_last = 1'b0;
+  logic [15:0] unlock_count = '0;
+  logic [7:0]  node_lost = '1;
+  logic [7:0]  node_reset = '1;
+  /* verilator lint_on PROCASSINIT */
 
   reset_sync u_eth_reset (.clk(clk_eth), .arst(board_reset || !eth_pll_locked), .rst(rst_eth));
 
@@ -188,23 +195,30 @@ module timing_control
   logic [ACTION_COUNT-1:0] hold;
   logic [ACTION_COUNT-1:0] hold_next;
   logic [5:0]              hold_count [ACTION_COUNT];
+  logic [ACTION_COUNT-1:0] hold_running;
 
+  // Keep a flag for a count that is not zero, so that neither the count enable nor
+  // the node resets wait for a compare of the count
   always_comb
     for (int i = 0; i < ACTION_COUNT; i++)
-      hold_next[i] = (action_strobe && action_request[i]) || hold_count[i] != '0;
+      hold_next[i] = (action_strobe && action_request[i]) || hold_running[i];
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      hold <= '0;
+      hold         <= '0;
+      hold_running <= '0;
       for (int i = 0; i < ACTION_COUNT; i++)
         hold_count[i] <= '0;
     end else begin
       hold <= hold_next;
       for (int i = 0; i < ACTION_COUNT; i++)
-        if (action_strobe && action_request[i])
-          hold_count[i] <= 6'(HOLD_CYCLES - 1);
-        else if (hold_count[i] != '0)
-          hold_count[i] <= hold_count[i] - 1'b1;
+        if (action_strobe && action_request[i]) begin
+          hold_count[i]   <= 6'(HOLD_CYCLES - 1);
+          hold_running[i] <= 1'b1;
+        end else if (hold_running[i]) begin
+          hold_count[i]   <= hold_count[i] - 1'b1;
+          hold_running[i] <= hold_count[i] != 6'd1;
+        end
     end
   end
 
@@ -213,7 +227,6 @@ module timing_control
   // Assert the node resets with the board reset itself, because the Ethernet clock may
   // not run yet while the board reset also holds the Ethernet PLL. The output stays a
   // single register, because it is an asynchronous reset.
-  logic [7:0] node_lost;
   logic [7:0] node_lost_next;
 
   always_comb
@@ -227,13 +240,15 @@ module timing_control
 
   always_ff @(posedge clk_eth or posedge board_rst_eth) begin
     if (board_rst_eth) begin
-      node_lost <= '1;
-      node_arst <= '1;
+      node_lost  <= '1;
+      node_reset <= '1;
     end else begin
-      node_lost <= node_lost_next;
-      node_arst <= node_lost_next | hold_next[7:0];
+      node_lost  <= node_lost_next;
+      node_reset <= node_lost_next | hold_next[7:0];
     end
   end
+
+  assign node_arst = node_reset;
 
   // Domain resets
 
@@ -509,7 +524,7 @@ module timing_control
   } select_t;
 
   logic        request;
-  select_t     select;
+  logic [SELECT_NONE-1:0] select;
   select_t     select_next;
   logic        refuse;
   logic [11:0] offset_next;
@@ -560,7 +575,7 @@ module timing_control
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       request         <= 1'b0;
-      select          <= SELECT_NONE;
+      select          <= (SELECT_NONE)'(1) << SELECT_CLOCK_COUNT;
       request_data    <= '0;
       refuse          <= 1'b1;
       refuse_in_reset <= 1'b0;
@@ -578,7 +593,9 @@ module timing_control
       action_strobe   <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
                          offset_next == REG_DOMAIN_RESET && action_clean;
       action_request  <= reg_wdata[ACTION_COUNT-1:0];
-      select          <= select_next;
+      for (int i = 0; i < SELECT_CLOCK_COUNT; i++)
+        select[i] <= select_next == select_t'(i);
+      select[SELECT_CLOCK_COUNT] <= select_next >= SELECT_CLOCK_COUNT;
       refuse          <= reg_addr[15:12] != 4'(UNIT_TIMING) || select_next == SELECT_NONE ||
                          (reg_write && !writable_next) ||
                          (!reg_write && bunch_read && !bunch_status_valid) ||
@@ -674,23 +691,26 @@ module timing_control
     end
   end
 
-  always_ff @(posedge clk_eth) begin
-    case (select)
-      SELECT_BCN_OFFSET:      read_value <= {20'd0, bcn_offset};
-      SELECT_ACCEPT_LATENCY:  read_value <= {20'd0, accept_latency};
-      SELECT_QUALIFY_WINDOWS: read_value <= {28'd0, qualify_windows};
-      SELECT_TOLERANCE_SHIFT: read_value <= {28'd0, tolerance_shift};
-      SELECT_DOMAIN_RESET:    read_value <= {20'd0, hold};
-      SELECT_STATUS:          read_value <= {27'd0, bunch_status_valid && bunch_status_eth[12],
-                                             system_ready, aligned_eth, locked_eth, 1'b1};
-      SELECT_CLOCK_PRESENT:   read_value <= {4'd0, qualified, 4'd0, clock_present};
-      SELECT_UNLOCK_COUNT:    read_value <= {16'd0, unlock_count};
-      SELECT_BUNCH_COUNTERS:  read_value <= {bunch_status_eth[28:13], 4'd0, bunch_status_eth[11:0]};
-      SELECT_BCR_ERRORS:      read_value <= {16'd0, bunch_status_eth[44:29]};
-      SELECT_ACCEPT_COUNT:    read_value <= bunch_status_eth[76:45];
-      default:                read_value <= {16'd0, count_value};
-    endcase
-  end
+  // Select the read value from a one-hot select, which keeps the multiplexer to an
+  // AND-OR of registered terms
+  logic [31:0] status_value;
+
+  assign status_value = {27'd0, bunch_status_valid && bunch_status_eth[12], system_ready, aligned_eth,
+                         locked_eth, 1'b1};
+
+  always_ff @(posedge clk_eth)
+    read_value <= ({32{select[SELECT_BCN_OFFSET]}}      & {20'd0, bcn_offset}) |
+                  ({32{select[SELECT_ACCEPT_LATENCY]}}  & {20'd0, accept_latency}) |
+                  ({32{select[SELECT_QUALIFY_WINDOWS]}} & {28'd0, qualify_windows}) |
+                  ({32{select[SELECT_TOLERANCE_SHIFT]}} & {28'd0, tolerance_shift}) |
+                  ({32{select[SELECT_DOMAIN_RESET]}}    & {20'd0, hold}) |
+                  ({32{select[SELECT_STATUS]}}          & status_value) |
+                  ({32{select[SELECT_CLOCK_PRESENT]}}   & {4'd0, qualified, 4'd0, clock_present}) |
+                  ({32{select[SELECT_UNLOCK_COUNT]}}    & {16'd0, unlock_count}) |
+                  ({32{select[SELECT_BUNCH_COUNTERS]}}  & {bunch_status_eth[28:13], 4'd0, bunch_status_eth[11:0]}) |
+                  ({32{select[SELECT_BCR_ERRORS]}}      & {16'd0, bunch_status_eth[44:29]}) |
+                  ({32{select[SELECT_ACCEPT_COUNT]}}    & bunch_status_eth[76:45]) |
+                  ({32{select[SELECT_CLOCK_COUNT]}}     & {16'd0, count_value});
 
   // Answer
   always_ff @(posedge clk_eth) begin

@@ -195,6 +195,13 @@ module merger_top
   reset_sync u_eth_board_reset_core   (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_core));
   reset_sync u_eth_board_reset_port   (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_port));
 
+  // Record layout copies in the core and the link are cleared by the board reset only
+  logic rst_core_board;
+  logic rst_link_board;
+
+  reset_sync u_core_board_reset (.clk(clk_core), .arst(~board_reset_n), .rst(rst_core_board));
+  reset_sync u_link_board_reset (.clk(clk_link), .arst(~board_reset_n), .rst(rst_link_board));
+
   input_subsystem inputs (
     .node_line        (node_line),
     .node_clk         (clk_node),
@@ -241,6 +248,7 @@ module merger_top
   logic [RECORD_BITS-1:0] rec_data;
   logic [11:0] rec_bcn;
   logic [FRAME_BITS-1:0] rec_frame;
+  logic rec_layout;
   logic ro_busy;
 
   logic core_ack;
@@ -253,6 +261,7 @@ module merger_top
     .clk_eth          (clk_eth),
     .rst_eth          (rst_eth_core),
     .rst_eth_board    (rst_eth_board_core),
+    .rst_core_board   (rst_core_board),
     .ev_jets_valid    (ev_jets_valid),
     .ev_jets          (ev_jets),
     .ev_bcn           (verdict_bcn[5]),
@@ -268,6 +277,7 @@ module merger_top
     .rec_data         (rec_data),
     .rec_bcn          (rec_bcn),
     .rec_frame        (rec_frame),
+    .rec_layout       (rec_layout),
     .reg_req          (core_bus_req),
     .reg_write        (core_bus_write),
     .reg_addr         (core_bus_addr),
@@ -292,6 +302,7 @@ module merger_top
     .core_phase        (core_phase),
     .clk_link          (clk_link),
     .rst_link          (rst_link),
+    .rst_link_board    (rst_link_board),
     .link_phase        (link_phase),
     .eclk              (eclk),
     .clk_eth           (clk_eth),
@@ -300,6 +311,7 @@ module merger_top
     .rec_data          (rec_data),
     .rec_bcn           (rec_bcn),
     .rec_frame         (rec_frame),
+    .rec_layout        (rec_layout),
     .ro_busy           (ro_busy),
     .core_bcn          (core_bcn),
     .core_orbit        (core_orbit),

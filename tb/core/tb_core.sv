@@ -5,7 +5,7 @@
 module tb_core;
   import merger_pkg::*;
 
-  localparam int LATENCY = 10;
+  localparam int LATENCY = 11;
   localparam int EVENTS = 2048;
 
   logic clk_core = 1'b0;
@@ -13,6 +13,7 @@ module tb_core;
   logic rst_core = 1'b1;
   logic rst_eth = 1'b1;
   logic rst_eth_board = 1'b1;
+  logic rst_core_board = 1'b1;
 
   always #6.25 clk_core = ~clk_core;
   always #4 clk_eth = ~clk_eth;
@@ -32,6 +33,7 @@ module tb_core;
   logic [191:0] rec_data;
   logic [11:0]  rec_bcn;
   logic [511:0] rec_frame;
+  logic         rec_layout;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [15:0]  reg_addr = '0;
@@ -63,6 +65,8 @@ module tb_core;
   bit           table_busy [EVENTS];
   bit           table_check [EVENTS];
   logic [191:0] table_record [EVENTS];
+  logic [51:0]  table_forward [EVENTS];
+  bit           table_layout2 [EVENTS];
 
   int  cycle = 0;
   int  stream_start = -1;
@@ -99,6 +103,9 @@ module tb_core;
         ev_sums_valid <= 1'b1;
         ev_towers <= table_towers[n];
       end
+      n = event_at(4);
+      if (n >= 0)
+        ev_forward <= table_forward[n];
       n = event_at(6);
       if (n >= 0) begin
         ev_verdict_valid <= 1'b1;
@@ -125,10 +132,13 @@ module tb_core;
       check(cycle - 1 - j_cycle == LATENCY,
             $sformatf("record %0d at J+%0d", next_record, cycle - 1 - j_cycle));
       check(rec_bcn == table_bcn[next_record], $sformatf("record %0d BCN", next_record));
-      check(rec_data[REC_CRC_LSB +: 8] == record_crc(rec_data), $sformatf("record %0d CRC", next_record));
+      check(rec_data[REC_CRC_LSB +: 8] == record_crc_layout(rec_data, rec_layout),
+            $sformatf("record %0d CRC", next_record));
       if (table_check[next_record]) begin
         check(rec_data == table_record[next_record],
               $sformatf("record %0d is %h, expected %h", next_record, rec_data, table_record[next_record]));
+        check(rec_layout == table_layout2[next_record],
+              $sformatf("record %0d in layout %0d", next_record, rec_layout ? 2 : 1));
         $display("tb_core: record %0d checked at J+%0d", next_record, cycle - 1 - j_cycle);
       end
       last_data = rec_data;
@@ -155,6 +165,24 @@ module tb_core;
          12'(et), 12'(ht), jets};
     r[REC_CRC_LSB +: 8] = record_crc(r);
     return r;
+  endfunction
+
+  function automatic logic [191:0] record2(input logic [79:0] jets, input int excluded_tower_mag,
+                                           input int excluded_tower_angle, input int excluded_jet_mag,
+                                           input int excluded_jet_angle, input int ht, input int et,
+                                           input int tower_mag, input int tower_angle,
+                                           input int jet_mag, input int jet_angle,
+                                           input logic [11:0] bcn, input logic [3:0] status);
+    logic [191:0] r;
+    r = {8'd0, status, bcn[3:0], 6'(jet_angle), 12'(jet_mag), 6'(tower_angle), 12'(tower_mag),
+         12'(et), 12'(ht), 6'(excluded_jet_angle), 12'(excluded_jet_mag), 6'(excluded_tower_angle),
+         12'(excluded_tower_mag), jets};
+    r[REC_CRC_LSB +: 8] = record_crc_layout(r, 1'b1);
+    return r;
+  endfunction
+
+  function automatic logic [51:0] forward_fields(input int ex_a, input int ey_a, input int ex_b, input int ey_b);
+    return {13'(ey_b), 13'(ex_b), 13'(ey_a), 13'(ex_a)};
   endfunction
 
   // Fill an event a few slots ahead of the stream and return its index
@@ -195,6 +223,8 @@ module tb_core;
       table_test[n] = 1'b0;
       table_busy[n] = 1'b0;
       table_check[n] = 1'b0;
+      table_forward[n] = '0;
+      table_layout2[n] = 1'b0;
     end
     @(posedge clk_core);
     next_record = 0;
@@ -282,6 +312,7 @@ module tb_core;
     end
 
   logic [347:0] jets_plain, jets_half, jets_saturating;
+  logic [79:0]  leading_plain;
   logic [81:0]  sums_plain, sums_saturating;
   logic [191:0] expected;
   logic [31:0]  value;
@@ -306,6 +337,7 @@ module tb_core;
     rst_eth = 1'b0;
     rst_eth_board = 1'b0;
     repeat (3) @(posedge clk_core);
+    rst_core_board = 1'b0;
     rst_core = 1'b0;
     start_stream();
 
@@ -345,7 +377,7 @@ module tb_core;
     check(!error && value == {14'd0, 9'd128, 9'd128}, "refused write left the word unchanged");
     access(1'b1, 12'h040, 32'd1, value, error);
     check(!error, "half switch accepted");
-    access(1'b1, 12'h042, 32'd1, value, error);
+    access(1'b1, 12'h044, 32'd1, value, error);
     check(error, "write to an unused address refused");
 
     $display("tb_core: second half");
@@ -423,12 +455,14 @@ module tb_core;
     $display("tb_core: board reset returns the identity table and half 0");
     stop_stream();
     rst_eth_board = 1'b1;
+    rst_core_board = 1'b1;
     rst_eth = 1'b1;
     rst_core = 1'b1;
     repeat (5) @(posedge clk_eth);
     rst_eth_board = 1'b0;
     rst_eth = 1'b0;
     repeat (3) @(posedge clk_core);
+    rst_core_board = 1'b0;
     rst_core = 1'b0;
     start_stream();
     schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
@@ -443,6 +477,121 @@ module tb_core;
                              1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);
     wait_record(n);
 
+    // Layout 2, values from the reference model under the identity table
+    $display("tb_core: layout 2 and the forward mask");
+    leading_plain = {20'hC1032, 20'h80D2C, 20'h4092C, 20'hFFD90};
+    access(1'b0, 12'h042, '0, value, error);
+    check(!error && value == 32'd0, "layout 1 after the board reset");
+    access(1'b0, 12'h043, '0, value, error);
+    check(!error && value == 32'hF000000F, "forward mask at its reset value");
+    access(1'b1, 12'h042, 32'hFFFFFFFF, value, error);
+    check(!error, "layout write accepted");
+    access(1'b0, 12'h042, '0, value, error);
+    check(!error && value == 32'd1, $sformatf("layout reads %h, expected 1", value));
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, -200, -50, 1000);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2(leading_plain, 859, 15, 50, 17, 1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);
+    wait_record(n);
+
+    access(1'b1, 12'h043, 32'h00000010, value, error);
+    check(!error, "forward mask write accepted");
+    access(1'b0, 12'h043, '0, value, error);
+    check(!error && value == 32'h00000010, $sformatf("forward mask reads %h", value));
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, -200, -50, 1000);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2(leading_plain, 859, 15, 244, 45, 1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);
+    wait_record(n);
+    access(1'b1, 12'h043, 32'hF000000F, value, error);
+    check(!error, "forward mask written back");
+
+    $display("tb_core: layout 2 overflow");
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, 4095, -50, -4096);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2(leading_plain, 136, 4, 50, 17, 1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0010);
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, -200, 4095, 1000);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2(leading_plain, 4095, 2, 50, 17, 1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0010);
+    schedule(jets_saturating, sums_saturating, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(-4095, -4000, -4095, 4000);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2({60'd0, 20'h197FF}, 4095, 32, 1023, 39, 1023, 4095, 4095, 32, 1023, 39,
+                              table_bcn[n], 4'b0010);
+    schedule(jets_plain, sums_plain, 1'b0, 1'b1, 1'b1, 1'b1, expected, n);
+    table_forward[n] = forward_fields(4095, 4095, 4095, 4095);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2('0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, table_bcn[n], 4'b1101);
+    wait_record(n);
+
+    $display("tb_core: core reset in layout 2");
+    stop_stream();
+    rst_core = 1'b1;
+    access(1'b1, 12'h043, 32'h0000FFFF, value, error);
+    check(error && value == 32'd1, "forward mask write refused while the core is in reset");
+    repeat (4) @(posedge clk_core);
+    rst_core = 1'b0;
+    start_stream();
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2('0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, table_bcn[n], 4'b0001);
+    wait_record(n);
+    wait_loaded();
+    access(1'b0, 12'h043, '0, value, error);
+    check(!error && value == 32'hF000000F, "refused mask write left the mask unchanged");
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, -200, -50, 1000);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2(leading_plain, 859, 15, 50, 17, 1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);
+    wait_record(n);
+
+    $display("tb_core: Ethernet reset alone keeps layout 2");
+    access(1'b1, 12'h043, 32'h00000010, value, error);
+    check(!error, "forward mask write accepted before the Ethernet reset");
+    @(posedge clk_eth);
+    rst_eth = 1'b1;
+    repeat (64) @(posedge clk_eth);
+    rst_eth <= 1'b0;
+    wait_loaded();
+    access(1'b0, 12'h042, '0, value, error);
+    check(!error && value == 32'd1, "layout kept across the Ethernet reset");
+    access(1'b0, 12'h043, '0, value, error);
+    check(!error && value == 32'h00000010, "forward mask kept across the Ethernet reset");
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, -200, -50, 1000);
+    table_layout2[n] = 1'b1;
+    table_record[n] = record2(leading_plain, 859, 15, 244, 45, 1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);
+    wait_record(n);
+
+    $display("tb_core: board reset returns layout 1 and the reset mask");
+    stop_stream();
+    rst_eth_board = 1'b1;
+    rst_core_board = 1'b1;
+    rst_eth = 1'b1;
+    rst_core = 1'b1;
+    repeat (5) @(posedge clk_eth);
+    rst_eth_board = 1'b0;
+    rst_eth = 1'b0;
+    repeat (3) @(posedge clk_core);
+    rst_core_board = 1'b0;
+    rst_core = 1'b0;
+    start_stream();
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_record[n] = record('0, 0, 0, 0, 0, 0, 0, table_bcn[n], 4'b0001);
+    wait_record(n);
+    wait_loaded();
+    access(1'b0, 12'h042, '0, value, error);
+    check(!error && value == 32'd0, "layout 1 after the second board reset");
+    access(1'b0, 12'h043, '0, value, error);
+    check(!error && value == 32'hF000000F, "forward mask reset by the board reset");
+    schedule(jets_plain, sums_plain, 1'b1, 1'b0, 1'b0, 1'b1, expected, n);
+    table_forward[n] = forward_fields(300, 4095, -50, -4096);
+    table_record[n] = record({jet(0, 50, 4, 24), jet(7, 300, 3, 16), jet(100, 300, 2, 8), jet(9, 400, 31, 31)},
+                             1060, 3000, 133, 28, 200, 44, table_bcn[n], 4'b0000);
+    wait_record(n);
+
     repeat (4) @(posedge clk_core);
     check(next_record > 0, "records seen");
     $display("tb_core: %0d records", next_record);
@@ -452,7 +601,7 @@ module tb_core;
 
   // Stop a hung run
   initial begin
-    #2ms;
+    #4ms;
     $display("FAIL: time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -47,9 +47,11 @@ module link_readout_tb;
   // Device under test
   logic                   rst_core = 1'b1;
   logic                   rst_link = 1'b1;
+  logic                   rst_link_board = 1'b0;
   logic                   rst_eth = 1'b1;
   logic                   rec_valid = 1'b0;
   logic [RECORD_BITS-1:0] rec_data = '0;
+  logic                   rec_layout = 1'b0;
   logic [11:0]            rec_bcn = '0;
   logic [FRAME_BITS-1:0]  rec_frame = '0;
   logic                   ro_busy;
@@ -85,12 +87,13 @@ module link_readout_tb;
 
   logic [RECORD_BITS-1:0] records [HISTORY];
   logic [FRAME_BITS-1:0]  frames [HISTORY];
+  bit                     layouts [HISTORY];
 
-  function automatic logic [RECORD_BITS-1:0] random_record();
+  function automatic logic [RECORD_BITS-1:0] random_record(input bit layout2);
     logic [RECORD_BITS-1:0] record;
     for (int i = 0; i < RECORD_BITS / 32; i++)
       record[32*i +: 32] = $urandom;
-    record[REC_CRC_LSB +: 8] = record_crc(record);
+    record[REC_CRC_LSB +: 8] = record_crc_layout(record, layout2);
     return record;
   endfunction
 
@@ -104,6 +107,8 @@ module link_readout_tb;
   // Core and timing model
   int      record_phase = 0;
   bit      records_on = 1'b1;
+  bit      layout_two = 1'b0;
+  bit      layout_random = 1'b0;
   bit      bcn_valid_state = 1'b0;
   longint  valid_from = 0;
   bit      epoch_open = 1'b0;
@@ -125,6 +130,7 @@ module link_readout_tb;
 
   typedef struct {
     logic [RECORD_BITS-1:0] data;
+    bit                     layout2;
     realtime                start;
   } link_entry_t;
 
@@ -175,15 +181,19 @@ module link_readout_tb;
       if (phase == record_phase && records_on) begin
         longint crossing;
         logic [RECORD_BITS-1:0] record;
+        bit layout2;
         crossing = now - RECORD_DELAY;
-        record = random_record();
+        layout2 = layout_random ? 1'($urandom) : layout_two;
+        record = random_record(layout2);
         records[crossing % HISTORY] = record;
         frames[crossing % HISTORY] = random_frame();
-        rec_valid <= 1'b1;
-        rec_data  <= record;
-        rec_bcn   <= 12'(bcn_of(crossing));
-        rec_frame <= frames[crossing % HISTORY];
-        link_queue.push_back('{data: record, start: tick * TICK});
+        layouts[crossing % HISTORY] = layout2;
+        rec_valid  <= 1'b1;
+        rec_data   <= record;
+        rec_layout <= layout2;
+        rec_bcn    <= 12'(bcn_of(crossing));
+        rec_frame  <= frames[crossing % HISTORY];
+        link_queue.push_back('{data: record, layout2: layout2, start: tick * TICK});
         if (bcn_valid_state && !epoch_open) begin
           epoch_open  = 1'b1;
           epoch_first = crossing;
@@ -192,15 +202,21 @@ module link_readout_tb;
     end
   end
 
-  // Link receiver: sample every bit in its middle and frame on the clock lane
-  function automatic logic [RECORD_BITS-1:0] filler();
+  // Link receiver: sample every bit in its middle and frame on the clock lane. The
+  // filler must carry the layout of the last record sent, or layout 1 after a board
+  // reset, and either one while a change may still be in flight.
+  function automatic logic [RECORD_BITS-1:0] filler(input bit layout2);
     logic [RECORD_BITS-1:0] record;
     record = '0;
     record[REC_STATUS_LSB + STATUS_EMPTY] = 1'b1;
     record[REC_STATUS_LSB + STATUS_BUSY]  = 1'b1;
-    record[REC_CRC_LSB +: 8] = record_crc(record);
+    record[REC_CRC_LSB +: 8] = record_crc_preset(record, layout2 ? 8'h5A : 8'hFF);
     return record;
   endfunction
+
+  bit          link_copy = 1'b0;
+  realtime     copy_changed_until = 0.0;
+  int          fillers_layout [2] = '{0, 0};
 
   logic [11:0] lane_bits [LINK_LANES];
   logic [11:0] clock_bits = '0;
@@ -234,10 +250,15 @@ module link_readout_tb;
       for (int i = 0; i < LANE_BITS; i++)
         record[LANE_BITS*lane + i] = lane_bits[lane][11 - i];
 
-    if (record == filler()) begin
+    if (record == filler(1'b0) || record == filler(1'b1)) begin
       fillers_seen = fillers_seen + 1;
+      fillers_layout[record == filler(1'b1)] = fillers_layout[record == filler(1'b1)] + 1;
       if (!filler_allowed)
         expect_true(1'b0, "filler record while the core runs");
+      if ($realtime >= copy_changed_until)
+        expect_true((record == filler(1'b1)) == link_copy,
+                    $sformatf("filler with the CRC of layout %0d, expected layout %0d",
+                              1 + (record == filler(1'b1)), 1 + link_copy));
     end else begin
       skipped = 0;
       while (filler_allowed && link_queue.size() > 1 && link_queue[0].data != record && skipped < 4) begin
@@ -256,6 +277,9 @@ module link_readout_tb;
           expect_true(1'b0, $sformatf("first bit at %0.3f ns, %0.3f ns after rec_valid at %0.3f ns",
                                       first_bit, first_bit - link_queue[0].start, link_queue[0].start));
         end
+        if (link_queue[0].layout2 != link_copy)
+          copy_changed_until = $realtime + 60.0;
+        link_copy = link_queue[0].layout2;
         void'(link_queue.pop_front());
         records_seen = records_seen + 1;
         filler_allowed = 1'b0;
@@ -270,6 +294,7 @@ module link_readout_tb;
   int          datagrams_seen = 0;
   int          nodata_seen = 0;
   int          stale_seen_readout = 0;
+  int          layout_flags [2] = '{0, 0};
   int          next_event [int];
   bit          received [longint];
 
@@ -341,6 +366,11 @@ module link_readout_tb;
       expect_true(record == records[entry.crossing % HISTORY], "datagram record");
       expect_true(datagram[2][1] == record[REC_STATUS_LSB + STATUS_EMPTY], "frame failed flag");
       expect_true(datagram[2][2] == record[REC_STATUS_LSB + STATUS_TEST], "test pattern flag");
+      expect_true(datagram[2][3] == layouts[entry.crossing % HISTORY],
+                  $sformatf("layout flag %0d on crossing %0d of layout %0d", datagram[2][3], entry.crossing,
+                            1 + layouts[entry.crossing % HISTORY]));
+      expect_true(datagram[2][15:4] == '0, "flags bits 15:4");
+      layout_flags[datagram[2][3]] = layout_flags[datagram[2][3]] + 1;
     end
   endtask
 
@@ -352,15 +382,21 @@ module link_readout_tb;
     if (watch_threshold && dut.busy_threshold != 10'd300)
       threshold_changes = threshold_changes + 1;
 
-  // Register access on the Ethernet clock
+  // Register access on the Ethernet clock. Every answer comes on the second edge after
+  // the request.
   task automatic reg_access(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
+    unit_access(4'd3, write, offset, wdata, rdata, error);
+  endtask
+
+  task automatic unit_access(input logic [3:0] unit, input bit write, input logic [11:0] offset,
+                             input logic [31:0] wdata, output logic [31:0] rdata, output bit error);
     int wait_cycles;
     @(posedge clk_eth);
     #1;
     reg_req   = 1'b1;
     reg_write = write;
-    reg_addr  = {4'd3, offset};
+    reg_addr  = {unit, offset};
     reg_wdata = wdata;
     @(posedge clk_eth);
     #1;
@@ -372,8 +408,12 @@ module link_readout_tb;
       wait_cycles = wait_cycles + 1;
     end
     expect_true(reg_ack, "register access not acknowledged");
+    expect_true(wait_cycles == 1, $sformatf("answer %0d cycles after the request", wait_cycles + 1));
     rdata = reg_rdata;
     error = reg_error;
+    @(posedge clk_eth);
+    #1;
+    expect_true(!reg_ack && !reg_error && reg_rdata == '0, "answer held past its cycle");
   endtask
 
   task automatic wait_crossings(input int count);
@@ -440,7 +480,7 @@ module link_readout_tb;
     reg_access(1'b0, 12'h008, '0, value, error);
     expect_true(!error && value == 32'd1, $sformatf("restart count %0d, error %0d", value, error));
     reg_access(1'b0, 12'h004, '0, value, error);
-    expect_true(error, "core status readable while the core is in reset");
+    expect_true(error && value == 32'd1, $sformatf("core status in reset: error %0d, status %0d", error, value));
     reg_access(1'b0, 12'h000, '0, value, error);
     expect_true(!error && value == 32'd312, "busy threshold reset value");
     reg_access(1'b1, 12'h004, 32'd5, value, error);
@@ -459,6 +499,7 @@ module link_readout_tb;
     wait_crossings(300);
     expect_true(records_seen >= 290, $sformatf("%0d records received", records_seen));
     expect_true(fillers_seen >= 1, "no filler record before the first record");
+    expect_true(fillers_layout[0] == fillers_seen, "filler before the first record not in layout 1");
     end_test();
 
     // Datagrams for accepts at a steady rate
@@ -645,6 +686,111 @@ module link_readout_tb;
     gaps_allowed = 1'b0;
     watch_threshold = 1'b0;
     expect_true(threshold_changes == 0, $sformatf("core threshold changed %0d times", threshold_changes));
+    end_test();
+
+    // Every answer code of unit 3, on the second edge after the request
+    begin_test("register answers");
+    unit_access(4'd2, 1'b0, 12'h000, '0, value, error);
+    expect_true(error && value == 32'd2, $sformatf("read for unit 2: error %0d, status %0d", error, value));
+    unit_access(4'd2, 1'b1, 12'h000, 32'd100, value, error);
+    expect_true(error && value == 32'd2, $sformatf("write for unit 2: error %0d, status %0d", error, value));
+    reg_access(1'b0, 12'h001, '0, value, error);
+    expect_true(error && value == 32'd2, $sformatf("read of 0x001: error %0d, status %0d", error, value));
+    reg_access(1'b0, 12'h00B, '0, value, error);
+    expect_true(error && value == 32'd2, $sformatf("read of 0x00B: error %0d, status %0d", error, value));
+    reg_access(1'b1, 12'h000, 32'd513, value, error);
+    expect_true(error && value == 32'd2, $sformatf("threshold 513: error %0d, status %0d", error, value));
+    reg_access(1'b1, 12'h000, 32'd512, value, error);
+    expect_true(!error && value == 32'd0, $sformatf("threshold 512: error %0d, status %0d", error, value));
+    reg_access(1'b0, 12'h000, '0, value, error);
+    expect_true(!error && value == 32'd512, $sformatf("threshold reads %0d", value));
+    reg_access(1'b1, 12'h000, 32'd312, value, error);
+    reg_access(1'b0, 12'h005, '0, value, error);
+    expect_true(!error && value == dut.event_count, $sformatf("event count reads %0d", value));
+    reg_access(1'b0, 12'h009, '0, value, error);
+    expect_true(!error && value == 32'd0, $sformatf("discard count reads %0d", value));
+    reg_access(1'b0, 12'h00A, '0, value, error);
+    expect_true(!error && value == 32'd2, $sformatf("link status reads %0h", value));
+    end_test();
+
+    // Layout flag of every datagram, with a change in mid-stream and then a random
+    // layout for every record
+    begin_test("datagram layout flag, layout changed in mid-stream");
+    layout_flags = '{0, 0};
+    for (int i = 0; i < 45; i++) begin
+      if (i == 15)
+        layout_two = 1'b1;
+      if (i == 30)
+        layout_random = 1'b1;
+      accept_once();
+      wait_crossings(19);
+    end
+    layout_random = 1'b0;
+    drain(40000);
+    check_epochs(1'b1);
+    $display("    %0d datagrams of layout 1, %0d of layout 2", layout_flags[0], layout_flags[1]);
+    expect_true(layout_flags[0] >= 15 && layout_flags[1] >= 10, "too few datagrams of either layout");
+    expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
+    end_test();
+
+    // Layout 2 fillers through a core reset, then a core and link reset together as on a
+    // PLL relock, with the link released first
+    begin_test("filler CRC of layout 2 after a core reset and a link reset");
+    wait_crossings(20);
+    expect_true(link_copy == 1'b1, "last record on the link not in layout 2");
+    words = fillers_layout[0];
+    cycles = fillers_layout[1];
+    core_reset(400.0);
+    wait_crossings(4);
+    $display("    %0d fillers in the core reset", fillers_layout[1] - cycles);
+    expect_true(fillers_layout[1] - cycles >= 15, $sformatf("%0d layout 2 fillers", fillers_layout[1] - cycles));
+    rst_core = 1'b1;
+    rst_link = 1'b1;
+    link_queue.delete();
+    grace_until = $realtime + 60.0;
+    filler_allowed = 1'b1;
+    epoch_lossy[restart_index] = 1;
+    restart_index = restart_index + 1;
+    #300;
+    @(posedge clk_link);
+    rst_link <= 1'b0;
+    cycles = fillers_layout[1];
+    wait_crossings(30);
+    $display("    %0d fillers after the link reset", fillers_layout[1] - cycles);
+    expect_true(fillers_layout[1] - cycles >= 25, $sformatf("%0d layout 2 fillers", fillers_layout[1] - cycles));
+    expect_true(fillers_layout[0] == words, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
+    end_test();
+
+    // The board reset alone returns the copy to layout 1
+    begin_test("filler CRC of layout 1 after a board reset");
+    words = fillers_layout[0];
+    @(posedge clk_link);
+    rst_link_board <= 1'b1;
+    repeat (3) @(posedge clk_link);
+    rst_link_board <= 1'b0;
+    link_copy = 1'b0;
+    copy_changed_until = $realtime + 60.0;
+    wait_crossings(20);
+    expect_true(fillers_layout[0] - words >= 15, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
+    grace_until = $realtime + 60.0;
+    @(posedge clk_core);
+    rst_core <= 1'b0;
+    valid_from = tick / 12 + 100;
+    wait_crossings(20);
+    expect_true(link_copy == 1'b1, "last record on the link not in layout 2");
+    end_test();
+
+    // Layout 1 again
+    begin_test("filler CRC of layout 1 after a core reset");
+    layout_two = 1'b0;
+    wait_crossings(20);
+    words = fillers_layout[0];
+    cycles = fillers_layout[1];
+    core_reset(400.0);
+    wait_crossings(20);
+    expect_true(fillers_layout[0] - words >= 15, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
+    expect_true(fillers_layout[1] == cycles, $sformatf("%0d layout 2 fillers", fillers_layout[1] - cycles));
+    expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
     end_test();
 
     $display("link_readout_tb: %0d records on the link, %0d datagrams, %0d no-data",

@@ -246,8 +246,18 @@ module timing_control_tb;
   initial begin
     $display("timing_control_tb: resets, clock monitors, BCN, accept, settings");
 
+    // Check the values loaded at configuration, before any clock edge. The node resets
+    // are left out, because the asynchronous board reset sets them at once.
+    #0.2;
+    begin_test("values at configuration");
+    expect_true(dut.qualify_windows == 4'd2, $sformatf("QUALIFY_WINDOWS %0d", dut.qualify_windows));
+    expect_true(dut.tolerance_shift == 4'd6, $sformatf("TOLERANCE_SHIFT %0d", dut.tolerance_shift));
+    expect_true(!dut.system_ready && !dut.link_ready && dut.unlock_count == '0 && dut.lock_windows == '0,
+                "qualification state");
+    end_test();
+
     // Board power-up
-    #50;
+    #49.8;
     board_reset = 1'b0;
     eth_pll_locked = 1'b1;
     @(posedge clk_eth);

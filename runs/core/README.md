@@ -326,3 +326,134 @@ runs. The margin is small: seed 3 is 0.1 % above the `clk_core` target and seed 
 with the committed `constraints/core_dsp.py` as it stands in the working tree stops in the
 floorplan part that was added for the full device (`region ethernet: no cells match ethernet.`),
 so the figures above come from the copy of the script without that part.
+
+## Runs 32 to 41: forward-excluded sums and record layout 2
+
+Runs 32 on contain the forward-excluded missing sums, record layout 2, the settings
+RECORD_LAYOUT and FORWARD_ETA and the record at J+11. Each run is `make core-ooc-seeds`, which
+synthesizes once and places seeds 1 to 4 side by side with `--placer static`. Runs 32 to 40
+used the release 1.0 targets, 120 MHz for `clk_core` and 187.5 MHz for `clk_eth`. The
+requirement for `clk_core` is a third over 80 MHz, 106.7 MHz, and run 41 places the netlist of
+run 40 with that target, which `mk/core.mk` now sets. Before run 32, `constraints/core_dsp.py`
+stopped every out-of-context run in its Ethernet floorplan part (`region ethernet: no cells
+match ethernet.`). It now skips that part when the core is the top level.
+
+| Run | Change | clk_core, seeds 1 / 2 / 3 / 4 | clk_eth, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| 32 | first RTL, CRC added in three stages (J+9, J+10, J+11) | 119.88 / 120.28 / 122.62 / 116.21 | 178.92 / 189.18 / 174.92 / 177.09 |
+| 33 | full sums held in the CORDIC units and added with the variants at J+10, reload item split into word and setting | 110.75 / 122.59 / 120.06 / 115.45 | 190.84 / 187.16 / 194.55 / 181.26 |
+| 34 | run 33 with one-hot reload selects | 120.73 / 120.73 / 121.97 / 122.88 | 184.23 / 195.31 / 193.20 / 195.50 |
+| 35 | three CRC stages again, early record held for two cycles, one-hot reload selects | 116.08 / 125.06 / 124.13 / 118.64 | 188.79 / 180.51 / 177.97 / 196.97 |
+| 36 | read value of the settings chosen with the request, refusal split by status code | 121.83 / 119.42 / 122.32 / 119.88 | 176.24 / 181.59 / 199.12 / 199.04 |
+| 37 | run 36 with the jets placed in the order of their replicas (not kept) | 117.25 / 121.33 / 121.74 / 114.44 | 186.12 / 177.59 / 186.12 / 187.13 |
+| 38 | host word selected with a one-hot column | 122.79 / 120.83 / 119.55 / 119.43 | 205.76 / 202.27 / 187.16 / 209.73 |
+| 39 | run 38 with the jet sum trees in the vector region (not kept) | 121.48 / 117.83 / 108.05 / 107.00 | 208.03 / 182.72 / 202.76 / 203.29 |
+| 40 | host word registered before the answer | 117.15 / 119.86 / 121.20 / 122.52 | 209.03 / 215.56 / 219.11 / 201.69 |
+| 41 | run 40 with the `clk_core` target at 106.67 MHz | 117.15 / 119.86 / 121.20 / 122.52 | 209.03 / 215.56 / 219.11 / 201.69 |
+
+Run 40 is the RTL as it stands. It meets 187.5 MHz on `clk_eth` and 106.7 MHz on `clk_core` on all
+four seeds, and run 41 gives the same placement and figures with the lower target
+(`4 passed, 0 failed`). Against the release 1.0 target of 120 MHz, seeds 1 and 2 fall short by
+2.4 % and 0.1 %.
+
+### Ethernet clock
+
+The new settings lengthened the register unit's paths. In run 32 the reload item chose between a
+table word and the three settings behind the 8:1 word select, five LUT levels from the reload
+index:
+
+```
+run 32 seed 1  clk-to-q 0.46  u_regs.reload_group_TRELLIS_FF_Q_128
+               routing  1.32  (114,71) -> (111,67)
+               5 x LUT4 1.05
+               total    5.59  (1.50 logic, 4.09 routing)
+```
+
+Run 33 registers the word and the setting separately and lets bit 6 of the index choose between
+them when the item is formed, as release 1.0 did with the half. The word select was then the
+limit (5.24 to 5.52 ns, reload index into `reload_group` and `reload_word`), and run 34 selects
+both steps with one-hot copies of the index (`reload_row`, `reload_column`), two LUT levels each.
+
+The host answer came next. A refused write took its status code from a chain through the
+acceptance logic, six LUT levels from `status_valid` or `in_flight` into `reg_rdata[1]` (5.30 to
+5.62 ns, run 35). Run 36 forms the two codes as separate terms and selects the read value of
+CAL_HALF, CAL_STATUS, RECORD_LAYOUT and FORWARD_ETA with the registered request, which is safe
+because the bus keeps one request outstanding. The host word read then limited, its 8:1 select
+at the answer (5.51 ns, run 36) and, with a one-hot select in run 38, the route from the select
+to the 18 answer bits:
+
+```
+run 38 seed 3  clk-to-q 0.46  u_regs.read_column_TRELLIS_FF_Q_6
+               routing  2.21  (91,36) -> (106,33)
+               3 x LUT4 0.63
+               total    5.34  (1.08 logic, 4.26 routing)
+```
+
+Run 40 registers the selected word before the answer. A table word read is now answered four
+Ethernet cycles after `reg_req` instead of three. The longest `clk_eth` paths of run 40 are the
+reload word select and the status match into the answer (4.64 to 4.96 ns).
+
+### Core clock
+
+Run 40 reaches 117.2 to 122.5 MHz on `clk_core`, against 120.2 to 124.2 MHz for release 1.0
+(run 31). The limits are routing between the DSP rows and the middle of the core:
+
+```
+run 40 seed 1  clk-to-q 0.46  u_sums.slot_q_TRELLIS_FF_Q          (88,49)
+               routing  1.78  -> (85,33)  operand select of the gain multiplier
+               logic    3.71  LUT4 and u_sums.gain_product_x_MULT18X18D_P9
+               routing  1.73  (87,34) -> (87,47)  u_sums.tower_scaled_x
+               total    8.54  (4.16 logic, 4.37 routing)
+run 40 seed 2  u_tower_cordic.stage_q[0] to stage_q[0], two CORDIC steps of 21 bits
+               total    8.34  (2.95 logic, 5.39 routing)
+run 35 seed 1  u_sums.product_x_TRELLIS_FF_Q_306 (57,36) -> partial_x (29,38), J+3 sum tree
+               total    8.62  (1.92 logic, 6.69 routing)
+```
+
+The first is new. The gain multipliers take the tower component at J+3 and the forward sum at
+J+4, so a multiplexer now sits in front of them, and their product register also feeds the
+excluded tower sum at J+5 in the vector region, which pulls it 13 rows from the multiplier. The
+second is the two-step CORDIC stage of release 1.0, one bit wider in the tower unit. The third
+also limited release 1.0 runs. The product registers now hold their value in the event's second
+cycle and are cleared for forward jets, which adds an enable and a synchronous reset to 1,032
+registers but no logic in front of the tree.
+
+In run 33 the full sums were held in the CORDIC units and added to the CRC with the variants in
+the last stage. That put both on one XOR tree and limited seed 1 at 9.03 ns, with 7.32 ns of
+routing from the tower unit to the record CRC. Run 35 returned to three stages, in which the
+full sums are added at J+10 and the variants at J+11, and kept only the 37 late bits of the
+record in the J+10 register. Two placement changes were tried and dropped. Placing the jets in
+the order of their table replicas (run 37), so that the first carry-save row adds three
+neighbouring jets, and keeping the jet sum trees in the vector region (run 39) both made
+`clk_core` worse on two seeds.
+
+### Resources
+
+| Resource | Release 1.0 (run 31, seed 1) | Run 40, seed 1 |
+|---|---|---|
+| TRELLIS_COMB | 15,074 | 16,239 |
+| TRELLIS_FF | 9,108 | 9,589 |
+| TRELLIS_RAMW | 240 | 240 |
+| MULT18X18D | 50 | 50 |
+| DP16KD | 0 | 0 |
+
+Yosys counts 50 MULT18X18D for the core out of context before and after the change (release
+checkout and run 40 netlist). No CORDIC unit, multiplier or sum tree was added.
+
+### Checks and what was not checked
+
+`make core-test` passes on the RTL of run 40 (16278 passed, 0 failed), with records at J+11 and
+the new layout 2 cases. A private copy of the release 1.0 model testbench, changed only for
+J+11, the forward fields at J+4 and the new ports, compares 6,000 records per run with the model
+and passes in layout 1 with the forward fields zero and with random forward fields (24808
+passed, 0 failed each), and in layout 2 with random forward fields over their whole range and
+17 setting writes during the stream, 14 random masks and three layout writes (24910 passed,
+0 failed). That copy is not part of the repository. Three planted
+faults fail that layout 2 run: forward jets not cleared (3135 failed), 2047 in place of 2048
+in the tower variant's rounding (1 failed) and the forward-field overflow left out (11 failed).
+The directed testbench fails with the forward-field overflow left out (1 failed) and with the
+layout cleared by `rst_core` (2 failed).
+
+Not checked here: hold, the full device, and the paths that start at ports. The forward sums
+are added in front of the gain multipliers from the aligner's registers in cycle J+4, so that
+path is only timed in the top-level run.

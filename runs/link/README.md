@@ -229,3 +229,72 @@ setup     0.36  5.54 Source reg_rdata_TRELLIS_FF_Q_31.LSR
 It is the path on which seed 2 of the release run misses clk_eth in the full device. Registering
 the answer's error term before the clear would take it off the select; that change was not made,
 because it would have come after the release run.
+
+## Layout 2, register answer and configuration values
+
+`make link-ooc LINK_SEED=n LINK_BUILD=build/link/seedn` for seeds 1 to 4, side by side. The
+"before" columns are the release RTL of `rtl/link` in the same tree and with the same tools, the
+"after" columns the RTL with the layout copy, the 721-bit pipeline entry, the new register answer
+of unit 3 and the initial values. Figures in MHz after routing:
+
+| Module, clock | Constraint | Before 1 | Before 2 | Before 3 | Before 4 | After 1 | After 2 | After 3 | After 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| link_readout, clk_eth | 188.01 | **180.60** | **182.55** | 193.57 | **183.72** | 204.42 | 208.46 | 204.62 | 198.37 |
+| link_readout, clk_core | 120.00 | 149.08 | 150.20 | 151.17 | 151.33 | 145.99 | 150.47 | 149.19 | 150.83 |
+| link_readout, clk_link | 180.02 | 300.03 | 312.01 | 224.67 | 324.46 | 281.93 | 283.53 | 272.78 | 254.39 |
+| timing_control, clk_eth | 188.01 | 201.69 | 193.27 | 203.54 | 202.68 | 216.03 | 209.12 | 201.13 | 211.73 |
+| timing_control, clk_core | 120.00 | 317.76 | 256.48 | 305.25 | 301.75 | 338.75 | 310.17 | 321.65 | 325.63 |
+| timing_control, clk_bunch | 60.00 | 152.35 | 148.04 | 157.38 | 139.53 | 158.08 | 154.30 | 159.64 | 145.88 |
+
+Before the change every seed of `link_readout` was limited by the unit 3 answer, 5.17 to 5.54 ns
+from the one-hot select to the clear of the answer register. The select reached the clear through
+the "no such offset" test. The unit now judges the access in the cycle after `reg_req`, together
+with the select, and keeps three registered terms: read, refused, and in reset. The answer register
+is loaded from them on the next edge, as before, so every answer keeps its cycle and its value. In
+the synthesized netlist the clear of `reg_rdata` is `rst_eth` alone. The worst `clk_eth` paths
+after the change are those of the FIFO and the staging ring:
+
+```
+seed 1  u_fifo.u_wr_gray_sync.stage2 -> u_fifo.available     4.89 ns (1.50 ns logic, 3.39 ns routing)
+seed 2  u_staging.ro_rd_empty -> u_staging.ro_rd_empty         4.80 ns (2.08 ns logic, 2.72 ns routing)
+seed 4  u_fifo.fetch_gray -> u_fifo.available                  5.04 ns (1.50 ns logic, 3.54 ns routing)
+```
+
+The initial values changed the `timing_control` netlist, and two of its paths came out in turn.
+With the initial values alone, seed 4 reached 173.94 MHz on the read value, a 12-way multiplexer
+on the binary select (5.75 ns, five LUTs). With a one-hot select, seed 1 reached 180.34 MHz on the
+`DOMAIN_RESET` hold counters, whose zero test drove both the count enable and the hold outputs
+(5.55 ns, five LUTs to a clear). Each counter now has a registered flag for a count that is not zero,
+which keeps the hold at 64 cycles. The worst `timing_control` path after both changes is the
+clock count select (4.97 ns on seed 3).
+
+The layout bit adds one column to the pipeline entry, which no longer fits 20 tiles of 36 bits.
+Resources of `link_readout` on seed 1 went from 3,131 to 3,136 TRELLIS_COMB, from 3,396 to 3,400
+TRELLIS_FF and from 22 to 23 DP16KD (21 for the pipeline, 2 for the readout FIFO), with 61
+TRELLIS_RAMW before and after. `timing_control` went from 2,684 to 2,694 TRELLIS_COMB and from 1,727
+to 1,740 TRELLIS_FF.
+
+The layout copy is now the worst core-to-link path, from `record_live` to the enable of the copy,
+3.11 to 3.37 ns against the 6.5 ns bound (lane nibbles 2.83 to 3.04 ns before).
+
+Not checked here: hold on any path, the skew between the clock networks, and the register answer
+inside the full device.
+
+### Tests
+
+| Command | Result |
+|---|---|
+| `make link-tb` | `link_readout_tb` 15 passed, 0 failed, `timing_control_tb` 17 passed, 0 failed |
+| `make fifo-tb` | 62 passed, 0 failed |
+| `make link-lint` | clean |
+| `make link-mutant` | 17 passed, 0 failed (17 faults, each made `link-tb` fail) |
+
+`make link-mutant` plants each fault of `tb/link/link_mutants.txt` in a copy of `rtl/link` and
+runs `link-tb` on it. The faults cover the filler preset, a layout copy cleared by the link or
+the core reset or kept through the board reset, its value at configuration, the layout bit taken
+from the core instead of the entry or left at 0, an answer one cycle early, with its codes swapped,
+held past its cycle or given to another unit, four configuration values of unit 1, a hold one
+cycle long and the clock count select. An earlier list had a row that set the node resets to 0 at configuration.
+That row was not caught, because the asynchronous board reset sets them at time 0 in the
+testbench, so the check of `node_arst` was taken out of the configuration test and the row replaced.
+The configuration values of `node_lost` and `node_arst` are therefore not checked by a test.
