@@ -6,7 +6,11 @@ module reset_sync (
   output logic rst
 );
 
-  (* async_reg = "true" *) logic [1:0] stages;
+  // Start asserted at configuration, so that the domain is released normally when the
+  // board reset is never asserted
+  /* verilator lint_off PROCASSINIT */
+  (* async_reg = "true" *) logic [1:0] stages = 2'b11;
+  /* verilator lint_on PROCASSINIT */
 
   // Assert at once, release after two clock edges. Keep every copy, because synthesis
   // would otherwise merge the local reset synchronizers back into one far-reaching net.

@@ -11,12 +11,16 @@ module eth_regs (
   output logic        reg_ack,
   output logic        reg_error,
   output logic [31:0] reg_rdata,
-  output logic [47:0] board_mac,
-  output logic [31:0] board_ip,
-  output logic [47:0] readout_mac,
-  output logic [31:0] readout_ip,
-  output logic [15:0] readout_port,
-  output logic        readout_enable,
+  // Start from the reset values at configuration, because the board reset pin may stay
+  // high from power-up
+  /* verilator lint_off PROCASSINIT */
+  output logic [47:0] board_mac = 48'h0200_4D52_0001,
+  output logic [31:0] board_ip = 32'hC0A8_010A,
+  output logic [47:0] readout_mac = '0,
+  output logic [31:0] readout_ip = '0,
+  output logic [15:0] readout_port = 16'h4D45,
+  output logic        readout_enable = 1'b0,
+  /* verilator lint_on PROCASSINIT */
   output logic        phy_reset,
   output logic        mdio_start,
   output logic        mdio_read,
@@ -44,7 +48,9 @@ module eth_regs (
   // Error code in reg_rdata that the engine reports as bad address
   localparam logic [31:0] ERROR_BAD_ADDRESS = 32'd2;
 
-  logic [31:0] scratch;
+  /* verilator lint_off PROCASSINIT */
+  logic [31:0] scratch = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [31:0] mdio_command;
   logic [31:0] counters [6];
   logic [5:0]  count_events;

@@ -28,8 +28,12 @@ module aligner_registers (
   input  logic [39:0] margin_min
 );
 
-  logic [7:0]  delay_master;
-  logic        playback_master;
+  // Start from the reset values at configuration, because the board reset pin may stay
+  // high from power-up
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]  delay_master = 8'd20;
+  logic        playback_master = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic [8:0]  settings_core;
   logic [8:0]  settings_held;
   logic        settings_core_valid;

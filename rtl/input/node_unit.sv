@@ -41,7 +41,10 @@ module node_unit (
   } access_t;
 
   // Node domain
+  // The lock flag register takes the node reset asynchronously
+  /* verilator lint_off SYNCASYNCNET */
   logic        rst_node;
+  /* verilator lint_on SYNCASYNCNET */
   logic [SETTINGS_BITS-1:0] settings_node;
   logic [SETTINGS_BITS-1:0] settings_held;
   logic        settings_node_valid;
@@ -58,6 +61,7 @@ module node_unit (
   logic [1:0]  spy_arm_count;
   logic [10:0] spy_trigger_address;
   logic        locked;
+  logic        locked_node;
   logic [1:0]  state_code;
   logic [4:0]  offset;
   logic [4:0]  written_gray;
@@ -68,14 +72,17 @@ module node_unit (
   logic [31:0] lock_loss_count;
   logic [STATUS_BITS-1:0] status_node;
 
-  // Ethernet domain
-  logic [6:0]  delay [16];
-  logic [3:0]  lock_frames;
-  logic [3:0]  unlock_failures;
-  logic [1:0]  spy_mode;
-  logic [10:0] spy_post;
-  logic [10:0] spy_read_address;
-  logic [10:0] playback_address;
+  // Ethernet domain. The master copy starts from its reset values at configuration,
+  // because the board reset pin may stay high from power-up.
+  /* verilator lint_off PROCASSINIT */
+  logic [15:0][6:0] delay = '0;
+  logic [3:0]  lock_frames = 4'd4;
+  logic [3:0]  unlock_failures = 4'd4;
+  logic [1:0]  spy_mode = '0;
+  logic [10:0] spy_post = 11'd1024;
+  logic [10:0] spy_read_address = '0;
+  logic [10:0] playback_address = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [111:0] delay_vector;
   logic [SETTINGS_BITS-1:0] settings_eth;
   logic [STATUS_BITS-1:0] status_eth;
@@ -190,7 +197,16 @@ module node_unit (
   );
 
   // Lock flag and write position into the core domain
-  sync_bit u_lock_sync (.clk(clk_core), .d(locked & ~rst_node), .q(locked_core));
+  // The flag is cleared asynchronously by the node reset, so that it drops even when the
+  // node clock has stopped, and the synchronizer then starts from a node register.
+  always_ff @(posedge clk_node or posedge rst_node) begin
+    if (rst_node)
+      locked_node <= 1'b0;
+    else
+      locked_node <= locked;
+  end
+
+  sync_bit u_lock_sync (.clk(clk_core), .d(locked_node), .q(locked_core));
   sync_bit #(.WIDTH(5)) u_gray_sync (.clk(clk_core), .d(written_gray), .q(written_gray_core));
 
   // Spy memory, read by the host
