@@ -34,13 +34,13 @@ tb-selftest-faults: $(TB_BUILD)/selftest/Vtb_selftest
 	$(TB_RUN) --binary $< --list tests/cases/selftest_faults.list --log-dir $(TB_BUILD)/selftest-faults \
 		--expect-fail
 
-$(TB_BUILD)/top/Vtb_top: $(TB_SOURCES) tb/top/tb_top.sv tb/top/tb_cases.svh tb/top/tb_host.svh tb/top/tb_host_cases.svh $(TB_RTL) $(MODEL_LIBRARY)
+$(TB_BUILD)/top/Vtb_top: $(TB_SOURCES) tb/top/tb_top.sv $(wildcard tb/top/*.svh) $(TB_RTL) $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
 	@echo "building the top-level testbench"
 	@$(TB_VERILATOR) --top-module tb_top -Mdir $(@D) $(TB_RTL) $(TB_SOURCES) tb/top/tb_top.sv \
 		$(abspath $(MODEL_LIBRARY)) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; false)
 
-$(TB_BUILD)/coverage/Vtb_top: $(TB_SOURCES) tb/top/tb_top.sv tb/top/tb_cases.svh tb/top/tb_host.svh tb/top/tb_host_cases.svh $(TB_RTL) $(MODEL_LIBRARY)
+$(TB_BUILD)/coverage/Vtb_top: $(TB_SOURCES) tb/top/tb_top.sv $(wildcard tb/top/*.svh) $(TB_RTL) $(MODEL_LIBRARY)
 	@mkdir -p $(@D)
 	@echo "building the top-level testbench with line coverage"
 	@$(TB_VERILATOR) --coverage-line --top-module tb_top -Mdir $(@D) $(TB_RTL) $(TB_SOURCES) \
@@ -113,19 +113,24 @@ $(NETLIST_BUILD)/merger_top_probed.v: $(NETLIST_BUILD)/merger_top.v tb/fourstate
 
 # Take the cell models that cells_sim.v includes, not cells_sim.v itself. Its DP16KD is an
 # empty black box, which would hide the model in sim/ecp5.
-$(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/merger_top_probed.v $(TB_SOURCES) tb/top/tb_top.sv tb/top/tb_cases.svh \
-		tb/top/tb_host.svh tb/top/tb_host_cases.svh $(MODEL_LIBRARY) $(wildcard sim/ecp5/*.v)
+$(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/merger_top_probed.v $(TB_SOURCES) tb/top/tb_top.sv $(wildcard tb/top/*.svh) \
+		$(MODEL_LIBRARY) $(wildcard sim/ecp5/*.v)
 	@mkdir -p $(@D)
 	@echo "building the top-level testbench on the netlist"
 	@$(TB_VERILATOR) -DNETLIST -I$(YOSYS_DATDIR)/ecp5 --top-module tb_top -Mdir $(@D) $< \
 		$(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v \
 		$(TB_SOURCES) tb/top/tb_top.sv $(abspath $(MODEL_LIBRARY)) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; false)
 
-# Run the smoke case and the two host cases that read the readout pipeline back
+# The smoke case, the host cases that read the readout pipeline back, the host variant of every
+# reset case and the start without a board reset. Each case runs alone on one core.
+NETLIST_CASES := smoke registers readout reset_node0_host reset_node7_host reset_bunch_host reset_core_host \
+	reset_link_host reset_eth_rx_host reset_eth_host settings_eth reset_held no_board_reset
+NETLIST_JOBS ?= 7
+
 tb-netlist: $(NETLIST_BUILD)/obj/Vtb_top
 	cat tests/cases/smoke.list tests/cases/full.list | sort -s -u -k1,1 | \
-	  grep -E '^(smoke|registers|readout)\s' > $(NETLIST_BUILD)/cases.list
-	@test $$(wc -l < $(NETLIST_BUILD)/cases.list) -eq 3 || \
-	  (echo "tb-netlist: FAIL expected the cases smoke, registers and readout in the case lists"; false)
+	  grep -E '^($(shell echo $(NETLIST_CASES) | tr ' ' '|'))\s' > $(NETLIST_BUILD)/cases.list
+	@test $$(wc -l < $(NETLIST_BUILD)/cases.list) -eq $(words $(NETLIST_CASES)) || \
+	  (echo "tb-netlist: FAIL expected the cases $(NETLIST_CASES) in the case lists"; false)
 	$(TB_RUN) --binary $< --list $(NETLIST_BUILD)/cases.list --log-dir $(NETLIST_BUILD)/cases --time-limit 7200 \
-		--jobs 3
+		--jobs $(NETLIST_JOBS)

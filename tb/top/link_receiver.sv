@@ -8,6 +8,7 @@ module link_receiver (
     import tb_pkg::*;
 
     bit         enabled = 1'b0;
+    int         layout = 1;
     int         pattern_errors = 0;
     real        bit_ns = CROSSING_NS / 12.0;
     real        last_start = 0.0;
@@ -44,7 +45,7 @@ module link_receiver (
                 if (pattern_errors <= 5)
                     $display("  WRONG clock lane pattern at %0.3f ns: %b (bit 0 on the right)", start, clock_bits);
             end else begin
-                check_record(record, start, c_now);
+                check_record(record, start, c_now, layout);
             end
         end
     end

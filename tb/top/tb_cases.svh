@@ -275,6 +275,155 @@
         end
     endtask
 
+`ifndef NETLIST
+    // Reads and verdicts of node 7 in the aligner, taken between core edges. The first
+    // crossing read from node 7 after watch_start is kept with its slot, and the verdict
+    // of watch_bcn with the reason for a flag.
+    bit     watch_reads = 1'b0;
+    int     first_read_bcn = -1;
+    int     first_read_slot = -1;
+    bit     reader_started = 1'b0;
+    int     watch_bcn = -1;
+    bit     verdict_seen = 1'b0;
+    bit     verdict_accept;
+    bit     verdict_carrier;
+    bit     verdict_tag;
+    bit     verdict_words;
+
+    always @(negedge dut.clk_core) begin
+        if (reader_started) begin
+            first_read_slot = int'(dut.inputs.u_aligner.reader_slot[7]);
+            reader_started = 1'b0;
+        end
+        if (watch_reads && first_read_bcn < 0 && dut.inputs.u_aligner.reader_start[7]) begin
+            first_read_bcn = int'(dut.inputs.u_aligner.desc_bcn);
+            reader_started = 1'b1;
+        end
+        if (watch_bcn >= 0 && !verdict_seen && dut.inputs.u_aligner.line[19].valid &&
+            int'(dut.inputs.u_aligner.line[19].bcn) == watch_bcn) begin
+            verdict_seen = 1'b1;
+            verdict_accept = dut.inputs.u_aligner.line[19].accept;
+            verdict_carrier = dut.inputs.u_aligner.line[19].carrier[7];
+            verdict_tag = dut.inputs.u_aligner.tag_match[7];
+            verdict_words = dut.inputs.u_aligner.check_ok[7];
+        end
+    end
+
+    // Describe slot s of node 7's buffer: word 0 and the tag
+    function automatic string slot_contents(input int s);
+        bit [31:0] word = dut.inputs.g_node[7].u_node.u_receiver.u_words.memory[16 * s];
+        bit [14:0] tag = dut.inputs.g_node[7].u_node.u_receiver.u_tags.memory[s];
+        return $sformatf("slot %0d held word 0 BCN %0d, tag BCN %0d orbit %0d good %b", s, word[11:0], tag[11:0],
+                         tag[13:12], tag[14]);
+    endfunction
+
+    // Node 7 restarts its frames one word later with its clock running, so its receiver
+    // unlocks and locks again. Once the aligner has learned node 7 again, the next frame
+    // the node starts is late, past the phase margin, and must be the first frame the
+    // aligner reads from node 7. Each run moves the restart by one crossing, over 16
+    // crossings.
+    task automatic case_relock_late();
+        int first_step = 0;
+        int steps = 16;
+        int flagged = 0;
+        int learned = 0;
+        int first_used = 0;
+        int caught_tag = 0;
+        int caught_words = 0;
+        real late_ns;
+        if ($value$plusargs("first_step=%d", first_step)) ;
+        if ($value$plusargs("steps=%d", steps)) ;
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        while (crossing < global_grace_until)
+            @(crossing);
+        wait_crossings(400);
+        late_ns = 12.5 * real'(margin_of(7) + 2);
+        $display("  node 7 reads a phase margin of %0d node periods, so its late frame comes %0.1f ns late", margin_of(7),
+                 late_ns);
+
+        for (int k = first_step; k < first_step + steps; k++) begin
+            longint restart = (crossing / 16 + 2) * 16 + k;
+            longint late_crossing;
+            real locked_at;
+            string contents [2];
+            string reason;
+            bit entry_learned;
+            bit ok;
+
+            // restart one word later
+            while (crossing < restart)
+                @(crossing);
+            #1;
+            $display("  %0.3f ns: run %0d, node 7 restarts its frames one word later at crossing %0d", $realtime, k,
+                     restart);
+            grace_until[7] = crossing + 1000000;
+            nodes[7].node.boundary_shift_ns = 12.5;
+            wait (dut.inputs.g_node[7].u_node.u_receiver.state_code == 2'd0);
+            wait (dut.inputs.g_node[7].u_node.u_receiver.state_code == 2'd2);
+            locked_at = $realtime;
+            first_read_bcn = -1;
+            watch_reads = 1'b1;
+
+            // wait for the aligner to learn node 7, at most 64 crossings
+            fork
+                wait (dut.inputs.u_aligner.entry_valid[7] === 1'b1);
+                #(64 * CROSSING_NS);
+            join_any
+            disable fork;
+            entry_learned = dut.inputs.u_aligner.entry_valid[7] === 1'b1;
+            learned += int'(entry_learned);
+
+            // The node has already started the frame it sends now, so the next one is late
+            late_crossing = node_frame(7) + 8;
+            nodes[7].node.offset_ns = late_ns;
+            contents[0] = slot_contents(0);
+            contents[1] = slot_contents(1);
+            watch_bcn = bcn_of(late_crossing);
+            verdict_seen = 1'b0;
+            $display("  %0.3f ns: run %0d, receiver locked at %0.3f ns, aligner entry %0s %0.3f ns later, crossing %0d made late",
+                     $realtime, k, locked_at, entry_learned ? "learned" : "not learned", $realtime - locked_at,
+                     late_crossing);
+
+            // the record of the late frame
+            while (crossing < late_crossing + 64)
+                @(crossing);
+            watch_reads = 1'b0;
+            require(first_read_bcn == bcn_of(late_crossing),
+                    $sformatf("run %0d: the late crossing %0d (BCN %0d) is the first that the aligner read from node 7 after the lock (first read BCN %0d)",
+                              k, late_crossing, bcn_of(late_crossing), first_read_bcn));
+            first_used += int'(first_read_bcn == bcn_of(late_crossing));
+            if (first_read_slot >= 0 && first_read_slot < 2)
+                $display("  run %0d: before the late frame, %s", k, contents[first_read_slot]);
+            reason = !verdict_seen ? "no verdict seen" :
+                     $sformatf("carrier %0s, tag %0s, words %0s", verdict_accept && verdict_carrier ? "claimed" : "missing",
+                               verdict_tag ? "matched" : "mismatched", verdict_words ? "passed the CRC and BCN recheck" :
+                               "failed the CRC or BCN recheck");
+            caught_tag += int'(verdict_seen && !verdict_tag);
+            caught_words += int'(verdict_seen && !verdict_words);
+            ok = link_record_valid[slot(late_crossing)] && link_record[slot(late_crossing)][180] != planted("late");
+            flagged += int'(ok);
+            require(ok, $sformatf("run %0d: record of crossing %0d is flagged (%s)", k, late_crossing, reason));
+
+            // move node 7 back behind a clock stop
+            nodes[7].node.clock_stopped = 1'b1;
+            #2000;
+            nodes[7].node.offset_ns = 0.0;
+            nodes[7].node.boundary_shift_ns = 0.0;
+            #1000;
+            nodes[7].node.clock_stopped = 1'b0;
+            grace_until[7] = crossing + QUALIFY_CROSSINGS + 8 * 40;
+            while (crossing < grace_until[7] + 200)
+                @(crossing);
+            require(last_good_node[7] > grace_until[7], $sformatf("run %0d: node 7 good again", k));
+        end
+        watch_bcn = -1;
+        $display("  %0d of %0d late frames flagged, entry learned before the late frame in %0d, late frame read first in %0d",
+                 flagged, steps, learned, first_used);
+        $display("  %0d flagged records had a mismatched tag, %0d failed the word recheck", caught_tag, caught_words);
+    endtask
+`endif
+
     task automatic run_case(input string name);
         case (name)
             "smoke": case_smoke();
@@ -289,10 +438,14 @@
             "settings": case_settings();
             "readout": case_readout();
             "reset_access": case_reset_access();
-`ifndef NETLIST
+            "layout_change": case_layout_change();
+            "no_board_reset": case_no_board_reset();
             "reset_domain": case_reset_domain();
             "reset_eth": case_reset_eth();
             "settings_eth": case_settings_eth();
+            "reset_held": case_reset_held();
+`ifndef NETLIST
+            "relock_late": case_relock_late();
             "long_readout": case_long_readout();
             "long_bunch": case_long_bunch();
             "long_node": case_long_node();

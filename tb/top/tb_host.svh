@@ -249,39 +249,44 @@
         job_pending = 1'b0;
     end
 
-    task automatic run_job(input job_t kind);
+    // Cases and the layout settings can ask at the same time, so the arguments of a job
+    // are placed only once its turn has come.
+    task automatic run_job(input job_t kind, input bytes_t payload, input real timeout_ns,
+                           input logic [63:0] operations [$]);
         int ticket = job_tickets++;
         wait (job_serving == ticket && !job_pending);
         job_kind = kind;
+        job_payload = payload;
+        job_timeout = timeout_ns;
+        job_operations = operations;
         job_pending = 1'b1;
         wait (!job_pending);
         job_serving++;
     endtask
 
+    bytes_t      no_payload;
+    logic [63:0] no_operations [$];
+
     task automatic host_send_frame(input bytes_t frame);
-        job_payload = frame;
-        run_job(JOB_FRAME);
+        run_job(JOB_FRAME, frame, 0.0, no_operations);
     endtask
 
     task automatic host_send(input bytes_t payload);
-        job_payload = payload;
-        run_job(JOB_SEND);
+        run_job(JOB_SEND, payload, 0.0, no_operations);
     endtask
 
     task automatic host_next_reply(output bytes_t payload, input real timeout_ns);
-        job_timeout = timeout_ns;
-        run_job(JOB_REPLY);
+        run_job(JOB_REPLY, no_payload, timeout_ns, no_operations);
         payload = job_payload;
     endtask
 
     task automatic host_open();
-        run_job(JOB_OPEN);
+        run_job(JOB_OPEN, no_payload, 0.0, no_operations);
     endtask
 
     task automatic host_transact(input logic [63:0] operations [$], output logic [71:0] answers [$],
                                  output bytes_t reply);
-        job_operations = operations;
-        run_job(JOB_TRANSACT);
+        run_job(JOB_TRANSACT, no_payload, 0.0, operations);
         answers = job_answers;
         reply = job_payload;
     endtask
@@ -370,6 +375,19 @@
     bit     ro_record_from_model = 1'b0;
     int     ro_model_records = 0;
 
+    // record layout of every datagram with data, in arrival order
+    longint ro_layout_crossing [$];
+    bit     ro_layout_bit [$];
+    int     ro_no_data_layout2 = 0;
+
+    // A planted fault in the layout checks, to see each of them fail once
+    // (+plant=layout_receiver, layout_mask, layout_flags, layout_order, layout_window,
+    // layout_compare)
+    function automatic bit planted_layout(input string name);
+        string value;
+        return $value$plusargs("plant=%s", value) && value == {"layout_", name};
+    endfunction
+
     function automatic void ro_error(input string what);
         ro_errors++;
         if (ro_errors <= 10)
@@ -392,6 +410,7 @@
         bit [31:0] words [26];
         bit [511:0] board_frame;
         bit [191:0] record;
+        bit layout_bit;
         bytes_t expected;
 
         ro_datagrams++;
@@ -465,16 +484,22 @@
             if (!link_record_valid[slot(c)] && ro_record_from_model && sent_valid[slot(c)]) begin
                 int version;
                 bit ambiguous;
+                int candidates [$];
                 bit [191:0] busy_record;
                 link_record[slot(c)] = '0;
-                for (int busy = 0; busy < 2; busy++) begin
-                    if (sent_kind[slot(c)] == FRAME_GOOD)
-                        model_expected(c, busy, busy_record, version, ambiguous);
-                    else
-                        model_record_empty(bcn_of(c), 0, busy, busy_record);
-                    if (get(payload, 80, 4) == 64'(busy_record[31:0]) && get(payload, 100, 4) == 64'(busy_record[191:160]))
-                        link_record[slot(c)] = busy_record;
-                end
+                settings_between(c, c, candidates);
+                foreach (candidates[i])
+                    for (int busy = 0; busy < 2; busy++) begin
+                        if (sent_kind[slot(c)] == FRAME_GOOD)
+                            model_expected(c, busy, candidates[i], busy_record, version, ambiguous);
+                        else
+                            model_record_empty_layout(bcn_of(c), 0, busy, settings_layout[candidates[i]], busy_record);
+                        if (get(payload, 80, 4) == 64'(busy_record[31:0]) &&
+                            get(payload, 100, 4) == 64'(busy_record[191:160])) begin
+                            link_record[slot(c)] = busy_record;
+                            link_record_layout[slot(c)] = settings_layout[candidates[i]];
+                        end
+                    end
                 link_record_valid[slot(c)] = 1'b1;
                 ro_model_records++;
             end
@@ -489,7 +514,17 @@
             else
                 ro_good++;
         end
-        flags = flags[0] ? 1 : {29'd0, record[183], record[180], 1'b0};
+        // Bit 3 gives the layout of the record. A datagram without data has no record,
+        // so its bit 3 is taken as sent and only counted.
+        if (flags[0]) begin
+            ro_no_data_layout2 += flags[3];
+            flags = flags[3] ? 9 : 1;
+        end else begin
+            layout_bit = link_record_layout[slot(c)] == 2;
+            flags = {28'd0, layout_bit ^ planted_layout("flags"), record[183], record[180], 1'b0};
+            ro_layout_crossing.push_back(c);
+            ro_layout_bit.push_back(layout_bit);
+        end
         void'(model_readout_datagram(event_number, restart, flags, bcn, orbit, board_frame, record, words));
         foreach (words[w])
             put(expected, 64'(words[w]), 4);

@@ -712,10 +712,6 @@
         $display("  %0d datagrams, %0d wrong, %0d no data", ro_datagrams, ro_errors, ro_no_data);
     endtask
 
-    // Leave the single-domain reset cases out of the netlist build, because they read and
-    // force nets inside the RTL hierarchy that the flattened netlist does not keep
-`ifndef NETLIST
-
     // Domain resets from unit 1. Index 0 to 7 are the nodes, then bunch, core, link and
     // Ethernet receive, in the bit order of DOMAIN_RESET. Index 12 is the Ethernet domain.
     localparam int DOMAIN_BUNCH = 8;
@@ -724,6 +720,91 @@
     localparam int DOMAIN_RX = 11;
     localparam int DOMAIN_ETH = 12;
     localparam logic [23:0] DOMAIN_RESET = 24'h001004;
+
+    function automatic string domain_name(input int d);
+        case (d)
+            DOMAIN_BUNCH: return "bunch";
+            DOMAIN_CORE: return "core";
+            DOMAIN_LINK: return "link";
+            DOMAIN_RX: return "Ethernet receive";
+            DOMAIN_ETH: return "Ethernet";
+            default: return $sformatf("node %0d", d);
+        endcase
+    endfunction
+
+    // A planted wrong expectation, to see each check of the reset cases fail once
+    // (+plant=latency, restart, alone, hold, boundary, during, edge, frames, lanes, rx,
+    // accepts, stray, busy, status, refuse, rearm)
+    function automatic bit planted(input string name);
+        string value;
+        return $value$plusargs("plant=%s", value) && value == name;
+    endfunction
+
+    // Latency of every node before and after a reset
+    real saved_min [8];
+    real saved_max [8];
+    int  saved_latency;
+
+    task automatic latency_save(input longint window);
+        clear_latency();
+        wait_crossings(window);
+        saved_latency = record_latency;
+        for (int n = 0; n < 8; n++) begin
+            saved_min[n] = latency_min[n] + (planted("latency") ? 1.0 : 0.0);
+            saved_max[n] = latency_max[n];
+        end
+        clear_latency();
+    endtask
+
+    task automatic latency_compare(input longint window, input string what);
+        clear_latency();
+        wait_crossings(window);
+        require(record_latency == saved_latency,
+                $sformatf("%s: records follow their crossing by %0d crossings, as before", what, record_latency));
+        for (int n = 0; n < 8; n++) begin
+            if (latency_count[n] == 0)
+                $display("  %s: node %0d latency before %0.0f to %0.0f ps, no good record after", what, n, saved_min[n],
+                         saved_max[n]);
+            else
+                $display("  %s: node %0d latency before %0.0f to %0.0f ps, after %0.0f to %0.0f ps (%0d records)", what, n,
+                         saved_min[n], saved_max[n], latency_min[n], latency_max[n], latency_count[n]);
+            if (latency_count[n] == 0 || latency_min[n] < saved_min[n] - 0.5 || latency_min[n] > saved_min[n] + 0.5 ||
+                latency_max[n] < saved_max[n] - 0.5 || latency_max[n] > saved_max[n] + 0.5) begin
+                $display("  FAIL %s: node %0d latency not identical to the picosecond", what, n);
+                failures++;
+            end
+        end
+    endtask
+
+    // Crossings in which the latest record carried busy
+    int busy_records = 0;
+
+    always @(crossing)
+        if (busy_now)
+            busy_records++;
+
+    // Grace for the records that the reset of domain d may flag
+    task automatic grace_domain(input int d);
+        if (d < 8) begin
+            if (grace_until[d] < crossing + 8 * 60)
+                grace_until[d] = crossing + 8 * 60;
+        end else if (d == DOMAIN_BUNCH || d == DOMAIN_CORE) begin
+            grace_global(600);
+            grace_all(global_grace_until);
+        end
+    endtask
+
+    // Unit 1 STATUS with every flag set: PLLs locked, link aligned, system qualified, BCN valid
+    localparam logic [31:0] STATUS_ALL = 32'h1F;
+
+    // Testbench-edge resets read and force nets of the RTL hierarchy, which the flattened
+    // netlist does not keep
+`ifndef NETLIST
+
+    // Reset timing learned from the host write, to predict the bus write
+    real    write_to_rise [13];
+    longint edges_to_rise [13];
+    bit     rise_on_edge [13];
 
     logic [12:0] domain_reset;
     logic [12:0] domain_clock;
@@ -822,17 +903,6 @@
                 end
             join_none
         end
-
-    function automatic string domain_name(input int d);
-        case (d)
-            DOMAIN_BUNCH: return "bunch";
-            DOMAIN_CORE: return "core";
-            DOMAIN_LINK: return "link";
-            DOMAIN_RX: return "Ethernet receive";
-            DOMAIN_ETH: return "Ethernet";
-            default: return $sformatf("node %0d", d);
-        endcase
-    endfunction
 
     function automatic real domain_period(input int d);
         case (d)
@@ -1084,9 +1154,25 @@
         check_boundary_read(unit, offset, acked, status, data, known, expected, may_be_lost, "last cycle before");
     endtask
 
-    // One read at the first Ethernet edge after the reset of domain d, or of the
-    // Ethernet reset of the unit when d is the Ethernet domain
-    task automatic read_after(input int d, input int unit, input logic [11:0] offset, input bit known,
+    // A read in the first cycle after a reset has one outcome: status 1 from a unit whose
+    // copy of the reset domain has not arrived yet, or the value from a unit that holds the
+    // register in the Ethernet domain
+    task automatic check_first_read(input int unit, input logic [11:0] offset, input bit acked, input logic [7:0] status,
+                                    input logic [31:0] data, input logic [7:0] wanted, input logic [31:0] expected);
+        string where = $sformatf("first cycle after: read of unit %0d offset %h", unit, offset);
+        if (planted("first"))
+            wanted = wanted == 8'd0 ? 8'd1 : 8'd0;
+        if (wanted == 8'd1)
+            require(acked && status == 8'd1 && data == 32'd1,
+                    $sformatf("%s refused with status 1 (acknowledge %b, status %0d, data %h)", where, acked, status, data));
+        else
+            require(acked && status == 8'd0 && data == expected,
+                    $sformatf("%s answered %h (acknowledge %b, status %0d, expected %h)", where, data, acked, status,
+                              expected));
+    endtask
+
+    // One read at the first Ethernet edge after the reset of domain d
+    task automatic read_after(input int d, input int unit, input logic [11:0] offset, input logic [7:0] wanted,
                               input logic [31:0] expected, input string what);
         bit acked;
         logic [7:0] status;
@@ -1098,7 +1184,7 @@
                  domain_name(d), domain_fall[d]);
         require(taken > domain_fall[d] && taken <= domain_fall[d] + 8.0 + 0.01,
                 $sformatf("%s taken in the first Ethernet cycle", what));
-        check_boundary_read(unit, offset, acked, status, data, known, expected, 1'b0, "first cycle after");
+        check_first_read(unit, offset, acked, status, data, wanted, expected);
     endtask
 
     // One read while the domain is held in reset, which must be refused
@@ -1117,14 +1203,6 @@
                 $sformatf("%s during the %s reset answered status 1 (acknowledge %b, status %0d)", what, domain_name(d),
                           acked, status));
     endtask
-
-    // A planted wrong expectation, to see each check of the reset cases fail once
-    // (+plant=latency, restart, alone, hold, boundary, during, edge, frames, lanes, rx,
-    // accepts, stray, busy, status, refuse, rearm)
-    function automatic bit planted(input string name);
-        string value;
-        return $value$plusargs("plant=%s", value) && value == name;
-    endfunction
 
     // A calibration write to the inactive half while the core is in reset gets status 1,
     // answered before the core leaves reset. The master copy is read back at the end of
@@ -1152,102 +1230,6 @@
         require(acked && status == 8'd1,
                 $sformatf("CAL_WORD write taken at %0.3f ns during the core reset answered status 1 before the release (%0s, status %0d)",
                           taken, acked ? "answered" : "no answer", status));
-    endtask
-
-    // Latency of every node before and after a reset
-    real saved_min [8];
-    real saved_max [8];
-    int  saved_latency;
-
-    task automatic latency_save(input longint window);
-        clear_latency();
-        wait_crossings(window);
-        saved_latency = record_latency;
-        for (int n = 0; n < 8; n++) begin
-            saved_min[n] = latency_min[n] + (planted("latency") ? 1.0 : 0.0);
-            saved_max[n] = latency_max[n];
-        end
-        clear_latency();
-    endtask
-
-    task automatic latency_compare(input longint window, input string what);
-        clear_latency();
-        wait_crossings(window);
-        require(record_latency == saved_latency,
-                $sformatf("%s: records follow their crossing by %0d crossings, as before", what, record_latency));
-        for (int n = 0; n < 8; n++) begin
-            if (latency_count[n] == 0)
-                $display("  %s: node %0d latency before %0.0f to %0.0f ps, no good record after", what, n, saved_min[n],
-                         saved_max[n]);
-            else
-                $display("  %s: node %0d latency before %0.0f to %0.0f ps, after %0.0f to %0.0f ps (%0d records)", what, n,
-                         saved_min[n], saved_max[n], latency_min[n], latency_max[n], latency_count[n]);
-            if (latency_count[n] == 0 || latency_min[n] < saved_min[n] - 0.5 || latency_min[n] > saved_min[n] + 0.5 ||
-                latency_max[n] < saved_max[n] - 0.5 || latency_max[n] > saved_max[n] + 0.5) begin
-                $display("  FAIL %s: node %0d latency not identical to the picosecond", what, n);
-                failures++;
-            end
-        end
-    endtask
-
-    // Crossings in which the latest record carried busy
-    int busy_records = 0;
-
-    always @(crossing)
-        if (busy_now)
-            busy_records++;
-
-    // Grace for the records that the reset of domain d may flag
-    task automatic grace_domain(input int d);
-        if (d < 8) begin
-            if (grace_until[d] < crossing + 8 * 60)
-                grace_until[d] = crossing + 8 * 60;
-        end else if (d == DOMAIN_BUNCH || d == DOMAIN_CORE) begin
-            grace_global(600);
-            grace_all(global_grace_until);
-        end
-    endtask
-
-    // The first reset comes from the host in mid-traffic. One request writes the bit and
-    // reads the register back while the hold runs.
-    real    write_to_rise [13];
-    longint edges_to_rise [13];
-    bit     rise_on_edge [13];
-
-    task automatic host_domain_reset(input int d);
-        logic [31:0] bits = 32'd1 << d;
-        real start = $realtime;
-        real hold_ns;
-
-        // a write with bit 12 set is refused and resets nothing
-        host_expect({write_op(DOMAIN_RESET, bits | 32'h1000)},
-                    {refused(write_op(DOMAIN_RESET, bits | 32'h1000), planted("refuse") ? 8'd0 : 8'd2)},
-                    "DOMAIN_RESET write with bit 12 set refused with status 2");
-        require(domain_rise[d] < start, $sformatf("the refused write left the %s domain running", domain_name(d)));
-        start = $realtime;
-        mark_disturbance();
-        grace_domain(d);
-        host_expect({write_op(DOMAIN_RESET, bits), read_op(DOMAIN_RESET)},
-                    {write_answer(DOMAIN_RESET, bits), read_answer(DOMAIN_RESET, planted("hold") ? 32'h0 : bits)},
-                    $sformatf("DOMAIN_RESET bit %0d written, and read back as set while the hold runs", d));
-        if (domain_rise[d] < start) begin
-            require(1'b0, $sformatf("%s reset asserted by the write", domain_name(d)));
-            return;
-        end
-        while (domain_fall[d] < domain_rise[d])
-            @(domain_reset);
-        hold_ns = domain_fall[d] - domain_rise[d];
-        write_to_rise[d] = domain_rise[d] - domain_write_time;
-        edges_to_rise[d] = longint'((domain_rise[d] - edge_at_hold[d]) / domain_period(d));
-        rise_on_edge[d] = d >= DOMAIN_BUNCH && d <= DOMAIN_LINK;
-        $display("  %s reset asserted %0.3f ns after unit 1 took the write (%0d of its edges after the hold), %0s, held %0.3f ns",
-                 domain_name(d), write_to_rise[d], edges_to_rise[d],
-                 rise_on_edge[d] ? "through its own synchronizer" : "from an Ethernet register", hold_ns);
-        require(hold_ns >= 504.0 && hold_ns < 512.0 + 4.0 * domain_period(d) + 16.0,
-                $sformatf("%s reset held %0.3f ns, 64 Ethernet cycles and its synchronizer", domain_name(d), hold_ns));
-        grace_domain(d);
-        require_alone(d, start, $sformatf("%s reset from the host", domain_name(d)));
-        host_check_read(DOMAIN_RESET, 32'h0, "DOMAIN_RESET reads 0 once the hold has ended");
     endtask
 
     // The second reset is written from the bus at a known edge, with transfers on every
@@ -1379,7 +1361,7 @@
     task automatic boundary_after(input int d);
         if (d < 8)
             fork
-                read_after(d, 8 + d, 12'h000, 1'b1, 32'h44, "node unit read (reg_req_unit)");
+                read_after(d, 8 + d, 12'h000, 8'd1, 32'h0, "node unit read (reg_req_unit)");
                 begin
                     after_release(d);
                     domain_edge(d);
@@ -1388,7 +1370,7 @@
             join
         else if (d == DOMAIN_BUNCH)
             fork
-                read_after(d, 1, 12'h00B, 1'b0, 32'h0, "BUNCH_COUNTERS read (timing_bus_req)");
+                read_after(d, 1, 12'h00B, 8'd1, 32'h0, "BUNCH_COUNTERS read (timing_bus_req)");
                 begin
                     after_release(d);
                     pins_pulse(1);
@@ -1398,9 +1380,9 @@
             join
         else if (d == DOMAIN_CORE)
             fork
-                read_after(d, 2, 12'h040, 1'b1, 32'h1, "CAL_HALF read (core_bus_req)");
-                read_after(d, 3, 12'h005, 1'b0, 32'h0, "EVENT_COUNT read (link_bus_req)");
-                read_after(d, 4, 12'h000, 1'b1, 32'h14, "aligner CONTROL read (reg_req_unit)");
+                read_after(d, 2, 12'h040, 8'd0, 32'h1, "CAL_HALF read (core_bus_req)");
+                read_after(d, 3, 12'h005, 8'd1, 32'h0, "EVENT_COUNT read (link_bus_req)");
+                read_after(d, 4, 12'h000, 8'd1, 32'h0, "aligner CONTROL read (reg_req_unit)");
                 begin
                     after_release(d);
                     stray_fifo_word(1);
@@ -1410,7 +1392,7 @@
             join
         else if (d == DOMAIN_LINK)
             fork
-                read_after(d, 3, 12'h00A, 1'b0, 32'h0, "LINK_STATUS read (link_bus_req)");
+                read_after(d, 3, 12'h00A, 8'd1, 32'h0, "LINK_STATUS read (link_bus_req)");
                 begin
                     after_release(d);
                     domain_edge(DOMAIN_LINK);
@@ -1485,12 +1467,171 @@
         host_sequence++;
     endtask
 
-    // Unit 1 STATUS with every flag set: PLLs locked, link aligned, system qualified, BCN valid
-    localparam logic [31:0] STATUS_ALL = 32'h1F;
+    // Ethernet reset of one unit's own synchronizer
+    task automatic unit_eth_release(input int unit);
+        case (unit)
+            1: begin wait (dut.rst_eth === 1'b1); wait (dut.rst_eth === 1'b0); end
+            2: begin wait (dut.rst_eth_core === 1'b1); wait (dut.rst_eth_core === 1'b0); end
+            3: begin wait (dut.rst_eth_readout === 1'b1); wait (dut.rst_eth_readout === 1'b0); end
+            4: begin wait (dut.rst_eth_inputs === 1'b1); wait (dut.rst_eth_inputs === 1'b0); end
+            default: begin
+                wait (dut.inputs.g_node[0].rst_eth_node === 1'b1);
+                wait (dut.inputs.g_node[0].rst_eth_node === 1'b0);
+            end
+        endcase
+        #0.05;
+    endtask
 
-    // Reset one domain alone from the host and then from the bus, in mid-traffic
+    task automatic require_eth_alone(input real since, input string what);
+        int others = 0;
+        for (int e = 0; e < DOMAIN_RX; e++)
+            if (domain_rise[e] >= since) begin
+                $display("  %s: the %s domain also reset at %0.3f ns", what, domain_name(e), domain_rise[e]);
+                others++;
+            end
+        require(others == 0, $sformatf("%s: no domain other than Ethernet and Ethernet receive reset", what));
+    endtask
+
+`endif
+
+    // Clock lane edges, for the time the link stays silent
+    real link_edge_last = -1.0;
+    real link_gap_longest = 0.0;
+    real link_gap_start = -1.0;
+
+    always @(posedge link_clk) begin
+        if (link_edge_last >= 0.0 && $realtime - link_edge_last > link_gap_longest) begin
+            link_gap_longest = $realtime - link_edge_last;
+            link_gap_start = link_edge_last;
+        end
+        link_edge_last = $realtime;
+    end
+
+    // Start of the record that a reset cut last
+    real cut_record_start = -1.0;
+
+    always @(records_cut)
+        cut_record_start = receiver.last_start;
+
+    // The netlist has no reset net to time the cut record by. While the write of a link reset
+    // is in flight, every record start is taken as the one the reset may cut, and the cut
+    // record is then matched to the start of the silence.
+    bit link_cut_window = 1'b0;
+
+    always @(posedge link_clk)
+        if (link_cut_window)
+            disturbance_time = $realtime + CROSSING_NS - 0.5;
+
+    // The first reset comes from the host in mid-traffic. One request writes the bit and
+    // reads it back while the hold runs.
+    task automatic host_domain_reset(input int d);
+        logic [31:0] bits = 32'd1 << d;
+        logic [63:0] operations [$];
+        logic [71:0] expected [$];
+        real start = $realtime;
+        int cuts_before;
+        string what = $sformatf("DOMAIN_RESET bit %0d written and read back while the hold runs", d);
+
+        // a write with bit 12 set is refused and resets nothing
+        host_expect({write_op(DOMAIN_RESET, bits | 32'h1000)},
+                    {refused(write_op(DOMAIN_RESET, bits | 32'h1000), planted("refuse") ? 8'd0 : 8'd2)},
+                    "DOMAIN_RESET write with bit 12 set refused with status 2");
+`ifndef NETLIST
+        require(domain_rise[d] < start, $sformatf("the refused write left the %s domain running", domain_name(d)));
+`endif
+
+        // write and read back
+        operations = {write_op(DOMAIN_RESET, bits), read_op(DOMAIN_RESET)};
+        expected = {write_answer(DOMAIN_RESET, bits), read_answer(DOMAIN_RESET, planted("hold") ? 32'h0 : bits)};
+
+        start = $realtime;
+        mark_disturbance();
+        grace_domain(d);
+        link_gap_longest = 0.0;
+        cuts_before = records_cut;
+        if (d == DOMAIN_RX) begin
+            rx_hold_request(operations, expected, what);
+        end else begin
+`ifdef NETLIST
+            link_cut_window = d == DOMAIN_LINK;
+`endif
+            host_expect(operations, expected, what);
+            link_cut_window = 1'b0;
+        end
+
+        // link silence, seen on the clock lane
+        wait_crossings(40);
+        if (d == DOMAIN_LINK) begin
+            require(link_gap_longest > 512.0 && link_gap_longest < 512.0 + 4.0 * CROSSING_NS,
+                    $sformatf("clock lane silent for %0.1f ns from %0.3f ns, the 64-cycle hold and its synchronizer",
+                              link_gap_longest, link_gap_start));
+            require(records_cut - cuts_before <= 1 && (records_cut == cuts_before || cut_record_start == link_gap_start),
+                    $sformatf("%0d record cut, the last before the silence", records_cut - cuts_before));
+        end else if (d == DOMAIN_CORE) begin
+            $display("  longest gap between records %0.3f ns while the core was in reset", link_gap_longest);
+            require(records_cut == cuts_before, "no record cut by the core reset");
+        end else begin
+            require(link_gap_longest < CROSSING_NS + 0.5 && records_cut == cuts_before,
+                    $sformatf("link sent a whole record in every crossing (longest gap %0.3f ns)", link_gap_longest));
+        end
+
+`ifndef NETLIST
+        if (domain_rise[d] < start) begin
+            require(1'b0, $sformatf("%s reset asserted by the write", domain_name(d)));
+            return;
+        end
+        while (domain_fall[d] < domain_rise[d])
+            @(domain_reset);
+        begin
+            real hold_ns = domain_fall[d] - domain_rise[d];
+            write_to_rise[d] = domain_rise[d] - domain_write_time;
+            edges_to_rise[d] = longint'((domain_rise[d] - edge_at_hold[d]) / domain_period(d));
+            rise_on_edge[d] = d >= DOMAIN_BUNCH && d <= DOMAIN_LINK;
+            $display("  %s reset asserted %0.3f ns after unit 1 took the write (%0d of its edges after the hold), %0s, held %0.3f ns",
+                     domain_name(d), write_to_rise[d], edges_to_rise[d],
+                     rise_on_edge[d] ? "through its own synchronizer" : "from an Ethernet register", hold_ns);
+            require(hold_ns >= 504.0 && hold_ns < 512.0 + 4.0 * domain_period(d) + 16.0,
+                    $sformatf("%s reset held %0.3f ns, 64 Ethernet cycles and its synchronizer", domain_name(d), hold_ns));
+        end
+        grace_domain(d);
+        require_alone(d, start, $sformatf("%s reset from the host", domain_name(d)));
+`endif
+        host_check_read(DOMAIN_RESET, 32'h0, "DOMAIN_RESET reads 0 once the hold has ended");
+    endtask
+
+    // Send the write of the receive reset with a long request right behind it, which the
+    // hold must cut. The cut frame is counted as an FCS error and never answered.
+    task automatic rx_hold_request(input logic [63:0] operations [$], input logic [71:0] expected [$],
+                                   input string what);
+        logic [63:0] filler [$];
+        logic [31:0] fcs_errors;
+        logic [31:0] data;
+        logic [7:0] status;
+        bytes_t reply;
+
+        host_read(24'h000012, fcs_errors, status);
+        for (int i = 0; i < 120; i++)
+            filler.push_back(read_op(24'h000001));
+        host_flush_replies();
+        host_send(request_payload(host_session, host_sequence, operations));
+        host_send(request_payload(host_session, host_sequence + 16'd1, filler));
+        host_next_reply(reply, reply_timeout_ns);
+        require(reply == response_payload(host_session, host_sequence, expected), what);
+        host_sequence++;
+        host_next_reply(reply, 20000.0);
+        require(reply.size() == 0, "the request right behind it met the receive hold and got no answer");
+        host_read(24'h000012, data, status);
+        require(status == 8'd0 && data == fcs_errors + 32'd1 + 32'(planted("rxcut")),
+                $sformatf("COUNT_FCS_ERRORS %0d after %0d, the cut request counted once", data, fcs_errors));
+    endtask
+
+    // Reset one domain alone from the host and then from the bus, in mid-traffic. With
+    // +host_only the bus reset is left out, and the case uses the pins alone.
     task automatic case_reset_domain();
         int d = 0;
+        bit host_only = $test$plusargs("host_only");
+        int resets;
+        int flagged_before;
         int restarts_before;
         int lost_before;
         int busy_before;
@@ -1503,9 +1644,17 @@
 
         if ($value$plusargs("domain=%d", d)) ;
         name = domain_name(d);
+`ifdef NETLIST
+        if (!host_only) begin
+            require(1'b0, "the testbench-edge reset needs the RTL hierarchy, so the netlist runs with +host_only");
+            return;
+        end
+`else
         reset_case_domain = d;
+`endif
+        resets = host_only ? 1 : 2;
         ro_record_from_model = d == DOMAIN_LINK;
-        $display("  resetting the %s domain alone", name);
+        $display("  resetting the %s domain alone%s", name, host_only ? ", from the host only" : "");
         set_latency(node_latency_ns);
         place_nodes(25.0, 0.0, 0.0, 0.0);
         host_open();
@@ -1533,6 +1682,7 @@
         busy_before = busy_records;
 
         // host write in mid-traffic
+        flagged_before = d < 8 ? flagged_of_node[d] : 0;
         host_domain_reset(d);
         if (d == DOMAIN_BUNCH) begin
             host_read(24'h001008, data, status);
@@ -1545,13 +1695,17 @@
         end
         while (crossing < global_grace_until + 200 || (d < 8 && crossing < grace_until[d] + 200))
             @(crossing);
-        if (d < 8)
+        if (d < 8) begin
+            require(flagged_of_node[d] > flagged_before,
+                    $sformatf("%0d records of node %0d flagged while it locked again", flagged_of_node[d] - flagged_before, d));
             require(last_good_node[d] > grace_until[d], $sformatf("node %0d good again after the host reset", d));
-        else
+        end else begin
             expect_recovered($sformatf("%s reset from the host", name));
+        end
 
+`ifndef NETLIST
         // a second write while the hold runs starts it again
-        if (d == DOMAIN_LINK) begin
+        if (d == DOMAIN_LINK && !host_only) begin
             real hold_ns;
             mark_disturbance();
             host_expect({write_op(DOMAIN_RESET, 32'h400), write_op(DOMAIN_RESET, 32'h400)},
@@ -1567,45 +1721,48 @@
         end
 
         // bus write with the boundary transfers
-        if (d == DOMAIN_BUNCH) begin
-            clocks.accepts_enabled = 1'b0;
-            lost_before = ro_accepts_lost;
-        end
-        boundary_reset(d);
-        if (d < 8) begin
-            while (crossing < grace_until[d] + 200)
-                @(crossing);
-            require(link_record_valid[slot(frame_at_rise[d])] && link_record[slot(frame_at_rise[d])][180] != planted("frames"),
-                    $sformatf("record of crossing %0d, on the lines at the last edge before the reset, is flagged",
-                              frame_at_rise[d]));
-            require(link_record_valid[slot(boundary_frame_after)] && link_record[slot(boundary_frame_after)][180],
-                    $sformatf("record of crossing %0d, on the lines at the first edge after the reset, is flagged",
-                              boundary_frame_after));
-            require(last_good_node[d] > grace_until[d], $sformatf("node %0d good again after the bus reset", d));
-        end else begin
+        if (!host_only) begin
             if (d == DOMAIN_BUNCH) begin
-                host_read(24'h001008, data, status);
-                if (crossing < bcn_valid_from)
-                    require(status == 8'd0 && data == (STATUS_ALL & ~32'h10),
-                            $sformatf("STATUS %h, BCN not valid: the BCR pulses at the reset were ignored", data));
-                else
-                    $display("  STATUS not checked for BCN valid, the next BCR came first");
-                host_read(24'h00100D, data, status);
-                require(status == 8'd0 && data == 32'(planted("accepts")),
-                        $sformatf("ACCEPT_COUNT %0d after the reset, the accept in the first cycle was not counted", data));
-                clocks.accepts_enabled = 1'b1;
+                clocks.accepts_enabled = 1'b0;
+                lost_before = ro_accepts_lost;
             end
-            while (crossing < global_grace_until + 400)
-                @(crossing);
-            expect_recovered($sformatf("%s reset from the bus", name));
+            boundary_reset(d);
+            if (d < 8) begin
+                while (crossing < grace_until[d] + 200)
+                    @(crossing);
+                require(link_record_valid[slot(frame_at_rise[d])] && link_record[slot(frame_at_rise[d])][180] != planted("frames"),
+                        $sformatf("record of crossing %0d, on the lines at the last edge before the reset, is flagged",
+                                  frame_at_rise[d]));
+                require(link_record_valid[slot(boundary_frame_after)] && link_record[slot(boundary_frame_after)][180],
+                        $sformatf("record of crossing %0d, on the lines at the first edge after the reset, is flagged",
+                                  boundary_frame_after));
+                require(last_good_node[d] > grace_until[d], $sformatf("node %0d good again after the bus reset", d));
+            end else begin
+                if (d == DOMAIN_BUNCH) begin
+                    host_read(24'h001008, data, status);
+                    if (crossing < bcn_valid_from)
+                        require(status == 8'd0 && data == (STATUS_ALL & ~32'h10),
+                                $sformatf("STATUS %h, BCN not valid: the BCR pulses at the reset were ignored", data));
+                    else
+                        $display("  STATUS not checked for BCN valid, the next BCR came first");
+                    host_read(24'h00100D, data, status);
+                    require(status == 8'd0 && data == 32'(planted("accepts")),
+                            $sformatf("ACCEPT_COUNT %0d after the reset, the accept in the first cycle was not counted", data));
+                    clocks.accepts_enabled = 1'b1;
+                end
+                while (crossing < global_grace_until + 400)
+                    @(crossing);
+                expect_recovered($sformatf("%s reset from the bus", name));
+            end
         end
+`endif
 
-        // figures after both resets
+        // figures after the resets
         latency_compare(1000, $sformatf("%s resets", name));
         host_read(24'h003008, data, status);
-        require(status == 8'd0 && data == restart_count + (d == DOMAIN_CORE ? 2 : 0) + int'(planted("restart")),
-                $sformatf("RESTART_COUNT %0d after two %s resets (%0d before)", data, name, restart_count));
-        require(ro_restarts_seen - restarts_before == (d == DOMAIN_CORE ? 2 : 0),
+        require(status == 8'd0 && data == restart_count + (d == DOMAIN_CORE ? resets : 0) + int'(planted("restart")),
+                $sformatf("RESTART_COUNT %0d after %0d %s resets (%0d before)", data, resets, name, restart_count));
+        require(ro_restarts_seen - restarts_before == (d == DOMAIN_CORE ? resets : 0),
                 $sformatf("datagrams show %0d new restart counts", ro_restarts_seen - restarts_before));
         host_check_read(24'h001008, STATUS_ALL, "STATUS after, every flag set");
         host_check_read(24'h001009, present, "CLOCK_PRESENT unchanged");
@@ -1619,28 +1776,30 @@
             require(busy_records == busy_before, $sformatf("no busy record (%0d)", busy_records - busy_before));
         clocks.accepts_enabled = 1'b0;
         wait_crossings(600);
-        if (d == DOMAIN_BUNCH)
+`ifndef NETLIST
+        if (d == DOMAIN_BUNCH && !host_only)
             require(ro_accepts_lost - lost_before >= boundary_accepts,
                     $sformatf("%0d accepts without a datagram, the %0d boundary accepts among them",
                               ro_accepts_lost - lost_before, boundary_accepts));
+`endif
         $display("  %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram, %0d records taken from the model",
                  ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost, ro_model_records);
         require(ro_datagrams > 0 && ro_good > 0, "datagrams received");
     endtask
 
-    // Ethernet reset of one unit's own synchronizer
-    task automatic unit_eth_release(input int unit);
-        case (unit)
-            1: begin wait (dut.rst_eth === 1'b1); wait (dut.rst_eth === 1'b0); end
-            2: begin wait (dut.rst_eth_core === 1'b1); wait (dut.rst_eth_core === 1'b0); end
-            3: begin wait (dut.rst_eth_readout === 1'b1); wait (dut.rst_eth_readout === 1'b0); end
-            4: begin wait (dut.rst_eth_inputs === 1'b1); wait (dut.rst_eth_inputs === 1'b0); end
-            default: begin
-                wait (dut.inputs.g_node[0].rst_eth_node === 1'b1);
-                wait (dut.inputs.g_node[0].rst_eth_node === 1'b0);
-            end
-        endcase
-        #0.05;
+    // Wait for the Ethernet domain to leave reset. The netlist shows only the PLL lock on its
+    // LED, and the reset follows it through a two-stage synchronizer.
+    task automatic wait_eth_release();
+`ifdef NETLIST
+        wait (led[0] === 1'b0);
+        wait (led[0] === 1'b1);
+        #100;
+        $display("  %0.3f ns: Ethernet PLL locked again", $realtime);
+`else
+        wait (dut.rst_eth === 1'b0);
+        $display("  %0.3f ns: Ethernet domain out of reset after %0.3f ns", $realtime,
+                 domain_fall[DOMAIN_ETH] - domain_rise[DOMAIN_ETH]);
+`endif
     endtask
 
     // Reopen the session and the readout after an Ethernet reset
@@ -1653,19 +1812,10 @@
         host_readout_enable();
     endtask
 
-    task automatic require_eth_alone(input real since, input string what);
-        int others = 0;
-        for (int e = 0; e < DOMAIN_RX; e++)
-            if (domain_rise[e] >= since) begin
-                $display("  %s: the %s domain also reset at %0.3f ns", what, domain_name(e), domain_rise[e]);
-                others++;
-            end
-        require(others == 0, $sformatf("%s: no domain other than Ethernet and Ethernet receive reset", what));
-    endtask
-
     // Ethernet domain alone: the oscillator stopped in mid-traffic, then the Ethernet PLL
     // lock dropped just after a known edge, with reads of each unit at both boundaries.
-    // Each unit has its own Ethernet reset synchronizer, so each gets its own reset.
+    // Each unit has its own Ethernet reset synchronizer, so each gets its own reset. With
+    // +host_only the oscillator stop alone is run.
     task automatic case_reset_eth();
         logic [31:0] restart_count;
         logic [31:0] unlocks;
@@ -1677,6 +1827,15 @@
         int units [5] = '{1, 2, 3, 4, 8};
         logic [11:0] offsets [5] = '{12'h000, 12'h040, 12'h000, 12'h000, 12'h000};
         logic [31:0] values [5] = '{32'h0, 32'h0, 32'd312, 32'h14, 32'h44};
+        logic [7:0] first_status [5] = '{8'd1, 8'd0, 8'd1, 8'd1, 8'd1};
+        bit host_only = $test$plusargs("host_only");
+
+`ifdef NETLIST
+        if (!host_only) begin
+            require(1'b0, "the Ethernet PLL lock loss forces a net of the RTL hierarchy, so the netlist runs with +host_only");
+            return;
+        end
+`endif
 
         set_latency(node_latency_ns);
         place_nodes(25.0, 0.0, 0.0, 0.0);
@@ -1701,21 +1860,25 @@
         clocks.eth_enabled = 1'b0;
         #2000;
         clocks.eth_enabled = 1'b1;
-        wait (dut.rst_eth === 1'b0);
-        $display("  %0.3f ns: Ethernet domain out of reset after %0.3f ns", $realtime, domain_fall[DOMAIN_ETH] - domain_rise[DOMAIN_ETH]);
+        wait_eth_release();
         host_resume();
+`ifndef NETLIST
         require_eth_alone(start, "oscillator stop");
+`endif
         host_check_read(24'h003008, restart_count, "RESTART_COUNT unchanged by the Ethernet reset");
         host_check_read(24'h00100A, unlocks, "UNLOCK_COUNT unchanged");
         host_check_read(24'h001008, STATUS_ALL, "STATUS after, every flag set");
         latency_compare(1000, "oscillator stop");
 
         // PLL lock dropped after the edge that takes a read
+`ifndef NETLIST
         foreach (units[i]) begin
             bit acked;
             logic [7:0] answer_status;
             logic [31:0] answer_data;
             real taken;
+            if (host_only)
+                break;
             host_flush_replies();
             wait_crossings(100);
             @(posedge dut.clk_eth);
@@ -1746,17 +1909,17 @@
                     bus_read(units[i], offsets[i], acked, answer_status, answer_data, taken);
                     $display("  %0.3f ns: read of unit %0d taken at the first Ethernet edge with its own reset low", taken,
                              units[i]);
-                    check_boundary_read(units[i], offsets[i], acked, answer_status, answer_data, 1'b1, values[i], 1'b0,
-                                        "first cycle after");
+                    check_first_read(units[i], offsets[i], acked, answer_status, answer_data, first_status[i], values[i]);
                 end
             join
             host_resume();
             require_eth_alone(start, $sformatf("PLL lock loss %0d", i));
         end
+`endif
 
         // figures after every reset
         latency_compare(1000, "Ethernet resets");
-        host_check_read(24'h003008, restart_count, "RESTART_COUNT unchanged after six Ethernet resets");
+        host_check_read(24'h003008, restart_count, "RESTART_COUNT unchanged after the Ethernet resets");
         require(ro_restarts_seen == restarts_before, "datagrams keep their restart count");
         require(busy_records > busy_before, $sformatf("busy records while the Ethernet domain was in reset (%0d crossings)",
                                                       busy_records - busy_before));
@@ -1794,9 +1957,191 @@
                                                         what, setting_address.size()));
     endtask
 
+    // Playback frames for BCN 8f + r (f = 0 to 3, r = 0 to 3), written into memories r and
+    // r + 4 so that they play in every orbit. Every other BCN reads a frame of another BCN
+    // and plays as a flagged empty frame.
+    localparam int PLAYBACK_FRAMES = 4;
+
+    bit [511:0] playback_frame [32];
+    bit         playback_has [32];
+
+    task automatic playback_write();
+        bit [31:0]   jets [12];
+        int          towers [6];
+        int          forward [4];
+        logic [63:0] operations [$];
+        logic [71:0] expected [$];
+
+        for (int f = 0; f < PLAYBACK_FRAMES; f++)
+            for (int r = 0; r < 4; r++) begin
+                int b = 8 * f + r;
+                for (int j = 0; j < 12; j++)
+                    jets[j] = {3'd0, 29'($urandom)};
+                for (int t = 0; t < 6; t++)
+                    towers[t] = t == 0 || t == 3 ? int'($urandom_range(8191)) : int'($urandom_range(8191)) - 4096;
+                for (int i = 0; i < 4; i++)
+                    forward[i] = int'($urandom_range(8191)) - 4096;
+                model_frame_pack(b, jets, towers, forward, playback_frame[b]);
+                playback_has[b] = 1'b1;
+            end
+
+        // write each memory from address 0
+        for (int m = 0; m < 8; m++) begin
+            logic [23:0] unit = 24'(8 + m) << 12;
+            operations = {write_op(unit | 24'h00C, 32'h0)};
+            for (int f = 0; f < PLAYBACK_FRAMES; f++)
+                for (int w = 0; w < 16; w++)
+                    operations.push_back(write_op(unit | 24'h00D, playback_frame[8 * f + m % 4][32 * w +: 32]));
+            expected = {};
+            foreach (operations[i])
+                expected.push_back(answer(operations[i], 8'd0));
+            host_expect(operations, expected, $sformatf("playback memory %0d written, %0d frames", m, PLAYBACK_FRAMES));
+        end
+    endtask
+
+    // Records while the aligner plays back, taken from the lanes as the link receiver
+    // takes them
+    bit playback_watch = 1'b0;
+    int playback_good [32];
+    int playback_flagged = 0;
+    int playback_wrong = 0;
+
+    function automatic void playback_check(input bit [191:0] record, input longint c);
+        bit [191:0] expected;
+        int b = bcn_of(c);
+        int layout = settings_layout[settings_count - 1];
+        bit [31:0] mask = settings_mask[settings_count - 1];
+        bit [511:0] frame;
+        bit known = b < 32 && playback_has[b];
+
+        if (known) begin
+            frame = playback_frame[b];
+            if (planted("playback") && b == 9)
+                frame[20] = ~frame[20];
+            model_process_layout(frame, b, 1, 1, int'(record[182]), layout, mask, expected);
+        end else begin
+            model_record_empty_layout(b, 1, int'(record[182]), layout, expected);
+        end
+        if (record != expected) begin
+            playback_wrong++;
+            if (playback_wrong <= 5)
+                $display("  WRONG playback record of crossing %0d (BCN %0d)\n    got      %h\n    expected %h", c, b,
+                         record, expected);
+        end else if (known) begin
+            playback_good[b]++;
+        end else begin
+            playback_flagged++;
+        end
+    endfunction
+
+    initial forever begin
+        bit [191:0] record;
+        real start;
+        longint c_now;
+        @(posedge link_clk);
+        if (!playback_watch)
+            continue;
+        start = $realtime;
+        for (int t = 0; t < 12; t++) begin
+            #(start + (t + 0.5) * receiver.bit_ns - $realtime);
+            if (t == 0)
+                c_now = crossing;
+            for (int k = 0; k < 16; k++)
+                record[12 * k + t] = link_data[k];
+        end
+        if (playback_watch)
+            playback_check(record, c_now - record_latency);
+    end
+
+    // Play the memories for one orbit and check every record
+    task automatic playback_run(input string what);
+        int missing = 0;
+        longint first;
+
+        checking_paused = 1'b1;
+        host_write(24'h004000, 32'h100 | 32'd21, $sformatf("%s: playback on", what));
+        wait_crossings(64);
+        for (int b = 0; b < 32; b++)
+            playback_good[b] = 0;
+        playback_flagged = 0;
+        playback_wrong = 0;
+        playback_watch = 1'b1;
+        first = crossing;
+        wait_crossings(ORBIT + 64);
+        playback_watch = 1'b0;
+        host_write(24'h004000, 32'd21, $sformatf("%s: playback off", what));
+        grace_all(crossing + 64);
+        wait_crossings(64);
+        checking_paused = 1'b0;
+
+        for (int b = 0; b < 32; b++)
+            if (playback_has[b] && playback_good[b] == 0)
+                missing++;
+        $display("  %s: playback from crossing %0d, %0d frames played as written, %0d flagged, %0d wrong, %0d written frames not seen",
+                 what, first, 4 * PLAYBACK_FRAMES - missing, playback_flagged, playback_wrong, missing);
+        require(playback_wrong == 0 && missing == 0 && playback_flagged > 0,
+                $sformatf("%s: every record of the playback equal to the model in layout %0d", what,
+                          settings_layout[settings_count - 1]));
+    endtask
+
+    // Spy words of every node, armed in mode 0 and read from address 0
+    localparam int SPY_WORDS = 64;
+
+    logic [31:0] spy_kept [8][SPY_WORDS];
+
+    task automatic spy_capture();
+        logic [31:0] data;
+        logic [7:0] status;
+        real start = $realtime;
+        for (int n = 0; n < 8; n++)
+            host_write((24'(8 + n) << 12) | 24'h007, 32'h2, $sformatf("spy of node %0d armed", n));
+        for (int n = 0; n < 8; n++) begin
+            do begin
+                host_read((24'(8 + n) << 12) | 24'h009, data, status);
+                if (status != 8'd0 || data[1:0] != 2'd3)
+                    #2000;
+            end while ((status != 8'd0 || data[1:0] != 2'd3) && $realtime - start < 200000.0);
+            require(status == 8'd0 && data[1:0] == 2'd3, $sformatf("spy of node %0d done (SPY_STATUS %h)", n, data));
+        end
+    endtask
+
+    // Read the first words of every spy, keeping them or comparing them with those kept
+    task automatic spy_read(input bit compare, input string what);
+        int different = 0;
+        int nonzero = 0;
+        for (int n = 0; n < 8; n++) begin
+            logic [23:0] unit = 24'(8 + n) << 12;
+            logic [63:0] operations [$];
+            logic [71:0] answers [$];
+            bytes_t reply;
+            operations = {write_op(unit | 24'h00A, 32'h0)};
+            for (int a = 0; a < SPY_WORDS; a++)
+                operations.push_back(read_op(unit | 24'h00B));
+            host_transact(operations, answers, reply);
+            if (answers.size() != SPY_WORDS + 1) begin
+                require(1'b0, $sformatf("%s: spy of node %0d read, %0d answers", what, n, answers.size()));
+                continue;
+            end
+            for (int a = 0; a < SPY_WORDS; a++) begin
+                logic [31:0] word = answers[a + 1][39:8];
+                if (answers[a + 1][7:0] != 8'd0)
+                    different++;
+                else if (!compare)
+                    spy_kept[n][a] = word;
+                else if (word != (spy_kept[n][a] ^ 32'(planted("spy") && n == 5 && a == 7)))
+                    different++;
+                nonzero += int'(word != 32'h0);
+            end
+        end
+        require(different == 0 && nonzero > 0,
+                $sformatf("%s: %0d spy words of 8 nodes read, %0d of them not zero, %0d differ or refused", what,
+                          8 * SPY_WORDS, nonzero, different));
+    endtask
+
     // Settings over an Ethernet reset alone, with no host action after it
     task automatic case_settings_eth();
         bit [17:0] words [32];
+        bytes_t reply;
         logic [63:0] operations [$];
         logic [71:0] expected [$];
         logic [31:0] value;
@@ -1811,6 +2156,11 @@
         host_open();
         wait_table_loaded();
         checking_paused = 1'b1;
+
+        // memories first, because their writes and reads move the addresses kept as settings
+        playback_write();
+        spy_capture();
+        spy_read(1'b0, "spy before the Ethernet reset");
 
         // node units
         for (int n = 0; n < 8; n++) begin
@@ -1862,6 +2212,11 @@
         host_write(24'h001000, 32'd17, "BCN offset 17");
         clocks.bcr_bcn = 17;
         add_setting(24'h001000, 32'd17);
+
+        // record layout 2 with a mask other than the reset value
+        tb_set_record_settings(2, 32'hC000_0003);
+        add_setting(24'h002042, planted("layout") ? 32'h0 : 32'h1);
+        add_setting(24'h002043, 32'hC000_0003);
         grace_until[3] = crossing + 8 * 60;
         grace_all(crossing + 200);
         record_latency = -1;
@@ -1870,6 +2225,7 @@
         wait_crossings(4000);
         require(last_good_node[3] > grace_until[3], "node 3 locks with its delays");
         check_settings("settings before the Ethernet reset");
+        playback_run("before the Ethernet reset");
         latency_save(1000);
 
         // Ethernet reset alone, with no grace for any record
@@ -1877,12 +2233,104 @@
         clocks.eth_enabled = 1'b0;
         #2000;
         clocks.eth_enabled = 1'b1;
-        wait (dut.rst_eth === 1'b0);
-        $display("  %0.3f ns: Ethernet domain out of reset, no setting written from here on", $realtime);
+        wait_eth_release();
+        $display("  %0.3f ns: no setting written from here on", $realtime);
         wait_crossings(2000);
         latency_compare(2000, "Ethernet reset");
         require(last_good_node[3] > crossing - 100, "node 3 still good");
+
+        // the old session is gone, which shows that the Ethernet domain was reset
+        host_flush_replies();
+        host_raw(request_payload(host_session, host_sequence, {read_op(24'h000002)}), reply);
+        require(reply == reject_payload(host_session, host_sequence, 8'd2), "request of the old session rejected as stale");
         host_open();
         check_settings("settings after the Ethernet reset");
+        spy_read(1'b1, "spy after the Ethernet reset");
+        playback_run("after the Ethernet reset");
+        require(settings_layout[settings_count - 1] == 2 && fillers_of_layout[1] == 0,
+                $sformatf("records checked in layout %0d to the end, %0d layout 1 fillers",
+                          settings_layout[settings_count - 1], fillers_of_layout[1]));
     endtask
-`endif
+
+    // Poll a register until its unit answers status 1, at most 200 us
+    task automatic wait_unit_refused(input logic [23:0] address, input string what);
+        real start = $realtime;
+        logic [31:0] data;
+        logic [7:0] status;
+        do begin
+            #1000;
+            host_read(address, data, status);
+        end while (status != 8'd1 && $realtime - start < 200000.0);
+        require(status == 8'd1, $sformatf("%s held in reset by its own condition %0.1f us after it began", what,
+                                          ($realtime - start) / 1000.0));
+    endtask
+
+    // DOMAIN_RESET writes for domains that their own condition already holds in reset: node 3
+    // with its clock stopped, then bunch, core and link with the bunch clock stopped
+    task automatic case_reset_held();
+        logic [63:0] operations [$];
+        logic [71:0] expected [$];
+        logic [31:0] restart_count;
+        logic [31:0] data;
+        logic [7:0] status;
+        logic [7:0] still = planted("held") ? 8'd0 : 8'd1;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        wait_table_loaded();
+        while (crossing < global_grace_until)
+            @(crossing);
+        latency_save(1000);
+        host_read(24'h003008, restart_count, status);
+
+        // node 3 held by its stopped clock
+        $display("  %0.3f ns: node 3 clock stopped", $realtime);
+        nodes[3].node.clock_stopped = 1'b1;
+        wait_unit_refused(24'h00B000, "node 3");
+        host_expect({write_op(DOMAIN_RESET, 32'h8), read_op(DOMAIN_RESET), read_op(24'h00B000)},
+                    {write_answer(DOMAIN_RESET, 32'h8), read_answer(DOMAIN_RESET, 32'h8), refused(read_op(24'h00B000), 1)},
+                    "DOMAIN_RESET bit 3 written while node 3 is held in reset, answered with status 0 and read back");
+        #2000;
+        host_expect({read_op(DOMAIN_RESET), read_op(24'h00B000)},
+                    {read_answer(DOMAIN_RESET, 32'h0), refused(read_op(24'h00B000), still)},
+                    "hold ended, node 3 still in reset while its clock is stopped");
+        nodes[3].node.clock_stopped = 1'b0;
+        grace_until[3] = crossing + QUALIFY_CROSSINGS + 8 * 40;
+        wait_unit_ready(24'h00B000, 32'h44, "node 3");
+        while (crossing < grace_until[3] + 200)
+            @(crossing);
+        require(last_good_node[3] > grace_until[3], "node 3 good again after its clock returned");
+
+        // bunch, core and link held by the unlocked system PLL
+        $display("  %0.3f ns: bunch clock stopped", $realtime);
+        mark_disturbance();
+        clocks.bunch_enabled = 1'b0;
+        wait_unit_refused(24'h003005, "core");
+        operations = {write_op(DOMAIN_RESET, 32'h700), read_op(DOMAIN_RESET), read_op(24'h00100B), read_op(24'h003005),
+                      read_op(24'h00300A)};
+        expected = {write_answer(DOMAIN_RESET, 32'h700), read_answer(DOMAIN_RESET, 32'h700)};
+        for (int i = 2; i < operations.size(); i++)
+            expected.push_back(refused(operations[i], 1));
+        host_expect(operations, expected,
+                    "DOMAIN_RESET bits 8 to 10 written while the system PLL is unlocked, answered with status 0 and read back");
+        #2000;
+        operations = {read_op(DOMAIN_RESET), read_op(24'h00100B), read_op(24'h003005), read_op(24'h00300A)};
+        expected = {read_answer(DOMAIN_RESET, 32'h0)};
+        for (int i = 1; i < operations.size(); i++)
+            expected.push_back(refused(operations[i], still));
+        host_expect(operations, expected, "hold ended, bunch, core and link still in reset while the bunch clock is stopped");
+        clocks.bunch_enabled = 1'b1;
+        wait_board_ready();
+        while (crossing < global_grace_until + 400)
+            @(crossing);
+        expect_recovered("bunch clock back");
+
+        // figures
+        latency_compare(1000, "held resets");
+        host_read(24'h003008, data, status);
+        require(status == 8'd0 && data == restart_count + 32'd1,
+                $sformatf("RESTART_COUNT %0d after %0d, one core reset that the write did not lengthen into a second",
+                          data, restart_count));
+        host_check_read(24'h001008, STATUS_ALL, "STATUS after, every flag set");
+    endtask

@@ -9,6 +9,12 @@ package tb_pkg;
     import "DPI-C" function void model_record_empty(input int bcn, input int test, input int busy,
                                                     output bit [191:0] record_out);
     import "DPI-C" function int model_record_check(input bit [191:0] record);
+    import "DPI-C" function void model_process_layout(input bit [511:0] frame, input int bcn, input int good,
+                                                      input int test, input int busy, input int layout,
+                                                      input int unsigned forward_eta, output bit [191:0] record_out);
+    import "DPI-C" function void model_record_empty_layout(input int bcn, input int test, input int busy,
+                                                           input int layout, output bit [191:0] record_out);
+    import "DPI-C" function int model_record_check_layout(input bit [191:0] record, input int layout);
     import "DPI-C" function void model_cal_reset();
     import "DPI-C" function void model_cal_write(input int half, input int eta, input int unsigned word);
     import "DPI-C" function void model_cal_select(input int half);
@@ -63,12 +69,41 @@ package tb_pkg;
     // twelve different eta values in every frame
     bit  distinct_eta = 1'b0;
 
+    // Energies and tower sums an eighth of their range, so that HT, ET and the full
+    // magnitudes seldom saturate and the overflow bit shows the forward fields
+    bit  small_energies = 1'b0;
+
     // accepts as sampled by the board, by the crossing of the sampling edge
     longint accept_sampled [$];
 
     // link records as received, by crossing
     bit [191:0] link_record [HISTORY];
     bit         link_record_valid [HISTORY];
+    int         link_record_layout [HISTORY];
+
+    // Record settings (layout and forward mask) as the host wrote them. Setting s may take
+    // effect in any crossing from settings_first[s] to settings_last[s]. Once a record has
+    // used a setting, no later crossing may use an older one.
+    localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+    localparam bit [31:0] FORWARD_ETA_RESET = 32'hF000000F;
+
+    int        settings_count = 1;
+    int        settings_layout [$] = '{1};
+    bit [31:0] settings_mask [$] = '{FORWARD_ETA_RESET};
+    longint    settings_first [$] = '{-1};
+    longint    settings_last [$] = '{-1};
+    longint    settings_used_from [$] = '{-1};
+    int        settings_floor = 0;
+    longint    settings_floor_at = -1;
+    int        settings_order_errors = 0;
+    bit        settings_order_planted = 1'b0;
+
+    // filler records, and good records with the overflow bit, by layout
+    int        fillers_of_layout [3];
+    int        overflows_of_layout [3];
+
+    // good layout 2 records whose overflow bit comes from a forward field alone
+    int        overflows_forward = 0;
 
     // Records that arrive while the testbench rewrites the settings are counted only
     bit     checking_paused = 1'b0;
@@ -127,7 +162,25 @@ package tb_pkg;
         towers[3] = int'(hash[28:16]);
         towers[4] = int'($signed(hash[13:0]));
         towers[5] = int'($signed({hash[9:0], hash[31:28]}));
-        forward = '{0, 0, 0, 0};
+        if (small_energies) begin
+            for (int j = 0; j < 12; j++)
+                jets[j][18:0] = {3'd0, jets[j][15:9], 3'd0, jets[j][5:0]};
+            for (int t = 0; t < 6; t++)
+                towers[t] = towers[t] >>> 3;
+        end
+
+        // Draw the forward sums after the towers, so jets and towers stay as they were. One
+        // draw in 32 gives each end of the range, the values a node sends when it saturates.
+        for (int i = 0; i < 4; i++) begin
+            hash = hash ^ (hash << 13);
+            hash = hash ^ (hash >> 17);
+            hash = hash ^ (hash << 5);
+            case (hash[17:13])
+                5'd0: forward[i] = -4096;
+                5'd1: forward[i] = 4095;
+                default: forward[i] = int'($signed(hash[12:0]));
+            endcase
+        end
 
         bcn = bcn_of(c);
         if (kind == FRAME_BAD_BCN)
@@ -195,12 +248,72 @@ package tb_pkg;
         end
     endfunction
 
-    function automatic void model_expected(longint c, int busy, output bit [191:0] expected, output int version,
-                                           output bit ambiguous);
+    // start a setting from crossing first, open until settings_close
+    function automatic int settings_open(input int layout, input bit [31:0] mask, input longint first);
+        settings_layout.push_back(layout);
+        settings_mask.push_back(mask);
+        settings_first.push_back(first);
+        settings_last.push_back(NEVER);
+        settings_used_from.push_back(-1);
+        settings_count++;
+        return settings_count - 1;
+    endfunction
+
+    // A board reset returns both registers to their reset values at once
+    function automatic void settings_board_reset(input longint c);
+        int s;
+        if (settings_layout[settings_count - 1] == 1 && settings_mask[settings_count - 1] == FORWARD_ETA_RESET &&
+            settings_last[settings_count - 1] < c)
+            return;
+        s = settings_open(1, FORWARD_ETA_RESET, c - 64);
+        settings_last[s] = c;
+    endfunction
+
+    // The settings that may be in force for crossings c_low to c_high, oldest first
+    function automatic void settings_between(input longint c_low, input longint c_high, output int list [$]);
+        int s = 0;
+        for (int i = 1; i < settings_count; i++)
+            if (settings_first[i] <= c_high)
+                s = i;
+        list = {s};
+        while (s > 0 && c_low <= settings_last[s]) begin
+            s--;
+            list.push_front(s);
+        end
+    endfunction
+
+    // Take the oldest matching setting that keeps the order. A record that matches only
+    // settings older than one already used is an order error.
+    function automatic void settings_note(input int matching [$], input longint c);
+        int chosen = -1;
+        foreach (matching[i])
+            if (chosen < 0 && matching[i] >= settings_floor)
+                chosen = matching[i];
+        if (chosen < 0 || settings_order_planted) begin
+            settings_order_errors++;
+            if (settings_order_errors <= 5)
+                $display("  WRONG crossing %0d uses record setting %0d after crossing %0d used setting %0d", c,
+                         matching.size() > 0 ? matching[$] : -1, settings_floor_at, settings_floor);
+            return;
+        end
+        settings_floor = chosen;
+        settings_floor_at = c;
+        if (settings_used_from[chosen] < 0)
+            settings_used_from[chosen] = c;
+    endfunction
+
+    // the model's record of a good frame under setting s
+    function automatic void model_setting(input longint c, input int busy, input int s, output bit [191:0] expected);
+        model_process_layout(sent_frame[slot(c)], bcn_of(c), 1, 0, busy, settings_layout[s], settings_mask[s],
+                             expected);
+    endfunction
+
+    function automatic void model_expected(longint c, int busy, int s, output bit [191:0] expected,
+                                           output int version, output bit ambiguous);
         version = cal_version_at(c);
         ambiguous = version > 0 && c <= cal_last[version];
         cal_load(version);
-        model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, busy, expected);
+        model_setting(c, busy, s, expected);
     endfunction
 
     // scoreboard counts
@@ -209,6 +322,7 @@ package tb_pkg;
     int     records_empty = 0;
     int     records_wrong = 0;
     int     records_bad_crc = 0;
+    int     records_filler = 0;
     int     flagged_of_node [8];
     int     record_latency = -1;
     longint last_good_crossing = -1;
@@ -226,16 +340,22 @@ package tb_pkg;
     endfunction
 
     // Find the crossing latency that makes this record match a sent frame.
-    function automatic int learn_latency(bit [191:0] record, longint c_now);
+    function automatic int learn_latency(bit [191:0] record, longint c_now, int layout);
         bit [191:0] expected;
+        int candidates [$];
         for (int l = 2; l < 64; l++) begin
             longint c = c_now - l;
             if (c < 0 || !sent_valid[slot(c)] || sent_kind[slot(c)] != FRAME_GOOD)
                 continue;
             cal_load(cal_version_at(c));
-            model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
-            if (expected == record)
-                return l;
+            settings_between(c, c, candidates);
+            foreach (candidates[i]) begin
+                if (settings_layout[candidates[i]] != layout)
+                    continue;
+                model_setting(c, int'(record[182]), candidates[i], expected);
+                if (expected == record)
+                    return l;
+            end
         end
 
         // report the nearest match on the jets alone, to tell a BCN offset from wrong data
@@ -243,8 +363,9 @@ package tb_pkg;
             longint c = c_now - l;
             if (c < 0 || !sent_valid[slot(c)] || sent_kind[slot(c)] != FRAME_GOOD)
                 continue;
-            model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
-            if (expected[115:0] == record[115:0]) begin
+            settings_between(c, c, candidates);
+            model_setting(c, int'(record[182]), candidates[$], expected);
+            if (layout == 1 ? expected[115:0] == record[115:0] : expected[79:0] == record[79:0]) begin
                 $display("  jets match crossing %0d (latency %0d) but the record differs in %h", c, l,
                          expected ^ record);
                 break;
@@ -253,17 +374,33 @@ package tb_pkg;
         return -1;
     endfunction
 
-    // Compare one received record with the model.
-    function automatic void check_record(bit [191:0] record, real first_bit, longint c_now);
+    // Compare one received record with the model. The receiver takes the CRC preset of the
+    // layout it was told, and that of an older setting for a crossing whose setting may not
+    // have changed yet.
+    function automatic void check_record(bit [191:0] record, real first_bit, longint c_now, int told_layout);
         bit [191:0] expected;
+        bit [191:0] newest;
         bit [191:0] empty;
         longint c;
         int node;
         bit graced;
         real latency;
+        int layout;
+        int candidates [$];
+        int usable [$];
+        int matching [$];
 
         records_seen++;
-        if (model_record_check(record) == 0) begin
+        if (record_latency >= 0)
+            settings_between(c_now - record_latency, c_now - record_latency, candidates);
+        else
+            settings_between(c_now - 64, c_now, candidates);
+        layout = model_record_check_layout(record, told_layout) != 0 ? told_layout : 0;
+        foreach (candidates[i])
+            if (layout == 0 && candidates[i] != settings_count - 1 &&
+                model_record_check_layout(record, settings_layout[candidates[i]]) != 0)
+                layout = settings_layout[candidates[i]];
+        if (layout == 0) begin
             // A reset late in a record leaves its clock lane intact but cuts the data
             if (first_bit > disturbance_time - CROSSING_NS && first_bit < disturbance_time &&
                 records_cut < disturbances) begin
@@ -273,7 +410,7 @@ package tb_pkg;
             end
             records_bad_crc++;
             if (records_bad_crc <= 10)
-                $display("  WRONG record CRC at %0.3f ns: %h", first_bit, record);
+                $display("  WRONG record CRC for layout %0d at %0.3f ns: %h", told_layout, first_bit, record);
             return;
         end
         busy_now = record[182];
@@ -284,7 +421,7 @@ package tb_pkg;
         if (record_latency < 0) begin
             if (record[180])
                 return;
-            record_latency = learn_latency(record, c_now);
+            record_latency = learn_latency(record, c_now, layout);
             if (record_latency < 0) begin
                 records_wrong++;
                 if (records_wrong <= 5)
@@ -298,52 +435,89 @@ package tb_pkg;
         if (c >= 0) begin
             link_record[slot(c)] = record;
             link_record_valid[slot(c)] = 1'b1;
+            link_record_layout[slot(c)] = layout;
         end
+
+        // settings of the record's layout that may be in force for its crossing
+        settings_between(c, c, candidates);
+        foreach (candidates[i])
+            if (settings_layout[candidates[i]] == layout)
+                usable.push_back(candidates[i]);
+        if (usable.size() == 0) begin
+            report_wrong($sformatf("record in layout %0d, which no setting in force has", layout), c, record, '0);
+            return;
+        end
+
         if (c < 0 || !sent_valid[slot(c)]) begin
-            if (!record[180])
+            if (!record[180]) begin
                 report_wrong("good status for a crossing with no frame", c, record, '0);
-            else
+            end else begin
                 records_empty++;
+                settings_note(usable, c);
+            end
             return;
         end
         node = sent_node[slot(c)];
         graced = c <= global_grace_until || c <= grace_until[node];
 
         // accept the link's filler record while the board restarts
-        model_record_empty(0, 0, 1, empty);
+        model_record_empty_layout(0, 0, 1, layout, empty);
         if (record == empty && c <= global_grace_until) begin
             records_empty++;
+            records_filler++;
+            fillers_of_layout[layout]++;
+            settings_note(usable, c);
             return;
         end
 
         // accept a flagged empty record with any BCN before the first BCR
         if (c < bcn_valid_from) begin
-            model_record_empty(int'(record[179:176]), 0, int'(record[182]), empty);
+            model_record_empty_layout(int'(record[179:176]), 0, int'(record[182]), layout, empty);
             if (record == empty) begin
                 records_empty++;
+                settings_note(usable, c);
                 return;
             end
         end
 
-        model_record_empty(bcn_of(c), 0, int'(record[182]), empty);
+        model_record_empty_layout(bcn_of(c), 0, int'(record[182]), layout, empty);
         if (sent_kind[slot(c)] == FRAME_GOOD) begin
-            int version;
-            bit ambiguous;
-            bit used_new = 1'b1;
-            model_expected(c, int'(record[182]), expected, version, ambiguous);
-            if (record != expected && ambiguous) begin
-                bit [191:0] older;
-                cal_load(version - 1);
-                model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), older);
-                if (record == older) begin
-                    expected = older;
-                    used_new = 1'b0;
+            int version = cal_version_at(c);
+            bit ambiguous = version > 0 && c <= cal_last[version];
+            bit matched_new = 1'b0;
+            bit matched_old = 1'b0;
+
+            // try every usable setting with the newer table, and with the older one
+            // while the switch may be in progress
+            for (int older = 0; older <= int'(ambiguous); older++) begin
+                cal_load(version - older);
+                foreach (usable[i]) begin
+                    model_setting(c, int'(record[182]), usable[i], expected);
+                    if (older == 0 && i == usable.size() - 1)
+                        newest = expected;
+                    if (record == expected) begin
+                        if (older == 0)
+                            matched_new = 1'b1;
+                        else
+                            matched_old = 1'b1;
+                        if (matching.size() == 0 || matching[$] < usable[i])
+                            matching.push_back(usable[i]);
+                    end
                 end
+                if (matched_new)
+                    break;
             end
-            if (record == expected && ambiguous)
-                cal_note(version, c, used_new);
-            if (record == expected) begin
+            matching.sort();
+            if (ambiguous && (matched_new || matched_old))
+                cal_note(version, c, matched_new);
+            if (matching.size() > 0) begin
+                settings_note(matching, c);
                 records_good++;
+                overflows_of_layout[layout] += int'(record[181]);
+                if (layout == 2 && record[181] && record[91:80] != 12'd4095 && record[109:98] != 12'd4095) begin
+                    model_process_crossing(sent_frame[slot(c)], bcn_of(c), 1, 0, int'(record[182]), expected);
+                    overflows_forward += int'(!expected[181]);
+                end
                 last_good_crossing = c;
                 last_good_node[node] = c;
                 latency = (first_bit - sent_last_bit[slot(c)]) * 1000.0;
@@ -355,12 +529,14 @@ package tb_pkg;
             end else if (record == empty && graced) begin
                 records_empty++;
                 flagged_of_node[node]++;
+                settings_note(usable, c);
             end else begin
                 report_wrong(graced ? "neither the good nor the flagged record" : "good frame not passed",
-                             c, record, expected);
+                             c, record, newest);
             end
         end else if (record == empty) begin
             records_empty++;
+            settings_note(usable, c);
         end else begin
             report_wrong("failed or missing frame not flagged", c, record, empty);
         end

@@ -103,6 +103,7 @@ module tb_top;
         end
         $display("  %0.3f ns: core out of reset after %0.3f us", $realtime, ($realtime - start) / 1000.0);
         grace_global(600);
+        keep_wanted_settings();
     endtask
 
     task automatic wait_crossings(input longint count);
@@ -153,15 +154,22 @@ module tb_top;
     `include "tb_cases.svh"
     `include "tb_host_cases.svh"
     `include "tb_long_cases.svh"
+    `include "tb_layout_cases.svh"
+    `include "tb_boot_cases.svh"
 
+    // With +no_board_reset the board starts from its configuration alone
     initial begin
         #2;
-        board_reset_n = 1'b0;
-        #1000;
-        board_reset_n = 1'b1;
+        if (!$test$plusargs("no_board_reset")) begin
+            board_reset_n = 1'b0;
+            #1000;
+            board_reset_n = 1'b1;
+        end
         receiver.enabled = 1'b1;
         wait_board_ready();
         run_case(case_name);
+        if (compare_wanted)
+            compare_layouts();
         finish_run();
     end
 
@@ -193,13 +201,24 @@ module tb_top;
             $display("tb_top: no good record was received");
             failures++;
         end
+        // The core's flagged records of BCN 0 during a reload with busy set equal the link's
+        // filler bit for bit, so both are counted here
+        $display("tb_top: layout %0d at the end, %0d record settings, %0d filler records (%0d layout 1, %0d layout 2), %0d setting order errors",
+                 settings_layout[settings_count - 1], settings_count, records_filler, fillers_of_layout[1],
+                 fillers_of_layout[2], settings_order_errors);
+        $display("tb_top: good records with the overflow bit %0d in layout 1, %0d in layout 2, %0d of them from a forward field alone",
+                 overflows_of_layout[1], overflows_of_layout[2], overflows_forward);
+        if ($test$plusargs("require_fillers") && fillers_of_layout[layout_wanted] == 0) begin
+            $display("tb_top: no filler record in layout %0d was received", layout_wanted);
+            failures++;
+        end
         if (records_unchecked > 0)
             $display("tb_top: %0d records not checked while the settings were written", records_unchecked);
         if (host.frames_sent > 0)
             $display("tb_top: host sent %0d frames, %0d register replies, %0d ignored, %0d host errors, %0d datagrams, %0d wrong",
                      host.frames_sent, replies_received, replies_ignored, host_errors, ro_datagrams, ro_errors);
         if (records_wrong != 0 || records_bad_crc != 0 || receiver.pattern_errors != 0 || host_errors != 0 ||
-            ro_errors != 0)
+            ro_errors != 0 || settings_order_errors != 0)
             failures++;
         if (failures == 0)
             $display("RESULT %s PASS", case_name);
