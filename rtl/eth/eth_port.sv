@@ -124,6 +124,17 @@ module eth_port
   always_ff @(posedge clk_eth)
     phy_rst_n <= !(rst_eth || restarting || phy_reset);
 
+  // Give the protocol engine its own copy of the hold, one cycle later. The hold drives the
+  // PHY reset pin, and a placement beside that pin left the engine's reject path 4.7 ns of
+  // routing away from it.
+  logic restarting_proto;
+
+  always_ff @(posedge clk_eth)
+    if (rst_eth)
+      restarting_proto <= 1'b1;
+    else
+      restarting_proto <= restarting;
+
   // Settings and counters
   logic [47:0] board_mac;
   logic [31:0] board_ip;
@@ -208,7 +219,7 @@ module eth_port
   eth_proto #(.UNITS_PRESENT(UNITS_PRESENT)) u_proto (
     .clk_eth               (clk_eth),
     .rst_eth               (rst_eth),
-    .restarting            (restarting),
+    .restarting            (restarting_proto),
     .request_valid         (request_valid),
     .request               (request),
     .request_release       (request_release),

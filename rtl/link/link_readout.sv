@@ -545,9 +545,12 @@ module link_readout
   logic        request_q;
   logic [7:0]  select_q;
   logic        threshold_write_q;
+  logic        threshold_range_q;
   logic [9:0]  threshold_data_q;
   logic        answer_read_q;
-  logic        answer_error_q;
+  logic        refused_q;
+  logic        read_refused_q;
+  logic        answer_error;
   logic        answer_in_reset_q;
 
   assign offset      = reg_addr[11:0];
@@ -560,28 +563,32 @@ module link_readout
                         offset == REG_OVERFLOW_COUNT, offset == REG_EVENT_COUNT,
                         offset == REG_READOUT_STATUS, offset == REG_BUSY_THRESHOLD};
 
-  assign threshold_write = reg_req && reg_write && unit_match && offset == REG_BUSY_THRESHOLD &&
-                           reg_wdata <= 32'(FIFO_WORDS);
+  assign threshold_write = reg_req && reg_write && unit_match && offset == REG_BUSY_THRESHOLD;
 
-  // Decode the request into a one-hot select and judge it in the same cycle, so that
-  // the answer register sees only registered terms on its clear
+  // Decode the request into a one-hot select and registered terms, so that the answer
+  // register sees only registered terms on its clear. The range of the written value is
+  // judged from its own register, because the bus register can be placed far away.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       request_q         <= 1'b0;
       threshold_write_q <= 1'b0;
       answer_read_q     <= 1'b0;
-      answer_error_q    <= 1'b0;
+      refused_q         <= 1'b0;
+      read_refused_q    <= 1'b0;
     end else begin
       request_q         <= reg_req;
       threshold_write_q <= threshold_write;
       answer_read_q     <= reg_req && unit_match && !reg_write && !in_reset && select_next != '0;
-      answer_error_q    <= reg_req && (!unit_match || (reg_write ? !threshold_write
-                                                                 : in_reset || select_next == '0));
+      refused_q         <= reg_req && (!unit_match || (reg_write && offset != REG_BUSY_THRESHOLD));
+      read_refused_q    <= reg_req && unit_match && !reg_write && (in_reset || select_next == '0);
     end
+    threshold_range_q <= reg_wdata <= 32'(FIFO_WORDS);
     threshold_data_q  <= reg_wdata[9:0];
     select_q          <= select_next;
     answer_in_reset_q <= unit_match && !reg_write && in_reset;
   end
+
+  assign answer_error = refused_q || read_refused_q || (threshold_write_q && !threshold_range_q);
 
   // Count core resets, so the new value is in place before the core leaves reset. After
   // an Ethernet reset alone the count and the threshold are taken back from the
@@ -595,7 +602,7 @@ module link_readout
       core_down_last    <= 1'b0;
     end else begin
       core_down_last <= core_down_eth;
-      host_wrote     <= host_wrote || threshold_write_q;
+      host_wrote     <= host_wrote || (threshold_write_q && threshold_range_q);
 
       if (core_down_eth && !core_down_last) begin
         restart_master <= restart_master + 1'b1;
@@ -609,7 +616,7 @@ module link_readout
         end
       end
 
-      if (threshold_write_q)
+      if (threshold_write_q && threshold_range_q)
         threshold_setting <= threshold_data_q;
     end
   end
@@ -633,9 +640,9 @@ module link_readout
       reg_rdata <= '0;
     end else begin
       reg_ack   <= request_q;
-      reg_error <= answer_error_q;
+      reg_error <= answer_error;
       reg_rdata <= ({32{answer_read_q}} & read_value) |
-                   {30'd0, answer_error_q && !answer_in_reset_q, answer_error_q && answer_in_reset_q};
+                   {30'd0, answer_error && !answer_in_reset_q, answer_error && answer_in_reset_q};
     end
   end
 
