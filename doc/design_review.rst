@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
 
-Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows C1 to C3 and L1 to L7 belong to release 2.0 and have not been run yet.
+Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows C1 to C3 and L1 to L7 belong to release 2.0, whose release run has not been made yet. Where a development run of this release has already run a row's test, the row names the run and its result, which is not a release figure.
 
 The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
 
@@ -136,23 +136,23 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
    * - C1
      - On seed 2 of the release run ``clk_eth`` reaches 118.1 MHz against 125 MHz. The path is the register answer of the link unit, four gates from the registered one-hot select to the clear of the answer register, with 3.9 ns of routing. Out of context the same path gives 180.6 MHz against 188 MHz.
      - moderate
-     - The error term of the answer is registered before the clear, which takes it off the select path.
-     - ``make link-ooc`` on seeds 1 to 4, release 2.0 run on the committed seed and seeds 2 to 4
+     - Unit 3 judges the access in the cycle after ``reg_req`` and registers the verdict (read, refused or in reset) with the one-hot select, so the answer register is cleared from registered terms only. Every answer keeps its cycle and its value.
+     - ``make link-ooc`` on seeds 1 to 4 (development runs of this release: ``link_readout`` 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz), release 2.0 run on the committed seed and seeds 2 to 4
    * - C2
      - The settings of units 0 to 4 and 8 to 15 took their reset values only from the board reset. A board that holds ``board_reset_n`` high from power-up starts the image with undefined settings, so the read delay, the calibration table and the readout settings are unknown.
      - serious
-     - Every setting register has an initial value equal to its reset value, which the ECP5 loads at configuration. The board reset still returns every setting to the same values.
-     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist
+     - Every register held under a reset that only the board reset asserts has an initial value equal to its reset value, which the ECP5 loads at configuration, and every reset synchronizer starts asserted, so every domain is released normally. The board reset still returns every setting to the same values.
+     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist (passed in development runs of this release, latency of every node equal to ``latency_0``), ``timing_control_tb`` (configuration values before any clock edge). ``RECORD_LAYOUT`` and ``FORWARD_ETA`` are not among the settings that ``no_board_reset`` reads back.
    * - C3
      - The reset cases force or read nets of the RTL hierarchy that the flattened netlist does not keep, so no reset alone ran on the netlist, and a reset that synthesis handles differently from the RTL would go unseen.
      - moderate (testbench)
-     - Host-only variants of the reset cases reset each domain through ``DOMAIN_RESET`` and check only the pins, and ``make tb-netlist`` runs them.
+     - Host-only variants of the reset cases (``reset_<domain>_host``) reset each domain through ``DOMAIN_RESET`` and check only the pins, and ``make tb-netlist`` runs them with ``settings_eth``, ``reset_held`` and ``no_board_reset``. The cases that still need the RTL hierarchy are listed in the verification chapter.
      - ``make tb-netlist``
    * - L1
      - The forward fields are in frame words 13 to 15, and word 15 reaches the core at J+4. Behind the full tower vector through fold, gain and rounding, the tower variant reaches the CORDIC at J+8 and the record at J+13, which puts the earliest frame of ``latency_0`` at 253.1 ns, over the 250 ns limit.
      - critical
      - K is linear and the product exact, so the gain multipliers scale the forward sums by K in their free cycle at J+4, and the core adds them to the scaled tower vector before the fold and the rounding. The excluded jet sum comes from the held products with the forward jets' terms zero in the event's second cycle. Both variants enter their CORDIC at J+6, and the record stage is J+11 in both layouts.
-     - ``make core-model-test`` in both layouts (forward fields over their whole range, every record at J+11 and bit-exact with the model)
+     - ``make core-model-test`` in both layouts (forward fields over their whole range, every record at J+11 and bit-exact with the model; 38,328 passed, 0 failed in a development run of this release)
    * - L2
      - In layout 2 a core reset or a system PLL relock makes the link send its constant filler record, whose CRC has the layout 1 preset. A layout 2 receiver rejects every filler, so busy never reaches the central trigger while the core is in reset.
      - serious
@@ -167,7 +167,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - Half A has central Ex 0 and forward Ex +4500, half B central Ex -1000. The node saturates forward ExA to 4095, so the excluded sum is (4500 - 4095) - 1000 = -595 and the record shows about 595 GeV instead of 1000 GeV, with the overflow bit clear.
      - serious
      - A forward field at -4096 or 4095 sets the overflow bit of a layout 2 record.
-     - ``make core-model-test`` in layout 2 (forward fields at both ends of their range), top-level cases in layout 2 checked against the model
+     - ``make core-model-test`` in layout 2 (forward fields at both ends of their range), ``make core-test`` (overflow from forward fields alone), top-level cases in layout 2 checked against the model and ``layout_change`` (overflow set by a saturated forward field alone)
    * - L5
      - A layout or mask write that took effect only after the next bunch-counter reset could wait 89.1 us, while unit 2 answers status 1 (not performed) after 899 Ethernet cycles (7.2 us). The host would be told that the change failed, and the board would switch anyway.
      - serious

@@ -162,7 +162,7 @@ Port list
      - LVCMOS25
      - AB24, bank 4
      - asynchronous
-     - board reset, active low, resets both PLLs and every domain. The board must assert it for at least 1 us after configuration, because only this reset gives the settings of units 0 to 4 and 8 to 15 their reset values
+     - board reset, active low, resets both PLLs and every domain. The board starts from its configuration without it, because every setting and every reset synchronizer starts from its reset value (see start-up under resets)
    * - ``led[3:0]``
      - output
      - 4
@@ -233,7 +233,7 @@ A unit reports status 1 by answering with ``reg_error`` and ``reg_rdata`` = 1, a
      - node receiver n (n = 0 to 7)
      - node n, Ethernet
 
-Every register is 32 bits wide. Bits that a table does not name read as 0 and are ignored on write. The reset value is the value after a board reset. A register without a reset value is a status that follows its source.
+Every register is 32 bits wide. Bits that a table does not name read as 0 and are ignored on write. The reset value is the value after a board reset, and also the value at configuration. A register without a reset value is a status that follows its source.
 
 Unit 0, board and Ethernet
 --------------------------
@@ -438,7 +438,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
 Unit 2, core and calibration
 ----------------------------
 
-The master copies of the table, the active half, the record layout and the forward mask are held in the Ethernet domain. The unit registers every request before it decodes it. A read of any register other than a table word is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset, and they show the master copy. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
+The master copies of the table, the active half, the record layout and the forward mask are held in the Ethernet domain. The unit registers every request before it decodes it. A read of any register other than a table word is answered two cycles after ``reg_req``, and a read of a table word four cycles after it, because the word is selected from the master copy in two steps and registered before the answer. The read value of CAL_HALF, CAL_STATUS, RECORD_LAYOUT and FORWARD_ETA is taken when the request is registered, so CAL_STATUS shows the state of that cycle. Reads are answered also while the core is in reset, and they show the master copy. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
 
 .. list-table::
    :header-rows: 1
@@ -478,9 +478,25 @@ The reset value of FORWARD_ETA (eta bins 0 to 3 and 28 to 31) is an assumption. 
 
 The reset values of all four settings are loaded by the board reset only, and they are also the values at configuration. An Ethernet reset alone keeps them, as described under resets.
 
-A write of RECORD_LAYOUT or FORWARD_ETA crosses into the core as an item, like a table word or the half. The core applies it when it arrives, and the first event whose cycle J follows is computed with the new value. The write is answered with status 0 once the core has applied it, so the answer never comes before the change. Every record carries its layout into the readout datagram (flags bit 3), so you can see the crossing at which a layout change took effect.
+A write of RECORD_LAYOUT or FORWARD_ETA crosses into the core as an item, like a table word or the half. Its master copy is stored from the item one Ethernet cycle after the write is accepted. The core applies it when it arrives, and the first event whose cycle J follows is computed with the new value. The write is answered with status 0 once the core has applied it, so the answer never comes before the change. Every record carries its layout into the readout datagram (flags bit 3), so you can see the crossing at which a layout change took effect.
 
-A write is refused and changes nothing in these cases:
+An item is 44 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 43:40
+     - sequence number
+   * - 39:38
+     - kind: 0 table word, 1 half, 2 layout, 3 forward mask
+   * - 37:32
+     - table address
+   * - 31:0
+     - data
+
+A write of any of the four settings is refused and changes nothing in these cases:
 
 * status 1 while the core is in reset or reloading, including the few Ethernet cycles after an Ethernet reset in which unit 2 has not yet taken the core's status,
 * status 2 when it goes to CAL_STATUS or an unused offset, to a word of the active half, or while an earlier item is still in flight.
@@ -506,7 +522,7 @@ The layout and the mask are kept through every reset but the board reset:
 Unit 3, link and readout
 ------------------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused.
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so the answer register is cleared from registered terms only.
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +757,7 @@ This chapter gives the outcome wherever two requests can meet on one address or 
    * - Register access to unit 3 while the core or the link is in reset
      - A read of offsets 0x004 to 0x007 during a core reset, or of 0x00A during a link reset, gets status 1. The other registers are answered.
    * - Register access in the first Ethernet cycle after any unit leaves reset
-     - A register that the unit holds in the Ethernet domain is answered as usual. A register that is a copy from the domain that was reset gets status 1 until the first copy after the release has arrived, and never status 2 or stale data. The top-level reset cases accept either outcome for that access and check that the answer is correct when it is status 0.
+     - A register held in the Ethernet domain is answered as usual. A register that is a copy from the domain that was reset, or any register of a unit that answers status 1 until its own status has crossed, gets status 1 in that cycle. It is never status 2 or stale data. The table below gives the outcome for each reset.
    * - Accept during a core reset
      - not seen by the readout. The restart count advances, so the host can see that accepts may be missing. The bunch domain still counts it in ``ACCEPT_COUNT``.
    * - Accept after a core reset alone and before the next BCR
@@ -754,6 +770,50 @@ This chapter gives the outcome wherever two requests can meet on one address or 
      - shipped with the no-data flag
    * - Accept that finds the descriptor queue full or the readout settings missing
      - counted in ``OVERFLOW_COUNT`` and not shipped, which leaves a gap in the event counter
+
+First Ethernet cycle after a reset
+----------------------------------
+
+The outcome of a register access in the first Ethernet cycle after a reset is released depends on where the unit holds the register. No order is free here, and the top-level reset cases check exactly these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Access in the first Ethernet cycle after the release
+     - Outcome
+   * - node n
+     - unit 8 + n, ``CONTROL``
+     - status 1
+   * - bunch
+     - unit 1, ``BUNCH_COUNTERS``
+     - status 1
+   * - core
+     - unit 2, ``CAL_HALF``
+     - status 0 and the value
+   * - core
+     - unit 3, ``EVENT_COUNT``
+     - status 1
+   * - core
+     - unit 4, ``CONTROL``
+     - status 1
+   * - link
+     - unit 3, ``LINK_STATUS``
+     - status 1
+   * - Ethernet (each unit's own synchronizer)
+     - unit 1, ``BCN_OFFSET``
+     - status 1
+   * - Ethernet
+     - unit 2, ``CAL_HALF``
+     - status 0 and the value
+   * - Ethernet
+     - unit 3, ``BUSY_THRESHOLD``
+     - status 1
+   * - Ethernet
+     - units 4 and 8, ``CONTROL``
+     - status 1
+
+Each outcome was seen on the RTL in development runs of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth``. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
 
 Input subsystem
 ---------------
@@ -793,7 +853,7 @@ Ethernet port
    * - Register access to a unit whose domain is in reset, or enters reset during the access
      - status 1 from the unit, or from the time-out after 1024 cycles. The operation is not performed and the request still counts as executed
    * - Access in the first cycle after a unit leaves reset
-     - the unit answers as usual
+     - unit 0 answers as usual. The outcome for the other units is listed in the chapter "Where requests meet".
    * - Two requests in flight from one host
      - handled in arrival order. If the later sequence arrives first it executes, and the earlier one is then rejected as old
    * - Repeat of a request while the original still executes

@@ -2647,7 +2647,7 @@ Measured latency
 
 The top-level testbench measures every good record from pin to pin, with the cell models and without any pad or board delay. ``make tb-full`` runs the cases ``latency_0`` to ``latency_7`` of ``tests/cases/full.list``, which put the latest node at its worst phase and move it across its margin in steps of 1.5625 ns, with the other nodes spread up to 37.5 ns earlier. The cases ``latency_0_l2`` to ``latency_7_l2`` repeat them in layout 2 and must give the same figures to the picosecond. Every case runs at the default read delay of 20, an even read delay.
 
-The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the measured figures of the release 2.0 run replace it.
+The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the figures measured in the release 2.0 run replace it. In development runs of this release, ``latency_0`` on the RTL gave exactly the expected figures, 184,250 ps for the latest node and 221,750 ps for the earliest, and ``no_board_reset``, which places the nodes in the same way, gave the same figures on the RTL and on the synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -2856,7 +2856,7 @@ The testbench must run each of these cases. Cases 1 to 4 are model counterexampl
 1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset. (``orbit_move`` and ``bunch_stop_bcn`` run the first part. The repeat with a late frame is not run.)
 2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing. (``late_frame``)
 3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames. (``boundary`` runs a shift of one word, 2 half-words.)
-4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (not run)
+4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (``relock_late``: node 7 restarts one word later at 16 successive crossings, and its first locked frame comes 37.5 ns late, two node periods past its phase margin of one period. In the development runs of this release the record of the late frame was flagged in every run, but the aligner had not yet learned node 7 again when that crossing was read. The record was therefore flagged by the missing carrier entry before the recheck of the words was reached, and the case does not show the recheck as the guard.)
 5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563. (``orbit_crc`` and ``orbit_relock``)
 
 Input subsystem
@@ -2945,7 +2945,7 @@ The aligner keeps one entry per receiver: a valid bit, the carried phase (the co
    * - ``core_bcn_valid`` = 1, lock flag high, entry clear
      - entry learned
 
-To learn, the aligner reads the slot 0 tag of the receiver twice, four core cycles apart, and takes it only if both reads agree, because a single read can meet the tag write and return mixed bits. With the tag's BCN ``x`` and orbit count ``q``, crossing ``x`` lies in the current core orbit ``o`` if ``x`` is not above the current core BCN and in orbit ``o - 1`` otherwise. The carried phase is ``(x + 4 o_x) mod 8`` and the offset is ``o_x - q`` modulo 4. Learning takes 7 core cycles, so a locked receiver is normally learned within 100 ns of the first bunch-counter reset or of its lock.
+To learn, the aligner reads the slot 0 tag of the receiver twice, four core cycles apart, and takes it only if both reads agree, because a single read can meet the tag write and return mixed bits. With the tag's BCN ``x`` and orbit count ``q``, crossing ``x`` lies in the current core orbit ``o`` if ``x`` is not above the current core BCN and in orbit ``o - 1`` otherwise. The carried phase is ``(x + 4 o_x) mod 8`` and the offset is ``o_x - q`` modulo 4. Learning takes 7 core cycles. The lock flag is registered in the node clock (``locked_node``) and then passes a two-stage synchronizer, so a receiver is learned within 125 ns of its lock (one node cycle to the register, up to two core cycles through the synchronizer and seven to learn) and within 100 ns of the first bunch-counter reset. The node reset still drops the flag at once, because it clears the register asynchronously.
 
 Read time
 ~~~~~~~~~
@@ -3105,7 +3105,17 @@ The forward-excluded tower vector leaves out the forward towers of both halves, 
 
 The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. The two gain multipliers are free in the second cycle of the event, and in cycle J+4 they scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
 
-The jet vector products and correction terms of an event stay in their registers for both cycles of the event. In the first cycle the sum trees take every jet's terms, as above. In the second they take the same registers with the terms of every forward jet zero, so the trees deliver the forward-excluded sum S_f one cycle after S. Jet j is forward when bit eta[j] of the event's ``FORWARD_ETA`` is set. S_f is folded exactly like S and is in the jet CORDIC input register at J+6. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
+The gain multipliers take a signed 16-bit operand. In the first cycle of the event it is the folded tower component (0 to 16,384), and in the second it is the forward sum Fx (-8,192 to 8,190), which is added from the aligner's registers in front of the multipliers in cycle J+4.
+
+The variant is folded and rounded without an adder behind the sum, as the jet sum is. With ``P = K x |M|`` kept from J+4 and ``F = K x Fx``, the core forms ``P' = P``, or its inverse plus one when the missing component M is negative, and three sums of three terms, each one carry-save row and one carry chain: ``S = F + P'``, ``S + 2048`` and ``S - 2049``. Then::
+
+    X0_f = S < 0 ? ~(S - 2049) >> 12 : (S + 2048) >> 12
+
+because ~(S - 2049) = 2048 - S. The sums are 31 bits wide, which holds ``|K x Mx_f| + 2049`` for ``|Mx_f|`` up to 24,574.
+
+The jet vector products and correction terms of an event stay in their registers for both cycles of the event. In the first cycle the sum trees take every jet's terms, as above. In the second they take the same registers with the terms of every forward jet zero, so the trees deliver the forward-excluded sum S_f one cycle after S. Jet j is forward when bit eta[j] of the event's ``FORWARD_ETA`` is set. S_f is folded exactly like S and is in the jet CORDIC input register at J+6.
+
+The product and correction-term registers load in every cycle except the event's second cycle (J+3), in which they keep their value and the registers of a forward jet are cleared. The forward flag of each jet is looked up at J+1 from the jet's eta and the mask of cycle J, and registered at J+2 and J+3. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
 
 No CORDIC unit, gain multiplier or sum tree is added. In layout 1 the variants are computed too, but they do not reach the record.
 
@@ -3148,9 +3158,9 @@ Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folde
 
 Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain.
 
-The width of X and Y is set by the tower variant. Each of ``ExA - fExA`` and ``ExB - fExB`` reaches 12,287 in magnitude, because the node's fields are independent and a frame with a good CRC can carry any value, so ``|Mx_f|`` reaches 24,574. Then X0 reaches (24,574 x 39,797 + 2048) >> 12 = 238,763, and X stays below the CORDIC gain times √2 times X0, 1.6467 x 1.4142 x 238,763 (about 556,000), which is above 2^19 (524,288). X and Y are therefore 21-bit signed registers in the tower unit, where release 1.0 used 20 bits for X0 of at most 159,188 (X below about 371,000). The full vectors and the jet variant stay within 159,188. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the extra bit would only lengthen the carry chains.
+The width of X and Y is a parameter of the unit, 21 bits in the tower unit and 20 bits in the jet unit. The tower width is set by the tower variant. Each of ``ExA - fExA`` and ``ExB - fExB`` reaches 12,287 in magnitude, because the node's fields are independent and a frame with a good CRC can carry any value, so ``|Mx_f|`` reaches 24,574. Then X0 reaches (24,574 x 39,797 + 2048) >> 12 = 238,763, and X stays below the CORDIC gain times √2 times X0, 1.6467 x 1.4142 x 238,763 (about 556,000), which is above 2^19 (524,288). X and Y are therefore 21-bit signed registers in the tower unit, where release 1.0 used 20 bits for X0 of at most 159,188 (X below about 371,000). The jet variant sums a subset of the jets, so its X0 stays within the range of the full jet sum (at most 159,188), and 20 bits are enough in the jet unit. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the extra bit would only lengthen the carry chains.
 
-The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the output stage. The output stage takes bits 15:4 of the selected X and saturates to 4095 when any higher bit is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the output stage. The output stage takes bits 15:4 of the selected X and saturates to 4095 when any higher bit is set (bits 20:16 in the tower unit, 19:16 in the jet unit). It has no register of its own. The record registers take the full results at the end of J+9 and the variants at the end of J+10, which is why the table gives J+10 and J+11 for the output. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
 Record
 ------
@@ -3169,13 +3179,31 @@ The layout of the event decides what R[115:0] carry. In layout 1 they carry the 
    * - 1 overflow
      - layout 1: saturation of any of the 24 calibrated energies, HT, ET or either full magnitude. Layout 2: the same, or saturation of either forward-excluded magnitude, or any of the four forward fields at -4096 or 4095. 0 in a flagged empty record in both layouts.
    * - 2 readout busy
-     - ``ro_busy`` as sampled in cycle J+8
+     - ``ro_busy`` as sampled in cycle J+8, three cycles before the record leaves at J+11
    * - 3 test pattern
      - ``ev_test`` of cycle J
 
 A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record.
 
 The CRC-8 is linear apart from its preset, so the core splits it and adds the parts through the CRC's linear part in successive stages. At J+9 it registers the CRC of the record with the missing sums, their angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of the full magnitudes and angles, and at J+11 that of the forward-excluded magnitudes and angles and the rest of the overflow bit. In layout 1 the last part adds nothing. The preset enters as a constant selected by the event's layout (0xFF for layout 1, 0x5A for layout 2), so both layouts share every XOR tree, and a record of one layout fails the CRC check of the other. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle
+     - Contents
+   * - early record and its CRC
+     - J+9, held in J+10
+     - jets in the layout's format, HT, ET, BCN, the status bits with the early part of the overflow bit (24 energies, HT, ET and, in layout 2, a forward field at a limit), CRC with the layout's preset
+   * - full sums
+     - J+10
+     - full magnitudes and angles, the overflow bit when a full magnitude saturates, CRC of the early record with these added
+   * - record
+     - J+11
+     - in layout 2 the forward-excluded magnitudes, angles and their overflow added, and the CRC with them
+
+The early record and its CRC are loaded once per event and held in J+9 and J+10, because the last stage reads them in J+10. Only the 37 late bits of the full sums are registered at J+10.
 
 Pipeline
 --------
@@ -3194,9 +3222,9 @@ Pipeline
    * - J+3
      - calibrated jets, jet vector products and correction terms, folded tower vector, ET
    * - J+4
-     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward partial sums from the aligner, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
+     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward fields from the aligner (held in J+5), pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
    * - J+5
-     - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K, ranks, HT
+     - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K and the scaled tower vector kept from J+4, ranks, HT
    * - J+6
      - CORDIC steps 0 and 1 of the full vectors, X0, Y0 and quadrant of both variants, leading four jets
    * - J+7
@@ -3210,21 +3238,21 @@ Pipeline
    * - J+11
      - ``rec_valid``, ``rec_layout`` and the complete record
 
-Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
+Paths that start at the aligner's registers (the lookups in cycle J, the tower fold in cycle J+2 and the forward sums into the gain multipliers in cycle J+4) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
 
 Placement
 ---------
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The gain multipliers take their operand through a multiplexer, which does not change what the script finds. The cells are found under the instance path of the core, so the script works both out of context and in the full device. When the core is placed alone it is the top level and its cells have no instance path. The script then stops after the core's constraints and prints ``core_dsp: out of context, no Ethernet port floorplan``. In the full device it goes on to the Ethernet port floorplan. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Timing
 ------
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. The figures below are those of release 1.0, on the release 1.0 RTL without the forward-excluded sums. Both targets were met on seeds 1 to 6.
+Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs of this release on the committed RTL. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -3233,25 +3261,43 @@ Out of context the core is placed with a third of margin on both clocks (120 MHz
      - ``clk_core``
      - ``clk_eth``
    * - 1
-     - 124.21 MHz
-     - 196.54 MHz
+     - 117.15 MHz
+     - 209.03 MHz
    * - 2
-     - 122.74 MHz
-     - 201.21 MHz
+     - 119.86 MHz
+     - 215.56 MHz
    * - 3
-     - 120.15 MHz
-     - 205.47 MHz
+     - 121.20 MHz
+     - 219.11 MHz
    * - 4
-     - 121.62 MHz
-     - 187.62 MHz
-   * - 5
-     - 123.09 MHz
-     - 210.48 MHz
-   * - 6
-     - 123.29 MHz
-     - 201.01 MHz
+     - 122.52 MHz
+     - 201.69 MHz
 
-The release 1.0 margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
+Release 1.0 placed the core against 120 MHz for ``clk_core`` and reached 120.15 to 124.21 MHz on seeds 1 to 6. Seeds 1 and 2 of run 40 are 2.4 % and 0.1 % below that older target. The longest ``clk_core`` paths are the operand select of a gain multiplier through the multiplier into its product register (8.54 ns, 4.37 ns of routing), the CORDIC stages of two steps (8.2 to 8.3 ns) and, in other runs, the J+3 sum tree from a distant jet (8.6 ns). On the Ethernet side they are the reload word select and the status match into the answer (4.6 to 5.0 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Release 1.0 (run 31, seed 1)
+     - Run 40, seed 1
+   * - TRELLIS_COMB
+     - 15,074
+     - 16,239
+   * - TRELLIS_FF
+     - 9,108
+     - 9,589
+   * - TRELLIS_RAMW
+     - 240
+     - 240
+   * - MULT18X18D
+     - 50
+     - 50
+   * - DP16KD
+     - 0
+     - 0
+
+The figures include register unit 2 and both crossings. The figures of the full device are measured in the release 2.0 run.
 
 Timing, link and readout
 ========================
@@ -3377,6 +3423,8 @@ Busy normally travels in status[2] of every record (``ro_busy``). The core canno
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
 
+The copy is a register in the link clock, so the filler is formed in the clock that holds it and needs no synchronizer. It is loaded at the capture edge of every record that the link sends, from ``rec_layout``, which the core holds with ``rec_data``. The layout bit therefore crosses from the core clock on the same timed edge as nibble 0 of the record and is checked against the same core-to-link bounds. The copy is not loaded while the link is in reset or while it sends filler records. It is 0 (layout 1) at configuration, before any board reset. The two filler records differ only in the CRC byte, R[191:184], which leaves on lane 15 in its second and third nibbles.
+
 ``ro_busy`` is also asserted while the bunch domain is in reset or before the first BCR (``core_bcn_valid`` low), while the readout settings have not arrived, while the Ethernet domain is in reset, and while the derandomizer holds ``BUSY_THRESHOLD`` words or more.
 
 Readout
@@ -3447,11 +3495,11 @@ Derandomizer depth
 
 The depth follows from the trigger rules and from the rate at which the Ethernet port empties the FIFO. These figures are assumed and must be agreed with the central trigger:
 
-* at least 4 crossings between two accepts,
+* accepts at least 4 crossings apart, so that after an accept at crossing n the next can come at crossing n + 4 at the earliest,
 * at most 8 accepts in any 512 consecutive crossings (12.8 us),
 * the Ethernet port starts the next readout datagram within 1.6 us (64 crossings), which leaves room for one register response between datagrams.
 
-The worst case is a burst of 8 accepts in 32 crossings, which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
+The worst case is a burst of 8 accepts in 32 crossings (at crossings n, n + 4 and so on up to n + 28), which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
 
 Ethernet bandwidth
 ~~~~~~~~~~~~~~~~~~
@@ -3833,6 +3881,57 @@ Resets
 
 Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags, the clock monitors and the host's ``DOMAIN_RESET`` register (unit 1, offset 0x004). A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
 
+Start-up
+--------
+
+The board starts correctly from its configuration alone, so you do not need to assert ``board_reset_n`` after configuration. A reset supervisor may release the pin before configuration ends, and the pin may then stay high from power-up. The ECP5 loads every flip-flop with its set or reset value at configuration, and the RTL gives two kinds of register an initial value that yosys turns into this value. Both are needed:
+
+* Every ``reset_sync`` starts at 11, the value that its asynchronous set also gives it. Every domain, including those whose reset only the board reset asserts, therefore starts in reset and is released through its own synchronizer two clock edges after its asynchronous condition has gone, as after any other reset.
+* Every register held under a reset that only the board reset asserts starts from its reset value. These are the settings that survive an Ethernet reset, so they are correct before their reset is released and even when the Ethernet clock is not yet running.
+
+The design has no internal power-on reset. A power-on reset generator would need a known value at configuration itself and a clock that runs from configuration on, and its output would be one more source for every domain reset. The initial values cost no logic, and since they equal the reset values, a board that does assert ``board_reset_n`` after configuration starts in exactly the same state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register (module)
+     - Initial value
+   * - every domain
+     - ``stages`` of every ``reset_sync``
+     - 11 (reset asserted)
+   * - 0
+     - ``scratch``, ``board_mac``, ``board_ip``, ``readout_mac``, ``readout_ip``, ``readout_port``, ``readout_enable`` (``eth_regs``)
+     - 0, 0x02004D520001, 0xC0A8010A, 0, 0, 0x4D45, 0
+   * - 1
+     - ``QUALIFY_WINDOWS``, ``TOLERANCE_SHIFT`` (``timing_control``)
+     - 2, 6
+   * - 1
+     - system and link qualified flags, lock window count, last lock state, ``UNLOCK_COUNT`` (``timing_control``)
+     - 0
+   * - 1
+     - node clock lost flags and ``node_arst[7:0]`` (``timing_control``)
+     - all 1, nodes held in reset
+   * - 2
+     - master copy of the table, active half, ``RECORD_LAYOUT``, ``FORWARD_ETA`` (``core_regs``)
+     - identity table, 0, 0, 0xF000000F
+   * - 2
+     - the core's copies of the record layout and the forward mask (``core``)
+     - layout 1, 0xF000000F
+   * - 4
+     - ``delay_master``, ``playback_master`` (``aligner_registers``)
+     - 20, 0
+   * - 8 to 15
+     - ``lock_frames``, ``unlock_failures``, ``spy_mode``, ``spy_post``, ``spy_read_address``, ``playback_address``, ``delay`` (``node_unit``)
+     - 4, 4, 0, 1024, 0, 0, 0 for all 16 lines
+   * - link
+     - layout copy of the filler (``link_serializer``)
+     - 0, layout 1
+
+The settings of unit 3 and the other settings of unit 1 are held under ``rst_eth``, which starts asserted, so they take their reset values from it. The synchronizer stages of ``sync_bit``, ``cdc_bus``, ``cdc_pulse`` and ``async_fifo`` need no initial value. Each crossing is held in its joint reset, which starts asserted, for at least two edges of each clock, and these edges flush the stages with the reset value of the other side before any logic reads them. The FIFO memories and the data registers of ``fifo_slice`` are read only after a write.
+
+In a development synthesis of this release, 3,017 flip-flops of the netlist carry an initial value, none of them conflicts with its reset value, and each maps to a TRELLIS_FF whose REGSET equals it.
+
 Each reset alone
 ----------------
 
@@ -3855,7 +3954,7 @@ The table gives what a reset of one domain does to the board as a whole. The sec
      - BCN valid (``STATUS`` bit 4) stays 0 until the next BCR, and records are good again once the aligner has learned the nodes after that BCR. ``ACCEPT_COUNT`` and ``BCR_ERRORS`` start again from 0, and the BCN offset and accept latency are copied in again before the pins are sampled. The restart count is unchanged and the core is not reset. The latency is unchanged.
    * - ``rst_core``
      - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 9
-     - No event is produced. The link sends filler records with busy set, in the record layout in force. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
+     - No event is produced. The link sends filler records with busy set, in the record layout in force. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Writes to unit 2 and reads of the core-side registers of units 3 and 4 get status 1. Unit 2 still answers reads from its master copies.
      - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy, and the record layout and forward mask are sent again before the half. The core's own layout and mask were kept through the reset. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
    * - ``rst_link``
      - as ``rst_core``, the link clock not aligned or not qualified, or ``DOMAIN_RESET`` bit 10
@@ -3881,7 +3980,7 @@ A write to ``DOMAIN_RESET`` starts a hold of 64 Ethernet cycles (512 ns) for eve
 
 The node holds drive ``node_arst`` directly, and the receive hold reaches the port's RXC synchronizer one Ethernet cycle later. The bunch, core and link holds first pass a two-stage synchronizer in the domain's own clock, so their resets assert just after a clock edge of the domain. The core then never captures a bunch register that is half cleared, and the link never captures a half-cleared core record. These resets therefore last 64 Ethernet cycles plus up to three cycles of the domain's clock (72, 67 and 66 Ethernet cycles for the bunch, core and link in ``timing_control_tb``).
 
-The write is answered with status 0 once every reset it requested is asserted. The unit waits 16 cycles and then for the bunch, core and link resets to be seen in the Ethernet domain. In ``timing_control_tb`` the answer comes 20 Ethernet cycles after the unit samples the request, for every bit. A domain that is already in reset from its own condition stays in reset while that condition lasts, whatever the hold does.
+The write is answered with status 0 once every reset it requested is asserted. The unit waits 16 cycles and then for the bunch, core and link resets to be seen in the Ethernet domain. In ``timing_control_tb`` the answer comes 20 Ethernet cycles after the unit samples the request, for every bit. A domain that is already in reset from its own condition stays in reset while that condition lasts, whatever the hold does. Such a write starts no second reset, so a core held in reset by an unlocked system PLL advances the restart count once.
 
 In the receive domain the port closes a frame that its parser has started with one byte marked as an error. The cut frame is then counted in ``COUNT_FCS_ERRORS`` and dropped alone, and the next frame is not joined to it.
 
@@ -3937,6 +4036,8 @@ Every reset is asserted asynchronously and released through a two-stage synchron
      - the board reset only. ``merger_top`` synchronizes the board reset pin into the core and the link clock. They clear the record layout and forward mask of the core and the layout copy of the link, which every other reset leaves alone.
 
 The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
+
+Every register that only the board reset clears, in unit 1 and in the link, also starts from its reset value at configuration, so the settings are right even when the board reset is not asserted after power-up. The start-up section of the resets chapter lists them.
 
 What each reset does alone:
 
@@ -4042,7 +4143,7 @@ The core and register unit 2 take four resets.
    * - ``rst_core_board``
      - ``clk_core``
      - the board reset only, synchronized into the core clock
-     - the core's copies of the record layout and the forward mask
+     - the core's copies of the record layout and the forward mask, which start from layout 1 and 0xF000000F at configuration
    * - ``rst_eth``
      - ``clk_eth``
      - Ethernet PLL lock loss and the board reset
@@ -4052,7 +4153,7 @@ The core and register unit 2 take four resets.
      - the board reset only
      - master copies of the table, the active half, the record layout and the forward mask
 
-A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy, then the record layout and the forward mask, and then the active half. Records stay flagged empty until the half arrives. The reload takes about 67 round trips of the two crossings.
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy, then the record layout and the forward mask, and then the active half (67 items). Records stay flagged empty until the half arrives. The reload takes about 67 round trips of the two crossings.
 
 The core's copies of the layout and the mask are kept through a core reset, because only ``rst_core_board`` clears them. The flagged empty records of the reload are therefore already in the layout in force, and so are the link's filler records. The reload still sends both settings, before the half, because a write that a core reset cut may have reached the master copy and not the core. Both copies agree again before the first normal record.
 
@@ -4081,7 +4182,7 @@ Clock crossings
 
 Every path between two clock domains uses one of five methods:
 
-* A level that may be sampled at any time (lock flag, clock presence, phase-margin pointer) passes through ``sync_bit``, a two-stage synchronizer.
+* A level that may be sampled at any time (lock flag, clock presence, phase-margin pointer) passes through ``sync_bit``, a two-stage synchronizer. The lock flag is a node-clock register (``locked_node``), cleared asynchronously by the node reset, so the synchronizer always starts from a register.
 * A setting or a status word is copied continuously by ``cdc_bus``, a handshake whose destination marks its copy valid only after the first complete transfer since either reset.
 * A command crosses as a toggle with acknowledge in ``cdc_pulse``. A new command waits until the previous one has been acknowledged.
 * A stream crosses through ``async_fifo`` with Gray-coded pointers.
@@ -4743,6 +4844,11 @@ lines carry word bit ``l`` in the first half of each node clock cycle and bit ``
 second. The forwarded clock rises in the middle of the first half and falls in the middle of
 the second.
 
+The forward sums (fExA, fEyA, fExB, fEyB) are drawn from the same hash after the tower sums, so
+the jets and tower sums of a crossing are the same as in release 1.0. Each field takes -4096 and
+4095 with a chance of 1 in 32 each, and any other value of its 13-bit range otherwise. Every case
+sends them, and layout 1 records do not depend on them.
+
 .. list-table::
    :header-rows: 1
 
@@ -4847,6 +4953,33 @@ window must match the model with either the old or the new table. Once a record 
 new table, no later crossing may use the old one, so every switch must fall on one event
 boundary and all twelve lookups of an event come from one half.
 
+Record settings
+~~~~~~~~~~~~~~~
+
+The testbench keeps every record setting (layout and ``FORWARD_ETA``) that the host has written,
+with the crossings between which it may have taken effect. A write of ``RECORD_LAYOUT`` or
+``FORWARD_ETA`` opens a new setting 24 crossings before the request, and the answer closes the
+window. A record in the window may match the old or the new setting, and after the answer only
+the new one. Each register write is a setting of its own, so a record must match the layout and
+the mask of one setting, never a mix. Once a record has used a setting, no later crossing may use
+an older one. A board reset returns the settings to layout 1 and 0xF000000F at once.
+
+The link receiver checks the CRC with the preset of the layout it was told, and with the preset
+of an older setting only for a crossing inside a window. A record that fails both counts as a bad
+CRC. The readout checker requires flags bit 3 to equal the layout of the record, and accepts
+either value in a datagram without data, which carries no record.
+
+Cases call ``tb_set_record_settings(layout, forward_eta)`` to change the settings. It writes
+``RECORD_LAYOUT`` and then ``FORWARD_ETA``, each answered with status 0. With ``+layout=2`` or
+``+forward_eta=`` the testbench makes these writes as soon as the calibration table is loaded
+after the board leaves reset, and again after every board reset.
+
+With ``+compare_layout`` the case is followed by a second measurement in the other layout, and
+the latency of every node must be the same in both to the picosecond. The ``latency_N_l2`` cases
+use it. ``+require_fillers`` fails the case unless a filler record of the case's layout arrived.
+Note that the core's flagged records of BCN 0 with busy set, sent during the table reload after a
+core reset, equal the link's filler bit for bit, so the filler count includes them.
+
 Latency
 -------
 
@@ -4871,8 +5004,10 @@ You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the pl
 run. Every case runs in layout 1 unless you add ``+layout=2``, which makes the host write
 ``RECORD_LAYOUT`` before any record is checked, and ``+forward_eta=`` sets ``FORWARD_ETA`` in hex.
 The model then computes every record in that layout and with that mask. The lists run
-``reset_core`` as ``reset_core_l2`` and ``latency_0`` to ``latency_7`` as ``latency_0_l2`` to
-``latency_7_l2`` in layout 2. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
+``smoke``, ``relock``, ``readout``, ``reset_core``, ``reset_link`` and ``latency_0`` to
+``latency_7`` in layout 2 as well, under the same names with ``_l2`` added, and ``smoke_l2`` uses
+the mask 0xC0000003. The reset cases also run as ``reset_<domain>_host``, as the resets chapter
+describes. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
 coverage. The runner merges the coverage of all cases, counts the annotated lines of the files
 in ``rtl/`` only, and fails when less than 90 % of them were executed.
 
@@ -4912,10 +5047,23 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        write and at least one of its records must be flagged. Its records may be flagged but
        never wrong.
    * - ``layout_change``
-     - the layout changes from 1 to 2 and back and ``FORWARD_ETA`` changes in mid-run. Every write
-       must be answered with status 0, and every record must match the model with the layout and
-       mask of its event, one or the other in the window between a write and its answer, never a
-       mix. The layout of every datagram must match its record (design review L5).
+     - the layout changes five times and ``FORWARD_ETA`` takes the values 0xF000000F, 0,
+       0xFFFFFFFF, 0x0F0F0F0F and random masks. The energies and tower sums are reduced to an
+       eighth of their range, so that the overflow bit of a layout 2 record is seen set by a
+       saturated forward field alone. One write of ``RECORD_LAYOUT`` sets bits 31:1, which must be
+       ignored. Every write is read back. Every setting that changes a record must be used, the
+       datagrams must change layout once per change and inside its window, and the latency of
+       every node must not move (design review L5).
+   * - ``relock_late``
+     - slot test case 4. Node 7 restarts its frames one word later at 16 successive crossings,
+       and its first locked frame comes 37.5 ns late. The record of the late frame must be
+       flagged in every run.
+   * - ``reset_held``
+     - ``DOMAIN_RESET`` written for domains already held in reset by their own condition, as the
+       resets chapter describes
+   * - ``no_board_reset``
+     - the board starts from its configuration alone, with ``board_reset_n`` never asserted, as
+       the resets chapter describes
    * - ``registers``
      - reads and writes of every unit with their exact answers, refusals (read-only, unused
        offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
@@ -4956,6 +5104,136 @@ cases ``reset_<domain>`` reset each domain alone through ``DOMAIN_RESET``, as th
 section describes. After an Ethernet reset the clock monitors
 keep their flags for two windows, so the case waits three windows before it stops a node
 clock again.
+
+Planted faults in the layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check of the record settings was seen to fail once on a fault planted in the testbench with
+``+plant=``, in development runs of this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+     - Seen failing in
+   * - ``+plant=layout_receiver``
+     - receiver left at layout 1
+     - ``smoke`` with ``+layout=2``, 2556 bad CRCs
+   * - ``+plant=layout_mask``
+     - checker told a wrong mask
+     - ``latency_0_l2``, 2620 wrong records
+   * - ``+plant=layout_compare``
+     - layout 2 latency moved by 1 ps
+     - ``latency_0_l2``, 8 nodes differ
+   * - ``+plant=layout_flags``
+     - flags bit 3 expected inverted
+     - ``layout_change``, 116 wrong datagrams
+   * - ``+plant=layout_window``
+     - window closed at the request
+     - ``layout_change``, layout 1 records in the window fail the CRC, 2 wrong datagrams
+   * - ``+plant=layout_order``
+     - every record after a write taken as out of order
+     - ``layout_change``, 10654 order errors
+
+Netlist simulation
+------------------
+
+``make tb-netlist`` synthesizes ``merger_top`` as ``make synth`` does, with the testbench's
+qualification window, and runs the top-level testbench on the netlist with the cell models. It
+runs ``smoke``, ``registers``, ``readout``, the host variant of every reset case,
+``settings_eth``, ``reset_held`` and ``no_board_reset``. The following still need the RTL
+hierarchy, which the flattened netlist does not keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case or check
+     - Reason
+   * - testbench-edge variant of the seven ``reset_*`` cases
+     - it forces the bus copies (``timing_bus_*``, ``core_bus_*``, ``link_bus_*``,
+       ``reg_req_unit``) and ``readout.fifo_write``, and reads every domain reset and clock to
+       place transfers on the last and first edges
+   * - the Ethernet PLL lock loss of ``reset_eth``
+     - it forces ``eth_pll_locked``
+   * - reset timing, hold length and "no other domain reset"
+     - they read the reset nets. The host variant checks the same effects from the pins only.
+   * - ``relock_late``, ``late_frame``, ``boundary`` (collision counts)
+     - they read the receiver state and the buffer collision counters, and the netlist has no
+       collision model
+   * - ``long_*``
+     - they read the system PLL and the restart counter
+
+Note that the 10 ms start-up hold is still shortened by the force on ``ethernet.startup_count``
+in every netlist case, through the probe that ``tb/fourstate/netlist_probes.py`` adds.
+
+Planted faults in the design
+----------------------------
+
+``make faults`` (``scripts/plant_faults.py run``) plants each row of ``tests/faults.tsv`` in a
+copy of the repository, checks that the copy still builds, and requires the named check to fail.
+The rows are drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators.
+Rows F7 to F11 were drawn with ``--since`` from the lines changed since release 1.0. A row in
+state ``equivalent`` or ``gone`` is kept as a record and not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Check
+     - State
+   * - F1
+     - ``core_sort.sv``, a jet is always ranked ahead
+     - ``core-test``
+     - caught
+   * - F2
+     - ``link_serializer.sv``, a lane sends the wrong nibble bit
+     - ``link-tb``
+     - caught
+   * - F3
+     - ``merger.lpf``, a node line as LVCMOS18 in place of SSTL18_I
+     - ``pins``
+     - caught
+   * - F4
+     - ``cordic.sv``, minus to plus in the first step
+     - ``core-test``
+     - gone, the line no longer exists since the CORDIC width became a parameter
+   * - F5
+     - ``core_sums.sv``, -1024 in place of -1025 on x
+     - ``core-model-test``
+     - caught by the directed half-way events
+   * - F6
+     - ``core_sums.sv``, 1023 in place of 1024 on y
+     - ``core-model-test``
+     - caught by the directed half-way events
+   * - F7
+     - ``core_regs.sv``, or to and in the decode of the writable offsets of unit 2
+     - ``core-model-test``
+     - caught
+   * - F8
+     - ``timing_control.sv``, one term of the unit 1 read multiplexer 33 bits wide
+     - ``link-tb``
+     - equivalent, not run
+   * - F9
+     - ``core.sv``, 13 bits in place of 12 in the test for a forward field at -4096
+     - ``core-model-test``
+     - caught
+   * - F10
+     - ``link_readout.sv``, and to or in the status code of a unit 3 answer
+     - ``link-tb``
+     - gone, the line no longer exists since the range of a threshold write is registered
+   * - F11
+     - ``link_readout.sv``, the refused term of a unit 3 answer set by the Ethernet reset
+     - ``link-tb``
+     - caught by the check that the answer outputs rest at zero outside the answer cycle
+
+F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and
+``equiv_induct`` on ``timing_control`` with and without the change prove all 3243 equivalence
+cells, so F8 stays listed as equivalent. F11 first survived: it sets ``reg_error`` and
+``reg_rdata`` for one cycle after the Ethernet reset without ``reg_ack``, which the engine masks.
+``link_readout_tb`` now also fails when a unit 3 answer output is set outside the answer cycle,
+and catches F11.
 
 Testbench self-test
 -------------------
@@ -5049,17 +5327,35 @@ The models differ from the silicon in these points:
 Core testbenches
 ----------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+11 with the BCN and frame of its event and is held for two cycles.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C, in both layouts. Layout 1 records are compared with ``model_process_crossing`` and layout 2 records with ``model_process_layout``. The test streams 6,000 events back to back, one every two cycles, with random frames and these kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower and forward corners, all jets on one phi bin, a single jet on a rounding edge with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``), a forward field at -4096 or 4095 as the only overflow term, the widest excluded tower vector, and excluded jet vectors that are zero or differ from the full one under the mask in force. The widest excluded tower vectors have ``|Ex_f|`` and ``|Ey_f|`` up to 24,574, and vectors longer than 32,768 near a diagonal, which need the 21-bit CORDIC. The forward fields are random over their whole range. One frame in twenty is failed, and busy and test pattern are random. Every record must arrive at J+11 with the BCN and frame of its event, be held for two cycles and carry the ``rec_layout`` of the layout it was computed in, and its CRC must pass the check of that layout.
 
-The test runs in both layouts. The forward fields cover their whole range, -4096 and 4095 included, so the excluded tower sums reach the widest CORDIC input and the overflow bit of layout 2 is exercised. The model computes every record with the layout and the mask in force at the event's cycle J, and ``rec_layout`` must match that layout.
+While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. It also writes RECORD_LAYOUT and FORWARD_ETA many times, apart and back to back: masks of none, all and each single eta bin, random masks and the reset value, and both layouts, with bits 31:1 of RECORD_LAYOUT set in some writes. Every write must be answered with status 0 and read back as written, and both registers must read their reset values after a board reset before any write. An event that starts between a write and its answer may use the old or the new setting (or half) and must equal the model with one of them exactly. An event after the answer must use the new one. No record may match a mix of settings, and once an event has used the new setting no later event may use the old one.
 
 Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
 
-After the last half switch the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow. Every record must still match the model, and the 64 table words and the active half must read back as written.
+After the last change the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow, and the table, the half, the layout and the mask must read back unchanged. It then asserts ``rst_core`` alone in layout 2 with a mask other than the reset value. Writes are refused during the reset and the reload, and every record after the reset, the flagged empty records of the reload included, must be in layout 2 with the mask in force. A board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board``) must return layout 1, the mask 0xF000000F and the identity table, with flagged empty records in layout 1 during the reload. Records of the events around a reset may be lost. A last block of 48 half-way events is aimed at the rounding constants of the excluded jet sum in layout 2.
+
+A development run of this release on the committed RTL (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Count
+   * - records compared
+     - 5,972 (1,845 in layout 1 and 4,127 in layout 2, 758 of them flagged empty during a reload)
+   * - records in a write window
+     - 470, of which 120 used the new setting
+   * - records lost around the resets
+     - 28
+   * - checks
+     - 38,328 passed, 0 failed
 
 ``make core-test`` runs the directed unit testbench (Icarus). It checks records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset.
 
-The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth`` and ``rst_core`` together) must give the identity table, half 0 and the identity record again.
+It then writes RECORD_LAYOUT and FORWARD_ETA and checks layout 2 records taken from the model: the plain event with the reset mask and with mask 0x00000010, an event whose overflow comes only from forward fields at 4095 and -4096, one whose forward-excluded tower magnitude saturates, a saturating event and a failed frame. After a core reset in layout 2 the flagged empty record of the reload must be in layout 2 (CRC preset 0x5A, ``rec_layout`` set). A mask write while the core is in reset must be refused with status 1 and leave the mask unchanged, and an Ethernet reset alone must keep the layout and the mask. A board reset must return layout 1 and the reset mask, and the event with forward fields at their limits must then give the layout 1 record with the overflow bit clear. Every record's CRC is checked with the preset of the ``rec_layout`` it arrives with.
+
+The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board`` together) must give the identity table, half 0 and the identity record again. In a development run of this release on the committed RTL, ``make core-test`` ended with 16278 passed, 0 failed.
 
 Timing, link and readout testbenches
 ------------------------------------
@@ -5072,20 +5368,32 @@ Timing, link and readout testbenches
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
    * - ``timing_control_tb``
-     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
+     - Checks the values of the board-reset registers at configuration, before any clock edge, except the node clock lost flags and ``node_arst``, which the testbench's asynchronous board reset sets at time 0, so their configuration values are not checked by a test. Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
 Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
 
 ``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
 
-``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records.
+``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run of this release on the committed RTL, ``link-tb`` ended with 32 passed, 0 failed and ``link-mutant`` caught 17 of 17 faults.
+
+``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In development runs of this release on seeds 1 to 4, ``link_readout`` reaches 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 now judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO.
 
 Reset tests
 -----------
 
-Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this. Each top-level case ``reset_<domain>`` resets its domain once by a host write of ``DOMAIN_RESET`` and once from the testbench at a known edge, and places a transfer on every port behind the domain at the last clock edge before the reset and at the first edge with the synchronized reset low. Register requests that the host cannot place on an exact cycle are driven onto the unit's own bus input, and the log names the path. Every record and datagram is compared with the reference model and the latency of every node with the latency before the reset, to the picosecond.
+Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this. Each top-level case ``reset_<domain>`` resets its domain once by a host write of ``DOMAIN_RESET`` and once from the testbench at a known edge, and places a transfer on every port behind the domain at the last clock edge before the reset and at the first edge with the synchronized reset low. Register requests that the host cannot place on an exact cycle are driven onto the unit's own bus input, and the log names the path. Every record and datagram is compared with the reference model and the latency of every node with the latency before the reset, to the picosecond. The register access in the first Ethernet cycle after the release must get exactly the outcome that the requests chapter gives for it.
+
+Each ``reset_<domain>`` case also runs as ``reset_<domain>_host`` (plusarg ``+host_only``), which resets the domain by the host write alone and checks it from the pins. It compares the records and datagrams with the reference model and the latency of every node to the picosecond, and it checks the ``DOMAIN_RESET`` read-back while the hold runs, the restart count, the status flags and what the reset leaves on the pins for each domain:
+
+* flagged records of the node, for a node reset,
+* the BCN-valid flag of ``STATUS``, for a bunch reset,
+* busy records and exactly one new restart count, for a core reset,
+* a silent link clock lane of 512 ns plus its synchronizer, with at most the one record cut, for a link reset,
+* a request frame cut by the receive hold and counted once in ``COUNT_FCS_ERRORS``, for an Ethernet receive reset.
+
+``reset_eth_host`` runs the oscillator stop alone. The host variants, ``settings_eth``, ``reset_held`` and ``no_board_reset`` run on the synthesized netlist (``make tb-netlist``), as the verification chapter describes.
 
 .. list-table::
    :header-rows: 1
@@ -5118,6 +5426,10 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
 ``timing_control_tb`` also checks that every ``DOMAIN_RESET`` bit asserts its own reset and no other, that the write is answered only once the reset is asserted, that bits 31:12 are refused with status 2 and assert nothing, that the register reads back the running holds, and that a second write restarts the hold.
 
 The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. The case ``settings_eth`` writes every setting of units 0 to 4 and 8 to 15, the calibration table and its active half included, resets the Ethernet domain alone and reads every setting back, with the latency compared to the picosecond. The results are in ``runs/tb/README.md``.
+
+The case ``reset_held`` writes ``DOMAIN_RESET`` for domains already held in reset by their own condition (node 3 with its clock stopped, then bits 8 to 10 with the bunch clock stopped). The write must be answered with status 0 and read back, every unit behind the domain must still answer status 1 after the hold has ended, the domains must recover once the clock returns, and ``RESTART_COUNT`` must advance by exactly 1.
+
+The case ``no_board_reset`` keeps ``board_reset_n`` high from time 0, places the nodes as ``latency_0`` does and reads 242 settings back at their reset values, which are every setting of units 0 to 4 and 8 to 15 except ``RECORD_LAYOUT`` and ``FORWARD_ETA``. The board must lock, its records must be bit-exact and the latency of every node must equal that of ``latency_0`` to the picosecond. In development runs of this release, ``no_board_reset`` on the RTL and on the synthesized netlist and ``latency_0`` on the RTL gave the same latency for nodes 0 to 7 (221,750, 216,393, 211,036, 205,679, 200,321, 194,964, 189,607 and 184,250 ps). The figures of the release 2.0 run are measured in that run.
 
 Reference model
 ---------------

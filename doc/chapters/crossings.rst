@@ -3,7 +3,7 @@ Clock crossings
 
 Every path between two clock domains uses one of five methods:
 
-* A level that may be sampled at any time (lock flag, clock presence, phase-margin pointer) passes through ``sync_bit``, a two-stage synchronizer.
+* A level that may be sampled at any time (lock flag, clock presence, phase-margin pointer) passes through ``sync_bit``, a two-stage synchronizer. The lock flag is a node-clock register (``locked_node``), cleared asynchronously by the node reset, so the synchronizer always starts from a register.
 * A setting or a status word is copied continuously by ``cdc_bus``, a handshake whose destination marks its copy valid only after the first complete transfer since either reset.
 * A command crosses as a toggle with acknowledge in ``cdc_pulse``. A new command waits until the previous one has been acknowledged.
 * A stream crosses through ``async_fifo`` with Gray-coded pointers.

@@ -155,7 +155,7 @@ Port list
      - LVCMOS25
      - AB24, bank 4
      - asynchronous
-     - board reset, active low, resets both PLLs and every domain. The board must assert it for at least 1 us after configuration, because only this reset gives the settings of units 0 to 4 and 8 to 15 their reset values
+     - board reset, active low, resets both PLLs and every domain. The board starts from its configuration without it, because every setting and every reset synchronizer starts from its reset value (see start-up under resets)
    * - ``led[3:0]``
      - output
      - 4

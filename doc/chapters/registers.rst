@@ -45,4 +45,4 @@ A unit reports status 1 by answering with ``reg_error`` and ``reg_rdata`` = 1, a
      - node receiver n (n = 0 to 7)
      - node n, Ethernet
 
-Every register is 32 bits wide. Bits that a table does not name read as 0 and are ignored on write. The reset value is the value after a board reset. A register without a reset value is a status that follows its source.
+Every register is 32 bits wide. Bits that a table does not name read as 0 and are ignored on write. The reset value is the value after a board reset, and also the value at configuration. A register without a reset value is a status that follows its source.

@@ -41,7 +41,7 @@ This chapter gives the outcome wherever two requests can meet on one address or 
    * - Register access to unit 3 while the core or the link is in reset
      - A read of offsets 0x004 to 0x007 during a core reset, or of 0x00A during a link reset, gets status 1. The other registers are answered.
    * - Register access in the first Ethernet cycle after any unit leaves reset
-     - A register that the unit holds in the Ethernet domain is answered as usual. A register that is a copy from the domain that was reset gets status 1 until the first copy after the release has arrived, and never status 2 or stale data. The top-level reset cases accept either outcome for that access and check that the answer is correct when it is status 0.
+     - A register held in the Ethernet domain is answered as usual. A register that is a copy from the domain that was reset, or any register of a unit that answers status 1 until its own status has crossed, gets status 1 in that cycle. It is never status 2 or stale data. The table below gives the outcome for each reset.
    * - Accept during a core reset
      - not seen by the readout. The restart count advances, so the host can see that accepts may be missing. The bunch domain still counts it in ``ACCEPT_COUNT``.
    * - Accept after a core reset alone and before the next BCR
@@ -54,3 +54,47 @@ This chapter gives the outcome wherever two requests can meet on one address or 
      - shipped with the no-data flag
    * - Accept that finds the descriptor queue full or the readout settings missing
      - counted in ``OVERFLOW_COUNT`` and not shipped, which leaves a gap in the event counter
+
+First Ethernet cycle after a reset
+----------------------------------
+
+The outcome of a register access in the first Ethernet cycle after a reset is released depends on where the unit holds the register. No order is free here, and the top-level reset cases check exactly these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Access in the first Ethernet cycle after the release
+     - Outcome
+   * - node n
+     - unit 8 + n, ``CONTROL``
+     - status 1
+   * - bunch
+     - unit 1, ``BUNCH_COUNTERS``
+     - status 1
+   * - core
+     - unit 2, ``CAL_HALF``
+     - status 0 and the value
+   * - core
+     - unit 3, ``EVENT_COUNT``
+     - status 1
+   * - core
+     - unit 4, ``CONTROL``
+     - status 1
+   * - link
+     - unit 3, ``LINK_STATUS``
+     - status 1
+   * - Ethernet (each unit's own synchronizer)
+     - unit 1, ``BCN_OFFSET``
+     - status 1
+   * - Ethernet
+     - unit 2, ``CAL_HALF``
+     - status 0 and the value
+   * - Ethernet
+     - unit 3, ``BUSY_THRESHOLD``
+     - status 1
+   * - Ethernet
+     - units 4 and 8, ``CONTROL``
+     - status 1
+
+Each outcome was seen on the RTL in development runs of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth``. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.

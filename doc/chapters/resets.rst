@@ -3,6 +3,57 @@ Resets
 
 Every clock domain has its own reset. It is asserted asynchronously and released through a two-stage synchronizer in the domain's own clock, and ``timing_control`` generates all of them from the board reset, the PLL lock flags, the clock monitors and the host's ``DOMAIN_RESET`` register (unit 1, offset 0x004). A domain whose clock stops is held in reset until the clock has been qualified again, so no domain runs on a clock that is absent or unstable.
 
+Start-up
+--------
+
+The board starts correctly from its configuration alone, so you do not need to assert ``board_reset_n`` after configuration. A reset supervisor may release the pin before configuration ends, and the pin may then stay high from power-up. The ECP5 loads every flip-flop with its set or reset value at configuration, and the RTL gives two kinds of register an initial value that yosys turns into this value. Both are needed:
+
+* Every ``reset_sync`` starts at 11, the value that its asynchronous set also gives it. Every domain, including those whose reset only the board reset asserts, therefore starts in reset and is released through its own synchronizer two clock edges after its asynchronous condition has gone, as after any other reset.
+* Every register held under a reset that only the board reset asserts starts from its reset value. These are the settings that survive an Ethernet reset, so they are correct before their reset is released and even when the Ethernet clock is not yet running.
+
+The design has no internal power-on reset. A power-on reset generator would need a known value at configuration itself and a clock that runs from configuration on, and its output would be one more source for every domain reset. The initial values cost no logic, and since they equal the reset values, a board that does assert ``board_reset_n`` after configuration starts in exactly the same state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Register (module)
+     - Initial value
+   * - every domain
+     - ``stages`` of every ``reset_sync``
+     - 11 (reset asserted)
+   * - 0
+     - ``scratch``, ``board_mac``, ``board_ip``, ``readout_mac``, ``readout_ip``, ``readout_port``, ``readout_enable`` (``eth_regs``)
+     - 0, 0x02004D520001, 0xC0A8010A, 0, 0, 0x4D45, 0
+   * - 1
+     - ``QUALIFY_WINDOWS``, ``TOLERANCE_SHIFT`` (``timing_control``)
+     - 2, 6
+   * - 1
+     - system and link qualified flags, lock window count, last lock state, ``UNLOCK_COUNT`` (``timing_control``)
+     - 0
+   * - 1
+     - node clock lost flags and ``node_arst[7:0]`` (``timing_control``)
+     - all 1, nodes held in reset
+   * - 2
+     - master copy of the table, active half, ``RECORD_LAYOUT``, ``FORWARD_ETA`` (``core_regs``)
+     - identity table, 0, 0, 0xF000000F
+   * - 2
+     - the core's copies of the record layout and the forward mask (``core``)
+     - layout 1, 0xF000000F
+   * - 4
+     - ``delay_master``, ``playback_master`` (``aligner_registers``)
+     - 20, 0
+   * - 8 to 15
+     - ``lock_frames``, ``unlock_failures``, ``spy_mode``, ``spy_post``, ``spy_read_address``, ``playback_address``, ``delay`` (``node_unit``)
+     - 4, 4, 0, 1024, 0, 0, 0 for all 16 lines
+   * - link
+     - layout copy of the filler (``link_serializer``)
+     - 0, layout 1
+
+The settings of unit 3 and the other settings of unit 1 are held under ``rst_eth``, which starts asserted, so they take their reset values from it. The synchronizer stages of ``sync_bit``, ``cdc_bus``, ``cdc_pulse`` and ``async_fifo`` need no initial value. Each crossing is held in its joint reset, which starts asserted, for at least two edges of each clock, and these edges flush the stages with the reset value of the other side before any logic reads them. The FIFO memories and the data registers of ``fifo_slice`` are read only after a write.
+
+In a development synthesis of this release, 3,017 flip-flops of the netlist carry an initial value, none of them conflicts with its reset value, and each maps to a TRELLIS_FF whose REGSET equals it.
+
 Each reset alone
 ----------------
 
@@ -25,7 +76,7 @@ The table gives what a reset of one domain does to the board as a whole. The sec
      - BCN valid (``STATUS`` bit 4) stays 0 until the next BCR, and records are good again once the aligner has learned the nodes after that BCR. ``ACCEPT_COUNT`` and ``BCR_ERRORS`` start again from 0, and the BCN offset and accept latency are copied in again before the pins are sampled. The restart count is unchanged and the core is not reset. The latency is unchanged.
    * - ``rst_core``
      - board reset, system PLL unlocked, system not qualified, or ``DOMAIN_RESET`` bit 9
-     - No event is produced. The link sends filler records with busy set, in the record layout in force. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Unit 2 and the core-side registers of units 3 and 4 answer status 1.
+     - No event is produced. The link sends filler records with busy set, in the record layout in force. The readout FIFO is reset at both ends, and the datagrams of the accepts in flight are lost. Writes to unit 2 and reads of the core-side registers of units 3 and 4 get status 1. Unit 2 still answers reads from its master copies.
      - The restart count (``RESTART_COUNT`` and the datagrams) advances by 1 and the event counter restarts at 0. The calibration table, active half included, is reloaded from the Ethernet-domain master copy, and the record layout and forward mask are sent again before the half. The core's own layout and mask were kept through the reset. The aligner has cleared what it learned. The core takes the BCN as valid again from the next BCR, and the aligner learns the nodes after it. The latency is unchanged.
    * - ``rst_link``
      - as ``rst_core``, the link clock not aligned or not qualified, or ``DOMAIN_RESET`` bit 10
@@ -51,7 +102,7 @@ A write to ``DOMAIN_RESET`` starts a hold of 64 Ethernet cycles (512 ns) for eve
 
 The node holds drive ``node_arst`` directly, and the receive hold reaches the port's RXC synchronizer one Ethernet cycle later. The bunch, core and link holds first pass a two-stage synchronizer in the domain's own clock, so their resets assert just after a clock edge of the domain. The core then never captures a bunch register that is half cleared, and the link never captures a half-cleared core record. These resets therefore last 64 Ethernet cycles plus up to three cycles of the domain's clock (72, 67 and 66 Ethernet cycles for the bunch, core and link in ``timing_control_tb``).
 
-The write is answered with status 0 once every reset it requested is asserted. The unit waits 16 cycles and then for the bunch, core and link resets to be seen in the Ethernet domain. In ``timing_control_tb`` the answer comes 20 Ethernet cycles after the unit samples the request, for every bit. A domain that is already in reset from its own condition stays in reset while that condition lasts, whatever the hold does.
+The write is answered with status 0 once every reset it requested is asserted. The unit waits 16 cycles and then for the bunch, core and link resets to be seen in the Ethernet domain. In ``timing_control_tb`` the answer comes 20 Ethernet cycles after the unit samples the request, for every bit. A domain that is already in reset from its own condition stays in reset while that condition lasts, whatever the hold does. Such a write starts no second reset, so a core held in reset by an unlocked system PLL advances the restart count once.
 
 In the receive domain the port closes a frame that its parser has started with one byte marked as an error. The cut frame is then counted in ``COUNT_FCS_ERRORS`` and dropped alone, and the next frame is not joined to it.
 
@@ -95,7 +146,17 @@ The full-length recovery runs (``make long-recovery``, ``runs/long/README.md``) 
 Reset tests
 -----------
 
-Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this. Each top-level case ``reset_<domain>`` resets its domain once by a host write of ``DOMAIN_RESET`` and once from the testbench at a known edge, and places a transfer on every port behind the domain at the last clock edge before the reset and at the first edge with the synchronized reset low. Register requests that the host cannot place on an exact cycle are driven onto the unit's own bus input, and the log names the path. Every record and datagram is compared with the reference model and the latency of every node with the latency before the reset, to the picosecond.
+Every reset must be tested alone in mid-traffic, with a register access in the first cycle after it ends. The table names the runs that do this. Each top-level case ``reset_<domain>`` resets its domain once by a host write of ``DOMAIN_RESET`` and once from the testbench at a known edge, and places a transfer on every port behind the domain at the last clock edge before the reset and at the first edge with the synchronized reset low. Register requests that the host cannot place on an exact cycle are driven onto the unit's own bus input, and the log names the path. Every record and datagram is compared with the reference model and the latency of every node with the latency before the reset, to the picosecond. The register access in the first Ethernet cycle after the release must get exactly the outcome that the requests chapter gives for it.
+
+Each ``reset_<domain>`` case also runs as ``reset_<domain>_host`` (plusarg ``+host_only``), which resets the domain by the host write alone and checks it from the pins. It compares the records and datagrams with the reference model and the latency of every node to the picosecond, and it checks the ``DOMAIN_RESET`` read-back while the hold runs, the restart count, the status flags and what the reset leaves on the pins for each domain:
+
+* flagged records of the node, for a node reset,
+* the BCN-valid flag of ``STATUS``, for a bunch reset,
+* busy records and exactly one new restart count, for a core reset,
+* a silent link clock lane of 512 ns plus its synchronizer, with at most the one record cut, for a link reset,
+* a request frame cut by the receive hold and counted once in ``COUNT_FCS_ERRORS``, for an Ethernet receive reset.
+
+``reset_eth_host`` runs the oscillator stop alone. The host variants, ``settings_eth``, ``reset_held`` and ``no_board_reset`` run on the synthesized netlist (``make tb-netlist``), as the verification chapter describes.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +189,7 @@ Every reset must be tested alone in mid-traffic, with a register access in the f
 ``timing_control_tb`` also checks that every ``DOMAIN_RESET`` bit asserts its own reset and no other, that the write is answered only once the reset is asserted, that bits 31:12 are refused with status 2 and assert nothing, that the register reads back the running holds, and that a second write restarts the hold.
 
 The top-level case ``reset_access`` stops a node clock, the bunch clock and the Ethernet oscillator and gives a board reset in mid-traffic, and polls the registers behind each reset through its release. The case ``settings_eth`` writes every setting of units 0 to 4 and 8 to 15, the calibration table and its active half included, resets the Ethernet domain alone and reads every setting back, with the latency compared to the picosecond. The results are in ``runs/tb/README.md``.
+
+The case ``reset_held`` writes ``DOMAIN_RESET`` for domains already held in reset by their own condition (node 3 with its clock stopped, then bits 8 to 10 with the bunch clock stopped). The write must be answered with status 0 and read back, every unit behind the domain must still answer status 1 after the hold has ended, the domains must recover once the clock returns, and ``RESTART_COUNT`` must advance by exactly 1.
+
+The case ``no_board_reset`` keeps ``board_reset_n`` high from time 0, places the nodes as ``latency_0`` does and reads 242 settings back at their reset values, which are every setting of units 0 to 4 and 8 to 15 except ``RECORD_LAYOUT`` and ``FORWARD_ETA``. The board must lock, its records must be bit-exact and the latency of every node must equal that of ``latency_0`` to the picosecond. In development runs of this release, ``no_board_reset`` on the RTL and on the synthesized netlist and ``latency_0`` on the RTL gave the same latency for nodes 0 to 7 (221,750, 216,393, 211,036, 205,679, 200,321, 194,964, 189,607 and 184,250 ps). The figures of the release 2.0 run are measured in that run.

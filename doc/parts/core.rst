@@ -60,7 +60,17 @@ The forward-excluded tower vector leaves out the forward towers of both halves, 
 
 The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. The two gain multipliers are free in the second cycle of the event, and in cycle J+4 they scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
 
-The jet vector products and correction terms of an event stay in their registers for both cycles of the event. In the first cycle the sum trees take every jet's terms, as above. In the second they take the same registers with the terms of every forward jet zero, so the trees deliver the forward-excluded sum S_f one cycle after S. Jet j is forward when bit eta[j] of the event's ``FORWARD_ETA`` is set. S_f is folded exactly like S and is in the jet CORDIC input register at J+6. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
+The gain multipliers take a signed 16-bit operand. In the first cycle of the event it is the folded tower component (0 to 16,384), and in the second it is the forward sum Fx (-8,192 to 8,190), which is added from the aligner's registers in front of the multipliers in cycle J+4.
+
+The variant is folded and rounded without an adder behind the sum, as the jet sum is. With ``P = K x |M|`` kept from J+4 and ``F = K x Fx``, the core forms ``P' = P``, or its inverse plus one when the missing component M is negative, and three sums of three terms, each one carry-save row and one carry chain: ``S = F + P'``, ``S + 2048`` and ``S - 2049``. Then::
+
+    X0_f = S < 0 ? ~(S - 2049) >> 12 : (S + 2048) >> 12
+
+because ~(S - 2049) = 2048 - S. The sums are 31 bits wide, which holds ``|K x Mx_f| + 2049`` for ``|Mx_f|`` up to 24,574.
+
+The jet vector products and correction terms of an event stay in their registers for both cycles of the event. In the first cycle the sum trees take every jet's terms, as above. In the second they take the same registers with the terms of every forward jet zero, so the trees deliver the forward-excluded sum S_f one cycle after S. Jet j is forward when bit eta[j] of the event's ``FORWARD_ETA`` is set. S_f is folded exactly like S and is in the jet CORDIC input register at J+6.
+
+The product and correction-term registers load in every cycle except the event's second cycle (J+3), in which they keep their value and the registers of a forward jet are cleared. The forward flag of each jet is looked up at J+1 from the jet's eta and the mask of cycle J, and registered at J+2 and J+3. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
 
 No CORDIC unit, gain multiplier or sum tree is added. In layout 1 the variants are computed too, but they do not reach the record.
 
@@ -103,9 +113,9 @@ Each unit (tower and jet) is an eight-step CORDIC in vectoring mode on the folde
 
 Step 0 needs no decision, because a folded Y0 is never negative. In every stage the second step is formed for both directions, and the sign of Y after the first step selects the result after the carry chains, so that the sign never drives the operand inversion of a carry chain.
 
-The width of X and Y is set by the tower variant. Each of ``ExA - fExA`` and ``ExB - fExB`` reaches 12,287 in magnitude, because the node's fields are independent and a frame with a good CRC can carry any value, so ``|Mx_f|`` reaches 24,574. Then X0 reaches (24,574 x 39,797 + 2048) >> 12 = 238,763, and X stays below the CORDIC gain times √2 times X0, 1.6467 x 1.4142 x 238,763 (about 556,000), which is above 2^19 (524,288). X and Y are therefore 21-bit signed registers in the tower unit, where release 1.0 used 20 bits for X0 of at most 159,188 (X below about 371,000). The full vectors and the jet variant stay within 159,188. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the extra bit would only lengthen the carry chains.
+The width of X and Y is a parameter of the unit, 21 bits in the tower unit and 20 bits in the jet unit. The tower width is set by the tower variant. Each of ``ExA - fExA`` and ``ExB - fExB`` reaches 12,287 in magnitude, because the node's fields are independent and a frame with a good CRC can carry any value, so ``|Mx_f|`` reaches 24,574. Then X0 reaches (24,574 x 39,797 + 2048) >> 12 = 238,763, and X stays below the CORDIC gain times √2 times X0, 1.6467 x 1.4142 x 238,763 (about 556,000), which is above 2^19 (524,288). X and Y are therefore 21-bit signed registers in the tower unit, where release 1.0 used 20 bits for X0 of at most 159,188 (X below about 371,000). The jet variant sums a subset of the jets, so its X0 stays within the range of the full jet sum (at most 159,188), and 20 bits are enough in the jet unit. The 22 bits of the fixed algorithm cover inputs up to 2^16 that the frame formats cannot produce, and the extra bit would only lengthen the carry chains.
 
-The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the output stage. The output stage takes bits 15:4 of the selected X and saturates to 4095 when any higher bit is set. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
+The angle needs no adder after the last step. A 16-bit phase register W holds the quadrant base plus 512 plus or minus the CORDIC phase Z, with minus in the two quadrants where the phase is the base minus Z (x negative and y positive, x positive and y negative). Every step then adds or subtracts its angle with that sign, and the angle is W[15:10]. W is loaded in stage 2 from the registered quadrant and the decision of step 1 (Z = 13028 or 3356 after steps 0 and 1), because the quadrant of the jet vector comes from a zero test on the 29-bit sum and has no time left in stage 1. The magnitude rounding constant 8 is added in step 7, so that it delivers X + 8 directly. Stage 4 forms both outcomes of step 7 for X (with the constant 8, as one carry-save row and one carry chain) and for the angle bits W[15:10], and the registered sign of Y after step 6 selects them in the output stage. The output stage takes bits 15:4 of the selected X and saturates to 4095 when any higher bit is set (bits 20:16 in the tower unit, 19:16 in the jet unit). It has no register of its own. The record registers take the full results at the end of J+9 and the variants at the end of J+10, which is why the table gives J+10 and J+11 for the output. A zero vector (X0 = Y0 = 0) gives magnitude 0 and angle 0.
 
 Record
 ------
@@ -124,13 +134,31 @@ The layout of the event decides what R[115:0] carry. In layout 1 they carry the 
    * - 1 overflow
      - layout 1: saturation of any of the 24 calibrated energies, HT, ET or either full magnitude. Layout 2: the same, or saturation of either forward-excluded magnitude, or any of the four forward fields at -4096 or 4095. 0 in a flagged empty record in both layouts.
    * - 2 readout busy
-     - ``ro_busy`` as sampled in cycle J+8
+     - ``ro_busy`` as sampled in cycle J+8, three cycles before the record leaves at J+11
    * - 3 test pattern
      - ``ev_test`` of cycle J
 
 A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record.
 
 The CRC-8 is linear apart from its preset, so the core splits it and adds the parts through the CRC's linear part in successive stages. At J+9 it registers the CRC of the record with the missing sums, their angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of the full magnitudes and angles, and at J+11 that of the forward-excluded magnitudes and angles and the rest of the overflow bit. In layout 1 the last part adds nothing. The preset enters as a constant selected by the event's layout (0xFF for layout 1, 0x5A for layout 2), so both layouts share every XOR tree, and a record of one layout fails the CRC check of the other. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Cycle
+     - Contents
+   * - early record and its CRC
+     - J+9, held in J+10
+     - jets in the layout's format, HT, ET, BCN, the status bits with the early part of the overflow bit (24 energies, HT, ET and, in layout 2, a forward field at a limit), CRC with the layout's preset
+   * - full sums
+     - J+10
+     - full magnitudes and angles, the overflow bit when a full magnitude saturates, CRC of the early record with these added
+   * - record
+     - J+11
+     - in layout 2 the forward-excluded magnitudes, angles and their overflow added, and the CRC with them
+
+The early record and its CRC are loaded once per event and held in J+9 and J+10, because the last stage reads them in J+10. Only the 37 late bits of the full sums are registered at J+10.
 
 Pipeline
 --------
@@ -149,9 +177,9 @@ Pipeline
    * - J+3
      - calibrated jets, jet vector products and correction terms, folded tower vector, ET
    * - J+4
-     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward partial sums from the aligner, pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
+     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward fields from the aligner (held in J+5), pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
    * - J+5
-     - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K, ranks, HT
+     - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K and the scaled tower vector kept from J+4, ranks, HT
    * - J+6
      - CORDIC steps 0 and 1 of the full vectors, X0, Y0 and quadrant of both variants, leading four jets
    * - J+7
@@ -165,19 +193,19 @@ Pipeline
    * - J+11
      - ``rec_valid``, ``rec_layout`` and the complete record
 
-Paths that start at the aligner's registers (the lookups in cycle J and the tower fold in cycle J+2) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
+Paths that start at the aligner's registers (the lookups in cycle J, the tower fold in cycle J+2 and the forward sums into the gain multipliers in cycle J+4) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
 
 Placement
 ---------
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The cells are found under the instance path of the core, so the script works both out of context and in the full device. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The gain multipliers take their operand through a multiplexer, which does not change what the script finds. The cells are found under the instance path of the core, so the script works both out of context and in the full device. When the core is placed alone it is the top level and its cells have no instance path. The script then stops after the core's constraints and prints ``core_dsp: out of context, no Ethernet port floorplan``. In the full device it goes on to the Ethernet port floorplan. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Register unit 2
 ---------------
 
-The master copies of the table, the active half, the record layout and the forward mask are held in the Ethernet domain. The unit registers every request before it decodes it. A read of any register other than a table word is answered two cycles after ``reg_req``, and a read of a table word three cycles after it, because the word is selected from the master copy in two steps. Reads are answered also while the core is in reset, and they show the master copy. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
+The master copies of the table, the active half, the record layout and the forward mask are held in the Ethernet domain. The unit registers every request before it decodes it. A read of any register other than a table word is answered two cycles after ``reg_req``, and a read of a table word four cycles after it, because the word is selected from the master copy in two steps and registered before the answer. The read value of CAL_HALF, CAL_STATUS, RECORD_LAYOUT and FORWARD_ETA is taken when the request is registered, so CAL_STATUS shows the state of that cycle. Reads are answered also while the core is in reset, and they show the master copy. A write is acknowledged once the core has applied it, which takes a few tens of Ethernet cycles.
 
 .. list-table::
    :header-rows: 1
@@ -217,9 +245,25 @@ The reset value of FORWARD_ETA (eta bins 0 to 3 and 28 to 31) is an assumption. 
 
 The reset values of all four settings are loaded by the board reset only, and they are also the values at configuration. An Ethernet reset alone keeps them, as described under resets.
 
-A write of RECORD_LAYOUT or FORWARD_ETA crosses into the core as an item, like a table word or the half. The core applies it when it arrives, and the first event whose cycle J follows is computed with the new value. The write is answered with status 0 once the core has applied it, so the answer never comes before the change. Every record carries its layout into the readout datagram (flags bit 3), so you can see the crossing at which a layout change took effect.
+A write of RECORD_LAYOUT or FORWARD_ETA crosses into the core as an item, like a table word or the half. Its master copy is stored from the item one Ethernet cycle after the write is accepted. The core applies it when it arrives, and the first event whose cycle J follows is computed with the new value. The write is answered with status 0 once the core has applied it, so the answer never comes before the change. Every record carries its layout into the readout datagram (flags bit 3), so you can see the crossing at which a layout change took effect.
 
-A write is refused and changes nothing in these cases:
+An item is 44 bits wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 43:40
+     - sequence number
+   * - 39:38
+     - kind: 0 table word, 1 half, 2 layout, 3 forward mask
+   * - 37:32
+     - table address
+   * - 31:0
+     - data
+
+A write of any of the four settings is refused and changes nothing in these cases:
 
 * status 1 while the core is in reset or reloading, including the few Ethernet cycles after an Ethernet reset in which unit 2 has not yet taken the core's status,
 * status 2 when it goes to CAL_STATUS or an unused offset, to a word of the active half, or while an earlier item is still in flight.
@@ -261,7 +305,7 @@ The core and register unit 2 take four resets.
    * - ``rst_core_board``
      - ``clk_core``
      - the board reset only, synchronized into the core clock
-     - the core's copies of the record layout and the forward mask
+     - the core's copies of the record layout and the forward mask, which start from layout 1 and 0xF000000F at configuration
    * - ``rst_eth``
      - ``clk_eth``
      - Ethernet PLL lock loss and the board reset
@@ -271,7 +315,7 @@ The core and register unit 2 take four resets.
      - the board reset only
      - master copies of the table, the active half, the record layout and the forward mask
 
-A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy, then the record layout and the forward mask, and then the active half. Records stay flagged empty until the half arrives. The reload takes about 67 round trips of the two crossings.
+A core reset clears the event pipeline and ``rec_valid``, sets the active half in the core to 0 and marks the table as not loaded. Both crossings to the Ethernet domain are reset with it. The Ethernet side then withdraws its pending item and refuses writes, and once the core is out of reset it sends the 64 words of the master copy, then the record layout and the forward mask, and then the active half (67 items). Records stay flagged empty until the half arrives. The reload takes about 67 round trips of the two crossings.
 
 The core's copies of the layout and the mask are kept through a core reset, because only ``rst_core_board`` clears them. The flagged empty records of the reload are therefore already in the layout in force, and so are the link's filler records. The reload still sends both settings, before the half, because a write that a core reset cut may have reached the master copy and not the core. Both copies agree again before the first normal record.
 
@@ -288,7 +332,7 @@ Timing
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with a third of margin on both clocks (120 MHz for ``clk_core``, 187.5 MHz for ``clk_eth``), with ``make core-ooc`` and the placement script. The figures below are those of release 1.0, on the release 1.0 RTL without the forward-excluded sums. Both targets were met on seeds 1 to 6.
+Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs of this release on the committed RTL. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -297,38 +341,74 @@ Out of context the core is placed with a third of margin on both clocks (120 MHz
      - ``clk_core``
      - ``clk_eth``
    * - 1
-     - 124.21 MHz
-     - 196.54 MHz
+     - 117.15 MHz
+     - 209.03 MHz
    * - 2
-     - 122.74 MHz
-     - 201.21 MHz
+     - 119.86 MHz
+     - 215.56 MHz
    * - 3
-     - 120.15 MHz
-     - 205.47 MHz
+     - 121.20 MHz
+     - 219.11 MHz
    * - 4
-     - 121.62 MHz
-     - 187.62 MHz
-   * - 5
-     - 123.09 MHz
-     - 210.48 MHz
-   * - 6
-     - 123.29 MHz
-     - 201.01 MHz
+     - 122.52 MHz
+     - 201.69 MHz
 
-The release 1.0 margin is small. Seed 3 is 0.1 % above the ``clk_core`` target and seed 4 0.1 % above the ``clk_eth`` target. The longest ``clk_core`` paths are the CORDIC stages of two steps and, on seed 1, a calibrated jet into the compare stage, between 8.0 and 8.3 ns with 5.0 to 6.1 ns of routing. On the Ethernet side they are the decode of a registered request and the write strobe of the master copy (4.8 to 5.3 ns). ``runs/core/README.md`` gives the runs, their paths and the resources.
+Release 1.0 placed the core against 120 MHz for ``clk_core`` and reached 120.15 to 124.21 MHz on seeds 1 to 6. Seeds 1 and 2 of run 40 are 2.4 % and 0.1 % below that older target. The longest ``clk_core`` paths are the operand select of a gain multiplier through the multiplier into its product register (8.54 ns, 4.37 ns of routing), the CORDIC stages of two steps (8.2 to 8.3 ns) and, in other runs, the J+3 sum tree from a distant jet (8.6 ns). On the Ethernet side they are the reload word select and the status match into the answer (4.6 to 5.0 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Release 1.0 (run 31, seed 1)
+     - Run 40, seed 1
+   * - TRELLIS_COMB
+     - 15,074
+     - 16,239
+   * - TRELLIS_FF
+     - 9,108
+     - 9,589
+   * - TRELLIS_RAMW
+     - 240
+     - 240
+   * - MULT18X18D
+     - 50
+     - 50
+   * - DP16KD
+     - 0
+     - 0
+
+The figures include register unit 2 and both crossings. The figures of the full device are measured in the release 2.0 run.
 
 Verification
 ------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C. It streams 6,000 events back to back, one every two cycles, with random frames and nine kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower corners, all jets on one phi bin, and a single jet whose vector component lies exactly half way between two values of X0 with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``). One frame in twenty is failed, and busy and test pattern are random. While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. An event that starts between the switch request and its acknowledge may use either half and is compared with both. The test also checks that every record arrives at J+11 with the BCN and frame of its event and is held for two cycles.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C, in both layouts. Layout 1 records are compared with ``model_process_crossing`` and layout 2 records with ``model_process_layout``. The test streams 6,000 events back to back, one every two cycles, with random frames and these kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower and forward corners, all jets on one phi bin, a single jet on a rounding edge with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``), a forward field at -4096 or 4095 as the only overflow term, the widest excluded tower vector, and excluded jet vectors that are zero or differ from the full one under the mask in force. The widest excluded tower vectors have ``|Ex_f|`` and ``|Ey_f|`` up to 24,574, and vectors longer than 32,768 near a diagonal, which need the 21-bit CORDIC. The forward fields are random over their whole range. One frame in twenty is failed, and busy and test pattern are random. Every record must arrive at J+11 with the BCN and frame of its event, be held for two cycles and carry the ``rec_layout`` of the layout it was computed in, and its CRC must pass the check of that layout.
 
-The test runs in both layouts. The forward fields cover their whole range, -4096 and 4095 included, so the excluded tower sums reach the widest CORDIC input and the overflow bit of layout 2 is exercised. The model computes every record with the layout and the mask in force at the event's cycle J, and ``rec_layout`` must match that layout.
+While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. It also writes RECORD_LAYOUT and FORWARD_ETA many times, apart and back to back: masks of none, all and each single eta bin, random masks and the reset value, and both layouts, with bits 31:1 of RECORD_LAYOUT set in some writes. Every write must be answered with status 0 and read back as written, and both registers must read their reset values after a board reset before any write. An event that starts between a write and its answer may use the old or the new setting (or half) and must equal the model with one of them exactly. An event after the answer must use the new one. No record may match a mix of settings, and once an event has used the new setting no later event may use the old one.
 
 Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
 
-After the last half switch the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow. Every record must still match the model, and the 64 table words and the active half must read back as written.
+After the last change the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow, and the table, the half, the layout and the mask must read back unchanged. It then asserts ``rst_core`` alone in layout 2 with a mask other than the reset value. Writes are refused during the reset and the reload, and every record after the reset, the flagged empty records of the reload included, must be in layout 2 with the mask in force. A board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board``) must return layout 1, the mask 0xF000000F and the identity table, with flagged empty records in layout 1 during the reload. Records of the events around a reset may be lost. A last block of 48 half-way events is aimed at the rounding constants of the excluded jet sum in layout 2.
+
+A development run of this release on the committed RTL (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Count
+   * - records compared
+     - 5,972 (1,845 in layout 1 and 4,127 in layout 2, 758 of them flagged empty during a reload)
+   * - records in a write window
+     - 470, of which 120 used the new setting
+   * - records lost around the resets
+     - 28
+   * - checks
+     - 38,328 passed, 0 failed
 
 ``make core-test`` runs the directed unit testbench (Icarus). It checks records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset.
 
-The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth`` and ``rst_core`` together) must give the identity table, half 0 and the identity record again.
+It then writes RECORD_LAYOUT and FORWARD_ETA and checks layout 2 records taken from the model: the plain event with the reset mask and with mask 0x00000010, an event whose overflow comes only from forward fields at 4095 and -4096, one whose forward-excluded tower magnitude saturates, a saturating event and a failed frame. After a core reset in layout 2 the flagged empty record of the reload must be in layout 2 (CRC preset 0x5A, ``rec_layout`` set). A mask write while the core is in reset must be refused with status 1 and leave the mask unchanged, and an Ethernet reset alone must keep the layout and the mask. A board reset must return layout 1 and the reset mask, and the event with forward fields at their limits must then give the layout 1 record with the overflow bit clear. Every record's CRC is checked with the preset of the ``rec_layout`` it arrives with.
+
+The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board`` together) must give the identity table, half 0 and the identity record again. In a development run of this release on the committed RTL, ``make core-test`` ended with 16278 passed, 0 failed.
 

@@ -374,7 +374,7 @@ Where requests meet
    * - Register access to a unit whose domain is in reset, or enters reset during the access
      - status 1 from the unit, or from the time-out after 1024 cycles. The operation is not performed and the request still counts as executed
    * - Access in the first cycle after a unit leaves reset
-     - the unit answers as usual
+     - unit 0 answers as usual. The outcome for the other units is listed in the chapter "Where requests meet".
    * - Two requests in flight from one host
      - handled in arrival order. If the later sequence arrives first it executes, and the earlier one is then rejected as old
    * - Repeat of a request while the original still executes

@@ -109,6 +109,8 @@ Every reset is asserted asynchronously and released through a two-stage synchron
 
 The system is qualified when the lock has been seen at more than ``QUALIFY_WINDOWS`` window ends and the bunch and core clocks are qualified. It stays qualified until the lock or the bunch clock is lost. A lock loss resets the system domains through the PLL flag itself, without waiting for the Ethernet domain. The qualification flags are cleared only by the board reset. After an Ethernet reset they hold their state until the monitors have seen two windows again, so an Ethernet reset never resets another domain.
 
+Every register that only the board reset clears, in unit 1 and in the link, also starts from its reset value at configuration, so the settings are right even when the board reset is not asserted after power-up. The start-up section of the resets chapter lists them.
+
 What each reset does alone:
 
 .. list-table::
@@ -192,6 +194,8 @@ Busy normally travels in status[2] of every record (``ro_busy``). The core canno
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
 
+The copy is a register in the link clock, so the filler is formed in the clock that holds it and needs no synchronizer. It is loaded at the capture edge of every record that the link sends, from ``rec_layout``, which the core holds with ``rec_data``. The layout bit therefore crosses from the core clock on the same timed edge as nibble 0 of the record and is checked against the same core-to-link bounds. The copy is not loaded while the link is in reset or while it sends filler records. It is 0 (layout 1) at configuration, before any board reset. The two filler records differ only in the CRC byte, R[191:184], which leaves on lane 15 in its second and third nibbles.
+
 ``ro_busy`` is also asserted while the bunch domain is in reset or before the first BCR (``core_bcn_valid`` low), while the readout settings have not arrived, while the Ethernet domain is in reset, and while the derandomizer holds ``BUSY_THRESHOLD`` words or more.
 
 Readout
@@ -262,11 +266,11 @@ Derandomizer depth
 
 The depth follows from the trigger rules and from the rate at which the Ethernet port empties the FIFO. These figures are assumed and must be agreed with the central trigger:
 
-* at least 4 crossings between two accepts,
+* accepts at least 4 crossings apart, so that after an accept at crossing n the next can come at crossing n + 4 at the earliest,
 * at most 8 accepts in any 512 consecutive crossings (12.8 us),
 * the Ethernet port starts the next readout datagram within 1.6 us (64 crossings), which leaves room for one register response between datagrams.
 
-The worst case is a burst of 8 accepts in 32 crossings, which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
+The worst case is a burst of 8 accepts in 32 crossings (at crossings n, n + 4 and so on up to n + 28), which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
 
 Ethernet bandwidth
 ~~~~~~~~~~~~~~~~~~
@@ -366,7 +370,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
 Registers, unit 3
 -----------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused.
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so the answer register is cleared from registered terms only.
 
 .. list-table::
    :header-rows: 1
@@ -428,12 +432,14 @@ Verification
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Compares the payload of every datagram with the stored crossing. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
    * - ``timing_control_tb``
-     - Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
+     - Checks the values of the board-reset registers at configuration, before any clock edge, except the node clock lost flags and ``node_arst``, which the testbench's asynchronous board reset sets at time 0, so their configuration values are not checked by a test. Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
 Both testbenches make a register access in the first Ethernet cycle after reset, and both reset the Ethernet domain alone.
 
 ``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
 
-``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records.
+``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run of this release on the committed RTL, ``link-tb`` ended with 32 passed, 0 failed and ``link-mutant`` caught 17 of 17 faults.
+
+``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In development runs of this release on seeds 1 to 4, ``link_readout`` reaches 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 now judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO.

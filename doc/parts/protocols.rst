@@ -175,7 +175,7 @@ The testbench must run each of these cases. Cases 1 to 4 are model counterexampl
 1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset. (``orbit_move`` and ``bunch_stop_bcn`` run the first part. The repeat with a late frame is not run.)
 2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing. (``late_frame``)
 3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames. (``boundary`` runs a shift of one word, 2 half-words.)
-4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (not run)
+4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (``relock_late``: node 7 restarts one word later at 16 successive crossings, and its first locked frame comes 37.5 ns late, two node periods past its phase margin of one period. In the development runs of this release the record of the late frame was flagged in every run, but the aligner had not yet learned node 7 again when that crossing was read. The record was therefore flagged by the missing carrier entry before the recheck of the words was reached, and the case does not show the recheck as the guard.)
 5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563. (``orbit_crc`` and ``orbit_relock``)
 
 Register protocol

@@ -83,6 +83,11 @@ lines carry word bit ``l`` in the first half of each node clock cycle and bit ``
 second. The forwarded clock rises in the middle of the first half and falls in the middle of
 the second.
 
+The forward sums (fExA, fEyA, fExB, fEyB) are drawn from the same hash after the tower sums, so
+the jets and tower sums of a crossing are the same as in release 1.0. Each field takes -4096 and
+4095 with a chance of 1 in 32 each, and any other value of its 13-bit range otherwise. Every case
+sends them, and layout 1 records do not depend on them.
+
 .. list-table::
    :header-rows: 1
 
@@ -187,6 +192,33 @@ window must match the model with either the old or the new table. Once a record 
 new table, no later crossing may use the old one, so every switch must fall on one event
 boundary and all twelve lookups of an event come from one half.
 
+Record settings
+~~~~~~~~~~~~~~~
+
+The testbench keeps every record setting (layout and ``FORWARD_ETA``) that the host has written,
+with the crossings between which it may have taken effect. A write of ``RECORD_LAYOUT`` or
+``FORWARD_ETA`` opens a new setting 24 crossings before the request, and the answer closes the
+window. A record in the window may match the old or the new setting, and after the answer only
+the new one. Each register write is a setting of its own, so a record must match the layout and
+the mask of one setting, never a mix. Once a record has used a setting, no later crossing may use
+an older one. A board reset returns the settings to layout 1 and 0xF000000F at once.
+
+The link receiver checks the CRC with the preset of the layout it was told, and with the preset
+of an older setting only for a crossing inside a window. A record that fails both counts as a bad
+CRC. The readout checker requires flags bit 3 to equal the layout of the record, and accepts
+either value in a datagram without data, which carries no record.
+
+Cases call ``tb_set_record_settings(layout, forward_eta)`` to change the settings. It writes
+``RECORD_LAYOUT`` and then ``FORWARD_ETA``, each answered with status 0. With ``+layout=2`` or
+``+forward_eta=`` the testbench makes these writes as soon as the calibration table is loaded
+after the board leaves reset, and again after every board reset.
+
+With ``+compare_layout`` the case is followed by a second measurement in the other layout, and
+the latency of every node must be the same in both to the picosecond. The ``latency_N_l2`` cases
+use it. ``+require_fillers`` fails the case unless a filler record of the case's layout arrived.
+Note that the core's flagged records of BCN 0 with busy set, sent during the table reload after a
+core reset, equal the link's filler bit for bit, so the filler count includes them.
+
 Latency
 -------
 
@@ -211,8 +243,10 @@ You select a case with ``+case=NAME``. The lists in ``tests/cases/`` give the pl
 run. Every case runs in layout 1 unless you add ``+layout=2``, which makes the host write
 ``RECORD_LAYOUT`` before any record is checked, and ``+forward_eta=`` sets ``FORWARD_ETA`` in hex.
 The model then computes every record in that layout and with that mask. The lists run
-``reset_core`` as ``reset_core_l2`` and ``latency_0`` to ``latency_7`` as ``latency_0_l2`` to
-``latency_7_l2`` in layout 2. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
+``smoke``, ``relock``, ``readout``, ``reset_core``, ``reset_link`` and ``latency_0`` to
+``latency_7`` in layout 2 as well, under the same names with ``_l2`` added, and ``smoke_l2`` uses
+the mask 0xC0000003. The reset cases also run as ``reset_<domain>_host``, as the resets chapter
+describes. ``make tb-smoke`` runs ``smoke.list`` and ``make tb-full`` runs ``full.list`` with line
 coverage. The runner merges the coverage of all cases, counts the annotated lines of the files
 in ``rtl/`` only, and fails when less than 90 % of them were executed.
 
@@ -252,10 +286,23 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        write and at least one of its records must be flagged. Its records may be flagged but
        never wrong.
    * - ``layout_change``
-     - the layout changes from 1 to 2 and back and ``FORWARD_ETA`` changes in mid-run. Every write
-       must be answered with status 0, and every record must match the model with the layout and
-       mask of its event, one or the other in the window between a write and its answer, never a
-       mix. The layout of every datagram must match its record (design review L5).
+     - the layout changes five times and ``FORWARD_ETA`` takes the values 0xF000000F, 0,
+       0xFFFFFFFF, 0x0F0F0F0F and random masks. The energies and tower sums are reduced to an
+       eighth of their range, so that the overflow bit of a layout 2 record is seen set by a
+       saturated forward field alone. One write of ``RECORD_LAYOUT`` sets bits 31:1, which must be
+       ignored. Every write is read back. Every setting that changes a record must be used, the
+       datagrams must change layout once per change and inside its window, and the latency of
+       every node must not move (design review L5).
+   * - ``relock_late``
+     - slot test case 4. Node 7 restarts its frames one word later at 16 successive crossings,
+       and its first locked frame comes 37.5 ns late. The record of the late frame must be
+       flagged in every run.
+   * - ``reset_held``
+     - ``DOMAIN_RESET`` written for domains already held in reset by their own condition, as the
+       resets chapter describes
+   * - ``no_board_reset``
+     - the board starts from its configuration alone, with ``board_reset_n`` never asserted, as
+       the resets chapter describes
    * - ``registers``
      - reads and writes of every unit with their exact answers, refusals (read-only, unused
        offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
@@ -296,6 +343,136 @@ cases ``reset_<domain>`` reset each domain alone through ``DOMAIN_RESET``, as th
 section describes. After an Ethernet reset the clock monitors
 keep their flags for two windows, so the case waits three windows before it stops a node
 clock again.
+
+Planted faults in the layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check of the record settings was seen to fail once on a fault planted in the testbench with
+``+plant=``, in development runs of this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+     - Seen failing in
+   * - ``+plant=layout_receiver``
+     - receiver left at layout 1
+     - ``smoke`` with ``+layout=2``, 2556 bad CRCs
+   * - ``+plant=layout_mask``
+     - checker told a wrong mask
+     - ``latency_0_l2``, 2620 wrong records
+   * - ``+plant=layout_compare``
+     - layout 2 latency moved by 1 ps
+     - ``latency_0_l2``, 8 nodes differ
+   * - ``+plant=layout_flags``
+     - flags bit 3 expected inverted
+     - ``layout_change``, 116 wrong datagrams
+   * - ``+plant=layout_window``
+     - window closed at the request
+     - ``layout_change``, layout 1 records in the window fail the CRC, 2 wrong datagrams
+   * - ``+plant=layout_order``
+     - every record after a write taken as out of order
+     - ``layout_change``, 10654 order errors
+
+Netlist simulation
+------------------
+
+``make tb-netlist`` synthesizes ``merger_top`` as ``make synth`` does, with the testbench's
+qualification window, and runs the top-level testbench on the netlist with the cell models. It
+runs ``smoke``, ``registers``, ``readout``, the host variant of every reset case,
+``settings_eth``, ``reset_held`` and ``no_board_reset``. The following still need the RTL
+hierarchy, which the flattened netlist does not keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case or check
+     - Reason
+   * - testbench-edge variant of the seven ``reset_*`` cases
+     - it forces the bus copies (``timing_bus_*``, ``core_bus_*``, ``link_bus_*``,
+       ``reg_req_unit``) and ``readout.fifo_write``, and reads every domain reset and clock to
+       place transfers on the last and first edges
+   * - the Ethernet PLL lock loss of ``reset_eth``
+     - it forces ``eth_pll_locked``
+   * - reset timing, hold length and "no other domain reset"
+     - they read the reset nets. The host variant checks the same effects from the pins only.
+   * - ``relock_late``, ``late_frame``, ``boundary`` (collision counts)
+     - they read the receiver state and the buffer collision counters, and the netlist has no
+       collision model
+   * - ``long_*``
+     - they read the system PLL and the restart counter
+
+Note that the 10 ms start-up hold is still shortened by the force on ``ethernet.startup_count``
+in every netlist case, through the probe that ``tb/fourstate/netlist_probes.py`` adds.
+
+Planted faults in the design
+----------------------------
+
+``make faults`` (``scripts/plant_faults.py run``) plants each row of ``tests/faults.tsv`` in a
+copy of the repository, checks that the copy still builds, and requires the named check to fail.
+The rows are drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators.
+Rows F7 to F11 were drawn with ``--since`` from the lines changed since release 1.0. A row in
+state ``equivalent`` or ``gone`` is kept as a record and not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Check
+     - State
+   * - F1
+     - ``core_sort.sv``, a jet is always ranked ahead
+     - ``core-test``
+     - caught
+   * - F2
+     - ``link_serializer.sv``, a lane sends the wrong nibble bit
+     - ``link-tb``
+     - caught
+   * - F3
+     - ``merger.lpf``, a node line as LVCMOS18 in place of SSTL18_I
+     - ``pins``
+     - caught
+   * - F4
+     - ``cordic.sv``, minus to plus in the first step
+     - ``core-test``
+     - gone, the line no longer exists since the CORDIC width became a parameter
+   * - F5
+     - ``core_sums.sv``, -1024 in place of -1025 on x
+     - ``core-model-test``
+     - caught by the directed half-way events
+   * - F6
+     - ``core_sums.sv``, 1023 in place of 1024 on y
+     - ``core-model-test``
+     - caught by the directed half-way events
+   * - F7
+     - ``core_regs.sv``, or to and in the decode of the writable offsets of unit 2
+     - ``core-model-test``
+     - caught
+   * - F8
+     - ``timing_control.sv``, one term of the unit 1 read multiplexer 33 bits wide
+     - ``link-tb``
+     - equivalent, not run
+   * - F9
+     - ``core.sv``, 13 bits in place of 12 in the test for a forward field at -4096
+     - ``core-model-test``
+     - caught
+   * - F10
+     - ``link_readout.sv``, and to or in the status code of a unit 3 answer
+     - ``link-tb``
+     - gone, the line no longer exists since the range of a threshold write is registered
+   * - F11
+     - ``link_readout.sv``, the refused term of a unit 3 answer set by the Ethernet reset
+     - ``link-tb``
+     - caught by the check that the answer outputs rest at zero outside the answer cycle
+
+F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and
+``equiv_induct`` on ``timing_control`` with and without the change prove all 3243 equivalence
+cells, so F8 stays listed as equivalent. F11 first survived: it sets ``reg_error`` and
+``reg_rdata`` for one cycle after the Ethernet reset without ``reg_ack``, which the engine masks.
+``link_readout_tb`` now also fails when a unit 3 answer output is set outside the answer cycle,
+and catches F11.
 
 Testbench self-test
 -------------------

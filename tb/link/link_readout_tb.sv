@@ -298,6 +298,14 @@ module link_readout_tb;
   int          next_event [int];
   bit          received [longint];
 
+  // Count answer outputs driven outside an answer cycle, resets included. The engine masks
+  // the units it does not address, but the outputs must still rest at zero.
+  int          idle_answers = 0;
+
+  always @(posedge clk_eth)
+    if (!reg_ack && (reg_error || reg_rdata != '0))
+      idle_answers = idle_answers + 1;
+
   // The Ethernet port is reset with the Ethernet domain and drops its partial datagram
   always @(posedge clk_eth) begin
     if (rst_eth) begin
@@ -791,6 +799,10 @@ module link_readout_tb;
     expect_true(fillers_layout[0] - words >= 15, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
     expect_true(fillers_layout[1] == cycles, $sformatf("%0d layout 2 fillers", fillers_layout[1] - cycles));
     expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
+    end_test();
+
+    begin_test("answer outputs at zero outside the answer cycle");
+    expect_true(idle_answers == 0, $sformatf("%0d cycles with an answer output set but no reg_ack", idle_answers));
     end_test();
 
     $display("link_readout_tb: %0d records on the link, %0d datagrams, %0d no-data",
