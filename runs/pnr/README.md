@@ -313,3 +313,55 @@ One tile per pixel group, coloured by the unit with the most cells there: node u
 aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
 green. The node units sit beside their banks, the core between the multiplier rows, and the
 Ethernet port at the lower left, away from bank 0.
+
+## Run 9, commit cf236fb
+
+The first full-device run of the forward-excluded sums and record layout 2 (core and link of
+c77796f, start-up values and the registered lock flag of cf236fb). Seeds 1 and 4 meet every
+clock with hold; seeds 2 and 3 miss the Ethernet clock. Every seed passes the routed crossing
+check with the joint-reset bound of d1692d1 (133 passed, 0 failed).
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 100.62 | 93.76 | 95.86 | 99.92 |
+| clk_bunch | 40 | 158.33 | 148.21 | 152.51 | 160.33 |
+| clk_link | 120 | 199.36 | 172.03 | 194.02 | 187.41 |
+| clk_node[0..7], worst | 80 | 114.36 | 117.63 | 117.22 | 113.19 |
+| clk_eth_rx | 125 | 178.86 | 161.37 | 178.25 | 208.33 |
+| clk_eth | 125 | 131.25 | **117.25** | **124.01** | 126.68 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+
+The clk_eth limit of every seed:
+
+| Seed | Limiting path | Delay |
+|---|---|---|
+| 1 | transmit CRC of the Ethernet frame, `a_byte` to `crc`, 3.87 ns of routing on the first net | 7.62 ns |
+| 2 | start-up hold `ethernet.restarting`, placed beside the PHY reset pin, to the reject reason of the protocol engine | 8.53 ns |
+| 3 | range check of a `BUSY_THRESHOLD` write in the link unit, from the far bus register `link_bus_wdata` through six gates to `answer_error_q` | 8.06 ns |
+| 4 | the same range check as seed 3 | 7.89 ns |
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.restarting_TRELLIS_FF_Q.Q
+Info:    routing  4.74  5.20 Net ethernet.restarting (108,45) -> (49,81)
+...
+Info:      setup  0.36  8.53 Source ethernet.u_proto.reply_reason_TRELLIS_FF_Q_1.LSR
+Info: 1.44 ns logic, 7.09 ns routing
+```
+
+The link unit's answer from its registered select, which limited seed 2 of release 1.0, is no
+longer among the worst paths of any seed. Commit f0b59e0 registers the written value's range
+check and judges it from that register, and gives the protocol engine a copy of the start-up hold
+one cycle later. The release 2.0 run places those changes.
+
+The clk_core limit of seeds 1, 3 and 4 is the forward sum at J+4, from the aligner's frame register
+through the adder and the operand select into a tower gain multiplier (9.94, 10.43 and 10.00 ns).
+This path starts at the aligner, so the core out of context does not time it. Seed 2 is limited by
+the core reset's fan-out into the aligner (`rst_core` to `offset_of`, 9.16 ns of routing,
+10.67 ns). The worst, seed 2 at 93.76 MHz, leaves 17 % of margin. Utilization is the same on every seed: 43,536 TRELLIS_COMB, 40,737 TRELLIS_FF,
+89 DP16KD, 50 MULT18X18D and 14 DCCA, against 42,420, 40,212, 88, 50 and 14 on seed 1 of release
+1.0. The extra block RAM holds the layout bit of every readout entry.
+
+The crossing check on seed 2 of release 1.0's routed netlist, with the joint-reset bound: the
+core reset into the Ethernet end of the aligner registers' status copy takes 8.31 ns to the
+synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns against 16.0 ns
+(133 passed, 0 failed). With that bound set to 12.0 ns the check fails, 132 passed, 1 failed.
