@@ -96,6 +96,7 @@ module node_unit (
   logic        pending_arm;
   logic [6:0]  wait_count;
   logic [1:0]  arm_issued;
+  logic        arm_resync;
   logic        spy_busy;
   logic [31:0] spy_rd_data;
   logic [31:0] spy_data;
@@ -336,6 +337,7 @@ module node_unit (
       pending_arm             <= 1'b0;
       wait_count              <= '0;
       arm_issued              <= '0;
+      arm_resync              <= 1'b1;
       answer_error            <= 1'b0;
       answer_data             <= '0;
       request_write           <= 1'b0;
@@ -371,8 +373,14 @@ module node_unit (
       write_playback_address <= 1'b0;
       write_delay            <= 1'b0;
       respond                <= 1'b0;
-      if (!status_valid)
-        arm_issued <= '0;
+      // Take the node's arm count from the first status copy after a reset of either side,
+      // because an Ethernet reset alone leaves the node's count as it was
+      if (!status_valid) begin
+        arm_resync <= 1'b1;
+      end else if (arm_resync) begin
+        arm_resync <= 1'b0;
+        arm_issued <= status_eth[172:171];
+      end
 
       case (access)
         // Take the bus in every idle cycle, so that the select drives no enable

@@ -111,7 +111,7 @@ module link_readout
   // Pipeline write, one entry per crossing addressed by the low BCN bits. The entry
   // holds the layout, the tag, the record and the frame, from the top down. The tag has
   // no spare bit, so the layout widens the entry by one bit.
-  logic [15:0]            rec_orbit;
+  logic [11:0]            rec_orbit;
   logic [TAG_BITS-1:0]    write_tag;
   logic [ENTRY_BITS-1:0]  entry;
   logic                   epoch_started;
@@ -120,8 +120,8 @@ module link_readout
   logic [11:0]            first_bcn;
   logic [15:0]            first_orbit;
 
-  assign rec_orbit = (rec_bcn > core_bcn) ? core_orbit - 1'b1 : core_orbit;
-  assign write_tag = {core_bcn_valid, rec_bcn[11:PIPELINE_LOG2], rec_orbit[11:0]};
+  assign rec_orbit = (rec_bcn > core_bcn) ? core_orbit[11:0] - 1'b1 : core_orbit[11:0];
+  assign write_tag = {core_bcn_valid, rec_bcn[11:PIPELINE_LOG2], rec_orbit};
 
   always_ff @(posedge clk_core) begin
     if (rst_core || !core_bcn_valid) begin
@@ -130,15 +130,19 @@ module link_readout
       written         <= '0;
       first_bcn       <= '0;
       first_orbit     <= '0;
-    end else if (rec_valid) begin
+    end else begin
+      // Note the BCR crossing, at which the BCN turned valid. Records written just
+      // after it still belong to crossings in the core pipeline, before the BCR.
       if (!epoch_started) begin
         epoch_started <= 1'b1;
-        first_bcn     <= rec_bcn;
-        first_orbit   <= rec_orbit;
+        first_bcn     <= core_bcn;
+        first_orbit   <= core_orbit;
       end
-      if (!pipeline_filled)
+
+      // Count the refill
+      if (rec_valid && !pipeline_filled)
         written <= written + 1'b1;
-      if (written == (PIPELINE_LOG2 + 1)'(1 << PIPELINE_LOG2) - 1'b1)
+      if (rec_valid && written == (PIPELINE_LOG2 + 1)'(1 << PIPELINE_LOG2) - 1'b1)
         pipeline_filled <= 1'b1;
     end
   end

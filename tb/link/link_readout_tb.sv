@@ -155,8 +155,15 @@ module link_readout_tb;
     end else begin
       if (phase == 0) begin
         bcn_valid_state = now >= valid_from;
-        if (!bcn_valid_state)
+
+        // Open the epoch at the BCR crossing, where the BCN turns valid
+        if (!bcn_valid_state) begin
           epoch_open = 1'b0;
+        end else if (!epoch_open) begin
+          epoch_open  = 1'b1;
+          epoch_first = now;
+        end
+
         core_bcn       <= 12'(bcn_of(now));
         core_orbit     <= 16'(orbit_of(now));
         core_bcn_valid <= bcn_valid_state;
@@ -172,7 +179,7 @@ module link_readout_tb;
             events_in_epoch[restart_index] = 0;
           expected[event_key(restart_index + 1, events_in_epoch[restart_index])] =
             '{crossing: named, may_be_stale: stale_allowed,
-              no_data: !bcn_valid_state || !epoch_open || named < epoch_first};
+              no_data: !bcn_valid_state || named < epoch_first};
           events_in_epoch[restart_index] = events_in_epoch[restart_index] + 1;
         end
       end
@@ -194,10 +201,6 @@ module link_readout_tb;
         rec_bcn    <= 12'(bcn_of(crossing));
         rec_frame  <= frames[crossing % HISTORY];
         link_queue.push_back('{data: record, layout2: layout2, start: tick * TICK});
-        if (bcn_valid_state && !epoch_open) begin
-          epoch_open  = 1'b1;
-          epoch_first = crossing;
-        end
       end
     end
   end
@@ -293,6 +296,7 @@ module link_readout_tb;
   int          word_count = 0;
   int          datagrams_seen = 0;
   int          nodata_seen = 0;
+  int          flagged_seen = 0;
   int          stale_seen_readout = 0;
   int          layout_flags [2] = '{0, 0};
   int          next_event [int];
@@ -329,6 +333,7 @@ module link_readout_tb;
     logic [RECORD_BITS-1:0] record;
     logic [FRAME_BITS-1:0] frame;
     datagrams_seen = datagrams_seen + 1;
+    flagged_seen = flagged_seen + datagram[2][0];
     for (int i = 0; i < DATAGRAM_WORDS; i++)
       expect_true(datagram[i][32] == (i == DATAGRAM_WORDS - 1), "last flag on the wrong word");
     expect_true(datagram[0][31:0] == 32'h4D450110, "datagram header word");
@@ -366,7 +371,8 @@ module link_readout_tb;
       expect_true(frame == '0 && record == '0, "no-data datagram carries data");
     end else if (entry.no_data) begin
       nodata_seen = nodata_seen + 1;
-      expect_true(datagram[2][15:0] == 16'h0001, "flags of a no-data datagram");
+      expect_true(datagram[2][15:0] == 16'h0001,
+                  $sformatf("flags %04h on crossing %0d, expected no-data", datagram[2][15:0], entry.crossing));
       expect_true(frame == '0 && record == '0, "no-data datagram carries data");
     end else begin
       expect_true(datagram[2][0] == 1'b0, $sformatf("no-data flag on crossing %0d", entry.crossing));
@@ -430,6 +436,15 @@ module link_readout_tb;
 
   task automatic accept_once();
     @(posedge clk_bunch);
+    accept_request = 1'b1;
+  endtask
+
+  // Request in phase 1 of the crossing before, so the accept names exactly this crossing
+  task automatic accept_named(input longint crossing);
+    while (!(tick / 12 == crossing + LATENCY - 1 && tick % 12 >= 6)) begin
+      @(posedge clk_core);
+      #0.1;
+    end
     accept_request = 1'b1;
   endtask
 
@@ -644,6 +659,27 @@ module link_readout_tb;
     expect_true(!error && int'(value) == words, $sformatf("restart count %0d after a bunch reset, was %0d", value, words));
     expect_true(records_seen - cycles >= 280, $sformatf("%0d records on the link", records_seen - cycles));
     expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
+    end_test();
+
+    // Accepts around the first BCR after a bunch reset. Records written after the BCR
+    // still hold crossings from before it, which must ship without data.
+    begin_test("accepts around the first BCR");
+    cycles = flagged_seen;
+    for (int pass = 0; pass < 4; pass++) begin
+      valid_from = tick / 12 + 1000000;
+      wait_crossings(20);
+      valid_from = tick / 12 + 40;
+      for (int i = 0; i < 4; i++)
+        accept_named(valid_from - 14 + pass + 4 * i);
+      $display("    BCR at crossing %0d, accepts named %0d to %0d", valid_from,
+               valid_from - 14 + pass, valid_from - 2 + pass);
+      drain(20000);
+    end
+    check_epochs(1'b1);
+    expect_true(flagged_seen - cycles == 14, $sformatf("%0d of 16 datagrams flagged no-data, expected 14",
+                                                      flagged_seen - cycles));
+    wait_crossings(4);
+    expect_true(!ro_busy, "busy after the BCN is valid again");
     end_test();
 
     // Entries overwritten while their descriptors wait must not ship another crossing

@@ -276,9 +276,8 @@
     endtask
 
 `ifndef NETLIST
-    // Reads and verdicts of node 7 in the aligner, taken between core edges. The first
-    // crossing read from node 7 after watch_start is kept with its slot, and the verdict
-    // of watch_bcn with the reason for a flag.
+    // Node 7 in the aligner, sampled between core edges: the first crossing read once
+    // watch_reads is set, with its slot, and the verdict of BCN watch_bcn
     bit     watch_reads = 1'b0;
     int     first_read_bcn = -1;
     int     first_read_slot = -1;
@@ -376,7 +375,7 @@
 
             // The node has already started the frame it sends now, so the next one is late
             late_crossing = node_frame(7) + 8;
-            nodes[7].node.offset_ns = late_ns;
+            nodes[7].node.offset_ns = planted("ontime") ? 0.0 : late_ns;
             contents[0] = slot_contents(0);
             contents[1] = slot_contents(1);
             watch_bcn = bcn_of(late_crossing);
@@ -389,7 +388,10 @@
             while (crossing < late_crossing + 64)
                 @(crossing);
             watch_reads = 1'b0;
-            require(first_read_bcn == bcn_of(late_crossing),
+            require(sent_last_bit[slot(late_crossing)] - sent_last_bit[slot(late_crossing - 8)] > 200.0 + late_ns - 0.5,
+                    $sformatf("run %0d: crossing %0d sent %0.1f ns after the one before, %0.1f ns late", k, late_crossing,
+                              sent_last_bit[slot(late_crossing)] - sent_last_bit[slot(late_crossing - 8)], late_ns));
+            require(first_read_bcn == bcn_of(late_crossing + (planted("learn") ? 8 : 0)),
                     $sformatf("run %0d: the late crossing %0d (BCN %0d) is the first that the aligner read from node 7 after the lock (first read BCN %0d)",
                               k, late_crossing, bcn_of(late_crossing), first_read_bcn));
             first_used += int'(first_read_bcn == bcn_of(late_crossing));

@@ -732,9 +732,9 @@
         endcase
     endfunction
 
-    // A planted wrong expectation, to see each check of the reset cases fail once
-    // (+plant=latency, restart, alone, hold, boundary, during, edge, frames, lanes, rx,
-    // accepts, stray, busy, status, refuse, rearm)
+    // A planted wrong expectation, to see each check fail once (+plant=latency, restart,
+    // alone, hold, boundary, during, edge, frames, lanes, rx, accepts, stray, busy, status,
+    // refuse, rearm, first, rxcut, held, late, learn, ontime, spy, playback, layout)
     function automatic bit planted(input string name);
         string value;
         return $value$plusargs("plant=%s", value) && value == name;
@@ -1552,11 +1552,27 @@
         if (d == DOMAIN_RX) begin
             rx_hold_request(operations, expected, what);
         end else begin
+            // The netlist has no bunch reset net to take the lost orbit from. Stop the accepts
+            // around the write, and take the answer, which comes once the reset is asserted, as
+            // the time the orbit was lost. The RTL host variant stops them too, so that both
+            // see the same accepts.
+            if (d == DOMAIN_BUNCH && $test$plusargs("host_only")) begin
+                clocks.accepts_enabled = 1'b0;
+                wait_crossings(400);
+            end
 `ifdef NETLIST
             link_cut_window = d == DOMAIN_LINK;
 `endif
             host_expect(operations, expected, what);
             link_cut_window = 1'b0;
+            if (d == DOMAIN_BUNCH && $test$plusargs("host_only")) begin
+`ifdef NETLIST
+                ro_orbit_lost_from = crossing - accept_latency;
+                ro_orbit_from = crossing + ((clocks.bcr_bcn - bcn_of(crossing)) % ORBIT + ORBIT) % ORBIT;
+`endif
+                #1000;
+                clocks.accepts_enabled = 1'b1;
+            end
         end
 
         // link silence, seen on the clock lane
@@ -2012,12 +2028,10 @@
         int layout = settings_layout[settings_count - 1];
         bit [31:0] mask = settings_mask[settings_count - 1];
         bit [511:0] frame;
-        bit known = b < 32 && playback_has[b];
+        bit known = b < 32 && playback_has[b] && !(planted("playback") && b == 9);
 
         if (known) begin
             frame = playback_frame[b];
-            if (planted("playback") && b == 9)
-                frame[20] = ~frame[20];
             model_process_layout(frame, b, 1, 1, int'(record[182]), layout, mask, expected);
         end else begin
             model_record_empty_layout(b, 1, int'(record[182]), layout, expected);
@@ -2108,7 +2122,9 @@
     // Read the first words of every spy, keeping them or comparing them with those kept
     task automatic spy_read(input bit compare, input string what);
         int different = 0;
+        int refusals = 0;
         int nonzero = 0;
+        logic [7:0] refusal = 8'd0;
         for (int n = 0; n < 8; n++) begin
             logic [23:0] unit = 24'(8 + n) << 12;
             logic [63:0] operations [$];
@@ -2124,18 +2140,19 @@
             end
             for (int a = 0; a < SPY_WORDS; a++) begin
                 logic [31:0] word = answers[a + 1][39:8];
-                if (answers[a + 1][7:0] != 8'd0)
-                    different++;
-                else if (!compare)
+                if (answers[a + 1][7:0] != 8'd0) begin
+                    refusals++;
+                    refusal = answers[a + 1][7:0];
+                end else if (!compare)
                     spy_kept[n][a] = word;
                 else if (word != (spy_kept[n][a] ^ 32'(planted("spy") && n == 5 && a == 7)))
                     different++;
                 nonzero += int'(word != 32'h0);
             end
         end
-        require(different == 0 && nonzero > 0,
-                $sformatf("%s: %0d spy words of 8 nodes read, %0d of them not zero, %0d differ or refused", what,
-                          8 * SPY_WORDS, nonzero, different));
+        require(different == 0 && refusals == 0 && nonzero > 0,
+                $sformatf("%s: %0d spy words of 8 nodes read, %0d of them not zero, %0d differ, %0d refused (status %0d)",
+                          what, 8 * SPY_WORDS, nonzero, different, refusals, refusal));
     endtask
 
     // Settings over an Ethernet reset alone, with no host action after it
@@ -2161,6 +2178,10 @@
         playback_write();
         spy_capture();
         spy_read(1'b0, "spy before the Ethernet reset");
+
+        // With the planted fault, compare once before the reset, where the spy still answers
+        if (planted("spy"))
+            spy_read(1'b1, "spy read again before the Ethernet reset");
 
         // node units
         for (int n = 0; n < 8; n++) begin

@@ -298,3 +298,40 @@ cycle long and the clock count select. An earlier list had a row that set the no
 That row was not caught, because the asynchronous board reset sets them at time 0 in the
 testbench, so the check of `node_arst` was taken out of the configuration test and the row replaced.
 The configuration values of `node_lost` and `node_arst` are therefore not checked by a test.
+
+## No-data flag before the first BCR
+
+A top-level netlist run of `reset_bunch_host` shipped the accepts of crossings 7321 and 7327 with
+their records (flags 2), although the BCR came at crossing 7328. The readout took the boundary of
+the no-data rule from the first record written after `core_bcn_valid` rose, but the records
+written in the first crossings after the BCR belong to crossings from before it. The readout now
+takes the boundary from `core_bcn` and `core_orbit` in the cycle in which `core_bcn_valid` rises.
+The load comes from registers, and the 512-record refill and the core reset act as before.
+`link_readout_tb` models the same rule and has a new test in which accepts name each of the 14
+crossings before the BCR and the 2 after it, over four bunch resets. Run against the old
+`link_readout.sv`, it flagged only 2 of the 16 datagrams:
+
+```
+FAIL at 546476.300 ns: flags 0006 on crossing 21658, expected no-data
+FAIL at 569004.300 ns: 2 of 16 datagrams flagged no-data, expected 14
+FAIL accepts around the first BCR (25 errors)
+```
+
+| Run | Old `link_readout.sv` | New `link_readout.sv` |
+|---|---|---|
+| `make link-tb` with the new testbench | 33 passed, 1 failed | 34 passed, 0 failed |
+| `make link-mutant` | not run | 17 passed, 0 failed |
+| `make lint` | not run | 3 passed, 0 failed |
+| `make link-ooc`, seed 1, `link_readout` clk_core (120 MHz) | 140.19 MHz | 152.30 MHz |
+| `make link-ooc`, seed 1, `link_readout` clk_eth (188 MHz) | **170.36 MHz** | 195.24 MHz |
+| `make link-ooc`, seed 1, `link_readout` clk_link (180 MHz) | 275.79 MHz | 287.94 MHz |
+
+Both out-of-context runs used the same tree, with only `link_readout.sv` swapped. The change
+touches no `clk_eth` logic, so the `clk_eth` miss of the old file (5.87 ns from the staging word
+index to the enable of `DISCARD_COUNT`, 4.58 ns of it routing) is placement, and a single seed
+does not show that `clk_eth` now has margin. The worst `clk_core` path of the new file is the
+pipeline DP16KD into the held entry (6.57 ns). Seed 1 used 3,121 TRELLIS_COMB, 3,402 TRELLIS_FF,
+23 DP16KD and 61 TRELLIS_RAMW. Seeds 2 to 4 were not run, and neither was the top-level
+`reset_bunch_host` case. The compare of the accepted crossing with the BCR crossing does not
+allow for the 16-bit orbit counter wrapping between them. This was left as it was and is not
+tested.
