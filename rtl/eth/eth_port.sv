@@ -49,17 +49,22 @@ module eth_port
 
   assign clk_eth_rx = rgmii_rxc;
 
-  // Register the host's receive reset here, because it comes from the timing unit
+  // Register the host's receive reset twice here, because it comes from the timing unit.
+  // The second register lets the placer keep the hold beside the receive path.
+  logic rx_hold_in;
   logic rx_hold_q;
   logic rx_fifo_empty;
   logic [9:0] rx_fifo_data;
   logic frame_open;
 
   always_ff @(posedge clk_eth) begin
-    if (rst_eth)
-      rx_hold_q <= 1'b0;
-    else
-      rx_hold_q <= rx_hold;
+    if (rst_eth) begin
+      rx_hold_in <= 1'b0;
+      rx_hold_q  <= 1'b0;
+    end else begin
+      rx_hold_in <= rx_hold;
+      rx_hold_q  <= rx_hold_in;
+    end
   end
 
   reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_eth || rx_hold_q), .rst(rst_rx));

@@ -385,15 +385,32 @@ module eth_tx_frame
 
   logic [31:0] crc;
 
+  // Carry stage A one cycle further, so that the frame check sequence can be placed by the
+  // transmit pins while stage A stays by the memories it reads. Without the stage the byte
+  // took up to 4.8 ns of routing into the CRC.
+  logic       carry_en;
+  logic       carry_sfd;
+  logic       carry_fcs;
+  logic       carry_crc;
+  logic [7:0] carry_byte;
+
+  always_ff @(posedge clk_eth) begin
+    carry_en   <= a_en;
+    carry_sfd  <= a_sfd;
+    carry_fcs  <= a_fcs;
+    carry_crc  <= a_crc;
+    carry_byte <= a_byte;
+  end
+
   // Stage B, frame check sequence
   always_ff @(posedge clk_eth) begin
-    tx_en   <= a_en;
-    tx_byte <= a_byte;
-    if (a_sfd)
+    tx_en   <= carry_en;
+    tx_byte <= carry_byte;
+    if (carry_sfd)
       crc <= 32'hFFFF_FFFF;
-    else if (a_crc)
-      crc <= crc32_byte(crc, a_byte);
-    else if (a_fcs) begin
+    else if (carry_crc)
+      crc <= crc32_byte(crc, carry_byte);
+    else if (carry_fcs) begin
       tx_byte <= ~crc[7:0];
       crc     <= {8'h00, crc[31:8]};
     end
