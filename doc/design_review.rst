@@ -136,13 +136,13 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
    * - C1
      - On seed 2 of the release run ``clk_eth`` reaches 118.1 MHz against 125 MHz. The path is the register answer of the link unit, four gates from the registered one-hot select to the clear of the answer register, with 3.9 ns of routing. Out of context the same path gives 180.6 MHz against 188 MHz.
      - moderate
-     - Unit 3 judges the access in the cycle after ``reg_req`` and registers the verdict (read, refused or in reset) with the one-hot select, so the answer register is cleared from registered terms only. Every answer keeps its cycle and its value.
-     - ``make link-ooc`` on seeds 1 to 4 (development runs of this release: ``link_readout`` 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz), release 2.0 run on the committed seed and seeds 2 to 4
+     - Unit 3 judges the access in the cycle after ``reg_req`` and registers the verdict (read, refused or in reset) with the one-hot select, so the answer register is loaded from registered terms only. Every answer keeps its cycle and its value. Full-device run 9 (``runs/pnr/README.md``) then found the range check of a ``BUSY_THRESHOLD`` write limiting seeds 3 and 4, and that range is now registered from the written value as well.
+     - ``make link-ooc`` on seeds 1 to 4 (development runs on the link RTL of commit c77796f in ``runs/link/README.md``: ``link_readout`` 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz), release 2.0 run on the committed seed and seeds 2 to 4
    * - C2
      - The settings of units 0 to 4 and 8 to 15 took their reset values only from the board reset. A board that holds ``board_reset_n`` high from power-up starts the image with undefined settings, so the read delay, the calibration table and the readout settings are unknown.
      - serious
      - Every register held under a reset that only the board reset asserts has an initial value equal to its reset value, which the ECP5 loads at configuration, and every reset synchronizer starts asserted, so every domain is released normally. The board reset still returns every setting to the same values.
-     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist (passed in development runs of this release, latency of every node equal to ``latency_0``), ``timing_control_tb`` (configuration values before any clock edge). ``RECORD_LAYOUT`` and ``FORWARD_ETA`` are not among the settings that ``no_board_reset`` reads back.
+     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist (passed in a development run on commit b3c0ef9, latency of every node equal to ``latency_0``), ``timing_control_tb`` (configuration values before any clock edge). ``RECORD_LAYOUT`` and ``FORWARD_ETA`` are not among the settings that ``no_board_reset`` reads back.
    * - C3
      - The reset cases force or read nets of the RTL hierarchy that the flattened netlist does not keep, so no reset alone ran on the netlist, and a reset that synthesis handles differently from the RTL would go unseen.
      - moderate (testbench)
@@ -152,7 +152,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The forward fields are in frame words 13 to 15, and word 15 reaches the core at J+4. Behind the full tower vector through fold, gain and rounding, the tower variant reaches the CORDIC at J+8 and the record at J+13, which puts the earliest frame of ``latency_0`` at 253.1 ns, over the 250 ns limit.
      - critical
      - K is linear and the product exact, so the gain multipliers scale the forward sums by K in their free cycle at J+4, and the core adds them to the scaled tower vector before the fold and the rounding. The excluded jet sum comes from the held products with the forward jets' terms zero in the event's second cycle. Both variants enter their CORDIC at J+6, and the record stage is J+11 in both layouts.
-     - ``make core-model-test`` in both layouts (forward fields over their whole range, every record at J+11 and bit-exact with the model; 38,328 passed, 0 failed in a development run of this release)
+     - ``make core-model-test`` in both layouts (forward fields over their whole range, every record at J+11 and bit-exact with the model; 38,328 passed, 0 failed in a development run on commit b3c0ef9)
    * - L2
      - In layout 2 a core reset or a system PLL relock makes the link send its constant filler record, whose CRC has the layout 1 preset. A layout 2 receiver rejects every filler, so busy never reaches the central trigger while the core is in reset.
      - serious

@@ -256,7 +256,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
    * - 0x001
      - FIRMWARE_VERSION
      - R
-     - 0x00010000
+     - 0x00020000
      - major version in bits 31:16, minor in 15:0
    * - 0x002
      - SCRATCH
@@ -522,7 +522,7 @@ The layout and the mask are kept through every reset but the board reset:
 Unit 3, link and readout
 ------------------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so the answer register is cleared from registered terms only.
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset) and the range check of a written threshold, so the answer register is loaded from registered terms only.
 
 .. list-table::
    :header-rows: 1
@@ -813,7 +813,7 @@ The outcome of a register access in the first Ethernet cycle after a reset is re
      - units 4 and 8, ``CONTROL``
      - status 1
 
-Each outcome was seen on the RTL in development runs of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth``. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
+Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
 
 Input subsystem
 ---------------
@@ -864,7 +864,7 @@ Ethernet port
      - sent in turn, one frame each, starting after the kind sent last
    * - Readout payload arriving during a long register RESPONSE
      - staged, sent after that frame. A third payload waits in the readout FIFO
-   * - Reset of the link side in the middle of a payload
-     - the cut payload and the first payload after the reset are discarded and counted, later payloads are sent
+   * - Core reset in the middle of a payload
+     - the staging ring of the link unit drops the cut datagram, so the port sees only whole payloads. The restart count of the next datagram shows the gap.
    * - Ethernet reset during a request
      - the request is lost without an answer, the host times out and opens a new session after the start-up hold

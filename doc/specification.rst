@@ -443,7 +443,8 @@ arithmetic below is exact.
 4. ``A[i] = round(atan(2^-i) * 65536 / 2pi)``, which is 8192, 4836, 2555, 1297, 651,
    326, 163 and 81.
 5. The magnitude is ``(X + 8) >> 4``, saturated at 4095. A saturation sets the
-   overflow bit, for the forward-excluded magnitudes in layout 2 only.
+   overflow bit in both layouts, except that the forward-excluded magnitudes set it in
+   layout 2 only.
 6. The phase is unfolded modulo 65536: ``P = Z`` when neither component is negative,
    ``32768 - Z`` when only x is negative, ``32768 + Z`` when both are negative and
    ``65536 - Z`` when only y is negative.
@@ -914,7 +915,7 @@ Both PLLs take their feedback from CLKOP. A CPHASE of DIV - 1 is phase zero. Eac
 
 The 90 degree output is 1.25 VCO cycles (2.0 ns) late. The rising edges of the bunch, core and edge clocks coincide at every bunch-clock rising edge, so one crossing is 2 core cycles, 3 link cycles and 6 edge-clock cycles.
 
-The system PLL restarts by itself. When it has been unlocked for 2^17 Ethernet cycles (1.05 ms), ``clock_gen`` asserts its RST input for 16 cycles and starts counting again. The board reset (``board_reset_n`` low) resets both PLLs.
+The system PLL restarts by itself. When it has been unlocked for 2^21 Ethernet cycles (16.8 ms), ``clock_gen`` asserts its RST input for the last 16 of them and starts counting again. The board reset (``board_reset_n`` low) resets both PLLs.
 
 Edge clock
 ~~~~~~~~~~
@@ -2647,7 +2648,7 @@ Measured latency
 
 The top-level testbench measures every good record from pin to pin, with the cell models and without any pad or board delay. ``make tb-full`` runs the cases ``latency_0`` to ``latency_7`` of ``tests/cases/full.list``, which put the latest node at its worst phase and move it across its margin in steps of 1.5625 ns, with the other nodes spread up to 37.5 ns earlier. The cases ``latency_0_l2`` to ``latency_7_l2`` repeat them in layout 2 and must give the same figures to the picosecond. Every case runs at the default read delay of 20, an even read delay.
 
-The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the figures measured in the release 2.0 run replace it. In development runs of this release, ``latency_0`` on the RTL gave exactly the expected figures, 184,250 ps for the latest node and 221,750 ps for the earliest, and ``no_board_reset``, which places the nodes in the same way, gave the same figures on the RTL and on the synthesized netlist.
+The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the figures measured in the release 2.0 run replace it. In a development run on the RTL of commit b3c0ef9 (``latency_0``, ``latency_0_l2`` and ``no_board_reset`` run alone from ``full.list``), all three cases gave exactly the expected figures, 184,250 ps for the latest node and 221,750 ps for the earliest. ``no_board_reset`` gave the same figures on the synthesized netlist of that commit (the netlist build of ``make tb-netlist``, case run alone).
 
 .. list-table::
    :header-rows: 1
@@ -2758,7 +2759,7 @@ The receiver has three states. A node domain reset (clock absent or not yet qual
      - bad count + 1, go to ``HUNT`` when it reaches 4
      - every frame, ``tag_good`` as checked
 
-The prediction steps by 8 modulo 3564 after every frame in ``CONFIRM`` and ``LOCKED``, and the orbit count steps when the prediction wraps. A frame that fails in ``LOCKED`` is still written, with ``tag_good`` = 0, so that the slot never keeps an older frame under a fresh tag. The receiver writes both slots in ``CONFIRM`` before it can lock, so a slot left over from before a node reset is never read under a new lock. The lock flag crosses to the core through ``sync_bit``.
+The prediction steps by 8 modulo 3564 after every frame in ``CONFIRM`` and ``LOCKED``, and the orbit count steps when the prediction wraps. A frame that fails in ``LOCKED`` is still written, with ``tag_good`` = 0, so that the slot never keeps an older frame under a fresh tag. The receiver writes both slots in ``CONFIRM`` before it can lock, so a slot left over from before a node reset is never read under a new lock. The lock flag passes a register in the node clock and crosses to the core through ``sync_bit``.
 
 A node that restarts its frames at a different word boundary while its clock keeps running fails the CRC on every frame. After 4 failed frames the receiver drops lock and hunts again, and the aligner learns that receiver again when it locks.
 
@@ -2856,7 +2857,7 @@ The testbench must run each of these cases. Cases 1 to 4 are model counterexampl
 1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset. (``orbit_move`` and ``bunch_stop_bcn`` run the first part. The repeat with a late frame is not run.)
 2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing. (``late_frame``)
 3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames. (``boundary`` runs a shift of one word, 2 half-words.)
-4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (``relock_late``: node 7 restarts one word later at 16 successive crossings, and its first locked frame comes 37.5 ns late, two node periods past its phase margin of one period. In the development runs of this release the record of the late frame was flagged in every run, but the aligner had not yet learned node 7 again when that crossing was read. The record was therefore flagged by the missing carrier entry before the recheck of the words was reached, and the case does not show the recheck as the guard.)
+4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (``relock_late``: node 7 restarts one word later at 16 successive crossings, and its first locked frame comes 37.5 ns late, two node periods past its phase margin of one period. In a development run on commit b3c0ef9 the record of the late frame was flagged in all 16 runs. The aligner had learned node 7 again about 119 ns after each lock and claimed the late crossing, but in every run the slot still held the frame written two frames earlier, before the lock (BCN 16 lower, tag good 0), never a frame with the same BCN from an earlier orbit. The tag check therefore flags the record together with the recheck, and the case does not show the recheck as the only guard.)
 5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563. (``orbit_crc`` and ``orbit_relock``)
 
 Input subsystem
@@ -3252,7 +3253,7 @@ Timing
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs of this release on the committed RTL. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
+Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs on the core RTL of commit c77796f. The files under ``rtl/core`` have not changed since. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -3440,7 +3441,7 @@ Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN
 Accepts and no-data
 ~~~~~~~~~~~~~~~~~~~
 
-Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when the crossing came before the first record written since ``core_bcn_valid`` last rose. The second condition is dropped once 512 records have been written, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
+Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when its crossing came before the one at which ``core_bcn_valid`` last rose (the first BCR after a bunch or core reset). The readout takes that crossing from ``core_bcn`` and ``core_orbit`` as ``core_bcn_valid`` rises. Note that the records written in the first crossings after the BCR belong to crossings from before it, and their entries carry a valid tag all the same, so the first record written cannot serve as the boundary. The second condition is dropped once 512 records have been written since ``core_bcn_valid`` rose, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
 
 The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record, and its flags are 0x0001, with the layout bit clear.
 
@@ -3525,7 +3526,7 @@ One datagram takes 1,360 bits, or 1.36 us at 1 Gb/s. At 200 kHz the readout uses
 Readout on the Ethernet port
 ----------------------------
 
-The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
+The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a core reset, which empties the readout FIFO on both ends, but the staging ring of the link unit drops its incomplete datagram at the same time and offers the port only whole datagrams. The port's own check is therefore a guard that a reset never reaches. The restart count in the next datagram shows the gap.
 
 A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. ARP replies, register replies and readout datagrams take turns. After a frame of one kind, the next waiting kind in the order ARP, register, readout is sent, so no kind waits for more than one frame of each other kind.
 
@@ -3930,7 +3931,7 @@ The design has no internal power-on reset. A power-on reset generator would need
 
 The settings of unit 3 and the other settings of unit 1 are held under ``rst_eth``, which starts asserted, so they take their reset values from it. The synchronizer stages of ``sync_bit``, ``cdc_bus``, ``cdc_pulse`` and ``async_fifo`` need no initial value. Each crossing is held in its joint reset, which starts asserted, for at least two edges of each clock, and these edges flush the stages with the reset value of the other side before any logic reads them. The FIFO memories and the data registers of ``fifo_slice`` are read only after a write.
 
-In a development synthesis of this release, 3,017 flip-flops of the netlist carry an initial value, none of them conflicts with its reset value, and each maps to a TRELLIS_FF whose REGSET equals it.
+In the synthesis of commit cf236fb, 3,017 flip-flops of the netlist carry an initial value, none of them conflicts with its reset value, and each maps to a TRELLIS_FF whose REGSET equals it.
 
 Each reset alone
 ----------------
@@ -4047,7 +4048,7 @@ What each reset does alone:
    * - Domain
      - Effect of its reset alone
    * - bunch
-     - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts after the release ship with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
+     - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts of crossings before the next BCR ship with the no-data flag. The settings are copied in again before the pins are sampled.
    * - core
      - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records in the layout of its own copy, which the core reset does not clear.
    * - link
@@ -4082,7 +4083,7 @@ The board must resume within 50 ms of the bunch clock returning. The node clocks
    * - Total
      - 18.1 ms
 
-This leaves 31.9 ms of the 50 ms. The unit testbench measures the release after lock with a 100 us window in place of 1 ms.
+This leaves 31.9 ms of the 50 ms when the PLL locks at its first attempt. A PLL restart can cut a lock short, and the recovery then takes up to 35 ms, as the section on recovery after a bunch-clock outage shows. The unit testbench measures the release after lock with a 100 us window in place of 1 ms.
 
 Recovery after a bunch-clock outage
 -----------------------------------
@@ -4542,6 +4543,8 @@ The script was run on the routed netlists of run 6 seed 1 (commit 738822e, about
      - 2.71
      - 12.5
 
+Run 6 timed every reset into a synchronizer against one destination period, which is the bound of the ``reset_sync`` rows above. The joint resets of handshakes and FIFOs now have the two-period bound given above, and every seed of run 9 passed the check with it (133 passed, 0 failed).
+
 Floorplan
 =========
 
@@ -4798,6 +4801,10 @@ held in the package ``tb_pkg``.
      - host following the host rules of the register protocol, readout datagram checker
    * - ``tb/top/tb_top.sv``, ``tb/top/tb_cases.svh``, ``tb/top/tb_host_cases.svh``
      - board instance, status monitor and the cases
+   * - ``tb/top/tb_layout_cases.svh``, ``tb/top/tb_boot_cases.svh``
+     - record settings and their cases, the start without a board reset
+   * - ``tb/top/tb_long_cases.svh``
+     - full-length cases of ``tests/cases/long.list``
    * - ``tb/top/tb_selftest.sv``
      - self-test of the testbench on an ideal board, with planted faults
    * - ``tb/top/run_cases.py``
@@ -5109,7 +5116,8 @@ Planted faults in the layout checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each check of the record settings was seen to fail once on a fault planted in the testbench with
-``+plant=``, in development runs of this release:
+``+plant=``. The figures below are from a development run on commit b3c0ef9, each case run
+with its seed from ``full.list`` or ``smoke.list`` and ``--expect-fail``:
 
 .. list-table::
    :header-rows: 1
@@ -5335,7 +5343,7 @@ Events 64 to 111 are directed at the two rounding constants of the jet sum. Each
 
 After the last change the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow, and the table, the half, the layout and the mask must read back unchanged. It then asserts ``rst_core`` alone in layout 2 with a mask other than the reset value. Writes are refused during the reset and the reload, and every record after the reset, the flagged empty records of the reload included, must be in layout 2 with the mask in force. A board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board``) must return layout 1, the mask 0xF000000F and the identity table, with flagged empty records in layout 1 during the reload. Records of the events around a reset may be lost. A last block of 48 half-way events is aimed at the rounding constants of the excluded jet sum in layout 2.
 
-A development run of this release on the committed RTL (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
+A development run on commit b3c0ef9 (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -5355,7 +5363,7 @@ A development run of this release on the committed RTL (``make core-model-test``
 
 It then writes RECORD_LAYOUT and FORWARD_ETA and checks layout 2 records taken from the model: the plain event with the reset mask and with mask 0x00000010, an event whose overflow comes only from forward fields at 4095 and -4096, one whose forward-excluded tower magnitude saturates, a saturating event and a failed frame. After a core reset in layout 2 the flagged empty record of the reload must be in layout 2 (CRC preset 0x5A, ``rec_layout`` set). A mask write while the core is in reset must be refused with status 1 and leave the mask unchanged, and an Ethernet reset alone must keep the layout and the mask. A board reset must return layout 1 and the reset mask, and the event with forward fields at their limits must then give the layout 1 record with the overflow bit clear. Every record's CRC is checked with the preset of the ``rec_layout`` it arrives with.
 
-The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board`` together) must give the identity table, half 0 and the identity record again. In a development run of this release on the committed RTL, ``make core-test`` ended with 16278 passed, 0 failed.
+The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board`` together) must give the identity table, half 0 and the identity record again. On commit b3c0ef9, as on the RTL of run 40 in ``runs/core/README.md``, ``make core-test`` ended with 16278 passed, 0 failed.
 
 Timing, link and readout testbenches
 ------------------------------------
@@ -5368,7 +5376,7 @@ Timing, link and readout testbenches
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the BCR at which the BCN turned valid must carry the no-data flag. After four bunch resets, accepts name each of the 14 crossings before the BCR and the 2 after it, and exactly 14 of the 16 datagrams must be flagged.
    * - ``timing_control_tb``
      - Checks the values of the board-reset registers at configuration, before any clock edge, except the node clock lost flags and ``node_arst``, which the testbench's asynchronous board reset sets at time 0, so their configuration values are not checked by a test. Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
@@ -5376,9 +5384,9 @@ Both testbenches make a register access in the first Ethernet cycle after reset,
 
 ``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
 
-``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run of this release on the committed RTL, ``link-tb`` ended with 32 passed, 0 failed and ``link-mutant`` caught 17 of 17 faults.
+``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run on commit b3c0ef9, ``link-tb`` ended with 33 passed, 0 failed (16 in ``link_readout_tb``, 17 in ``timing_control_tb``) and ``link-mutant`` caught 17 of 17 faults.
 
-``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In development runs of this release on seeds 1 to 4, ``link_readout`` reaches 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 now judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO.
+``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In the development runs on the link RTL of commit c77796f (``runs/link/README.md``, section on layout 2 and the register answer), ``link_readout`` reached 198.4 to 208.5 MHz on ``clk_eth`` on seeds 1 to 4 against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO. The registered range check of a threshold write came later (commit f0b59e0) and has not been placed out of context.
 
 Reset tests
 -----------
@@ -5429,7 +5437,7 @@ The top-level case ``reset_access`` stops a node clock, the bunch clock and the 
 
 The case ``reset_held`` writes ``DOMAIN_RESET`` for domains already held in reset by their own condition (node 3 with its clock stopped, then bits 8 to 10 with the bunch clock stopped). The write must be answered with status 0 and read back, every unit behind the domain must still answer status 1 after the hold has ended, the domains must recover once the clock returns, and ``RESTART_COUNT`` must advance by exactly 1.
 
-The case ``no_board_reset`` keeps ``board_reset_n`` high from time 0, places the nodes as ``latency_0`` does and reads 242 settings back at their reset values, which are every setting of units 0 to 4 and 8 to 15 except ``RECORD_LAYOUT`` and ``FORWARD_ETA``. The board must lock, its records must be bit-exact and the latency of every node must equal that of ``latency_0`` to the picosecond. In development runs of this release, ``no_board_reset`` on the RTL and on the synthesized netlist and ``latency_0`` on the RTL gave the same latency for nodes 0 to 7 (221,750, 216,393, 211,036, 205,679, 200,321, 194,964, 189,607 and 184,250 ps). The figures of the release 2.0 run are measured in that run.
+The case ``no_board_reset`` keeps ``board_reset_n`` high from time 0, places the nodes as ``latency_0`` does and reads 242 settings back at their reset values, which are every setting of units 0 to 4 and 8 to 15 except ``RECORD_LAYOUT`` and ``FORWARD_ETA``. The board must lock, its records must be bit-exact and the latency of every node must equal that of ``latency_0`` to the picosecond. In a development run on the RTL of commit b3c0ef9, ``no_board_reset`` and ``latency_0`` gave the same latency for nodes 0 to 7 (221,750, 216,393, 211,036, 205,679, 200,321, 194,964, 189,607 and 184,250 ps). ``no_board_reset`` gave the same figures on the synthesized netlist of that commit (the netlist build of ``make tb-netlist``, case run alone), and read all 242 settings at their reset values on both. The figures of the release 2.0 run are measured in that run.
 
 Reference model
 ---------------
@@ -5491,7 +5499,7 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pnr``
      - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py``, and the placement picture
    * - ``bitstream``
-     - ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``
+     - the run of ``pnr`` on ``SEED``, then ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``. The routed design is packed even when it misses timing.
    * - ``pnr-seeds``
      - seeds 1 to 4 side by side, one core each, and a summary
 

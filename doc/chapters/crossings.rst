@@ -112,3 +112,5 @@ The script was run on the routed netlists of run 6 seed 1 (commit 738822e, about
    * - alignment buffer read side, worst node (node 1)
      - 2.71
      - 12.5
+
+Run 6 timed every reset into a synchronizer against one destination period, which is the bound of the ``reset_sync`` rows above. The joint resets of handshakes and FIFOs now have the two-period bound given above, and every seed of run 9 passed the check with it (133 passed, 0 failed).

@@ -70,7 +70,7 @@ Measured latency
 
 The top-level testbench measures every good record from pin to pin, with the cell models and without any pad or board delay. ``make tb-full`` runs the cases ``latency_0`` to ``latency_7`` of ``tests/cases/full.list``, which put the latest node at its worst phase and move it across its margin in steps of 1.5625 ns, with the other nodes spread up to 37.5 ns earlier. The cases ``latency_0_l2`` to ``latency_7_l2`` repeat them in layout 2 and must give the same figures to the picosecond. Every case runs at the default read delay of 20, an even read delay.
 
-The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the figures measured in the release 2.0 run replace it. In development runs of this release, ``latency_0`` on the RTL gave exactly the expected figures, 184,250 ps for the latest node and 221,750 ps for the earliest, and ``no_board_reset``, which places the nodes in the same way, gave the same figures on the RTL and on the synthesized netlist.
+The release 1.0 figures below are taken from ``runs/tb/README.md`` (release 1.0 RTL, record at J+10). The release 2.0 column adds 16.67 ns to them, as the stages predict for an even read delay. It is a design figure, and the figures measured in the release 2.0 run replace it. In a development run on the RTL of commit b3c0ef9 (``latency_0``, ``latency_0_l2`` and ``no_board_reset`` run alone from ``full.list``), all three cases gave exactly the expected figures, 184,250 ps for the latest node and 221,750 ps for the earliest. ``no_board_reset`` gave the same figures on the synthesized netlist of that commit (the netlist build of ``make tb-netlist``, case run alone).
 
 .. list-table::
    :header-rows: 1

@@ -119,7 +119,7 @@ Both PLLs take their feedback from CLKOP. A CPHASE of DIV - 1 is phase zero. Eac
 
 The 90 degree output is 1.25 VCO cycles (2.0 ns) late. The rising edges of the bunch, core and edge clocks coincide at every bunch-clock rising edge, so one crossing is 2 core cycles, 3 link cycles and 6 edge-clock cycles.
 
-The system PLL restarts by itself. When it has been unlocked for 2^17 Ethernet cycles (1.05 ms), ``clock_gen`` asserts its RST input for 16 cycles and starts counting again. The board reset (``board_reset_n`` low) resets both PLLs.
+The system PLL restarts by itself. When it has been unlocked for 2^21 Ethernet cycles (16.8 ms), ``clock_gen`` asserts its RST input for the last 16 of them and starts counting again. The board reset (``board_reset_n`` low) resets both PLLs.
 
 Edge clock
 ~~~~~~~~~~
@@ -1648,7 +1648,7 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pnr``
      - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py``, and the placement picture
    * - ``bitstream``
-     - ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``
+     - the run of ``pnr`` on ``SEED``, then ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``. The routed design is packed even when it misses timing.
    * - ``pnr-seeds``
      - seeds 1 to 4 side by side, one core each, and a summary
 

@@ -332,7 +332,7 @@ Timing
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs of this release on the committed RTL. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
+Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs on the core RTL of commit c77796f. The files under ``rtl/core`` have not changed since. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +390,7 @@ Events 64 to 111 are directed at the two rounding constants of the jet sum. Each
 
 After the last change the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow, and the table, the half, the layout and the mask must read back unchanged. It then asserts ``rst_core`` alone in layout 2 with a mask other than the reset value. Writes are refused during the reset and the reload, and every record after the reset, the flagged empty records of the reload included, must be in layout 2 with the mask in force. A board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board``) must return layout 1, the mask 0xF000000F and the identity table, with flagged empty records in layout 1 during the reload. Records of the events around a reset may be lost. A last block of 48 half-way events is aimed at the rounding constants of the excluded jet sum in layout 2.
 
-A development run of this release on the committed RTL (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
+A development run on commit b3c0ef9 (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
 
 .. list-table::
    :header-rows: 1
@@ -410,5 +410,5 @@ A development run of this release on the committed RTL (``make core-model-test``
 
 It then writes RECORD_LAYOUT and FORWARD_ETA and checks layout 2 records taken from the model: the plain event with the reset mask and with mask 0x00000010, an event whose overflow comes only from forward fields at 4095 and -4096, one whose forward-excluded tower magnitude saturates, a saturating event and a failed frame. After a core reset in layout 2 the flagged empty record of the reload must be in layout 2 (CRC preset 0x5A, ``rec_layout`` set). A mask write while the core is in reset must be refused with status 1 and leave the mask unchanged, and an Ethernet reset alone must keep the layout and the mask. A board reset must return layout 1 and the reset mask, and the event with forward fields at their limits must then give the layout 1 record with the overflow bit clear. Every record's CRC is checked with the preset of the ``rec_layout`` it arrives with.
 
-The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board`` together) must give the identity table, half 0 and the identity record again. In a development run of this release on the committed RTL, ``make core-test`` ended with 16278 passed, 0 failed.
+The Ethernet reset case streams 100 events with the second half active and asserts ``rst_eth`` alone for 64 Ethernet cycles from the tenth event on. Every record must match the model's record, the core must write no table word and keep its table marked loaded throughout, and a read in the first Ethernet cycle after the reset must return the word written before it. The case then reads back the active half and all 64 words, writes a word and reads it back. A core reset that follows must reload the kept table, and a board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board`` together) must give the identity table, half 0 and the identity record again. On commit b3c0ef9, as on the RTL of run 40 in ``runs/core/README.md``, ``make core-test`` ended with 16278 passed, 0 failed.
 

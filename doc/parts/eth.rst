@@ -219,7 +219,7 @@ A unit therefore answers ``reg_error`` with ``reg_rdata`` = 1 while its domain i
 Readout datagrams
 -----------------
 
-The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a reset of the link side, which empties the FIFO on both ends. When that reset cuts a payload, the words already staged run into the first payload after the reset, and both are discarded. The restart count in the next datagram shows the gap.
+The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a core reset, which empties the readout FIFO on both ends, but the staging ring of the link unit drops its incomplete datagram at the same time and offers the port only whole datagrams. The port's own check is therefore a guard that a reset never reaches. The restart count in the next datagram shows the gap.
 
 A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. ARP replies, register replies and readout datagrams take turns. After a frame of one kind, the next waiting kind in the order ARP, register, readout is sent, so no kind waits for more than one frame of each other kind.
 
@@ -258,7 +258,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
    * - 0x001
      - FIRMWARE_VERSION
      - R
-     - 0x00010000
+     - 0x00020000
      - major version in bits 31:16, minor in 15:0
    * - 0x002
      - SCRATCH
@@ -385,7 +385,7 @@ Where requests meet
      - sent in turn, one frame each, starting after the kind sent last
    * - Readout payload arriving during a long register RESPONSE
      - staged, sent after that frame. A third payload waits in the readout FIFO
-   * - Reset of the link side in the middle of a payload
-     - the cut payload and the first payload after the reset are discarded and counted, later payloads are sent
+   * - Core reset in the middle of a payload
+     - the staging ring of the link unit drops the cut datagram, so the port sees only whole payloads. The restart count of the next datagram shows the gap.
    * - Ethernet reset during a request
      - the request is lost without an answer, the host times out and opens a new session after the start-up hold

@@ -355,7 +355,8 @@ arithmetic below is exact.
 4. ``A[i] = round(atan(2^-i) * 65536 / 2pi)``, which is 8192, 4836, 2555, 1297, 651,
    326, 163 and 81.
 5. The magnitude is ``(X + 8) >> 4``, saturated at 4095. A saturation sets the
-   overflow bit, for the forward-excluded magnitudes in layout 2 only.
+   overflow bit in both layouts, except that the forward-excluded magnitudes set it in
+   layout 2 only.
 6. The phase is unfolded modulo 65536: ``P = Z`` when neither component is negative,
    ``32768 - Z`` when only x is negative, ``32768 + Z`` when both are negative and
    ``65536 - Z`` when only y is negative.

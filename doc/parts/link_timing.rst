@@ -119,7 +119,7 @@ What each reset does alone:
    * - Domain
      - Effect of its reset alone
    * - bunch
-     - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts after the release ship with the no-data flag until the next BCR. The settings are copied in again before the pins are sampled.
+     - BCN, orbit, the sampled pins, the accept and BCR error counts and the bunch status clear, and the tick stops while the core phase runs on. ``core_bcn_valid`` drops, so readout asserts busy, and accepts of crossings before the next BCR ship with the no-data flag. The settings are copied in again before the pins are sampled.
    * - core
      - The core timing outputs clear and the phase locks again on the running tick. ``core_bcn_valid`` returns with the next BCR. The readout queue and copy engine clear, the readout FIFO is reset at both ends, and a datagram that the Ethernet side has only partly received is dropped. The event counter restarts at 0 and the restart count advances. The link sends filler records in the layout of its own copy, which the core reset does not clear.
    * - link
@@ -154,7 +154,7 @@ The board must resume within 50 ms of the bunch clock returning. The node clocks
    * - Total
      - 18.1 ms
 
-This leaves 31.9 ms of the 50 ms. The unit testbench measures the release after lock with a 100 us window in place of 1 ms.
+This leaves 31.9 ms of the 50 ms when the PLL locks at its first attempt. A PLL restart can cut a lock short, and the recovery then takes up to 35 ms, as the section on recovery after a bunch-clock outage shows. The unit testbench measures the release after lock with a 100 us window in place of 1 ms.
 
 Output link
 -----------
@@ -211,7 +211,7 @@ Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN
 Accepts and no-data
 ~~~~~~~~~~~~~~~~~~~
 
-Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when the crossing came before the first record written since ``core_bcn_valid`` last rose. The second condition is dropped once 512 records have been written, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
+Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when its crossing came before the one at which ``core_bcn_valid`` last rose (the first BCR after a bunch or core reset). The readout takes that crossing from ``core_bcn`` and ``core_orbit`` as ``core_bcn_valid`` rises. Note that the records written in the first crossings after the BCR belong to crossings from before it, and their entries carry a valid tag all the same, so the first record written cannot serve as the boundary. The second condition is dropped once 512 records have been written since ``core_bcn_valid`` rose, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
 
 The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record, and its flags are 0x0001, with the layout bit clear.
 
@@ -370,7 +370,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
 Registers, unit 3
 -----------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so the answer register is cleared from registered terms only.
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset) and the range check of a written threshold, so the answer register is loaded from registered terms only.
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +432,7 @@ Verification
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the refilled pipeline must carry the no-data flag.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the BCR at which the BCN turned valid must carry the no-data flag. After four bunch resets, accepts name each of the 14 crossings before the BCR and the 2 after it, and exactly 14 of the 16 datagrams must be flagged.
    * - ``timing_control_tb``
      - Checks the values of the board-reset registers at configuration, before any clock edge, except the node clock lost flags and ``node_arst``, which the testbench's asynchronous board reset sets at time 0, so their configuration values are not checked by a test. Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
@@ -440,6 +440,6 @@ Both testbenches make a register access in the first Ethernet cycle after reset,
 
 ``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
 
-``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run of this release on the committed RTL, ``link-tb`` ended with 32 passed, 0 failed and ``link-mutant`` caught 17 of 17 faults.
+``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run on commit b3c0ef9, ``link-tb`` ended with 33 passed, 0 failed (16 in ``link_readout_tb``, 17 in ``timing_control_tb``) and ``link-mutant`` caught 17 of 17 faults.
 
-``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In development runs of this release on seeds 1 to 4, ``link_readout`` reaches 198.4 to 208.5 MHz on ``clk_eth`` against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 now judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO.
+``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In the development runs on the link RTL of commit c77796f (``runs/link/README.md``, section on layout 2 and the register answer), ``link_readout`` reached 198.4 to 208.5 MHz on ``clk_eth`` on seeds 1 to 4 against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO. The registered range check of a threshold write came later (commit f0b59e0) and has not been placed out of context.

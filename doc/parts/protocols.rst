@@ -77,7 +77,7 @@ The receiver has three states. A node domain reset (clock absent or not yet qual
      - bad count + 1, go to ``HUNT`` when it reaches 4
      - every frame, ``tag_good`` as checked
 
-The prediction steps by 8 modulo 3564 after every frame in ``CONFIRM`` and ``LOCKED``, and the orbit count steps when the prediction wraps. A frame that fails in ``LOCKED`` is still written, with ``tag_good`` = 0, so that the slot never keeps an older frame under a fresh tag. The receiver writes both slots in ``CONFIRM`` before it can lock, so a slot left over from before a node reset is never read under a new lock. The lock flag crosses to the core through ``sync_bit``.
+The prediction steps by 8 modulo 3564 after every frame in ``CONFIRM`` and ``LOCKED``, and the orbit count steps when the prediction wraps. A frame that fails in ``LOCKED`` is still written, with ``tag_good`` = 0, so that the slot never keeps an older frame under a fresh tag. The receiver writes both slots in ``CONFIRM`` before it can lock, so a slot left over from before a node reset is never read under a new lock. The lock flag passes a register in the node clock and crosses to the core through ``sync_bit``.
 
 A node that restarts its frames at a different word boundary while its clock keeps running fails the CRC on every frame. After 4 failed frames the receiver drops lock and hunts again, and the aligner learns that receiver again when it locks.
 
@@ -175,7 +175,7 @@ The testbench must run each of these cases. Cases 1 to 4 are model counterexampl
 1. Reset the core, let every receiver lock before the first bunch-counter reset, then give a bunch-counter reset that moves the core BCN by 3 crossings. Every record must be good from the second orbit after that reset on, and no record may carry a frame of another crossing. Repeat with a late frame as in case 2 just after the bunch-counter reset. (``orbit_move`` and ``bunch_stop_bcn`` run the first part. The repeat with a late frame is not run.)
 2. Delay one node's frame by 2 node cycles beyond the phase margin so that every word is read while it is written. The record of that crossing must be flagged, and no record may carry a word of another crossing. (``late_frame``)
 3. Restart one node's frames 3 half-words later without stopping its clock. The receiver must drop lock after 4 failed frames and lock again, and records from that node must be good again within 40 frames. (``boundary`` runs a shift of one word, 2 half-words.)
-4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (``relock_late``: node 7 restarts one word later at 16 successive crossings, and its first locked frame comes 37.5 ns late, two node periods past its phase margin of one period. In the development runs of this release the record of the late frame was flagged in every run, but the aligner had not yet learned node 7 again when that crossing was read. The record was therefore flagged by the missing carrier entry before the recheck of the words was reached, and the case does not show the recheck as the guard.)
+4. Make one receiver lose lock and lock again (restart its node at another word boundary), and make the first frame after the new lock late as in case 2. Repeat with the restart moved by one crossing at a time over 16 crossings, so that in some runs the slot still holds a frame with the same BCN from an earlier orbit. The record of the late frame must be flagged in every run. (``relock_late``: node 7 restarts one word later at 16 successive crossings, and its first locked frame comes 37.5 ns late, two node periods past its phase margin of one period. In a development run on commit b3c0ef9 the record of the late frame was flagged in all 16 runs. The aligner had learned node 7 again about 119 ns after each lock and claimed the late crossing, but in every run the slot still held the frame written two frames earlier, before the lock (BCN 16 lower, tag good 0), never a frame with the same BCN from an earlier orbit. The tag check therefore flags the record together with the recheck, and the case does not show the recheck as the only guard.)
 5. Run across three orbit wraps with the orbit number coded in the jet energies and check every record for BCN 3500 to 3563. (``orbit_crc`` and ``orbit_relock``)
 
 Register protocol

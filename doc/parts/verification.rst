@@ -37,6 +37,10 @@ held in the package ``tb_pkg``.
      - host following the host rules of the register protocol, readout datagram checker
    * - ``tb/top/tb_top.sv``, ``tb/top/tb_cases.svh``, ``tb/top/tb_host_cases.svh``
      - board instance, status monitor and the cases
+   * - ``tb/top/tb_layout_cases.svh``, ``tb/top/tb_boot_cases.svh``
+     - record settings and their cases, the start without a board reset
+   * - ``tb/top/tb_long_cases.svh``
+     - full-length cases of ``tests/cases/long.list``
    * - ``tb/top/tb_selftest.sv``
      - self-test of the testbench on an ideal board, with planted faults
    * - ``tb/top/run_cases.py``
@@ -348,7 +352,8 @@ Planted faults in the layout checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each check of the record settings was seen to fail once on a fault planted in the testbench with
-``+plant=``, in development runs of this release:
+``+plant=``. The figures below are from a development run on commit b3c0ef9, each case run
+with its seed from ``full.list`` or ``smoke.list`` and ``--expect-fail``:
 
 .. list-table::
    :header-rows: 1
