@@ -69,10 +69,10 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_run8_seed1.png
-   :alt: Placement of run 8, seed 1
+.. image:: ../runs/pnr/placement_release20_seed1.png
+   :alt: Placement of the release 2.0 run, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of run 8 seed 1, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, and the readout path to it meets clk_eth on seeds 1, 3 and 4 of run 8 through its register slices (132.4 to 142.2 MHz).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of the release 2.0 run, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0, and every seed of that run meets clk_eth (126.6 to 135.3 MHz, ``runs/pnr/README.md``, run 10).
 
 The region trial of run 7 gave these clk_eth figures:
 

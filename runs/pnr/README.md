@@ -307,9 +307,7 @@ registers that both fall on a reset, so it cannot pulse high.
 Utilization of seed 1: 42,420 TRELLIS_COMB, 40,212 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA,
 177 I/O.
 
-![Placement of run 8, seed 1](placement_run8_seed1.png)
-
-One tile per pixel group, coloured by the unit with the most cells there: node units blue,
+The picture of this run is no longer kept; run 10 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node units blue,
 aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
 green. The node units sit beside their banks, the core between the multiplier rows, and the
 Ethernet port at the lower left, away from bank 0.
@@ -365,3 +363,53 @@ The crossing check on seed 2 of release 1.0's routed netlist, with the joint-res
 core reset into the Ethernet end of the aligner registers' status copy takes 8.31 ns to the
 synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns against 16.0 ns
 (133 passed, 0 failed). With that bound set to 12.0 ns the check fails, 132 passed, 1 failed.
+
+## Run 10, release 2.0 run, commit d54533c
+
+`make pnr-seeds` of the release 2.0 run (`runs/release/README.md`), from a clean checkout. Every
+seed meets every clock with hold and passes the routed crossing check (133 passed, 0 failed each).
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 95.71 | 96.58 | 97.47 | 96.69 |
+| clk_bunch | 40 | 155.93 | 144.63 | 155.47 | 155.40 |
+| clk_link | 120 | 204.83 | 234.80 | 198.57 | 191.75 |
+| clk_node[0..7], worst | 80 | 123.33 | 111.62 | 113.74 | 117.41 |
+| clk_eth_rx | 125 | 197.43 | 174.43 | 183.22 | 176.34 |
+| clk_eth | 125 | 126.57 | 130.33 | 133.92 | 135.30 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+
+What limits clk_eth and clk_core on each seed:
+
+| Seed | clk_eth | clk_core |
+|---|---|---|
+| 1 | unit 1 request decode, `timing_bus_addr` to `timing.refuse`, 7.90 ns | forward sum into a tower gain multiplier, 10.45 ns |
+| 2 | unit 3 request decode, `link_bus_addr` (2.52 ns of routing) to `readout.read_refused_q`, 7.67 ns | `inputs.u_aligner.bcn_valid_in` fan-out, 4.76 ns of routing, 10.35 ns |
+| 3 | unit 3 request decode, `link_bus_addr` to `readout.answer_in_reset_q`, 7.47 ns | forward sum into a tower gain multiplier, 10.26 ns |
+| 4 | unit 1 request decode, `timing_bus_addr` to `timing.refuse`, 7.39 ns | forward sum into a tower gain multiplier, 10.34 ns |
+
+The transmit CRC, the receive hold and the start-up hold of b62c694 and f0b59e0 no longer appear.
+The tightest clock is clk_eth on seed 1 with 1.3 % of margin, and the register decodes of units 1
+and 3 behind the bus registers are now its limit. The tightest clk_core, 95.71 MHz, leaves 16 %.
+In the release run of f8beaf7 (before b62c694) only seed 1 met every clock: seeds 2 to 4 missed
+clk_eth (110.57, 123.92 and 117.37 MHz) on the transmit CRC and the receive hold, and seed 3 also
+missed clk_core (72.70 MHz) on the forward sum, 13.76 ns from the aligner's frame register
+through the adder and a 3.05 ns route into the gain multiplier. That path is placement-dependent
+and is not changed by this run's RTL.
+
+```
+seed 1: met
+seed 2: met
+seed 3: met
+seed 4: met
+4 passed, 0 failed
+```
+
+Utilization of seed 1: 43,589 TRELLIS_COMB, 40,761 TRELLIS_FF, 89 DP16KD, 50 MULT18X18D, 14 DCCA,
+against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
+
+![Placement of the release 2.0 run, seed 1](placement_release20_seed1.png)
+
+One tile per pixel group, coloured by the unit with the most cells there: node units blue,
+aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
+green.
