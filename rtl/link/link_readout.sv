@@ -189,8 +189,12 @@ module link_readout
   // Recover the 16-bit orbit of the accepted crossing from its low bits
   assign orbit_lag    = core_orbit[1:0] - core_accept_orbit;
   assign accept_orbit = core_orbit - 16'(orbit_lag);
-  assign before_first = !pipeline_filled &&
-                        {accept_orbit, core_accept_bcn} < {first_orbit, first_bcn};
+  // Compare modulo the orbit count, because a bunch reset restarts it and the crossings
+  // before the first BCR then fall in orbit 65535
+  logic [27:0] first_distance;
+
+  assign first_distance = {first_orbit, first_bcn} - {accept_orbit, core_accept_bcn};
+  assign before_first   = !pipeline_filled && first_distance != '0 && !first_distance[27];
 
   assign accepted.event_number = event_count;
   assign accepted.orbit        = accept_orbit;

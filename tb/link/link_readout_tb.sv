@@ -81,8 +81,11 @@ module link_readout_tb;
     return int'((crossing + BCN_START) % ORBIT_LENGTH);
   endfunction
 
+  // A bunch reset restarts the orbit count, which orbit_shift models
+  int orbit_shift = 0;
+
   function automatic int orbit_of(input longint crossing);
-    return int'((crossing + BCN_START) / ORBIT_LENGTH);
+    return int'((crossing + BCN_START) / ORBIT_LENGTH) - orbit_shift;
   endfunction
 
   logic [RECORD_BITS-1:0] records [HISTORY];
@@ -675,8 +678,21 @@ module link_readout_tb;
                valid_from - 14 + pass, valid_from - 2 + pass);
       drain(20000);
     end
+    // Put the BCR at BCN 5 of orbit 0, so that the crossings before it are in orbit 65535
+    for (int pass = 0; pass < 2; pass++) begin
+      valid_from = tick / 12 + 1000000;
+      wait_crossings(20);
+      valid_from = tick / 12 + 40;
+      valid_from = valid_from + (ORBIT_LENGTH + 5 - bcn_of(valid_from)) % ORBIT_LENGTH;
+      orbit_shift = orbit_shift + orbit_of(valid_from);
+      for (int i = 0; i < 4; i++)
+        accept_named(valid_from - 14 + pass + 4 * i);
+      $display("    BCR at crossing %0d, BCN %0d of orbit %0d, accepts named %0d to %0d", valid_from,
+               bcn_of(valid_from), orbit_of(valid_from), valid_from - 14 + pass, valid_from - 2 + pass);
+      drain(20000);
+    end
     check_epochs(1'b1);
-    expect_true(flagged_seen - cycles == 14, $sformatf("%0d of 16 datagrams flagged no-data, expected 14",
+    expect_true(flagged_seen - cycles == 22, $sformatf("%0d of 24 datagrams flagged no-data, expected 22",
                                                       flagged_seen - cycles));
     wait_crossings(4);
     expect_true(!ro_busy, "busy after the BCN is valid again");
