@@ -539,6 +539,11 @@ module timing_control
   logic        answer;
   logic        answer_error;
   logic        refuse_in_reset;
+  logic        foreign_q;
+  logic        read_q;
+  logic        unwritable_q;
+  logic        bunch_read_q;
+  logic        master_read_q;
   logic        answer_in_reset;
   logic [31:0] read_value;
 
@@ -577,8 +582,11 @@ module timing_control
       request         <= 1'b0;
       select          <= (SELECT_NONE)'(1) << SELECT_CLOCK_COUNT;
       request_data    <= '0;
-      refuse          <= 1'b1;
-      refuse_in_reset <= 1'b0;
+      foreign_q       <= 1'b1;
+      read_q          <= 1'b0;
+      unwritable_q    <= 1'b0;
+      bunch_read_q    <= 1'b0;
+      master_read_q   <= 1'b0;
       write_strobe    <= '0;
       count_value     <= '0;
       action_strobe   <= 1'b0;
@@ -596,14 +604,18 @@ module timing_control
       for (int i = 0; i < SELECT_CLOCK_COUNT; i++)
         select[i] <= select_next == select_t'(i);
       select[SELECT_CLOCK_COUNT] <= select_next >= SELECT_CLOCK_COUNT;
-      refuse          <= reg_addr[15:12] != 4'(UNIT_TIMING) || select_next == SELECT_NONE ||
-                         (reg_write && !writable_next) ||
-                         (!reg_write && bunch_read && !bunch_status_valid) ||
-                         (!reg_write && select_next <= SELECT_ACCEPT_LATENCY && !master_valid);
-      refuse_in_reset <= (!reg_write && bunch_read && !bunch_status_valid) ||
-                         (!reg_write && select_next <= SELECT_ACCEPT_LATENCY && !master_valid);
+      foreign_q       <= reg_addr[15:12] != 4'(UNIT_TIMING) || select_next == SELECT_NONE;
+      read_q          <= !reg_write;
+      unwritable_q    <= reg_write && !writable_next;
+      bunch_read_q    <= bunch_read && !bunch_status_valid;
+      master_read_q   <= select_next <= SELECT_ACCEPT_LATENCY && !master_valid;
     end
   end
+
+  // Judge the access from registered terms, because the bus register can be placed far from
+  // the decode
+  assign refuse_in_reset = read_q && (bunch_read_q || master_read_q);
+  assign refuse          = foreign_q || unwritable_q || refuse_in_reset;
 
   // Answer a reset action once every requested reset is seen asserted. Wait 16 cycles
   // first, because the bunch hold takes up to three bunch cycles to reach its reset and a
