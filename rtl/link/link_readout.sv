@@ -553,6 +553,8 @@ module link_readout
   logic        request_q;
   logic [7:0]  select_q;
   logic        threshold_write_q;
+  logic        threshold_high_q;
+  logic        threshold_low_q;
   logic        threshold_range_q;
   logic [9:0]  threshold_data_q;
   logic        answer_read_q;
@@ -590,11 +592,15 @@ module link_readout
       refused_q         <= reg_req && (!unit_match || (reg_write && offset != REG_BUSY_THRESHOLD));
       read_refused_q    <= reg_req && unit_match && !reg_write && (in_reset || select_next == '0);
     end
-    threshold_range_q <= reg_wdata <= 32'(FIFO_WORDS);
+    threshold_high_q  <= reg_wdata[31:FIFO_LOG2 + 1] == '0;
+    threshold_low_q   <= !reg_wdata[FIFO_LOG2] || reg_wdata[FIFO_LOG2-1:0] == '0;
     threshold_data_q  <= reg_wdata[9:0];
     select_q          <= select_next;
     answer_in_reset_q <= unit_match && !reg_write && in_reset;
   end
+
+  // The threshold is at most FIFO_WORDS (512), judged in two halves
+  assign threshold_range_q = threshold_high_q && threshold_low_q;
 
   assign answer_error = refused_q || read_refused_q || (threshold_write_q && !threshold_range_q);
 
