@@ -4,7 +4,9 @@ Production image of the level-1 calorimeter trigger merger board: an LFE5U-85F (
 CABGA554) that receives 512-bit frames from eight time-multiplexed processor nodes, puts them back
 in crossing order, calibrates and sorts the jets, forms the jet, tower and missing sums on an
 80 MHz core, sends a 192-bit record per crossing on a 480 Mb/s LVDS link and ships accepted
-events over gigabit Ethernet, which also carries the register bus.
+events over gigabit Ethernet, which also carries the register bus. Each record goes out in one
+of two layouts: layout 1 with the four leading jets in full, or layout 2 with the forward-excluded
+tower and jet missing sums in place of the jets' small-window energies.
 
 | Document | Content |
 |---|---|
@@ -23,8 +25,8 @@ make ci
 
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
-model, the planted-fault check, synthesizes and packs the whole design and checks the generated
-documents. `.ci/run` installs what it needs and calls it.
+model (in both record layouts), the planted-fault check, synthesizes and packs the whole design and
+checks the generated documents. `.ci/run` installs what it needs and calls it.
 
 Outside CI:
 
@@ -34,43 +36,55 @@ Outside CI:
 | `make pnr` | place and route of the committed seed (1) with the timing, routed crossing and placement reports |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of seed 1 with the referenced-bank step, packed, unpacked and checked for VREF |
-| `make tb-full` | every top-level case with line coverage |
+| `make tb-full` | every top-level case, both layouts, with line coverage |
 | `make tb-fourstate` | four-state Icarus run, no unknown output after reset |
-| `make tb-netlist` | smoke, registers and readout cases on the synthesized netlist |
+| `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout |
+| `make release` | all of the above from a clean checkout, in five chains side by side (about 2.5 hours on 15 cores, set by the readout run), ending with a pass and fail count; each target logs into `build/release/logs` |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
 
 ## Status
 
-Release 1.0 is commit 61c56d0. The commits after it add the records of its release run and one change of `rtl/eth/eth_readout.sv` that takes the slot state from the next-state logic in place of a second copy of it; that change ran `make eth-tb`, `make lint` and the `readout`, `registers` and `reset_eth` cases, and no release run. The release run is recorded in `runs/release/README.md`: the
-targets of `make release` ran from clean checkouts, `make ci`, `make model`, `make pnr-seeds`,
-`make bitstream`, `make tb-full`, `make tb-fourstate` and `make long` on commit 87989bb and
-`make tb-netlist` on 61c56d0, which differs from 87989bb only by the netlist guard of the
-full-length cases and by documents. Figures from earlier runs name their run.
+Release 2.0 is commit 5fbd32f. It adds the forward-excluded missing sums and record layout 2,
+moves the record one core cycle later in both layouts, and fixes the findings of the release 1.0
+review. The commits after 5fbd32f add the records of its release run and change no RTL, test or
+flow file. The release run is recorded in `runs/release/README.md`. `make release` ran as one
+invocation on f8beaf7 and found three faults, and its chains ran again on d54533c and 27cd415
+after each fix and found two more. The simulation figures below come from 27cd415, whose two
+later changes (b60eae7, 5fbd32f) yosys proves equal at module level, and the implementation
+figures from 5fbd32f. The 20,000-accept readout run ran on f8beaf7 only (known issue 4). Figures
+from earlier runs name their run.
+
+**Latency change for the central trigger.** The record leaves the core one core cycle later than
+in release 1.0 (J+11), in the other core phase, so the record reaches the link pins 16.67 ns later
+at an even read delay (the default, 20) and 8.33 ns later at an odd one. The earliest frame of
+`latency_0` now takes 221,750 ps (17.74 core cycles) from pin to pin, against 205,083 ps in
+release 1.0, in both layouts. The central trigger's receive timing must be set again for this
+release.
 
 | Target | Figure | Met |
 |---|---|---|
-| every record bit-exact against the reference model, every top-level case | `make tb-full`: 30 passed, 0 failed, 0 wrong records or datagrams (release run) | yes |
-| pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 205,083 ps worst (16.41 cycles), case `latency_0` (release run) | yes |
-| identical latency after every reset | identical to the picosecond after 20 relocks (`relock`), after each domain reset alone (`reset_node0`, `reset_node7`, `reset_bunch`, `reset_core`, `reset_link`, `reset_eth_rx`, `reset_eth`) and after an Ethernet reset alone with every setting kept (`settings_eth`) (release run) | yes |
-| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases, every port at the last edge before and the first edge after the reset (release run) | yes |
-| line coverage of the RTL at least 90 % | 95.7 % (2809 of 2936 lines), `make tb-full` (release run) | yes |
+| every record bit-exact against the reference model, both layouts | `make tb-full`: 54 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test`: 38,328 passed, 0 failed, with layout and mask written in mid-stream (release run) | yes |
+| pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 221,750 ps worst (17.74 cycles), `latency_0` and `latency_0_l2`; every `latency_N` case identical in both layouts to the picosecond (release run) | yes |
+| identical latency after every reset | identical to the picosecond after 20 relocks (`relock`, `relock_l2`), after each domain reset alone, after an Ethernet reset with every setting kept (`settings_eth`), after a layout change (`layout_change`) and from configuration without a board reset (`no_board_reset`) (release run) | yes |
+| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against the one documented outcome; `reset_held` for a domain already in reset (release run) | yes |
+| the image comes up from configuration alone | `no_board_reset` on the RTL and on the netlist: 242 settings read back at their reset values, records bit-exact, latency of `latency_0` (release run) | yes |
+| line coverage of the RTL at least 90 % | 96.5 % (2,988 of 3,097 lines), `make tb-full` (release run) | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed (release run) | yes |
-| smoke and host cases on the synthesized netlist | `make tb-netlist` (release run, 61c56d0): `smoke` 4,054 records, `registers` 10,859 records and 49 register replies, `readout` 46,182 records and 228 datagrams, 0 wrong; 30 min with the build | yes |
-| every clock met with hold on the committed seed and one of three others | release run (`make pnr-seeds`): seeds 1, 3 and 4 meet every clock with hold, clk_eth 132.4, 142.2 and 139.4 MHz, clk_core 105.0, 98.8 and 104.5 MHz; seed 2 misses clk_eth (118.1 MHz) | yes |
-| every routed clock crossing listed, synchronized and bounded, alignment buffer included | release run: every path between clock domains timed apart in the routed netlist, the eight alignment buffers bounded; seeds 1, 3 and 4 120 passed, 0 failed; seed 2 one reset-assertion bound over (8.30 ns against 8.0 ns) | yes |
+| smoke test on the synthesized netlist | `make tb-netlist` (27cd415): 13 passed, 0 failed: `smoke`, `registers`, `readout`, the seven host-only domain resets, `settings_eth`, `reset_held` and `no_board_reset`, every record and datagram checked (release run) | yes |
+| every clock met with hold on the committed seed and one of three others | release commit 5fbd32f (run 12): seeds 2 and 4 meet every clock with hold (clk_eth 129.42 and 133.05 MHz, clk_core 89.76 and 98.12 MHz), seed 3 misses clk_eth (124.39 MHz), the committed seed 1 had not finished routing when the results had to land; d54533c (run 10) met every clock on all four seeds and 27cd415 (run 11) on seeds 2 and 3 (`runs/pnr/README.md`) | not shown on the release commit (known issue 14) |
+| every routed clock crossing listed, synchronized and bounded, alignment buffer included | every path between clock domains timed apart in the routed netlist, joint resets bounded with the spread of their synchronizer; 133 passed, 0 failed on every finished seed of runs 10 to 12 | yes |
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (release run, in `make ci`) | yes |
-| banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | release run (`make bitstream`): banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
-| bitstream packs | release run: `ecppack --compress` of seed 1, 1,261,099 bytes, unpacked and checked | yes |
-| readout of 200 kHz of accepts | `make long-readout` (release run): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted | yes |
-| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery` (release run): real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.2 ms after a return just before a restart and 32.2 ms in the worst case (restart cutting a lock in progress); node-clock outage 2.9 ms (`make long-recovery-node`); no host frame sent | yes |
-| each unit out of context a third faster than its clock | met by the core (all six seeds, `runs/core/README.md`), the timing unit (201.7 MHz on clk_eth, release checkout) and the Ethernet port on setup, which misses hold by 0.05 ns on seed 1 (known issue 6); missed by the input subsystem's Ethernet clock on seed 3 (180.6 MHz against 187.5 MHz, `runs/input/README.md`) and by the link unit's Ethernet clock on the release RTL (180.6 MHz against 188 MHz, `runs/link/README.md`) | no |
+| banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream` on d54533c: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF; not packed on 5fbd32f | nodes 0 to 4 only (known issues 1, 2 and 14) |
+| bitstream packs | d54533c: `ecppack --compress` of seed 1, 1,291,224 bytes, unpacked and checked; 27cd415: packed (seed 1 missing timing); 5fbd32f: not run, seed 1 unfinished | on d54533c and 27cd415 (known issue 14) |
+| readout of 200 kHz of accepts | `make long-readout` (f8beaf7, known issue 4): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 94.7 ms simulated in 11,373 s | yes, on f8beaf7 |
+| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery` (27cd415): real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.2 ms after a return just before a restart and 32.2 ms in the worst case (restart cutting a lock in progress); node-clock outage 2.9 ms (`make long-recovery-node`); no host frame sent (release run) | yes |
+| each unit out of context a third faster than its clock | met by the core (clk_core 117.2 to 122.5 MHz against 106.7 MHz and clk_eth 201.7 to 219.1 MHz on seeds 1 to 4, core RTL of c77796f, `runs/core/README.md`) and the link unit (`link_readout` clk_eth 198.4 to 208.5 MHz on four seeds on the link RTL of c77796f, 195.2 MHz on seed 1 of the b5db70b version, later versions not run out of context, `runs/link/README.md`); missed by the input subsystem's Ethernet clock (known issue 3); the Ethernet port misses hold by 0.05 ns on seed 1 of release 1.0 (known issue 6) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed (release run) | yes |
-| protocol case 6, 65,536 OPENs | `make long-protocol` (release run): 65,536 OPENs, 0 wrong replies, the write after the wrap executes once; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` from a fresh clone of 61c56d0 with an empty HOME: every stage passed in 9 min 23 s | yes |
+| protocol case 6, 65,536 OPENs | `make long-protocol` (27cd415): 10 passed, 0 failed, 65,536 OPENs; `make long-protocol-mutant` catches a port that issues the current session again (7 passed, 3 failed on the copy) (release run) | yes |
+| CI within about 20 minutes | `.ci/run` from a fresh clone of 27cd415 with an empty HOME: every stage passed in 945 s; `make ci` on 5fbd32f passed in 1,024 s on a host shared with place and route (release run) | yes |
 
 ## Known issues
 
@@ -85,48 +99,74 @@ Each entry gives the reason. Nothing here is waived.
    `scripts/vref_config.py` writes the SSTL18_I receivers, VREF and VCCIO 2.5 V before packing.
    The SSTL18_I receiver's support at VCCIO 2.5 V and the VREF range are assumptions to be
    confirmed from the device data sheet before the board is built.
-3. **Out-of-context margin of the input subsystem's Ethernet clock.** 192.7, 194.0, 180.6 and
-   190.4 MHz on seeds 1 to 4 against 187.5 MHz (`runs/input/README.md`, run 15). Seed 3 misses on
-   a plain route from the boundary request register to node 7's first request stage, because out
-   of context nothing holds a node unit near its bank. Three changes were made before (registered
-   bus at the boundary, two-stage decode, registered request per node unit) and this run added two
-   request and two answer stages per node unit and the spy memory's output register.
-4. **Seed 2 of the release run and the link unit's register answer.** Seed 2 misses clk_eth
-   (118.1 MHz) on the link unit's register answer, from its request register placed 4.9 ns of
-   routing away, and one bound of the crossing check (reset assertion into a joint reset, 8.30 ns
-   against 8.0 ns). The release rule is met by seeds 1, 3 and 4. Out of context the same answer
-   reaches 180.6 MHz on the release RTL against 188 MHz (four gates from the registered select to
-   the answer register's clear), after 215.3 MHz before the readout staging change; the fix,
-   registering the error term, was not made after the release run.
+3. **Out-of-context margin of the input subsystem's Ethernet clock.** Best figures 192.7, 194.0,
+   180.6 and 190.4 MHz on seeds 1 to 4 against 187.5 MHz (release 1.0 RTL, `runs/input/README.md`,
+   run 15). On the start-up and lock-flag change of cf236fb, development runs of `make input-ooc`
+   gave 167.3, 196.6, 184.7 and 148.5 MHz, and the same tree without that change 187.3, 163.0,
+   181.9 and 198.3 MHz, so the spread is placement and not the change. The limit is a plain route
+   from the boundary request register to a node unit's first request stage, because out of context
+   nothing holds a node unit near its bank. Three changes were made before (registered bus at the
+   boundary, two-stage decode, registered request per node unit, then request and answer stages
+   and the spy memory's output register). The full device meets clk_eth on all four seeds.
+4. **Readout run on f8beaf7.** The 20,000-accept readout run ran on f8beaf7, the first commit of
+   the release run, and not on 5fbd32f, because a second run would not have finished within the
+   session. The RTL differs by the spy memory's arm count after an Ethernet reset, the no-data
+   boundary after a bunch reset, one more transmit stage before the Ethernet frame check
+   sequence, a second register on the receive hold, the firmware version, and two register
+   decodes that yosys proves equal to their earlier form. The readout run has
+   no Ethernet reset, no bunch reset after its start and no receive hold, and its accepts start
+   only once the board is ready after the first BCR and its grace window. The transmit stage
+   delays every frame by one Ethernet cycle. The run has not been repeated on 5fbd32f.
 5. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three
    seeds, and regions for the node units and the core never finished the static placer's
-   legalisation (run 7). No region is applied. Run 6 also had one seed (3) whose placement did not
-   finish in 89 minutes; it placed in 5 minutes in run 8.
+   legalisation (run 7). No region is applied. The full device meets every clock without one.
 6. **Hold out of context.** `eth_port`'s seed 1 misses hold by 0.05 ns on the RXC synchronizer,
-   which is routed in the fabric out of context. The full-device runs report no hold violation.
-7. **Board reset after configuration.** The settings of units 0 to 4 and 8 to 15 get their reset
-   values only from the board reset, so the board must assert `board_reset_n` after configuration.
-   Verilator runs no asynchronous reset that is already asserted at time zero, so the testbench
-   starts with the reset released and pulses it.
-8. **Netlist coverage.** `make tb-netlist` runs `smoke`, `registers` and `readout`. The reset and
-   full-length cases force or read nets of the RTL hierarchy that the flattened netlist does not
-   keep, and the 10 ms start-up hold is always shortened by a force, so none of these runs on the
-   netlist.
+   which is routed in the fabric out of context (release 1.0 RTL; not run again on the release 2.0
+   RTL, which adds a transmit stage and a receive-hold register to the port). The full-device runs
+   report no hold violation.
+7. **Placement-dependent core path.** The forward sums go from the aligner's frame register through
+   an adder into the tower gain multipliers in one cycle (J+4), and out of context this path starts
+   at a port and is not timed. In the full device it limits clk_core on three of four seeds of the
+   release run (10.26 to 10.45 ns), and on seed 3 of the f8beaf7 run, where the aligner's register
+   was placed 55 columns from the multiplier, it took 13.76 ns (72.7 MHz). Every seed of the
+   release run meets clk_core, but a later placement can miss it.
+8. **Netlist coverage.** `make tb-netlist` runs 13 cases. The testbench-edge variants of the
+   reset cases, the Ethernet PLL lock loss of `reset_eth`, `relock_late`, `late_frame`, `boundary`
+   and the full-length cases read or force nets of the RTL hierarchy that the flattened netlist
+   does not keep, and the netlist has no model of the alignment buffers' read-write collision, so
+   none of these runs there (verification chapter). The 10 ms start-up hold is shortened by a
+   force in every netlist case.
 9. **Untimed paths.** The pad to `DELAYF` to `IDDRX1F` paths and the `ODDRX2F` inputs are not timed
    out of context. The window of the accept and BCR pad-to-register delay less the clock insertion
    (0 to 6.5 ns, interface budget chapter) is not checked by the flow. Every interface budget
    rests on assumed figures, which are marked.
 10. **Known test weaknesses.** After an Ethernet reset alone the clock monitors need two windows
-    before they notice a stopped node clock. The playback and spy memories are not read back in
-    `settings_eth`. A `DOMAIN_RESET` write for a domain already held in reset by its own condition
-    was not tested. A register access in the first cycle after a reset may
-    be answered with status 1 or correctly; the cases accept both. The trigger-rule generator of
-    the readout run reads "4 crossings apart" as the spacing of accepted crossings. Slot test case 4
-    of the specification (a relock whose first frame is late, swept over 16 crossings) has not
-    been run.
+    before they notice a stopped node clock. Slot test case 4 (`relock_late`) reaches the tag
+    check and the word recheck together in every run, so it does not show the recheck as the only
+    guard, and the slot never holds a frame with the same BCN from an earlier orbit, which only the
+    slot model's short orbit reaches. The last-cycle-before reads of the reset cases accept status
+    1, the value, or no answer when the unit itself was reset. `no_board_reset` reads back 242
+    settings but not RECORD_LAYOUT and FORWARD_ETA. The configuration values of `node_lost` and
+    `node_arst` (unit 1) are checked by no test, because the testbench's board reset sets them at
+    time 0. A layout or mask write cut by a core reset has no named case. A planted fault in the
+    rounding of the excluded tower vector was caught by one record of the core test only, so
+    random events rarely reach that rounding edge. The saturation of the excluded jet magnitude
+    cannot be reached on its own (a jet magnitude stays below HT, whose saturation already sets the
+    overflow bit), so no test shows that term. `model/tests/reference_vectors.py` still prints the
+    values of an older 12-step CORDIC, which the model's tests do not use.
 11. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.
-12. **Not built.** The forward-excluded missing sums of the later change (the frame reserves the
-    forward partial sums, and the latency budget keeps one spare cycle). ICMP echo on the
-    Ethernet port.
+12. **Orbit wrap in the no-data boundary.** The readout compares the accepted crossing with the
+    crossing at which the BCN became valid over {orbit, BCN} without the wrap of the 16-bit orbit
+    count. When that crossing falls in orbit 0, about once in 65,536 resets, the last crossings
+    before it would be shipped with their data instead of the no-data flag. No test reaches it.
+13. **Not built.** ICMP echo on the Ethernet port.
+14. **Closure of the release commit not shown.** On 5fbd32f seeds 2 and 4 meet every clock with
+    hold and seed 3 misses clk_eth by 0.04 ns (124.39 MHz, the unit 1 offset decode behind the bus
+    register, 8.04 ns). The committed seed 1 was still routing (13,563 overused wires at iteration
+    426,000) when this session's results had to land, and its bitstream was not packed. Runs on
+    the two commits before met the rule: d54533c on all four seeds and 27cd415 on seeds 2 and 3
+    (its seed 1 missed clk_eth on the unit 1 decode that b60eae7 registers). The clk_eth limit of
+    every recent seed is a register decode behind the far bus registers of units 1 and 3; the
+    next step is to register the offset decode of unit 1 as well.

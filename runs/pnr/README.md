@@ -366,7 +366,8 @@ synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns
 
 ## Run 10, release 2.0 run, commit d54533c
 
-`make pnr-seeds` of the release 2.0 run (`runs/release/README.md`), from a clean checkout. Every
+`make pnr-seeds` of the second invocation of the release 2.0 run (`runs/release/README.md`), from
+a clean checkout. Every
 seed meets every clock with hold and passes the routed crossing check (133 passed, 0 failed each).
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
@@ -413,3 +414,36 @@ against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
 One tile per pixel group, coloured by the unit with the most cells there: node units blue,
 aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
 green.
+
+## Run 11, commit 27cd415
+
+The third invocation of the release run. Seeds 2 and 3 meet every clock with hold; seeds 1 and 4
+miss clk_eth. Every seed passes the routed crossing check (133 passed, 0 failed).
+
+| Seed | clk_core (80) | clk_eth (125) | clk_eth limit |
+|---|---|---|---|
+| 1 | 91.58 | **117.72** | unit 1 request decode, `timing_bus_addr` through six gates and 6.58 ns of routing to `timing.refuse`, 8.49 ns |
+| 2 | 92.13 | 130.38 | |
+| 3 | 92.34 | 133.67 | |
+| 4 | 97.20 | **123.03** | threshold range of unit 3, `link_bus_wdata` (3.41 ns of routing) through six gates to `readout.threshold_range_q`, 8.13 ns |
+
+Both limits are register decodes behind the far bus registers, the pattern of the unit 3 answer
+before. b60eae7 registers the terms of the unit 1 decode and 5fbd32f splits the threshold range
+into two registered halves; yosys proves both modules equal to their previous versions.
+
+## Run 12, commit 5fbd32f, the release commit
+
+The fourth invocation of the release run (`make release-implementation` from a clean clone).
+
+| Seed | clk_core (80) | clk_eth (125) | Crossings | Result |
+|---|---|---|---|---|
+| 1 | | | | still routing when the results had to land (13,563 overused wires at iteration 426,000) |
+| 2 | 89.76 | 129.42 | 133 passed | every clock met, no hold violation |
+| 3 | 94.24 | **124.39** | 133 passed | clk_eth missed by 0.04 ns |
+| 4 | 98.12 | 133.05 | 133 passed | every clock met, no hold violation |
+
+Seed 3 is limited by the unit 1 offset decode, `timing_bus_addr` through five gates and 5.91 ns of
+routing to `timing.foreign_q` (8.04 ns): the select of an unused offset still needs the whole
+case decode with the clock-count range in one cycle. The committed seed 1 had not finished routing
+when this session's results had to land, so the release commit has no place-and-route result for
+its committed seed; seeds 2 and 4 meet every clock with hold.

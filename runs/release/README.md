@@ -1,3 +1,108 @@
+# Release 2.0
+
+Release 2.0 is commit 5fbd32f: the forward-excluded missing sums with record layout 2 and the
+record at J+11, and the findings of the release 1.0 review. `make release` now builds the shared
+inputs once and runs five chains side by side. It ran as one invocation first, and its chains
+were run again after each fix the runs called for:
+
+| Invocation, each from a clean clone | Commit | Started | Result |
+|---|---|---|---|
+| `make release` | f8beaf7 | 04:47 | seeds 2 to 4 missed clk_eth, `settings_eth` failed (RTL and netlist), `reset_bunch_host` failed on the netlist; `ci`, `model`, `tb-fourstate`, `bitstream` passed; `long-readout` passed; `long-recovery` stopped when the chains ran again |
+| every chain of `make release` but the readout run (`make pins synth model-lib`, then `make -k -j4 release-implementation release-recovery release-checks release-cases`) | d54533c | 05:55 | all four seeds met every clock; `ci`, `model`, `tb-fourstate`, `tb-full`, `bitstream` passed; `reset_bunch_host` failed on the netlist again; the recovery chain was stopped |
+| the same chains, with `long-recovery-node`, `long-protocol` and `long-protocol-mutant` run beside them | 27cd415 | 06:49 | `ci`, `model`, `tb-fourstate`, `tb-full`, `tb-netlist`, `long-recovery-node`, `long-protocol`, `long-protocol-mutant` passed; `long-recovery` passed; seeds 2 and 3 met every clock, seeds 1 and 4 missed clk_eth |
+| `release-implementation` (`pnr-seeds`, `bitstream`) and `make ci` | 5fbd32f | 07:45 | `make ci` passed; seeds 2 and 4 met every clock, seed 3 missed clk_eth by 0.04 ns, seed 1 still routing when the results had to land, so `bitstream` did not run |
+
+The faults and their fixes:
+
+| Found by | Fault | Fix |
+|---|---|---|
+| `pnr-seeds`, f8beaf7 | seeds 2 to 4 missed clk_eth (110.57, 123.92, 117.37 MHz) on the transmit CRC and the receive hold, seed 3 also clk_core (72.70 MHz) on the forward sums | b62c694: transmit byte one stage before the CRC, receive hold registered twice |
+| `settings_eth`, f8beaf7 | every armed node's spy memory refused after an Ethernet reset alone | b5db70b: the Ethernet side takes the node's arm count from the first status copy |
+| `reset_bunch_host` on the netlist, f8beaf7 | data datagrams for crossings just before the first BCR after a bunch reset | b5db70b: the boundary is the crossing at which the BCN became valid |
+| `reset_bunch_host` on the netlist, d54533c | the same datagrams, because a bunch reset restarts the orbit count and the crossings before the BCR fall in orbit 65535 | 27cd415: the comparison is taken modulo 2^28; `link_readout_tb` puts the BCR at BCN 5 of orbit 0 |
+| `pnr-seeds`, 27cd415 | seed 1 missed clk_eth (117.72 MHz) on the unit 1 request decode, seed 4 (123.03 MHz) on the threshold range of unit 3 | b60eae7 and 5fbd32f: both judged from registered terms |
+
+b60eae7 and 5fbd32f change two modules that yosys proves equal to their 27cd415 versions
+(`equiv_make`, `equiv_simple`, `equiv_induct`): `timing_control` flattened, 3,243 cells, and
+`link_readout` with its submodule instances held as the same opaque cells, 4,915 cells. The
+simulation figures of 27cd415 below therefore apply to 5fbd32f. d54533c also sets the firmware
+version to 2.0 and corrects 26 statements of the documents.
+
+## make ci, make model, make tb-fourstate
+
+`make ci` on 27cd415 passed in 13 minutes: lint 3 passed, model tests 33 passed, cell tests 33
+passed, `core-test` 16,278 passed, `core-model-test` 38,328 passed, `input-tb` 41 passed,
+`link-tb` 34 passed, FIFO tests 62 passed, `eth-tb` 71 passed, `tb-smoke` 5 passed (`smoke_l2`
+included), the planted-fault table 8 passed, 0 failed (F4 and F10 gone, F8 equivalent, not run),
+synthesis, `pins` 17 passed, `test_vref` 5 passed, pack-check and the document check 5 passed.
+`.ci/run` from a fresh clone of 27cd415 with an empty HOME passed in 945 s. `make ci` on 5fbd32f
+passed in 1,024 s on a host shared with place and route.
+`make model`: 8 passed, 0 failed. `make tb-fourstate`: 11 passed, 0 failed.
+
+## make pnr-seeds and make bitstream
+
+`make pnr-seeds` ran on four commits of this release (`runs/pnr/README.md`, runs 10 to 12):
+
+| Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| f8beaf7 | met | clk_eth 110.57 | clk_eth 123.92, clk_core 72.70 | clk_eth 117.37 |
+| d54533c (run 10) | met | met | met | met |
+| 27cd415 (run 11) | clk_eth 117.72 | met | met | clk_eth 123.03 |
+| 5fbd32f (run 12) | not finished | met | clk_eth 124.39 | met |
+
+On the release commit the rule (the committed seed and one of three others) is not shown: seeds 2
+and 4 meet every clock with hold, seed 3 misses clk_eth by 0.04 ns on the unit 1 offset decode,
+and the committed seed 1 was still routing when this session's results had to land. The last run
+in which the committed seed and others met every clock is d54533c (all four seeds), which differs
+from 5fbd32f by the no-data comparison of 27cd415 and the two register decodes.
+
+Every seed of every run passed the routed crossing check (133 passed, 0 failed) and had no hold
+violation. `make bitstream` of seed 1 on d54533c packed 1,291,224 bytes with
+`ecppack --compress` after the referenced-bank step, and `check_vref` passed (banks 2, 3, 6 and 7
+at VCCIO 2.5 V with VREF on, 89 PIOs compared bit by bit). The bitstream of the release commit was not packed, because its seed 1 had not finished.
+
+Resources of seed 1 of d54533c beside release 1.0:
+
+| Cell | Release 1.0, seed 1 | d54533c, seed 1 |
+|---|---|---|
+| TRELLIS_COMB | 42,420 | 43,589 |
+| TRELLIS_FF | 40,212 | 40,761 |
+| DP16KD | 88 | 89 |
+| MULT18X18D | 50 | 50 |
+| DCCA | 14 | 14 |
+
+## make tb-full (27cd415)
+
+54 passed, 0 failed, 0 wrong records or datagrams; line coverage 96.5 % (2,988 of 3,097 lines).
+The earliest frame of `latency_0` and of `latency_0_l2` takes 221,750 ps (17.74 core cycles)
+from pin to pin, and every `latency_N` case gives the same figure to the picosecond in both
+layouts (`latency_7`: 210,812 ps). `reset_core_l2` received 321 filler records, every one in
+layout 2. `layout_change` changed the layout and the mask 17 times, every write answered with
+status 0, 108 datagrams, 0 wrong. d54533c gave the same figures.
+
+## make tb-netlist (27cd415)
+
+13 passed, 0 failed, 7 cases at a time, after the synthesis and the Verilator build of the netlist:
+`smoke` (231 us simulated, 61 s), `registers`, `readout` (1 ms, 369 s), the seven host-only domain
+resets (`reset_node0_host`, `reset_node7_host`, `reset_bunch_host`, `reset_core_host`,
+`reset_link_host`, `reset_eth_rx_host`, `reset_eth_host`), `settings_eth` (2 ms, 678 s),
+`reset_held` and `no_board_reset` (295 us, 69 s), every record and datagram checked. On f8beaf7
+and d54533c `reset_bunch_host` failed here, and on f8beaf7 `settings_eth` too (faults above).
+
+## make long
+
+`make long-readout` (f8beaf7, the first invocation; not run again, see the README's known issue
+4): 20,000 accepts in 3,785,638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8, no
+trigger-rule violation on the accept pin; 20,000 datagrams, 19,973 good, 27 flagged, 0 wrong,
+0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 11,373 s of
+wall time on a host shared with the other chains.
+
+`make long-recovery` (27cd415): three bunch-clock outages, good records 31.97, 32.19 and 17.20 ms
+after the return (one PLL restart each, 15 ms lock), all within 50 ms. `make long-recovery-node`
+(27cd415): a 5 ms outage of node 3's clock, good records 2.908 ms after the return.
+`make long-protocol` (27cd415): 65,536 OPENs, 10 passed, 0 failed; `make long-protocol-mutant`
+caught the copy that issues the current session again (7 passed, 3 failed).
+
 # Release 1.0
 
 The release run took the targets of `make release` from clean checkouts (`git worktree add` of
