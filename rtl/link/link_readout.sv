@@ -555,7 +555,7 @@ module link_readout
   logic        threshold_write_q;
   logic        threshold_high_q;
   logic        threshold_low_q;
-  logic        threshold_range_q;
+  logic        threshold_accepted;
   logic [9:0]  threshold_data_q;
   logic        answer_read_q;
   logic        refused_q;
@@ -599,10 +599,10 @@ module link_readout
     answer_in_reset_q <= unit_match && !reg_write && in_reset;
   end
 
-  // The threshold is at most FIFO_WORDS (512), judged in two halves
-  assign threshold_range_q = threshold_high_q && threshold_low_q;
+  // A written threshold is taken when it is at most FIFO_WORDS (512), judged in two halves
+  assign threshold_accepted = threshold_write_q && threshold_high_q && threshold_low_q;
 
-  assign answer_error = refused_q || read_refused_q || (threshold_write_q && !threshold_range_q);
+  assign answer_error = refused_q || read_refused_q || (threshold_write_q && !threshold_accepted);
 
   // Count core resets, so the new value is in place before the core leaves reset. After
   // an Ethernet reset alone the count and the threshold are taken back from the
@@ -616,7 +616,7 @@ module link_readout
       core_down_last    <= 1'b0;
     end else begin
       core_down_last <= core_down_eth;
-      host_wrote     <= host_wrote || (threshold_write_q && threshold_range_q);
+      host_wrote     <= host_wrote || threshold_accepted;
 
       if (core_down_eth && !core_down_last) begin
         restart_master <= restart_master + 1'b1;
@@ -630,7 +630,7 @@ module link_readout
         end
       end
 
-      if (threshold_write_q && threshold_range_q)
+      if (threshold_accepted)
         threshold_setting <= threshold_data_q;
     end
   end

@@ -101,17 +101,30 @@ module merger_top
   logic timing_error;
   logic [31:0] timing_rdata;
 
-  // Register the bus once more towards units 1 to 3, which decode it straight from their
-  // inputs, so that only register-to-register wires cross from the Ethernet port. Keep
-  // the three copies apart in synthesis.
+  // Register the bus once more towards units 1 to 3, so that only register-to-register
+  // wires cross from the Ethernet port, and keep the three copies apart in synthesis.
+  // Units 1 and 3 decode the request straight from their inputs, so their copies are
+  // registered a second time: the first register spans the distance from the port, and
+  // the second, whose only loads are the decode, can be placed beside it. Unit 2
+  // registers every request itself before it decodes it.
+  logic        timing_far_req, link_far_req;
+  logic        timing_far_write, link_far_write;
+  logic [15:0] timing_far_addr, link_far_addr;
+  logic [31:0] timing_far_wdata, link_far_wdata;
   logic        timing_bus_req, core_bus_req, link_bus_req;
   logic        timing_bus_write, core_bus_write, link_bus_write;
   logic [15:0] timing_bus_addr, core_bus_addr, link_bus_addr;
   logic [31:0] timing_bus_wdata, core_bus_wdata, link_bus_wdata;
 
   (* keep *) always_ff @(posedge clk_eth) begin
-    timing_bus_req <= !rst_eth && reg_req_unit[UNIT_TIMING];
-    {timing_bus_write, timing_bus_addr, timing_bus_wdata} <= {reg_write, reg_addr, reg_wdata};
+    timing_far_req <= !rst_eth && reg_req_unit[UNIT_TIMING];
+    {timing_far_write, timing_far_addr, timing_far_wdata} <= {reg_write, reg_addr, reg_wdata};
+  end
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    timing_bus_req <= !rst_eth && timing_far_req;
+    {timing_bus_write, timing_bus_addr, timing_bus_wdata} <=
+      {timing_far_write, timing_far_addr, timing_far_wdata};
   end
 
   (* keep *) always_ff @(posedge clk_eth) begin
@@ -120,8 +133,13 @@ module merger_top
   end
 
   (* keep *) always_ff @(posedge clk_eth) begin
-    link_bus_req <= !rst_eth && reg_req_unit[UNIT_LINK];
-    {link_bus_write, link_bus_addr, link_bus_wdata} <= {reg_write, reg_addr, reg_wdata};
+    link_far_req <= !rst_eth && reg_req_unit[UNIT_LINK];
+    {link_far_write, link_far_addr, link_far_wdata} <= {reg_write, reg_addr, reg_wdata};
+  end
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    link_bus_req <= !rst_eth && link_far_req;
+    {link_bus_write, link_bus_addr, link_bus_wdata} <= {link_far_write, link_far_addr, link_far_wdata};
   end
 
   timing_control #(
