@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Rows C1 to C3 come from the review of release 1.0 after its release run.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
 
-Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows C1 to C3 and L1 to L7 belong to release 2.0, whose release run has not been made yet. Where a development run of this release has already run a row's test, the row names the run and its result, which is not a release figure.
+Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
 The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
 

@@ -211,7 +211,7 @@ Because 3564 mod 512 = 492, an entry lasts at least 492 crossings before the BCN
 Accepts and no-data
 ~~~~~~~~~~~~~~~~~~~
 
-Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when its crossing came before the one at which ``core_bcn_valid`` last rose (the first BCR after a bunch or core reset). The readout takes that crossing from ``core_bcn`` and ``core_orbit`` as ``core_bcn_valid`` rises. Note that the records written in the first crossings after the BCR belong to crossings from before it, and their entries carry a valid tag all the same, so the first record written cannot serve as the boundary. The second condition is dropped once 512 records have been written since ``core_bcn_valid`` rose, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
+Every ``core_accept`` takes the next event number, whether or not it can be shipped. An accept becomes a descriptor (event number, BCN, orbit, no-data) in a 16-entry queue. The 16-bit orbit is rebuilt from ``core_orbit`` and the two bits of ``core_accept_orbit``. The no-data flag is set when the BCN is not valid, or when its crossing came before the one at which ``core_bcn_valid`` last rose (the first BCR after a bunch or core reset). The readout takes that crossing from ``core_bcn`` and ``core_orbit`` as ``core_bcn_valid`` rises. The comparison takes the difference of the two 28-bit values {orbit, BCN} modulo 2^28 and reads its sign, because a bunch reset restarts the orbit count at 0, so that the crossings just before the first BCR fall in orbit 65535. Note that the records written in the first crossings after the BCR belong to crossings from before it, and their entries carry a valid tag all the same, so the first record written cannot serve as the boundary. The second condition is dropped once 512 records have been written since ``core_bcn_valid`` rose, because every entry then belongs to the current run. An accept that finds the queue full, or the readout settings not yet in place, is counted in ``OVERFLOW_COUNT`` and leaves a gap.
 
 The copy engine takes the head descriptor when the FIFO has room for a whole datagram. It reads the entry once, holds it in fabric, checks the tag against the descriptor and then writes the 26 words of the datagram into the readout FIFO. A no-data datagram carries zeros in place of the frame and record, and its flags are 0x0001, with the layout bit clear.
 
