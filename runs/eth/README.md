@@ -105,6 +105,35 @@ Seed 1 fails on hold inside the receive FIFO's pointer synchronizer (`u_rd_gray_
 
 The changes cost latency only where it is free. The engine takes two more cycles per request (`VERDICT` and `ACT`) and one more per register access, and unit 0 answers one cycle later than before. The transmitter timing is unchanged (19 byte times between frames), and the parser still pauses 4 cycles after each frame.
 
+## Release 2.0 RTL out of context
+
+`make eth-ooc-seeds` on the port of 3bd17be, which adds a transmit stage before the frame check
+sequence and a second register on the receive hold to the netlist of run 20 (4,151 TRELLIS_COMB,
+3,868 TRELLIS_FF, 2 DP16KD on every seed):
+
+| Seed | `clk_eth` | `clk_eth_rx` | nextpnr | Limit |
+|---|---|---|---|---|
+| 1 | 172.35 MHz | 304.69 MHz | fails | unit 0 request decode into the clock enable of `readout_ip`, 1.08 ns logic, 4.72 ns routing |
+| 2 | 172.62 MHz | 277.93 MHz | fails | length check of a received request, `request_bytes` through a carry chain and three LUTs to `body_ok`, 2.06 ns logic, 3.73 ns routing |
+| 3 | 182.05 MHz | 265.39 MHz | fails | unit 0 request decode, 1.08 ns logic, 4.41 ns routing |
+| 4 | 186.46 MHz | 272.03 MHz | fails | length check of a received request, 2.31 ns logic, 3.05 ns routing |
+
+Every seed misses 188 MHz, where run 20 met it on all four. On seed 1 the three LUTs of the decode
+sit at columns 69, 48 and 47 and the register at column 64:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_regs.reg_req_TRELLIS_FF_Q.Q
+Info:    routing  1.63  2.73 Net u_regs.reg_req_LUT4_D_Z[1] (69,55) -> (48,55)
+Info:    routing  0.96  3.90 Net u_regs.mdio_start_TRELLIS_FF_Q_LSR[1] (48,55) -> (47,59)
+Info:    routing  1.69  5.80 Net u_regs.mdio_start_TRELLIS_FF_Q_LSR_LUT4_D_1_Z (47,59) -> (64,55)
+Info:                          Sink u_regs.readout_ip_TRELLIS_FF_Q_7.CE
+ERROR: Max frequency for clock    'clk_eth': 172.35 MHz (FAIL at 188.01 MHz)
+```
+
+No change was tried on these paths. Each log reports one error, the setup miss of `clk_eth`, and
+names no hold violation. In the full device (run 13 of
+`runs/pnr/README.md`) no clk_eth limit lies in the port.
+
 ## Static placer
 
 With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
