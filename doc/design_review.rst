@@ -137,7 +137,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The register decodes of units 1 and 3 were the ``clk_eth`` limit of seven of the twelve seeds of full-device runs 10 to 12 and missed 125 MHz on three of them (8.49, 8.13 and 8.04 ns against 8.0 ns). Each unit decodes its request from a single copy of the bus, which the placer puts between the port and the unit, so the decode starts with up to 3.4 ns of routing. Registering the decode's terms inside the units (b60eae7, 5fbd32f) only moved the limit to the next term.
      - moderate
      - The top level registers the request of units 1 and 3 twice. The first register spans the distance from the port, and the second has only the unit's decode as its load. Each access to unit 1 or 3 is answered one Ethernet cycle later at the port. The units and their answer cycles at their own ports are unchanged.
-     - full-device run 13, the release run of 3bd17be (``runs/pnr/README.md``): the unit 3 decode left the limits of every seed and the unit 1 decode that of the committed seed, which meets every clock with seed 2; the refusal of an unused unit 1 offset still limits ``clk_eth`` on seeds 2 and 3 and misses 125 MHz on seed 3 (121.24 MHz). Every top-level case that accesses units 1 and 3 passed, on the RTL (``make tb-full``, 54 passed) and on the netlist (``make tb-netlist``, 13 passed)
+     - full-device run 13, the release run of 3bd17be (``runs/pnr/README.md``): the unit 3 decode left the limits of every seed and the unit 1 decode those of seeds 1 and 4, which meet every clock with seed 2; the refusal of an unused unit 1 offset still limits ``clk_eth`` on seeds 2 and 3 and misses 125 MHz on seed 3 (121.24 MHz). Every top-level case that accesses units 1 and 3 passed, on the RTL (``make tb-full``, 54 passed) and on the netlist (``make tb-netlist``, 13 passed)
    * - C1
      - On seed 2 of the release run ``clk_eth`` reaches 118.1 MHz against 125 MHz. The path is the register answer of the link unit, four gates from the registered one-hot select to the clear of the answer register, with 3.9 ns of routing. Out of context the same path gives 180.6 MHz against 188 MHz.
      - moderate

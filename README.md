@@ -32,7 +32,7 @@ Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | Murphi models of the slot and register protocols (rumur) |
+| `make model` | Murphi models of the slot and register protocols; needs rumur (Debian package `rumur`), which `.ci/run` does not install |
 | `make pnr` | place and route of the committed seed (1) with the timing, routed crossing and placement reports |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of seed 1 with the referenced-bank step, packed, unpacked and checked for VREF |
@@ -40,22 +40,22 @@ Outside CI:
 | `make tb-fourstate` | four-state Icarus run, no unknown output after reset |
 | `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout, in five chains side by side (about 2.5 hours on 15 cores, set by the readout run), ending with a pass and fail count; each target logs into `build/release/logs` |
+| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. The readout run sets its length: 3.2 hours on the host of the f8beaf7 run, and about 6.5 hours at the rate measured in the run of 3bd17be on 15 cores |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
 
 ## Status
 
-Release 2.0 is commit 5fbd32f. It adds the forward-excluded missing sums and record layout 2,
-moves the record one core cycle later in both layouts, and fixes the findings of the release 1.0
-review. The commits after 5fbd32f add the records of its release run and change no RTL, test or
-flow file. The release run is recorded in `runs/release/README.md`. `make release` ran as one
-invocation on f8beaf7 and found three faults, and its chains ran again on d54533c and 27cd415
-after each fix and found two more. The simulation figures below come from 27cd415, whose two
-later changes (b60eae7, 5fbd32f) yosys proves equal at module level, and the implementation
-figures from 5fbd32f. The 20,000-accept readout run ran on f8beaf7 only (known issue 4). Figures
-from earlier runs name their run.
+Release 2.0 is commit 3bd17be. It adds the forward-excluded missing sums and record layout 2,
+moves the record one core cycle later in both layouts, fixes the findings of the release 1.0
+review, and registers the register bus of units 1 and 3 twice (design review row D8). The commits
+after 3bd17be add the records of its release run and correct the documents; they change no RTL,
+test or flow file. `make release` ran on 3bd17be as one invocation from a clean clone; its record
+is in `runs/release/README.md`, and every figure below comes from it unless it names another run.
+Earlier invocations of the release run on f8beaf7, d54533c, 27cd415 and 5fbd32f found the faults
+listed there. The 20,000-accept readout run of the release run had not finished when the results
+had to land (known issue 4).
 
 **Latency change for the central trigger.** The record leaves the core one core cycle later than
 in release 1.0 (J+11), in the other core phase, so the record reaches the link pins 16.67 ns later
@@ -66,25 +66,25 @@ release.
 
 | Target | Figure | Met |
 |---|---|---|
-| every record bit-exact against the reference model, both layouts | `make tb-full`: 54 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test`: 38,328 passed, 0 failed, with layout and mask written in mid-stream (release run) | yes |
-| pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 221,750 ps worst (17.74 cycles), `latency_0` and `latency_0_l2`; every `latency_N` case identical in both layouts to the picosecond (release run) | yes |
-| identical latency after every reset | identical to the picosecond after 20 relocks (`relock`, `relock_l2`), after each domain reset alone, after an Ethernet reset with every setting kept (`settings_eth`), after a layout change (`layout_change`) and from configuration without a board reset (`no_board_reset`) (release run) | yes |
-| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against the one documented outcome; `reset_held` for a domain already in reset (release run) | yes |
-| the image comes up from configuration alone | `no_board_reset` on the RTL and on the netlist: 242 settings read back at their reset values, records bit-exact, latency of `latency_0` (release run) | yes |
-| line coverage of the RTL at least 90 % | 96.5 % (2,988 of 3,097 lines), `make tb-full` (release run) | yes |
-| four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed (release run) | yes |
-| smoke test on the synthesized netlist | `make tb-netlist` (27cd415): 13 passed, 0 failed: `smoke`, `registers`, `readout`, the seven host-only domain resets, `settings_eth`, `reset_held` and `no_board_reset`, every record and datagram checked (release run) | yes |
-| every clock met with hold on the committed seed and one of three others | release commit 5fbd32f (run 12): seeds 2 and 4 meet every clock with hold (clk_eth 129.42 and 133.05 MHz, clk_core 89.76 and 98.12 MHz), seed 3 misses clk_eth (124.39 MHz), the committed seed 1 had not finished routing when the results had to land; d54533c (run 10) met every clock on all four seeds and 27cd415 (run 11) on seeds 2 and 3 (`runs/pnr/README.md`) | not shown on the release commit (known issue 14) |
-| every routed clock crossing listed, synchronized and bounded, alignment buffer included | every path between clock domains timed apart in the routed netlist, joint resets bounded with the spread of their synchronizer; 133 passed, 0 failed on every finished seed of runs 10 to 12 | yes |
-| every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (release run, in `make ci`) | yes |
-| banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream` on d54533c: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF; not packed on 5fbd32f | nodes 0 to 4 only (known issues 1, 2 and 14) |
-| bitstream packs | d54533c: `ecppack --compress` of seed 1, 1,291,224 bytes, unpacked and checked; 27cd415: packed (seed 1 missing timing); 5fbd32f: not run, seed 1 unfinished | on d54533c and 27cd415 (known issue 14) |
-| readout of 200 kHz of accepts | `make long-readout` (f8beaf7, known issue 4): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 94.7 ms simulated in 11,373 s | yes, on f8beaf7 |
-| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery` (27cd415): real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.2 ms after a return just before a restart and 32.2 ms in the worst case (restart cutting a lock in progress); node-clock outage 2.9 ms (`make long-recovery-node`); no host frame sent (release run) | yes |
-| each unit out of context a third faster than its clock | met by the core (clk_core 117.2 to 122.5 MHz against 106.7 MHz and clk_eth 201.7 to 219.1 MHz on seeds 1 to 4, core RTL of c77796f, `runs/core/README.md`) and the link unit (`link_readout` clk_eth 198.4 to 208.5 MHz on four seeds on the link RTL of c77796f, 195.2 MHz on seed 1 of the b5db70b version, later versions not run out of context, `runs/link/README.md`); missed by the input subsystem's Ethernet clock (known issue 3); the Ethernet port misses hold by 0.05 ns on seed 1 of release 1.0 (known issue 6) | no |
-| protocol models under five minutes each | `make model`: 8 passed, 0 failed (release run) | yes |
-| protocol case 6, 65,536 OPENs | `make long-protocol` (27cd415): 10 passed, 0 failed, 65,536 OPENs; `make long-protocol-mutant` catches a port that issues the current session again (7 passed, 3 failed on the copy) (release run) | yes |
-| CI within about 20 minutes | `.ci/run` from a fresh clone of 27cd415 with an empty HOME: every stage passed in 945 s; `make ci` on 5fbd32f passed in 1,024 s on a host shared with place and route (release run) | yes |
+| every record bit-exact against the reference model, both layouts | `make tb-full`: 54 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test`: 38,328 passed, 0 failed, with layout and mask written in mid-stream | yes |
+| pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 221,750 ps worst (17.74 cycles), `latency_0` and `latency_0_l2`; every `latency_N` case identical in both layouts to the picosecond | yes |
+| identical latency after every reset | identical to the picosecond after 20 relocks (`relock`, `relock_l2`), after each domain reset alone, after an Ethernet reset with every setting kept (`settings_eth`), after a layout change (`layout_change`) and from configuration without a board reset (`no_board_reset`) | yes |
+| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against the one documented outcome; `reset_held` for a domain already in reset | yes |
+| the image comes up from configuration alone | `no_board_reset` on the RTL and on the netlist: 242 settings read back at their reset values, records bit-exact, latency of `latency_0` | yes |
+| line coverage of the RTL at least 90 % | 96.5 % (3,001 of 3,110 lines), `make tb-full` | yes |
+| four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed | yes |
+| smoke test on the synthesized netlist | `make tb-netlist`: 13 passed, 0 failed: `smoke`, `registers`, `readout`, the seven host-only domain resets, `settings_eth`, `reset_held` and `no_board_reset`, every record and datagram checked | yes |
+| every clock met with hold on the committed seed and one of three others | run 13: the committed seed 1 (clk_eth 134.54 MHz, clk_core 82.69 MHz), seed 2 (136.80 and 85.59 MHz) and seed 4 (141.38 and 94.12 MHz) meet every clock with hold; seed 3 misses clk_eth (121.24 MHz, the unit 1 refusal of an unused offset; known issue 13) (`runs/pnr/README.md`) | yes |
+| every routed clock crossing listed, synchronized and bounded, alignment buffer included | every path between clock domains timed apart in the routed netlist, joint resets bounded with the spread of their synchronizer; 133 passed, 0 failed on each of the four seeds of run 13 | yes |
+| every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
+| banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream`: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
+| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,289,539 bytes, unpacked and checked | yes |
+| readout of 200 kHz of accepts | `make long-readout` (f8beaf7, known issue 4): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 94.7 ms simulated in 11,373 s. On 3bd17be the run started at 09:39 in the release run and had simulated 41.1 ms of its 94.7 ms at 12:34 (8,000 accepts, 7,999 datagrams, 0 wrong, peak 65 FIFO words so far; 1,636,917 good records, 0 wrong); it had not finished when the results had to land | yes on f8beaf7, not finished on 3bd17be |
+| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.20 ms after a return just before a restart and 32.19 ms in the worst case (restart cutting a lock in progress), 31.97 ms after a 2 ms outage; no host frame sent | yes |
+| each unit out of context a third faster than its clock | met by the core (clk_core 117.2 to 122.5 MHz against 106.7 MHz and clk_eth 201.7 to 219.1 MHz on seeds 1 to 4, core RTL of c77796f, `runs/core/README.md`) and the link unit (`link_readout` clk_eth 198.4 to 208.5 MHz on four seeds on the link RTL of c77796f, 195.2 MHz on seed 1 of the b5db70b version, later versions not run out of context, `runs/link/README.md`); missed by the input subsystem's Ethernet clock (known issue 3) and by the Ethernet port on the release 2.0 RTL (clk_eth 172.35 to 186.46 MHz against 188 MHz, known issue 6) | no |
+| protocol models under five minutes each | `make model`: 8 passed, 0 failed, after rumur was installed on the build host (the first pass of the release run stopped at `rumur not found`) | yes |
+| protocol case 6, 65,536 OPENs | `make long-protocol` (27cd415): 10 passed, 0 failed, 65,536 OPENs; `make long-protocol-mutant` catches a port that issues the current session again (7 passed, 3 failed on the copy); on 3bd17be both wait behind `long-recovery-node` in the release run | yes, on 27cd415 |
+| CI within about 20 minutes | `make ci` in the release run passed in 21 minutes on a host shared with place and route and the long runs; `.ci/run` from a fresh clone of 27cd415 with an empty HOME passed in 945 s; `.ci/run` from a fresh clone of 15bc8bd with an empty HOME passed in 1,531 s, on a host shared with the readout and recovery runs and a place-and-route seed | not shown within 20 minutes on this host |
 
 ## Known issues
 
@@ -107,29 +107,43 @@ Each entry gives the reason. Nothing here is waived.
    from the boundary request register to a node unit's first request stage, because out of context
    nothing holds a node unit near its bank. Three changes were made before (registered bus at the
    boundary, two-stage decode, registered request per node unit, then request and answer stages
-   and the spy memory's output register). The full device meets clk_eth on all four seeds.
-4. **Readout run on f8beaf7.** The 20,000-accept readout run ran on f8beaf7, the first commit of
-   the release run, and not on 5fbd32f, because a second run would not have finished within the
-   session. The RTL differs by the spy memory's arm count after an Ethernet reset, the no-data
-   boundary after a bunch reset, one more transmit stage before the Ethernet frame check
-   sequence, a second register on the receive hold, the firmware version, and two register
-   decodes that yosys proves equal to their earlier form. The readout run has
-   no Ethernet reset, no bunch reset after its start and no receive hold, and its accepts start
-   only once the board is ready after the first BCR and its grace window. The transmit stage
-   delays every frame by one Ethernet cycle. The run has not been repeated on 5fbd32f.
+   and the spy memory's output register). In the full device no clk_eth limit of run 13 lies in
+   the input subsystem.
+4. **Readout run on f8beaf7.** The 20,000-accept readout run has passed on f8beaf7, the first
+   commit of the release run, and not on the release commit 3bd17be. On 3bd17be it started at
+   09:39 in the release run and had simulated 41.1 ms of its 94.7 ms at 12:34, with 8,000 accepts,
+   7,999 datagrams and 0 wrong; it had not finished when the results had to land. On this host it
+   simulates about 0.25 ms per minute, with the other chains or without them, and needs about 6.5
+   hours. The RTL differs from f8beaf7 by the spy memory's arm count after an Ethernet reset, the
+   no-data boundary after a bunch reset and its comparison modulo the orbit count, one more
+   transmit stage before the Ethernet frame check sequence, a second register on the receive
+   hold, the firmware version, two register decodes that yosys proves equal to their earlier form,
+   and the second bus register of units 1 and 3. The readout run has no Ethernet reset, no bunch
+   reset after its start and no receive hold, its accepts start only once the board is ready after
+   the first BCR and its grace window. The transmit stage delays every frame by one Ethernet
+   cycle.
 5. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three
    seeds, and regions for the node units and the core never finished the static placer's
-   legalisation (run 7). No region is applied. The full device meets every clock without one.
-6. **Hold out of context.** `eth_port`'s seed 1 misses hold by 0.05 ns on the RXC synchronizer,
-   which is routed in the fabric out of context (release 1.0 RTL; not run again on the release 2.0
-   RTL, which adds a transmit stage and a receive-hold register to the port). The full-device runs
-   report no hold violation.
+   legalisation (run 7). No region is applied. Seeds 1, 2 and 4 of run 13 meet every clock without
+   one.
+6. **Ethernet port out of context.** On the release 2.0 RTL (3bd17be) `make eth-ooc-seeds` misses
+   clk_eth at 188 MHz on all four seeds: 172.35, 172.62, 182.05 and 186.46 MHz (`runs/eth/README.md`).
+   The limits are the request decode of unit 0 into the clock enable of the readout settings
+   (seeds 1 and 3, three LUTs with 4.4 to 4.7 ns of routing, spread over 21 columns on seed 1) and
+   the length check of a received request (seeds 2 and 4, a carry chain and three LUTs). The
+   netlist gained the transmit stage and the receive-hold register of release 2.0; release 1.0's
+   port met 188 MHz on every seed. No change was tried. Each log reports one error, the setup miss,
+   and names no hold violation; seed 1 of release 1.0 missed hold by 0.05 ns on the RXC
+   synchronizer, which is routed in the fabric out of context. The full-device runs report no hold
+   violation.
 7. **Placement-dependent core path.** The forward sums go from the aligner's frame register through
    an adder into the tower gain multipliers in one cycle (J+4), and out of context this path starts
-   at a port and is not timed. In the full device it limits clk_core on three of four seeds of the
-   release run (10.26 to 10.45 ns), and on seed 3 of the f8beaf7 run, where the aligner's register
-   was placed 55 columns from the multiplier, it took 13.76 ns (72.7 MHz). Every seed of the
-   release run meets clk_core, but a later placement can miss it.
+   at a port and is not timed. In run 13 it limits clk_core on seeds 1, 3 and 4 (12.09, 10.63 and
+   10.62 ns);
+   on the committed seed 1 it leaves 3.4 % of margin, with 6.80 ns of routing. On seed 3 of the
+   f8beaf7 run, where the aligner's register was placed 55 columns from the multiplier, it took
+   13.76 ns (72.7 MHz). A later placement can miss clk_core on this path. On seed 2 of run 13 the
+   core reset limits clk_core instead (11.68 ns, 5.03 ns from the reset register to the aligner).
 8. **Netlist coverage.** `make tb-netlist` runs 13 cases. The testbench-edge variants of the
    reset cases, the Ethernet PLL lock loss of `reset_eth`, `relock_late`, `late_frame`, `boundary`
    and the full-length cases read or force nets of the RTL hierarchy that the flattened netlist
@@ -157,16 +171,15 @@ Each entry gives the reason. Nothing here is waived.
 11. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.
-12. **Orbit wrap in the no-data boundary.** The readout compares the accepted crossing with the
-    crossing at which the BCN became valid over {orbit, BCN} without the wrap of the 16-bit orbit
-    count. When that crossing falls in orbit 0, about once in 65,536 resets, the last crossings
-    before it would be shipped with their data instead of the no-data flag. No test reaches it.
-13. **Not built.** ICMP echo on the Ethernet port.
-14. **Closure of the release commit not shown.** On 5fbd32f seeds 2 and 4 meet every clock with
-    hold and seed 3 misses clk_eth by 0.04 ns (124.39 MHz, the unit 1 offset decode behind the bus
-    register, 8.04 ns). The committed seed 1 was still routing (13,563 overused wires at iteration
-    426,000) when this session's results had to land, and its bitstream was not packed. Runs on
-    the two commits before met the rule: d54533c on all four seeds and 27cd415 on seeds 2 and 3
-    (its seed 1 missed clk_eth on the unit 1 decode that b60eae7 registers). The clk_eth limit of
-    every recent seed is a register decode behind the far bus registers of units 1 and 3; the
-    next step is to register the offset decode of unit 1 as well.
+12. **Not built.** ICMP echo on the Ethernet port.
+13. **Closure margins of the release commit.** In run 13 the committed seed 1 and seeds 2 and 4
+    meet every clock with hold, and seed 3 misses clk_eth by 0.25 ns (121.24 MHz). The clk_eth
+    limit of seeds 2 and 3 is the refusal of an unused unit 1 offset behind the second bus
+    register, which the placer does not keep beside its decode. Three changes were made to the
+    register decodes of units 1 and 3 (terms registered in the units, b60eae7 and 5fbd32f; a second
+    bus register, 3bd17be), and a fourth, a flat decode of every unit 1 select, was tried in run 14
+    and not kept: the unit 1 decode left the limits of every seed, but the committed seed then
+    missed clk_eth (124.64 MHz) on the Ethernet reset of the MDIO block and seed 4 (122.43 MHz) on
+    the unit 3 decode. What remains are register-to-register routes of 5 to 7 ns across the device.
+    clk_core keeps 3.4 % of margin on the committed seed (known issue 7). The router took 1,936 to
+    7,834 s per seed, for reasons not found.

@@ -409,12 +409,6 @@ seed 4: met
 Utilization of seed 1: 43,589 TRELLIS_COMB, 40,761 TRELLIS_FF, 89 DP16KD, 50 MULT18X18D, 14 DCCA,
 against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
 
-![Placement of the release 2.0 run, seed 1](placement_release20_seed1.png)
-
-One tile per pixel group, coloured by the unit with the most cells there: node units blue,
-aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
-green.
-
 ## Run 11, commit 27cd415
 
 The third invocation of the release run. Seeds 2 and 3 meet every clock with hold; seeds 1 and 4
@@ -431,7 +425,7 @@ Both limits are register decodes behind the far bus registers, the pattern of th
 before. b60eae7 registers the terms of the unit 1 decode and 5fbd32f splits the threshold range
 into two registered halves; yosys proves both modules equal to their previous versions.
 
-## Run 12, commit 5fbd32f, the release commit
+## Run 12, commit 5fbd32f
 
 The fourth invocation of the release run (`make release-implementation` from a clean clone).
 
@@ -447,3 +441,96 @@ routing to `timing.foreign_q` (8.04 ns): the select of an unused offset still ne
 case decode with the clock-count range in one cycle. The committed seed 1 had not finished routing
 when this session's results had to land, so the release commit has no place-and-route result for
 its committed seed; seeds 2 and 4 meet every clock with hold.
+
+## Run 13, release 2.0 run, commit 3bd17be
+
+`make pnr-seeds` of the release run (`runs/release/README.md`), one `make release` invocation from
+a clean clone. The committed seed 1 and seeds 2 and 4 meet every clock with hold, seed 3 misses
+clk_eth, and every seed passes the routed crossing check, which shows the closure rule on the
+release commit (`seed_summary.sh`: 3 passed, 1 failed, target passed).
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 82.69 | 85.59 | 94.08 | 94.12 |
+| clk_bunch | 40 | 149.93 | 158.73 | 149.70 | 150.51 |
+| clk_link | 120 | 177.53 | 199.64 | 193.31 | 220.90 |
+| clk_node[0..7], worst | 80 | 89.89 | 108.45 | 103.31 | 108.48 |
+| clk_eth_rx | 125 | 173.82 | 178.76 | 170.39 | 173.07 |
+| clk_eth | 125 | 134.54 | 136.80 | **121.24** | 141.38 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| routed crossing check | | 133 passed | 133 passed | 133 passed | 133 passed |
+| router time | | 1,936 s | 5,930 s | 2,361 s | 7,834 s |
+
+What limits clk_eth and clk_core:
+
+| Seed | clk_eth | clk_core |
+|---|---|---|
+| 1 | readout FIFO empty flag, `readout.u_staging.ro_rd_empty` through its read-pointer compare back to itself, 7.43 ns (5.36 ns of routing) | forward sum into a tower gain multiplier, 12.09 ns (known issue 7) |
+| 2 | unit 1 refusal of an unused offset, `timing_bus_addr` through seven LUTs to `timing.foreign_q`, 7.31 ns | core reset, `core_unit.rst_core` 5.03 ns of routing to the aligner's `forget_all` and on to `offset_of`, 11.68 ns |
+| 3 | the same unit 1 refusal, 8.25 ns, of which 6.33 ns routing | forward sum into a tower gain multiplier, 10.63 ns |
+| 4 | node 0's Ethernet-side reset register to the reset of node 6's settings, `inputs.g_node[0].u_eth_reset` to `inputs.g_node[6].u_settings_reset` (LSR), 7.07 ns, of which 6.05 ns routing | forward sum into a tower gain multiplier, 10.62 ns |
+
+The second bus register of units 1 and 3 (3bd17be) took the unit 3 decode out of the limits and
+the unit 1 decode out of seeds 1 and 4, but on seeds 2 and 3 the refusal of an unused unit 1 offset still
+limits clk_eth. Its path leaves the second bus register through one LUT beside it and then runs
+2.1 ns to the rest of the decode, so the placer does not keep the register beside its loads:
+
+```
+Info:   clk-to-q  0.46  0.46 Source timing_bus_addr_TRELLIS_FF_Q_10.Q
+Info:    routing  1.08  1.54 Net timing_bus_addr[11] (59,79) -> (60,80)
+Info:    routing  2.14  3.89 Net timing.select_TRELLIS_FF_Q_1_DI_LUT4_Z_C[2] (60,80) -> (95,81)
+Info:                          Sink timing.foreign_q_TRELLIS_FF_Q.DI
+Info: 1.92 ns logic, 6.33 ns routing
+ERROR: Max frequency for clock     'clk_eth': 121.24 MHz (FAIL at 125.00 MHz)
+```
+
+clk_core is met on every seed, but with 3.4 % of margin on seed 1, where the forward sum
+path of known issue 7 took 6.80 ns of routing, and 7 % on seed 2, where the core reset crosses the
+device to the aligner:
+
+```
+Info:   clk-to-q  0.46  0.46 Source core_unit.rst_core_TRELLIS_FF_Q.Q
+Info:    routing  5.03  5.49 Net rst_core (106,85) -> (75,24)
+Info:                          Sink inputs.u_aligner.forget_all_LUT4_C.D
+Info: 1.71 ns logic, 9.98 ns routing
+```
+
+The router took 1,936 s (seed 1), 5,930 s (seed 2), 2,361 s (seed 3) and 7,834 s (seed 4). Seed 4
+spent 88 minutes between iterations 300,000 and 310,000 near 45,000 overused wires, and seed 1 of
+run 12 was still routing with 13,563 overused wires at iteration 426,000 when it was stopped. After placement nextpnr estimated clk_eth at 86.8 to 98.2 MHz and clk_core at 64.9 to
+76.1 MHz on the four seeds. Why some seeds of this netlist take the router so long has not been
+found; the routing times of runs 10 to 12 were not recorded.
+
+Utilization of seed 1: 43,671 TRELLIS_COMB, 40,875 TRELLIS_FF, 89 DP16KD, 50 MULT18X18D, 14 DCCA,
+against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
+
+`make bitstream` of seed 1 packed 1,289,539 bytes after the referenced-bank step, and `check_vref`
+passed (banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, 89 PIOs in 29 tiles compared bit by bit).
+
+![Placement of the release 2.0 run, seed 1](placement_release20_seed1.png)
+
+Seed 1 of run 13. One tile per pixel group, coloured by the unit with the most cells there: node
+units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
+Ethernet port green.
+
+## Run 14, trial of a flat unit 1 decode, not adopted
+
+`make pnr-seeds` from a clean clone of 3bd17be with one change in `timing_control`: every select
+was a compare of the offset's high byte and one of its low nibble, and the refusal an OR of the
+selects, instead of the case decode into an encoded select. yosys proved the module equal to the
+3bd17be version (`equiv_make`, `equiv_simple`, `equiv_induct`, 3,232 equivalence cells with the
+memories mapped), and a copy whose clock-count range took one offset more left 1 unproven;
+`make link-tb` passed (34 passed).
+
+| Seed | clk_core (80) | clk_eth (125) | clk_eth limit |
+|---|---|---|---|
+| 1 | 94.38 | **124.64** | Ethernet reset to the MDIO frame register, 3.85 ns and 2.02 ns routes across the device, 8.03 ns |
+| 2 | 88.24 | 141.78 | |
+| 3 | 87.39 | 140.96 | |
+| 4 | 95.08 | **122.43** | unit 3 refusal, `link_bus_addr` to `readout.read_refused_q`, 8.17 ns (6.25 ns routing) |
+
+The unit 1 decode left the limits of every seed, but the committed seed then missed clk_eth on
+the Ethernet reset of the MDIO block and seed 4 on the unit 3 decode. The change was not kept,
+because on the release commit the committed seed already meets every clock and the trial does
+not. The remaining limits of clk_eth are register-to-register routes of 5 to 7 ns across the
+device, which a change of logic depth alone does not remove.

@@ -1,9 +1,10 @@
 # Release 2.0
 
-Release 2.0 is commit 5fbd32f: the forward-excluded missing sums with record layout 2 and the
-record at J+11, and the findings of the release 1.0 review. `make release` now builds the shared
-inputs once and runs five chains side by side. It ran as one invocation first, and its chains
-were run again after each fix the runs called for:
+Release 2.0 is commit 3bd17be: the forward-excluded missing sums with record layout 2 and the
+record at J+11, the findings of the release 1.0 review, and the second bus register of units 1
+and 3. `make release` builds the shared inputs once and runs five chains side by side. It ran on
+3bd17be as one invocation from a clean clone. The invocations before it, on the commits that led
+to 3bd17be, found the faults listed below:
 
 | Invocation, each from a clean clone | Commit | Started | Result |
 |---|---|---|---|
@@ -11,6 +12,7 @@ were run again after each fix the runs called for:
 | every chain of `make release` but the readout run (`make pins synth model-lib`, then `make -k -j4 release-implementation release-recovery release-checks release-cases`) | d54533c | 05:55 | all four seeds met every clock; `ci`, `model`, `tb-fourstate`, `tb-full`, `bitstream` passed; `reset_bunch_host` failed on the netlist again; the recovery chain was stopped |
 | the same chains, with `long-recovery-node`, `long-protocol` and `long-protocol-mutant` run beside them | 27cd415 | 06:49 | `ci`, `model`, `tb-fourstate`, `tb-full`, `tb-netlist`, `long-recovery-node`, `long-protocol`, `long-protocol-mutant` passed; `long-recovery` passed; seeds 2 and 3 met every clock, seeds 1 and 4 missed clk_eth |
 | `release-implementation` (`pnr-seeds`, `bitstream`) and `make ci` | 5fbd32f | 07:45 | `make ci` passed; seeds 2 and 4 met every clock, seed 3 missed clk_eth by 0.04 ns, seed 1 still routing when the results had to land, so `bitstream` did not run |
+| `make release`, the release run | 3bd17be | 09:33 | below |
 
 The faults and their fixes:
 
@@ -21,6 +23,58 @@ The faults and their fixes:
 | `reset_bunch_host` on the netlist, f8beaf7 | data datagrams for crossings just before the first BCR after a bunch reset | b5db70b: the boundary is the crossing at which the BCN became valid |
 | `reset_bunch_host` on the netlist, d54533c | the same datagrams, because a bunch reset restarts the orbit count and the crossings before the BCR fall in orbit 65535 | 27cd415: the comparison is taken modulo 2^28; `link_readout_tb` puts the BCR at BCN 5 of orbit 0 |
 | `pnr-seeds`, 27cd415 | seed 1 missed clk_eth (117.72 MHz) on the unit 1 request decode, seed 4 (123.03 MHz) on the threshold range of unit 3 | b60eae7 and 5fbd32f: both judged from registered terms |
+| `pnr-seeds`, 5fbd32f | seed 3 missed clk_eth (124.39 MHz) on the unit 1 offset decode; the decodes of units 1 and 3 were the clk_eth limit of 7 of the 12 seeds of runs 10 to 12 | 3bd17be: the top level registers the bus of units 1 and 3 twice (design review row D8) |
+
+## The release run of 3bd17be
+
+`make release` from a clean clone of 3bd17be, started at 09:33 on a 15-core host, with `build/`
+empty. The shared inputs (`pins`, `synth`, `model-lib`) took until 09:39, when the five chains
+started. Each target's log is in `build/release/logs`.
+
+| Target | Ran | Result |
+|---|---|---|
+| `ci` | 09:39 to 10:00 | passed: lint 3 passed, model tests 33, cell tests 33, `core-test` 16,278, `core-model-test` 38,328, `input-tb` 41, `link-tb` 34, FIFO tests 62, `eth-tb` 71, `tb-smoke` 5, planted-fault table 8 passed, 0 failed (F4 and F10 gone with their lines, F8 equivalent, not run), synthesis, `pins` 17, `test_vref` 5, pack-check, document check 5 |
+| `model` | 10:00 | failed at once with `rumur not found`: the host was new and had no rumur. After `apt-get install rumur` (v2025.02.02) the same target in the same checkout passed: 8 passed, 0 failed |
+| `tb-fourstate` | 10:00 to 10:03 | 11 passed, 0 failed |
+| `tb-full` | 09:39 to 10:27 | 54 passed, 0 failed, 0 wrong records or datagrams; line coverage 96.5 % (3,001 of 3,110 lines) |
+| `tb-netlist` | 10:27 to 11:34 | 13 passed, 0 failed |
+| `pnr-seeds` | 09:39 to 12:11 | passed: seeds 1, 2 and 4 met every clock with hold, seed 3 missed clk_eth (121.24 MHz); every seed passed the routed crossing check (`runs/pnr/README.md`, run 13) |
+| `bitstream` | 11:49 to 11:57 by hand, then 12:11 to 12:15 in the chain | passed: 1,289,539 bytes, `check_vref` pass (below) |
+| `long-readout` | from 09:39 | not finished when the results had to land: at 12:34, 41.1 ms of 94.7 ms simulated, 8,000 accepts, 7,999 datagrams, 0 wrong, 1,636,917 good records, 0 wrong |
+| `long-recovery` | 09:39 to 12:04 | passed: three bunch-clock outages, good records 31.97, 32.19 and 17.20 ms after the return (one PLL restart each, 15 ms lock), all within 50 ms |
+| `long-recovery-node`, `long-protocol`, `long-protocol-mutant` | from 12:04, one after another | `long-recovery-node` running at 12:34 |
+
+The chain runs `bitstream` only after the last seed of `pnr-seeds`, and seed 4 was still routing,
+so `make bitstream BUILD=build` was run by hand beside the chain in the same checkout, with the
+chain's command lines. When seed 4 finished, the chain's own `bitstream` found every stage up to
+date and passed `check_vref` again. A first attempt at 11:19 was given the build folder as an absolute path,
+which changes the stages' commands, so it began to synthesize again and was stopped; it had
+removed the synthesis stage's stamp. The run by hand therefore synthesized again, and the netlist
+came out identical to the release run's (sha256 of `merger.json` unchanged), while the
+place-and-route stage of seed 1 was up to date and did not run again.
+
+The figures of `tb-full` match those of the earlier invocations: the earliest frame of `latency_0`
+and `latency_0_l2` takes 221,750 ps (17.74 core cycles) from pin to pin, every `latency_N` case
+gives the same figure to the picosecond in both layouts (`latency_7`: 210,812 ps), `reset_core_l2`
+received 322 filler records, every one in layout 2, `layout_change` changed the layout and the
+mask 17 times with every write answered with status 0, 108 datagrams, 0 wrong, and
+`no_board_reset` read back 242 settings at their reset values.
+
+`make bitstream` of seed 1 packed 1,289,539 bytes with `ecppack --compress` after the
+referenced-bank step, and `check_vref` passed: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on,
+89 PIOs in 29 tiles compared bit by bit.
+
+Resources of seed 1 beside release 1.0:
+
+| Cell | Release 1.0, seed 1 | 3bd17be, seed 1 |
+|---|---|---|
+| TRELLIS_COMB | 42,420 | 43,671 |
+| TRELLIS_FF | 40,212 | 40,875 |
+| DP16KD | 88 | 89 |
+| MULT18X18D | 50 | 50 |
+| DCCA | 14 | 14 |
+
+# Release 2.0, invocations before the release commit
 
 b60eae7 and 5fbd32f change two modules that yosys proves equal to their 27cd415 versions
 (`equiv_make`, `equiv_simple`, `equiv_induct`): `timing_control` flattened, 3,243 cells, and
@@ -28,7 +82,7 @@ b60eae7 and 5fbd32f change two modules that yosys proves equal to their 27cd415 
 simulation figures of 27cd415 below therefore apply to 5fbd32f. d54533c also sets the firmware
 version to 2.0 and corrects 26 statements of the documents.
 
-## make ci, make model, make tb-fourstate
+## make ci, make model, make tb-fourstate (27cd415, 5fbd32f)
 
 `make ci` on 27cd415 passed in 13 minutes: lint 3 passed, model tests 33 passed, cell tests 33
 passed, `core-test` 16,278 passed, `core-model-test` 38,328 passed, `input-tb` 41 passed,
@@ -39,7 +93,7 @@ synthesis, `pins` 17 passed, `test_vref` 5 passed, pack-check and the document c
 passed in 1,024 s on a host shared with place and route.
 `make model`: 8 passed, 0 failed. `make tb-fourstate`: 11 passed, 0 failed.
 
-## make pnr-seeds and make bitstream
+## make pnr-seeds and make bitstream (f8beaf7 to 5fbd32f)
 
 `make pnr-seeds` ran on four commits of this release (`runs/pnr/README.md`, runs 10 to 12):
 
@@ -50,16 +104,16 @@ passed in 1,024 s on a host shared with place and route.
 | 27cd415 (run 11) | clk_eth 117.72 | met | met | clk_eth 123.03 |
 | 5fbd32f (run 12) | not finished | met | clk_eth 124.39 | met |
 
-On the release commit the rule (the committed seed and one of three others) is not shown: seeds 2
-and 4 meet every clock with hold, seed 3 misses clk_eth by 0.04 ns on the unit 1 offset decode,
-and the committed seed 1 was still routing when this session's results had to land. The last run
+On 5fbd32f the rule (the committed seed and one of three others) was not shown: seeds 2
+and 4 met every clock with hold, seed 3 missed clk_eth by 0.04 ns on the unit 1 offset decode,
+and the committed seed 1 was still routing when that run's results had to land. The last run
 in which the committed seed and others met every clock is d54533c (all four seeds), which differs
 from 5fbd32f by the no-data comparison of 27cd415 and the two register decodes.
 
 Every seed of every run passed the routed crossing check (133 passed, 0 failed) and had no hold
 violation. `make bitstream` of seed 1 on d54533c packed 1,291,224 bytes with
 `ecppack --compress` after the referenced-bank step, and `check_vref` passed (banks 2, 3, 6 and 7
-at VCCIO 2.5 V with VREF on, 89 PIOs compared bit by bit). The bitstream of the release commit was not packed, because its seed 1 had not finished.
+at VCCIO 2.5 V with VREF on, 89 PIOs compared bit by bit). The bitstream of 5fbd32f was not packed, because its seed 1 had not finished.
 
 Resources of seed 1 of d54533c beside release 1.0:
 
@@ -89,9 +143,9 @@ resets (`reset_node0_host`, `reset_node7_host`, `reset_bunch_host`, `reset_core_
 `reset_held` and `no_board_reset` (295 us, 69 s), every record and datagram checked. On f8beaf7
 and d54533c `reset_bunch_host` failed here, and on f8beaf7 `settings_eth` too (faults above).
 
-## make long
+## make long (f8beaf7, 27cd415)
 
-`make long-readout` (f8beaf7, the first invocation; not run again, see the README's known issue
+`make long-readout` (f8beaf7, the first invocation; see the README's known issue
 4): 20,000 accepts in 3,785,638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8, no
 trigger-rule violation on the accept pin; 20,000 datagrams, 19,973 good, 27 flagged, 0 wrong,
 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 11,373 s of
