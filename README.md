@@ -20,13 +20,14 @@ The two documents are generated from `doc/parts/` and `doc/chapters/` by `doc/as
 ## Test command
 
 ```
-make ci
+make -j4 ci
 ```
 
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
 model (in both record layouts), the planted-fault check, synthesizes and packs the whole design and
-checks the generated documents. `.ci/run` installs what it needs and calls it.
+checks the generated documents. With `-j4` make runs these stages four at a time. `.ci/run` installs
+what it needs and calls it.
 
 Outside CI:
 
@@ -50,8 +51,8 @@ checkouts; it is never committed.
 Release 2.0 is commit 3bd17be. It adds the forward-excluded missing sums and record layout 2,
 moves the record one core cycle later in both layouts, fixes the findings of the release 1.0
 review, and registers the register bus of units 1 and 3 twice (design review row D8). The commits
-after 3bd17be add the records of its release run and correct the documents; they change no RTL,
-test or flow file. `make release` ran on 3bd17be as one invocation from a clean clone; its record
+after 3bd17be add the records of its release run, correct the documents and run the test command
+with four jobs; they change no RTL, testbench or flow file. `make release` ran on 3bd17be as one invocation from a clean clone; its record
 is in `runs/release/README.md`, and every figure below comes from it unless it names another run.
 Earlier invocations of the release run on f8beaf7, d54533c, 27cd415 and 5fbd32f found the faults
 listed there. The 20,000-accept readout run of the release run had not finished when the results
@@ -80,11 +81,11 @@ release.
 | banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream`: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
 | bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,289,539 bytes, unpacked and checked | yes |
 | readout of 200 kHz of accepts | `make long-readout` (f8beaf7, known issue 4): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 94.7 ms simulated in 11,373 s. On 3bd17be the run started at 09:39 in the release run and had simulated 41.1 ms of its 94.7 ms at 12:34 (8,000 accepts, 7,999 datagrams, 0 wrong, peak 65 FIFO words so far; 1,636,917 good records, 0 wrong); it had not finished when the results had to land | yes on f8beaf7, not finished on 3bd17be |
-| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.20 ms after a return just before a restart and 32.19 ms in the worst case (restart cutting a lock in progress), 31.97 ms after a 2 ms outage; no host frame sent | yes |
+| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.20 ms after a return just before a restart and 32.19 ms in the worst case (restart cutting a lock in progress), 31.97 ms after a 2 ms outage; node-clock outage of 5 ms, good records 2.908 ms after the return (`make long-recovery-node`); no host frame sent | yes |
 | each unit out of context a third faster than its clock | met by the core (clk_core 117.2 to 122.5 MHz against 106.7 MHz and clk_eth 201.7 to 219.1 MHz on seeds 1 to 4, core RTL of c77796f, `runs/core/README.md`) and the link unit (`link_readout` clk_eth 198.4 to 208.5 MHz on four seeds on the link RTL of c77796f, 195.2 MHz on seed 1 of the b5db70b version, later versions not run out of context, `runs/link/README.md`); missed by the input subsystem's Ethernet clock (known issue 3) and by the Ethernet port on the release 2.0 RTL (clk_eth 172.35 to 186.46 MHz against 188 MHz, known issue 6) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed, after rumur was installed on the build host (the first pass of the release run stopped at `rumur not found`) | yes |
-| protocol case 6, 65,536 OPENs | `make long-protocol` (27cd415): 10 passed, 0 failed, 65,536 OPENs; `make long-protocol-mutant` catches a port that issues the current session again (7 passed, 3 failed on the copy); on 3bd17be both wait behind `long-recovery-node` in the release run | yes, on 27cd415 |
-| CI within about 20 minutes | `make ci` in the release run passed in 21 minutes on a host shared with place and route and the long runs; `.ci/run` from a fresh clone of 27cd415 with an empty HOME passed in 945 s; `.ci/run` from a fresh clone of 15bc8bd with an empty HOME passed in 1,531 s, on a host shared with the readout and recovery runs and a place-and-route seed | not shown within 20 minutes on this host |
+| protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed, 65,536 OPENs, 0 wrong replies; `make long-protocol-mutant` catches a port that issues the current session again (7 passed, 3 failed on the copy) | yes |
+| CI within about 20 minutes | `.ci/run` from a fresh clone with an empty HOME passed in 1,566 s on a762463, beside the readout run only, and in 1,531 s on 15bc8bd beside other runs; `make ci` in the release run passed in 21 minutes beside the other chains; on 27cd415, on the host of the earlier release runs, `.ci/run` passed in 945 s | no, 26 minutes on this host (known issue 14) |
 
 ## Known issues
 
@@ -183,3 +184,11 @@ Each entry gives the reason. Nothing here is waived.
     the unit 3 decode. What remains are register-to-register routes of 5 to 7 ns across the device.
     clk_core keeps 3.4 % of margin on the committed seed (known issue 7). The router took 1,936 to
     7,834 s per seed, for reasons not found.
+14. **CI time on the build host of the release run.** `.ci/run` took 1,566 s from a fresh clone of
+    a762463, with only the readout run beside it, against about 20 minutes. By the build folders'
+    times about 470 s went to the top-level smoke cases (the Verilator build of the top-level
+    testbench and five cases), 390 s to the planted-fault check and 306 s to the full synthesis.
+    The same script took 945 s on 27cd415 on the host of the earlier release runs; single-threaded
+    runs are about half as fast on this host (the readout run simulates 0.25 ms per minute against
+    0.5 ms before). `make ci` runs its stages one after another, and no stage was made parallel or
+    shorter.

@@ -471,9 +471,10 @@ What limits clk_eth and clk_core:
 | 4 | node 0's Ethernet-side reset register to the reset of node 6's settings, `inputs.g_node[0].u_eth_reset` to `inputs.g_node[6].u_settings_reset` (LSR), 7.07 ns, of which 6.05 ns routing | forward sum into a tower gain multiplier, 10.62 ns |
 
 The second bus register of units 1 and 3 (3bd17be) took the unit 3 decode out of the limits and
-the unit 1 decode out of seeds 1 and 4, but on seeds 2 and 3 the refusal of an unused unit 1 offset still
-limits clk_eth. Its path leaves the second bus register through one LUT beside it and then runs
-2.1 ns to the rest of the decode, so the placer does not keep the register beside its loads:
+the unit 1 decode out of seeds 1 and 4, but on seeds 2 and 3 the refusal of an unused unit 1
+offset still limits clk_eth. Its path leaves the second bus register through one LUT beside it and then runs
+2.1 ns to the rest of the decode: the placer keeps the register beside the first LUT of the
+decode, but not beside the rest.
 
 ```
 Info:   clk-to-q  0.46  0.46 Source timing_bus_addr_TRELLIS_FF_Q_10.Q
