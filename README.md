@@ -85,7 +85,7 @@ release.
 | each unit out of context a third faster than its clock | met by the core (clk_core 117.2 to 122.5 MHz against 106.7 MHz and clk_eth 201.7 to 219.1 MHz on seeds 1 to 4, core RTL of c77796f, `runs/core/README.md`) and the link unit (`link_readout` clk_eth 198.4 to 208.5 MHz on four seeds on the link RTL of c77796f, 195.2 MHz on seed 1 of the b5db70b version, later versions not run out of context, `runs/link/README.md`); missed by the input subsystem's Ethernet clock (known issue 3) and by the Ethernet port on the release 2.0 RTL (clk_eth 172.35 to 186.46 MHz against 188 MHz, known issue 6) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed, after rumur was installed on the build host (the first pass of the release run stopped at `rumur not found`) | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed, 65,536 OPENs, 0 wrong replies; `make long-protocol-mutant` catches a port that issues the current session again (7 passed, 3 failed on the copy) | yes |
-| CI within about 20 minutes | `.ci/run` from a fresh clone with an empty HOME passed in 1,566 s on a762463, beside the readout run only, and in 1,531 s on 15bc8bd beside other runs; `make ci` in the release run passed in 21 minutes beside the other chains; on 27cd415, on the host of the earlier release runs, `.ci/run` passed in 945 s | no, 26 minutes on this host (known issue 14) |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of e6fda12 with an empty HOME passed in 865 s, beside the readout run. With the stages one after another it took 1,566 s on a762463 on the same host (by the build folders' times about 470 s in the top-level smoke cases, 390 s in the planted-fault check and 306 s in the synthesis), and 945 s on 27cd415 on the host of the earlier release runs, where single-threaded runs are about twice as fast; `make ci` in the release run passed in 21 minutes beside the other chains. `make -j4 ci` with a planted line in a document part fails with status 2 at the document check | yes |
 
 ## Known issues
 
@@ -184,11 +184,3 @@ Each entry gives the reason. Nothing here is waived.
     the unit 3 decode. What remains are register-to-register routes of 5 to 7 ns across the device.
     clk_core keeps 3.4 % of margin on the committed seed (known issue 7). The router took 1,936 to
     7,834 s per seed, for reasons not found.
-14. **CI time on the build host of the release run.** `.ci/run` took 1,566 s from a fresh clone of
-    a762463, with only the readout run beside it, against about 20 minutes. By the build folders'
-    times about 470 s went to the top-level smoke cases (the Verilator build of the top-level
-    testbench and five cases), 390 s to the planted-fault check and 306 s to the full synthesis.
-    The same script took 945 s on 27cd415 on the host of the earlier release runs; single-threaded
-    runs are about half as fast on this host (the readout run simulates 0.25 ms per minute against
-    0.5 ms before). `make ci` runs its stages one after another, and no stage was made parallel or
-    shorter.
