@@ -80,7 +80,7 @@ release.
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
 | banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream`: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
 | bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,289,539 bytes, unpacked and checked | yes |
-| readout of 200 kHz of accepts | `make long-readout` (f8beaf7, known issue 4): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 94.7 ms simulated in 11,373 s. On 3bd17be the run started at 09:39 in the release run and had simulated 41.1 ms of its 94.7 ms at 12:34 (8,000 accepts, 7,999 datagrams, 0 wrong, peak 65 FIFO words so far; 1,636,917 good records, 0 wrong); it had not finished when the results had to land | yes on f8beaf7, not finished on 3bd17be |
+| readout of 200 kHz of accepts | `make long-readout` (f8beaf7, known issue 4): 20,000 accepts at 211.3 kHz on average under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 94.7 ms simulated in 11,373 s. On 3bd17be the run started at 09:39 in the release run and had simulated 57.5 ms of its 94.7 ms at 13:41 (12,000 accepts, 11,999 datagrams, 0 wrong, FIFO peak 65 words so far; 2,291,568 good records, 0 wrong); it had not finished when the results had to land | yes on f8beaf7, not finished on 3bd17be |
 | resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.20 ms after a return just before a restart and 32.19 ms in the worst case (restart cutting a lock in progress), 31.97 ms after a 2 ms outage; node-clock outage of 5 ms, good records 2.908 ms after the return (`make long-recovery-node`); no host frame sent | yes |
 | each unit out of context a third faster than its clock | met by the core (clk_core 117.2 to 122.5 MHz against 106.7 MHz and clk_eth 201.7 to 219.1 MHz on seeds 1 to 4, core RTL of c77796f, `runs/core/README.md`) and the link unit (`link_readout` clk_eth 198.4 to 208.5 MHz on four seeds on the link RTL of c77796f, 195.2 MHz on seed 1 of the b5db70b version, later versions not run out of context, `runs/link/README.md`); missed by the input subsystem's Ethernet clock (known issue 3) and by the Ethernet port on the release 2.0 RTL (clk_eth 172.35 to 186.46 MHz against 188 MHz, known issue 6) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed, after rumur was installed on the build host (the first pass of the release run stopped at `rumur not found`) | yes |
@@ -112,8 +112,8 @@ Each entry gives the reason. Nothing here is waived.
    the input subsystem.
 4. **Readout run on f8beaf7.** The 20,000-accept readout run has passed on f8beaf7, the first
    commit of the release run, and not on the release commit 3bd17be. On 3bd17be it started at
-   09:39 in the release run and had simulated 41.1 ms of its 94.7 ms at 12:34, with 8,000 accepts,
-   7,999 datagrams and 0 wrong; it had not finished when the results had to land. On this host it
+   09:39 in the release run and had simulated 57.5 ms of its 94.7 ms at 13:41, with 12,000 accepts,
+   11,999 datagrams and 0 wrong; it had not finished when the results had to land. On this host it
    simulates about 0.25 ms per minute, with the other chains or without them, and needs about 6.5
    hours. The RTL differs from f8beaf7 by the spy memory's arm count after an Ethernet reset, the
    no-data boundary after a bunch reset and its comparison modulo the orbit count, one more

@@ -40,11 +40,15 @@ started. Each target's log is in `build/release/logs`.
 | `tb-netlist` | 10:27 to 11:34 | 13 passed, 0 failed |
 | `pnr-seeds` | 09:39 to 12:11 | passed: seeds 1, 2 and 4 met every clock with hold, seed 3 missed clk_eth (121.24 MHz); every seed passed the routed crossing check (`runs/pnr/README.md`, run 13) |
 | `bitstream` | 11:49 to 11:57 by hand, then 12:11 to 12:15 in the chain | passed: 1,289,539 bytes, `check_vref` pass (below) |
-| `long-readout` | from 09:39 | not finished when the results had to land: at 12:34, 41.1 ms of 94.7 ms simulated, 8,000 accepts, 7,999 datagrams, 0 wrong, 1,636,917 good records, 0 wrong |
+| `long-readout` | from 09:39 | not finished when the results had to land: at 13:41, 57.5 ms of 94.7 ms simulated, 12,000 accepts, 11,999 datagrams, 0 wrong, 2,291,568 good records, 0 wrong; stopped with the session |
 | `long-recovery` | 09:39 to 12:04 | passed: three bunch-clock outages, good records 31.97, 32.19 and 17.20 ms after the return (one PLL restart each, 15 ms lock), all within 50 ms |
 | `long-recovery-node` | 12:04 to 12:40 | passed: a 5 ms outage of node 3's clock, good records 2.908 ms after the return |
 | `long-protocol` | 12:40 to 12:42 | 10 passed, 0 failed, 65,536 OPENs, 0 wrong replies |
 | `long-protocol-mutant` | 12:42 to 12:44 | caught: the copy that issues the current session again fails 3 of 10 checks |
+
+Eleven of the twelve targets passed, `model` on its second pass. `make release` prints its own
+pass and fail count only when every chain has ended, and the readout chain had not, so that
+count was not printed.
 
 The chain runs `bitstream` only after the last seed of `pnr-seeds`, and seed 4 was still routing,
 so `make bitstream BUILD=build` was run by hand beside the chain in the same checkout, with the
