@@ -4621,7 +4621,7 @@ Placement
 .. image:: ../runs/pnr/placement_release20_seed1.png
    :alt: Placement of the release 2.0 run, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of the release 2.0 run (run 13, commit 3bd17be), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0. No clk_eth limit of that run lies in the port: seeds 1 and 2 meet clk_eth (134.5 and 136.8 MHz), and seed 3 misses it on the register decode of unit 1 (121.2 MHz, ``runs/pnr/README.md``, run 13).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of the release 2.0 run (run 13, commit 3bd17be), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0. No clk_eth limit of that run lies in the port: seeds 1, 2 and 4 meet clk_eth (134.5, 136.8 and 141.4 MHz), and seed 3 misses it on the register decode of unit 1 (121.2 MHz, ``runs/pnr/README.md``, run 13).
 
 The region trial of run 7 gave these clk_eth figures:
 

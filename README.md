@@ -52,8 +52,8 @@ Release 2.0 is commit 3bd17be. It adds the forward-excluded missing sums and rec
 moves the record one core cycle later in both layouts, fixes the findings of the release 1.0
 review, and registers the register bus of units 1 and 3 twice (design review row D8). The commits
 after 3bd17be add the records of its release run, correct the documents and run the test command
-with four jobs; they change no RTL, testbench or flow file. `make release` ran on 3bd17be as one invocation from a clean clone; its record
-is in `runs/release/README.md`, and every figure below comes from it unless it names another run.
+with four jobs; they change no RTL, testbench or flow file. `make release` ran on 3bd17be as one
+invocation from a clean clone; its record is in `runs/release/README.md`, and every figure below comes from it unless it names another run.
 Earlier invocations of the release run on f8beaf7, d54533c, 27cd415 and 5fbd32f found the faults
 listed there. The 20,000-accept readout run of the release run had not finished when the results
 had to land (known issue 4).
@@ -120,8 +120,8 @@ Each entry gives the reason. Nothing here is waived.
    transmit stage before the Ethernet frame check sequence, a second register on the receive
    hold, the firmware version, two register decodes that yosys proves equal to their earlier form,
    and the second bus register of units 1 and 3. The readout run has no Ethernet reset, no bunch
-   reset after its start and no receive hold, its accepts start only once the board is ready after
-   the first BCR and its grace window. The transmit stage delays every frame by one Ethernet
+   reset after its start and no receive hold, and its accepts start only once the board is ready
+   after the first BCR and its grace window. The transmit stage delays every frame by one Ethernet
    cycle.
 5. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three
    seeds, and regions for the node units and the core never finished the static placer's
@@ -140,8 +140,7 @@ Each entry gives the reason. Nothing here is waived.
 7. **Placement-dependent core path.** The forward sums go from the aligner's frame register through
    an adder into the tower gain multipliers in one cycle (J+4), and out of context this path starts
    at a port and is not timed. In run 13 it limits clk_core on seeds 1, 3 and 4 (12.09, 10.63 and
-   10.62 ns);
-   on the committed seed 1 it leaves 3.4 % of margin, with 6.80 ns of routing. On seed 3 of the
+   10.62 ns); on the committed seed 1 it leaves 3.4 % of margin, with 6.80 ns of routing. On seed 3 of the
    f8beaf7 run, where the aligner's register was placed 55 columns from the multiplier, it took
    13.76 ns (72.7 MHz). A later placement can miss clk_core on this path. On seed 2 of run 13 the
    core reset limits clk_core instead (11.68 ns, 5.03 ns from the reset register to the aligner).
@@ -176,7 +175,7 @@ Each entry gives the reason. Nothing here is waived.
 13. **Closure margins of the release commit.** In run 13 the committed seed 1 and seeds 2 and 4
     meet every clock with hold, and seed 3 misses clk_eth by 0.25 ns (121.24 MHz). The clk_eth
     limit of seeds 2 and 3 is the refusal of an unused unit 1 offset behind the second bus
-    register, which the placer does not keep beside its decode. Three changes were made to the
+    register, which the placer keeps beside only the first LUT of the decode. Three changes were made to the
     register decodes of units 1 and 3 (terms registered in the units, b60eae7 and 5fbd32f; a second
     bus register, 3bd17be), and a fourth, a flat decode of every unit 1 select, was tried in run 14
     and not kept: the unit 1 decode left the limits of every seed, but the committed seed then

@@ -131,8 +131,8 @@ ERROR: Max frequency for clock    'clk_eth': 172.35 MHz (FAIL at 188.01 MHz)
 ```
 
 No change was tried on these paths. Each log reports one error, the setup miss of `clk_eth`, and
-names no hold violation. In the full device (run 13 of
-`runs/pnr/README.md`) no clk_eth limit lies in the port.
+names no hold violation. In the full device (run 13 of `runs/pnr/README.md`) no clk_eth limit
+lies in the port.
 
 ## Static placer
 

@@ -307,7 +307,7 @@ registers that both fall on a reset, so it cannot pulse high.
 Utilization of seed 1: 42,420 TRELLIS_COMB, 40,212 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA,
 177 I/O.
 
-The picture of this run is no longer kept; run 10 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node units blue,
+The picture of this run is no longer kept; run 13 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node units blue,
 aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
 green. The node units sit beside their banks, the core between the multiplier rows, and the
 Ethernet port at the lower left, away from bank 0.
@@ -408,6 +408,8 @@ seed 4: met
 
 Utilization of seed 1: 43,589 TRELLIS_COMB, 40,761 TRELLIS_FF, 89 DP16KD, 50 MULT18X18D, 14 DCCA,
 against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
+
+The picture of this run's seed 1 is no longer kept; run 13 below has the current one.
 
 ## Run 11, commit 27cd415
 

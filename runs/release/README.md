@@ -40,7 +40,7 @@ started. Each target's log is in `build/release/logs`.
 | `tb-netlist` | 10:27 to 11:34 | 13 passed, 0 failed |
 | `pnr-seeds` | 09:39 to 12:11 | passed: seeds 1, 2 and 4 met every clock with hold, seed 3 missed clk_eth (121.24 MHz); every seed passed the routed crossing check (`runs/pnr/README.md`, run 13) |
 | `bitstream` | 11:49 to 11:57 by hand, then 12:11 to 12:15 in the chain | passed: 1,289,539 bytes, `check_vref` pass (below) |
-| `long-readout` | from 09:39 | not finished when the results had to land: at 13:41, 57.5 ms of 94.7 ms simulated, 12,000 accepts, 11,999 datagrams, 0 wrong, 2,291,568 good records, 0 wrong; stopped with the session |
+| `long-readout` | from 09:39 | not finished when the results had to land: at 13:41, 57.5 ms of 94.7 ms simulated, 12,000 accepts, 11,999 datagrams, 0 wrong, 2,291,568 good records, 0 wrong; stopped unfinished |
 | `long-recovery` | 09:39 to 12:04 | passed: three bunch-clock outages, good records 31.97, 32.19 and 17.20 ms after the return (one PLL restart each, 15 ms lock), all within 50 ms |
 | `long-recovery-node` | 12:04 to 12:40 | passed: a 5 ms outage of node 3's clock, good records 2.908 ms after the return |
 | `long-protocol` | 12:40 to 12:42 | 10 passed, 0 failed, 65,536 OPENs, 0 wrong replies |
@@ -53,8 +53,8 @@ count was not printed.
 The chain runs `bitstream` only after the last seed of `pnr-seeds`, and seed 4 was still routing,
 so `make bitstream BUILD=build` was run by hand beside the chain in the same checkout, with the
 chain's command lines. When seed 4 finished, the chain's own `bitstream` found every stage up to
-date and passed `check_vref` again. A first attempt at 11:19 was given the build folder as an absolute path,
-which changes the stages' commands, so it began to synthesize again and was stopped; it had
+date and passed `check_vref` again. A first attempt at 11:19 was given the build folder as an
+absolute path, which changes the stages' commands, so it began to synthesize again and was stopped; it had
 removed the synthesis stage's stamp. The run by hand therefore synthesized again, and the netlist
 came out identical to the release run's (sha256 of `merger.json` unchanged), while the
 place-and-route stage of seed 1 was up to date and did not run again.
@@ -112,9 +112,10 @@ passed in 1,024 s on a host shared with place and route.
 
 On 5fbd32f the rule (the committed seed and one of three others) was not shown: seeds 2
 and 4 met every clock with hold, seed 3 missed clk_eth by 0.04 ns on the unit 1 offset decode,
-and the committed seed 1 was still routing when that run's results had to land. The last run
-in which the committed seed and others met every clock is d54533c (all four seeds), which differs
-from 5fbd32f by the no-data comparison of 27cd415 and the two register decodes.
+and the committed seed 1 was still routing when that run's results had to land. Before
+3bd17be, the last run in which the committed seed and others met every clock was d54533c (all four
+seeds), which differs from 5fbd32f by the no-data comparison of 27cd415 and the two register
+decodes.
 
 Every seed of every run passed the routed crossing check (133 passed, 0 failed) and had no hold
 violation. `make bitstream` of seed 1 on d54533c packed 1,291,224 bytes with
