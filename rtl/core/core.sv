@@ -16,7 +16,9 @@ module core
   input  logic         ev_test,
   input  logic         ev_sums_valid,
   input  logic [81:0]  ev_towers,
-  input  logic [51:0]  ev_forward,
+  input  logic [13:0]  ev_forward_x,
+  input  logic [13:0]  ev_forward_y,
+  input  logic         ev_forward_saturated,
   input  logic         ev_verdict_valid,
   input  logic         ev_good,
   input  logic [511:0] ev_frame,
@@ -55,7 +57,6 @@ module core
   logic [8:1]   ready_q;
   logic [10:1]  layout_q;
   logic [8:5]   forward_sat_q;
-  logic         forward_saturated;
   logic [11:0]  bcn_q, bcn_q2;
   logic         good_q1, good_q2;
   logic [511:0] frame_q1, frame_q2;
@@ -204,16 +205,9 @@ module core
     end
   end
 
-  // Flag a forward field that the node saturated, taken while the fields are valid at J+4
-  always_comb begin
-    forward_saturated = 1'b0;
-    for (int i = 0; i < 4; i++)
-      forward_saturated |= ev_forward[13*i + 12] != ev_forward[13*i + 11]
-                           && (&ev_forward[13*i +: 12] || !(|ev_forward[13*i +: 12]));
-  end
-
+  // Take the saturated forward field flag while the sums are valid at J+4
   always_ff @(posedge clk_core)
-    forward_sat_q <= {forward_sat_q[7:5], forward_saturated};
+    forward_sat_q <= {forward_sat_q[7:5], ev_forward_saturated};
 
   core_calib u_calib (
     .clk(clk_core),
@@ -224,7 +218,8 @@ module core
 
   core_sums u_sums (
     .clk(clk_core), .start(ev_jets_valid), .forward_eta(forward_eta),
-    .jets(ev_jets), .et2_product(et2_product), .towers(ev_towers), .forward(ev_forward), .cal_jets(cal_jets),
+    .jets(ev_jets), .et2_product(et2_product), .towers(ev_towers),
+    .forward_x(ev_forward_x), .forward_y(ev_forward_y), .cal_jets(cal_jets),
     .jet_x0(jet_x0), .jet_y0(jet_y0), .jet_x_negative(jet_x_negative), .jet_y_negative(jet_y_negative),
     .tower_x0(tower_x0), .tower_y0(tower_y0),
     .tower_x_negative(tower_x_negative), .tower_y_negative(tower_y_negative),

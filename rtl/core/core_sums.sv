@@ -7,7 +7,8 @@ module core_sums (
   input  logic [347:0]             jets,
   input  logic [11:0][18:0]        et2_product,
   input  logic [81:0]              towers,
-  input  logic [51:0]              forward,
+  input  logic [13:0]              forward_x,
+  input  logic [13:0]              forward_y,
   input  logic [11:0][28:0]        cal_jets,
   output logic [17:0]              jet_x0,
   output logic [17:0]              jet_y0,
@@ -37,7 +38,6 @@ module core_sums (
   logic [28:0]              sum_x, sum_y;
   logic [14:0]              tower_abs_x, tower_abs_y;
   logic                     tower_neg_x, tower_neg_y;
-  logic signed [13:0]       forward_x, forward_y;
   logic signed [15:0]       gain_operand_x, gain_operand_y;
   logic signed [30:0]       gain_product_x, gain_product_y;
   logic [30:0]              tower_scaled_x, tower_scaled_y;
@@ -236,13 +236,10 @@ module core_sums (
   end
 
   // Scale by the CORDIC gain compensation, the folded tower vector in the event's first cycle
-  // (J+3) and the forward sums in its second (J+4), when the forward fields are valid.
-  // The forward adders start at the aligner's registers.
+  // (J+3) and the forward sums in its second (J+4), when the aligner's sum registers are valid
   always_comb begin
-    forward_x = 14'($signed(forward[12:0])) + 14'($signed(forward[38:26]));
-    forward_y = 14'($signed(forward[25:13])) + 14'($signed(forward[51:39]));
-    gain_operand_x = slot_q[4] ? 16'(forward_x) : {1'b0, tower_abs_x};
-    gain_operand_y = slot_q[4] ? 16'(forward_y) : {1'b0, tower_abs_y};
+    gain_operand_x = slot_q[4] ? 16'($signed(forward_x)) : {1'b0, tower_abs_x};
+    gain_operand_y = slot_q[4] ? 16'($signed(forward_y)) : {1'b0, tower_abs_y};
     gain_product_x = gain_operand_x * GAIN;
     gain_product_y = gain_operand_y * GAIN;
   end

@@ -34,7 +34,9 @@ module event_aligner
   output logic          ev_test,
   output logic          ev_sums_valid,
   output logic [81:0]   ev_towers,
-  output logic [51:0]   ev_forward,
+  output logic [13:0]   ev_forward_x,
+  output logic [13:0]   ev_forward_y,
+  output logic          ev_forward_saturated,
   output logic          ev_verdict_valid,
   output logic          ev_good,
   output logic [511:0]  ev_frame,
@@ -143,8 +145,10 @@ module event_aligner
   // Assembly
   logic [31:0] cross_word [8];
   logic [31:0] stage_word [8][15];
+  logic [511:0] frame_next;
   logic [511:0] frame_full;
   logic [511:0] frame_out;
+  logic [51:0]  forward_fields;
 
   function automatic logic [4:0] from_gray(input logic [4:0] value);
     return {value[4], ^value[4:3], ^value[4:2], ^value[4:1], ^value[4:0]};
@@ -472,12 +476,31 @@ module event_aligner
       end
     end
     if (line[17].valid)
-      frame_full <= {cross_word[7], stage_word[7][14], stage_word[7][13], stage_word[7][12],
-                     stage_word[7][11], stage_word[7][10], stage_word[7][9], stage_word[7][8],
-                     stage_word[7][7], stage_word[7][6], stage_word[7][5], stage_word[7][4],
-                     stage_word[7][3], stage_word[7][2], stage_word[7][1], stage_word[7][0]};
+      frame_full <= frame_next;
     if (line[19].valid)
       frame_out <= frame_full;
+  end
+
+  assign frame_next = {cross_word[7], stage_word[7][14], stage_word[7][13], stage_word[7][12],
+                       stage_word[7][11], stage_word[7][10], stage_word[7][9], stage_word[7][8],
+                       stage_word[7][7], stage_word[7][6], stage_word[7][5], stage_word[7][4],
+                       stage_word[7][3], stage_word[7][2], stage_word[7][1], stage_word[7][0]};
+
+  // Add the forward fields of both halves as word 15 comes in, so that the core takes the
+  // sums from registers at J+4. Flag a field at either end of its range, which the node saturated.
+  assign forward_fields = frame_next[493:442];
+
+  function automatic logic forward_saturated(input logic [12:0] field);
+    return field == 13'h0FFF || field == 13'h1000;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (line[17].valid) begin
+      ev_forward_x <= 14'($signed(forward_fields[12:0])) + 14'($signed(forward_fields[38:26]));
+      ev_forward_y <= 14'($signed(forward_fields[25:13])) + 14'($signed(forward_fields[51:39]));
+      ev_forward_saturated <= forward_saturated(forward_fields[12:0]) || forward_saturated(forward_fields[25:13])
+                              || forward_saturated(forward_fields[38:26]) || forward_saturated(forward_fields[51:39]);
+    end
   end
 
   // Event stream
@@ -502,6 +525,5 @@ module event_aligner
   assign ev_sums_valid = line[16].valid;
   assign ev_towers     = {stage_word[7][13][25:0], stage_word[7][12], stage_word[7][11][31:8]};
   assign ev_frame      = frame_out;
-  assign ev_forward    = frame_full[493:442];
 
 endmodule

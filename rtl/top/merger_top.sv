@@ -188,7 +188,9 @@ module merger_top
   logic ev_test;
   logic ev_sums_valid;
   logic [81:0] ev_towers;
-  logic [51:0] ev_forward;
+  logic [13:0] ev_forward_x;
+  logic [13:0] ev_forward_y;
+  logic ev_forward_saturated;
   logic ev_verdict_valid;
   logic ev_good;
   logic [FRAME_BITS-1:0] ev_frame;
@@ -240,7 +242,9 @@ module merger_top
     .ev_test          (ev_test),
     .ev_sums_valid    (ev_sums_valid),
     .ev_towers        (ev_towers),
-    .ev_forward       (ev_forward),
+    .ev_forward_x     (ev_forward_x),
+    .ev_forward_y     (ev_forward_y),
+    .ev_forward_saturated (ev_forward_saturated),
     .ev_verdict_valid (ev_verdict_valid),
     .ev_good          (ev_good),
     .ev_frame         (ev_frame),
@@ -286,7 +290,9 @@ module merger_top
     .ev_test          (ev_test),
     .ev_sums_valid    (ev_sums_valid),
     .ev_towers        (ev_towers),
-    .ev_forward       (ev_forward),
+    .ev_forward_x     (ev_forward_x),
+    .ev_forward_y     (ev_forward_y),
+    .ev_forward_saturated (ev_forward_saturated),
     .ev_verdict_valid (ev_verdict_valid),
     .ev_good          (ev_good),
     .ev_frame         (ev_frame),

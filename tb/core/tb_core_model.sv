@@ -67,6 +67,20 @@ module tb_core_model;
   logic         reg_error;
   logic [31:0]  reg_rdata;
 
+  // Form the forward sums and the saturation flag from the fields, as the aligner does
+  logic [13:0]  ev_forward_x;
+  logic [13:0]  ev_forward_y;
+  logic         ev_forward_saturated;
+
+  function automatic bit field_saturated(input logic [12:0] field);
+    return $signed(field) == -13'sd4096 || $signed(field) == 13'sd4095;
+  endfunction
+
+  assign ev_forward_x = 14'($signed(ev_forward[12:0])) + 14'($signed(ev_forward[38:26]));
+  assign ev_forward_y = 14'($signed(ev_forward[25:13])) + 14'($signed(ev_forward[51:39]));
+  assign ev_forward_saturated = field_saturated(ev_forward[12:0]) || field_saturated(ev_forward[25:13])
+                                || field_saturated(ev_forward[38:26]) || field_saturated(ev_forward[51:39]);
+
   core dut (.*);
 
   int passed = 0;
