@@ -51,6 +51,14 @@ module event_aligner
 
   localparam int LINE_DEPTH = 20;
 
+  // Take the core reset one cycle later from a register of its own, which the placer puts
+  // beside the aligner. The shared register otherwise drives the aligner across the die.
+  // The read schedule follows core_phase and not the release, so no event moves.
+  logic rst_aligner;
+
+  (* keep *) always_ff @(posedge clk)
+    rst_aligner <= rst;
+
   typedef struct packed {
     logic        valid;
     logic [7:0]  carrier;
@@ -159,7 +167,7 @@ module event_aligner
   assign back_next  = 7'((delay_used - 8'd4 - {7'd0, core_phase}) >> 1);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_aligner) begin
       phase_in     <= 1'b0;
       back         <= '0;
       back_wrapped <= 12'(ORBIT_LENGTH);
@@ -196,7 +204,7 @@ module event_aligner
   assign plan_difference = {1'b0, bcn_in} - {6'd0, back};
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_aligner) begin
       plan_start     <= 1'b0;
       plan_bcn       <= '0;
       plan_orbit     <= '0;
@@ -229,7 +237,7 @@ module event_aligner
   // Hold the carrier flags close to the claim logic. A lock flag or a newly learned
   // entry therefore takes effect one cycle later, while a forget clears at once.
   always_ff @(posedge clk) begin
-    if (rst || forget_all)
+    if (rst_aligner || forget_all)
       carrier_ready <= '0;
     else
       carrier_ready <= entry_valid & locked;
@@ -248,7 +256,7 @@ module event_aligner
   assign claim_single = (claim_low && claims[7:4] == 4'd0) || (claim_high && claims[3:0] == 4'd0);
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_aligner) begin
       desc_start  <= 1'b0;
       desc_bcn    <= '0;
       desc_orbit  <= '0;
@@ -278,7 +286,7 @@ module event_aligner
 
   // Event line, one entry per cycle
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_aligner) begin
       for (int i = 0; i < LINE_DEPTH; i++)
         line[i] <= '0;
     end else begin
@@ -312,7 +320,7 @@ module event_aligner
     assign tag_rd_addr[r]              = tag_address[r];
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (rst_aligner) begin
         reader_active[r] <= 1'b0;
         reader_word[r]   <= '0;
         reader_slot[r]   <= 1'b0;
@@ -412,7 +420,7 @@ module event_aligner
       margin_due   <= carry_valid[r] && carry_word[r] == 4'd15 && !carry_test[r];
       margin_kept  <= margin_seen;
       margin_lower <= margin_due && margin_seen < margin_of[r] && !clear_monitor;
-      if (rst || clear_monitor)
+      if (rst_aligner || clear_monitor)
         margin_of[r] <= 5'd31;
       else if (margin_lower)
         margin_of[r] <= margin_kept;
@@ -423,7 +431,7 @@ module event_aligner
 
     // Learn the carried phase and orbit offset from two equal reads of a tag
     always_ff @(posedge clk) begin
-      if (rst || forget_all || !locked[r]) begin
+      if (rst_aligner || forget_all || !locked[r]) begin
         entry_valid[r]  <= 1'b0;
         phase_of[r]     <= '0;
         offset_of[r]    <= '0;
@@ -505,7 +513,7 @@ module event_aligner
 
   // Event stream
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_aligner) begin
       ev_verdict_valid <= 1'b0;
       ev_good          <= 1'b0;
     end else begin
