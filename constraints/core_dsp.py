@@ -231,8 +231,8 @@ def sites_in(x0, y0, x1, y1):
     return total
 
 
-# Place the Ethernet port in the full device only. Out of context the core is the top level,
-# so its cells have no instance path and there is no port to place.
+# Place the Ethernet port in the full device only. Out of context the netlist holds the core
+# and its stand-in registers, without I/O cells, and there is no port to place.
 def ethernet_floorplan():
     # List the movable logic cells of the port
     claimed = set(pinned) | set(others) | set(vector_cells)
@@ -274,7 +274,11 @@ def ethernet_floorplan():
               "%d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
 
 
-if prefix:
+io_count = 0
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO":
+        io_count += 1
+if io_count:
     ethernet_floorplan()
 else:
     print("core_dsp: out of context, no Ethernet port floorplan")

@@ -4,6 +4,7 @@ CORE_BUILD := build/core
 CORE_RTL := rtl/merger_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/cdc_bus.sv \
             rtl/core/cal_ram.sv rtl/core/core_calib.sv rtl/core/core_sums.sv rtl/core/core_sort.sv \
             rtl/core/cordic.sv rtl/core/core_regs.sv rtl/core/core.sv
+CORE_OOC_RTL := $(CORE_RTL) rtl/core/core_ooc.sv
 CORE_SEED ?= 1
 CORE_JOBS ?= 4
 CORE_PRE_PLACE ?= constraints/core_dsp.py
@@ -15,6 +16,7 @@ core-lint:
 	verilator --lint-only -Wall --top-module core $(CORE_RTL)
 	iverilog -g2012 -Wall -s core -o $(CORE_BUILD)/lint.vvp $(CORE_RTL)
 	yosys -q -p "read_slang --top core $(CORE_RTL); hierarchy -check -top core"
+	verilator --lint-only -Wall --top-module core_ooc $(CORE_OOC_RTL)
 
 core-test:
 	@mkdir -p $(CORE_BUILD)
@@ -39,9 +41,11 @@ $(CORE_BUILD)/clocks.py: mk/core.mk
 	@mkdir -p $(@D)
 	printf 'ctx.addClock("clk_core", 106.67)\nctx.addClock("clk_eth", 187.5)\n' > $@
 
-$(CORE_BUILD)/core.json: $(CORE_RTL)
+# Synthesize the core behind a stand-in register at every core-clock input, so that the paths
+# from the aligner's registers, the BCN delay, busy and the core resets are timed too
+$(CORE_BUILD)/core.json: $(CORE_OOC_RTL)
 	@mkdir -p $(@D)
-	yosys -q -l $(CORE_BUILD)/synth.log -p "read_slang --top core $(CORE_RTL); synth_ecp5 -nowidelut -top core -json $@"
+	yosys -q -l $(CORE_BUILD)/synth.log -p "read_slang --top core_ooc $(CORE_OOC_RTL); synth_ecp5 -nowidelut -top core_ooc -json $@"
 
 # Fails when either clock misses its target or a figure is missing from the log
 core-ooc: $(CORE_BUILD)/clocks.py $(CORE_BUILD)/core.json

@@ -11,6 +11,7 @@ rtl/core/cal_ram.sv
 rtl/core/cordic.sv
 rtl/core/core.sv
 rtl/core/core_calib.sv
+rtl/core/core_ooc.sv
 rtl/core/core_regs.sv
 rtl/core/core_sort.sv
 rtl/core/core_sums.sv
