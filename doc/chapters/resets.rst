@@ -8,7 +8,7 @@ Start-up
 
 The board starts correctly from its configuration alone, so you do not need to assert ``board_reset_n`` after configuration. A reset supervisor may release the pin before configuration ends, and the pin may then stay high from power-up. The ECP5 loads every flip-flop with its set or reset value at configuration, and the RTL gives two kinds of register an initial value that yosys turns into this value. Both are needed:
 
-* Every ``reset_sync`` starts at 11, the value that its asynchronous set also gives it. Every domain, including those whose reset only the board reset asserts, therefore starts in reset and is released through its own synchronizer two clock edges after its asynchronous condition has gone, as after any other reset.
+* Every ``reset_sync`` starts at 11, the value that its asynchronous set also gives it. Every domain, including those whose reset only the board reset asserts, therefore starts in reset and is released through its own synchronizer two clock edges after its asynchronous condition has gone, as after any other reset. The aligner's copy of the core reset starts at 1 for the same reason.
 * Every register held under a reset that only the board reset asserts starts from its reset value. These are the settings that survive an Ethernet reset, so they are correct before their reset is released and even when the Ethernet clock is not yet running.
 
 The design has no internal power-on reset. A power-on reset generator would need a known value at configuration itself and a clock that runs from configuration on, and its output would be one more source for every domain reset. The initial values cost no logic, and since they equal the reset values, a board that does assert ``board_reset_n`` after configuration starts in exactly the same state.
@@ -22,6 +22,9 @@ The design has no internal power-on reset. A power-on reset generator would need
    * - every domain
      - ``stages`` of every ``reset_sync``
      - 11 (reset asserted)
+   * - core
+     - the aligner's copy of the core reset, ``rst_aligner`` (``event_aligner``)
+     - 1 (reset asserted)
    * - 0
      - ``scratch``, ``board_mac``, ``board_ip``, ``readout_mac``, ``readout_ip``, ``readout_port``, ``readout_enable`` (``eth_regs``)
      - 0, 0x02004D520001, 0xC0A8010A, 0, 0, 0x4D45, 0
@@ -110,6 +113,19 @@ Bunch and core apart
 ~~~~~~~~~~~~~~~~~~~~
 
 Every path between the bunch and core domains lies in ``timing_control``. While the bunch domain is in reset its tick stops, so the core phase runs on by itself and stays correct, and ``core_bcn_valid``, ``core_bcr`` and ``core_accept`` stay low. When the bunch domain restarts its tick resumes in the same phase. After a core reset alone the core ignores the tick until it has two real samples, so a reset value is never taken as a tick edge, and it locks on the running tick within three crossings. ``core_bcn_valid`` then waits for the next BCR, as after a bunch reset. The crossings to and from the Ethernet domain are ``cdc_bus`` instances with the joint reset described below.
+
+Aligner reset copy
+~~~~~~~~~~~~~~~~~~
+
+The event aligner is reset from a copy of ``rst_core`` (``rst_aligner`` in ``event_aligner``), a plain register clocked by ``clk_core`` and kept apart in synthesis, so that the placer puts it beside the aligner. Without the copy the one ``rst_core`` register drove the aligner, the core and the readout pipeline, and on seed 2 of the release 2.0 run its route of 5.03 ns across the device to the aligner limited ``clk_core`` (11.68 ns). The copy asserts and releases the aligner one core cycle after the rest of the core domain. An exact duplicate of ``rst_core`` would have to share the first stage of its synchronizer in ``timing_control``, and a second synchronizer on the same asynchronous condition can release one cycle apart from the first, so it would not be exact either.
+
+The outcomes in the table above are unchanged by that cycle:
+
+* When ``rst_core`` is asserted the aligner runs one cycle longer. Its event stream goes to the core, which is in reset and clears its pipeline in every such cycle, and its reads of the alignment buffers and playback memories change nothing in them.
+* When ``rst_core`` is released the core runs one cycle while the aligner is still in reset. The aligner's event line is empty then, as it is after a joint release, so the core sees no event. Unit 4's core side (``aligner_registers``) samples the aligner's monitor outputs in that cycle and finds their reset values, the same values that a joint release gives. Its settings and clear pulse reach the aligner only through crossings that take several cycles after the release.
+* The aligner starts its first event in the cycle it leaves reset and aligns every later event to ``core_phase`` and the read delay. After a core reset ``core_phase`` itself settles only within three crossings, so the first events fall at a time that depends on the release, with or without the copy. They give flagged empty records, because the aligner has learned no node and has no settings from unit 4 yet, and the table is still being reloaded. A good record needs a node learned after the next BCR and the reloaded table, and it keeps the cycle that ``core_phase`` and the read delay give it, so the latency is unchanged.
+
+The top-level cases ``reset_core``, ``reset_core_l2`` and ``reset_core_host`` compare every record with the model and the latency of every node to the picosecond across a core reset.
 
 Joint reset of crossings
 ------------------------

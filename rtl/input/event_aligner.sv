@@ -53,8 +53,11 @@ module event_aligner
 
   // Take the core reset one cycle later from a register of its own, which the placer puts
   // beside the aligner. The shared register otherwise drives the aligner across the die.
-  // The read schedule follows core_phase and not the release, so no event moves.
-  logic rst_aligner;
+  // Good records keep their cycle, because the read schedule follows core_phase. The copy
+  // starts asserted at configuration, as every reset synchronizer does.
+  /* verilator lint_off PROCASSINIT */
+  logic rst_aligner = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   (* keep *) always_ff @(posedge clk)
     rst_aligner <= rst;
