@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced. Rows C1 to C3 come from the review of release 1.0 after its release run.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced, and rows D9 to D11 are the changes that release 2.1 makes for the core clock. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
 
@@ -188,3 +188,18 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - serious
      - The core's layout and mask are cleared by the board reset only (``rst_core_board``). The reload after a core reset sends both again, before the active half.
      - top-level case ``reset_core_l2``. A write cut by a core reset is not covered by a named test.
+   * - D9
+     - The forward fields went from the aligner's frame register across the die, through the 14-bit forward adder and the gain operand select, into a tower gain multiplier in cycle J+4. In the release 2.0 run this path limited ``clk_core`` on seeds 1, 3 and 4 (12.09 ns with 6.80 ns of routing on the committed seed, 3.4 % of margin), and on seed 3 of the f8beaf7 run it took 13.76 ns (72.7 MHz), below the 80 MHz clock.
+     - serious
+     - The aligner adds the forward fields and tests them for -4096 and 4095 as word 15 enters its frame register, and hands the core Fx, Fy and the saturation flag from registers. The J+4 path in the core holds only the operand select and the multiplier. The record stays at J+11.
+     - ``make core-model-test`` in both layouts (38,328 passed, 0 failed) and ``make core-test`` (16,278 passed) on commit fe3443e, planted-fault row F12, top-level cases ``latency_0`` and ``latency_0_l2``, ``make core-ooc-seeds`` run 42 and the pinned trial run 43, full-device seed 2 on commit a2a3da3 (``clk_core`` 101.22 MHz, limited inside the aligner by the saturation test behind the word crossbar, 9.88 ns), all in ``runs/core/README.md`` as development runs. The four-seed full-device run of release 2.1 is the covering run.
+   * - D10
+     - On seed 2 of the release 2.0 run the one ``rst_core`` register drove the aligner across the device and limited ``clk_core``: 5.03 ns of routing to the aligner's ``forget_all`` and on to ``offset_of``, 11.68 ns.
+     - moderate
+     - The aligner resets from a register copy of ``rst_core`` of its own, kept apart in synthesis, one cycle later in assertion and release. The resets chapter shows why every first-cycle outcome and the latency stay as stated.
+     - top-level cases ``reset_core``, ``reset_core_l2`` and ``reset_core_host`` (every record against the model, latency of every node equal to the picosecond), ``make input-tb`` (41 passed), full-device seed 2 on commit a2a3da3 (no reset path among the limits, ``runs/core/README.md``). The four-seed full-device run of release 2.1 is the covering run.
+   * - D11
+     - The core out of context had its inputs from the aligner as ports, and nextpnr does not time a path from a port. The J+4 path that limited three full-device seeds of release 2.0 was therefore absent from every out-of-context run, which passed at 117 to 123 MHz.
+     - moderate
+     - ``make core-ooc`` and ``make core-ooc-seeds`` place ``core_ooc``, the core behind a stand-in register at every core-clock input. The register bus and the Ethernet resets stay ports.
+     - ``make core-ooc-seeds`` run 42 (106.7 MHz met on four seeds, 120.53 to 123.11 MHz) and run 43, in which the forward stand-ins pinned 73 columns away give the J+4 path as the limit (``runs/core/README.md``)

@@ -26,11 +26,11 @@ The aligner hands the core each event in four steps, two core cycles apart from 
    * - J+2
      - ``ev_sums_valid``, ``ev_towers[81:0]``
    * - J+4 and J+5
-     - ``ev_forward[51:0]``
+     - ``ev_forward_x[13:0]``, ``ev_forward_y[13:0]``, ``ev_forward_saturated``
    * - J+6
      - ``ev_verdict_valid``, ``ev_good``, ``ev_frame[511:0]``, ``ev_bcn[11:0]``
 
-The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. ``ev_forward`` is F[493:442], taken from the aligner's frame assembly register as soon as word 15 is in the core domain, and it is held for the two cycles of the event. The core returns the record in cycle J+11:
+The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events always coincide, so ``merger_top`` delays it by six core cycles before it reaches the core. The aligner adds the forward fields of F[493:442] as word 15 enters its frame assembly register. ``ev_forward_x`` is fExA + fExB and ``ev_forward_y`` is fEyA + fEyB, each a 14-bit signed sum, and ``ev_forward_saturated`` is set when any of the four fields is -4096 or 4095. All three come from registers and are held for the two cycles of the event. The core returns the record in cycle J+11:
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Core
 
 The core turns each event of the aligner into one 192-bit record. It calibrates the twelve jets, sorts them, forms the scalar and vector sums, the tower and jet missing sums and their forward-excluded variants, and assembles the record in the layout set by the host, with its status bits and CRC. It runs in the core clock (80 MHz), where one crossing is an event slot of two cycles. Each stage of the vector path carries the full vector in one cycle of the slot and its forward-excluded variant in the other, so the variants need no unit of their own. The calibration table, the record layout and the forward mask are held in the Ethernet domain and copied into the core, and the host reaches them through register unit 2.
 
-In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The tower sums follow at J+2, the forward partial sums (``ev_forward``) at J+4, and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+11 for every event, in both layouts, and holds ``rec_data``, ``rec_bcn``, ``rec_frame`` and ``rec_layout`` for two cycles. ``rec_layout`` is 1 when the record is in layout 2. Release 1.0 asserted ``rec_valid`` at J+10. The extra cycle is the spare cycle that the latency budget kept for the forward-excluded sums, and a record stage after J+11 would exceed the latency target.
+In this section J is the cycle in which the aligner presents the jets of an event (``ev_jets_valid``). The tower sums follow at J+2, the forward sums and their saturation flag (``ev_forward_x``, ``ev_forward_y``, ``ev_forward_saturated``) at J+4, and the verdict and frame at J+6. The core asserts ``rec_valid`` in cycle J+11 for every event, in both layouts, and holds ``rec_data``, ``rec_bcn``, ``rec_frame`` and ``rec_layout`` for two cycles. ``rec_layout`` is 1 when the record is in layout 2. Release 1.0 asserted ``rec_valid`` at J+10. The extra cycle is the spare cycle that the latency budget kept for the forward-excluded sums, and a record stage after J+11 would exceed the latency target.
 
 Every event takes the record layout and the forward mask in force in its cycle J and carries them to its record, so an event is never computed with a mix of two settings. A layout change therefore never moves a record in time.
 
@@ -60,7 +60,7 @@ The forward-excluded tower vector leaves out the forward towers of both halves, 
 
 The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. The two gain multipliers are free in the second cycle of the event, and in cycle J+4 they scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
 
-The gain multipliers take a signed 16-bit operand. In the first cycle of the event it is the folded tower component (0 to 16,384), and in the second it is the forward sum Fx (-8,192 to 8,190), which is added from the aligner's registers in front of the multipliers in cycle J+4.
+The gain multipliers take a signed 16-bit operand. In the first cycle of the event it is the folded tower component (0 to 16,384), and in the second it is the forward sum Fx (-8,192 to 8,190). The aligner adds the two halves' fields as word 15 arrives and delivers Fx and Fy from registers, so cycle J+4 holds only the operand select and the multiplier. Release 2.0 added them in the core in front of the select, and that path from the aligner's frame register limited ``clk_core`` on three of the four seeds of its release run.
 
 The variant is folded and rounded without an adder behind the sum, as the jet sum is. With ``P = K x |M|`` kept from J+4 and ``F = K x Fx``, the core forms ``P' = P``, or its inverse plus one when the missing component M is negative, and three sums of three terms, each one carry-save row and one carry chain: ``S = F + P'``, ``S + 2048`` and ``S - 2049``. Then::
 
@@ -138,7 +138,7 @@ The layout of the event decides what R[115:0] carry. In layout 1 they carry the 
    * - 3 test pattern
      - ``ev_test`` of cycle J
 
-A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record.
+A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record. The aligner tests the four fields with the sums and hands the core the result as ``ev_forward_saturated``.
 
 The CRC-8 is linear apart from its preset, so the core splits it and adds the parts through the CRC's linear part in successive stages. At J+9 it registers the CRC of the record with the missing sums, their angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of the full magnitudes and angles, and at J+11 that of the forward-excluded magnitudes and angles and the rest of the overflow bit. In layout 1 the last part adds nothing. The preset enters as a constant selected by the event's layout (0xFF for layout 1, 0x5A for layout 2), so both layouts share every XOR tree, and a record of one layout fails the CRC check of the other. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
 
@@ -177,7 +177,7 @@ Pipeline
    * - J+3
      - calibrated jets, jet vector products and correction terms, folded tower vector, ET
    * - J+4
-     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward fields from the aligner (held in J+5), pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
+     - carry-save sums of S, S + 1024 and S - 1025, jet vector products and correction terms held with the forward jets' terms zero, scaled tower vector, forward sums and their saturation flag from the aligner (held in J+5), pair comparisons, combined saturation flag, HT of jets 0 to 5 and of jets 6 to 11
    * - J+5
      - X0, Y0 and quadrant of both full vectors, carry-save sums of the excluded jet sum, forward sums scaled by K and the scaled tower vector kept from J+4, ranks, HT
    * - J+6
@@ -193,14 +193,14 @@ Pipeline
    * - J+11
      - ``rec_valid``, ``rec_layout`` and the complete record
 
-Paths that start at the aligner's registers (the lookups in cycle J, the tower fold in cycle J+2 and the forward sums into the gain multipliers in cycle J+4) are not timed when the core is placed alone, because they start at ports. The top-level run times them.
+Paths that start at the aligner's registers (the lookups in cycle J, the tower fold in cycle J+2 and the forward sums into the gain multipliers in cycle J+4) start at ports when the core is placed alone, and nextpnr does not time a path from a port. ``make core-ooc`` therefore places ``core_ooc``, which puts a stand-in register in front of every core-clock input: the event stream, the delayed BCN, busy and the two core resets. The register bus and the Ethernet resets stay ports. The placer puts a stand-in near its loads, so out of context these paths are timed but shorter than in the full device, where the aligner's registers sit where the aligner is placed.
 
 Placement
 ---------
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The gain multipliers take their operand through a multiplexer, which does not change what the script finds. The cells are found under the instance path of the core, so the script works both out of context and in the full device. When the core is placed alone it is the top level and its cells have no instance path. The script then stops after the core's constraints and prints ``core_dsp: out of context, no Ethernet port floorplan``. In the full device it goes on to the Ethernet port floorplan. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The gain multipliers take their operand through a multiplexer, which does not change what the script finds. The cells are found under the instance path of the core, ``core_unit`` in both ``merger_top`` and ``core_ooc``, so the script works both out of context and in the full device. Out of context the netlist has no I/O cells, and the script stops after the core's constraints and prints ``core_dsp: out of context, no Ethernet port floorplan``. In the full device it goes on to the Ethernet port floorplan. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Register unit 2
 ---------------
@@ -332,7 +332,7 @@ Timing
 
 The core meets its latency. ``rec_valid`` is asserted in cycle J+11 for every event in both layouts, and the record is held in J+11 and J+12.
 
-Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in runs 40 and 41 of ``runs/core/README.md``, which are development runs on the core RTL of commit c77796f. The files under ``rtl/core`` have not changed since. Run 41 uses the 106.7 MHz target and gives the same placement and figures as run 40, which used the 120 MHz of release 1.0.
+Out of context the core is placed with ``make core-ooc-seeds``, which synthesizes ``core_ooc`` once and runs nextpnr with ``--placer static`` and the placement script on seeds 1 to 4 side by side. ``core_ooc`` is the core behind a stand-in register at every core-clock input, as the pipeline section describes. The targets are a third over the 80 MHz core clock (106.7 MHz) for ``clk_core`` and 187.5 MHz for ``clk_eth``. Both are met on all four seeds in run 42 of ``runs/core/README.md``, a development run on the core RTL of commit a2a3da3, in which the aligner delivers the forward sums.
 
 .. list-table::
    :header-rows: 1
@@ -341,48 +341,56 @@ Out of context the core is placed with ``make core-ooc-seeds``, which synthesize
      - ``clk_core``
      - ``clk_eth``
    * - 1
-     - 117.15 MHz
-     - 209.03 MHz
+     - 121.09 MHz
+     - 220.56 MHz
    * - 2
-     - 119.86 MHz
-     - 215.56 MHz
+     - 123.11 MHz
+     - 205.04 MHz
    * - 3
-     - 121.20 MHz
-     - 219.11 MHz
+     - 120.53 MHz
+     - 212.81 MHz
    * - 4
-     - 122.52 MHz
-     - 201.69 MHz
+     - 121.36 MHz
+     - 213.63 MHz
 
-Release 1.0 placed the core against 120 MHz for ``clk_core`` and reached 120.15 to 124.21 MHz on seeds 1 to 6. Seeds 1 and 2 of run 40 are 2.4 % and 0.1 % below that older target. The longest ``clk_core`` paths are the operand select of a gain multiplier through the multiplier into its product register (8.54 ns, 4.37 ns of routing), the CORDIC stages of two steps (8.2 to 8.3 ns) and, in other runs, the J+3 sum tree from a distant jet (8.6 ns). On the Ethernet side they are the reload word select and the status match into the answer (4.6 to 5.0 ns).
+The longest ``clk_core`` paths are the CORDIC stages of two steps (8.1 to 8.3 ns) and, on seed 3, the registered verdict into the CRC of the record without the missing sums (8.30 ns, 6.59 ns of routing). No path from a stand-in register limits a seed. On the Ethernet side the longest paths are the reload word select, the column select of a table word read and the write strobe of the master copy into its word enables (4.5 to 4.9 ns).
+
+The placer puts each stand-in near its loads, so out of context a path from the aligner is shorter than in the full device. In a trial on seed 1 the forward stand-ins were pinned 73 columns from the gain multipliers. The J+4 path then took 11.85 ns, of which 5.61 ns is one route, against 12.70 ns for the release 2.0 core with its adder in front of the operand select under the same pinning. The adder thus cost less than 1 ns of that path, and the distance from the aligner's register costs the rest.
 
 .. list-table::
    :header-rows: 1
 
    * - Resource
      - Release 1.0 (run 31, seed 1)
-     - Run 40, seed 1
+     - Release 2.0 (run 40, seed 1)
+     - Run 42, seed 1
    * - TRELLIS_COMB
      - 15,074
      - 16,239
+     - 16,193
    * - TRELLIS_FF
      - 9,108
      - 9,589
+     - 10,579
    * - TRELLIS_RAMW
+     - 240
      - 240
      - 240
    * - MULT18X18D
      - 50
      - 50
+     - 50
    * - DP16KD
      - 0
      - 0
+     - 0
 
-The figures include register unit 2 and both crossings. The figures of the full device are measured in the release 2.0 run.
+The figures include register unit 2 and both crossings. Run 42 includes the 990 stand-in registers, so the core itself has the 9,589 flip-flops of run 40 and 46 fewer LUTs, because the forward adders and the saturation test are now in the aligner. The figures of the full device are measured in the release run.
 
 Verification
 ------------
 
-``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C, in both layouts. Layout 1 records are compared with ``model_process_crossing`` and layout 2 records with ``model_process_layout``. The test streams 6,000 events back to back, one every two cycles, with random frames and these kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower and forward corners, all jets on one phi bin, a single jet on a rounding edge with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``), a forward field at -4096 or 4095 as the only overflow term, the widest excluded tower vector, and excluded jet vectors that are zero or differ from the full one under the mask in force. The widest excluded tower vectors have ``|Ex_f|`` and ``|Ey_f|`` up to 24,574, and vectors longer than 32,768 near a diagonal, which need the 21-bit CORDIC. The forward fields are random over their whole range. One frame in twenty is failed, and busy and test pattern are random. Every record must arrive at J+11 with the BCN and frame of its event, be held for two cycles and carry the ``rec_layout`` of the layout it was computed in, and its CRC must pass the check of that layout.
+``make core-model-test`` builds the core with the reference model under Verilator and compares every record with the model's record through DPI-C, in both layouts. Layout 1 records are compared with ``model_process_crossing`` and layout 2 records with ``model_process_layout``. The test streams 6,000 events back to back, one every two cycles, with random frames and these kinds of extremes: largest energies and tower sums, zero jet and tower vectors, ties on Et2, opposite jets that cancel, one jet on each phi bin with tower vectors around a circle, small values, tower and forward corners, all jets on one phi bin, a single jet on a rounding edge with tower vectors on the rounding edge of the gain scaling (``|M| = 2048 + 4096k``), a forward field at -4096 or 4095 as the only overflow term, the widest excluded tower vector, and excluded jet vectors that are zero or differ from the full one under the mask in force. The widest excluded tower vectors have ``|Ex_f|`` and ``|Ey_f|`` up to 24,574, and vectors longer than 32,768 near a diagonal, which need the 21-bit CORDIC. The forward fields are random over their whole range, and the testbench forms the forward sums and the saturation flag from them as the aligner does. One frame in twenty is failed, and busy and test pattern are random. Every record must arrive at J+11 with the BCN and frame of its event, be held for two cycles and carry the ``rec_layout`` of the layout it was computed in, and its CRC must pass the check of that layout.
 
 While the stream runs, the host writes all 32 words of the inactive half four times, with random factors, factors of 511 and 0, and switches halves after each. It also writes RECORD_LAYOUT and FORWARD_ETA many times, apart and back to back: masks of none, all and each single eta bin, random masks and the reset value, and both layouts, with bits 31:1 of RECORD_LAYOUT set in some writes. Every write must be answered with status 0 and read back as written, and both registers must read their reset values after a board reset before any write. An event that starts between a write and its answer may use the old or the new setting (or half) and must equal the model with one of them exactly. An event after the answer must use the new one. No record may match a mix of settings, and once an event has used the new setting no later event may use the old one.
 
@@ -405,6 +413,8 @@ A development run on commit b3c0ef9 (``make core-model-test`` with ``CORE_MODEL_
      - 28
    * - checks
      - 38,328 passed, 0 failed
+
+The run on commit fe3443e, where the aligner forms the forward sums, gave the same counts, and ``make core-test`` on it ended with 16278 passed, 0 failed.
 
 ``make core-test`` runs the directed unit testbench (Icarus). It checks records whose values were taken from the reference model: a good frame before the table is loaded, the identity table with a tie, a failed frame with busy and test pattern, the second half after a switch, saturation of the calibrated energies, ET and the tower magnitude, and after a core reset one frame during the reload and one after it. It also checks the register errors for a write to the active half and to an unused offset.
 

@@ -457,3 +457,103 @@ layout cleared by `rst_core` (2 failed).
 Not checked here: hold, the full device, and the paths that start at ports. The forward sums
 are added in front of the gain multipliers from the aligner's registers in cycle J+4, so that
 path is only timed in the top-level run.
+
+## Runs 42 and 43: forward sums from the aligner, stand-in input registers
+
+In the release 2.0 run the J+4 path limited `clk_core` on three of the four full-device seeds
+(12.09 ns on the committed seed, 3.4 % of margin). It started at the aligner's frame register,
+crossed the die into the core, and there went through the 14-bit forward adder and the gain
+operand select into a tower gain multiplier. Out of context that path started at a port and was
+never timed, so runs 40 and 41 said nothing about it. Two changes address this.
+
+The aligner now adds the forward fields and tests them for saturation as word 15 enters its frame
+register (fe3443e), and the core takes Fx, Fy and the flag from registers. The record stays at
+J+11. `make core-ooc` now synthesizes `core_ooc`, the core behind a stand-in register at every
+core-clock input: the event stream, the delayed BCN, busy, `rst_core` and `rst_core_board`
+(a2a3da3). The paths that start at the aligner (lookups at J, tower fold at J+2, forward sums at
+J+4) are timed in every run from run 42 on. The register bus and the Ethernet resets stay ports.
+
+Run 42 is `make core-ooc-seeds` on a2a3da3, seeds 1 and 2 in one invocation and seeds 3 and 4 in a
+second, each printing `2 passed, 0 failed`:
+
+| Clock | Target | Run 40, seeds 1 / 2 / 3 / 4 | Run 42, seeds 1 / 2 / 3 / 4 |
+|---|---|---|---|
+| clk_core | 106.7 MHz | 117.15 / 119.86 / 121.20 / 122.52 | 121.09 / 123.11 / 120.53 / 121.36 |
+| clk_eth | 187.5 MHz | 209.03 / 215.56 / 219.11 / 201.69 | 220.56 / 205.04 / 212.81 / 213.63 |
+
+No path from a stand-in register limits any seed. Seeds 1, 2 and 4 are limited by a two-step
+CORDIC stage (8.12 to 8.26 ns), seed 3 by the registered verdict into the early record's CRC, which
+also takes busy:
+
+```
+run 42 seed 3  clk-to-q 0.46  core_unit.good_q2_TRELLIS_FF_Q
+               five LUT4 levels, busy and the status bits into the CRC matrix
+               total    8.30  (1.71 logic, 6.59 routing)
+```
+
+The operand select of the gain multiplier, which limited seed 1 of run 40 at 8.54 ns, is no
+longer among the limits. Resources of seed 1: 16,193 TRELLIS_COMB, 10,579 TRELLIS_FF (990 of them
+stand-ins, so 9,589 in the core as in run 40), 240 TRELLIS_RAMW, 50 MULT18X18D, no DP16KD.
+
+Out of context the placer puts each stand-in beside its loads, which the aligner's registers are
+not in the full device. Run 43 is a trial on seed 1 that pins the forward stand-ins in columns 10
+to 14, rows 20 to 24, 73 columns from the gain multipliers, once with the release 2.0 core (52
+field stand-ins, adder in the core) and once with a2a3da3 (29 stand-ins). The pinning script
+loads `constraints/core_dsp.py` and adds one region. It was not committed.
+
+| Core | clk_core | J+4 path | Longest route |
+|---|---|---|---|
+| release 2.0, adder in the core | 78.72 MHz | 12.70 ns (5.20 logic, 7.50 routing) | 4.60 ns, after the adder's first LUT |
+| a2a3da3, sums from registers | 84.36 MHz | 11.85 ns (4.16 logic, 7.69 routing) | 5.61 ns, stand-in to operand select |
+
+```
+run 43, a2a3da3  clk-to-q 0.46  forward_x_q_TRELLIS_FF_Q_13     (14,24)
+                 routing  5.61  -> (87,57)  operand select of the gain multiplier
+                 logic    3.71  LUT4 and u_sums.gain_product_x_MULT18X18D_P9
+                 routing  1.22  -> (87,60)  u_sums.tower_scaled_x
+                 total   11.85
+```
+
+Moving the adder saves 0.85 ns at the same distance. The rest of the path is the distance from
+the register to the multiplier, which out of context only a pinned stand-in shows. In the full
+device the sum register is no longer anchored in the aligner by the 512-bit frame, so the placer
+can put it between the word crossbar and the multiplier.
+
+The planted-fault row F9 (the saturation test in `core.sv`) lost its line, because the test moved
+to the aligner. Its state is now `gone`, and F12 was drawn with the table's script from the lines
+changed since 45ec84a (`--pools core-model --seed 21`): the y operand select of the gain
+multiplier with its zero-extension bit set to one.
+
+### Full device, seed 2
+
+`make synth` and `make pnr-only SEED=2` on a2a3da3, one seed only, as a development run. Seed 2 is
+the seed on which the core reset limited `clk_core` in the release 2.0 run. Every clock is met
+with hold and the routed crossing check passes (133 passed, 0 failed). Placement took about 16
+minutes and the router 1,255 s.
+
+| Clock | Target | Release 2.0 run, seed 2 (3bd17be) | a2a3da3, seed 2 |
+|---|---|---|---|
+| clk_core | 80 MHz | 85.59 MHz | 101.22 MHz |
+| clk_eth | 125 MHz | 136.80 MHz | 133.00 MHz |
+| hold violations | 0 | 0 | 0 |
+
+Neither the forward sums into the gain multipliers nor the core reset is the `clk_core` limit any
+more. The limit is now inside the aligner, from the transport register of node 0's words through
+three LUTs of the word crossbar and four of the saturation test of the forward fields:
+
+```
+Info:   clk-to-q  0.46  0.46 Source inputs.u_aligner.carry_data[0]_TRELLIS_FF_Q_39.Q
+Info:    routing  3.89  4.35 Net inputs.u_aligner.carry_data[0][39] (24,59) -> (64,28)
+...
+Info:      setup  0.00  9.88 Source inputs.u_aligner.ev_forward_saturated_TRELLIS_FF_Q.DI
+Info: 1.92 ns logic, 7.96 ns routing
+```
+
+The `clk_eth` limit is the unit 1 decode, `timing_bus_addr` to `timing.master_read_q` (7.52 ns).
+Utilization: 43,675 TRELLIS_COMB, 40,911 TRELLIS_FF, 89 DP16KD, 50 MULT18X18D, 14 DCCA. Seeds 1, 3
+and 4 were not run, so this says nothing yet about closure on every seed.
+
+Not checked here: hold out of context, the register bus and Ethernet reset inputs (with
+stand-ins on them too, a first run on seed 1 gave `clk_eth` 166.42 MHz, limited by the unit 2
+decode from the registered bus address, six LUT levels into the `setting` register, 6.01 ns),
+and seeds 1, 3 and 4 of the full device.
