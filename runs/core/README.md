@@ -524,6 +524,24 @@ to the aligner. Its state is now `gone`, and F12 was drawn with the table's scri
 changed since 45ec84a (`--pools core-model --seed 21`): the y operand select of the gain
 multiplier with its zero-extension bit set to one.
 
+### Checks
+
+`make core-model-test` (38328 passed, 0 failed, both layouts) and `make core-test` (16278
+passed, 0 failed) pass on fe3443e, where the testbenches form the forward sums and the flag from
+the fields and drive the new ports. `make input-tb` passes (41 passed, 0 failed). Three checks
+were seen to fail on a planted fault:
+
+| Fault | Check | Result |
+|---|---|---|
+| F12, the y operand select with its zero-extension bit set to one | `scripts/plant_faults.py run F12` (`make core-model-test` on the copy) | caught, 33438 passed, 4890 failed |
+| the aligner's Fy adding EyA and ExB instead of EyA and EyB | top-level case `latency_0_l2` on a copy | FAIL, 2071 of 5975 records wrong, none in the unplanted run |
+| the release 2.0 core, adder in front of the operand select, stand-ins pinned far (run 43) | `nextpnr-ecp5` timing of `core_ooc` | `clk_core` 78.72 MHz, FAIL at 106.68 MHz |
+
+The input subsystem alone (`make input-ooc`, seed 1, on 34906c4) gave `clk_core` 133.90 MHz
+against its 120 MHz target, limited inside the aligner by the playback claim into `desc_claims`
+(7.47 ns). It missed `clk_eth` at 180.64 MHz against 187.5 MHz on a plain 5.08 ns route from node
+3's answer to the boundary register, the path of the input subsystem's known issue.
+
 ### Full device, seed 2
 
 `make synth` and `make pnr-only SEED=2` on a2a3da3, one seed only, as a development run. Seed 2 is
