@@ -542,6 +542,12 @@ against its 120 MHz target, limited inside the aligner by the playback claim int
 (7.47 ns). It missed `clk_eth` at 180.64 MHz against 187.5 MHz on a plain 5.08 ns route from node
 3's answer to the boundary register, the path of the input subsystem's known issue.
 
+Every case of `tests/cases/full.list` passed on 34906c4 under Verilator without line coverage,
+54 passed and 0 failed, run as two lists side by side on one build. `latency_0` and
+`latency_0_l2` give 221,750 ps for the earliest frame, as in release 2.0, and every
+`latency_N` case equals its layout 2 twin. Line coverage was not measured (`make tb-full` was not
+run as such).
+
 ### Full device, seed 2
 
 `make synth` and `make pnr-only SEED=2` on a2a3da3, one seed only, as a development run. Seed 2 is
