@@ -17,7 +17,7 @@ LINK_CLOCKS_link_readout := clk_core:120 clk_link:180 clk_eth:188 eclk:320
 # synthesis and only the fabric is timed.
 LINK_OOC_EDIT_link_readout := delete t:ODDRX2F
 
-.PHONY: link-lint link-tb fifo-tb fifo-mutant link-mutant link-ooc link-clean
+.PHONY: link-lint link-tb fifo-tb fifo-mutant link-mutant link-ooc link-clean copies-check
 
 # ram_sdp instantiates DP16KD, which the installed black boxes do not declare, so the
 # cell model stands in for it
@@ -156,6 +156,14 @@ link-ooc: $(LINK_BUILD)/timing_control.routed.json $(LINK_BUILD)/link_readout.ro
 	  grep -E 'Max frequency for clock|Info: +(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW|IOLOGIC):' \
 	    $(LINK_BUILD)/$$top.pnr.log | tail -20; \
 	done
+
+# Register-bus copies and reset synchronizers kept apart in the synthesized netlist. The
+# elaborated design gives the number of reset synchronizers before any merging.
+copies-check: synth
+	yosys -q -p "read_slang --top merger_top --allow-lib-module-redef -v $(ECP5_CELLS)/cells_bb.v \
+	  -v $(ECP5_CELLS)/cells_sim.v $(RTL_FILES); \
+	  select -write $(TOP_BUILD)/reset_syncs.txt t:\$$aldff a:src=*reset_sync.sv* %i"
+	scripts/check_copies.py $(TOP_BUILD)/merger.json --reset-syncs $(TOP_BUILD)/reset_syncs.txt
 
 link-clean:
 	rm -rf $(LINK_BUILD)

@@ -109,18 +109,27 @@ module input_subsystem (
   // Node receivers, units 8 to 15
   for (genvar n = 0; n < 8; n++) begin : g_node
 
-    // Synchronize the Ethernet reset beside each node, which sits by its own bank
+    // Synchronize the Ethernet and board resets beside each node, which sits by its own
+    // bank, so that only register-to-register routes cross the die
     logic rst_eth_node;
+    logic rst_board_node;
     reset_sync u_eth_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_eth_node));
+    reset_sync u_board_reset (.clk(clk_eth), .arst(rst_eth_board), .rst(rst_board_node));
 
-    // Clear the master copy only when a board reset and the Ethernet reset meet
+    // Clear the master copy only when a board reset and the Ethernet reset meet. Both
+    // terms are the node's own copies, which release no later than rst_eth_node.
     logic rst_settings_node;
-    reset_sync u_settings_reset (.clk(clk_eth), .arst(rst_eth_board && rst_eth), .rst(rst_settings_node));
+    reset_sync u_settings_reset (.clk(clk_eth), .arst(rst_board_node && rst_eth_node), .rst(rst_settings_node));
 
-    // Register the request twice more per node, so that only plain wires cross the die
-    // and the unit select is decoded beside the node. Keep the copies apart in synthesis.
-    // The stages take no reset, because request_valid stays low from the start of rst_eth
-    // until the node's own reset has ended.
+    // Register the request three times more per node, so that only plain wires cross the
+    // die and the unit select is decoded beside the node. The first copy spans the
+    // distance from the boundary, which out of context is the whole die. Keep the copies
+    // apart in synthesis. The stages take no reset, because request_valid stays low from
+    // the start of rst_eth until the node's own reset has ended.
+    logic        far_request;
+    logic        far_write;
+    logic [15:0] far_addr;
+    logic [31:0] far_wdata;
     logic        node_request;
     logic [3:0]  node_unit_number;
     logic        node_write;
@@ -135,12 +144,19 @@ module input_subsystem (
     logic [31:0] node_rdata;
 
     (* keep *) always_ff @(posedge clk_eth) begin
-      node_request     <= request_valid;
+      far_request <= request_valid;
+      far_write   <= request_write;
+      far_addr    <= request_addr;
+      far_wdata   <= request_wdata;
+    end
+
+    (* keep *) always_ff @(posedge clk_eth) begin
+      node_request     <= far_request;
       node_select      <= node_request && node_unit_number == 4'(8 + n);
-      node_unit_number <= request_addr[15:12];
-      node_write       <= request_write;
-      node_offset      <= request_addr[11:0];
-      node_wdata       <= request_wdata;
+      node_unit_number <= far_addr[15:12];
+      node_write       <= far_write;
+      node_offset      <= far_addr[11:0];
+      node_wdata       <= far_wdata;
       select_write     <= node_write;
       select_offset    <= node_offset;
       select_wdata     <= node_wdata;
@@ -184,10 +200,12 @@ module input_subsystem (
     assign unit_rdata[n] = answer_rdata_node;
   end
 
-  // Aligner, unit 4
+  // Aligner, unit 4, with its settings reset formed from copies of its own
+  logic rst_aligner_board;
   logic rst_aligner_settings;
+  reset_sync u_aligner_board_reset (.clk(clk_eth), .arst(rst_eth_board), .rst(rst_aligner_board));
   reset_sync u_aligner_settings_reset (
-    .clk(clk_eth), .arst(rst_eth_board && rst_eth), .rst(rst_aligner_settings)
+    .clk(clk_eth), .arst(rst_aligner_board && rst_units), .rst(rst_aligner_settings)
   );
 
   aligner_registers u_aligner_registers (

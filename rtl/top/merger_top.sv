@@ -101,21 +101,20 @@ module merger_top
   logic timing_error;
   logic [31:0] timing_rdata;
 
-  // Register the bus once more towards units 1 to 3, so that only register-to-register
-  // wires cross from the Ethernet port, and keep the three copies apart in synthesis.
-  // Units 1 and 3 decode the request straight from their inputs, so their copies are
-  // registered a second time: the first register spans the distance from the port, and
-  // the second, whose only loads are the decode, can be placed beside it. Unit 2
-  // registers every request itself before it decodes it.
-  logic        timing_far_req, link_far_req;
-  logic        timing_far_write, link_far_write;
-  logic [15:0] timing_far_addr, link_far_addr;
-  logic [31:0] timing_far_wdata, link_far_wdata;
-  logic        timing_bus_req, core_bus_req, link_bus_req;
-  logic        timing_bus_write, core_bus_write, link_bus_write;
-  logic [15:0] timing_bus_addr, core_bus_addr, link_bus_addr;
-  logic [31:0] timing_bus_wdata, core_bus_wdata, link_bus_wdata;
+  // Give every unit its own copy of the bus, registered twice and kept apart in synthesis.
+  // The first register spans the distance from the port, and the second, whose only loads
+  // are the unit's decode, can be placed beside the unit. An access may take 900 cycles,
+  // so the two cycles cost nothing.
+  logic        timing_far_req, core_far_req, link_far_req, inputs_far_req;
+  logic        timing_far_write, core_far_write, link_far_write, inputs_far_write;
+  logic [15:0] timing_far_addr, core_far_addr, link_far_addr, inputs_far_addr;
+  logic [31:0] timing_far_wdata, core_far_wdata, link_far_wdata, inputs_far_wdata;
+  logic        timing_bus_req, core_bus_req, link_bus_req, inputs_bus_req;
+  logic        timing_bus_write, core_bus_write, link_bus_write, inputs_bus_write;
+  logic [15:0] timing_bus_addr, core_bus_addr, link_bus_addr, inputs_bus_addr;
+  logic [31:0] timing_bus_wdata, core_bus_wdata, link_bus_wdata, inputs_bus_wdata;
 
+  // Unit 1
   (* keep *) always_ff @(posedge clk_eth) begin
     timing_far_req <= !rst_eth && reg_req_unit[UNIT_TIMING];
     {timing_far_write, timing_far_addr, timing_far_wdata} <= {reg_write, reg_addr, reg_wdata};
@@ -127,11 +126,18 @@ module merger_top
       {timing_far_write, timing_far_addr, timing_far_wdata};
   end
 
+  // Unit 2
   (* keep *) always_ff @(posedge clk_eth) begin
-    core_bus_req <= !rst_eth && reg_req_unit[UNIT_CORE];
-    {core_bus_write, core_bus_addr, core_bus_wdata} <= {reg_write, reg_addr, reg_wdata};
+    core_far_req <= !rst_eth && reg_req_unit[UNIT_CORE];
+    {core_far_write, core_far_addr, core_far_wdata} <= {reg_write, reg_addr, reg_wdata};
   end
 
+  (* keep *) always_ff @(posedge clk_eth) begin
+    core_bus_req <= !rst_eth && core_far_req;
+    {core_bus_write, core_bus_addr, core_bus_wdata} <= {core_far_write, core_far_addr, core_far_wdata};
+  end
+
+  // Unit 3
   (* keep *) always_ff @(posedge clk_eth) begin
     link_far_req <= !rst_eth && reg_req_unit[UNIT_LINK];
     {link_far_write, link_far_addr, link_far_wdata} <= {reg_write, reg_addr, reg_wdata};
@@ -140,6 +146,19 @@ module merger_top
   (* keep *) always_ff @(posedge clk_eth) begin
     link_bus_req <= !rst_eth && link_far_req;
     {link_bus_write, link_bus_addr, link_bus_wdata} <= {link_far_write, link_far_addr, link_far_wdata};
+  end
+
+  // Units 4 and 8 to 15. The input subsystem registers the request again at its
+  // boundary and once more beside each node unit.
+  (* keep *) always_ff @(posedge clk_eth) begin
+    inputs_far_req <= !rst_eth && (reg_req_unit[UNIT_ALIGNER] || reg_req_unit[15:UNIT_NODE0] != '0);
+    {inputs_far_write, inputs_far_addr, inputs_far_wdata} <= {reg_write, reg_addr, reg_wdata};
+  end
+
+  (* keep *) always_ff @(posedge clk_eth) begin
+    inputs_bus_req <= !rst_eth && inputs_far_req;
+    {inputs_bus_write, inputs_bus_addr, inputs_bus_wdata} <=
+      {inputs_far_write, inputs_far_addr, inputs_far_wdata};
   end
 
   timing_control #(
@@ -244,10 +263,10 @@ module merger_top
     .ev_verdict_valid (ev_verdict_valid),
     .ev_good          (ev_good),
     .ev_frame         (ev_frame),
-    .reg_req          (reg_req_unit[UNIT_ALIGNER] | (|reg_req_unit[15:UNIT_NODE0])),
-    .reg_write        (reg_write),
-    .reg_addr         (reg_addr),
-    .reg_wdata        (reg_wdata),
+    .reg_req          (inputs_bus_req),
+    .reg_write        (inputs_bus_write),
+    .reg_addr         (inputs_bus_addr),
+    .reg_wdata        (inputs_bus_wdata),
     .reg_ack          (input_ack),
     .reg_error        (input_error),
     .reg_rdata        (input_rdata)

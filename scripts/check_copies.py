@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Count the register-bus and Ethernet reset copies that survive synthesis."""
+
+import argparse
+import json
+import sys
+
+NODES = range(8)
+
+# Each group must keep this many separate flip-flops, one per named net
+GROUPS = {
+    "bus request": ["timing_far_req", "timing_bus_req", "core_far_req", "core_bus_req",
+                    "link_far_req", "link_bus_req", "inputs_far_req", "inputs_bus_req",
+                    "inputs.request_valid"]
+                   + [f"inputs.g_node[{n}].far_request" for n in NODES]
+                   + [f"inputs.g_node[{n}].node_request" for n in NODES],
+    "bus offset bit 0": ["timing_far_addr[0]", "timing_bus_addr[0]", "core_far_addr[0]",
+                         "core_bus_addr[0]", "link_far_addr[0]", "link_bus_addr[0]",
+                         "inputs_far_addr[0]", "inputs_bus_addr[0]", "inputs.request_addr[0]"]
+                        + [f"inputs.g_node[{n}].far_addr[0]" for n in NODES]
+                        + [f"inputs.g_node[{n}].node_offset[0]" for n in NODES],
+}
+
+
+def net_bit(nets, name):
+    """Bit id of a one-bit net, or of one bit of a vector given as name[i]."""
+    if name in nets:
+        bits = nets[name]["bits"]
+        if len(bits) != 1:
+            sys.exit(f"check_copies: {name} has {len(bits)} bits, expected 1")
+        return bits[0]
+    if name.endswith("]") and "[" in name:
+        base, index = name[:-1].rsplit("[", 1)
+        if base in nets and index.isdigit():
+            entry = nets[base]
+            offset = int(index) - entry.get("offset", 0)
+            if 0 <= offset < len(entry["bits"]):
+                return entry["bits"][offset]
+    sys.exit(f"check_copies: net {name} not found in the netlist")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", help="yosys JSON netlist of merger_top")
+    parser.add_argument("--reset-syncs", required=True,
+                        help="yosys selection list of the reset_sync registers before synthesis")
+    parser.add_argument("--top", default="merger_top")
+    args = parser.parse_args()
+
+    # Count the reset synchronizers of the elaborated design, two stages each
+    with open(args.reset_syncs) as handle:
+        instances = [line.strip() for line in handle if line.strip().endswith(".stages")]
+    if not instances:
+        sys.exit(f"check_copies: no reset_sync register in {args.reset_syncs}")
+
+    with open(args.netlist) as handle:
+        design = json.load(handle)
+    module = design["modules"].get(args.top)
+    if module is None:
+        sys.exit(f"check_copies: no module {args.top} in {args.netlist}")
+    nets = module["netnames"]
+
+    # Map every flip-flop output bit to its cell
+    flop_of = {}
+    for name, cell in module["cells"].items():
+        if cell["type"] == "TRELLIS_FF":
+            for bit in cell["connections"]["Q"]:
+                flop_of[bit] = name
+
+    passed = 0
+    failed = 0
+    for group, names in GROUPS.items():
+        bits = {}
+        for name in names:
+            bit = net_bit(nets, name)
+            if bit not in flop_of:
+                print(f"check_copies: {group}: {name} is not driven by a flip-flop")
+                failed += 1
+                continue
+            bits.setdefault(bit, []).append(name)
+        merged = [shared for shared in bits.values() if len(shared) > 1]
+        if merged:
+            for shared in merged:
+                print(f"check_copies: {group}: merged into one flip-flop: {', '.join(shared)}")
+            failed += 1
+        else:
+            print(f"check_copies: {group}: {len(bits)} of {len(names)} copies kept apart")
+            passed += 1
+
+    # Every reset synchronizer keeps both of its flip-flops
+    reset_flops = sum(1 for cell in module["cells"].values()
+                      if cell["type"] == "TRELLIS_FF" and "reset_sync.sv" in cell["attributes"].get("src", ""))
+    if reset_flops == 2 * len(instances):
+        print(f"check_copies: reset synchronizers: {len(instances)} of {len(instances)} kept, "
+              f"{reset_flops} flip-flops")
+        passed += 1
+    else:
+        print(f"check_copies: reset synchronizers: {reset_flops} flip-flops for {len(instances)} instances, "
+              f"expected {2 * len(instances)}")
+        failed += 1
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
