@@ -542,6 +542,17 @@ module link_readout
   localparam logic [11:0] REG_DISCARD_COUNT  = 12'h009;
   localparam logic [11:0] REG_LINK_STATUS    = 12'h00A;
 
+  logic        request_in;
+  logic        write_in;
+  logic        unit_in;
+  logic        page_in;
+  logic [3:0]  low_in;
+  logic        high_in;
+  logic        range_in;
+  logic [9:0]  data_in;
+  logic        core_valid_in;
+  logic        link_valid_in;
+  logic        master_valid_in;
   logic [11:0] offset;
   logic        core_read;
   logic        unit_match;
@@ -563,21 +574,41 @@ module link_readout
   logic        answer_error;
   logic        answer_in_reset_q;
 
-  assign offset      = reg_addr[11:0];
-  assign unit_match  = reg_addr[15:12] == 4'(UNIT_LINK);
+  // Register the bus and its first decode terms beside the unit, so that the decode
+  // below starts from registers. The valid flags are sampled at the request's own edge.
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth)
+      request_in <= 1'b0;
+    else
+      request_in <= reg_req;
+    write_in        <= reg_write;
+    unit_in         <= reg_addr[15:12] == 4'(UNIT_LINK);
+    page_in         <= reg_addr[11:4] == '0;
+    low_in          <= reg_addr[3:0];
+    high_in         <= reg_wdata[31:FIFO_LOG2 + 1] == '0;
+    range_in        <= !reg_wdata[FIFO_LOG2] || reg_wdata[FIFO_LOG2-1:0] == '0;
+    data_in         <= reg_wdata[9:0];
+    core_valid_in   <= core_status_valid;
+    link_valid_in   <= link_status_valid;
+    master_valid_in <= master_valid;
+  end
+
+  // Every offset outside page 0 maps to 0xFFF, which names no register
+  assign offset      = page_in ? {8'd0, low_in} : 12'hFFF;
+  assign unit_match  = unit_in;
   assign core_read   = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
-  assign in_reset    = (core_read && !core_status_valid) || (offset == REG_LINK_STATUS && !link_status_valid) ||
-                       (offset == REG_BUSY_THRESHOLD && !master_valid);
+  assign in_reset    = (core_read && !core_valid_in) || (offset == REG_LINK_STATUS && !link_valid_in) ||
+                       (offset == REG_BUSY_THRESHOLD && !master_valid_in);
   assign select_next = {offset == REG_LINK_STATUS, offset == REG_DISCARD_COUNT,
                         offset == REG_RESTART_COUNT, offset == REG_NODATA_COUNT,
                         offset == REG_OVERFLOW_COUNT, offset == REG_EVENT_COUNT,
                         offset == REG_READOUT_STATUS, offset == REG_BUSY_THRESHOLD};
 
-  assign threshold_write = reg_req && reg_write && unit_match && offset == REG_BUSY_THRESHOLD;
+  assign threshold_write = request_in && write_in && unit_match && offset == REG_BUSY_THRESHOLD;
 
   // Decode the request into a one-hot select and registered terms, so that the answer
   // register sees only registered terms on its clear. The range of the written value is
-  // judged from its own register, because the bus register can be placed far away.
+  // judged from its own registers.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       request_q         <= 1'b0;
@@ -586,17 +617,17 @@ module link_readout
       refused_q         <= 1'b0;
       read_refused_q    <= 1'b0;
     end else begin
-      request_q         <= reg_req;
+      request_q         <= request_in;
       threshold_write_q <= threshold_write;
-      answer_read_q     <= reg_req && unit_match && !reg_write && !in_reset && select_next != '0;
-      refused_q         <= reg_req && (!unit_match || (reg_write && offset != REG_BUSY_THRESHOLD));
-      read_refused_q    <= reg_req && unit_match && !reg_write && (in_reset || select_next == '0);
+      answer_read_q     <= request_in && unit_match && !write_in && !in_reset && select_next != '0;
+      refused_q         <= request_in && (!unit_match || (write_in && offset != REG_BUSY_THRESHOLD));
+      read_refused_q    <= request_in && unit_match && !write_in && (in_reset || select_next == '0);
     end
-    threshold_high_q  <= reg_wdata[31:FIFO_LOG2 + 1] == '0;
-    threshold_low_q   <= !reg_wdata[FIFO_LOG2] || reg_wdata[FIFO_LOG2-1:0] == '0;
-    threshold_data_q  <= reg_wdata[9:0];
+    threshold_high_q  <= high_in;
+    threshold_low_q   <= range_in;
+    threshold_data_q  <= data_in;
     select_q          <= select_next;
-    answer_in_reset_q <= unit_match && !reg_write && in_reset;
+    answer_in_reset_q <= unit_match && !write_in && in_reset;
   end
 
   // A written threshold is taken when it is at most FIFO_WORDS (512), judged in two halves

@@ -524,6 +524,16 @@ module timing_control
   } select_t;
 
   logic        request;
+  logic        request_judged;
+  logic        write_seen;
+  logic        unit_seen;
+  logic        page_seen;
+  logic [4:0]  low_seen;
+  logic        in_orbit_seen;
+  logic        clean_seen;
+  logic [11:0] data_seen;
+  logic        bunch_valid_seen;
+  logic        master_valid_seen;
   logic [SELECT_NONE-1:0] select;
   select_t     select_next;
   logic        refuse;
@@ -547,10 +557,11 @@ module timing_control
   logic        answer_in_reset;
   logic [31:0] read_value;
 
-  // Decode the request, its write strobes and the clock count one cycle ahead
-  assign offset_next   = reg_addr[11:0];
-  assign in_orbit      = reg_wdata < ORBIT_LENGTH;
-  assign action_clean  = reg_wdata[31:12] == '0;
+  // Decode the request from the registered terms of the first stage. Every offset
+  // outside page 0 maps to 0xFFF, which selects nothing and is not writable.
+  assign offset_next   = page_seen ? {7'd0, low_seen} : 12'hFFF;
+  assign in_orbit      = in_orbit_seen;
+  assign action_clean  = clean_seen;
   assign writable_next = (offset_next <= REG_ACCEPT_LATENCY && in_orbit) ||
                          offset_next == REG_QUALIFY_WINDOWS || offset_next == REG_TOLERANCE_SHIFT ||
                          (offset_next == REG_DOMAIN_RESET && action_clean);
@@ -577,9 +588,35 @@ module timing_control
     endcase
   end
 
+  // Register the bus and its first decode terms beside the unit. The reset action alone
+  // is decoded straight from the bus, because its hold must rise at the edge after the
+  // request. The valid flags are sampled at the same edge as the request.
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      request         <= 1'b0;
+      request        <= 1'b0;
+      action_strobe  <= 1'b0;
+      action_request <= '0;
+    end else begin
+      request        <= reg_req;
+      action_strobe  <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
+                        reg_addr[11:0] == REG_DOMAIN_RESET && reg_wdata[31:12] == '0;
+      action_request <= reg_wdata[ACTION_COUNT-1:0];
+    end
+    write_seen        <= reg_write;
+    unit_seen         <= reg_addr[15:12] == 4'(UNIT_TIMING);
+    page_seen         <= reg_addr[11:5] == '0;
+    low_seen          <= reg_addr[4:0];
+    in_orbit_seen     <= reg_wdata < ORBIT_LENGTH;
+    clean_seen        <= reg_wdata[31:12] == '0;
+    data_seen         <= reg_wdata[11:0];
+    bunch_valid_seen  <= bunch_status_valid;
+    master_valid_seen <= master_valid;
+  end
+
+  // Judge the access a cycle later
+  always_ff @(posedge clk_eth) begin
+    if (rst_eth) begin
+      request_judged  <= 1'b0;
       select          <= (SELECT_NONE)'(1) << SELECT_CLOCK_COUNT;
       request_data    <= '0;
       foreign_q       <= 1'b1;
@@ -589,26 +626,20 @@ module timing_control
       master_read_q   <= 1'b0;
       write_strobe    <= '0;
       count_value     <= '0;
-      action_strobe   <= 1'b0;
-      action_request  <= '0;
     end else begin
-      request         <= reg_req;
-      request_data    <= reg_wdata[11:0];
-      count_value     <= (reg_addr[3:0] < 4'(CLOCK_COUNT)) ? window_count[reg_addr[3:0]] : '0;
+      request_judged  <= request && !action_strobe;
+      request_data    <= data_seen;
+      count_value     <= (low_seen[3:0] < 4'(CLOCK_COUNT)) ? window_count[low_seen[3:0]] : '0;
       for (int i = 0; i < 4; i++)
-        write_strobe[i] <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
-                           offset_next == 12'(i) && (in_orbit || i >= 2);
-      action_strobe   <= reg_req && reg_write && reg_addr[15:12] == 4'(UNIT_TIMING) &&
-                         offset_next == REG_DOMAIN_RESET && action_clean;
-      action_request  <= reg_wdata[ACTION_COUNT-1:0];
+        write_strobe[i] <= request && write_seen && unit_seen && offset_next == 12'(i) && (in_orbit || i >= 2);
       for (int i = 0; i < SELECT_CLOCK_COUNT; i++)
         select[i] <= select_next == select_t'(i);
       select[SELECT_CLOCK_COUNT] <= select_next >= SELECT_CLOCK_COUNT;
-      foreign_q       <= reg_addr[15:12] != 4'(UNIT_TIMING) || select_next == SELECT_NONE;
-      read_q          <= !reg_write;
-      unwritable_q    <= reg_write && !writable_next;
-      bunch_read_q    <= bunch_read && !bunch_status_valid;
-      master_read_q   <= select_next <= SELECT_ACCEPT_LATENCY && !master_valid;
+      foreign_q       <= !unit_seen || select_next == SELECT_NONE;
+      read_q          <= !write_seen;
+      unwritable_q    <= write_seen && !writable_next;
+      bunch_read_q    <= bunch_read && !bunch_valid_seen;
+      master_read_q   <= select_next <= SELECT_ACCEPT_LATENCY && !master_valid_seen;
     end
   end
 
@@ -670,7 +701,7 @@ module timing_control
       master_valid    <= 1'b0;
       host_wrote      <= '0;
     end else begin
-      answer       <= (request && !action_strobe) || action_done;
+      answer       <= request_judged || action_done;
       answer_error <= refuse && !action_done;
       answer_in_reset <= refuse_in_reset;
       host_wrote   <= host_wrote | write_strobe[1:0];

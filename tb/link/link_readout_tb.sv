@@ -399,7 +399,7 @@ module link_readout_tb;
     if (watch_threshold && dut.busy_threshold != 10'd300)
       threshold_changes = threshold_changes + 1;
 
-  // Register access on the Ethernet clock. Every answer comes on the second edge after
+  // Register access on the Ethernet clock. Every answer comes on the third edge after
   // the request.
   task automatic reg_access(input bit write, input logic [11:0] offset, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error);
@@ -425,7 +425,7 @@ module link_readout_tb;
       wait_cycles = wait_cycles + 1;
     end
     expect_true(reg_ack, "register access not acknowledged");
-    expect_true(wait_cycles == 1, $sformatf("answer %0d cycles after the request", wait_cycles + 1));
+    expect_true(wait_cycles == 2, $sformatf("answer %0d cycles after the request", wait_cycles + 1));
     rdata = reg_rdata;
     error = reg_error;
     @(posedge clk_eth);
@@ -748,7 +748,7 @@ module link_readout_tb;
     expect_true(threshold_changes == 0, $sformatf("core threshold changed %0d times", threshold_changes));
     end_test();
 
-    // Every answer code of unit 3, on the second edge after the request
+    // Every answer code of unit 3, on the third edge after the request
     begin_test("register answers");
     unit_access(4'd2, 1'b0, 12'h000, '0, value, error);
     expect_true(error && value == 32'd2, $sformatf("read for unit 2: error %0d, status %0d", error, value));
