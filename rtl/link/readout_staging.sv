@@ -128,18 +128,26 @@ module readout_staging (
   // The empty flag is a register, compared against the commit pointer of the cycle
   // before, so that no path runs from the pointers through the register slice into
   // the Ethernet port. It may show a new commit one cycle late, never too early,
-  // because the commit pointer only moves forward between resets.
-  logic [6:0] read_next;
+  // because the commit pointer only moves forward between resets. Both compares are
+  // formed from registers here, and the pop from the slice only picks one of them,
+  // because the slice is placed beside the port and its pop crosses the die.
+  logic       pop_out;
+  logic [6:0] read_following;
+  (* keep *) logic empty_if_held;
+  (* keep *) logic empty_if_popped;
 
-  assign read_next = read_pointer + 7'(ro_rd_en && !ro_rd_empty);
+  assign pop_out         = ro_rd_en && !ro_rd_empty;
+  assign read_following  = read_pointer + 1'b1;
+  assign empty_if_held   = read_pointer == commit_pointer;
+  assign empty_if_popped = read_following == commit_pointer;
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
       read_pointer <= '0;
       ro_rd_empty  <= 1'b1;
     end else begin
-      read_pointer <= read_next;
-      ro_rd_empty  <= read_next == commit_pointer;
+      read_pointer <= pop_out ? read_following : read_pointer;
+      ro_rd_empty  <= pop_out ? empty_if_popped : empty_if_held;
     end
   end
 
