@@ -75,6 +75,7 @@ module link_readout
   logic record_phase;
   logic capture_late;
   logic sending_filler;
+  logic layout_copy;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
@@ -104,6 +105,7 @@ module link_readout
     .record_phase   (record_phase),
     .capture_late   (capture_late),
     .sending_filler (sending_filler),
+    .layout_copy    (layout_copy),
     .link_data      (link_data),
     .link_clk       (link_clk)
   );
@@ -481,7 +483,7 @@ module link_readout
   logic [107:0] core_status;
   logic [107:0] core_status_eth;
   logic         core_status_valid;
-  logic [1:0]   link_status_eth;
+  logic [2:0]   link_status_eth;
   logic         link_status_valid;
 
   cdc_bus #(.WIDTH(27)) u_settings (
@@ -522,10 +524,10 @@ module link_readout
     .dst_valid (core_status_valid)
   );
 
-  cdc_bus #(.WIDTH(2)) u_link_status (
+  cdc_bus #(.WIDTH(3)) u_link_status (
     .src_clk   (clk_link),
     .src_rst   (rst_link),
-    .src_data  ({capture_late, sending_filler}),
+    .src_data  ({layout_copy, capture_late, sending_filler}),
     .dst_clk   (clk_eth),
     .dst_rst   (rst_eth),
     .dst_data  (link_status_eth),
@@ -676,7 +678,7 @@ module link_readout
                       ({32{select_q[4]}} & {16'd0, core_status_eth[15:0]}) |
                       ({32{select_q[5]}} & {16'd0, restart_master}) |
                       ({32{select_q[6]}} & {16'd0, discard_count}) |
-                      ({32{select_q[7]}} & {30'd0, link_status_eth});
+                      ({32{select_q[7]}} & {29'd0, link_status_eth});
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin

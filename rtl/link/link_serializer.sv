@@ -18,6 +18,7 @@ module link_serializer
 
   output logic                   capture_late,
   output logic                   sending_filler,
+  output logic                   layout_copy,
   output logic [LINK_LANES-1:0]  link_data,
   output logic                   link_clk
 );
@@ -59,6 +60,7 @@ module link_serializer
   logic link_layout = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
+  assign layout_copy   = link_layout;
   assign capture_phase = capture_late ? 2'd2 : 2'd0;
   assign record_taken  = record_live && !core_down;
   assign next_record   = record_taken ? rec_data : link_layout ? FILLER_LAYOUT2 : FILLER_LAYOUT1;
