@@ -126,25 +126,33 @@ module input_subsystem (
     // distance from the boundary, which out of context is the whole die. Keep the copies
     // apart in synthesis. The stages take no reset, because request_valid stays low from
     // the start of rst_eth until the node's own reset has ended.
+    // The first copy also samples the node's status flag, and the node answers status 1
+    // unless the flag was set then too. A request in the first cycles after a reset then
+    // gets status 1 however many stages it passes before the node judges it.
     logic        far_request;
+    logic        far_ready;
     logic        far_write;
     logic [15:0] far_addr;
     logic [31:0] far_wdata;
     logic        node_request;
+    logic        node_ready;
     logic [3:0]  node_unit_number;
     logic        node_write;
     logic [11:0] node_offset;
     logic [31:0] node_wdata;
     logic        node_select;
+    logic        select_ready;
     logic        select_write;
     logic [11:0] select_offset;
     logic [31:0] select_wdata;
+    logic        status_ready;
     logic        node_ack;
     logic        node_error;
     logic [31:0] node_rdata;
 
     (* keep *) always_ff @(posedge clk_eth) begin
       far_request <= request_valid;
+      far_ready   <= status_ready;
       far_write   <= request_write;
       far_addr    <= request_addr;
       far_wdata   <= request_wdata;
@@ -152,11 +160,13 @@ module input_subsystem (
 
     (* keep *) always_ff @(posedge clk_eth) begin
       node_request     <= far_request;
+      node_ready       <= far_ready;
       node_select      <= node_request && node_unit_number == 4'(8 + n);
       node_unit_number <= far_addr[15:12];
       node_write       <= far_write;
       node_offset      <= far_addr[11:0];
       node_wdata       <= far_wdata;
+      select_ready     <= node_ready;
       select_write     <= node_write;
       select_offset    <= node_offset;
       select_wdata     <= node_wdata;
@@ -166,9 +176,9 @@ module input_subsystem (
       .clk_node(node_clk[n]), .arst_node(node_arst[n]), .line(node_line[16*n +: 16]),
       .clk_core(clk_core), .clk_eth(clk_eth), .rst_eth(rst_eth_node),
       .rst_settings(rst_settings_node),
-      .reg_select(node_select), .reg_write(select_write),
+      .reg_select(node_select), .reg_ready(select_ready), .reg_write(select_write),
       .reg_offset(select_offset), .reg_wdata(select_wdata),
-      .reg_ack(node_ack), .reg_error(node_error), .reg_rdata(node_rdata),
+      .reg_ack(node_ack), .reg_error(node_error), .reg_rdata(node_rdata), .status_ready(status_ready),
       .word_rd_addr(word_rd_addr[5*n +: 5]), .word_rd_data(word_rd_data[32*n +: 32]),
       .tag_rd_addr(tag_rd_addr[n]), .tag_rd_data(tag_rd_data[15*n +: 15]),
       .playback_rd_addr(playback_rd_addr[11*n +: 11]),

@@ -9,14 +9,17 @@ module node_unit (
   input  logic        rst_eth,
   input  logic        rst_settings,
 
-  // Register access, Ethernet clock
+  // Register access, Ethernet clock. reg_ready is the status flag as the request saw it
+  // where it entered the node's stages.
   input  logic        reg_select,
+  input  logic        reg_ready,
   input  logic        reg_write,
   input  logic [11:0] reg_offset,
   input  logic [31:0] reg_wdata,
   output logic        reg_ack,
   output logic        reg_error,
   output logic [31:0] reg_rdata,
+  output logic        status_ready,
 
   // Aligner side, core clock
   input  logic [4:0]  word_rd_addr,
@@ -127,6 +130,7 @@ module node_unit (
   logic        write_known_seen;
   logic        delay_page;
   logic        status_ok;
+  logic        request_ready;
   logic        spy_busy_seen;
   logic        select_command;
   logic        select_spy_data;
@@ -196,6 +200,8 @@ module node_unit (
     .src_clk(clk_node), .src_rst(rst_node), .src_data(status_node),
     .dst_clk(clk_eth), .dst_rst(rst_eth), .dst_data(status_eth), .dst_valid(status_valid)
   );
+
+  assign status_ready = status_valid;
 
   // Lock flag and write position into the core domain
   // The flag is cleared asynchronously by the node reset, so that it drops even when the
@@ -357,6 +363,7 @@ module node_unit (
       read_known_seen         <= 1'b0;
       write_known_seen        <= 1'b0;
       status_ok               <= 1'b0;
+      request_ready           <= 1'b0;
       spy_busy_seen           <= 1'b0;
       select_command          <= 1'b0;
       select_spy_data         <= 1'b0;
@@ -388,6 +395,7 @@ module node_unit (
           request_write  <= reg_write;
           request_offset <= reg_offset;
           request_data   <= reg_wdata;
+          request_ready  <= reg_ready;
           if (reg_select)
             access <= DECODE;
         end
@@ -397,7 +405,7 @@ module node_unit (
           base_page     <= request_offset[11:4] == 8'h00;
           delay_page    <= request_offset[11:4] == 8'h01;
           offset_select <= 16'd1 << request_offset[3:0];
-          status_ok     <= status_valid;
+          status_ok     <= status_valid && request_ready;
           spy_busy_seen <= spy_busy;
           access        <= SELECT;
         end
