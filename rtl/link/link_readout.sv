@@ -555,7 +555,14 @@ module link_readout
   logic        core_valid_in;
   logic        link_valid_in;
   logic        master_valid_in;
-  logic [11:0] offset;
+  logic        at_threshold;
+  logic        at_status;
+  logic        at_event;
+  logic        at_overflow;
+  logic        at_nodata;
+  logic        at_restart;
+  logic        at_discard;
+  logic        at_link;
   logic        core_read;
   logic        unit_match;
   logic        in_reset;
@@ -595,18 +602,23 @@ module link_readout
     master_valid_in <= master_valid;
   end
 
-  // Every offset outside page 0 maps to 0xFFF, which names no register
-  assign offset      = page_in ? {8'd0, low_in} : 12'hFFF;
-  assign unit_match  = unit_in;
-  assign core_read   = offset >= REG_READOUT_STATUS && offset <= REG_NODATA_COUNT;
-  assign in_reset    = (core_read && !core_valid_in) || (offset == REG_LINK_STATUS && !link_valid_in) ||
-                       (offset == REG_BUSY_THRESHOLD && !master_valid_in);
-  assign select_next = {offset == REG_LINK_STATUS, offset == REG_DISCARD_COUNT,
-                        offset == REG_RESTART_COUNT, offset == REG_NODATA_COUNT,
-                        offset == REG_OVERFLOW_COUNT, offset == REG_EVENT_COUNT,
-                        offset == REG_READOUT_STATUS, offset == REG_BUSY_THRESHOLD};
+  // Compare the page and the low offset bits apart, so that no compare becomes a carry chain
+  assign at_threshold = page_in && low_in == REG_BUSY_THRESHOLD[3:0];
+  assign at_status    = page_in && low_in == REG_READOUT_STATUS[3:0];
+  assign at_event     = page_in && low_in == REG_EVENT_COUNT[3:0];
+  assign at_overflow  = page_in && low_in == REG_OVERFLOW_COUNT[3:0];
+  assign at_nodata    = page_in && low_in == REG_NODATA_COUNT[3:0];
+  assign at_restart   = page_in && low_in == REG_RESTART_COUNT[3:0];
+  assign at_discard   = page_in && low_in == REG_DISCARD_COUNT[3:0];
+  assign at_link      = page_in && low_in == REG_LINK_STATUS[3:0];
 
-  assign threshold_write = request_in && write_in && unit_match && offset == REG_BUSY_THRESHOLD;
+  assign unit_match  = unit_in;
+  assign core_read   = at_status || at_event || at_overflow || at_nodata;
+  assign in_reset    = (core_read && !core_valid_in) || (at_link && !link_valid_in) ||
+                       (at_threshold && !master_valid_in);
+  assign select_next = {at_link, at_discard, at_restart, at_nodata, at_overflow, at_event, at_status, at_threshold};
+
+  assign threshold_write = request_in && write_in && unit_match && at_threshold;
 
   // Decode the request into a one-hot select and registered terms, so that the answer
   // register sees only registered terms on its clear. The range of the written value is
@@ -622,7 +634,7 @@ module link_readout
       request_q         <= request_in;
       threshold_write_q <= threshold_write;
       answer_read_q     <= request_in && unit_match && !write_in && !in_reset && select_next != '0;
-      refused_q         <= request_in && (!unit_match || (write_in && offset != REG_BUSY_THRESHOLD));
+      refused_q         <= request_in && (!unit_match || (write_in && !at_threshold));
       read_refused_q    <= request_in && unit_match && !write_in && (in_reset || select_next == '0);
     end
     threshold_high_q  <= high_in;

@@ -515,7 +515,6 @@ module timing_control
   localparam logic [11:0] REG_BUNCH_COUNTERS  = 12'h00B;
   localparam logic [11:0] REG_BCR_ERRORS      = 12'h00C;
   localparam logic [11:0] REG_ACCEPT_COUNT    = 12'h00D;
-  localparam logic [11:0] REG_CLOCK_COUNT     = 12'h010;
 
   typedef enum logic [3:0] {
     SELECT_BCN_OFFSET, SELECT_ACCEPT_LATENCY, SELECT_QUALIFY_WINDOWS, SELECT_TOLERANCE_SHIFT,
@@ -537,7 +536,7 @@ module timing_control
   logic [SELECT_NONE-1:0] select;
   select_t     select_next;
   logic        refuse;
-  logic [11:0] offset_next;
+  logic        clock_count_offset;
   logic        writable_next;
   logic [11:0] request_data;
   logic [15:0] count_value;
@@ -545,7 +544,6 @@ module timing_control
   logic        action_clean;
   logic [3:0]  write_strobe;
   logic [1:0]  host_wrote;
-  logic        bunch_read;
   logic        answer;
   logic        answer_error;
   logic        refuse_in_reset;
@@ -557,35 +555,48 @@ module timing_control
   logic        answer_in_reset;
   logic [31:0] read_value;
 
-  // Decode the request from the registered terms of the first stage. Every offset
-  // outside page 0 maps to 0xFFF, which selects nothing and is not writable.
-  assign offset_next   = page_seen ? {7'd0, low_seen} : 12'hFFF;
-  assign in_orbit      = in_orbit_seen;
-  assign action_clean  = clean_seen;
-  assign writable_next = (offset_next <= REG_ACCEPT_LATENCY && in_orbit) ||
-                         offset_next == REG_QUALIFY_WINDOWS || offset_next == REG_TOLERANCE_SHIFT ||
-                         (offset_next == REG_DOMAIN_RESET && action_clean);
-  assign bunch_read    = select_next >= SELECT_BUNCH_COUNTERS && select_next <= SELECT_ACCEPT_COUNT;
+  // Decode the request from the registered terms of the first stage. The page is judged
+  // apart and the low offset bits as bit patterns, so that no compare becomes a carry chain.
+  assign in_orbit           = in_orbit_seen;
+  assign action_clean       = clean_seen;
+  // Clock counts at offsets 0x010 to 0x01B
+  assign clock_count_offset = low_seen[4] && !(low_seen[3] && low_seen[2]);
+  assign writable_next      = page_seen && ((low_seen[4:1] == '0 && in_orbit) ||
+                                             low_seen == 5'(REG_QUALIFY_WINDOWS) ||
+                                             low_seen == 5'(REG_TOLERANCE_SHIFT) ||
+                                             (low_seen == 5'(REG_DOMAIN_RESET) && action_clean));
+
+  // Judge the access and select the register straight from the offset bits too, because a
+  // decode through the encoded select takes five LUTs
+  localparam logic [31:0] KNOWN_OFFSETS  = 32'h0FFF_3F1F;
+  localparam logic [31:0] BUNCH_OFFSETS  = 32'h0000_3800;
+  localparam logic [31:0] MASTER_OFFSETS = 32'h0000_0003;
+  localparam logic [5*SELECT_CLOCK_COUNT-1:0] SELECT_OFFSETS = {
+    5'(REG_ACCEPT_COUNT), 5'(REG_BCR_ERRORS), 5'(REG_BUNCH_COUNTERS), 5'(REG_UNLOCK_COUNT),
+    5'(REG_CLOCK_PRESENT), 5'(REG_STATUS), 5'(REG_DOMAIN_RESET), 5'(REG_TOLERANCE_SHIFT),
+    5'(REG_QUALIFY_WINDOWS), 5'(REG_ACCEPT_LATENCY), 5'(REG_BCN_OFFSET)};
 
   always_comb begin
-    case (offset_next)
-      REG_BCN_OFFSET:      select_next = SELECT_BCN_OFFSET;
-      REG_ACCEPT_LATENCY:  select_next = SELECT_ACCEPT_LATENCY;
-      REG_QUALIFY_WINDOWS: select_next = SELECT_QUALIFY_WINDOWS;
-      REG_TOLERANCE_SHIFT: select_next = SELECT_TOLERANCE_SHIFT;
-      REG_DOMAIN_RESET:    select_next = SELECT_DOMAIN_RESET;
-      REG_STATUS:          select_next = SELECT_STATUS;
-      REG_CLOCK_PRESENT:   select_next = SELECT_CLOCK_PRESENT;
-      REG_UNLOCK_COUNT:    select_next = SELECT_UNLOCK_COUNT;
-      REG_BUNCH_COUNTERS:  select_next = SELECT_BUNCH_COUNTERS;
-      REG_BCR_ERRORS:      select_next = SELECT_BCR_ERRORS;
-      REG_ACCEPT_COUNT:    select_next = SELECT_ACCEPT_COUNT;
+    case (low_seen)
+      5'(REG_BCN_OFFSET):      select_next = SELECT_BCN_OFFSET;
+      5'(REG_ACCEPT_LATENCY):  select_next = SELECT_ACCEPT_LATENCY;
+      5'(REG_QUALIFY_WINDOWS): select_next = SELECT_QUALIFY_WINDOWS;
+      5'(REG_TOLERANCE_SHIFT): select_next = SELECT_TOLERANCE_SHIFT;
+      5'(REG_DOMAIN_RESET):    select_next = SELECT_DOMAIN_RESET;
+      5'(REG_STATUS):          select_next = SELECT_STATUS;
+      5'(REG_CLOCK_PRESENT):   select_next = SELECT_CLOCK_PRESENT;
+      5'(REG_UNLOCK_COUNT):    select_next = SELECT_UNLOCK_COUNT;
+      5'(REG_BUNCH_COUNTERS):  select_next = SELECT_BUNCH_COUNTERS;
+      5'(REG_BCR_ERRORS):      select_next = SELECT_BCR_ERRORS;
+      5'(REG_ACCEPT_COUNT):    select_next = SELECT_ACCEPT_COUNT;
       default:
-        if (offset_next >= REG_CLOCK_COUNT && offset_next < REG_CLOCK_COUNT + 12'(CLOCK_COUNT))
+        if (clock_count_offset)
           select_next = SELECT_CLOCK_COUNT;
         else
           select_next = SELECT_NONE;
     endcase
+    if (!page_seen)
+      select_next = SELECT_NONE;
   end
 
   // Register the bus and its first decode terms beside the unit. The reset action alone
@@ -629,17 +640,18 @@ module timing_control
     end else begin
       request_judged  <= request && !action_strobe;
       request_data    <= data_seen;
-      count_value     <= (low_seen[3:0] < 4'(CLOCK_COUNT)) ? window_count[low_seen[3:0]] : '0;
+      count_value     <= !(low_seen[3] && low_seen[2]) ? window_count[low_seen[3:0]] : '0;
       for (int i = 0; i < 4; i++)
-        write_strobe[i] <= request && write_seen && unit_seen && offset_next == 12'(i) && (in_orbit || i >= 2);
+        write_strobe[i] <= request && write_seen && unit_seen && page_seen && low_seen == 5'(i) &&
+                           (in_orbit || i >= 2);
       for (int i = 0; i < SELECT_CLOCK_COUNT; i++)
-        select[i] <= select_next == select_t'(i);
+        select[i] <= page_seen && low_seen == SELECT_OFFSETS[5*i +: 5];
       select[SELECT_CLOCK_COUNT] <= select_next >= SELECT_CLOCK_COUNT;
-      foreign_q       <= !unit_seen || select_next == SELECT_NONE;
+      foreign_q       <= !unit_seen || !page_seen || !KNOWN_OFFSETS[low_seen];
       read_q          <= !write_seen;
       unwritable_q    <= write_seen && !writable_next;
-      bunch_read_q    <= bunch_read && !bunch_valid_seen;
-      master_read_q   <= select_next <= SELECT_ACCEPT_LATENCY && !master_valid_seen;
+      bunch_read_q    <= page_seen && BUNCH_OFFSETS[low_seen] && !bunch_valid_seen;
+      master_read_q   <= page_seen && MASTER_OFFSETS[low_seen] && !master_valid_seen;
     end
   end
 
