@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced. Rows C1 to C3 come from the review of release 1.0 after its release run.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced. Rows E1 to E5 are the Ethernet clock limits of the full-device runs of release 2.0, each a single register-to-register route across the die. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
 
@@ -188,3 +188,28 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - serious
      - The core's layout and mask are cleared by the board reset only (``rst_core_board``). The reload after a core reset sends both again, before the active half.
      - top-level case ``reset_core_l2``. A write cut by a core reset is not covered by a named test.
+   * - E1
+     - The refusal of an unused unit 1 offset limits ``clk_eth`` on seeds 2 and 3 of run 13 (7.31 and 8.25 ns, 121.24 MHz on seed 3). The decode runs through seven LUTs from the second bus register, which the placer keeps beside the first LUT only, and then 2.1 ns to the rest.
+     - moderate
+     - Unit 1 registers the request with the first terms of its decode (unit number, page 0, the five low offset bits, the range of a written value) and the valid flags of its status copies. A cycle later it judges the access and selects the register from these bits directly, two LUT levels deep, so it answers one Ethernet cycle later. A ``DOMAIN_RESET`` write is still decoded straight from the bus copy, so its hold rises at the same edge as before. Units 2 and 4 to 15 get their own two bus registers as well, so no unit decodes from a register that another unit loads.
+     - ``make link-tb`` (34 passed), ``make copies-check`` (25 request copies, 155 reset synchronizers), ``make link-ooc`` (``timing_control`` 196.16 MHz on ``clk_eth``, seed 1, against 188 MHz). Development runs of the reset cases of the resets chapter and of full-device seed 3 on commit 512432e (``clk_eth`` 138.47 MHz against 121.24 MHz in run 13, every clock met with hold, 133 crossings passed). Seeds 1, 2 and 4 were not run
+   * - E2
+     - The unit 3 refusal limits ``clk_eth`` on seed 4 of run 14 (``link_bus_addr`` to ``readout.read_refused_q``, 8.17 ns with 6.25 ns of routing).
+     - moderate
+     - Unit 3 registers the request with the first terms of its decode and the valid flags of its status copies, and judges the access a cycle later. It answers on the third Ethernet edge after ``reg_req`` instead of the second.
+     - ``make link-tb`` (every answer on the third edge, every status code, 34 passed), ``make link-mutant`` rows ``answer_one_cycle_early`` and ``other_unit_answered``, ``make link-ooc``
+   * - E3
+     - Node 0's Ethernet reset register drives the settings reset of node 6 on seed 4 of run 13 (7.07 ns, 6.05 ns of routing). The settings reset of every node was set by one gate on the subsystem's Ethernet and board resets, so one gate output crossed the die to all eight nodes.
+     - moderate
+     - Every node unit and the aligner synchronize the board reset themselves and form their settings reset from their own copies of the board and Ethernet resets. The settings reset is then released with the unit's own Ethernet reset, two Ethernet edges later than before, and no write can reach the master copy in between.
+     - ``make input-tb`` (41 passed), ``make copies-check`` (both flip-flops of all 155 reset synchronizers kept), top-level cases ``reset_eth``, ``settings_eth`` and ``no_board_reset`` (development runs on commit 8e3704a, passed)
+   * - E4
+     - The readout FIFO's empty flag limits ``clk_eth`` on the committed seed of run 13 (7.43 ns, 5.36 ns of routing). The flag leaves the staging ring for the register slice beside the port, which turns it into its pop, and the pop returns through the read-pointer adder and the compare to the flag.
+     - moderate
+     - The staging ring forms both compares (the read pointer and the pointer after a pop, each against the commit pointer) from its own registers, and the returning pop only selects one of them and the next read pointer.
+     - top-level case ``readout`` (development run on commit 512432e, passed), ``make link-tb``
+   * - E5
+     - The Ethernet reset of the MDIO block limits ``clk_eth`` on the committed seed of run 14 (8.03 ns, routes of 3.85 and 2.02 ns across the die). With the changes of rows E1 to E4 the port's reset is also the limit of full-device seed 3 on commit 512432e: ``rst_eth_port`` through four LUTs to a reply register of the protocol block, 7.22 ns with 5.37 ns of routing (138.47 MHz).
+     - moderate
+     - Not changed with the register bus. The port takes one reset register (``rst_eth_port``) for all of its blocks. The fix belongs to the port, whose MDIO and protocol blocks would each take the reset from a synchronizer of their own.
+     - none yet, open

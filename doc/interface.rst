@@ -522,7 +522,7 @@ The layout and the mask are kept through every reset but the board reset:
 Unit 3, link and readout
 ------------------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the second Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. In the cycle after ``reg_req`` the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset) and the range check of a written threshold, so the answer register is loaded from registered terms only.
+A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the third Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. The edge that samples ``reg_req`` also registers the first terms of the decode (unit number, page 0, low offset bits, range of the written value) and the valid flags of the status copies. In the next cycle the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so both the verdict and the answer register are loaded from registered terms only.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +571,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
      - ``LINK_STATUS``
      - R
      -
-     - bit 1 capture at link phase 2 (``rec_valid`` in phase 1), bit 0 sending filler records
+     - bit 2 the link's own copy of the record layout (0 layout 1, 1 layout 2), bit 1 capture at link phase 2 (``rec_valid`` in phase 1), bit 0 sending filler records
 
 Units 4 and 8 to 15, input subsystem
 ------------------------------------
@@ -712,7 +712,7 @@ Units 8 to 15, node receivers 0 to 7
      - 0
      - bits 6:0 delay taps of line l (l = 0 to 15)
 
-The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. The request is registered twice more on its way to each node unit, and the answer twice on its way back and once more where the answers are merged. Node unit reads are answered 13 Ethernet cycles after the request, ``SPY_DATA`` after 15 and ``COMMAND`` writes after 79. Aligner registers answer after 7 cycles. These are the figures that ``make input-tb`` prints.
+The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. The request is registered three times more on its way to each node unit, and the answer twice on its way back and once more where the answers are merged. Node unit reads are answered 14 Ethernet cycles after the request, ``SPY_DATA`` after 16 and ``COMMAND`` writes after 80. Aligner registers answer after 7 cycles. These are the figures that ``make input-tb`` prints.
 
 Where requests meet
 ===================
@@ -813,7 +813,7 @@ The outcome of a register access in the first Ethernet cycle after a reset is re
      - units 4 and 8, ``CONTROL``
      - status 1
 
-Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
+Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). With the register bus copies of the resets chapter they were seen again in development runs: ``reset_bunch``, ``reset_core`` and ``reset_link`` on the RTL of commit 512432e, and ``reset_node0``, ``reset_node7`` and ``reset_eth`` on that of commit 8e3704a, all passing. Commit 8e3704a differs from 512432e only in the node units' status sample. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
 
 Input subsystem
 ---------------

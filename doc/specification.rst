@@ -3745,7 +3745,7 @@ The engine executes the operations of a request in order, one at a time. For eac
 
 A unit therefore answers ``reg_error`` with ``reg_rdata`` = 1 while its domain is in reset, and with 2 for a bad address or a read-only register. The time-out keeps the engine from hanging on a unit whose clock has stopped. A unit must still answer within the 900 cycles that the bus allows, because an acknowledge that comes after the time-out would be taken as the answer to the next access of that unit.
 
-The top level registers the request (strobe, ``reg_write``, ``reg_addr`` and ``reg_wdata``) on its way from the port to units 1 to 3, so that only register-to-register wires leave the port. Unit 2 registers every request again before it decodes it. Units 1 and 3 decode the request straight from their inputs, so the top level registers their request twice: the first register spans the distance from the port, and the second, whose only loads are the unit's decode, can be placed beside that decode. An access to unit 1 or 3 therefore reaches the unit two Ethernet cycles after the engine's strobe, and each unit answers in the same cycle after its own ``reg_req`` as before. Design review row D8 gives the reason.
+The top level registers the request (strobe, ``reg_write``, ``reg_addr`` and ``reg_wdata``) twice on its way from the port to each of units 1, 2 and 3 and to the input subsystem, so that only register-to-register wires leave the port. The first register spans the distance from the port, and the second, whose only loads are the unit's decode, can be placed beside that decode. An access therefore reaches its unit two Ethernet cycles after the engine's strobe. The resets chapter lists the copies, and design review rows D8 and E1 give the reason.
 
 Ethernet port
 =============
@@ -4010,6 +4010,47 @@ No port accepts a transfer while the logic behind it is in reset:
 
 A status read through a crossing answers status 1 until the first copy after the release has arrived (96 ns after ``rst_bunch`` falls for the bunch counters in ``timing_control_tb``).
 
+Ethernet reset and bus copies
+-----------------------------
+
+The Ethernet domain spans the whole die, because every unit holds its registers in it. No single register drives a reset or a bus request into more than one unit. ``timing_control`` synchronizes ``rst_eth`` once, and every unit synchronizes it again in a ``reset_sync`` of its own, which the placer can put beside the unit. The route from the first synchronizer to each copy is a plain register-to-register route with no gate on it. The reset is asserted through every copy at once, because each copy takes it asynchronously, and each level of copies releases it two Ethernet edges after the level above.
+
+The register bus is copied in the same way. The top level registers the engine's request twice for every unit group. The first register spans the distance from the port, and the second, whose only loads are the unit's decode, can be placed beside the unit. The input subsystem registers the request once more where it enters and three times more on its way to each node unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bus copies
+     - Ethernet reset
+     - Settings reset
+   * - 1
+     - ``timing_far_*``, ``timing_bus_*``
+     - ``rst_eth``, the first synchronizer itself
+     - board reset synchronizer of ``timing_control``
+   * - 2
+     - ``core_far_*``, ``core_bus_*``
+     - ``rst_eth_core``
+     - ``rst_eth_board_core``
+   * - 3
+     - ``link_far_*``, ``link_bus_*``
+     - ``rst_eth_readout``
+     - none, the settings are taken back from the core
+   * - 4
+     - ``inputs_far_*``, ``inputs_bus_*``, ``request_*``
+     - ``rst_eth_inputs``, and ``rst_units`` for the requests
+     - ``rst_aligner_settings``, from the aligner's own board reset copy and ``rst_units``
+   * - 8 + n
+     - as unit 4, then ``node_request`` and ``node_select`` of node n
+     - ``rst_eth_node`` of node n
+     - ``rst_settings_node``, from the node's own board reset copy and ``rst_eth_node``
+
+Every copy is a ``keep`` register, because yosys would otherwise merge identical registers back into one register with a net across the die. ``make copies-check`` counts the copies in the synthesized netlist: 25 request registers and 25 offset registers on separate flip-flops, and both flip-flops of every ``reset_sync`` of the elaborated design.
+
+Units 1 and 3 register the request together with the first terms of its decode: the unit number, whether the offset lies in page 0, the low offset bits, the range of a written value, and the valid flags of the status copies that decide status 1. They judge the access from these registers a cycle later, so each answers one Ethernet cycle later than in release 2.0. Unit 1 still decodes a ``DOMAIN_RESET`` write straight from its bus copy, so the hold rises at the Ethernet edge after the request, as before.
+
+The first-cycle outcomes of the requests chapter are unchanged. Units 1 and 3 sample their valid flags at the edge that samples the request, as before. A node request passes three more registers than in release 2.0 before its node unit judges it, and the node's status copy can arrive in that time, so the first of these registers also samples the node's status flag. The node unit answers status 1 unless the flag was set both there and when it decodes the request. Without that sample the read of unit 8 in the first cycle after the Ethernet reset was answered with status 0 and the value (``reset_eth`` on the RTL of commit 512432e). The settings resets of units 4 and 8 to 15 are released with ``rst_units`` and ``rst_eth_node``, two Ethernet edges later than in release 2.0. No write can reach a master copy in between, because the write strobes are cleared by the unit's Ethernet reset and the input subsystem holds every request off with status 1 until ``rst_units`` is released. A node or aligner request reaches its unit only after that release, so every reset still reaches every flip-flop of its unit before the unit's first transfer.
+
 Register engine time-out
 ------------------------
 
@@ -4120,7 +4161,7 @@ The master copy of every read/write register of units 4 and 8 to 15 sits in the 
 
 The copies are kept rather than taken back from the running domains, as the timing and readout units do, because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
 
-``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while it and ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
+``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while the unit's own copies of it and of ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
 
 Crossings
 ~~~~~~~~~
@@ -5378,7 +5419,7 @@ Timing, link and readout testbenches
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the second edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the BCR at which the BCN turned valid must carry the no-data flag. After four bunch resets, accepts name each of the 14 crossings before the BCR and the 2 after it, and exactly 14 of the 16 datagrams must be flagged.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the third edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the BCR at which the BCN turned valid must carry the no-data flag. After four bunch resets, accepts name each of the 14 crossings before the BCR and the 2 after it, and exactly 14 of the 16 datagrams must be flagged.
    * - ``timing_control_tb``
      - Checks the values of the board-reset registers at configuration, before any clock edge, except the node clock lost flags and ``node_arst``, which the testbench's asynchronous board reset sets at time 0, so their configuration values are not checked by a test. Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 

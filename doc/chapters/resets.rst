@@ -129,6 +129,47 @@ No port accepts a transfer while the logic behind it is in reset:
 
 A status read through a crossing answers status 1 until the first copy after the release has arrived (96 ns after ``rst_bunch`` falls for the bunch counters in ``timing_control_tb``).
 
+Ethernet reset and bus copies
+-----------------------------
+
+The Ethernet domain spans the whole die, because every unit holds its registers in it. No single register drives a reset or a bus request into more than one unit. ``timing_control`` synchronizes ``rst_eth`` once, and every unit synchronizes it again in a ``reset_sync`` of its own, which the placer can put beside the unit. The route from the first synchronizer to each copy is a plain register-to-register route with no gate on it. The reset is asserted through every copy at once, because each copy takes it asynchronously, and each level of copies releases it two Ethernet edges after the level above.
+
+The register bus is copied in the same way. The top level registers the engine's request twice for every unit group. The first register spans the distance from the port, and the second, whose only loads are the unit's decode, can be placed beside the unit. The input subsystem registers the request once more where it enters and three times more on its way to each node unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Bus copies
+     - Ethernet reset
+     - Settings reset
+   * - 1
+     - ``timing_far_*``, ``timing_bus_*``
+     - ``rst_eth``, the first synchronizer itself
+     - board reset synchronizer of ``timing_control``
+   * - 2
+     - ``core_far_*``, ``core_bus_*``
+     - ``rst_eth_core``
+     - ``rst_eth_board_core``
+   * - 3
+     - ``link_far_*``, ``link_bus_*``
+     - ``rst_eth_readout``
+     - none, the settings are taken back from the core
+   * - 4
+     - ``inputs_far_*``, ``inputs_bus_*``, ``request_*``
+     - ``rst_eth_inputs``, and ``rst_units`` for the requests
+     - ``rst_aligner_settings``, from the aligner's own board reset copy and ``rst_units``
+   * - 8 + n
+     - as unit 4, then ``node_request`` and ``node_select`` of node n
+     - ``rst_eth_node`` of node n
+     - ``rst_settings_node``, from the node's own board reset copy and ``rst_eth_node``
+
+Every copy is a ``keep`` register, because yosys would otherwise merge identical registers back into one register with a net across the die. ``make copies-check`` counts the copies in the synthesized netlist: 25 request registers and 25 offset registers on separate flip-flops, and both flip-flops of every ``reset_sync`` of the elaborated design.
+
+Units 1 and 3 register the request together with the first terms of its decode: the unit number, whether the offset lies in page 0, the low offset bits, the range of a written value, and the valid flags of the status copies that decide status 1. They judge the access from these registers a cycle later, so each answers one Ethernet cycle later than in release 2.0. Unit 1 still decodes a ``DOMAIN_RESET`` write straight from its bus copy, so the hold rises at the Ethernet edge after the request, as before.
+
+The first-cycle outcomes of the requests chapter are unchanged. Units 1 and 3 sample their valid flags at the edge that samples the request, as before. A node request passes three more registers than in release 2.0 before its node unit judges it, and the node's status copy can arrive in that time, so the first of these registers also samples the node's status flag. The node unit answers status 1 unless the flag was set both there and when it decodes the request. Without that sample the read of unit 8 in the first cycle after the Ethernet reset was answered with status 0 and the value (``reset_eth`` on the RTL of commit 512432e). The settings resets of units 4 and 8 to 15 are released with ``rst_units`` and ``rst_eth_node``, two Ethernet edges later than in release 2.0. No write can reach a master copy in between, because the write strobes are cleared by the unit's Ethernet reset and the input subsystem holds every request off with status 1 until ``rst_units`` is released. A node or aligner request reaches its unit only after that release, so every reset still reaches every flip-flop of its unit before the unit's first transfer.
+
 Register engine time-out
 ------------------------
 

@@ -216,7 +216,7 @@ The engine executes the operations of a request in order, one at a time. For eac
 
 A unit therefore answers ``reg_error`` with ``reg_rdata`` = 1 while its domain is in reset, and with 2 for a bad address or a read-only register. The time-out keeps the engine from hanging on a unit whose clock has stopped. A unit must still answer within the 900 cycles that the bus allows, because an acknowledge that comes after the time-out would be taken as the answer to the next access of that unit.
 
-The top level registers the request (strobe, ``reg_write``, ``reg_addr`` and ``reg_wdata``) on its way from the port to units 1 to 3, so that only register-to-register wires leave the port. Unit 2 registers every request again before it decodes it. Units 1 and 3 decode the request straight from their inputs, so the top level registers their request twice: the first register spans the distance from the port, and the second, whose only loads are the unit's decode, can be placed beside that decode. An access to unit 1 or 3 therefore reaches the unit two Ethernet cycles after the engine's strobe, and each unit answers in the same cycle after its own ``reg_req`` as before. Design review row D8 gives the reason.
+The top level registers the request (strobe, ``reg_write``, ``reg_addr`` and ``reg_wdata``) twice on its way from the port to each of units 1, 2 and 3 and to the input subsystem, so that only register-to-register wires leave the port. The first register spans the distance from the port, and the second, whose only loads are the unit's decode, can be placed beside that decode. An access therefore reaches its unit two Ethernet cycles after the engine's strobe. The resets chapter lists the copies, and design review rows D8 and E1 give the reason.
 
 Readout datagrams
 -----------------

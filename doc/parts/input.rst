@@ -206,7 +206,7 @@ The master copy of every read/write register of units 4 and 8 to 15 sits in the 
 
 The copies are kept rather than taken back from the running domains, as the timing and readout units do, because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
 
-``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while it and ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
+``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while the unit's own copies of it and of ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
 
 Crossings
 ~~~~~~~~~
@@ -379,4 +379,4 @@ Units 8 to 15, node receivers 0 to 7
      - 0
      - bits 6:0 delay taps of line l (l = 0 to 15)
 
-The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. The request is registered twice more on its way to each node unit, and the answer twice on its way back and once more where the answers are merged. Node unit reads are answered 13 Ethernet cycles after the request, ``SPY_DATA`` after 15 and ``COMMAND`` writes after 79. Aligner registers answer after 7 cycles. These are the figures that ``make input-tb`` prints.
+The counters and the spy status are copies that cross from the node clock continuously, so a read can be up to about 100 ns old. The subsystem registers the bus where it enters and where the answer leaves. The request is registered three times more on its way to each node unit, and the answer twice on its way back and once more where the answers are merged. Node unit reads are answered 14 Ethernet cycles after the request, ``SPY_DATA`` after 16 and ``COMMAND`` writes after 80. Aligner registers answer after 7 cycles. These are the figures that ``make input-tb`` prints.

@@ -185,6 +185,30 @@ The changes of runs 10 to 15 add register cycles to the register bus only. Node 
 
 The top-level testbench was built on the run 15 source with the rest of the tree as it stood (Verilator, `-j 2`) and ran the `smoke` and `registers` cases, with `rst_eth_board` of the subsystem left unconnected in `merger_top`. `smoke` passed (4054 records, 1171 good, 904 flagged, 0 wrong). `registers` failed on one operation, a read of unit 1 offset 3 that returned 0 where 6 was expected. Unit 1 is outside the subsystem and was being changed at the same time, and every access to units 4 to 15 in that case was answered as expected. `calibration`, `reset_core` and `make tb-full` were not run.
 
+### Run 16: a third request stage per node
+
+Commit 8e3704a, the register bus of release 2.1. Run 15 proposed one more register stage on the request side for seed 3, whose limit was a plain route of 5.08 ns from the boundary request register to node 7's first request stage. Each node now takes the request through three kept registers. The first (`far_request`, `far_addr`, `far_write`, `far_wdata`) has only the boundary behind it and the second stage ahead of it, so the placer can put it halfway between. It also samples the node's status flag, because a request now passes one more register before the node unit judges it (resets chapter of the specification). `make input-tb` gave 41 passed, 0 failed, with node reads answered after 14 Ethernet cycles, `SPY_DATA` after 16 and `COMMAND` writes after 80.
+
+`make input-ooc INPUT_SEED=n`, routed figures in MHz:
+
+| Clock | Target | Run 15 seed 3 | Run 16 seed 3 | Run 15 seed 4 | Run 16 seed 4 |
+|---|---|---|---|---|---|
+| Ethernet | 187.5 | **180.60** | 193.54 | 190.40 | 190.11 |
+| core | 120 | 136.04 | 120.96 | 136.24 | 134.83 |
+| node, worst | 120 | 136.59 | 143.14 | 142.05 | 140.67 |
+
+```
+Info: Max frequency for clock    'clk_core': 120.96 MHz (PASS at 120.00 MHz)
+Info: Max frequency for clock     'clk_eth': 193.54 MHz (PASS at 187.51 MHz)
+input-ooc: every clock meets its target
+```
+
+Seed 3 now meets the Ethernet target. Its limit moved into node 0, the answer formed in `EXECUTE` (5.17 ns, 3.88 ns of routing), which also limits seed 4 (node 5, 5.26 ns) and limited seeds 1 and 2 of run 15. The boundary-to-node route no longer appears among the worst Ethernet paths of seeds 3 and 4. The core clock of seed 3 keeps 0.8 % of margin, limited by the aligner's `entry_valid` of node 7 to the enable of the aligner's own copy, two routes of 2.65 ns across the die. Out of context nothing holds the node units at their banks, so this route depends on where each seed puts node 7, and the path is not in the register bus.
+
+Seeds 1 and 2 were placed and routed after the record was written and are given in the summary below if they finished.
+
+Out of context the boundary request register has no port to stay beside, and the eight node units are spread by the placer, not by their banks. In the full device the boundary sits between the port's bus copies and the aligner, and every node unit is held beside its bank by its I/O cells, so the length of each boundary-to-node route is set by the floorplan. That route is a plain register-to-register route in three hops, each of which must meet the 8 ns of the full device's Ethernet clock. The out-of-context figure at 187.5 MHz therefore bounds the logic of each hop but says little about the routes. In the full device no `clk_eth` limit of run 13 lay in the input subsystem, and neither did that of the full-device seed 3 on commit 512432e (138.47 MHz, limited in the Ethernet port), whose input subsystem differs from 8e3704a only by the status sample.
+
 ### What the out-of-context run times
 
 Timed, in each node clock: every fabric path from the two flip-flops that stand for an `IDDRX1F` through word forming, the CRC, the buffer and spy writes, and the delay stepper up to the flip-flops that drive `MOVE`, `DIRECTION` and `LOADN`. In the core and Ethernet clocks every path inside the subsystem is timed, block RAM and distributed RAM ports included.

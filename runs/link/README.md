@@ -335,3 +335,86 @@ pipeline DP16KD into the held entry (6.57 ns). Seed 1 used 3,121 TRELLIS_COMB, 3
 `reset_bunch_host` case. The compare of the accepted crossing with the BCR crossing does not
 allow for the 16-bit orbit counter wrapping between them. This was left as it was and is not
 tested.
+
+## Release 2.1: registered decodes of units 1 and 3, staging empty flag
+
+In the full-device runs of release 2.0 the `clk_eth` limits included the refusal of an unused
+unit 1 offset (run 13 seeds 2 and 3, 7.31 and 8.25 ns), the unit 3 refusal (run 14 seed 4,
+8.17 ns) and the readout FIFO's empty flag (run 13 seed 1, 7.43 ns). Out of context none of the
+two decodes was timed, because each started at an input port.
+
+The changes, in the order of the commits:
+
+| Commit | Change |
+|---|---|
+| d94c6db | units 1 and 3 register the request with its first decode terms and the status valid flags, and judge the access a cycle later; unit 3 answers on the third edge |
+| aa955d6 | the staging ring forms both empty compares from its own registers, and the pop from the port's slice selects one |
+| 512432e | `LINK_STATUS` bit 2 carries the link's layout copy |
+| fcb8755 | the registered decodes select and judge straight from the page flag and the low offset bits |
+
+With the decode now timed out of context, d94c6db showed how deep it was. `make link-ooc`,
+seed 1, routed figures in MHz:
+
+| Module, clock | Constraint | c77796f (record above) | d94c6db to 512432e | fcb8755 |
+|---|---|---|---|---|
+| timing_control, clk_eth | 188.01 | 216.03 | **172.00** | 196.16 |
+| link_readout, clk_eth | 188.01 | 204.42 | **185.12** | 199.56 |
+| link_readout, clk_core | 120.00 | 145.99 | 129.50 | 135.52 |
+| link_readout, clk_link | 180.02 | 281.93 | 263.92 | 289.02 |
+
+On d94c6db the worst `timing_control` path ran from the registered offset bits through the
+encoded select, a 12-bit range compare built as a carry chain and two more LUTs to `foreign_q`
+(5.81 ns). A first rewrite without the range compare still took five LUTs to `bunch_read_q`
+(170.77 MHz). In `link_readout` the offset was rebuilt as a 12-bit value and compared with carry
+chains (5.40 ns to `select_next`). fcb8755 compares the page flag and the low offset bits as bit
+patterns and judges the access from constant masks of the known offsets:
+
+```
+timing_control  low_seen -> count_value        5.10 ns (1.29 ns logic, 3.81 ns routing)
+link_readout    page_in  -> read_refused_q     5.01 ns (1.71 ns logic, 3.30 ns routing)
+```
+
+The staging ring's empty flag is not among the worst `clk_eth` paths of `link_readout`. Out of
+context the register slice beside the port is not part of the run, so the round trip that limited
+run 13 seed 1 is only seen in the full device. Seeds 2 to 4 were not run. Resources of seed 1 on
+fcb8755: `timing_control` 2,668 TRELLIS_COMB and 1,783 TRELLIS_FF, `link_readout` 3,109
+TRELLIS_COMB, 3,434 TRELLIS_FF and 23 DP16KD.
+
+### Full-device seed 3
+
+`make synth` and `make pnr-only SEED=3` on commit 512432e, one core. Every clock met with hold,
+and the routed crossing check gave 133 passed, 0 failed. SA placement took 434 s and the router
+1,651 s.
+
+| Clock | Target MHz | Run 13 seed 3 (3bd17be) | 512432e seed 3 |
+|---|---|---|---|
+| clk_eth | 125 | **121.24** | 138.47 |
+| clk_core | 80 | 94.08 | 89.13 |
+| clk_link | 120 | 193.31 | 180.86 |
+| clk_eth_rx | 125 | 170.39 | 169.41 |
+| clk_node[0..7], worst | 80 | 103.31 | 108.67 |
+| clk_bunch | 40 | 149.70 | 148.74 |
+
+The `clk_eth` limit is now the port's own reset, `rst_eth_port`, through four LUTs to a reply
+register of the protocol block (7.22 ns, 5.37 ns of routing), which is the pattern of design review
+row E5 inside the port. The `clk_core` limit is the forward-sum path of known issue 7. The decodes
+of fcb8755 were not placed in the full device.
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.rst_eth_TRELLIS_FF_Q.Q
+Info:    routing  2.44  2.90 Net rst_eth_port (72,87) -> (29,85)
+Info: 1.86 ns logic, 5.37 ns routing
+```
+
+### Tests
+
+| Command | Commit | Result |
+|---|---|---|
+| `make link-tb` | fcb8755 | 34 passed, 0 failed, every unit 3 answer on the third edge |
+| `make link-lint` | fcb8755 | clean |
+| `make copies-check` | 512432e | 3 passed, 0 failed: 25 request and 25 offset copies apart, 155 reset synchronizers with 310 flip-flops |
+
+`make copies-check` was seen to fail on a copy of the netlist in which `core_bus_req` was made to
+share the flip-flop of `timing_bus_req` and one reset synchronizer flip-flop was removed: "merged
+into one flip-flop: timing_bus_req, core_bus_req", "309 flip-flops for 155 instances, expected
+310", 1 passed, 2 failed, status 1. A name that no longer has a flip-flop of its own also fails.
