@@ -191,11 +191,11 @@ Commit 8e3704a, the register bus of release 2.1. Run 15 proposed one more regist
 
 `make input-ooc INPUT_SEED=n`, routed figures in MHz:
 
-| Clock | Target | Run 15 seed 3 | Run 16 seed 3 | Run 15 seed 4 | Run 16 seed 4 |
-|---|---|---|---|---|---|
-| Ethernet | 187.5 | **180.60** | 193.54 | 190.40 | 190.11 |
-| core | 120 | 136.04 | 120.96 | 136.24 | 134.83 |
-| node, worst | 120 | 136.59 | 143.14 | 142.05 | 140.67 |
+| Clock | Target | Run 15 seed 1 | Run 16 seed 1 | Run 15 seed 3 | Run 16 seed 3 | Run 15 seed 4 | Run 16 seed 4 |
+|---|---|---|---|---|---|---|---|
+| Ethernet | 187.5 | 192.68 | **185.60** | **180.60** | 193.54 | 190.40 | 190.11 |
+| core | 120 | 135.94 | 135.41 | 136.04 | 120.96 | 136.24 | 134.83 |
+| node, worst | 120 | 140.10 | 140.10 | 136.59 | 143.14 | 142.05 | 140.67 |
 
 ```
 Info: Max frequency for clock    'clk_core': 120.96 MHz (PASS at 120.00 MHz)
@@ -205,7 +205,14 @@ input-ooc: every clock meets its target
 
 Seed 3 now meets the Ethernet target. Its limit moved into node 0, the answer formed in `EXECUTE` (5.17 ns, 3.88 ns of routing), which also limits seed 4 (node 5, 5.26 ns) and limited seeds 1 and 2 of run 15. The boundary-to-node route no longer appears among the worst Ethernet paths of seeds 3 and 4. The core clock of seed 3 keeps 0.8 % of margin, limited by the aligner's `entry_valid` of node 7 to the enable of the aligner's own copy, two routes of 2.65 ns across the die. Out of context nothing holds the node units at their banks, so this route depends on where each seed puts node 7, and the path is not in the register bus.
 
-Seeds 1 and 2 were placed and routed after the record was written and are given in the summary below if they finished.
+Seed 1 now misses the Ethernet target (185.60 MHz against 192.68 MHz in run 15). Its limit is a reset route inside one node: node 6's own Ethernet reset register, placed at (87,74), to the clear of a request register of node 6's unit at (46,30), 4.57 ns of routing with no logic. The node's reset register drives every Ethernet-domain flip-flop of its unit and, since this change, its settings reset, and out of context the unit spreads far enough that one register cannot be beside all of it. Taking the reset off the request registers that `IDLE` loads in every idle cycle would shorten that net, but it was not tried. Seed 2 was still running when the record was written.
+
+```
+Info:   clk-to-q  0.46  0.46 Source g_node[6].rst_eth_node_TRELLIS_FF_Q.Q
+Info:    routing  4.57  5.03 Net g_node[6].node_select_LUT4_C_Z_LUT4_Z_1_D[0] (87,74) -> (46,30)
+Info:      setup  0.36  5.39 Source g_node[6].u_node.request_data_TRELLIS_FF_Q_10.LSR
+ERROR: Max frequency for clock     'clk_eth': 185.60 MHz (FAIL at 187.51 MHz)
+```
 
 Out of context the boundary request register has no port to stay beside, and the eight node units are spread by the placer, not by their banks. In the full device the boundary sits between the port's bus copies and the aligner, and every node unit is held beside its bank by its I/O cells, so the length of each boundary-to-node route is set by the floorplan. That route is a plain register-to-register route in three hops, each of which must meet the 8 ns of the full device's Ethernet clock. The out-of-context figure at 187.5 MHz therefore bounds the logic of each hop but says little about the routes. In the full device no `clk_eth` limit of run 13 lay in the input subsystem, and neither did that of the full-device seed 3 on commit 512432e (138.47 MHz, limited in the Ethernet port), whose input subsystem differs from 8e3704a only by the status sample.
 

@@ -413,6 +413,11 @@ Info: 1.86 ns logic, 5.37 ns routing
 | `make link-tb` | fcb8755 | 34 passed, 0 failed, every unit 3 answer on the third edge |
 | `make link-lint` | fcb8755 | clean |
 | `make copies-check` | 512432e | 3 passed, 0 failed: 25 request and 25 offset copies apart, 155 reset synchronizers with 310 flip-flops |
+| link-mutant rows `answer_one_cycle_early` and `other_unit_answered`, run alone with the loop of `make link-mutant` | fcb8755 | both caught: 24 passed, 10 failed and 33 passed, 1 failed |
+
+The other 15 rows of `make link-mutant` were not run on fcb8755. `other_unit_answered` follows the
+renamed request register (`request_in`), and `answer_one_cycle_early` now moves the answer two
+cycles early.
 
 `make copies-check` was seen to fail on a copy of the netlist in which `core_bus_req` was made to
 share the flip-flop of `timing_bus_req` and one reset synchronizer flip-flop was removed: "merged
