@@ -192,7 +192,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The refusal of an unused unit 1 offset limits ``clk_eth`` on seeds 2 and 3 of run 13 (7.31 and 8.25 ns, 121.24 MHz on seed 3). The decode runs through seven LUTs from the second bus register, which the placer keeps beside the first LUT only, and then 2.1 ns to the rest.
      - moderate
      - Unit 1 registers the request with the first terms of its decode (unit number, page 0, the five low offset bits, the range of a written value) and the valid flags of its status copies. A cycle later it judges the access and selects the register from these bits directly, two LUT levels deep, so it answers one Ethernet cycle later. A ``DOMAIN_RESET`` write is still decoded straight from the bus copy, so its hold rises at the same edge as before. Units 2 and 4 to 15 get their own two bus registers as well, so no unit decodes from a register that another unit loads.
-     - ``make link-tb`` (34 passed), ``make copies-check`` (25 request copies, 155 reset synchronizers), ``make link-ooc`` (``timing_control`` 196.16 MHz on ``clk_eth``, seed 1, against 188 MHz). Development runs of the reset cases of the resets chapter and of full-device seed 3 on commit 512432e (``clk_eth`` 138.47 MHz against 121.24 MHz in run 13, every clock met with hold, 133 crossings passed). Seeds 1, 2 and 4 were not run
+     - ``make link-tb`` (34 passed), ``make copies-check`` (25 request copies, 155 reset synchronizers), ``make link-ooc`` (``timing_control`` 196.16 MHz on ``clk_eth``, seed 1, against 188 MHz). Development runs on commit fcb8755 of ``reset_node0``, ``reset_bunch``, ``reset_core``, ``reset_link``, ``reset_eth``, ``reset_eth_host`` and the smoke cases, all passing with every first-cycle outcome as stated. Full-device seed 3 on commit 512432e, before the decode of fcb8755: ``clk_eth`` 138.47 MHz against 121.24 MHz in run 13, every clock met with hold, 133 crossings passed. Seeds 1, 2 and 4 were not run
    * - E2
      - The unit 3 refusal limits ``clk_eth`` on seed 4 of run 14 (``link_bus_addr`` to ``readout.read_refused_q``, 8.17 ns with 6.25 ns of routing).
      - moderate

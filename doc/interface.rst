@@ -813,7 +813,7 @@ The outcome of a register access in the first Ethernet cycle after a reset is re
      - units 4 and 8, ``CONTROL``
      - status 1
 
-Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). With the register bus copies of the resets chapter they were seen again in development runs: ``reset_bunch``, ``reset_core`` and ``reset_link`` on the RTL of commit 512432e, and ``reset_node0``, ``reset_node7`` and ``reset_eth`` on that of commit 8e3704a, all passing. Commit 8e3704a differs from 512432e only in the node units' status sample. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
+Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). With the register bus copies of the resets chapter they were seen again in development runs on the RTL of commit fcb8755: ``reset_node0``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth``, all passing. ``reset_node7`` passed on commit 8e3704a, whose node units are those of fcb8755. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
 
 Input subsystem
 ---------------

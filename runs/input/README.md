@@ -191,11 +191,11 @@ Commit 8e3704a, the register bus of release 2.1. Run 15 proposed one more regist
 
 `make input-ooc INPUT_SEED=n`, routed figures in MHz:
 
-| Clock | Target | Run 15 seed 1 | Run 16 seed 1 | Run 15 seed 3 | Run 16 seed 3 | Run 15 seed 4 | Run 16 seed 4 |
-|---|---|---|---|---|---|---|---|
-| Ethernet | 187.5 | 192.68 | **185.60** | **180.60** | 193.54 | 190.40 | 190.11 |
-| core | 120 | 135.94 | 135.41 | 136.04 | 120.96 | 136.24 | 134.83 |
-| node, worst | 120 | 140.10 | 140.10 | 136.59 | 143.14 | 142.05 | 140.67 |
+| Clock | Target | Run 15 seed 1 | Run 16 seed 1 | Run 15 seed 2 | Run 16 seed 2 | Run 15 seed 3 | Run 16 seed 3 | Run 15 seed 4 | Run 16 seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| Ethernet | 187.5 | 192.68 | **185.60** | 193.95 | **175.44** | **180.60** | 193.54 | 190.40 | 190.11 |
+| core | 120 | 135.94 | 135.41 | 137.67 | 128.82 | 136.04 | 120.96 | 136.24 | 134.83 |
+| node, worst | 120 | 140.10 | 140.10 | 129.58 | 139.14 | 136.59 | 143.14 | 142.05 | 140.67 |
 
 ```
 Info: Max frequency for clock    'clk_core': 120.96 MHz (PASS at 120.00 MHz)
@@ -203,9 +203,11 @@ Info: Max frequency for clock     'clk_eth': 193.54 MHz (PASS at 187.51 MHz)
 input-ooc: every clock meets its target
 ```
 
-Seed 3 now meets the Ethernet target. Its limit moved into node 0, the answer formed in `EXECUTE` (5.17 ns, 3.88 ns of routing), which also limits seed 4 (node 5, 5.26 ns) and limited seeds 1 and 2 of run 15. The boundary-to-node route no longer appears among the worst Ethernet paths of seeds 3 and 4. The core clock of seed 3 keeps 0.8 % of margin, limited by the aligner's `entry_valid` of node 7 to the enable of the aligner's own copy, two routes of 2.65 ns across the die. Out of context nothing holds the node units at their banks, so this route depends on where each seed puts node 7, and the path is not in the register bus.
+Run 16 meets the Ethernet target on seeds 3 and 4 and misses it on seeds 1 and 2, so the attempt moved the limit and did not remove it. Seed 3 now meets the Ethernet target. Its limit moved into node 0, the answer formed in `EXECUTE` (5.17 ns, 3.88 ns of routing), which also limits seed 4 (node 5, 5.26 ns) and limited seeds 1 and 2 of run 15. The boundary-to-node route no longer appears among the worst Ethernet paths of seeds 3 and 4. The core clock of seed 3 keeps 0.8 % of margin, limited by the aligner's `entry_valid` of node 7 to the enable of the aligner's own copy, two routes of 2.65 ns across the die. Out of context nothing holds the node units at their banks, so this route depends on where each seed puts node 7, and the path is not in the register bus.
 
-Seed 1 now misses the Ethernet target (185.60 MHz against 192.68 MHz in run 15). Its limit is a reset route inside one node: node 6's own Ethernet reset register, placed at (87,74), to the clear of a request register of node 6's unit at (46,30), 4.57 ns of routing with no logic. The node's reset register drives every Ethernet-domain flip-flop of its unit and, since this change, its settings reset, and out of context the unit spreads far enough that one register cannot be beside all of it. Taking the reset off the request registers that `IDLE` loads in every idle cycle would shorten that net, but it was not tried. Seed 2 was still running when the record was written.
+Seed 1 now misses the Ethernet target (185.60 MHz against 192.68 MHz in run 15). Its limit is a reset route inside one node: node 6's own Ethernet reset register, placed at (87,74), to the clear of a request register of node 6's unit at (46,30), 4.57 ns of routing with no logic. The node's reset register drives every Ethernet-domain flip-flop of its unit and, since this change, its settings reset, and out of context the unit spreads far enough that one register cannot be beside all of it. Taking the reset off the request registers that `IDLE` loads in every idle cycle would shorten that net, but it was not tried.
+
+Seed 2 misses as well (175.44 MHz against 193.95 MHz in run 15), inside node 7: from the valid flag of the node's status crossing to `arm_issued`, 5.70 ns with 4.20 ns of routing. That flag gained a load in this run, the status sample of the node's first request stage, which is placed towards the boundary and pulls the flag away from the node unit's own logic. Sampling a registered copy of the flag instead would leave the crossing's register to the node unit. It was not tried, because its top-level reset cases could not be run again in time.
 
 ```
 Info:   clk-to-q  0.46  0.46 Source g_node[6].rst_eth_node_TRELLIS_FF_Q.Q

@@ -415,6 +415,18 @@ Info: 1.86 ns logic, 5.37 ns routing
 | `make copies-check` | 512432e | 3 passed, 0 failed: 25 request and 25 offset copies apart, 155 reset synchronizers with 310 flip-flops |
 | link-mutant rows `answer_one_cycle_early` and `other_unit_answered`, run alone with the loop of `make link-mutant` | fcb8755 | both caught: 24 passed, 10 failed and 33 passed, 1 failed |
 
+Top-level cases, development runs with `tb/top/run_cases.py` on cases of `tests/cases/full.list` and
+`tests/cases/smoke.list`:
+
+| Commit | Cases | Result |
+|---|---|---|
+| 512432e | `reset_node0`, `reset_node7`, `reset_access`, `reset_bunch`, `reset_core`, `reset_link`, `reset_eth_rx`, `reset_held`, `reset_core_l2`, `reset_link_l2`, `latency_0` (node 0 221,750 ps), `registers`, `readout` | passed |
+| 512432e | `reset_eth` | failed: unit 8 read in the first cycle after its Ethernet reset answered status 0 and the value, fixed in 8e3704a |
+| 8e3704a | `reset_eth`, `reset_node0`, `reset_node7`, `reset_access`, `settings_eth`, `no_board_reset` (242 settings, node 0 221,750 ps), `reset_eth_host`, `latency_0_l2` | passed |
+| fcb8755 | `reset_eth`, `reset_eth_host`, `reset_node0`, `reset_bunch`, `reset_core`, `reset_link`, `smoke`, `registers`, `calibration`, `smoke_l2` | passed |
+
+`make tb-full`, `make tb-netlist` and the rest of `make link-mutant` were not run.
+
 The other 15 rows of `make link-mutant` were not run on fcb8755. `other_unit_answered` follows the
 renamed request register (`request_in`), and `answer_one_cycle_early` now moves the answer two
 cycles early.
