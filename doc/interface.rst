@@ -256,7 +256,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
    * - 0x001
      - FIRMWARE_VERSION
      - R
-     - 0x00020000
+     - 0x00020001
      - major version in bits 31:16, minor in 15:0
    * - 0x002
      - SCRATCH
@@ -358,6 +358,11 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
      - R
      - 0x6
      - bit 0 a session is current, bit 1 start-up hold, bit 2 PHY in reset
+   * - 0x018
+     - COUNT_ECHO_DROPPED
+     - R
+     - 0
+     - echo requests to the board IP dropped because both halves of the echo buffer held replies, the frame was over 1023 bytes, the datagram was a fragment or the ICMP checksum was wrong
 
 The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64), so an MDIO frame takes 32.8 us. A write to BOARD_MAC or BOARD_IP takes effect at once, and the RESPONSE to that request already carries the new source address.
 
@@ -535,7 +540,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
    * - 0x000
      - ``BUSY_THRESHOLD``
      - RW
-     - 312
+     - 442
      - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value
    * - 0x004
      - ``READOUT_STATUS``
@@ -860,10 +865,16 @@ Ethernet port
      - the repeat waits in the second slot and is answered from the cache after the original RESPONSE
    * - A third frame while two wait
      - dropped and counted in COUNT_DROPPED
-   * - ARP request, register reply and readout datagram ready together
-     - sent in turn, one frame each, starting after the kind sent last
-   * - Readout payload arriving during a long register RESPONSE
-     - staged, sent after that frame. A third payload waits in the readout FIFO
+   * - Readout payload staged while ARP, register or echo replies wait
+     - the payload is sent first, and so is every payload staged by the time the transmitter chooses again
+   * - ARP, register and echo replies waiting, no payload staged
+     - one frame is sent, the first waiting kind in the turn ARP, register, echo after the kind of these three sent last
+   * - Readout payload arriving during a long register RESPONSE or echo reply
+     - staged, sent right after that frame. A third payload waits in the readout FIFO
+   * - Echo requests between register requests or ARP requests
+     - the echo requests never hold a receive slot, so the other frames are handled as if they were not there. Echo requests that find both halves of the echo buffer holding replies are dropped and counted in COUNT_ECHO_DROPPED
+   * - Ethernet reset during an echo reply
+     - the frame is cut before its FCS and the host sees it as a bad frame. Both halves of the echo buffer are cleared, so neither reply is sent, and COUNT_ECHO_DROPPED returns to 0 with the other counters
    * - Core reset in the middle of a payload
      - the staging ring of the link unit drops the cut datagram, so the port sees only whole payloads. The restart count of the next datagram shows the gap.
    * - Ethernet reset during a request

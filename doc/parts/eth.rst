@@ -1,7 +1,7 @@
 Ethernet port
 =============
 
-The Ethernet port (``eth_port``) connects the board to the host over gigabit RGMII. It answers ARP, carries the register protocol over UDP, masters the register bus of every unit and sends the readout datagrams. It also holds register unit 0, which keeps the board and Ethernet settings. Everything except the receive capture runs on the 125 MHz Ethernet clock (``clk_eth``), and that is where the master copy of every host setting lives.
+The Ethernet port (``eth_port``) connects the board to the host over gigabit RGMII. It answers ARP and ICMP echo requests, carries the register protocol over UDP, masters the register bus of every unit and sends the readout datagrams. It also holds register unit 0, which keeps the board and Ethernet settings. Everything except the receive capture runs on the 125 MHz Ethernet clock (``clk_eth``), and that is where the master copy of every host setting lives.
 
 The port runs at 1000 Mb/s only. The PHY must be strapped or programmed for 1000BASE-T with RGMII, and no 10 or 100 Mb/s link is served.
 
@@ -62,12 +62,14 @@ Receive
 
 Each receive pad goes into an IDDRX1F clocked by RXC. The rising edge carries bits 3:0 and RX_DV, and the falling edge carries bits 7:4 and RX_DV xor RX_ER. The receive clock domain strips the preamble and the SFD, marks the last byte of each frame and writes the bytes into an ``async_fifo`` of 16 words of 10 bits (byte, error, last). A frame with RX_ER asserted anywhere is marked in error. The Ethernet domain reads one byte per cycle and pauses for 4 cycles only after the last byte of a frame, while at least 20 byte times (gap, preamble and SFD) separate two frames, so the pause never adds to the next frame. After a write, ``rd_empty`` falls on the fifth ``clk_eth`` edge, and after a pop the entry is free for the writer on the third RXC edge. A continuous stream into a reader 100 ppm faster therefore keeps about 9 of the 16 entries in use, and the FIFO testbench (``make fifo-tb``) measured a peak of 8.
 
-The Ethernet domain checks the FCS by the CRC-32 residue (0xDEBB20E3) and parses the headers as the bytes pass. A frame is taken only when its destination is the board MAC address or broadcast. Its bytes are written into one of two receive slots of 1024 bytes, which hold the largest REQUEST (1016 bytes with its FCS), and a longer frame is dropped. When both slots are waiting to be handled, a new frame is dropped and counted.
+The Ethernet domain checks the FCS by the CRC-32 residue (0xDEBB20E3) and parses the headers as the bytes pass. A frame is taken only when its destination is the board MAC address or broadcast. Its bytes are written into one of two receive slots of 1024 bytes, which hold the largest REQUEST (1016 bytes with its FCS), and a longer frame is dropped. When both slots are waiting to be handled, a new frame is dropped and counted. Every frame is also written into the echo buffer when a half of it is free, but only an ARP request or a register datagram keeps its slot once the frame is judged (see ICMP echo).
 
 Transmit
 ~~~~~~~~
 
 A frame is sent as 7 preamble bytes, the SFD, the frame padded with zeros to 60 bytes, and the FCS. The transmitter then leaves 12 idle byte times and takes 7 more cycles to choose the next frame and prepare its header, so back-to-back frames are 19 byte times apart. TXD and TX_CTL leave through ODDRX1F cells on ``clk_eth``. TXC is forwarded by an ODDRX1F on ``clk_eth_tx90``, so its edges sit in the middle of each nibble and the PHY must have its own transmit delay switched off.
+
+The transmitter chooses the next frame once the gap of the last one has passed. A staged readout payload always goes first. An ARP reply, a register reply (RESPONSE, OPEN reply or REJECT) or an echo reply is sent only when no readout payload is staged, and among these three the first waiting kind in the turn ARP, register, echo that follows the kind sent last is taken. A frame is never cut for another one. The waits that follow from this order are given under readout datagrams.
 
 Interface timing budget
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,7 +130,41 @@ ARP, IPv4 and UDP
 
 The port answers an ARP request (hardware type 1, protocol 0x0800, lengths 6 and 4, operation 1) whose target address is the board IP address. The reply goes to the Ethernet source address of the request. There is no ARP cache, so register replies go to the source addresses of their request and readout datagrams go to the addresses in unit 0.
 
-An IPv4 datagram is accepted when its version is 4 with a 20-byte header (no options), it is not a fragment, its protocol is UDP, its destination is the board IP address and its header checksum is correct. The UDP destination port must be 0x4D52. The UDP checksum is not checked on receive, because the FCS already covers the frame, and it is sent as zero, which UDP over IPv4 allows. Transmitted datagrams have identification 0, the don't-fragment flag set and a TTL of 64. ICMP is not answered.
+An IPv4 datagram is accepted when its version is 4 with a 20-byte header (no options), it is not a fragment, its protocol is UDP, its destination is the board IP address and its header checksum is correct. The UDP destination port must be 0x4D52. The UDP checksum is not checked on receive, because the FCS already covers the frame, and it is sent as zero, which UDP over IPv4 allows. Transmitted datagrams have identification 0, type of service 0, the don't-fragment flag set and a TTL of 64.
+
+ICMP echo
+~~~~~~~~~
+
+The port answers an ICMP echo request (type 8, code 0) to the board IP address with an echo reply (type 0, code 0). The reply carries the identifier, the sequence number and the data of the request and goes to the Ethernet and IP source addresses of the request, from the board addresses. Its IPv4 header is that of every transmitted datagram, with protocol 1 and the total length of the request. Its ICMP checksum is the request's checksum HC adjusted for the type change by equation 3 of RFC 1624, ~(~HC + ~0x0800 + 0x0000) in one's complement arithmetic. This equals a full recomputation, except that a message whose identifier, sequence number and data are all zero gets 0x0000 where a recomputation gives 0xFFFF. Both are valid.
+
+A frame is an echo request to the board when its FCS is good, its destination is the board MAC address or broadcast, its EtherType is 0x0800, its IPv4 header starts with 0x45 and has a correct checksum, its protocol is 1 and its destination is the board IP address. If it is not a fragment, its total length must also be at least 28 and no more than the frame length less 18, and its ICMP type and code must be 8 and 0. A fragment (more-fragments flag set or fragment offset not zero) that passes the first set of checks is taken as an echo request whatever its ICMP bytes hold. Other ICMP messages and frames that fail any of these checks are ignored without a count.
+
+Every echo request to the board is either answered or dropped and counted once in COUNT_ECHO_DROPPED. It is dropped when
+
+- both halves of the echo buffer held replies waiting to be sent when its first byte was parsed,
+- the frame is over 1023 bytes with its FCS, which is the receive limit. The frame then counts in COUNT_DROPPED as well, like every frame over the limit,
+- it is a fragment, because the port does not reassemble datagrams,
+- its ICMP checksum is wrong.
+
+The ICMP message is the IPv4 total length less 20 bytes, that is 8 header bytes and the data. Its checksum is checked over exactly these bytes, with a zero byte after an odd last byte, so odd data lengths are answered like even ones. Bytes that follow the IPv4 datagram in the frame (Ethernet padding) are neither checked nor echoed. A reply with fewer than 18 data bytes is padded with zeros to the 60-byte minimum frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Data bytes
+     - Request frame with FCS
+     - Outcome
+   * - 0
+     - 64 (46 bytes and the sender's padding)
+     - answered, reply of 64 bytes
+   * - 977
+     - 1023
+     - answered, the largest request taken
+   * - 978
+     - 1024
+     - dropped, counted in COUNT_DROPPED and COUNT_ECHO_DROPPED
+
+Echo requests do not use the receive slots. The echo buffer is one DP16KD of 2048 bytes in two halves of 1024 bytes. As the first byte of a frame leaves the receive FIFO, the parser takes a half that holds no reply and writes the frame into it beside the receive slot. When the frame is judged to be an echo request to be answered, that half keeps it as the reply. Its receive slot is left free in the same cycle, so a flood of echo requests never holds the slots that register requests and ARP need. A half is free again once its reply has been sent, FCS and interframe gap included. Two replies can therefore wait at once, and they are sent in the order of their requests.
 
 Register protocol
 -----------------
@@ -223,9 +259,27 @@ Readout datagrams
 
 The readout sender pops the readout FIFO into a staging memory of two payloads. A payload is accepted only when it has exactly 26 words, the last flag is on word 26 and word 0 is 0x4D450110. Any other sequence of words is dropped up to the next last flag and counted as discarded, so a payload is never sent in part or joined to another one. While readout is disabled, complete payloads are popped and discarded as well, so the derandomizer never fills because nobody listens. When both staging slots are full, the FIFO is left to fill and the link side raises busy. The sender cannot see a core reset, which empties the readout FIFO on both ends, but the staging ring of the link unit drops its incomplete datagram at the same time and offers the port only whole datagrams. The port's own check is therefore a guard that a reset never reaches. The restart count in the next datagram shows the gap.
 
-A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. ARP replies, register replies and readout datagrams take turns. After a frame of one kind, the next waiting kind in the order ARP, register, readout is sent, so no kind waits for more than one frame of each other kind.
+A staged payload is sent once as a UDP datagram from port 0x4D45 to the MAC address, IP address and port in unit 0, and its slot is then freed. Readout payloads go first. ARP, register and echo replies are sent only when no payload is staged, in the turn described under transmit.
 
-A readout datagram takes 170 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 104 payload, 4 FCS, 12 gap), which is 1.36 us at 1 Gb/s. At 200 kHz of accepts this is 272 Mb/s, or 27.2 % of the link, and with the 56 ns of preparation per frame the transmitter is busy 28.3 % of the time. The largest register RESPONSE takes 1516 byte times (12.1 us), so a payload waits at most about 12.9 us behind one ARP reply and one register reply. In that time 200 kHz of accepts bring 2.6 payloads on average, which the readout FIFO on the link side holds.
+A readout datagram takes 170 byte times on the wire (8 preamble and SFD, 14 MAC header, 20 IPv4, 8 UDP, 104 payload, 4 FCS, 12 gap), which is 1.36 us at 1 Gb/s. With the 7 cycles of preparation, back-to-back datagrams leave every 177 cycles (1.416 us). At 200 kHz of accepts the transmitter is busy with readout 28.3 % of the time, so the other kinds keep at least 70 % of the link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Cycles of 8 ns, preamble to the end of preparation
+   * - readout datagram
+     - 177
+   * - ARP reply
+     - 91
+   * - largest echo reply (977 data bytes)
+     - 1,050
+   * - largest register RESPONSE (120 operations, 1450 bytes of UDP data)
+     - 1,523
+
+A staged payload waits at most for the frame in progress, which is at most a largest RESPONSE, 1,523 cycles or 12.2 us. The readout chapter derives the derandomizer depth and the busy threshold from this wait. In release 2.0 the three kinds took turns, and a payload could wait behind one ARP reply and one RESPONSE, 12.9 us.
+
+A register reply waits longer, because every staged payload goes ahead of it. Its request is executed only once the previous reply has been sent, so the frame in progress is at most an echo reply (8.4 us), and at most one ARP reply and one echo reply come before it in the turn. The derandomizer then holds at most 16 datagrams, and the trigger rules add at most 8 accepts per 12.8 us. The line stays busy for a time T that satisfies T <= 8.4 + 0.73 + 8.4 + 1.416 x (16 + 8 x (T / 12.8 + 1)) us, so a register reply waits at most 0.45 ms. The bound is set by the rules' peak rate of 625 kHz kept up without end, at which readout takes 88.5 % of the link. A host should therefore allow at least 0.45 ms for a reply on top of the execution time of its request.
 
 Resets
 ------
@@ -235,7 +289,8 @@ Resets
 - every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` returns to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
 - no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
 - for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
-- a frame or request in progress is lost without an answer, and so is a payload in the staging memory.
+- a frame or request in progress is lost without an answer, and so is a payload in the staging memory,
+- a frame being sent is cut, and both halves of the echo buffer are cleared, so the echo requests they held are not answered.
 
 The PHY reset can also be held from unit 0. A reset of another domain reaches the port only through the readout FIFO, as described under readout datagrams. An access to a unit in reset gets status 1 from the unit or from the time-out.
 
@@ -260,7 +315,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
    * - 0x001
      - FIRMWARE_VERSION
      - R
-     - 0x00020000
+     - 0x00020001
      - major version in bits 31:16, minor in 15:0
    * - 0x002
      - SCRATCH
@@ -362,6 +417,11 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
      - R
      - 0x6
      - bit 0 a session is current, bit 1 start-up hold, bit 2 PHY in reset
+   * - 0x018
+     - COUNT_ECHO_DROPPED
+     - R
+     - 0
+     - echo requests to the board IP dropped because both halves of the echo buffer held replies, the frame was over 1023 bytes, the datagram was a fragment or the ICMP checksum was wrong
 
 The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64), so an MDIO frame takes 32.8 us. A write to BOARD_MAC or BOARD_IP takes effect at once, and the RESPONSE to that request already carries the new source address.
 
@@ -383,10 +443,16 @@ Where requests meet
      - the repeat waits in the second slot and is answered from the cache after the original RESPONSE
    * - A third frame while two wait
      - dropped and counted in COUNT_DROPPED
-   * - ARP request, register reply and readout datagram ready together
-     - sent in turn, one frame each, starting after the kind sent last
-   * - Readout payload arriving during a long register RESPONSE
-     - staged, sent after that frame. A third payload waits in the readout FIFO
+   * - Readout payload staged while ARP, register or echo replies wait
+     - the payload is sent first, and so is every payload staged by the time the transmitter chooses again
+   * - ARP, register and echo replies waiting, no payload staged
+     - one frame is sent, the first waiting kind in the turn ARP, register, echo after the kind of these three sent last
+   * - Readout payload arriving during a long register RESPONSE or echo reply
+     - staged, sent right after that frame. A third payload waits in the readout FIFO
+   * - Echo requests between register requests or ARP requests
+     - the echo requests never hold a receive slot, so the other frames are handled as if they were not there. Echo requests that find both halves of the echo buffer holding replies are dropped and counted in COUNT_ECHO_DROPPED
+   * - Ethernet reset during an echo reply
+     - the frame is cut before its FCS and the host sees it as a bad frame. Both halves of the echo buffer are cleared, so neither reply is sent, and COUNT_ECHO_DROPPED returns to 0 with the other counters
    * - Core reset in the middle of a payload
      - the staging ring of the link unit drops the cut datagram, so the port sees only whole payloads. The restart count of the next datagram shows the gap.
    * - Ethernet reset during a request

@@ -264,13 +264,18 @@ The FIFO keeps the show-ahead interface with registered flags. The read side fet
 Derandomizer depth
 ~~~~~~~~~~~~~~~~~~
 
-The depth follows from the trigger rules and from the rate at which the Ethernet port empties the FIFO. These figures are assumed and must be agreed with the central trigger:
+The depth follows from the trigger rules and from the rate at which the Ethernet port empties the FIFO. The rules are assumed and must be agreed with the central trigger:
 
 * accepts at least 4 crossings apart, so that after an accept at crossing n the next can come at crossing n + 4 at the earliest,
-* at most 8 accepts in any 512 consecutive crossings (12.8 us),
-* the Ethernet port starts the next readout datagram within 1.6 us (64 crossings), which leaves room for one register response between datagrams.
+* at most 8 accepts in any 512 consecutive crossings (12.8 us).
 
-The worst case is a burst of 8 accepts in 32 crossings (at crossings n, n + 4 and so on up to n + 28), which finds at most one datagram sent, so 8 events are held. The next accept cannot come before the burst's 512-crossing window has passed, and by then all 8 have been sent. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average. The queue holds 16 descriptors and the FIFO 19 datagrams, twice the depth needed. The busy threshold defaults to 312 words (12 datagrams).
+The Ethernet port sends readout payloads ahead of every other frame. A staged payload waits at most for the frame in progress, at most a largest register RESPONSE of 12.2 us (487 crossings), and back-to-back datagrams leave every 1.416 us (57 crossings), as the chapter on readout on the Ethernet port derives.
+
+The worst case is a RESPONSE that starts just before the first payload of a burst of 8 accepts is staged. Until it ends the port sends no datagram, and a second burst of 8 can start 512 crossings after the first. The first datagram after the RESPONSE leaves at least 487 + 57 = 544 crossings after the RESPONSE started, which is after the last accept of the second burst at crossing 540, so 16 events are held. A third burst would need 1024 crossings. After the RESPONSE the port sends 9.0 datagrams per 512 crossings against at most 8 accepts, so the backlog shrinks until no payload is staged. Only then can another frame start, and the events held at that moment are still in the queue or on their way to the port, all accepted within the last few tens of crossings and so at most 8. The derandomizer therefore never holds more than 16 events, 416 words, even when every datagram already passed to the staging ring and the port is counted as held.
+
+``BUSY_THRESHOLD`` defaults to 442 words (17 datagrams), one datagram above that peak, so busy is never asserted under the rules. Once it is asserted, at most the 8 accepts of one window are still on their way. The FIFO holds 19 datagrams and the queue 16 descriptors, 35 events against the 17 + 8 = 25 needed, so the sizes stay as they were. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average.
+
+Release 2.0 assumed that the port started the next datagram within 1.6 us (64 crossings), which held 8 events at most, and set the threshold to 312 words (12 datagrams). Its transmit order let a register RESPONSE go between two datagrams, so that assumption did not hold for a host reading spy memories back to back.
 
 Ethernet bandwidth
 ~~~~~~~~~~~~~~~~~~
@@ -383,7 +388,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
    * - 0x000
      - ``BUSY_THRESHOLD``
      - RW
-     - 312
+     - 442
      - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value
    * - 0x004
      - ``READOUT_STATUS``
