@@ -15,7 +15,7 @@ ETH_PINS := rgmii_rxc=E11 rgmii_rx_ctl=D11 rgmii_rxd=C11 rgmii_rxd_1=B11 rgmii_r
 
 .PHONY: eth-lint eth-tb eth-mutant eth-ooc eth-ooc-seeds
 
-ETH_TB_FLAGS := --binary --timing -j 8 -Wall -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
+ETH_TB_FLAGS := --binary --timing -j 4 -Wall -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
                 --timescale 1ns/1ps -DSIMULATION --top-module eth_port_tb
 ETH_TB_SRC   := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v tb/eth/dp16kd_model.v
 

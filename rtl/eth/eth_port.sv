@@ -159,6 +159,15 @@ module eth_port
   logic        count_fcs_error;
   logic        count_rejected;
   logic        count_discarded;
+  logic        count_echo_dropped;
+  logic        echo_pending;
+  logic [47:0] echo_mac;
+  logic [31:0] echo_ip;
+  logic [9:0]  echo_length;
+  logic [15:0] echo_checksum;
+  logic        echo_done;
+  logic [9:0]  echo_rd_addr;
+  logic [7:0]  echo_rd_data;
   logic [15:0] session_issued;
   logic [15:0] session_current;
   logic        session_current_valid;
@@ -187,9 +196,18 @@ module eth_port
     .request_release   (request_release),
     .slot_rd_addr      (slot_rd_addr),
     .slot_rd_data      (slot_rd_data),
+    .echo_pending      (echo_pending),
+    .echo_mac          (echo_mac),
+    .echo_ip           (echo_ip),
+    .echo_length       (echo_length),
+    .echo_checksum     (echo_checksum),
+    .echo_done         (echo_done),
+    .echo_rd_addr      (echo_rd_addr),
+    .echo_rd_data      (echo_rd_data),
     .count_received    (count_received),
     .count_dropped     (count_dropped),
-    .count_fcs_error   (count_fcs_error)
+    .count_fcs_error   (count_fcs_error),
+    .count_echo_dropped (count_echo_dropped)
   );
 
   // Protocol and register engine
@@ -293,6 +311,7 @@ module eth_port
     .count_rejected          (count_rejected),
     .count_readout_sent      (payload_done),
     .count_readout_discarded (count_discarded),
+    .count_echo_dropped      (count_echo_dropped),
     .session_issued          (session_issued),
     .session_current         (session_current),
     .session_current_valid   (session_current_valid),
@@ -357,6 +376,14 @@ module eth_port
     .reply_done     (reply_done),
     .cache_rd_addr  (cache_rd_addr),
     .cache_rd_data  (cache_rd_data),
+    .echo_pending   (echo_pending),
+    .echo_mac       (echo_mac),
+    .echo_ip        (echo_ip),
+    .echo_length    (echo_length),
+    .echo_checksum  (echo_checksum),
+    .echo_done      (echo_done),
+    .echo_rd_addr   (echo_rd_addr),
+    .echo_rd_data   (echo_rd_data),
     .payload_ready  (payload_ready),
     .readout_mac    (readout_mac),
     .readout_ip     (readout_ip),

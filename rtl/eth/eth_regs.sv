@@ -35,6 +35,7 @@ module eth_regs (
   input  logic        count_rejected,
   input  logic        count_readout_sent,
   input  logic        count_readout_discarded,
+  input  logic        count_echo_dropped,
   input  logic [15:0] session_issued,
   input  logic [15:0] session_current,
   input  logic        session_current_valid,
@@ -43,7 +44,7 @@ module eth_regs (
 );
 
   localparam logic [31:0] FIRMWARE_ID      = 32'h4D45_5247;
-  localparam logic [31:0] FIRMWARE_VERSION = 32'h0002_0000;
+  localparam logic [31:0] FIRMWARE_VERSION = 32'h0002_0001;
 
   // Error code in reg_rdata that the engine reports as bad address
   localparam logic [31:0] ERROR_BAD_ADDRESS = 32'd2;
@@ -52,10 +53,10 @@ module eth_regs (
   logic [31:0] scratch = '0;
   /* verilator lint_on PROCASSINIT */
   logic [31:0] mdio_command;
-  logic [31:0] counters [6];
-  logic [5:0]  count_events;
+  logic [31:0] counters [7];
+  logic [6:0]  count_events;
 
-  assign count_events = {count_readout_discarded, count_readout_sent, count_rejected,
+  assign count_events = {count_echo_dropped, count_readout_discarded, count_readout_sent, count_rejected,
                          count_fcs_error, count_dropped, count_received};
 
   assign mdio_read       = mdio_command[26];
@@ -65,7 +66,7 @@ module eth_regs (
 
   // Count events
   always_ff @(posedge clk_eth) begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (rst_eth)
         counters[i] <= '0;
       else if (count_events[i])
@@ -74,13 +75,13 @@ module eth_regs (
   end
 
   // Values for reading, by offset
-  logic [31:0] read_value [24];
-  logic [23:0] read_exists;
-  logic [23:0] read_select;
+  logic [31:0] read_value [25];
+  logic [24:0] read_exists;
+  logic [24:0] read_select;
   logic        read_pending;
   logic [31:0] read_data;
 
-  assign read_exists = 24'hFF_3FFF;
+  assign read_exists = 25'h1FF_3FFF;
 
   assign read_value[0]  = FIRMWARE_ID;
   assign read_value[1]  = FIRMWARE_VERSION;
@@ -106,38 +107,39 @@ module eth_regs (
   assign read_value[21] = counters[5];
   assign read_value[22] = {session_issued, session_current};
   assign read_value[23] = {29'd0, phy_in_reset, restarting, session_current_valid};
+  assign read_value[24] = counters[6];
 
-  // Select within four groups of six offsets, then join the groups a cycle later
-  logic [31:0] group_value [4];
-  logic [31:0] group_data [4];
+  // Select within five groups of five offsets, then join the groups a cycle later
+  logic [31:0] group_value [5];
+  logic [31:0] group_data [5];
 
   always_comb begin
-    for (int group = 0; group < 4; group++) begin
+    for (int group = 0; group < 5; group++) begin
       group_value[group] = '0;
-      for (int i = 0; i < 6; i++)
-        if (read_select[6 * group + i])
-          group_value[group] = group_value[group] | read_value[6 * group + i];
+      for (int i = 0; i < 5; i++)
+        if (read_select[5 * group + i])
+          group_value[group] = group_value[group] | read_value[5 * group + i];
     end
   end
 
   always_ff @(posedge clk_eth) begin
-    for (int group = 0; group < 4; group++)
+    for (int group = 0; group < 5; group++)
       group_data[group] <= group_value[group];
   end
 
-  assign read_data = group_data[0] | group_data[1] | group_data[2] | group_data[3];
+  assign read_data = group_data[0] | group_data[1] | group_data[2] | group_data[3] | group_data[4];
 
   logic        reading;
   logic        bad_access;
   logic        answer_pending;
-  logic [23:0] address_select;
+  logic [24:0] address_select;
   logic [12:2] write_select;
 
   // Decode the offset ahead of the strobe
   // The engine sets reg_addr one cycle before it raises reg_req, so the decode registered
   // here is ready in the cycle of the strobe.
   always_ff @(posedge clk_eth) begin
-    for (int i = 0; i < 24; i++)
+    for (int i = 0; i < 25; i++)
       address_select[i] <= read_exists[i] && reg_addr == 12'(i);
     for (int i = 2; i <= 12; i++)
       write_select[i] <= reg_addr == 12'(i);
@@ -180,9 +182,19 @@ module eth_regs (
     end
   end
 
+  // Register the write strobe of each setting
+  // The write lands one cycle after the request, from one flip-flop per setting, so the
+  // decode of the request never reaches the clock enables. reg_wdata is held until the
+  // answer, and a request taken before an Ethernet reset still completes its write.
+  logic [10:2] write_strobe;
+
+  always_ff @(posedge clk_eth) begin
+    for (int i = 2; i <= 10; i++)
+      write_strobe[i] <= reg_req && reg_write && !rst_eth && write_select[i];
+  end
+
   // Keep the addresses and the readout switch through an Ethernet reset alone, so that
-  // readout resumes without the host. Only the board reset returns them to defaults, and
-  // no request arrives while rst_eth is high.
+  // readout resumes without the host. Only the board reset returns them to defaults.
   always_ff @(posedge clk_eth) begin
     if (rst_board) begin
       scratch        <= '0;
@@ -192,24 +204,24 @@ module eth_regs (
       readout_ip     <= '0;
       readout_port   <= 16'h4D45;
       readout_enable <= 1'b0;
-    end else if (reg_req && reg_write && !rst_eth) begin
-      if (write_select[2])
+    end else begin
+      if (write_strobe[2])
         scratch <= reg_wdata;
-      if (write_select[3])
+      if (write_strobe[3])
         board_mac[47:32] <= reg_wdata[15:0];
-      if (write_select[4])
+      if (write_strobe[4])
         board_mac[31:0] <= reg_wdata;
-      if (write_select[5])
+      if (write_strobe[5])
         board_ip <= reg_wdata;
-      if (write_select[6])
+      if (write_strobe[6])
         readout_mac[47:32] <= reg_wdata[15:0];
-      if (write_select[7])
+      if (write_strobe[7])
         readout_mac[31:0] <= reg_wdata;
-      if (write_select[8])
+      if (write_strobe[8])
         readout_ip <= reg_wdata;
-      if (write_select[9])
+      if (write_strobe[9])
         readout_port <= reg_wdata[15:0];
-      if (write_select[10])
+      if (write_strobe[10])
         readout_enable <= reg_wdata[0];
     end
   end

@@ -15,9 +15,18 @@ module eth_rx_frame
   input  logic        request_release,
   input  logic [9:0]  slot_rd_addr,
   output logic [7:0]  slot_rd_data,
+  output logic        echo_pending,
+  output logic [47:0] echo_mac,
+  output logic [31:0] echo_ip,
+  output logic [9:0]  echo_length,
+  output logic [15:0] echo_checksum,
+  input  logic        echo_done,
+  input  logic [9:0]  echo_rd_addr,
+  output logic [7:0]  echo_rd_data,
   output logic        count_received,
   output logic        count_dropped,
-  output logic        count_fcs_error
+  output logic        count_fcs_error,
+  output logic        count_echo_dropped
 );
 
   typedef enum logic [1:0] {RECEIVE, CHECK, JUDGE, DECIDE} frame_state_t;
@@ -39,7 +48,7 @@ module eth_rx_frame
   logic         in_checksum;
   logic         in_destination;
   logic         in_source;
-  logic [14:1]  field;
+  logic [15:1]  field;
   logic [18:0]  request_bytes;
   logic         too_long;
   logic         error;
@@ -77,6 +86,9 @@ module eth_rx_frame
 
   // Header fields
   logic [15:0] ethertype;
+  logic        ip_icmp;
+  logic        icmp_echo;
+  logic [15:0] icmp_checksum;
   logic [47:0] source_mac;
   logic        arp_fixed_a;
   logic        arp_fixed_b;
@@ -109,6 +121,15 @@ module eth_rx_frame
 
   assign slot_free_now = first_byte ? !slot_full[write_slot] : slot_free;
 
+  // Echo buffer halves
+  logic [1:0]  echo_full;
+  logic        echo_write_half;
+  logic        echo_read_half;
+  logic        echo_free;
+  logic        echo_free_now;
+
+  assign echo_free_now = first_byte ? !echo_full[echo_write_half] : echo_free;
+
   // Store bytes of the frame
   eth_ram #(.WIDTH(8), .DEPTH_LOG2(11)) u_slots (
     .clk     (clk_eth),
@@ -119,11 +140,21 @@ module eth_rx_frame
     .rd_data (slot_rd_data)
   );
 
+  // Store every frame in a free echo half as well
+  eth_ram #(.WIDTH(8), .DEPTH_LOG2(11)) u_echo (
+    .clk     (clk_eth),
+    .wr_en   (byte_valid && echo_free_now && !too_long),
+    .wr_addr ({echo_write_half, index}),
+    .wr_data (data),
+    .rd_addr ({echo_read_half, echo_rd_addr}),
+    .rd_data (echo_rd_data)
+  );
+
   // Header fields that end at a byte position, one bit each
   // The two target addresses (bits 7 and 11) are taken one byte after they end, when
   // the compare of their last byte has been registered.
-  function automatic logic [14:1] field_at(input logic [9:0] position);
-    logic [14:1] fields;
+  function automatic logic [15:1] field_at(input logic [9:0] position);
+    logic [15:1] fields;
     fields[1]  = (position == 10'd13);
     fields[2]  = (position == 10'd17);
     fields[3]  = (position == 10'd21);
@@ -138,6 +169,7 @@ module eth_rx_frame
     fields[12] = (position == 10'd45);
     fields[13] = (position == 10'd49);
     fields[14] = (position == 10'd51);
+    fields[15] = (position == 10'd33);
     return fields;
   endfunction
 
@@ -161,19 +193,73 @@ module eth_rx_frame
   end
 
   // Add the header lengths ahead of the length checks
+  // The count of a request is its last field, and the checks run every cycle in two
+  // registered steps, so they have settled before the FCS has passed.
   logic [16:0] udp_length_limit;
   logic [16:0] ip_length_limit;
+  logic        kind_open;
+  logic        kind_request;
+  logic        count_ok;
+  logic        count_fits;
+  logic        icmp_length_ok;
 
   always_ff @(posedge clk_eth) begin
     udp_length_limit <= {1'b0, udp_length} + 17'd20;
     ip_length_limit  <= {1'b0, ip_length} + 17'd18;
+    request_bytes    <= {count, 3'b000} + 19'd18;
+    count_fits       <= {3'b0, udp_length} >= request_bytes;
+    count_ok         <= count <= 16'(MAX_OPERATIONS);
+    kind_open        <= (kind == TYPE_OPEN);
+    kind_request     <= (kind == TYPE_REQUEST);
+    icmp_length_ok   <= ip_length >= 16'd28;
+  end
+
+  // Sum the ICMP message as it passes
+  // Even and odd bytes are added apart and joined after the message, so an odd last
+  // byte needs no special case. The join runs every cycle and settles during the FCS.
+  logic [10:0] icmp_remaining;
+  logic        icmp_active;
+  logic        icmp_last;
+  logic        icmp_odd;
+  logic [16:0] icmp_sum_high;
+  logic [16:0] icmp_sum_low;
+  logic [24:0] icmp_total;
+  logic [16:0] icmp_fold;
+  logic        icmp_sum_ok;
+
+  always_ff @(posedge clk_eth) begin
+    icmp_total  <= {icmp_sum_high, 8'h00} + 25'(icmp_sum_low);
+    icmp_fold   <= 17'(icmp_total[15:0]) + 17'(icmp_total[24:16]);
+    icmp_sum_ok <= icmp_fold[16] ? (icmp_fold[15:0] == 16'hFFFE) : (icmp_fold[15:0] == 16'hFFFF);
+    if (byte_valid) begin
+      if (first_byte) begin
+        icmp_active   <= 1'b0;
+        icmp_odd      <= 1'b0;
+        icmp_sum_high <= '0;
+        icmp_sum_low  <= '0;
+      end else if (field[15]) begin
+        icmp_active <= (icmp_remaining != 11'd0);
+        icmp_last   <= (icmp_remaining == 11'd1);
+      end else if (icmp_active) begin
+        if (icmp_odd)
+          icmp_sum_low <= icmp_sum_low + 17'(data);
+        else
+          icmp_sum_high <= icmp_sum_high + 17'(data);
+        icmp_odd       <= !icmp_odd;
+        icmp_remaining <= icmp_remaining - 1'b1;
+        icmp_last      <= (icmp_remaining == 11'd2);
+        if (icmp_last)
+          icmp_active <= 1'b0;
+      end
+      if (field[5])
+        icmp_remaining <= ip_length[10:0] - 11'd20;
+    end
   end
 
   // Parse bytes as they pass
   // The CRC preset and the whole board address are loaded while the parser waits for
   // a frame, so the first byte takes the same path as every other one.
   always_ff @(posedge clk_eth) begin
-    request_bytes <= {count, 3'b000} + 19'd18;
     if (first_byte && !byte_valid) begin
       crc        <= 32'hFFFF_FFFF;
       mac_window <= board_mac;
@@ -209,18 +295,24 @@ module eth_rx_frame
         arp_fixed_b <= arp_b_match[2] && (data == 8'h01);
         ip_fixed_b  <= (shift_next[13:0] == 14'd0);
       end
-      if (field[4])
-        ip_udp <= (data == 8'd17);
+      if (field[4]) begin
+        ip_udp  <= (data == 8'd17);
+        ip_icmp <= (data == 8'd1);
+      end
       if (field[5])
         ip_source <= shift_next;
       if (field[6])
         arp_sender_ip <= shift_next;
       if (field[7])
         ip_target_ok <= board_ip_match[3];
-      if (field[8])
+      if (field[8]) begin
         udp_source <= shift_next[15:0];
-      if (field[9])
-        udp_port_ok <= (shift_next[15:0] == REGISTER_PORT);
+        icmp_echo  <= (shift_next[15:0] == 16'h0800);
+      end
+      if (field[9]) begin
+        udp_port_ok   <= (shift_next[15:0] == REGISTER_PORT);
+        icmp_checksum <= shift_next[15:0];
+      end
       if (field[10])
         udp_length <= shift_next[15:0];
       if (field[11])
@@ -247,6 +339,14 @@ module eth_rx_frame
   logic        udp_good;
   logic        body_ok;
   logic [16:0] checksum_fold;
+  logic        echo_request;
+  logic        echo_take;
+  logic        echo_fields_ok;
+  logic        echo_fragment;
+  logic        echo_whole_ok;
+  logic        echo_type_ok;
+  logic [16:0] echo_reply_sum;
+  logic [15:0] echo_answer_checksum;
 
   // Count the bytes of a frame
   // The byte positions tested while receiving are decoded from the next index one byte
@@ -272,7 +372,11 @@ module eth_rx_frame
     count_received  <= 1'b0;
     count_dropped   <= 1'b0;
     count_fcs_error <= 1'b0;
+    count_echo_dropped <= 1'b0;
     if (rst_eth) begin
+      echo_full       <= '0;
+      echo_write_half <= 1'b0;
+      echo_read_half  <= 1'b0;
       state      <= RECEIVE;
       first_byte <= 1'b1;
       in_checksum <= 1'b0;
@@ -287,6 +391,8 @@ module eth_rx_frame
     end else begin
       case (state)
         RECEIVE: begin
+          if (byte_valid && first_byte)
+            echo_free <= !echo_full[echo_write_half];
           if (byte_valid) begin
             first_byte     <= 1'b0;
             field          <= field_at(next_index);
@@ -315,9 +421,12 @@ module eth_rx_frame
                              && ip_target_ok && udp_port_ok && header_ok && udp_length >= 16'd16;
           ip_length_ok    <= {1'b0, ip_length} >= udp_length_limit;
           frame_length_ok <= {6'd0, frame_bytes} >= ip_length_limit;
-          body_ok   <= (kind == TYPE_OPEN)
-                       || (kind == TYPE_REQUEST && count <= 16'(MAX_OPERATIONS)
-                           && {3'b0, udp_length} >= request_bytes);
+          body_ok   <= kind_open || (kind_request && count_ok && count_fits);
+          echo_fields_ok <= (ethertype == ETHERTYPE_IPV4) && ip_fixed_a && ip_icmp && ip_target_ok;
+          echo_fragment  <= !ip_fixed_b;
+          echo_whole_ok  <= icmp_echo && icmp_length_ok && icmp_sum_ok;
+          echo_type_ok   <= icmp_echo && icmp_length_ok;
+          echo_reply_sum <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
           checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
           state <= JUDGE;
         end
@@ -325,6 +434,11 @@ module eth_rx_frame
         JUDGE: begin
           udp_good <= udp_fields_ok && ip_length_ok && frame_length_ok && body_ok
                       && checksum_fold[15:0] + 16'(checksum_fold[16]) == 16'hFFFF;
+          echo_request <= fcs_ok && addressed && echo_fields_ok
+                          && (checksum_fold[16] ? checksum_fold[15:0] == 16'hFFFE : checksum_fold[15:0] == 16'hFFFF)
+                          && (echo_fragment || (echo_type_ok && (frame_length_ok || too_long)));
+          echo_take    <= !echo_fragment && echo_whole_ok && echo_free && !too_long;
+          echo_answer_checksum <= ~(echo_reply_sum[15:0] + 16'(echo_reply_sum[16]));
           state    <= DECIDE;
         end
 
@@ -340,6 +454,15 @@ module eth_rx_frame
               end else begin
                 count_dropped <= 1'b1;
               end
+            end
+          end
+          // Answer or count an echo request, never holding a receive slot
+          if (echo_request) begin
+            if (echo_take) begin
+              echo_full[echo_write_half] <= 1'b1;
+              echo_write_half            <= !echo_write_half;
+            end else begin
+              count_echo_dropped <= 1'b1;
             end
           end
           if (!fcs_ok)
@@ -358,6 +481,11 @@ module eth_rx_frame
         slot_full[read_slot] <= 1'b0;
         read_slot <= !read_slot;
       end
+
+      if (echo_done) begin
+        echo_full[echo_read_half] <= 1'b0;
+        echo_read_half <= !echo_read_half;
+      end
     end
   end
 
@@ -372,5 +500,26 @@ module eth_rx_frame
 
   assign request_valid = slot_full[read_slot];
   assign request       = slot_request[read_slot];
+
+  // Keep the reply addresses of each echo half
+  typedef struct packed {
+    logic [47:0] mac;
+    logic [31:0] ip;
+    logic [9:0]  length;
+    logic [15:0] checksum;
+  } echo_reply_t;
+
+  echo_reply_t [1:0] echo_reply;
+
+  always_ff @(posedge clk_eth) begin
+    if (state == DECIDE && echo_free)
+      echo_reply[echo_write_half] <= {source_mac, ip_source, ip_length[9:0], echo_answer_checksum};
+  end
+
+  assign echo_pending  = echo_full[echo_read_half];
+  assign echo_mac      = echo_reply[echo_read_half].mac;
+  assign echo_ip       = echo_reply[echo_read_half].ip;
+  assign echo_length   = echo_reply[echo_read_half].length;
+  assign echo_checksum = echo_reply[echo_read_half].checksum;
 
 endmodule

@@ -24,6 +24,14 @@ module eth_tx_frame
   output logic        reply_done,
   output logic [10:0] cache_rd_addr,
   input  logic [7:0]  cache_rd_data,
+  input  logic        echo_pending,
+  input  logic [47:0] echo_mac,
+  input  logic [31:0] echo_ip,
+  input  logic [9:0]  echo_length,
+  input  logic [15:0] echo_checksum,
+  output logic        echo_done,
+  output logic [9:0]  echo_rd_addr,
+  input  logic [7:0]  echo_rd_data,
   input  logic        payload_ready,
   input  logic [47:0] readout_mac,
   input  logic [31:0] readout_ip,
@@ -39,31 +47,33 @@ module eth_tx_frame
   localparam logic [1:0] SOURCE_ARP     = 2'd0;
   localparam logic [1:0] SOURCE_REPLY   = 2'd1;
   localparam logic [1:0] SOURCE_READOUT = 2'd2;
+  localparam logic [1:0] SOURCE_ECHO    = 2'd3;
 
   localparam int HEADER_BYTES = 42;
+  localparam int ECHO_HEADER_BYTES = 38;
   localparam int MIN_FRAME    = 60;
 
   tx_state_t state;
   logic [1:0] source;
-  logic [1:0] last_source;
+  logic [1:0] last_other;
   logic [1:0] grant;
   logic      grant_valid;
   logic      any_done;
 
-  // Pick the next waiting source after the one served last
+  // Send a staged readout payload first, then the other kinds in turn
   always_comb begin
-    grant_valid = 1'b1;
-    grant       = SOURCE_ARP;
-    case (last_source)
-      SOURCE_ARP:   grant = reply_pending ? SOURCE_REPLY : payload_ready ? SOURCE_READOUT : SOURCE_ARP;
-      SOURCE_REPLY: grant = payload_ready ? SOURCE_READOUT : arp_pending ? SOURCE_ARP : SOURCE_REPLY;
-      default:      grant = arp_pending ? SOURCE_ARP : reply_pending ? SOURCE_REPLY : SOURCE_READOUT;
-    endcase
-    if (!(arp_pending || reply_pending || payload_ready))
-      grant_valid = 1'b0;
+    grant_valid = payload_ready || arp_pending || reply_pending || echo_pending;
+    if (payload_ready)
+      grant = SOURCE_READOUT;
+    else
+      case (last_other)
+        SOURCE_ARP:   grant = reply_pending ? SOURCE_REPLY : echo_pending ? SOURCE_ECHO : SOURCE_ARP;
+        SOURCE_REPLY: grant = echo_pending ? SOURCE_ECHO : arp_pending ? SOURCE_ARP : SOURCE_REPLY;
+        default:      grant = arp_pending ? SOURCE_ARP : reply_pending ? SOURCE_REPLY : SOURCE_ECHO;
+      endcase
   end
 
-  assign any_done = arp_done || reply_done || payload_done;
+  assign any_done = arp_done || reply_done || payload_done || echo_done;
 
   // Frame parameters
   logic [47:0] target_mac;
@@ -72,6 +82,9 @@ module eth_tx_frame
   logic [15:0] target_port;
   logic        arp;
   logic        readout;
+  logic        echo;
+  logic [7:0]  ip_protocol;
+  logic [17:0] sum_constant;
   logic [5:0]  header_length;
   logic [10:0] ram_length;
   logic [15:0] ip_length;
@@ -101,6 +114,7 @@ module eth_tx_frame
 
   assign checksum  = ~(fold[15:0] + 16'(fold[16]));
   assign cache_rd_addr = fetch;
+  assign echo_rd_addr  = fetch[9:0];
   assign word_rd_addr  = fetch[6:2];
 
   // Stage A, one byte of the frame per cycle
@@ -134,6 +148,7 @@ module eth_tx_frame
     arp_done     <= 1'b0;
     reply_done   <= 1'b0;
     payload_done <= 1'b0;
+    echo_done    <= 1'b0;
     a_en  <= 1'b0;
     a_sfd <= 1'b0;
     a_fcs <= 1'b0;
@@ -147,7 +162,7 @@ module eth_tx_frame
     if (rst_eth) begin
       state       <= IDLE;
       step        <= '0;
-      last_source <= SOURCE_READOUT;
+      last_other  <= SOURCE_ECHO;
     end else begin
       case (state)
         IDLE: begin
@@ -157,8 +172,9 @@ module eth_tx_frame
           end
         end
 
+        // The echo reply takes its identifier, sequence and data from the request as stored
         LOAD: begin
-          fetch <= '0;
+          fetch <= (source == SOURCE_ECHO) ? 11'(ECHO_HEADER_BYTES) : '0;
           step  <= 4'b0001;
           state <= PREPARE;
         end
@@ -189,7 +205,7 @@ module eth_tx_frame
         PAYLOAD: begin
           a_en      <= 1'b1;
           a_crc     <= 1'b1;
-          a_byte    <= !readout ? cache_rd_data : word_rd_data[{~lane, 3'b000} +: 8];
+          a_byte    <= readout ? word_rd_data[{~lane, 3'b000} +: 8] : echo ? echo_rd_data : cache_rd_data;
           if (count_end)
             state <= reload_state;
         end
@@ -213,7 +229,9 @@ module eth_tx_frame
             arp_done     <= (source == SOURCE_ARP);
             reply_done   <= (source == SOURCE_REPLY);
             payload_done <= (source == SOURCE_READOUT);
-            last_source  <= source;
+            echo_done    <= (source == SOURCE_ECHO);
+            if (source != SOURCE_READOUT)
+              last_other <= source;
             state        <= IDLE;
           end
         end
@@ -231,6 +249,7 @@ module eth_tx_frame
   logic [10:0] reply_ram_length;
   logic        reply_has_payload;
   logic        reply_reject;
+  logic [10:0] echo_ram_length;
 
   assign reply_reject = (reply_kind == TYPE_REJECT);
 
@@ -251,9 +270,14 @@ module eth_tx_frame
       reply_has_payload   <= 1'b0;
     end
 
+    echo_ram_length <= 11'(echo_length) - 11'd24;
+
     if (loading) begin
       arp     <= (source == SOURCE_ARP);
       readout <= (source == SOURCE_READOUT);
+      echo    <= (source == SOURCE_ECHO);
+      ip_protocol  <= (source == SOURCE_ECHO) ? 8'd1 : 8'd17;
+      sum_constant <= (source == SOURCE_ECHO) ? 18'h0C501 : 18'h0C511;
       short_payload <= {REGISTER_MAGIC, PROTOCOL_VERSION, reply_kind, reply_session, reply_sequence,
                         reply_reason, 8'h00};
       case (source)
@@ -275,6 +299,16 @@ module eth_tx_frame
           ram_length    <= reply_ram_length;
           has_payload   <= reply_has_payload;
         end
+        SOURCE_ECHO: begin
+          target_mac    <= echo_mac;
+          target_ip     <= echo_ip;
+          source_port   <= 16'h0000;
+          target_port   <= echo_checksum;
+          header_length <= 6'(ECHO_HEADER_BYTES);
+          ip_length     <= 16'(echo_length);
+          ram_length    <= echo_ram_length;
+          has_payload   <= 1'b1;
+        end
         default: begin
           target_mac    <= readout_mac;
           target_ip     <= readout_ip;
@@ -293,7 +327,7 @@ module eth_tx_frame
   // Prepare the checksum and the lengths in four one-hot steps
   always_ff @(posedge clk_eth) begin
     if (step[0]) begin
-      sum_a        <= 18'h0C511 + 18'(ip_length) + 18'(board_ip[31:16]);
+      sum_a        <= sum_constant + 18'(ip_length) + 18'(board_ip[31:16]);
       sum_b        <= 18'(board_ip[15:0]) + 18'(target_ip[31:16]) + 18'(target_ip[15:0]);
       frame_length <= 11'(header_length) + ram_length;
     end
@@ -323,7 +357,7 @@ module eth_tx_frame
                    16'h0002, board_mac, board_ip, target_mac, target_ip, 80'd0};
       else
         header <= {target_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_length, 16'h0000,
-                   16'h4000, 8'd64, 8'd17, checksum, board_ip, target_ip, source_port,
+                   16'h4000, 8'd64, ip_protocol, checksum, board_ip, target_ip, source_port,
                    target_port, udp_length, 16'h0000, short_payload};
     end else if (header_shift) begin
       header <= {header[407:0], header[415:408]};

@@ -412,7 +412,7 @@ module eth_port_tb;
 
     $display("eth_port_tb: serial arithmetic of sequence numbers");
     operations = {read_op(24'h000001)};
-    answers = {answer(read_op(24'h000001) | 64'h0002_0000, 8'd0)};
+    answers = {answer(read_op(24'h000001) | 64'h0002_0001, 8'd0)};
     request(16'd6, 16'h8001, "sequence 0x8001 is newer than 2");
     request(16'd6, 16'h0000, "sequence 0 is newer than 0x8001");
     expect_reject(16'd6, 16'h8001, 8'd1, "sequence 0x8001 is older than 0 after the wrap");
@@ -502,7 +502,7 @@ module eth_port_tb;
       end
       check(seen[0] && seen[1] && seen[2] && seen[3] && seen[4],
             "four datagrams and the response all sent, each once");
-      check(response_position >= 0 && response_position <= 2, "response waits for at most two datagrams");
+      check(response_position == 4, "response sent after every staged datagram");
     end
     readout_sent += 4;
     expect_silence(2000, "nothing else sent");
