@@ -27,11 +27,16 @@ module eth_readout
   logic [1:0] ready_next;
   logic       fill_next;
   logic       pop_allowed;
+  logic       enabled;
+
+  // Take the readout switch from unit 0 through a register of its own
+  always_ff @(posedge clk_eth)
+    enabled <= readout_enable;
 
   // Decide one cycle ahead whether the filling slot is free, so that the pop is one
   // gate from registers. The pop drives the register slice, which may sit far from here.
   assign fill_commit = ro_rd_en && !skipping && last && word == 5'(READOUT_WORDS - 1) &&
-                       first_ok && readout_enable;
+                       first_ok && enabled;
   assign fill_next   = fill_commit ? !fill_slot : fill_slot;
 
   always_comb begin

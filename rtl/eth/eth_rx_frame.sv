@@ -36,6 +36,8 @@ module eth_rx_frame
   logic [31:0]  board_ip;
   logic         accepting;
   logic [9:0]   popped;
+  logic         popped_valid;
+  logic [9:0]   byte_data;
   logic [7:0]   data;
   logic         byte_valid;
   logic         byte_last;
@@ -48,7 +50,7 @@ module eth_rx_frame
   logic         in_checksum;
   logic         in_destination;
   logic         in_source;
-  logic [15:1]  field;
+  logic [14:1]  field;
   logic [18:0]  request_bytes;
   logic         too_long;
   logic         error;
@@ -56,12 +58,10 @@ module eth_rx_frame
   logic [31:0]  crc;
   logic [23:0]  shift;
   logic [31:0]  shift_next;
-  logic [47:0]  mac_window;
-  logic         unicast;
-  logic         broadcast;
+  logic [47:0]  destination_mac;
 
-  assign data       = popped[7:0];
-  assign byte_last  = popped[9];
+  assign data       = byte_data[7:0];
+  assign byte_last  = byte_data[9];
   assign fifo_rd_en = accepting && !fifo_rd_empty;
   assign shift_next = {shift, data};
 
@@ -71,11 +71,15 @@ module eth_rx_frame
     board_ip  <= board_setting_ip;
   end
 
-  // Register each byte as it leaves the FIFO
+  // Register each byte as it leaves the FIFO and once more beside the parser
   // Popping stops with the last byte of a frame and resumes once the frame is judged.
+  // The second register carries the byte from the FIFO, which is placed by the receive
+  // pins, to the parser, whose compares took up to 2.6 ns of routing from the first one.
   always_ff @(posedge clk_eth) begin
-    byte_valid <= fifo_rd_en;
-    popped     <= fifo_rd_data;
+    popped_valid <= fifo_rd_en;
+    popped       <= fifo_rd_data;
+    byte_valid   <= popped_valid;
+    byte_data    <= popped;
     if (rst_eth)
       accepting <= 1'b1;
     else if (fifo_rd_en && fifo_rd_data[9])
@@ -151,40 +155,34 @@ module eth_rx_frame
   );
 
   // Header fields that end at a byte position, one bit each
-  // The two target addresses (bits 7 and 11) are taken one byte after they end, when
-  // the compare of their last byte has been registered.
-  function automatic logic [15:1] field_at(input logic [9:0] position);
-    logic [15:1] fields;
+  function automatic logic [14:1] field_at(input logic [9:0] position);
+    logic [14:1] fields;
     fields[1]  = (position == 10'd13);
     fields[2]  = (position == 10'd17);
     fields[3]  = (position == 10'd21);
     fields[4]  = (position == 10'd23);
     fields[5]  = (position == 10'd29);
     fields[6]  = (position == 10'd31);
-    fields[7]  = (position == 10'd34);
+    fields[7]  = (position == 10'd33);
     fields[8]  = (position == 10'd35);
     fields[9]  = (position == 10'd37);
     fields[10] = (position == 10'd39);
-    fields[11] = (position == 10'd42);
+    fields[11] = (position == 10'd41);
     fields[12] = (position == 10'd45);
     fields[13] = (position == 10'd49);
     fields[14] = (position == 10'd51);
-    fields[15] = (position == 10'd33);
     return fields;
   endfunction
 
   // Match the fixed fields byte by byte as they pass
   // Bit k of each chain is set when the last k + 1 bytes equal the start of the field,
   // so a 32-bit compare never sits in one cycle.
-  logic [3:0] board_ip_match;
   logic [2:0] arp_a_match;
   logic [2:0] arp_b_match;
   logic [2:0] header_match;
 
   always_ff @(posedge clk_eth) begin
     if (byte_valid) begin
-      board_ip_match <= {board_ip_match[2] && data == board_ip[7:0], board_ip_match[1] && data == board_ip[15:8],
-                         board_ip_match[0] && data == board_ip[23:16], data == board_ip[31:24]};
       arp_a_match    <= {arp_a_match[1] && data == 8'h08, arp_a_match[0] && data == 8'h01, data == 8'h00};
       arp_b_match    <= {arp_b_match[1] && data == 8'h00, arp_b_match[0] && data == 8'h04, data == 8'h06};
       header_match   <= {header_match[1] && data == PROTOCOL_VERSION,
@@ -202,6 +200,9 @@ module eth_rx_frame
   logic        count_ok;
   logic        count_fits;
   logic        icmp_length_ok;
+  logic        ethertype_arp;
+  logic        ethertype_ipv4;
+  logic        udp_length_ok;
 
   always_ff @(posedge clk_eth) begin
     udp_length_limit <= {1'b0, udp_length} + 17'd20;
@@ -212,6 +213,9 @@ module eth_rx_frame
     kind_open        <= (kind == TYPE_OPEN);
     kind_request     <= (kind == TYPE_REQUEST);
     icmp_length_ok   <= ip_length >= 16'd28;
+    ethertype_arp    <= (ethertype == ETHERTYPE_ARP);
+    ethertype_ipv4   <= (ethertype == ETHERTYPE_IPV4);
+    udp_length_ok    <= udp_length >= 16'd16;
   end
 
   // Sum the ICMP message as it passes
@@ -237,7 +241,7 @@ module eth_rx_frame
         icmp_odd      <= 1'b0;
         icmp_sum_high <= '0;
         icmp_sum_low  <= '0;
-      end else if (field[15]) begin
+      end else if (field[7]) begin
         icmp_active <= (icmp_remaining != 11'd0);
         icmp_last   <= (icmp_remaining == 11'd1);
       end else if (icmp_active) begin
@@ -256,23 +260,45 @@ module eth_rx_frame
     end
   end
 
-  // Parse bytes as they pass
-  // The CRC preset and the whole board address are loaded while the parser waits for
-  // a frame, so the first byte takes the same path as every other one.
+  // Compare the captured addresses with the board's, a byte at a time and then whole
+  // The addresses are only stored as they pass, and the compares run every cycle in
+  // registered steps, so they have settled long before the frame is judged.
+  logic [31:0] ip_destination;
+  logic [31:0] arp_target;
+  logic [5:0]  unicast_bytes;
+  logic [5:0]  broadcast_bytes;
+  logic [3:0]  ip_target_bytes;
+  logic [3:0]  arp_target_bytes;
+  logic        unicast;
+  logic        broadcast;
+
   always_ff @(posedge clk_eth) begin
-    if (first_byte && !byte_valid) begin
-      crc        <= 32'hFFFF_FFFF;
-      mac_window <= board_mac;
+    for (int i = 0; i < 6; i++) begin
+      unicast_bytes[i]   <= destination_mac[8*i +: 8] == board_mac[8*i +: 8];
+      broadcast_bytes[i] <= destination_mac[8*i +: 8] == 8'hFF;
     end
+    for (int i = 0; i < 4; i++) begin
+      ip_target_bytes[i]  <= ip_destination[8*i +: 8] == board_ip[8*i +: 8];
+      arp_target_bytes[i] <= arp_target[8*i +: 8] == board_ip[8*i +: 8];
+    end
+    unicast       <= &unicast_bytes;
+    broadcast     <= &broadcast_bytes;
+    ip_target_ok  <= &ip_target_bytes;
+    arp_target_ok <= &arp_target_bytes;
+  end
+
+  // Parse bytes as they pass
+  // The CRC preset is loaded while the parser waits for a frame, so the first byte
+  // takes the same path as every other one.
+  always_ff @(posedge clk_eth) begin
+    if (first_byte && !byte_valid)
+      crc <= 32'hFFFF_FFFF;
     if (byte_valid) begin
       shift <= shift_next[23:0];
       crc   <= crc32_byte(crc, data);
 
-      if (first_byte || in_destination) begin
-        unicast    <= (first_byte || unicast) && (data == mac_window[47:40]);
-        broadcast  <= (first_byte || broadcast) && (data == 8'hFF);
-        mac_window <= {mac_window[39:0], 8'h00};
-      end
+      if (first_byte || in_destination)
+        destination_mac <= {destination_mac[39:0], data};
       if (first_byte) begin
         slot_free    <= !slot_full[write_slot];
         checksum_sum <= '0;
@@ -304,7 +330,7 @@ module eth_rx_frame
       if (field[6])
         arp_sender_ip <= shift_next;
       if (field[7])
-        ip_target_ok <= board_ip_match[3];
+        ip_destination <= shift_next;
       if (field[8]) begin
         udp_source <= shift_next[15:0];
         icmp_echo  <= (shift_next[15:0] == 16'h0800);
@@ -316,7 +342,7 @@ module eth_rx_frame
       if (field[10])
         udp_length <= shift_next[15:0];
       if (field[11])
-        arp_target_ok <= board_ip_match[3];
+        arp_target <= shift_next;
       if (field[12]) begin
         header_ok <= header_match[2];
         kind      <= data;
@@ -405,7 +431,7 @@ module eth_rx_frame
             if (index_at_end)
               too_long <= 1'b1;
             if (byte_last) begin
-              error       <= popped[8];
+              error       <= byte_data[8];
               frame_bytes <= {1'b0, index} + 1'b1;
               state       <= CHECK;
             end
@@ -415,14 +441,14 @@ module eth_rx_frame
         CHECK: begin
           fcs_ok    <= (crc == FCS_RESIDUE) && !error;
           addressed <= unicast || broadcast;
-          arp_good  <= (ethertype == ETHERTYPE_ARP) && arp_fixed_a && arp_fixed_b && arp_target_ok
+          arp_good  <= ethertype_arp && arp_fixed_a && arp_fixed_b && arp_target_ok
                        && frame_bytes >= 11'd46;
-          udp_fields_ok   <= (ethertype == ETHERTYPE_IPV4) && ip_fixed_a && ip_fixed_b && ip_udp
-                             && ip_target_ok && udp_port_ok && header_ok && udp_length >= 16'd16;
+          udp_fields_ok   <= ethertype_ipv4 && ip_fixed_a && ip_fixed_b && ip_udp
+                             && ip_target_ok && udp_port_ok && header_ok && udp_length_ok;
           ip_length_ok    <= {1'b0, ip_length} >= udp_length_limit;
           frame_length_ok <= {6'd0, frame_bytes} >= ip_length_limit;
           body_ok   <= kind_open || (kind_request && count_ok && count_fits);
-          echo_fields_ok <= (ethertype == ETHERTYPE_IPV4) && ip_fixed_a && ip_icmp && ip_target_ok;
+          echo_fields_ok <= ethertype_ipv4 && ip_fixed_a && ip_icmp && ip_target_ok;
           echo_fragment  <= !ip_fixed_b;
           echo_whole_ok  <= icmp_echo && icmp_length_ok && icmp_sum_ok;
           echo_type_ok   <= icmp_echo && icmp_length_ok;

@@ -144,6 +144,11 @@ module eth_tx_frame
   // Read the payload two cycles ahead of its bytes
   assign fetching = (state == HEADER && count_small && has_payload) || (state == PAYLOAD && !count_small);
 
+  logic gap_ending;
+
+  always_ff @(posedge clk_eth)
+    gap_ending <= !rst_eth && state == GAP && remaining == 11'd2;
+
   always_ff @(posedge clk_eth) begin
     arp_done     <= 1'b0;
     reply_done   <= 1'b0;
@@ -224,13 +229,15 @@ module eth_tx_frame
             state <= reload_state;
         end
 
+        // End the gap from a flag registered a cycle ahead, so the done pulses are one
+        // gate from registers
         default: begin
-          if (count_end) begin
-            arp_done     <= (source == SOURCE_ARP);
-            reply_done   <= (source == SOURCE_REPLY);
-            payload_done <= (source == SOURCE_READOUT);
-            echo_done    <= (source == SOURCE_ECHO);
-            if (source != SOURCE_READOUT)
+          if (gap_ending) begin
+            arp_done     <= arp;
+            reply_done   <= !arp && !readout && !echo;
+            payload_done <= readout;
+            echo_done    <= echo;
+            if (!readout)
               last_other <= source;
             state        <= IDLE;
           end
@@ -324,6 +331,16 @@ module eth_tx_frame
     end
   end
 
+  // Lengths and states of the parts after the header, chosen once per frame
+  logic [10:0] after_header_reload;
+  logic        after_header_one;
+  logic        after_header_small;
+  tx_state_t   after_header_state;
+  logic [10:0] after_payload_reload;
+  logic        after_payload_one;
+  logic        after_payload_small;
+  tx_state_t   after_payload_state;
+
   // Prepare the checksum and the lengths in four one-hot steps
   always_ff @(posedge clk_eth) begin
     if (step[0]) begin
@@ -338,8 +355,20 @@ module eth_tx_frame
       data_end_one   <= frame_length == 11'(MIN_FRAME - 1);
       data_end_small <= frame_length == 11'(MIN_FRAME - 1) || frame_length == 11'(MIN_FRAME - 2);
     end
-    if (step[2])
+    if (step[2]) begin
       fold <= 17'(sum[15:0]) + 17'(sum[18:16]);
+      after_header_reload  <= has_payload ? ram_length : data_end_remaining;
+      after_header_one     <= !has_payload && data_end_one;
+      after_header_small   <= !has_payload && data_end_small;
+      if (has_payload)
+        after_header_state <= PAYLOAD;
+      else
+        after_header_state <= data_end_state;
+      after_payload_reload <= data_end_remaining;
+      after_payload_one    <= data_end_one;
+      after_payload_small  <= data_end_small;
+      after_payload_state  <= data_end_state;
+    end
   end
 
   // Load the header at the end of PREPARE and shift it out while in HEADER
@@ -388,21 +417,16 @@ module eth_tx_frame
       reload_small <= 1'b0;
       case (reload_state)
         HEADER: begin
-          if (has_payload) begin
-            reload       <= ram_length;
-            reload_state <= PAYLOAD;
-          end else begin
-            reload       <= data_end_remaining;
-            reload_one   <= data_end_one;
-            reload_small <= data_end_small;
-            reload_state <= data_end_state;
-          end
+          reload       <= after_header_reload;
+          reload_one   <= after_header_one;
+          reload_small <= after_header_small;
+          reload_state <= after_header_state;
         end
         PAYLOAD: begin
-          reload       <= data_end_remaining;
-          reload_one   <= data_end_one;
-          reload_small <= data_end_small;
-          reload_state <= data_end_state;
+          reload       <= after_payload_reload;
+          reload_one   <= after_payload_one;
+          reload_small <= after_payload_small;
+          reload_state <= after_payload_state;
         end
         PAD: begin
           reload       <= 11'd4;
