@@ -172,6 +172,8 @@ module eth_port
   logic [15:0] session_current;
   logic        session_current_valid;
   logic        payload_ready;
+  logic        payload_ready_other;
+  logic        echo_pending_other;
   logic        payload_done;
   logic [4:0]  word_rd_addr;
   logic [31:0] word_rd_data;
@@ -197,6 +199,7 @@ module eth_port
     .slot_rd_addr      (slot_rd_addr),
     .slot_rd_data      (slot_rd_data),
     .echo_pending      (echo_pending),
+    .echo_pending_other (echo_pending_other),
     .echo_mac          (echo_mac),
     .echo_ip           (echo_ip),
     .echo_length       (echo_length),
@@ -344,6 +347,7 @@ module eth_port
     .ro_rd_data      (ro_rd_data),
     .ro_rd_empty     (ro_rd_empty),
     .payload_ready   (payload_ready),
+    .payload_ready_other (payload_ready_other),
     .payload_done    (payload_done),
     .word_rd_addr    (word_rd_addr),
     .word_rd_data    (word_rd_data),
@@ -377,6 +381,7 @@ module eth_port
     .cache_rd_addr  (cache_rd_addr),
     .cache_rd_data  (cache_rd_data),
     .echo_pending   (echo_pending),
+    .echo_pending_other (echo_pending_other),
     .echo_mac       (echo_mac),
     .echo_ip        (echo_ip),
     .echo_length    (echo_length),
@@ -385,6 +390,7 @@ module eth_port
     .echo_rd_addr   (echo_rd_addr),
     .echo_rd_data   (echo_rd_data),
     .payload_ready  (payload_ready),
+    .payload_ready_other (payload_ready_other),
     .readout_mac    (readout_mac),
     .readout_ip     (readout_ip),
     .readout_port   (readout_port),

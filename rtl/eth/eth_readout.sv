@@ -10,6 +10,7 @@ module eth_readout
   input  logic [32:0] ro_rd_data,
   input  logic        ro_rd_empty,
   output logic        payload_ready,
+  output logic        payload_ready_other,
   input  logic        payload_done,
   input  logic [4:0]  word_rd_addr,
   output logic [31:0] word_rd_data,
@@ -57,6 +58,7 @@ module eth_readout
   assign ro_rd_en      = pop_allowed && !ro_rd_empty;
   assign last          = ro_rd_data[32];
   assign payload_ready = ready[send_slot];
+  assign payload_ready_other = ready[!send_slot];
 
   // Two payloads, one filling while the other is sent
   // The stage is kept in distributed RAM and read with the same two-cycle latency as

@@ -16,6 +16,7 @@ module eth_rx_frame
   input  logic [9:0]  slot_rd_addr,
   output logic [7:0]  slot_rd_data,
   output logic        echo_pending,
+  output logic        echo_pending_other,
   output logic [47:0] echo_mac,
   output logic [31:0] echo_ip,
   output logic [9:0]  echo_length,
@@ -543,6 +544,7 @@ module eth_rx_frame
   end
 
   assign echo_pending  = echo_full[echo_read_half];
+  assign echo_pending_other = echo_full[!echo_read_half];
   assign echo_mac      = echo_reply[echo_read_half].mac;
   assign echo_ip       = echo_reply[echo_read_half].ip;
   assign echo_length   = echo_reply[echo_read_half].length;

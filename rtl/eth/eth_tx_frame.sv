@@ -25,6 +25,7 @@ module eth_tx_frame
   output logic [10:0] cache_rd_addr,
   input  logic [7:0]  cache_rd_data,
   input  logic        echo_pending,
+  input  logic        echo_pending_other,
   input  logic [47:0] echo_mac,
   input  logic [31:0] echo_ip,
   input  logic [9:0]  echo_length,
@@ -33,6 +34,7 @@ module eth_tx_frame
   output logic [9:0]  echo_rd_addr,
   input  logic [7:0]  echo_rd_data,
   input  logic        payload_ready,
+  input  logic        payload_ready_other,
   input  logic [47:0] readout_mac,
   input  logic [31:0] readout_ip,
   input  logic [15:0] readout_port,
@@ -60,16 +62,32 @@ module eth_tx_frame
   logic      grant_valid;
   logic      any_done;
 
+  // Register the waiting flags beside the transmitter
+  // Each copy takes the value its flag will have after a done pulse, one cycle before
+  // the owner updates it, so the copy is never older than the flag. The echo and
+  // readout flags then come from the other half or slot.
+  logic arp_waiting;
+  logic reply_waiting;
+  logic echo_waiting;
+  logic payload_waiting;
+
+  always_ff @(posedge clk_eth) begin
+    arp_waiting     <= arp_pending && !arp_done;
+    reply_waiting   <= reply_pending && !reply_done;
+    echo_waiting    <= echo_done ? echo_pending_other : echo_pending;
+    payload_waiting <= payload_done ? payload_ready_other : payload_ready;
+  end
+
   // Send a staged readout payload first, then the other kinds in turn
   always_comb begin
-    grant_valid = payload_ready || arp_pending || reply_pending || echo_pending;
-    if (payload_ready)
+    grant_valid = payload_waiting || arp_waiting || reply_waiting || echo_waiting;
+    if (payload_waiting)
       grant = SOURCE_READOUT;
     else
       case (last_other)
-        SOURCE_ARP:   grant = reply_pending ? SOURCE_REPLY : echo_pending ? SOURCE_ECHO : SOURCE_ARP;
-        SOURCE_REPLY: grant = echo_pending ? SOURCE_ECHO : arp_pending ? SOURCE_ARP : SOURCE_REPLY;
-        default:      grant = arp_pending ? SOURCE_ARP : reply_pending ? SOURCE_REPLY : SOURCE_ECHO;
+        SOURCE_ARP:   grant = reply_waiting ? SOURCE_REPLY : echo_waiting ? SOURCE_ECHO : SOURCE_ARP;
+        SOURCE_REPLY: grant = echo_waiting ? SOURCE_ECHO : arp_waiting ? SOURCE_ARP : SOURCE_REPLY;
+        default:      grant = arp_waiting ? SOURCE_ARP : reply_waiting ? SOURCE_REPLY : SOURCE_ECHO;
       endcase
   end
 
