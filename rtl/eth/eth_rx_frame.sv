@@ -302,6 +302,7 @@ module eth_rx_frame
         destination_mac <= {destination_mac[39:0], data};
       if (first_byte) begin
         slot_free    <= !slot_full[write_slot];
+        echo_free    <= !echo_full[echo_write_half];
         checksum_sum <= '0;
       end else if (in_source) begin
         source_mac <= {source_mac[39:0], data};
@@ -418,8 +419,6 @@ module eth_rx_frame
     end else begin
       case (state)
         RECEIVE: begin
-          if (byte_valid && first_byte)
-            echo_free <= !echo_full[echo_write_half];
           if (byte_valid) begin
             first_byte     <= 1'b0;
             field          <= field_at(next_index);

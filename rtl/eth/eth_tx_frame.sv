@@ -61,6 +61,7 @@ module eth_tx_frame
   logic [1:0] grant;
   logic      grant_valid;
   logic      any_done;
+  logic      gap_ending;
 
   // Register the waiting flags beside the transmitter
   // Each copy takes the value its flag will have after a done pulse, one cycle before
@@ -70,17 +71,28 @@ module eth_tx_frame
   logic reply_waiting;
   logic echo_waiting;
   logic payload_waiting;
+  logic any_waiting;
+  logic arp_next;
+  logic reply_next;
+  logic echo_next;
+  logic payload_next;
+
+  assign arp_next     = arp_pending && !arp_done;
+  assign reply_next   = reply_pending && !reply_done;
+  assign echo_next    = echo_done ? echo_pending_other : echo_pending;
+  assign payload_next = payload_done ? payload_ready_other : payload_ready;
 
   always_ff @(posedge clk_eth) begin
-    arp_waiting     <= arp_pending && !arp_done;
-    reply_waiting   <= reply_pending && !reply_done;
-    echo_waiting    <= echo_done ? echo_pending_other : echo_pending;
-    payload_waiting <= payload_done ? payload_ready_other : payload_ready;
+    arp_waiting     <= arp_next;
+    reply_waiting   <= reply_next;
+    echo_waiting    <= echo_next;
+    payload_waiting <= payload_next;
+    any_waiting     <= arp_next || reply_next || echo_next || payload_next;
   end
 
   // Send a staged readout payload first, then the other kinds in turn
   always_comb begin
-    grant_valid = payload_waiting || arp_waiting || reply_waiting || echo_waiting;
+    grant_valid = any_waiting;
     if (payload_waiting)
       grant = SOURCE_READOUT;
     else
@@ -91,7 +103,16 @@ module eth_tx_frame
       endcase
   end
 
-  assign any_done = arp_done || reply_done || payload_done || echo_done;
+  // Flag the done cycle and the idle state in registers of their own
+  logic idle;
+
+  always_ff @(posedge clk_eth) begin
+    any_done <= !rst_eth && gap_ending;
+    if (rst_eth || gap_ending)
+      idle <= 1'b1;
+    else if (idle && grant_valid && !any_done)
+      idle <= 1'b0;
+  end
 
   // Frame parameters
   logic [47:0] target_mac;
@@ -162,8 +183,6 @@ module eth_tx_frame
   // Read the payload two cycles ahead of its bytes
   assign fetching = (state == HEADER && count_small && has_payload) || (state == PAYLOAD && !count_small);
 
-  logic gap_ending;
-
   always_ff @(posedge clk_eth)
     gap_ending <= !rst_eth && state == GAP && remaining == 11'd2;
 
@@ -189,7 +208,7 @@ module eth_tx_frame
     end else begin
       case (state)
         IDLE: begin
-          if (grant_valid && !any_done) begin
+          if (idle && grant_valid && !any_done) begin
             source <= grant;
             state  <= LOAD;
           end
@@ -279,7 +298,7 @@ module eth_tx_frame
   assign reply_reject = (reply_kind == TYPE_REJECT);
 
   always_ff @(posedge clk_eth) begin
-    loading <= !rst_eth && state == IDLE && grant_valid && !any_done;
+    loading <= !rst_eth && idle && grant_valid && !any_done;
 
     if (reply_cached) begin
       reply_header_length <= 6'(HEADER_BYTES);
