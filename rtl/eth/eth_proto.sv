@@ -67,6 +67,10 @@ module eth_proto
   logic         take_reject;
   logic         empty_request;
   logic [7:0]   reject_reason;
+  logic         act_issue;
+  logic         act_reject;
+  logic [7:0]   act_reason;
+  logic [7:0]   act_kind;
 
   assign issued_next   = issued_skip ? issued_plus_two : issued_plus_one;
 
@@ -219,15 +223,24 @@ module eth_proto
           state         <= DISPATCH;
         end
 
-        // Wait until the reply can be queued
+        // Wait until the reply can be queued, and settle the reply kind meanwhile
         DISPATCH: begin
+          act_issue  <= take_open && !restarting;
+          act_reject <= take_reject || (take_open && restarting);
+          act_reason <= take_open ? REASON_RESTARTING : reject_reason;
+          if (take_reject || (take_open && restarting))
+            act_kind <= TYPE_REJECT;
+          else if (take_open)
+            act_kind <= TYPE_OPEN_REPLY;
+          else
+            act_kind <= TYPE_RESPONSE;
           if (take_arp ? !arp_pending : !reply_pending)
             state <= ACT;
         end
 
         // Act on the request
-        // The start-up hold is tested here and not in VERDICT, because it may end while
-        // the request waits for the previous reply.
+        // The start-up hold is tested in DISPATCH and not in VERDICT, because it may end
+        // while the request waits for the previous reply.
         ACT: begin
           if (take_arp) begin
             arp_pending     <= 1'b1;
@@ -265,20 +278,14 @@ module eth_proto
               state           <= IDLE;
             end
 
-            if (take_execute || take_cached)
-              reply_kind <= TYPE_RESPONSE;
+            reply_kind     <= act_kind;
+            reply_reason   <= act_reason;
+            count_rejected <= act_reject;
 
-            if (take_open && !restarting) begin
+            if (act_issue) begin
               session_issued <= issued_next;
               issued_valid   <= 1'b1;
-              reply_kind     <= TYPE_OPEN_REPLY;
               reply_session  <= issued_next;
-            end
-
-            if ((take_open && restarting) || take_reject) begin
-              reply_kind     <= TYPE_REJECT;
-              reply_reason   <= take_open ? REASON_RESTARTING : reject_reason;
-              count_rejected <= 1'b1;
             end
           end
         end

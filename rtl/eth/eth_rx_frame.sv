@@ -204,6 +204,8 @@ module eth_rx_frame
   logic        ethertype_arp;
   logic        ethertype_ipv4;
   logic        udp_length_ok;
+  logic [16:0] checksum_fold;
+  logic        header_sum_ok;
 
   always_ff @(posedge clk_eth) begin
     udp_length_limit <= {1'b0, udp_length} + 17'd20;
@@ -217,6 +219,8 @@ module eth_rx_frame
     ethertype_arp    <= (ethertype == ETHERTYPE_ARP);
     ethertype_ipv4   <= (ethertype == ETHERTYPE_IPV4);
     udp_length_ok    <= udp_length >= 16'd16;
+    checksum_fold    <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
+    header_sum_ok    <= checksum_fold[16] ? checksum_fold[15:0] == 16'hFFFE : checksum_fold[15:0] == 16'hFFFF;
   end
 
   // Sum the ICMP message as it passes
@@ -364,9 +368,10 @@ module eth_rx_frame
   logic        udp_fields_ok;
   logic        ip_length_ok;
   logic        frame_length_ok;
-  logic        udp_good;
+  logic        frame_counted;
+  logic        frame_long;
+  logic        frame_wanted;
   logic        body_ok;
-  logic [16:0] checksum_fold;
   logic        echo_request;
   logic        echo_take;
   logic        echo_fields_ok;
@@ -443,25 +448,25 @@ module eth_rx_frame
           addressed <= unicast || broadcast;
           arp_good  <= ethertype_arp && arp_fixed_a && arp_fixed_b && arp_target_ok
                        && frame_bytes >= 11'd46;
-          udp_fields_ok   <= ethertype_ipv4 && ip_fixed_a && ip_fixed_b && ip_udp
+          udp_fields_ok   <= ethertype_ipv4 && ip_fixed_a && ip_fixed_b && ip_udp && header_sum_ok
                              && ip_target_ok && udp_port_ok && header_ok && udp_length_ok;
           ip_length_ok    <= {1'b0, ip_length} >= udp_length_limit;
           frame_length_ok <= {6'd0, frame_bytes} >= ip_length_limit;
           body_ok   <= kind_open || (kind_request && count_ok && count_fits);
-          echo_fields_ok <= ethertype_ipv4 && ip_fixed_a && ip_icmp && ip_target_ok;
+          echo_fields_ok <= ethertype_ipv4 && ip_fixed_a && ip_icmp && ip_target_ok && header_sum_ok;
           echo_fragment  <= !ip_fixed_b;
           echo_whole_ok  <= icmp_echo && icmp_length_ok && icmp_sum_ok;
           echo_type_ok   <= icmp_echo && icmp_length_ok;
           echo_reply_sum <= {1'b0, ~icmp_checksum} + 17'h0F7FF;
-          checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
           state <= JUDGE;
         end
 
         JUDGE: begin
-          udp_good <= udp_fields_ok && ip_length_ok && frame_length_ok && body_ok
-                      && checksum_fold[15:0] + 16'(checksum_fold[16]) == 16'hFFFF;
+          frame_counted <= fcs_ok && addressed;
+          frame_long    <= fcs_ok && addressed && too_long;
+          frame_wanted  <= fcs_ok && addressed && !too_long
+                           && (arp_good || (udp_fields_ok && ip_length_ok && frame_length_ok && body_ok));
           echo_request <= fcs_ok && addressed && echo_fields_ok
-                          && (checksum_fold[16] ? checksum_fold[15:0] == 16'hFFFE : checksum_fold[15:0] == 16'hFFFF)
                           && (echo_fragment || (echo_type_ok && (frame_length_ok || too_long)));
           echo_take    <= !echo_fragment && echo_whole_ok && echo_free && !too_long;
           echo_answer_checksum <= ~(echo_reply_sum[15:0] + 16'(echo_reply_sum[16]));
@@ -469,18 +474,11 @@ module eth_rx_frame
         end
 
         default: begin
-          if (fcs_ok && addressed) begin
-            count_received <= 1'b1;
-            if (too_long) begin
-              count_dropped <= 1'b1;
-            end else if (arp_good || udp_good) begin
-              if (slot_free) begin
-                slot_full[write_slot] <= 1'b1;
-                write_slot <= !write_slot;
-              end else begin
-                count_dropped <= 1'b1;
-              end
-            end
+          count_received <= frame_counted;
+          count_dropped  <= frame_long || (frame_wanted && !slot_free);
+          if (frame_wanted && slot_free) begin
+            slot_full[write_slot] <= 1'b1;
+            write_slot <= !write_slot;
           end
           // Answer or count an echo request, never holding a receive slot
           if (echo_request) begin

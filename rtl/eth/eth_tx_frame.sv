@@ -107,6 +107,8 @@ module eth_tx_frame
   logic idle;
 
   always_ff @(posedge clk_eth) begin
+    if (idle && grant_valid && !any_done)
+      source <= grant;
     any_done <= !rst_eth && gap_ending;
     if (rst_eth || gap_ending)
       idle <= 1'b1;
@@ -208,10 +210,8 @@ module eth_tx_frame
     end else begin
       case (state)
         IDLE: begin
-          if (idle && grant_valid && !any_done) begin
-            source <= grant;
-            state  <= LOAD;
-          end
+          if (idle && grant_valid && !any_done)
+            state <= LOAD;
         end
 
         // The echo reply takes its identifier, sequence and data from the request as stored
