@@ -138,13 +138,10 @@ module eth_tx_frame
   logic [3:0]  step;
   logic [10:0] remaining;
   logic        count_end;
-  logic        count_small;
   logic        has_payload;
   logic        data_end_one;
-  logic        data_end_small;
   logic [10:0] reload;
   logic        reload_one;
-  logic        reload_small;
   tx_state_t   reload_state;
   logic [10:0] frame_length;
   logic [415:0] header;
@@ -183,7 +180,12 @@ module eth_tx_frame
   end
 
   // Read the payload two cycles ahead of its bytes
-  assign fetching = (state == HEADER && count_small && has_payload) || (state == PAYLOAD && !count_small);
+  // The read address advances in the last two header cycles and in every payload cycle
+  // but the last two. The flag is registered from the counter one cycle ahead, so the
+  // address counter sees one flip-flop as its enable.
+  always_ff @(posedge clk_eth)
+    fetching <= (state == HEADER && has_payload && remaining <= 11'd3 && remaining != 11'd0)
+                || (state == PAYLOAD && remaining >= 11'd4);
 
   always_ff @(posedge clk_eth)
     gap_ending <= !rst_eth && state == GAP && remaining == 11'd2;
@@ -198,7 +200,9 @@ module eth_tx_frame
     a_fcs <= 1'b0;
     a_crc <= 1'b0;
     a_byte <= 8'h00;
-    if (fetching)
+    if (step[0])
+      fetch <= echo ? 11'(ECHO_HEADER_BYTES) : '0;
+    else if (fetching)
       fetch <= fetch + 1'b1;
     lane_ahead <= fetch[1:0];
     lane       <= lane_ahead;
@@ -214,9 +218,7 @@ module eth_tx_frame
             state <= LOAD;
         end
 
-        // The echo reply takes its identifier, sequence and data from the request as stored
         LOAD: begin
-          fetch <= (source == SOURCE_ECHO) ? 11'(ECHO_HEADER_BYTES) : '0;
           step  <= 4'b0001;
           state <= PREPARE;
         end
@@ -284,6 +286,7 @@ module eth_tx_frame
   end
 
   // Take the addresses and lengths of the chosen source
+  // The echo reply takes its identifier, sequence and data from the request as stored.
   // The reply lengths are chosen while the reply waits, and the load is flagged by its
   // own register, so these registers see a clock enable and a three-way choice.
   logic        loading;
@@ -371,11 +374,9 @@ module eth_tx_frame
   // Lengths and states of the parts after the header, chosen once per frame
   logic [10:0] after_header_reload;
   logic        after_header_one;
-  logic        after_header_small;
   tx_state_t   after_header_state;
   logic [10:0] after_payload_reload;
   logic        after_payload_one;
-  logic        after_payload_small;
   tx_state_t   after_payload_state;
 
   // Prepare the checksum and the lengths in four one-hot steps
@@ -390,20 +391,17 @@ module eth_tx_frame
       padding        <= frame_length < 11'(MIN_FRAME);
       pad_length     <= 11'(MIN_FRAME) - frame_length;
       data_end_one   <= frame_length == 11'(MIN_FRAME - 1);
-      data_end_small <= frame_length == 11'(MIN_FRAME - 1) || frame_length == 11'(MIN_FRAME - 2);
     end
     if (step[2]) begin
       fold <= 17'(sum[15:0]) + 17'(sum[18:16]);
       after_header_reload  <= has_payload ? ram_length : data_end_remaining;
       after_header_one     <= !has_payload && data_end_one;
-      after_header_small   <= !has_payload && data_end_small;
       if (has_payload)
         after_header_state <= PAYLOAD;
       else
         after_header_state <= data_end_state;
       after_payload_reload <= data_end_remaining;
       after_payload_one    <= data_end_one;
-      after_payload_small  <= data_end_small;
       after_payload_state  <= data_end_state;
     end
   end
@@ -436,33 +434,26 @@ module eth_tx_frame
   always_ff @(posedge clk_eth) begin
     remaining   <= remaining - 1'b1;
     count_end   <= (remaining == 11'd2);
-    count_small <= (remaining <= 11'd3);
 
     if (step[3]) begin
       remaining    <= 11'd8;
       count_end    <= 1'b0;
-      count_small  <= 1'b0;
       reload       <= 11'(header_length);
       reload_one   <= 1'b0;
-      reload_small <= 1'b0;
       reload_state <= HEADER;
     end else if (count_end) begin
       remaining    <= reload;
       count_end    <= reload_one;
-      count_small  <= reload_small;
       reload_one   <= 1'b0;
-      reload_small <= 1'b0;
       case (reload_state)
         HEADER: begin
           reload       <= after_header_reload;
           reload_one   <= after_header_one;
-          reload_small <= after_header_small;
           reload_state <= after_header_state;
         end
         PAYLOAD: begin
           reload       <= after_payload_reload;
           reload_one   <= after_payload_one;
-          reload_small <= after_payload_small;
           reload_state <= after_payload_state;
         end
         PAD: begin
