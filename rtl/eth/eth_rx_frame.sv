@@ -39,6 +39,7 @@ module eth_rx_frame
   logic [9:0]   popped;
   logic         popped_valid;
   logic [9:0]   byte_data;
+  logic [31:0]  byte_crc;
   logic [7:0]   data;
   logic         byte_valid;
   logic         byte_last;
@@ -76,11 +77,14 @@ module eth_rx_frame
   // Popping stops with the last byte of a frame and resumes once the frame is judged.
   // The second register carries the byte from the FIFO, which is placed by the receive
   // pins, to the parser, whose compares took up to 2.6 ns of routing from the first one.
+  // The CRC is linear, so the part that the byte adds is formed on the way and the
+  // update from the running CRC is one XOR level shallower.
   always_ff @(posedge clk_eth) begin
     popped_valid <= fifo_rd_en;
     popped       <= fifo_rd_data;
     byte_valid   <= popped_valid;
     byte_data    <= popped;
+    byte_crc     <= crc32_byte(32'h0, popped[7:0]);
     if (rst_eth)
       accepting <= 1'b1;
     else if (fifo_rd_en && fifo_rd_data[9])
@@ -300,7 +304,7 @@ module eth_rx_frame
       crc <= 32'hFFFF_FFFF;
     if (byte_valid) begin
       shift <= shift_next[23:0];
-      crc   <= crc32_byte(crc, data);
+      crc   <= crc32_byte(crc, 8'h00) ^ byte_crc;
 
       if (first_byte || in_destination)
         destination_mac <= {destination_mac[39:0], data};
