@@ -479,11 +479,8 @@ module eth_tx_frame
   logic       carry_fcs;
   logic       carry_crc;
   logic [7:0] carry_byte;
-  logic [31:0] carry_share;
 
-  // Form the byte's share of the CRC on the way, as the receive side does
   always_ff @(posedge clk_eth) begin
-    carry_share <= crc32_byte(32'h0, a_byte);
     carry_en   <= a_en;
     carry_sfd  <= a_sfd;
     carry_fcs  <= a_fcs;
@@ -498,7 +495,7 @@ module eth_tx_frame
     if (carry_sfd)
       crc <= 32'hFFFF_FFFF;
     else if (carry_crc)
-      crc <= crc32_byte(crc, 8'h00) ^ carry_share;
+      crc <= crc32_byte(crc, carry_byte);
     else if (carry_fcs) begin
       tx_byte <= ~crc[7:0];
       crc     <= {8'h00, crc[31:8]};
