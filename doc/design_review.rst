@@ -5,6 +5,8 @@ The plan was reviewed before design work against the requirements alone, by work
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
 
+Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E1 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it.
+
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
 The last column names the top-level cases of ``tests/cases/full.list`` and ``tests/cases/smoke.list``, the ``make`` targets of the unit testbenches and the runs of ``make model``. Where a part of the test has not been run, the row says so.
@@ -188,3 +190,23 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - serious
      - The core's layout and mask are cleared by the board reset only (``rst_core_board``). The reload after a core reset sends both again, before the active half.
      - top-level case ``reset_core_l2``. A write cut by a core reset is not covered by a named test.
+   * - P1
+     - A host sends the largest echo request that a receive slot takes. With an echo reply always waiting and the three kinds of frame taking turns, readout gets every second frame, one datagram per 9.82 us (102 kHz). At 200 kHz of accepts the derandomizer reaches the busy threshold in about 125 us, and busy holds the trigger near 100 kHz while the flood lasts.
+     - serious
+     - Readout payloads go first. An echo reply, like a register or ARP reply, is sent only when no payload is staged, so a payload waits at most for the frame in progress (Ethernet chapter, readout datagrams).
+     - ``make eth-tb``: ``readout against register traffic`` (the RESPONSE leaves after all four staged datagrams). The echo cases of ``make eth-tb`` and the top-level case of a line-rate echo flood with register traffic at the trigger rules' rate are not in this branch yet
+   * - P2
+     - In the flood of P1 requests arrive every 8.35 us and replies leave at best every 9.82 us, so both receive slots hold echo requests nearly all the time. An OPEN, a REQUEST or an ARP request that arrives then is dropped, and the host's accesses time out while the flood lasts.
+     - serious
+     - Every frame is also written into a free half of an echo buffer of its own (one DP16KD, two halves of 1024 bytes). An echo request keeps its half as the reply and never keeps its receive slot. A request that finds both halves holding replies, that is over the 1023-byte receive limit, that is a fragment or that has a bad ICMP checksum is dropped and counted in ``COUNT_ECHO_DROPPED`` (unit 0, offset 0x018).
+     - the echo cases of ``make eth-tb`` (smallest and largest data, one byte over, odd lengths, bad checksum, fragment, back-to-back requests, requests between register requests) and the top-level flood case, not in this branch yet
+   * - P3
+     - The derandomizer depth assumed that the next readout datagram starts within 1.6 us, but with ARP, register and readout frames taking turns a RESPONSE of 1,516 byte times goes between two datagrams. A host that reads spy memories back to back then holds readout to 74 kHz, and busy throttles the trigger.
+     - serious
+     - Readout payloads go first, so a payload waits at most for one frame in progress, a largest RESPONSE of 12.2 us. The readout chapter derives a peak of 16 events (416 words) under the trigger rules, and ``BUSY_THRESHOLD`` defaults to 442 words (17 datagrams) instead of 312. The readout FIFO and the descriptor queue keep their sizes. A register reply waits at most 0.45 ms.
+     - ``make eth-tb`` (``readout against register traffic``). The top-level case of back-to-back spy memory reads with the derandomizer peak against 416 words is not in this branch yet, and the default of 442 words is not yet in the link unit (it still resets to 312)
+   * - E1
+     - On the release 2.0 RTL (3bd17be) ``make eth-ooc-seeds`` reached 172.35 to 186.46 MHz on ``clk_eth`` against 188 MHz. The limits were the unit 0 request decode into the clock enables of the readout settings (three LUTs with 4.4 to 4.7 ns of routing) and the length check of a received request (a carry chain and three LUTs).
+     - moderate
+     - Unit 0 registers a write strobe per setting and writes a cycle later from the held ``reg_wdata``. The request length check runs in registered steps after the count field. The received byte passes a second register before the parser, the addresses are stored as they pass and compared in registered steps, the byte's share of the receive CRC is formed on the way, and the transmitter chooses the next frame from waiting, idle and done flags registered beside it. Every answer and frame keeps its content. The parser pauses 5 cycles after a frame instead of 4.
+     - ``make eth-ooc-seeds`` run 29 of ``runs/eth/README.md`` (tree of ec4619f): 191.94, 192.34, 195.43 and 189.83 MHz on seeds 1 to 4, no hold violation. Hold on the receive clock, which is routed in the fabric out of context, failed on one or two seeds in runs 24, 27, 28 and 30, so the margin of the receive clock's hold out of context rests on the placement. ``make eth-tb`` 71 passed, ``make eth-mutant`` caught

@@ -127,16 +127,14 @@ Each entry gives the reason. Nothing here is waived.
    seeds, and regions for the node units and the core never finished the static placer's
    legalisation (run 7). No region is applied. Seeds 1, 2 and 4 of run 13 meet every clock without
    one.
-6. **Ethernet port out of context.** On the release 2.0 RTL (3bd17be) `make eth-ooc-seeds` misses
-   clk_eth at 188 MHz on all four seeds: 172.35, 172.62, 182.05 and 186.46 MHz (`runs/eth/README.md`).
-   The limits are the request decode of unit 0 into the clock enable of the readout settings
-   (seeds 1 and 3, three LUTs with 4.4 to 4.7 ns of routing, spread over 21 columns on seed 1) and
-   the length check of a received request (seeds 2 and 4, a carry chain and three LUTs). The
-   netlist gained the transmit stage and the receive-hold register of release 2.0; release 1.0's
-   port met 188 MHz on every seed. No change was tried. Each log reports one error, the setup miss,
-   and names no hold violation; seed 1 of release 1.0 missed hold by 0.05 ns on the RXC
-   synchronizer, which is routed in the fabric out of context. The full-device runs report no hold
-   violation.
+6. **Ethernet port out of context.** On ec4619f `make eth-ooc-seeds` meets 188 MHz with hold on all
+   four seeds: `clk_eth` 191.94, 192.34, 195.43 and 189.83 MHz (run 29 of `runs/eth/README.md`). The
+   margin is thin, 1.0 % on seed 4, where the transmit CRC limits. Out of context the receive clock
+   is routed in the fabric, and in four of the ten development runs one or two seeds showed a hold
+   violation of up to 0.25 ns between two of its flip-flops. A global buffer on each clock of the
+   out-of-context netlist, as on the board, made nextpnr 0.11.1 fail in both routers, so the flow is
+   unchanged. A later change can therefore miss hold out of context by placement alone. The full-device
+   runs route RXC on a global network.
 7. **Placement-dependent core path.** The forward sums go from the aligner's frame register through
    an adder into the tower gain multipliers in one cycle (J+4), and out of context this path starts
    at a port and is not timed. In run 13 it limits clk_core on seeds 1, 3 and 4 (12.09, 10.63 and
@@ -171,7 +169,12 @@ Each entry gives the reason. Nothing here is waived.
 11. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.
-12. **Not built.** ICMP echo on the Ethernet port.
+12. **ICMP echo tests.** The port answers ICMP echo from its own echo buffer (Ethernet chapter), but
+    `make eth-tb` has no echo case yet, and the top-level case with a line-rate echo flood, back-to-back
+    spy memory reads and readout at the trigger rules' rate has not run. Until then ICMP echo is
+    checked only by the development cases recorded in `runs/eth/README.md`. The readout chapter's new
+    busy threshold of 442 words (17 datagrams) is not yet the reset value of `BUSY_THRESHOLD`, which
+    is still 312.
 13. **Closure margins of the release commit.** In run 13 the committed seed 1 and seeds 2 and 4
     meet every clock with hold, and seed 3 misses clk_eth by 0.25 ns (121.24 MHz). The clk_eth
     limit of seeds 2 and 3 is the refusal of an unused unit 1 offset behind the second bus

@@ -134,20 +134,67 @@ No change was tried on these paths. Each log reports one error, the setup miss o
 names no hold violation. In the full device (run 13 of `runs/pnr/README.md`) no clk_eth limit
 lies in the port.
 
+## Release 2.1 out of context
+
+Release 2.1 adds ICMP echo with its own echo buffer (a third DP16KD), puts readout payloads first in the transmit order and counts dropped echo requests in unit 0. The port that ships must meet 188 MHz on four seeds with hold, where the release 2.0 port missed it on every seed. Runs 21 to 30 below are `make eth-ooc-seeds` with the flow unchanged, one synthesis and four seeds side by side. Each took about five minutes, and the static placer legalised all three DP16KD on every seed.
+
+The two named limits went first. Unit 0 now registers one write strobe per setting from its decode and writes the setting a cycle later, from `reg_wdata`, which the engine holds until the answer, so the decode no longer reaches 64 clock enables. The length check of a received request is computed every cycle in two registered steps after the count field, so it has settled before the FCS has passed. Neither limit appeared again in any run.
+
+What remained were paths of three to five LUTs with 3.6 to 4.7 ns of routing, spread over the parser, the protocol engine and the transmitter, and each run moved the worst path elsewhere. The fixes followed the rule of the earlier runs: take every decision from registers placed beside it.
+
+| Run | Commit | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst paths |
+|---|---|---|---|---|---|---|---|
+| 2.0 | 3bd17be | release 2.0 port (section above) | 172.35 | 172.62 | 182.05 | 186.46 | unit 0 decode, request length check |
+| 21 | 9239d65 | ICMP echo, readout first, unit 0 write strobes and length check registered | 179.92 | 168.15 | 185.36 | 184.16 | transmit reload, destination compare, UDP field check |
+| 22 | tree between 9239d65 and f206c82 | second byte register before the parser, EtherType and length compares ahead, parts after the header chosen once per frame | 193.99 | 186.39 | 183.18 | 179.47 | destination compare, readout switch, transmit done flags |
+| 23 | f206c82 | addresses stored as they pass and compared in registered steps, readout switch registered, gap end flagged ahead | 170.04 | 187.79 | 182.78 | 182.02 | choice of the next frame (all four) |
+| 24 | 07de060 | waiting flags registered beside the transmitter | 197.59 | 182.02 | 183.86 | 190.73 | echo half decision, next frame, done into the state |
+| 25 | 016cb5f | idle, done and any-waiting flags in registers of their own | 189.04 | 187.72 | 190.15 | 171.41 | reply kind in `ACT`, frame source, slot decision |
+| 27 | d2224b5 | reply kind settled while a request waits, keep or drop flags set when the frame is judged, source loaded outside the state machine | 185.84 | 204.67 | 195.12 | 192.98 | payload read address |
+| 28 | f0fc262 | read address advanced from a flag registered ahead | 198.37 | 186.22 | 199.96 | 195.73 | receive CRC |
+| 29 | 4f42293 | the byte's share of the receive CRC formed in the second byte register | 191.94 | 192.34 | 195.43 | 189.83 | transmit CRC |
+| 30 | 9953220 | the same split on the transmit CRC | 195.16 | 195.05 | 196.73 | 196.93 | |
+
+All figures are `clk_eth` in MHz. Run 22 was placed from a working tree that was not committed as such. Runs 24, 27, 28 and 30 reported hold violations on `clk_eth_rx` (3 on seed 1 of run 24, 1 each on seeds 1 and 4 of run 27, 1 on seed 4 of run 28, 1 on seed 3 of run 30), every one between two flip-flops of the receive clock domain (`held_byte`, the FIFO's `wr_gray` and its pointer synchronizer, slack -0.01 to -0.25 ns). Out of context RXC is routed in the fabric, so these come and go with the placement, as in run 20. Run 30 was therefore not kept, although its setup figures are the best, and the port that ships is the netlist of run 29. Its tree is that of ec4619f.
+
+Run 26 tried to take the clock skew out of the picture. A DCCA was inserted in front of the loads of each of the three clocks in the netlist, as the board's PCLK pin and PLL outputs give a global network. nextpnr 0.11.1 then routed the three global nets out of context, and router1 stopped with `Assertion failure: it->second.pip != PipId()` (router1.cc:445) on every seed. router2 on seed 1 failed with `Failed to route arc 0.0 of net 'clk_eth', from X0/Y0/G_CLKO_TDCC9`. The change was dropped and the flow is unchanged.
+
+Run 29 (ec4619f, equal tree to 4f42293), `make eth-ooc-seeds`:
+
+| Seed | `clk_eth` | `clk_eth_rx` | Hold violations | nextpnr |
+|---|---|---|---|---|
+| 1 | 191.94 MHz | 281.85 MHz | 0 | passes |
+| 2 | 192.34 MHz | 256.94 MHz | 0 | passes |
+| 3 | 195.43 MHz | 295.77 MHz | 0 | passes |
+| 4 | 189.83 MHz | 269.11 MHz | 0 | passes |
+
+Every seed meets 188 MHz with hold, with 1.0 % of margin on the worst. The netlist has 4,686 TRELLIS_COMB, 4,498 TRELLIS_FF and 3 DP16KD on every seed. The worst path is the transmit CRC, five LUTs on seed 4:
+
+```
+Info:   clk-to-q  0.46  0.46 Source u_tx_frame.crc_TRELLIS_FF_Q.Q
+Info:    routing  1.00  2.51 Net u_tx_frame.crc_TRELLIS_FF_Q_28_DI_LUT4_Z_1_C[0] (53,29) -> (52,30)
+Info:    routing  0.86  4.36 Net u_tx_frame.crc_TRELLIS_FF_Q_28_DI_LUT4_Z_D_LUT4_D_Z_LUT4_Z_1_D[1] (52,30) -> (53,32)
+Info:      setup  0.00  5.27 Source u_tx_frame.crc_TRELLIS_FF_Q_19.DI
+Info: 1.50 ns logic, 3.77 ns routing
+Info: Max frequency for clock    'clk_eth': 189.83 MHz (PASS at 188.01 MHz)
+```
+
+The changes cost latency only where it is free. The parser judges a frame one cycle later and pauses 5 cycles after each frame instead of 4. A unit 0 setting is written one cycle after the request, still a cycle before the answer. The transmitter keeps 19 byte times between frames.
+
 ## Static placer
 
-With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
+With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. The release 2.1 port has three DP16KD again (the echo buffer), and in runs 21 to 30 the static placer legalised them on all 40 seeds. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
 
 ## Resources
 
-| Resource | Estimate | Run 20, seed 1 |
-|---|---|---|
-| LUT4 (TRELLIS_COMB, with carry and RAM logic) | 4,800 | 4,170 |
-| Flip-flops (TRELLIS_FF) | | 3,851 |
-| Block RAM (DP16KD) | 12 | 2 |
-| Distributed RAM write ports (TRELLIS_RAMW) | | 38 |
+| Resource | Estimate | Run 20, seed 1 | Run 29, seed 1 |
+|---|---|---|---|
+| LUT4 (TRELLIS_COMB, with carry and RAM logic) | 4,800 | 4,170 | 4,686 |
+| Flip-flops (TRELLIS_FF) | | 3,851 | 4,498 |
+| Block RAM (DP16KD) | 12 | 2 | 3 |
+| Distributed RAM write ports (TRELLIS_RAMW) | | 38 | 38 |
 
-The port needs 2 block RAMs (the two receive slots and the response cache) against the 12 of the estimate. The readout staging memory and the receive FIFO use distributed RAM.
+The release 2.1 port needs 3 block RAMs (the two receive slots, the response cache and the echo buffer) against the 12 of the estimate. The readout staging memory and the receive FIFO use distributed RAM.
 
 ## Testbench
 
@@ -160,11 +207,13 @@ The port needs 2 block RAMs (the two receive slots and the response cache) again
 - five unused sessions and a new host reusing the last sequence, a request of an earlier unused session,
 - a unit in reset (status 1, the repeat from the cache, one write after release), the 1024-cycle time-out, a unit answering after 900 cycles, absent units, bad offsets and ops,
 - a frame with a bad FCS, an MDIO read through a PHY model,
-- readout while disabled, datagrams checked byte for byte, a 29-word payload dropped, four datagrams and a response mixed, a reset of the readout FIFO in the middle of a payload,
+- readout while disabled, datagrams checked byte for byte, a 29-word payload dropped, four datagrams and a response mixed with the response sent after every staged datagram, a reset of the readout FIFO in the middle of a payload,
 - the largest request (120 operations, a 1450-byte response) and one of 121 operations, which is dropped,
 - the shortest gap between transmitted frames (19 byte times), all unit 0 counters, an Ethernet reset in the middle of a request, the state after it,
 - after a repeat answered from the cache, a request three sequence numbers later that must execute its own operation, other operations sent under that same sequence number, which get the cached answer and write nothing, and a further skip of five,
 - an ARP frame that starts as the reset ends.
+
+Release 2.1 changed two checks with the specification: the read of FIRMWARE_VERSION expects 0x00020001, and in the mixed case the RESPONSE must leave after all four datagrams, where release 2.0 allowed it after at most two. On ec4619f the run ended with `71 passed, 0 failed`. The ICMP echo cases are written from the Ethernet chapter apart from this change and are not in the testbench yet. During development a copy of the testbench with cases of its own, not committed, answered echo requests of 0, 1, 17 and 977 data bytes byte for byte, dropped 978 data bytes, a bad ICMP checksum and a fragment with COUNT_ECHO_DROPPED reading 3, and answered three back-to-back requests of 100 data bytes in order (80 passed, 0 failed on ec4619f).
 
 The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `66 passed, 5 failed` in the last run (the cache and single-write checks of the session 6 repeat and of the other operations sent under sequence 4, and the request after them), so the testbench catches it. The seven checks after a cached repeat failed 5 times on a copy of `eth_proto.sv` that executes only the next sequence number. The gap check was also seen to fail once with its limit raised to 20 byte times.
 
@@ -175,4 +224,4 @@ The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_rea
 - The latency changes of runs 9 to 20 (engine, unit 0, parser) are checked by `make eth-tb` only. The top-level `registers` case fails with two host errors, and the port behaves as specified there. The case sends a request with sequence 6 after a repeat of sequence 6 itself, because the MDIO steps before it have already moved the host to that number. The board resends the cache, as the sessions table requires for a sequence equal to `last_seq`. A trace of `eth_proto` showed `seq=0006 last=0006 step=0000` and the cached path for that request.
 - The DP16KD model in `tb/eth/` covers only the modes `eth_ram` uses and has not been compared with the device.
 - The session skip (OPEN issuing `issued` + 2 when + 1 equals `current`) needs 65,536 OPENs and is not run in the testbench.
-- ICMP echo is not implemented. MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.
+- ICMP echo is checked only by the development cases above until the testbench has echo cases of its own. MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.
