@@ -141,7 +141,7 @@ A frame is an echo request to the board when its FCS is good, its destination is
 
 Every echo request to the board is either answered or dropped and counted once in COUNT_ECHO_DROPPED. It is dropped when
 
-- both halves of the echo buffer held replies waiting to be sent when its first byte was parsed,
+- both halves of the echo buffer held replies waiting to be sent when the parser took its first byte,
 - the frame is over 1023 bytes with its FCS, which is the receive limit. The frame then counts in COUNT_DROPPED as well, like every frame over the limit,
 - it is a fragment, because the port does not reassemble datagrams,
 - its ICMP checksum is wrong.
@@ -155,7 +155,7 @@ The ICMP message is the IPv4 total length less 20 bytes, that is 8 header bytes 
      - Request frame with FCS
      - Outcome
    * - 0
-     - 64 (46 bytes and the sender's padding)
+     - 64, padded by the sender from 46
      - answered, reply of 64 bytes
    * - 977
      - 1023
@@ -164,7 +164,7 @@ The ICMP message is the IPv4 total length less 20 bytes, that is 8 header bytes 
      - 1024
      - dropped, counted in COUNT_DROPPED and COUNT_ECHO_DROPPED
 
-Echo requests do not use the receive slots. The echo buffer is one DP16KD of 2048 bytes in two halves of 1024 bytes. As the first byte of a frame leaves the receive FIFO, the parser takes a half that holds no reply and writes the frame into it beside the receive slot. When the frame is judged to be an echo request to be answered, that half keeps it as the reply. Its receive slot is left free in the same cycle, so a flood of echo requests never holds the slots that register requests and ARP need. A half is free again once its reply has been sent, FCS and interframe gap included. Two replies can therefore wait at once, and they are sent in the order of their requests.
+Echo requests do not use the receive slots. The echo buffer is one DP16KD of 2048 bytes in two halves of 1024 bytes. When the parser takes the first byte of a frame, it picks a half that holds no reply and writes the frame into it beside the receive slot. When the frame is judged to be an echo request to be answered, that half keeps it as the reply. Its receive slot is left free in the same cycle, so a flood of echo requests never holds the slots that register requests and ARP need. A half is free again once its reply has been sent, FCS and interframe gap included. Two replies can therefore wait at once, and they are sent in the order of their requests.
 
 Register protocol
 -----------------
