@@ -3501,7 +3501,7 @@ The depth follows from the trigger rules and from the rate at which the Ethernet
 
 The Ethernet port sends readout payloads ahead of every other frame. A staged payload waits at most for the frame in progress, at most a largest register RESPONSE of 12.2 us (487 crossings), and back-to-back datagrams leave every 1.416 us (57 crossings), as the chapter on readout on the Ethernet port derives.
 
-The worst case is a RESPONSE that starts just before the first payload of a burst of 8 accepts is staged. Until it ends the port sends no datagram, and a second burst of 8 can start 512 crossings after the first. The first datagram after the RESPONSE leaves at least 487 + 57 = 544 crossings after the RESPONSE started, which is after the last accept of the second burst at crossing 540, so 16 events are held. A third burst would need 1024 crossings. After the RESPONSE the port sends 9.0 datagrams per 512 crossings against at most 8 accepts, so the backlog shrinks until no payload is staged. Only then can another frame start, and the events held at that moment are still in the queue or on their way to the port, all accepted within the last few tens of crossings and so at most 8. The derandomizer therefore never holds more than 16 events, 416 words, even when every datagram already passed to the staging ring and the port is counted as held.
+The worst case is a RESPONSE that starts just before the first payload of a burst of 8 accepts is staged. Until it ends the port sends no datagram, and a second burst of 8 can start 512 crossings after the first. The first datagram after the RESPONSE leaves at least 487 + 57 = 544 crossings after the RESPONSE started, which is after the last accept of the second burst at crossing 540, so 16 events are held. A wait of 12.9 us (516 crossings) would give the same count. A third burst would need 1024 crossings. After the RESPONSE the port sends 9.0 datagrams per 512 crossings against at most 8 accepts, so the backlog shrinks until no payload is staged. Only then can another frame start, and the events held at that moment are still in the queue or on their way to the port, all accepted within the last few tens of crossings and so at most 8. The derandomizer therefore never holds more than 16 events, 416 words, even when every datagram already passed to the staging ring and the port is counted as held.
 
 ``BUSY_THRESHOLD`` defaults to 442 words (17 datagrams), one datagram above that peak, so busy is never asserted under the rules. Once it is asserted, at most the 8 accepts of one window are still on their way. The FIFO holds 19 datagrams and the queue 16 descriptors, 35 events against the 17 + 8 = 25 needed, so the sizes stay as they were. The rules allow at most 625 kHz over any 12.8 us, which covers 200 kHz on average.
 
