@@ -29,8 +29,6 @@ module eth_readout
   logic       fill_next;
   logic       pop_allowed;
   logic       enabled;
-  logic       at_last_word;
-  logic       commit_armed;
 
   // Take the readout switch from unit 0 through a register of its own
   always_ff @(posedge clk_eth)
@@ -38,8 +36,8 @@ module eth_readout
 
   // Decide one cycle ahead whether the filling slot is free, so that the pop is one
   // gate from registers. The pop drives the register slice, which may sit far from here.
-  assign fill_commit = ro_rd_en && last && commit_armed;
-  assign commit_armed = !skipping && at_last_word && first_ok && enabled;
+  assign fill_commit = ro_rd_en && !skipping && last && word == 5'(READOUT_WORDS - 1) &&
+                       first_ok && enabled;
   assign fill_next   = fill_commit ? !fill_slot : fill_slot;
 
   always_comb begin
@@ -85,7 +83,6 @@ module eth_readout
       fill_slot <= 1'b0;
       send_slot <= 1'b0;
       word      <= '0;
-      at_last_word <= 1'b0;
       skipping  <= 1'b0;
       first_ok  <= 1'b0;
     end else begin
@@ -100,18 +97,15 @@ module eth_readout
           if (last)
             skipping <= 1'b0;
         end else if (last) begin
-          word         <= '0;
-          at_last_word <= 1'b0;
+          word <= '0;
           if (!fill_commit)
             count_discarded <= 1'b1;
-        end else if (at_last_word) begin
+        end else if (word == 5'(READOUT_WORDS - 1)) begin
           word            <= '0;
-          at_last_word    <= 1'b0;
           skipping        <= 1'b1;
           count_discarded <= 1'b1;
         end else begin
-          word         <= word + 1'b1;
-          at_last_word <= (word == 5'(READOUT_WORDS - 2));
+          word <= word + 1'b1;
         end
       end
 

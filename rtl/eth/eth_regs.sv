@@ -185,8 +185,7 @@ module eth_regs (
   // Register the write strobe of each setting
   // The write lands one cycle after the request, from one flip-flop per setting, so the
   // decode of the request never reaches the clock enables. reg_wdata is held until the
-  // answer. A write whose second cycle meets an Ethernet reset is dropped with the
-  // answer, so no setting is written while rst_eth is high.
+  // answer, and a request taken before an Ethernet reset still completes its write.
   logic [10:2] write_strobe;
 
   always_ff @(posedge clk_eth) begin
@@ -205,7 +204,7 @@ module eth_regs (
       readout_ip     <= '0;
       readout_port   <= 16'h4D45;
       readout_enable <= 1'b0;
-    end else if (!rst_eth) begin
+    end else begin
       if (write_strobe[2])
         scratch <= reg_wdata;
       if (write_strobe[3])
