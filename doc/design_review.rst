@@ -209,4 +209,4 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - On the release 2.0 RTL (3bd17be) ``make eth-ooc-seeds`` reached 172.35 to 186.46 MHz on ``clk_eth`` against 188 MHz. The limits were the unit 0 request decode into the clock enables of the readout settings (three LUTs with 4.4 to 4.7 ns of routing) and the length check of a received request (a carry chain and three LUTs).
      - moderate
      - Unit 0 registers a write strobe per setting and writes a cycle later from the held ``reg_wdata``. The request length check runs in registered steps after the count field. The received byte passes a second register before the parser, the addresses are stored as they pass and compared in registered steps, the byte's share of the receive CRC is formed on the way, and the transmitter chooses the next frame from waiting, idle and done flags registered beside it. Every answer and frame keeps its content. The parser pauses 5 cycles after a frame instead of 4.
-     - ``make eth-ooc-seeds`` run 29 of ``runs/eth/README.md`` (tree of ec4619f): 191.94, 192.34, 195.43 and 189.83 MHz on seeds 1 to 4, no hold violation. Hold on the receive clock, which is routed in the fabric out of context, failed on one or two seeds in runs 24, 27, 28 and 30, so the margin of the receive clock's hold out of context rests on the placement. ``make eth-tb`` 71 passed, ``make eth-mutant`` caught
+     - ``make eth-ooc-seeds`` run 29 of ``runs/eth/README.md`` (4f42293, the RTL of f0ae395): 191.94, 192.34, 195.43 and 189.83 MHz on seeds 1 to 4, no hold violation. Hold on the receive clock, which is routed in the fabric out of context, failed on one or two seeds in runs 24, 27, 28, 30 and 31, so the margin of the receive clock's hold out of context rests on the placement. ``make eth-tb`` 71 passed, ``make eth-mutant`` caught

@@ -364,7 +364,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
      - 0
      - echo requests to the board IP dropped because both halves of the echo buffer held replies, the frame was over 1023 bytes, the datagram was a fragment or the ICMP checksum was wrong
 
-The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64), so an MDIO frame takes 32.8 us. A write to BOARD_MAC or BOARD_IP takes effect at once, and the RESPONSE to that request already carries the new source address.
+The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64), so an MDIO frame takes 32.8 us. A write to a setting takes effect one cycle after its request, before the answer, so the RESPONSE to a write of BOARD_MAC or BOARD_IP already carries the new source address. A write accepted in the last cycle before an Ethernet reset still lands, in the first cycle of the reset, although its answer is lost.
 
 Unit 1, timing and control
 --------------------------

@@ -127,14 +127,16 @@ Each entry gives the reason. Nothing here is waived.
    seeds, and regions for the node units and the core never finished the static placer's
    legalisation (run 7). No region is applied. Seeds 1, 2 and 4 of run 13 meet every clock without
    one.
-6. **Ethernet port out of context.** On ec4619f `make eth-ooc-seeds` meets 188 MHz with hold on all
-   four seeds: `clk_eth` 191.94, 192.34, 195.43 and 189.83 MHz (run 29 of `runs/eth/README.md`). The
-   margin is thin, 1.0 % on seed 4, where the transmit CRC limits. Out of context the receive clock
-   is routed in the fabric, and in four of the ten development runs one or two seeds showed a hold
-   violation of up to 0.25 ns between two of its flip-flops. A global buffer on each clock of the
-   out-of-context netlist, as on the board, made nextpnr 0.11.1 fail in both routers, so the flow is
-   unchanged. A later change can therefore miss hold out of context by placement alone. The full-device
-   runs route RXC on a global network.
+6. **Ethernet port out of context.** On the port of f0ae395 `make eth-ooc-seeds` meets 188 MHz with
+   hold on all four seeds: `clk_eth` 191.94, 192.34, 195.43 and 189.83 MHz (run 29 of
+   `runs/eth/README.md`, on 4f42293, whose RTL is the same). The margin is thin, 1.0 % on seed 4,
+   where the transmit CRC limits. Out of context the receive clock is routed in the fabric, and in
+   five of the twelve development runs one or two seeds showed a hold violation of up to 0.25 ns
+   between two of its flip-flops. A global buffer on each clock of the out-of-context netlist, as on
+   the board, made nextpnr 0.11.1 fail in both routers, so the flow is unchanged. Two later changes of
+   a few LUTs each (runs 31 and 32) moved single seeds to 185.80 and 172.41 MHz, so a later change can
+   miss the target out of context by placement alone. The full-device runs route RXC on a global
+   network.
 7. **Placement-dependent core path.** The forward sums go from the aligner's frame register through
    an adder into the tower gain multipliers in one cycle (J+4), and out of context this path starts
    at a port and is not timed. In run 13 it limits clk_core on seeds 1, 3 and 4 (12.09, 10.63 and

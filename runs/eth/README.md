@@ -136,7 +136,7 @@ lies in the port.
 
 ## Release 2.1 out of context
 
-Release 2.1 adds ICMP echo with its own echo buffer (a third DP16KD), puts readout payloads first in the transmit order and counts dropped echo requests in unit 0. The port that ships must meet 188 MHz on four seeds with hold, where the release 2.0 port missed it on every seed. Runs 21 to 30 below are `make eth-ooc-seeds` with the flow unchanged, one synthesis and four seeds side by side. Each took about five minutes, and the static placer legalised all three DP16KD on every seed.
+Release 2.1 adds ICMP echo with its own echo buffer (a third DP16KD), puts readout payloads first in the transmit order and counts dropped echo requests in unit 0. The port that ships must meet 188 MHz on four seeds with hold, where the release 2.0 port missed it on every seed. Runs 21 to 32 below are `make eth-ooc-seeds` with the flow unchanged, one synthesis and four seeds side by side. Each took about five minutes, and the static placer legalised all three DP16KD on every seed.
 
 The two named limits went first. Unit 0 now registers one write strobe per setting from its decode and writes the setting a cycle later, from `reg_wdata`, which the engine holds until the answer, so the decode no longer reaches 64 clock enables. The length check of a received request is computed every cycle in two registered steps after the count field, so it has settled before the FCS has passed. Neither limit appeared again in any run.
 
@@ -154,12 +154,14 @@ What remained were paths of three to five LUTs with 3.6 to 4.7 ns of routing, sp
 | 28 | f0fc262 | read address advanced from a flag registered ahead | 198.37 | 186.22 | 199.96 | 195.73 | receive CRC |
 | 29 | 4f42293 | the byte's share of the receive CRC formed in the second byte register | 191.94 | 192.34 | 195.43 | 189.83 | transmit CRC |
 | 30 | 9953220 | the same split on the transmit CRC | 195.16 | 195.05 | 196.73 | 196.93 | |
+| 31 | 1687d11 | run 29 with the unit 0 write dropped when its second cycle meets an Ethernet reset | 190.19 | 195.05 | 185.80 | 197.04 | staged-payload commit |
+| 32 | 9582274 | last word of a staged payload flagged ahead | 206.65 | 172.41 | 182.72 | 191.72 | transmit length enables, request copy enable |
 
-All figures are `clk_eth` in MHz. Run 22 was placed from a working tree that was not committed as such. Runs 24, 27, 28 and 30 reported hold violations on `clk_eth_rx` (3 on seed 1 of run 24, 1 each on seeds 1 and 4 of run 27, 1 on seed 4 of run 28, 1 on seed 3 of run 30), every one between two flip-flops of the receive clock domain (`held_byte`, the FIFO's `wr_gray` and its pointer synchronizer, slack -0.01 to -0.25 ns). Out of context RXC is routed in the fabric, so these come and go with the placement, as in run 20. Run 30 was therefore not kept, although its setup figures are the best, and the port that ships is the netlist of run 29. Its tree is that of ec4619f.
+All figures are `clk_eth` in MHz. Run 22 was placed from a working tree that was not committed as such. Runs 24, 27, 28, 30 and 31 reported hold violations on `clk_eth_rx` (3 on seed 1 of run 24, 1 each on seeds 1 and 4 of run 27, 1 on seed 4 of run 28, 1 on seed 3 of run 30, 1 on seed 4 of run 31), every one between two flip-flops of the receive clock domain (`held_byte`, the receive state, the FIFO's `wr_gray` and its pointer synchronizer, slack -0.01 to -0.25 ns). Out of context RXC is routed in the fabric, so these come and go with the placement, as in run 20. Run 30 was therefore not kept, although its setup figures are the best. Runs 31 and 32 show the spread of one netlist family: a change of a few LUTs moved seed 2 from 195.05 to 172.41 MHz. Neither was kept, and the port that ships is the netlist of run 29. Its RTL is that of 4f42293, ec4619f and f0ae395.
 
 Run 26 tried to take the clock skew out of the picture. A DCCA was inserted in front of the loads of each of the three clocks in the netlist, as the board's PCLK pin and PLL outputs give a global network. nextpnr 0.11.1 then routed the three global nets out of context, and router1 stopped with `Assertion failure: it->second.pip != PipId()` (router1.cc:445) on every seed. router2 on seed 1 failed with `Failed to route arc 0.0 of net 'clk_eth', from X0/Y0/G_CLKO_TDCC9`. The change was dropped and the flow is unchanged.
 
-Run 29 (ec4619f, equal tree to 4f42293), `make eth-ooc-seeds`:
+Run 29 (4f42293, whose RTL f0ae395 ships), `make eth-ooc-seeds`:
 
 | Seed | `clk_eth` | `clk_eth_rx` | Hold violations | nextpnr |
 |---|---|---|---|---|
@@ -179,11 +181,11 @@ Info: 1.50 ns logic, 3.77 ns routing
 Info: Max frequency for clock    'clk_eth': 189.83 MHz (PASS at 188.01 MHz)
 ```
 
-The changes cost latency only where it is free. The parser judges a frame one cycle later and pauses 5 cycles after each frame instead of 4. A unit 0 setting is written one cycle after the request, still a cycle before the answer. The transmitter keeps 19 byte times between frames.
+The changes cost latency only where it is free. The parser judges a frame one cycle later and pauses 5 cycles after each frame instead of 4. A unit 0 setting is written one cycle after the request, still a cycle before the answer, so a write accepted in the last cycle before an Ethernet reset lands in the first cycle of the reset (run 31 dropped such a write and was not kept). The transmitter keeps 19 byte times between frames.
 
 ## Static placer
 
-With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. The release 2.1 port has three DP16KD again (the echo buffer), and in runs 21 to 30 the static placer legalised them on all 40 seeds. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
+With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. The release 2.1 port has three DP16KD again (the echo buffer), and in runs 21 to 32 the static placer legalised them on all 48 seeds. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
 
 ## Resources
 
@@ -213,7 +215,7 @@ The release 2.1 port needs 3 block RAMs (the two receive slots, the response cac
 - after a repeat answered from the cache, a request three sequence numbers later that must execute its own operation, other operations sent under that same sequence number, which get the cached answer and write nothing, and a further skip of five,
 - an ARP frame that starts as the reset ends.
 
-Release 2.1 changed two checks with the specification: the read of FIRMWARE_VERSION expects 0x00020001, and in the mixed case the RESPONSE must leave after all four datagrams, where release 2.0 allowed it after at most two. On ec4619f the run ended with `71 passed, 0 failed`. The ICMP echo cases are written from the Ethernet chapter apart from this change and are not in the testbench yet. During development a copy of the testbench with cases of its own, not committed, answered echo requests of 0, 1, 17 and 977 data bytes byte for byte, dropped 978 data bytes, a bad ICMP checksum and a fragment with COUNT_ECHO_DROPPED reading 3, and answered three back-to-back requests of 100 data bytes in order (80 passed, 0 failed on ec4619f).
+Release 2.1 changed two checks with the specification: the read of FIRMWARE_VERSION expects 0x00020001, and in the mixed case the RESPONSE must leave after all four datagrams, where release 2.0 allowed it after at most two. On f0ae395 the run ended with `71 passed, 0 failed`. The ICMP echo cases are written from the Ethernet chapter apart from this change and are not in the testbench yet. During development a copy of the testbench with cases of its own, not committed, answered echo requests of 0, 1, 17 and 977 data bytes byte for byte, dropped 978 data bytes, a bad ICMP checksum and a fragment with COUNT_ECHO_DROPPED reading 3, and answered three back-to-back requests of 100 data bytes in order (80 passed, 0 failed on the RTL of f0ae395). Those cases were seen to fail once, 4 of them, on a copy of `eth_rx_frame.sv` whose checksum adjustment adds 0xF7FE instead of 0xF7FF.
 
 The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `66 passed, 5 failed` in the last run (the cache and single-write checks of the session 6 repeat and of the other operations sent under sequence 4, and the request after them), so the testbench catches it. The seven checks after a cached repeat failed 5 times on a copy of `eth_proto.sv` that executes only the next sequence number. The gap check was also seen to fail once with its limit raised to 20 byte times.
 
