@@ -153,7 +153,7 @@ What remained were paths of three to five LUTs with 3.6 to 4.7 ns of routing, sp
 | 27 | d2224b5 | reply kind settled while a request waits, keep or drop flags set when the frame is judged, source loaded outside the state machine | 185.84 | 204.67 | 195.12 | 192.98 | payload read address |
 | 28 | f0fc262 | read address advanced from a flag registered ahead | 198.37 | 186.22 | 199.96 | 195.73 | receive CRC |
 | 29 | 4f42293 | the byte's share of the receive CRC formed in the second byte register | 191.94 | 192.34 | 195.43 | 189.83 | transmit CRC |
-| 30 | 9953220 | the same split on the transmit CRC | 195.16 | 195.05 | 196.73 | 196.93 | |
+| 30 | 9953220 | the same split on the transmit CRC | 195.16 | 195.05 | 196.73 | 196.93 | receive slot read, engine state |
 | 31 | 1687d11 | run 29 with the unit 0 write dropped when its second cycle meets an Ethernet reset | 190.19 | 195.05 | 185.80 | 197.04 | staged-payload commit |
 | 32 | 9582274 | last word of a staged payload flagged ahead | 206.65 | 172.41 | 182.72 | 191.72 | transmit length enables, request copy enable |
 
