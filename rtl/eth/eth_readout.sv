@@ -10,6 +10,7 @@ module eth_readout
   input  logic [32:0] ro_rd_data,
   input  logic        ro_rd_empty,
   output logic        payload_ready,
+  output logic        payload_ready_other,
   input  logic        payload_done,
   input  logic [4:0]  word_rd_addr,
   output logic [31:0] word_rd_data,
@@ -27,11 +28,16 @@ module eth_readout
   logic [1:0] ready_next;
   logic       fill_next;
   logic       pop_allowed;
+  logic       enabled;
+
+  // Take the readout switch from unit 0 through a register of its own
+  always_ff @(posedge clk_eth)
+    enabled <= readout_enable;
 
   // Decide one cycle ahead whether the filling slot is free, so that the pop is one
   // gate from registers. The pop drives the register slice, which may sit far from here.
   assign fill_commit = ro_rd_en && !skipping && last && word == 5'(READOUT_WORDS - 1) &&
-                       first_ok && readout_enable;
+                       first_ok && enabled;
   assign fill_next   = fill_commit ? !fill_slot : fill_slot;
 
   always_comb begin
@@ -52,6 +58,7 @@ module eth_readout
   assign ro_rd_en      = pop_allowed && !ro_rd_empty;
   assign last          = ro_rd_data[32];
   assign payload_ready = ready[send_slot];
+  assign payload_ready_other = ready[!send_slot];
 
   // Two payloads, one filling while the other is sent
   // The stage is kept in distributed RAM and read with the same two-cycle latency as

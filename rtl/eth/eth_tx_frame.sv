@@ -24,7 +24,17 @@ module eth_tx_frame
   output logic        reply_done,
   output logic [10:0] cache_rd_addr,
   input  logic [7:0]  cache_rd_data,
+  input  logic        echo_pending,
+  input  logic        echo_pending_other,
+  input  logic [47:0] echo_mac,
+  input  logic [31:0] echo_ip,
+  input  logic [9:0]  echo_length,
+  input  logic [15:0] echo_checksum,
+  output logic        echo_done,
+  output logic [9:0]  echo_rd_addr,
+  input  logic [7:0]  echo_rd_data,
   input  logic        payload_ready,
+  input  logic        payload_ready_other,
   input  logic [47:0] readout_mac,
   input  logic [31:0] readout_ip,
   input  logic [15:0] readout_port,
@@ -39,31 +49,72 @@ module eth_tx_frame
   localparam logic [1:0] SOURCE_ARP     = 2'd0;
   localparam logic [1:0] SOURCE_REPLY   = 2'd1;
   localparam logic [1:0] SOURCE_READOUT = 2'd2;
+  localparam logic [1:0] SOURCE_ECHO    = 2'd3;
 
   localparam int HEADER_BYTES = 42;
+  localparam int ECHO_HEADER_BYTES = 38;
   localparam int MIN_FRAME    = 60;
 
   tx_state_t state;
   logic [1:0] source;
-  logic [1:0] last_source;
+  logic [1:0] last_other;
   logic [1:0] grant;
   logic      grant_valid;
   logic      any_done;
+  logic      gap_ending;
 
-  // Pick the next waiting source after the one served last
-  always_comb begin
-    grant_valid = 1'b1;
-    grant       = SOURCE_ARP;
-    case (last_source)
-      SOURCE_ARP:   grant = reply_pending ? SOURCE_REPLY : payload_ready ? SOURCE_READOUT : SOURCE_ARP;
-      SOURCE_REPLY: grant = payload_ready ? SOURCE_READOUT : arp_pending ? SOURCE_ARP : SOURCE_REPLY;
-      default:      grant = arp_pending ? SOURCE_ARP : reply_pending ? SOURCE_REPLY : SOURCE_READOUT;
-    endcase
-    if (!(arp_pending || reply_pending || payload_ready))
-      grant_valid = 1'b0;
+  // Register the waiting flags beside the transmitter
+  // Each copy takes the value its flag will have after a done pulse, one cycle before
+  // the owner updates it, so the copy is never older than the flag. The echo and
+  // readout flags then come from the other half or slot.
+  logic arp_waiting;
+  logic reply_waiting;
+  logic echo_waiting;
+  logic payload_waiting;
+  logic any_waiting;
+  logic arp_next;
+  logic reply_next;
+  logic echo_next;
+  logic payload_next;
+
+  assign arp_next     = arp_pending && !arp_done;
+  assign reply_next   = reply_pending && !reply_done;
+  assign echo_next    = echo_done ? echo_pending_other : echo_pending;
+  assign payload_next = payload_done ? payload_ready_other : payload_ready;
+
+  always_ff @(posedge clk_eth) begin
+    arp_waiting     <= arp_next;
+    reply_waiting   <= reply_next;
+    echo_waiting    <= echo_next;
+    payload_waiting <= payload_next;
+    any_waiting     <= arp_next || reply_next || echo_next || payload_next;
   end
 
-  assign any_done = arp_done || reply_done || payload_done;
+  // Send a staged readout payload first, then the other kinds in turn
+  always_comb begin
+    grant_valid = any_waiting;
+    if (payload_waiting)
+      grant = SOURCE_READOUT;
+    else
+      case (last_other)
+        SOURCE_ARP:   grant = reply_waiting ? SOURCE_REPLY : echo_waiting ? SOURCE_ECHO : SOURCE_ARP;
+        SOURCE_REPLY: grant = echo_waiting ? SOURCE_ECHO : arp_waiting ? SOURCE_ARP : SOURCE_REPLY;
+        default:      grant = arp_waiting ? SOURCE_ARP : reply_waiting ? SOURCE_REPLY : SOURCE_ECHO;
+      endcase
+  end
+
+  // Flag the done cycle and the idle state in registers of their own
+  logic idle;
+
+  always_ff @(posedge clk_eth) begin
+    if (idle && grant_valid && !any_done)
+      source <= grant;
+    any_done <= !rst_eth && gap_ending;
+    if (rst_eth || gap_ending)
+      idle <= 1'b1;
+    else if (idle && grant_valid && !any_done)
+      idle <= 1'b0;
+  end
 
   // Frame parameters
   logic [47:0] target_mac;
@@ -72,6 +123,9 @@ module eth_tx_frame
   logic [15:0] target_port;
   logic        arp;
   logic        readout;
+  logic        echo;
+  logic [7:0]  ip_protocol;
+  logic [17:0] sum_constant;
   logic [5:0]  header_length;
   logic [10:0] ram_length;
   logic [15:0] ip_length;
@@ -84,13 +138,10 @@ module eth_tx_frame
   logic [3:0]  step;
   logic [10:0] remaining;
   logic        count_end;
-  logic        count_small;
   logic        has_payload;
   logic        data_end_one;
-  logic        data_end_small;
   logic [10:0] reload;
   logic        reload_one;
-  logic        reload_small;
   tx_state_t   reload_state;
   logic [10:0] frame_length;
   logic [415:0] header;
@@ -101,6 +152,7 @@ module eth_tx_frame
 
   assign checksum  = ~(fold[15:0] + 16'(fold[16]));
   assign cache_rd_addr = fetch;
+  assign echo_rd_addr  = fetch[9:0];
   assign word_rd_addr  = fetch[6:2];
 
   // Stage A, one byte of the frame per cycle
@@ -128,18 +180,29 @@ module eth_tx_frame
   end
 
   // Read the payload two cycles ahead of its bytes
-  assign fetching = (state == HEADER && count_small && has_payload) || (state == PAYLOAD && !count_small);
+  // The read address advances in the last two header cycles and in every payload cycle
+  // but the last two. The flag is registered from the counter one cycle ahead, so the
+  // address counter sees one flip-flop as its enable.
+  always_ff @(posedge clk_eth)
+    fetching <= (state == HEADER && has_payload && remaining <= 11'd3 && remaining != 11'd0)
+                || (state == PAYLOAD && remaining >= 11'd4);
+
+  always_ff @(posedge clk_eth)
+    gap_ending <= !rst_eth && state == GAP && remaining == 11'd2;
 
   always_ff @(posedge clk_eth) begin
     arp_done     <= 1'b0;
     reply_done   <= 1'b0;
     payload_done <= 1'b0;
+    echo_done    <= 1'b0;
     a_en  <= 1'b0;
     a_sfd <= 1'b0;
     a_fcs <= 1'b0;
     a_crc <= 1'b0;
     a_byte <= 8'h00;
-    if (fetching)
+    if (step[0])
+      fetch <= echo ? 11'(ECHO_HEADER_BYTES) : '0;
+    else if (fetching)
       fetch <= fetch + 1'b1;
     lane_ahead <= fetch[1:0];
     lane       <= lane_ahead;
@@ -147,18 +210,15 @@ module eth_tx_frame
     if (rst_eth) begin
       state       <= IDLE;
       step        <= '0;
-      last_source <= SOURCE_READOUT;
+      last_other  <= SOURCE_ECHO;
     end else begin
       case (state)
         IDLE: begin
-          if (grant_valid && !any_done) begin
-            source <= grant;
-            state  <= LOAD;
-          end
+          if (idle && grant_valid && !any_done)
+            state <= LOAD;
         end
 
         LOAD: begin
-          fetch <= '0;
           step  <= 4'b0001;
           state <= PREPARE;
         end
@@ -189,7 +249,7 @@ module eth_tx_frame
         PAYLOAD: begin
           a_en      <= 1'b1;
           a_crc     <= 1'b1;
-          a_byte    <= !readout ? cache_rd_data : word_rd_data[{~lane, 3'b000} +: 8];
+          a_byte    <= readout ? word_rd_data[{~lane, 3'b000} +: 8] : echo ? echo_rd_data : cache_rd_data;
           if (count_end)
             state <= reload_state;
         end
@@ -208,12 +268,16 @@ module eth_tx_frame
             state <= reload_state;
         end
 
+        // End the gap from a flag registered a cycle ahead, so the done pulses are one
+        // gate from registers
         default: begin
-          if (count_end) begin
-            arp_done     <= (source == SOURCE_ARP);
-            reply_done   <= (source == SOURCE_REPLY);
-            payload_done <= (source == SOURCE_READOUT);
-            last_source  <= source;
+          if (gap_ending) begin
+            arp_done     <= arp;
+            reply_done   <= !arp && !readout && !echo;
+            payload_done <= readout;
+            echo_done    <= echo;
+            if (!readout)
+              last_other <= source;
             state        <= IDLE;
           end
         end
@@ -222,6 +286,7 @@ module eth_tx_frame
   end
 
   // Take the addresses and lengths of the chosen source
+  // The echo reply takes its identifier, sequence and data from the request as stored.
   // The reply lengths are chosen while the reply waits, and the load is flagged by its
   // own register, so these registers see a clock enable and a three-way choice.
   logic        loading;
@@ -231,11 +296,12 @@ module eth_tx_frame
   logic [10:0] reply_ram_length;
   logic        reply_has_payload;
   logic        reply_reject;
+  logic [10:0] echo_ram_length;
 
   assign reply_reject = (reply_kind == TYPE_REJECT);
 
   always_ff @(posedge clk_eth) begin
-    loading <= !rst_eth && state == IDLE && grant_valid && !any_done;
+    loading <= !rst_eth && idle && grant_valid && !any_done;
 
     if (reply_cached) begin
       reply_header_length <= 6'(HEADER_BYTES);
@@ -251,9 +317,14 @@ module eth_tx_frame
       reply_has_payload   <= 1'b0;
     end
 
+    echo_ram_length <= 11'(echo_length) - 11'd24;
+
     if (loading) begin
       arp     <= (source == SOURCE_ARP);
       readout <= (source == SOURCE_READOUT);
+      echo    <= (source == SOURCE_ECHO);
+      ip_protocol  <= (source == SOURCE_ECHO) ? 8'd1 : 8'd17;
+      sum_constant <= (source == SOURCE_ECHO) ? 18'h0C501 : 18'h0C511;
       short_payload <= {REGISTER_MAGIC, PROTOCOL_VERSION, reply_kind, reply_session, reply_sequence,
                         reply_reason, 8'h00};
       case (source)
@@ -275,6 +346,16 @@ module eth_tx_frame
           ram_length    <= reply_ram_length;
           has_payload   <= reply_has_payload;
         end
+        SOURCE_ECHO: begin
+          target_mac    <= echo_mac;
+          target_ip     <= echo_ip;
+          source_port   <= 16'h0000;
+          target_port   <= echo_checksum;
+          header_length <= 6'(ECHO_HEADER_BYTES);
+          ip_length     <= 16'(echo_length);
+          ram_length    <= echo_ram_length;
+          has_payload   <= 1'b1;
+        end
         default: begin
           target_mac    <= readout_mac;
           target_ip     <= readout_ip;
@@ -290,10 +371,18 @@ module eth_tx_frame
     end
   end
 
+  // Lengths and states of the parts after the header, chosen once per frame
+  logic [10:0] after_header_reload;
+  logic        after_header_one;
+  tx_state_t   after_header_state;
+  logic [10:0] after_payload_reload;
+  logic        after_payload_one;
+  tx_state_t   after_payload_state;
+
   // Prepare the checksum and the lengths in four one-hot steps
   always_ff @(posedge clk_eth) begin
     if (step[0]) begin
-      sum_a        <= 18'h0C511 + 18'(ip_length) + 18'(board_ip[31:16]);
+      sum_a        <= sum_constant + 18'(ip_length) + 18'(board_ip[31:16]);
       sum_b        <= 18'(board_ip[15:0]) + 18'(target_ip[31:16]) + 18'(target_ip[15:0]);
       frame_length <= 11'(header_length) + ram_length;
     end
@@ -302,10 +391,19 @@ module eth_tx_frame
       padding        <= frame_length < 11'(MIN_FRAME);
       pad_length     <= 11'(MIN_FRAME) - frame_length;
       data_end_one   <= frame_length == 11'(MIN_FRAME - 1);
-      data_end_small <= frame_length == 11'(MIN_FRAME - 1) || frame_length == 11'(MIN_FRAME - 2);
     end
-    if (step[2])
+    if (step[2]) begin
       fold <= 17'(sum[15:0]) + 17'(sum[18:16]);
+      after_header_reload  <= has_payload ? ram_length : data_end_remaining;
+      after_header_one     <= !has_payload && data_end_one;
+      if (has_payload)
+        after_header_state <= PAYLOAD;
+      else
+        after_header_state <= data_end_state;
+      after_payload_reload <= data_end_remaining;
+      after_payload_one    <= data_end_one;
+      after_payload_state  <= data_end_state;
+    end
   end
 
   // Load the header at the end of PREPARE and shift it out while in HEADER
@@ -323,7 +421,7 @@ module eth_tx_frame
                    16'h0002, board_mac, board_ip, target_mac, target_ip, 80'd0};
       else
         header <= {target_mac, board_mac, ETHERTYPE_IPV4, 8'h45, 8'h00, ip_length, 16'h0000,
-                   16'h4000, 8'd64, 8'd17, checksum, board_ip, target_ip, source_port,
+                   16'h4000, 8'd64, ip_protocol, checksum, board_ip, target_ip, source_port,
                    target_port, udp_length, 16'h0000, short_payload};
     end else if (header_shift) begin
       header <= {header[407:0], header[415:408]};
@@ -336,39 +434,27 @@ module eth_tx_frame
   always_ff @(posedge clk_eth) begin
     remaining   <= remaining - 1'b1;
     count_end   <= (remaining == 11'd2);
-    count_small <= (remaining <= 11'd3);
 
     if (step[3]) begin
       remaining    <= 11'd8;
       count_end    <= 1'b0;
-      count_small  <= 1'b0;
       reload       <= 11'(header_length);
       reload_one   <= 1'b0;
-      reload_small <= 1'b0;
       reload_state <= HEADER;
     end else if (count_end) begin
       remaining    <= reload;
       count_end    <= reload_one;
-      count_small  <= reload_small;
       reload_one   <= 1'b0;
-      reload_small <= 1'b0;
       case (reload_state)
         HEADER: begin
-          if (has_payload) begin
-            reload       <= ram_length;
-            reload_state <= PAYLOAD;
-          end else begin
-            reload       <= data_end_remaining;
-            reload_one   <= data_end_one;
-            reload_small <= data_end_small;
-            reload_state <= data_end_state;
-          end
+          reload       <= after_header_reload;
+          reload_one   <= after_header_one;
+          reload_state <= after_header_state;
         end
         PAYLOAD: begin
-          reload       <= data_end_remaining;
-          reload_one   <= data_end_one;
-          reload_small <= data_end_small;
-          reload_state <= data_end_state;
+          reload       <= after_payload_reload;
+          reload_one   <= after_payload_one;
+          reload_state <= after_payload_state;
         end
         PAD: begin
           reload       <= 11'd4;
