@@ -657,7 +657,7 @@ module link_readout
       restart_master    <= '0;
       master_valid      <= 1'b0;
       host_wrote        <= 1'b0;
-      threshold_setting <= 10'(12 * DATAGRAM_WORDS);
+      threshold_setting <= 10'(17 * DATAGRAM_WORDS);
       core_down_last    <= 1'b0;
     end else begin
       core_down_last <= core_down_eth;

@@ -508,7 +508,7 @@ module link_readout_tb;
     reg_access(1'b0, 12'h004, '0, value, error);
     expect_true(error && value == 32'd1, $sformatf("core status in reset: error %0d, status %0d", error, value));
     reg_access(1'b0, 12'h000, '0, value, error);
-    expect_true(!error && value == 32'd312, "busy threshold reset value");
+    expect_true(!error && value == 32'd442, "busy threshold reset value");
     reg_access(1'b1, 12'h004, 32'd5, value, error);
     expect_true(error, "write to a read-only register accepted");
     end_test();
@@ -558,7 +558,7 @@ module link_readout_tb;
     wait_crossings(4);
     expect_true(!ro_busy, "busy after the reader drained");
     check_epochs(1'b1);
-    reg_access(1'b1, 12'h000, 32'd312, value, error);
+    reg_access(1'b1, 12'h000, 32'd442, value, error);
     end_test();
 
     // Rec_valid in core phase 1 moves the capture edge
@@ -764,7 +764,7 @@ module link_readout_tb;
     expect_true(!error && value == 32'd0, $sformatf("threshold 512: error %0d, status %0d", error, value));
     reg_access(1'b0, 12'h000, '0, value, error);
     expect_true(!error && value == 32'd512, $sformatf("threshold reads %0d", value));
-    reg_access(1'b1, 12'h000, 32'd312, value, error);
+    reg_access(1'b1, 12'h000, 32'd442, value, error);
     reg_access(1'b0, 12'h005, '0, value, error);
     expect_true(!error && value == dut.event_count, $sformatf("event count reads %0d", value));
     reg_access(1'b0, 12'h009, '0, value, error);

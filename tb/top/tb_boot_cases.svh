@@ -42,7 +42,7 @@
         for (int e = 0; e < 64; e++)
             add_reset_value(24'h002000 | 24'(e), 32'h0001_0080);
         add_reset_value(24'h002040, 32'd0);
-        add_reset_value(24'h003000, 32'd312);
+        add_reset_value(24'h003000, 32'd442);
         add_reset_value(24'h004000, 32'h14);
 
         // node units

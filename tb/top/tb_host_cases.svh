@@ -61,7 +61,7 @@
                       write_op(24'h001000, 32'd3564), read_op(24'h0010FF),
                       read_op(24'h002040), write_op(24'h002025, 32'hFFFF_2345), read_op(24'h002025),
                       write_op(24'h002005, 32'h0001_0080), read_op(24'h0020FF),
-                      read_op(24'h003000), write_op(24'h003000, 32'd312), write_op(24'h003000, 32'd513),
+                      read_op(24'h003000), write_op(24'h003000, 32'd442), write_op(24'h003000, 32'd513),
                       read_op(24'h004000), write_op(24'h004000, 32'h14), read_op(24'h004006), read_op(24'h0040FF),
                       read_op(24'h005000), read_op(24'h006000), write_op(24'h007000, 32'h1),
                       read_op(24'h010002), 64'h0500_0002_0000_0000};
@@ -74,7 +74,7 @@
                     read_answer(24'h002040, 32'h0), write_answer(24'h002025, 32'hFFFF_2345),
                     read_answer(24'h002025, 32'h0003_2345), refused(write_op(24'h002005, 32'h0001_0080), 2),
                     refused(read_op(24'h0020FF), 2),
-                    read_answer(24'h003000, 32'd312), write_answer(24'h003000, 32'd312),
+                    read_answer(24'h003000, 32'd442), write_answer(24'h003000, 32'd442),
                     refused(write_op(24'h003000, 32'd513), 2),
                     read_answer(24'h004000, 32'h14), write_answer(24'h004000, 32'h14),
                     refused(read_op(24'h004006), 2), refused(read_op(24'h0040FF), 2),
@@ -1842,7 +1842,7 @@
         real start;
         int units [5] = '{1, 2, 3, 4, 8};
         logic [11:0] offsets [5] = '{12'h000, 12'h040, 12'h000, 12'h000, 12'h000};
-        logic [31:0] values [5] = '{32'h0, 32'h0, 32'd312, 32'h14, 32'h44};
+        logic [31:0] values [5] = '{32'h0, 32'h0, 32'd442, 32'h14, 32'h44};
         logic [7:0] first_status [5] = '{8'd1, 8'd0, 8'd1, 8'd1, 8'd1};
         bit host_only = $test$plusargs("host_only");
 

@@ -161,7 +161,7 @@
                  rule_accepts_seen, rule_peak_window, rule_spacing_errors, rule_window_errors);
         $display("tb_long: %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram, %0d accepts left over",
                  ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost, accept_sampled.size());
-        $display("tb_long: derandomizer peak %0d FIFO words of 512, %0d descriptors of 16, occupancy %0d words (8 datagrams are 208, busy at 312)",
+        $display("tb_long: derandomizer peak %0d FIFO words of 512, %0d descriptors of 16, occupancy %0d words (16 datagrams are 416, busy at 442)",
                  peak_fifo_words, peak_descriptors, peak_occupancy);
         $display("tb_long: busy in %0d of %0d core cycles while accepts ran, %0d accepts dropped by the board",
                  busy_cycles, watched_cycles, int'(dut.readout.overflow_count));
