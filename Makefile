@@ -72,7 +72,10 @@ release-cases:
 RELEASE_TARGETS := pnr-seeds bitstream long-readout long-recovery long-recovery-node long-protocol \
 	long-protocol-mutant ci model tb-fourstate tb-full tb-netlist
 
+# Install or name every missing tool before any chain starts, so that a fresh host gives its
+# count in one pass
 release:
+	scripts/release_tools.sh
 	rm -rf $(RELEASE_LOGS)
 	$(MAKE) --no-print-directory pins synth model-lib
 	$(MAKE) --no-print-directory -k -j5 $(RELEASE_CHAINS)
