@@ -17,6 +17,9 @@ def fail(message):
 output = os.environ.get("ROUTED_CROSSINGS")
 if not output:
     fail("set ROUTED_CROSSINGS to the table to write")
+window_output = os.environ.get("ROUTED_WINDOW")
+if not window_output:
+    fail("set ROUTED_WINDOW to the input window table to write")
 
 ecppack = shutil.which("ecppack")
 if ecppack is None:
@@ -460,3 +463,123 @@ with open(output, "w") as handle:
         handle.write("%s\t%s\t%s\t%.3f\t%d\t%s\t%s\n" % (source_clock, target_clock, kind, delay, count, start, end))
         print("route_crossings: %s -> %s %s %.2f ns over %d endpoints" % (source_clock, target_clock, kind, delay, count))
 print("route_crossings: wrote %d rows to %s" % (len(worst), output))
+
+
+# Accept and BCR input window. The figure is the pad-to-register delay less the clock insertion,
+# both taken from the bunch clock pin. The system PLL aligns its feedback input with its reference
+# input, so the feedback route comes off the insertion. nextpnr gives the global network and the
+# DCCA no delay and the Trellis database has none for them, so the insertion holds only the routed
+# part of the clock path.
+WINDOW_PADS = ("accept", "bcr")
+
+
+def pad_buffer(io_cell):
+    standard = str(io_cell.attrs["IO_TYPE"]) if "IO_TYPE" in io_cell.attrs else ""
+    kind = "PIO:IOTYPE=" + standard
+    if kind not in timing:
+        fail("no input buffer timing for %s (%s)" % (io_cell.name, standard or "no IO_TYPE"))
+    for entry in timing[kind]:
+        if entry["type"] == "IOPath" and entry["from_pin"] == "PAD" and entry["to_pin"] == "PADDI":
+            return (min(entry["rising"][0], entry["falling"][0]) / 1000.0,
+                    max(entry["rising"][2], entry["falling"][2]) / 1000.0)
+    fail("no PAD to PADDI arc for %s" % kind)
+
+
+def route_to(cell_name, port):
+    net = net_of(ctx.cells[cell_name], port)
+    if net is None or net.driver.cell is None:
+        fail("%s.%s is not driven" % (cell_name, port))
+    for user in net.users:
+        if user.cell.name == cell_name and user.port == port:
+            return net.driver.cell, net.driver.port, ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+    fail("%s.%s is not a user of %s" % (cell_name, port, net.name))
+
+
+def parameter(cell, name):
+    if name not in cell.params:
+        fail("%s has no parameter %s" % (cell.name, name))
+    text = str(cell.params[name]).strip()
+    return int(text, 2) if text and set(text) <= set("01") else text
+
+
+# Follow a clock pin back through its buffers to the PLL output
+def to_pll(cell_name, port):
+    delay = 0.0
+    while True:
+        driver, driver_port, route = route_to(cell_name, port)
+        delay += route
+        if driver.type == "EHXPLLL":
+            return driver, driver_port, delay
+        if driver.type != "DCCA":
+            fail("clock of %s.%s comes from %s %s, not from a PLL" % (cell_name, port, driver.type, driver.name))
+        cell_name, port = driver.name, "CLKI"
+
+
+def clock_insertion(register):
+    pll, pll_output, behind = to_pll(register, "CLK")
+    if parameter(pll, "FEEDBK_PATH") != "CLKOP":
+        fail("%s feeds back from %s, only CLKOP is handled" % (pll.name, parameter(pll, "FEEDBK_PATH")))
+    for output in sorted({"CLKOP", pll_output}):
+        divider = parameter(pll, output + "_DIV")
+        if parameter(pll, output + "_CPHASE") != divider - 1 or parameter(pll, output + "_FPHASE") != 0:
+            fail("%s %s has a phase offset, which the window does not handle" % (pll.name, output))
+    feedback_pll, feedback_output, feedback = to_pll(pll.name, "CLKFB")
+    if feedback_pll.name != pll.name or feedback_output != "CLKOP":
+        fail("%s feeds back from %s.%s" % (pll.name, feedback_pll.name, feedback_output))
+    reference, reference_port, ahead = route_to(pll.name, "CLKI")
+    if reference.type != "TRELLIS_IO":
+        fail("%s takes its reference from %s, not from a pin" % (pll.name, reference.type))
+    fastest, slowest = pad_buffer(reference)
+    routed = ahead - feedback + behind
+    return fastest + routed, slowest + routed
+
+
+io_cells = {}
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO" and connected(cell, "B"):
+        io_cells.setdefault(net_of(cell, "B").name, []).append(name)
+
+window_rows = []
+for pad in WINDOW_PADS:
+    if len(io_cells.get(pad, [])) != 1:
+        fail("pad %s has %d I/O cells" % (pad, len(io_cells.get(pad, []))))
+    io_name = io_cells[pad][0]
+    fastest, slowest = pad_buffer(ctx.cells[io_name])
+
+    # Walk from the input buffer to every register it reaches, earliest and latest
+    reached = {}
+    stack = [((io_name, "O"), 0.0, 0.0)]
+    steps = 0
+    while stack:
+        pin, early, late = stack.pop()
+        steps += 1
+        if steps > 100000:
+            fail("pad %s fans out through more than 100000 logic pins" % pad)
+        for cell_name, port, route in users_of.get(pin, []):
+            if (cell_name, port) in capture:
+                low, high = reached.get((cell_name, port), (early + route, late + route))
+                reached[(cell_name, port)] = (min(low, early + route), max(high, late + route))
+            for target, delay in arcs.get((cell_name, port), []):
+                stack.append(((cell_name, target), early + route + delay, late + route + delay))
+    if not reached:
+        fail("pad %s reaches no register" % pad)
+
+    for (cell_name, port), (early, late) in sorted(reached.items()):
+        clock = capture[(cell_name, port)][0]
+        if ctx.cells[cell_name].type != "TRELLIS_FF":
+            fail("pad %s reaches %s.%s, which is not a fabric flip-flop" % (pad, cell_name, port))
+        inserted_early, inserted_late = clock_insertion(cell_name)
+        data_early, data_late = fastest + early, slowest + late
+        row = (pad, "%s.%s" % (cell_name, port), clock, data_early, data_late, inserted_early, inserted_late,
+               data_early - inserted_late, data_late - inserted_early)
+        window_rows.append(row)
+        print("route_crossings: input window %s -> %s (%s) data %.2f to %.2f ns, clock %.2f to %.2f ns, "
+              "window figure %.2f to %.2f ns" % row)
+
+# Write the window table
+with open(window_output, "w") as handle:
+    handle.write("# Accept and BCR input window, written by constraints/route_crossings.py after routing\n")
+    handle.write("# pad\tregister\tclock\tdata_min_ns\tdata_max_ns\tclock_min_ns\tclock_max_ns\tearly_ns\tlate_ns\n")
+    for row in window_rows:
+        handle.write("%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\n" % row)
+print("route_crossings: wrote %d rows to %s" % (len(window_rows), window_output))

@@ -2543,7 +2543,9 @@ The bunch clock enters the system PLL, which makes ``clk_bunch`` in phase with t
      - 9.0 ns
      - 0.6 ns
 
-Neither the pad-to-register path nor the clock insertion is in nextpnr's report, so the flow does not check the 0 to 6.5 ns window. Read both from the routed design before the board is built.
+nextpnr does not report either path, so the flow measures the window on every routed seed (``make pnr``). ``constraints/route_crossings.py`` follows each pad through its input buffer and the routing to the register that samples it. It also follows ``clk_bunch`` from the register's clock pin back through the DCCA to the PLL output, and from the PLL's reference input back to the bunch clock pin. Because the PLL aligns its feedback input with its reference input, the routed feedback from CLKOP is taken off the clock path. The input buffers come from the Trellis speed-grade 7 database, with the fastest figure for the early end of the window and the slowest for the late end. ``scripts/check_input_window.py`` then fails the seed when a figure leaves the bounds in ``constraints/input_window.tsv``, or when a pad reaches no register or one in another clock.
+
+Note that nextpnr gives the global network and the DCCA no delay, and the database has no figure for them, so the clock path holds only its routed part (0.14 ns). The true insertion is larger and lowers the figure. It cannot break the 6.5 ns end, but it can break the 0 ns end. On the four routed seeds of release 2.0 (3bd17be, ``make pnr-seeds``, measured again in run 16 of ``runs/pnr/README.md``) the early figure is at least 2.04 ns, so the global network and the DCCA may add up to that much before the 0 ns end is reached (assumed, to be confirmed from the data sheet).
 
 A change of ``ACCEPT_LATENCY`` moves the named crossing, not the sampling, so the budget is the same for every setting.
 
@@ -5499,10 +5501,14 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pack-check``
      - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py``, and the placement picture
+     - ``nextpnr-ecp5 --placer static --router $(ROUTER)`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py`` and ``check_input_window.py``, and the placement picture
    * - ``bitstream``
      - the run of ``pnr`` on ``SEED``, then ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``. The routed design is packed even when it misses timing.
    * - ``pnr-seeds``
      - seeds 1 to 4 side by side, one core each, and a summary
 
-``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock. Outputs go to ``build/top``, or to the ``top`` folder under ``BUILD`` when you set it. ``PRE_PLACE`` names the pre-placement script given to nextpnr (``constraints/core_dsp.py`` by default).
+``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock.
+
+Every run prints its placement and routing time in a ``pnr_time:`` line, also kept in ``pnr_time.txt`` beside the routed netlist. nextpnr logs no time for the static placer, so ``scripts/route_start.py`` stamps the start of routing from the ``--pre-route`` hook. Placement time runs from the start of nextpnr, packing included, and routing time from the stamp to the end of nextpnr, the global clocks, the final timing analysis and the written outputs included. The summary of ``pnr-seeds`` names every seed that takes more than an hour for both, or that has no time. This is reported and does not fail the target, because the time depends on the load of the build host. ``ROUTER`` selects nextpnr's router (router1 by default, see ``runs/pnr/README.md`` for the comparison).
+
+Outputs go to ``build/top``, or to the ``top`` folder under ``BUILD`` when you set it. ``PRE_PLACE`` names the pre-placement script given to nextpnr (``constraints/core_dsp.py`` by default).

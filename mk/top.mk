@@ -6,10 +6,11 @@ PNR_LPF := $(TOP_BUILD)/merger_pnr.lpf
 PRE_PLACE ?= constraints/core_dsp.py
 DEVICE_FLAGS := --85k --package CABGA554 --speed 7
 SEED ?= 1
+ROUTER ?= router1
 SEEDS := 1 2 3 4
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
-.PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds $(addprefix pnr-seed-,$(SEEDS))
+.PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds input-window-test $(addprefix pnr-seed-,$(SEEDS))
 
 # Pin plan, pin rules and the referenced-bank step on a small design
 pins:
@@ -23,6 +24,10 @@ pins:
 $(PNR_LPF): $(LPF)
 	mkdir -p $(@D)
 	sed 's/IO_TYPE=SSTL18_I;/IO_TYPE=LVCMOS25 PULLMODE=NONE;/' $< > $@
+
+# Input window check on written tables, for CI
+input-window-test:
+	scripts/test_input_window.sh
 
 # Synthesis of the whole design
 synth:
@@ -44,25 +49,38 @@ pack-check: pins synth $(PNR_LPF)
 pnr: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory pnr-only SEED=$(SEED)
 
-# Timing, crossing bounds and the placement picture are reported even when nextpnr fails timing.
-# The crossings are timed by a second nextpnr run on the routed netlist, so that an error in the
-# walk never costs the routed result.
+# Timing, crossing bounds, the input window and the placement picture are reported even when
+# nextpnr fails timing. The crossings and the window are timed by a second nextpnr run on the routed
+# netlist, so that an error in the walk never costs the routed result. The routing start is stamped
+# from a hook, because nextpnr logs no time for the static placer.
 pnr-only: $(PNR_LPF)
 	status=0; \
-	scripts/run_stage.sh $(TOP_BUILD)/seed$(SEED)/merger.config $(TOP_BUILD)/merger.json $(PNR_LPF) $(PRE_PLACE) -- \
+	seed_dir=$(TOP_BUILD)/seed$(SEED); \
+	mkdir -p $$seed_dir; rm -f $$seed_dir/route_start; start=$$(date +%s); \
+	PNR_ROUTE_START=$$seed_dir/route_start \
+	scripts/run_stage.sh $$seed_dir/merger.config $(TOP_BUILD)/merger.json $(PNR_LPF) $(PRE_PLACE) -- \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $(TOP_BUILD)/merger.json \
-	    --placer static --seed $(SEED) --threads 1 --pre-place $(PRE_PLACE) \
-	    --report $(TOP_BUILD)/seed$(SEED)/report.json \
-	    --write $(TOP_BUILD)/seed$(SEED)/routed.json \
-	    --textcfg $(TOP_BUILD)/seed$(SEED)/merger.config \
-	    -l $(TOP_BUILD)/seed$(SEED)/pnr.log || status=1; \
-	scripts/timing_report.py $(TOP_BUILD)/seed$(SEED)/report.json $(TOP_BUILD)/seed$(SEED)/pnr.log || status=1; \
-	ROUTED_CROSSINGS=$(TOP_BUILD)/seed$(SEED)/crossings.tsv \
-	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $(TOP_BUILD)/seed$(SEED)/routed.json \
-	    --run constraints/route_crossings.py -l $(TOP_BUILD)/seed$(SEED)/crossings.log > /dev/null || status=1; \
-	scripts/check_crossings.py $(TOP_BUILD)/seed$(SEED)/crossings.tsv constraints/crossings.tsv \
-	  --report $(TOP_BUILD)/seed$(SEED)/report.json || status=1; \
-	scripts/placement_picture.py $(TOP_BUILD)/seed$(SEED)/routed.json $(TOP_BUILD)/seed$(SEED)/placement.png || status=1; \
+	    --placer static --router $(ROUTER) --seed $(SEED) --threads 1 --pre-place $(PRE_PLACE) \
+	    --pre-route scripts/route_start.py \
+	    --report $$seed_dir/report.json \
+	    --write $$seed_dir/routed.json \
+	    --textcfg $$seed_dir/merger.config \
+	    -l $$seed_dir/pnr.log || status=1; \
+	if [ -f $$seed_dir/route_start ]; then \
+	  routed=$$(cat $$seed_dir/route_start); \
+	  echo "pnr_time: seed $(SEED) $(ROUTER) placement $$((routed - start)) s, routing $$(($$(date +%s) - routed)) s" > $$seed_dir/pnr_time.txt; \
+	elif [ $$status = 1 ] || ! grep -qs "^pnr_time: " $$seed_dir/pnr_time.txt; then \
+	  echo "pnr_time: FAIL no routing start recorded for seed $(SEED)" > $$seed_dir/pnr_time.txt; status=1; \
+	fi; \
+	cat $$seed_dir/pnr_time.txt; \
+	scripts/timing_report.py $$seed_dir/report.json $$seed_dir/pnr.log || status=1; \
+	ROUTED_CROSSINGS=$$seed_dir/crossings.tsv ROUTED_WINDOW=$$seed_dir/input_window.tsv \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $$seed_dir/routed.json \
+	    --run constraints/route_crossings.py -l $$seed_dir/crossings.log > /dev/null || status=1; \
+	scripts/check_crossings.py $$seed_dir/crossings.tsv constraints/crossings.tsv \
+	  --report $$seed_dir/report.json || status=1; \
+	scripts/check_input_window.py $$seed_dir/input_window.tsv constraints/input_window.tsv || status=1; \
+	scripts/placement_picture.py $$seed_dir/routed.json $$seed_dir/placement.png || status=1; \
 	exit $$status
 
 # Bitstream of the committed seed, with the bank VREF check on the packed image. The routed

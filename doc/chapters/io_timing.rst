@@ -111,7 +111,9 @@ The bunch clock enters the system PLL, which makes ``clk_bunch`` in phase with t
      - 9.0 ns
      - 0.6 ns
 
-Neither the pad-to-register path nor the clock insertion is in nextpnr's report, so the flow does not check the 0 to 6.5 ns window. Read both from the routed design before the board is built.
+nextpnr does not report either path, so the flow measures the window on every routed seed (``make pnr``). ``constraints/route_crossings.py`` follows each pad through its input buffer and the routing to the register that samples it. It also follows ``clk_bunch`` from the register's clock pin back through the DCCA to the PLL output, and from the PLL's reference input back to the bunch clock pin. Because the PLL aligns its feedback input with its reference input, the routed feedback from CLKOP is taken off the clock path. The input buffers come from the Trellis speed-grade 7 database, with the fastest figure for the early end of the window and the slowest for the late end. ``scripts/check_input_window.py`` then fails the seed when a figure leaves the bounds in ``constraints/input_window.tsv``, or when a pad reaches no register or one in another clock.
+
+Note that nextpnr gives the global network and the DCCA no delay, and the database has no figure for them, so the clock path holds only its routed part (0.14 ns). The true insertion is larger and lowers the figure. It cannot break the 6.5 ns end, but it can break the 0 ns end. On the four routed seeds of release 2.0 (3bd17be, ``make pnr-seeds``, measured again in run 16 of ``runs/pnr/README.md``) the early figure is at least 2.04 ns, so the global network and the DCCA may add up to that much before the 0 ns end is reached (assumed, to be confirmed from the data sheet).
 
 A change of ``ACCEPT_LATENCY`` moves the named crossing, not the sampling, so the budget is the same for every setting.
 

@@ -25,9 +25,9 @@ make -j4 ci
 
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
-model (in both record layouts), the planted-fault check, synthesizes and packs the whole design and
-checks the generated documents. With `-j4` make runs these stages four at a time. `.ci/run` installs
-what it needs and calls it.
+model (in both record layouts), the planted-fault check, synthesizes and packs the whole design,
+tests the input window check on written tables and checks the generated documents. With `-j4`
+make runs these stages four at a time. `.ci/run` installs what it needs and calls it.
 
 Outside CI:
 
@@ -41,7 +41,7 @@ Outside CI:
 | `make tb-fourstate` | four-state Icarus run, no unknown output after reset |
 | `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. The readout run sets its length: 3.2 hours on the host of the f8beaf7 run, and about 6.5 hours at the rate measured in the run of 3bd17be on 15 cores |
+| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The readout run sets its length: 3.2 hours on the host of the f8beaf7 run, and about 6.5 hours at the rate measured in the run of 3bd17be on 15 cores |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
@@ -151,9 +151,12 @@ Each entry gives the reason. Nothing here is waived.
    none of these runs there (verification chapter). The 10 ms start-up hold is shortened by a
    force in every netlist case.
 9. **Untimed paths.** The pad to `DELAYF` to `IDDRX1F` paths and the `ODDRX2F` inputs are not timed
-   out of context. The window of the accept and BCR pad-to-register delay less the clock insertion
-   (0 to 6.5 ns, interface budget chapter) is not checked by the flow. Every interface budget
-   rests on assumed figures, which are marked.
+   out of context. The accept and BCR window (0 to 6.5 ns, interface budget chapter) is checked on
+   every routed seed, but nextpnr and the Trellis database give the global clock network and the
+   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The release 2.0 seeds
+   give 2.04 to 2.82 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
+   network and the DCCA add less than 2.04 ns, which is assumed until the data sheet confirms it.
+   Every interface budget rests on assumed figures, which are marked.
 10. **Known test weaknesses.** After an Ethernet reset alone the clock monitors need two windows
     before they notice a stopped node clock. Slot test case 4 (`relock_late`) reaches the tag
     check and the word recheck together in every run, so it does not show the recheck as the only
