@@ -30,7 +30,7 @@ doc-check:
 	python3 doc/assemble.py --check
 
 # Continuous integration, about 20 minutes
-ci: lint model-test prims-test unit-tests tb-smoke faults synth pack-check doc-check
+ci: lint model-test prims-test unit-tests tb-smoke faults synth pack-check input-window-test doc-check
 
 # Release run from a clean checkout. The shared inputs are built first, then five chains run
 # side by side, each target logged apart. Every target runs in a make of its own, without the
@@ -72,7 +72,10 @@ release-cases:
 RELEASE_TARGETS := pnr-seeds bitstream long-readout long-recovery long-recovery-node long-protocol \
 	long-protocol-mutant ci model tb-fourstate tb-full tb-netlist
 
+# Install or name every missing tool before any chain starts, so that a fresh host gives its
+# count in one pass
 release:
+	scripts/release_tools.sh
 	rm -rf $(RELEASE_LOGS)
 	$(MAKE) --no-print-directory pins synth model-lib
 	$(MAKE) --no-print-directory -k -j5 $(RELEASE_CHAINS)
