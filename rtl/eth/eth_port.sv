@@ -7,7 +7,7 @@ module eth_port
   parameter int unsigned STARTUP_CYCLES = 1_250_000
 ) (
   input  logic         clk_eth,
-  // The receive clock domain takes its reset asynchronously from rst_eth
+  // Taken by the blocks through synchronizers of their own
   /* verilator lint_off SYNCASYNCNET */
   input  logic         rst_eth,
   /* verilator lint_on SYNCASYNCNET */
@@ -37,6 +37,25 @@ module eth_port
   input  logic [511:0] reg_rdata_unit
 );
 
+  // Block resets
+  // Each block takes the Ethernet reset from a synchronizer of its own, kept apart in
+  // synthesis, so that no reset register drives blocks at both ends of the port.
+  logic rst_port;
+  logic rst_rx_frame;
+  logic rst_proto;
+  logic rst_regs;
+  logic rst_mdio;
+  logic rst_readout;
+  logic rst_tx;
+
+  reset_sync u_port_reset     (.clk(clk_eth), .arst(rst_eth), .rst(rst_port));
+  reset_sync u_rx_frame_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_rx_frame));
+  reset_sync u_proto_reset    (.clk(clk_eth), .arst(rst_eth), .rst(rst_proto));
+  reset_sync u_regs_reset     (.clk(clk_eth), .arst(rst_eth), .rst(rst_regs));
+  reset_sync u_mdio_reset     (.clk(clk_eth), .arst(rst_eth), .rst(rst_mdio));
+  reset_sync u_readout_reset  (.clk(clk_eth), .arst(rst_eth), .rst(rst_readout));
+  reset_sync u_tx_reset       (.clk(clk_eth), .arst(rst_eth), .rst(rst_tx));
+
   // Receive clock domain
   logic       clk_eth_rx;
   logic       rst_rx;
@@ -58,7 +77,7 @@ module eth_port
   logic frame_open;
 
   always_ff @(posedge clk_eth) begin
-    if (rst_eth) begin
+    if (rst_port) begin
       rx_hold_in <= 1'b0;
       rx_hold_q  <= 1'b0;
     end else begin
@@ -67,7 +86,7 @@ module eth_port
     end
   end
 
-  reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_eth || rx_hold_q), .rst(rst_rx));
+  reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_port || rx_hold_q), .rst(rst_rx));
 
   eth_rgmii_rx u_rgmii_rx (
     .clk_eth_rx   (clk_eth_rx),
@@ -89,7 +108,7 @@ module eth_port
     .wr_full  (rx_wr_full),
     .wr_level (),
     .rd_clk   (clk_eth),
-    .rd_rst   (rst_eth),
+    .rd_rst   (rst_port),
     .rd_en    (rx_rd_en),
     .rd_data  (rx_fifo_data),
     .rd_empty (rx_fifo_empty)
@@ -102,7 +121,7 @@ module eth_port
   assign rx_rd_empty = rx_hold_q ? !frame_open : rx_fifo_empty;
 
   always_ff @(posedge clk_eth) begin
-    if (rst_eth)
+    if (rst_port)
       frame_open <= 1'b0;
     else if (rx_rd_en && !rx_rd_empty)
       frame_open <= !rx_rd_data[9];
@@ -116,7 +135,7 @@ module eth_port
   logic        phy_reset;
 
   always_ff @(posedge clk_eth) begin
-    if (rst_eth) begin
+    if (rst_port) begin
       startup_count <= '0;
       restarting    <= 1'b1;
     end else if (restarting) begin
@@ -127,7 +146,7 @@ module eth_port
   end
 
   always_ff @(posedge clk_eth)
-    phy_rst_n <= !(rst_eth || restarting || phy_reset);
+    phy_rst_n <= !(rst_port || restarting || phy_reset);
 
   // Give the protocol engine its own copy of the hold, one cycle later. The hold drives the
   // PHY reset pin, and a placement beside that pin left the engine's reject path 4.7 ns of
@@ -135,7 +154,7 @@ module eth_port
   logic restarting_proto;
 
   always_ff @(posedge clk_eth)
-    if (rst_eth)
+    if (rst_port)
       restarting_proto <= 1'b1;
     else
       restarting_proto <= restarting;
@@ -187,7 +206,7 @@ module eth_port
 
   eth_rx_frame u_rx_frame (
     .clk_eth           (clk_eth),
-    .rst_eth           (rst_eth),
+    .rst_eth           (rst_rx_frame),
     .fifo_rd_data      (rx_rd_data),
     .fifo_rd_empty     (rx_rd_empty),
     .fifo_rd_en        (rx_rd_en),
@@ -244,7 +263,7 @@ module eth_port
 
   eth_proto #(.UNITS_PRESENT(UNITS_PRESENT)) u_proto (
     .clk_eth               (clk_eth),
-    .rst_eth               (rst_eth),
+    .rst_eth               (rst_proto),
     .restarting            (restarting_proto),
     .request_valid         (request_valid),
     .request               (request),
@@ -285,7 +304,7 @@ module eth_port
 
   eth_regs u_regs (
     .clk_eth                 (clk_eth),
-    .rst_eth                 (rst_eth),
+    .rst_eth                 (rst_regs),
     .rst_board               (rst_board),
     .reg_req                 (bus_req[0]),
     .reg_write               (reg_write),
@@ -324,7 +343,7 @@ module eth_port
 
   eth_mdio u_mdio (
     .clk_eth    (clk_eth),
-    .rst_eth    (rst_eth),
+    .rst_eth    (rst_mdio),
     .start      (mdio_start),
     .read       (mdio_read),
     .phy        (mdio_phy),
@@ -341,7 +360,7 @@ module eth_port
   // Readout datagrams
   eth_readout u_readout (
     .clk_eth         (clk_eth),
-    .rst_eth         (rst_eth),
+    .rst_eth         (rst_readout),
     .readout_enable  (readout_enable),
     .ro_rd_en        (ro_rd_en),
     .ro_rd_data      (ro_rd_data),
@@ -360,7 +379,7 @@ module eth_port
 
   eth_tx_frame u_tx_frame (
     .clk_eth        (clk_eth),
-    .rst_eth        (rst_eth),
+    .rst_eth        (rst_tx),
     .board_mac      (board_mac),
     .board_ip       (board_ip),
     .arp_pending    (arp_pending),

@@ -399,7 +399,7 @@ module merger_top
 
   eth_port ethernet (
     .clk_eth        (clk_eth),
-    .rst_eth        (rst_eth_port),
+    .rst_eth        (rst_eth),
     .rst_board      (rst_eth_board_port),
     .rx_hold        (eth_rx_hold),
     .clk_eth_tx90   (clk_eth_tx90),
