@@ -29,27 +29,35 @@ module DELAYF (
         else if (DIRECTION && taps > 0)
             taps <= taps - 1;
 
-    // Queue every input edge with its due time, so that pulses shorter than the
-    // delay still pass as they would on a transport delay.
-    real    due_time [0:63];
-    reg     due_value [0:63];
-    integer head = 0;
-    integer tail = 0;
-    real    wait_time;
+    // Send every input edge on with its own due time, so that pulses shorter than
+    // the delay still pass as they would on a transport delay. A delayed edge gets a
+    // process of its own, and an edge never overtakes an earlier one.
+    integer in_flight = 0;
+    real    last_due = 0.0;
+    real    due;
+
+    task automatic deliver(input reg value, input real delay);
+        begin
+            #(delay);
+            z_reg = value;
+            in_flight = in_flight - 1;
+        end
+    endtask
 
     always @(A) begin
-        due_time[head % 64] = $realtime + taps * TAP_PS / 1000.0;
-        due_value[head % 64] = A;
-        head = head + 1;
-    end
-
-    initial forever begin
-        wait (tail != head);
-        wait_time = due_time[tail % 64] - $realtime;
-        if (wait_time > 0.0)
-            #(wait_time);
-        z_reg = due_value[tail % 64];
-        tail = tail + 1;
+        // pass the edge at once at zero taps with nothing in flight
+        if (taps == 0 && in_flight == 0) begin
+            z_reg = A;
+        end else begin
+            due = $realtime + taps * TAP_PS / 1000.0;
+            if (in_flight > 0 && due < last_due)
+                due = last_due;
+            last_due = due;
+            in_flight = in_flight + 1;
+            fork
+                deliver(A, due - $realtime);
+            join_none
+        end
     end
 
     assign Z = z_reg;

@@ -238,7 +238,8 @@
     logic [71:0] job_answers [$];
 
     initial forever begin
-        wait (job_pending);
+        while (!job_pending)
+            @(job_pending);
         case (job_kind)
             JOB_FRAME: host.send_frame(job_payload);
             JOB_SEND: serve_send(job_payload);
@@ -254,13 +255,18 @@
     task automatic run_job(input job_t kind, input bytes_t payload, input real timeout_ns,
                            input logic [63:0] operations [$]);
         int ticket = job_tickets++;
-        wait (job_serving == ticket && !job_pending);
+
+        // Wait on the two variables alone, because a wait on the ticket would give every call
+        // site a trigger of its own, which the simulator evaluates at every time step
+        while (job_serving != ticket || job_pending)
+            @(job_serving or job_pending);
         job_kind = kind;
         job_payload = payload;
         job_timeout = timeout_ns;
         job_operations = operations;
         job_pending = 1'b1;
-        wait (!job_pending);
+        while (job_pending)
+            @(job_pending);
         job_serving++;
     endtask
 
