@@ -78,31 +78,41 @@ module node_model #(
     bit [15:0] early_lines = '0;
     real early_ns = 0.0;
 
+    // The clock edge of a half word is kept pending and given on the way to the next
+    // line change, because with early lines it falls after the next word's early
+    // lines have changed. One process per node then drives lines and clock.
+    real clock_due = -1.0;
+    bit  clock_level = 1'b0;
+
+    task automatic give_clock();
+        if (clock_due > $realtime)
+            #(clock_due - $realtime);
+        clock = clock_stopped ? 1'b0 : clock_level;
+        clock_due = -1.0;
+    endtask
+
+    // wait for a time, giving a clock edge due before it
+    task automatic wait_until(input real due);
+        if (clock_due >= 0.0 && clock_due <= due)
+            give_clock();
+        if (due > $realtime)
+            #(due - $realtime);
+    endtask
+
     task automatic send_word(input bit [31:0] word, input real start);
         real half = CROSSING_NS / 4.0;
         for (int h = 0; h < 2; h++) begin
             real edge_time = start + h * half;
-            bit level = (h == 0);
-            if (edge_time > $realtime)
-                #(edge_time - $realtime);
+            wait_until(edge_time);
             for (int l = 0; l < 16; l++)
                 if (early_lines[l])
                     line[l] = clock_stopped ? 1'b0 : word[16 * h + l];
-            if (edge_time + early_ns > $realtime)
-                #(edge_time + early_ns - $realtime);
+            wait_until(edge_time + early_ns);
             for (int l = 0; l < 16; l++)
                 if (!early_lines[l])
                     line[l] = clock_stopped ? 1'b0 : word[16 * h + l];
-
-            // The falling edge comes after the early lines of the next word have changed
-            fork
-                automatic bit edge_level = level;
-                automatic real edge_delay = half / 2;
-                begin
-                    #(edge_delay);
-                    clock = clock_stopped ? 1'b0 : edge_level;
-                end
-            join_none
+            clock_due = $realtime + half / 2;
+            clock_level = (h == 0);
         end
     endtask
 
@@ -119,9 +129,22 @@ module node_model #(
             send_word(word, start + w * CROSSING_NS / 2.0);
         end
 
-        // return after the last falling edge, where the frame ends
-        if (early_ns == 0.0)
-            #(CROSSING_NS / 8.0);
+        // Return after the last falling edge, where the frame ends. With early lines
+        // the frame ends at its last line change, and the edge is left to a process
+        // of its own.
+        if (early_ns == 0.0) begin
+            give_clock();
+        end else begin
+            fork
+                automatic real edge_delay = clock_due - $realtime;
+                automatic bit edge_level = clock_level;
+                begin
+                    #(edge_delay);
+                    clock = clock_stopped ? 1'b0 : edge_level;
+                end
+            join_none
+            clock_due = -1.0;
+        end
     endtask
 
     // A stopped clock also loses the frames still in the receiver's pipeline
