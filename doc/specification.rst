@@ -4833,6 +4833,15 @@ The simulation is built with ``SIMULATION`` defined, which turns on the collisio
 random mix of old and new bits, and the memory counts such reads (``collisions``) for the
 testbench.
 
+Almost all of the simulation time goes to Verilator's scheduler, not to the design, so the
+testbench keeps the number of triggers and waiting processes small. A process that waits for
+long, such as a job queue, waits in a loop with ``@()`` on the variables of its condition and
+never with ``wait()``, because Verilator 5.046 resumes a process in ``wait()`` in every delta
+cycle. A task that waits on one of its own variables adds a trigger wherever it is expanded,
+so such a task is written to wait on shared variables only. The DELAYF model gives each delayed
+edge a process of its own and passes an edge at once at tap 0, so an idle line has no waiting
+process.
+
 Node model
 ----------
 
@@ -4892,6 +4901,11 @@ The receiver takes every rising edge of the clock lane as the start of a record.
 the bit time from consecutive record starts and samples all 17 lanes in the middle of each of
 the 12 bit times. Lane ``k`` bit ``t`` is record bit ``12k+t``. The clock lane must read six
 ones followed by six zeros, or the record counts as a clock-lane error.
+
+The receiver notes every change of the lanes with its time and reads the 12 samples from these
+notes at the last bit time, when it checks the record. A record then costs the simulation one
+time step in place of twelve. A lane change in the same time step as a sample is read as
+coming after it.
 
 Scoreboard
 ----------
