@@ -30,7 +30,7 @@ define long_cases
 endef
 
 long-readout: $(LONG_BUILD)/top/Vtb_top
-	$(call long_cases,long_readout\s,$<,$(LONG_BUILD)/readout,1,43200)
+	$(call long_cases,long_readout\s,$<,$(LONG_BUILD)/readout,1,10800)
 
 # The recovery cases run merger_top with its own qualification window, so the
 # testbench package is copied with that value

@@ -13,7 +13,8 @@ and ends with a pass/fail line.
 | `make long-protocol` | eth_port_tb `+open_wrap` | protocol case 6, 65,536 OPENs |
 | `make long-protocol-mutant` | eth_port_tb `+open_wrap` | case 6 on a copy of `eth_proto` that never skips `current`, which must fail |
 
-The figures below come from commit 738822e. The runs were made in a copy of that commit
+The figures below come from commit 738822e, except those of the section on the speed of the
+readout run, which names its own commits. The runs of 738822e were made in a copy of that commit
 (`git archive`) with the testbench files of this record added, because the RTL was being changed
 in the working tree at the time.
 
@@ -82,6 +83,136 @@ The peaks come from the bursts. At most seven descriptors were queued, so at lea
 of each burst had been copied out before its eighth accept, as the specification's derivation
 assumes, and the occupancy stayed below the eight datagrams of the derived depth. The rate is above 200 kHz because the bursts add
 to the exponential gaps. The records were checked as well (3,752,272 records, 0 wrong).
+
+## Speed of the readout run
+
+On the release 2.0 testbench (3bd17be, unchanged up to 45ec84a) the readout run needed about 6.5 hours, longer than a
+release run can take. A profile of a short version of the case showed that the design itself
+costs little and that Verilator's scheduler takes almost all of the time. The testbench and the
+DELAYF model were changed so that the scheduler has less to do. The pins of `merger_top` see
+the same values at the same times, and the case, its accepts and its checks are unchanged.
+
+### Where the time went
+
+The short case is `+case=long_readout +accepts=300 +seed=31` (1.579 ms simulated), built as
+`make long-readout` builds it (Verilator 5.046, one thread, C++ `-O2`). On 45ec84a, the
+release 2.0 testbench, `perf record` over 90 s of the run gave these shares:
+
+| Part | Share of CPU time |
+|---|---|
+| trigger evaluation in every delta cycle (`eval_triggers_vec__act`) | 19.7 % |
+| queue processes of the 128 DELAYF cells | 19.6 % |
+| trigger schedulers (`resume`, `moveToResumeQueue`, `timing_resume`, `timing_ready`) | 30.7 % |
+| suspending and resuming processes | 7.6 % |
+| processes of the active region (`eval_act`) | 5.5 % |
+| design logic of the nonblocking region (`eval_nba`) | 1.3 % |
+| reference model through DPI-C | 1.1 % |
+
+Counted with uprobes, the run takes about 120 time steps per crossing and 5 delta cycles per
+time step. In every delta cycle Verilator evaluates all 911 triggers and visits all 400 trigger
+schedulers, whether they fired or not. Two sources made most of them:
+
+- The host's job queue waited with `wait (job_serving == ticket && !job_pending)`. Since
+  `ticket` is the task's own variable, each of the 225 places where the task is expanded had a
+  trigger and a scheduler of its own.
+- Each DELAYF cell queued its edges for a process that waited with `wait (tail != head)`.
+  Verilator 5.046 resumes a process in `wait()` in every delta cycle, so each of the 128
+  processes ran about twice per time step, and the cells added 384 triggers and 128 schedulers.
+
+Multiple threads cannot help here, because the design logic that Verilator would spread over
+the threads takes less than 5 % of the time. The earlier measurement above found two threads
+three times slower. Compiler flags were left at `-O2`.
+
+### Changes
+
+| Build | Change | CPU time | Speed |
+|---|---|---|---|
+| 45ec84a | release 2.0 testbench | 316.8 s | 4.98 us/s |
+| working tree | job queue waits with `@()` on two shared variables, DELAYF passes an edge at once at tap 0, node model gives its clock edges from the line process | 179.1 s | 8.81 us/s |
+| working tree | DELAYF queue process and the job server wait with `@()` | 113.4 s | 13.9 us/s |
+| working tree | DELAYF gives each delayed edge a process of its own, so an idle cell has no process (as in d93cf66) | 71.4 s | 22.1 us/s |
+| 70f882a | link receiver reads a record at its last bit time from the recorded lane changes | 59.4 s | 26.6 us/s |
+
+The first row ran on an idle host and the others with a load average of 17 to 19 on the 15
+cores, so the gain is if anything understated. The node model used to fork a process for each
+clock edge (64 per crossing), and the link receiver woke twelve times per record. After the
+changes 558 triggers and 47 schedulers remain, and trigger evaluation takes 41 % of the time.
+Most of the remaining triggers belong to the cells and the design (`@(A)` and `@(posedge MOVE)`
+of each DELAYF cell alone are 256).
+
+### Same results
+
+The short case gives the same log line for line before and after, apart from Verilator's time
+report. This covers every record with its latency to the picosecond, every datagram and the
+derandomizer peaks:
+
+```
+tb_long: 300 datagrams, 300 good, 0 flagged, 0 no data, 0 wrong, 0 accepts without a datagram, 0 accepts left over
+tb_long: derandomizer peak 65 FIFO words of 512, 7 descriptors of 16, occupancy 189 words (8 datagrams are 208, busy at 312)
+tb_top: 60548 records, 59253 good, 117 flagged, 0 wrong, 0 bad CRC, 0 clock-lane errors, 0 cut by resets, 300 accepts
+```
+
+Nineteen other cases were run on the testbench of 45ec84a and of 70f882a, both built as the
+readout run is built, and gave the same logs apart from the time report. These are the five
+cases of `tests/cases/smoke.list` (`smoke`, `smoke_l2`, `registers`, `calibration`,
+`reset_core`) and 14 more of `tests/cases/full.list`: `latency_0`, `latency_3_l2`, `readout`,
+`settings`, `settings_eth`, `bunch_stop`, `boundary`, `late_frame`, `relock`, `reset_node0`,
+`reset_link`, `reset_link_l2`, `reset_eth` and `layout_change`. `settings` and `settings_eth`
+run a node with early lines and non-zero line delays, which take the delayed path of the DELAYF
+model. The comparison was seen to fail on a changed input: the short case with `+seed=32`
+differs from the `+seed=31` log in 60 lines.
+
+On 70f882a, `make tb-smoke` gave 5 passed, 0 failed, `make tb-selftest` 1 passed and
+`make tb-selftest-faults` 4 passed (each planted fault caught, including the flipped lane bit
+and the wrong clock-lane bit that the receiver must see). `make prims-test` gave 33 passed,
+0 failed, and `make prims-mutants` 18 passed, 0 failed. Its DELAYF row still makes the
+`delayf` test fail (delay after five steps up 250 ps in place of 375 ps). `make tb-fourstate`,
+which runs the DELAYF model under Icarus, gave 11 passed, 0 failed. With `+drop_accept=100`
+the short case fails with 299 datagrams for 300 accepts, as before.
+
+### The full run on 70f882a
+
+`make long-readout` on 70f882a passed. It started at 16:11 and ended at 17:33. The build took
+9.5 minutes on three cores, and the case simulated 94.9 ms in 4,070 s of CPU time (23.3 us/s)
+and 4,315 s of wall time. The host was shared with other work the whole time (load average 11
+to 19 on 15 cores), including up to three other simulations of this record.
+
+| Figure | Result | Bound |
+|---|---|---|
+| accepts | 20,000 in 3,785,638 crossings, 99 bursts of 8 | at least 20,000 |
+| average rate | 211.3 kHz | at least 200 kHz |
+| trigger rules on the pin | at most 8 in 512 crossings, 0 spacing and 0 window violations | 0 |
+| datagrams | 20,000 (19,973 good, 27 flagged, 0 no data), 0 wrong | one per accept |
+| accepts without a datagram, left over, dropped by the board | 0, 0, 0 | 0 |
+| peak FIFO words, queued descriptors, occupancy | 65, 7, 189 words | 512, 16, 208 words (busy at 312) |
+| busy while accepts ran | 0 of 7,579,274 core cycles | 0 |
+| records | 3,791,538, 3,782,654 good, 7,706 flagged, 0 wrong | 0 wrong |
+| `COUNT_READOUT_SENT`, `EVENT_COUNT` | 20,000, 20,000 | the datagrams received |
+
+```
+tb_long: 20000 accepts in 3785638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8
+tb_long: 20000 datagrams, 19973 good, 27 flagged, 0 no data, 0 wrong, 0 accepts without a datagram, 0 accepts left over
+tb_long: derandomizer peak 65 FIFO words of 512, 7 descriptors of 16, occupancy 189 words (8 datagrams are 208, busy at 312)
+- Verilator: $finish at 95ms; walltime 4315.466 s; speed 23.307 us/s
+```
+
+| Run | Simulated | CPU time | Wall time |
+|---|---|---|---|
+| 3bd17be, release 2.0 run beside 14 other jobs | 57.5 ms of 94.7 ms after 4 hours 2 minutes | | not finished |
+| 70f882a, beside other work | 94.9 ms | 4,070 s | 72 minutes (81 with the build) |
+
+The readout chain of `make release` still runs the case on one core, so the job counts of the
+release chains stay as they are. The case's time limit in `mk/tb_long.mk` is now 3 hours
+(10,800 s) in place of 12, so a run that would not fit a release fails within its budget. The
+case runner with a limit of 5 s on the same case ends it with `time-out after 5 s` and FAIL.
+
+### Not checked
+
+The full 20,000-accept run was not repeated on 45ec84a for a line-by-line comparison, which
+would take about 6.5 hours. The other 38 cases of `tests/cases/full.list` ran on 70f882a only
+(38 passed, 0 failed) and were not compared with 45ec84a. The line coverage of `make tb-full`,
+`make tb-netlist` and the recovery runs, which use the same node model, receiver and DELAYF
+model, were not run on these changes. The run above used the earlier 12-hour limit.
 
 ## Recovery after a clock outage
 
