@@ -36,9 +36,9 @@ module DELAYF (
     real    last_due = 0.0;
     real    due;
 
-    task automatic deliver(input reg value, input real delay);
+    task automatic deliver(input reg value, input real wait_ns);
         begin
-            #(delay);
+            #(wait_ns);
             z_reg = value;
             in_flight = in_flight - 1;
         end
