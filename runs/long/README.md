@@ -168,7 +168,9 @@ and the wrong clock-lane bit that the receiver must see). `make prims-test` gave
 0 failed, and `make prims-mutants` 18 passed, 0 failed. Its DELAYF row still makes the
 `delayf` test fail (delay after five steps up 250 ps in place of 375 ps). `make tb-fourstate`,
 which runs the DELAYF model under Icarus, gave 11 passed, 0 failed. With `+drop_accept=100`
-the short case fails with 299 datagrams for 300 accepts, as before.
+the short case fails with 299 datagrams for 300 accepts, as before. 3b0b9ee only renames an
+argument of the DELAYF model for `make lint`. On it the short case, `settings` and
+`settings_eth` gave the same logs again, and `make lint` and `make prims-test` passed.
 
 ### The full run on 70f882a
 
