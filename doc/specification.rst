@@ -5501,7 +5501,7 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pack-check``
      - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static --router $(ROUTER)`` with the derived LPF on ``SEED`` (1 by default), ``timing_report.py``, a second nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py`` and ``check_input_window.py``, and the placement picture
+     - ``nextpnr-ecp5 --placer static --no-route`` with the derived LPF on ``SEED`` (1 by default), nextpnr's routing of the placed netlist, ``timing_report.py``, a further nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py`` and ``check_input_window.py``, and the placement picture
    * - ``bitstream``
      - the run of ``pnr`` on ``SEED``, then ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``. The routed design is packed even when it misses timing.
    * - ``pnr-seeds``
@@ -5509,6 +5509,6 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
 
 ``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock.
 
-Every run prints its placement and routing time in a ``pnr_time:`` line, also kept in ``pnr_time.txt`` beside the routed netlist. nextpnr logs no time for the static placer, so ``scripts/route_start.py`` stamps the start of routing from the ``--pre-route`` hook. Placement time runs from the start of nextpnr, packing included, and routing time from the stamp to the end of nextpnr, the global clocks, the final timing analysis and the written outputs included. The summary of ``pnr-seeds`` names every seed that takes more than an hour for both, or that has no time. This is reported and does not fail the target, because the time depends on the load of the build host. ``ROUTER`` selects nextpnr's router (router1 by default, see ``runs/pnr/README.md`` for the comparison).
+nextpnr places in one process, which writes the placed netlist (``placed.json``), and routes it in a second process. On the release 2.0 placements router1 took 1,631 to 2,306 s from the saved netlist, against 1,936 to 7,834 s in the process that placed (``runs/pnr/README.md``, runs 15 and 18). The second process takes the router from the settings saved with the placement, so ``--router $(ROUTER)`` is given to the first. It also no longer derives the clocks behind the DCCAs from their pins, so ``constraints/route_clocks.lpf`` constrains the node clocks and ``clk_eth_rx`` again, and ``timing_report.py`` fails a clock that is constrained below its target. Every run prints the wall time of both processes in a ``pnr_time:`` line, which ``scripts/timed.sh`` keeps beside the outputs, so a stage found up to date shows the time of the run that built it. The summary of ``pnr-seeds`` names every seed that takes more than an hour for both, or that has no time. This is reported and does not fail the target, because the time depends on the load of the build host. ``ROUTER`` selects nextpnr's router (router1 by default, router2 does not converge on this design).
 
 Outputs go to ``build/top``, or to the ``top`` folder under ``BUILD`` when you set it. ``PRE_PLACE`` names the pre-placement script given to nextpnr (``constraints/core_dsp.py`` by default).

@@ -50,29 +50,35 @@ pnr: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory pnr-only SEED=$(SEED)
 
 # Timing, crossing bounds, the input window and the placement picture are reported even when
-# nextpnr fails timing. The crossings and the window are timed by a second nextpnr run on the routed
-# netlist, so that an error in the walk never costs the routed result. The routing start is stamped
-# from a hook, because nextpnr logs no time for the static placer.
+# nextpnr fails timing. The crossings and the window are timed by a further nextpnr run on the
+# routed netlist, so that an error in the walk never costs the routed result.
+#
+# Placement and routing run in two nextpnr processes, the second on the saved placement. nextpnr
+# takes the router from the settings saved with the placement, and on a saved netlist it no longer
+# derives the clocks behind the DCCAs from their pins, so ROUTE_LPF constrains them again.
+ROUTE_LPF := constraints/route_clocks.lpf
+
 pnr-only: $(PNR_LPF)
 	status=0; \
 	seed_dir=$(TOP_BUILD)/seed$(SEED); \
-	mkdir -p $$seed_dir; rm -f $$seed_dir/route_start; start=$$(date +%s); \
-	PNR_ROUTE_START=$$seed_dir/route_start \
-	scripts/run_stage.sh $$seed_dir/merger.config $(TOP_BUILD)/merger.json $(PNR_LPF) $(PRE_PLACE) -- \
+	scripts/run_stage.sh $$seed_dir/placed.json $(TOP_BUILD)/merger.json $(PNR_LPF) $(PRE_PLACE) -- \
+	  scripts/timed.sh $$seed_dir/placement_seconds \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $(TOP_BUILD)/merger.json \
 	    --placer static --router $(ROUTER) --seed $(SEED) --threads 1 --pre-place $(PRE_PLACE) \
-	    --pre-route scripts/route_start.py \
+	    --no-route --write $$seed_dir/placed.json -l $$seed_dir/place.log || status=1; \
+	scripts/run_stage.sh $$seed_dir/merger.config $$seed_dir/placed.json $(PNR_LPF) $(ROUTE_LPF) -- \
+	  scripts/timed.sh $$seed_dir/routing_seconds \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --lpf $(ROUTE_LPF) --json $$seed_dir/placed.json \
+	    --no-pack --no-place --threads 1 \
 	    --report $$seed_dir/report.json \
 	    --write $$seed_dir/routed.json \
 	    --textcfg $$seed_dir/merger.config \
 	    -l $$seed_dir/pnr.log || status=1; \
-	if [ -f $$seed_dir/route_start ]; then \
-	  routed=$$(cat $$seed_dir/route_start); \
-	  echo "pnr_time: seed $(SEED) $(ROUTER) placement $$((routed - start)) s, routing $$(($$(date +%s) - routed)) s" > $$seed_dir/pnr_time.txt; \
-	elif [ $$status = 1 ] || ! grep -qs "^pnr_time: " $$seed_dir/pnr_time.txt; then \
-	  echo "pnr_time: FAIL no routing start recorded for seed $(SEED)" > $$seed_dir/pnr_time.txt; status=1; \
+	if [ -s $$seed_dir/placement_seconds ] && [ -s $$seed_dir/routing_seconds ]; then \
+	  echo "pnr_time: seed $(SEED) $(ROUTER) placement $$(cat $$seed_dir/placement_seconds) s, routing $$(cat $$seed_dir/routing_seconds) s"; \
+	else \
+	  echo "pnr_time: FAIL no placement or routing time for seed $(SEED)"; status=1; \
 	fi; \
-	cat $$seed_dir/pnr_time.txt; \
 	scripts/timing_report.py $$seed_dir/report.json $$seed_dir/pnr.log || status=1; \
 	ROUTED_CROSSINGS=$$seed_dir/crossings.tsv ROUTED_WINDOW=$$seed_dir/input_window.tsv \
 	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $$seed_dir/routed.json \
