@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
-The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
+The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed.
 
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
@@ -188,3 +188,18 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - serious
      - The core's layout and mask are cleared by the board reset only (``rst_core_board``). The reload after a core reset sends both again, before the active half.
      - top-level case ``reset_core_l2``. A write cut by a core reset is not covered by a named test.
+   * - F1
+     - On one netlist the router took 1,936 to 7,834 s per seed in the release 2.0 run. Seed 4 spent 88 minutes near 45,000 overused wires, and seed 1 of the invocation before it (5fbd32f) had not finished after 426,000 iterations, so a seed can outlast the session and the implementation chain of a release run has no bound.
+     - moderate (flow)
+     - Both routers ran on the saved placements of seeds 2 and 4. Router2's congestion maps put over 90 % of the overuse in the centre of the die, about half of it around the aligner's word crossbar and its stage enables and most of the rest in the core between the DSP rows. Router2 does not converge there (best 5,066 and 6,136 overused wires, then rising), so the flow keeps router1 (``ROUTER``). Regions and fixed sites for the crossbar stages and the heap placer did not give a placement that nextpnr completes, so the cause is not removed, and separate stage enable copies in the aligner are proposed and not tried. Router1 took 1,631 to 2,306 s on the four placements when it routed the saved placement in a second process, against 1,936 to 7,834 s in the placing process, so ``make pnr`` now places and routes in two processes and prints both times. Why the saved placement routes faster is not known.
+     - runs 15 to 18 in ``runs/pnr/README.md``: every seed of 3bd17be placed and routed within 53 minutes, one routing per placement (known issue 13)
+   * - F2
+     - The accept and BCR pins must reach their ``clk_bunch`` registers 0 to 6.5 ns after the clock, less its insertion (interface budget chapter), but no flow step measured either path, so a placement that moved the sampling registers across the die would pass every check and miss the central trigger's window on the board.
+     - moderate
+     - The routed-crossing walk also follows each pad through its input buffer to its register, and the register's clock back through the DCCA and the PLL to the bunch clock pin, less the PLL's feedback route. ``check_input_window.py`` fails a seed whose figure leaves the window or whose pad reaches no register or one in another clock. The global network and the DCCA have no delay in nextpnr or the Trellis database, so the 0 ns end rests on an assumed insertion below the smallest early figure (known issue 9).
+     - ``make pnr`` on every seed, ``make input-window-test`` in CI (a bound below the routed figure fails, as do a missing register, a wrong clock, data ahead of the clock and a short line). Release 2.0 seeds 1 to 4: 2.04 to 2.82 ns (``runs/pnr/README.md``)
+   * - F3
+     - The release run of 3bd17be started on a host without rumur. ``make model`` failed at ``rumur not found`` hours later, and the release needed a second invocation for its count.
+     - moderate
+     - ``make release`` first runs ``scripts/release_tools.sh``, which installs the missing Debian packages (make, g++, gcc, binutils, coreutils, python3, python3-docutils, rumur) with apt-get when it runs as root, then checks every other tool of the release run, read_slang in yosys and ``cc -mcx16``, and stops before the first chain with each missing tool named.
+     - ``make release`` with a PATH without rumur stops at once with ``release_tools: missing rumur (package rumur)``. A release run on a fresh host has not been made.

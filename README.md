@@ -34,7 +34,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | Murphi models of the slot and register protocols; needs rumur (Debian package `rumur`), which `.ci/run` does not install |
-| `make pnr` | place and route of the committed seed (1) with the timing, routed crossing and placement reports |
+| `make pnr` | place and route of the committed seed (1) in two nextpnr processes, with the timing, routed crossing, input window and placement reports |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of seed 1 with the referenced-bank step, packed, unpacked and checked for VREF |
 | `make tb-full` | every top-level case, both layouts, with line coverage |
@@ -185,4 +185,10 @@ Each entry gives the reason. Nothing here is waived.
     missed clk_eth (124.64 MHz) on the Ethernet reset of the MDIO block and seed 4 (122.43 MHz) on
     the unit 3 decode. What remains are register-to-register routes of 5 to 7 ns across the device.
     clk_core keeps 3.4 % of margin on the committed seed (known issue 7). The router took 1,936 to
-    7,834 s per seed, for reasons not found.
+    7,834 s per seed. Its overuse lies in the centre of the die, half of it around the aligner's
+    word crossbar and its stage enables (runs 15 to 18 in `runs/pnr/README.md`). Router2 does not
+    converge there, and regions, fixed sites and the heap placer for the crossbar did not give a
+    placement that nextpnr completes, so the cause is not removed. Routed from the saved placement
+    in a second process, as the flow now does, router1 took 1,631 to 2,306 s on the four release
+    2.0 placements and every seed placed and routed within 53 minutes, but why the saved placement
+    routes faster is not known and each placement was routed once.

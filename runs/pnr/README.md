@@ -537,3 +537,182 @@ the Ethernet reset of the MDIO block and seed 4 on the unit 3 decode. The change
 because on the release commit the committed seed already meets every clock and the trial does
 not. The remaining limits of clk_eth are register-to-register routes of 5 to 7 ns across the
 device, which a change of logic depth alone does not remove.
+
+## Run 15, router time on the release 2.0 placements
+
+Run 13 routed for 1,936 to 7,834 s per seed. This run finds where the router spends that time,
+using the synthesized netlist of 3bd17be from run 13 and one core per nextpnr run.
+
+**Same placement, both routers.** `nextpnr-ecp5 --no-route --write placed.json` with the flags of
+`make pnr` reproduces the placements of seeds 2 and 4 of run 13 exactly (checksums 0x0e2242a2 and
+0x9db91fe2, legalised HPWL 479,696 and 469,518, as in their run 13 logs). Placing one seed took
+about 13 minutes. Each router then ran on the saved placement with `--no-pack --no-place`. Note
+that nextpnr takes the router from the settings stored in the JSON and ignores `--router` there,
+so the router2 copy has its stored setting changed. On a reloaded netlist nextpnr also does not
+derive the node clocks and `clk_eth_rx` from their pins, so the first router1 run and the router2
+run of seed 4 timed them against 12 MHz. The later runs add `FREQUENCY NET` lines for them.
+
+| Seed 4 placement | router1, run 13 | router1, saved placement | router1, saved placement, node clocks constrained | router2, saved placement |
+|---|---|---|---|---|
+| routing time | 7,834 s | 2,397 s | 1,631 s | stopped after 2,014 s, not converging |
+| slowest 10 batches of 1,000 arcs | 5,514 s | 931 s | 246 s | |
+| overused wires | | | | 5,066 at best (iteration 13), 12,050 at iteration 28 |
+| clk_core (80 MHz) | 94.12 | 92.15 | 91.29 | not routed |
+| clk_eth (125 MHz) | 141.38 | 139.65 | 132.36 | |
+| clk_bunch (40 MHz) | 150.51 | 154.06 | 154.30 | |
+| clk_link (120 MHz) | 220.90 | 220.26 | 220.26 | |
+| clk_node[0..7], worst (80 MHz) | 108.48 | 108.18 (timed against 12 MHz) | 107.35 | |
+| clk_eth_rx (125 MHz) | 173.07 | 173.07 (timed against 12 MHz) | 174.25 | |
+| hold violations | 0 | 0 | 0 | |
+
+On the placement of seed 2 router2 behaved the same way: 68,592 overused wires after the first
+iteration, 6,136 at best (iteration 13) and 11,504 at iteration 25, when it was stopped after
+27 minutes. Router2 is therefore not adopted, and `make pnr` keeps router1 (`ROUTER`
+selects the router).
+
+**Where the overuse lies.** Router2's congestion maps (`--router2-heatmap`) place the overuse in
+the centre of the die. At its best iteration 91 % (seed 4) and 92 % (seed 2) of the remaining
+overuse lies within columns 30 to 90 and rows 12 to 60, and about half of it (51 % and 47 %) in
+the 37 by 19 tiles of columns 42 to 78 and rows 18 to 36. The nets with the most overuse belong to
+the aligner (37 % and 35 %) and the core (36 % and 39 %):
+
+```
+seed 4, iteration 13: 10,174 overused wire uses, 5,208 in columns 42-78, rows 18-36
+  inputs.u_aligner   3,795    core_unit   3,648    readout   1,084    node units   826
+  worst nets: core_unit.valid[2] 88, inputs.u_aligner.line[321] 71, core_unit.valid[0] 69,
+              readout.entry_read 53, inputs.u_aligner.line[275] 48, inputs.u_aligner.line[229] 45
+```
+
+Those tiles hold the aligner's word crossbar. Each of the eight pipeline stages selects one 32-bit
+word from the eight readers in every cycle (`cross_word`, 1,414 LUTs), so each of the 256
+`carry_data` bits feeds eight LUTs, and each stage's select bits feed 32. On seed 4 the placer put
+the whole crossbar and most of the 2,048 `stage_word` flip-flops in columns 46 to 70 and rows 21
+to 28, beside the jets' multipliers in DSP row 34 that read `ev_jets` from stage 6. The worst nets
+are the stage enables: `line[321]` loads the 384 flip-flops of stage 6, and `core_unit.valid[0]`
+and `core_unit.valid[2]` are the aligner's `line[15]` and `line[17]` valid bits, which synthesis
+merged with the core's copies and which load the 448 flip-flops of stage 7 and the 512 of
+`frame_full`. Most of the rest lies in the core between the two DSP rows. Router1's slow batches
+are the same arcs: in every router1 run the last 15,000 to 45,000 arcs take minutes per 1,000.
+
+**Router1 on the saved placements.** On the same placement router1 took far less time when it
+started from the saved netlist than in run 13, where it ran in the process that placed:
+
+| Placement | Router1, run 13 | Router1, saved placement, node clocks constrained | slowest 10 batches |
+|---|---|---|---|
+| seed 2 | 5,930 s, clk_core 85.59, clk_eth 136.80 MHz | 2,306 s, clk_core 86.96, clk_eth 131.06 MHz | 3,568 s and 434 s |
+| seed 4 | 7,834 s, clk_core 94.12, clk_eth 141.38 MHz | 1,631 s, clk_core 91.29, clk_eth 132.36 MHz | 5,514 s and 246 s |
+
+Both reloaded runs meet every clock with no hold violation (seed 2: clk_bunch 158.88, clk_link
+199.64, worst node clock 110.77, clk_eth_rx 178.76 MHz). Run 17 below shows that routing in the
+placing process repeats itself on one host (seed 1: 2,020 s against 1,936 s in run 13, the same
+figures), so the difference comes from the reload. Its mechanism was not found: the reloaded
+netlist has the same cells, nets, placement and router seed, but nextpnr builds its net and arc
+order afresh. Run 18 repeats this for seeds 1 and 3 through the flow.
+
+**Attempts to remove the cause.** Each placed seed 4 with the flags of `make pnr`. A to C used a
+trial copy of `constraints/core_dsp.py` with one section added, D the committed script. None is
+committed.
+
+| Attempt | Change | Outcome |
+|---|---|---|
+| A | a region per crossbar stage for its `stage_word` flip-flops (found by their enable) and the crossbar LUTs that feed them, stages side by side in columns 34 to 89, rows 14 to 33 | the static placer's final legalisation had not finished after 13 minutes, stopped |
+| B | as A, the regions 10 by 10 tiles in a snake around the cluster (columns 38 to 77, rows 14 to 33) | final legalisation had not finished after 13 minutes, stopped |
+| C | the 2,048 `stage_word` flip-flops at fixed sites in the layout of B, three slices per tile, the crossbar LUTs free | legalised (HPWL 490,514), then nextpnr stopped in the first annealing iteration on `Assertion failure: slot == nullptr (ecp5/arch.h:585)` |
+| D | `--placer heap` with the committed pre-placement | `ERROR: Unable to find legal placement for cell 'core_unit.u_sums.sin_q_TRELLIS_FF_Q_17_DI_LUT4_Z'` |
+
+A and B fail in the same way as the node regions of run 7: the static placer's solver does not
+see regions, and its legaliser searches for far sites at random. The cause is therefore located
+but not removed. What the flow gains instead is the routing from the saved placement of run 18,
+which bounds the time on the four placements measured but rests on no known mechanism.
+
+The change proposed for the aligner, which belongs to the input subsystem, is to give every 32-bit
+word register of the assembly (`stage_word` and `frame_full`) its own copy of its stage enable,
+loaded from the same `line` entry in the same cycle and kept apart in synthesis as the
+`reset_sync` registers are. No enable then loads more than 32 flip-flops, the copies cannot merge
+with the core's `valid`, and the placer can spread the stages. The record and the latency do not
+move. It has not been tried.
+
+## Run 16, accept and BCR input window of the release 2.0 seeds
+
+The routed-crossing walk now also measures the accept and BCR window of the interface budget
+chapter. It ran alone on the routed netlists of run 13 (commit 3bd17be), with
+`ROUTED_WINDOW` set, and its crossing table came out identical to run 13's on every seed.
+
+| Seed | accept, early to late | bcr, early to late | Bounds |
+|---|---|---|---|
+| 1 | 2.52 to 2.60 ns | 2.04 to 2.12 ns | 0 to 6.5 ns |
+| 2 | 2.57 to 2.65 ns | 2.74 to 2.82 ns | 0 to 6.5 ns |
+| 3 | 2.48 to 2.57 ns | 2.56 to 2.65 ns | 0 to 6.5 ns |
+| 4 | 2.42 to 2.51 ns | 2.30 to 2.38 ns | 0 to 6.5 ns |
+
+Each figure is the pad's input buffer (LVCMOS25, 0.857 to 0.940 ns in the Trellis speed-grade 7
+database) and its route to the `M` input of `timing.accept_sample` or `timing.bcr_sample`, less
+the clock path from the bunch clock pin: the LVDS input buffer (0.465 to 0.467 ns), 0.25 ns to the
+PLL's reference input, less the 0.72 ns feedback route from CLKOP, and 0.15 ns from CLKOS2 to the
+DCCA. nextpnr gives the global network no delay and the database has no figure for it or for the
+DCCA, so the clock path is 0.14 ns and the true insertion is larger. Every figure lies inside the
+window, and the 0 ns end holds as long as the global network and the DCCA add less than 2.04 ns
+(seed 1, bcr). That figure is assumed until the data sheet confirms it (known issue 9).
+
+```
+check_input_window: accept -> timing.accept_sample_TRELLIS_FF_Q.M (clk_bunch): data 2.57 to 2.65 ns, clock 0.14 to 0.14 ns, window figure 2.42 to 2.51 ns, within 0 to 6.5 ns
+check_input_window: bcr -> timing.bcr_sample_TRELLIS_FF_Q.M (clk_bunch): data 2.44 to 2.52 ns, clock 0.14 to 0.14 ns, window figure 2.30 to 2.38 ns, within 0 to 6.5 ns
+2 passed, 0 failed
+```
+
+With the upper bound set to 2.4 ns the check fails seed 4 on accept (1 passed, 1 failed, status
+1). `make input-window-test` runs the checker on written tables in CI: the tables of seed 4 pass,
+and a bound below the routed figure, a missing register, a register in another clock, data ahead
+of the clock, a short line and a missing table each fail. With the checker changed to allow 1 ns
+over the bound, the test itself fails on the tightened bound (6 passed, 1 failed).
+
+## Run 17, the flow of 7bc729d on seed 1 of 3bd17be
+
+`make pnr-only SEED=1` with the flow of 7bc729d (router1, the routing start stamped, the input
+window checked) on the synthesized netlist of 3bd17be from run 13, beside three other nextpnr runs
+of this work. Placement and routing gave the figures of run 13's seed 1 exactly (clk_core 82.69
+MHz, clk_eth 134.54 MHz, every clock met, no hold violation), and the crossing check passed as
+before (133 passed, 0 failed).
+
+```
+pnr_time: seed 1 router1 placement 991 s, routing 2049 s
+check_input_window: accept -> timing.accept_sample_TRELLIS_FF_Q.M (clk_bunch): data 2.66 to 2.75 ns, clock 0.14 to 0.14 ns, window figure 2.52 to 2.60 ns, within 0 to 6.5 ns
+check_input_window: bcr -> timing.bcr_sample_TRELLIS_FF_Q.M (clk_bunch): data 2.18 to 2.26 ns, clock 0.14 to 0.14 ns, window figure 2.04 to 2.12 ns, within 0 to 6.5 ns
+2 passed, 0 failed
+```
+
+Router1 itself took 2,020 s against 1,936 s in run 13, so on one process the result is repeatable
+and only the time moves with the load of the host. Placement and routing took 3,040 s together,
+within the hour. A second invocation found the configuration up to date, printed the stored
+times and ran the checks again. Seeds 2 to 4 were not run with this flow.
+
+## Run 18, placement and routing in two processes, seeds 1 and 3 of 3bd17be
+
+`make pnr-only` with placement and routing in two nextpnr processes (the flow of the commit after
+7bc729d, with the times taken around each process instead of by `scripts/timed.sh`), on the
+synthesized netlist of 3bd17be, seeds 1 and 3 side by side with each other and one more nextpnr
+run. The routing process reads `placed.json` with `constraints/route_clocks.lpf`.
+
+| Seed | Placement | Routing (router1 alone) | Run 13 router1 | clk_core | clk_eth | Worst node clock | Crossings | Input window |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 863 s | 2,118 s (2,086 s) | 1,936 s | 82.68 | 132.71 | 88.44 | 133 passed | 2.04 to 2.56 ns |
+| 3 | 970 s | 1,949 s (1,918 s) | 2,361 s | 94.09 | **116.99** | 100.22 | 133 passed | 2.48 to 2.88 ns |
+
+Seed 1 meets every clock with no hold violation. Seed 3 misses clk_eth (116.99 MHz, 121.24 MHz in
+run 13), as in run 13, which is known issue 13 and not a matter of the router. With seeds 2 and 4
+of run 15, router1 took 1,631 to 2,306 s on all four placements from the saved netlist, against
+1,936 to 7,834 s in the placing process, and each seed placed and routed within 53 minutes on
+this host with three other nextpnr runs beside it. The flow now places and routes in two
+processes. One routing per placement was measured, so the bar of an hour holds on these four
+runs and is not proven for others.
+
+```
+pnr_time: seed 1 router1 placement 863 s, routing 2118 s
+pnr_time: seed 3 router1 placement 970 s, routing 1949 s
+```
+
+The recipe as committed wraps each process in `scripts/timed.sh`, so that a stage found up to
+date prints the time of the run that built it. Its plumbing was run with a stand-in for nextpnr:
+a first invocation built both stages and passed, a second found both up to date and printed the
+stored times, one with a time file removed printed `pnr_time: FAIL` with status 2, and a failed
+placement stopped the routing stage at `run_stage: missing input` with status 2.
