@@ -688,8 +688,8 @@ times and ran the checks again. Seeds 2 to 4 were not run with this flow.
 
 ## Run 18, placement and routing in two processes, seeds 1 and 3 of 3bd17be
 
-`make pnr-only` with placement and routing in two nextpnr processes (the flow of the commit after
-7bc729d, with the times taken around each process instead of by `scripts/timed.sh`), on the
+`make pnr-only` with placement and routing in two nextpnr processes (the flow of 85b4702, with
+the times taken around each process instead of by `scripts/timed.sh`), on the
 synthesized netlist of 3bd17be, seeds 1 and 3 side by side with each other and one more nextpnr
 run. The routing process reads `placed.json` with `constraints/route_clocks.lpf`.
 
