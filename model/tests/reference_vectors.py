@@ -42,18 +42,21 @@ def floor_shift(value, amount):
     return value >> amount
 
 
+# Eight steps on the vector scaled by K with four fraction bits, as in the model
 def cordic(x, y):
     if x == 0 and y == 0:
         return 0, 0, 0
-    angles = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(12)]
-    cx, cy, cz = abs(x) * 4, abs(y) * 4, 0
-    for i in range(12):
+    angles = [round(math.atan(2.0 ** -i) * 65536 / (2 * math.pi)) for i in range(8)]
+    cx = (abs(x) * 39797 + 2048) >> 12
+    cy = (abs(y) * 39797 + 2048) >> 12
+    cz = 0
+    for i in range(8):
         dx, dy = floor_shift(cy, i), floor_shift(cx, i)
         if cy >= 0:
             cx, cy, cz = cx + dx, cy - dy, cz + angles[i]
         else:
             cx, cy, cz = cx - dx, cy + dy, cz - angles[i]
-    magnitude = min((cx * 39797 + (1 << 17)) >> 18, 4095)
+    magnitude = min((cx + 8) >> 4, 4095)
     if x >= 0 and y >= 0:
         phase = cz
     elif x < 0 and y >= 0:

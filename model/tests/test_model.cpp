@@ -563,7 +563,7 @@ void test_cordic_literals()
         int32_t x, y;
         uint32_t magnitude, phase, angle;
     };
-    // Expected values from an independent script of the eight-step algorithm
+    // Literals from model/tests/reference_vectors.py, an independent script of the eight steps
     const Case cases[] = {
         {1000, 0, 1000, 73, 0},           {0, 1000, 1000, 16311, 16},       {-1000, 0, 1000, 32695, 32},
         {0, -1000, 1000, 49225, 48},      {1000, 1000, 1414, 8117, 8},      {-1000, 1000, 1414, 24651, 24},
