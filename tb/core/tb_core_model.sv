@@ -20,12 +20,15 @@ module tb_core_model;
 
   localparam int LATENCY = 11;
   localparam int EVENTS = 6000;
-  localparam int MODES = 15;
+  localparam int MODES = 16;
   localparam int RANDOM_KINDS = 13;
   localparam int HALFWAY_MODE = 10;
   localparam int EXCLUDED_HALFWAY_MODE = 14;
   localparam int HALFWAY_FIRST = 64;
   localparam int HALFWAY_EVENTS = 48;
+  localparam int TOWER_EDGE_MODE = 15;
+  localparam int TOWER_EDGE_EVENTS = 96;
+  localparam longint GAIN = 39797;
 
   localparam logic [11:0] CAL_HALF = 12'h040;
   localparam logic [11:0] CAL_STATUS = 12'h041;
@@ -112,6 +115,7 @@ module tb_core_model;
 
   logic [31:0] table_copy [2][32];
   int  excluded_halfway_first = EVENTS;
+  int  tower_edge_first = EVENTS;
   bit  dropping = 1'b0;
   bit  reloading = 1'b0;
   int  cycle = 0;
@@ -368,6 +372,44 @@ module tb_core_model;
             jets[j] = jet(pick(0, 511), pick(1, 1023), forward_bin(mask, j % 2 == 1), pick(0, 31));
         end
       end
+      // Excluded tower vector on the rounding edge of the gain scaling on one axis, either
+      // half way (|K x M| = 2048 + 4096k) or one unit below it, for each sign of the excluded
+      // vector and of the full one, because the rounding constant depends on both. Kept only
+      // when one unit more or less after the scaling changes the magnitude or the angle.
+      TOWER_EDGE_MODE: begin
+        int group, axis, point, magnitude, shift;
+        int missing[2], full[2];
+        bit excluded_negative, full_negative, found;
+        group = variant % 16;
+        axis = group % 2;
+        excluded_negative = (group / 2) % 2 == 1;
+        full_negative = (group / 4) % 2 == 1;
+        point = group / 8;
+        shift = point == 0 ? -1 : 1;
+        found = 1'b0;
+        for (int tries = 0; tries < 10000 && !found; tries++) begin
+          magnitude = edge_residue(point) + 4096 * (pick(0, 3) == 0 ? pick(1, 5) : 0);
+          missing[axis] = excluded_negative ? -magnitude : magnitude;
+          missing[1 - axis] = pick(-4000, 4000);
+          full[axis] = full_sum(-missing[axis], full_negative ? 1 : -1);
+          full[1 - axis] = full_sum(-missing[1 - axis], 0);
+          if (magnitude <= 24574 && full[0] != NO_SUM && full[1] != NO_SUM)
+            found = tower_polar(missing, axis, 0) != tower_polar(missing, axis, shift);
+        end
+        check(found, $sformatf("tower edge event %0d built for group %0d", n, group));
+
+        // Split the full sums and the forward sums between the halves
+        for (int a = 0; a < 2; a++) begin
+          int forward_sum;
+          forward_sum = full[a] + missing[a];
+          forward[a] = pick(forward_sum - 4094 > -4095 ? forward_sum - 4094 : -4095,
+                            forward_sum + 4095 < 4094 ? forward_sum + 4095 : 4094);
+          forward[a + 2] = forward_sum - forward[a];
+          towers[1 + a] = pick(full[a] - 8191 > -8192 ? full[a] - 8191 : -8192,
+                               full[a] + 8192 < 8191 ? full[a] + 8192 : 8191);
+          towers[4 + a] = full[a] - towers[1 + a];
+        end
+      end
       default: ;
     endcase
     mode_built[mode]++;
@@ -386,16 +428,13 @@ module tb_core_model;
     -5776,  -1950,  1950,   5776,   9380,   12623,  15382,  17549,  19042,  19803};
   localparam longint ANGLES [8] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81};
 
-  // Jet magnitude (saturated at 4096) and angle of the missing vector of S, with the rounding
-  // constant of |S| given for each sign of S. Used only to pick events, the record comes from the model.
-  function automatic int missing_polar(input longint sum_x, input longint sum_y,
-                                       input longint round_negative, input longint round_positive);
+  // Magnitude (saturated at 4096) and angle of a vector scaled with four fraction bits and
+  // folded into the first quadrant. Used only to pick events, the record comes from the model.
+  function automatic int folded_polar(input longint x_scaled, input longint y_scaled, input bit x_negative,
+                                      input bit y_negative);
     longint x, y, z, dx, dy, magnitude, phase;
-    bit x_negative, y_negative;
-    x = ((sum_x < 0 ? -sum_x : sum_x) + (sum_x < 0 ? round_negative : round_positive)) >>> 11;
-    y = ((sum_y < 0 ? -sum_y : sum_y) + (sum_y < 0 ? round_negative : round_positive)) >>> 11;
-    x_negative = sum_x > 0;
-    y_negative = sum_y > 0;
+    x = x_scaled;
+    y = y_scaled;
     if (x == 0 && y == 0)
       return 0;
     z = 0;
@@ -425,6 +464,48 @@ module tb_core_model;
       phase = 65536 - z;
     phase = ((phase % 65536) + 65536) % 65536;
     return int'(magnitude) + 8192 * int'(((phase + 512) >>> 10) & 63);
+  endfunction
+
+  // Jet polar of the missing vector of S, with the rounding constant of |S| given for each sign of S
+  function automatic int missing_polar(input longint sum_x, input longint sum_y,
+                                       input longint round_negative, input longint round_positive);
+    longint x, y;
+    x = ((sum_x < 0 ? -sum_x : sum_x) + (sum_x < 0 ? round_negative : round_positive)) >>> 11;
+    y = ((sum_y < 0 ? -sum_y : sum_y) + (sum_y < 0 ? round_negative : round_positive)) >>> 11;
+    return folded_polar(x, y, sum_x > 0, sum_y > 0);
+  endfunction
+
+  // Tower polar of a missing vector, scaled by K and rounded, with one axis moved by a unit
+  function automatic int tower_polar(input int missing[2], input int axis, input int shift);
+    longint scaled[2];
+    for (int a = 0; a < 2; a++)
+      scaled[a] = ((missing[a] < 0 ? -longint'(missing[a]) : longint'(missing[a])) * GAIN + 2048) >>> 12;
+    scaled[axis] += shift;
+    return folded_polar(scaled[0], scaled[1], missing[0] < 0, missing[1] < 0);
+  endfunction
+
+  // Smallest |M| with K x |M| = 2048 - point modulo 4096
+  function automatic int edge_residue(input int point);
+    for (int m = 0; m < 4096; m++)
+      if ((longint'(m) * GAIN) % 4096 == longint'(2048 - point))
+        return m;
+    return 0;
+  endfunction
+
+  // A full tower sum T of the two halves for the excluded sum V, so that both forward sums
+  // stay inside 4094 and both tower sums inside their range. The sign asks for T > 0 (1),
+  // T <= 0 (-1) or either (0).
+  localparam int NO_SUM = 32'h7FFF_FFFF;
+
+  function automatic int full_sum(input int excluded, input int sign);
+    int low, high;
+    low = excluded - 8188 > -16384 ? excluded - 8188 : -16384;
+    high = excluded + 8188 < 16382 ? excluded + 8188 : 16382;
+    if (sign > 0 && low < 1)
+      low = 1;
+    if (sign < 0 && high > 0)
+      high = 0;
+    return low > high ? NO_SUM : pick(low, high);
   endfunction
 
   // Build an event whose jet sum on one axis lies exactly half way between two values of X0
@@ -559,6 +640,8 @@ module tb_core_model;
 
   function automatic int next_mode(input int n);
     int mode;
+    if (n >= tower_edge_first && n < tower_edge_first + TOWER_EDGE_EVENTS)
+      return TOWER_EDGE_MODE;
     mode = n < 64 ? n % RANDOM_KINDS : pick(0, RANDOM_KINDS - 1);
     return mode >= HALFWAY_MODE ? mode + 1 : mode;
   endfunction
@@ -1035,6 +1118,11 @@ module tb_core_model;
     excluded_halfway_first = issued + 2;
     $display("tb_core_model: half-way events on the excluded jet sum from event %0d", excluded_halfway_first);
     wait_events(HALFWAY_EVENTS + 4);
+
+    // Aim the excluded tower vector at the rounding edge of its gain scaling
+    tower_edge_first = issued + 2;
+    $display("tb_core_model: tower vectors on the excluded rounding edge from event %0d", tower_edge_first);
+    wait_events(TOWER_EDGE_EVENTS + 4);
     check(issued < EVENTS - 100, $sformatf("stream still running after the last directed part, %0d events", issued));
 
     while (issued < EVENTS)
