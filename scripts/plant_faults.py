@@ -108,7 +108,19 @@ def changed_lines(path, since):
     return numbers
 
 
-def draw(count, seed, pool_names, since=None):
+def line_range(spec):
+    """Lines FIRST to LAST of one file, from FILE:FIRST-LAST."""
+    match = re.fullmatch(r"(.+):(\d+)-(\d+)", spec)
+    if not match:
+        sys.exit(f"plant_faults: --lines takes FILE:FIRST-LAST, not '{spec}'")
+    path = ROOT / match.group(1)
+    first, last = int(match.group(2)), int(match.group(3))
+    if not path.is_file() or first < 1 or last < first or last > len(path.read_text().splitlines()):
+        sys.exit(f"plant_faults: no lines {first} to {last} in {match.group(1)}")
+    return path, set(range(first, last + 1))
+
+
+def draw(count, seed, pool_names, since=None, line_spec=None):
     rng = random.Random(seed)
     rows = read_table()
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
@@ -120,10 +132,16 @@ def draw(count, seed, pool_names, since=None):
         operators = LPF_OPERATORS if is_lpf else RTL_OPERATORS
         # Draw only from lines added since a revision, when one is given
         allowed = {path: changed_lines(path, since) for path in files} if since else None
+        # Or only from a range of lines of one file of the pool
+        if line_spec:
+            path, numbers = line_range(line_spec)
+            if path not in files:
+                sys.exit(f"plant_faults: {line_spec} is not in pool {pool}")
+            allowed = {path: numbers if allowed is None else allowed[path] & numbers}
         if allowed is not None:
-            files = [path for path in files if allowed[path]]
+            files = [path for path in files if allowed.get(path)]
             if not files:
-                sys.exit(f"plant_faults: no line of pool {pool} changed since {since}")
+                sys.exit(f"plant_faults: no line of pool {pool} to draw from")
         for _ in range(1000):
             path = rng.choice(files)
             lines = path.read_text().splitlines()
@@ -223,11 +241,12 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--pools", default="core,link,constraints")
     draw_parser.add_argument("--since", help="draw only from lines added since this revision")
+    draw_parser.add_argument("--lines", help="draw only from these lines, FILE:FIRST-LAST")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.pools.split(","), args.since)
+        draw(args.count, args.seed, args.pools.split(","), args.since, args.lines)
         return 0
     return run(set(args.ids))
 
