@@ -1183,6 +1183,47 @@ std::array<Jet, jet_count> jets_in_bins(const std::array<uint32_t, jet_count>& e
     return jets;
 }
 
+// A jet magnitude saturates only when HT does. The longest entry of the gain-scaled table,
+// (19803, 1950), bounds every jet term, so for HT up to 4095 the CORDIC input lies in a disk
+// whose outer ring is tried point by point. Four jets of 1023 and one of 4 on one bin then
+// saturate.
+void test_jet_magnitude_bound(uint32_t ht_limit)
+{
+    const double radius = (std::hypot(19803.0, 1950.0) * double(ht_limit) + 1024.0 * std::sqrt(2.0)) / 2048.0;
+    const int64_t outer = int64_t(std::ceil(radius));
+    uint32_t largest = 0;
+    int64_t tried = 0;
+    for (int64_t x = 0; x <= outer; ++x) {
+        double inner = std::max(radius - 400.0, 0.0);
+        int64_t low = double(x) < inner ? int64_t(std::floor(std::sqrt(inner * inner - double(x * x)))) : 0;
+        if (double(x * x) > radius * radius)
+            break;
+        int64_t high = int64_t(std::floor(std::sqrt(radius * radius - double(x * x))));
+        for (int64_t y = low; y <= high; ++y) {
+            Polar polar = cordic_folded(x, y, false, false);
+            largest = std::max(largest, polar.saturated ? 4096u : polar.magnitude);
+            ++tried;
+        }
+    }
+    std::printf("  %lld CORDIC inputs in the outer ring of the disk of radius %.1f for HT %u, largest magnitude %u\n",
+                static_cast<long long>(tried), radius, ht_limit, largest);
+    check(largest <= 4095, "no jet magnitude saturates while HT is " + std::to_string(ht_limit) + " or less");
+
+    for (uint32_t phi = 0; phi < 32; ++phi) {
+        std::array<Jet, jet_count> jets{};
+        for (int j = 0; j < 5; ++j)
+            jets[size_t(j)] = {0, j < 4 ? 1023u : 4u, 0, phi};
+        check(jet_polar(jets).saturated, "HT 4096 on phi bin " + std::to_string(phi) + " saturates");
+        jets[4].et2 = 3;
+        check(!jet_polar(jets).saturated, "HT 4095 on phi bin " + std::to_string(phi) + " does not saturate");
+    }
+}
+
+void test_jet_magnitude_below_ht()
+{
+    test_jet_magnitude_bound(4095);
+}
+
 void test_excluded_jet_sum()
 {
     std::array<uint32_t, jet_count> eta;
@@ -1410,6 +1451,7 @@ int main()
         {"excluded tower sum", test_excluded_tower_sum},
         {"excluded tower widest", test_excluded_tower_widest},
         {"excluded jet sum", test_excluded_jet_sum},
+        {"jet magnitude below HT", test_jet_magnitude_below_ht},
         {"layout 2 overflow", test_layout2_overflow},
         {"layout 2 event", test_layout2_event},
         {"c layer layout", test_c_layer_layout},
