@@ -140,6 +140,8 @@ The layout of the event decides what R[115:0] carry. In layout 1 they carry the 
 
 A forward field at either end of its range was saturated by the node, and an excluded sum built from it is wrong. Such a field sets the overflow bit of a layout 2 record.
 
+The saturation of the forward-excluded jet magnitude never sets the overflow bit alone, because HT saturates first. Every jet term of the sum has the length ``Et2' x |(CK[phi], SK[phi])|``, and the longest table entry is 19,898.8 (phi bins 0, 7, 8, 15, 16, 23, 24 and 31), so the excluded jet sum S is at most 19,898.8 times the sum of the non-forward jets' Et2', which is at most HT. With ``X0 = (|Sx| + 1024) >> 11`` and the same for Y0, the CORDIC input for HT up to 4095 lies in the quarter disk of radius (19,898.8 x 4095 + 1448) / 2048 = 39,788.5, where 1448 is 1024 x 1.4142 from the rounding of both components. The magnitude grows with the radius at 1.646743 / 16 per unit, so it reaches 4095 only near that radius. Every integer input (X0, Y0) in the outer 400 units of the disk, 24.9 million points, gives a magnitude of at most 4095 through the eight steps of the format chapter, so the magnitude does not saturate while HT is 4095 or less. A saturated jet magnitude therefore comes with HT above 4095, which sets the overflow bit by itself, and the same holds for the full jet magnitude. No test can show the excluded jet magnitude's saturation term on its own.
+
 The CRC-8 is linear apart from its preset, so the core splits it and adds the parts through the CRC's linear part in successive stages. At J+9 it registers the CRC of the record with the missing sums, their angles and the late part of the overflow bit set to zero. At J+10 it adds the contribution of the full magnitudes and angles, and at J+11 that of the forward-excluded magnitudes and angles and the rest of the overflow bit. In layout 1 the last part adds nothing. The preset enters as a constant selected by the event's layout (0xFF for layout 1, 0x5A for layout 2), so both layouts share every XOR tree, and a record of one layout fails the CRC check of the other. A saturated magnitude contributes the CRC term of 4095 as a constant, selected after the XOR tree of the unsaturated bits, so that the saturation test is not in series with the tree. ``rec_frame`` is the ``ev_frame`` of the event as the aligner delivered it.
 
 .. list-table::
@@ -388,7 +390,11 @@ While the stream runs, the host writes all 32 words of the inactive half four ti
 
 Events 64 to 111 are directed at the two rounding constants of the jet sum. Each has a jet sum S, on x or on y, that is an odd multiple of 1024 (exactly half way between two values of X0), with twelve events for each axis and sign of S. The testbench builds them under the identity table from up to five random jets, solves the energy of the last jet for the half-way sum, and keeps an event only when X0 one unit lower changes the jet magnitude or angle of the record. A copy of the core with -1024 in place of -1025, or with 1023 in place of 1024, on either axis fails the test (rows F5 and F6 of the planted-fault table). The selection uses its own copy of the CORDIC, but the records are still compared with the model.
 
-After the last change the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow, and the table, the half, the layout and the mask must read back unchanged. It then asserts ``rst_core`` alone in layout 2 with a mask other than the reset value. Writes are refused during the reset and the reload, and every record after the reset, the flagged empty records of the reload included, must be in layout 2 with the mask in force. A board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board``) must return layout 1, the mask 0xF000000F and the identity table, with flagged empty records in layout 1 during the reload. Records of the events around a reset may be lost. A last block of 48 half-way events is aimed at the rounding constants of the excluded jet sum in layout 2.
+After the last change the test asserts ``rst_eth`` alone for 64 Ethernet cycles while events flow, and the table, the half, the layout and the mask must read back unchanged. It then asserts ``rst_core`` alone in layout 2 with a mask other than the reset value. Writes are refused during the reset and the reload, and every record after the reset, the flagged empty records of the reload included, must be in layout 2 with the mask in force. A board reset (``rst_eth_board``, ``rst_eth``, ``rst_core`` and ``rst_core_board``) must return layout 1, the mask 0xF000000F and the identity table, with flagged empty records in layout 1 during the reload. Records of the events around a reset may be lost. A block of 48 half-way events is then aimed at the rounding constants of the excluded jet sum in layout 2.
+
+A last block of 96 events in layout 2 is aimed at the rounding of the excluded tower vector, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``. On one axis the excluded missing component ``M`` is set so that ``|K x M|`` is exactly half way, ``2048 + 4096k``, or one unit below that, ``2047 + 4096k``. Since K is odd, these are ``|M| = 2048 + 4096k`` and ``|M| = 2851 + 4096k``. The rounding constant of the RTL depends on the sign of the excluded vector and on that of the full tower vector, so the events cover every combination of axis, both signs and both points, six events each. The testbench splits the components over the tower and forward fields of both halves, and keeps an event only when X0_f one unit lower (half way) or higher (one below) changes the excluded magnitude or angle. In practice only k = 0 passes that test (no kept event had a larger ``|M|`` in the development run below), because from ``|M|`` = 6144 the magnitude saturates and one unit of X0_f moves the angle by about a tenth of a phase unit.
+
+A copy of the core with any of the eight rounding constants of the excluded tower vector one unit off (2049, 2048, -2048 or -2049 in ``excluded()`` of ``core_sums.sv``, each one up and one down) fails the test with 9 to 12 wrong records, all of them directed events. Before these events were added, the same eight copies passed it. With the events the test gave 38,405 passed, 0 failed on the unchanged core (development runs of ``make core-model-test`` with seed 1 on commit ca44478, and on the test of commit 6ed30db for the copies without the events).
 
 A development run on commit b3c0ef9 (``make core-model-test`` with ``CORE_MODEL_SEED`` = 1) gave these counts:
 

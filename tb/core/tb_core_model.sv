@@ -116,6 +116,7 @@ module tb_core_model;
   logic [31:0] table_copy [2][32];
   int  excluded_halfway_first = EVENTS;
   int  tower_edge_first = EVENTS;
+  int  tower_edge_wide = 0;
   bit  dropping = 1'b0;
   bit  reloading = 1'b0;
   int  cycle = 0;
@@ -397,6 +398,7 @@ module tb_core_model;
             found = tower_polar(missing, axis, 0) != tower_polar(missing, axis, shift);
         end
         check(found, $sformatf("tower edge event %0d built for group %0d", n, group));
+        tower_edge_wide += int'(magnitude > 4096);
 
         // Split the full sums and the forward sums between the halves
         for (int a = 0; a < 2; a++) begin
@@ -1137,6 +1139,7 @@ module tb_core_model;
              either_records, new_in_window);
     $display("tb_core_model: %0d records lost to the resets, %0d events isolate the forward overflow",
              dropped, isolated);
+    $display("tb_core_model: %0d tower edge events with |M| above 4096", tower_edge_wide);
     check(next_record == EVENTS, $sformatf("every record seen, last %0d", next_record - 1));
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
