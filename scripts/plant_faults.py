@@ -21,8 +21,11 @@ POOLS = {
     "constraints": ("constraints/merger.lpf", "", "pins"),
 }
 
-# A planted RTL fault must still elaborate; lint warnings do not count as a failed build
+# A planted RTL fault must still elaborate in Verilator and in slang, the synthesis front end;
+# lint warnings do not count as a failed build
 RTL_BUILD = "verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timing -y sim/ecp5 --top-module merger_top"
+SLANG_BUILD = ("read_slang --allow-lib-module-redef -v {cells}/cells_bb.v -v {cells}/cells_sim.v -I {cells} "
+               "--top merger_top {files}; hierarchy -check -top merger_top")
 
 # Fixed operator list, each a pattern and its replacement for one occurrence
 RTL_OPERATORS = [
@@ -189,6 +192,9 @@ def run(ids):
         if row["state"] == "gone":
             print(f"plant_faults: {row['id']} line gone from {row['file']}, kept as a record and not run")
             continue
+        if row["state"] == "unbuilt":
+            print(f"plant_faults: {row['id']} does not build, kept as a record and not run")
+            continue
         copy = ROOT / "build" / "faults" / row["id"]
         shutil.rmtree(copy, ignore_errors=True)
         for name in tracked.stdout.split():
@@ -212,9 +218,14 @@ def run(ids):
 
         if row["build"] == "rtl":
             files = (copy / "rtl" / "files.f").read_text().split()
+            cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                   check=True).stdout.strip() + "/ecp5"
+            slang = SLANG_BUILD.format(cells=cells, files=" ".join(files))
             with (copy / "fault_build.log").open("w") as handle:
                 built = subprocess.run(RTL_BUILD.split() + files, cwd=copy, stdout=handle,
                                        stderr=subprocess.STDOUT).returncode == 0
+                built = built and subprocess.run(["yosys", "-q", "-p", slang], cwd=copy, stdout=handle,
+                                                 stderr=subprocess.STDOUT).returncode == 0
         else:
             built = True
         if not built:
