@@ -6,6 +6,47 @@
     always @(negedge board_reset_n)
         board_resets++;
 
+    // Node resets at configuration and at their first release
+    logic [7:0] node_reset_at_start;
+    real        node_release [8] = '{8{-1.0}};
+
+    initial begin
+        #0.1;
+        for (int n = 0; n < 8; n++)
+            node_reset_at_start[n] = node_reset_of(n);
+    end
+
+    for (genvar n = 0; n < 8; n++) begin : g_node_release
+        always @(negedge dut.inputs.g_node[n].u_node.rst_node)
+            if (node_release[n] < 0.0)
+                node_release[n] = $realtime;
+    end
+
+    function automatic logic node_reset_of(input int n);
+        case (n)
+            0: return dut.inputs.g_node[0].u_node.rst_node;
+            1: return dut.inputs.g_node[1].u_node.rst_node;
+            2: return dut.inputs.g_node[2].u_node.rst_node;
+            3: return dut.inputs.g_node[3].u_node.rst_node;
+            4: return dut.inputs.g_node[4].u_node.rst_node;
+            5: return dut.inputs.g_node[5].u_node.rst_node;
+            6: return dut.inputs.g_node[6].u_node.rst_node;
+            default: return dut.inputs.g_node[7].u_node.rst_node;
+        endcase
+    endfunction
+
+`ifndef NETLIST
+    // Configuration values of the node clock lost flags and node_arst in unit 1
+    logic [7:0] node_lost_at_start;
+    logic [7:0] node_arst_at_start;
+
+    initial begin
+        #0.1;
+        node_lost_at_start = dut.timing.node_lost;
+        node_arst_at_start = dut.timing.node_arst;
+    end
+`endif
+
     // Reset values of every setting
     logic [23:0] reset_address [$];
     logic [31:0] reset_value [$];
@@ -42,6 +83,8 @@
         for (int e = 0; e < 64; e++)
             add_reset_value(24'h002000 | 24'(e), 32'h0001_0080);
         add_reset_value(24'h002040, 32'd0);
+        add_reset_value(24'h002042, 32'd0);
+        add_reset_value(24'h002043, FORWARD_ETA_RESET);
         add_reset_value(24'h003000, 32'd312);
         add_reset_value(24'h004000, 32'h14);
 
@@ -82,4 +125,16 @@
         host_open();
         check_reset_values();
         require(board_resets == 0, "board_reset_n never asserted");
+
+        // A node unit must stay in reset from configuration until unit 1 has qualified its
+        // clock, which takes at least one monitor window
+`ifndef NETLIST
+        require(node_lost_at_start === 8'hFF && node_arst_at_start === 8'hFF,
+                $sformatf("unit 1 node clock lost flags %h and node_arst %h at configuration, every node held",
+                          node_lost_at_start, node_arst_at_start));
+`endif
+        for (int n = 0; n < 8; n++)
+            require(node_reset_at_start[n] === 1'b1 && node_release[n] >= real'(WINDOW_CYCLES) * 8.0,
+                    $sformatf("node %0d unit in reset at configuration (%b), first released at %0.3f ns", n,
+                              node_reset_at_start[n], node_release[n]));
     endtask

@@ -426,6 +426,115 @@
     endtask
 `endif
 
+`ifndef NETLIST
+    // Busy bit of every record against the readout's busy flag of cycle J+8 of its event.
+    // Cycle J of crossing b is I_b + D + 14, so J+8 falls in crossing b + (D + 22) / 2 of the
+    // core's count, in phase D mod 2. From an empty derandomizer, an accept that the core
+    // takes in cycle X sets busy from the record whose J+4 is X, when the threshold is at most
+    // one datagram.
+    localparam int BUSY_HISTORY = 16;
+
+    longint      core_cycle = 0;
+    longint      delay_changed_at = 0;
+    longint      bcn_counted_since = 0;
+    int          delay_last = -1;
+    bit          busy_history [BUSY_HISTORY];
+    logic [11:0] bcn_history [BUSY_HISTORY];
+    bit          phase_history [BUSY_HISTORY];
+    logic [11:0] bcn_last = '0;
+    bit          record_valid_before = 1'b0;
+    bit          busy_before = 1'b0;
+    longint      idle_accept_cycle = -1;
+    int          busy_checked = 0;
+    int          busy_set = 0;
+    int          busy_rises = 0;
+    int          busy_wrong = 0;
+    int          busy_from_accept = 0;
+    int          busy_accept_wrong = 0;
+
+    // Check one record as it leaves the core in cycle J+11
+    task automatic check_busy(input bit busy_bit, input logic [11:0] bcn);
+        int  sampled = int'((core_cycle + BUSY_HISTORY - 3) % BUSY_HISTORY);
+        bit  timed = core_cycle - bcn_counted_since > 80 && core_cycle - delay_changed_at > 80;
+        busy_checked++;
+        busy_set += int'(busy_bit);
+        busy_rises += int'(busy_bit && !busy_before);
+        if (busy_bit != busy_history[sampled] || (timed &&
+            (bcn_history[sampled] != 12'((int'(bcn) + (delay_last + 22) / 2) % ORBIT) ||
+             phase_history[sampled] != 1'(delay_last % 2)))) begin
+            busy_wrong++;
+            if (busy_wrong == 1)
+                failures++;
+            if (busy_wrong <= 5)
+                $display("  WRONG busy %b in the record of BCN %0d, the readout showed %b in crossing %0d phase %0d",
+                         busy_bit, bcn, busy_history[sampled], bcn_history[sampled], phase_history[sampled]);
+        end
+
+        // the first record whose J+4 is at or after an accept into an empty derandomizer
+        if (idle_accept_cycle >= 0 && core_cycle - 7 >= idle_accept_cycle) begin
+            busy_from_accept++;
+            if (!busy_bit || busy_before || core_cycle - 7 > idle_accept_cycle + 1) begin
+                busy_accept_wrong++;
+                if (busy_accept_wrong == 1)
+                    failures++;
+                if (busy_accept_wrong <= 5)
+                    $display("  WRONG record of BCN %0d with J+4 %0d cycles after an accept into an empty derandomizer: busy %b, the record before %b",
+                             bcn, core_cycle - 7 - idle_accept_cycle, busy_bit, busy_before);
+            end
+            idle_accept_cycle = -1;
+        end
+        busy_before = busy_bit;
+    endtask
+
+    always @(posedge dut.clk_core) begin
+        int here;
+        here = int'(core_cycle % BUSY_HISTORY);
+        busy_history[here] = dut.readout.ro_busy;
+        bcn_history[here] = dut.core_bcn;
+        phase_history[here] = dut.core_phase;
+
+        // time the crossing only while the BCN has counted on by one for a while
+        if (!dut.core_bcn_valid || (!dut.core_phase && dut.core_bcn != 12'((int'(bcn_last) + 1) % ORBIT)))
+            bcn_counted_since = core_cycle;
+        if (!dut.core_phase)
+            bcn_last = dut.core_bcn;
+        if (int'(dut.inputs.u_aligner.delay_used) != delay_last) begin
+            delay_last = int'(dut.inputs.u_aligner.delay_used);
+            delay_changed_at = core_cycle;
+        end
+
+        // note an accept taken by an empty derandomizer
+        if (dut.core_accept && dut.core_bcn_valid && dut.readout.readout_ready && !dut.readout.fifo_down &&
+            dut.readout.queue_count == 0 && dut.readout.queued_words == 0 && dut.readout.fifo_level == 0 &&
+            dut.readout.fifo_level_held == 0 && dut.readout.occupancy == 0 && !dut.readout.ro_busy &&
+            dut.readout.busy_threshold <= 10'd26 && dut.readout.busy_threshold > 10'd0)
+            idle_accept_cycle = core_cycle;
+
+        if (dut.core_unit.rec_valid && !record_valid_before && core_cycle >= BUSY_HISTORY)
+            check_busy(dut.core_unit.rec_data[182], dut.core_unit.rec_bcn);
+        record_valid_before = dut.core_unit.rec_valid;
+        core_cycle++;
+    end
+
+    // With +busy_threshold=N the host sets BUSY_THRESHOLD once the readout runs, so that busy
+    // follows the derandomizer, and the case must see busy set by single accepts
+    initial begin
+        int threshold;
+        if ($value$plusargs("busy_threshold=%d", threshold)) begin
+            wait (ro_datagrams > 0);
+            host_write(24'h003000, 32'(threshold), $sformatf("BUSY_THRESHOLD set to %0d words", threshold));
+            wait_crossings(10000);
+            require(busy_rises > 20 && busy_from_accept > 20 && busy_wrong == 0 && busy_accept_wrong == 0,
+                    $sformatf("%0d records checked, %0d with busy, %0d rises, %0d after an accept into an empty derandomizer",
+                              busy_checked, busy_set, busy_rises, busy_from_accept));
+        end
+    end
+
+    final
+        $display("tb_top: busy bit of %0d records against the readout at J+8, %0d set, %0d rises, %0d wrong; %0d after an accept into an empty derandomizer, %0d wrong",
+                 busy_checked, busy_set, busy_rises, busy_wrong, busy_from_accept, busy_accept_wrong);
+`endif
+
     task automatic run_case(input string name);
         case (name)
             "smoke": case_smoke();
@@ -448,6 +557,7 @@
             "reset_held": case_reset_held();
 `ifndef NETLIST
             "relock_late": case_relock_late();
+            "layout_cut": case_layout_cut();
             "long_readout": case_long_readout();
             "long_bunch": case_long_bunch();
             "long_node": case_long_node();

@@ -227,3 +227,208 @@
                  ro_good, ro_flagged, ro_no_data, ro_no_data_layout2, ro_errors);
         require(ro_good > 0, "datagrams received");
     endtask
+
+    // The testbench-edge cases below force the bus copies of the RTL hierarchy
+`ifndef NETLIST
+    localparam logic [23:0] LINK_STATUS = 24'h00300A;
+
+    // With +link_status_in_reset, read LINK_STATUS from the bus while the second core reset
+    // of the case holds the core. The link keeps its copy of the layout and sends filler
+    // records in it.
+    int link_status_reads = 0;
+
+    initial
+        if ($test$plusargs("link_status_in_reset")) begin
+            int rises = 0;
+            while (rises < 2) begin
+                @(posedge dut.rst_core);
+                if (reset_case_domain == DOMAIN_CORE)
+                    rises++;
+            end
+            link_status_during_reset();
+        end
+
+    task automatic link_status_during_reset();
+        bit acked;
+        logic [7:0] status;
+        logic [31:0] data;
+        real taken;
+        bit [2:0] wanted = {master_layout == 2, 1'b0, 1'b1};
+
+        // The first-cycle reads of the case take the link bus up to 200 ns after the rise
+        #320;
+        @(posedge dut.clk_eth);
+        #0.05;
+        bus_read(3, 12'h00A, acked, status, data, taken);
+        link_status_reads++;
+        require(dut.rst_core === 1'b1, $sformatf("core still held in reset after the LINK_STATUS read at %0.3f ns", taken));
+        require(acked && status == 8'd0 && {data[2], data[0]} == {wanted[2], wanted[0]} && data[31:3] == '0,
+                $sformatf("LINK_STATUS %h with the core in reset: layout copy %0d, sending filler records (status %0d)",
+                          data, data[2] ? 2 : 1, status));
+    endtask
+
+    // Layout write cut by a core reset. DOMAIN_RESET bit 9 goes on unit 1's bus copy and the
+    // RECORD_LAYOUT write on unit 2's copy, the write from `offset` Ethernet cycles after the
+    // reset (or before it when negative), so that the reset meets the write before it is taken,
+    // while it crosses into the core and after the core has applied it.
+    int cut_outcomes [2][4];
+
+    task automatic layout_cut_run(input int old_layout, input int offset);
+        int new_layout = 3 - old_layout;
+        int direction = old_layout - 1;
+        longint written_at;
+        int s_new;
+        bit acked = 1'b0;
+        logic [7:0] status = 8'hFF;
+        logic [31:0] data;
+        logic [31:0] master;
+        logic [7:0] master_status;
+        real taken_reset;
+        real taken_write;
+        real rise_time = -1.0;
+        real answer_time = -1.0;
+        real core_changed = -1.0;
+        bit core_at_reset;
+        bit core_at_write;
+        bit master_new;
+        string outcome;
+
+        wait_crossings(20);
+        @(posedge dut.clk_eth);
+        #0.05;
+        written_at = crossing;
+        s_new = settings_open(new_layout, master_eta, written_at - 24);
+        receiver.layout = new_layout;
+        grace_domain(DOMAIN_CORE);
+        fork
+            begin
+                fork
+                    begin
+                        @(dut.core_unit.layout);
+                        core_changed = $realtime;
+                    end
+                    #5000;
+                join_any
+                disable fork;
+            end
+            begin
+                if (offset < 0)
+                    repeat (-offset) @(posedge dut.clk_eth);
+                #0.05;
+                bus_drive(1, 1'b1, 12'h004, 32'h200, 1'b0, taken_reset);
+            end
+            begin
+                if (offset > 0)
+                    repeat (offset) @(posedge dut.clk_eth);
+                #0.05;
+                core_at_write = dut.core_unit.layout;
+                fork
+                    bus_drive(2, 1'b1, 12'h042, new_layout == 2 ? 32'd1 : 32'd0, 1'b0, taken_write);
+                    begin
+                        bus_answer(2, acked, status, data);
+                        answer_time = $realtime;
+                    end
+                join
+            end
+            begin
+                @(posedge dut.rst_core);
+                rise_time = $realtime;
+                #0.01;
+                core_at_reset = dut.core_unit.layout;
+            end
+        join
+
+        // A BCR that falls in the reset is missed, so the BCN turns valid one orbit later
+        wait (dut.rst_core === 1'b0);
+        grace_domain(DOMAIN_CORE);
+
+        // master copy, core copy and link copy once the reload has ended
+        wait_table_loaded();
+        host_read(RECORD_LAYOUT, master, master_status);
+        master_new = master_status == 8'd0 && master == (new_layout == 2 ? 32'd1 : 32'd0);
+        if (!acked)
+            outcome = "no answer";
+        else if (status == 8'd0)
+            outcome = "applied before the reset";
+        else if (status == 8'd1 && master_new)
+            outcome = core_at_reset == (new_layout == 2) ? "cut, reached the core" : "cut, reached the master copy only";
+        else if (status == 8'd1)
+            outcome = "refused, nothing changed";
+        else
+            outcome = $sformatf("status %0d", status);
+        $display("  %0.3f ns: layout %0d to %0d, write %0d cycles after the reset: %s (core copy %0d at the write, %0d at the reset)",
+                 $realtime, old_layout, new_layout, offset, outcome, core_at_write ? 2 : 1, core_at_reset ? 2 : 1);
+        $display("    DOMAIN_RESET taken at %0.3f ns, RECORD_LAYOUT taken at %0.3f ns, core reset at %0.3f ns, core copy changed at %0.3f ns, answer at %0.3f ns",
+                 taken_reset, taken_write, rise_time, core_changed, answer_time);
+        require(acked && (status == 8'd0 || status == 8'd1) && (status == 8'd1 || master_new),
+                $sformatf("write answered with status %0d, master copy holds layout %0d", status, master[0] ? 2 : 1));
+        if (acked && status == 8'd0)
+            cut_outcomes[direction][0]++;
+        else if (acked && status == 8'd1 && master_new && core_at_reset != (new_layout == 2))
+            cut_outcomes[direction][1]++;
+        else if (acked && status == 8'd1 && master_new)
+            cut_outcomes[direction][2]++;
+        else
+            cut_outcomes[direction][3]++;
+
+        // every later record in the master copy's layout
+        if (!master_new) begin
+            int s_old = settings_open(old_layout, master_eta, written_at - 24);
+            settings_last[s_old] = crossing;
+        end
+        settings_last[s_new] = crossing;
+        receiver.layout = master[0] ? 2 : 1;
+        master_layout = master[0] ? 2 : 1;
+        wait_crossings(40);
+        require(dut.core_unit.layout == master[0] && dut.readout.u_serializer.link_layout == master[0],
+                $sformatf("core copy %0d and link copy %0d after the reload, master copy %0d",
+                          dut.core_unit.layout ? 2 : 1, dut.readout.u_serializer.link_layout ? 2 : 1,
+                          master[0] ? 2 : 1));
+        host_read(LINK_STATUS, data, master_status);
+        require(master_status == 8'd0 && data[2] == master[0],
+                $sformatf("LINK_STATUS %h shows the link's copy, layout %0d", data, data[2] ? 2 : 1));
+    endtask
+
+    task automatic case_layout_cut();
+        int first_offset = -20;
+        int last_offset = 4;
+        if ($value$plusargs("first_offset=%d", first_offset)) ;
+        if ($value$plusargs("last_offset=%d", last_offset)) ;
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        reset_case_domain = DOMAIN_CORE;
+        host_open();
+        wait_table_loaded();
+        while (crossing < global_grace_until)
+            @(crossing);
+        wait_crossings(200);
+
+        for (int direction = 0; direction < 2; direction++) begin
+            int old_layout = direction + 1;
+            if (master_layout != old_layout) begin
+                receiver.layout = old_layout;
+                write_setting(RECORD_LAYOUT, old_layout == 2 ? 32'd1 : 32'd0, old_layout, master_eta,
+                              $sformatf("RECORD_LAYOUT set to layout %0d", old_layout));
+            end
+            for (int offset = first_offset; offset <= last_offset; offset++) begin
+                layout_cut_run(old_layout, offset);
+                if (master_layout != old_layout) begin
+                    receiver.layout = old_layout;
+                    write_setting(RECORD_LAYOUT, old_layout == 2 ? 32'd1 : 32'd0, old_layout, master_eta,
+                                  $sformatf("RECORD_LAYOUT set back to layout %0d", old_layout));
+                end
+            end
+
+            // good records again after the last reset
+            while (crossing < global_grace_until + 400)
+                @(crossing);
+            expect_recovered($sformatf("layout %0d writes cut by core resets", old_layout));
+            $display("  layout %0d to %0d: %0d applied before the reset, %0d cut before the core took it, %0d cut after, %0d refused",
+                     old_layout, 3 - old_layout, cut_outcomes[direction][0], cut_outcomes[direction][1],
+                     cut_outcomes[direction][2], cut_outcomes[direction][3]);
+            require(cut_outcomes[direction][1] > 0 && cut_outcomes[direction][3] > 0,
+                    $sformatf("a layout %0d to %0d write reached the master copy and not the core, and a later one was refused",
+                              old_layout, 3 - old_layout));
+        end
+    endtask
+`endif
