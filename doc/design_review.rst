@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
-The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified.
+The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable.
 
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
@@ -147,7 +147,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The settings of units 0 to 4 and 8 to 15 took their reset values only from the board reset. A board that holds ``board_reset_n`` high from power-up starts the image with undefined settings, so the read delay, the calibration table and the readout settings are unknown.
      - serious
      - Every register held under a reset that only the board reset asserts has an initial value equal to its reset value, which the ECP5 loads at configuration, and every reset synchronizer starts asserted, so every domain is released normally. The board reset still returns every setting to the same values.
-     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist (passed in a development run on commit b3c0ef9, latency of every node equal to ``latency_0``), ``timing_control_tb`` (configuration values before any clock edge). ``RECORD_LAYOUT`` and ``FORWARD_ETA`` are not among the settings that ``no_board_reset`` reads back.
+     - top-level case ``no_board_reset`` on the RTL and on the synthesized netlist (passed in a development run on commit b3c0ef9, latency of every node equal to ``latency_0``), ``timing_control_tb`` (configuration values before any clock edge). Row T1 adds ``RECORD_LAYOUT``, ``FORWARD_ETA`` and the node resets of unit 1.
    * - C3
      - The reset cases force or read nets of the RTL hierarchy that the flattened netlist does not keep, so no reset alone ran on the netlist, and a reset that synthesis handles differently from the RTL would go unseen.
      - moderate (testbench)
@@ -187,4 +187,44 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - If a core reset cleared the core's copy of the layout, the flagged empty records of the reload after it would be in layout 1 while the host has set layout 2, and a layout 2 receiver would reject them. A layout write cut by a core reset would also leave the master copy and the core apart, so the read-back would not show the layout of the records.
      - serious
      - The core's layout and mask are cleared by the board reset only (``rst_core_board``). The reload after a core reset sends both again, before the active half.
-     - top-level case ``reset_core_l2``. A write cut by a core reset is not covered by a named test.
+     - top-level cases ``reset_core_l2`` and ``layout_cut`` (row T2)
+   * - T1
+     - With ``board_reset_n`` high from power-up, no test read ``RECORD_LAYOUT`` and ``FORWARD_ETA`` back or looked at unit 1's node clock lost flags and ``node_arst`` at configuration, because ``no_board_reset`` left the two settings out and every other run asserts the board reset at time 0.
+     - moderate (testbench)
+     - ``no_board_reset`` reads both settings back (244 settings in all). On the RTL it requires the lost flags and ``node_arst`` at 0xFF at time 0, and on the RTL and the netlist it requires every node unit to stay in reset for at least one monitor window. The board reset's synchronizers start asserted and reset these registers as the design starts, so their own configuration values are never seen. A copy with ``node_lost`` starting at 0 and the master ``FORWARD_ETA`` starting at 0xF000001F passes the case, and one whose ``node_arst`` does not follow the lost flags, or whose ``FORWARD_ETA`` resets to 0xF000001F, fails it.
+     - top-level case ``no_board_reset``
+   * - T2
+     - A ``RECORD_LAYOUT`` write that a core reset cuts can reach the master copy and not the core, and no case showed that the reload, the link's copy and the records then follow the master copy in either direction of the change.
+     - moderate (testbench)
+     - The case ``layout_cut`` drives ``DOMAIN_RESET`` bit 9 and the layout write on the bus copies from 20 Ethernet cycles before to 4 cycles after each other, 25 offsets in each direction, and checks the answer, the master copy, the core's and the link's copies after the reload, ``LINK_STATUS`` and every record.
+     - top-level case ``layout_cut``
+   * - T3
+     - A rounding constant of the excluded tower vector one unit off passed ``make core-model-test``, because random events almost never put ``|K x Mx_f|`` on the rounding edge. The 2047 in place of 2048 of release 2.0's development failed one record.
+     - moderate (testbench)
+     - 96 directed events put one component exactly half way (``|M| = 2048 + 4096k``) or one unit below it, for every axis and both signs of the excluded and the full vector, and are kept only when one unit of X0 changes the record. Planted-fault row F15 was drawn on that rounding.
+     - ``make core-model-test`` (each of the eight rounding constants one unit off fails 9 to 12 records, none failed before), ``make faults`` (F15)
+   * - T4
+     - The overflow term of a saturated excluded jet magnitude is reached by no test.
+     - minor (testbench)
+     - The core chapter gives the bound: the magnitude is at most about 1.0000094 times HT, and every CORDIC input within reach of HT 4095 gives at most 4095, so the term never acts alone.
+     - ``make model-test`` (jet magnitude below HT, 24.9 million CORDIC inputs, and HT of 4096 on one bin saturating)
+   * - T5
+     - ``model/tests/reference_vectors.py`` printed an older 12-step CORDIC, whose figures match none of the model's literals.
+     - minor (testbench)
+     - The script prints the eight-step CORDIC, and its 17 vectors equal the literals of ``test_model.cpp``.
+     - ``make model-test`` (cordic literals)
+   * - T6
+     - Nothing showed the link's copy of the layout while the core is in reset, the only time the filler's CRC depends on it.
+     - moderate (testbench)
+     - ``LINK_STATUS`` bit 2 shows the copy, and ``reset_core`` and ``reset_core_l2`` read it while the core is held in reset.
+     - top-level cases ``reset_core``, ``reset_core_l2``, ``layout_cut``
+   * - T7
+     - The record's busy bit is sampled at J+8, three cycles before the record, and no document said which crossing's derandomizer state it gives, so the central trigger could not tell which accepts a busy record already counts.
+     - moderate
+     - The format chapter gives the crossing, ``b + (D + 22) / 2``, and the last accept it counts, that of crossing ``b - 142`` at the default settings. The testbench checks every record's busy bit against the readout's flag of that cycle, and with a threshold of one word the first busy record after each accept into an empty derandomizer.
+     - every top-level case on the RTL, ``readout_busy``
+   * - T8
+     - The planted-fault table kept F4, whose line is gone, without a row drawn in its place, and a copy that slang cannot elaborate counted as built.
+     - minor (testbench)
+     - A copy must elaborate in Verilator and in slang. F12, F14 and F16 did not build and F17 was drawn in place of F4. F13 is equivalent and F15 was drawn in its place.
+     - ``make faults``

@@ -554,6 +554,18 @@ the layout:
 Note that a jet magnitude, full or forward-excluded, cannot saturate unless HT does,
 because it never exceeds HT. The forward-excluded tower magnitude can saturate alone.
 
+Status[2] (busy) is the readout's busy flag as the core samples it in cycle J+8 of the
+event, three cycles before the record leaves. With the read delay ``D`` of the input
+chapter, the record of crossing ``b`` takes it in crossing ``b + (D + 22) / 2`` of the
+core's count (rounded down), which is ``b + 21`` at the default ``D`` of 20. The flag
+there gives the derandomizer of cycle J+5, its FIFO words plus 26 words for every
+queued accept, compared with ``BUSY_THRESHOLD``. It therefore counts every accept that
+the core took up to cycle J+4, in crossing ``b + (D + 18) / 2`` (``b + 19`` at D = 20).
+With the default ``ACCEPT_LATENCY`` of 160 that is the accept of crossing ``b - 142``,
+and an accept of a later crossing shows first in a later record. The flag is also set
+while the readout cannot ship a crossing, as the section on busy at the central
+trigger describes.
+
 When the frame is missing or failed, the core sends a flagged empty record in the
 layout in force. Every bit below R[176] is zero, status[0] is set, status[1] is clear,
 and the BCN bits, status[2], status[3] and the CRC are formed as usual, with the

@@ -139,7 +139,13 @@ frame. From then on the record of crossing ``c`` is compared bit for bit with:
   BCN.
 
 The busy bit is taken from the received record, because the testbench does not model the
-derandomizer fill. Accepts are held while the last record reports busy. A good frame may also
+derandomizer fill. Accepts are held while the last record reports busy. On the RTL the
+testbench also checks the busy bit of every record as it leaves the core against the
+readout's busy flag in the core cycle that the format chapter names for it, J+8 of the
+event in crossing ``b + (D + 22) / 2``, with the read delay taken from the aligner. When
+an accept reaches an empty derandomizer and the threshold is at most one datagram, the
+first record whose J+4 is at or after the accept's core cycle must carry busy and the
+record before it must not. A wrong busy bit fails the case. A good frame may also
 give the flagged empty record while its crossing lies in a grace window. A grace window opens
 when the board leaves reset (it lasts to the next BCR plus 600 crossings) and for 40 frames of
 a node after that node sends a bad frame, stops or moves its frame boundary. A node whose clock
@@ -306,7 +312,26 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        resets chapter describes
    * - ``no_board_reset``
      - the board starts from its configuration alone, with ``board_reset_n`` never asserted, as
-       the resets chapter describes
+       the resets chapter describes. The settings read back include ``RECORD_LAYOUT`` (layout 1)
+       and ``FORWARD_ETA`` (0xF000000F). On the RTL, unit 1's node clock lost flags and
+       ``node_arst`` must all be 1 at time 0, and on the RTL and the netlist no node unit may
+       leave reset before one monitor window (20 us) has passed. Note that the board reset's
+       synchronizers start asserted and reset these registers as the design starts, so the
+       case sees what they hold at configuration, not the registers' own initial values
+   * - ``layout_cut``
+     - a ``RECORD_LAYOUT`` write cut by a core reset, 25 times in each direction of the layout
+       change. ``DOMAIN_RESET`` bit 9 is driven on unit 1's bus copy and the layout write on
+       unit 2's copy from 20 Ethernet cycles before to 4 cycles after it. Each answer must be
+       status 0 with the master copy changed, or status 1 with the master copy changed (cut) or
+       kept (refused). After the reload the core's copy and the link's copy must equal the
+       master copy, ``LINK_STATUS`` bit 2 must show it, and every record must be in the
+       master copy's layout. Each direction must have at least one write that reached the
+       master copy and not the core and one that was refused. Records must be good again
+       after the last reset.
+   * - ``reset_core``, ``reset_core_l2``
+     - with ``+link_status_in_reset``, ``LINK_STATUS`` is read from the bus 320 ns into the
+       second core reset, while the core is held. It must answer status 0 with bit 2 equal to
+       the layout in force and bit 0 set (filler records), and the core must still be in reset
    * - ``registers``
      - reads and writes of every unit with their exact answers, refusals (read-only, unused
        offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
@@ -328,6 +353,11 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        after an accepted crossing has reached the readout, so that the core resets in
        mid-readout. The counters ``COUNT_READOUT_SENT``, ``RESTART_COUNT`` and ``EVENT_COUNT``
        must agree with the datagrams (R5, R6).
+   * - ``readout_busy``
+     - ``readout`` with ``BUSY_THRESHOLD`` set to 1 word once the first datagram has arrived,
+       so that every accept sets busy. Within 10,000 crossings more than 20 records must have
+       raised busy and more than 20 accepts into an empty derandomizer must have been checked
+       against the first record that carries them.
    * - ``reset_access``
      - a node clock stop, a bunch clock stop, an Ethernet oscillator stop and a board reset in
        mid-traffic. Registers behind the reset are polled in requests of 24 reads through the
@@ -347,6 +377,31 @@ cases ``reset_<domain>`` reset each domain alone through ``DOMAIN_RESET``, as th
 section describes. After an Ethernet reset the clock monitors
 keep their flags for two windows, so the case waits three windows before it stops a node
 clock again.
+
+In ``layout_cut`` the outcome of a write moves with its offset. The table gives a development
+run of the testbench of commit 2bbc39c on the RTL it carries, each case run alone with its
+plusargs from ``full.list``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - ``layout_cut``
+     - in each direction 6 writes applied before the reset (status 0), 10 cut before the core
+       took them and 7 cut after it (status 1, master copy changed), 2 refused. 48,424 records,
+       0 wrong, 4,083 filler records (2,042 in layout 1, 2,041 in layout 2), good records again
+       after the last reset of each direction
+   * - ``readout_busy``
+     - 46,120 records checked against the readout at J+8, 6,697 with busy, 211 rises, 0 wrong.
+       209 accepts into an empty derandomizer, each first shown by the record whose J+4 is its
+       cycle. 216 datagrams, 0 wrong
+   * - ``no_board_reset``
+     - 244 settings at their reset values, node clock lost flags and ``node_arst`` 0xFF at time 0,
+       every node unit first released at 64.1 us
+   * - ``reset_core_l2``
+     - ``LINK_STATUS`` 0x5 read at 210.5 us with the core held in reset (layout copy 2, filler
+       records), 325 filler records in layout 2
 
 Planted faults in the layout checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,6 +434,34 @@ with its seed from ``full.list`` or ``smoke.list`` and ``--expect-fail``:
    * - ``+plant=layout_order``
      - every record after a write taken as out of order
      - ``layout_change``, 10654 order errors
+
+Planted faults in the release 2.1 checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The checks of ``no_board_reset``, ``layout_cut``, the ``LINK_STATUS`` read in reset and the busy
+bit were each seen to fail on a copy of the RTL of commit 2bbc39c with faults planted by hand.
+Two copies were built, the first with the faults of the last four rows below at once and the second with those of the first two rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Seen failing in
+   * - ``node_arst`` from the host holds alone, not from the node clock lost flags
+     - ``no_board_reset``, every node unit first released 148 to 323 ns after time 0
+   * - ``FORWARD_ETA`` master copy reset to 0xF000001F by the board reset
+     - ``no_board_reset``, the read-back of unit 2
+   * - ``node_lost`` starting at 0 and the master ``FORWARD_ETA`` starting at 0xF000001F
+     - none, ``no_board_reset`` passes, because the board reset's synchronizers reset both as
+       the design starts
+   * - the core takes the busy flag of J+7 in place of J+8
+     - ``readout_busy``, 334 wrong busy bits of 46,146, and 189 of 189 accepts into an empty
+       derandomizer first shown one record late or not at all
+   * - the reload after a core reset sends layout 1 in place of the master copy's layout
+     - ``layout_cut``, core copy and link copy 1 after the reload with master copy 2, from the
+       first write on
+   * - the link's copy of the layout cleared by a core reset
+     - ``reset_core_l2``, ``LINK_STATUS`` 0x1 read with the core in reset in layout 2
 
 Netlist simulation
 ------------------
@@ -416,9 +499,12 @@ Planted faults in the design
 
 ``make faults`` (``scripts/plant_faults.py run``) plants each row of ``tests/faults.tsv`` in a
 copy of the repository, checks that the copy still builds, and requires the named check to fail.
-The rows are drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators.
-Rows F7 to F11 were drawn with ``--since`` from the lines changed since release 1.0. A row in
-state ``equivalent`` or ``gone`` is kept as a record and not run.
+A copy builds when Verilator and slang (the synthesis front end) both elaborate it. The rows are
+drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators. Rows F7 to
+F11 were drawn with ``--since`` from the lines changed since release 1.0, and rows F13 and F15
+with ``--lines rtl/core/core_sums.sv:269-273`` from the rounding of the excluded tower vector.
+A row in state ``equivalent``, ``gone`` or ``unbuilt`` is kept as a record and not run, and
+another row is drawn in its place.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +557,31 @@ state ``equivalent`` or ``gone`` is kept as a record and not run.
      - ``link_readout.sv``, the refused term of a unit 3 answer set by the Ethernet reset
      - ``link-tb``
      - caught by the check that the answer outputs rest at zero outside the answer cycle
+   * - F12
+     - ``core_sort.sv``, a rank written 5 bits wide, drawn in place of F4
+     - ``core-test``
+     - unbuilt, slang rejects the part select of jet 11 (``-Wrange-oob``)
+   * - F13
+     - ``core_sums.sv``, the sign mask of the excluded tower rounding 32 bits wide
+     - ``core-model-test``
+     - equivalent, not run
+   * - F14
+     - ``core_calib.sv``, a jet position 11 bits wide, drawn in place of F12
+     - ``core-test``
+     - unbuilt, part select of jet 11 out of range
+   * - F15
+     - ``core_sums.sv``, the excluded tower magnitude taken from bits 29:13 when positive, drawn
+       in place of F13
+     - ``core-model-test``
+     - caught
+   * - F16
+     - ``core_sort.sv``, five leading jets selected, drawn in place of F14
+     - ``core-test``
+     - unbuilt, generate index out of range
+   * - F17
+     - ``cordic.sv``, the magnitude shifted by 5 in place of 4, drawn in place of F16
+     - ``core-test``
+     - caught
 
 F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` on ``timing_control`` with and without the change prove all 3243 equivalence
@@ -478,6 +589,13 @@ cells, so F8 stays listed as equivalent. F11 first survived: it sets ``reg_error
 ``reg_rdata`` for one cycle after the Ethernet reset without ``reg_ack``, which the engine masks.
 ``link_readout_tb`` now also fails when a unit 3 answer output is set outside the answer cycle,
 and catches F11.
+
+F4's line went with the parameterized CORDIC, and F12, F14 and F16 were drawn one after another
+in its place until F17 built. Before the slang elaboration joined the build check, F12 passed
+Verilator's elaboration and survived ``core-test``, because Verilator drops the bits out of
+range. F13 is truncated by the 31-bit operand, and ``equiv_make``, ``equiv_simple`` and
+``equiv_induct`` on ``core_sums`` with and without the change prove all 3888 equivalence cells.
+F15 fails 1869 checks of ``core-model-test``.
 
 Testbench self-test
 -------------------

@@ -159,15 +159,16 @@ Each entry gives the reason. Nothing here is waived.
     check and the word recheck together in every run, so it does not show the recheck as the only
     guard, and the slot never holds a frame with the same BCN from an earlier orbit, which only the
     slot model's short orbit reaches. The last-cycle-before reads of the reset cases accept status
-    1, the value, or no answer when the unit itself was reset. `no_board_reset` reads back 242
-    settings but not RECORD_LAYOUT and FORWARD_ETA. The configuration values of `node_lost` and
-    `node_arst` (unit 1) are checked by no test, because the testbench's board reset sets them at
-    time 0. A layout or mask write cut by a core reset has no named case. A planted fault in the
-    rounding of the excluded tower vector was caught by one record of the core test only, so
-    random events rarely reach that rounding edge. The saturation of the excluded jet magnitude
-    cannot be reached on its own (a jet magnitude stays below HT, whose saturation already sets the
-    overflow bit), so no test shows that term. `model/tests/reference_vectors.py` still prints the
-    values of an older 12-step CORDIC, which the model's tests do not use.
+    1, the value, or no answer when the unit itself was reset. The saturation of the excluded jet
+    magnitude cannot be reached on its own, because it needs HT above 4095, which sets the
+    overflow bit already (core chapter, `make model-test`), so no test shows that term. The
+    initial values of unit 1's node clock lost flags and `node_arst` and of the master copies of
+    RECORD_LAYOUT and FORWARD_ETA are replaced as the design starts by the board reset, whose
+    synchronizers start asserted, so `no_board_reset` sees what they hold once that reset has
+    acted and no test can see the initial values alone. The state of unit 1's node reset flags
+    at configuration, the `LINK_STATUS` read while the core is held in reset, `layout_cut` and the
+    check of every record's busy bit against the readout read or force nets of the RTL hierarchy,
+    so on the netlist only the node units' first release is checked.
 11. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.
