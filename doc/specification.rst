@@ -5375,7 +5375,7 @@ in its place until F17 built. Before the slang elaboration joined the build chec
 Verilator's elaboration and survived ``core-test``, because Verilator drops the bits out of
 range. F13 is truncated by the 31-bit operand, and ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` on ``core_sums`` with and without the change prove all 3888 equivalence cells.
-F15 fails 1869 checks of ``core-model-test``.
+F15 fails 1869 checks of ``core-model-test``. In a development run of ``make faults`` on commit b195aed every row that is run was caught (10 passed, 0 failed).
 
 Testbench self-test
 -------------------
