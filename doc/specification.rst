@@ -5220,7 +5220,8 @@ Planted faults in the release 2.1 checks
 
 The checks of ``no_board_reset``, ``layout_cut``, the ``LINK_STATUS`` read in reset and the busy
 bit were each seen to fail on a copy of the RTL of commit 2bbc39c with faults planted by hand.
-Two copies were built, the first with the faults of the last four rows below at once and the second with those of the first two rows.
+Two copies were built, the first with the faults of the last four rows below at once and the
+second with those of the first two rows.
 
 .. list-table::
    :header-rows: 1
@@ -5375,7 +5376,8 @@ in its place until F17 built. Before the slang elaboration joined the build chec
 Verilator's elaboration and survived ``core-test``, because Verilator drops the bits out of
 range. F13 is truncated by the 31-bit operand, and ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` on ``core_sums`` with and without the change prove all 3888 equivalence cells.
-F15 fails 1869 checks of ``core-model-test``. In a development run of ``make faults`` on commit b195aed every row that is run was caught (10 passed, 0 failed).
+F15 fails 1869 checks of ``core-model-test``. In a development run of ``make faults`` on
+commit b195aed every row that is run was caught (10 passed, 0 failed).
 
 Testbench self-test
 -------------------
