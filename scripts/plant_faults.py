@@ -21,8 +21,11 @@ POOLS = {
     "constraints": ("constraints/merger.lpf", "", "pins"),
 }
 
-# A planted RTL fault must still elaborate; lint warnings do not count as a failed build
+# A planted RTL fault must still elaborate in Verilator and in slang, the synthesis front end;
+# lint warnings do not count as a failed build
 RTL_BUILD = "verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --timing -y sim/ecp5 --top-module merger_top"
+SLANG_BUILD = ("read_slang --allow-lib-module-redef -v {cells}/cells_bb.v -v {cells}/cells_sim.v -I {cells} "
+               "--top merger_top {files}; hierarchy -check -top merger_top")
 
 # Fixed operator list, each a pattern and its replacement for one occurrence
 RTL_OPERATORS = [
@@ -108,7 +111,19 @@ def changed_lines(path, since):
     return numbers
 
 
-def draw(count, seed, pool_names, since=None):
+def line_range(spec):
+    """Lines FIRST to LAST of one file, from FILE:FIRST-LAST."""
+    match = re.fullmatch(r"(.+):(\d+)-(\d+)", spec)
+    if not match:
+        sys.exit(f"plant_faults: --lines takes FILE:FIRST-LAST, not '{spec}'")
+    path = ROOT / match.group(1)
+    first, last = int(match.group(2)), int(match.group(3))
+    if not path.is_file() or first < 1 or last < first or last > len(path.read_text().splitlines()):
+        sys.exit(f"plant_faults: no lines {first} to {last} in {match.group(1)}")
+    return path, set(range(first, last + 1))
+
+
+def draw(count, seed, pool_names, since=None, line_spec=None):
     rng = random.Random(seed)
     rows = read_table()
     next_id = 1 + max([int(row["id"][1:]) for row in rows] or [0])
@@ -120,10 +135,16 @@ def draw(count, seed, pool_names, since=None):
         operators = LPF_OPERATORS if is_lpf else RTL_OPERATORS
         # Draw only from lines added since a revision, when one is given
         allowed = {path: changed_lines(path, since) for path in files} if since else None
+        # Or only from a range of lines of one file of the pool
+        if line_spec:
+            path, numbers = line_range(line_spec)
+            if path not in files:
+                sys.exit(f"plant_faults: {line_spec} is not in pool {pool}")
+            allowed = {path: numbers if allowed is None else allowed[path] & numbers}
         if allowed is not None:
-            files = [path for path in files if allowed[path]]
+            files = [path for path in files if allowed.get(path)]
             if not files:
-                sys.exit(f"plant_faults: no line of pool {pool} changed since {since}")
+                sys.exit(f"plant_faults: no line of pool {pool} to draw from")
         for _ in range(1000):
             path = rng.choice(files)
             lines = path.read_text().splitlines()
@@ -171,6 +192,9 @@ def run(ids):
         if row["state"] == "gone":
             print(f"plant_faults: {row['id']} line gone from {row['file']}, kept as a record and not run")
             continue
+        if row["state"] == "unbuilt":
+            print(f"plant_faults: {row['id']} does not build, kept as a record and not run")
+            continue
         copy = ROOT / "build" / "faults" / row["id"]
         shutil.rmtree(copy, ignore_errors=True)
         for name in tracked.stdout.split():
@@ -194,9 +218,14 @@ def run(ids):
 
         if row["build"] == "rtl":
             files = (copy / "rtl" / "files.f").read_text().split()
+            cells = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True,
+                                   check=True).stdout.strip() + "/ecp5"
+            slang = SLANG_BUILD.format(cells=cells, files=" ".join(files))
             with (copy / "fault_build.log").open("w") as handle:
                 built = subprocess.run(RTL_BUILD.split() + files, cwd=copy, stdout=handle,
                                        stderr=subprocess.STDOUT).returncode == 0
+                built = built and subprocess.run(["yosys", "-q", "-p", slang], cwd=copy, stdout=handle,
+                                                 stderr=subprocess.STDOUT).returncode == 0
         else:
             built = True
         if not built:
@@ -223,11 +252,12 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--pools", default="core,link,constraints")
     draw_parser.add_argument("--since", help="draw only from lines added since this revision")
+    draw_parser.add_argument("--lines", help="draw only from these lines, FILE:FIRST-LAST")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("ids", nargs="*")
     args = parser.parse_args()
     if args.command == "draw":
-        draw(args.count, args.seed, args.pools.split(","), args.since)
+        draw(args.count, args.seed, args.pools.split(","), args.since, args.lines)
         return 0
     return run(set(args.ids))
 
