@@ -69,12 +69,18 @@ module eth_port
   assign clk_eth_rx = rgmii_rxc;
 
   // Register the host's receive reset twice here, because it comes from the timing unit.
-  // The second register lets the placer keep the hold beside the receive path.
+  // The second register lets the placer keep the hold beside the receive path. The receive
+  // reset takes a copy of its own, with a reset synchronizer of its own, kept apart so that
+  // the read side and the receive clock domain do not pull one register between them.
   logic rx_hold_in;
   logic rx_hold_q;
+  (* keep *) logic rx_hold_reset_q;
+  logic rst_rx_source;
   logic rx_fifo_empty;
   logic [9:0] rx_fifo_data;
   logic frame_open;
+
+  reset_sync u_rx_source_reset (.clk(clk_eth), .arst(rst_eth), .rst(rst_rx_source));
 
   always_ff @(posedge clk_eth) begin
     if (rst_port) begin
@@ -86,7 +92,14 @@ module eth_port
     end
   end
 
-  reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_port || rx_hold_q), .rst(rst_rx));
+  (* keep *) always_ff @(posedge clk_eth) begin
+    if (rst_rx_source)
+      rx_hold_reset_q <= 1'b0;
+    else
+      rx_hold_reset_q <= rx_hold_in;
+  end
+
+  reset_sync u_rx_reset (.clk(clk_eth_rx), .arst(rst_rx_source || rx_hold_reset_q), .rst(rst_rx));
 
   eth_rgmii_rx u_rgmii_rx (
     .clk_eth_rx   (clk_eth_rx),
