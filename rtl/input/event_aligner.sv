@@ -109,6 +109,7 @@ module event_aligner
   logic [7:0]  desc_claims;
   logic [7:0]  reader_free;
   logic [7:0]  reader_start;
+  event_t      line_start;
   event_t [LINE_DEPTH-1:0] line;
 
   // Readers
@@ -288,18 +289,38 @@ module event_aligner
   end
 
   // Event line, one entry per cycle
-  always_ff @(posedge clk) begin
-    if (rst_aligner) begin
-      for (int i = 0; i < LINE_DEPTH; i++)
-        line[i] <= '0;
-    end else begin
-      line[0].valid   <= desc_start;
-      line[0].carrier <= reader_start;
-      line[0].accept  <= desc_accept && reader_start != 8'd0;
-      line[0].test    <= desc_test;
-      line[0].bcn     <= desc_bcn;
-      for (int i = 1; i < LINE_DEPTH; i++)
-        line[i] <= line[i-1];
+  assign line_start = {desc_start, reader_start, desc_accept && reader_start != 8'd0, desc_test, desc_bcn};
+
+  for (genvar i = 0; i < LINE_DEPTH; i++) begin : g_line
+    event_t previous;
+
+    if (i == 0) begin : g_first
+      assign previous = line_start;
+    end else begin : g_next
+      assign previous = line[i-1];
+    end
+
+    // Keep the valid bit, because synthesis would otherwise merge it with an enable copy
+    // of the assembly that loads from the same entry
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst_aligner)
+        line[i].valid <= 1'b0;
+      else
+        line[i].valid <= previous.valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_aligner) begin
+        line[i].carrier <= '0;
+        line[i].accept  <= 1'b0;
+        line[i].test    <= 1'b0;
+        line[i].bcn     <= '0;
+      end else begin
+        line[i].carrier <= previous.carrier;
+        line[i].accept  <= previous.accept;
+        line[i].test    <= previous.test;
+        line[i].bcn     <= previous.bcn;
+      end
     end
   end
 
@@ -472,24 +493,55 @@ module event_aligner
     end
   end
 
-  // Assemble the frames: stage k holds words 0 to 2k of its event
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 8; k++) begin
-      if (line[2*k+2].valid)
-        stage_word[k][2*k] <= cross_word[k];
-    end
-    for (int k = 0; k < 7; k++) begin
-      if (line[2*k+3].valid) begin
-        for (int w = 0; w < 15; w++)
-          if (w <= 2*k)
-            stage_word[k+1][w] <= stage_word[k][w];
-        stage_word[k+1][2*k+1] <= cross_word[k];
+  // Assemble the frames: stage k holds words 0 to 2k of its event. Each word register has
+  // its own kept copy of its stage enable, registered like the line's valid bit, because one
+  // shared enable drives up to 512 flip-flops around the crossbar and congests the router.
+  for (genvar k = 0; k < 8; k++) begin : g_stage
+    for (genvar w = 0; w <= 2*k; w++) begin : g_word
+      localparam int ENTRY = w == 2*k ? 2*k+2 : 2*k+1;
+      logic enable;
+
+      (* keep *) always_ff @(posedge clk) begin
+        if (rst_aligner)
+          enable <= 1'b0;
+        else
+          enable <= line[ENTRY-1].valid;
+      end
+
+      // Take the new word, or the word of the stage before
+      if (w >= 2*k-1) begin : g_new
+        always_ff @(posedge clk)
+          if (enable)
+            stage_word[k][w] <= cross_word[ENTRY/2-1];
+      end else begin : g_shift
+        always_ff @(posedge clk)
+          if (enable)
+            stage_word[k][w] <= stage_word[k-1][w];
       end
     end
-    if (line[17].valid)
-      frame_full <= frame_next;
-    if (line[19].valid)
-      frame_out <= frame_full;
+  end
+
+  // Hold the full frame, then pass it on with the verdict
+  for (genvar w = 0; w < 16; w++) begin : g_frame
+    logic full_enable;
+    logic out_enable;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst_aligner) begin
+        full_enable <= 1'b0;
+        out_enable  <= 1'b0;
+      end else begin
+        full_enable <= line[16].valid;
+        out_enable  <= line[18].valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (full_enable)
+        frame_full[32*w +: 32] <= frame_next[32*w +: 32];
+      if (out_enable)
+        frame_out[32*w +: 32] <= frame_full[32*w +: 32];
+    end
   end
 
   assign frame_next = {cross_word[7], stage_word[7][14], stage_word[7][13], stage_word[7][12],
