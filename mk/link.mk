@@ -157,8 +157,9 @@ link-ooc: $(LINK_BUILD)/timing_control.routed.json $(LINK_BUILD)/link_readout.ro
 	    $(LINK_BUILD)/$$top.pnr.log | tail -20; \
 	done
 
-# Register-bus copies and reset synchronizers kept apart in the synthesized netlist. The
-# elaborated design gives the number of reset synchronizers before any merging.
+# Register-bus copies, reset synchronizers and the aligner's stage-enable copies kept apart
+# in the synthesized netlist. The elaborated design gives the number of reset synchronizers
+# before any merging.
 copies-check: synth
 	yosys -q -p "read_slang --top merger_top --allow-lib-module-redef -v $(ECP5_CELLS)/cells_bb.v \
 	  -v $(ECP5_CELLS)/cells_sim.v $(RTL_FILES); \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the register-bus and Ethernet reset copies that survive synthesis."""
+"""Count the register-bus, reset and aligner stage-enable copies that survive synthesis."""
 
 import argparse
 import json
@@ -20,6 +20,37 @@ GROUPS = {
                         + [f"inputs.g_node[{n}].far_addr[0]" for n in NODES]
                         + [f"inputs.g_node[{n}].node_offset[0]" for n in NODES],
 }
+
+# Aligner stage enables: each word register has its own copy of the valid bit of one line
+# entry, apart from that bit. The valid bit is the top bit of each 23-bit entry.
+ALIGNER = "inputs.u_aligner"
+ENABLE_LOADS = 32
+
+
+def line_valid(entry):
+    return f"{ALIGNER}.line[{23 * entry + 22}]"
+
+
+def enable_copies():
+    """Copy nets of each line entry, keyed by entry."""
+    copies = {}
+    for stage in range(8):
+        for word in range(2 * stage + 1):
+            entry = 2 * stage + 2 if word == 2 * stage else 2 * stage + 1
+            copies.setdefault(entry, []).append(f"{ALIGNER}.g_stage[{stage}].g_word[{word}].enable")
+    for word in range(16):
+        copies.setdefault(17, []).append(f"{ALIGNER}.g_frame[{word}].full_enable")
+        copies.setdefault(19, []).append(f"{ALIGNER}.g_frame[{word}].out_enable")
+    return copies
+
+
+COPIES = enable_copies()
+for entry, names in sorted(COPIES.items()):
+    GROUPS[f"aligner enable of line {entry}"] = [line_valid(entry)] + names
+
+# The aligner and the core each keep their own event valid bits
+GROUPS["aligner and core valid bits"] = [line_valid(15), line_valid(17), "core_unit.valid[0]",
+                                         "core_unit.valid[2]"]
 
 
 def net_bit(nets, name):
@@ -86,6 +117,26 @@ def main():
         else:
             print(f"check_copies: {group}: {len(bits)} of {len(names)} copies kept apart")
             passed += 1
+
+    # Every enable copy loads a share of one word, at most 32 flip-flops
+    flop_loads = {}
+    for cell in module["cells"].values():
+        if cell["type"] == "TRELLIS_FF":
+            for port in ("CE", "DI", "LSR"):
+                for bit in cell["connections"].get(port, []):
+                    flop_loads[bit] = flop_loads.get(bit, 0) + 1
+    names = [name for entry in sorted(COPIES) for name in COPIES[entry]]
+    loads = [flop_loads.get(net_bit(nets, name), 0) for name in names]
+    wrong = [(name, count) for name, count in zip(names, loads) if not 1 <= count <= ENABLE_LOADS]
+    if wrong:
+        for name, count in wrong:
+            print(f"check_copies: aligner enable loads: {name} loads {count} flip-flops, "
+                  f"expected 1 to {ENABLE_LOADS}")
+        failed += 1
+    else:
+        print(f"check_copies: aligner enable loads: {len(names)} copies, {min(loads)} to {max(loads)} "
+              f"flip-flops each")
+        passed += 1
 
     # Every reset synchronizer keeps both of its flip-flops
     reset_flops = sum(1 for cell in module["cells"].values()
