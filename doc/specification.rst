@@ -2977,6 +2977,13 @@ An event starts every second cycle, and ``J`` falls in the phase given by ``D mo
 
 The carrier of crossing ``b`` is the receiver whose entry is valid, whose lock flag is high and whose carried phase equals the phase of ``b``. Its slot is computed with its orbit count, the core orbit of ``b`` minus the offset. A new entry or a change of the synchronized lock flag takes part in this choice one core cycle later, while a forget takes effect at once.
 
+Frame assembly
+~~~~~~~~~~~~~~
+
+The words of an event are collected in eight stages that move along with the event. Stage ``k`` holds words 0 to ``2k``. It takes the earlier words of stage ``k - 1`` together with word ``2k - 1`` from the word crossbar, and word ``2k`` one cycle later. The whole frame is held from ``J + 4`` and passed on with the verdict at ``J + 6``.
+
+Every 32-bit word register loads on its own copy of its stage enable. A copy is a flip-flop loaded from the same event entry in the same cycle as the entry's valid bit, so it has the value of that bit in every cycle and no word moves. One enable per stage would drive up to 512 flip-flops spread around the crossbar and congest the router in the centre of the die. With the 96 copies no enable drives more than 32 flip-flops. The copies and the valid bits are kept through synthesis, and ``make copies-check`` fails when any of them is merged or an enable drives more than 32 flip-flops.
+
 Acceptance and core-side check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
