@@ -278,6 +278,291 @@ module eth_port_tb;
     rst_eth = 1'b0;
   endtask
 
+
+  // ICMP echo requests of the host and the replies the board must send
+  localparam logic [15:0] PING_IDENTIFIER = 16'h7A31;
+  int          echo_dropped = 0;
+  logic [15:0] ping_register_sequence = 16'h0100;
+
+  function automatic bytes_t ping_data(input int length, input logic [15:0] sequence_number);
+    bytes_t data;
+    for (int i = 0; i < length; i++)
+      data.push_back(8'(32'(sequence_number) * 97 + 32'(i) * 13 + 32'(i >> 7)));
+    return data;
+  endfunction
+
+  function automatic bytes_t ping_body(input int length, input logic [15:0] sequence_number,
+                                       input logic [15:0] fragment, input logic [15:0] checksum_flip);
+    return icmp_echo_body(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, 16'h3300 + sequence_number, fragment, 8'd128,
+                          8'd8, PING_IDENTIFIER, sequence_number, ping_data(length, sequence_number), checksum_flip);
+  endfunction
+
+  function automatic bytes_t ping(input int length, input logic [15:0] sequence_number);
+    return finish_frame(ping_body(length, sequence_number, 16'h0000, 16'h0000), 1'b0);
+  endfunction
+
+  // Fill the frame to the minimum with a byte other than zero, which the board must ignore
+  function automatic bytes_t padded(input bytes_t body, input logic [7:0] value);
+    bytes_t frame;
+    frame = body;
+    while (frame.size() < 60)
+      frame.push_back(value);
+    return finish_frame(frame, 1'b0);
+  endfunction
+
+  // Reply as specified: from the board addresses, identification 0, don't fragment, TTL 64
+  function automatic bytes_t pong(input int length, input logic [15:0] sequence_number);
+    return icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0,
+                           PING_IDENTIFIER, sequence_number, ping_data(length, sequence_number), 16'h0000);
+  endfunction
+
+  task automatic send_ping(input bytes_t frame);
+    send_frame(frame);
+    frames_received++;
+  endtask
+
+  // Read COUNT_ECHO_DROPPED and COUNT_DROPPED
+  task automatic expect_drop_counts(input string name);
+    operations = {read_op(24'h000018), read_op(24'h000011)};
+    answers = {answer(read_op(24'h000018) | 64'(echo_dropped), 8'd0),
+               answer(read_op(24'h000011) | 64'(frames_dropped), 8'd0)};
+    request(16'd12, ping_register_sequence, name);
+    ping_register_sequence++;
+  endtask
+
+  // Frames expected in any order between kinds, in the given order within one kind
+  bytes_t mixed_frames [$];
+  int     mixed_kinds [$];
+
+  task automatic expect_mixed(input string name);
+    int last_position [4];
+    int missing = 0;
+    int misplaced = 0;
+    bytes_t received [$];
+    bit used [$];
+    for (int n = 0; n < mixed_frames.size(); n++) begin
+      receive_frame(frame_a, preamble_ok, 40000);
+      received.push_back(frame_a);
+      used.push_back(1'b0);
+    end
+    for (int k = 0; k < 4; k++)
+      last_position[k] = -1;
+    foreach (mixed_frames[i]) begin
+      int position = -1;
+      foreach (received[j])
+        if (position < 0 && !used[j] && received[j] == mixed_frames[i])
+          position = j;
+      if (position < 0) begin
+        missing++;
+        $display("  missing frame %0d: %s", i, show(mixed_frames[i]));
+      end else begin
+        used[position] = 1'b1;
+        if (position < last_position[mixed_kinds[i]])
+          misplaced++;
+        last_position[mixed_kinds[i]] = position;
+      end
+    end
+    check(missing == 0 && misplaced == 0,
+          $sformatf("%s: %0d frames, each once, %0d missing, %0d out of order within their kind", name,
+                    mixed_frames.size(), missing, misplaced));
+    mixed_frames = {};
+    mixed_kinds = {};
+  endtask
+
+  task automatic icmp_echo_cases();
+    int          lengths [] = '{1, 17, 18, 19, 64, 501, 975, 976, 977};
+    logic [15:0] sequence_number = 16'd1;
+    logic [15:0] first;
+    bytes_t      body;
+    bytes_t      zeros;
+
+    $display("eth_port_tb: ICMP echo, smallest data with padding that is not zero");
+    send_ping(padded(ping_body(0, sequence_number, 16'h0000, 16'h0000), 8'hA5));
+    expect_frame(pong(0, sequence_number), "echo request without data answered with a 64-byte reply");
+    sequence_number++;
+
+    // Short requests carry padding that is not zero, so a checksum over the padding fails
+    $display("eth_port_tb: ICMP echo, odd and even lengths up to the largest");
+    foreach (lengths[i]) begin
+      if (lengths[i] < 18)
+        send_ping(padded(ping_body(lengths[i], sequence_number, 16'h0000, 16'h0000), 8'hA5));
+      else
+        send_ping(ping(lengths[i], sequence_number));
+      expect_frame(pong(lengths[i], sequence_number),
+                   $sformatf("echo request of %0d data bytes answered", lengths[i]));
+      sequence_number++;
+    end
+
+    $display("eth_port_tb: ICMP echo, header fields of the request not copied");
+    body = ping_body(40, sequence_number, 16'h4000, 16'h0000);
+    body[15] = 8'h28;
+    body[22] = 8'd1;
+    ip_checksum_again(body);
+    send_ping(finish_frame(body, 1'b0));
+    expect_frame(pong(40, sequence_number), "request with type of service 0x28, TTL 1 and don't fragment answered");
+    sequence_number++;
+
+    $display("eth_port_tb: ICMP echo, bytes after the IPv4 datagram");
+    body = ping_body(30, sequence_number, 16'h0000, 16'h0000);
+    for (int i = 0; i < 12; i++)
+      body.push_back(8'h5A);
+    send_ping(finish_frame(body, 1'b0));
+    expect_frame(pong(30, sequence_number), "bytes after the IPv4 total length neither checked nor echoed");
+    sequence_number++;
+
+    // Equation 3 of RFC 1624 gives 0x0000 here, where a recomputation gives 0xFFFF
+    $display("eth_port_tb: ICMP echo, message of zeros");
+    zeros = {};
+    for (int i = 0; i < 8; i++)
+      zeros.push_back(8'h00);
+    body = icmp_echo_body(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, 16'h0000, 16'h0000, 8'd64, 8'd8, 16'h0000,
+                          16'h0000, zeros, 16'h0000);
+    send_ping(finish_frame(body, 1'b0));
+    expect_frame(icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0, 16'h0000,
+                                 16'h0000, zeros, 16'hFFFF),
+                 "identifier, sequence and data of zeros answered with checksum 0x0000");
+
+    $display("eth_port_tb: ICMP echo, one byte over the largest");
+    send_ping(ping(978, sequence_number));
+    sequence_number++;
+    echo_dropped++;
+    frames_dropped++;
+    expect_silence(12000, "echo request of 978 data bytes (1024-byte frame) not answered");
+    expect_drop_counts("request over the limit counted in COUNT_ECHO_DROPPED and COUNT_DROPPED");
+
+    $display("eth_port_tb: ICMP echo, bad checksum");
+    send_ping(finish_frame(ping_body(100, sequence_number, 16'h0000, 16'h0001), 1'b0));
+    sequence_number++;
+    send_ping(padded(ping_body(7, sequence_number, 16'h0000, 16'h0100), 8'h00));
+    sequence_number++;
+    echo_dropped += 2;
+    expect_silence(4000, "echo requests with a wrong ICMP checksum not answered");
+    expect_drop_counts("two requests with a wrong checksum counted");
+
+    $display("eth_port_tb: ICMP echo, fragments");
+    send_ping(finish_frame(ping_body(200, sequence_number, 16'h2000, 16'h0000), 1'b0));
+    sequence_number++;
+    body = ping_body(200, sequence_number, 16'h00B9, 16'h0000);
+    body[34] = 8'h55;
+    send_ping(finish_frame(body, 1'b0));
+    sequence_number++;
+    echo_dropped += 2;
+    expect_silence(4000, "first fragment and later fragment not answered");
+    expect_drop_counts("two fragments counted, one of them with ICMP bytes that are not an echo request");
+
+    $display("eth_port_tb: ICMP echo, frames ignored without a count");
+    body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
+    body[34] = 8'd13;
+    icmp_checksum_again(body);
+    send_ping(finish_frame(body, 1'b0));
+    body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
+    body[35] = 8'd1;
+    icmp_checksum_again(body);
+    send_ping(finish_frame(body, 1'b0));
+    send_ping(icmp_echo_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, 16'h0001, 16'h0000, 8'd64, 8'd0,
+                              PING_IDENTIFIER, sequence_number, ping_data(20, sequence_number), 16'h0000));
+    send_ping(icmp_echo_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP + 1, 16'h0002, 16'h0000, 8'd64, 8'd8,
+                              PING_IDENTIFIER, sequence_number, ping_data(20, sequence_number), 16'h0000));
+    send_frame(icmp_echo_frame(BOARD_MAC + 1, HOST_MAC, HOST_IP, BOARD_IP, 16'h0003, 16'h0000, 8'd64, 8'd8,
+                               PING_IDENTIFIER, sequence_number, ping_data(20, sequence_number), 16'h0000));
+    body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
+    body[25] = body[25] ^ 8'h01;
+    send_ping(finish_frame(body, 1'b0));
+    body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
+    body[17] = body[17] + 8'd1;
+    ip_checksum_again(body);
+    send_ping(finish_frame(body, 1'b0));
+    body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
+    body[17] = 8'd27;
+    ip_checksum_again(body);
+    send_ping(finish_frame(body, 1'b0));
+    expect_silence(4000, "timestamp request, code 1, echo reply, other IP, other MAC, bad IP checksum and bad lengths ignored");
+    expect_drop_counts("ignored ICMP frames not counted");
+    sequence_number++;
+
+    $display("eth_port_tb: ICMP echo, back-to-back requests");
+    send_ping(padded(ping_body(0, sequence_number, 16'h0000, 16'h0000), 8'h00));
+    send_ping(padded(ping_body(0, sequence_number + 16'd1, 16'h0000, 16'h0000), 8'h00));
+    expect_frame(pong(0, sequence_number), "first of two back-to-back smallest requests answered");
+    expect_frame(pong(0, sequence_number + 16'd1), "second of two back-to-back smallest requests answered");
+    sequence_number += 2;
+    send_ping(ping(977, sequence_number));
+    send_ping(ping(977, sequence_number + 16'd1));
+    expect_frame(pong(977, sequence_number), "first of two back-to-back largest requests answered");
+    expect_frame(pong(977, sequence_number + 16'd1), "second of two back-to-back largest requests answered");
+    sequence_number += 2;
+
+    // Both receive slots hold register requests, the first one for 2,700 cycles
+    $display("eth_port_tb: ICMP echo while both receive slots wait");
+    operations = {read_op(24'h004000), read_op(24'h004001), read_op(24'h004002)};
+    answers = {answer(read_op(24'h004000) | 64'h4444_4000, 8'd0), answer(read_op(24'h004001) | 64'h4444_4001, 8'd0),
+               answer(read_op(24'h004002) | 64'h4444_4002, 8'd0)};
+    send_host(request_payload(16'd12, ping_register_sequence, operations));
+    send_host(request_payload(16'd12, ping_register_sequence + 16'd1, {read_op(24'h000002)}));
+    send_ping(ping(300, sequence_number));
+    expect_frame(pong(300, sequence_number), "echo request answered while a long request executes and another waits");
+    expect_frame(response_frame(16'd12, ping_register_sequence, answers), "long request answered after the echo");
+    expect_frame(response_frame(16'd12, ping_register_sequence + 16'd1,
+                                {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)}),
+                 "waiting request answered in turn");
+    ping_register_sequence += 2;
+    sequence_number++;
+    expect_drop_counts("nothing dropped while both slots waited");
+
+    // After that RESPONSE the register kind was sent last, so the turn starts with echo
+    $display("eth_port_tb: ICMP echo, readout first and the turn of the other kinds");
+    for (int k = 0; k < 12; k++)
+      push_payload(eth_pkg::READOUT_WORDS, 32'h2000_0000 + 32'(k) * 32'h0100_0000);
+    repeat (150) @(posedge clk_eth);
+    first = sequence_number;
+    send_ping(padded(ping_body(0, first, 16'h0000, 16'h0000), 8'h00));
+    send_ping(padded(ping_body(0, first + 16'd1, 16'h0000, 16'h0000), 8'h00));
+    send_host(request_payload(16'd12, ping_register_sequence, {read_op(24'h000002)}));
+    send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
+    frames_received++;
+    send_ping(padded(ping_body(0, first + 16'd2, 16'h0000, 16'h0000), 8'h00));
+    echo_dropped++;
+    for (int k = 0; k < 12; k++)
+      expect_frame(readout_frame(32'h2000_0000 + 32'(k) * 32'h0100_0000),
+                   $sformatf("readout datagram %0d of 12 sent ahead of every reply", k + 1));
+    readout_sent += 12;
+    expect_frame(pong(0, first), "first echo reply after the readout, the turn after register");
+    expect_frame(arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP), "ARP reply next in the turn");
+    expect_frame(response_frame(16'd12, ping_register_sequence, {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)}),
+                 "RESPONSE next in the turn");
+    expect_frame(pong(0, first + 16'd1), "second echo reply last");
+    expect_silence(3000, "third echo request, which found both halves holding replies, not answered");
+    ping_register_sequence++;
+    sequence_number += 3;
+    expect_drop_counts("echo request that found both halves full counted");
+
+    $display("eth_port_tb: ICMP echo interleaved with register requests at line rate");
+    for (int k = 0; k < 4; k++) begin
+      send_ping(ping(200 + k, sequence_number + 16'(k)));
+      if (k < 3)
+        send_host(request_payload(16'd12, ping_register_sequence + 16'(k), {read_op(24'h000002)}));
+      else begin
+        send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
+        frames_received++;
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      mixed_frames.push_back(pong(200 + k, sequence_number + 16'(k)));
+      mixed_kinds.push_back(0);
+      if (k < 3) begin
+        mixed_frames.push_back(response_frame(16'd12, ping_register_sequence + 16'(k),
+                                              {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)}));
+        mixed_kinds.push_back(1);
+      end
+    end
+    mixed_frames.push_back(arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP));
+    mixed_kinds.push_back(2);
+    expect_mixed("four echo requests between three register requests and an ARP request");
+    ping_register_sequence += 3;
+    sequence_number += 4;
+    expect_drop_counts("no echo request dropped between register requests");
+  endtask
+
   bytes_t saved_response;
   bytes_t frame_a;
   bytes_t held_duplicate;
@@ -534,6 +819,8 @@ module eth_port_tb;
     frames_dropped++;
     expect_silence(6000, "request of 121 operations (1024 bytes) is dropped without an answer");
 
+    icmp_echo_cases();
+
     check(host.shortest_gap >= 12, $sformatf("gap between transmitted frames at least 12 bytes (shortest %0d)",
                                            host.shortest_gap));
 
@@ -548,12 +835,15 @@ module eth_port_tb;
                answer(read_op(24'h000015) | 64'(readout_discarded), 8'd0),
                answer(read_op(24'h000016) | 64'h000C_000C, 8'd0),
                answer(read_op(24'h000017) | 64'h1, 8'd0)};
-    request(16'd12, 16'd9, "counters match the traffic");
+    operations.push_back(read_op(24'h000018));
+    answers.push_back(answer(read_op(24'h000018) | 64'(echo_dropped), 8'd0));
+    request(16'd12, ping_register_sequence, "counters match the traffic");
+    ping_register_sequence++;
 
     $display("eth_port_tb: Ethernet reset in mid-request");
     operations = {read_op(24'h004000)};
     fork
-      send_host(request_payload(16'd12, 16'd10, operations));
+      send_host(request_payload(16'd12, ping_register_sequence, operations));
       begin
         repeat (120) @(posedge clk_eth);
         reset_ethernet();
@@ -588,6 +878,28 @@ module eth_port_tb;
     operations = {read_op(24'h000002), read_op(24'h001006)};
     answers = {answer(read_op(24'h000002) | 64'h5CA7_0001, 8'd0), answer(read_op(24'h001006) | 64'h4, 8'd0)};
     request(16'd1, 16'd9, "sequence 9 after sequence 4 executes");
+
+    // A large reply is cut while a short one waits in the other half
+    $display("eth_port_tb: Ethernet reset during an echo reply");
+    send_ping(ping(978, 16'hE000));
+    expect_silence(12000, "echo request over the limit not answered");
+    operations = {read_op(24'h000018)};
+    answers = {answer(read_op(24'h000018) | 64'h1, 8'd0)};
+    request(16'd1, 16'd10, "COUNT_ECHO_DROPPED 1 before the reset");
+    send_ping(ping(977, 16'hE001));
+    send_ping(padded(ping_body(0, 16'hE002, 16'h0000, 16'h0000), 8'h00));
+    repeat (250) @(posedge clk_eth);
+    reset_ethernet();
+    receive_frame(frame_a, preamble_ok, 2000);
+    check(frame_a.size() > 0 && frame_a.size() < pong(977, 16'hE001).size(),
+          $sformatf("reply in progress cut by the reset after %0d bytes", frame_a.size()));
+    expect_silence(6000, "reply waiting in the other half not sent after the reset");
+    repeat (STARTUP_CYCLES) @(posedge clk_eth);
+    open_session(16'd600, 16'd1);
+    answers = {answer(read_op(24'h000018), 8'd0)};
+    request(16'd1, 16'd0, "COUNT_ECHO_DROPPED back at 0 after the reset");
+    send_ping(ping(977, 16'hE003));
+    expect_frame(pong(977, 16'hE003), "largest echo request answered after the reset");
 
     $display("eth_port_tb: access in the first cycle after a reset");
     reset_ethernet();

@@ -78,6 +78,85 @@ package host_pkg;
     return finish_frame(frame, corrupt);
   endfunction
 
+  // Ones' complement sum of 16-bit words, an odd last byte padded with zero
+  function automatic logic [15:0] ones_sum(input bytes_t data, input int first, input int count);
+    logic [31:0] sum;
+    sum = 32'h0;
+    for (int i = 0; i < count; i += 2)
+      sum += 32'({data[first + i], (i + 1 < count) ? data[first + i + 1] : 8'h00});
+    while (sum[31:16] != 16'h0)
+      sum = (sum & 32'hFFFF) + (sum >> 16);
+    return sum[15:0];
+  endfunction
+
+  // ICMP echo over IPv4, without padding and FCS. The IP fields are given whole, so a test
+  // can build a fragment or a reply with the header that the board is specified to send.
+  // A non-zero checksum_flip is XORed into the ICMP checksum after it is computed.
+  function automatic bytes_t icmp_echo_body(input logic [47:0] destination_mac, input logic [47:0] source_mac,
+                                            input logic [31:0] source_ip, input logic [31:0] destination_ip,
+                                            input logic [15:0] identification, input logic [15:0] fragment,
+                                            input logic [7:0] ttl, input logic [7:0] icmp_type,
+                                            input logic [15:0] identifier, input logic [15:0] sequence_number,
+                                            input bytes_t data, input logic [15:0] checksum_flip);
+    bytes_t frame;
+    logic [15:0] checksum;
+    put(frame, 64'(destination_mac), 6);
+    put(frame, 64'(source_mac), 6);
+    put(frame, 64'h0800_4500, 4);
+    put(frame, 64'(data.size() + 28), 2);
+    put(frame, 64'(identification), 2);
+    put(frame, 64'(fragment), 2);
+    put(frame, {56'h0, ttl}, 1);
+    put(frame, 64'h01_0000, 3);
+    put(frame, 64'(source_ip), 4);
+    put(frame, 64'(destination_ip), 4);
+    checksum = ~ones_sum(frame, 14, 20);
+    frame[24] = checksum[15:8];
+    frame[25] = checksum[7:0];
+
+    put(frame, {56'h0, icmp_type}, 1);
+    put(frame, 64'h00_0000, 3);
+    put(frame, 64'(identifier), 2);
+    put(frame, 64'(sequence_number), 2);
+    foreach (data[i])
+      frame.push_back(data[i]);
+    checksum = ~ones_sum(frame, 34, data.size() + 8) ^ checksum_flip;
+    frame[36] = checksum[15:8];
+    frame[37] = checksum[7:0];
+    return frame;
+  endfunction
+
+  function automatic bytes_t icmp_echo_frame(input logic [47:0] destination_mac, input logic [47:0] source_mac,
+                                             input logic [31:0] source_ip, input logic [31:0] destination_ip,
+                                             input logic [15:0] identification, input logic [15:0] fragment,
+                                             input logic [7:0] ttl, input logic [7:0] icmp_type,
+                                             input logic [15:0] identifier, input logic [15:0] sequence_number,
+                                             input bytes_t data, input logic [15:0] checksum_flip);
+    return finish_frame(icmp_echo_body(destination_mac, source_mac, source_ip, destination_ip, identification,
+                                       fragment, ttl, icmp_type, identifier, sequence_number, data, checksum_flip),
+                        1'b0);
+  endfunction
+
+  // Set the ICMP checksum again over the IPv4 total length less 20 bytes
+  function automatic void icmp_checksum_again(ref bytes_t frame);
+    logic [15:0] checksum;
+    frame[36] = 8'h00;
+    frame[37] = 8'h00;
+    checksum = ~ones_sum(frame, 34, int'(get(frame, 16, 2)) - 20);
+    frame[36] = checksum[15:8];
+    frame[37] = checksum[7:0];
+  endfunction
+
+  // Set the IPv4 header checksum again after a test has changed a header byte
+  function automatic void ip_checksum_again(ref bytes_t frame);
+    logic [15:0] checksum;
+    frame[24] = 8'h00;
+    frame[25] = 8'h00;
+    checksum = ~ones_sum(frame, 14, 20);
+    frame[24] = checksum[15:8];
+    frame[25] = checksum[7:0];
+  endfunction
+
   function automatic bytes_t arp_frame(input bit request, input logic [47:0] sender_mac,
                                        input logic [31:0] sender_ip, input logic [47:0] target_mac,
                                        input logic [31:0] target_ip);

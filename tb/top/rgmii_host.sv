@@ -26,14 +26,20 @@ module rgmii_host #(
 
   // Send one frame with preamble, SFD and 12 idle bytes. The data is centred on
   // RXC, as a PHY with its receive delay on gives it.
+  // Senders take the wire in the order in which they asked, so a process that sends
+  // back to back cannot keep the others off it.
   bit sending = 1'b0;
   int frames_sent = 0;
+  int tickets_issued = 0;
+  int tickets_served = 0;
 
   task automatic send_frame(input bytes_t frame);
 
     bytes_t wire_bytes;
-    while (sending)
-      @(posedge rxc);
+    int ticket;
+    ticket = tickets_issued;
+    tickets_issued++;
+    wait (!sending && ticket == tickets_served);
     sending = 1'b1;
     for (int i = 0; i < 7; i++)
       wire_bytes.push_back(8'h55);
@@ -55,6 +61,7 @@ module rgmii_host #(
     rxd    = 4'h0;
     repeat (12) @(posedge rxc);
     frames_sent++;
+    tickets_served++;
     sending = 1'b0;
   endtask
 
