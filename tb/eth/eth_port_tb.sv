@@ -281,6 +281,22 @@ module eth_port_tb;
 
   // ICMP echo requests of the host and the replies the board must send
   localparam logic [15:0] PING_IDENTIFIER = 16'h7A31;
+
+  // A planted fault in the echo checks, to see each of them fail once (+plant=echo_reply,
+  // echo_valid, echo_count, echo_order, echo_mixed, echo_cut)
+  function automatic bit planted(input string name);
+    string value;
+    return $value$plusargs("plant=%s", value) && value == {"echo_", name};
+  endfunction
+
+  // Flip one data byte of an expected reply under the planted fault
+  function automatic bytes_t expected_reply(input bytes_t frame);
+    bytes_t result;
+    result = frame;
+    if (planted("reply"))
+      result[40] = result[40] ^ 8'h01;
+    return result;
+  endfunction
   int          echo_dropped = 0;
   logic [15:0] ping_register_sequence = 16'h0100;
 
@@ -312,8 +328,9 @@ module eth_port_tb;
 
   // Reply as specified: from the board addresses, identification 0, don't fragment, TTL 64
   function automatic bytes_t pong(input int length, input logic [15:0] sequence_number);
-    return icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0,
-                           PING_IDENTIFIER, sequence_number, ping_data(length, sequence_number), 16'h0000);
+    return expected_reply(icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0,
+                                          PING_IDENTIFIER, sequence_number, ping_data(length, sequence_number),
+                                          16'h0000));
   endfunction
 
   task automatic send_ping(input bytes_t frame);
@@ -324,7 +341,7 @@ module eth_port_tb;
   // Read COUNT_ECHO_DROPPED and COUNT_DROPPED
   task automatic expect_drop_counts(input string name);
     operations = {read_op(24'h000018), read_op(24'h000011)};
-    answers = {answer(read_op(24'h000018) | 64'(echo_dropped), 8'd0),
+    answers = {answer(read_op(24'h000018) | 64'(echo_dropped + int'(planted("count"))), 8'd0),
                answer(read_op(24'h000011) | 64'(frames_dropped), 8'd0)};
     request(16'd12, ping_register_sequence, name);
     ping_register_sequence++;
@@ -418,12 +435,12 @@ module eth_port_tb;
     body = icmp_echo_body(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, 16'h0000, 16'h0000, 8'd64, 8'd8, 16'h0000,
                           16'h0000, zeros, 16'h0000);
     send_ping(finish_frame(body, 1'b0));
-    expect_frame(icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0, 16'h0000,
-                                 16'h0000, zeros, 16'hFFFF),
+    expect_frame(expected_reply(icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64,
+                                                8'd0, 16'h0000, 16'h0000, zeros, 16'hFFFF)),
                  "identifier, sequence and data of zeros answered with checksum 0x0000");
 
     $display("eth_port_tb: ICMP echo, one byte over the largest");
-    send_ping(ping(978, sequence_number));
+    send_ping(ping(planted("valid") ? 977 : 978, sequence_number));
     sequence_number++;
     echo_dropped++;
     frames_dropped++;
@@ -431,7 +448,7 @@ module eth_port_tb;
     expect_drop_counts("request over the limit counted in COUNT_ECHO_DROPPED and COUNT_DROPPED");
 
     $display("eth_port_tb: ICMP echo, bad checksum");
-    send_ping(finish_frame(ping_body(100, sequence_number, 16'h0000, 16'h0001), 1'b0));
+    send_ping(finish_frame(ping_body(100, sequence_number, 16'h0000, planted("valid") ? 16'h0000 : 16'h0001), 1'b0));
     sequence_number++;
     send_ping(padded(ping_body(7, sequence_number, 16'h0000, 16'h0100), 8'h00));
     sequence_number++;
@@ -440,7 +457,7 @@ module eth_port_tb;
     expect_drop_counts("two requests with a wrong checksum counted");
 
     $display("eth_port_tb: ICMP echo, fragments");
-    send_ping(finish_frame(ping_body(200, sequence_number, 16'h2000, 16'h0000), 1'b0));
+    send_ping(finish_frame(ping_body(200, sequence_number, planted("valid") ? 16'h4000 : 16'h2000, 16'h0000), 1'b0));
     sequence_number++;
     body = ping_body(200, sequence_number, 16'h00B9, 16'h0000);
     body[34] = 8'h55;
@@ -452,7 +469,7 @@ module eth_port_tb;
 
     $display("eth_port_tb: ICMP echo, frames ignored without a count");
     body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
-    body[34] = 8'd13;
+    body[34] = planted("valid") ? 8'd8 : 8'd13;
     icmp_checksum_again(body);
     send_ping(finish_frame(body, 1'b0));
     body = ping_body(20, sequence_number, 16'h0000, 16'h0000);
@@ -520,17 +537,24 @@ module eth_port_tb;
     send_host(request_payload(16'd12, ping_register_sequence, {read_op(24'h000002)}));
     send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
     frames_received++;
-    send_ping(padded(ping_body(0, first + 16'd2, 16'h0000, 16'h0000), 8'h00));
+    if (!planted("valid"))
+      send_ping(padded(ping_body(0, first + 16'd2, 16'h0000, 16'h0000), 8'h00));
     echo_dropped++;
     for (int k = 0; k < 12; k++)
       expect_frame(readout_frame(32'h2000_0000 + 32'(k) * 32'h0100_0000),
                    $sformatf("readout datagram %0d of 12 sent ahead of every reply", k + 1));
     readout_sent += 12;
     expect_frame(pong(0, first), "first echo reply after the readout, the turn after register");
+    if (planted("order"))
+      expect_frame(response_frame(16'd12, ping_register_sequence, {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)}),
+                   "RESPONSE next in the turn");
     expect_frame(arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP), "ARP reply next in the turn");
-    expect_frame(response_frame(16'd12, ping_register_sequence, {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)}),
-                 "RESPONSE next in the turn");
+    if (!planted("order"))
+      expect_frame(response_frame(16'd12, ping_register_sequence, {answer(read_op(24'h000002) | 64'h3333_3333, 8'd0)}),
+                   "RESPONSE next in the turn");
     expect_frame(pong(0, first + 16'd1), "second echo reply last");
+    if (planted("valid"))
+      send_ping(padded(ping_body(0, first + 16'd2, 16'h0000, 16'h0000), 8'h00));
     expect_silence(3000, "third echo request, which found both halves holding replies, not answered");
     ping_register_sequence++;
     sequence_number += 3;
@@ -547,7 +571,7 @@ module eth_port_tb;
       end
     end
     for (int k = 0; k < 4; k++) begin
-      mixed_frames.push_back(pong(200 + k, sequence_number + 16'(k)));
+      mixed_frames.push_back(pong(200 + (planted("mixed") ? 3 - k : k), sequence_number + 16'(planted("mixed") ? 3 - k : k)));
       mixed_kinds.push_back(0);
       if (k < 3) begin
         mixed_frames.push_back(response_frame(16'd12, ping_register_sequence + 16'(k),
@@ -889,7 +913,8 @@ module eth_port_tb;
     send_ping(ping(977, 16'hE001));
     send_ping(padded(ping_body(0, 16'hE002, 16'h0000, 16'h0000), 8'h00));
     repeat (250) @(posedge clk_eth);
-    reset_ethernet();
+    if (!planted("cut"))
+      reset_ethernet();
     receive_frame(frame_a, preamble_ok, 2000);
     check(frame_a.size() > 0 && frame_a.size() < pong(977, 16'hE001).size(),
           $sformatf("reply in progress cut by the reset after %0d bytes", frame_a.size()));

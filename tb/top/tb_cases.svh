@@ -451,6 +451,7 @@
             "long_readout": case_long_readout();
             "long_bunch": case_long_bunch();
             "long_node": case_long_node();
+            "readout_flood": case_readout_flood();
 `endif
             default: begin
                 $display("  FAIL unknown case %s", name);

@@ -99,6 +99,8 @@
                 replies_received++;
             end else if (payload.size() > 0 && get(frame, 34, 2) == 64'h4D45)
                 check_datagram(frame, payload);
+            else if (echo_reply_taken(frame))
+                ;
             else
                 host_error($sformatf("unexpected frame %s", show(frame)));
         end

@@ -2355,3 +2355,318 @@
                           data, restart_count));
         host_check_read(24'h001008, STATUS_ALL, "STATUS after, every flag set");
     endtask
+
+    // Readout under host load. The host reads spy memories back to back with the largest
+    // RESPONSE, sends ARP requests and floods the board with the largest echo requests,
+    // while accepts come at the trigger rules' rate.
+    localparam int SPY_BLOCK = 119;
+    localparam int ECHO_DATA_LARGEST = 977;
+    localparam logic [15:0] ECHO_IDENTIFIER = 16'h1CE0;
+    localparam int DERANDOMIZER_BOUND = 416;
+
+    logic [31:0] spy_block_kept [8][SPY_BLOCK];
+
+    // Echo data, a function of the sequence number and the byte index
+    function automatic bytes_t echo_data(input logic [15:0] sequence_number, input int length);
+        bytes_t data;
+        for (int i = 0; i < length; i++)
+            data.push_back(8'(sequence_number * 16'd37 + 16'(i) * 16'd11 + 16'(i >> 8)));
+        return data;
+    endfunction
+
+    function automatic bytes_t echo_request_of(input logic [15:0] sequence_number);
+        return icmp_echo_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, sequence_number, 16'h0000, 8'd64, 8'd8,
+                               ECHO_IDENTIFIER, sequence_number, echo_data(sequence_number, ECHO_DATA_LARGEST),
+                               16'h0);
+    endfunction
+
+    function automatic bytes_t echo_reply_of(input logic [15:0] sequence_number);
+        return icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0,
+                               ECHO_IDENTIFIER, sequence_number, echo_data(sequence_number, ECHO_DATA_LARGEST),
+                               16'h0);
+    endfunction
+
+    // Echo replies, matched in order against the requests sent
+    logic [15:0] echo_waiting [$];
+    int          echo_sent = 0;
+    int          echo_replies = 0;
+    int          echo_unanswered = 0;
+    int          echo_wrong = 0;
+
+    // Take an ICMP frame from the host's sorter; any other frame is left to it
+    function automatic bit echo_reply_taken(input bytes_t frame);
+        logic [15:0] sequence_number;
+        if (frame.size() < 42 || get(frame, 12, 2) != 64'h0800 || frame[23] != 8'h01)
+            return 1'b0;
+        sequence_number = 16'(get(frame, 40, 2));
+        while (echo_waiting.size() > 0 && echo_waiting[0] != sequence_number) begin
+            void'(echo_waiting.pop_front());
+            echo_unanswered++;
+        end
+        if (echo_waiting.size() == 0) begin
+            echo_wrong++;
+            host_error($sformatf("echo reply with sequence %0d, which no waiting request has", sequence_number));
+            return 1'b1;
+        end
+        void'(echo_waiting.pop_front());
+        echo_replies++;
+        if (frame != echo_reply_of(sequence_number)) begin
+            echo_wrong++;
+            host_error($sformatf("echo reply %0d differs\n    got      %s\n    expected %s", sequence_number,
+                                 show(frame), show(echo_reply_of(sequence_number))));
+        end
+        return 1'b1;
+    endfunction
+
+    // ARP replies, each compared when it arrives
+    bit     arp_watch = 1'b0;
+    int     arp_sent = 0;
+    int     arp_checked = 0;
+    int     arp_wrong = 0;
+    int     arp_in_flight = 0;
+    int     arp_wanted = 0;
+
+    always @(arp_replies)
+        if (arp_watch) begin
+            arp_checked++;
+            if (arp_in_flight > 0)
+                arp_in_flight--;
+            if (arp_reply != arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP)) begin
+                arp_wrong++;
+                host_error($sformatf("ARP reply differs %s", show(arp_reply)));
+            end
+        end
+
+    // Spy read of SPY_BLOCK words of node n from address 0, one request of 120 operations
+    function automatic void spy_block_operations(input int n, output logic [63:0] operations [$]);
+        logic [23:0] unit = 24'(8 + n) << 12;
+        operations = {write_op(unit | 24'h00A, 32'h0)};
+        for (int a = 0; a < SPY_BLOCK; a++)
+            operations.push_back(read_op(unit | 24'h00B));
+    endfunction
+
+    // Expected RESPONSE of that request, from the words kept
+    function automatic bytes_t spy_block_response(input int n, input logic [15:0] session,
+                                                  input logic [15:0] sequence_number);
+        logic [23:0] unit = 24'(8 + n) << 12;
+        logic [71:0] answers [$];
+        answers = {write_answer(unit | 24'h00A, 32'h0)};
+        for (int a = 0; a < SPY_BLOCK; a++)
+            answers.push_back(read_answer(unit | 24'h00B, spy_block_kept[n][a]));
+        return response_payload(session, sequence_number, answers);
+    endfunction
+
+    // Keep the words of every node's spy
+    task automatic spy_block_keep();
+        for (int n = 0; n < 8; n++) begin
+            logic [63:0] operations [$];
+            logic [71:0] answers [$];
+            bytes_t reply;
+            int refusals = 0;
+            spy_block_operations(n, operations);
+            host_transact(operations, answers, reply);
+            for (int a = 0; a < SPY_BLOCK; a++)
+                if (a + 1 >= answers.size() || answers[a + 1][7:0] != 8'd0)
+                    refusals++;
+                else
+                    spy_block_kept[n][a] = answers[a + 1][39:8];
+            require(answers.size() == SPY_BLOCK + 1 && refusals == 0,
+                    $sformatf("spy of node %0d kept, %0d answers, %0d refused", n, answers.size(), refusals));
+        end
+    endtask
+
+    // Register traffic under load. The host keeps at most two frames waiting for an answer,
+    // register or ARP requests, which the two receive slots always take. It sends every spy
+    // read several times, as a host with a short time-out does. Each copy after the first is
+    // answered from the cache without being executed, so a largest RESPONSE is nearly
+    // always waiting.
+    bit          spy_loaded = 1'b0;
+    int          spy_sent = 0;
+    int          spy_answered = 0;
+    int          spy_wrong = 0;
+    int          spy_late = 0;
+    int          spy_in_flight = 0;
+    logic [15:0] spy_sequence [$];
+    int          spy_node [$];
+    real         spy_sent_at [$];
+    real         spy_longest_ns = 0.0;
+
+    task automatic spy_traffic_send(input int copies);
+        logic [63:0] operations [$];
+        logic [15:0] sequence_number = host_sequence;
+        for (int round = 0; spy_loaded; round++) begin
+            spy_block_operations(round % 8, operations);
+            for (int copy = 0; copy < copies && spy_loaded; copy++) begin
+                wait (spy_in_flight + arp_in_flight + arp_wanted < 2);
+                spy_in_flight++;
+                spy_sequence.push_back(sequence_number);
+                spy_node.push_back(round % 8);
+                spy_sent_at.push_back($realtime);
+                host.send_frame(udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h4D52,
+                                          request_payload(host_session, sequence_number, operations), 1'b0));
+                spy_sent++;
+            end
+            sequence_number++;
+        end
+        host_sequence = sequence_number;
+    endtask
+
+    task automatic spy_traffic_check();
+        bytes_t reply;
+        while (spy_loaded || spy_in_flight > 0) begin
+            wait (spy_in_flight > 0 || !spy_loaded);
+            if (spy_in_flight == 0)
+                break;
+            serve_next_reply(reply, 1.0e6);
+            if (reply.size() == 0) begin
+                spy_late++;
+                host_error($sformatf("no reply within 1 ms to sequence %0d", spy_sequence[0]));
+                return;
+            end
+            if (reply != spy_block_response(spy_node[0], host_session, spy_sequence[0])) begin
+                spy_wrong++;
+                host_error($sformatf("spy read of node %0d, sequence %0d differs\n    got      %s\n    expected %s",
+                                     spy_node[0], spy_sequence[0], show(reply),
+                                     show(spy_block_response(spy_node[0], host_session, spy_sequence[0]))));
+            end
+            if ($realtime - spy_sent_at[0] > spy_longest_ns)
+                spy_longest_ns = $realtime - spy_sent_at[0];
+            void'(spy_sequence.pop_front());
+            void'(spy_node.pop_front());
+            void'(spy_sent_at.pop_front());
+            spy_in_flight--;
+            spy_answered++;
+        end
+    endtask
+
+    // The case reads the readout pipeline's hierarchy, which the flattened netlist does not keep
+`ifndef NETLIST
+
+    task automatic case_readout_flood();
+        int     target = 2000;
+        int     arp_gap_ns = 50000;
+        bit     flood = !$test$plusargs("no_echo");
+        bit     loaded = 1'b1;
+        int     next_report = 250;
+        int     copies = 6;
+        int     frames_before;
+        longint enabled_at;
+        real    started;
+        real    rate_khz;
+        logic [31:0] data;
+        logic [31:0] echo_dropped;
+        logic [7:0]  status;
+
+        if ($value$plusargs("accepts=%d", target)) ;
+        if ($value$plusargs("arp_gap_ns=%d", arp_gap_ns)) ;
+        if ($value$plusargs("copies=%d", copies)) ;
+        $display("  %0d accepts under the trigger rules, spy reads of %0d words sent %0d times, ARP every %0d ns, echo flood %s",
+                 target, SPY_BLOCK, copies, arp_gap_ns, flood ? "on" : "off");
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.2, 10.0);
+        set_error_rate(2);
+        host_open();
+        host_readout_enable();
+        spy_capture();
+        spy_block_keep();
+        while (crossing < global_grace_until)
+            @(crossing);
+
+        // accepts, spy reads, ARP and echo requests side by side
+        frames_before = host.frames_sent;
+        arp_watch = 1'b1;
+        derandomizer_watch = 1'b1;
+        clocks.rule_accepts = 1'b1;
+        clocks.accepts_enabled = 1'b1;
+        enabled_at = crossing;
+        started = $realtime;
+        spy_loaded = 1'b1;
+        fork
+            spy_traffic_send(copies);
+            spy_traffic_check();
+            while (loaded) begin
+                #(arp_gap_ns);
+                arp_wanted = 1;
+                wait (spy_in_flight + arp_in_flight < 2);
+                arp_wanted = 0;
+                arp_in_flight++;
+                host.send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
+                arp_sent++;
+            end
+            while (loaded && flood) begin
+                logic [15:0] sequence_number = 16'(echo_sent);
+                echo_waiting.push_back(sequence_number);
+                echo_sent++;
+                host.send_frame(echo_request_of(sequence_number));
+            end
+            begin
+                while (clocks.accepts_sent < target) begin
+                    @(crossing);
+                    if (clocks.accepts_sent >= next_report) begin
+                        $display("  %0.3f ns: %0d accepts, %0d datagrams, %0d spy reads, %0d ARP, %0d echo requests, %0d replies, peak %0d words",
+                                 $realtime, clocks.accepts_sent, ro_datagrams, spy_sent, arp_sent, echo_sent,
+                                 echo_replies, peak_occupancy);
+                        $fflush();
+                        next_report += 250;
+                    end
+                end
+                clocks.accepts_enabled = 1'b0;
+                loaded = 1'b0;
+                spy_loaded = 1'b0;
+            end
+        join
+
+        // drain
+        wait_crossings(4000);
+        derandomizer_watch = 1'b0;
+        arp_watch = 1'b0;
+
+        rate_khz = 40.0e3 * real'(clocks.accepts_sent) / real'(rule_last - enabled_at + 1);
+        $display("tb_flood: %0d accepts in %0d crossings (%0.3f ms), %0.1f kHz on average, %0d bursts of %0d",
+                 clocks.accepts_sent, rule_last - enabled_at + 1, ($realtime - started) / 1.0e6, rate_khz,
+                 clocks.rule_bursts, clocks.rule_window_count);
+        $display("tb_flood: %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram",
+                 ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost);
+        $display("tb_flood: derandomizer peak %0d words (bound %0d), %0d FIFO words, %0d descriptors, busy in %0d of %0d core cycles",
+                 peak_occupancy, DERANDOMIZER_BOUND, peak_fifo_words, peak_descriptors, busy_cycles, watched_cycles);
+        $display("tb_flood: %0d spy reads of 120 operations, %0d RESPONSEs, %0d wrong, longest %0.1f us from request to RESPONSE",
+                 spy_sent, spy_answered, spy_wrong, spy_longest_ns / 1000.0);
+        $display("tb_flood: %0d ARP requests, %0d replies, %0d wrong", arp_sent, arp_checked, arp_wrong);
+        $display("tb_flood: %0d echo requests, %0d replies, %0d wrong, %0d unanswered; host sent %0d frames",
+                 echo_sent, echo_replies, echo_wrong, echo_unanswered + echo_waiting.size(),
+                 host.frames_sent - frames_before);
+
+        // readout
+        long_check(rate_khz >= 200.0, $sformatf("average accept rate %0.1f kHz, at least 200 kHz", rate_khz));
+        long_check(rule_spacing_errors == 0 && rule_window_errors == 0, "accepts obey the trigger rules");
+        long_check(ro_errors == 0, "every datagram matches the model");
+        long_check(ro_datagrams == clocks.accepts_sent && ro_accepts_lost == 0 && accept_sampled.size() == 0,
+                   $sformatf("one datagram per accept (%0d datagrams, %0d accepts)", ro_datagrams, clocks.accepts_sent));
+        long_check(dut.readout.overflow_count == 0, "no accept dropped at a full descriptor queue");
+        long_check(busy_cycles == 0, "busy never asserted while accepts ran");
+        long_check(peak_occupancy <= DERANDOMIZER_BOUND,
+                   $sformatf("derandomizer peak %0d words, at most %0d", peak_occupancy, DERANDOMIZER_BOUND));
+
+        // host traffic
+        long_check(spy_sent > 0 && spy_answered == spy_sent && spy_wrong == 0,
+                   $sformatf("every spy read answered with the kept words (%0d of %0d)", spy_answered, spy_sent));
+        long_check(arp_sent > 0 && arp_checked == arp_sent && arp_wrong == 0,
+                   $sformatf("every ARP request answered (%0d of %0d)", arp_checked, arp_sent));
+        long_check(host.frames_sent - frames_before == spy_sent + arp_sent + echo_sent,
+                   "the host sent only the counted frames");
+        host_read(24'h000011, data, status);
+        long_check(status == 0 && data == 32'h0, $sformatf("COUNT_DROPPED %0d", data));
+        if (flood) begin
+            host_read(24'h000018, echo_dropped, status);
+            long_check(echo_replies > 0 && echo_wrong == 0, $sformatf("%0d echo replies, each as expected", echo_replies));
+            long_check(status == 0 && int'(echo_dropped) == echo_unanswered + echo_waiting.size(),
+                       $sformatf("COUNT_ECHO_DROPPED %0d, %0d requests unanswered", echo_dropped,
+                                 echo_unanswered + echo_waiting.size()));
+        end
+        host_read(24'h000014, data, status);
+        long_check(status == 0 && int'(data) == ro_datagrams,
+                   $sformatf("COUNT_READOUT_SENT %0d matches the datagrams received", data));
+    endtask
+
+`endif
