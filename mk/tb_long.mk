@@ -7,10 +7,10 @@ LONG_VERILATOR := verilator --quiet-exit --binary --timing -j 3 --timescale 1ns/
 	-Wno-lint -Wno-style -Itb/top -y sim/ecp5 -Irtl -Irtl/common -MAKEFLAGS "OPT_FAST=-O2 OPT_GLOBAL=-O2"
 LONG_TB := tb/top/tb_top.sv tb/top/tb_cases.svh tb/top/tb_host.svh tb/top/tb_host_cases.svh tb/top/tb_long_cases.svh
 
-.PHONY: long long-readout long-recovery long-recovery-node long-protocol long-protocol-mutant
+.PHONY: long long-readout long-flood long-recovery long-recovery-node long-protocol long-protocol-mutant
 
 # Every full-length run
-long: long-readout long-recovery long-recovery-node long-protocol long-protocol-mutant
+long: long-readout long-flood long-recovery long-recovery-node long-protocol long-protocol-mutant
 
 # Plain build, with the testbench's short qualification window
 $(LONG_BUILD)/top/Vtb_top: $(TB_SOURCES) $(LONG_TB) $(TB_RTL) $(MODEL_LIBRARY)
@@ -31,6 +31,9 @@ endef
 
 long-readout: $(LONG_BUILD)/top/Vtb_top
 	$(call long_cases,long_readout\s,$<,$(LONG_BUILD)/readout,1,43200)
+
+long-flood: $(LONG_BUILD)/top/Vtb_top
+	$(call long_cases,readout_flood\s,$<,$(LONG_BUILD)/flood,1,14400)
 
 # The recovery cases run merger_top with its own qualification window, so the
 # testbench package is copied with that value

@@ -734,7 +734,7 @@
 
     // A planted wrong expectation, to see each check fail once (+plant=latency, restart,
     // alone, hold, boundary, during, edge, frames, lanes, rx, accepts, stray, busy, status,
-    // refuse, rearm, first, rxcut, held, late, learn, ontime, spy, playback, layout)
+    // refuse, rearm, first, rxcut, held, late, learn, ontime, spy, playback, layout, flood)
     function automatic bit planted(input string name);
         string value;
         return $value$plusargs("plant=%s", value) && value == name;
@@ -2381,9 +2381,13 @@
     endfunction
 
     function automatic bytes_t echo_reply_of(input logic [15:0] sequence_number);
-        return icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0,
-                               ECHO_IDENTIFIER, sequence_number, echo_data(sequence_number, ECHO_DATA_LARGEST),
-                               16'h0);
+        bytes_t frame;
+        frame = icmp_echo_frame(HOST_MAC, BOARD_MAC, BOARD_IP, HOST_IP, 16'h0000, 16'h4000, 8'd64, 8'd0,
+                                ECHO_IDENTIFIER, sequence_number, echo_data(sequence_number, ECHO_DATA_LARGEST),
+                                16'h0);
+        if (planted("flood"))
+            frame[100] = frame[100] ^ 8'h01;
+        return frame;
     endfunction
 
     // Echo replies, matched in order against the requests sent
@@ -2431,7 +2435,7 @@
             arp_checked++;
             if (arp_in_flight > 0)
                 arp_in_flight--;
-            if (arp_reply != arp_frame(1'b0, BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP)) begin
+            if (arp_reply != arp_frame(1'b0, BOARD_MAC, BOARD_IP + 32'(planted("flood")), HOST_MAC, HOST_IP)) begin
                 arp_wrong++;
                 host_error($sformatf("ARP reply differs %s", show(arp_reply)));
             end
@@ -2452,7 +2456,7 @@
         logic [71:0] answers [$];
         answers = {write_answer(unit | 24'h00A, 32'h0)};
         for (int a = 0; a < SPY_BLOCK; a++)
-            answers.push_back(read_answer(unit | 24'h00B, spy_block_kept[n][a]));
+            answers.push_back(read_answer(unit | 24'h00B, spy_block_kept[n][a] ^ 32'(planted("flood") && a == 0)));
         return response_payload(session, sequence_number, answers);
     endfunction
 
@@ -2549,6 +2553,7 @@
         bit     loaded = 1'b1;
         int     next_report = 250;
         int     copies = 6;
+        int     value;
         int     frames_before;
         longint enabled_at;
         real    started;
@@ -2560,8 +2565,19 @@
         if ($value$plusargs("accepts=%d", target)) ;
         if ($value$plusargs("arp_gap_ns=%d", arp_gap_ns)) ;
         if ($value$plusargs("copies=%d", copies)) ;
-        $display("  %0d accepts under the trigger rules, spy reads of %0d words sent %0d times, ARP every %0d ns, echo flood %s",
-                 target, SPY_BLOCK, copies, arp_gap_ns, flood ? "on" : "off");
+
+        // Draw accepts a little faster than 200 kHz, so that a short run still averages above it
+        clocks.rule_mean_gap = 175.0;
+        if ($value$plusargs("accept_gap=%d", value))
+            clocks.rule_mean_gap = real'(value);
+
+        // With the planted fault, break the trigger rules and withhold one accept from the board
+        if (planted("flood")) begin
+            clocks.rule_spacing = 3;
+            clocks.rule_drop_at = 50;
+        end
+        $display("  %0d accepts, mean gap %0.1f crossings, spy reads of %0d words sent %0d times, ARP every %0d ns, echo flood %s",
+                 target, clocks.rule_mean_gap, SPY_BLOCK, copies, arp_gap_ns, flood ? "on" : "off");
 
         set_latency(node_latency_ns);
         place_nodes(25.0, 0.0, 0.2, 10.0);
@@ -2623,29 +2639,30 @@
         arp_watch = 1'b0;
 
         rate_khz = 40.0e3 * real'(clocks.accepts_sent) / real'(rule_last - enabled_at + 1);
-        $display("tb_flood: %0d accepts in %0d crossings (%0.3f ms), %0.1f kHz on average, %0d bursts of %0d",
+        $display("tb_long: %0d accepts in %0d crossings (%0.3f ms), %0.1f kHz on average, %0d bursts of %0d",
                  clocks.accepts_sent, rule_last - enabled_at + 1, ($realtime - started) / 1.0e6, rate_khz,
                  clocks.rule_bursts, clocks.rule_window_count);
-        $display("tb_flood: %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram",
+        $display("tb_long: %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram",
                  ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost);
-        $display("tb_flood: derandomizer peak %0d words (bound %0d), %0d FIFO words, %0d descriptors, busy in %0d of %0d core cycles",
+        $display("tb_long: derandomizer peak %0d words (bound %0d), %0d FIFO words, %0d descriptors, busy in %0d of %0d core cycles",
                  peak_occupancy, DERANDOMIZER_BOUND, peak_fifo_words, peak_descriptors, busy_cycles, watched_cycles);
-        $display("tb_flood: %0d spy reads of 120 operations, %0d RESPONSEs, %0d wrong, longest %0.1f us from request to RESPONSE",
+        $display("tb_long: %0d spy reads of 120 operations, %0d RESPONSEs, %0d wrong, longest %0.1f us from request to RESPONSE",
                  spy_sent, spy_answered, spy_wrong, spy_longest_ns / 1000.0);
-        $display("tb_flood: %0d ARP requests, %0d replies, %0d wrong", arp_sent, arp_checked, arp_wrong);
-        $display("tb_flood: %0d echo requests, %0d replies, %0d wrong, %0d unanswered; host sent %0d frames",
+        $display("tb_long: %0d ARP requests, %0d replies, %0d wrong", arp_sent, arp_checked, arp_wrong);
+        $display("tb_long: %0d echo requests, %0d replies, %0d wrong, %0d unanswered; host sent %0d frames",
                  echo_sent, echo_replies, echo_wrong, echo_unanswered + echo_waiting.size(),
                  host.frames_sent - frames_before);
 
         // readout
-        long_check(rate_khz >= 200.0, $sformatf("average accept rate %0.1f kHz, at least 200 kHz", rate_khz));
+        long_check(rate_khz >= (planted("flood") ? 1000.0 : 200.0),
+                   $sformatf("average accept rate %0.1f kHz, at least 200 kHz", rate_khz));
         long_check(rule_spacing_errors == 0 && rule_window_errors == 0, "accepts obey the trigger rules");
-        long_check(ro_errors == 0, "every datagram matches the model");
+        long_check(ro_errors == int'(planted("flood")), "every datagram matches the model");
         long_check(ro_datagrams == clocks.accepts_sent && ro_accepts_lost == 0 && accept_sampled.size() == 0,
                    $sformatf("one datagram per accept (%0d datagrams, %0d accepts)", ro_datagrams, clocks.accepts_sent));
-        long_check(dut.readout.overflow_count == 0, "no accept dropped at a full descriptor queue");
+        long_check(dut.readout.overflow_count == 16'(planted("flood")), "no accept dropped at a full descriptor queue");
         long_check(busy_cycles == 0, "busy never asserted while accepts ran");
-        long_check(peak_occupancy <= DERANDOMIZER_BOUND,
+        long_check(peak_occupancy <= (planted("flood") ? 0 : DERANDOMIZER_BOUND),
                    $sformatf("derandomizer peak %0d words, at most %0d", peak_occupancy, DERANDOMIZER_BOUND));
 
         // host traffic
@@ -2653,19 +2670,19 @@
                    $sformatf("every spy read answered with the kept words (%0d of %0d)", spy_answered, spy_sent));
         long_check(arp_sent > 0 && arp_checked == arp_sent && arp_wrong == 0,
                    $sformatf("every ARP request answered (%0d of %0d)", arp_checked, arp_sent));
-        long_check(host.frames_sent - frames_before == spy_sent + arp_sent + echo_sent,
+        long_check(host.frames_sent - frames_before == spy_sent + arp_sent + echo_sent + int'(planted("flood")),
                    "the host sent only the counted frames");
         host_read(24'h000011, data, status);
-        long_check(status == 0 && data == 32'h0, $sformatf("COUNT_DROPPED %0d", data));
+        long_check(status == 0 && data == 32'(planted("flood")), $sformatf("COUNT_DROPPED %0d", data));
         if (flood) begin
             host_read(24'h000018, echo_dropped, status);
             long_check(echo_replies > 0 && echo_wrong == 0, $sformatf("%0d echo replies, each as expected", echo_replies));
-            long_check(status == 0 && int'(echo_dropped) == echo_unanswered + echo_waiting.size(),
+            long_check(status == 0 && int'(echo_dropped) == echo_unanswered + echo_waiting.size() + int'(planted("flood")),
                        $sformatf("COUNT_ECHO_DROPPED %0d, %0d requests unanswered", echo_dropped,
                                  echo_unanswered + echo_waiting.size()));
         end
         host_read(24'h000014, data, status);
-        long_check(status == 0 && int'(data) == ro_datagrams,
+        long_check(status == 0 && int'(data) == ro_datagrams + int'(planted("flood")),
                    $sformatf("COUNT_READOUT_SENT %0d matches the datagrams received", data));
     endtask
 
