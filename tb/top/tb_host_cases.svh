@@ -2501,7 +2501,11 @@
         for (int round = 0; spy_loaded; round++) begin
             spy_block_operations(round % 8, operations);
             for (int copy = 0; copy < copies && spy_loaded; copy++) begin
-                wait (spy_in_flight + arp_in_flight + arp_wanted < 2);
+                wait (spy_in_flight + arp_in_flight + arp_wanted < 2 || !spy_loaded);
+
+                // Send nothing once the load has ended, because the checker may have stopped
+                if (!spy_loaded)
+                    break;
                 spy_in_flight++;
                 spy_sequence.push_back(sequence_number);
                 spy_node.push_back(round % 8);
@@ -2606,6 +2610,8 @@
                 arp_wanted = 1;
                 wait (spy_in_flight + arp_in_flight < 2);
                 arp_wanted = 0;
+                if (!loaded)
+                    break;
                 arp_in_flight++;
                 host.send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));
                 arp_sent++;
