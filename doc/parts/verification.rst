@@ -165,7 +165,12 @@ captures TXD and TX_CTL on both edges of TXC. Every frame of the board is taken 
   to the host, and goes to the waiting request,
 * an ARP reply is counted,
 * a readout datagram goes to the readout checker,
+* an ICMP frame goes to the echo checker of ``readout_flood``, which takes it as an error when
+  no echo request waits for it,
 * anything else, or a frame with a wrong preamble, is an error.
+
+Processes that send frames take the wire in the order in which they asked, so a process that
+sends back to back cannot keep the others off it.
 
 The host follows the host rules of the register protocol. It takes the sequence of each OPEN
 from a free-running counter of microseconds (a run lasts less than a few milliseconds, so a
@@ -328,6 +333,9 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        after an accepted crossing has reached the readout, so that the core resets in
        mid-readout. The counters ``COUNT_READOUT_SENT``, ``RESTART_COUNT`` and ``EVENT_COUNT``
        must agree with the datagrams (R5, R6).
+   * - ``readout_flood``
+     - readout at the trigger rules' rate with spy reads of the largest RESPONSE, ARP requests and
+       a flood of the largest echo requests, described below. It runs from ``long.list``.
    * - ``reset_access``
      - a node clock stop, a bunch clock stop, an Ethernet oscillator stop and a board reset in
        mid-traffic. Registers behind the reset are polled in requests of 24 reads through the
@@ -347,6 +355,58 @@ cases ``reset_<domain>`` reset each domain alone through ``DOMAIN_RESET``, as th
 section describes. After an Ethernet reset the clock monitors
 keep their flags for two windows, so the case waits three windows before it stops a node
 clock again.
+
+Readout under host load
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``readout_flood`` (``make long-flood``, in ``long.list``) runs readout at the trigger rules'
+rate while the host loads the Ethernet port in every way the Ethernet chapter allows. Accepts are
+drawn as in ``long_readout``, with a burst of 8 at the least spacing every 200 accepts, but with
+a mean gap of 175 crossings in place of 190, so that a run of 2,000 accepts still averages well
+above 200 kHz. While they run, the host
+
+* reads spy memories back to back in requests of 120 operations (a ``SPY_ADDRESS`` write and 119
+  ``SPY_DATA`` reads), so every RESPONSE is the largest, 1450 bytes of UDP data,
+* sends every request six times, as a host does whose time-out is shorter than the reply's wait.
+  The copies after the first are answered from the cache without being executed, so a largest
+  RESPONSE is waiting nearly all the time,
+* keeps at most two register or ARP requests waiting for an answer, which the two receive slots
+  always take, and sends an ARP request every 50 us,
+* floods the port with echo requests of 977 data bytes, the largest taken, in every gap that the
+  other frames leave on the wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Requirement
+   * - accepts
+     - at least 200 kHz on average, no spacing or window violation on the accept pin
+   * - readout datagrams
+     - one per accept, each compared byte for byte with the model's, ``COUNT_READOUT_SENT`` equal
+       to the datagrams received
+   * - busy
+     - ``ro_busy`` never asserted while accepts run, no accept lost at a full descriptor queue
+   * - derandomizer peak
+     - FIFO words plus 26 words per queued descriptor at most 416 (16 datagrams, readout chapter)
+   * - RESPONSE
+     - every request answered within 1 ms, each RESPONSE byte for byte equal to the one built from
+       the words of a first read made before the accepts started
+   * - ARP
+     - every request answered, each reply byte for byte
+   * - echo
+     - every reply byte for byte equal to the reply built from its request, in the order of the
+       requests. The requests without a reply must equal ``COUNT_ECHO_DROPPED``.
+   * - drops
+     - ``COUNT_DROPPED`` 0, and the host sent no frame other than those counted
+
+``+no_echo`` leaves out the flood, ``+copies=`` sets how often each request is sent,
+``+arp_gap_ns=`` the spacing of the ARP requests and ``+accept_gap=`` the mean gap. With
+``+plant=flood`` every check except busy is given a wrong expectation or a bad input: accepts 3
+crossings apart (run it with ``+accept_gap=1``, so that they come at the least spacing), one
+accept withheld from the pin, one byte of every echo reply, one bit of a spy word and the IP
+address of the ARP reply changed, and every count and bound off by one. The busy check is seen
+failing on the transmit order of release 2.0, as the run record in ``runs/tb/README.md`` shows.
 
 Planted faults in the layout checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -379,6 +439,82 @@ with its seed from ``full.list`` or ``smoke.list`` and ``--expect-fail``:
    * - ``+plant=layout_order``
      - every record after a write taken as out of order
      - ``layout_change``, 10654 order errors
+
+Ethernet port testbench
+-----------------------
+
+``make eth-tb`` runs ``tb/eth/eth_port_tb.sv``, the port alone with the host model, a readout
+FIFO and register units that answer after set delays. Besides the register protocol, ARP and
+readout it sends these ICMP echo requests. Each expected reply is built by the testbench from the
+request with the header that the Ethernet chapter specifies, and compared byte for byte.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Expected outcome
+   * - 0 data bytes with padding of 0xA5, and 1, 17, 18, 19, 64, 501, 975, 976 and 977 data bytes
+     - answered. Below 18 data bytes the request carries padding of 0xA5, which must not enter
+       the checksum, and the reply is padded with zeros.
+   * - type of service 0x28, TTL 1, don't fragment, and 12 bytes after the IPv4 datagram
+     - answered with the board's own header, the trailing bytes neither checked nor echoed
+   * - identifier, sequence number and data all zero
+     - answered with checksum 0x0000
+   * - 978 data bytes (1024-byte frame)
+     - dropped, counted in ``COUNT_ECHO_DROPPED`` and ``COUNT_DROPPED``
+   * - wrong ICMP checksum, with 100 and with 7 data bytes
+     - dropped and counted
+   * - more-fragments flag, and fragment offset 185 with ICMP bytes that are not an echo request
+     - dropped and counted
+   * - timestamp request, code 1, echo reply, other IP address, other MAC address, wrong IPv4
+       checksum, total length one byte over the frame, total length 27
+     - ignored, no count
+   * - two smallest and two largest requests back to back
+     - both answered, in order
+   * - an echo request behind a request that executes for 2,700 cycles and another that waits
+     - the echo is answered first, both slots stay in use, nothing dropped
+   * - 12 readout payloads, then two echo requests, a register request, an ARP request and a
+       third echo request while the datagrams leave
+     - every datagram first, then echo, ARP, RESPONSE, echo in the turn after a RESPONSE. The
+       third echo request finds both halves holding replies and is counted.
+   * - four echo requests of 200 to 203 data bytes between three register requests and an ARP
+       request, back to back
+     - every frame answered once, none dropped
+   * - a largest request, a smallest one, and an Ethernet reset 2 us into the first reply
+     - the reply is cut, the other is never sent, ``COUNT_ECHO_DROPPED`` reads 0 after the reset
+
+Each echo check was seen to fail once on a fault planted in the testbench with ``+plant=``, run
+on commit 5f26918:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Fault
+     - Checks seen failing
+   * - ``echo_reply``
+     - one data byte of every expected reply flipped
+     - 22, every reply comparison
+   * - ``echo_valid``
+     - the requests to be dropped or ignored sent valid, the third request of the turn case sent
+       after the replies
+     - 13, every silence and drop count check
+   * - ``echo_count``
+     - expected ``COUNT_ECHO_DROPPED`` one too high
+     - 7, every count read
+   * - ``echo_order``
+     - RESPONSE expected before the ARP reply
+     - 2
+   * - ``echo_mixed``
+     - echo replies of the interleaved case expected in reverse order
+     - 1
+   * - ``echo_cut``
+     - no Ethernet reset during the reply
+     - 4
+
+On the port of release 2.0 (3bd17be), which has no ICMP echo and lets a RESPONSE go between
+two datagrams, the testbench of 5f26918 fails 46 of its 127 checks. Datagrams 7 to 12 of the
+readout-first case come after a reply there, and no echo request is answered.
 
 Netlist simulation
 ------------------

@@ -431,3 +431,63 @@ fixed time and that the bunch, core and link resets follow it by edges of their 
 the present RTL does. The playback and spy memories are not read back in `settings_eth`, because
 they are write-only or change while read. A `DOMAIN_RESET` write for a domain already held in
 reset by its own condition was not tested at the top level.
+
+## Readout under host load
+
+The readout run (`long_readout`) sends no host traffic, so it cannot show a transmit order that
+lets other frames hold readout back. `readout_flood` (verification chapter) runs 2,000 accepts
+under the trigger rules while the host reads spy memories in requests of 120 operations, sends
+each request six times with at most two register or ARP requests waiting, sends an ARP request
+every 50 us and floods the port with echo requests of 977 data bytes. It simulates about 9.5 ms
+in about 43 minutes on one core of this host.
+
+Release 2.0 has no ICMP echo, so its run leaves out the flood (`+no_echo`). It ran in a worktree
+of 3bd17be with the testbench files of 5f26918. The release 2.1 port ran with `make long-flood`
+on 5f26918, which carries the port RTL of 9239d65.
+
+| Figure | 3bd17be, `+no_echo` | 5f26918, `make long-flood` |
+|---|---|---|
+| accepts, average rate | 2,000, 223.4 kHz | 2,000, 216.4 kHz |
+| datagrams, wrong, lost | 2,000, 0, 0 | 2,000, 0, 0 |
+| derandomizer peak | 373 words | 189 words |
+| busy | 16,663 of 726,436 core cycles | 0 of 750,298 core cycles |
+| spy reads of 120 operations | 428 sent, 428 answered, 0 wrong | 260 sent, 260 answered, 0 wrong |
+| longest wait from request to RESPONSE | 71.2 us | 109.6 us |
+| ARP requests answered | 142 of 142 | 124 of 124 |
+| echo requests, replies, dropped and counted | not sent | 840, 373, 467 |
+| result | fails, busy asserted | passes, 14 checks |
+
+```
+tb_long: 2000 accepts in 358160 crossings (9.080 ms), 223.4 kHz on average, 9 bursts of 8
+tb_long: derandomizer peak 373 words (bound 416), 351 FIFO words, 7 descriptors, busy in 16663 of 726436 core cycles
+  FAIL busy never asserted while accepts ran
+RESULT readout_flood FAIL (1 checks failed)
+```
+
+On release 2.0 a repeated request is answered from the cache without being executed, so a
+largest RESPONSE was waiting nearly all the time while the repeats lasted. ARP, register and
+readout frames took turns, so readout got at most one datagram per RESPONSE (1,523 + 177 cycles,
+13.6 us), the derandomizer passed the busy threshold of 312 words and busy held the trigger back.
+Once busy had held accepts the peak stayed below the 416 words of the new derivation, so the busy
+check is the one that fails. With readout first the peak was 189 words, reached in the first 250
+accepts, and the register replies waited for the datagrams instead, up to 109.6 us from request
+to RESPONSE with the request ahead of it included.
+
+Both runs used the busy threshold that the link unit sets after a reset, 312 words. The readout
+chapter now gives 442 words, which the link unit does not carry yet. The peak of 189 words stays
+below either value.
+
+An earlier form of the case sent each request once and waited for its RESPONSE. It ran 200
+accepts on 3bd17be without busy (peak 85 words), because a request of 120 spy reads executes for
+about 44 us before its RESPONSE is queued, so a RESPONSE was waiting only part of the time. It is
+the repeats that keep one waiting. That run also lost 29 of 52 ARP requests sent every 20 us,
+because an ARP request waits in a receive slot while the request ahead of it executes, and a third
+frame is dropped. The case therefore keeps at most two register or ARP requests waiting.
+
+The first run on 3bd17be also failed one spy check (428 of 429 answered): the host sent one more
+request after the load ended, once its checker had stopped. 5f26918 sends nothing after the end,
+and the figures above are from the runs after that fix.
+
+Every check of the case except busy was seen to fail once with `+plant=flood` on 5f26918, run
+with `+accepts=100 +seed=51 +plant=flood +accept_gap=1`. 13 of the 14 checks failed, and busy,
+for which nothing was planted, passed.
