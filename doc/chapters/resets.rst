@@ -249,4 +249,4 @@ The top-level case ``reset_access`` stops a node clock, the bunch clock and the 
 
 The case ``reset_held`` writes ``DOMAIN_RESET`` for domains already held in reset by their own condition (node 3 with its clock stopped, then bits 8 to 10 with the bunch clock stopped). The write must be answered with status 0 and read back, every unit behind the domain must still answer status 1 after the hold has ended, the domains must recover once the clock returns, and ``RESTART_COUNT`` must advance by exactly 1.
 
-The case ``no_board_reset`` keeps ``board_reset_n`` high from time 0, places the nodes as ``latency_0`` does and reads 242 settings back at their reset values, which are every setting of units 0 to 4 and 8 to 15 except ``RECORD_LAYOUT`` and ``FORWARD_ETA``. The board must lock, its records must be bit-exact and the latency of every node must equal that of ``latency_0`` to the picosecond. In a development run on the RTL of commit b3c0ef9, ``no_board_reset`` and ``latency_0`` gave the same latency for nodes 0 to 7 (221,750, 216,393, 211,036, 205,679, 200,321, 194,964, 189,607 and 184,250 ps). ``no_board_reset`` gave the same figures on the synthesized netlist of that commit (the netlist build of ``make tb-netlist``, case run alone), and read all 242 settings at their reset values on both. The figures of the release 2.0 run are measured in that run.
+The case ``no_board_reset`` keeps ``board_reset_n`` high from time 0, places the nodes as ``latency_0`` does and reads 244 settings back at their reset values, which are every setting of units 0 to 4 and 8 to 15, ``RECORD_LAYOUT`` and ``FORWARD_ETA`` included. The board must lock, its records must be bit-exact and the latency of every node must equal that of ``latency_0`` to the picosecond. In a development run on the RTL of commit b3c0ef9, ``no_board_reset`` and ``latency_0`` gave the same latency for nodes 0 to 7 (221,750, 216,393, 211,036, 205,679, 200,321, 194,964, 189,607 and 184,250 ps). ``no_board_reset`` gave the same figures on the synthesized netlist of that commit (the netlist build of ``make tb-netlist``, case run alone), and read the 242 settings of that testbench at their reset values on both. The figures of the release 2.0 run are measured in that run.

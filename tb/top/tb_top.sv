@@ -212,6 +212,12 @@ module tb_top;
             $display("tb_top: no filler record in layout %0d was received", layout_wanted);
             failures++;
         end
+`ifndef NETLIST
+        if ($test$plusargs("link_status_in_reset") && link_status_reads == 0) begin
+            $display("tb_top: LINK_STATUS was not read while the core was held in reset");
+            failures++;
+        end
+`endif
         if (records_unchecked > 0)
             $display("tb_top: %0d records not checked while the settings were written", records_unchecked);
         if (host.frames_sent > 0)
