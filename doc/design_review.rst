@@ -194,7 +194,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The forward fields went from the aligner's frame register across the die, through the 14-bit forward adder and the gain operand select, into a tower gain multiplier in cycle J+4. In the release 2.0 run this path limited ``clk_core`` on seeds 1, 3 and 4 (12.09 ns with 6.80 ns of routing on the committed seed, 3.4 % of margin), and on seed 3 of the f8beaf7 run it took 13.76 ns (72.7 MHz), below the 80 MHz clock.
      - serious
      - The aligner adds the forward fields and tests them for -4096 and 4095 as word 15 enters its frame register, and hands the core Fx, Fy and the saturation flag from registers. The J+4 path in the core holds only the operand select and the multiplier. The record stays at J+11.
-     - ``make core-model-test`` in both layouts (38,328 passed, 0 failed) and ``make core-test`` (16,278 passed) on commit fe3443e, planted-fault row F12, every top-level case of ``tests/cases/full.list`` on commit 34906c4 (54 passed, 0 failed, without line coverage, ``latency_0`` and ``latency_0_l2`` at 221,750 ps), ``make core-ooc-seeds`` run 42 and the pinned trial run 43, full-device seed 2 on commit a2a3da3 (``clk_core`` 101.22 MHz, limited inside the aligner by the saturation test behind the word crossbar, 9.88 ns), all in ``runs/core/README.md`` as development runs. The four-seed full-device run of release 2.1 is the covering run.
+     - ``make core-model-test`` in both layouts (38,328 passed, 0 failed) and ``make core-test`` (16,278 passed) on commit fe3443e, planted-fault row F18, every top-level case of ``tests/cases/full.list`` on commit 34906c4 (54 passed, 0 failed, without line coverage, ``latency_0`` and ``latency_0_l2`` at 221,750 ps), ``make core-ooc-seeds`` run 42 and the pinned trial run 43, full-device seed 2 on commit a2a3da3 (``clk_core`` 101.22 MHz, limited inside the aligner by the saturation test behind the word crossbar, 9.88 ns), all in ``runs/core/README.md`` as development runs. The four-seed full-device run of release 2.1 is the covering run.
    * - D10
      - On seed 2 of the release 2.0 run the one ``rst_core`` register drove the aligner across the device and limited ``clk_core``: 5.03 ns of routing to the aligner's ``forget_all`` and on to ``offset_of``, 11.68 ns.
      - moderate

@@ -5613,7 +5613,7 @@ another row is drawn in its place.
    * - F9
      - ``core.sv``, 13 bits in place of 12 in the test for a forward field at -4096
      - ``core-model-test``
-     - caught
+     - gone, the test moved into the aligner with the forward sums
    * - F10
      - ``link_readout.sv``, and to or in the status code of a unit 3 answer
      - ``link-tb``
@@ -5646,6 +5646,11 @@ another row is drawn in its place.
    * - F17
      - ``cordic.sv``, the magnitude shifted by 5 in place of 4, drawn in place of F16
      - ``core-test``
+     - caught
+   * - F18
+     - ``core_sums.sv``, the y operand of the tower gain multiplier with its zero-extension bit set
+       to one, drawn in place of F9
+     - ``core-model-test``
      - caught
 
 F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and

@@ -520,7 +520,7 @@ device the sum register is no longer anchored in the aligner by the 512-bit fram
 can put it between the word crossbar and the multiplier.
 
 The planted-fault row F9 (the saturation test in `core.sv`) lost its line, because the test moved
-to the aligner. Its state is now `gone`, and F12 was drawn with the table's script from the lines
+to the aligner. Its state is now `gone`, and F18 was drawn with the table's script from the lines
 changed since 45ec84a (`--pools core-model --seed 21`): the y operand select of the gain
 multiplier with its zero-extension bit set to one.
 
@@ -533,7 +533,7 @@ were seen to fail on a planted fault:
 
 | Fault | Check | Result |
 |---|---|---|
-| F12, the y operand select with its zero-extension bit set to one | `scripts/plant_faults.py run F12` (`make core-model-test` on the copy) | caught, 33438 passed, 4890 failed |
+| F18, the y operand select with its zero-extension bit set to one | `scripts/plant_faults.py run F18` (`make core-model-test` on the copy) | caught, 33438 passed, 4890 failed |
 | the aligner's Fy adding EyA and ExB instead of EyA and EyB | top-level case `latency_0_l2` on a copy | FAIL, 2071 of 5975 records wrong, none in the unplanted run |
 | the release 2.0 core, adder in front of the operand select, stand-ins pinned far (run 43) | `nextpnr-ecp5` timing of `core_ooc` | `clk_core` 78.72 MHz, FAIL at 106.68 MHz |
 
