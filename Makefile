@@ -35,7 +35,7 @@ ci: lint model-test prims-test unit-tests tb-smoke faults synth pack-check input
 # Release run from a clean checkout. The shared inputs are built first, then five chains run
 # side by side, each target logged apart. Every target runs in a make of its own, without the
 # job server, so that the tools' own parallel builds keep their job counts. The chains are sized for the 15 cores of the build
-# machine: implementation 4, readout run 1, recovery and protocol 3, CI and the four-state run
+# machine: implementation 4, readout and flood runs 1, recovery and protocol 3, CI and the four-state run
 # up to 3 at a time, full and netlist cases RELEASE_TB_JOBS.
 RELEASE_LOGS := $(BUILD)/release/logs
 RELEASE_TB_JOBS ?= 4
@@ -58,7 +58,7 @@ release-implementation:
 	$(call release_chain,pnr-seeds bitstream)
 
 release-readout:
-	$(call release_chain,long-readout)
+	$(call release_chain,long-readout long-flood)
 
 release-recovery:
 	$(call release_chain,long-recovery long-recovery-node long-protocol long-protocol-mutant)
@@ -69,7 +69,7 @@ release-checks:
 release-cases:
 	$(call release_chain,tb-full tb-netlist,TB_FULL_JOBS=$(RELEASE_TB_JOBS))
 
-RELEASE_TARGETS := pnr-seeds bitstream long-readout long-recovery long-recovery-node long-protocol \
+RELEASE_TARGETS := pnr-seeds bitstream long-readout long-flood long-recovery long-recovery-node long-protocol \
 	long-protocol-mutant ci model tb-fourstate tb-full tb-netlist
 
 # Install or name every missing tool before any chain starts, so that a fresh host gives its

@@ -863,8 +863,8 @@ Ethernet port
      - handled in arrival order. If the later sequence arrives first it executes, and the earlier one is then rejected as old
    * - Repeat of a request while the original still executes
      - the repeat waits in the second slot and is answered from the cache after the original RESPONSE
-   * - A third frame while two wait
-     - dropped and counted in COUNT_DROPPED
+   * - A third frame other than an echo request while two wait
+     - dropped and counted in COUNT_DROPPED. An echo request needs no receive slot and is answered or dropped as the ICMP echo section describes
    * - Readout payload staged while ARP, register or echo replies wait
      - the payload is sent first, and so is every payload staged by the time the transmitter chooses again
    * - ARP, register and echo replies waiting, no payload staged
