@@ -69,10 +69,10 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_release20_seed1.png
-   :alt: Placement of the release 2.0 run, seed 1
+.. image:: ../runs/pnr/placement_run20_seed1.png
+   :alt: Placement of run 20, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of the release 2.0 run (run 13, commit 3bd17be), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0. No clk_eth limit of that run lies in the port: seeds 1, 2 and 4 meet clk_eth (134.5, 136.8 and 141.4 MHz), and seed 3 misses it on the register decode of unit 1 (121.2 MHz, ``runs/pnr/README.md``, run 13).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 20 (commit 1d0d117), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0 at the top, where the RGMII pins are. Seeds 1, 2 and 4 of run 20 meet clk_eth (144.2, 143.1 and 131.4 MHz). Seed 3 misses it on the ICMP checksum control of the receive parser, whose cells the placer split between the pins and the port's block RAMs (106.3 MHz, ``runs/pnr/README.md``, run 20).
 
 The region trial of run 7 gave these clk_eth figures:
 

@@ -183,6 +183,19 @@ Info: Max frequency for clock    'clk_eth': 189.83 MHz (PASS at 188.01 MHz)
 
 The changes cost latency only where it is free. The parser judges a frame one cycle later and pauses 5 cycles after each frame instead of 4. A unit 0 setting is written one cycle after the request, still a cycle before the answer, so a write accepted in the last cycle before an Ethernet reset lands in the first cycle of the reset (run 31 dropped such a write and was not kept). The transmitter keeps 19 byte times between frames.
 
+### Run 33, the port that ships (1d0d117)
+
+The merge of release 2.1 gave the port a reset synchronizer per block, fed from the timing unit's Ethernet reset (270c918, after full-device seed 3 on 512432e was limited by the one reset register of the port), and a copy of the receive hold with its own synchronizer for the receive clock domain (cb25ee0, after seed 3 of full-device run 19). `make eth-ooc-seeds` on the RTL of 1d0d117, one synthesis and four seeds side by side:
+
+| Seed | `clk_eth` | nextpnr |
+|---|---|---|
+| 1 | 197.08 MHz | passes |
+| 2 | 198.14 MHz | passes |
+| 3 | 193.76 MHz | passes |
+| 4 | 201.69 MHz | passes |
+
+No log reports a hold violation, and every seed meets 188 MHz with at least 3.1 % of margin. The full-device run of the same commit is run 20 of `runs/pnr/README.md`.
+
 ## Static placer
 
 With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. The release 2.1 port has three DP16KD again (the echo buffer), and in runs 21 to 32 the static placer legalised them on all 48 seeds. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.
@@ -200,7 +213,7 @@ The release 2.1 port needs 3 block RAMs (the two receive slots, the response cac
 
 ## Testbench
 
-`make eth-tb` builds `tb/eth/eth_port_tb.sv` in Verilator 5.046 with the ECP5 cell models and runs the cases below. The last run ended with `71 passed, 0 failed`.
+`make eth-tb` builds `tb/eth/eth_port_tb.sv` in Verilator 5.046 with the ECP5 cell models and runs the cases below. The last run is given below the list.
 
 - ARP request for the board and for another address,
 - OPEN during the start-up hold, OPEN of sessions 1 to 5, a REQUEST before any OPEN,
@@ -215,7 +228,7 @@ The release 2.1 port needs 3 block RAMs (the two receive slots, the response cac
 - after a repeat answered from the cache, a request three sequence numbers later that must execute its own operation, other operations sent under that same sequence number, which get the cached answer and write nothing, and a further skip of five,
 - an ARP frame that starts as the reset ends.
 
-Release 2.1 changed two checks with the specification: the read of FIRMWARE_VERSION expects 0x00020001, and in the mixed case the RESPONSE must leave after all four datagrams, where release 2.0 allowed it after at most two. On f0ae395 the run ended with `71 passed, 0 failed`. The ICMP echo cases are written from the Ethernet chapter apart from this change and are not in the testbench yet. During development a copy of the testbench with cases of its own, not committed, answered echo requests of 0, 1, 17 and 977 data bytes byte for byte, dropped 978 data bytes, a bad ICMP checksum and a fragment with COUNT_ECHO_DROPPED reading 3, and answered three back-to-back requests of 100 data bytes in order (80 passed, 0 failed on the RTL of f0ae395). Those cases were seen to fail once, 4 of them, on a copy of `eth_rx_frame.sv` whose checksum adjustment adds 0xF7FE instead of 0xF7FF.
+Release 2.1 changed two checks with the specification: the read of FIRMWARE_VERSION expects 0x00020001, and in the mixed case the RESPONSE must leave after all four datagrams, where release 2.0 allowed it after at most two. On f0ae395 the run ended with `71 passed, 0 failed`. The ICMP echo cases, written from the Ethernet chapter apart from the port, are listed in the verification chapter. On the RTL of 1d0d117 with the testbench of c6e3583 the run ended with `127 passed, 0 failed`, and each echo check was seen to fail on a fault planted in the testbench (`+plant=`, verification chapter). On the release 2.0 port the same testbench fails 46 of its 127 checks.
 
 The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `66 passed, 5 failed` in the last run (the cache and single-write checks of the session 6 repeat and of the other operations sent under sequence 4, and the request after them), so the testbench catches it. The seven checks after a cached repeat failed 5 times on a copy of `eth_proto.sv` that executes only the next sequence number. The gap check was also seen to fail once with its limit raised to 20 byte times.
 
@@ -226,4 +239,4 @@ The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_rea
 - The latency changes of runs 9 to 20 (engine, unit 0, parser) are checked by `make eth-tb` only. The top-level `registers` case fails with two host errors, and the port behaves as specified there. The case sends a request with sequence 6 after a repeat of sequence 6 itself, because the MDIO steps before it have already moved the host to that number. The board resends the cache, as the sessions table requires for a sequence equal to `last_seq`. A trace of `eth_proto` showed `seq=0006 last=0006 step=0000` and the cached path for that request.
 - The DP16KD model in `tb/eth/` covers only the modes `eth_ram` uses and has not been compared with the device.
 - The session skip (OPEN issuing `issued` + 2 when + 1 equals `current`) needs 65,536 OPENs and is not run in the testbench.
-- ICMP echo is checked only by the development cases above until the testbench has echo cases of its own. MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.
+- MDIO is checked against the testbench model only, and the testbench has no line coverage figure yet.

@@ -177,7 +177,7 @@ been timed only out of context.
 
 Utilization of seed 1: 41,891 TRELLIS_COMB, 38,444 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA.
 
-The picture of this run is no longer kept; run 8 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node
+The picture of this run is no longer kept; run 20 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node
 units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
 Ethernet port green. The node units sit beside their banks on all four sides, and the core takes
 the centre between the two DSP rows that the pre-place script uses. The Ethernet port is placed
@@ -307,7 +307,7 @@ registers that both fall on a reset, so it cannot pulse high.
 Utilization of seed 1: 42,420 TRELLIS_COMB, 40,212 TRELLIS_FF, 88 DP16KD, 50 MULT18X18D, 14 DCCA,
 177 I/O.
 
-The picture of this run is no longer kept; run 13 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node units blue,
+The picture of this run is no longer kept; run 20 below has the current one. It showed one tile per pixel group, coloured by the unit with the most cells there: node units blue,
 aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port
 green. The node units sit beside their banks, the core between the multiplier rows, and the
 Ethernet port at the lower left, away from bank 0.
@@ -409,7 +409,7 @@ seed 4: met
 Utilization of seed 1: 43,589 TRELLIS_COMB, 40,761 TRELLIS_FF, 89 DP16KD, 50 MULT18X18D, 14 DCCA,
 against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
 
-The picture of this run's seed 1 is no longer kept; run 13 below has the current one.
+The picture of this run's seed 1 is no longer kept; run 20 below has the current one.
 
 ## Run 11, commit 27cd415
 
@@ -510,11 +510,7 @@ against 42,420, 40,212, 88, 50 and 14 on seed 1 of release 1.0.
 `make bitstream` of seed 1 packed 1,289,539 bytes after the referenced-bank step, and `check_vref`
 passed (banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, 89 PIOs in 29 tiles compared bit by bit).
 
-![Placement of the release 2.0 run, seed 1](placement_release20_seed1.png)
-
-Seed 1 of run 13. One tile per pixel group, coloured by the unit with the most cells there: node
-units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple,
-Ethernet port green.
+The placement picture of run 13 is no longer kept. `scripts/placement_picture.py` draws it again from the routed netlist of `make pnr` on 3bd17be; the picture of run 20 below replaces it.
 
 ## Run 14, trial of a flat unit 1 decode, not adopted
 
@@ -716,3 +712,99 @@ date prints the time of the run that built it. Its plumbing was run with a stand
 a first invocation built both stages and passed, a second found both up to date and printed the
 stored times, one with a time file removed printed `pnr_time: FAIL` with status 2, and a failed
 placement stopped the routing stage at `run_stage: missing input` with status 2.
+
+## Run 19, commit 270c918, development run of the merged changes
+
+`make pnr-seeds` on 270c918, the first commit that carries the forward sums from the aligner and
+the aligner's own core reset (review rows D9 and D10), the register bus and Ethernet-side reset
+copies of every unit (E1 to E4), the port's reset synchronizer per block (E5), ICMP echo with the
+readout-first order (P1 to P3) and the port's timing steps (E6). It used the one-process flow of
+7bc729d. By mistake a second, identical invocation ran in the same build folder at the same time,
+so eight nextpnr processes shared the host and the two wrote the same files. Each seed gave the
+same figures in both (nextpnr is deterministic on one netlist), and the times below are those of
+one of the two.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 94.57 | 109.02 | 104.80 | 107.98 |
+| clk_bunch | 40 | 150.85 | 152.25 | 153.26 | 144.70 |
+| clk_link | 120 | 197.01 | 195.92 | 192.01 | 164.12 |
+| clk_node[0..7], worst | 80 | 101.52 | 117.23 | 110.28 | 115.71 |
+| clk_eth_rx | 125 | 163.08 | 194.93 | 251.95 | 196.93 |
+| clk_eth | 125 | 139.02 | 152.70 | **118.61** | 147.62 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| routed crossing check | | 133 passed | 133 passed | 133 passed | 133 passed |
+| input window (accept, bcr) | 0 to 6.5 ns | 2.58 to 2.86 ns | 2.52 to 2.63 ns | 1.75 to 2.38 ns | 1.92 to 2.83 ns |
+| placement, routing | | 1,096 s, 1,605 s | 846 s, 1,578 s | 862 s, 1,546 s | 932 s, 1,705 s |
+
+clk_core rose from 82.69 to 94.57 MHz on the committed seed, and the forward sum into the gain
+multiplier now takes 10.57 ns there, of which 2.65 ns is the route from the multiplier back to the
+`tower_scaled` register. Seed 3 missed clk_eth on the receive hold of the port: the one register
+`rx_hold_q` fed both the read side of the receive FIFO and, through an OR with the port's reset,
+the receive clock domain's reset synchronizer, and the placer put it between them.
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.rx_hold_q_TRELLIS_FF_Q.Q
+Info:    routing  3.70  4.16 Net ethernet.rx_hold_q (75,57) -> (38,21)
+Info:                          Sink ethernet.frame_open_LUT4_D.B
+Info: 1.50 ns logic, 6.93 ns routing
+ERROR: Max frequency for clock 'clk_eth': 118.61 MHz (FAIL at 125.00 MHz)
+```
+
+The fix (cb25ee0) gives the receive reset its own copy of the hold and its own reset
+synchronizer, kept apart in synthesis. Run 19 also led to the aligner's stage-enable copies
+(511d475): run 15 had located the router's overuse around the crossbar and its enables.
+
+## Run 20, commit 1d0d117
+
+`make pnr-seeds` with the two-process flow on 1d0d117, which adds the receive-hold copy and the
+aligner's 96 stage-enable copies to run 19 (42,370 flip-flops after synthesis against 42,271).
+Only `make tb-full`, `make -j2 long-readout long-flood` and one four-seed `make eth-ooc-seeds`
+ran beside it. The later commits up to this record change testbenches, documents and the
+release target only, so these are the figures of the RTL that lands.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 102.98 | 104.99 | 100.78 | 104.50 |
+| clk_bunch | 40 | 148.77 | 135.21 | 145.37 | 147.73 |
+| clk_link | 120 | 184.95 | 198.97 | 197.36 | 182.52 |
+| clk_node[0..7], worst | 80 | 113.01 | 119.09 | 108.77 | 110.45 |
+| clk_eth_rx | 125 | 175.99 | 184.26 | 181.26 | 173.19 |
+| clk_eth | 125 | 144.22 | 143.10 | **106.30** | 131.35 |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| routed crossing check | | 133 passed | 133 passed | 133 passed | 133 passed |
+| input window (accept, bcr) | 0 to 6.5 ns | 2.47 to 2.88 ns | 2.73 to 2.90 ns | 1.89 to 2.12 ns | 2.28 to 2.40 ns |
+| placement, routing | | 915 s, 1,568 s | 953 s, 1,555 s | 898 s, 1,848 s | 946 s, 1,729 s |
+
+`seed_summary.sh`: 3 passed, 1 failed, 0 of 4 seeds over the time bar of 3600 s. clk_core is
+above 95 MHz on every seed, the committed seed 1 and seeds 2 and 4 meet every clock with hold,
+and every seed placed and routed within 46 minutes. Seed 3 misses clk_eth. Resources of seed 1:
+44,271 TRELLIS_COMB, 42,370 TRELLIS_FF, 90 DP16KD (the echo buffer is the new one), 50
+MULT18X18D, 14 DCCA.
+
+| Seed | clk_eth limit | clk_core limit |
+|---|---|---|
+| 1 | readout sender's `pop_allowed` back to itself, 6.93 ns (5.02 ns routing) | aligner phase register into a descriptor claim, 9.71 ns |
+| 2 | unit 0 `mdio_start` into the MDIO frame enable, 6.99 ns (6.11 ns routing) | core verdict into the early record CRC, 9.52 ns |
+| 3 | receive parser, a header field through the ICMP checksum control into the reset of `icmp_active`, 9.41 ns (7.76 ns routing) | aligner BCN into the offset of node 0, 9.92 ns |
+| 4 | readout sender's `pop_allowed` back to itself, 7.61 ns (5.70 ns routing) | core `product_y` into a sum tree partial, 9.57 ns |
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.u_rx_frame.field_TRELLIS_FF_Q_6.Q
+Info:    routing  2.35  4.06 Net ethernet.u_rx_frame.icmp_odd_LUT4_B_D_LUT4_Z_D[2] (90,65) -> (90,24)
+Info:    routing  2.87  9.05 Net ethernet.u_rx_frame.first_byte_LUT4_C_2_Z (95,24) -> (90,65)
+Info: 1.65 ns logic, 7.76 ns routing
+ERROR: Max frequency for clock 'clk_eth': 106.30 MHz (FAIL at 125.00 MHz)
+```
+
+On seed 3 the port's cells lie mostly in rows 70 to 90 at the bottom of the die, with its three
+block RAMs in rows 70 and 82, while the RGMII pins are in row 0. The receive parser was split
+between the two, and its ICMP checksum control crosses 41 rows twice in one cycle. This path
+is new with ICMP echo, and it is not fixed here (known issue 13). The forward sums no longer
+limit clk_core on any seed, nor does any reset register.
+
+![Placement of run 20, seed 1](placement_run20_seed1.png)
+
+Seed 1 of run 20, one tile per pixel group, coloured by the unit with the most cells there:
+node units blue, aligner and spy memories cyan, core red, readout orange, timing and control
+purple, Ethernet port green.
