@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced, and rows D9 to D11 are the changes that release 2.1 makes for the core clock. Rows E1 to E5 are the Ethernet clock limits of the full-device runs of release 2.0, each a single register-to-register route across the die. Rows C1 to C3 come from the review of release 1.0 after its release run.
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced, and rows D9 to D11 are the changes that release 2.1 makes for the core clock. Rows E1 to E5 are the Ethernet clock limits of the full-device runs of release 2.0, each a single register-to-register route across the die, and rows E7 and E8 those of the full-device runs of release 2.1. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
-The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed.
+The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, and row F4 the change that followed from F1.
 
 Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it.
 
@@ -194,12 +194,12 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The forward fields went from the aligner's frame register across the die, through the 14-bit forward adder and the gain operand select, into a tower gain multiplier in cycle J+4. In the release 2.0 run this path limited ``clk_core`` on seeds 1, 3 and 4 (12.09 ns with 6.80 ns of routing on the committed seed, 3.4 % of margin), and on seed 3 of the f8beaf7 run it took 13.76 ns (72.7 MHz), below the 80 MHz clock.
      - serious
      - The aligner adds the forward fields and tests them for -4096 and 4095 as word 15 enters its frame register, and hands the core Fx, Fy and the saturation flag from registers. The J+4 path in the core holds only the operand select and the multiplier. The record stays at J+11.
-     - ``make core-model-test`` in both layouts (38,328 passed, 0 failed) and ``make core-test`` (16,278 passed) on commit fe3443e, planted-fault row F18, every top-level case of ``tests/cases/full.list`` on commit 34906c4 (54 passed, 0 failed, without line coverage, ``latency_0`` and ``latency_0_l2`` at 221,750 ps), ``make core-ooc-seeds`` run 42 and the pinned trial run 43, full-device seed 2 on commit a2a3da3 (``clk_core`` 101.22 MHz, limited inside the aligner by the saturation test behind the word crossbar, 9.88 ns), all in ``runs/core/README.md`` as development runs. The four-seed full-device run of release 2.1 is the covering run.
+     - ``make core-model-test`` in both layouts (38,328 passed, 0 failed) and ``make core-test`` (16,278 passed) on commit fe3443e, planted-fault row F18, every top-level case of ``tests/cases/full.list`` on commit 34906c4 (54 passed, 0 failed, without line coverage, ``latency_0`` and ``latency_0_l2`` at 221,750 ps), ``make core-ooc-seeds`` run 42 and the pinned trial run 43, full-device seed 2 on commit a2a3da3 (``clk_core`` 101.22 MHz, limited inside the aligner by the saturation test behind the word crossbar, 9.88 ns), all in ``runs/core/README.md`` as development runs. Full-device run 20 on commit 1d0d117: clk_core 100.78 to 104.99 MHz on the four seeds, and the J+4 path limits none (``runs/pnr/README.md``).
    * - D10
      - On seed 2 of the release 2.0 run the one ``rst_core`` register drove the aligner across the device and limited ``clk_core``: 5.03 ns of routing to the aligner's ``forget_all`` and on to ``offset_of``, 11.68 ns.
      - moderate
      - The aligner resets from a register copy of ``rst_core`` of its own, kept apart in synthesis, one cycle later in assertion and release. The resets chapter shows why every first-cycle outcome and the latency stay as stated.
-     - top-level cases ``reset_core``, ``reset_core_l2`` and ``reset_core_host`` (every record against the model, latency of every node equal to the picosecond) within the 54 cases above, ``make input-tb`` (41 passed), full-device seed 2 on commit a2a3da3 (no reset path among the limits, ``runs/core/README.md``). The four-seed full-device run of release 2.1 is the covering run.
+     - top-level cases ``reset_core``, ``reset_core_l2`` and ``reset_core_host`` (every record against the model, latency of every node equal to the picosecond) within the 54 cases above, ``make input-tb`` (41 passed), full-device seed 2 on commit a2a3da3 (no reset path among the limits, ``runs/core/README.md``). Full-device run 20 on commit 1d0d117: no reset path among the clk_core limits of any seed.
    * - D11
      - The core out of context had its inputs from the aligner as ports, and nextpnr does not time a path from a port. The J+4 path that limited three full-device seeds of release 2.0 was therefore absent from every out-of-context run, which passed at 117 to 123 MHz.
      - moderate
@@ -209,7 +209,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - The refusal of an unused unit 1 offset limits ``clk_eth`` on seeds 2 and 3 of run 13 (7.31 and 8.25 ns, 121.24 MHz on seed 3). The decode runs through seven LUTs from the second bus register, which the placer keeps beside the first LUT only, and then 2.1 ns to the rest.
      - moderate
      - Unit 1 registers the request with the first terms of its decode (unit number, page 0, the five low offset bits, the range of a written value) and the valid flags of its status copies. A cycle later it judges the access and selects the register from these bits directly, two LUT levels deep, so it answers one Ethernet cycle later. A ``DOMAIN_RESET`` write is still decoded straight from the bus copy, so its hold rises at the same edge as before. Units 2 and 4 to 15 get their own two bus registers as well, so no unit decodes from a register that another unit loads.
-     - ``make link-tb`` (34 passed), ``make copies-check`` (25 request copies, 155 reset synchronizers), ``make link-ooc`` (``timing_control`` 196.16 MHz on ``clk_eth``, seed 1, against 188 MHz). Development runs on commit fcb8755 of ``reset_node0``, ``reset_bunch``, ``reset_core``, ``reset_link``, ``reset_eth``, ``reset_eth_host`` and the smoke cases, all passing with every first-cycle outcome as stated. Full-device seed 3 on commit 512432e, before the decode of fcb8755: ``clk_eth`` 138.47 MHz against 121.24 MHz in run 13, every clock met with hold, 133 crossings passed. Seeds 1, 2 and 4 were not run
+     - ``make link-tb`` (34 passed), ``make copies-check`` (25 request copies, 155 reset synchronizers), ``make link-ooc`` (``timing_control`` 196.16 MHz on ``clk_eth``, seed 1, against 188 MHz). Development runs on commit fcb8755 of ``reset_node0``, ``reset_bunch``, ``reset_core``, ``reset_link``, ``reset_eth``, ``reset_eth_host`` and the smoke cases, all passing with every first-cycle outcome as stated. Full-device seed 3 on commit 512432e, before the decode of fcb8755: ``clk_eth`` 138.47 MHz against 121.24 MHz in run 13, every clock met with hold, 133 crossings passed. Full-device run 20 on commit 1d0d117: the unit 1 decode limits no seed
    * - E2
      - The unit 3 refusal limits ``clk_eth`` on seed 4 of run 14 (``link_bus_addr`` to ``readout.read_refused_q``, 8.17 ns with 6.25 ns of routing).
      - moderate
@@ -228,8 +228,8 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
    * - E5
      - The Ethernet reset of the MDIO block limits ``clk_eth`` on the committed seed of run 14 (8.03 ns, routes of 3.85 and 2.02 ns across the die). With the changes of rows E1 to E4 the port's reset is also the limit of full-device seed 3 on commit 512432e: ``rst_eth_port`` through four LUTs to a reply register of the protocol block, 7.22 ns with 5.37 ns of routing (138.47 MHz).
      - moderate
-     - Not changed with the register bus. The port takes one reset register (``rst_eth_port``) for all of its blocks. The fix belongs to the port, whose MDIO and protocol blocks would each take the reset from a synchronizer of their own.
-     - none yet, open
+     - Each block of the port (receive parser, protocol engine, unit 0, MDIO, readout sender, transmitter and the port's own registers) takes the Ethernet reset from a ``reset_sync`` of its own, fed from the first synchronizer's ``rst_eth``, so every block releases at the edge at which the port released before (resets chapter).
+     - ``make eth-tb`` (127 passed on the RTL of 1d0d117), ``make copies-check`` (163 reset synchronizers kept), ``make tb-full`` on 1d0d117 (56 passed, ``reset_eth`` and ``reset_eth_host`` among them), full-device runs 19 and 20 (no port reset among the clk_eth limits of any seed, ``runs/pnr/README.md``)
    * - P1
      - A host sends the largest echo request that a receive slot takes. With an echo reply always waiting and the three kinds of frame taking turns, readout gets every second frame, one datagram per 9.82 us (102 kHz). At 200 kHz of accepts the derandomizer reaches the busy threshold in about 125 us, and busy holds the trigger near 100 kHz while the flood lasts.
      - serious
@@ -250,6 +250,21 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - moderate
      - Unit 0 registers a write strobe per setting and writes a cycle later from the held ``reg_wdata``. The request length check runs in registered steps after the count field. The received byte passes a second register before the parser, the addresses are stored as they pass and compared in registered steps, the byte's share of the receive CRC is formed on the way, and the transmitter chooses the next frame from waiting, idle and done flags registered beside it. Every answer and frame keeps its content. The parser pauses 5 cycles after a frame instead of 4.
      - ``make eth-ooc-seeds`` run 29 of ``runs/eth/README.md`` (4f42293, the RTL of f0ae395): 191.94, 192.34, 195.43 and 189.83 MHz on seeds 1 to 4, no hold violation. Hold on the receive clock, which is routed in the fabric out of context, failed on one or two seeds in runs 24, 27, 28, 30 and 31, so the margin of the receive clock's hold out of context rests on the placement. ``make eth-tb`` 71 passed, ``make eth-mutant`` caught
+   * - E7
+     - On seed 3 of full-device run 19 (commit 270c918) the receive hold limited ``clk_eth`` at 118.61 MHz. One register, ``rx_hold_q``, fed the read side of the receive FIFO and, through an OR with the port's reset, the receive clock domain's synchronizer, and the placer put it between the two (3.70 ns of routing, 8.43 ns).
+     - moderate
+     - The receive domain's synchronizer takes a copy of the hold of its own, ``rx_hold_reset_q``, reset by a ``reset_sync`` of its own and kept apart in synthesis. Both copies load from the same first register in the same cycle, so the hold reaches both as before.
+     - ``make eth-tb`` (127 passed on the RTL of 1d0d117, the receive hold cases among them), ``make tb-full`` on 1d0d117 (``reset_eth_rx`` and ``reset_eth_rx_host``), full-device run 20 (the receive hold limits no seed)
+   * - E8
+     - On seed 3 of full-device run 20 (commit 1d0d117) the receive parser's ICMP checksum control limits ``clk_eth`` at 106.30 MHz: a header field through four LUTs into the reset of ``icmp_active``, 9.41 ns with 7.76 ns of routing. The placer split the parser between the RGMII pins at the top of the die and the port's block RAMs at the bottom, so the path crosses 41 rows twice.
+     - serious
+     - Not fixed. Registering the checksum control in two steps and placing the port's block RAMs beside bank 0 are the next attempts (known issue 13).
+     - none, open
+   * - F4
+     - Run 15 located half of the router's overuse around the aligner's word crossbar, where each stage enable loaded 384 to 542 flip-flops.
+     - moderate (flow)
+     - Every word register of the frame assembly loads on a copy of its stage enable of its own, loaded from the same line entry in the same cycle and kept apart in synthesis (96 copies of 32 loads each, 96 flip-flops more). The record and the latency do not move.
+     - ``make copies-check`` (fails when two copies merge), ``make input-tb``, ``make core-model-test``, ``make tb-full`` on 1d0d117 (``latency_0`` at 221,750 ps), full-device run 20: routing 1,555 to 1,848 s per seed, against 1,546 to 1,705 s in run 19 without the copies and 1,936 to 7,834 s in run 13. Run 19 ran with eight nextpnr processes on the host and routed in the placing process, so these times do not show whether the copies shorten routing. The time bar was met in both runs.
    * - F1
      - On one netlist the router took 1,936 to 7,834 s per seed in the release 2.0 run. Seed 4 spent 88 minutes near 45,000 overused wires, and seed 1 of the invocation before it (5fbd32f) had not finished after 426,000 iterations, so a seed can outlast the session and the implementation chain of a release run has no bound.
      - moderate (flow)

@@ -4151,6 +4151,8 @@ The register bus is copied in the same way. The top level registers the engine's
      - ``rst_eth_node`` of node n
      - ``rst_settings_node``, from the node's own board reset copy and ``rst_eth_node``
 
+The Ethernet port takes the first synchronizer's ``rst_eth`` itself, and each of its blocks (receive parser, protocol engine, unit 0, MDIO, readout sender, transmitter and the port's own registers) synchronizes it in a ``reset_sync`` of its own. Every block therefore releases two Ethernet edges after ``rst_eth``, the edge at which the whole port released from its one synchronizer in release 2.0, and no reset register drives blocks at both ends of the port. The receive clock domain's synchronizer takes a copy of the receive hold with a synchronizer of its own for the same reason.
+
 Every copy is a ``keep`` register, because yosys would otherwise merge identical registers back into one register with a net across the die. ``make copies-check`` counts the copies in the synthesized netlist: 25 request registers and 25 offset registers on separate flip-flops, and both flip-flops of every ``reset_sync`` of the elaborated design.
 
 Units 1 and 3 register the request together with the first terms of its decode: the unit number, whether the offset lies in page 0, the low offset bits, the range of a written value, and the valid flags of the status copies that decide status 1. They judge the access from these registers a cycle later, so each answers one Ethernet cycle later than in release 2.0. Unit 1 still decodes a ``DOMAIN_RESET`` write straight from its bus copy, so the hold rises at the Ethernet edge after the request, as before.
@@ -4766,10 +4768,10 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_release20_seed1.png
-   :alt: Placement of the release 2.0 run, seed 1
+.. image:: ../runs/pnr/placement_run20_seed1.png
+   :alt: Placement of run 20, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of the release 2.0 run (run 13, commit 3bd17be), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0. No clk_eth limit of that run lies in the port: seeds 1, 2 and 4 meet clk_eth (134.5, 136.8 and 141.4 MHz), and seed 3 misses it on the register decode of unit 1 (121.2 MHz, ``runs/pnr/README.md``, run 13).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 20 (commit 1d0d117), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0 at the top, where the RGMII pins are. Seeds 1, 2 and 4 of run 20 meet clk_eth (144.2, 143.1 and 131.4 MHz). Seed 3 misses it on the ICMP checksum control of the receive parser, whose cells the placer split between the pins and the port's block RAMs (106.3 MHz, ``runs/pnr/README.md``, run 20).
 
 The region trial of run 7 gave these clk_eth figures:
 

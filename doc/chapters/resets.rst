@@ -180,6 +180,8 @@ The register bus is copied in the same way. The top level registers the engine's
      - ``rst_eth_node`` of node n
      - ``rst_settings_node``, from the node's own board reset copy and ``rst_eth_node``
 
+The Ethernet port takes the first synchronizer's ``rst_eth`` itself, and each of its blocks (receive parser, protocol engine, unit 0, MDIO, readout sender, transmitter and the port's own registers) synchronizes it in a ``reset_sync`` of its own. Every block therefore releases two Ethernet edges after ``rst_eth``, the edge at which the whole port released from its one synchronizer in release 2.0, and no reset register drives blocks at both ends of the port. The receive clock domain's synchronizer takes a copy of the receive hold with a synchronizer of its own for the same reason.
+
 Every copy is a ``keep`` register, because yosys would otherwise merge identical registers back into one register with a net across the die. ``make copies-check`` counts the copies in the synthesized netlist: 25 request registers and 25 offset registers on separate flip-flops, and both flip-flops of every ``reset_sync`` of the elaborated design.
 
 Units 1 and 3 register the request together with the first terms of its decode: the unit number, whether the offset lies in page 0, the low offset bits, the range of a written value, and the valid flags of the status copies that decide status 1. They judge the access from these registers a cycle later, so each answers one Ethernet cycle later than in release 2.0. Unit 1 still decodes a ``DOMAIN_RESET`` write straight from its bus copy, so the hold rises at the Ethernet edge after the request, as before.
