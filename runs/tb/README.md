@@ -473,9 +473,22 @@ check is the one that fails. With readout first the peak was 189 words, reached 
 accepts, and the register replies waited for the datagrams instead, up to 109.6 us from request
 to RESPONSE with the request ahead of it included.
 
-Both runs used the busy threshold that the link unit sets after a reset, 312 words. The readout
-chapter now gives 442 words, which the link unit does not carry yet. The peak of 189 words stays
-below either value.
+Both runs used the busy threshold that the link unit set after a reset in release 2.0, 312
+words. The peak of 189 words stays below it and below the 442 words that the link unit sets from
+1d0d117 on. The release 2.0 peak of 373 words lies below 442 too, so with the new threshold alone
+release 2.0 might not have asserted busy in this case; that was not run.
+
+`make long-flood` on c6e3583 (RTL of 1d0d117, threshold 442) passed, in 43 minutes beside
+`make long-readout` and a full-device run:
+
+```
+tb_long: 2000 accepts in 360603 crossings (9.152 ms), 221.9 kHz on average, 9 bursts of 8
+tb_long: 2000 datagrams, 1994 good, 6 flagged, 0 no data, 0 wrong, 0 accepts without a datagram
+tb_long: derandomizer peak 189 words (bound 416), 138 FIFO words, 7 descriptors, busy in 0 of 732149 core cycles
+tb_long: 247 spy reads of 120 operations, 247 RESPONSEs, 0 wrong, longest 108.2 us from request to RESPONSE
+tb_long: 122 ARP requests, 122 replies, 0 wrong
+tb_long: 826 echo requests, 364 replies, 0 wrong, 462 unanswered; host sent 1195 frames
+```
 
 An earlier form of the case sent each request once and waited for its RESPONSE. It ran 200
 accepts on 3bd17be without busy (peak 85 words), because a request of 120 spy reads executes for
@@ -491,3 +504,15 @@ and the figures above are from the runs after that fix.
 Every check of the case except busy was seen to fail once with `+plant=flood` on 5f26918, run
 with `+accepts=100 +seed=51 +plant=flood +accept_gap=1`. 13 of the 14 checks failed, and busy,
 for which nothing was planted, passed.
+
+## Development runs of 1d0d117
+
+`make tb-full` on 1d0d117, four cases at a time: 56 passed, 0 failed, line coverage 96.3 % (3,167
+of 3,288 lines). `latency_0` and `latency_0_l2` gave 221,750 ps for node 0, as in release 2.0,
+and every case of the list passed, `layout_cut` and `readout_busy` among them. The same target
+on 1297d0b, before the receive-hold copy, the aligner's stage-enable copies and the echo tests
+were merged, also gave 56 passed (96.3 %, 3,149 of 3,270 lines).
+
+The check that a case with `+link_status_in_reset` really read `LINK_STATUS` during a core reset
+came with 3f452e4, after this run. It was seen to fail on `smoke` run with that plusarg (`LINK_STATUS
+was not read while the core was held in reset`), and `reset_core` passed with it.
