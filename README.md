@@ -73,7 +73,7 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against its documented outcome; `reset_held`; `layout_cut` for a layout write cut by a core reset (`make tb-full`, 1d0d117) | yes |
 | the image comes up from configuration alone | `no_board_reset`: 244 settings read back at their reset values, RECORD_LAYOUT and FORWARD_ETA included, records bit-exact, latency of `latency_0` (`make tb-full`, 1d0d117) | yes |
 | line coverage of the RTL at least 90 % | 96.3 % (3,167 of 3,288 lines), `make tb-full` (1d0d117) | yes |
-| four-state run, no unknown output after reset | `make tb-fourstate`: see known issue 14 | not run on 1d0d117 |
+| four-state run, no unknown output after reset | `make tb-fourstate` (b5aa32d, RTL of 1d0d117): 11 passed, 0 failed | yes |
 | smoke test on the synthesized netlist | `make tb-netlist`: see known issue 14 | not run on 1d0d117 |
 | every clock met with hold on the committed seed and one of three others | run 20 (1d0d117): seeds 1, 2 and 4 meet every clock with hold (clk_eth 144.22, 143.10 and 131.35 MHz), seed 3 misses clk_eth at 106.30 MHz (known issue 13) (`runs/pnr/README.md`) | yes |
 | clk_core at least 95 MHz on all four seeds | run 20: 102.98, 104.99, 100.78 and 104.50 MHz (release 2.0: 82.69 to 94.12 MHz) | yes |
@@ -82,14 +82,14 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | every routed clock crossing listed, synchronized and bounded, alignment buffer included | 133 passed, 0 failed on each of the four seeds of run 20 | yes |
 | accept and BCR window, 0 to 6.5 ns from the routed delays | run 20: 1.89 to 2.90 ns on the four seeds, with the global clock network taken as no delay (known issue 9) | yes, with that assumption |
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
-| banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | release 2.0 bitstream: `check_vref` pass on 89 PIOs; nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
-| bitstream packs | `make bitstream` not run on 1d0d117; release 2.0: 1,289,539 bytes, unpacked and checked | not run on 1d0d117 |
+| banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream` (b5aa32d): banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
+| bitstream packs | `make bitstream` of seed 1 of run 20 (b5aa32d, RTL of 1d0d117): `ecppack --compress`, 1,304,096 bytes, unpacked and checked | yes |
 | readout of 200 kHz of accepts | `make long-readout` (70f882a, the release 2.0 RTL with the faster testbench): 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words, busy never asserted, 72 minutes (`runs/long/README.md`); on 1d0d117 see known issue 4 | yes on 70f882a |
 | readout first while the host loads the port | `make long-flood` (c6e3583, RTL of 1d0d117): 2,000 accepts at 221.9 kHz with back-to-back spy reads of the largest RESPONSE, 122 ARP requests and a flood of 826 largest echo requests; 2,000 datagrams, 0 wrong, peak 189 words against the derived 416, busy never asserted, every RESPONSE, ARP and echo reply checked (`runs/tb/README.md`); the same case on 3bd17be asserts busy | yes |
 | ICMP echo | `make eth-tb` (1d0d117 RTL): 127 passed, 0 failed, with the echo cases of the verification chapter | yes |
 | resume within 50 ms of the bunch clock returning, without host action | `make long-recovery` on 3bd17be: 17.20 to 32.19 ms; `make long-recovery-node`: 2.908 ms; not run on 1d0d117 (known issue 14) | yes on 3bd17be |
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3) | no |
-| protocol models under five minutes each | `make model`: see known issue 14 | not run on 1d0d117 |
+| protocol models under five minutes each | `make model` (b5aa32d): 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol` on 3bd17be: 10 passed; not run on 1d0d117 | yes on 3bd17be |
 | CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 1d0d117 with an empty HOME passed in 748 s, beside the full-device run; the planted-fault check caught every row it ran (10 passed, 0 failed) | yes |
 
@@ -196,8 +196,7 @@ Each entry gives the reason. Nothing here is waived.
     overuse was located around the aligner's crossbar (runs 15 to 18), the stage enables were
     copied per word (511d475), and router1 routes the saved placement in a second process; why
     that is faster than routing in the placing process is not known.
-14. **Runs not made on the current RTL.** `make tb-netlist`, `make tb-fourstate`, `make model`,
-    `make long-recovery`, `make long-recovery-node` and `make long-protocol` were last passed on
-    3bd17be (release 2.0 run). Those started on 1d0d117 beside the records are reported in
-    `runs/tb/README.md` where they finished. The release 2.1 run from a clean checkout, which runs
+14. **Runs not made on the current RTL.** `make long-recovery`, `make long-recovery-node` and
+    `make long-protocol` were last passed on 3bd17be (release 2.0 run). `make tb-netlist` was
+    started on b5aa32d beside the records, and its state is in `runs/tb/README.md`. The release 2.1 run from a clean checkout, which runs
     all of them on the release commit, has not been made.
