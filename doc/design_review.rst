@@ -234,17 +234,17 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - A host sends the largest echo request that a receive slot takes. With an echo reply always waiting and the three kinds of frame taking turns, readout gets every second frame, one datagram per 9.82 us (102 kHz). At 200 kHz of accepts the derandomizer reaches the busy threshold in about 125 us, and busy holds the trigger near 100 kHz while the flood lasts.
      - serious
      - Readout payloads go first. An echo reply, like a register or ARP reply, is sent only when no payload is staged, so a payload waits at most for the frame in progress (Ethernet chapter, readout datagrams).
-     - ``make eth-tb``: ``readout against register traffic`` (the RESPONSE leaves after all four staged datagrams). The echo cases of ``make eth-tb`` and the top-level case of a line-rate echo flood with register traffic at the trigger rules' rate are not in this branch yet
+     - ``make eth-tb``: ``readout against register traffic`` (the RESPONSE leaves after all four staged datagrams) and the echo cases (127 passed on the RTL of 1d0d117). ``make long-flood`` on c6e3583 (RTL of 1d0d117): 2,000 accepts at 221.9 kHz with a line-rate flood of the largest echo requests, back-to-back spy reads and ARP requests, busy never asserted, 0 datagrams wrong or lost, 364 echo replies all correct (``runs/tb/README.md``)
    * - P2
      - In the flood of P1 requests arrive every 8.35 us and replies leave at best every 9.82 us, so both receive slots hold echo requests nearly all the time. An OPEN, a REQUEST or an ARP request that arrives then is dropped, and the host's accesses time out while the flood lasts.
      - serious
      - Every frame is also written into a free half of an echo buffer of its own (one DP16KD, two halves of 1024 bytes). An echo request keeps its half as the reply and never keeps its receive slot. A request that finds both halves holding replies, that is over the 1023-byte receive limit, that is a fragment or that has a bad ICMP checksum is dropped and counted in ``COUNT_ECHO_DROPPED`` (unit 0, offset 0x018).
-     - the echo cases of ``make eth-tb`` (smallest and largest data, one byte over, odd lengths, bad checksum, fragment, back-to-back requests, requests between register requests) and the top-level flood case, not in this branch yet
+     - the echo cases of ``make eth-tb`` (smallest and largest data, one byte over, odd lengths, bad checksum, fragment, back-to-back requests, requests between register requests; 127 passed on the RTL of 1d0d117) and ``make long-flood`` on c6e3583: 247 spy reads and 122 ARP requests during the flood, every one answered, 462 echo requests unanswered and equal to ``COUNT_ECHO_DROPPED``
    * - P3
      - The derandomizer depth assumed that the next readout datagram starts within 1.6 us, but with ARP, register and readout frames taking turns a RESPONSE of 1,516 byte times goes between two datagrams. A host that reads spy memories back to back then holds readout to 74 kHz, and busy throttles the trigger.
      - serious
      - Readout payloads go first, so a payload waits at most for one frame in progress, a largest RESPONSE of 12.2 us. The readout chapter derives a peak of 16 events (416 words) under the trigger rules, and ``BUSY_THRESHOLD`` defaults to 442 words (17 datagrams) instead of 312. The readout FIFO and the descriptor queue keep their sizes. A register reply waits at most 0.45 ms.
-     - ``make eth-tb`` (``readout against register traffic``). The top-level case of back-to-back spy memory reads with the derandomizer peak against 416 words is not in this branch yet, and the default of 442 words is not yet in the link unit (it still resets to 312)
+     - ``make eth-tb`` (``readout against register traffic``). ``make long-flood`` on c6e3583 with ``BUSY_THRESHOLD`` at its new default of 442 words: derandomizer peak 189 words against the derived 416, busy never asserted. The same case on 3bd17be asserts busy (peak 373 words against its threshold of 312), which needs the host to repeat its requests, because a request of 120 spy reads executes for about 44 us before its RESPONSE is queued (``runs/tb/README.md``)
    * - E6
      - On the release 2.0 RTL (3bd17be) ``make eth-ooc-seeds`` reached 172.35 to 186.46 MHz on ``clk_eth`` against 188 MHz. The limits were the unit 0 request decode into the clock enables of the readout settings (three LUTs with 4.4 to 4.7 ns of routing) and the length check of a received request (a carry chain and three LUTs).
      - moderate
