@@ -26,7 +26,7 @@ make -j4 ci
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
 model (in both record layouts), the planted-fault check, synthesizes and packs the whole design,
-tests the input window check on written tables and checks the generated documents. With `-j4`
+checks that the kept register copies survive synthesis, tests the input window check on written tables and checks the generated documents. With `-j4`
 make runs these stages four at a time. `.ci/run` installs what it needs and calls it.
 
 Outside CI:
