@@ -84,14 +84,14 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
 | banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream` (b5aa32d): banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
 | bitstream packs | `make bitstream` of seed 1 of run 20 (b5aa32d, RTL of 1d0d117): `ecppack --compress`, 1,304,096 bytes, unpacked and checked | yes |
-| readout of 200 kHz of accepts | `make long-readout` (70f882a, the release 2.0 RTL with the faster testbench): 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words, busy never asserted, 72 minutes (`runs/long/README.md`); on 1d0d117 see known issue 4 | yes on 70f882a |
+| readout of 200 kHz of accepts | `make long-readout` (c6e3583, RTL of 1d0d117): 20,000 accepts at 211.3 kHz under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words against the derived 416, busy never asserted, 3,791,539 records, 0 wrong; 64 minutes beside other runs (`runs/long/README.md`) | yes |
 | readout first while the host loads the port | `make long-flood` (c6e3583, RTL of 1d0d117): 2,000 accepts at 221.9 kHz with back-to-back spy reads of the largest RESPONSE, 122 ARP requests and a flood of 826 largest echo requests; 2,000 datagrams, 0 wrong, peak 189 words against the derived 416, busy never asserted, every RESPONSE, ARP and echo reply checked (`runs/tb/README.md`); the same case on 3bd17be asserts busy | yes |
 | ICMP echo | `make eth-tb` (1d0d117 RTL): 127 passed, 0 failed, with the echo cases of the verification chapter | yes |
-| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery` on 3bd17be: 17.20 to 32.19 ms; `make long-recovery-node`: 2.908 ms; not run on 1d0d117 (known issue 14) | yes on 3bd17be |
+| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery` on 3bd17be: 17.20 to 32.19 ms (on the current RTL see known issue 14); `make long-recovery-node` (c6e3583, RTL of 1d0d117): a 5 ms node clock outage, good records 2.908 ms after the return | yes on 3bd17be, node part on 1d0d117 |
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3) | no |
 | protocol models under five minutes each | `make model` (b5aa32d): 8 passed, 0 failed | yes |
-| protocol case 6, 65,536 OPENs | `make long-protocol` on 3bd17be: 10 passed; not run on 1d0d117 | yes on 3bd17be |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 1d0d117 with an empty HOME passed in 748 s, beside the full-device run; the planted-fault check caught every row it ran (10 passed, 0 failed) | yes |
+| protocol case 6, 65,536 OPENs | `make long-protocol` (c6e3583, RTL of 1d0d117): 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of d24bfcd with an empty HOME passed in 712 s beside the long runs (1d0d117: 748 s); the planted-fault check caught every row it ran (10 passed, 0 failed), and `copies-check` passed (22 checks) | yes |
 
 ## Known issues
 
@@ -117,11 +117,9 @@ Each entry gives the reason. Nothing here is waived.
    bank. In the full device no clk_eth limit of runs 19 and 20 lies in the input subsystem, but
    the full-device delay of the boundary request route has not been read out seed by seed. Not
    tried: a registered copy of the status valid flag, and no reset on the idle request registers.
-4. **Readout run on the current RTL.** The 20,000-accept readout run passed in 72 minutes on
-   70f882a, whose RTL is that of release 2.0 (3bd17be) and whose testbench is the current one
-   (`runs/long/README.md`). On 1d0d117 it was started beside the other runs and had not finished
-   when the results had to land (see `runs/long/README.md` for its state). The readout run of the
-   release commit belongs to the release 2.1 run, which has not been made.
+4. **Readout run of the release commit.** The 20,000-accept readout run passed on c6e3583, whose
+   RTL is that of 1d0d117, in 64 minutes beside other runs (`runs/long/README.md`). The release
+   2.1 run, which runs it on the release commit, has not been made.
 5. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three
    seeds, and regions for the node units and the core never finished the static placer's
    legalisation (run 7). Regions and fixed sites for the aligner's crossbar stages did not give a
@@ -196,7 +194,7 @@ Each entry gives the reason. Nothing here is waived.
     overuse was located around the aligner's crossbar (runs 15 to 18), the stage enables were
     copied per word (511d475), and router1 routes the saved placement in a second process; why
     that is faster than routing in the placing process is not known.
-14. **Runs not made on the current RTL.** `make long-recovery`, `make long-recovery-node` and
-    `make long-protocol` were last passed on 3bd17be (release 2.0 run). `make tb-netlist` was
-    started on b5aa32d beside the records, and its state is in `runs/tb/README.md`. The release 2.1 run from a clean checkout, which runs
+14. **Runs not finished on the current RTL.** `make long-recovery` (three bunch-clock outages) and
+    `make tb-netlist` were started on c6e3583 and b5aa32d beside the records and had not finished
+    when the results had to land. Both last passed on 3bd17be, in the release 2.0 run. The release 2.1 run from a clean checkout, which runs
     all of them on the release commit, has not been made.

@@ -208,6 +208,31 @@ release chains stay as they are. The case's time limit in `mk/tb_long.mk` is now
 (10,800 s) in place of 12, so a run that would not fit a release fails within its budget. The
 case runner with a limit of 5 s on the same case ends it with `time-out after 5 s` and FAIL.
 
+### The full runs on the release 2.1 RTL
+
+`make -j2 long-readout long-flood` on c6e3583, whose RTL is that of 1d0d117 (forward sums from the
+aligner, register bus and reset copies, ICMP echo, readout first, busy threshold 442 words),
+beside a full-device run and the other checks of that commit. Both passed.
+
+```
+tb_long: 20000 accepts in 3785638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8
+tb_long: trigger rules on the pin: 20000 accepts, at most 8 in 512 crossings, 0 spacing and 0 window violations
+tb_long: 20000 datagrams, 19973 good, 27 flagged, 0 no data, 0 wrong, 0 accepts without a datagram, 0 accepts left over
+tb_long: derandomizer peak 65 FIFO words of 512, 7 descriptors of 16, occupancy 189 words (16 datagrams are 416, busy at 442)
+tb_long: busy in 0 of 7579274 core cycles while accepts ran, 0 accepts dropped by the board
+tb_top: 3791539 records, 3782655 good, 7706 flagged, 0 wrong, 0 bad CRC, 0 clock-lane errors, 0 cut by resets, 20000 accepts
+- Verilator: $finish at 95ms; walltime 3824.114 s; speed 24.981 us/s
+```
+
+The readout run took 3,824 s, 64 minutes. Its figures equal those of 70f882a, which has the
+release 2.0 RTL: the readout-first order changes nothing while the host sends no frames, and the
+accepts never come near either busy threshold. The flood case is in `runs/tb/README.md`.
+
+On the same commit `make long-recovery-node` passed (a 5 ms outage of node 3's clock, good records
+2.908 ms after the return, as on 3bd17be), `make long-protocol` passed (10 passed, 0 failed,
+65,536 OPENs) and `make long-protocol-mutant` caught its mutant (7 passed, 3 failed on the copy).
+`make long-recovery` was started and had not finished when the results had to land.
+
 ### Not checked
 
 The full 20,000-accept run was not repeated on 45ec84a for a line-by-line comparison, which
