@@ -74,7 +74,7 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | the image comes up from configuration alone | `no_board_reset`: 244 settings read back at their reset values, RECORD_LAYOUT and FORWARD_ETA included, records bit-exact, latency of `latency_0` (`make tb-full`, 1d0d117) | yes |
 | line coverage of the RTL at least 90 % | 96.3 % (3,167 of 3,288 lines), `make tb-full` (1d0d117) | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate` (b5aa32d, RTL of 1d0d117): 11 passed, 0 failed | yes |
-| smoke test on the synthesized netlist | `make tb-netlist`: see known issue 14 | not run on 1d0d117 |
+| smoke test on the synthesized netlist | `make tb-netlist`: 13 passed on 3bd17be (release 2.0 run); on the current RTL see known issue 14 | not finished on 1d0d117 |
 | every clock met with hold on the committed seed and one of three others | run 20 (1d0d117): seeds 1, 2 and 4 meet every clock with hold (clk_eth 144.22, 143.10 and 131.35 MHz), seed 3 misses clk_eth at 106.30 MHz (known issue 13) (`runs/pnr/README.md`) | yes |
 | clk_core at least 95 MHz on all four seeds | run 20: 102.98, 104.99, 100.78 and 104.50 MHz (release 2.0: 82.69 to 94.12 MHz) | yes |
 | every clock met with hold on all four seeds | run 20: seed 3 misses clk_eth (known issue 13) | no |
