@@ -50,7 +50,7 @@ checkouts; it is never committed.
 
 Release 2.0 is commit 3bd17be, and its release run is recorded in `runs/release/README.md`. The
 commits after it prepare release 2.1, whose plan and review are in the design review document
-(rows D9 to D11, E1 to E6, P1 to P3, F1 to F3 and T1 to T8). Release 2.1 adds ICMP echo from an
+(rows D9 to D11, E1 to E8, P1 to P3, F1 to F4 and T1 to T8). Release 2.1 adds ICMP echo from an
 echo buffer of its own, sends readout payloads ahead of every other frame (busy threshold 442
 words, readout chapter), takes the forward sums from the aligner, gives every unit its own copies
 of the register bus and of the Ethernet-side resets, copies the aligner's stage enables per word,
@@ -58,7 +58,7 @@ checks the accept and BCR input window on every routed seed, places and routes i
 processes, and makes the readout run about five times faster. The firmware version register reads
 2.1. **The release 2.1 run (`make release` from a clean checkout) has not been made.** The
 figures below come from development runs of commit 1d0d117, whose RTL is that of this tree (the
-later commits change testbenches, documents and the release target only), unless a row names
+later commits change testbenches, documents, CI and the release target only), unless a row names
 another commit.
 
 The record time and the latency are those of release 2.0. The earliest frame of `latency_0` takes
