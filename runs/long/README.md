@@ -231,7 +231,13 @@ accepts never come near either busy threshold. The flood case is in `runs/tb/REA
 On the same commit `make long-recovery-node` passed (a 5 ms outage of node 3's clock, good records
 2.908 ms after the return, as on 3bd17be), `make long-protocol` passed (10 passed, 0 failed,
 65,536 OPENs) and `make long-protocol-mutant` caught its mutant (7 passed, 3 failed on the copy).
-`make long-recovery` was started and had not finished when the results had to land.
+`make long-recovery` passed too, with the figures of 3bd17be:
+
+```
+tb_long: bunch clock outage of 2.000 ms, good records 31.972 ms after the return (PLL lock 29.777 ms, core 31.906 ms), 1 PLL restarts
+tb_long: bunch clock outage of 1.778 ms, good records 32.194 ms after the return (PLL lock 29.999 ms, core 32.128 ms), 1 PLL restarts
+tb_long: bunch clock outage of 16.776 ms, good records 17.196 ms after the return (PLL lock 15.001 ms, core 17.130 ms), 1 PLL restarts
+```
 
 ### Not checked
 
