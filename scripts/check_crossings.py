@@ -6,24 +6,9 @@ import json
 import re
 import sys
 
+from tsv_rows import read_rows
+
 ALIGNMENT = ("alignment buffer write", "alignment buffer")
-
-
-def read_rows(path, fields, label):
-    rows = []
-    try:
-        handle = open(path)
-    except OSError as error:
-        sys.exit(f"check_crossings: FAIL cannot read {label} {path}: {error.strerror}")
-    with handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            values = line.rstrip("\n").split("\t")
-            if len(values) != fields:
-                sys.exit(f"check_crossings: FAIL unparsed line {number} of {path}: '{line.strip()}'")
-            rows.append(values)
-    return rows
 
 
 def matches(name, pattern):
@@ -50,13 +35,13 @@ def main():
     args = parser.parse_args()
 
     bounds = []
-    for source, target, method, bound in read_rows(args.bounds, 4, "bounds"):
+    for source, target, method, bound in read_rows("check_crossings", args.bounds, 4, "bounds"):
         try:
             bounds.append((source, target, method, None if bound == "none" else float(bound)))
         except ValueError:
             sys.exit(f"check_crossings: FAIL unparsed bound '{bound}' in {args.bounds}")
     routed = []
-    for source, target, method, delay, count, start, end in read_rows(args.routed, 7, "routed table"):
+    for source, target, method, delay, count, start, end in read_rows("check_crossings", args.routed, 7, "routed table"):
         try:
             routed.append((source, target, method, float(delay), int(count), start, end))
         except ValueError:

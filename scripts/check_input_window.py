@@ -4,22 +4,7 @@
 import argparse
 import sys
 
-
-def read_rows(path, fields, label):
-    rows = []
-    try:
-        handle = open(path)
-    except OSError as error:
-        sys.exit(f"check_input_window: FAIL cannot read {label} {path}: {error.strerror}")
-    with handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip() or line.startswith("#"):
-                continue
-            values = line.rstrip("\n").split("\t")
-            if len(values) != fields:
-                sys.exit(f"check_input_window: FAIL unparsed line {number} of {path}: '{line.strip()}'")
-            rows.append(values)
-    return rows
+from tsv_rows import read_rows
 
 
 def main():
@@ -29,13 +14,13 @@ def main():
     args = parser.parse_args()
 
     bounds = {}
-    for pad, clock, low, high in read_rows(args.bounds, 4, "bounds"):
+    for pad, clock, low, high in read_rows("check_input_window", args.bounds, 4, "bounds"):
         try:
             bounds[pad] = (clock, float(low), float(high))
         except ValueError:
             sys.exit(f"check_input_window: FAIL unparsed bound of {pad} in {args.bounds}")
     rows = []
-    for pad, register, clock, *figures in read_rows(args.routed, 9, "routed table"):
+    for pad, register, clock, *figures in read_rows("check_input_window", args.routed, 9, "routed table"):
         try:
             rows.append((pad, register, clock, *map(float, figures)))
         except ValueError:
