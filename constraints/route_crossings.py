@@ -1,19 +1,20 @@
 # Routed clock crossings
 
-import json
 import os
 import re
-import shutil
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from routed_timing import RAM_WRITE_PORTS, Arrivals, CellTiming, connected, net_of, speed_data
 
 RELATED = ("clk_bunch", "clk_core", "clk_link")
-RAM_WRITE_PORTS = ("WD", "WAD0", "WAD1", "WAD2", "WAD3", "WRE")
 
 
 def fail(message):
     raise RuntimeError("route_crossings: " + message)
 
 
-# Find the output table and the speed-grade database
+# Find the output tables and the speed-grade database
 output = os.environ.get("ROUTED_CROSSINGS")
 if not output:
     fail("set ROUTED_CROSSINGS to the table to write")
@@ -21,181 +22,12 @@ window_output = os.environ.get("ROUTED_WINDOW")
 if not window_output:
     fail("set ROUTED_WINDOW to the input window table to write")
 
-ecppack = shutil.which("ecppack")
-if ecppack is None:
-    fail("ecppack is not on PATH, so the Trellis database cannot be found")
-database = os.path.join(os.path.dirname(os.path.realpath(ecppack)), "..", "share", "trellis", "database",
-                        "ECP5", "timing", "speed_7", "cells.json")
-if not os.path.isfile(database):
-    fail("no speed-grade 7 cell timing at %s" % os.path.normpath(database))
-with open(database) as handle:
-    timing = json.load(handle)
-print("route_crossings: cell delays from %s" % os.path.normpath(database))
+timing, database = speed_data()
+print("route_crossings: cell delays from %s" % database)
+cell_timing = CellTiming(timing)
+CLOCK_TO_Q = cell_timing.clock_to_q
 
-
-# Collect the slow-corner arcs of a timing cell, ports without their bit index
-def strip(pin):
-    return re.sub(r"\d+$", "", pin)
-
-
-def arcs_of(kinds):
-    arcs = {}
-    for kind in kinds:
-        for entry in timing[kind]:
-            if entry["type"] != "IOPath":
-                continue
-            source, target = entry["from_pin"], entry["to_pin"]
-            # Skip the carry arcs across both halves, which the packed cell does not have
-            source_bit, target_bit = re.findall(r"\d+$", source), re.findall(r"\d+$", target)
-            if source_bit and target_bit and source_bit != target_bit and strip(source) in ("A", "B", "C", "D"):
-                continue
-            key = (strip(source), strip(target))
-            arcs[key] = max(arcs.get(key, 0), max(entry["rising"][2], entry["falling"][2]) / 1000.0)
-    return arcs
-
-
-def setups_of(kinds):
-    setups = {}
-    for kind in kinds:
-        for entry in timing[kind]:
-            if entry["type"] == "SetupHold":
-                key = strip(entry["pin"])
-                setups[key] = max(setups.get(key, 0), entry["setup"][2] / 1000.0)
-    return setups
-
-
-def variants(prefix):
-    return [kind for kind in timing if kind.split(":")[0] == prefix]
-
-
-LOGIC_ARCS = arcs_of(["SLOGICB", "SCCU2C"])
-FF_SETUP = setups_of(["SLOGICB"])
-RAM_SETUP = setups_of(["SDPRAME"])
-RAM_ARCS = arcs_of(["SDPRAME"])
-BLOCK_RAM_ARCS = arcs_of(variants("DP16KD"))
-BLOCK_RAM_SETUP = setups_of(variants("DP16KD"))
-MULTIPLIER_ARCS = arcs_of(variants("MULT18X18D"))
-MULTIPLIER_SETUP = setups_of(variants("MULT18X18D"))
-CLOCK_TO_Q = LOGIC_ARCS[("CLK", "Q")]
-WRITE_CLOCK_TO_F = RAM_ARCS[("WCK", "F")]
-# nextpnr gives I/O registers a fixed clock-to-output and setup
-IO_REGISTER = (0.5, 0.1)
-
-
-def canonical(name):
-    name = re.sub(r"^\$glbnet\$", "", name)
-    name = re.sub(r"\$TRELLIS_IO_IN$", "", name)
-    if name == "rgmii_rxc":
-        return "clk_eth_rx"
-    match = re.fullmatch(r"node_clk\[(\d)\]", name)
-    return "clk_node[%s]" % match.group(1) if match else name
-
-
-def net_of(cell, port):
-    if port not in cell.ports:
-        return None
-    return cell.ports[port].net
-
-
-def clock_of(cell, port):
-    net = net_of(cell, port)
-    if net is None:
-        return None
-    return canonical(net.name)
-
-
-def connected(cell, port):
-    return net_of(cell, port) is not None
-
-
-# Classify every connected port as a launch point, a capture point or a combinational arc
-launch = {}
-capture = {}
-arcs = {}
-cell_count = 0
-for name, cell in ctx.cells:
-    cell_count += 1
-    kind = cell.type
-    ports = []
-    for port, info in cell.ports:
-        if info.net is not None:
-            ports.append((port, str(info.type).endswith("OUT")))
-    if kind == "TRELLIS_FF":
-        clock = clock_of(cell, "CLK")
-        for port, is_output in ports:
-            if port == "Q":
-                launch[(name, port)] = (clock, CLOCK_TO_Q)
-            elif port in ("DI", "CE", "LSR", "M"):
-                capture[(name, port)] = (clock, FF_SETUP.get("DI" if port == "M" else port, 0.0))
-    elif kind == "TRELLIS_COMB":
-        inputs = [port for port, is_output in ports if port in ("A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "F1")]
-        outputs = [port for port, is_output in ports if port in ("F", "OFX", "FCO")]
-        for source in inputs:
-            for target in outputs:
-                key = ("A" if source in ("A", "B", "C", "D") else source, target)
-                if key in LOGIC_ARCS:
-                    arcs.setdefault((name, source), []).append((target, LOGIC_ARCS[key]))
-        # Give distributed RAM the write-clock-to-output arc that nextpnr leaves out
-        if connected(cell, "WCK"):
-            clock = clock_of(cell, "WCK")
-            for port, is_output in ports:
-                if port in RAM_WRITE_PORTS:
-                    capture[(name, port)] = (clock, RAM_SETUP.get("WD" if port == "WD" else port, 0.0))
-                elif port == "F":
-                    launch[(name, port)] = (clock, WRITE_CLOCK_TO_F)
-    elif kind == "TRELLIS_RAMW":
-        for port, is_output in ports:
-            if not is_output:
-                for target, target_output in ports:
-                    if target_output:
-                        arcs.setdefault((name, port), []).append((target, 0.0))
-    elif kind == "DP16KD":
-        for port, is_output in ports:
-            side = re.sub(r"\d+$", "", port)[-1:]
-            if port in ("CLKA", "CLKB") or side not in ("A", "B"):
-                continue
-            clock = clock_of(cell, "CLK" + side)
-            if is_output:
-                launch[(name, port)] = (clock, BLOCK_RAM_ARCS.get(("CLK" + side, strip(port)), max(BLOCK_RAM_ARCS.values())))
-            else:
-                capture[(name, port)] = (clock, BLOCK_RAM_SETUP.get(strip(port), max(BLOCK_RAM_SETUP.values())))
-    elif kind == "MULT18X18D":
-        clock = clock_of(cell, "CLK0")
-        for port, is_output in ports:
-            group = port[0]
-            if group not in "ABP" or not port[1:].isdigit():
-                continue
-            if clock is not None:
-                if is_output:
-                    launch[(name, port)] = (clock, MULTIPLIER_ARCS[("CLK", "P")])
-                else:
-                    capture[(name, port)] = (clock, MULTIPLIER_SETUP.get(group, 0.0))
-            elif not is_output:
-                arcs.setdefault((name, port), [])
-                for target, target_output in ports:
-                    if target_output and target.startswith("P"):
-                        arcs[(name, port)].append((target, MULTIPLIER_ARCS[(group, "P")]))
-    elif kind in ("IOLOGIC", "SIOLOGIC"):
-        clock = clock_of(cell, "CLK")
-        for port, is_output in ports:
-            if port in ("CLK", "ECLK", "IOLDO", "IOLDOI", "IOLDOD", "IOLTO", "PADDI", "DQSR90", "DQSW", "DQSW270"):
-                continue
-            if is_output:
-                launch[(name, port)] = (clock, IO_REGISTER[0])
-            else:
-                capture[(name, port)] = (clock, IO_REGISTER[1])
-    elif kind == "TRELLIS_IO":
-        for port, is_output in ports:
-            if port == "O":
-                launch[(name, port)] = ("<async>", 0.0)
-            elif port in ("I", "T"):
-                capture[(name, port)] = ("<async>", 0.0)
-    # The divider's word alignment and the resets of the divider and the PLLs are timed as
-    # asynchronous inputs, as nextpnr reports them
-    elif kind in ("CLKDIVF", "EHXPLLL"):
-        for port, is_output in ports:
-            if not is_output and port in ("ALIGNWD", "RST", "STDBY") and connected(cell, port):
-                capture[(name, port)] = ("<async>", 0.0)
+launch, capture, arcs, cell_count = cell_timing.classify(ctx)
 print("route_crossings: %d cells, %d launch points, %d capture points" % (cell_count, len(launch), len(capture)))
 
 
@@ -220,86 +52,9 @@ if unrouted:
     fail("%d nets are not routed, for example %s" % (len(unrouted), ", ".join(sorted(unrouted)[:5])))
 
 
-# Propagate the latest arrival of every launch clock through the combinational logic.
-# Each arrival keeps the delay and the launching cell.
-arrival = {}
-
-
-def merge(into, source, extra):
-    for clock, (delay, start) in source.items():
-        if clock not in into or into[clock][0] < delay + extra:
-            into[clock] = (delay + extra, start)
-
-
-def pin_arrival(cell_name, port):
-    net = net_of(ctx.cells[cell_name], port)
-    if net is None:
-        return {}
-    driver = net.driver
-    if driver.cell is None:
-        return {}
-    at_driver = output_arrival(driver.cell.name, driver.port)
-    if not at_driver:
-        return {}
-    for user in net.users:
-        if user.cell.name == cell_name and user.port == port:
-            route = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
-            result = {}
-            merge(result, at_driver, route)
-            return result
-    fail("%s.%s is not a user of %s" % (cell_name, port, net.name))
-
-
-driven_by = {}
-for (cell_name, source), targets in arcs.items():
-    for target, delay in targets:
-        driven_by.setdefault((cell_name, target), []).append((source, delay))
-
-
-def output_arrival(cell_name, port):
-    key = (cell_name, port)
-    if key in arrival:
-        return arrival[key]
-    # Walk back with an explicit stack, because the logic cones are deeper than Python's recursion limit
-    stack = [key]
-    visiting = set()
-    while stack:
-        current = stack[-1]
-        if current in arrival:
-            stack.pop()
-            continue
-        pending = []
-        if current not in visiting:
-            visiting.add(current)
-            for source, delay in driven_by.get(current, []):
-                net = net_of(ctx.cells[current[0]], source)
-                if net is not None and net.driver.cell is not None:
-                    upstream = (net.driver.cell.name, net.driver.port)
-                    if upstream not in arrival and upstream not in visiting:
-                        pending.append(upstream)
-        if pending:
-            stack.extend(pending)
-            continue
-        stack.pop()
-        result = {}
-        if current in launch:
-            clock, delay = launch[current]
-            if clock is not None:
-                result[clock] = (delay, current[0])
-        for source, delay in driven_by.get(current, []):
-            net = net_of(ctx.cells[current[0]], source)
-            if net is None or net.driver.cell is None:
-                continue
-            upstream = (net.driver.cell.name, net.driver.port)
-            # A combinational loop ends here, as it does in nextpnr with --ignore-loops
-            if upstream not in arrival:
-                continue
-            for user in net.users:
-                if user.cell.name == current[0] and user.port == source:
-                    merge(result, arrival[upstream], ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user)) + delay)
-                    break
-        arrival[current] = result
-    return arrival[key]
+# Propagate the latest arrival of every launch clock through the combinational logic
+arrivals = Arrivals(ctx, launch, arcs)
+pin_arrival = arrivals.pin
 
 
 # Name the module of every instance from the source lines of its cells
@@ -434,7 +189,7 @@ worst = {}
 for (cell_name, port), (target_clock, setup) in sorted(capture.items()):
     if target_clock is None:
         continue
-    for source_clock, (delay, start) in pin_arrival(cell_name, port).items():
+    for source_clock, (delay, start, _) in pin_arrival(cell_name, port).items():
         total = delay + setup
         alignment_write = re.search(r"\.u_receiver\.u_(words|tags)\.", cell_name) and port in RAM_WRITE_PORTS
         if source_clock == target_clock and not alignment_write:
