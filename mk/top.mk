@@ -10,7 +10,8 @@ ROUTER ?= router1
 SEEDS := 1 2 3 4
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
-.PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds input-window-test $(addprefix pnr-seed-,$(SEEDS))
+.PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds input-window-test boundary-routes boundary-routes-test \
+	$(addprefix pnr-seed-,$(SEEDS))
 
 # Pin plan, pin rules and the referenced-bank step on a small design
 pins:
@@ -28,6 +29,10 @@ $(PNR_LPF): $(LPF)
 # Input window check on written tables, for CI
 input-window-test:
 	scripts/test_input_window.sh
+
+# Register bus route check on written tables, for CI
+boundary-routes-test:
+	scripts/test_boundary_routes.sh
 
 # Synthesis of the whole design
 synth:
@@ -49,14 +54,23 @@ pack-check: pins synth $(PNR_LPF)
 pnr: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory pnr-only SEED=$(SEED)
 
-# Timing, crossing bounds, the input window and the placement picture are reported even when
-# nextpnr fails timing. The crossings and the window are timed by a further nextpnr run on the
-# routed netlist, so that an error in the walk never costs the routed result.
+# Timing, crossing bounds, the input window, the register bus route of the input subsystem and
+# the placement picture are reported even when nextpnr fails timing. The crossings, the window and
+# the register bus route are timed by further nextpnr runs on the routed netlist, so that an error
+# in a walk never costs the routed result.
 #
 # Placement and routing run in two nextpnr processes, the second on the saved placement. nextpnr
 # takes the router from the settings saved with the placement, and on a saved netlist it no longer
 # derives the clocks behind the DCCAs from their pins, so ROUTE_LPF constrains them again.
 ROUTE_LPF := constraints/route_clocks.lpf
+
+# Time and check the register bus route of the input subsystem in seed_dir, setting status on a failure
+BOUNDARY_STEP = rm -f $$seed_dir/boundary_routes.tsv; \
+	ROUTED_BOUNDARY=$$seed_dir/boundary_routes.tsv \
+	  nextpnr-ecp5 $(DEVICE_FLAGS) --lpf $(PNR_LPF) --json $$seed_dir/routed.json \
+	    --run constraints/route_boundary.py -l $$seed_dir/boundary_routes.log > /dev/null || status=1; \
+	scripts/check_boundary_routes.py $$seed_dir/boundary_routes.tsv constraints/boundary_routes.tsv \
+	  --report $$seed_dir/report.json || status=1
 
 pnr-only: $(PNR_LPF)
 	status=0; \
@@ -86,7 +100,21 @@ pnr-only: $(PNR_LPF)
 	scripts/check_crossings.py $$seed_dir/crossings.tsv constraints/crossings.tsv \
 	  --report $$seed_dir/report.json || status=1; \
 	scripts/check_input_window.py $$seed_dir/input_window.tsv constraints/input_window.tsv || status=1; \
+	$(BOUNDARY_STEP); \
 	scripts/placement_picture.py $$seed_dir/routed.json $$seed_dir/placement.png || status=1; \
+	exit $$status
+
+# Register bus route of the input subsystem on the routed seeds in the build folder
+boundary-routes: $(PNR_LPF)
+	status=0; \
+	for seed in $(SEEDS); do \
+	  seed_dir=$(TOP_BUILD)/seed$$seed; \
+	  echo "boundary-routes: seed $$seed"; \
+	  if [ ! -f $$seed_dir/routed.json ]; then \
+	    echo "boundary-routes: FAIL no routed netlist $$seed_dir/routed.json"; status=1; continue; \
+	  fi; \
+	  $(BOUNDARY_STEP); \
+	done; \
 	exit $$status
 
 # Bitstream of the committed seed, with the bank VREF check on the packed image. The routed
