@@ -5930,13 +5930,17 @@ The flow is in ``mk/top.mk``. Each stage is rebuilt when the content of its inpu
    * - ``pack-check``
      - ``nextpnr-ecp5 --pack-only`` with the derived LPF, for CI
    * - ``pnr``
-     - ``nextpnr-ecp5 --placer static --no-route`` with the derived LPF on ``SEED`` (1 by default), nextpnr's routing of the placed netlist, ``timing_report.py``, a further nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py`` and ``check_input_window.py``, and the placement picture
+     - ``nextpnr-ecp5 --placer static --no-route`` with the derived LPF on ``SEED`` (1 by default), nextpnr's routing of the placed netlist, ``timing_report.py``, a further nextpnr run of ``route_crossings.py`` on the routed netlist with ``check_crossings.py`` and ``check_input_window.py``, one of ``route_boundary.py`` with ``check_boundary_routes.py``, and the placement picture
    * - ``bitstream``
      - the run of ``pnr`` on ``SEED``, then ``vref_config.py``, ``ecppack``, ``ecpunpack`` and ``check_vref.py``. The routed design is packed even when it misses timing.
    * - ``pnr-seeds``
      - seeds 1 to 4 side by side, one core each, and a summary
+   * - ``boundary-routes``
+     - ``route_boundary.py`` and ``check_boundary_routes.py`` again on the routed seeds 1 to 4 in the build folder. A seed without ``routed.json`` fails.
 
 ``scripts/timing_report.py`` reads the JSON report and the log of one run. It fails when a clock of the design is missing from the report (a clock that the log names as having no interior paths is listed as such), was constrained below its target or misses it, when the log has no final timing section, or when the log shows a hold violation. ``pnr-seeds`` fails unless seed 1 and at least one other seed meet every clock.
+
+``constraints/route_boundary.py`` times the register bus route of the input subsystem on the routed netlist, with the same routed and cell delays as ``route_crossings.py`` (both take them from ``constraints/routed_timing.py``). For each node unit it writes the worst clk_eth register-to-register path of every hop, from the boundary request registers through the three request stages to the node unit's request registers, from the node unit's status flag to the first stage, and from the node unit's answer through the two answer stages and the merge to the boundary answer. Each row holds the delay (clock-to-output, logic, routing and setup), its routed part and the path's start and end. The script stops when a stage's flip-flops are not found by name or a hop has no path. ``scripts/check_boundary_routes.py`` fails a hop over the 8 ns clk_eth period (``constraints/boundary_routes.tsv``), a missing node or hop, an unparsed line, and a worst hop longer than nextpnr's own worst clk_eth path in ``report.json``. The figures of run 20 are in ``runs/input/README.md``.
 
 nextpnr places in one process, which writes the placed netlist (``placed.json``), and routes it in a second process. On the release 2.0 placements router1 took 1,631 to 2,306 s from the saved netlist, against 1,936 to 7,834 s in the process that placed (``runs/pnr/README.md``, runs 15 and 18). The second process takes the router from the settings saved with the placement, so ``--router $(ROUTER)`` is given to the first. It also no longer derives the clocks behind the DCCAs from their pins, so ``constraints/route_clocks.lpf`` constrains the node clocks and ``clk_eth_rx`` again, and ``timing_report.py`` fails a clock that is constrained below its target. Every run prints the wall time of both processes in a ``pnr_time:`` line, which ``scripts/timed.sh`` keeps beside the outputs, so a stage found up to date shows the time of the run that built it. The summary of ``pnr-seeds`` names every seed that takes more than an hour for both, or that has no time. This is reported and does not fail the target, because the time depends on the load of the build host. ``ROUTER`` selects nextpnr's router (router1 by default, router2 does not converge on this design).
 

@@ -25,7 +25,8 @@ for seed in "$@"; do
     failed=$((failed + 1))
   fi
   echo "seed $seed: $result"
-  grep -E "^(pnr_time|timing_report|check_input_window): " "$build/pnr-seed-$seed.out" 2>/dev/null | sed 's/^/  /'
+  grep -E "^(pnr_time|timing_report|check_input_window): |^check_boundary_routes: (worst hop|FAIL)" \
+    "$build/pnr-seed-$seed.out" 2>/dev/null | sed 's/^/  /'
 
   # Compare placement and routing with the time bar
   times=$(sed -n 's/^pnr_time: .* placement \([0-9]*\) s, routing \([0-9]*\) s$/\1 \2/p' "$build/pnr-seed-$seed.out" 2>/dev/null | tail -1)

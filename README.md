@@ -26,7 +26,7 @@ make -j4 ci
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
 model (in both record layouts), the planted-fault check, synthesizes and packs the whole design,
-checks that the kept register copies survive synthesis, tests the input window check on written tables and checks the generated documents. With `-j4`
+checks that the kept register copies survive synthesis, tests the input window and register bus route checks on written tables and checks the generated documents. With `-j4`
 make runs these stages four at a time. `.ci/run` installs what it needs and calls it.
 
 Outside CI:
@@ -34,7 +34,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | Murphi models of the slot and register protocols; needs rumur (Debian package `rumur`), which `.ci/run` does not install and `make release` does |
-| `make pnr` | place and route of the committed seed (1) in two nextpnr processes, with the timing, routed crossing, input window and placement reports |
+| `make pnr` | place and route of the committed seed (1) in two nextpnr processes, with the timing, routed crossing, input window, register bus route and placement reports |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of seed 1 with the referenced-bank step, packed, unpacked and checked for VREF |
 | `make tb-full` | every top-level case, both layouts, with line coverage |
@@ -114,9 +114,11 @@ Each entry gives the reason. Nothing here is waived.
    request and answer stages and the spy memory's output register). The limits moved inside the
    node units: node 6's own reset register to its request registers (4.57 ns, seed 1) and node 7's
    status valid flag to `arm_issued` (seed 2). Out of context nothing holds a node unit near its
-   bank. In the full device no clk_eth limit of runs 19 and 20 lies in the input subsystem, but
-   the full-device delay of the boundary request route has not been read out seed by seed. Not
-   tried: a registered copy of the status valid flag, and no reset on the idle request registers.
+   bank. In the full device no clk_eth limit of runs 19 and 20 lies in the input subsystem, and
+   every routed seed times each hop of the register bus route between the boundary and every node
+   unit (`make boundary-routes`, section "Full-device register bus route" of
+   `runs/input/README.md`). Not tried: a registered copy of the status valid flag, and no reset on
+   the idle request registers.
 4. **Readout run of the release commit.** The 20,000-accept readout run passed on c6e3583, whose
    RTL is that of 1d0d117, in 64 minutes beside other runs (`runs/long/README.md`). The release
    2.1 run, which runs it on the release commit, has not been made.

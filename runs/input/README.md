@@ -237,6 +237,54 @@ A small placed design with one `DELAYF` and one `IDDRX1F` on a node pin showed t
 
 `make input-ooc` fails when nextpnr does not finish, when the log holds no routed timing figures and when a clock misses its target. Each was seen to fail: a truncated netlist gave "nextpnr did not finish", a netlist without flip-flops gave "no routed timing figures in the log", and runs 6 to 8 gave "a clock misses its target".
 
+## Full-device register bus route
+
+In the full device every node unit is held beside its bank, so the register bus route from the boundary to each node unit and back is set by the floorplan. `constraints/route_boundary.py` times that route on a routed netlist in a further nextpnr run, hop by hop for each of the eight node units. Each figure is the worst clk_eth register-to-register path of the hop: clock-to-output, LUTs, routing and setup, from the routed delay of every net and the Trellis speed-grade 7 cell figures, the same delays that the crossing check uses (`constraints/routed_timing.py`). `scripts/check_boundary_routes.py` fails a hop over the 8 ns clk_eth period (`constraints/boundary_routes.tsv`), a missing or malformed table, and, with `--report`, a hop longer than nextpnr's own worst clk_eth path. Every routed seed of `make pnr`, `make pnr-seeds` and `make release` runs both. `make boundary-routes` runs them again on the routed seeds in the build folder and fails a seed without a routed netlist.
+
+| Hop | Start | End |
+|---|---|---|
+| `request-far` | boundary request registers (`request_valid`, `request_write`, `request_addr`, `request_wdata`) | first stage (`far_request`, `far_write`, `far_addr`, `far_wdata`) |
+| `far-node` | first stage | second stage (`node_request`, `node_ready`, `node_unit_number`, `node_write`, `node_offset`, `node_wdata`) |
+| `node-select` | second stage | third stage (`node_select`, `select_ready`, `select_write`, `select_offset`, `select_wdata`) |
+| `select-unit_request` | third stage | node unit's request registers (`access`, `request_ready`, `request_write`, `request_offset`, `request_data`) |
+| `unit_status-far` | node unit's status flag (`u_status.dst_valid`) | `far_ready` of the first stage |
+| `unit_answer-return` | node unit's answer (`reg_ack`, `reg_error`, `reg_rdata`) | first answer stage (`return_*`) |
+| `return-answer` | first answer stage | second answer stage (`answer_*_node`) |
+| `answer-group` | second answer stage | answer merge (`group_ack`, `group_error`, `group_rdata`) |
+| `group-reg` | the merge registers that the node's answer reaches | boundary answer (`reg_ack`, `reg_error`, `reg_rdata`) |
+
+### Run 20 figures
+
+`make boundary-routes` (script of c011d9c) on the routed netlists of full-device run 20 (commit 1d0d117, `make pnr-seeds`, `runs/pnr/README.md`), whose input subsystem is that of the current source. The table gives the worst node unit of each hop on each seed, as delay (routing) in ns. Every hop of every node is within 8 ns on all four seeds (72 passed, 0 failed per seed).
+
+| Hop | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| `request-far` | 5.65 (5.19), node 4 | 5.88 (5.42), node 7 | **6.14** (5.68), node 7 | 5.99 (5.53), node 4 |
+| `far-node` | 5.10 (4.64), node 6 | 3.67 (3.21), node 7 | 5.22 (4.76), node 6 | 3.47 (3.01), node 6 |
+| `node-select` | 5.06 (4.60), node 6 | 3.27 (2.40), node 4 | 3.60 (3.14), node 6 | 3.31 (2.43), node 6 |
+| `select-unit_request` | 5.01 (4.34), node 5 | 4.30 (3.63), node 2 | 4.88 (4.21), node 5 | 4.65 (3.98), node 5 |
+| `unit_status-far` | 3.33 (2.87), node 6 | 2.04 (1.58), node 2 | 2.16 (1.70), node 4 | 2.29 (1.83), node 0 |
+| `unit_answer-return` | 3.96 (3.50), node 3 | 4.04 (3.58), node 5 | 4.25 (3.79), node 5 | 3.93 (3.47), node 3 |
+| `return-answer` | 4.71 (4.25), node 5 | 4.15 (3.69), node 6 | 4.35 (3.89), node 7 | 3.77 (3.31), node 7 |
+| `answer-group` | 3.80 (3.13), node 5 | 3.69 (3.02), node 3 | 3.83 (3.16), node 7 | 3.02 (2.35), node 5 |
+| `group-reg` | 4.17 (3.50), nodes 0 to 3 | 4.47 (3.80), nodes 0 to 3 | 4.62 (3.96), nodes 0 to 3 | 4.09 (3.42), nodes 0 to 3 |
+
+The longest hop on every seed is the first, from the boundary request register to the first stage of node 4 or node 7, a plain route with no LUT. It leaves 1.86 to 2.35 ns of the period. The placer does not put the first stage halfway. On all four seeds the centre of each node's first stage lies within 8 tiles (row plus column) of its second stage and 28 to 72 tiles from the boundary registers, so the first hop carries nearly the whole distance from the boundary to the node unit. The worst `request-far` figure of every seed is above the 5.33 ns of the out-of-context target, so at that target the route would miss in the full device as well. The full device's bar is the 8 ns period.
+
+```
+check_boundary_routes: hop                   node 0  node 1  node 2  node 3  node 4  node 5  node 6  node 7  bound (ns)
+check_boundary_routes: request-far             4.53    3.41    5.93    4.42    5.85    5.88    5.76    6.14  8
+check_boundary_routes: request-far worst node 7 6.14 ns (5.68 ns routed) from inputs.request_wdata_TRELLIS_FF_Q_26 to inputs.g_node[7].far_wdata_TRELLIS_FF_Q_26.M
+check_boundary_routes: worst hop 6.14 ns within nextpnr's worst clk_eth path, 9.41 ns from ethernet.u_rx_frame.field_TRELLIS_FF_Q_6 to ethernet.u_rx_frame.icmp_active_TRELLIS_FF_Q
+72 passed, 0 failed
+```
+
+nextpnr's report lists only the worst path of each clock, and on no seed of run 20 is that path on this route, so no figure of the route could be compared with nextpnr path for path. Instead the same walk was run from the start to the end cell of nextpnr's worst clk_eth path on each seed, and it gave nextpnr's figure to the picosecond: 6.934, 6.988, 9.407 and 7.613 ns on seeds 1 to 4, with the same routed parts (5.018, 6.112, 7.759 and 5.697 ns). The largest hop of each seed (5.65, 5.88, 6.14 and 5.99 ns) is below that path, which the checker's `--report` comparison confirms on every seed.
+
+### Checks of the route check
+
+Each failure was seen once. A copy of seed 1's routed netlist with the flip-flops of node 3's `node_offset` renamed made `route_boundary.py` stop with "no flip-flops of inputs.g_node[3].node_offset in the routed netlist" (nextpnr exit status 125, no table written). A copy of the script that looks for a hop from the status flag to the answer stage stopped with "node 0: no path from unit_status to return". `make boundary-routes` with an empty build folder failed every seed with "no routed netlist". `make boundary-routes-test`, in CI, runs the checker on seed 1's table (`tests/cases/boundary/`): the table passes, and a truncated table, a hop edited to 8.12 ns, a short line, an unparsed figure, a hop without endpoints, a duplicate row, a renamed hop and a missing table each fail, as do a report whose worst clk_eth path is shorter than the worst hop, a report that times the same path 0.15 ns apart and a report without critical paths. With the checker changed to allow 1 ns over the bound, the test itself fails on the edited hop (13 passed, 1 failed).
+
 ## Resources
 
 Figures from `synth_ecp5 -nowidelut`. The per-unit rows come from separate runs on the run 1 source, and the whole-subsystem row from run 8. A `CCU2C` is two LUT4s of carry logic, and a `TRELLIS_DPR16X4` is a 16 x 4 distributed RAM.
