@@ -283,7 +283,7 @@ nextpnr's report lists only the worst path of each clock, and on no seed of run 
 
 ### Checks of the route check
 
-Each failure was seen once. A copy of seed 1's routed netlist with the flip-flops of node 3's `node_offset` renamed made `route_boundary.py` stop with "no flip-flops of inputs.g_node[3].node_offset in the routed netlist" (nextpnr exit status 125, no table written). A copy of the script that looks for a hop from the status flag to the answer stage stopped with "node 0: no path from unit_status to return". `make boundary-routes` with an empty build folder failed every seed with "no routed netlist". `make boundary-routes-test`, in CI, runs the checker on seed 1's table (`tests/cases/boundary/`): the table passes, and a truncated table, a hop edited to 8.12 ns, a short line, an unparsed figure, a hop without endpoints, a duplicate row, a renamed hop and a missing table each fail, as do a report whose worst clk_eth path is shorter than the worst hop, a report that times the same path 0.15 ns apart and a report without critical paths. With the checker changed to allow 1 ns over the bound, the test itself fails on the edited hop (13 passed, 1 failed).
+Each failure was seen once. A copy of seed 1's routed netlist with the flip-flops of node 3's `node_offset` renamed made `route_boundary.py` stop with "no flip-flops of inputs.g_node[3].node_offset in the routed netlist" (nextpnr exit status 125, no table written). A copy of the script that looks for a hop from the status flag to the answer stage stopped with "node 0: no path from unit_status to return". `make boundary-routes` with an empty build folder failed every seed with "no routed netlist", and with the `request-far` bound set to 5.5 ns it failed seed 1 on node 4 (71 passed, 1 failed). `make pnr-only SEED=1` on run 20's seed 1, with placement and routing found up to date, ran the new step after the crossing and window checks and passed (72 passed, 0 failed). `make boundary-routes-test`, in CI, runs the checker on seed 1's table (`tests/cases/boundary/`): the table passes, and a truncated table, a hop edited to 8.12 ns, a short line, an unparsed figure, a hop without endpoints, a duplicate row, a renamed hop and a missing table each fail, as do a report whose worst clk_eth path is shorter than the worst hop, a report that times the same path 0.15 ns apart and a report without critical paths. With the checker changed to allow 1 ns over the bound, the test itself fails on the edited hop (13 passed, 1 failed).
 
 ## Resources
 
