@@ -230,20 +230,7 @@ module eth_rx_frame
   // Sum the ICMP message as it passes
   // Even and odd bytes are added apart and joined after the message, so an odd last
   // byte needs no special case. The join runs every cycle and settles during the FCS.
-  // The summer takes the byte stream one cycle after the parser, from registers of its
-  // own, and the length compares are registered when the length is loaded at byte 29,
-  // four bytes before the message starts. Its control so never waits in one cycle on the
-  // parser's field decode, which the placer may put far from the sums. The check of the
-  // sum is so ready four cycles after the last message byte. It is read on the cycle
-  // after the last FCS byte, which comes four bytes or more after that byte.
-  logic        icmp_in_valid;
-  logic        icmp_in_first;
-  logic        icmp_in_start;
-  logic        icmp_in_load;
-  logic [7:0]  icmp_in_data;
   logic [10:0] icmp_remaining;
-  logic        icmp_none;
-  logic        icmp_single;
   logic        icmp_active;
   logic        icmp_last;
   logic        icmp_odd;
@@ -254,37 +241,30 @@ module eth_rx_frame
   logic        icmp_sum_ok;
 
   always_ff @(posedge clk_eth) begin
-    icmp_in_valid <= byte_valid;
-    icmp_in_first <= first_byte;
-    icmp_in_start <= field[7];
-    icmp_in_load  <= field[5];
-    icmp_in_data  <= data;
-    icmp_none     <= (icmp_remaining == 11'd0);
-    icmp_single   <= (icmp_remaining == 11'd1);
     icmp_total  <= {icmp_sum_high, 8'h00} + 25'(icmp_sum_low);
     icmp_fold   <= 17'(icmp_total[15:0]) + 17'(icmp_total[24:16]);
     icmp_sum_ok <= icmp_fold[16] ? (icmp_fold[15:0] == 16'hFFFE) : (icmp_fold[15:0] == 16'hFFFF);
-    if (icmp_in_valid) begin
-      if (icmp_in_first) begin
+    if (byte_valid) begin
+      if (first_byte) begin
         icmp_active   <= 1'b0;
         icmp_odd      <= 1'b0;
         icmp_sum_high <= '0;
         icmp_sum_low  <= '0;
-      end else if (icmp_in_start) begin
-        icmp_active <= !icmp_none;
-        icmp_last   <= icmp_single;
+      end else if (field[7]) begin
+        icmp_active <= (icmp_remaining != 11'd0);
+        icmp_last   <= (icmp_remaining == 11'd1);
       end else if (icmp_active) begin
         if (icmp_odd)
-          icmp_sum_low <= icmp_sum_low + 17'(icmp_in_data);
+          icmp_sum_low <= icmp_sum_low + 17'(data);
         else
-          icmp_sum_high <= icmp_sum_high + 17'(icmp_in_data);
+          icmp_sum_high <= icmp_sum_high + 17'(data);
         icmp_odd       <= !icmp_odd;
         icmp_remaining <= icmp_remaining - 1'b1;
         icmp_last      <= (icmp_remaining == 11'd2);
         if (icmp_last)
           icmp_active <= 1'b0;
       end
-      if (icmp_in_load)
+      if (field[5])
         icmp_remaining <= ip_length[10:0] - 11'd20;
     end
   end
