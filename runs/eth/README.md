@@ -196,6 +196,19 @@ The merge of release 2.1 gave the port a reset synchronizer per block, fed from 
 
 No log reports a hold violation, and every seed meets 188 MHz with at least 3.1 % of margin. The full-device run of the same commit is run 20 of `runs/pnr/README.md`.
 
+### Run 34, the ICMP summer a cycle late (020c6ac), not kept
+
+Commit 020c6ac fed the ICMP summer of the receive parser from registers of its own, one cycle after the parser, with the length compares registered at load, for the clk_eth miss of full-device seed 3 in run 20. `make eth-ooc-seeds` on that RTL:
+
+| Seed | `clk_eth` | Hold violations | Worst path |
+|---|---|---|---|
+| 1 | 184.81 MHz | 0 | engine state into the reset of `byte_step`, four LUTs, 5.41 ns |
+| 2 | 188.29 MHz | 0 | readout sender's word count into `pop_allowed`, five LUTs |
+| 3 | 190.26 MHz | 0 | transmit CRC, five LUTs |
+| 4 | 203.75 MHz | 1 (`held_byte` to `fifo_wr_data` on `clk_eth_rx`, -0.01 ns, clock skew -1.00 ns) | transmit ARP choice into the UDP length enable |
+
+None of the worst paths is in the summer, so the change moved the placement of the rest of the port. Seed 1 misses 188 MHz and seed 4 has a hold violation of the fabric-routed receive clock. Full-device run 21 of the same RTL missed clk_eth on three seeds, so 2081a7a took the change back and the port that ships is again that of run 33.
+
 ## Static placer
 
 With three DP16KD in the netlist (runs 4 and 5 before the slots were merged), the static placer failed to legalise one of them on most seeds. Its log then repeats `overlap: ... RAM=33.3%` without end, and seeds 1 to 8 of one such netlist were stopped after more than ten minutes. With two DP16KD every seed completed in a few minutes. The release 2.1 port has three DP16KD again (the echo buffer), and in runs 21 to 32 the static placer legalised them on all 48 seeds. `make eth-ooc` stops nextpnr after 1200 s, so a hang fails the target instead of blocking it.

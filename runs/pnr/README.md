@@ -803,6 +803,51 @@ between the two, and its ICMP checksum control crosses 41 rows twice in one cycl
 is new with ICMP echo, and it is not fixed here (known issue 13). The forward sums no longer
 limit clk_core on any seed, nor does any reset register.
 
+## Run 21, commit 020c6ac, the ICMP summer a cycle late, not kept
+
+Run 20's seed 3 missed clk_eth on the control of the ICMP summer: a field decode of the parser
+through four LUTs into the reset of `icmp_active`, with 7.76 ns of routing. Commit 020c6ac fed
+the summer from registers of its own, one cycle after the parser, and registered the compares
+of the message length when it is loaded, four bytes before the message starts. `make eth-tb`
+passed 127 checks, and one more stage on the sum check failed ten echo cases, so the summer was
+at its last usable cycle. `make pnr-seeds` ran beside `make tb-full`, `make tb-netlist` and four
+seeds of `make eth-ooc-seeds`.
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 80 | 96.22 | 101.96 | 96.53 | 106.41 |
+| clk_bunch | 40 | 153.80 | 149.68 | 145.99 | 142.61 |
+| clk_link | 120 | 180.90 | 199.44 | 167.56 | 168.01 |
+| clk_node[0..7], worst | 80 | 104.94 | 110.31 | 113.65 | 106.55 |
+| clk_eth_rx | 125 | 256.74 | 188.96 | 165.84 | 262.19 |
+| clk_eth | 125 | 133.90 | **121.89** | **109.66** | **123.00** |
+| hold violations | 0 | 0 | 0 | 0 | 0 |
+| routed crossing check | | 133 passed | 133 passed | 133 passed | 133 passed |
+| input window (accept, bcr) | 0 to 6.5 ns | 2.17 to 2.56 ns | 2.46 to 2.85 ns | 1.85 to 2.07 ns | 2.53 to 3.04 ns |
+| placement, routing | | 1,023 s, 1,555 s | 845 s, 1,637 s | 901 s, 1,609 s | 869 s, 1,758 s |
+
+Three seeds missed clk_eth, against one in run 20. Each limit is a route of 6.6 to 7.5 ns
+inside the receive path of the port:
+
+| Seed | clk_eth limit |
+|---|---|
+| 2 | `rx_hold_q` at (72,53) into the receive FIFO's pop and the parser's `accepting` at (35,20), 8.20 ns (6.70 ns routing) |
+| 3 | `icmp_active` back to its own reset through four LUTs spread from (72,74) to (106,86), 9.12 ns (7.47 ns routing) |
+| 4 | the parser's `byte_data` at (34,12) into the fixed-field matches at (35,81), 8.13 ns (6.63 ns routing) |
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.u_rx_frame.byte_data_TRELLIS_FF_Q_5.Q
+Info:    routing  4.14  4.60 Net ethernet.u_rx_frame.byte_data[4] (34,12) -> (35,81)
+Info: 1.50 ns logic, 6.63 ns routing
+ERROR: Max frequency for clock     'clk_eth': 123.00 MHz (FAIL at 125.00 MHz)
+```
+
+The control of the summer kept four LUTs after synthesis, whose net names show the sum enables
+and the reset of `icmp_active` sharing LUTs, and on every failing seed the receive path was drawn apart between the
+RGMII pins near row 0 and the port's block RAMs in rows 70 and 82. The change treats one path of
+that pattern and not its cause, so 2081a7a took it back and the release carries the parser of
+run 20. The cause, the placement of the port's block RAMs away from bank 0, is known issue 13.
+
 ![Placement of run 20, seed 1](placement_run20_seed1.png)
 
 Seed 1 of run 20, one tile per pixel group, coloured by the unit with the most cells there:
