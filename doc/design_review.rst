@@ -258,8 +258,8 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
    * - E8
      - On seed 3 of full-device run 20 (commit 1d0d117) the receive parser's ICMP checksum control limits ``clk_eth`` at 106.30 MHz: a header field through four LUTs into the reset of ``icmp_active``, 9.41 ns with 7.76 ns of routing. The placer split the parser between the RGMII pins at the top of the die and the port's block RAMs at the bottom, so the path crosses 41 rows twice.
      - serious
-     - Not fixed. Registering the checksum control in two steps and placing the port's block RAMs beside bank 0 are the next attempts (known issue 13).
-     - none, open
+     - Not fixed. Two attempts were placed and routed and not kept. Feeding the ICMP summer one cycle late from registers of its own (020c6ac, run 21) missed ``clk_eth`` on seeds 2, 3 and 4 (121.89, 109.66 and 123.00 MHz), each on a route of the receive path across the die. Pinning the port's three block RAMs beside bank 0 (run 23) moved the limit to the readout FIFO's read side between the port and the readout unit (113.33 and 105.73 MHz on seeds 3 and 4) and took ``clk_core`` below 95 MHz. A registered stage on each signal between the readout FIFO's read side and the port is the next attempt (known issue 13).
+     - release run 22 (2081a7a, the RTL of 1d0d117): seeds 1, 2 and 4 meet ``clk_eth``, seed 3 misses at 106.30 MHz, open
    * - F4
      - Run 15 located half of the router's overuse around the aligner's word crossbar, where each stage enable loaded 384 to 542 flip-flops.
      - moderate (flow)

@@ -281,6 +281,10 @@ check_boundary_routes: worst hop 6.14 ns within nextpnr's worst clk_eth path, 9.
 
 nextpnr's report lists only the worst path of each clock, and on no seed of run 20 is that path on this route, so no figure of the route could be compared with nextpnr path for path. Instead the same walk was run from the start to the end cell of nextpnr's worst clk_eth path on each seed, and it gave nextpnr's figure to the picosecond: 6.934, 6.988, 9.407 and 7.613 ns on seeds 1 to 4, with the same routed parts (5.018, 6.112, 7.759 and 5.697 ns). The largest hop of each seed (5.65, 5.88, 6.14 and 5.99 ns) is below that path, which the checker's `--report` comparison confirms on every seed.
 
+### Release 2.1 run
+
+The release run of 2081a7a (run 22 of `runs/pnr/README.md`) wrote the same four tables byte for byte, because its routed netlists are those of run 20. `check_boundary_routes` passed 72 of 72 hops on every seed inside `make pnr-seeds`.
+
 ### Checks of the route check
 
 Each failure was seen once. A copy of seed 1's routed netlist with the flip-flops of node 3's `node_offset` renamed made `route_boundary.py` stop with "no flip-flops of inputs.g_node[3].node_offset in the routed netlist" (nextpnr exit status 125, no table written). A copy of the script that looks for a hop from the status flag to the answer stage stopped with "node 0: no path from unit_status to return". `make boundary-routes` with an empty build folder failed every seed with "no routed netlist", and with the `request-far` bound set to 5.5 ns it failed seed 1 on node 4 (71 passed, 1 failed). `make pnr-only SEED=1` on run 20's seed 1, with placement and routing found up to date, ran the new step after the crossing and window checks and passed (72 passed, 0 failed). `make boundary-routes-test`, in CI, runs the checker on seed 1's table (`tests/cases/boundary/`): the table passes, and a truncated table, a hop edited to 8.12 ns, a short line, an unparsed figure, a hop without endpoints, a duplicate row, a renamed hop and a missing table each fail, as do a report whose worst clk_eth path is shorter than the worst hop, a report that times the same path 0.15 ns apart and a report without critical paths. With the checker changed to allow 1 ns over the bound, the test itself fails on the edited hop (13 passed, 1 failed).

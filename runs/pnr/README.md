@@ -848,8 +848,60 @@ RGMII pins near row 0 and the port's block RAMs in rows 70 and 82. The change tr
 that pattern and not its cause, so 2081a7a took it back and the release carries the parser of
 run 20. The cause, the placement of the port's block RAMs away from bank 0, is known issue 13.
 
+## Run 22, release 2.1 run, commit 2081a7a
+
+`make pnr-seeds` inside `make release` from a clean clone of 2081a7a, whose RTL is that of
+1d0d117 (`runs/release/README.md`). Synthesis gave the netlist of run 20 (the same sha256 of
+`merger.json`), and every seed's routed netlist came out byte for byte that of run 20, so every
+clock figure, the crossing check and the input window are those of the run 20 table. The run
+also checked the register bus route of the input subsystem on every seed (72 of 72 hops within
+8 ns, worst 5.65, 5.88, 6.14 and 5.99 ns, `runs/input/README.md`). Only the times differ, with
+the release's other chains beside it:
+
+| Seed | clk_core | clk_eth | Placement | Routing | Total |
+|---|---|---|---|---|---|
+| 1 | 102.98 | 144.22 | 1,052 s | 1,415 s | 2,467 s |
+| 2 | 104.99 | 143.10 | 1,082 s | 1,503 s | 2,585 s |
+| 3 | 100.78 | **106.30** | 1,029 s | 1,722 s | 2,751 s |
+| 4 | 104.50 | 131.35 | 1,056 s | 1,565 s | 2,621 s |
+
+`seed_summary.sh`: 3 passed, 1 failed, 0 of 4 seeds over the time bar of 3600 s. Seed 3 misses
+clk_eth on the ICMP checksum control, as in run 20 (known issue 13).
+
+## Run 23, the port's block RAMs beside bank 0, seeds 3 and 4, not kept
+
+Runs 20 and 21 traced each clk_eth miss to the receive path drawn apart between the RGMII pins
+near row 0 and the port's three block RAMs (receive slots, echo buffer, reply cache), which the
+placer put in rows 70 and 82. This run kept the netlist of 2081a7a and the core's pre-placement,
+and pinned the three block RAMs to the sites of row 22 nearest the RGMII data pins (columns 17
+to 22) in a pre-placement script that was not committed. Seeds 3 and 4 ran beside the release
+run.
+
+| Seed | clk_core | clk_eth | Placement | Routing |
+|---|---|---|---|---|
+| 3 | **94.39** | **113.33** | 1,014 s | 2,466 s |
+| 4 | **93.66** | **105.73** | 899 s | 2,542 s |
+
+The receive parser no longer limits clk_eth, and the limit moved to the readout path between
+the port and the readout unit, now drawn apart the other way:
+
+```
+Info:   clk-to-q  0.46  0.46 Source readout.u_fifo.rd_joint_rst_TRELLIS_FF_Q.Q
+Info:    routing  5.13  5.59 Net readout.u_fifo.rd_joint_rst (90,80) -> (51,21)
+Info:    routing  2.76  8.56 Net readout.u_fifo.pop (51,21) -> (96,26)
+Info: 1.08 ns logic, 8.37 ns routing
+ERROR: Max frequency for clock     'clk_eth': 105.73 MHz (FAIL at 125.00 MHz)
+```
+
+Seed 3 was limited by the readout staging's word index into the enable of `discard_count`, with 4.17
+ns and 1.84 ns routes from row 14 to row 73. clk_core fell below 95 MHz on both seeds and routing
+took 43 and 62 % longer than in run 22. The port sits between its pins and the readout unit, and a
+pull on either side stretches the other. The next step is in the design: a registered stage on each
+signal between the readout FIFO's read side and the port, so that the route across the die carries
+no logic, before any block RAM is moved again.
+
 ![Placement of run 20, seed 1](placement_run20_seed1.png)
 
-Seed 1 of run 20, one tile per pixel group, coloured by the unit with the most cells there:
-node units blue, aligner and spy memories cyan, core red, readout orange, timing and control
-purple, Ethernet port green.
+Seed 1 of run 20, identical to seed 1 of release run 22, one tile per pixel group, coloured by the
+unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout
+orange, timing and control purple, Ethernet port green.
