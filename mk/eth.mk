@@ -13,7 +13,7 @@ ETH_PINS := rgmii_rxc=E11 rgmii_rx_ctl=D11 rgmii_rxd=C11 rgmii_rxd_1=B11 rgmii_r
             rgmii_rxd_3=A11 rgmii_txc=C10 rgmii_tx_ctl=B10 rgmii_txd=E10 rgmii_txd_1=D10 \
             rgmii_txd_2=D9 rgmii_txd_3=C9
 
-.PHONY: eth-lint eth-tb eth-mutant eth-ooc eth-ooc-seeds
+.PHONY: eth-lint eth-tb eth-tb-netlist eth-mutant eth-ooc eth-ooc-seeds
 
 ETH_TB_FLAGS := --binary --timing -j 4 -Wall -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
                 --timescale 1ns/1ps -DSIMULATION --top-module eth_port_tb
@@ -52,6 +52,30 @@ eth-tb:
 	@echo "eth-tb: run"
 	timeout 300 $(ETH_DIR)/tb/obj/eth_port_tb +verilator+quiet | tee $(ETH_DIR)/tb/run.log | grep -v ' pass: '
 	@tail -n 1 $(ETH_DIR)/tb/run.log | grep -qE '^[0-9]+ passed, 0 failed$$'
+
+# Unit testbench on the synthesized port, with the parameters of the testbench and the cell
+# models of the top-level netlist run. ETH_NETLIST_PROTO swaps in another eth_proto.sv.
+ETH_NET_DIR := $(ETH_DIR)/netlist
+ETH_NETLIST_PROTO ?= rtl/eth/eth_proto.sv
+ETH_NET_RTL = $(filter-out rtl/eth/eth_proto.sv,$(ETH_RTL)) $(ETH_NETLIST_PROTO)
+
+eth-tb-netlist:
+	@mkdir -p $(ETH_NET_DIR)
+	@echo "eth-tb-netlist: synthesis"
+	yosys -q -l $(ETH_NET_DIR)/synth.log -p "read_slang --top eth_port --allow-lib-module-redef \
+	  -G UNITS_PRESENT=31 -G STARTUP_CYCLES=3000 \
+	  -v $(YOSYS_DATDIR)/ecp5/cells_bb.v -v $(YOSYS_DATDIR)/ecp5/cells_sim.v $(ETH_NET_RTL); \
+	  synth_ecp5 -top eth_port -nowidelut; write_verilog -noattr $(ETH_NET_DIR)/eth_port.v"
+	@echo "eth-tb-netlist: build"
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -DSIMULATION -DNETLIST -Wno-fatal -Wno-lint \
+	  -Wno-style --top-module eth_port_tb -Mdir $(ETH_NET_DIR)/obj -o eth_port_tb \
+	  -I$(YOSYS_DATDIR)/ecp5 -y sim/ecp5 $(ETH_NET_DIR)/eth_port.v $(YOSYS_DATDIR)/ecp5/common_sim.vh \
+	  $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v rtl/merger_pkg.sv rtl/eth/eth_pkg.sv \
+	  $(sort $(wildcard rtl/common/*.sv)) tb/eth/eth_port_tb.sv > $(ETH_NET_DIR)/build.log 2>&1 \
+	  || { grep -E '^%Error' $(ETH_NET_DIR)/build.log | head -20; exit 1; }
+	@echo "eth-tb-netlist: run"
+	timeout 600 $(ETH_NET_DIR)/obj/eth_port_tb +verilator+quiet | tee $(ETH_NET_DIR)/run.log | grep -v ' pass: '
+	@tail -n 1 $(ETH_NET_DIR)/run.log | grep -qE '^[0-9]+ passed, 0 failed$$'
 
 # The testbench must fail when duplicates are executed again instead of answered from the cache
 eth-mutant:

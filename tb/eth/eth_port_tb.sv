@@ -72,7 +72,12 @@ module eth_port_tb;
   logic [15:0]  reg_error_unit;
   logic [511:0] reg_rdata_unit;
 
+  // Take the netlist's parameters from its synthesis
+`ifdef NETLIST
+  eth_port dut (.*);
+`else
   eth_port #(.UNITS_PRESENT(16'h001F), .STARTUP_CYCLES(STARTUP_CYCLES)) dut (.*);
+`endif
 
   // Readout FIFO, written in the core clock
   logic        ro_wr_en = 1'b0;

@@ -245,6 +245,10 @@ Release 2.1 changed two checks with the specification: the read of FIRMWARE_VERS
 
 The testbench's own readout FIFO is built with `OUTPUT_REG` set, as in `link_readout`. `make eth-mutant` rebuilds the testbench with the duplicate rule of `eth_proto.sv` changed so that a repeat executes again. It ended with `66 passed, 5 failed` in the last run (the cache and single-write checks of the session 6 repeat and of the other operations sent under sequence 4, and the request after them), so the testbench catches it. The seven checks after a cached repeat failed 5 times on a copy of `eth_proto.sv` that executes only the next sequence number. The gap check was also seen to fail once with its limit raised to 20 byte times.
 
+### On the port's netlist
+
+`make eth-tb-netlist` synthesizes `eth_port` alone with the testbench's parameters (`UNITS_PRESENT` 31, `STARTUP_CYCLES` 3000), writes the netlist and runs the unchanged testbench on it with the cell models of the top-level netlist run (`sim/ecp5` and the Yosys ECP5 cells). On 1abb153's RTL it ended with `127 passed, 0 failed` in about 3 minutes. With the duplicate-rule mutant of `make eth-mutant` synthesized in its place (`ETH_NETLIST_PROTO`) it ended with `122 passed, 5 failed`, so the run catches a fault in the synthesized port. It was made because the top-level netlist cases of the release 2.1 run never opened a host session (README known issue 13), and it puts that fault outside the port.
+
 ## Not checked
 
 - The RGMII pad timing is covered only by the budget in the specification. nextpnr does not time the pads.
