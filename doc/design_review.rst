@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it and recomputing its budgets. Each row gives a failing case, its severity, the fix now in the design and the test or run that covers it. Rows R1 to R8 come from the review of the plan and rows S1 to S5 from a second reading of the plan against the requirements. Rows M1 to M3 are counterexamples that the protocol models produced while they were written. Rows D1 to D4 are departures from the plan that the tools or the timing forced during the design, and rows D5 to D7 are faults found after the first complete design, each reviewed in the same way. Row D8 is a departure that the timing of release 2.0 forced, and rows D9 to D11 are the changes that release 2.1 makes for the core clock. Rows E1 to E5 are the Ethernet clock limits of the full-device runs of release 2.0, each a single register-to-register route across the die, and rows E7 and E8 those of the full-device runs of release 2.1. Rows C1 to C3 come from the review of release 1.0 after its release run.
 
-The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, and row F4 the change that followed from F1.
+The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, row F4 the change that followed from F1, and row F5 a fault that the release 2.1 run showed.
 
 Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it.
 
@@ -258,8 +258,8 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
    * - E8
      - On seed 3 of full-device run 20 (commit 1d0d117) the receive parser's ICMP checksum control limits ``clk_eth`` at 106.30 MHz: a header field through four LUTs into the reset of ``icmp_active``, 9.41 ns with 7.76 ns of routing. The placer split the parser between the RGMII pins at the top of the die and the port's block RAMs at the bottom, so the path crosses 41 rows twice.
      - serious
-     - Not fixed. Two attempts were placed and routed and not kept. Feeding the ICMP summer one cycle late from registers of its own (020c6ac, run 21) missed ``clk_eth`` on seeds 2, 3 and 4 (121.89, 109.66 and 123.00 MHz), each on a route of the receive path across the die. Pinning the port's three block RAMs beside bank 0 (run 23) moved the limit to the readout FIFO's read side between the port and the readout unit (113.33 and 105.73 MHz on seeds 3 and 4) and took ``clk_core`` below 95 MHz. A registered stage on each signal between the readout FIFO's read side and the port is the next attempt (known issue 13).
-     - release run 22 (2081a7a, the RTL of 1d0d117): seeds 1, 2 and 4 meet ``clk_eth``, seed 3 misses at 106.30 MHz, open
+     - Not fixed. Two attempts were placed and routed and not kept. Feeding the ICMP summer one cycle late from registers of its own (020c6ac, run 21) missed ``clk_eth`` on seeds 2, 3 and 4 (121.89, 109.66 and 123.00 MHz), each on a route of the receive path across the die. Pinning the port's three block RAMs beside bank 0 (run 23) moved the limit to the readout FIFO's read side between the port and the readout unit (113.33 and 105.73 MHz on seeds 3 and 4) and took ``clk_core`` below 95 MHz. A registered stage on each signal between the readout FIFO's read side and the port is the next attempt (known issue 12).
+     - release run 22 (1abb153, the RTL of 1d0d117): seeds 1, 2 and 4 meet ``clk_eth``, seed 3 misses at 106.30 MHz, open
    * - F4
      - Run 15 located half of the router's overuse around the aligner's word crossbar, where each stage enable loaded 384 to 542 flip-flops.
      - moderate (flow)
@@ -269,11 +269,11 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - On one netlist the router took 1,936 to 7,834 s per seed in the release 2.0 run. Seed 4 spent 88 minutes near 45,000 overused wires, and seed 1 of the invocation before it (5fbd32f) had not finished after 426,000 iterations, so a seed can outlast the session and the implementation chain of a release run has no bound.
      - moderate (flow)
      - Both routers ran on the saved placements of seeds 2 and 4. Router2's congestion maps put over 90 % of the overuse in the centre of the die, about half of it around the aligner's word crossbar and its stage enables and most of the rest in the core between the DSP rows. Router2 does not converge there (best 5,066 and 6,136 overused wires, then rising), so the flow keeps router1 (``ROUTER``). Regions and fixed sites for the crossbar stages and the heap placer did not give a placement that nextpnr completes, so the cause is not removed, and separate stage enable copies in the aligner are proposed and not tried. Router1 took 1,631 to 2,306 s on the four placements when it routed the saved placement in a second process, against 1,936 to 7,834 s in the placing process, so ``make pnr`` now places and routes in two processes and prints both times. Why the saved placement routes faster is not known.
-     - runs 15 to 18 in ``runs/pnr/README.md``: every seed of 3bd17be placed and routed within 53 minutes, one routing per placement (known issue 13)
+     - runs 15 to 18 in ``runs/pnr/README.md``: every seed of 3bd17be placed and routed within 53 minutes, one routing per placement (known issue 12)
    * - F2
      - The accept and BCR pins must reach their ``clk_bunch`` registers 0 to 6.5 ns after the clock, less its insertion (interface budget chapter), but no flow step measured either path, so a placement that moved the sampling registers across the die would pass every check and miss the central trigger's window on the board.
      - moderate
-     - The routed-crossing walk also follows each pad through its input buffer to its register, and the register's clock back through the DCCA and the PLL to the bunch clock pin, less the PLL's feedback route. ``check_input_window.py`` fails a seed whose figure leaves the window or whose pad reaches no register or one in another clock. The global network and the DCCA have no delay in nextpnr or the Trellis database, so the 0 ns end rests on an assumed insertion below the smallest early figure (known issue 9).
+     - The routed-crossing walk also follows each pad through its input buffer to its register, and the register's clock back through the DCCA and the PLL to the bunch clock pin, less the PLL's feedback route. ``check_input_window.py`` fails a seed whose figure leaves the window or whose pad reaches no register or one in another clock. The global network and the DCCA have no delay in nextpnr or the Trellis database, so the 0 ns end rests on an assumed insertion below the smallest early figure (known issue 8).
      - ``make pnr`` on every seed, ``make input-window-test`` in CI (a bound below the routed figure fails, as do a missing register, a wrong clock, data ahead of the clock and a short line). Release 2.0 seeds 1 to 4: 2.04 to 2.82 ns (``runs/pnr/README.md``)
    * - F3
      - The release run of 3bd17be started on a host without rumur. ``make model`` failed at ``rumur not found`` hours later, and the release needed a second invocation for its count.
@@ -320,3 +320,8 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - minor (testbench)
      - A copy must elaborate in Verilator and in slang. F12, F14 and F16 did not build and F17 was drawn in place of F4. F13 is equivalent and F15 was drawn in its place.
      - ``make faults``
+   * - F5
+     - In the release 2.1 run the top-level netlist cases never opened a host session: seven of the 13 cases ran past 18 ms of simulated time with every record right, where the RTL opens a session at 66.6 us, and their logs hold no refusal and no error after 20 attempts, so the release run printed no count of its own.
+     - serious (release)
+     - Not fixed. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass, so the fault is in the top-level netlist around the port or in the netlist build of the top-level testbench (known issue 13).
+     - ``make eth-tb-netlist`` (1abb153: 127 passed, and a planted protocol fault caught), release run of 1abb153 (``tb-netlist`` not finished), open

@@ -137,7 +137,7 @@ routing  2.24  7.28 Net g_node[2].u_node.spy_rd_data[28] (73,22) -> (53,40)
 
 Each run placed and routed seeds 1 to 3 and fixed the paths that the previous one showed.
 
-- Run 10. The source also holds the master copies of the settings under `rst_eth_board` (README known issue 13). The spy memory uses the output-registered block RAM tiles of `ram_sdp`, so the word reaches the fabric from the RAM's own register. The request takes one more register stage per node unit, in which the unit select is decoded, and the answer of each node unit one register stage on its way to the merge. The command issue flag is registered. The Ethernet clock rose to between 157.9 and 179.7 MHz. What remained was the command wait count, whose 6-bit compare fed the access state through six LUTs (seeds 1 and 3), and the registered select, which still drove the clock enable of the node unit's request capture 3.78 ns away (seed 2).
+- Run 10. The source also holds the master copies of the settings under `rst_eth_board` (then a known issue of the README). The spy memory uses the output-registered block RAM tiles of `ram_sdp`, so the word reaches the fabric from the RAM's own register. The request takes one more register stage per node unit, in which the unit select is decoded, and the answer of each node unit one register stage on its way to the merge. The command issue flag is registered. The Ethernet clock rose to between 157.9 and 179.7 MHz. What remained was the command wait count, whose 6-bit compare fed the access state through six LUTs (seeds 1 and 3), and the registered select, which still drove the clock enable of the node unit's request capture 3.78 ns away (seed 2).
 - Run 11. The wait count has a seventh bit that marks the end of the wait, and the node unit takes the bus in every idle cycle, so the select drives no clock enable. The limits moved to the answer decision in `EXECUTE` (five LUTs from the spy-busy flag to `answer_data`) and to the 11-way status read multiplexer (five LUTs into `status_read_held`).
 - Run 12. A `JUDGE` state between `SELECT` and `EXECUTE` forms the error flags, the next state and the read value from registered terms, and the status read is selected in two registered halves. Seeds 2 and 3 met 187.5 MHz. Seed 1 was limited by the node's Ethernet reset, which reached the reset of the new answer stage near the boundary over 5.06 ns of routing.
 

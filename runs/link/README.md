@@ -397,7 +397,7 @@ and the routed crossing check gave 133 passed, 0 failed. SA placement took 434 s
 
 The `clk_eth` limit is now the port's own reset, `rst_eth_port`, through four LUTs to a reply
 register of the protocol block (7.22 ns, 5.37 ns of routing), which is the pattern of design review
-row E5 inside the port. The `clk_core` limit is the forward-sum path of known issue 7. The decodes
+row E5 inside the port. The `clk_core` limit is the forward-sum path of known issue 6. The decodes
 of fcb8755 were not placed in the full device.
 
 ```

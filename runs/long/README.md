@@ -239,6 +239,14 @@ tb_long: bunch clock outage of 1.778 ms, good records 32.194 ms after the return
 tb_long: bunch clock outage of 16.776 ms, good records 17.196 ms after the return (PLL lock 15.001 ms, core 17.130 ms), 1 PLL restarts
 ```
 
+### The release 2.1 run
+
+Inside `make release` on 1abb153 (`runs/release/README.md`) the readout chain ran
+`long-readout` from 23:29 to 00:53 (4,540 s of simulation after the testbench build), and `long-flood` from 00:53 to
+01:03. Both passed with the figures above, to the last record and datagram. The recovery chain
+(`long-recovery`, `long-recovery-node`, `long-protocol`, `long-protocol-mutant`) ran from 23:29
+to 00:25 and passed with the same figures.
+
 ### Not checked
 
 The full 20,000-accept run was not repeated on 45ec84a for a line-by-line comparison, which

@@ -467,7 +467,7 @@ What limits clk_eth and clk_core:
 
 | Seed | clk_eth | clk_core |
 |---|---|---|
-| 1 | readout FIFO empty flag, `readout.u_staging.ro_rd_empty` through its read-pointer compare back to itself, 7.43 ns (5.36 ns of routing) | forward sum into a tower gain multiplier, 12.09 ns (known issue 7) |
+| 1 | readout FIFO empty flag, `readout.u_staging.ro_rd_empty` through its read-pointer compare back to itself, 7.43 ns (5.36 ns of routing) | forward sum into a tower gain multiplier, 12.09 ns (known issue 6) |
 | 2 | unit 1 refusal of an unused offset, `timing_bus_addr` through seven LUTs to `timing.foreign_q`, 7.31 ns | core reset, `core_unit.rst_core` 5.03 ns of routing to the aligner's `forget_all` and on to `offset_of`, 11.68 ns |
 | 3 | the same unit 1 refusal, 8.25 ns, of which 6.33 ns routing | forward sum into a tower gain multiplier, 10.63 ns |
 | 4 | node 0's Ethernet-side reset register to the reset of node 6's settings, `inputs.g_node[0].u_eth_reset` to `inputs.g_node[6].u_settings_reset` (LSR), 7.07 ns, of which 6.05 ns routing | forward sum into a tower gain multiplier, 10.62 ns |
@@ -488,7 +488,7 @@ ERROR: Max frequency for clock     'clk_eth': 121.24 MHz (FAIL at 125.00 MHz)
 ```
 
 clk_core is met on every seed, but with 3.4 % of margin on seed 1, where the forward sum
-path of known issue 7 took 6.80 ns of routing, and 7 % on seed 2, where the core reset crosses the
+path of known issue 6 took 6.80 ns of routing, and 7 % on seed 2, where the core reset crosses the
 device to the aligner:
 
 ```
@@ -648,7 +648,7 @@ PLL's reference input, less the 0.72 ns feedback route from CLKOP, and 0.15 ns f
 DCCA. nextpnr gives the global network no delay and the database has no figure for it or for the
 DCCA, so the clock path is 0.14 ns and the true insertion is larger. Every figure lies inside the
 window, and the 0 ns end holds as long as the global network and the DCCA add less than 2.04 ns
-(seed 1, bcr). That figure is assumed until the data sheet confirms it (known issue 9).
+(seed 1, bcr). That figure is assumed until the data sheet confirms it (known issue 8).
 
 ```
 check_input_window: accept -> timing.accept_sample_TRELLIS_FF_Q.M (clk_bunch): data 2.57 to 2.65 ns, clock 0.14 to 0.14 ns, window figure 2.42 to 2.51 ns, within 0 to 6.5 ns
@@ -695,7 +695,7 @@ run. The routing process reads `placed.json` with `constraints/route_clocks.lpf`
 | 3 | 970 s | 1,949 s (1,918 s) | 2,361 s | 94.09 | **116.99** | 100.22 | 133 passed | 2.48 to 2.88 ns |
 
 Seed 1 meets every clock with no hold violation. Seed 3 misses clk_eth (116.99 MHz, 121.24 MHz in
-run 13), as in run 13, which is known issue 13 and not a matter of the router. With seeds 2 and 4
+run 13), as in run 13, which is known issue 12 and not a matter of the router. With seeds 2 and 4
 of run 15, router1 took 1,631 to 2,306 s on all four placements from the saved netlist, against
 1,936 to 7,834 s in the placing process, and each seed placed and routed within 53 minutes on
 this host with three other nextpnr runs beside it. The flow now places and routes in two
@@ -800,7 +800,7 @@ ERROR: Max frequency for clock 'clk_eth': 106.30 MHz (FAIL at 125.00 MHz)
 On seed 3 the port's cells lie mostly in rows 70 to 90 at the bottom of the die, with its three
 block RAMs in rows 70 and 82, while the RGMII pins are in row 0. The receive parser was split
 between the two, and its ICMP checksum control crosses 41 rows twice in one cycle. This path
-is new with ICMP echo, and it is not fixed here (known issue 13). The forward sums no longer
+is new with ICMP echo, and it is not fixed here (known issue 12). The forward sums no longer
 limit clk_core on any seed, nor does any reset register.
 
 ## Run 21, commit 020c6ac, the ICMP summer a cycle late, not kept
@@ -846,11 +846,11 @@ The control of the summer kept four LUTs after synthesis, whose net names show t
 and the reset of `icmp_active` sharing LUTs, and on every failing seed the receive path was drawn apart between the
 RGMII pins near row 0 and the port's block RAMs in rows 70 and 82. The change treats one path of
 that pattern and not its cause, so 2081a7a took it back and the release carries the parser of
-run 20. The cause, the placement of the port's block RAMs away from bank 0, is known issue 13.
+run 20. The cause, the placement of the port's block RAMs away from bank 0, is known issue 12.
 
-## Run 22, release 2.1 run, commit 2081a7a
+## Run 22, release 2.1 run, commit 1abb153
 
-`make pnr-seeds` inside `make release` from a clean clone of 2081a7a, whose RTL is that of
+`make pnr-seeds` inside `make release` from a clean clone of 1abb153, whose RTL is that of
 1d0d117 (`runs/release/README.md`). Synthesis gave the netlist of run 20 (the same sha256 of
 `merger.json`), and every seed's routed netlist came out byte for byte that of run 20, so every
 clock figure, the crossing check and the input window are those of the run 20 table. The run
@@ -860,13 +860,15 @@ the release's other chains beside it:
 
 | Seed | clk_core | clk_eth | Placement | Routing | Total |
 |---|---|---|---|---|---|
-| 1 | 102.98 | 144.22 | 1,052 s | 1,415 s | 2,467 s |
-| 2 | 104.99 | 143.10 | 1,082 s | 1,503 s | 2,585 s |
-| 3 | 100.78 | **106.30** | 1,029 s | 1,722 s | 2,751 s |
-| 4 | 104.50 | 131.35 | 1,056 s | 1,565 s | 2,621 s |
+| 1 | 102.98 | 144.22 | 918 s | 1,357 s | 2,275 s |
+| 2 | 104.99 | 143.10 | 951 s | 1,392 s | 2,343 s |
+| 3 | 100.78 | **106.30** | 893 s | 1,670 s | 2,563 s |
+| 4 | 104.50 | 131.35 | 941 s | 1,664 s | 2,605 s |
 
 `seed_summary.sh`: 3 passed, 1 failed, 0 of 4 seeds over the time bar of 3600 s. Seed 3 misses
-clk_eth on the ICMP checksum control, as in run 20 (known issue 13).
+clk_eth on the ICMP checksum control, as in run 20 (known issue 12). An earlier invocation of
+`make release` on 2081a7a, which differs from 1abb153 only in documents, gave the same routed
+netlists in 2,467 to 2,751 s per seed.
 
 ## Run 23, the port's block RAMs beside bank 0, seeds 3 and 4, not kept
 

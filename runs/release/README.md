@@ -1,3 +1,84 @@
+# Release 2.1
+
+Release 2.1 is commit 1abb153: closure work on the core and Ethernet clocks, ICMP echo, readout
+payloads first in the transmit order, the accept and BCR input window and the register bus route
+checked on every routed seed, and the testbench speed-up that lets the readout run finish inside
+a release run. Its RTL is that of 1d0d117, and the commits after 1d0d117 change testbenches,
+documents, run records, the release target and the routed checks. `make release` ran on 1abb153
+as one invocation from a clean clone, with `build/` empty.
+
+| Invocation, each from a clean clone | Commit | Started | Result |
+|---|---|---|---|
+| `make release` | 2081a7a | 21:55 | every target that ran ended with status 0; the chain of `tb-full` and `tb-netlist` was stopped at 22:12 by a command meant for another run, whose pattern matched the chain's command line, so `tb-netlist` did not run and `make release` printed no count |
+| `make release`, the release run | 1abb153 | 23:23 | below |
+
+2081a7a and 1abb153 have the same RTL, testbenches and flow, and differ only in run records and
+documents. In the first invocation `tb-full` had finished its cases before its chain was stopped
+(56 passed, 0 failed), and every other target passed with the figures of the release run below,
+`long-readout` and `long-flood` included. The release run alone is the record.
+
+## The release run of 1abb153
+
+`make release` from a clean clone of 1abb153, started at 23:23 on the 15-core host, with
+`build/` empty. `release_tools.sh` found every tool present. The shared inputs (`pins`, `synth`,
+`model-lib`) took until 23:29, when the five chains started. Each target's log is in
+`build/release/logs`.
+
+| Target | Ran | Result |
+|---|---|---|
+| `ci` | 23:29 to 23:51 | passed: lint 3, model tests 34, cell tests 33, `core-test` 16,278, `core-model-test` 38,405, `input-tb` 41, `link-tb` 34, FIFO tests 62, `eth-tb` 127, `tb-smoke` 5, planted-fault table 10 passed, 0 failed (F4, F9 and F10 gone with their lines and kept as records), synthesis, `copies-check`, `pins` 17, `test_vref` 5, pack-check, `input-window-test` 7, `boundary-routes-test` 14, document check 5 |
+| `model` | 23:51 to 23:55 | 8 passed, 0 failed |
+| `tb-fourstate` | 23:55 to 23:58 | 11 passed, 0 failed |
+| `tb-full` | 23:29 to 23:44 | 56 passed, 0 failed, 0 wrong records or datagrams; line coverage 96.3 % (3,167 of 3,288 lines) |
+| `tb-netlist` | from 23:44, not finished | not passed: the netlist testbench built until 00:42, and the first seven of the 13 cases (`no_board_reset`, `readout`, `registers` and the host variants of the bunch, core, Ethernet and Ethernet receive resets) ran from 00:42. At 01:24 each was past 18 ms of simulated time with every record checked and 0 wrong, but no host session had opened, where the RTL opens one at 66.6 us. The logs hold neither a session, a refusal nor the host's error after 20 unanswered attempts (2 ms), so the host's first exchange never completed. Each case's time limit of 7,200 s would end them at 02:42, and the other six cases had not started when the results had to land (README known issue 13) |
+| `pnr-seeds` | 23:29 to 00:18 | seeds 1, 2 and 4 meet every clock with hold, seed 3 misses clk_eth (106.30 MHz); every seed passed the routed crossing check (133 passed), the input window and the register bus route (72 hops); each seed placed and routed within 44 minutes (`runs/pnr/README.md`, run 22) |
+| `bitstream` | 00:18 to 00:24 | passed: 1,304,096 bytes, `check_vref` pass |
+| `long-readout` | 23:29 to 00:53 | passed: 20,000 accepts in 3,785,638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8, no trigger-rule violation on the accept pin; 20,000 datagrams, 19,973 good, 27 flagged, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 416, busy never asserted; 3,791,539 records, 0 wrong |
+| `long-flood` | 00:53 to 01:03 | passed: 2,000 accepts at 221.9 kHz with 247 spy reads of the largest RESPONSE (longest 108.2 us from request to RESPONSE), 122 ARP requests and 826 largest echo requests; 2,000 datagrams, 0 wrong, derandomizer peak 189 words against 416, busy in 0 of 732,149 core cycles; every RESPONSE, ARP reply and echo reply checked, 462 echo requests dropped and counted |
+| `long-recovery` | 23:29 to 00:02 | passed: three bunch-clock outages, good records 31.97, 32.19 and 17.20 ms after the return (one PLL restart each, 15 ms lock), all within 50 ms |
+| `long-recovery-node` | 00:02 to 00:10 | passed: a 5 ms outage of node 3's clock, good records 2.908 ms after the return |
+| `long-protocol` | 00:10 to 00:17 | 10 passed, 0 failed, 65,536 OPENs, 0 wrong replies |
+| `long-protocol-mutant` | 00:17 to 00:25 | caught: the copy that issues the current session again fails 3 of 10 checks |
+
+Twelve of the thirteen targets ended with status 0 by 01:03, 1 hour 40 minutes after
+the start, `tb-full` included. `tb-netlist` had not finished when the results had to land, so
+`make release` had not printed its own pass and fail count, and the bar of a count within about
+4 hours is not shown.
+
+The port alone passes on its netlist. `make eth-tb-netlist` synthesizes `eth_port` with the
+testbench's parameters and runs the unchanged 127 checks of `make eth-tb` on it with the cell
+models of the top-level netlist run: 127 passed, 0 failed on 1abb153's RTL, and 122 passed,
+5 failed with the duplicate-rule mutant of `make eth-mutant` swapped in. The fault therefore
+lies in the top-level netlist around the port (its resets, receive hold and clocks from the
+timing unit and the clock generator) or in the top-level testbench's netlist build, and it was
+not found.
+
+`pnr-seeds` exits with status 0 because the committed seed and at least one other meet every
+clock, the closure rule of release 2.0. The bar of this release, every clock on all four seeds,
+is missed on seed 3 (README known issue 12). Synthesis gave the netlist of development run 20
+(the same sha256 of `merger.json`), and every seed's routed netlist is byte for byte that of run
+20, so every clock figure of run 20 holds for the release commit:
+
+| Seed | clk_core | clk_eth | Worst node clock | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|
+| 1 | 102.98 | 144.22 | 113.01 | 2.47 to 2.88 ns | 5.65 ns | 918 s | 1,357 s |
+| 2 | 104.99 | 143.10 | 119.09 | 2.73 to 2.90 ns | 5.88 ns | 951 s | 1,392 s |
+| 3 | 100.78 | **106.30** | 108.77 | 1.89 to 2.12 ns | 6.14 ns | 893 s | 1,670 s |
+| 4 | 104.50 | 131.35 | 110.45 | 2.28 to 2.40 ns | 5.99 ns | 941 s | 1,664 s |
+
+Clock figures are in MHz. The latency figures of `tb-full` are those of release 2.0: the earliest
+frame of `latency_0` and `latency_0_l2` takes 221,750 ps (17.74 core cycles) from pin to pin.
+
+Resources of seed 1 beside release 2.0:
+
+| Cell | 3bd17be, seed 1 | 1abb153, seed 1 |
+|---|---|---|
+| TRELLIS_COMB | 43,671 | 44,271 |
+| TRELLIS_FF | 40,875 | 42,370 |
+| DP16KD | 89 | 90 |
+| MULT18X18D | 50 | 50 |
+| DCCA | 14 | 14 |
+
 # Release 2.0
 
 Release 2.0 is commit 3bd17be: the forward-excluded missing sums with record layout 2 and the
@@ -152,8 +233,7 @@ and d54533c `reset_bunch_host` failed here, and on f8beaf7 `settings_eth` too (f
 
 ## make long (f8beaf7, 27cd415)
 
-`make long-readout` (f8beaf7, the first invocation; see the README's known issue
-4): 20,000 accepts in 3,785,638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8, no
+`make long-readout` (f8beaf7, the first invocation): 20,000 accepts in 3,785,638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8, no
 trigger-rule violation on the accept pin; 20,000 datagrams, 19,973 good, 27 flagged, 0 wrong,
 0 lost; derandomizer peak 189 words against the derived 208, busy never asserted; 11,373 s of
 wall time on a host shared with the other chains.
