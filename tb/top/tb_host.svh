@@ -239,9 +239,10 @@
     logic [63:0] job_operations [$];
     logic [71:0] job_answers [$];
 
+    // Wait with a level test. In the netlist build an edge wait here missed the first job,
+    // which then waited for the server forever.
     initial forever begin
-        while (!job_pending)
-            @(job_pending);
+        wait (job_pending);
         case (job_kind)
             JOB_FRAME: host.send_frame(job_payload);
             JOB_SEND: serve_send(job_payload);
