@@ -321,7 +321,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - A copy must elaborate in Verilator and in slang. F12, F14 and F16 did not build and F17 was drawn in place of F4. F13 is equivalent and F15 was drawn in its place.
      - ``make faults``
    * - F5
-     - In the release 2.1 run the top-level netlist cases never opened a host session: seven of the 13 cases ran past 18 ms of simulated time with every record right, where the RTL opens a session at 66.6 us, and their logs hold no refusal and no error after 20 attempts, so the release run printed no count of its own.
-     - serious (release)
-     - Not fixed. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass, so the fault is in the top-level netlist around the port or in the netlist build of the top-level testbench (known issue 13).
-     - ``make eth-tb-netlist`` (1abb153: 127 passed, and a planted protocol fault caught), release run of 1abb153 (``tb-netlist`` not finished), open
+     - In the release 2.1 run the top-level netlist cases never opened a host session: seven of the 13 cases ran past 18 ms of simulated time with every record right, where the RTL opens a session at 66.6 us, and their logs hold no refusal and no error after 20 attempts. An RTL build of the testbench with ``NETLIST`` defined hung the same way. The host's job server waited for a job with an edge wait on ``job_pending``, which that build missed, so the first OPEN was never sent.
+     - serious (testbench)
+     - The server waits with a level test (``wait (job_pending)``, bf8597b). The RTL build with ``NETLIST`` defined then opened its session at 66.6 us. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass.
+     - ``make tb-full`` and ``make tb-smoke`` on bf8597b, ``make eth-tb-netlist`` (0fce31e: 127 passed, and a planted protocol fault caught); ``make tb-netlist`` on bf8597b not finished (known issue 13)

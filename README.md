@@ -42,7 +42,7 @@ Outside CI:
 | `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make eth-tb-netlist` | the 127 checks of `make eth-tb` on the synthesized Ethernet port, with the cell models of the netlist run |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, readout at the trigger rules' rate under host load (`make long-flood`), bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). In the release 2.1 run every target but `tb-netlist` ended within 1 hour 40 minutes of the start, the readout chain last, and `tb-netlist` did not finish (known issue 13, `runs/release/README.md`) |
+| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.1 run ended with its count (12 passed, 1 failed) 2 hours 27 minutes after its start, after the netlist cases, the only failure, were stopped by hand once their fault was found (known issue 13, `runs/release/README.md`) |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
@@ -60,8 +60,8 @@ five times faster. The firmware version register reads 2.1. The plan and its rev
 design review document (rows D9 to D11, E1 to E8, P1 to P3, F1 to F5 and T1 to T8). The figures
 below come from the release run of 1abb153 unless a row names another run. The RTL of 1abb153 is
 that of 1d0d117, so the development runs of 1d0d117 named in some rows apply to it. Two targets
-are not met: seed 3 misses clk_eth (known issue 12), and the netlist cases did not pass in the
-release run, which therefore printed no count of its own (known issue 13).
+are not met: seed 3 misses clk_eth (known issue 12), and the netlist cases failed in the release
+run on a fault of the top-level testbench that bf8597b fixes (known issue 13).
 
 The record time and the latency are those of release 2.0. The earliest frame of `latency_0` takes
 221,750 ps (17.74 core cycles) from pin to pin in both layouts, 16.67 ns more than in release 1.0,
@@ -76,7 +76,7 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | the image comes up from configuration alone | `no_board_reset`: 244 settings read back at their reset values, RECORD_LAYOUT and FORWARD_ETA included, records bit-exact, latency of `latency_0` (`make tb-full`) | yes |
 | line coverage of the RTL at least 90 % | 96.3 % (3,167 of 3,288 lines), `make tb-full` | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed | yes |
-| smoke test on the synthesized netlist | `make tb-netlist`: no host session opened in the seven cases that ran, records bit-exact; not finished (known issue 13). The port alone passes on its netlist (`make eth-tb-netlist` on 0fce31e, the RTL of 1abb153: 127 passed, 0 failed). Last passed on 3bd17be (release 2.0 run, 13 passed) | no |
+| smoke test on the synthesized netlist | `make tb-netlist` failed in the release run: the host of the top-level testbench never sent its first request in the netlist build, so no case with host traffic opened a session (known issue 13); records bit-exact in the seven cases that ran. Fixed in the testbench in bf8597b, where `make tb-netlist` has not finished. The port alone passes on its netlist (`make eth-tb-netlist` on 0fce31e, the RTL of 1abb153: 127 passed, 0 failed). Last passed on 3bd17be (release 2.0 run, 13 passed) | no |
 | every clock met with hold on the committed seed and one of three others | `make pnr-seeds` (run 22 of `runs/pnr/README.md`, the routed netlists of development run 20): seeds 1, 2 and 4 meet every clock with hold (clk_eth 144.22, 143.10 and 131.35 MHz), seed 3 misses clk_eth at 106.30 MHz (known issue 12) | yes |
 | clk_core at least 95 MHz on all four seeds | 102.98, 104.99, 100.78 and 104.50 MHz (release 2.0: 82.69 to 94.12 MHz) | yes |
 | every clock met with hold on all four seeds | seed 3 misses clk_eth at 106.30 MHz, best figure of that seed 118.61 MHz (development run 19, known issue 12) | no |
@@ -207,15 +207,12 @@ Each entry gives the reason. Nothing here is waived.
     within the hour. The router's overuse was located around the aligner's crossbar (runs 15 to
     18), the stage enables were copied per word (511d475), and router1 routes the saved placement
     in a second process; why that is faster than routing in the placing process is not known.
-13. **Netlist cases on the release 2.1 RTL.** In the release run `make tb-netlist` built the
-    top-level testbench on the netlist of 1abb153 and ran seven of its 13 cases past 18 ms of
-    simulated time. Every record was checked with none wrong, but no host session opened, where
-    the RTL opens one at 66.6 us. The logs hold neither a session, a refusal nor the host's error
-    after 20 unanswered attempts (2 ms), so the host's first exchange never completed. Those cases
-    would end failed at their time limit, and the other six had not started when the results had
-    to land. The Ethernet port
-    synthesized alone passes all 127 checks of `make eth-tb` on its netlist (`make
-    eth-tb-netlist`), so the fault lies in the top-level netlist around the port (its resets,
-    receive hold and clocks from the timing unit and the clock generator) or in the netlist
-    build of the top-level testbench, and it was not found. The netlist cases last passed on
-    3bd17be. Because `tb-netlist` did not end, `make release` printed no count.
+13. **Netlist cases of the release run.** In the release run of 1abb153 `make tb-netlist` failed:
+    the seven cases that ran never opened a host session and were stopped by hand, and the other
+    six were stopped as they started. The cause was in the top-level testbench. Its host's job server waited for a
+    job with an edge wait that the netlist build missed, so the first OPEN was never sent (the
+    RTL build with `NETLIST` defined hung the same way). bf8597b waits with a level test instead.
+    On bf8597b `make tb-full` passed again (56 passed, `latency_0` at 221,750 ps) and `make
+    tb-smoke` 5 passed. `make tb-netlist` on bf8597b was started, and its netlist build had not
+    finished when the results had to land, so the netlist cases have not passed on the release
+    2.1 RTL yet. They last passed on 3bd17be.

@@ -30,7 +30,7 @@ documents. In the first invocation `tb-full` had finished its cases before its c
 | `model` | 23:51 to 23:55 | 8 passed, 0 failed |
 | `tb-fourstate` | 23:55 to 23:58 | 11 passed, 0 failed |
 | `tb-full` | 23:29 to 23:44 | 56 passed, 0 failed, 0 wrong records or datagrams; line coverage 96.3 % (3,167 of 3,288 lines) |
-| `tb-netlist` | from 23:44, not finished | not passed: the netlist testbench built until 00:42, and the first seven of the 13 cases (`no_board_reset`, `readout`, `registers` and the host variants of the bunch, core, Ethernet and Ethernet receive resets) ran from 00:42. At 01:24 each was past 18 ms of simulated time with every record checked and 0 wrong, but no host session had opened, where the RTL opens one at 66.6 us. The logs hold neither a session, a refusal nor the host's error after 20 unanswered attempts (2 ms), so the host's first exchange never completed. Each case's time limit of 7,200 s would end them at 02:42, and the other six cases had not started when the results had to land (README known issue 13) |
+| `tb-netlist` | 23:44 to 01:50 | failed: the netlist testbench built until 00:42, and the first seven of the 13 cases (`no_board_reset`, `readout`, `registers` and the host variants of the bunch, core, Ethernet and Ethernet receive resets) ran from 00:42. Each passed 18 ms of simulated time with every record checked and 0 wrong, but no host session opened, where the RTL opens one at 66.6 us. The logs hold neither a session, a refusal nor the host's error after 20 unanswered attempts (2 ms), so the host's first exchange never completed. The cases were stopped by hand at 01:49, once the cause had been found in the testbench (below), and the run ended |
 | `pnr-seeds` | 23:29 to 00:18 | seeds 1, 2 and 4 meet every clock with hold, seed 3 misses clk_eth (106.30 MHz); every seed passed the routed crossing check (133 passed), the input window and the register bus route (72 hops); each seed placed and routed within 44 minutes (`runs/pnr/README.md`, run 22) |
 | `bitstream` | 00:18 to 00:24 | passed: 1,304,096 bytes, `check_vref` pass |
 | `long-readout` | 23:29 to 00:53 | passed: 20,000 accepts in 3,785,638 crossings (94.741 ms), 211.3 kHz on average, 99 bursts of 8, no trigger-rule violation on the accept pin; 20,000 datagrams, 19,973 good, 27 flagged, 0 wrong, 0 lost; derandomizer peak 189 words against the derived 416, busy never asserted; 3,791,539 records, 0 wrong |
@@ -40,18 +40,26 @@ documents. In the first invocation `tb-full` had finished its cases before its c
 | `long-protocol` | 00:10 to 00:17 | 10 passed, 0 failed, 65,536 OPENs, 0 wrong replies |
 | `long-protocol-mutant` | 00:17 to 00:25 | caught: the copy that issues the current session again fails 3 of 10 checks |
 
-Twelve of the thirteen targets ended with status 0 by 01:03, 1 hour 40 minutes after
-the start, `tb-full` included. `tb-netlist` had not finished when the results had to land, so
-`make release` had not printed its own pass and fail count, and the bar of a count within about
-4 hours is not shown.
+`make release` ended at 01:50, 2 hours 27 minutes after its start, with its own count:
 
-The port alone passes on its netlist. `make eth-tb-netlist` synthesizes `eth_port` with the
-testbench's parameters and runs the unchanged 127 checks of `make eth-tb` on it with the cell
-models of the top-level netlist run: 127 passed, 0 failed on 1abb153's RTL, and 122 passed,
-5 failed with the duplicate-rule mutant of `make eth-mutant` swapped in. The fault therefore
-lies in the top-level netlist around the port (its resets, receive hold and clocks from the
-timing unit and the clock generator) or in the top-level testbench's netlist build, and it was
-not found.
+```
+release: FAIL tb-netlist (status 2, build/release/logs/tb-netlist.log)
+12 passed, 1 failed
+```
+
+Twelve of the thirteen targets had ended with status 0 by 01:03, `tb-full` included.
+
+The fault of the netlist cases is in the top-level testbench. The port alone passes on its
+netlist: `make eth-tb-netlist` synthesizes `eth_port` with the testbench's parameters and runs
+the unchanged 127 checks of `make eth-tb` on it with the cell models of the top-level netlist
+run, and it gave 127 passed, 0 failed on 1abb153's RTL, and 122 passed, 5 failed with the
+duplicate-rule mutant of `make eth-mutant` swapped in. The top-level testbench built on the RTL
+with `NETLIST` defined then hung in the same way. Traces in that build showed the host's OPEN queued at 65.1 us and the host's job
+server never starting it: the server waited for a job with an edge wait on `job_pending`, and in
+this build that edge was missed. With a level wait (`wait (job_pending)`) the same build opened
+its session at 66.6 us, as the RTL build does. bf8597b makes that change. On bf8597b `make tb-full` passed (56 passed, 0 failed,
+`latency_0` at 221,750 ps) and `make tb-smoke` 5 passed. `make tb-netlist` was started on bf8597b,
+and its netlist build had not finished when the results had to land.
 
 `pnr-seeds` exits with status 0 because the committed seed and at least one other meet every
 clock, the closure rule of release 2.0. The bar of this release, every clock on all four seeds,
