@@ -268,8 +268,7 @@
         job_timeout = timeout_ns;
         job_operations = operations;
         job_pending = 1'b1;
-        while (job_pending)
-            @(job_pending);
+        wait (!job_pending);
         job_serving++;
     endtask
 
