@@ -321,7 +321,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - A copy must elaborate in Verilator and in slang. F12, F14 and F16 did not build and F17 was drawn in place of F4. F13 is equivalent and F15 was drawn in its place.
      - ``make faults``
    * - F5
-     - In the release 2.1 run the top-level netlist cases never opened a host session: seven of the 13 cases ran past 18 ms of simulated time with every record right, where the RTL opens a session at 66.6 us, and their logs hold no refusal and no error after 20 attempts. An RTL build of the testbench with ``NETLIST`` defined hung the same way. The host's job server waited for a job with an edge wait on ``job_pending``, which that build missed, so the first OPEN was never sent.
+     - In the release 2.1 run the top-level netlist cases never opened a host session: seven of the 13 cases ran past 18 ms of simulated time with every record right, where the RTL opens a session at 66.6 us, and their logs hold no refusal and no error after 20 attempts. An RTL build of the testbench with ``NETLIST`` defined hung the same way. The host's job server and its callers waited with edge waits on ``job_pending``, which that build missed, so the first OPEN was never sent.
      - serious (testbench)
-     - The server waits with a level test (``wait (job_pending)``, bf8597b). The RTL build with ``NETLIST`` defined then opened its session at 66.6 us. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass.
-     - ``make tb-full`` and ``make tb-smoke`` on bf8597b, ``make eth-tb-netlist`` (0fce31e: 127 passed, and a planted protocol fault caught); ``make tb-netlist`` on bf8597b not finished (known issue 13)
+     - Both waits are level tests (``wait (job_pending)`` in the server, bf8597b, and ``wait (!job_pending)`` in the caller, c0348ab). The RTL build with ``NETLIST`` defined then passed the ``registers`` case. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass.
+     - ``make tb-smoke`` on c0348ab, ``make tb-full`` on bf8597b, ``make eth-tb-netlist`` (0fce31e: 127 passed, and a planted protocol fault caught); ``make tb-netlist`` and ``make tb-full`` on c0348ab not run (known issue 13)

@@ -61,7 +61,7 @@ design review document (rows D9 to D11, E1 to E8, P1 to P3, F1 to F5 and T1 to T
 below come from the release run of 1abb153 unless a row names another run. The RTL of 1abb153 is
 that of 1d0d117, so the development runs of 1d0d117 named in some rows apply to it. Two targets
 are not met: seed 3 misses clk_eth (known issue 12), and the netlist cases failed in the release
-run on a fault of the top-level testbench that bf8597b fixes (known issue 13).
+run on a fault of the top-level testbench that c0348ab fixes (known issue 13).
 
 The record time and the latency are those of release 2.0. The earliest frame of `latency_0` takes
 221,750 ps (17.74 core cycles) from pin to pin in both layouts, 16.67 ns more than in release 1.0,
@@ -76,7 +76,7 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | the image comes up from configuration alone | `no_board_reset`: 244 settings read back at their reset values, RECORD_LAYOUT and FORWARD_ETA included, records bit-exact, latency of `latency_0` (`make tb-full`) | yes |
 | line coverage of the RTL at least 90 % | 96.3 % (3,167 of 3,288 lines), `make tb-full` | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed | yes |
-| smoke test on the synthesized netlist | `make tb-netlist` failed in the release run: the host of the top-level testbench never sent its first request in the netlist build, so no case with host traffic opened a session (known issue 13); records bit-exact in the seven cases that ran. Fixed in the testbench in bf8597b, where `make tb-netlist` has not finished. The port alone passes on its netlist (`make eth-tb-netlist` on 0fce31e, the RTL of 1abb153: 127 passed, 0 failed). Last passed on 3bd17be (release 2.0 run, 13 passed) | no |
+| smoke test on the synthesized netlist | `make tb-netlist` failed in the release run: the host of the top-level testbench never sent its first request in the netlist build, so no case with host traffic opened a session (known issue 13); records bit-exact in the seven cases that ran. The testbench is fixed in c0348ab, where `make tb-netlist` has not run. The port alone passes on its netlist (`make eth-tb-netlist` on 0fce31e, the RTL of 1abb153: 127 passed, 0 failed). Last passed on 3bd17be (release 2.0 run, 13 passed) | no |
 | every clock met with hold on the committed seed and one of three others | `make pnr-seeds` (run 22 of `runs/pnr/README.md`, the routed netlists of development run 20): seeds 1, 2 and 4 meet every clock with hold (clk_eth 144.22, 143.10 and 131.35 MHz), seed 3 misses clk_eth at 106.30 MHz (known issue 12) | yes |
 | clk_core at least 95 MHz on all four seeds | 102.98, 104.99, 100.78 and 104.50 MHz (release 2.0: 82.69 to 94.12 MHz) | yes |
 | every clock met with hold on all four seeds | seed 3 misses clk_eth at 106.30 MHz, best figure of that seed 118.61 MHz (development run 19, known issue 12) | no |
@@ -209,10 +209,11 @@ Each entry gives the reason. Nothing here is waived.
     in a second process; why that is faster than routing in the placing process is not known.
 13. **Netlist cases of the release run.** In the release run of 1abb153 `make tb-netlist` failed:
     the seven cases that ran never opened a host session and were stopped by hand, and the other
-    six were stopped as they started. The cause was in the top-level testbench. Its host's job server waited for a
-    job with an edge wait that the netlist build missed, so the first OPEN was never sent (the
-    RTL build with `NETLIST` defined hung the same way). bf8597b waits with a level test instead.
-    On bf8597b `make tb-full` passed again (56 passed, `latency_0` at 221,750 ps) and `make
-    tb-smoke` 5 passed. `make tb-netlist` on bf8597b was started, and its netlist build had not
-    finished when the results had to land, so the netlist cases have not passed on the release
-    2.1 RTL yet. They last passed on 3bd17be.
+    six were stopped as they started. The cause was in the top-level testbench. Its host's job
+    server and the callers of that server waited with edge waits that the netlist build missed,
+    so the first OPEN was never sent, and after that first fix (bf8597b) the next exchange never
+    started. The RTL build with `NETLIST` defined hung the same way. c0348ab makes both waits
+    level tests, and in that build the `registers` case then passed. `make tb-smoke` passed on
+    c0348ab, and `make tb-full` passed on bf8597b (56 passed, `latency_0` at 221,750 ps), but
+    `make tb-full` and `make tb-netlist` have not run on c0348ab, so the netlist cases have not
+    passed on the release 2.1 RTL yet. They last passed on 3bd17be.

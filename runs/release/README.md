@@ -58,8 +58,11 @@ with `NETLIST` defined then hung in the same way. Traces in that build showed th
 server never starting it: the server waited for a job with an edge wait on `job_pending`, and in
 this build that edge was missed. With a level wait (`wait (job_pending)`) the same build opened
 its session at 66.6 us, as the RTL build does. bf8597b makes that change. On bf8597b `make tb-full` passed (56 passed, 0 failed,
-`latency_0` at 221,750 ps) and `make tb-smoke` 5 passed. `make tb-netlist` was started on bf8597b,
-and its netlist build had not finished when the results had to land.
+`latency_0` at 221,750 ps), but its netlist cases then opened the session and stopped at the next
+host exchange: the caller of the server waited for the end of its job with an edge wait too,
+which missed it in the same way. c0348ab makes that wait a level test as well. In the RTL build
+with `NETLIST` defined the `registers` case then passed, and `make tb-smoke` passed 5 of 5 on
+c0348ab. `make tb-full` and `make tb-netlist` have not run on c0348ab.
 
 `pnr-seeds` exits with status 0 because the committed seed and at least one other meet every
 clock, the closure rule of release 2.0. The bar of this release, every clock on all four seeds,
