@@ -58,19 +58,23 @@ eth-tb:
 ETH_NET_DIR := $(ETH_DIR)/netlist
 ETH_NETLIST_PROTO ?= rtl/eth/eth_proto.sv
 ETH_NET_RTL = $(filter-out rtl/eth/eth_proto.sv,$(ETH_RTL)) $(ETH_NETLIST_PROTO)
+ETH_NET_STARTUP = $(shell sed -n 's/.*localparam int STARTUP_CYCLES = \([0-9]*\);.*/\1/p' tb/eth/eth_port_tb.sv)
+ETH_NET_UNITS = $(shell sed -n "s/.*UNITS_PRESENT(\(16'h[0-9A-Fa-f]*\)).*/\1/p" tb/eth/eth_port_tb.sv)
 
 eth-tb-netlist:
 	@mkdir -p $(ETH_NET_DIR)
+	@test -n "$(ETH_NET_STARTUP)" -a -n "$(ETH_NET_UNITS)" || \
+	  { echo "eth-tb-netlist: FAIL no STARTUP_CYCLES or UNITS_PRESENT found in tb/eth/eth_port_tb.sv"; exit 1; }
 	@echo "eth-tb-netlist: synthesis"
 	yosys -q -l $(ETH_NET_DIR)/synth.log -p "read_slang --top eth_port --allow-lib-module-redef \
-	  -G UNITS_PRESENT=31 -G STARTUP_CYCLES=3000 \
+	  -G UNITS_PRESENT=$(ETH_NET_UNITS) -G STARTUP_CYCLES=$(ETH_NET_STARTUP) \
 	  -v $(YOSYS_DATDIR)/ecp5/cells_bb.v -v $(YOSYS_DATDIR)/ecp5/cells_sim.v $(ETH_NET_RTL); \
 	  synth_ecp5 -top eth_port -nowidelut; write_verilog -noattr $(ETH_NET_DIR)/eth_port.v"
 	@echo "eth-tb-netlist: build"
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -DSIMULATION -DNETLIST -Wno-fatal -Wno-lint \
 	  -Wno-style --top-module eth_port_tb -Mdir $(ETH_NET_DIR)/obj -o eth_port_tb \
-	  -I$(YOSYS_DATDIR)/ecp5 -y sim/ecp5 $(ETH_NET_DIR)/eth_port.v $(YOSYS_DATDIR)/ecp5/common_sim.vh \
-	  $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v rtl/merger_pkg.sv rtl/eth/eth_pkg.sv \
+	  -I$(YOSYS_DATDIR)/ecp5 -y sim/ecp5 $(ETH_NET_DIR)/eth_port.v $(NETLIST_CELL_MODELS) \
+	  rtl/merger_pkg.sv rtl/eth/eth_pkg.sv \
 	  $(sort $(wildcard rtl/common/*.sv)) tb/eth/eth_port_tb.sv > $(ETH_NET_DIR)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(ETH_NET_DIR)/build.log | head -20; exit 1; }
 	@echo "eth-tb-netlist: run"

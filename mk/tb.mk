@@ -63,6 +63,7 @@ RELEASE_BUILD := $(BUILD)/release
 FOURSTATE_BUILD := $(RELEASE_BUILD)/fourstate
 NETLIST_BUILD := $(RELEASE_BUILD)/netlist
 YOSYS_DATDIR = $(shell yosys-config --datdir)
+NETLIST_CELL_MODELS = $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v
 
 .PHONY: tb-fourstate tb-fourstate-fault tb-netlist
 
@@ -118,7 +119,7 @@ $(NETLIST_BUILD)/obj/Vtb_top: $(NETLIST_BUILD)/merger_top_probed.v $(TB_SOURCES)
 	@mkdir -p $(@D)
 	@echo "building the top-level testbench on the netlist"
 	@$(TB_VERILATOR) -DNETLIST -I$(YOSYS_DATDIR)/ecp5 --top-module tb_top -Mdir $(@D) $< \
-		$(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v \
+		$(NETLIST_CELL_MODELS) \
 		$(TB_SOURCES) tb/top/tb_top.sv $(abspath $(MODEL_LIBRARY)) > $(@D)/build.log 2>&1 || (tail -40 $(@D)/build.log; false)
 
 # The smoke case, the host cases that read the readout pipeline back, the host variant of every
