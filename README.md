@@ -94,7 +94,7 @@ so a central trigger set up for release 1.0 must set its receive timing again.
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3) | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 1abb153 with an empty HOME passed in 825 s beside the release run; `make ci` inside the release run passed in 22 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone with an empty HOME passed in 675 s on 75e0e3e and in 825 s on 1abb153 beside the release run; `make ci` inside the release run passed in 22 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
 
 ## Known issues
 
