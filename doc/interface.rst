@@ -369,7 +369,7 @@ The counters are 32 bits wide and wrap. MDC runs at 1.95 MHz (``clk_eth`` / 64),
 Unit 1, timing and control
 --------------------------
 
-Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, of a BCN or latency of 3564 or more, or to ``DOMAIN_RESET`` with any of bits 31:12 set, is refused with status 2 and changes nothing. A read of the bunch counters while the bunch domain is in reset and until their first copy after it, or of the offset and latency before they are taken back after an Ethernet reset, gets status 1 (unit in reset).
+Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, of a BCN or latency of 3564 or more, or to ``DOMAIN_RESET`` with any of bits 31:12 set, is refused with status 2 and changes nothing. A read of the bunch counters while the bunch domain is in reset and until their first copy after it gets status 1 (unit in reset).
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +527,7 @@ The layout and the mask are kept through every reset but the board reset:
 Unit 3, link and readout
 ------------------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the third Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. The edge that samples ``reg_req`` also registers the first terms of the decode (unit number, page 0, low offset bits, range of the written value) and the valid flags of the status copies. In the next cycle the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so both the verdict and the answer register are loaded from registered terms only.
+A read of offsets 0x004 to 0x007 while the core is in reset, or of 0x00A while the link is in reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the third Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. The edge that samples ``reg_req`` also registers the first terms of the decode (unit number, page 0, low offset bits, range of the written value) and the valid flags of the status copies. In the next cycle the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so both the verdict and the answer register are loaded from registered terms only.
 
 .. list-table::
    :header-rows: 1

@@ -942,7 +942,7 @@ CLKDIVF can leave reset on either edge-clock phase. The specified phase puts a r
 1. The core domain samples a bunch-clock toggle and a link-clock toggle on both core edges of a crossing. The bunch toggle moves at the second core edge, which marks it.
 2. In the specified phase both core edges of a crossing see the same link toggle value, and in the other phase they see different values.
 3. After 64 core cycles of settling, three wrong verdicts in a row pulse ALIGNWD for one core cycle. The divider slips by one edge-clock cycle and the settling starts again.
-4. Sixteen right verdicts in a row assert ``link_aligned``. Three wrong verdicts drop it and slip again.
+4. Sixteen right verdicts in a row assert ``link_aligned``. Three wrong verdicts drop it and slip again. The core reset of ``clock_gen`` clears it asynchronously, so it drops with the lock loss even though the core clock stops with the PLL.
 
 The link domain is held in reset through the first half of every settling time, and ``timing_control`` holds ``rst_link`` until ``link_aligned`` is asserted. Alignment therefore takes 64 core cycles and 16 crossings (1.2 us) after lock, or about twice that with a slip.
 
@@ -3450,7 +3450,7 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force.
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time, because ``record_phase`` keeps the capture edge through a core reset. Only the board reset clears it.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
@@ -3511,7 +3511,7 @@ The payload is 104 bytes. The record is carried as it was sent on the link, in i
 Restart count and event counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The restart count is kept in the Ethernet domain and advances when the core reset is asserted, so the new value is in place before the core leaves reset. The core takes it with its settings and puts it in every datagram. After an Ethernet reset alone the Ethernet domain takes the value back from the running core, so one restart count never covers two core runs. The event counter restarts at 0 with every core reset.
+The restart count is kept in the Ethernet domain, where only the board reset clears it, and advances when the core reset is asserted, so the new value is in place before the core leaves reset. The core takes it with its settings and puts it in every datagram. A core reset that starts while the Ethernet clock is stopped or the Ethernet domain is in reset is counted once the Ethernet domain runs again, because the core-down flag is set asynchronously and its last sampled value is kept. One restart count therefore never covers two core runs, whatever the order of the core and Ethernet resets. The event counter restarts at 0 with every core reset.
 
 You identify a datagram by its restart count and event counter. Within one restart count the event numbers are consecutive from 0, and a gap means a datagram that was lost on the way or an accept that could not be shipped. A new restart count means that the datagrams queued at the reset and the accepts during it are lost.
 
@@ -4067,7 +4067,7 @@ The table gives what a reset of one domain does to the board as a whole. The sec
 
 The bunch and core resets share the conditions that come from the board and the system PLL, so a clock or lock loss resets both together. ``DOMAIN_RESET`` resets either of them alone. ``rst_eth`` is not in the register, because the host cannot reset the domain that answers it. An Ethernet reset alone comes only from an Ethernet PLL lock loss or the board reset.
 
-Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies, the calibration table with its active half, the record layout and the forward mask are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
+Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The BCN offset, the accept latency and the monitor settings of unit 1, the busy threshold and the restart count of unit 3, the settings of unit 0, the input subsystem's master copies, the calibration table with its active half, the record layout and the forward mask are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A domain that is in reset, such as a node whose clock is stopped or a core held by a lock loss, has no running copy to take back, which is why every master copy is kept rather than taken back.
 
 Host reset actions
 ~~~~~~~~~~~~~~~~~~
@@ -4141,7 +4141,7 @@ The register bus is copied in the same way. The top level registers the engine's
    * - 3
      - ``link_far_*``, ``link_bus_*``
      - ``rst_eth_readout``
-     - none, the settings are taken back from the core
+     - ``rst_eth_board_readout``
    * - 4
      - ``inputs_far_*``, ``inputs_bus_*``, ``request_*``
      - ``rst_eth_inputs``, and ``rst_units`` for the requests
@@ -4205,11 +4205,11 @@ What each reset does alone:
    * - link
      - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge. The link keeps its copy of the record layout.
    * - Ethernet
-     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
+     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, ``QUALIFY_WINDOWS``, ``TOLERANCE_SHIFT``, busy threshold and restart count are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
    * - node n
      - Only ``node_arst[n]``. Nothing else in these units.
 
-Settings are held in the Ethernet domain. Each destination domain takes them through a ``cdc_bus`` that is reset together with both domains, and it accepts no traffic until a copy has arrived that the Ethernet side marks as valid. The bunch domain ignores both pins until then. The core side of readout refuses accepts until then, which leaves a gap in the event counter. The Ethernet side marks its copy valid at once while the destination domain is in reset. After an Ethernet reset alone it first takes the values back from the running domain, unless you have written them since, so the board keeps its settings and latency. A domain keeps the last applied values while the Ethernet domain is in reset.
+Settings are held in the Ethernet domain under a reset that only the board reset asserts (``board_rst_eth`` in unit 1, ``rst_eth_board`` in unit 3), because a domain that is in reset together with the Ethernet domain has no running copy to take back. Each destination domain takes them through a ``cdc_bus`` that is reset together with both domains, and it accepts no traffic until a copy has arrived. The bunch domain ignores both pins until then. The core side of readout refuses accepts until then, and until the Ethernet side has counted the first core reset after a board reset, which leaves a gap in the event counter. A domain keeps the last applied values while the Ethernet domain is in reset.
 
 Recovery budget
 ~~~~~~~~~~~~~~~
@@ -4267,7 +4267,7 @@ Settings over an Ethernet reset
 
 The master copy of every read/write register of units 4 and 8 to 15 sits in the Ethernet clock under a reset of its own, ``rst_eth_board``, which only the board reset asserts. An Ethernet reset alone therefore leaves the copy as it was, and because the source side of each settings crossing is held under the same reset, the crossing keeps sending those values throughout. The node and core domains never see a setting change or a default, even for a cycle. Writes cannot reach the copy while ``rst_eth`` is asserted, because the write strobes are cleared by it.
 
-The copies are kept rather than taken back from the running domains, as the timing and readout units do, because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
+The copies are kept rather than taken back from the running domains because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
 
 ``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while the unit's own copies of it and of ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
 
@@ -4322,7 +4322,7 @@ Ethernet port
 
 ``rst_eth`` resets the whole port except its settings. The receive domain takes its reset from ``rst_eth`` or from the receive hold of ``DOMAIN_RESET`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After an Ethernet reset alone:
 
-- every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` returns to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
+- every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` and ``MDIO_STATUS`` return to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
 - no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
 - for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
 - a frame or request in progress is lost without an answer, and so is a payload in the staging memory,

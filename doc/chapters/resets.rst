@@ -96,7 +96,7 @@ The table gives what a reset of one domain does to the board as a whole. The sec
 
 The bunch and core resets share the conditions that come from the board and the system PLL, so a clock or lock loss resets both together. ``DOMAIN_RESET`` resets either of them alone. ``rst_eth`` is not in the register, because the host cannot reset the domain that answers it. An Ethernet reset alone comes only from an Ethernet PLL lock loss or the board reset.
 
-Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The timing and readout units take the BCN offset, the accept latency, the busy threshold and the restart count back from their running domains. The monitor settings of unit 1, the settings of unit 0, the input subsystem's master copies, the calibration table with its active half, the record layout and the forward mask are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A node whose clock is stopped has no running copy to take back, which is why the input subsystem and the core hold their master copies rather than taking them back.
+Every setting survives an Ethernet reset alone, so the latency and the records do not change and the board resumes without the host. The BCN offset, the accept latency and the monitor settings of unit 1, the busy threshold and the restart count of unit 3, the settings of unit 0, the input subsystem's master copies, the calibration table with its active half, the record layout and the forward mask are held under a reset that only the board reset asserts. These registers are never written while ``rst_eth`` is asserted. A domain that is in reset, such as a node whose clock is stopped or a core held by a lock loss, has no running copy to take back, which is why every master copy is kept rather than taken back.
 
 Host reset actions
 ~~~~~~~~~~~~~~~~~~
@@ -170,7 +170,7 @@ The register bus is copied in the same way. The top level registers the engine's
    * - 3
      - ``link_far_*``, ``link_bus_*``
      - ``rst_eth_readout``
-     - none, the settings are taken back from the core
+     - ``rst_eth_board_readout``
    * - 4
      - ``inputs_far_*``, ``inputs_bus_*``, ``request_*``
      - ``rst_eth_inputs``, and ``rst_units`` for the requests

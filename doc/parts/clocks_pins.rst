@@ -134,7 +134,7 @@ CLKDIVF can leave reset on either edge-clock phase. The specified phase puts a r
 1. The core domain samples a bunch-clock toggle and a link-clock toggle on both core edges of a crossing. The bunch toggle moves at the second core edge, which marks it.
 2. In the specified phase both core edges of a crossing see the same link toggle value, and in the other phase they see different values.
 3. After 64 core cycles of settling, three wrong verdicts in a row pulse ALIGNWD for one core cycle. The divider slips by one edge-clock cycle and the settling starts again.
-4. Sixteen right verdicts in a row assert ``link_aligned``. Three wrong verdicts drop it and slip again.
+4. Sixteen right verdicts in a row assert ``link_aligned``. Three wrong verdicts drop it and slip again. The core reset of ``clock_gen`` clears it asynchronously, so it drops with the lock loss even though the core clock stops with the PLL.
 
 The link domain is held in reset through the first half of every settling time, and ``timing_control`` holds ``rst_link`` until ``link_aligned`` is asserted. Alignment therefore takes 64 core cycles and 16 crossings (1.2 us) after lock, or about twice that with a slip.
 

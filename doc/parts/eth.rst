@@ -286,7 +286,7 @@ Resets
 
 ``rst_eth`` resets the whole port except its settings. The receive domain takes its reset from ``rst_eth`` or from the receive hold of ``DOMAIN_RESET`` through a ``reset_sync`` on RXC, and the receive FIFO and the readout FIFO hold both ends in reset together. After an Ethernet reset alone:
 
-- every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` returns to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
+- every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` and ``MDIO_STATUS`` return to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
 - no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
 - for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
 - a frame or request in progress is lost without an answer, and so is a payload in the staging memory,

@@ -211,7 +211,7 @@ Settings over an Ethernet reset
 
 The master copy of every read/write register of units 4 and 8 to 15 sits in the Ethernet clock under a reset of its own, ``rst_eth_board``, which only the board reset asserts. An Ethernet reset alone therefore leaves the copy as it was, and because the source side of each settings crossing is held under the same reset, the crossing keeps sending those values throughout. The node and core domains never see a setting change or a default, even for a cycle. Writes cannot reach the copy while ``rst_eth`` is asserted, because the write strobes are cleared by it.
 
-The copies are kept rather than taken back from the running domains, as the timing and readout units do, because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
+The copies are kept rather than taken back from the running domains because a node whose clock is absent has no running copy to give back. An Ethernet reset during a node clock outage would then lose that node's line delays, and the node would not lock again without host action. A kept copy also needs no return path for the 133 setting bits of every node.
 
 ``rst_eth_board`` is synchronized again beside each unit, and the copy is cleared only while the unit's own copies of it and of ``rst_eth`` are both asserted. Left unconnected, the port reads as 1, and the settings then return to their reset values on every Ethernet reset.
 

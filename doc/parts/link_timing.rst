@@ -125,11 +125,11 @@ What each reset does alone:
    * - link
      - The ODDRX2F cells are reset and every lane, the clock lane too, stays low. Readout is not affected, and the link phase from the clock unit runs on, so the serializer resumes at the same capture edge. The link keeps its copy of the record layout.
    * - Ethernet
-     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, busy threshold and restart count are taken back from the running domains, and a read of them returns ``reg_error`` until then. ``QUALIFY_WINDOWS`` and ``TOLERANCE_SHIFT`` are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
+     - The monitors start again, but no other domain is reset. The BCN offset, accept latency, ``QUALIFY_WINDOWS``, ``TOLERANCE_SHIFT``, busy threshold and restart count are kept, because only the board reset clears them. The readout FIFO is reset at both ends and the datagram being copied is abandoned. Accepts that arrive meanwhile are counted but not shipped.
    * - node n
      - Only ``node_arst[n]``. Nothing else in these units.
 
-Settings are held in the Ethernet domain. Each destination domain takes them through a ``cdc_bus`` that is reset together with both domains, and it accepts no traffic until a copy has arrived that the Ethernet side marks as valid. The bunch domain ignores both pins until then. The core side of readout refuses accepts until then, which leaves a gap in the event counter. The Ethernet side marks its copy valid at once while the destination domain is in reset. After an Ethernet reset alone it first takes the values back from the running domain, unless you have written them since, so the board keeps its settings and latency. A domain keeps the last applied values while the Ethernet domain is in reset.
+Settings are held in the Ethernet domain under a reset that only the board reset asserts (``board_rst_eth`` in unit 1, ``rst_eth_board`` in unit 3), because a domain that is in reset together with the Ethernet domain has no running copy to take back. Each destination domain takes them through a ``cdc_bus`` that is reset together with both domains, and it accepts no traffic until a copy has arrived. The bunch domain ignores both pins until then. The core side of readout refuses accepts until then, and until the Ethernet side has counted the first core reset after a board reset, which leaves a gap in the event counter. A domain keeps the last applied values while the Ethernet domain is in reset.
 
 Recovery budget
 ~~~~~~~~~~~~~~~
@@ -189,7 +189,7 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force.
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time, because ``record_phase`` keeps the capture edge through a core reset. Only the board reset clears it.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
@@ -250,7 +250,7 @@ The payload is 104 bytes. The record is carried as it was sent on the link, in i
 Restart count and event counter
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The restart count is kept in the Ethernet domain and advances when the core reset is asserted, so the new value is in place before the core leaves reset. The core takes it with its settings and puts it in every datagram. After an Ethernet reset alone the Ethernet domain takes the value back from the running core, so one restart count never covers two core runs. The event counter restarts at 0 with every core reset.
+The restart count is kept in the Ethernet domain, where only the board reset clears it, and advances when the core reset is asserted, so the new value is in place before the core leaves reset. The core takes it with its settings and puts it in every datagram. A core reset that starts while the Ethernet clock is stopped or the Ethernet domain is in reset is counted once the Ethernet domain runs again, because the core-down flag is set asynchronously and its last sampled value is kept. One restart count therefore never covers two core runs, whatever the order of the core and Ethernet resets. The event counter restarts at 0 with every core reset.
 
 You identify a datagram by its restart count and event counter. Within one restart count the event numbers are consecutive from 0, and a gap means a datagram that was lost on the way or an accept that could not be shipped. A new restart count means that the datagrams queued at the reset and the accepts during it are lost.
 
@@ -301,7 +301,7 @@ One datagram takes 1,360 bits, or 1.36 us at 1 Gb/s. At 200 kHz the readout uses
 Registers, unit 1
 -----------------
 
-Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, of a BCN or latency of 3564 or more, or to ``DOMAIN_RESET`` with any of bits 31:12 set, is refused with status 2 and changes nothing. A read of the bunch counters while the bunch domain is in reset and until their first copy after it, or of the offset and latency before they are taken back after an Ethernet reset, gets status 1 (unit in reset).
+Offsets are 32-bit word addresses within the unit. A write to a read-only or unused offset, of a BCN or latency of 3564 or more, or to ``DOMAIN_RESET`` with any of bits 31:12 set, is refused with status 2 and changes nothing. A read of the bunch counters while the bunch domain is in reset and until their first copy after it gets status 1 (unit in reset).
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
 Registers, unit 3
 -----------------
 
-A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the link is in reset, or of 0x000 before it is taken back after an Ethernet reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the third Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. The edge that samples ``reg_req`` also registers the first terms of the decode (unit number, page 0, low offset bits, range of the written value) and the valid flags of the status copies. In the next cycle the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so both the verdict and the answer register are loaded from registered terms only.
+A read of offsets 0x004 to 0x007 while the core is in reset, or of 0x00A while the link is in reset, returns ``reg_error``. Writes other than a threshold of 0 to 512 to ``BUSY_THRESHOLD`` are refused. Unit 3 answers every access on the third Ethernet clock edge after ``reg_req``, and ``reg_ack``, ``reg_error`` and ``reg_rdata`` are valid in that cycle only and zero in every other cycle. The edge that samples ``reg_req`` also registers the first terms of the decode (unit number, page 0, low offset bits, range of the written value) and the valid flags of the status copies. In the next cycle the unit registers the one-hot select of the offset together with the verdict on the access (read, refused or in reset), so both the verdict and the answer register are loaded from registered terms only.
 
 .. list-table::
    :header-rows: 1

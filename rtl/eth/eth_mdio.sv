@@ -43,11 +43,12 @@ module eth_mdio (
 
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      busy    <= 1'b0;
-      mdc     <= 1'b0;
-      mdio_o  <= 1'b1;
-      mdio_oe <= 1'b0;
-      phase   <= '0;
+      busy      <= 1'b0;
+      mdc       <= 1'b0;
+      mdio_o    <= 1'b1;
+      mdio_oe   <= 1'b0;
+      phase     <= '0;
+      read_data <= '0;
     end else if (!busy) begin
       mdc <= 1'b0;
       if (start) begin

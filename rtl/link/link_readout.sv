@@ -9,6 +9,7 @@ module link_readout
   /* verilator lint_off SYNCASYNCNET */
   input  logic                   rst_core,
   /* verilator lint_on SYNCASYNCNET */
+  input  logic                   rst_core_board,
   input  logic                   core_phase,
   input  logic                   clk_link,
   input  logic                   rst_link,
@@ -17,6 +18,7 @@ module link_readout
   input  logic                   eclk,
   input  logic                   clk_eth,
   input  logic                   rst_eth,
+  input  logic                   rst_eth_board,
 
   // Record from the core
   input  logic                   rec_valid,
@@ -72,7 +74,6 @@ module link_readout
   // Record hand-off to the link
   logic rec_valid_last;
   logic record_live;
-  logic record_phase;
   logic capture_late;
   logic sending_filler;
   logic layout_copy;
@@ -81,15 +82,25 @@ module link_readout
     if (rst_core) begin
       rec_valid_last <= 1'b0;
       record_live    <= 1'b0;
-      record_phase   <= 1'b0;
     end else begin
       rec_valid_last <= rec_valid;
-      if (rec_valid)
-        record_phase <= core_phase;
       // Change only at the end of phase 0, away from either link capture edge
       if (!core_phase)
         record_live <= rec_valid || rec_valid_last;
     end
+  end
+
+  // Keep the record phase through a core reset, so that the filler records leave at the
+  // record time. The read delay sets it, and a core reset keeps the read delay.
+  /* verilator lint_off PROCASSINIT */
+  logic record_phase = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core_board)
+      record_phase <= 1'b0;
+    else if (!rst_core && rec_valid)
+      record_phase <= core_phase;
   end
 
   link_serializer u_serializer (
@@ -480,8 +491,8 @@ module link_readout
   logic [15:0]  restart_master;
   logic         master_valid;
   logic         core_down_last;
-  logic [107:0] core_status;
-  logic [107:0] core_status_eth;
+  logic [80:0]  core_status;
+  logic [80:0]  core_status_eth;
   logic         core_status_valid;
   logic [2:0]   link_status_eth;
   logic         link_status_valid;
@@ -511,10 +522,10 @@ module link_readout
 
   assign readout_ready = settings_valid && settings_applied;
 
-  assign core_status = {settings_applied, busy_threshold, restart_count, ro_busy, readout_ready,
+  assign core_status = {ro_busy, readout_ready,
                         5'(queue_count), 10'(fifo_level), event_count, overflow_count, nodata_count};
 
-  cdc_bus #(.WIDTH(108)) u_core_status (
+  cdc_bus #(.WIDTH(81)) u_core_status (
     .src_clk   (clk_core),
     .src_rst   (rst_core),
     .src_data  (core_status),
@@ -554,7 +565,6 @@ module link_readout
   logic [9:0]  data_in;
   logic        core_valid_in;
   logic        link_valid_in;
-  logic        master_valid_in;
   logic        at_threshold;
   logic        at_status;
   logic        at_event;
@@ -568,7 +578,6 @@ module link_readout
   logic        in_reset;
   logic [7:0]  select_next;
   logic        threshold_write;
-  logic        host_wrote;
 
   logic        request_q;
   logic [7:0]  select_q;
@@ -599,7 +608,6 @@ module link_readout
     data_in         <= reg_wdata[9:0];
     core_valid_in   <= core_status_valid;
     link_valid_in   <= link_status_valid;
-    master_valid_in <= master_valid;
   end
 
   // Compare the page and the low offset bits apart, so that no compare becomes a carry chain
@@ -614,8 +622,7 @@ module link_readout
 
   assign unit_match  = unit_in;
   assign core_read   = at_status || at_event || at_overflow || at_nodata;
-  assign in_reset    = (core_read && !core_valid_in) || (at_link && !link_valid_in) ||
-                       (at_threshold && !master_valid_in);
+  assign in_reset    = (core_read && !core_valid_in) || (at_link && !link_valid_in);
   assign select_next = {at_link, at_discard, at_restart, at_nodata, at_overflow, at_event, at_status, at_threshold};
 
   assign threshold_write = request_in && write_in && unit_match && at_threshold;
@@ -649,33 +656,26 @@ module link_readout
 
   assign answer_error = refused_q || read_refused_q || (threshold_write_q && !threshold_accepted);
 
-  // Count core resets, so the new value is in place before the core leaves reset. After
-  // an Ethernet reset alone the count and the threshold are taken back from the
-  // running core, so that a restart count never covers two core runs.
+  // Count core resets, so the new value is in place before the core leaves reset. The
+  // count and the threshold are kept through an Ethernet reset, because the core may be in
+  // reset as well and then holds no copy to take back. A core reset that starts while the
+  // Ethernet clock is stopped is still counted, because core_down_eth is set at once and
+  // core_down_last keeps the value seen before the stop.
   always_ff @(posedge clk_eth) begin
-    if (rst_eth) begin
+    if (rst_eth_board) begin
       restart_master    <= '0;
       master_valid      <= 1'b0;
-      host_wrote        <= 1'b0;
       threshold_setting <= 10'(17 * DATAGRAM_WORDS);
       core_down_last    <= 1'b0;
     end else begin
       core_down_last <= core_down_eth;
-      host_wrote     <= host_wrote || threshold_accepted;
 
       if (core_down_eth && !core_down_last) begin
         restart_master <= restart_master + 1'b1;
         master_valid   <= 1'b1;
-      end else if (!master_valid && core_status_valid) begin
-        master_valid <= 1'b1;
-        if (core_status_eth[107]) begin
-          restart_master <= core_status_eth[96:81];
-          if (!host_wrote)
-            threshold_setting <= core_status_eth[106:97];
-        end
       end
 
-      if (threshold_accepted)
+      if (threshold_accepted && !rst_eth)
         threshold_setting <= threshold_data_q;
     end
   end

@@ -71,8 +71,6 @@ module timing_control
   logic [16:0] window_counter;
   logic        window_last;
   logic        window_end;
-  logic [11:0] bcn_offset;
-  logic [11:0] accept_latency;
   logic [15:0] window_count [CLOCK_COUNT];
   logic [CLOCK_COUNT-1:0] qualified;
   logic [CLOCK_COUNT-1:0] watched_clock;
@@ -81,6 +79,8 @@ module timing_control
   // Load the registers under the board reset alone with their reset values at
   // configuration as well, because the board reset may not be asserted after power-up
   /* verilator lint_off PROCASSINIT */
+  logic [11:0] bcn_offset = '0;
+  logic [11:0] accept_latency = 12'd160;
   logic [3:0]  qualify_windows = 4'd2;
   logic [3:0]  tolerance_shift = 4'd6;
   logic        system_ready = 1'b0;
@@ -278,17 +278,16 @@ module timing_control
 
   // Settings to the bunch domain, status back
 
-  logic [24:0]  bunch_settings;
+  logic [23:0]  bunch_settings;
   logic         bunch_settings_valid;
-  logic [101:0] bunch_status;
-  logic [101:0] bunch_status_eth;
+  logic [76:0]  bunch_status;
+  logic [76:0]  bunch_status_eth;
   logic         bunch_status_valid;
-  logic         master_valid;
 
-  cdc_bus #(.WIDTH(25)) u_settings (
+  cdc_bus #(.WIDTH(24)) u_settings (
     .src_clk   (clk_eth),
     .src_rst   (rst_eth),
-    .src_data  ({master_valid, accept_latency, bcn_offset}),
+    .src_data  ({accept_latency, bcn_offset}),
     .dst_clk   (clk_bunch),
     .dst_rst   (rst_bunch),
     .dst_data  (bunch_settings),
@@ -332,7 +331,7 @@ module timing_control
       settings_ready  <= 1'b0;
       applied_offset  <= '0;
       applied_latency <= '0;
-    end else if (bunch_settings_valid && bunch_settings[24]) begin
+    end else if (bunch_settings_valid) begin
       settings_ready  <= 1'b1;
       applied_offset  <= bunch_settings[11:0];
       applied_latency <= bunch_settings[23:12];
@@ -391,10 +390,9 @@ module timing_control
     end
   end
 
-  assign bunch_status = {settings_ready, applied_latency, applied_offset,
-                         accept_count, bcr_errors, bunch_orbit, bunch_bcn_valid, bunch_bcn};
+  assign bunch_status = {accept_count, bcr_errors, bunch_orbit, bunch_bcn_valid, bunch_bcn};
 
-  cdc_bus #(.WIDTH(102)) u_bunch_status (
+  cdc_bus #(.WIDTH(77)) u_bunch_status (
     .src_clk   (clk_bunch),
     .src_rst   (rst_bunch),
     .src_data  (bunch_status),
@@ -532,7 +530,6 @@ module timing_control
   logic        clean_seen;
   logic [11:0] data_seen;
   logic        bunch_valid_seen;
-  logic        master_valid_seen;
   logic [SELECT_NONE-1:0] select;
   select_t     select_next;
   logic        refuse;
@@ -543,7 +540,6 @@ module timing_control
   logic        in_orbit;
   logic        action_clean;
   logic [3:0]  write_strobe;
-  logic [1:0]  host_wrote;
   logic        answer;
   logic        answer_error;
   logic        refuse_in_reset;
@@ -551,7 +547,6 @@ module timing_control
   logic        read_q;
   logic        unwritable_q;
   logic        bunch_read_q;
-  logic        master_read_q;
   logic        answer_in_reset;
   logic [31:0] read_value;
 
@@ -570,7 +565,6 @@ module timing_control
   // decode through the encoded select takes five LUTs
   localparam logic [31:0] KNOWN_OFFSETS  = 32'h0FFF_3F1F;
   localparam logic [31:0] BUNCH_OFFSETS  = 32'h0000_3800;
-  localparam logic [31:0] MASTER_OFFSETS = 32'h0000_0003;
   localparam logic [5*SELECT_CLOCK_COUNT-1:0] SELECT_OFFSETS = {
     5'(REG_ACCEPT_COUNT), 5'(REG_BCR_ERRORS), 5'(REG_BUNCH_COUNTERS), 5'(REG_UNLOCK_COUNT),
     5'(REG_CLOCK_PRESENT), 5'(REG_STATUS), 5'(REG_DOMAIN_RESET), 5'(REG_TOLERANCE_SHIFT),
@@ -621,7 +615,6 @@ module timing_control
     clean_seen        <= reg_wdata[31:12] == '0;
     data_seen         <= reg_wdata[11:0];
     bunch_valid_seen  <= bunch_status_valid;
-    master_valid_seen <= master_valid;
   end
 
   // Judge the access a cycle later
@@ -634,7 +627,6 @@ module timing_control
       read_q          <= 1'b0;
       unwritable_q    <= 1'b0;
       bunch_read_q    <= 1'b0;
-      master_read_q   <= 1'b0;
       write_strobe    <= '0;
       count_value     <= '0;
     end else begin
@@ -651,13 +643,12 @@ module timing_control
       read_q          <= !write_seen;
       unwritable_q    <= write_seen && !writable_next;
       bunch_read_q    <= page_seen && BUNCH_OFFSETS[low_seen] && !bunch_valid_seen;
-      master_read_q   <= page_seen && MASTER_OFFSETS[low_seen] && !master_valid_seen;
     end
   end
 
   // Judge the access from registered terms, because the bus register can be placed far from
   // the decode
-  assign refuse_in_reset = read_q && (bunch_read_q || master_read_q);
+  assign refuse_in_reset = read_q && bunch_read_q;
   assign refuse          = foreign_q || unwritable_q || refuse_in_reset;
 
   // Answer a reset action once every requested reset is seen asserted. Wait 16 cycles
@@ -705,42 +696,28 @@ module timing_control
   // Write the settings and judge the access
   always_ff @(posedge clk_eth) begin
     if (rst_eth) begin
-      bcn_offset      <= '0;
-      accept_latency  <= 12'd160;
       answer          <= 1'b0;
       answer_error    <= 1'b0;
       answer_in_reset <= 1'b0;
-      master_valid    <= 1'b0;
-      host_wrote      <= '0;
     end else begin
       answer       <= request_judged || action_done;
       answer_error <= refuse && !action_done;
       answer_in_reset <= refuse_in_reset;
-      host_wrote   <= host_wrote | write_strobe[1:0];
-
-      // After an Ethernet reset alone, take the copy back from the running bunch
-      // domain, so that it keeps its offset and latency. While the system domains are
-      // in reset the copy here is the valid one.
-      if (!master_valid && (bunch_status_valid || !system_ready)) begin
-        master_valid <= 1'b1;
-        if (bunch_status_valid && bunch_status_eth[101]) begin
-          if (!host_wrote[0]) bcn_offset     <= bunch_status_eth[88:77];
-          if (!host_wrote[1]) accept_latency <= bunch_status_eth[100:89];
-        end
-      end
-
-      if (write_strobe[0]) bcn_offset      <= request_data;
-      if (write_strobe[1]) accept_latency  <= request_data;
     end
   end
 
-  // Keep the monitor settings through an Ethernet reset alone. Only the board reset
-  // returns them to their defaults, and no write strobe is raised while rst_eth is high.
+  // Keep the master copies of the settings through an Ethernet reset. Only the board reset
+  // returns them to their defaults, because the bunch domain may be in reset as well and
+  // then holds no copy to take back. No write strobe is raised while rst_eth is high.
   always_ff @(posedge clk_eth) begin
     if (board_rst_eth) begin
+      bcn_offset      <= '0;
+      accept_latency  <= 12'd160;
       qualify_windows <= 4'd2;
       tolerance_shift <= 4'd6;
     end else if (!rst_eth) begin
+      if (write_strobe[0]) bcn_offset      <= request_data;
+      if (write_strobe[1]) accept_latency  <= request_data;
       if (write_strobe[2]) qualify_windows <= request_data[3:0];
       if (write_strobe[3]) tolerance_shift <= request_data[3:0];
     end

@@ -269,7 +269,6 @@ module clock_gen (
       good_count <= '0;
       bad_count <= '0;
       align_word <= 1'b0;
-      link_aligned <= 1'b0;
       divider_reset <= 1'b1;
       link_hold <= 1'b1;
     end else begin
@@ -289,19 +288,15 @@ module clock_gen (
           if (core_mid) begin
             if (in_phase) begin
               bad_count <= '0;
-              if (good_count == GOOD_LAST) begin
+              if (good_count == GOOD_LAST)
                 align_state <= ALIGNED;
-                link_aligned <= 1'b1;
-              end else begin
+              else
                 good_count <= good_count + 1'b1;
-              end
             end else begin
               good_count <= '0;
               bad_count <= bad_count + 1'b1;
-              if (bad_count == BAD_LAST) begin
+              if (bad_count == BAD_LAST)
                 align_state <= SLIP;
-                link_aligned <= 1'b0;
-              end
             end
           end
         end
@@ -313,6 +308,21 @@ module clock_gen (
         default: align_state <= SETTLE;
       endcase
     end
+  end
+
+  // Clear the flag with the lock loss itself, because the core clock stops with the
+  // PLL and a synchronous clear would wait for its return
+  logic measuring;
+
+  assign measuring = (align_state == MEASURE || align_state == ALIGNED) && core_mid;
+
+  always_ff @(posedge core_clock or posedge rst_core_local) begin
+    if (rst_core_local)
+      link_aligned <= 1'b0;
+    else if (measuring && in_phase && good_count == GOOD_LAST)
+      link_aligned <= 1'b1;
+    else if (measuring && !in_phase && bad_count == BAD_LAST)
+      link_aligned <= 1'b0;
   end
 
   // Count link phases from the crossing mark. The core flop bunch_seen moves

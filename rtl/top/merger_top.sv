@@ -229,10 +229,12 @@ module merger_top
   logic rst_eth_board_inputs;
   logic rst_eth_board_core;
   logic rst_eth_board_port;
+  logic rst_eth_board_readout;
 
-  reset_sync u_eth_board_reset_inputs (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_inputs));
-  reset_sync u_eth_board_reset_core   (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_core));
-  reset_sync u_eth_board_reset_port   (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_port));
+  reset_sync u_eth_board_reset_inputs  (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_inputs));
+  reset_sync u_eth_board_reset_core    (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_core));
+  reset_sync u_eth_board_reset_port    (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_port));
+  reset_sync u_eth_board_reset_readout (.clk(clk_eth), .arst(~board_reset_n), .rst(rst_eth_board_readout));
 
   // Record layout copies in the core and the link are cleared by the board reset only
   logic rst_core_board;
@@ -342,6 +344,7 @@ module merger_top
   link_readout readout (
     .clk_core          (clk_core),
     .rst_core          (rst_core),
+    .rst_core_board    (rst_core_board),
     .core_phase        (core_phase),
     .clk_link          (clk_link),
     .rst_link          (rst_link),
@@ -350,6 +353,7 @@ module merger_top
     .eclk              (eclk),
     .clk_eth           (clk_eth),
     .rst_eth           (rst_eth_readout),
+    .rst_eth_board     (rst_eth_board_readout),
     .rec_valid         (rec_valid),
     .rec_data          (rec_data),
     .rec_bcn           (rec_bcn),

@@ -46,9 +46,11 @@ module link_readout_tb;
 
   // Device under test
   logic                   rst_core = 1'b1;
+  logic                   rst_core_board = 1'b1;
   logic                   rst_link = 1'b1;
   logic                   rst_link_board = 1'b0;
   logic                   rst_eth = 1'b1;
+  logic                   rst_eth_board = 1'b1;
   logic                   rec_valid = 1'b0;
   logic [RECORD_BITS-1:0] rec_data = '0;
   logic                   rec_layout = 1'b0;
@@ -500,6 +502,7 @@ module link_readout_tb;
     // Ethernet first, then the core and link, as after power-up
     repeat (5) @(posedge clk_eth);
     rst_eth <= 1'b0;
+    rst_eth_board <= 1'b0;
     @(posedge clk_eth);
 
     begin_test("register access in the first Ethernet cycle after reset");
@@ -516,6 +519,7 @@ module link_readout_tb;
     #100;
     @(posedge clk_core);
     rst_core <= 1'b0;
+    rst_core_board <= 1'b0;
     @(posedge clk_link);
     rst_link <= 1'b0;
 
@@ -746,6 +750,30 @@ module link_readout_tb;
     gaps_allowed = 1'b0;
     watch_threshold = 1'b0;
     expect_true(threshold_changes == 0, $sformatf("core threshold changed %0d times", threshold_changes));
+    end_test();
+
+    // Ethernet reset that ends while the core is in reset. The core then holds no copy to
+    // take back, so the Ethernet side must keep the count and the threshold.
+    begin_test("Ethernet reset while the core is in reset");
+    reg_access(1'b0, 12'h008, '0, value, error);
+    words = int'(value);
+    fork
+      core_reset(6000);
+      begin
+        #1000;
+        rst_eth = 1'b1;
+        #200;
+        @(posedge clk_eth);
+        rst_eth <= 1'b0;
+      end
+    join
+    wait_crossings(40);
+    reg_access(1'b0, 12'h008, '0, value, error);
+    expect_true(!error && int'(value) == words + 1,
+                $sformatf("restart count %0d after one core reset, was %0d", value, words));
+    reg_access(1'b0, 12'h000, '0, value, error);
+    expect_true(!error && value == 32'd300,
+                $sformatf("busy threshold %0d, error %0d, after the Ethernet reset", value, error));
     end_test();
 
     // Every answer code of unit 3, on the third edge after the request

@@ -375,7 +375,8 @@ module timing_control_tb;
     @(posedge clk_eth);
     while (rst_eth) @(posedge clk_eth);
     reg_access(1'b0, 12'h000, '0, value, error);
-    expect_true(error, "BCN offset readable before it was taken back");
+    expect_true(!error && value == 32'd100,
+                $sformatf("BCN offset %0d, error %0d, in the first cycle after the Ethernet reset", value, error));
     taken = $realtime;
     while ($realtime - taken < 4 * WINDOW_CYCLES * 8.0) begin
       #100;
@@ -394,6 +395,36 @@ module timing_control_tb;
                 "latency changed by the Ethernet reset");
     watch_settings = 1'b0;
     expect_true(settings_changes == 0, $sformatf("bunch settings changed %0d times", settings_changes));
+    end_test();
+
+    // Ethernet reset while the system domains are in reset. The bunch domain then holds no
+    // copy of the settings, so the Ethernet side must keep its own.
+    begin_test("Ethernet reset during a system PLL lock loss");
+    sys_pll_locked = 1'b0;
+    #500;
+    eth_pll_locked = 1'b0;
+    #200;
+    eth_pll_locked = 1'b1;
+    @(posedge clk_eth);
+    while (rst_eth) @(posedge clk_eth);
+    reg_access(1'b0, 12'h000, '0, value, error);
+    expect_true(!error && value == 32'd100, $sformatf("BCN offset %0d, error %0d, after the Ethernet reset", value, error));
+    reg_access(1'b0, 12'h001, '0, value, error);
+    expect_true(!error && value == 32'd150, $sformatf("accept latency %0d, error %0d, after the Ethernet reset", value, error));
+    sys_pll_locked = 1'b1;
+    wait_release(taken, 2ms);
+    expect_true(!rst_bunch, "bunch domain not released after relock");
+    fork
+      pulse_pin(1'b1);
+      wait_core_event(1'b1, seen, 20);
+    join
+    fork
+      pulse_pin(1'b0);
+      wait_core_event(1'b0, seen, 20);
+    join
+    expect_true(seen && int'(core_accept_bcn) == (int'(core_bcn) + ORBIT_LENGTH - 151) % ORBIT_LENGTH,
+                $sformatf("accept at BCN %0d with the core at %0d, latency lost over the Ethernet reset",
+                          core_accept_bcn, core_bcn));
     end_test();
 
     // Lock loss and recovery with the settings re-applied
@@ -423,7 +454,7 @@ module timing_control_tb;
     expect_true(int'(core_accept_bcn) == (int'(core_bcn) + ORBIT_LENGTH - 151) % ORBIT_LENGTH,
                 "latency not re-applied");
     reg_access(1'b0, 12'h00A, '0, value, error);
-    expect_true(value == 1, $sformatf("unlock count %0d", value));
+    expect_true(value == 2, $sformatf("unlock count %0d after two lock losses", value));
     end_test();
 
 
