@@ -307,7 +307,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
      - PHY_CONTROL
      - RW
      - 0
-     - bit 0 holds the PHY in reset
+     - bit 0 holds the PHY in reset. No frame reaches the board while bit 0 is set, so set and clear it within one REQUEST
    * - 0x00C
      - MDIO_COMMAND
      - RW
@@ -428,7 +428,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
      - ``BCR_ERRORS``
      - R
      - 0
-     - BCRs that found the counter away from the offset
+     - BCRs that found the counter away from the offset. The first BCR after a bunch reset is not counted
    * - 0x00D
      - ``ACCEPT_COUNT``
      - R
@@ -541,7 +541,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
      - ``BUSY_THRESHOLD``
      - RW
      - 442
-     - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value
+     - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value. A new value reaches ``ro_busy`` within 0.16 us of the answer to its write, and a record whose busy bit is sampled before then may use either value
    * - 0x004
      - ``READOUT_STATUS``
      - R
@@ -566,7 +566,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
      - ``RESTART_COUNT``
      - R
      - 0
-     - core resets, as carried in the datagrams
+     - core resets, as carried in the datagrams. The start-up and a board reset clear the count and then count their own core reset, so the first core run carries 1
    * - 0x009
      - ``DISCARD_COUNT``
      - R
@@ -650,7 +650,7 @@ Units 8 to 15, node receivers 0 to 7
      - ``STATUS``
      - read
      - 0
-     - bits 1:0 state (0 ``HUNT``, 1 ``CONFIRM``, 2 ``LOCKED``), bit 2 locked, bit 3 delays applied, bit 8 odd offset, bits 7:4 offset step within the parity
+     - bits 1:0 state (0 ``HUNT``, 1 ``CONFIRM``, 2 ``LOCKED``), bit 2 locked, bit 3 delays applied, bit 8 odd offset (frames start in the second half of a node clock cycle), bits 7:4 offset step within the parity
    * - 0x002
      - ``FRAMES``
      - read

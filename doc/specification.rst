@@ -288,6 +288,9 @@ mask from ``check_frame`` and ``model_frame_check``.
    * - 2
      - spare bits not zero
 
+The board acts on bits 0 and 1 only. A node must send the spare bits as 0, and the
+board ignores them.
+
 Node lines
 ~~~~~~~~~~
 
@@ -3339,7 +3342,7 @@ Two modules sit between the machine, the core and the host. ``timing_control`` c
 Timing unit
 -----------
 
-The accept and bunch-counter reset (BCR) pins are sampled with the rising edge of ``clk_bunch``. Bunch cycle n is the cycle that the sampling edge starts. A BCR sampled in cycle n makes cycle n+1 carry BCN = ``BCN_OFFSET``. Between BCRs the BCN counts up by one per crossing and wraps from 3563 to 0, and the 16-bit orbit counter advances after every crossing with BCN 3563. A BCR that arrives when the counter would not have reached the offset by itself is still taken and is counted in ``BCR_ERRORS``. The BCN is valid from the first BCR after the bunch domain leaves reset.
+The accept and bunch-counter reset (BCR) pins are sampled with the rising edge of ``clk_bunch``. Bunch cycle n is the cycle that the sampling edge starts. A BCR sampled in cycle n makes cycle n+1 carry BCN = ``BCN_OFFSET``. Between BCRs the BCN counts up by one per crossing and wraps from 3563 to 0, and the 16-bit orbit counter advances after every crossing with BCN 3563. A BCR that arrives when the counter would not have reached the offset by itself is still taken and is counted in ``BCR_ERRORS``. The BCN is valid from the first BCR after the bunch domain leaves reset, and that BCR is not counted.
 
 An accept sampled in bunch cycle m names the crossing whose BCN was current in cycle m, less ``ACCEPT_LATENCY`` crossings (160 by default, modulo 3564). You set the two registers so that this is the crossing that the central trigger accepted. The orbit of the named crossing is one less when the subtraction wraps.
 
@@ -3604,7 +3607,7 @@ Board state
    * - ``issued``
      - 16
      - 0
-     - the session number most recently returned in an OPEN reply
+     - the session number most recently returned in an OPEN reply. Until the first OPEN reply after a reset no session is issued, and no REQUEST matches ``issued``
    * - ``current``
      - 16 and a valid bit
      - invalid
@@ -3735,9 +3738,9 @@ Every register datagram starts with the 8-byte header of the register protocol (
    * - RESPONSE (0x82)
      - count, then one 12-byte answer per operation: op, address (24 bits), data (32 bits), status (8 bits), three zero bytes
    * - REJECT (0xE0)
-     - one reason byte: 1 old sequence, 2 stale session, 3 restarting
+     - one reason byte: 1 old sequence, 2 stale session, 3 restarting. The header carries the session and sequence of the rejected datagram
 
-The answer data is the read data of a read and the written data of a write, and zero whenever the status is not 0. The limit of 120 operations keeps the largest RESPONSE (1450 bytes) within one 1500-byte IP datagram. A REQUEST whose count exceeds the limit or does not fit its UDP length is dropped without an answer.
+The answer data is the read data of a read and the written data of a write, and zero whenever the status is not 0. The limit of 120 operations keeps the largest RESPONSE (1450 bytes) within one 1500-byte IP datagram. A REQUEST whose count exceeds the limit or does not fit its UDP length is dropped without an answer. Bytes after the body that the type and count give are ignored.
 
 Sessions and sequences
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -3863,7 +3866,7 @@ RGMII and MAC
 Receive
 ~~~~~~~
 
-Each receive pad goes into an IDDRX1F clocked by RXC. The rising edge carries bits 3:0 and RX_DV, and the falling edge carries bits 7:4 and RX_DV xor RX_ER. The receive clock domain strips the preamble and the SFD, marks the last byte of each frame and writes the bytes into an ``async_fifo`` of 16 words of 10 bits (byte, error, last). A frame with RX_ER asserted anywhere is marked in error. The Ethernet domain reads one byte per cycle and pauses for 5 cycles only after the last byte of a frame, while at least 20 byte times (gap, preamble and SFD) separate two frames, so the pause never adds to the next frame. After a write, ``rd_empty`` falls on the fifth ``clk_eth`` edge, and after a pop the entry is free for the writer on the third RXC edge. A continuous stream into a reader 100 ppm faster therefore keeps about 9 of the 16 entries in use, and the FIFO testbench (``make fifo-tb``) measured a peak of 8.
+Each receive pad goes into an IDDRX1F clocked by RXC. The rising edge carries bits 3:0 and RX_DV, and the falling edge carries bits 7:4 and RX_DV xor RX_ER. The receive clock domain strips the preamble and the SFD, marks the last byte of each frame and writes the bytes into an ``async_fifo`` of 16 words of 10 bits (byte, error, last). A frame starts at its SFD, whatever the length of the preamble before it. A frame with RX_ER asserted anywhere is marked in error. The Ethernet domain reads one byte per cycle and pauses for 5 cycles only after the last byte of a frame, while at least 20 byte times (gap, preamble and SFD) separate two frames, so the pause never adds to the next frame. After a write, ``rd_empty`` falls on the fifth ``clk_eth`` edge, and after a pop the entry is free for the writer on the third RXC edge. A continuous stream into a reader 100 ppm faster therefore keeps about 9 of the 16 entries in use, and the FIFO testbench (``make fifo-tb``) measured a peak of 8.
 
 The Ethernet domain checks the FCS by the CRC-32 residue (0xDEBB20E3) and parses the headers as the bytes pass. A frame is taken only when its destination is the board MAC address or broadcast. Its bytes are written into one of two receive slots of 1024 bytes, which hold the largest REQUEST (1016 bytes with its FCS), and a longer frame is dropped. When both slots are waiting to be handled, a new frame is dropped and counted. Every frame is also written into the echo buffer when a half of it is free, but only an ARP request or a register datagram keeps its slot once the frame is judged (see ICMP echo).
 
@@ -4325,6 +4328,7 @@ Ethernet port
 - every unit 0 setting (``SCRATCH``, the board and readout addresses, the readout port and ``READOUT_CONTROL``) keeps its value, because only the board reset clears these registers, and readout resumes without the host. ``PHY_CONTROL`` returns to 0 and an MDIO command in progress is abandoned. The settings of the other units are kept as well, as their chapters describe,
 - no session is current and ``issued`` is 0, so every REQUEST is rejected as stale until a new OPEN,
 - for the start-up hold of 10 ms the PHY is held in reset and every OPEN is rejected with reason 3, so that no datagram sent before the reset can still be in the network when sessions are issued again,
+- readout datagrams of the start-up hold go to a PHY in reset and are lost, although ``COUNT_READOUT_SENT`` counts them, and the event counter of the next datagram shows the gap,
 - a frame or request in progress is lost without an answer, and so is a payload in the staging memory,
 - a frame being sent is cut, and both halves of the echo buffer are cleared, so the echo requests they held are not answered.
 

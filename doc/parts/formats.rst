@@ -200,6 +200,9 @@ mask from ``check_frame`` and ``model_frame_check``.
    * - 2
      - spare bits not zero
 
+The board acts on bits 0 and 1 only. A node must send the spare bits as 0, and the
+board ignores them.
+
 Node lines
 ~~~~~~~~~~
 

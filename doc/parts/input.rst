@@ -319,7 +319,7 @@ Units 8 to 15, node receivers 0 to 7
      - ``STATUS``
      - read
      - 0
-     - bits 1:0 state (0 ``HUNT``, 1 ``CONFIRM``, 2 ``LOCKED``), bit 2 locked, bit 3 delays applied, bit 8 odd offset, bits 7:4 offset step within the parity
+     - bits 1:0 state (0 ``HUNT``, 1 ``CONFIRM``, 2 ``LOCKED``), bit 2 locked, bit 3 delays applied, bit 8 odd offset (frames start in the second half of a node clock cycle), bits 7:4 offset step within the parity
    * - 0x002
      - ``FRAMES``
      - read

@@ -6,7 +6,7 @@ Two modules sit between the machine, the core and the host. ``timing_control`` c
 Timing unit
 -----------
 
-The accept and bunch-counter reset (BCR) pins are sampled with the rising edge of ``clk_bunch``. Bunch cycle n is the cycle that the sampling edge starts. A BCR sampled in cycle n makes cycle n+1 carry BCN = ``BCN_OFFSET``. Between BCRs the BCN counts up by one per crossing and wraps from 3563 to 0, and the 16-bit orbit counter advances after every crossing with BCN 3563. A BCR that arrives when the counter would not have reached the offset by itself is still taken and is counted in ``BCR_ERRORS``. The BCN is valid from the first BCR after the bunch domain leaves reset.
+The accept and bunch-counter reset (BCR) pins are sampled with the rising edge of ``clk_bunch``. Bunch cycle n is the cycle that the sampling edge starts. A BCR sampled in cycle n makes cycle n+1 carry BCN = ``BCN_OFFSET``. Between BCRs the BCN counts up by one per crossing and wraps from 3563 to 0, and the 16-bit orbit counter advances after every crossing with BCN 3563. A BCR that arrives when the counter would not have reached the offset by itself is still taken and is counted in ``BCR_ERRORS``. The BCN is valid from the first BCR after the bunch domain leaves reset, and that BCR is not counted.
 
 An accept sampled in bunch cycle m names the crossing whose BCN was current in cycle m, less ``ACCEPT_LATENCY`` crossings (160 by default, modulo 3564). You set the two registers so that this is the crossing that the central trigger accepted. The orbit of the named crossing is one less when the subtraction wraps.
 
@@ -360,7 +360,7 @@ Offsets are 32-bit word addresses within the unit. A write to a read-only or unu
      - ``BCR_ERRORS``
      - R
      - 0
-     - BCRs that found the counter away from the offset
+     - BCRs that found the counter away from the offset. The first BCR after a bunch reset is not counted
    * - 0x00D
      - ``ACCEPT_COUNT``
      - R
@@ -389,7 +389,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
      - ``BUSY_THRESHOLD``
      - RW
      - 442
-     - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value
+     - ``ro_busy`` when the FIFO level plus 26 words per queued descriptor reaches this value. A new value reaches ``ro_busy`` within 0.16 us of the answer to its write, and a record whose busy bit is sampled before then may use either value
    * - 0x004
      - ``READOUT_STATUS``
      - R
@@ -414,7 +414,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, of 0x00A while the 
      - ``RESTART_COUNT``
      - R
      - 0
-     - core resets, as carried in the datagrams
+     - core resets, as carried in the datagrams. The start-up and a board reset clear the count and then count their own core reset, so the first core run carries 1
    * - 0x009
      - ``DISCARD_COUNT``
      - R

@@ -196,7 +196,7 @@ Board state
    * - ``issued``
      - 16
      - 0
-     - the session number most recently returned in an OPEN reply
+     - the session number most recently returned in an OPEN reply. Until the first OPEN reply after a reset no session is issued, and no REQUEST matches ``issued``
    * - ``current``
      - 16 and a valid bit
      - invalid
