@@ -62,7 +62,28 @@ its session at 66.6 us, as the RTL build does. bf8597b makes that change. On bf8
 host exchange: the caller of the server waited for the end of its job with an edge wait too,
 which missed it in the same way. c0348ab makes that wait a level test as well. In the RTL build
 with `NETLIST` defined the `registers` case then passed, and `make tb-smoke` passed 5 of 5 on
-c0348ab. `make tb-full` and `make tb-netlist` have not run on c0348ab.
+c0348ab. `make tb-full` and `make tb-netlist` had not run on c0348ab when the run was recorded.
+
+### The netlist and full cases after the testbench fix (7e126eb)
+
+7e126eb carries both level waits and the RTL of 1abb153. On a fresh host, with an empty build
+folder, `make tb-netlist` and `make tb-full` ran side by side with one place and route:
+
+| Target | Start to end | Result |
+|---|---|---|
+| `tb-full` | 23:25 to 23:30 | 56 passed, 0 failed, line coverage 96.3 % (3,167 of 3,288 lines) |
+| `tb-netlist` | 23:25 to 00:01 | 13 passed, 0 failed; the netlist testbench built until 23:52, and the 13 cases took 1 to 4 minutes each, 7 at a time |
+
+```
+running 13 cases from build/release/netlist/cases.list
+pass reset_eth_rx_host (build/release/netlist/cases/reset_eth_rx_host.log)
+...
+pass settings_eth (build/release/netlist/cases/settings_eth.log)
+13 passed, 0 failed
+```
+
+The netlist cases of the release 2.1 RTL therefore pass once the testbench's waits are level
+tests. This is a development run on a commit after the release commit, not a release run.
 
 `pnr-seeds` exits with status 0 because the committed seed and at least one other meet every
 clock, the closure rule of release 2.0. The bar of this release, every clock on all four seeds,
