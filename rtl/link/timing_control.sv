@@ -418,18 +418,23 @@ module timing_control
   logic [1:0]  capture_accept_orbit;
   logic        bcr_since_reset;
 
-  // Find the event phase from the bunch tick. The sampler sees the tick change only on
-  // the core edge between bunch edges, because both clocks leave one PLL with
-  // coincident rising edges. This path must meet the same-edge hold bound. The tick is
-  // taken only once both samples are real, because after a core reset alone the reset
-  // value against a running tick would show an edge in the wrong phase.
+  // Find the event phase from the bunch tick. Both clocks leave one PLL with coincident
+  // rising edges, so the tick is taken on the falling core edge, half a core cycle from
+  // every bunch edge, and then on the core edge between bunch edges. The tick is taken
+  // only once both samples are real, because after a core reset alone the reset value
+  // against a running tick would show an edge in the wrong phase.
+  logic tick_fall;
+
+  always_ff @(negedge clk_core)
+    tick_fall <= bunch_tick;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       tick_sample <= 1'b0;
       tick_last   <= 1'b0;
       tick_primed <= '0;
     end else begin
-      tick_sample <= bunch_tick;
+      tick_sample <= tick_fall;
       tick_last   <= tick_sample;
       tick_primed <= {tick_primed[0], 1'b1};
     end

@@ -228,7 +228,11 @@ module clock_gen (
 
   // Sample both toggles with the core clock. These are single-flop transfers
   // between outputs of one PLL. A rare late sample only delays the verdict,
-  // because alignment needs many equal verdicts in a row.
+  // because alignment needs many equal verdicts in a row. The bunch toggle is
+  // taken on the falling core edge first, because every rising core edge
+  // coincides with a bunch edge and a sample there would rest on the skew of
+  // the two clock networks.
+  logic bunch_fall;
   logic bunch_seen;
   logic bunch_seen_last;
   logic link_seen;
@@ -236,8 +240,11 @@ module clock_gen (
   logic core_mid;
   logic in_phase;
 
+  always_ff @(negedge core_clock)
+    bunch_fall <= bunch_toggle;
+
   always_ff @(posedge core_clock) begin
-    bunch_seen      <= bunch_toggle;
+    bunch_seen      <= bunch_fall;
     bunch_seen_last <= bunch_seen;
     link_seen       <= link_toggle;
     link_seen_last  <= link_seen;
