@@ -60,7 +60,8 @@ time. A node whose clock returns is held in reset for up to three windows (2400 
 
 The Ethernet start-up hold is shortened in the same way, from 10 ms to 20 us. The top level has
 no parameter for it, so 20 us after every release of ``rst_eth`` the testbench forces the hold
-counter of ``eth_port`` to two cycles before its end and releases it again.
+counter of ``eth_port`` to two cycles before its end and releases it again. A case can set
+another length (``startup_ns``) for the releases that follow, as ``restart_eth_outage`` does.
 
 The simulation is built with ``SIMULATION`` defined, which turns on the collision model of
 ``ram_sdp``. A read within 1.5 ns of a write to the same address on the other clock returns a
@@ -192,6 +193,10 @@ captures TXD and TX_CTL on both edges of TXC. Every frame of the board is taken 
 Processes that send frames take the wire in the order in which they asked, so a process that
 sends back to back cannot keep the others off it.
 
+The MDIO line is only pulled up, so an MDIO read finds no PHY and returns all ones. A case can
+set ``phy_answers`` to turn on a PHY management model in ``tb_top``, which answers every read
+with 0x1234 plus the register number.
+
 The host follows the host rules of the register protocol. It takes the sequence of each OPEN
 from a free-running counter of microseconds (a run lasts less than a few milliseconds, so a
 millisecond counter would not move), accepts only the OPEN reply that echoes it, waits 5 us and
@@ -200,10 +205,11 @@ on REJECT stale session. A REJECT old sequence for its own request is an error. 
 run in one process of the testbench, and the cases hand their requests to it.
 
 The readout checker requires that the event counter runs on by one within a restart count and
-that a new restart count is larger than the last. Each datagram must name the crossing of the
-oldest accept not yet shipped (the accepted crossing is the crossing of the sampling edge less
-``ACCEPT_LATENCY``), and its orbit must stay at a fixed offset from the machine orbit within a
-restart count. The whole frame is then compared byte for byte with a frame built from the
+that a new restart count is larger than the last. Event 0 under the restart count of the datagram
+before it is reported as a new core run that carries the count of an earlier one. Each datagram
+must name the crossing of the oldest accept not yet shipped (the accepted crossing is the crossing
+of the sampling edge less ``ACCEPT_LATENCY``), and its orbit must stay at a fixed offset from the
+machine orbit within a restart count. The whole frame is then compared byte for byte with a frame built from the
 model's datagram (``model_readout_datagram``). Its frame is the frame as sent for that crossing
 and its record is the link record received for that crossing, which the scoreboard has already
 compared with the model. A flagged record may come with its frame or with zeros. A datagram with
@@ -385,6 +391,33 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        mid-traffic. Registers behind the reset are polled in requests of 24 reads through the
        reset and its release. A node clock stop right after an answered spy arm command and
        another while the command is in flight must leave the spy idle afterwards (R5).
+   * - ``aligned_outage``
+     - the bunch clock stopped for 30 us, then a board reset of 5 us while the board runs. From
+       5 us into the outage the LEDs are read every 500 ns and ``STATUS`` three times, and both
+       must read 0x1, with only the Ethernet PLL locked. Over the board reset and the 6 us after
+       it, LED bit 2 (link aligned) must be clear at every read that finds bit 1 (system PLL
+       locked) clear. The LEDs must return to 0xF after each.
+   * - ``filler_core_reset``
+     - ``DOMAIN_RESET`` written with 0x200 (core alone) with ``READ_DELAY`` at 20. Every record
+       start on the clock lane, from before the reset until the link takes its first record from
+       the core after the release, must come one crossing after the one before and at the offset
+       from its bunch edge that 100 good records showed before the reset. The read delay must be
+       even, because with an odd one the capture edge of the records is the one that a cleared
+       record phase gives. The core's first records after the release are not checked, because
+       they may fall at a time that depends on the release.
+   * - ``mdio_board_reset``
+     - the PHY model answers an MDIO read of PHY 2 register 2 with 0x1236, then ``board_reset_n``
+       is pulsed for 1 us. After the start-up hold, ``MDIO_STATUS`` must read 0 before any MDIO
+       command. The same is required after an Ethernet reset (25 MHz oscillator stopped for
+       2 us) that follows a second read. ``MDIO_STATUS`` is also read at the first session, which
+       with ``+verilator+rand+reset+2`` (``mdio_board_reset_random``) checks the register after
+       the testbench's own board reset from random start values.
+   * - ``restart_eth_outage``
+     - readout on and ``RESTART_COUNT`` 1, then the bunch clock stopped and 5 us later the 25 MHz
+       oscillator stopped for 20 us, so that the Ethernet domain leaves reset while the core is in
+       reset. The start-up hold of this reset is 400 us, and the bunch clock returns 300 us before
+       it ends, so the core runs again inside the hold. After the hold ``RESTART_COUNT`` must read
+       2, and the datagrams of the new core run must carry restart count 2 from event 0.
 
 In ``settings`` the scoreboard counts the records that arrive while the settings are written
 without checking them, and it learns the record latency again afterwards. Node 3 is allowed
@@ -636,6 +669,8 @@ hierarchy, which the flattened netlist does not keep:
      - it forces ``eth_pll_locked``
    * - reset timing, hold length and "no other domain reset"
      - they read the reset nets. The host variant checks the same effects from the pins only.
+   * - ``filler_core_reset``
+     - it reads ``rst_core`` and the serializer's ``sending_filler`` to find the filler records
    * - ``relock_late``, ``late_frame``, ``boundary`` (collision counts)
      - they read the receiver state and the buffer collision counters, and the netlist has no
        collision model

@@ -555,7 +555,11 @@
             "reset_eth": case_reset_eth();
             "settings_eth": case_settings_eth();
             "reset_held": case_reset_held();
+            "aligned_outage": case_aligned_outage();
+            "mdio_board_reset": case_mdio_board_reset();
+            "restart_eth_outage": case_restart_eth_outage();
 `ifndef NETLIST
+            "filler_core_reset": case_filler_core_reset();
             "relock_late": case_relock_late();
             "layout_cut": case_layout_cut();
             "long_readout": case_long_readout();

@@ -15,14 +15,15 @@
     localparam logic [15:0] DAQ_PORT  = 16'hC351;
 
     // Shorten the start-up hold from 10 ms to 20 us. The top level has no parameter
-    // for it, so the hold counter is moved to two cycles before its end.
-    localparam real STARTUP_NS = 20000.0;
+    // for it, so the hold counter is moved to two cycles before its end. A case may
+    // set another length for the releases that follow.
+    real startup_ns = 20000.0;
 
     // Apply the force half a cycle after a clock edge. The netlist copies the count into
     // the counter flops, and a copy made in the time step of an edge is overwritten by
     // their own update.
     always @(negedge dut.rst_eth) begin
-        #(STARTUP_NS);
+        #(startup_ns);
         @(negedge dut.clk_eth);
         if (dut.ethernet.restarting === 1'b1 && dut.rst_eth === 1'b0) begin
             force dut.ethernet.startup_count = 21'(1_250_000 - 2);
@@ -442,6 +443,9 @@
                 ro_start_gaps++;
             ro_restart = restart;
             ro_orbit_known = 1'b0;
+        end else if (event_number == 0 && ro_event >= 0) begin
+            ro_error($sformatf("event 0 after event %0d under restart count %0d, a new core run with the count of the run before",
+                               ro_event, restart));
         end else if (ro_gap_allowed && longint'(event_number) > ro_event + 1) begin
             ro_gaps++;
             ro_gap_allowed = 1'b0;

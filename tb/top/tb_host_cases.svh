@@ -2693,3 +2693,412 @@
     endtask
 
 `endif
+
+    // Status LEDs read every 500 ns over a stretch. With exact set each read must equal the
+    // value expected. Otherwise bit 2 (link aligned) must be clear whenever bit 1 (system PLL
+    // locked) is, and at least one read must find the PLL unlocked.
+    task automatic led_reads(input real length_ns, input bit exact, input logic [3:0] expected, input string what);
+        real start = $realtime;
+        real first_wrong = -1.0;
+        logic [3:0] seen_wrong;
+        int reads = 0;
+        int unlocked = 0;
+        int wrong = 0;
+        while ($realtime - start < length_ns) begin
+            bit ok;
+            ok = exact ? led === expected : !(led[1] === 1'b0 && led[2] !== 1'b0);
+            reads++;
+            unlocked += int'(led[1] === 1'b0);
+            if (!ok) begin
+                if (wrong == 0) begin
+                    first_wrong = $realtime;
+                    seen_wrong = led;
+                end
+                wrong++;
+            end
+            #500;
+        end
+        if (exact)
+            require(wrong == 0, wrong == 0 ? $sformatf("led 0x%h at each of %0d reads over %s", expected, reads, what) :
+                    $sformatf("led read 0x%h at %0d of %0d reads over %s (first at %0.3f ns), expected 0x%h", seen_wrong,
+                              wrong, reads, what, first_wrong, expected));
+        else
+            require(wrong == 0 && unlocked > 0, wrong == 0 ?
+                    $sformatf("led bit 2 clear at each of %0d reads with the system PLL unlocked over %s (%0d reads)",
+                              unlocked, what, reads) :
+                    $sformatf("led read 0x%h at %0d of %0d reads with the system PLL unlocked over %s (first at %0.3f ns), expected bit 2 clear",
+                              seen_wrong, wrong, unlocked, what, first_wrong));
+    endtask
+
+    // Wait at most 200 us for the Ethernet PLL to lose lock and lock again, then for the reset
+    // synchronizer behind it. The LED is taken in place of rst_eth, so the case runs on the
+    // netlist too.
+    task automatic wait_eth_relock();
+        real start = $realtime;
+        while (led[0] !== 1'b0 && $realtime - start < 200000.0)
+            #100;
+        while (led[0] !== 1'b1 && $realtime - start < 200000.0)
+            #100;
+        require(led[0] === 1'b1 && $realtime - start < 200000.0,
+                $sformatf("Ethernet PLL locked again %0.1f us after %0.3f ns", ($realtime - start) / 1000.0, start));
+        #100;
+    endtask
+
+    // Wait at most 200 us for every status LED
+    task automatic wait_leds_all(input string what);
+        real start = $realtime;
+        while (led !== 4'hF && $realtime - start < 200000.0)
+            #100;
+        require(led === 4'hF, $sformatf("led 0x%h %0.1f us after %s", led, ($realtime - start) / 1000.0, what));
+    endtask
+
+    // Link aligned must be clear while the system PLL is unlocked, over a bunch clock outage
+    // and over a board reset given while the board runs
+    task automatic case_aligned_outage();
+        logic [31:0] data;
+        logic [7:0] status;
+        real stop;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        while (crossing < global_grace_until)
+            @(crossing);
+        require(led === 4'hF, $sformatf("led 0x%h before the outage", led));
+        host_check_read(24'h001008, STATUS_ALL, "STATUS before, every flag set");
+
+        // bunch clock stopped for 30 us, read from 5 us on
+        $display("  %0.3f ns: bunch clock stopped for 30 us", $realtime);
+        mark_disturbance();
+        clocks.bunch_enabled = 1'b0;
+        stop = $realtime;
+        #5000;
+        fork
+            led_reads(24000.0, 1'b1, 4'h1, "the bunch clock outage");
+            for (int r = 0; r < 3; r++) begin
+                if ($realtime < stop + 5000.0 + 8000.0 * r)
+                    #(stop + 5000.0 + 8000.0 * r - $realtime);
+                host_read(24'h001008, data, status);
+                require(status == 8'd0 && data == 32'h1 && $realtime < stop + 30000.0,
+                        $sformatf("STATUS read 0x%08h with status %0d, answered %0.1f us into the outage, expected 0x1", data,
+                                  status, ($realtime - stop) / 1000.0));
+            end
+        join
+        if ($realtime < stop + 30000.0)
+            #(stop + 30000.0 - $realtime);
+        clocks.bunch_enabled = 1'b1;
+        $display("  %0.3f ns: bunch clock restarted", $realtime);
+        wait_board_ready();
+        wait_leds_all("the core left reset");
+        while (crossing < global_grace_until + 200)
+            @(crossing);
+        expect_recovered("bunch clock outage");
+        host_check_read(24'h001008, STATUS_ALL, "STATUS after the outage, every flag set");
+
+        // board reset of 5 us, read through the pulse and the PLL locks after it
+        $display("  %0.3f ns: board reset for 5 us", $realtime);
+        mark_disturbance();
+        board_reset_n = 1'b0;
+        led_reads(5000.0, 1'b0, 4'h0, "the board reset pulse");
+        board_reset_n = 1'b1;
+        led_reads(6000.0, 1'b0, 4'h0, "the PLL locks after the board reset");
+        wait_board_ready();
+        wait_leds_all("the core left reset");
+        while (crossing < global_grace_until + 200)
+            @(crossing);
+        expect_recovered("board reset");
+        host_open();
+        host_check_read(24'h001008, STATUS_ALL, "STATUS after the board reset, every flag set");
+    endtask
+
+    // MDIO_STATUS must read its reset value after a board reset and after an Ethernet reset,
+    // with the data of a read made before each
+    localparam logic [23:0] MDIO_COMMAND = 24'h00000C;
+    localparam logic [23:0] MDIO_STATUS = 24'h00000D;
+
+    task automatic mdio_read_phy(input string what);
+        host_write(MDIO_COMMAND, 32'h0442_0000, "MDIO read of PHY 2 register 2 started");
+        #40000;
+        host_check_read(MDIO_STATUS, 32'h0000_1236, $sformatf("MDIO_STATUS holds the PHY's answer 0x1236 %s", what));
+    endtask
+
+    task automatic mdio_status_cleared(input string what);
+        logic [31:0] data;
+        logic [7:0] status;
+        host_read(MDIO_STATUS, data, status);
+        require(status == 8'd0 && data == 32'h0, $sformatf("MDIO_STATUS read 0x%08h with status %0d %s, expected 0", data,
+                                                          status, what));
+    endtask
+
+    task automatic case_mdio_board_reset();
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        phy_answers = 1'b1;
+        host_open();
+
+        // At the first session the register shows the start of the simulation, which is random
+        // only with +verilator+rand+reset+2
+        mdio_status_cleared("at the first session");
+        mdio_read_phy("before the board reset");
+
+        // board reset in mid-traffic
+        $display("  %0.3f ns: board reset", $realtime);
+        mark_disturbance();
+        board_reset_n = 1'b0;
+        #1000;
+        board_reset_n = 1'b1;
+        wait_eth_relock();
+        host_flush_replies();
+        host_open();
+        mdio_status_cleared("after the board reset, before any MDIO command");
+        wait_board_ready();
+
+        // Ethernet reset alone
+        mdio_read_phy("before the Ethernet reset");
+        $display("  %0.3f ns: Ethernet oscillator stopped for 2 us", $realtime);
+        clocks.eth_enabled = 1'b0;
+        #2000;
+        clocks.eth_enabled = 1'b1;
+        wait_eth_relock();
+        host_flush_replies();
+        host_open();
+        mdio_status_cleared("after the Ethernet reset, before any MDIO command");
+        while (crossing < global_grace_until + 200)
+            @(crossing);
+        expect_recovered("board reset");
+    endtask
+
+    // Restart count over an Ethernet reset that ends while the core is in reset. The
+    // testbench ends the start-up hold 20 us after every release of rst_eth (startup_ns).
+    // This case sets 400 us for its own Ethernet reset, so that the bunch clock returns
+    // 300 us before the hold ends and the core runs again inside the hold, as it does
+    // inside the 10 ms hold of the board.
+    task automatic case_restart_eth_outage();
+        logic [31:0] restart_count;
+        logic [31:0] data;
+        logic [7:0] status;
+        real stop;
+        real release_at;
+        int datagrams_before;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        host_readout_enable();
+        wait_table_loaded();
+        while (crossing < global_grace_until)
+            @(crossing);
+        clocks.rule_accepts = 1'b1;
+        clocks.accepts_enabled = 1'b1;
+        wait_crossings(4000);
+
+        // first core run
+        host_read(24'h003008, restart_count, status);
+        require(status == 8'd0 && restart_count == 32'd1 && ro_restart == 1 && ro_datagrams > 0 && ro_start_gaps == 0,
+                $sformatf("first core run: RESTART_COUNT %0d, %0d datagrams with restart count %0d from event 0",
+                          restart_count, ro_datagrams, ro_restart));
+
+        // bunch clock stopped, so the lock loss resets the core
+        $display("  %0.3f ns: bunch clock stopped", $realtime);
+        mark_disturbance();
+        ro_no_data_allowed = 1'b1;
+        clocks.bunch_enabled = 1'b0;
+        stop = $realtime;
+        #5000;
+
+        // oscillator stopped for 20 us while the core is in reset
+        $display("  %0.3f ns: Ethernet oscillator stopped for 20 us, start-up hold of 400 us after it", $realtime);
+        startup_ns = 400000.0;
+        clocks.eth_enabled = 1'b0;
+        #20000;
+        clocks.eth_enabled = 1'b1;
+        wait_eth_relock();
+        release_at = $realtime;
+        require(led[3] === 1'b0, $sformatf("Ethernet domain out of reset at %0.3f ns with the core still in reset (led 0x%h)",
+                                           release_at, led));
+
+        // bunch clock back 300 us before the hold ends
+        #(release_at + startup_ns - 300000.0 - $realtime);
+        clocks.bunch_enabled = 1'b1;
+        $display("  %0.3f ns: bunch clock restarted, %0.1f us after it stopped", $realtime, ($realtime - stop) / 1000.0);
+        datagrams_before = ro_datagrams;
+        wait_board_ready();
+        require($realtime < release_at + startup_ns, $sformatf("core out of reset %0.1f us before the start-up hold ends",
+                                                               (release_at + startup_ns - $realtime) / 1000.0));
+
+        // after the hold
+        if ($realtime < release_at + startup_ns + 1000.0)
+            #(release_at + startup_ns + 1000.0 - $realtime);
+        startup_ns = 20000.0;
+        host_flush_replies();
+        host_open();
+        host_read(24'h003008, data, status);
+        require(status == 8'd0 && data == restart_count + 32'd1,
+                $sformatf("RESTART_COUNT read %0d with status %0d after the hold, expected %0d, one advance for the one core reset",
+                          data, status, restart_count + 32'd1));
+
+        // datagrams of the new run
+        while (crossing < global_grace_until + 4000)
+            @(crossing);
+        ro_no_data_allowed = 1'b0;
+        require(ro_datagrams > datagrams_before && ro_restart == int'(restart_count) + 1,
+                $sformatf("%0d datagrams of the new core run, the last with restart count %0d, expected %0d",
+                          ro_datagrams - datagrams_before, ro_restart, restart_count + 32'd1));
+        require(ro_restarts_seen == 1 && ro_start_gaps == 0,
+                $sformatf("%0d new restart counts in the datagrams, expected 1, %0d runs not starting at event 0",
+                          ro_restarts_seen, ro_start_gaps));
+        expect_recovered("bunch clock and oscillator outage");
+        clocks.accepts_enabled = 1'b0;
+        wait_crossings(600);
+        $display("  %0d datagrams, %0d good, %0d flagged, %0d no data, %0d wrong, %0d accepts without a datagram",
+                 ro_datagrams, ro_good, ro_flagged, ro_no_data, ro_errors, ro_accepts_lost);
+    endtask
+
+`ifndef NETLIST
+    // Record starts on the clock lane, as offsets from the bunch edge of their crossing.
+    // State 1 learns the record time from good records, state 2 checks every start from
+    // before a core reset until the link takes its first record from the core after the
+    // release.
+    int  lane_watch = 0;
+    real lane_offset = 0.0;
+    real lane_last = -1.0;
+    int  lane_learned = 0;
+    int  lane_spread = 0;
+    bit  lane_reset_seen = 1'b0;
+    bit  lane_release_seen = 1'b0;
+    int  lane_starts = 0;
+    int  lane_fillers = 0;
+    int  lane_late = 0;
+    int  lane_late_fillers = 0;
+    int  lane_breaks = 0;
+    real lane_late_offset = 0.0;
+
+    function automatic real crossing_offset(input real t);
+        real offset = t - crossing_time[slot(crossing)];
+        return offset - CROSSING_NS * $floor(offset / CROSSING_NS);
+    endfunction
+
+    // difference of two offsets, folded into half a crossing either side
+    function automatic real offset_difference(input real a, input real b);
+        real difference = a - b;
+        return difference - CROSSING_NS * $floor(difference / CROSSING_NS + 0.5);
+    endfunction
+
+    always @(posedge dut.rst_core)
+        if (lane_watch == 2)
+            lane_reset_seen = 1'b1;
+
+    always @(negedge dut.rst_core)
+        if (lane_watch == 2 && lane_reset_seen)
+            lane_release_seen = 1'b1;
+
+    // The serializer sets sending_filler at the capture edge, 12.5 ns before the clock lane
+    // rises for that record, and keeps it to the next capture.
+    always @(posedge link_clk) begin
+        real offset;
+        real interval;
+        real off_time;
+        bit  filler;
+        if (lane_watch == 1 || lane_watch == 2) begin
+            offset = crossing_offset($realtime);
+            interval = $realtime - lane_last;
+            off_time = offset_difference(offset, lane_offset);
+        end
+        if (lane_watch == 1) begin
+            if (lane_learned == 0)
+                lane_offset = offset;
+            else if (offset_difference(offset, lane_offset) > 0.1 || offset_difference(offset, lane_offset) < -0.1)
+                lane_spread++;
+            lane_learned++;
+        end else if (lane_watch == 2) begin
+            filler = dut.readout.u_serializer.sending_filler;
+            if (lane_release_seen && !filler) begin
+                lane_watch = 3;
+            end else begin
+                lane_starts++;
+                lane_fillers += int'(filler);
+                if (interval > CROSSING_NS + 0.5 || interval < CROSSING_NS - 0.5) begin
+                    lane_breaks++;
+                    if (lane_breaks <= 3)
+                        $display("  WRONG clock lane broken at %0.3f ns: record start %0.3f ns after the one before", $realtime,
+                                 interval);
+                end
+                if (off_time > 0.5 || off_time < -0.5) begin
+                    lane_late++;
+                    lane_late_fillers += int'(filler);
+                    lane_late_offset = offset;
+                    if (lane_late <= 3)
+                        $display("  WRONG %0s record at %0.3f ns starts %0.3f ns after its bunch edge, %0.3f ns off the record time",
+                                 filler ? "filler" : "core", $realtime, offset, off_time);
+                end
+            end
+        end
+        lane_last = $realtime;
+    end
+
+    // learn the record time from 100 record starts
+    task automatic learn_record_time(input string what);
+        lane_learned = 0;
+        lane_spread = 0;
+        lane_watch = 1;
+        wait_crossings(100);
+        lane_watch = 0;
+        require(lane_learned >= 90 && lane_spread == 0,
+                $sformatf("%0d record starts %s at %0.3f ns after their bunch edge, %0d elsewhere", lane_learned, what,
+                          lane_offset, lane_spread));
+    endtask
+
+    // Filler records of a core reset alone must leave at the record time of the records around
+    // them, with the clock lane unbroken. An odd read delay puts rec_valid in core phase 0,
+    // whose capture edge is link phase 0, the same as the cleared record phase gives, so only
+    // an even delay shows a filler off the record time. The first records after the release
+    // are not checked, because they may fall at a time that depends on the release.
+    task automatic case_filler_core_reset();
+        real start;
+        real record_time;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        wait_table_loaded();
+        while (crossing < global_grace_until)
+            @(crossing);
+        wait_crossings(200);
+        host_check_read(24'h004000, 32'd20, "READ_DELAY 20, even");
+        learn_record_time("before the core reset");
+        record_time = lane_offset;
+
+        // core reset alone
+        lane_reset_seen = 1'b0;
+        lane_release_seen = 1'b0;
+        lane_starts = 0;
+        lane_fillers = 0;
+        lane_late = 0;
+        lane_late_fillers = 0;
+        lane_breaks = 0;
+        grace_domain(DOMAIN_CORE);
+        lane_watch = 2;
+        host_write(DOMAIN_RESET, 32'h200, "DOMAIN_RESET written with 0x200, the core alone");
+        start = $realtime;
+        while (lane_watch == 2 && $realtime - start < 200000.0)
+            @(crossing);
+        lane_watch = 0;
+        require(lane_reset_seen && lane_release_seen && lane_fillers > 0,
+                $sformatf("core reset asserted and released, %0d filler records before the first record from the core",
+                          lane_fillers));
+        require(lane_late == 0 && lane_breaks == 0, lane_late == 0 && lane_breaks == 0 ?
+                $sformatf("%0d record starts with %0d filler records, each %0.3f ns after its bunch edge, clock lane unbroken",
+                          lane_starts, lane_fillers, record_time) :
+                $sformatf("%0d of %0d filler records and %0d of %0d other record starts off the record time of %0.3f ns (last at %0.3f ns), clock lane broken at %0d record starts, expected none",
+                          lane_late_fillers, lane_fillers, lane_late - lane_late_fillers, lane_starts - lane_fillers,
+                          record_time, lane_late_offset, lane_breaks));
+
+        // records good again, at the same record time
+        while (crossing < global_grace_until + 200)
+            @(crossing);
+        expect_recovered("core reset");
+        learn_record_time("after the core reset");
+        require(offset_difference(lane_offset, record_time) < 0.1 && offset_difference(lane_offset, record_time) > -0.1,
+                $sformatf("record time %0.3f ns after the reset, %0.3f ns before", lane_offset, record_time));
+    endtask
+`endif
