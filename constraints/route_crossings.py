@@ -99,6 +99,11 @@ def method(source_clock, target_clock, cell_name, port):
         return "reset_sync"
     if port == "LSR":
         return "asynchronous reset"
+    # The crossing mark moves at the mid-crossing core edge and the next link edge follows one
+    # edge-clock cycle later, so it has a bound of its own, far below the record's
+    if (source_clock, target_clock) == ("clk_core", "clk_link") and source_of.get(cell_name) == "clock_gen" \
+            and re.match(r"mark_seen(_TRELLIS|$)", leaf):
+        return "crossing mark"
     if source_clock in RELATED and target_clock in RELATED:
         return "related clocks"
     if own.endswith("_gray_sync"):
@@ -210,6 +215,42 @@ for (cell_name, port), (target_clock, setup) in sorted(capture.items()):
             worst[key] = worst[key][:3] + (count,)
 
 
+if not any(kind == "crossing mark" for _, _, kind in worst):
+    fail("no crossing mark found, the link phase counter of clock_gen takes no core register")
+
+
+# Earliest arrival at every related-clock sampler, a flip-flop without clock enable that only
+# another related clock reaches, synchronizers aside. Such a sampler loads at the edge on which
+# its source may change, so the data must stay away until the hold time and the skew of the two
+# clock networks have passed. The figure is the earliest arrival less the hold time, from the
+# minimum column of the same speed-grade database.
+fast_arrivals = Arrivals(ctx, cell_timing.fast_launch, cell_timing.fast_arcs, earliest=True)
+same_edge = []
+for (cell_name, port), (target_clock, _) in sorted(capture.items()):
+    cell = ctx.cells[cell_name]
+    if target_clock not in RELATED or cell.type != "TRELLIS_FF" or port not in ("DI", "M") or connected(cell, "CE"):
+        continue
+    late = pin_arrival(cell_name, port)
+    if len(late) != 1 or next(iter(late)) not in RELATED or next(iter(late)) == target_clock:
+        continue
+    source_clock = next(iter(late))
+    if method(source_clock, target_clock, cell_name, port) not in ("related clocks", "crossing mark"):
+        continue
+    instance = cell_name.rsplit(".", 1)[0] if "." in cell_name else ""
+    if module_of.get(instance) == "sync_bit" or re.search(r"_sync$", instance):
+        continue
+    early = fast_arrivals.pin(cell_name, port)
+    if set(early) != set(late):
+        fail("%s.%s has no fastest figure for every launch that reaches it" % (cell_name, port))
+    delay, start, _ = early[source_clock]
+    hold = cell_timing.ff_hold[port]
+    same_edge.append((source_clock, target_clock, "same-edge hold", delay - hold, 1, start, "%s.%s" % (cell_name, port)))
+    print("route_crossings: same-edge sampler %s.%s from %s, earliest %.3f ns, hold %.3f ns"
+          % (cell_name, port, start, delay, hold))
+if not same_edge:
+    fail("no related-clock sampler found")
+
+
 # Write the table
 with open(output, "w") as handle:
     handle.write("# Routed clock crossings, written by constraints/route_crossings.py after routing\n")
@@ -217,7 +258,10 @@ with open(output, "w") as handle:
     for (source_clock, target_clock, kind), (delay, start, end, count) in sorted(worst.items()):
         handle.write("%s\t%s\t%s\t%.3f\t%d\t%s\t%s\n" % (source_clock, target_clock, kind, delay, count, start, end))
         print("route_crossings: %s -> %s %s %.2f ns over %d endpoints" % (source_clock, target_clock, kind, delay, count))
-print("route_crossings: wrote %d rows to %s" % (len(worst), output))
+    for row in same_edge:
+        handle.write("%s\t%s\t%s\t%.3f\t%d\t%s\t%s\n" % row)
+        print("route_crossings: %s -> %s %s %.2f ns at %s" % (row[0], row[1], row[2], row[3], row[6]))
+print("route_crossings: wrote %d rows to %s" % (len(worst) + len(same_edge), output))
 
 
 # Accept and BCR input window. The figure is the pad-to-register delay less the clock insertion,

@@ -63,11 +63,42 @@ def route_delay(ctx, net, user):
     return ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
 
 
+# Fastest routed delay of one connection, summed over the minimum figures of its pips. The
+# route is followed back from the user's wire, and the maximum figures along it must add up to
+# nextpnr's own delay of the connection, or the route was not followed as nextpnr times it.
+def fastest_route_delay(ctx, net, user):
+    uphill = {}
+    for entry in net.wires:
+        uphill[str(entry.first)] = entry.second.pip
+    wire = str(ctx.getBelPinWire(user.cell.bel, user.port))
+    if wire not in uphill:
+        fail("the wire of %s.%s is not part of net %s" % (user.cell.name, user.port, net.name))
+    fastest = slowest = 0
+    for _ in range(len(uphill) + 1):
+        pip = uphill[wire]
+        if pip is None:
+            break
+        delay = ctx.getPipDelay(pip)
+        fastest += delay.minDelay()
+        slowest += delay.maxDelay()
+        wire = str(ctx.getPipSrcWire(pip))
+        if wire not in uphill:
+            fail("route of %s to %s.%s leaves the net at %s" % (net.name, user.cell.name, user.port, wire))
+    else:
+        fail("route of %s to %s.%s does not end at its driver" % (net.name, user.cell.name, user.port))
+    if slowest != ctx.getNetinfoRouteDelay(net, user):
+        fail("route of %s to %s.%s gives %d ps, nextpnr %d ps" % (net.name, user.cell.name, user.port, slowest,
+                                                                  ctx.getNetinfoRouteDelay(net, user)))
+    return ctx.getDelayNS(fastest)
+
+
 class CellTiming:
     def __init__(self, timing):
         self.timing = timing
         self.logic_arcs = self.arcs_of(["SLOGICB", "SCCU2C"])
         self.ff_setup = self.setups_of(["SLOGICB"])
+        self.ff_hold = self.holds_of(["SLOGICB"])
+        self.fast_logic_arcs = self.arcs_of(["SLOGICB", "SCCU2C"], fastest=True)
         self.ram_setup = self.setups_of(["SDPRAME"])
         self.ram_arcs = self.arcs_of(["SDPRAME"])
         self.block_ram_arcs = self.arcs_of(self.variants("DP16KD"))
@@ -76,9 +107,12 @@ class CellTiming:
         self.multiplier_setup = self.setups_of(self.variants("MULT18X18D"))
         self.clock_to_q = self.logic_arcs[("CLK", "Q")]
         self.write_clock_to_f = self.ram_arcs[("WCK", "F")]
+        self.fast_clock_to_q = self.fast_logic_arcs[("CLK", "Q")]
+        self.fast_write_clock_to_f = self.arcs_of(["SDPRAME"], fastest=True)[("WCK", "F")]
 
-    # Collect the slow-corner arcs of a timing cell, ports without their bit index
-    def arcs_of(self, kinds):
+    # Collect the arcs of a timing cell, ports without their bit index. The slowest figure is
+    # the maximum column, the fastest the minimum column of the same speed grade.
+    def arcs_of(self, kinds, fastest=False):
         arcs = {}
         for kind in kinds:
             for entry in self.timing[kind]:
@@ -90,7 +124,11 @@ class CellTiming:
                 if source_bit and target_bit and source_bit != target_bit and strip(source) in ("A", "B", "C", "D"):
                     continue
                 key = (strip(source), strip(target))
-                arcs[key] = max(arcs.get(key, 0), max(entry["rising"][2], entry["falling"][2]) / 1000.0)
+                if fastest:
+                    delay = min(entry["rising"][0], entry["falling"][0]) / 1000.0
+                    arcs[key] = min(arcs.get(key, delay), delay)
+                else:
+                    arcs[key] = max(arcs.get(key, 0), max(entry["rising"][2], entry["falling"][2]) / 1000.0)
         return arcs
 
     def setups_of(self, kinds):
@@ -102,14 +140,26 @@ class CellTiming:
                     setups[key] = max(setups.get(key, 0), entry["setup"][2] / 1000.0)
         return setups
 
+    def holds_of(self, kinds):
+        holds = {}
+        for kind in kinds:
+            for entry in self.timing[kind]:
+                if entry["type"] == "SetupHold":
+                    key = strip(entry["pin"])
+                    holds[key] = max(holds.get(key, 0), entry["hold"][2] / 1000.0)
+        return holds
+
     def variants(self, prefix):
         return [kind for kind in self.timing if kind.split(":")[0] == prefix]
 
-    # Classify every connected port as a launch point, a capture point or a combinational arc
+    # Classify every connected port as a launch point, a capture point or a combinational arc.
+    # The fastest figures of the flip-flop and logic cells are kept in fast_launch and fast_arcs.
     def classify(self, ctx):
         launch = {}
         capture = {}
         arcs = {}
+        self.fast_launch = {}
+        self.fast_arcs = {}
         cell_count = 0
         for name, cell in ctx.cells:
             cell_count += 1
@@ -123,6 +173,7 @@ class CellTiming:
                 for port, is_output in ports:
                     if port == "Q":
                         launch[(name, port)] = (clock, self.clock_to_q)
+                        self.fast_launch[(name, port)] = (clock, self.fast_clock_to_q)
                     elif port in ("DI", "CE", "LSR", "M"):
                         capture[(name, port)] = (clock, self.ff_setup.get("DI" if port == "M" else port, 0.0))
             elif kind == "TRELLIS_COMB":
@@ -133,6 +184,7 @@ class CellTiming:
                         key = ("A" if source in ("A", "B", "C", "D") else source, target)
                         if key in self.logic_arcs:
                             arcs.setdefault((name, source), []).append((target, self.logic_arcs[key]))
+                            self.fast_arcs.setdefault((name, source), []).append((target, self.fast_logic_arcs[key]))
                 # Give distributed RAM the write-clock-to-output arc that nextpnr leaves out
                 if connected(cell, "WCK"):
                     clock = clock_of(cell, "WCK")
@@ -141,12 +193,14 @@ class CellTiming:
                             capture[(name, port)] = (clock, self.ram_setup.get("WD" if port == "WD" else port, 0.0))
                         elif port == "F":
                             launch[(name, port)] = (clock, self.write_clock_to_f)
+                            self.fast_launch[(name, port)] = (clock, self.fast_write_clock_to_f)
             elif kind == "TRELLIS_RAMW":
                 for port, is_output in ports:
                     if not is_output:
                         for target, target_output in ports:
                             if target_output:
                                 arcs.setdefault((name, port), []).append((target, 0.0))
+                                self.fast_arcs.setdefault((name, port), []).append((target, 0.0))
             elif kind == "DP16KD":
                 for port, is_output in ports:
                     side = re.sub(r"\d+$", "", port)[-1:]
@@ -199,23 +253,26 @@ class CellTiming:
         return launch, capture, arcs, cell_count
 
 
-# Latest arrival of every launch label through the combinational logic. A label is usually the
-# launch clock. Each arrival keeps the delay, the launching cell and the routed part of the delay.
+# Latest arrival of every launch label through the combinational logic, or the earliest one when
+# the launch and arc figures are the fastest. A label is usually the launch clock. Each arrival
+# keeps the delay, the launching cell and the routed part of the delay.
 class Arrivals:
-    def __init__(self, ctx, launch, arcs):
+    def __init__(self, ctx, launch, arcs, earliest=False):
         self.ctx = ctx
         self.launch = launch
+        self.earliest = earliest
+        self.route = fastest_route_delay if earliest else route_delay
         self.arrival = {}
         self.driven_by = {}
         for (cell_name, source), targets in arcs.items():
             for target, delay in targets:
                 self.driven_by.setdefault((cell_name, target), []).append((source, delay))
 
-    @staticmethod
-    def merge(into, source, extra, routed):
+    def merge(self, into, source, extra, routed):
         for label, (delay, start, routing) in source.items():
-            if label not in into or into[label][0] < delay + extra:
-                into[label] = (delay + extra, start, routing + routed)
+            total = delay + extra
+            if label not in into or (total < into[label][0] if self.earliest else total > into[label][0]):
+                into[label] = (total, start, routing + routed)
 
     def pin(self, cell_name, port):
         net = net_of(self.ctx.cells[cell_name], port)
@@ -229,7 +286,7 @@ class Arrivals:
             return {}
         for user in net.users:
             if user.cell.name == cell_name and user.port == port:
-                route = route_delay(self.ctx, net, user)
+                route = self.route(self.ctx, net, user)
                 result = {}
                 self.merge(result, at_driver, route, route)
                 return result
@@ -276,7 +333,7 @@ class Arrivals:
                     continue
                 for user in net.users:
                     if user.cell.name == current[0] and user.port == source:
-                        route = route_delay(self.ctx, net, user)
+                        route = self.route(self.ctx, net, user)
                         self.merge(result, arrival[upstream], route + delay, route)
                         break
             arrival[current] = result

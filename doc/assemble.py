@@ -244,9 +244,13 @@ def crossings_table():
 
     table = [".. list-table::", "   :header-rows: 1", "",
              "   * - From", "     - To", "     - Method", "     - Bound (ns)"]
+    # A same-edge hold bound is the least figure allowed and an assumed clock skew
+    def limit(method, bound):
+        return f"at least {bound} (assumed)" if method == "same-edge hold" else bound
+
     for source, target, method, bound in rows:
         table += [f"   * - {name(source)}", f"     - {name(target)}", f"     - {method}",
-                  f"     - {'none' if bound == 'none' else bound}"]
+                  f"     - {limit(method, bound)}"]
     return table
 
 

@@ -4357,6 +4357,10 @@ The method comes from the destination register:
      - Destination
    * - ``related clocks``
      - any other register, between two of the bunch, core and link clocks
+   * - ``crossing mark``
+     - ``mark_seen`` of ``clock_gen``, which takes the crossing mark ``bunch_seen`` into the link clock
+   * - ``same-edge hold``
+     - a related-clock sampler (see Same-edge hold), timed by its earliest arrival
    * - ``alignment buffer``
      - read register of a receiver's ``u_words`` or ``u_tags``
    * - ``alignment buffer write``
@@ -4383,7 +4387,7 @@ The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` t
    ROUTED_CROSSINGS=crossings.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
        --lpf constraints/merger.lpf --json routed.json --run constraints/route_crossings.py
 
-``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays.
+``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when a same-edge figure falls below its bound, when a crossing mark or same-edge bound has no routed row, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. It also fails when a Gray pointer bound exceeds the smaller period of its two clocks, which it takes from the ``FREQUENCY NET`` lines of ``constraints/merger.lpf`` and ``constraints/route_clocks.lpf``, or when a clock of such a row has no frequency there. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays. ``make crossings-test`` runs the check on written tables in ``tests/cases/crossings``, among them a crossing mark over its bound, a same-edge figure below its bound and a Gray pointer bound over the smaller period, and each of these must fail.
 
 .. list-table::
    :header-rows: 1
@@ -4404,6 +4408,22 @@ The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` t
      - ``clk_core``
      - related clocks
      - 4.1
+   * - ``clk_core``
+     - ``clk_link``
+     - crossing mark
+     - 3.6
+   * - ``clk_bunch``
+     - ``clk_core``
+     - same-edge hold
+     - at least 0.5 (assumed)
+   * - ``clk_core``
+     - ``clk_link``
+     - same-edge hold
+     - at least 0.5 (assumed)
+   * - ``clk_link``
+     - ``clk_core``
+     - same-edge hold
+     - at least 0.5 (assumed)
    * - ``clk_bunch``
      - ``clk_core``
      - reset_sync
@@ -4507,7 +4527,7 @@ The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` t
    * - ``clk_eth``
      - ``clk_core``
      - Gray pointer
-     - 12.5
+     - 8.0
    * - ``clk_eth``
      - ``clk_core``
      - sync_bit
@@ -4637,13 +4657,48 @@ The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` t
      - asynchronous
      - none
 
-The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset into a domain it keeps the assertion within one destination cycle. A joint reset is bounded by what its destination needs instead. Both ends of a handshake or FIFO exchange only toggles and Gray pointers through two-stage synchronizers, and each end is reset through its own synchronizer from the same assertion. When the near end's reset changes a toggle or a pointer, the far end can act on that change no earlier than its own second edge after the change arrives, which is at least two destination periods after the assertion started. The far end is safe when its reset has reached every flip-flop it clears by then. The walk therefore adds, for each joint reset, the assertion delay into the synchronizer, the clear-to-output delay of the synchronizer's flip-flop and the latest arrival of its output at any flip-flop it drives, setup included, and the bound on that sum is two destination periods. The Trellis database has no clear-to-output arc, so the clock-to-output delay (0.46 ns) is taken in its place. On seed 2 of the release 1.0 run the worst joint reset, the core reset into the Ethernet end of the aligner registers' status copy, took 8.31 ns to the synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns against 16.0 ns. The one-period bound of ``reset_sync``, which it exceeded by 0.3 ns, assumed that the spread could take a whole period. A reset into a domain that is not one end of a handshake or FIFO keeps the one-period bound.
+The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset into a domain it keeps the assertion within one destination cycle. A Gray pointer is bounded by the smaller of its two clock periods (8.0 ns from ``clk_eth`` to ``clk_core``), because it can step at every source edge. With more skew between its bits than one source period, the destination can sample a code that is neither the old nor the new pointer, which makes the FIFO's full flag and level wrong. A joint reset is bounded by what its destination needs instead. Both ends of a handshake or FIFO exchange only toggles and Gray pointers through two-stage synchronizers, and each end is reset through its own synchronizer from the same assertion. When the near end's reset changes a toggle or a pointer, the far end can act on that change no earlier than its own second edge after the change arrives, which is at least two destination periods after the assertion started. The far end is safe when its reset has reached every flip-flop it clears by then. The walk therefore adds, for each joint reset, the assertion delay into the synchronizer, the clear-to-output delay of the synchronizer's flip-flop and the latest arrival of its output at any flip-flop it drives, setup included, and the bound on that sum is two destination periods. The Trellis database has no clear-to-output arc, so the clock-to-output delay (0.46 ns) is taken in its place. On seed 2 of the release 1.0 run the worst joint reset, the core reset into the Ethernet end of the aligner registers' status copy, took 8.31 ns to the synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns against 16.0 ns. The one-period bound of ``reset_sync``, which it exceeded by 0.3 ns, assumed that the spread could take a whole period. A reset into a domain that is not one end of a handshake or FIFO keeps the one-period bound.
 
 The bounds of the related-clock crossings follow from their capture edges:
 
-* Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so its data delay must also exceed the skew between the two clock networks.
+* Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so it also has a same-edge hold bound.
 * Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
+* Crossing mark. ``bunch_seen`` changes at the mid-crossing core edge, and ``mark_seen`` takes it at the next link edge, one edge-clock cycle (4.17 ns) later. The route, setup included, must stay below 4.17 ns less the skew by which ``clk_link`` can lead ``clk_core``. With the database's setup time of the flip-flop (0 ns at ``DI`` and ``M``) and the assumed skew of 0.5 ns (see Same-edge hold) that leaves 3.67 ns, and the list uses 3.6 ns. A longer route moves ``link_phase``, and with it every record, by one link cycle.
 * Link to core. The ALIGNWD check samples a link-clock toggle in the core clock one edge-clock cycle (4.17 ns) after the link edge, so the insertion delay of ``clk_link`` behind ``clk_core`` plus the route must stay below 4.1 ns.
+
+Same-edge hold
+--------------
+
+The bunch, core and link clocks have a common rising edge at every bunch-clock rising edge. A sampler that loads at every edge of its own clock therefore captures, once per crossing, at the edge on which its source may change. The new value must not arrive before the hold time of the sampler has passed in its own clock, so the earliest arrival less the hold time must exceed the skew by which the capture clock network can lag the launch clock network. These samplers need the bound:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sampler
+     - Source
+     - Common edge
+   * - ``tick_sample`` of ``timing_control``
+     - ``bunch_tick`` (``clk_bunch``), toggles every crossing
+     - the core edge at every bunch-clock rising edge
+   * - ``bunch_seen`` of ``clock_gen``
+     - ``bunch_toggle`` (``clk_bunch``), toggles every crossing
+     - the core edge at every bunch-clock rising edge
+   * - ``link_seen`` of ``clock_gen``
+     - ``link_toggle`` (``clk_link``), toggles every link cycle
+     - the core edge at every bunch-clock rising edge
+   * - ``mark_seen`` of ``clock_gen``
+     - ``bunch_seen`` (``clk_core``), changes at the mid-crossing core edge only
+     - the link edge at every bunch-clock rising edge, where ``bunch_seen`` holds its value
+
+The walk finds them by their structure, as every flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one.
+
+For every sampler the walk follows the route of each connection back pip by pip and adds the minimum figures of the pips and of the cells, clock-to-output included. It also checks that the maximum figures along the same pips add up to nextpnr's delay of the connection. Less the largest hold time of the pin (0.27 ns at ``DI`` and ``M``), this gives one ``same-edge hold`` row for each sampler, and ``check_crossings.py`` fails when a row is below 0.5 ns.
+
+Note what this check covers and what it does not:
+
+* The Trellis database holds a minimum, a typical and a maximum figure for every cell arc and every pip class, all from the one timing model of speed grade 7. It has no fast corner. The check uses the minimum column of grade 7, which is not the fast corner (fast silicon, low temperature, high supply), where every delay is shorter. A pass shows the margin at the grade 7 minimum figures, and the hold at the fast corner is not checked.
+* nextpnr and the database give the global networks and the DCCAs no delay, so the walk cannot measure the skew between two networks. The 0.5 ns (assumed) is made up of 0.15 ns of phase error between two outputs of the system PLL, the figure that the RGMII budget assumes between the Ethernet PLL's outputs, and 0.35 ns of mismatch between two primary clock networks with their DCCAs. Both figures must be confirmed from the ECP5 data sheet.
+* ``clk_link`` is not a PLL output. It passes the edge-clock bridge, the ECLKSYNCB and the CLKDIVF before its DCCA, which nextpnr gives no delay either, so the insertion delay of ``clk_link`` behind ``clk_core`` is not measured. The crossing mark and link-to-core rows check the route alone. The link clock alignment holds while that insertion delay lies between 0 and 4.17 ns less the setup time and the route, and this is assumed.
 
 Alignment buffer
 ----------------
@@ -4665,37 +4720,53 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The script was run on the routed netlists of run 6 seed 1 (commit 738822e, about 1.5 minutes) and of run 7 seed 1 (``runs/pnr/README.md``), each checked with ``check_crossings.py --report``. Later it also ran on seeds 2 and 4 of run 7. Each of these four gave 118 rows within their bounds and 0 failed, and every one of the 41 clock pairs of nextpnr's report matched the table. The figures below are from run 6 seed 1.
+The figures below are from seed 1 of 7e126eb. The walk took 76 s and wrote 144 rows, and ``check_crossings.py --report`` gave 137 passed and 1 failed, with every one of the 41 clock pairs of nextpnr's report matching the table. The failure is the same-edge hold of ``bunch_seen`` in ``clock_gen``. Its source ``bunch_toggle`` sits in the next slice, so the earliest arrival is 0.71 ns (0.38 ns clock-to-output and 0.33 ns of route), which is 0.44 ns less the hold time, below the assumed 0.5 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
-     - Worst routed delay (ns)
+     - Figure (ns)
      - Bound (ns)
-   * - ``clk_eth`` to ``clk_eth_rx``, ``reset_sync`` (receive FIFO joint reset)
-     - 7.13
-     - 8.0
-   * - ``clk_node[4]`` to ``clk_eth``, ``reset_sync``
-     - 6.79
-     - 8.0
-   * - ``clk_eth`` to ``clk_core``, ``reset_sync``
-     - 6.05
-     - 12.5
-   * - ``clk_core`` to ``clk_link``, ``related clocks``
-     - 4.35
+   * - ``clk_core`` to ``clk_link``, ``related clocks`` (record)
+     - 4.28
      - 6.5
-   * - ``clk_node[n]`` to ``clk_core``, ``Gray pointer``, worst node
-     - 1.95
+   * - ``clk_core`` to ``clk_link``, ``crossing mark``
+     - 1.34
+     - 3.6
+   * - ``clk_link`` to ``clk_core``, ``related clocks`` (ALIGNWD check)
+     - 1.06
+     - 4.1
+   * - ``clk_bunch`` to ``clk_core``, ``related clocks``
+     - 1.83
+     - 10.0
+   * - same-edge hold, ``bunch_seen``
+     - **0.44**
+     - at least 0.5
+   * - same-edge hold, ``link_seen``
+     - 0.58
+     - at least 0.5
+   * - same-edge hold, ``tick_sample``
+     - 0.66
+     - at least 0.5
+   * - same-edge hold, ``mark_seen``
+     - 0.82
+     - at least 0.5
+   * - ``clk_eth`` to ``clk_core``, ``Gray pointer``
+     - 2.11
+     - 8.0
+   * - ``clk_node[n]`` to ``clk_core``, ``Gray pointer``, worst node (node 5)
+     - 2.01
      - 12.5
-   * - alignment buffer write side, worst node (node 1)
-     - 5.68
+   * - worst joint reset, ``clk_eth`` to ``clk_node[2]``
+     - 10.33
+     - 25.0
+   * - alignment buffer write side, worst node (node 7)
+     - 6.08
      - 12.5
-   * - alignment buffer read side, worst node (node 1)
-     - 2.71
+   * - alignment buffer read side, worst node (node 4)
+     - 2.88
      - 12.5
-
-Run 6 timed every reset into a synchronizer against one destination period, which is the bound of the ``reset_sync`` rows above. The joint resets of handshakes and FIFOs now have the two-period bound given above, and every seed of run 9 passed the check with it (133 passed, 0 failed).
 
 Floorplan
 =========

@@ -11,7 +11,7 @@ SEEDS := 1 2 3 4
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds input-window-test boundary-routes boundary-routes-test \
-	$(addprefix pnr-seed-,$(SEEDS))
+	crossings-test $(addprefix pnr-seed-,$(SEEDS))
 
 # Pin plan, pin rules and the referenced-bank step on a small design
 pins:
@@ -33,6 +33,10 @@ input-window-test:
 # Register bus route check on written tables, for CI
 boundary-routes-test:
 	scripts/test_boundary_routes.sh
+
+# Clock crossing check on written tables, for CI
+crossings-test:
+	scripts/test_crossings.sh
 
 # Synthesis of the whole design
 synth:

@@ -5,10 +5,17 @@ import argparse
 import json
 import re
 import sys
+from pathlib import Path
 
 from tsv_rows import read_rows
 
+ROOT = Path(__file__).resolve().parent.parent
+CLOCK_FILES = [ROOT / "constraints" / "merger.lpf", ROOT / "constraints" / "route_clocks.lpf"]
 ALIGNMENT = ("alignment buffer write", "alignment buffer")
+
+# Bounds of these methods are the least figure allowed, and each needs at least one routed row
+LOWER_BOUNDS = ("same-edge hold",)
+REQUIRED = ("crossing mark", "same-edge hold")
 
 
 def matches(name, pattern):
@@ -27,11 +34,30 @@ def canonical(text):
     return f"clk_node[{node.group(1)}]" if node else name
 
 
+def clock_periods(paths):
+    periods = {}
+    for path in paths:
+        try:
+            text = Path(path).read_text()
+        except OSError as error:
+            sys.exit(f"check_crossings: FAIL cannot read clock constraints {path}: {error.strerror}")
+        for name, value, unit in re.findall(r'^\s*FREQUENCY\s+NET\s+"([^"]+)"\s+([\d.]+)\s*(MHZ|KHZ)\s*;', text,
+                                             re.M | re.I):
+            period = (1e3 if unit.upper() == "MHZ" else 1e6) / float(value)
+            if name in periods and abs(periods[name] - period) > 1e-6:
+                sys.exit(f"check_crossings: FAIL {name} has two frequencies in {', '.join(map(str, paths))}")
+            periods[name] = period
+    return periods
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("routed", help="table written by constraints/route_crossings.py")
     parser.add_argument("bounds", help="constraints/crossings.tsv")
     parser.add_argument("--report", help="nextpnr JSON report of the same run, to compare its worst paths")
+    parser.add_argument("--lpf", action="append",
+                        help="LPF with the FREQUENCY NET of every clock, repeated for more files "
+                             "(default constraints/merger.lpf and constraints/route_clocks.lpf)")
     args = parser.parse_args()
 
     bounds = []
@@ -50,6 +76,24 @@ def main():
 
     passed = failed = 0
 
+    # Check each Gray pointer bound against the smaller period of its two clocks
+    lpf_files = args.lpf or CLOCK_FILES
+    periods = clock_periods(lpf_files)
+    for source, target, method, bound in bounds:
+        if method != "Gray pointer":
+            continue
+        sides = [[period for clock, period in periods.items() if matches(clock, pattern)] for pattern in (source, target)]
+        label = f"{source} -> {target} Gray pointer bound {bound} ns"
+        if not sides[0] or not sides[1]:
+            missing = source if not sides[0] else target
+            print(f"check_crossings: FAIL {label}, no frequency of {missing} in {', '.join(map(str, lpf_files))}")
+            failed += 1
+        elif bound is None or bound > min(sides[0] + sides[1]) + 0.005:
+            print(f"check_crossings: FAIL {label} exceeds the smaller clock period, {min(sides[0] + sides[1]):.2f} ns")
+            failed += 1
+        else:
+            print(f"check_crossings: {label} within the smaller clock period, {min(sides[0] + sides[1]):.2f} ns")
+
     # Check each crossing against the bound of its pair and method
     for source, target, method, delay, count, start, end in routed:
         row = next((b for b in bounds if matches(source, b[0]) and matches(target, b[1]) and b[2] == method), None)
@@ -59,12 +103,24 @@ def main():
             failed += 1
         elif row[3] is None:
             print(f"check_crossings: {label}, not bounded here")
+        elif method in LOWER_BOUNDS and delay < row[3]:
+            print(f"check_crossings: FAIL {label} below its bound {row[3]} ns, from {start} to {end}")
+            failed += 1
+        elif method in LOWER_BOUNDS:
+            print(f"check_crossings: {label} above {row[3]} ns, from {start} to {end}")
+            passed += 1
         elif delay > row[3]:
             print(f"check_crossings: FAIL {label} over its bound {row[3]} ns, from {start} to {end}")
             failed += 1
         else:
             print(f"check_crossings: {label} within {row[3]} ns")
             passed += 1
+
+    # Find a routed row for every crossing mark and same-edge bound
+    for source, target, method, bound in bounds:
+        if method in REQUIRED and not any(r[0] == source and r[1] == target and r[2] == method for r in routed):
+            print(f"check_crossings: FAIL {source} -> {target} {method} has no routed row")
+            failed += 1
 
     # Show the alignment buffer of every node, write side and read side
     nodes = sorted({re.sub(r"^clk_node\[(\d)\]$", r"\1", r[0]) for r in routed if r[2] in ALIGNMENT})
@@ -101,7 +157,8 @@ def main():
             if source == target:
                 continue
             reported = sum(step["delay"] for step in path["path"])
-            ours = [r[3] for r in routed if r[0] == source and r[1] == target and r[2] not in ALIGNMENT]
+            ours = [r[3] for r in routed
+                    if r[0] == source and r[1] == target and r[2] not in ALIGNMENT and r[2] not in LOWER_BOUNDS]
             if not ours or max(ours) + 0.01 < reported:
                 found = f"{max(ours):.2f} ns" if ours else "nothing"
                 print(f"check_crossings: FAIL {source} -> {target}: nextpnr reports {reported:.2f} ns, the routed table {found}")

@@ -902,6 +902,45 @@ pull on either side stretches the other. The next step is in the design: a regis
 signal between the readout FIFO's read side and the port, so that the route across the die carries
 no logic, before any block RAM is moved again.
 
+## Run 24, crossing mark, same-edge hold and Gray pointer rules on seed 1 of 7e126eb
+
+The routed crossing walk of this change ran alone on the routed netlist of seed 1 of 7e126eb
+(`make pnr-only`, placement 527 s, routing 1,001 s, every clock met, no hold violation). It now
+classes `mark_seen <= bunch_seen` of `clock_gen` under its own `crossing mark` row (3.6 ns), gives
+each related-clock sampler a `same-edge hold` row from its earliest arrival, and the check holds
+every Gray pointer bound to the smaller period of its two clocks. The walk took 76 s, as before
+(77 s for the walk of 7e126eb on the same netlist), and its late rows are those of the earlier walk
+except that the mark left the 198 endpoints of the core-to-link row.
+
+```
+route_crossings: same-edge sampler clocks.bunch_seen_TRELLIS_FF_Q.M from clocks.bunch_toggle_TRELLIS_FF_Q, earliest 0.705 ns, hold 0.269 ns
+route_crossings: same-edge sampler clocks.link_seen_TRELLIS_FF_Q.M from clocks.link_toggle_TRELLIS_FF_Q, earliest 0.850 ns, hold 0.269 ns
+route_crossings: same-edge sampler clocks.mark_seen_TRELLIS_FF_Q.M from clocks.bunch_seen_TRELLIS_FF_Q, earliest 1.092 ns, hold 0.269 ns
+route_crossings: same-edge sampler timing.tick_sample_TRELLIS_FF_Q.M from timing.bunch_tick_TRELLIS_FF_Q, earliest 0.925 ns, hold 0.269 ns
+check_crossings: clk_core -> clk_link crossing mark 1.34 ns (1 endpoints) within 3.6 ns
+check_crossings: FAIL clk_bunch -> clk_core same-edge hold 0.44 ns (1 endpoints) below its bound 0.5 ns, from clocks.bunch_toggle_TRELLIS_FF_Q to clocks.bunch_seen_TRELLIS_FF_Q.M
+check_crossings: 41 clock pairs of the report agree with the routed table
+137 passed, 1 failed
+```
+
+| Check | Walk and bounds of 7e126eb | This change |
+|---|---|---|
+| mark path, bound | 1.34 ns in the record row, 6.5 ns | 1.34 ns, 3.6 ns |
+| same-edge hold of the four samplers | not checked | 0.44, 0.58, 0.66 and 0.82 ns against at least 0.5 ns |
+| `clk_eth` to `clk_core` Gray pointer, bound | 2.11 ns, 12.5 ns | 2.11 ns, 8.0 ns |
+| result | 133 passed, 0 failed | 137 passed, 1 failed |
+
+The failure is `bunch_seen`. Its source `bunch_toggle` sits in the next slice, with 0.33 ns of
+route at the minimum figures, so the data can change 0.44 ns after the hold time of the sampler
+has passed, less than the assumed 0.5 ns of skew between the bunch and core clock networks. The
+same function in `timing_control` (`tick_sample`) has 0.66 ns. Nothing has been changed for it
+yet. The earliest arrivals are from the minimum column of the speed-grade 7 database, not from a
+fast corner, which the database does not have, and the 0.5 ns is assumed (clock crossings chapter).
+
+`make crossings-test` passed (7 passed, 0 failed). With `check_crossings.py` of 7e126eb in its
+place the test failed 5 of its 7 cases, and that script passed a table with the mark path at 4.50
+ns in the record row (134 passed, 0 failed). Seeds 2 to 4 were not run.
+
 ![Placement of run 20, seed 1](placement_run20_seed1.png)
 
 Seed 1 of run 20, identical to seed 1 of release run 22, one tile per pixel group, coloured by the
