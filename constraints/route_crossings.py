@@ -5,7 +5,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from routed_timing import RAM_WRITE_PORTS, Arrivals, CellTiming, connected, net_of, speed_data
+from routed_timing import RAM_WRITE_PORTS, Arrivals, CellTiming, clock_of, connected, net_of, speed_data
 
 RELATED = ("clk_bunch", "clk_core", "clk_link")
 
@@ -84,6 +84,10 @@ def has_child(instance, child):
     return child in children.get(instance, ())
 
 
+def falling_edge(cell):
+    return cell.type == "TRELLIS_FF" and "CLKMUX" in cell.params and str(cell.params["CLKMUX"]).strip() == "INV"
+
+
 def method(source_clock, target_clock, cell_name, port):
     instance, leaf = cell_name.rsplit(".", 1) if "." in cell_name else ("", cell_name)
     parent, own = instance.rsplit(".", 1) if "." in instance else ("", instance)
@@ -99,6 +103,12 @@ def method(source_clock, target_clock, cell_name, port):
         return "reset_sync"
     if port == "LSR":
         return "asynchronous reset"
+    # A falling core edge lies half a core cycle after every bunch edge. No other related-clock
+    # capture on a falling edge has a bound, so it is left to fail as unlisted.
+    if falling_edge(ctx.cells[cell_name]) and (source_clock, target_clock) == ("clk_bunch", "clk_core"):
+        return "half-cycle sampler"
+    if falling_edge(ctx.cells[cell_name]) and source_clock in RELATED and target_clock in RELATED:
+        return "falling edge (%s)" % cell_name
     # The crossing mark moves at the mid-crossing core edge and the next link edge follows one
     # edge-clock cycle later, so it has a bound of its own, far below the record's
     if (source_clock, target_clock) == ("clk_core", "clk_link") and source_of.get(cell_name) == "clock_gen" \
@@ -215,15 +225,51 @@ for (cell_name, port), (target_clock, setup) in sorted(capture.items()):
             worst[key] = worst[key][:3] + (count,)
 
 
+# Check the structure. A missing crossing mark or sampler fails the walk once both tables are
+# written, so that the figures of the run can still be read.
+missing = []
 if not any(kind == "crossing mark" for _, _, kind in worst):
-    fail("no crossing mark found, the link phase counter of clock_gen takes no core register")
+    missing.append("no crossing mark found, the link phase counter of clock_gen takes no core register")
+if not any(kind == "half-cycle sampler" for _, _, kind in worst):
+    missing.append("no falling-edge sampler of the bunch clock found")
+
+
+# Follow every falling-edge launch to the registers it reaches. The related-clock bounds assume
+# a rising launch edge, so a falling-edge flip-flop may feed no other related clock.
+falling = []
+for name, cell in ctx.cells:
+    if falling_edge(cell):
+        falling.append(name)
+falling.sort()
+print("route_crossings: %d falling-edge flip-flops" % len(falling))
+for name in falling:
+    clock = clock_of(ctx.cells[name], "CLK")
+    for port in ("DI", "M"):
+        for source_clock, (delay, start, _) in sorted(pin_arrival(name, port).items()):
+            if source_clock != clock:
+                print("route_crossings: falling-edge sampler %s.%s (%s) from %s, latest %.3f ns"
+                      % (name, port, clock, start, delay + capture[(name, port)][1]))
+    pending = [(name, "Q")]
+    visited = set(pending)
+    while pending:
+        pin = pending.pop()
+        for cell_name, port, _ in users_of.get(pin, []):
+            reached = capture.get((cell_name, port), (None,))[0]
+            if clock in RELATED and reached in RELATED and reached != clock:
+                fail("falling-edge flip-flop %s (%s) reaches %s.%s in %s, which no bound covers"
+                     % (name, clock, cell_name, port, reached))
+            for target, _ in arcs.get((cell_name, port), []):
+                if (cell_name, target) not in visited:
+                    visited.add((cell_name, target))
+                    pending.append((cell_name, target))
 
 
 # Earliest arrival at every related-clock sampler, a flip-flop without clock enable that only
 # another related clock reaches, synchronizers aside. Such a sampler loads at the edge on which
 # its source may change, so the data must stay away until the hold time and the skew of the two
 # clock networks have passed. The figure is the earliest arrival less the hold time, from the
-# minimum column of the same speed-grade database.
+# minimum column of the same speed-grade database. A half-cycle sampler is not one of them,
+# because its edge lies half a core cycle from every launch edge.
 fast_arrivals = Arrivals(ctx, cell_timing.fast_launch, cell_timing.fast_arcs, earliest=True)
 same_edge = []
 for (cell_name, port), (target_clock, _) in sorted(capture.items()):
@@ -248,7 +294,7 @@ for (cell_name, port), (target_clock, _) in sorted(capture.items()):
     print("route_crossings: same-edge sampler %s.%s from %s, earliest %.3f ns, hold %.3f ns"
           % (cell_name, port, start, delay, hold))
 if not same_edge:
-    fail("no related-clock sampler found")
+    missing.append("no related-clock sampler found")
 
 
 # Write the table
@@ -382,3 +428,7 @@ with open(window_output, "w") as handle:
     for row in window_rows:
         handle.write("%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f\n" % row)
 print("route_crossings: wrote %d rows to %s" % (len(window_rows), window_output))
+
+
+if missing:
+    fail(", ".join(missing))

@@ -15,7 +15,8 @@ ALIGNMENT = ("alignment buffer write", "alignment buffer")
 
 # Bounds of these methods are the least figure allowed, and each needs at least one routed row
 LOWER_BOUNDS = ("same-edge hold",)
-REQUIRED = ("crossing mark", "same-edge hold")
+REQUIRED = ("crossing mark", "half-cycle sampler", "same-edge hold")
+FALLING_EDGE = ("half-cycle sampler",)
 
 
 def matches(name, pattern):
@@ -116,7 +117,7 @@ def main():
             print(f"check_crossings: {label} within {row[3]} ns")
             passed += 1
 
-    # Find a routed row for every crossing mark and same-edge bound
+    # Find a routed row for every crossing mark, half-cycle and same-edge bound
     for source, target, method, bound in bounds:
         if method in REQUIRED and not any(r[0] == source and r[1] == target and r[2] == method for r in routed):
             print(f"check_crossings: FAIL {source} -> {target} {method} has no routed row")
@@ -157,11 +158,16 @@ def main():
             if source == target:
                 continue
             reported = sum(step["delay"] for step in path["path"])
+            # Compare a path to a falling edge with the half-cycle rows alone
+            falling = path["to"].strip().startswith("negedge")
             ours = [r[3] for r in routed
-                    if r[0] == source and r[1] == target and r[2] not in ALIGNMENT and r[2] not in LOWER_BOUNDS]
+                    if r[0] == source and r[1] == target and r[2] not in ALIGNMENT and r[2] not in LOWER_BOUNDS
+                    and (r[2] in FALLING_EDGE) == falling]
             if not ours or max(ours) + 0.01 < reported:
                 found = f"{max(ours):.2f} ns" if ours else "nothing"
-                print(f"check_crossings: FAIL {source} -> {target}: nextpnr reports {reported:.2f} ns, the routed table {found}")
+                edge = " (falling edge)" if falling else ""
+                print(f"check_crossings: FAIL {source} -> {target}{edge}: nextpnr reports {reported:.2f} ns, "
+                      f"the routed table {found}")
                 failed += 1
             else:
                 compared += 1

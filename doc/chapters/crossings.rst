@@ -27,6 +27,8 @@ The method comes from the destination register:
      - any other register, between two of the bunch, core and link clocks
    * - ``crossing mark``
      - ``mark_seen`` of ``clock_gen``, which takes the crossing mark ``bunch_seen`` into the link clock
+   * - ``half-cycle sampler``
+     - a core-clock flip-flop on the falling edge that takes a bunch-clock register (``bunch_fall`` of ``clock_gen``, ``tick_fall`` of ``timing_control``)
    * - ``same-edge hold``
      - a related-clock sampler (see Same-edge hold), timed by its earliest arrival
    * - ``alignment buffer``
@@ -48,14 +50,14 @@ The method comes from the destination register:
    * - ``asynchronous``
      - a path from or to a pin
 
-An error in the script, such as an unrouted data net or a missing ``ROUTED_CROSSINGS``, fails the check. Because the script runs after the routed netlist and the report are written, it never costs the routed result.
+An error in the script, such as an unrouted data net or a missing ``ROUTED_CROSSINGS``, fails the check. The walk also fails when a falling-edge flip-flop of one related clock feeds another related clock, because every related-clock bound assumes a rising launch edge. It fails as well when it finds no crossing mark, no half-cycle sampler or no same-edge sampler, but only after it has written both tables, so you can still read the figures of such a run. A related-clock capture on a falling edge other than a half-cycle sampler gets a method of its own and fails the check as unlisted. Because the script runs after the routed netlist and the report are written, it never costs the routed result.
 
 The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` to ``F``) that nextpnr leaves out. Without it the paths through the alignment buffers and the FIFO memories would start at the read address and never appear as crossings. ``make pnr`` runs it as follows, and you can run it on the routed netlist of an earlier run in the same way::
 
    ROUTED_CROSSINGS=crossings.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
        --lpf constraints/merger.lpf --json routed.json --run constraints/route_crossings.py
 
-``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when a same-edge figure falls below its bound, when a crossing mark or same-edge bound has no routed row, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. It also fails when a Gray pointer bound exceeds the smaller period of its two clocks, which it takes from the ``FREQUENCY NET`` lines of ``constraints/merger.lpf`` and ``constraints/route_clocks.lpf``, or when a clock of such a row has no frequency there. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays. ``make crossings-test`` runs the check on written tables in ``tests/cases/crossings``, among them a crossing mark over its bound, a same-edge figure below its bound and a Gray pointer bound over the smaller period, and each of these must fail.
+``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when a same-edge figure falls below its bound, when a crossing mark, half-cycle or same-edge bound has no routed row, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. It also fails when a Gray pointer bound exceeds the smaller period of its two clocks, which it takes from the ``FREQUENCY NET`` lines of ``constraints/merger.lpf`` and ``constraints/route_clocks.lpf``, or when a clock of such a row has no frequency there. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. A path that the report ends on a falling edge is compared with the half-cycle rows alone, and any other path with the remaining rows. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays. ``make crossings-test`` runs the check on written tables in ``tests/cases/crossings``, among them a crossing mark and a half-cycle sampler over their bounds or without a row, a same-edge figure below its bound, the rising-edge bunch samplers of 7e126eb, a Gray pointer bound over the smaller period and a report whose falling-edge path is longer than the half-cycle row, and each of these must fail.
 
 .. crossings table
 
@@ -63,7 +65,8 @@ The bound of a handshake, FIFO or synchronizer crossing is one period of the des
 
 The bounds of the related-clock crossings follow from their capture edges:
 
-* Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns. The phase tick is sampled at every core edge, so it also has a same-edge hold bound.
+* Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns.
+* Half-cycle sampler. The bunch toggle of ``clock_gen`` and the phase tick of ``timing_control`` are taken on the falling core edge, half a core cycle (6.25 ns) after the bunch edge that moves them, and 18.75 ns before they move again. The route, setup included, must stay below 6.25 ns less the skew between the two networks. With the setup time of 0 ns and the assumed skew of 0.5 ns (see Same-edge hold) that leaves 5.75 ns, and the list uses 5.7 ns. The step from the falling-edge flip-flop to the rising-edge one (``bunch_seen``, ``tick_sample``) stays in ``clk_core``, and nextpnr times it against half the core period.
 * Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
 * Crossing mark. ``bunch_seen`` changes at the mid-crossing core edge, and ``mark_seen`` takes it at the next link edge, one edge-clock cycle (4.17 ns) later. The route, setup included, must stay below 4.17 ns less the skew by which ``clk_link`` can lead ``clk_core``. With the database's setup time of the flip-flop (0 ns at ``DI`` and ``M``) and the assumed skew of 0.5 ns (see Same-edge hold) that leaves 3.67 ns, and the list uses 3.6 ns. A longer route moves ``link_phase``, and with it every record, by one link cycle.
 * Link to core. The ALIGNWD check samples a link-clock toggle in the core clock one edge-clock cycle (4.17 ns) after the link edge, so the insertion delay of ``clk_link`` behind ``clk_core`` plus the route must stay below 4.1 ns.
@@ -79,12 +82,6 @@ The bunch, core and link clocks have a common rising edge at every bunch-clock r
    * - Sampler
      - Source
      - Common edge
-   * - ``tick_sample`` of ``timing_control``
-     - ``bunch_tick`` (``clk_bunch``), toggles every crossing
-     - the core edge at every bunch-clock rising edge
-   * - ``bunch_seen`` of ``clock_gen``
-     - ``bunch_toggle`` (``clk_bunch``), toggles every crossing
-     - the core edge at every bunch-clock rising edge
    * - ``link_seen`` of ``clock_gen``
      - ``link_toggle`` (``clk_link``), toggles every link cycle
      - the core edge at every bunch-clock rising edge
@@ -92,7 +89,9 @@ The bunch, core and link clocks have a common rising edge at every bunch-clock r
      - ``bunch_seen`` (``clk_core``), changes at the mid-crossing core edge only
      - the link edge at every bunch-clock rising edge, where ``bunch_seen`` holds its value
 
-The walk finds them by their structure, as every flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one.
+The bunch toggle and the phase tick used to be taken on the rising core edge as well (``bunch_seen`` and ``tick_sample`` in 7e126eb), and ``bunch_seen`` failed this bound on seed 1 (see Routed results). Both are now taken on the falling core edge first. A half-cycle sampler is not a same-edge sampler, because its edge lies half a core cycle from every bunch edge, so its hold side has 6.25 ns more margin than a same-edge sampler on the same route. The walk leaves it out of the same-edge rows, and ``constraints/crossings.tsv`` has no same-edge row from ``clk_bunch`` to ``clk_core``. A rising-edge sampler of a bunch register without a clock enable therefore fails the check as an unlisted crossing.
+
+The walk finds the same-edge samplers by their structure, as every rising-edge flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one.
 
 For every sampler the walk follows the route of each connection back pip by pip and adds the minimum figures of the pips and of the cells, clock-to-output included. It also checks that the maximum figures along the same pips add up to nextpnr's delay of the connection. Less the largest hold time of the pin (0.27 ns at ``DI`` and ``M``), this gives one ``same-edge hold`` row for each sampler, and ``check_crossings.py`` fails when a row is below 0.5 ns.
 
@@ -100,6 +99,7 @@ Note what this check covers and what it does not:
 
 * The Trellis database holds a minimum, a typical and a maximum figure for every cell arc and every pip class, all from the one timing model of speed grade 7. It has no fast corner. The check uses the minimum column of grade 7, which is not the fast corner (fast silicon, low temperature, high supply), where every delay is shorter. A pass shows the margin at the grade 7 minimum figures, and the hold at the fast corner is not checked.
 * nextpnr and the database give the global networks and the DCCAs no delay, so the walk cannot measure the skew between two networks. The 0.5 ns (assumed) is made up of 0.15 ns of phase error between two outputs of the system PLL, the figure that the RGMII budget assumes between the Ethernet PLL's outputs, and 0.35 ns of mismatch between two primary clock networks with their DCCAs. Both figures must be confirmed from the ECP5 data sheet.
+* The half-cycle bound takes the falling core edge at exactly half the core period. The core output of the system PLL divides the VCO by 6, an even number, so its nominal duty cycle is 50%. The duty-cycle error of the PLL output and of the clock network is not in the database, and it is assumed to lie within the same 0.5 ns.
 * ``clk_link`` is not a PLL output. It passes the edge-clock bridge, the ECLKSYNCB and the CLKDIVF before its DCCA, which nextpnr gives no delay either, so the insertion delay of ``clk_link`` behind ``clk_core`` is not measured. The crossing mark and link-to-core rows check the route alone. The link clock alignment holds while that insertion delay lies between 0 and 4.17 ns less the setup time and the route, and this is assumed.
 
 Alignment buffer
@@ -122,7 +122,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from seed 1 of 7e126eb. The walk took 76 s and wrote 144 rows, and ``check_crossings.py --report`` gave 137 passed and 1 failed, with every one of the 41 clock pairs of nextpnr's report matching the table. The failure is the same-edge hold of ``bunch_seen`` in ``clock_gen``. Its source ``bunch_toggle`` sits in the next slice, so the earliest arrival is 0.71 ns (0.38 ns clock-to-output and 0.33 ns of route), which is 0.44 ns less the hold time, below the assumed 0.5 ns.
+The figures below are from seed 1 of 7e126eb, whose RTL still took the bunch toggle and the phase tick on the rising core edge. The walk took 76 s and wrote 144 rows, and with the bounds of that time ``check_crossings.py --report`` gave 137 passed and 1 failed, with every one of the 41 clock pairs of nextpnr's report matching the table. The failure was the same-edge hold of ``bunch_seen`` in ``clock_gen``. Its source ``bunch_toggle`` sits in the next slice, so the earliest arrival is 0.71 ns (0.38 ns clock-to-output and 0.33 ns of route), which is 0.44 ns less the hold time, below the assumed 0.5 ns. This led to the falling-edge samplers.
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +142,18 @@ The figures below are from seed 1 of 7e126eb. The walk took 76 s and wrote 144 r
    * - ``clk_bunch`` to ``clk_core``, ``related clocks``
      - 1.83
      - 10.0
-   * - same-edge hold, ``bunch_seen``
+   * - same-edge hold, ``bunch_seen`` (rising edge, now taken on the falling edge first)
      - **0.44**
-     - at least 0.5
+     - at least 0.5, no longer listed
    * - same-edge hold, ``link_seen``
      - 0.58
      - at least 0.5
-   * - same-edge hold, ``tick_sample``
+   * - same-edge hold, ``tick_sample`` (rising edge, now taken on the falling edge first)
      - 0.66
-     - at least 0.5
+     - at least 0.5, no longer listed
+   * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler``
+     - not in this netlist
+     - 5.7
    * - same-edge hold, ``mark_seen``
      - 0.82
      - at least 0.5
@@ -169,3 +172,7 @@ The figures below are from seed 1 of 7e126eb. The walk took 76 s and wrote 144 r
    * - alignment buffer read side, worst node (node 4)
      - 2.88
      - 12.5
+
+The present walk writes the same 144 rows and the same input window on that netlist, finds no falling-edge flip-flop and then fails with ``no falling-edge sampler of the bunch clock found``. With the present bounds ``check_crossings.py --report`` gives 136 passed and 3 failed. The same-edge rows of ``bunch_seen`` and ``tick_sample`` are no longer listed, and the half-cycle sampler has no row.
+
+The falling-edge RTL has not yet been placed and routed at full size, so its half-cycle figures are not in the table. On a routed build of ``clock_gen`` and ``timing_control`` alone, with the pins and clocks of ``constraints/merger.lpf``, the walk found both falling-edge flip-flops (``bunch_fall`` and ``tick_fall``) as half-cycle samplers, the worst at 1.06 ns against 5.7 ns, equal to nextpnr's 1.06 ns from ``posedge clk_bunch`` to ``negedge clk_core``. The same-edge rows were ``link_seen`` at 0.45 ns, below the bound, and ``mark_seen`` at 0.62 ns. The placement of so small a build is not that of the design, but it shows that ``link_seen`` rests on placement in the same way as ``bunch_seen`` did.

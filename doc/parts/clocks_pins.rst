@@ -131,7 +131,7 @@ Link clock alignment
 
 CLKDIVF can leave reset on either edge-clock phase. The specified phase puts a rising edge of ``clk_link`` on every rising edge of ``clk_bunch``, so link cycle 0 of a crossing starts at the bunch-clock edge. ``clock_gen`` finds and keeps this phase after every lock of the system PLL:
 
-1. The core domain samples a bunch-clock toggle and a link-clock toggle on both core edges of a crossing. The bunch toggle moves at the second core edge, which marks it.
+1. The core domain takes a bunch-clock toggle on every falling core edge, half a core cycle clear of the bunch edges. It samples that copy and a link-clock toggle on both rising core edges of a crossing. The sampled bunch toggle moves at the second core edge, which marks it.
 2. In the specified phase both core edges of a crossing see the same link toggle value, and in the other phase they see different values.
 3. After 64 core cycles of settling, three wrong verdicts in a row pulse ALIGNWD for one core cycle. The divider slips by one edge-clock cycle and the settling starts again.
 4. Sixteen right verdicts in a row assert ``link_aligned``. Three wrong verdicts drop it and slip again. The core reset of ``clock_gen`` clears it asynchronously, so it drops with the lock loss even though the core clock stops with the PLL.

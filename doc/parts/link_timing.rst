@@ -35,7 +35,7 @@ Core phase and the bunch-to-core crossing
 
 The bunch and core clocks leave the system PLL with coincident rising edges, so every bunch-domain register changes at a core edge that starts phase 0. The core captures the bunch registers only at the end of phase 0, half a crossing after they change, and presents them at the start of the next phase 0. The capture registers have a clock enable, so the coincident edge never loads them.
 
-The phase comes from a bunch-domain tick that toggles every crossing. The core samples it at every edge. Because of the coincident edges the sampled tick changes only at the mid-crossing edge, so the cycle that follows a change is phase 1. The core flywheels the phase and locks when the prediction and the tick agree. The result is the same after every reset. The phase locks within three crossings after both domains leave reset, and ``core_phase`` may be wrong before that. ``core_bcn_valid`` is never asserted before the phase has locked.
+The phase comes from a bunch-domain tick that toggles every crossing. The core takes it on every falling edge, half a core cycle clear of the bunch edges, and passes that copy on at the next rising edge. The sampled tick therefore changes only at the mid-crossing edge, so the cycle that follows a change is phase 1. The core flywheels the phase and locks when the prediction and the tick agree. The result is the same after every reset. The phase locks within three crossings after both domains leave reset, and ``core_phase`` may be wrong before that. ``core_bcn_valid`` is never asserted before the phase has locked.
 
 The crossing is checked in the routed timing report against these bounds:
 
@@ -50,10 +50,14 @@ The crossing is checked in the routed timing report against these bounds:
      - bunch edge
      - next core edge, 12.5 ns later
      - data delay plus clock skew at most 10.0 ns
-   * - bunch tick to the core phase sampler
+   * - bunch tick to its falling-edge sampler (``tick_fall``)
      - bunch edge
-     - every core edge
-     - as above, and the data delay must exceed the skew between the two clock networks (same-edge hold)
+     - next falling core edge, 6.25 ns later
+     - data delay plus clock skew below 6.25 ns (half-cycle sampler)
+   * - falling-edge sample to the phase sampler (``tick_sample``)
+     - falling core edge
+     - next rising core edge
+     - timed by nextpnr in the core clock
 
 Clock monitors
 --------------

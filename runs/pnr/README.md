@@ -941,6 +941,67 @@ fast corner, which the database does not have, and the 0.5 ns is assumed (clock 
 place the test failed 5 of its 7 cases, and that script passed a table with the mark path at 4.50
 ns in the record row (134 passed, 0 failed). Seeds 2 to 4 were not run.
 
+## Run 25, half-cycle samplers of the bunch toggle, walk only
+
+Run 24 failed the same-edge hold of `bunch_seen` (0.44 ns against 0.5 ns). fba2ece takes the
+bunch toggle of `clock_gen` (`bunch_fall`) and the phase tick of `timing_control` (`tick_fall`) on
+the falling core edge first, so the walk now classes a bunch-clock register captured by a
+falling-edge core flip-flop (`CLKMUX` `INV` in the routed netlist) as a `half-cycle sampler`,
+bounded at 5.7 ns, and leaves it out of the same-edge rows. The same-edge row from `clk_bunch` to
+`clk_core` is gone from the bounds, so a rising-edge bunch sampler now fails as unlisted. The walk
+fails when it finds no half-cycle sampler, and when a falling-edge flip-flop feeds another related
+clock.
+
+The falling-edge RTL was not placed and routed at full size. The walk ran on the routed seed 1 of
+7e126eb (76.5 s). Its table of 144 rows is identical to that of run 24 and its input window to that of
+7e126eb, and it then failed as it must on a netlist without falling-edge samplers (nextpnr exit status 125):
+
+```
+route_crossings: 0 falling-edge flip-flops
+route_crossings: wrote 144 rows to crossings.tsv
+RuntimeError: route_crossings: no falling-edge sampler of the bunch clock found
+check_crossings: FAIL clk_bunch -> clk_core same-edge hold 0.44 ns (1 endpoints) is not a listed crossing, worst from clocks.bunch_toggle_TRELLIS_FF_Q to clocks.bunch_seen_TRELLIS_FF_Q.M
+check_crossings: FAIL clk_bunch -> clk_core same-edge hold 0.66 ns (1 endpoints) is not a listed crossing, worst from timing.bunch_tick_TRELLIS_FF_Q to timing.tick_sample_TRELLIS_FF_Q.M
+check_crossings: FAIL clk_bunch -> clk_core half-cycle sampler has no routed row
+check_crossings: 41 clock pairs of the report agree with the routed table
+136 passed, 3 failed
+```
+
+A top with only `clock_gen` and `timing_control` of fba2ece, kept outside the repository, was
+synthesized, placed and routed with the pins and clocks of `constraints/merger.lpf` (seed 1, about
+17 s from synthesis to routing). nextpnr reported `posedge clk_bunch -> negedge clk_core` at 1.06 ns, and the walk found
+both falling-edge flip-flops:
+
+```
+route_crossings: 2 falling-edge flip-flops
+route_crossings: falling-edge sampler clocks.bunch_fall_TRELLIS_FF_Q.M (clk_core) from clocks.bunch_toggle_TRELLIS_FF_Q, latest 1.056 ns
+route_crossings: falling-edge sampler timing.tick_fall_TRELLIS_FF_Q.M (clk_core) from timing.bunch_tick_TRELLIS_FF_Q, latest 1.063 ns
+check_crossings: clk_bunch -> clk_core half-cycle sampler 1.06 ns (2 endpoints) within 5.7 ns
+check_crossings: FAIL clk_link -> clk_core same-edge hold 0.45 ns (1 endpoints) below its bound 0.5 ns, from clocks.link_toggle_TRELLIS_FF_Q to clocks.link_seen_TRELLIS_FF_Q.M
+check_crossings: clk_core -> clk_link same-edge hold 0.62 ns (1 endpoints) above 0.5 ns, from clocks.bunch_seen_TRELLIS_FF_Q to clocks.mark_seen_TRELLIS_FF_Q.M
+```
+
+| Sampler | Run 24, seed 1 of 7e126eb | Clock and timing units of fba2ece |
+|---|---|---|
+| `bunch_seen`, bunch toggle | same-edge, 0.44 ns | fed by `bunch_fall`, half-cycle 1.06 ns |
+| `tick_sample`, phase tick | same-edge, 0.66 ns | fed by `tick_fall`, half-cycle 1.06 ns |
+| `link_seen` | same-edge, 0.58 ns | same-edge, 0.45 ns |
+| `mark_seen` | same-edge, 0.82 ns | same-edge, 0.62 ns |
+
+The small build also failed on its own harness, a core register that takes Ethernet-clock logic
+for a pin and the alignment buffers it does not contain. Its `link_seen` failure is real in kind.
+The link toggle and its sampler were placed two tiles apart, and nothing but placement
+keeps `link_seen` above the bound in the full design. Two further builds of the same top were seen
+to fail the walk: a falling-edge core flip-flop feeding a link register (`falling-edge flip-flop
+fall_launch_TRELLIS_FF_Q (clk_core) reaches link_take_TRELLIS_FF_Q.M in clk_link, which no bound
+covers`), and a link register into a falling-edge core flip-flop, which the check refused as
+`falling edge (fall_take_TRELLIS_FF_Q)`, not a listed crossing.
+
+`make crossings-test` passed (12 passed, 0 failed). With `check_crossings.py` of run 24 it failed
+2 cases (the missing half-cycle row and a report whose falling-edge path is longer than the
+half-cycle row), and with the bounds of run 24 it failed 5. The full-size place and route of
+fba2ece and seeds 2 to 4 were not run.
+
 ![Placement of run 20, seed 1](placement_run20_seed1.png)
 
 Seed 1 of run 20, identical to seed 1 of release run 22, one tile per pixel group, coloured by the
