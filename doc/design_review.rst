@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, row F4 the change that followed from F1, and row F5 a fault that the release 2.1 run showed.
 
-Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it.
+Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks.
 
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
@@ -325,3 +325,38 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - serious (testbench)
      - Both waits are level tests (``wait (job_pending)`` in the server, bf8597b, and ``wait (!job_pending)`` in the caller, c0348ab). The RTL build with ``NETLIST`` defined then passed the ``registers`` case. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass.
      - ``make tb-smoke`` on c0348ab, ``make tb-full`` on bf8597b, ``make eth-tb-netlist`` (0fce31e: 127 passed, and a planted protocol fault caught); ``make tb-netlist`` and ``make tb-full`` on c0348ab not run (known issue 13)
+   * - G1
+     - The bunch clock stops and the system PLL unlocks. ``led`` and unit 1 ``STATUS`` show link aligned (0x5) for the whole outage, and a board reset pulse leaves the flag set in the same way, because ``clock_gen`` cleared ``link_aligned`` only on a core clock edge, and the core clock stops with the PLL.
+     - moderate
+     - The flag has an asynchronous clear from the clock unit's own core reset, which the lock loss asserts at once.
+     - top-level case ``aligned_outage``
+   * - G2
+     - A core reset alone (``DOMAIN_RESET`` 0x200) with an even read delay: 35 of the 36 filler records leave one link cycle (8.33 ns) after the record time, and the clock-lane pattern breaks where the capture edge changes, because the core reset cleared ``record_phase``.
+     - moderate
+     - Only the board reset clears ``record_phase`` (``rst_core_board``). The read delay sets it and a core reset keeps the read delay.
+     - top-level case ``filler_core_reset``
+   * - G3
+     - ``MDIO_STATUS`` after a board reset or an Ethernet reset returns the data of the last MDIO read (0x1236 in the case, 0xDB42 from a random start) instead of 0, because ``read_data`` of ``eth_mdio`` had no reset. A read-only audit of every other register of units 0 to 4 and 8 to 15 found no other value without its documented reset.
+     - minor
+     - The port's reset clears ``read_data``.
+     - top-level cases ``mdio_board_reset``, ``mdio_board_reset_random``
+   * - G4
+     - The bunch clock stops, and while the core is in reset the Ethernet PLL loses lock and locks again. ``RESTART_COUNT`` then reads 1 and the new core run's datagrams carry restart count 1 from event 0, the identifiers of the first run, because unit 3 cleared the count with ``rst_eth`` and had no running core to take it back from. The BCN offset, accept latency and busy threshold had the same cause and returned to their defaults.
+     - serious
+     - The restart count, its core-down sample, the busy threshold, the BCN offset and the accept latency are held under resets that only the board reset asserts. A core reset that starts while the Ethernet domain is down is counted when it runs again. Nothing is taken back from a running domain any more.
+     - top-level case ``restart_eth_outage``; ``link_readout_tb`` "Ethernet reset while the core is in reset" and ``timing_control_tb`` "Ethernet reset during a system PLL lock loss" (``make link-tb``); planted fault ``restart_cleared_by_ethernet_reset`` (``make link-mutant``)
+   * - G5
+     - ``mark_seen <= bunch_seen`` of ``clock_gen`` was bounded with the record path at 6.5 ns, but its window is 4.17 ns, so a route of 4.2 to 6.5 ns passed and moved ``link_phase`` and every record by one link cycle.
+     - moderate (flow)
+     - The mark has a row of its own, 3.6 ns (one link cycle less the 4.17 ns offset and 0.5 ns of assumed skew), and the walk fails when it finds no mark.
+     - ``make crossings-test`` (mark at 4.50 ns fails), every routed seed
+   * - G6
+     - The same-edge hold of the related-clock samplers was claimed as checked, but the routed walk computed latest arrivals only and nextpnr gives the clock networks no delay. Once checked, ``bunch_seen`` of seed 1 had 0.44 ns against the 0.5 ns of assumed skew.
+     - moderate (flow)
+     - The walk times the earliest arrival of every related-clock sampler from the minimum figures of the speed-grade 7 database and fails below 0.5 ns. The two bunch-toggle samplers take the toggle on the falling core edge first (fba2ece), half a core cycle from every bunch edge, and are bounded as half-cycle samplers at 5.7 ns. The database has no fast corner, so the fast-corner hold rests on the assumed skew (README known issues).
+     - ``make crossings-test``, every routed seed
+   * - G7
+     - The Gray read pointer of the readout FIFO (``clk_eth`` to ``clk_core``) was bounded at 12.5 ns, but the pointer can step every 8 ns, so a skew of 8 to 12.5 ns passed with a code that is neither the old nor the new pointer.
+     - moderate (flow)
+     - Every Gray pointer row is bounded by the smaller period of its two clocks, and the check rejects a bounds table that breaks the rule.
+     - ``make crossings-test`` (a row at 12.5 ns fails), every routed seed
