@@ -1002,6 +1002,52 @@ covers`), and a link register into a falling-edge core flip-flop, which the chec
 half-cycle row), and with the bounds of run 24 it failed 5. The full-size place and route of
 fba2ece and seeds 2 to 4 were not run.
 
+## Run 26, commit 730b657, the four RTL mends, development run
+
+`make pnr-seeds` of 730b657 (the link aligned flag, the filler record phase, `MDIO_STATUS` and
+the kept master copies of units 1 and 3), four seeds side by side on a host with no other load,
+with the crossing walk and bounds of 7e126eb:
+
+| Seed | clk_core | clk_eth | Hold | Crossings | Placement | Routing |
+|---|---|---|---|---|---|---|
+| 1 | 96.67 | 154.23 | 0 | 133 passed | 626 s | 867 s |
+| 2 | 100.70 | 153.89 | 0 | 133 passed | 655 s | 973 s |
+| 3 | 103.58 | 146.82 | 0 | 133 passed | 696 s | 874 s |
+| 4 | **94.86** | 147.38 | 0 | 133 passed | 680 s | 1,004 s |
+
+Every clock is met on every seed, seed 3 included, but seed 4 takes clk_core below the 95 MHz
+bar. The same-edge hold check of run 24 was not yet in the walk.
+
+## Run 27, commit fba2ece, falling-edge bunch samplers, development run
+
+`make pnr-seeds` of fba2ece, with the walk of run 25 run afterwards on each routed netlist
+(the `pnr-only` recipe of fba2ece still carried the walk of 7e126eb):
+
+| Seed | clk_core | clk_eth | Hold | Crossings, walk of run 25 | Half-cycle | Mark | `link_seen` | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | 97.14 | **122.94** | 0 | 137 passed | 1.08 ns | 1.34 ns | 0.58 ns | 619 s | 770 s |
+| 2 | 97.39 | 155.59 | 0 | 137 passed | 1.70 ns | 1.40 ns | 0.58 ns | 546 s | 1,451 s |
+| 3 | 99.32 | 140.45 | 0 | 137 passed | 1.31 ns | 1.38 ns | 0.58 ns | 578 s | 1,492 s |
+| 4 | 101.30 | 153.52 | 0 | 137 passed | 1.39 ns | 1.30 ns | 0.58 ns | 562 s | 811 s |
+
+The two falling-edge samplers are found on every seed and take 1.08 to 1.70 ns against 5.7 ns.
+`link_seen` is the one same-edge sampler left, at 0.58 ns on every seed against the assumed
+0.5 ns. The input window is 1.68 to 2.81 ns and the worst register bus hop 5.67 to 6.51 ns.
+
+Seed 1 misses clk_eth. Its limit is inside the receive parser, with the parser split across the
+die again (known issue 12):
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.u_rx_frame.byte_data_TRELLIS_FF_Q_8.Q
+Info:    routing  4.55  5.01 Net ethernet.u_rx_frame.arp_b_match_TRELLIS_FF_Q_DI_LUT4_Z_C[0] (92,23) -> (61,73)
+...
+Info:      setup  0.00  8.13 Source ethernet.u_rx_frame.arp_fixed_a_TRELLIS_FF_Q.DI
+Info: 1.29 ns logic, 6.84 ns routing
+```
+
+No change was made for it. The release run's layout comes from the final commit, whose
+firmware version constant differs from fba2ece, so its placement is not that of this run.
+
 ![Placement of run 20, seed 1](placement_run20_seed1.png)
 
 Seed 1 of run 20, identical to seed 1 of release run 22, one tile per pixel group, coloured by the
