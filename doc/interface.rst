@@ -807,18 +807,18 @@ The outcome of a register access in the first Ethernet cycle after a reset is re
      - status 1
    * - Ethernet (each unit's own synchronizer)
      - unit 1, ``BCN_OFFSET``
-     - status 1
+     - status 0 and the value
    * - Ethernet
      - unit 2, ``CAL_HALF``
      - status 0 and the value
    * - Ethernet
      - unit 3, ``BUSY_THRESHOLD``
-     - status 1
+     - status 0 and the value
    * - Ethernet
      - units 4 and 8, ``CONTROL``
      - status 1
 
-Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). With the register bus copies of the resets chapter they were seen again in development runs on the RTL of commit fcb8755: ``reset_node0``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth``, all passing. ``reset_node7`` passed on commit 8e3704a, whose node units are those of fcb8755. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
+Each outcome was seen on the RTL of commit b3c0ef9 in a development run of ``reset_node0``, ``reset_node7``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth`` (run alone from ``full.list``, all six passing). With the register bus copies of the resets chapter they were seen again in development runs on the RTL of commit fcb8755: ``reset_node0``, ``reset_bunch``, ``reset_core``, ``reset_link`` and ``reset_eth``, all passing. ``reset_node7`` passed on commit 8e3704a, whose node units are those of fcb8755. The two Ethernet rows of units 1 and 3 give the outcome of the kept master copies, seen in ``reset_eth`` on the RTL of commit 43a6e42. An access in the last cycle before a reset is not pinned down in the same way. The reset cases accept status 1, the value, or no answer when the unit itself was reset.
 
 Input subsystem
 ---------------

@@ -186,7 +186,7 @@ Every copy is a ``keep`` register, because yosys would otherwise merge identical
 
 Units 1 and 3 register the request together with the first terms of its decode: the unit number, whether the offset lies in page 0, the low offset bits, the range of a written value, and the valid flags of the status copies that decide status 1. They judge the access from these registers a cycle later, so each answers one Ethernet cycle later than in release 2.0. Unit 1 still decodes a ``DOMAIN_RESET`` write straight from its bus copy, so the hold rises at the Ethernet edge after the request, as before.
 
-The first-cycle outcomes of the requests chapter are unchanged. Units 1 and 3 sample their valid flags at the edge that samples the request, as before. A node request passes three more registers than in release 2.0 before its node unit judges it, and the node's status copy can arrive in that time, so the first of these registers also samples the node's status flag. The node unit answers status 1 unless the flag was set both there and when it decodes the request. Without that sample the read of unit 8 in the first cycle after the Ethernet reset was answered with status 0 and the value (``reset_eth`` on the RTL of commit 512432e). The settings resets of units 4 and 8 to 15 are released with ``rst_units`` and ``rst_eth_node``, two Ethernet edges later than in release 2.0. No write can reach a master copy in between, because the write strobes are cleared by the unit's Ethernet reset and the input subsystem holds every request off with status 1 until ``rst_units`` is released. A node or aligner request reaches its unit only after that release, so every reset still reaches every flip-flop of its unit before the unit's first transfer.
+The first-cycle outcomes are those of the requests chapter. Units 1 and 3 sample their valid flags at the edge that samples the request. A node request passes three more registers than in release 2.0 before its node unit judges it, and the node's status copy can arrive in that time, so the first of these registers also samples the node's status flag. The node unit answers status 1 unless the flag was set both there and when it decodes the request. Without that sample the read of unit 8 in the first cycle after the Ethernet reset was answered with status 0 and the value (``reset_eth`` on the RTL of commit 512432e). The settings resets of units 4 and 8 to 15 are released with ``rst_units`` and ``rst_eth_node``, two Ethernet edges later than in release 2.0. No write can reach a master copy in between, because the write strobes are cleared by the unit's Ethernet reset and the input subsystem holds every request off with status 1 until ``rst_units`` is released. A node or aligner request reaches its unit only after that release, so every reset still reaches every flip-flop of its unit before the unit's first transfer.
 
 Register engine time-out
 ------------------------

@@ -1843,7 +1843,7 @@
         int units [5] = '{1, 2, 3, 4, 8};
         logic [11:0] offsets [5] = '{12'h000, 12'h040, 12'h000, 12'h000, 12'h000};
         logic [31:0] values [5] = '{32'h0, 32'h0, 32'd442, 32'h14, 32'h44};
-        logic [7:0] first_status [5] = '{8'd1, 8'd0, 8'd1, 8'd1, 8'd1};
+        logic [7:0] first_status [5] = '{8'd0, 8'd0, 8'd0, 8'd1, 8'd1};
         bit host_only = $test$plusargs("host_only");
 
 `ifdef NETLIST
