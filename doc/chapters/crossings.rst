@@ -89,7 +89,7 @@ The bunch, core and link clocks have a common rising edge at every bunch-clock r
      - ``bunch_seen`` (``clk_core``), changes at the mid-crossing core edge only
      - the link edge at every bunch-clock rising edge, where ``bunch_seen`` holds its value
 
-The bunch toggle and the phase tick used to be taken on the rising core edge as well (``bunch_seen`` and ``tick_sample`` in 7e126eb), and ``bunch_seen`` failed this bound on seed 1 (see Routed results). Both are now taken on the falling core edge first. A half-cycle sampler is not a same-edge sampler, because its edge lies half a core cycle from every bunch edge, so its hold side has 6.25 ns more margin than a same-edge sampler on the same route. The walk leaves it out of the same-edge rows, and ``constraints/crossings.tsv`` has no same-edge row from ``clk_bunch`` to ``clk_core``. A rising-edge sampler of a bunch register without a clock enable therefore fails the check as an unlisted crossing.
+The bunch toggle and the phase tick are taken on the falling core edge first (``bunch_fall`` and ``tick_fall``). A half-cycle sampler is not a same-edge sampler, because its edge lies half a core cycle from every bunch edge, so its hold side has 6.25 ns more margin than a same-edge sampler on the same route. The walk leaves it out of the same-edge rows, and ``constraints/crossings.tsv`` has no same-edge row from ``clk_bunch`` to ``clk_core``. A rising-edge sampler of a bunch register without a clock enable therefore fails the check as an unlisted crossing.
 
 The walk finds the same-edge samplers by their structure, as every rising-edge flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one.
 
@@ -122,57 +122,64 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from seed 1 of 7e126eb, whose RTL still took the bunch toggle and the phase tick on the rising core edge. The walk took 76 s and wrote 144 rows, and with the bounds of that time ``check_crossings.py --report`` gave 137 passed and 1 failed, with every one of the 41 clock pairs of nextpnr's report matching the table. The failure was the same-edge hold of ``bunch_seen`` in ``clock_gen``. Its source ``bunch_toggle`` sits in the next slice, so the earliest arrival is 0.71 ns (0.38 ns clock-to-output and 0.33 ns of route), which is 0.44 ns less the hold time, below the assumed 0.5 ns. This led to the falling-edge samplers.
+The figures below are from the release run of commit af44634 (run 28 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed, with every one of the 42 clock pairs of nextpnr's report matching the table.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
-     - Figure (ns)
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
      - Bound (ns)
    * - ``clk_core`` to ``clk_link``, ``related clocks`` (record)
-     - 4.28
+     - 4.20
+     - 3.60
+     - 4.14
+     - 3.88
      - 6.5
    * - ``clk_core`` to ``clk_link``, ``crossing mark``
-     - 1.34
+     - 1.28
+     - 1.40
+     - 1.05
+     - 1.12
      - 3.6
    * - ``clk_link`` to ``clk_core``, ``related clocks`` (ALIGNWD check)
      - 1.06
+     - 1.09
+     - 1.06
+     - 1.09
      - 4.1
    * - ``clk_bunch`` to ``clk_core``, ``related clocks``
-     - 1.83
+     - 1.86
+     - 1.76
+     - 1.59
+     - 1.84
      - 10.0
-   * - same-edge hold, ``bunch_seen`` (rising edge, now taken on the falling edge first)
-     - **0.44**
-     - at least 0.5, no longer listed
+   * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler`` (``bunch_fall``, ``tick_fall``)
+     - 1.31
+     - 1.40
+     - 1.31
+     - 1.59
+     - 5.7
    * - same-edge hold, ``link_seen``
      - 0.58
+     - 0.61
+     - 0.58
+     - 0.61
      - at least 0.5
-   * - same-edge hold, ``tick_sample`` (rising edge, now taken on the falling edge first)
-     - 0.66
-     - at least 0.5, no longer listed
-   * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler``
-     - not in this netlist
-     - 5.7
    * - same-edge hold, ``mark_seen``
-     - 0.82
+     - 0.75
+     - 0.86
+     - 0.58
+     - 0.62
      - at least 0.5
    * - ``clk_eth`` to ``clk_core``, ``Gray pointer``
-     - 2.11
+     - 1.58
+     - 1.61
+     - 1.63
+     - 1.53
      - 8.0
-   * - ``clk_node[n]`` to ``clk_core``, ``Gray pointer``, worst node (node 5)
-     - 2.01
-     - 12.5
-   * - worst joint reset, ``clk_eth`` to ``clk_node[2]``
-     - 10.33
-     - 25.0
-   * - alignment buffer write side, worst node (node 7)
-     - 6.08
-     - 12.5
-   * - alignment buffer read side, worst node (node 4)
-     - 2.88
-     - 12.5
 
-The present walk writes the same 144 rows and the same input window on that netlist, finds no falling-edge flip-flop and then fails with ``no falling-edge sampler of the bunch clock found``. With the present bounds ``check_crossings.py --report`` gives 136 passed and 3 failed. The same-edge rows of ``bunch_seen`` and ``tick_sample`` are no longer listed, and the half-cycle sampler has no row.
-
-The falling-edge RTL has not yet been placed and routed at full size, so its half-cycle figures are not in the table. On a routed build of ``clock_gen`` and ``timing_control`` alone, with the pins and clocks of ``constraints/merger.lpf``, the walk found both falling-edge flip-flops (``bunch_fall`` and ``tick_fall``) as half-cycle samplers, the worst at 1.06 ns against 5.7 ns, equal to nextpnr's 1.06 ns from ``posedge clk_bunch`` to ``negedge clk_core``. The same-edge rows were ``link_seen`` at 0.45 ns, below the bound, and ``mark_seen`` at 0.62 ns. The placement of so small a build is not that of the design, but it shows that ``link_seen`` rests on placement in the same way as ``bunch_seen`` did.
+``link_seen`` keeps its margin through placement alone. In a routed build of ``clock_gen`` and ``timing_control`` without the rest of the design, its figure was 0.45 ns, below the bound.

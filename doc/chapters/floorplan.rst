@@ -69,10 +69,10 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_run20_seed1.png
-   :alt: Placement of run 20, seed 1
+.. image:: ../runs/pnr/placement_run28_seed1.png
+   :alt: Placement of run 28, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 20 (commit 1d0d117), placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0 at the top, where the RGMII pins are. Seeds 1, 2 and 4 of run 20 meet clk_eth (144.2, 143.1 and 131.4 MHz). Seed 3 misses it on the ICMP checksum control of the receive parser, whose cells the placer split between the pins and the port's block RAMs (106.3 MHz, ``runs/pnr/README.md``, run 20).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 28, the release run of commit af44634, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0 at the top, where the RGMII pins are. Every seed of run 28 meets clk_eth (139.5 to 160.6 MHz). The placer can still split the port's receive parser between the pins and its block RAMs, and in development run 27, one RTL change earlier, that route limited seed 1 to 122.9 MHz (``runs/pnr/README.md``).
 
 The region trial of run 7 gave these clk_eth figures:
 

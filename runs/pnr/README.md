@@ -1048,8 +1048,26 @@ Info: 1.29 ns logic, 6.84 ns routing
 No change was made for it. The release run's layout comes from the final commit, whose
 firmware version constant differs from fba2ece, so its placement is not that of this run.
 
-![Placement of run 20, seed 1](placement_run20_seed1.png)
+## Run 28, release 2.2 run, commit af44634
 
-Seed 1 of run 20, identical to seed 1 of release run 22, one tile per pixel group, coloured by the
-unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout
-orange, timing and control purple, Ethernet port green.
+`make pnr-seeds` inside the release run of af44634 (`runs/release/README.md`), four seeds side
+by side beside the other chains, from an empty build folder, with the walk and bounds of run 25:
+
+| Seed | clk_core | clk_eth | Hold | Crossings | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 99.64 | 160.64 | 0 | 137 passed | 2.56 to 2.66 ns | 5.98 ns | 427 s | 934 s |
+| 2 | 96.92 | 139.51 | 0 | 137 passed | 2.27 to 2.58 ns | 5.97 ns | 455 s | 810 s |
+| 3 | 103.05 | 150.24 | 0 | 137 passed | 2.54 to 2.71 ns | 5.67 ns | 495 s | 878 s |
+| 4 | 97.72 | 157.36 | 0 | 137 passed | 2.45 to 2.58 ns | 5.96 ns | 446 s | 837 s |
+
+Every clock is met with no hold violation on all four seeds, and clk_core is at least 95 MHz on
+each. Against development run 27 (fba2ece), the RTL differs only in the firmware version constant,
+and seed 1 moved from 122.94 to 160.64 MHz on clk_eth. No change aimed at the receive parser's
+route, so the margin on every seed rests on where the placer puts the parser (known issue 12 of
+the README). The crossing figures of every seed are in the clock crossings chapter.
+
+![Placement of run 28, seed 1](placement_run28_seed1.png)
+
+Seed 1 of release run 28, one tile per pixel group, coloured by the unit with the most cells
+there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
+control purple, Ethernet port green.

@@ -1,3 +1,55 @@
+# Release 2.2
+
+Release 2.2 is commit af44634. It mends four RTL faults (the link aligned flag while the system
+PLL is unlocked, the filler records' capture edge through a core reset, `MDIO_STATUS` after a
+reset, and the restart count and settings over an Ethernet reset during a core or bunch reset),
+takes the bunch toggle on the falling core edge first, and adds three routed crossing checks (the
+crossing mark's own bound, the same-edge hold of the related-clock samplers and the Gray pointer
+period rule). The firmware version register reads 2.2. `make release` ran on af44634 as one
+invocation from a clean clone, with `build/` empty, on a host with no other load.
+
+## The release run of af44634
+
+Started at 01:15:14 and ended at 02:01:22 with its own count:
+
+```
+release: pass pnr-seeds
+...
+release: pass tb-netlist
+13 passed, 0 failed
+```
+
+| Target | Start to end | Result |
+|---|---|---|
+| `pnr-seeds` | 01:17 to 01:43 | 4 passed, 0 failed: every clock met with no hold violation on all four seeds, 137 crossings passed on each (run 28 of `runs/pnr/README.md`) |
+| `bitstream` | 01:43 to 01:45 | 1,306,801 bytes, `check_vref` pass (89 PIOs in 29 tiles) |
+| `ci` | 01:17 to 01:28 | passed, `crossings-test` 12 passed, the planted-fault check 5 passed |
+| `model` | 01:28 to 01:31 | 8 passed, 0 failed |
+| `tb-fourstate` | 01:31 to 01:32 | 11 passed, 0 failed |
+| `tb-full` | 01:17 to 01:27 | 61 passed, 0 failed, line coverage 96.4 % (3,163 of 3,281 lines), `latency_0` at 221,750 ps |
+| `tb-netlist` | 01:27 to 01:54 | 13 passed, 0 failed |
+| `long-readout` | 01:17 to 01:57 | 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, busy never asserted, derandomizer occupancy peak 189 words against the derived 416, 3,791,539 records, 0 wrong |
+| `long-flood` | 01:57 to 02:01 | 2,000 accepts at 221.9 kHz, 2,000 datagrams, 0 wrong, peak 189 words, busy never asserted, 247 spy reads, 122 ARP and 826 echo requests, every reply right |
+| `long-recovery` | 01:17 to 01:35 | 3 passed: good records 17.196, 31.972 and 32.194 ms after the bunch clock returns |
+| `long-recovery-node` | 01:35 to 01:38 | good records 2.908 ms after a 5 ms node clock outage |
+| `long-protocol` | 01:38 to 01:41 | 10 passed, 0 failed |
+| `long-protocol-mutant` | 01:41 to 01:45 | caught (7 passed, 3 failed on the mutant) |
+
+| Seed | clk_core | clk_eth | Worst node clock | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|
+| 1 | 99.64 | 160.64 | 115.29 | 2.56 to 2.66 ns | 5.98 ns | 427 s | 934 s |
+| 2 | 96.92 | 139.51 | 109.66 | 2.27 to 2.58 ns | 5.97 ns | 455 s | 810 s |
+| 3 | 103.05 | 150.24 | 116.32 | 2.54 to 2.71 ns | 5.67 ns | 495 s | 878 s |
+| 4 | 97.72 | 157.36 | 111.15 | 2.45 to 2.58 ns | 5.96 ns | 446 s | 837 s |
+
+Clock figures are in MHz. Resources of seed 1: 44,223 TRELLIS_COMB, 42,260 TRELLIS_FF, 90
+DP16KD, 50 MULT18X18D, 14 DCCA.
+
+The five new top-level cases (`aligned_outage`, `filler_core_reset`, `mdio_board_reset`,
+`mdio_board_reset_random`, `restart_eth_outage`) ran in `tb-full`. Each failed on 7e126eb, the
+RTL of release 2.1, with the failure lines in the commit that added it (c61d9b0). They do not run
+on the netlist.
+
 # Release 2.1
 
 Release 2.1 is commit 1abb153: closure work on the core and Ethernet clocks, ICMP echo, readout
