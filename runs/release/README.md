@@ -23,7 +23,7 @@ release: pass tb-netlist
 |---|---|---|
 | `pnr-seeds` | 01:17 to 01:43 | 4 passed, 0 failed: every clock met with no hold violation on all four seeds, 137 crossings passed on each (run 28 of `runs/pnr/README.md`) |
 | `bitstream` | 01:43 to 01:45 | 1,306,801 bytes, `check_vref` pass (89 PIOs in 29 tiles) |
-| `ci` | 01:17 to 01:28 | passed, `crossings-test` 12 passed, the planted-fault check 5 passed |
+| `ci` | 01:17 to 01:28 | passed, `crossings-test` 12 passed, the planted-fault check 10 passed (every row it ran caught), `eth-tb` 127 passed |
 | `model` | 01:28 to 01:31 | 8 passed, 0 failed |
 | `tb-fourstate` | 01:31 to 01:32 | 11 passed, 0 failed |
 | `tb-full` | 01:17 to 01:27 | 61 passed, 0 failed, line coverage 96.4 % (3,163 of 3,281 lines), `latency_0` at 221,750 ps |
