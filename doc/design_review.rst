@@ -324,7 +324,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - In the release 2.1 run the top-level netlist cases never opened a host session: seven of the 13 cases ran past 18 ms of simulated time with every record right, where the RTL opens a session at 66.6 us, and their logs hold no refusal and no error after 20 attempts. An RTL build of the testbench with ``NETLIST`` defined hung the same way. The host's job server and its callers waited with edge waits on ``job_pending``, which that build missed, so the first OPEN was never sent.
      - serious (testbench)
      - Both waits are level tests (``wait (job_pending)`` in the server, bf8597b, and ``wait (!job_pending)`` in the caller, c0348ab). The RTL build with ``NETLIST`` defined then passed the ``registers`` case. ``make eth-tb-netlist`` runs the 127 port checks on the port synthesized alone, and they pass.
-     - ``make tb-smoke`` on c0348ab, ``make tb-full`` on bf8597b, ``make eth-tb-netlist`` (0fce31e: 127 passed, and a planted protocol fault caught); ``make tb-netlist`` and ``make tb-full`` on c0348ab not run (known issue 13)
+     - ``make tb-netlist`` on 7e126eb (13 passed, the RTL of release 2.1) and in the release 2.2 run of af44634 (13 passed); ``make eth-tb-netlist`` (0fce31e: 127 passed, and a planted protocol fault caught)
    * - G1
      - The bunch clock stops and the system PLL unlocks. ``led`` and unit 1 ``STATUS`` show link aligned (0x5) for the whole outage, and a board reset pulse leaves the flag set in the same way, because ``clock_gen`` cleared ``link_aligned`` only on a core clock edge, and the core clock stops with the PLL.
      - moderate

@@ -26,7 +26,7 @@ make -j4 ci
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
 model (in both record layouts), the planted-fault check, synthesizes and packs the whole design,
-checks that the kept register copies survive synthesis, tests the input window and register bus route checks on written tables and checks the generated documents. With `-j4`
+checks that the kept register copies survive synthesis, tests the input window, register bus route and routed clock crossing checks on written tables and checks the generated documents. With `-j4`
 make runs these stages four at a time. `.ci/run` installs what it needs and calls it.
 
 Outside CI:
@@ -34,7 +34,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | Murphi models of the slot and register protocols; needs rumur (Debian package `rumur`), which `.ci/run` does not install and `make release` does |
-| `make pnr` | place and route of the committed seed (1) in two nextpnr processes, with the timing, routed crossing, input window, register bus route and placement reports |
+| `make pnr` | place and route of the committed seed (1) in two nextpnr processes, with the timing, routed crossing (latest arrivals, the same-edge hold of the related-clock samplers from the earliest arrivals), input window, register bus route and placement reports |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of seed 1 with the referenced-bank step, packed, unpacked and checked for VREF |
 | `make tb-full` | every top-level case, both layouts, with line coverage |
@@ -42,59 +42,68 @@ Outside CI:
 | `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make eth-tb-netlist` | the 127 checks of `make eth-tb` on the synthesized Ethernet port, with the cell models of the netlist run |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, readout at the trigger rules' rate under host load (`make long-flood`), bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.1 run ended with its count (12 passed, 1 failed) 2 hours 27 minutes after its start, after the netlist cases, the only failure, were stopped by hand once their fault was found (known issue 13, `runs/release/README.md`) |
+| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.2 run ended with its count (13 passed, 0 failed) 46 minutes after its start, on a host with no other load (`runs/release/README.md`) |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
 
 ## Status
 
-Release 2.1 is commit 1abb153, and its release run is recorded in `runs/release/README.md`
-(release 2.0, commit 3bd17be, keeps its figures in the same record). Release 2.1 adds ICMP echo
-from an echo buffer of its own, sends readout payloads ahead of every other frame (busy threshold
-442 words, readout chapter), takes the forward sums from the aligner, gives every unit its own
-copies of the register bus and of the Ethernet-side resets, copies the aligner's stage enables per
-word, checks the accept and BCR input window and the register bus route of the input subsystem on
-every routed seed, places and routes in two nextpnr processes, and makes the readout run about
-five times faster. The firmware version register reads 2.1. The plan and its review are in the
-design review document (rows D9 to D11, E1 to E8, P1 to P3, F1 to F5 and T1 to T8). The figures
-below come from the release run of 1abb153 unless a row names another run. The RTL of 1abb153 is
-that of 1d0d117, so the development runs of 1d0d117 named in some rows apply to it. Two targets
-are not met: seed 3 misses clk_eth (known issue 12), and the netlist cases failed in the release
-run on a fault of the top-level testbench that c0348ab fixes (known issue 13).
+Release 2.2 is commit af44634, and its release run is recorded in `runs/release/README.md`
+(releases 2.1 and 2.0 keep their figures in the same record). Release 2.2 mends four faults of
+release 2.1 and tightens three routed checks (design review rows G1 to G7):
 
-The record time and the latency are those of release 2.0. The earliest frame of `latency_0` takes
-221,750 ps (17.74 core cycles) from pin to pin in both layouts, 16.67 ns more than in release 1.0,
-so a central trigger set up for release 1.0 must set its receive timing again.
+- `led` bit 2 and unit 1 `STATUS` bit 2 (link aligned) clear with the system PLL lock loss.
+- The filler records of a core reset leave at the record time, because only the board reset
+  clears the record phase.
+- `MDIO_STATUS` returns to 0 at a board or Ethernet reset.
+- The restart count, the busy threshold, the BCN offset and the accept latency are kept under
+  the board reset alone, so an Ethernet reset that ends while the core or bunch domain is in
+  reset neither reuses a restart count nor loses a setting. Their reads are answered in the
+  first cycle after an Ethernet reset.
+- The bunch toggle is taken on the falling core edge first, in the clock unit and in the timing
+  unit, so no rising-edge sampler of the bunch clock remains.
+- The crossing mark (`mark_seen`) has its own bound of 3.6 ns, the same-edge hold of the
+  related-clock samplers is checked from the earliest routed arrival, and every Gray pointer is
+  bounded by the smaller period of its two clocks.
+
+The firmware version register reads 2.2. The figures below come from the release run of af44634
+unless a row names another run. The record time and the latency are those of releases 2.0 and
+2.1. The earliest frame of `latency_0` takes 221,750 ps (17.74 core cycles) from pin to pin in
+both layouts. Two targets of the table are not met: the out-of-context margin of the input
+subsystem (known issue 3) and referenced inputs for nodes 5 to 7 (known issues 1 and 2). The
+same-edge hold rests on an assumed clock skew and is not checked at the fast corner (known issue
+13), and the margin of clk_eth on each seed rests on placement (known issue 12).
 
 | Target | Figure | Met |
 |---|---|---|
-| every record bit-exact against the reference model, both layouts | `make tb-full`: 56 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test`: 38,405 passed, 0 failed, with layout and mask written in mid-stream and 96 directed events on the excluded tower rounding edge | yes |
+| every record bit-exact against the reference model, both layouts | `make tb-full`: 61 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test` (in `make ci`) passed | yes |
 | pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 221,750 ps worst (17.74 cycles), `latency_0` and `latency_0_l2` of `make tb-full` | yes |
 | identical latency after every reset | `relock`, `relock_l2`, each domain reset alone, `settings_eth`, `layout_change` and `no_board_reset` in `make tb-full` | yes |
-| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against its documented outcome; `reset_held`; `layout_cut` for a layout write cut by a core reset (`make tb-full`) | yes |
-| the image comes up from configuration alone | `no_board_reset`: 244 settings read back at their reset values, RECORD_LAYOUT and FORWARD_ETA included, records bit-exact, latency of `latency_0` (`make tb-full`) | yes |
-| line coverage of the RTL at least 90 % | 96.3 % (3,167 of 3,288 lines), `make tb-full` | yes |
+| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against its documented outcome; `reset_held`; `layout_cut`; `filler_core_reset` for the filler records' timing through a core reset; `restart_eth_outage` for an Ethernet reset that ends while the core is in reset (`make tb-full`) | yes |
+| status outputs true while the clocks are absent | `aligned_outage`: `led` 0x1 and `STATUS` 0x1 over a bunch clock outage, link aligned clear over a board reset pulse (`make tb-full`) | yes |
+| register reset values after a board reset and at configuration | `no_board_reset`: 244 settings read back at their reset values; `mdio_board_reset` and `mdio_board_reset_random`: `MDIO_STATUS` 0 after a board and an Ethernet reset (`make tb-full`) | yes |
+| line coverage of the RTL at least 90 % | 96.4 % (3,163 of 3,281 lines), `make tb-full` | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed | yes |
-| smoke test on the synthesized netlist | `make tb-netlist` failed in the release run: the host of the top-level testbench never sent its first request in the netlist build, so no case with host traffic opened a session (known issue 13); records bit-exact in the seven cases that ran. The testbench is fixed in c0348ab, where `make tb-netlist` has not run. The port alone passes on its netlist (`make eth-tb-netlist` on 0fce31e, the RTL of 1abb153: 127 passed, 0 failed). Last passed on 3bd17be (release 2.0 run, 13 passed) | no |
-| every clock met with hold on the committed seed and one of three others | `make pnr-seeds` (run 22 of `runs/pnr/README.md`, the routed netlists of development run 20): seeds 1, 2 and 4 meet every clock with hold (clk_eth 144.22, 143.10 and 131.35 MHz), seed 3 misses clk_eth at 106.30 MHz (known issue 12) | yes |
-| clk_core at least 95 MHz on all four seeds | 102.98, 104.99, 100.78 and 104.50 MHz (release 2.0: 82.69 to 94.12 MHz) | yes |
-| every clock met with hold on all four seeds | seed 3 misses clk_eth at 106.30 MHz, best figure of that seed 118.61 MHz (development run 19, known issue 12) | no |
-| each seed placed and routed within 60 minutes | 2,275 to 2,605 s per seed, placement 893 to 951 s, routing 1,357 to 1,670 s, four seeds side by side beside the other chains | yes |
-| every routed clock crossing listed, synchronized and bounded, alignment buffer included | 133 passed, 0 failed on each of the four seeds | yes |
-| accept and BCR window, 0 to 6.5 ns from the routed delays | 1.89 to 2.90 ns on the four seeds, with the global clock network taken as no delay (known issue 8) | yes, with that assumption |
-| register bus route of the input subsystem within the 8 ns clk_eth period, every hop of every node unit | 72 of 72 hops on each seed, worst 5.65, 5.88, 6.14 and 5.99 ns (`runs/input/README.md`) | yes |
+| smoke test on the synthesized netlist | `make tb-netlist`: 13 passed, 0 failed | yes |
+| every clock met with hold on all four seeds | `make pnr-seeds` (run 28 of `runs/pnr/README.md`): every clock met with no hold violation on seeds 1 to 4, clk_eth 160.64, 139.51, 150.24 and 157.36 MHz; in development run 27, whose RTL differs only in the firmware version constant, seed 1 missed clk_eth at 122.94 MHz (known issue 12) | yes |
+| clk_core at least 95 MHz on all four seeds | 99.64, 96.92, 103.05 and 97.72 MHz | yes |
+| each seed placed and routed within 60 minutes | 1,265 to 1,373 s per seed, placement 427 to 495 s, routing 810 to 934 s, four seeds side by side beside the other chains | yes |
+| every routed clock crossing listed, synchronized and bounded, alignment buffer included | 137 passed, 0 failed on each of the four seeds: crossing mark 1.05 to 1.40 ns (bound 3.6 ns), half-cycle samplers 1.31 to 1.59 ns (5.7 ns), `clk_eth` to `clk_core` Gray pointer 1.53 to 1.63 ns (8.0 ns), record path 3.60 to 4.20 ns (6.5 ns) | yes |
+| same-edge hold of the related-clock samplers at least the assumed 0.5 ns skew | `link_seen` 0.58 to 0.61 ns and `mark_seen` 0.58 to 0.86 ns on the four seeds, from the minimum figures of speed grade 7 (known issue 13) | yes, at the grade 7 minimum figures, with the skew assumed |
+| accept and BCR window, 0 to 6.5 ns from the routed delays | 2.27 to 2.71 ns on the four seeds, with the global clock network taken as no delay (known issue 8) | yes, with that assumption |
+| register bus route of the input subsystem within the 8 ns clk_eth period, every hop of every node unit | 72 of 72 hops on each seed, worst 5.98, 5.97, 5.67 and 5.96 ns | yes |
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
 | banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream`: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
-| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,304,096 bytes, unpacked and checked | yes |
-| readout of 200 kHz of accepts | `make long-readout`: 20,000 accepts at 211.3 kHz under the trigger rules (99 bursts of 8, 0 rule violations), 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words against the derived 416, busy never asserted, 3,791,539 records, 0 wrong; 84 minutes with its build, inside the release run | yes |
-| readout first while the host loads the port | `make long-flood`: 2,000 accepts at 221.9 kHz with back-to-back spy reads of the largest RESPONSE, 122 ARP requests and a flood of 826 largest echo requests; 2,000 datagrams, 0 wrong, peak 189 words against the derived 416, busy never asserted, every RESPONSE, ARP and echo reply checked (`runs/tb/README.md`); the same case on 3bd17be asserts busy | yes |
+| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,306,801 bytes, unpacked and checked | yes |
+| readout of 200 kHz of accepts | `make long-readout`: 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words against the derived 416, busy never asserted, 3,791,539 records, 0 wrong | yes |
+| readout first while the host loads the port | `make long-flood`: 2,000 accepts at 221.9 kHz with back-to-back spy reads of the largest RESPONSE, 122 ARP requests and a flood of 826 largest echo requests; 2,000 datagrams, 0 wrong, peak 189 words against the derived 416, busy never asserted, every RESPONSE, ARP and echo reply checked | yes |
 | ICMP echo | `make eth-tb` (in `make ci`): 127 passed, 0 failed, with the echo cases of the verification chapter | yes |
-| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.20 ms after a return just before a restart, 32.19 ms in the worst case (restart cutting a lock in progress) and 31.97 ms after a 2 ms outage; `make long-recovery-node`: a 5 ms node clock outage, good records 2.908 ms after the return | yes |
-| each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3) | no |
+| resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.196 ms after a return just before a restart, 32.194 ms in the worst case (restart cutting a lock in progress) and 31.972 ms after a 2 ms outage; `make long-recovery-node`: a 5 ms node clock outage, good records 2.908 ms after the return | yes |
+| each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). None of these was run again on the RTL of release 2.2 | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone with an empty HOME passed in 675 s on 75e0e3e and in 825 s on 1abb153 beside the release run; `make ci` inside the release run passed in 22 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone with an empty HOME: see below; `make ci` inside the release run passed in 11 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
 
 ## Known issues
 
@@ -120,15 +129,15 @@ Each entry gives the reason. Nothing here is waived.
    bank. In the full device no clk_eth limit of runs 19 and 20 lies in the input subsystem, and
    every routed seed times each hop of the register bus route between the boundary and every node
    unit (`make boundary-routes`, section "Full-device register bus route" of
-   `runs/input/README.md`). In the release run the worst hop is 5.65, 5.88, 6.14 and 5.99 ns on
-   the four seeds, against the 8 ns period. Not tried: a registered copy of the status valid flag,
+   `runs/input/README.md`). In the release 2.2 run the worst hop is 5.98, 5.97, 5.67 and 5.96 ns
+   on the four seeds, against the 8 ns period. Not tried: a registered copy of the status valid flag,
    and no reset on the idle request registers.
 4. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three
    seeds, and regions for the node units and the core never finished the static placer's
    legalisation (run 7). Regions and fixed sites for the aligner's crossbar stages did not give a
    placement that nextpnr completes either (run 15). No region is applied. The Ethernet port is
    placed at the bottom of the die, away from its pins in bank 0, which is behind the clk_eth
-   miss of seed 3 (known issue 12). Pinning only the port's three block RAMs beside bank 0 (run
+   misses of known issue 12. Pinning only the port's three block RAMs beside bank 0 (run
    23) moved the clk_eth limit to the readout FIFO's read side and took clk_core below 95 MHz on
    both seeds tried.
 5. **Ethernet port out of context.** On the RTL of 1d0d117 `make eth-ooc-seeds` meets 188 MHz on all
@@ -141,8 +150,9 @@ Each entry gives the reason. Nothing here is waived.
    change inside the receive parser that touched none of the worst paths, gave seed 1 184.81 MHz
    and seed 4 a hold violation of 0.01 ns). The full-device runs route RXC on a global network and
    report no hold violation.
-6. **Core paths.** The forward sums now come from registers in the aligner (review row D9), and in
-   run 20 clk_core is 100.78 to 104.99 MHz on the four seeds. The limits are inside the aligner
+6. **Core paths.** The forward sums come from registers in the aligner (review row D9), and in
+   release run 28 clk_core is 96.92 to 103.05 MHz on the four seeds (94.86 MHz on seed 4 in
+   development run 26, below the 95 MHz bar, one RTL change earlier). The limits are inside the aligner
    (the BCN and phase registers into the node offset and the descriptor claims) and in the core
    (the verdict into the early record CRC, a product into a sum tree), all with 7.2 to 7.7 ns of
    routing. Out of context the core meets 106.7 MHz with a stand-in register at every input
@@ -152,15 +162,20 @@ Each entry gives the reason. Nothing here is waived.
    reset cases, the Ethernet PLL lock loss of `reset_eth`, `relock_late`, `late_frame`, `boundary`
    and the full-length cases read or force nets of the RTL hierarchy that the flattened netlist
    does not keep, and the netlist has no model of the alignment buffers' read-write collision, so
-   none of these runs there (verification chapter). The 10 ms start-up hold is shortened by a
-   force in every netlist case.
+   none of these runs there (verification chapter). `filler_core_reset` reads the RTL hierarchy
+   too. `aligned_outage`, `mdio_board_reset` and `restart_eth_outage` use the pins and the host
+   only, but they are not in the netlist list and have not run on the netlist. The 10 ms start-up
+   hold is shortened by a force in every netlist case.
 8. **Untimed paths.** The pad to `DELAYF` to `IDDRX1F` paths and the `ODDRX2F` inputs are not timed
    out of context. The accept and BCR window (0 to 6.5 ns, interface budget chapter) is checked on
    every routed seed, but nextpnr and the Trellis database give the global clock network and the
-   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The seeds of run 20
-   give 1.89 to 2.90 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
-   network and the DCCA add less than 1.89 ns, which is assumed until the data sheet confirms it.
-   Every interface budget rests on assumed figures, which are marked.
+   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The seeds of run 28
+   give 2.27 to 2.71 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
+   network and the DCCA add less than 2.27 ns, which is assumed until the data sheet confirms it.
+   The link-to-core row (4.1 ns) is the 4.17 ns window rounded down and leaves 0.07 ns for the
+   insertion delay of `clk_link`, which nextpnr does not model. Derived like the crossing mark's
+   3.6 ns it would be about 3.6 ns, and it is left at 4.1 ns (routed 1.06 to 1.09 ns). Every
+   interface budget rests on assumed figures, which are marked.
 9. **Known test weaknesses.** After an Ethernet reset alone the clock monitors need two windows
     before they notice a stopped node clock. Slot test case 4 (`relock_late`) reaches the tag
     check and the word recheck together in every run, so it does not show the recheck as the only
@@ -175,7 +190,13 @@ Each entry gives the reason. Nothing here is waived.
     acted and no test can see the initial values alone. The state of unit 1's node reset flags
     at configuration, the `LINK_STATUS` read while the core is held in reset, `layout_cut` and the
     check of every record's busy bit against the readout read or force nets of the RTL hierarchy,
-    so on the netlist only the node units' first release is checked.
+    so on the netlist only the node units' first release is checked. `aligned_outage` reads the
+    LEDs every 500 ns, so a shorter breach is missed, and it does not read `STATUS` during the
+    board reset, when the Ethernet domain is in reset. `filler_core_reset` checks the timing of
+    the filler records that the link forms itself, with a steady bunch clock, and not that of the
+    core's reload records. `restart_eth_outage` covers one order of the Ethernet and core resets.
+    The first session's `MDIO_STATUS` read of `mdio_board_reset` only means something in its
+    random-start variant.
 10. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.
@@ -185,35 +206,31 @@ Each entry gives the reason. Nothing here is waived.
     in `readout_flood`). Review row P3's failing case needs requests repeated from the host's cache
     to fail on release 2.0, because each spy read executes for about 44 us before its RESPONSE is
     queued (`runs/tb/README.md`). The flood case runs in `make long-flood`, outside `make tb-full`.
-12. **Closure on every seed.** The release run (run 22 of `runs/pnr/README.md`, the routed netlists
-    of development run 20) meets every clock with hold on seeds 1, 2 and 4, and clk_core is 100.78
-    to 104.99 MHz on all four, but seed 3 misses clk_eth at 106.30 MHz. Its limit is new with ICMP
-    echo: the receive parser's ICMP checksum control, a header field through four LUTs into the
-    reset of `icmp_active`, 9.41 ns with 7.76 ns of routing, because the placer split the parser
-    between the RGMII pins at the top of the die and the port's block RAMs at the bottom. Three
-    changes removed the clk_eth limits that were measured before: per-unit bus and reset copies
-    with decodes from registered terms (rows E1 to E4, full-device seed 3 on 512432e 138.47 MHz
-    against 121.24 MHz in run 13), a reset synchronizer per block of the port (row E5), and a copy
-    of the receive hold for the receive reset (run 19 seed 3, 118.61 MHz, fixed in cb25ee0). Two
-    further attempts aimed at seed 3's limit and were not kept (review row E8). An ICMP summer fed
-    one cycle late from registers of its own (run 21) missed clk_eth on seeds 2, 3 and 4 on other
-    routes of the receive path, and the port's block RAMs pinned beside bank 0 (run 23) gave seed
-    3 113.33 MHz but moved the limit to the readout FIFO's read side and took clk_core below
-    95 MHz. Each time the next placement-dependent route across the die took the limit, because
-    the port sits between its pins in bank 0 and the readout unit. The best figure of seed 3 is
-    118.61 MHz (run 19). Not tried: a registered stage on each signal between the readout FIFO's
-    read side and the port, so that the port can sit at its pins with no logic on the route
-    across the die. Placement and routing took 2,275 to 2,605 s per seed in the release run,
-    within the hour. The router's overuse was located around the aligner's crossbar (runs 15 to
-    18), the stage enables were copied per word (511d475), and router1 routes the saved placement
-    in a second process; why that is faster than routing in the placing process is not known.
-13. **Netlist cases of the release run.** In the release run of 1abb153 `make tb-netlist` failed:
-    the seven cases that ran never opened a host session and were stopped by hand, and the other
-    six were stopped as they started. The cause was in the top-level testbench. Its host's job
-    server and the callers of that server waited with edge waits that the netlist build missed,
-    so the first OPEN was never sent, and after that first fix (bf8597b) the next exchange never
-    started. The RTL build with `NETLIST` defined hung the same way. c0348ab makes both waits
-    level tests, and in that build the `registers` case then passed. `make tb-smoke` passed on
-    c0348ab, and `make tb-full` passed on bf8597b (56 passed, `latency_0` at 221,750 ps), but
-    `make tb-full` and `make tb-netlist` have not run on c0348ab, so the netlist cases have not
-    passed on the release 2.1 RTL yet. They last passed on 3bd17be.
+12. **Closure of clk_eth rests on placement.** Release run 28 meets every clock with hold on all
+    four seeds (clk_eth 139.51 to 160.64 MHz), but no change aimed at the route that limited the
+    earlier runs: the receive parser split between the RGMII pins at the top of the die and the
+    port's block RAMs at the bottom. In development run 27 (fba2ece), whose RTL differs from the
+    release only in the firmware version constant, that route limited seed 1 to 122.94 MHz
+    (`byte_data` at row 23 into the ARP match at row 73, 4.55 ns of routing), and in release run
+    22 of release 2.1 it limited seed 3 to 106.30 MHz. Five attempts are listed in review row E8
+    and runs 19, 21 and 23. Not tried: a registered stage on each signal between the readout
+    FIFO's read side and the port, so that the port can sit at its pins with no logic on the route
+    across the die. Any RTL change can therefore move a seed below 125 MHz.
+13. **Same-edge hold at the fast corner.** The routed crossing check requires the earliest arrival
+    at each related-clock sampler that captures on an edge where its source may change
+    (`link_seen` and `mark_seen` of `clock_gen`), less the hold time, to reach 0.5 ns, an assumed
+    skew between two global clock networks (0.15 ns between two PLL outputs and 0.35 ns between
+    two primary networks with their DCCAs). The earliest arrival comes from the minimum column of
+    the Trellis speed-grade 7 database, which has no fast corner, and nextpnr gives the global
+    networks, the DCCAs and the edge-clock path of `clk_link` no delay. The hold at the fast corner
+    and the skew are therefore not checked until the data sheet confirms them. In run 28 the
+    figures are 0.58 to 0.61 ns (`link_seen`) and 0.58 to 0.86 ns (`mark_seen`). `link_seen` holds
+    its margin by placement alone: in a routed build of the clock and timing units without the
+    rest of the design it had 0.45 ns. The two bunch-toggle samplers take the toggle on the falling
+    core edge and do not depend on this skew.
+14. **Length of a PHY reset from `PHY_CONTROL`.** A host that sets and clears bit 0 within one
+    REQUEST, as the interface document asks, gives a PHY reset pulse of about 30 Ethernet cycles
+    (0.24 us), and at most about 29 us with 118 operations in between. These figures are estimates
+    from the register engine's state sequence, not measured. A PHY that needs a longer reset pulse
+    cannot get it from `PHY_CONTROL`, and the RESPONSE of that REQUEST leaves while the PHY
+    restarts, so the host usually repeats it and gets the cached answer.
