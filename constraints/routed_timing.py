@@ -131,23 +131,21 @@ class CellTiming:
                     arcs[key] = max(arcs.get(key, 0), max(entry["rising"][2], entry["falling"][2]) / 1000.0)
         return arcs
 
-    def setups_of(self, kinds):
-        setups = {}
+    # Collect the largest setup or hold time of every pin, from the maximum column
+    def checks_of(self, kinds, check):
+        times = {}
         for kind in kinds:
             for entry in self.timing[kind]:
                 if entry["type"] == "SetupHold":
                     key = strip(entry["pin"])
-                    setups[key] = max(setups.get(key, 0), entry["setup"][2] / 1000.0)
-        return setups
+                    times[key] = max(times.get(key, 0), entry[check][2] / 1000.0)
+        return times
+
+    def setups_of(self, kinds):
+        return self.checks_of(kinds, "setup")
 
     def holds_of(self, kinds):
-        holds = {}
-        for kind in kinds:
-            for entry in self.timing[kind]:
-                if entry["type"] == "SetupHold":
-                    key = strip(entry["pin"])
-                    holds[key] = max(holds.get(key, 0), entry["hold"][2] / 1000.0)
-        return holds
+        return self.checks_of(kinds, "hold")
 
     def variants(self, prefix):
         return [kind for kind in self.timing if kind.split(":")[0] == prefix]
