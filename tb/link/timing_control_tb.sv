@@ -227,6 +227,15 @@ module timing_control_tb;
     endcase
   endfunction
 
+  // Drop the Ethernet PLL lock for 200 ns and return at the first Ethernet edge out of reset
+  task automatic eth_lock_loss();
+    eth_pll_locked = 1'b0;
+    #200;
+    eth_pll_locked = 1'b1;
+    @(posedge clk_eth);
+    while (rst_eth) @(posedge clk_eth);
+  endtask
+
   task automatic wait_release(output realtime taken, input realtime limit);
     realtime start;
     start = $realtime;
@@ -369,11 +378,7 @@ module timing_control_tb;
     // Ethernet reset alone: no other domain resets and the settings are kept
     begin_test("Ethernet reset alone");
     watch_settings = 1'b1;
-    eth_pll_locked = 1'b0;
-    #200;
-    eth_pll_locked = 1'b1;
-    @(posedge clk_eth);
-    while (rst_eth) @(posedge clk_eth);
+    eth_lock_loss();
     reg_access(1'b0, 12'h000, '0, value, error);
     expect_true(!error && value == 32'd100,
                 $sformatf("BCN offset %0d, error %0d, in the first cycle after the Ethernet reset", value, error));
@@ -402,11 +407,7 @@ module timing_control_tb;
     begin_test("Ethernet reset during a system PLL lock loss");
     sys_pll_locked = 1'b0;
     #500;
-    eth_pll_locked = 1'b0;
-    #200;
-    eth_pll_locked = 1'b1;
-    @(posedge clk_eth);
-    while (rst_eth) @(posedge clk_eth);
+    eth_lock_loss();
     reg_access(1'b0, 12'h000, '0, value, error);
     expect_true(!error && value == 32'd100, $sformatf("BCN offset %0d, error %0d, after the Ethernet reset", value, error));
     reg_access(1'b0, 12'h001, '0, value, error);
