@@ -17,7 +17,7 @@ ETH_PINS := rgmii_rxc=E11 rgmii_rx_ctl=D11 rgmii_rxd=C11 rgmii_rxd_1=B11 rgmii_r
 
 ETH_TB_FLAGS := --binary --timing -j 4 -Wall -Wno-BLKSEQ -Wno-INITIALDLY -Wno-PROCASSINIT \
                 --timescale 1ns/1ps -DSIMULATION --top-module eth_port_tb
-ETH_TB_SRC   := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v tb/eth/dp16kd_model.v
+ETH_TB_SRC   := sim/ecp5/IDDRX1F.v sim/ecp5/ODDRX1F.v tb/eth/dp16kd_model.v tb/eth/mdio_phy_model.sv
 
 # read_slang ignores the parameters of cells read by read_verilog -lib, so the DP16KD
 # declaration of the installed yosys is handed to read_slang itself
@@ -75,7 +75,7 @@ eth-tb-netlist:
 	  -Wno-style --top-module eth_port_tb -Mdir $(ETH_NET_DIR)/obj -o eth_port_tb \
 	  -I$(YOSYS_DATDIR)/ecp5 -y sim/ecp5 $(ETH_NET_DIR)/eth_port.v $(NETLIST_CELL_MODELS) \
 	  rtl/merger_pkg.sv rtl/eth/eth_pkg.sv \
-	  $(sort $(wildcard rtl/common/*.sv)) tb/eth/eth_port_tb.sv > $(ETH_NET_DIR)/build.log 2>&1 \
+	  $(sort $(wildcard rtl/common/*.sv)) tb/eth/mdio_phy_model.sv tb/eth/eth_port_tb.sv > $(ETH_NET_DIR)/build.log 2>&1 \
 	  || { grep -E '^%Error' $(ETH_NET_DIR)/build.log | head -20; exit 1; }
 	@echo "eth-tb-netlist: run"
 	timeout 600 $(ETH_NET_DIR)/obj/eth_port_tb +verilator+quiet | tee $(ETH_NET_DIR)/run.log | grep -v ' pass: '

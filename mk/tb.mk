@@ -2,7 +2,7 @@
 
 TB_BUILD := build/tb
 TB_SOURCES := tb/top/tb_pkg.sv tb/top/host_pkg.sv tb/top/node_model.sv tb/top/link_receiver.sv tb/top/tb_clocks.sv \
-	tb/top/rgmii_host.sv
+	tb/top/rgmii_host.sv tb/eth/mdio_phy_model.sv
 TB_VERILATOR := verilator --quiet-exit --binary --timing -j 6 --timescale 1ns/1ps -DSIMULATION -Wno-fatal -Wno-lint -Wno-style \
 	-Itb/top -y sim/ecp5 -Irtl -Irtl/common
 TB_RUN := python3 tb/top/run_cases.py

@@ -143,39 +143,14 @@ module eth_port_tb;
     end
   end
 
-  // PHY management model, answers every read with 0x1234 + register
-  int          mdio_bits = 0;
-  logic [4:0]  mdio_register;
-  bit          mdio_reading = 1'b0;
-  logic [15:0] mdio_answer;
+  // PHY management model
+  logic mdio_drive;
+  logic mdio_data;
 
-  initial mdio_i = 1'b1;
+  mdio_phy_model phy (.mdc(mdc), .enable(1'b1), .board_bit(mdio_oe ? mdio_o : 1'b1), .drive(mdio_drive),
+                      .data(mdio_data));
 
-  // Count bits from the start of frame
-  always @(posedge mdc) begin
-    if (mdio_bits == 0) begin
-      if (mdio_oe && mdio_o == 1'b0)
-        mdio_bits <= 1;
-    end else begin
-      if (mdio_bits == 2)
-        mdio_reading <= mdio_o;
-      if (mdio_bits >= 9 && mdio_bits <= 13)
-        mdio_register <= {mdio_register[3:0], mdio_o};
-      mdio_bits <= (mdio_bits == 31) ? 0 : mdio_bits + 1;
-    end
-  end
-
-  // Drive the turnaround zero and the data
-  always @(negedge mdc) begin
-    mdio_i <= 1'b1;
-    if (mdio_reading && mdio_bits == 15) begin
-      mdio_i      <= 1'b0;
-      mdio_answer <= 16'h1234 + 16'(mdio_register);
-    end else if (mdio_reading && mdio_bits >= 16) begin
-      mdio_i      <= mdio_answer[15];
-      mdio_answer <= {mdio_answer[14:0], 1'b0};
-    end
-  end
+  assign mdio_i = mdio_drive ? mdio_data : 1'b1;
 
   // Host side of RGMII
   rgmii_host host (.rxc(rgmii_rxc), .rx_ctl(rgmii_rx_ctl), .rxd(rgmii_rxd), .txc(rgmii_txc),

@@ -68,43 +68,12 @@ module tb_top;
     // PHY management model, off unless a case sets phy_answers. It answers every read with
     // 0x1234 plus the register number. Without it a read finds the pull-up and returns all ones.
     bit          phy_answers = 1'b0;
-    int          phy_bits = 0;
-    bit          phy_reading = 1'b0;
-    logic [4:0]  phy_register;
-    logic [15:0] phy_answer;
-    logic        phy_drive = 1'b0;
-    logic        phy_data = 1'b1;
+    logic        phy_drive;
+    logic        phy_data;
 
     assign mdio = phy_drive ? phy_data : 1'bz;
 
-    // count bits from the start of frame
-    always @(posedge mdc) begin
-        if (phy_bits == 0) begin
-            if (phy_answers && mdio === 1'b0)
-                phy_bits <= 1;
-        end else begin
-            if (phy_bits == 2)
-                phy_reading <= mdio;
-            if (phy_bits >= 9 && phy_bits <= 13)
-                phy_register <= {phy_register[3:0], mdio};
-            phy_bits <= (phy_bits == 31) ? 0 : phy_bits + 1;
-        end
-    end
-
-    // drive the turnaround zero and the data
-    always @(negedge mdc) begin
-        phy_drive <= 1'b0;
-        if (phy_reading && phy_bits == 15) begin
-            phy_drive  <= 1'b1;
-            phy_data   <= 1'b0;
-            phy_answer <= 16'h1234 + 16'(phy_register);
-        end else if (phy_reading && phy_bits >= 16) begin
-            phy_drive  <= 1'b1;
-            phy_data   <= phy_answer[15];
-            phy_answer <= {phy_answer[14:0], 1'b0};
-        end
-    end
-
+    mdio_phy_model phy (.mdc(mdc), .enable(phy_answers), .board_bit(mdio), .drive(phy_drive), .data(phy_data));
 
     link_receiver receiver (.lane(link_data), .clock_lane(link_clk));
 
