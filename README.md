@@ -68,7 +68,9 @@ release 2.1 and tightens three routed checks (design review rows G1 to G7):
   bounded by the smaller period of its two clocks.
 
 The firmware version register reads 2.2. The figures below come from the release run of af44634
-unless a row names another run. The record time and the latency are those of releases 2.0 and
+unless a row names another run. The commits after af44634 change run records, documents, testbenches and the
+code of the routed walk, not the RTL. On f2e62e1 `make tb-full` passed again (61 passed, 96.4 %),
+and the walk gives tables byte-identical to the release run's on its seed 1. The record time and the latency are those of releases 2.0 and
 2.1. The earliest frame of `latency_0` takes 221,750 ps (17.74 core cycles) from pin to pin in
 both layouts. Two targets of the table are not met: the out-of-context margin of the input
 subsystem (known issue 3) and referenced inputs for nodes 5 to 7 (known issues 1 and 2). The
@@ -103,7 +105,7 @@ same-edge hold rests on an assumed clock skew and is not checked at the fast cor
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). None of these was run again on the RTL of release 2.2 | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 8dc67d4 with an empty HOME passed in 448 s; `make ci` inside the release run passed in 11 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of f2e62e1 with an empty HOME passed in 438 s; `make ci` inside the release run passed in 11 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
 
 ## Known issues
 
