@@ -17,6 +17,9 @@ package merger_pkg;
   localparam int LINK_LANES     = 16;
   localparam int LANE_BITS      = 12;
 
+  // Read delay at configuration and after a board reset, in core cycles
+  localparam logic [7:0] READ_DELAY_RESET = 8'd20;
+
   // Node frame fields
   localparam int FRAME_BCN_LSB      = 0;
   localparam int FRAME_JETS_LSB     = 12;

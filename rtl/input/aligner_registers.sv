@@ -1,6 +1,8 @@
 // Aligner register unit
 
-module aligner_registers (
+module aligner_registers
+  import merger_pkg::*;
+(
   input  logic        clk_eth,
   input  logic        rst_eth,
   input  logic        rst_settings,
@@ -31,7 +33,7 @@ module aligner_registers (
   // Start from the reset values at configuration, because the board reset pin may stay
   // high from power-up
   /* verilator lint_off PROCASSINIT */
-  logic [7:0]  delay_master = 8'd20;
+  logic [7:0]  delay_master = READ_DELAY_RESET;
   logic        playback_master = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [8:0]  settings_core;
@@ -115,7 +117,7 @@ module aligner_registers (
   // no write reaches the copy while the Ethernet domain is in reset.
   always_ff @(posedge clk_eth) begin
     if (rst_settings) begin
-      delay_master    <= 8'd20;
+      delay_master    <= READ_DELAY_RESET;
       playback_master <= 1'b0;
     end else if (write_control) begin
       delay_master    <= control_data[7:0];

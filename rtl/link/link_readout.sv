@@ -91,14 +91,18 @@ module link_readout
   end
 
   // Keep the record phase through a core reset, so that the filler records leave at the
-  // record time. The read delay sets it, and a core reset keeps the read delay.
+  // record time. The read delay sets it, and a core reset keeps the read delay. Start
+  // from the phase of the reset read delay, which the board reset restores. An even read
+  // delay puts rec_valid in core phase 1.
+  localparam logic RECORD_PHASE_RESET = !READ_DELAY_RESET[0];
+
   /* verilator lint_off PROCASSINIT */
-  logic record_phase = 1'b0;
+  logic record_phase = RECORD_PHASE_RESET;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core) begin
     if (rst_core_board)
-      record_phase <= 1'b0;
+      record_phase <= RECORD_PHASE_RESET;
     else if (!rst_core && rec_valid)
       record_phase <= core_phase;
   end
