@@ -102,7 +102,7 @@ NETLIST_WINDOW_CYCLES = $(shell sed -n 's/.*localparam int WINDOW_CYCLES = \([0-
 $(NETLIST_BUILD)/merger_top.v: rtl/files.f $(RTL_FILES) tb/top/tb_pkg.sv
 	@mkdir -p $(@D)
 	@echo "synthesizing merger_top with WINDOW_CYCLES=$(NETLIST_WINDOW_CYCLES)"
-	yosys -q -l $(@D)/synth.log -p "read_slang --top merger_top --allow-lib-module-redef \
+	yosys -q -l $(@D)/synth.log -p "read_slang --top merger_top --allow-lib-module-redef --blackboxed-module LUT4 \
 	  -G WINDOW_CYCLES=$(NETLIST_WINDOW_CYCLES) \
 	  -v $(YOSYS_DATDIR)/ecp5/cells_bb.v -v $(YOSYS_DATDIR)/ecp5/cells_sim.v $(RTL_FILES); \
 	  synth_ecp5 -top merger_top -nowidelut; \

@@ -41,7 +41,7 @@ crossings-test:
 # Synthesis of the whole design
 synth:
 	scripts/run_stage.sh $(TOP_BUILD)/merger.json rtl/files.f $(RTL_FILES) -- \
-	  yosys -q -l $(TOP_BUILD)/synth.log -p "read_slang --top merger_top --allow-lib-module-redef \
+	  yosys -q -l $(TOP_BUILD)/synth.log -p "read_slang --top merger_top --allow-lib-module-redef --blackboxed-module LUT4 \
 	    -v $(ECP5_CELLS)/cells_bb.v -v $(ECP5_CELLS)/cells_sim.v $(RTL_FILES); \
 	    synth_ecp5 -top merger_top -nowidelut -json $(TOP_BUILD)/merger.json; \
 	    tee -o $(TOP_BUILD)/synth_stat.txt stat"

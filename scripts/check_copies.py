@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the register-bus, reset and aligner stage-enable copies that survive synthesis."""
+"""Count the register-bus, reset and aligner copies and the hold delay cells that survive synthesis."""
 
 import argparse
 import json
@@ -47,6 +47,15 @@ def enable_copies():
 COPIES = enable_copies()
 for entry, names in sorted(COPIES.items()):
     GROUPS[f"aligner enable of line {entry}"] = [line_valid(entry)] + names
+
+# Each carrier's learn logic keeps its own copy of the aligner's timing inputs
+LEARN_COPIES = (("BCN valid", "bcn_valid_in", "learn_bcn_valid"), ("BCN bit 0", "bcn_in[0]", "learn_bcn[0]"),
+                ("orbit bit 0", "orbit_in[0]", "learn_orbit[0]"))
+for group, shared, copy in LEARN_COPIES:
+    GROUPS[f"aligner learn {group}"] = [f"{ALIGNER}.{shared}"] + [f"{ALIGNER}.g_reader[{r}].{copy}" for r in NODES]
+
+# The link toggle reaches its core sampler through these LUTs, in this order
+HOLD_DELAY = ("clocks.link_toggle", ["clocks.link_delay_first", "clocks.link_delay_second"], "clocks.link_seen")
 
 # The aligner and the core each keep their own event valid bits
 GROUPS["aligner and core valid bits"] = [line_valid(15), line_valid(17), "core_unit.valid[0]",
@@ -136,6 +145,25 @@ def main():
     else:
         print(f"check_copies: aligner enable loads: {len(names)} copies, {min(loads)} to {max(loads)} "
               f"flip-flops each")
+        passed += 1
+
+    # The hold delay of the link toggle survives as a chain of LUT4 cells
+    source, chain, sampler = HOLD_DELAY
+    bit = net_bit(nets, source)
+    broken = bit not in flop_of
+    for name in chain:
+        cell = module["cells"].get(name)
+        if broken or cell is None or cell["type"] != "LUT4" or cell["connections"]["A"] != [bit]:
+            broken = True
+            break
+        bit = cell["connections"]["Z"][0]
+    sampler_bit = net_bit(nets, sampler)
+    if broken or flop_of.get(sampler_bit) is None or \
+            module["cells"][flop_of[sampler_bit]]["connections"].get("DI") != [bit]:
+        print(f"check_copies: link toggle hold delay: {source} does not reach {sampler} through {', '.join(chain)}")
+        failed += 1
+    else:
+        print(f"check_copies: link toggle hold delay: {len(chain)} LUT4 cells from {source} to {sampler}")
         passed += 1
 
     # Every reset synchronizer keeps both of its flip-flops

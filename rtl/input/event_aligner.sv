@@ -176,9 +176,6 @@ module event_aligner
       back         <= '0;
       back_wrapped <= 12'(ORBIT_LENGTH);
       start_due    <= 1'b1;
-      bcn_in       <= '0;
-      orbit_in     <= '0;
-      bcn_valid_in <= 1'b0;
       bcr_in       <= 1'b0;
       bcn_last     <= '0;
       bcn_next     <= '0;
@@ -189,15 +186,25 @@ module event_aligner
       back         <= back_next;
       back_wrapped <= 12'(ORBIT_LENGTH) - {5'd0, back_next};
       start_due    <= core_phase == delay_used[0];
-      bcn_in       <= core_bcn;
-      orbit_in     <= core_orbit;
-      bcn_valid_in <= core_bcn_valid;
       bcr_in       <= core_bcr;
       bcn_last     <= bcn_in;
       bcn_next     <= bcn_add(bcn_in, 1);
       forget_all   <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
       if (bcr_in)
         bcr_seen <= 1'b1;
+    end
+  end
+
+  // Keep the shared timing inputs apart from the copies of each carrier
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst_aligner) begin
+      bcn_in       <= '0;
+      orbit_in     <= '0;
+      bcn_valid_in <= 1'b0;
+    end else begin
+      bcn_in       <= core_bcn;
+      orbit_in     <= core_orbit;
+      bcn_valid_in <= core_bcn_valid;
     end
   end
 
@@ -453,6 +460,25 @@ module event_aligner
       margin_min[5*r +: 5] <= margin_of[r];
     end
 
+    // Register the timing inputs again for each carrier, like bcn_valid_in, bcn_in and
+    // orbit_in, because the learn logic sits beside the carrier's tag RAM and one shared
+    // copy crosses the die
+    logic        learn_bcn_valid;
+    logic [11:0] learn_bcn;
+    logic [1:0]  learn_orbit;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst_aligner) begin
+        learn_bcn_valid <= 1'b0;
+        learn_bcn       <= '0;
+        learn_orbit     <= '0;
+      end else begin
+        learn_bcn_valid <= core_bcn_valid;
+        learn_bcn       <= core_bcn;
+        learn_orbit     <= core_orbit;
+      end
+    end
+
     // Learn the carried phase and orbit offset from two equal reads of a tag
     always_ff @(posedge clk) begin
       if (rst_aligner || forget_all || !locked[r]) begin
@@ -461,18 +487,18 @@ module event_aligner
         offset_of[r]    <= '0;
         learn_count[r]  <= '0;
         learn_first[r]  <= '0;
-      end else if (!entry_valid[r] && bcn_valid_in) begin
+      end else if (!entry_valid[r] && learn_bcn_valid) begin
         learn_count[r] <= learn_count[r] + 1'b1;
         if (learn_count[r] == 3'd2)
           learn_first[r] <= tag_word;
         if (learn_count[r] == 3'd6 && tag_word == learn_first[r]) begin
           entry_valid[r] <= 1'b1;
-          if (learn_first[r][11:0] <= bcn_in) begin
-            phase_of[r]  <= {learn_first[r][2] ^ orbit_in[0], learn_first[r][1:0]};
-            offset_of[r] <= orbit_in - learn_first[r][13:12];
+          if (learn_first[r][11:0] <= learn_bcn) begin
+            phase_of[r]  <= {learn_first[r][2] ^ learn_orbit[0], learn_first[r][1:0]};
+            offset_of[r] <= learn_orbit - learn_first[r][13:12];
           end else begin
-            phase_of[r]  <= {learn_first[r][2] ^ ~orbit_in[0], learn_first[r][1:0]};
-            offset_of[r] <= orbit_in - 1'b1 - learn_first[r][13:12];
+            phase_of[r]  <= {learn_first[r][2] ^ ~learn_orbit[0], learn_first[r][1:0]};
+            offset_of[r] <= learn_orbit - 1'b1 - learn_first[r][13:12];
           end
         end
       end

@@ -243,10 +243,24 @@ module clock_gen (
   always_ff @(negedge core_clock)
     bunch_fall <= bunch_toggle;
 
+  // Pass the link toggle through two LUTs before its sample. The aligned link edge
+  // coincides with a rising core edge, so the earliest arrival must clear the hold time and
+  // the skew of the two clock networks, and an adjacent placement alone does not.
+  logic link_delay;
+  logic link_toggle_late;
+
+  (* keep *) LUT4 #(.INIT(16'hAAAA)) link_delay_first (
+    .A(link_toggle), .B(1'b0), .C(1'b0), .D(1'b0), .Z(link_delay)
+  );
+
+  (* keep *) LUT4 #(.INIT(16'hAAAA)) link_delay_second (
+    .A(link_delay), .B(1'b0), .C(1'b0), .D(1'b0), .Z(link_toggle_late)
+  );
+
   always_ff @(posedge core_clock) begin
     bunch_seen      <= bunch_fall;
     bunch_seen_last <= bunch_seen;
-    link_seen       <= link_toggle;
+    link_seen       <= link_toggle_late;
     link_seen_last  <= link_seen;
   end
 

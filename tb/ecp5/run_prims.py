@@ -12,7 +12,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 TEST_DIR = os.path.join(ROOT, "tb", "ecp5")
 MODEL_DIR = os.path.join(ROOT, "sim", "ecp5")
 TESTS = ["iddrx1f", "oddrx1f", "oddrx2f", "delayf", "ehxplll", "eclksyncb",
-         "eclkbridgecs", "clkdivf", "mult18x18d", "dcca", "dp16kd"]
+         "eclkbridgecs", "clkdivf", "mult18x18d", "dcca", "dp16kd", "lut4"]
 SEED = "7"
 TIME_LIMIT = 300
 
