@@ -3457,7 +3457,7 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time, because ``record_phase`` keeps the capture edge through a core reset. Only the board reset clears it.
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time. Every record from the core sets ``record_phase``, a core reset keeps it, and at configuration and at a board reset it takes the phase of the reset read delay of 20 (phase 1, capture at the end of link phase 2), which the board reset restores.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
@@ -4030,6 +4030,9 @@ The design has no internal power-on reset. A power-on reset generator would need
    * - link
      - layout copy of the filler (``link_serializer``)
      - 0, layout 1
+   * - link
+     - ``record_phase``, the core phase of ``rec_valid`` that chooses the capture edge (``link_readout``)
+     - 1, the phase of the reset read delay
 
 The settings of unit 3 and the other settings of unit 1 are held under ``rst_eth``, which starts asserted, so they take their reset values from it. The synchronizer stages of ``sync_bit``, ``cdc_bus``, ``cdc_pulse`` and ``async_fifo`` need no initial value. Each crossing is held in its joint reset, which starts asserted, for at least two edges of each clock, and these edges flush the stages with the reset value of the other side before any logic reads them. The FIFO memories and the data registers of ``fifo_slice`` are read only after a write.
 

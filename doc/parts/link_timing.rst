@@ -193,7 +193,7 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time, because ``record_phase`` keeps the capture edge through a core reset. Only the board reset clears it.
+* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time. Every record from the core sets ``record_phase``, a core reset keeps it, and at configuration and at a board reset it takes the phase of the reset read delay of 20 (phase 1, capture at the end of link phase 2), which the board reset restores.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
