@@ -54,8 +54,9 @@ LEARN_COPIES = (("BCN valid", "bcn_valid_in", "learn_bcn_valid"), ("BCN bit 0", 
 for group, shared, copy in LEARN_COPIES:
     GROUPS[f"aligner learn {group}"] = [f"{ALIGNER}.{shared}"] + [f"{ALIGNER}.g_reader[{r}].{copy}" for r in NODES]
 
-# The link toggle reaches its core sampler through these LUTs, in this order
-HOLD_DELAY = ("clocks.link_toggle", ["clocks.link_delay_first", "clocks.link_delay_second"], "clocks.link_seen")
+# Each same-edge sampler of clock_gen is reached through these LUTs, in this order
+HOLD_DELAYS = [("clocks.link_toggle", ["clocks.link_delay_first", "clocks.link_delay_second"], "clocks.link_seen"),
+               ("clocks.bunch_seen", ["clocks.mark_delay_first", "clocks.mark_delay_second"], "clocks.mark_seen")]
 
 # The aligner and the core each keep their own event valid bits
 GROUPS["aligner and core valid bits"] = [line_valid(15), line_valid(17), "core_unit.valid[0]",
@@ -147,24 +148,24 @@ def main():
               f"flip-flops each")
         passed += 1
 
-    # The hold delay of the link toggle survives as a chain of LUT4 cells
-    source, chain, sampler = HOLD_DELAY
-    bit = net_bit(nets, source)
-    broken = bit not in flop_of
-    for name in chain:
-        cell = module["cells"].get(name)
-        if broken or cell is None or cell["type"] != "LUT4" or cell["connections"]["A"] != [bit]:
-            broken = True
-            break
-        bit = cell["connections"]["Z"][0]
-    sampler_bit = net_bit(nets, sampler)
-    if broken or flop_of.get(sampler_bit) is None or \
-            module["cells"][flop_of[sampler_bit]]["connections"].get("DI") != [bit]:
-        print(f"check_copies: link toggle hold delay: {source} does not reach {sampler} through {', '.join(chain)}")
-        failed += 1
-    else:
-        print(f"check_copies: link toggle hold delay: {len(chain)} LUT4 cells from {source} to {sampler}")
-        passed += 1
+    # Every hold delay survives as a chain of LUT4 cells
+    for source, chain, sampler in HOLD_DELAYS:
+        bit = net_bit(nets, source)
+        broken = bit not in flop_of
+        for name in chain:
+            cell = module["cells"].get(name)
+            if broken or cell is None or cell["type"] != "LUT4" or cell["connections"]["A"] != [bit]:
+                broken = True
+                break
+            bit = cell["connections"]["Z"][0]
+        sampler_bit = net_bit(nets, sampler)
+        if broken or flop_of.get(sampler_bit) is None or \
+                module["cells"][flop_of[sampler_bit]]["connections"].get("DI") != [bit]:
+            print(f"check_copies: hold delay: {source} does not reach {sampler} through {', '.join(chain)}")
+            failed += 1
+        else:
+            print(f"check_copies: hold delay: {len(chain)} LUT4 cells from {source} to {sampler}")
+            passed += 1
 
     # Every reset synchronizer keeps both of its flip-flops
     reset_flops = sum(1 for cell in module["cells"].values()

@@ -245,7 +245,8 @@ module clock_gen (
 
   // Pass the link toggle through two LUTs before its sample. The aligned link edge
   // coincides with a rising core edge, so the earliest arrival must clear the hold time and
-  // the skew of the two clock networks, and an adjacent placement alone does not.
+  // the skew of the two clock networks, which an adjacent placement alone does not. The
+  // crossing mark below takes the same delay.
   logic link_delay;
   logic link_toggle_late;
 
@@ -350,9 +351,19 @@ module clock_gen (
   // at the mid-crossing edge, which lies between two link edges.
   logic mark_seen;
   logic mark_seen_last;
+  logic mark_delay;
+  logic bunch_seen_late;
+
+  (* keep *) LUT4 #(.INIT(16'hAAAA)) mark_delay_first (
+    .A(bunch_seen), .B(1'b0), .C(1'b0), .D(1'b0), .Z(mark_delay)
+  );
+
+  (* keep *) LUT4 #(.INIT(16'hAAAA)) mark_delay_second (
+    .A(mark_delay), .B(1'b0), .C(1'b0), .D(1'b0), .Z(bunch_seen_late)
+  );
 
   always_ff @(posedge link_clock) begin
-    mark_seen <= bunch_seen;
+    mark_seen <= bunch_seen_late;
     mark_seen_last <= mark_seen;
     if (rst_link_local)
       link_phase <= 2'd0;
