@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, row F4 the change that followed from F1, and row F5 a fault that the release 2.1 run showed.
 
-Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks.
+Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks. Row H1 is a fault of the release 2.2 design found after its release run. Rows H2 and H3 are the two limits of the first layout of its mend, commit ba1b634.
 
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
@@ -360,3 +360,18 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - moderate (flow)
      - Every Gray pointer row is bounded by the smaller period of its two clocks, and the check rejects a bounds table that breaks the rule.
      - ``make crossings-test`` (a row at 12.5 ns fails), every routed seed
+   * - H1
+     - At configuration and after a board reset, with the read delay at its reset value of 20, the filler records before the core's first record leave one link cycle (8.33 ns) after the record time of the records that follow, and the first core record leaves 41.67 ns after the last filler record, so one crossing has no record and the clock lane stays low beyond its pattern. ``record_phase`` started at 0, the phase of an odd read delay.
+     - moderate
+     - ``record_phase`` starts from the phase of the reset read delay at configuration and at a board reset. The package holds the reset read delay (``READ_DELAY_RESET``), which the aligner registers also reset to, and the record phase is derived from it.
+     - TESTS_H1
+   * - H2
+     - The same-edge hold of ``link_seen`` was 0.45 ns on seed 2 of the first layout of ba1b634, below the assumed 0.5 ns of clock skew, with the sampler placed beside ``link_toggle``. A sample of the new value at the common edge reverses the alignment verdict, so the link divider would slip to the wrong phase and stay there.
+     - serious
+     - The link toggle reaches ``link_seen`` through two kept LUTs, and the crossing mark reaches ``mark_seen`` through two more. Synthesis reads ``LUT4`` as a black box, and ``make copies-check`` fails without either chain.
+     - ``make copies-check``, ``make prims-test`` (``LUT4`` model), every routed seed
+   * - H3
+     - Seed 1 of the first layout of ba1b634 took ``clk_core`` to 93.37 MHz, below the 95 MHz required on every seed. The path started at the aligner's ``bcn_valid_in`` and crossed the die in one route of 5.11 ns to the learn logic of receiver 0, beside its tag RAM.
+     - moderate
+     - Each entry's learn logic registers ``core_bcn_valid``, the BCN and the orbit bits itself, and ``make copies-check`` fails when a copy is merged.
+     - ``make copies-check``, ``make input-tb``, every routed seed

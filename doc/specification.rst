@@ -2965,6 +2965,8 @@ The aligner keeps one entry per receiver: a valid bit, the carried phase (the co
 
 To learn, the aligner reads the slot 0 tag of the receiver twice, four core cycles apart, and takes it only if both reads agree, because a single read can meet the tag write and return mixed bits. With the tag's BCN ``x`` and orbit count ``q``, crossing ``x`` lies in the current core orbit ``o`` if ``x`` is not above the current core BCN and in orbit ``o - 1`` otherwise. The carried phase is ``(x + 4 o_x) mod 8`` and the offset is ``o_x - q`` modulo 4. Learning takes 7 core cycles. The lock flag is registered in the node clock (``locked_node``) and then passes a two-stage synchronizer, so a receiver is learned within 125 ns of its lock (one node cycle to the register, up to two core cycles through the synchronizer and seven to learn) and within 100 ns of the first bunch-counter reset. The node reset still drops the flag at once, because it clears the register asynchronously.
 
+Each entry's learn logic registers ``core_bcn_valid``, the core BCN and the two orbit bits itself, in the same cycle as the aligner's shared registers of them, so the two copies are equal in every cycle. The learn logic sits beside its receiver's tag RAM, and one shared register would drive all eight across the die. ``make copies-check`` fails when a copy is merged with another.
+
 Read time
 ~~~~~~~~~
 
@@ -4703,6 +4705,8 @@ The bunch toggle and the phase tick are taken on the falling core edge first (``
 The walk finds the same-edge samplers by their structure, as every rising-edge flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one.
 
 For every sampler the walk follows the route of each connection back pip by pip and adds the minimum figures of the pips and of the cells, clock-to-output included. It also checks that the maximum figures along the same pips add up to nextpnr's delay of the connection. Less the largest hold time of the pin (0.27 ns at ``DI`` and ``M``), this gives one ``same-edge hold`` row for each sampler, and ``check_crossings.py`` fails when a row is below 0.5 ns.
+
+Both samplers take their data through two LUTs of ``clock_gen`` (``link_delay_first`` and ``link_delay_second`` for ``link_seen``, ``mark_delay_first`` and ``mark_delay_second`` for ``mark_seen``). Each LUT adds at least 0.176 ns and a route to the earliest arrival, because a sampler placed beside its source can otherwise come out below the bound. The LUTs add at most 0.42 ns and two routes to the latest arrival, which the setup rows of the two crossings still bound. Synthesis reads ``LUT4`` as a black box so that the cells stay in the netlist, and ``make copies-check`` fails when either chain is missing.
 
 Note what this check covers and what it does not:
 

@@ -95,6 +95,8 @@ The walk finds the same-edge samplers by their structure, as every rising-edge f
 
 For every sampler the walk follows the route of each connection back pip by pip and adds the minimum figures of the pips and of the cells, clock-to-output included. It also checks that the maximum figures along the same pips add up to nextpnr's delay of the connection. Less the largest hold time of the pin (0.27 ns at ``DI`` and ``M``), this gives one ``same-edge hold`` row for each sampler, and ``check_crossings.py`` fails when a row is below 0.5 ns.
 
+Both samplers take their data through two LUTs of ``clock_gen`` (``link_delay_first`` and ``link_delay_second`` for ``link_seen``, ``mark_delay_first`` and ``mark_delay_second`` for ``mark_seen``). Each LUT adds at least 0.176 ns and a route to the earliest arrival, because a sampler placed beside its source can otherwise come out below the bound. The LUTs add at most 0.42 ns and two routes to the latest arrival, which the setup rows of the two crossings still bound. Synthesis reads ``LUT4`` as a black box so that the cells stay in the netlist, and ``make copies-check`` fails when either chain is missing.
+
 Note what this check covers and what it does not:
 
 * The Trellis database holds a minimum, a typical and a maximum figure for every cell arc and every pip class, all from the one timing model of speed grade 7. It has no fast corner. The check uses the minimum column of grade 7, which is not the fast corner (fast silicon, low temperature, high supply), where every delay is shorter. A pass shows the margin at the grade 7 minimum figures, and the hold at the fast corner is not checked.

@@ -86,6 +86,8 @@ The aligner keeps one entry per receiver: a valid bit, the carried phase (the co
 
 To learn, the aligner reads the slot 0 tag of the receiver twice, four core cycles apart, and takes it only if both reads agree, because a single read can meet the tag write and return mixed bits. With the tag's BCN ``x`` and orbit count ``q``, crossing ``x`` lies in the current core orbit ``o`` if ``x`` is not above the current core BCN and in orbit ``o - 1`` otherwise. The carried phase is ``(x + 4 o_x) mod 8`` and the offset is ``o_x - q`` modulo 4. Learning takes 7 core cycles. The lock flag is registered in the node clock (``locked_node``) and then passes a two-stage synchronizer, so a receiver is learned within 125 ns of its lock (one node cycle to the register, up to two core cycles through the synchronizer and seven to learn) and within 100 ns of the first bunch-counter reset. The node reset still drops the flag at once, because it clears the register asynchronously.
 
+Each entry's learn logic registers ``core_bcn_valid``, the core BCN and the two orbit bits itself, in the same cycle as the aligner's shared registers of them, so the two copies are equal in every cycle. The learn logic sits beside its receiver's tag RAM, and one shared register would drive all eight across the die. ``make copies-check`` fails when a copy is merged with another.
+
 Read time
 ~~~~~~~~~
 

@@ -1071,3 +1071,62 @@ the README). The crossing figures of every seed are in the clock crossings chapt
 Seed 1 of release run 28, one tile per pixel group, coloured by the unit with the most cells
 there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
 control purple, Ethernet port green.
+
+## Run 29, commit ba1b634, record phase mend, first layout, development run
+
+`make pnr-seeds` of ba1b634 (the record phase reset and firmware version 2.3), four seeds side by
+side beside testbench builds:
+
+| Seed | clk_core | clk_eth | Hold | Crossings | Placement | Routing |
+|---|---|---|---|---|---|---|
+| 1 | **93.37** | 143.04 | 0 | 137 passed | 653 s | 832 s |
+| 2 | 99.14 | 158.45 | 0 | **136 passed, 1 failed** | 641 s | 948 s |
+| 3 | 102.23 | 156.79 | 0 | 137 passed | 674 s | 869 s |
+| 4 | 96.52 | 144.70 | 0 | 137 passed | 579 s | 729 s |
+
+Every clock met its constraint, but the layout missed two targets. Seed 2 failed the same-edge
+hold of `link_seen`, with the sampler placed beside its source:
+
+```
+check_crossings: FAIL clk_link -> clk_core same-edge hold 0.45 ns (1 endpoints) below its bound 0.5 ns, from clocks.link_toggle_TRELLIS_FF_Q to clocks.link_seen_TRELLIS_FF_Q.M
+```
+
+Seed 1 took clk_core below the 95 MHz bar on one route from the aligner's shared register to
+the learn logic of receiver 0, which sits beside that receiver's tag RAM:
+
+```
+Info:   clk-to-q  0.46  0.46 Source inputs.u_aligner.bcn_valid_in_TRELLIS_FF_Q.Q
+Info:    routing  5.11  5.57 Net inputs.u_aligner.bcn_valid_in (89,63) -> (26,33)
+...
+Info:      setup  0.00 10.71 Source inputs.u_aligner.offset_of[0]_TRELLIS_FF_Q_1.DI
+Info: 2.12 ns logic, 8.59 ns routing
+```
+
+Fixes in f176da6 and bdaf0f7: the link toggle and the crossing mark reach their same-edge
+samplers through two kept LUT4 cells each, and every receiver's learn logic registers the BCN
+valid flag, the BCN and the orbit bits itself. `make copies-check` checks both.
+
+## Run 30, commit bdaf0f7, hold delays and learn copies, development run
+
+`make pnr-seeds` of bdaf0f7 beside testbench runs:
+
+| Seed | clk_core | clk_eth | Hold | Crossings | `link_seen` | `mark_seen` | Crossing mark | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 103.36 | 126.36 | 0 | 137 passed | 0.91 ns | 1.42 ns | 2.13 ns | 2.03 to 2.34 ns | 6.74 ns | 474 s | 742 s |
+| 2 | 99.76 | 140.63 | 0 | 137 passed | 1.05 ns | 1.33 ns | 2.01 ns | 1.97 to 2.08 ns | 5.69 ns | 510 s | 888 s |
+| 3 | 97.00 | 129.99 | 0 | 137 passed | 1.01 ns | 1.43 ns | 2.27 ns | 1.66 to 1.76 ns | 6.55 ns | 394 s | 765 s |
+| 4 | 103.34 | 147.56 | 0 | 137 passed | 1.10 ns | 1.41 ns | 2.25 ns | 2.49 to 2.85 ns | 5.66 ns | 514 s | 857 s |
+
+Every clock is met with no hold violation on all four seeds, and clk_core is at least 95 MHz on
+each. The same-edge figures rose from 0.45 to 0.61 ns (`link_seen`) and 0.58 to 0.86 ns
+(`mark_seen`) in runs 28 and 29 to 0.91 ns and more. The crossing mark's latest arrival rose
+by about 0.9 ns, against its 3.6 ns bound. Seed 1 keeps 1.1 % of margin on clk_eth, on the
+receive parser split across the die (known issue 12 of the README):
+
+```
+Info:   clk-to-q  0.46  0.46 Source ethernet.u_rx_frame.first_byte_TRELLIS_FF_Q.Q
+Info:    routing  3.24  3.70 Net ethernet.u_rx_frame.echo_free_now_LUT4_Z_D[0] (52,84) -> (63,41)
+Info:      logic  0.21  3.90 Source ethernet.u_rx_frame.first_byte_LUT4_C.F
+Info:    routing  3.65  7.56 Net ethernet.u_rx_frame.first_byte_LUT4_C_Z[2] (63,41) -> (46,87)
+Info:      setup  0.36  7.91 Source ethernet.u_rx_frame.icmp_active_TRELLIS_FF_Q.LSR
+```
