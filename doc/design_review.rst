@@ -364,7 +364,7 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - At configuration and after a board reset, with the read delay at its reset value of 20, the filler records before the core's first record leave one link cycle (8.33 ns) after the record time of the records that follow, and the first core record leaves 41.67 ns after the last filler record, so one crossing has no record and the clock lane stays low beyond its pattern. ``record_phase`` started at 0, the phase of an odd read delay.
      - moderate
      - ``record_phase`` starts from the phase of the reset read delay at configuration and at a board reset. The package holds the reset read delay (``READ_DELAY_RESET``), which the aligner registers also reset to, and the record phase is derived from it.
-     - TESTS_H1
+     - top-level cases ``filler_start`` and ``filler_board_reset``
    * - H2
      - The same-edge hold of ``link_seen`` was 0.45 ns on seed 2 of the first layout of ba1b634, below the assumed 0.5 ns of clock skew, with the sampler placed beside ``link_toggle``. A sample of the new value at the common edge reverses the alignment verdict, so the link divider would slip to the wrong phase and stay there.
      - serious

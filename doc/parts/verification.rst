@@ -405,6 +405,19 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        even, because with an odd one the capture edge of the records is the one that a cleared
        record phase gives. The core's first records after the release are not checked, because
        they may fall at a time that depends on the release.
+   * - ``filler_start``, ``filler_board_reset``
+     - the filler records that the link sends from the release of its reset until the core's
+       first record, with ``READ_DELAY`` at its reset value of 20, which the case reads back
+       and never writes. Every record start on the clock lane is noted with the serializer's
+       ``sending_filler`` from the first one on, until 100 records from the core have followed.
+       The record time is then learned from the next 100 record starts. The first noted start
+       must be a filler record, and from it on every start must come 25 ns after the one before
+       and at the record time, both within 0.5 ns. ``filler_start`` runs from configuration
+       alone (``+no_board_reset``). ``filler_board_reset`` runs after the testbench's own board
+       reset and then holds ``board_reset_n`` low for 1 us in mid-traffic. Every input clock
+       must run through the pulse, within one edge of its count, and ``led[1]`` must show the
+       system PLL unlocked during the pulse and locked again after it. The same checks then
+       apply to the filler records after the pulse, and the record time must not move.
    * - ``mdio_board_reset``
      - the PHY model answers an MDIO read of PHY 2 register 2 with 0x1236, then ``board_reset_n``
        is pulsed for 1 us. After the start-up hold, ``MDIO_STATUS`` must read 0 before any MDIO
@@ -671,6 +684,8 @@ hierarchy, which the flattened netlist does not keep:
      - they read the reset nets. The host variant checks the same effects from the pins only.
    * - ``filler_core_reset``
      - it reads ``rst_core`` and the serializer's ``sending_filler`` to find the filler records
+   * - ``filler_start``, ``filler_board_reset``
+     - they read the serializer's ``sending_filler`` to tell the filler records from the core's
    * - ``relock_late``, ``late_frame``, ``boundary`` (collision counts)
      - they read the receiver state and the buffer collision counters, and the netlist has no
        collision model

@@ -560,6 +560,8 @@
             "restart_eth_outage": case_restart_eth_outage();
 `ifndef NETLIST
             "filler_core_reset": case_filler_core_reset();
+            "filler_start": case_filler_start();
+            "filler_board_reset": case_filler_board_reset();
             "relock_late": case_relock_late();
             "layout_cut": case_layout_cut();
             "long_readout": case_long_readout();

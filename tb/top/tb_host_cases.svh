@@ -2958,7 +2958,8 @@
     // Record starts on the clock lane, as offsets from the bunch edge of their crossing.
     // State 1 learns the record time from good records, state 2 checks every start from
     // before a core reset until the link takes its first record from the core after the
-    // release.
+    // release. State 4 logs every start with its filler flag, because the filler records of
+    // the start and of a board reset come before any record that shows the record time.
     int  lane_watch = 0;
     real lane_offset = 0.0;
     real lane_last = -1.0;
@@ -2972,6 +2973,10 @@
     int  lane_late_fillers = 0;
     int  lane_breaks = 0;
     real lane_late_offset = 0.0;
+    real lane_log_time [$];
+    real lane_log_offset [$];
+    bit  lane_log_filler [$];
+    int  lane_log_core = 0;
 
     function automatic real crossing_offset(input real t);
         real offset = t - crossing_time[slot(crossing)];
@@ -2999,7 +3004,7 @@
         real interval;
         real off_time;
         bit  filler;
-        if (lane_watch == 1 || lane_watch == 2) begin
+        if (lane_watch == 1 || lane_watch == 2 || lane_watch == 4) begin
             offset = crossing_offset($realtime);
             interval = $realtime - lane_last;
             off_time = offset_difference(offset, lane_offset);
@@ -3032,8 +3037,30 @@
                                  filler ? "filler" : "core", $realtime, offset, off_time);
                 end
             end
+        end else if (lane_watch == 4) begin
+            filler = dut.readout.u_serializer.sending_filler;
+            lane_log_time.push_back($realtime);
+            lane_log_offset.push_back(offset);
+            lane_log_filler.push_back(filler);
+            lane_log_core += int'(!filler);
         end
         lane_last = $realtime;
+    end
+
+    // clear the log and start it
+    task automatic lane_log_start();
+        lane_log_time = {};
+        lane_log_offset = {};
+        lane_log_filler = {};
+        lane_log_core = 0;
+        lane_watch = 4;
+    endtask
+
+    // The filler cases log from the first record start of the run, before the case runs
+    initial begin
+        string name;
+        if ($value$plusargs("case=%s", name) && (name == "filler_start" || name == "filler_board_reset"))
+            lane_log_start();
     end
 
     // learn the record time from 100 record starts
@@ -3100,5 +3127,212 @@
         learn_record_time("after the core reset");
         require(offset_difference(lane_offset, record_time) < 0.1 && offset_difference(lane_offset, record_time) > -0.1,
                 $sformatf("record time %0.3f ns after the reset, %0.3f ns before", lane_offset, record_time));
+    endtask
+
+    // Check the logged record starts from the first filler record on. Each must come one
+    // crossing after the start before it and at the record time that the records after the
+    // log showed.
+    task automatic check_lane_log(input string what, input real record_time);
+        int  first = -1;
+        int  fillers = 0;
+        int  fillers_off = 0;
+        int  fillers_later = 0;
+        int  core_starts = 0;
+        int  core_off = 0;
+        int  breaks = 0;
+        real first_filler = 0.0;
+        real last_filler = 0.0;
+        real filler_low = 0.0;
+        real filler_high = 0.0;
+        real core_low = 0.0;
+        real core_high = 0.0;
+        real interval_low = CROSSING_NS;
+        real interval_high = CROSSING_NS;
+
+        // find the first filler record
+        foreach (lane_log_filler[i])
+            if (first < 0 && lane_log_filler[i])
+                first = i;
+        require(first == 0 && lane_log_core >= 100,
+                $sformatf("%0d record starts logged %s, %0s, %0d of them from the core", lane_log_time.size(), what,
+                          first == 0 ? "the first a filler record" : first < 0 ? "no filler record" :
+                          $sformatf("the first filler record at start %0d", first), lane_log_core));
+        if (first < 0)
+            return;
+
+        for (int i = first; i < lane_log_time.size(); i++) begin
+            real off_time = offset_difference(lane_log_offset[i], record_time);
+            bit  filler = lane_log_filler[i];
+
+            // interval to the start before
+            if (i > first) begin
+                real interval = lane_log_time[i] - lane_log_time[i - 1];
+                if (interval < interval_low)
+                    interval_low = interval;
+                if (interval > interval_high)
+                    interval_high = interval;
+                if (interval > CROSSING_NS + 0.5 || interval < CROSSING_NS - 0.5) begin
+                    breaks++;
+                    if (breaks <= 3)
+                        $display("  WRONG clock lane broken %s at %0.3f ns: %0s record start %0.3f ns after the %0s record start before",
+                                 what, lane_log_time[i], filler ? "filler" : "core", interval,
+                                 lane_log_filler[i - 1] ? "filler" : "core");
+                end
+            end
+
+            // offset from the record time
+            if (filler) begin
+                if (fillers == 0 || off_time < filler_low)
+                    filler_low = off_time;
+                if (fillers == 0 || off_time > filler_high)
+                    filler_high = off_time;
+                if (fillers == 0)
+                    first_filler = lane_log_time[i];
+                last_filler = lane_log_time[i];
+                fillers++;
+                fillers_later += int'(core_starts > 0);
+            end else begin
+                if (core_starts == 0 || off_time < core_low)
+                    core_low = off_time;
+                if (core_starts == 0 || off_time > core_high)
+                    core_high = off_time;
+                core_starts++;
+            end
+            if (off_time > 0.5 || off_time < -0.5) begin
+                fillers_off += int'(filler);
+                core_off += int'(!filler);
+                if ((filler ? fillers_off : core_off) <= 3)
+                    $display("  WRONG %0s record %s at %0.3f ns starts %0.3f ns after its bunch edge, %0.3f ns off the record time of %0.3f ns",
+                             filler ? "filler" : "core", what, lane_log_time[i], lane_log_offset[i], off_time, record_time);
+            end
+        end
+
+        require(fillers_off == 0, fillers_off == 0 ?
+                $sformatf("%0d filler records %s from %0.3f ns to %0.3f ns, %0.3f to %0.3f ns off the record time of %0.3f ns, %0d after the first record from the core",
+                          fillers, what, first_filler, last_filler, filler_low, filler_high, record_time, fillers_later) :
+                $sformatf("%0d of %0d filler records %s more than 0.5 ns off the record time of %0.3f ns (%0.3f to %0.3f ns off), expected none",
+                          fillers_off, fillers, what, record_time, filler_low, filler_high));
+        require(core_off == 0, core_off == 0 ?
+                $sformatf("%0d records from the core after them, %0.3f to %0.3f ns off the record time", core_starts,
+                          core_low, core_high) :
+                $sformatf("%0d of %0d records from the core after the filler records %s more than 0.5 ns off the record time (%0.3f to %0.3f ns off), expected none",
+                          core_off, core_starts, what, core_low, core_high));
+        require(breaks == 0, breaks == 0 ?
+                $sformatf("%0d intervals between record starts from the first filler record on, %0.3f to %0.3f ns",
+                          lane_log_time.size() - first - 1, interval_low, interval_high) :
+                $sformatf("clock lane broken %s at %0d of %0d intervals from the first filler record on (%0.3f to %0.3f ns), expected %0.1f +- 0.5 ns",
+                          what, breaks, lane_log_time.size() - first - 1, interval_low, interval_high, CROSSING_NS));
+    endtask
+
+    // Log until 100 records from the core have followed the filler records, then learn the
+    // record time from the records after the log and check the log against it
+    task automatic lane_log_finish(input string what, output real record_time);
+        real start = $realtime;
+        while (lane_log_core < 100 && $realtime - start < 200000.0)
+            @(crossing);
+        lane_watch = 0;
+        learn_record_time($sformatf("after those logged %s", what));
+        record_time = lane_offset;
+        check_lane_log(what, record_time);
+    endtask
+
+    // Input clock edges while board_reset_n is low
+    int  reset_low_edges [10];
+    real reset_fell = -1.0;
+    real reset_rose = -1.0;
+
+    always @(negedge board_reset_n) begin
+        reset_fell = $realtime;
+        reset_low_edges = '{default: 0};
+    end
+
+    always @(posedge board_reset_n)
+        reset_rose = $realtime;
+
+    always @(posedge bunch_clk)
+        if (!board_reset_n)
+            reset_low_edges[8]++;
+
+    always @(posedge eth_osc)
+        if (!board_reset_n)
+            reset_low_edges[9]++;
+
+    for (genvar n = 0; n < 8; n++) begin : g_reset_low_edges
+        always @(posedge node_clk[n])
+            if (!board_reset_n)
+                reset_low_edges[n]++;
+    end
+
+    // Every input clock must run through the pulse, within one edge of its count
+    function automatic bit clocks_ran(input real length_ns);
+        bit ran = reset_low_edges[8] >= int'(length_ns / CROSSING_NS) - 1 && reset_low_edges[8] <= int'(length_ns / CROSSING_NS) + 1 &&
+                  reset_low_edges[9] >= int'(length_ns / 40.0) - 1 && reset_low_edges[9] <= int'(length_ns / 40.0) + 1;
+        for (int n = 0; n < 8; n++)
+            ran &= reset_low_edges[n] >= int'(length_ns / 12.5) - 1 && reset_low_edges[n] <= int'(length_ns / 12.5) + 1;
+        return ran;
+    endfunction
+
+    // From configuration, or from the testbench's own board reset before the clocks run, the
+    // link sends filler records until the core's first record. Each must leave at the record
+    // time of the records after it, with the clock lane unbroken across the first record from
+    // the core. The read delay keeps its reset value of 20. An even delay puts rec_valid in
+    // core phase 1, whose capture edge a record phase cleared to 0 does not give.
+    task automatic case_filler_start();
+        real record_time;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        lane_log_finish("from the start", record_time);
+        host_open();
+        host_check_read(24'h004000, 32'd20, "READ_DELAY 20, its reset value, never written");
+
+        // good records
+        while (crossing < global_grace_until + 200)
+            @(crossing);
+        expect_recovered("the start");
+    endtask
+
+    // The start as in filler_start, then board_reset_n low for 1 us in mid-traffic with every
+    // clock running. The system PLL locks again, and the filler records until the core's first
+    // record must leave as those of the start.
+    task automatic case_filler_board_reset();
+        real record_time;
+        real time_before;
+        int  unlocked = 0;
+
+        case_filler_start();
+        learn_record_time("before the board reset");
+        time_before = lane_offset;
+
+        // board reset with every clock running
+        $display("  %0.3f ns: board reset for 1 us", $realtime);
+        mark_disturbance();
+        board_reset_n = 1'b0;
+        for (int step = 0; step < 10; step++) begin
+            #100;
+            unlocked += int'(led[1] === 1'b0);
+        end
+        board_reset_n = 1'b1;
+        lane_log_start();
+        wait_board_ready();
+        require(reset_rose - reset_fell > 999.999 && reset_rose - reset_fell < 1000.001 && clocks_ran(1000.0),
+                $sformatf("board_reset_n low for %0.3f ns with %0d bunch clock, %0d oscillator and %0d %0d %0d %0d %0d %0d %0d %0d node clock edges",
+                          reset_rose - reset_fell, reset_low_edges[8], reset_low_edges[9], reset_low_edges[0],
+                          reset_low_edges[1], reset_low_edges[2], reset_low_edges[3], reset_low_edges[4],
+                          reset_low_edges[5], reset_low_edges[6], reset_low_edges[7]));
+        require(unlocked > 0 && led[1] === 1'b1,
+                $sformatf("system PLL unlocked at %0d of 10 reads of led[1] during the pulse and locked again (led[1] %b)",
+                          unlocked, led[1]));
+        lane_log_finish("after the board reset", record_time);
+        require(offset_difference(record_time, time_before) < 0.1 && offset_difference(record_time, time_before) > -0.1,
+                $sformatf("record time %0.3f ns after the board reset, %0.3f ns before", record_time, time_before));
+
+        // records good again, read delay back at its reset value
+        while (crossing < global_grace_until + 200)
+            @(crossing);
+        expect_recovered("board reset");
+        host_flush_replies();
+        host_open();
+        host_check_read(24'h004000, 32'd20, "READ_DELAY 20 after the board reset");
     endtask
 `endif
