@@ -110,7 +110,7 @@ module link_readout_tb;
   endfunction
 
   // Core and timing model
-  int      record_phase = 0;
+  int      record_phase = 1;
   bit      records_on = 1'b1;
   bit      layout_two = 1'b0;
   bit      layout_random = 1'b0;
@@ -236,7 +236,10 @@ module link_readout_tb;
   int          stale_seen = 0;
   int          record_mismatches = 0;
   int          latency_errors = 0;
-  real         expected_latency = 20.833;
+  real         expected_latency = 25.0;
+  int          edge_change_records = 0;
+  int          edge_change_late = 0;
+  int          edge_change_lost = 0;
 
   initial
     for (int lane = 0; lane < LINK_LANES; lane++)
@@ -269,17 +272,26 @@ module link_readout_tb;
                               1 + (record == filler(1'b1)), 1 + link_copy));
     end else begin
       skipped = 0;
-      while (filler_allowed && link_queue.size() > 1 && link_queue[0].data != record && skipped < 4) begin
+      while ((filler_allowed || edge_change_records > 0) && link_queue.size() > 1 && link_queue[0].data != record
+             && skipped < 4) begin
         void'(link_queue.pop_front());
         skipped = skipped + 1;
       end
+      if (!filler_allowed && edge_change_records > 0)
+        edge_change_lost = edge_change_lost + skipped;
       if ((link_queue.size() == 0 || link_queue[0].data != record) && $realtime < grace_until) begin
         stale_seen = stale_seen + 1;
       end else if (link_queue.size() == 0 || link_queue[0].data != record) begin
         record_mismatches = record_mismatches + 1;
         expect_true(1'b0, "link record differs from the core record");
       end else begin
-        if (first_bit - link_queue[0].start > expected_latency + 0.01 ||
+        // The first record after the capture edge moves back from link phase 2 to 0 still
+        // leaves at the old edge, and the record after it finds the serializer busy
+        if (edge_change_records > 0) begin
+          if (first_bit - link_queue[0].start > expected_latency + 0.01)
+            edge_change_late = edge_change_late + 1;
+          edge_change_records = edge_change_records - 1;
+        end else if (first_bit - link_queue[0].start > expected_latency + 0.01 ||
             first_bit - link_queue[0].start < expected_latency - 0.01) begin
           latency_errors = latency_errors + 1;
           expect_true(1'b0, $sformatf("first bit at %0.3f ns, %0.3f ns after rec_valid at %0.3f ns",
@@ -523,8 +535,8 @@ module link_readout_tb;
     @(posedge clk_link);
     rst_link <= 1'b0;
 
-    // Lanes and record serialization, rec_valid in core phase 0
-    begin_test("link lanes, rec_valid in core phase 0");
+    // Lanes and record serialization, rec_valid in core phase 1 as with the reset read delay
+    begin_test("link lanes, rec_valid in core phase 1 from the start");
     link_checking = 1'b1;
     wait_crossings(300);
     expect_true(records_seen >= 290, $sformatf("%0d records received", records_seen));
@@ -565,16 +577,21 @@ module link_readout_tb;
     reg_access(1'b1, 12'h000, 32'd442, value, error);
     end_test();
 
-    // Rec_valid in core phase 1 moves the capture edge
-    begin_test("link lanes, rec_valid in core phase 1");
+    // Rec_valid in core phase 0 moves the capture edge
+    begin_test("link lanes, rec_valid in core phase 0");
     core_reset(200.0);
-    record_phase = 1;
-    expected_latency = 25.0;
+    record_phase = 0;
+    expected_latency = 20.833;
+    edge_change_records = 2;
     words = records_seen;
     wait_crossings(300);
     expect_true(records_seen - words >= 290, $sformatf("%0d records received", records_seen - words));
     reg_access(1'b0, 12'h00A, '0, value, error);
-    expect_true(!error && value[1] == 1'b1 && value[0] == 1'b0, $sformatf("link status %0h", value));
+    expect_true(!error && value[1] == 1'b0 && value[0] == 1'b0, $sformatf("link status %0h", value));
+    expect_true(edge_change_records == 0 && edge_change_late <= 1 && edge_change_lost <= 1,
+                $sformatf("at the edge change %0d record late and %0d lost, at most one of each expected",
+                          edge_change_late, edge_change_lost));
+    $display("    capture edge change: %0d record late, %0d lost", edge_change_late, edge_change_lost);
     expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
     end_test();
 
@@ -798,7 +815,7 @@ module link_readout_tb;
     reg_access(1'b0, 12'h009, '0, value, error);
     expect_true(!error && value == 32'd0, $sformatf("discard count reads %0d", value));
     reg_access(1'b0, 12'h00A, '0, value, error);
-    expect_true(!error && value == 32'd2, $sformatf("link status reads %0h", value));
+    expect_true(!error && value == 32'd0, $sformatf("link status reads %0h, rec_valid in core phase 0", value));
     end_test();
 
     // Layout flag of every datagram, with a change in mid-stream and then a random
