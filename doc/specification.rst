@@ -4737,7 +4737,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from the release run of commit af44634 (run 28 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed, with every one of the 42 clock pairs of nextpnr's report matching the table.
+The figures below are from the release run of commit 5bac3d6 (run 31 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed, with every one of the 42 clock pairs of nextpnr's report matching the table.
 
 .. list-table::
    :header-rows: 1
@@ -4749,55 +4749,55 @@ The figures below are from the release run of commit af44634 (run 28 of ``runs/p
      - Seed 4
      - Bound (ns)
    * - ``clk_core`` to ``clk_link``, ``related clocks`` (record)
-     - 4.20
-     - 3.60
-     - 4.14
-     - 3.88
+     - 3.94
+     - 4.16
+     - 3.62
+     - 4.31
      - 6.5
    * - ``clk_core`` to ``clk_link``, ``crossing mark``
-     - 1.28
-     - 1.40
-     - 1.05
-     - 1.12
+     - 2.13
+     - 2.01
+     - 2.27
+     - 2.25
      - 3.6
    * - ``clk_link`` to ``clk_core``, ``related clocks`` (ALIGNWD check)
-     - 1.06
-     - 1.09
-     - 1.06
-     - 1.09
+     - 1.45
+     - 1.78
+     - 1.60
+     - 2.00
      - 4.1
    * - ``clk_bunch`` to ``clk_core``, ``related clocks``
-     - 1.86
-     - 1.76
-     - 1.59
      - 1.84
+     - 1.64
+     - 1.91
+     - 1.74
      - 10.0
    * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler`` (``bunch_fall``, ``tick_fall``)
-     - 1.31
-     - 1.40
-     - 1.31
-     - 1.59
+     - 1.11
+     - 1.43
+     - 1.08
+     - 1.06
      - 5.7
    * - same-edge hold, ``link_seen``
-     - 0.58
-     - 0.61
-     - 0.58
-     - 0.61
+     - 0.91
+     - 1.05
+     - 1.01
+     - 1.10
      - at least 0.5
    * - same-edge hold, ``mark_seen``
-     - 0.75
-     - 0.86
-     - 0.58
-     - 0.62
+     - 1.42
+     - 1.33
+     - 1.43
+     - 1.41
      - at least 0.5
    * - ``clk_eth`` to ``clk_core``, ``Gray pointer``
-     - 1.58
      - 1.61
-     - 1.63
-     - 1.53
+     - 1.60
+     - 1.57
+     - 1.66
      - 8.0
 
-``link_seen`` keeps its margin through placement alone. In a routed build of ``clock_gen`` and ``timing_control`` without the rest of the design, its figure was 0.45 ns, below the bound.
+With the two LUTs in front of each same-edge sampler its figure is 0.91 to 1.43 ns, where the release 2.2 run gave 0.58 to 0.86 ns without them. The LUTs add 0.4 to 1.2 ns to the latest arrival of the crossing mark and of the link-to-core sample.
 
 Floorplan
 =========
@@ -4870,10 +4870,10 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_run28_seed1.png
-   :alt: Placement of run 28, seed 1
+.. image:: ../runs/pnr/placement_run31_seed1.png
+   :alt: Placement of run 31, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 28, the release run of commit af44634, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the lower left, away from bank 0 at the top, where the RGMII pins are. Every seed of run 28 meets clk_eth (139.5 to 160.6 MHz). The placer can still split the port's receive parser between the pins and its block RAMs, and in development run 27, one RTL change earlier, that route limited seed 1 to 122.9 MHz (``runs/pnr/README.md``).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 31, the release run of commit 5bac3d6, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 31 meets clk_eth (126.4 to 147.6 MHz), but the placer splits the port's receive parser between the pins and its block RAMs, and on seed 1 that route leaves 1.1 % of margin (``runs/pnr/README.md``).
 
 The region trial of run 7 gave these clk_eth figures:
 

@@ -26,7 +26,7 @@ make -j4 ci
 `make ci` lints every RTL file with Verilator, slang and Icarus, runs the reference model's unit
 tests, the cell model tests, every unit testbench, the top-level smoke cases against the reference
 model (in both record layouts), the planted-fault check, synthesizes and packs the whole design,
-checks that the kept register copies survive synthesis, tests the input window, register bus route and routed clock crossing checks on written tables and checks the generated documents. With `-j4`
+checks that the kept register copies and the hold delay LUTs survive synthesis, tests the input window, register bus route and routed clock crossing checks on written tables and checks the generated documents. With `-j4`
 make runs these stages four at a time. `.ci/run` installs what it needs and calls it.
 
 Outside CI:
@@ -42,70 +42,67 @@ Outside CI:
 | `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make eth-tb-netlist` | the 127 checks of `make eth-tb` on the synthesized Ethernet port, with the cell models of the netlist run |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, readout at the trigger rules' rate under host load (`make long-flood`), bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.2 run ended with its count (13 passed, 0 failed) 46 minutes after its start, on a host with no other load (`runs/release/README.md`) |
+| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.3 run ended with its count (13 passed, 0 failed) 57 minutes after its start (`runs/release/README.md`) |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
 
 ## Status
 
-Release 2.2 is commit af44634, and its release run is recorded in `runs/release/README.md`
-(releases 2.1 and 2.0 keep their figures in the same record). Release 2.2 mends four faults of
-release 2.1 and tightens three routed checks (design review rows G1 to G7):
+Release 2.3 is commit 5bac3d6, and its release run is recorded in `runs/release/README.md`
+(releases 2.2, 2.1 and 2.0 keep their figures in the same record). Release 2.3 mends one fault
+of release 2.2 and the two limits that the first layout of that mend showed (design review rows
+H1 to H3):
 
-- `led` bit 2 and unit 1 `STATUS` bit 2 (link aligned) clear with the system PLL lock loss.
-- The filler records of a core reset leave at the record time, because only the board reset
-  clears the record phase.
-- `MDIO_STATUS` returns to 0 at a board or Ethernet reset.
-- The restart count, the busy threshold, the BCN offset and the accept latency are kept under
-  the board reset alone, so an Ethernet reset that ends while the core or bunch domain is in
-  reset neither reuses a restart count nor loses a setting. Their reads are answered in the
-  first cycle after an Ethernet reset.
-- The bunch toggle is taken on the falling core edge first, in the clock unit and in the timing
-  unit, so no rising-edge sampler of the bunch clock remains.
-- The crossing mark (`mark_seen`) has its own bound of 3.6 ns, the same-edge hold of the
-  related-clock samplers is checked from the earliest routed arrival, and every Gray pointer is
-  bounded by the smaller period of its two clocks.
+- At configuration and after a board reset the record phase takes the phase of the reset read
+  delay, so the filler records before the core's first record leave at the record time and the
+  clock lane keeps its pattern into the first record.
+- The link toggle and the crossing mark reach their same-edge samplers through two kept LUTs
+  each, so the same-edge hold no longer rests on placement.
+- Each receiver's learn logic in the aligner registers the BCN valid flag, the BCN and the orbit
+  bits itself, so no shared register crosses the die into it.
 
-The firmware version register reads 2.2. The figures below come from the release run of af44634
-unless a row names another run. The commits after af44634 change run records, documents, testbenches and the
-code of the routed walk, not the RTL. On f2e62e1 `make tb-full` passed again (61 passed, 96.4 %),
-and the walk gives tables byte-identical to the release run's on its seed 1. The record time and the latency are those of releases 2.0 and
-2.1. The earliest frame of `latency_0` takes 221,750 ps (17.74 core cycles) from pin to pin in
-both layouts. Two targets of the table are not met: the out-of-context margin of the input
-subsystem (known issue 3) and referenced inputs for nodes 5 to 7 (known issues 1 and 2). The
-same-edge hold rests on an assumed clock skew and is not checked at the fast corner (known issue
-13), and the margin of clk_eth on each seed rests on placement (known issue 12).
+The firmware version register reads 2.3. No layout or bitstream is patched by hand, and the
+design has no engineering-change script: every figure comes from `make release` on the committed
+RTL, with the referenced-bank step of `scripts/vref_config.py` inside the bitstream flow. The
+figures below come from the release run of 5bac3d6 unless a row names another run, and the
+commits after 5bac3d6 change documents and run records only. The record
+time and the latency are those of releases 2.0 to 2.2. The earliest frame of `latency_0` takes
+221,750 ps (17.74 core cycles) from pin to pin in both layouts. Two targets of the table are not
+met: the out-of-context margin of the input subsystem (known issue 3) and referenced inputs for
+nodes 5 to 7 (known issues 1 and 2). The same-edge hold rests on an assumed clock skew and is not
+checked at the fast corner (known issue 13), and the margin of clk_eth on each seed rests on
+placement, 1.1 % on seed 1 (known issue 12).
 
 | Target | Figure | Met |
 |---|---|---|
-| every record bit-exact against the reference model, both layouts | `make tb-full`: 61 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test` (in `make ci`) passed | yes |
+| every record bit-exact against the reference model, both layouts | `make tb-full`: 63 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test` (in `make ci`) passed | yes |
 | pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 221,750 ps worst (17.74 cycles), `latency_0` and `latency_0_l2` of `make tb-full` | yes |
 | identical latency after every reset | `relock`, `relock_l2`, each domain reset alone, `settings_eth`, `layout_change` and `no_board_reset` in `make tb-full` | yes |
-| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against its documented outcome; `reset_held`; `layout_cut`; `filler_core_reset` for the filler records' timing through a core reset; `restart_eth_outage` for an Ethernet reset that ends while the core is in reset (`make tb-full`) | yes |
+| each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against its documented outcome; `reset_held`; `layout_cut`; `filler_core_reset`, `filler_start` and `filler_board_reset` for the filler records' timing through a core reset, from configuration and after a `board_reset_n` pulse; `restart_eth_outage` for an Ethernet reset that ends while the core is in reset (`make tb-full`) | yes |
 | status outputs true while the clocks are absent | `aligned_outage`: `led` 0x1 and `STATUS` 0x1 over a bunch clock outage, link aligned clear over a board reset pulse (`make tb-full`) | yes |
 | register reset values after a board reset and at configuration | `no_board_reset`: 244 settings read back at their reset values; `mdio_board_reset` and `mdio_board_reset_random`: `MDIO_STATUS` 0 after a board and an Ethernet reset (`make tb-full`) | yes |
-| line coverage of the RTL at least 90 % | 96.4 % (3,163 of 3,281 lines), `make tb-full` | yes |
+| line coverage of the RTL at least 90 % | 96.4 % (3,175 of 3,293 lines), `make tb-full` | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed | yes |
 | smoke test on the synthesized netlist | `make tb-netlist`: 13 passed, 0 failed | yes |
-| every clock met with hold on all four seeds | `make pnr-seeds` (run 28 of `runs/pnr/README.md`): every clock met with no hold violation on seeds 1 to 4, clk_eth 160.64, 139.51, 150.24 and 157.36 MHz; in development run 27, whose RTL differs only in the firmware version constant, seed 1 missed clk_eth at 122.94 MHz (known issue 12) | yes |
-| clk_core at least 95 MHz on all four seeds | 99.64, 96.92, 103.05 and 97.72 MHz | yes |
-| each seed placed and routed within 60 minutes | 1,265 to 1,373 s per seed, placement 427 to 495 s, routing 810 to 934 s, four seeds side by side beside the other chains | yes |
-| every routed clock crossing listed, synchronized and bounded, alignment buffer included | 137 passed, 0 failed on each of the four seeds: crossing mark 1.05 to 1.40 ns (bound 3.6 ns), half-cycle samplers 1.31 to 1.59 ns (5.7 ns), `clk_eth` to `clk_core` Gray pointer 1.53 to 1.63 ns (8.0 ns), record path 3.60 to 4.20 ns (6.5 ns) | yes |
-| same-edge hold of the related-clock samplers at least the assumed 0.5 ns skew | `link_seen` 0.58 to 0.61 ns and `mark_seen` 0.58 to 0.86 ns on the four seeds, from the minimum figures of speed grade 7 (known issue 13) | yes, at the grade 7 minimum figures, with the skew assumed |
-| accept and BCR window, 0 to 6.5 ns from the routed delays | 2.27 to 2.71 ns on the four seeds, with the global clock network taken as no delay (known issue 8) | yes, with that assumption |
-| register bus route of the input subsystem within the 8 ns clk_eth period, every hop of every node unit | 72 of 72 hops on each seed, worst 5.98, 5.97, 5.67 and 5.96 ns | yes |
+| every clock met with hold on all four seeds | `make pnr-seeds` (run 31 of `runs/pnr/README.md`): every clock met with no hold violation on seeds 1 to 4, clk_eth 126.36, 140.63, 129.99 and 147.56 MHz (known issue 12) | yes |
+| clk_core at least 95 MHz on all four seeds | 103.36, 99.76, 97.00 and 103.34 MHz; in development run 29 (ba1b634), before the aligner's learn copies, seed 1 missed at 93.37 MHz | yes |
+| each seed placed and routed within 60 minutes | 1,586 to 1,745 s per seed, placement 559 to 714 s, routing 919 to 1,080 s, four seeds side by side beside the other chains | yes |
+| every routed clock crossing listed, synchronized and bounded, alignment buffer included | 137 passed, 0 failed on each of the four seeds: crossing mark 2.01 to 2.27 ns (bound 3.6 ns), half-cycle samplers 1.06 to 1.43 ns (5.7 ns), `clk_eth` to `clk_core` Gray pointer 1.57 to 1.66 ns (8.0 ns), record path 3.62 to 4.31 ns (6.5 ns) | yes |
+| same-edge hold of the related-clock samplers at least the assumed 0.5 ns skew | `link_seen` 0.91 to 1.10 ns and `mark_seen` 1.33 to 1.43 ns on the four seeds, from the minimum figures of speed grade 7, each through two LUTs; in development run 29 (ba1b634), without them, `link_seen` had 0.45 ns on seed 2 (known issue 13) | yes, at the grade 7 minimum figures, with the skew assumed |
+| accept and BCR window, 0 to 6.5 ns from the routed delays | 1.66 to 2.85 ns on the four seeds, with the global clock network taken as no delay (known issue 8) | yes, with that assumption |
+| register bus route of the input subsystem within the 8 ns clk_eth period, every hop of every node unit | 72 of 72 hops on each seed, worst 6.74, 5.69, 6.55 and 5.66 ns | yes |
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
 | banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream`: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
-| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,306,801 bytes, unpacked and checked | yes |
-| readout of 200 kHz of accepts | `make long-readout`: 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words against the derived 416, busy never asserted, 3,791,539 records, 0 wrong | yes |
+| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,301,123 bytes, unpacked and checked | yes |
+| readout of 200 kHz of accepts | `make long-readout`: 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words against the derived 416, busy never asserted, 3,791,540 records, 0 wrong | yes |
 | readout first while the host loads the port | `make long-flood`: 2,000 accepts at 221.9 kHz with back-to-back spy reads of the largest RESPONSE, 122 ARP requests and a flood of 826 largest echo requests; 2,000 datagrams, 0 wrong, peak 189 words against the derived 416, busy never asserted, every RESPONSE, ARP and echo reply checked | yes |
 | ICMP echo | `make eth-tb` (in `make ci`): 127 passed, 0 failed, with the echo cases of the verification chapter | yes |
 | resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.196 ms after a return just before a restart, 32.194 ms in the worst case (restart cutting a lock in progress) and 31.972 ms after a 2 ms outage; `make long-recovery-node`: a 5 ms node clock outage, good records 2.908 ms after the return | yes |
-| each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). None of these was run again on the RTL of release 2.2 | no |
+| each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). None of these was run again on the RTL of release 2.2 or 2.3, whose aligner and clock unit changed | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of f2e62e1 with an empty HOME passed in 438 s; `make ci` inside the release run passed in 11 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 5bac3d6 with an empty HOME passed in 498 s, beside the end of the release run; `make ci` inside the release run passed in 16 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
 
 ## Known issues
 
@@ -131,7 +128,7 @@ Each entry gives the reason. Nothing here is waived.
    bank. In the full device no clk_eth limit of runs 19 and 20 lies in the input subsystem, and
    every routed seed times each hop of the register bus route between the boundary and every node
    unit (`make boundary-routes`, section "Full-device register bus route" of
-   `runs/input/README.md`). In the release 2.2 run the worst hop is 5.98, 5.97, 5.67 and 5.96 ns
+   `runs/input/README.md`). In the release 2.3 run the worst hop is 6.74, 5.69, 6.55 and 5.66 ns
    on the four seeds, against the 8 ns period. Not tried: a registered copy of the status valid flag,
    and no reset on the idle request registers.
 4. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three
@@ -153,30 +150,33 @@ Each entry gives the reason. Nothing here is waived.
    and seed 4 a hold violation of 0.01 ns). The full-device runs route RXC on a global network and
    report no hold violation.
 6. **Core paths.** The forward sums come from registers in the aligner (review row D9), and in
-   release run 28 clk_core is 96.92 to 103.05 MHz on the four seeds (94.86 MHz on seed 4 in
-   development run 26, below the 95 MHz bar, one RTL change earlier). The limits are inside the aligner
-   (the BCN and phase registers into the node offset and the descriptor claims) and in the core
-   (the verdict into the early record CRC, a product into a sum tree), all with 7.2 to 7.7 ns of
-   routing. Out of context the core meets 106.7 MHz with a stand-in register at every input
+   release run 31 clk_core is 97.00 to 103.36 MHz on the four seeds. The bar of 95 MHz has been
+   missed twice by single seeds after RTL changes elsewhere: 94.86 MHz on seed 4 of development
+   run 26, and 93.37 MHz on seed 1 of development run 29, where one route of 5.11 ns from the
+   aligner's shared `bcn_valid_in` to the learn logic of receiver 0 set the limit (review row H3,
+   mended by the learn copies). Earlier limits were inside the aligner (the BCN and phase
+   registers into the node offset and the descriptor claims) and in the core (the verdict into the
+   early record CRC, a product into a sum tree), all with 7.2 to 7.7 ns of routing. Out of context the core meets 106.7 MHz with a stand-in register at every input
    (120.53 to 123.11 MHz, run 42 of `runs/core/README.md`), but the stand-ins sit beside their
    loads, which the aligner's registers do not in the full device.
 7. **Netlist coverage.** `make tb-netlist` runs 13 cases. The testbench-edge variants of the
    reset cases, the Ethernet PLL lock loss of `reset_eth`, `relock_late`, `late_frame`, `boundary`
    and the full-length cases read or force nets of the RTL hierarchy that the flattened netlist
    does not keep, and the netlist has no model of the alignment buffers' read-write collision, so
-   none of these runs there (verification chapter). `filler_core_reset` reads the RTL hierarchy
-   too. `aligned_outage`, `mdio_board_reset` and `restart_eth_outage` use the pins and the host
+   none of these runs there (verification chapter). `filler_core_reset`, `filler_start` and
+   `filler_board_reset` read the RTL hierarchy too, to tell the filler records from the core's,
+   because the core's first records after a start are bit-identical to a filler record. `aligned_outage`, `mdio_board_reset` and `restart_eth_outage` use the pins and the host
    only, but they are not in the netlist list and have not run on the netlist. The 10 ms start-up
    hold is shortened by a force in every netlist case.
 8. **Untimed paths.** The pad to `DELAYF` to `IDDRX1F` paths and the `ODDRX2F` inputs are not timed
    out of context. The accept and BCR window (0 to 6.5 ns, interface budget chapter) is checked on
    every routed seed, but nextpnr and the Trellis database give the global clock network and the
-   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The seeds of run 28
-   give 2.27 to 2.71 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
-   network and the DCCA add less than 2.27 ns, which is assumed until the data sheet confirms it.
+   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The seeds of run 31
+   give 1.66 to 2.85 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
+   network and the DCCA add less than 1.66 ns, which is assumed until the data sheet confirms it.
    The link-to-core row (4.1 ns) is the 4.17 ns window rounded down and leaves 0.07 ns for the
    insertion delay of `clk_link`, which nextpnr does not model. Derived like the crossing mark's
-   3.6 ns it would be about 3.6 ns, and it is left at 4.1 ns (routed 1.06 to 1.09 ns). Every
+   3.6 ns it would be about 3.6 ns, and it is left at 4.1 ns (routed 1.45 to 2.00 ns). Every
    interface budget rests on assumed figures, which are marked.
 9. **Known test weaknesses.** After an Ethernet reset alone the clock monitors need two windows
     before they notice a stopped node clock. Slot test case 4 (`relock_late`) reaches the tag
@@ -198,7 +198,16 @@ Each entry gives the reason. Nothing here is waived.
     the filler records that the link forms itself, with a steady bunch clock, and not that of the
     core's reload records. `restart_eth_outage` covers one order of the Ethernet and core resets.
     The first session's `MDIO_STATUS` read of `mdio_board_reset` only means something in its
-    random-start variant.
+    random-start variant. `filler_start` and `filler_board_reset` run in layout 1 only, with the
+    board reset pulse starting on a bunch edge, and do not check that the lanes stay low during
+    the pulse. `link_readout_tb` does not check the time of the filler records, so a planted
+    configuration value of 0 for `record_phase` passes `make link-tb` and is caught by the two
+    top-level cases only. The host job queue of the top-level testbench (`run_job` in
+    `tb/top/tb_host.svh`) waits on an edge of `job_serving` or `job_pending`, and a version of
+    `filler_board_reset` that watched `led[1]` with edge processes made three layout 2 cases
+    (`readout_l2`, `reset_core_l2`, `reset_link_l2`) wait there until the time-out. The case polls
+    `led[1]` instead and every case passes, but a later change to the testbench's processes can
+    bring the hang back.
 10. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.
@@ -208,16 +217,16 @@ Each entry gives the reason. Nothing here is waived.
     in `readout_flood`). Review row P3's failing case needs requests repeated from the host's cache
     to fail on release 2.0, because each spy read executes for about 44 us before its RESPONSE is
     queued (`runs/tb/README.md`). The flood case runs in `make long-flood`, outside `make tb-full`.
-12. **Closure of clk_eth rests on placement.** Release run 28 meets every clock with hold on all
-    four seeds (clk_eth 139.51 to 160.64 MHz), but no change aimed at the route that limited the
-    earlier runs: the receive parser split between the RGMII pins at the top of the die and the
-    port's block RAMs at the bottom. In development run 27 (fba2ece), whose RTL differs from the
-    release only in the firmware version constant, that route limited seed 1 to 122.94 MHz
-    (`byte_data` at row 23 into the ARP match at row 73, 4.55 ns of routing), and in release run
-    22 of release 2.1 it limited seed 3 to 106.30 MHz. Five attempts are listed in review row E8
-    and runs 19, 21 and 23. Not tried: a registered stage on each signal between the readout
-    FIFO's read side and the port, so that the port can sit at its pins with no logic on the route
-    across the die. Any RTL change can therefore move a seed below 125 MHz.
+12. **Closure of clk_eth rests on placement.** Release run 31 meets every clock with hold on all
+    four seeds, but clk_eth is 126.36 MHz on seed 1, 1.1 % above the 125 MHz target, and 129.99
+    to 147.56 MHz on the others. Seed 1's limit is the route that limited earlier runs: the receive
+    parser split across the die, here from `first_byte` at row 84 through a LUT at row 41 to
+    `icmp_active` at row 87, 6.89 ns of routing. In development run 27 (fba2ece) that route
+    limited seed 1 to 122.94 MHz, and in release run 22 of release 2.1 seed 3 to 106.30 MHz. Five
+    attempts are listed in review row E8 and runs 19, 21 and 23. Not tried: a registered stage on
+    each signal between the readout FIFO's read side and the port, so that the port can sit at its
+    pins with no logic on the route across the die. Any RTL change can therefore move a seed below
+    125 MHz.
 13. **Same-edge hold at the fast corner.** The routed crossing check requires the earliest arrival
     at each related-clock sampler that captures on an edge where its source may change
     (`link_seen` and `mark_seen` of `clock_gen`), less the hold time, to reach 0.5 ns, an assumed
@@ -225,10 +234,9 @@ Each entry gives the reason. Nothing here is waived.
     two primary networks with their DCCAs). The earliest arrival comes from the minimum column of
     the Trellis speed-grade 7 database, which has no fast corner, and nextpnr gives the global
     networks, the DCCAs and the edge-clock path of `clk_link` no delay. The hold at the fast corner
-    and the skew are therefore not checked until the data sheet confirms them. In run 28 the
-    figures are 0.58 to 0.61 ns (`link_seen`) and 0.58 to 0.86 ns (`mark_seen`). `link_seen` holds
-    its margin by placement alone: in a routed build of the clock and timing units without the
-    rest of the design it had 0.45 ns. The two bunch-toggle samplers take the toggle on the falling
+    and the skew are therefore not checked until the data sheet confirms them. Each sampler now
+    takes its data through two LUTs, and in run 31 the figures are 0.91 to 1.10 ns (`link_seen`)
+    and 1.33 to 1.43 ns (`mark_seen`). The two bunch-toggle samplers take the toggle on the falling
     core edge and do not depend on this skew.
 14. **Length of a PHY reset from `PHY_CONTROL`.** A host that sets and clears bit 0 within one
     REQUEST, as the interface document asks, gives a PHY reset pulse of about 30 Ethernet cycles
@@ -236,3 +244,9 @@ Each entry gives the reason. Nothing here is waived.
     from the register engine's state sequence, not measured. A PHY that needs a longer reset pulse
     cannot get it from `PHY_CONTROL`, and the RESPONSE of that REQUEST leaves while the PHY
     restarts, so the host usually repeats it and gets the cached answer.
+15. **Read delay parity change.** A write of `READ_DELAY` from an even to an odd value moves the
+    capture edge from link phase 2 back to link phase 0. The first record in the new phase leaves
+    at the old edge, 16.67 ns late, and the record after it is not sent, so the clock lane has one
+    gap (`link_readout_tb`, 1 late and 1 lost). The change from odd to even is made only after a
+    core reset in the testbenches, where lost records are allowed, so it is not checked on its
+    own.

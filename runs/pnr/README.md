@@ -1066,11 +1066,7 @@ and seed 1 moved from 122.94 to 160.64 MHz on clk_eth. No change aimed at the re
 route, so the margin on every seed rests on where the placer puts the parser (known issue 12 of
 the README). The crossing figures of every seed are in the clock crossings chapter.
 
-![Placement of run 28, seed 1](placement_run28_seed1.png)
-
-Seed 1 of release run 28, one tile per pixel group, coloured by the unit with the most cells
-there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
-control purple, Ethernet port green.
+The placement picture of run 28 was replaced by that of run 31.
 
 ## Run 29, commit ba1b634, record phase mend, first layout, development run
 
@@ -1130,3 +1126,26 @@ Info:      logic  0.21  3.90 Source ethernet.u_rx_frame.first_byte_LUT4_C.F
 Info:    routing  3.65  7.56 Net ethernet.u_rx_frame.first_byte_LUT4_C_Z[2] (63,41) -> (46,87)
 Info:      setup  0.36  7.91 Source ethernet.u_rx_frame.icmp_active_TRELLIS_FF_Q.LSR
 ```
+
+## Run 31, release 2.3 run, commit 5bac3d6
+
+`make pnr-seeds` inside the release run of 5bac3d6 (`runs/release/README.md`), four seeds side
+by side beside the other chains, from an empty build folder. The RTL is that of run 30 (bdaf0f7),
+and every figure of the four routed seeds equals run 30's, placement and routing times apart:
+
+| Seed | clk_core | clk_eth | Hold | Crossings | `link_seen` | `mark_seen` | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 103.36 | 126.36 | 0 | 137 passed | 0.91 ns | 1.42 ns | 2.03 to 2.34 ns | 6.74 ns | 667 s | 919 s |
+| 2 | 99.76 | 140.63 | 0 | 137 passed | 1.05 ns | 1.33 ns | 1.97 to 2.08 ns | 5.69 ns | 671 s | 1,074 s |
+| 3 | 97.00 | 129.99 | 0 | 137 passed | 1.01 ns | 1.43 ns | 1.66 to 1.76 ns | 6.55 ns | 559 s | 1,080 s |
+| 4 | 103.34 | 147.56 | 0 | 137 passed | 1.10 ns | 1.41 ns | 2.49 to 2.85 ns | 5.66 ns | 714 s | 1,024 s |
+
+Every clock is met with no hold violation on all four seeds, clk_core is at least 95 MHz on each,
+and each seed took 1,586 to 1,745 s. The clk_eth limit of seed 1 is the receive parser route of
+run 30, with 1.1 % of margin (known issue 12 of the README).
+
+![Placement of run 31, seed 1](placement_run31_seed1.png)
+
+Seed 1 of release run 31, one tile per pixel group, coloured by the unit with the most cells
+there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
+control purple, Ethernet port green.

@@ -1,3 +1,59 @@
+# Release 2.3
+
+Release 2.3 is commit 5bac3d6. It starts the record phase from the phase of the reset read
+delay, at configuration and at a board reset, so the filler records before the core's first
+record leave at the record time. It puts two LUTs in front of each same-edge sampler of the clock
+unit and gives each receiver's learn logic its own copy of the aligner's timing inputs, the two
+limits of the first layout of that mend (development run 29 of `runs/pnr/README.md`). The
+firmware version register reads 2.3. `make release` ran on 5bac3d6 as one invocation from a
+clean clone, with `build/` empty.
+
+## The release run of 5bac3d6
+
+Started at 06:32:59 and ended at 07:29:33 with its own count:
+
+```
+release: pass pnr-seeds
+...
+release: pass tb-netlist
+13 passed, 0 failed
+```
+
+| Target | Start to end | Result |
+|---|---|---|
+| `pnr-seeds` | 06:36 to 07:08 | 4 passed, 0 failed: every clock met with no hold violation on all four seeds, 137 crossings passed on each (run 31 of `runs/pnr/README.md`) |
+| `bitstream` | 07:08 to 07:11 | 1,301,123 bytes, `check_vref` pass (89 PIOs in 29 tiles) |
+| `ci` | 06:36 to 06:52 | passed, `copies-check` 27 passed, `crossings-test` 12 passed, the planted-fault check 10 passed, `eth-tb` 127 passed, `link-tb` 36 passed |
+| `model` | 06:52 to 06:55 | 8 passed, 0 failed |
+| `tb-fourstate` | 06:55 to 06:56 | 11 passed, 0 failed |
+| `tb-full` | 06:36 to 06:49 | 63 passed, 0 failed, line coverage 96.4 % (3,175 of 3,293 lines), `latency_0` at 221,750 ps |
+| `tb-netlist` | 06:49 to 07:19 | 13 passed, 0 failed |
+| `long-readout` | 06:36 to 07:25 | 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, busy never asserted, derandomizer occupancy peak 189 words against the derived 416, 3,791,540 records, 0 wrong |
+| `long-flood` | 07:25 to 07:29 | 2,000 accepts at 221.9 kHz, 2,000 datagrams, 0 wrong, peak 189 words, busy never asserted, 247 spy reads, 122 ARP and 826 echo requests, every reply right |
+| `long-recovery` | 06:36 to 07:00 | 3 passed: good records 17.196, 31.972 and 32.194 ms after the bunch clock returns |
+| `long-recovery-node` | 07:00 to 07:03 | good records 2.908 ms after a 5 ms node clock outage |
+| `long-protocol` | 07:03 to 07:07 | 10 passed, 0 failed |
+| `long-protocol-mutant` | 07:07 to 07:10 | caught (7 passed, 3 failed on the mutant) |
+
+| Seed | clk_core | clk_eth | Worst node clock | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|
+| 1 | 103.36 | 126.36 | 110.49 | 2.03 to 2.34 ns | 6.74 ns | 667 s | 919 s |
+| 2 | 99.76 | 140.63 | 107.01 | 1.97 to 2.08 ns | 5.69 ns | 671 s | 1,074 s |
+| 3 | 97.00 | 129.99 | 112.04 | 1.66 to 1.76 ns | 6.55 ns | 559 s | 1,080 s |
+| 4 | 103.34 | 147.56 | 114.98 | 2.49 to 2.85 ns | 5.66 ns | 714 s | 1,024 s |
+
+Clock figures are in MHz. Resources of seed 1: 44,218 TRELLIS_COMB, 42,380 TRELLIS_FF, 90
+DP16KD, 50 MULT18X18D, 14 DCCA.
+
+The two new top-level cases (`filler_start`, `filler_board_reset`) ran in `tb-full`. Each failed
+with `record_phase` starting from 0 (the commit that added them, 4ee119a, gives the failure
+lines). They do not run on the netlist.
+
+A first release run on 4ee119a, started at 06:11, was stopped at 06:22, because its `ci` chain
+failed in `link-tb` (29 passed, 7 failed): `link_readout_tb` began with `rec_valid` in core phase
+0, which the new reset value of the record phase does not give. 5bac3d6 changes only that
+testbench, and `make -j4 ci` passed on it before this run started.
+
 # Release 2.2
 
 Release 2.2 is commit af44634. It mends four RTL faults (the link aligned flag while the system
