@@ -237,6 +237,8 @@ module link_readout_tb;
   int          record_mismatches = 0;
   int          latency_errors = 0;
   real         expected_latency = 25.0;
+  // Records from an edge change on that may be skipped; only the first may be late
+  localparam int EDGE_CHANGE_RECORDS = 2;
   int          edge_change_records = 0;
   int          edge_change_late = 0;
   int          edge_change_lost = 0;
@@ -287,10 +289,8 @@ module link_readout_tb;
       end else begin
         // The first record after the capture edge moves back from link phase 2 to 0 still
         // leaves at the old edge, and the record after it finds the serializer busy
-        if (edge_change_records > 0) begin
-          if (first_bit - link_queue[0].start > expected_latency + 0.01)
-            edge_change_late = edge_change_late + 1;
-          edge_change_records = edge_change_records - 1;
+        if (edge_change_records == EDGE_CHANGE_RECORDS && first_bit - link_queue[0].start > expected_latency + 0.01) begin
+          edge_change_late = edge_change_late + 1;
         end else if (first_bit - link_queue[0].start > expected_latency + 0.01 ||
             first_bit - link_queue[0].start < expected_latency - 0.01) begin
           latency_errors = latency_errors + 1;
@@ -303,6 +303,8 @@ module link_readout_tb;
         void'(link_queue.pop_front());
         records_seen = records_seen + 1;
         filler_allowed = 1'b0;
+        if (edge_change_records > 0)
+          edge_change_records = edge_change_records - 1;
       end
     end
   endtask
@@ -582,7 +584,7 @@ module link_readout_tb;
     core_reset(200.0);
     record_phase = 0;
     expected_latency = 20.833;
-    edge_change_records = 2;
+    edge_change_records = EDGE_CHANGE_RECORDS;
     words = records_seen;
     wait_crossings(300);
     expect_true(records_seen - words >= 290, $sformatf("%0d records received", records_seen - words));
