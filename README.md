@@ -66,7 +66,9 @@ The firmware version register reads 2.3. No layout or bitstream is patched by ha
 design has no engineering-change script: every figure comes from `make release` on the committed
 RTL, with the referenced-bank step of `scripts/vref_config.py` inside the bitstream flow. The
 figures below come from the release run of 5bac3d6 unless a row names another run, and the
-commits after 5bac3d6 change documents and run records only. The record
+commits after 5bac3d6 change documents, run records and one check of `link_readout_tb`, which
+now lets only the first record at a capture edge change leave late (`make link-tb`: 36 passed on
+9361d7c). The record
 time and the latency are those of releases 2.0 to 2.2. The earliest frame of `latency_0` takes
 221,750 ps (17.74 core cycles) from pin to pin in both layouts. Two targets of the table are not
 met: the out-of-context margin of the input subsystem (known issue 3) and referenced inputs for
