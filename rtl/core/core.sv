@@ -30,6 +30,7 @@ module core
   output logic [11:0]  rec_bcn,
   output logic [511:0] rec_frame,
   output logic         rec_layout,
+  output logic [2:0]   rec_ahead,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -183,6 +184,9 @@ module core
     table_addr <= item[37:32];
     table_data <= item[17:0];
   end
+
+  // Announce rec_valid 2, 3 and 4 cycles ahead, for the link's capture plan
+  assign rec_ahead = {valid[6], valid[7], valid[8]};
 
   // Event pipeline
   always_ff @(posedge clk_core) begin

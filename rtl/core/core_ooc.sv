@@ -28,6 +28,7 @@ module core_ooc (
   output logic [11:0]  rec_bcn,
   output logic [511:0] rec_frame,
   output logic         rec_layout,
+  output logic [2:0]   rec_ahead,
 
   input  logic         reg_req,
   input  logic         reg_write,
@@ -93,6 +94,7 @@ module core_ooc (
     .rec_bcn          (rec_bcn),
     .rec_frame        (rec_frame),
     .rec_layout       (rec_layout),
+    .rec_ahead        (rec_ahead),
     .reg_req          (reg_req),
     .reg_write        (reg_write),
     .reg_addr         (reg_addr),

@@ -24,6 +24,7 @@ module link_readout
   input  logic                   rec_valid,
   input  logic [RECORD_BITS-1:0] rec_data,
   input  logic                   rec_layout,
+  input  logic [2:0]             rec_ahead,
   input  logic [11:0]            rec_bcn,
   input  logic [FRAME_BITS-1:0]  rec_frame,
   output logic                   ro_busy,
@@ -71,40 +72,48 @@ module link_readout
   logic [15:0] restart_count;
   logic [9:0]  busy_threshold;
 
-  // Record hand-off to the link
-  logic rec_valid_last;
-  logic record_live;
+  // Capture plan for the link
+  logic early_record;
+  logic late_record;
+  logic early_filler;
+  logic late_filler;
+  logic core_started;
+  logic started_next;
+  logic phase_next;
+  logic filler_wanted;
   logic capture_late;
   logic sending_filler;
   logic layout_copy;
 
-  always_ff @(posedge clk_core) begin
-    if (rst_core) begin
-      rec_valid_last <= 1'b0;
-      record_live    <= 1'b0;
-    end else begin
-      rec_valid_last <= rec_valid;
-      // Change only at the end of phase 0, away from either link capture edge
-      if (!core_phase)
-        record_live <= rec_valid || rec_valid_last;
-    end
-  end
-
   // Keep the record phase through a core reset, so that the filler records leave at the
-  // record time. The read delay sets it, and a core reset keeps the read delay. Start
-  // from the phase of the reset read delay, which the board reset restores. An even read
-  // delay puts rec_valid in core phase 1.
+  // record time. Start from the phase of the reset read delay, which the board reset
+  // restores. An even read delay puts rec_valid in core phase 1.
   localparam logic RECORD_PHASE_RESET = !READ_DELAY_RESET[0];
 
   /* verilator lint_off PROCASSINIT */
   logic record_phase = RECORD_PHASE_RESET;
   /* verilator lint_on PROCASSINIT */
 
+  // Plan the next crossing at the end of core phase 0, from its own records: a record in
+  // core phase 0 is captured at the end of link phase 0, one in phase 1 at the end of
+  // link phase 2. Filler records are sent only from a core reset until the first record,
+  // at the edge of the last record, and never where they would keep out a record.
+  assign started_next  = core_started || rec_ahead[0] || rec_ahead[1];
+  assign filler_wanted = rst_core || !started_next;
+
+  assign phase_next = rst_core_board             ? RECORD_PHASE_RESET :
+                      !rst_core && rec_ahead[1] ? 1'b1 :
+                      !rst_core && rec_ahead[0] ? 1'b0 : record_phase;
+
   always_ff @(posedge clk_core) begin
-    if (rst_core_board)
-      record_phase <= RECORD_PHASE_RESET;
-    else if (!rst_core && rec_valid)
-      record_phase <= core_phase;
+    if (!core_phase) begin
+      early_record <= !rst_core && rec_ahead[0];
+      late_record  <= !rst_core && rec_ahead[1];
+      early_filler <= filler_wanted && !phase_next && !rec_ahead[0] && !rec_ahead[1];
+      late_filler  <= filler_wanted && phase_next && !rec_ahead[1] && !rec_ahead[2];
+      core_started <= !rst_core && started_next;
+      record_phase <= phase_next;
+    end
   end
 
   link_serializer u_serializer (
@@ -116,8 +125,10 @@ module link_readout
     .rst_core       (rst_core),
     .rec_data       (rec_data),
     .rec_layout     (rec_layout),
-    .record_live    (record_live),
-    .record_phase   (record_phase),
+    .early_record   (early_record),
+    .late_record    (late_record),
+    .early_filler   (early_filler),
+    .late_filler    (late_filler),
     .capture_late   (capture_late),
     .sending_filler (sending_filler),
     .layout_copy    (layout_copy),

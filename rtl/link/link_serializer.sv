@@ -13,8 +13,10 @@ module link_serializer
   input  logic                   rst_core,
   input  logic [RECORD_BITS-1:0] rec_data,
   input  logic                   rec_layout,
-  input  logic                   record_live,
-  input  logic                   record_phase,
+  input  logic                   early_record,
+  input  logic                   late_record,
+  input  logic                   early_filler,
+  input  logic                   late_filler,
 
   output logic                   capture_late,
   output logic                   sending_filler,
@@ -38,20 +40,35 @@ module link_serializer
   localparam logic [RECORD_BITS-1:0] FILLER_LAYOUT2 = filler_record(1'b1);
 
   logic                   core_down;
-  logic [1:0]             capture_phase;
   logic [RECORD_BITS-1:0] next_record;
   logic [RECORD_BITS-1:0] held_record;
   logic [4*LINK_LANES-1:0] lane_nibble;
   logic [3:0]             clock_nibble;
   logic                   capture;
-  logic                   record_taken;
+  logic                   early_edge;
+  logic                   late_edge;
+  logic                   take_record;
+  logic                   take_filler;
 
-  // Choose the capture edge from the core phase of rec_valid
-  sync_bit #(.WIDTH(2)) u_core_sync (
-    .clk (clk_link),
-    .d   ({rst_core, record_phase}),
-    .q   ({core_down, capture_late})
-  );
+  // A record planned before a core reset reaches the link is not taken, because rec_data
+  // may not have been loaded for it
+  sync_bit u_core_sync (.clk(clk_link), .d(rst_core), .q(core_down));
+
+  // Take the plan for the next crossing at the end of link phase 2, half a crossing after
+  // the core made it and half a crossing before the core changes it
+  logic plan_early_record;
+  logic plan_late_record;
+  logic plan_early_filler;
+  logic plan_late_filler;
+
+  always_ff @(posedge clk_link) begin
+    if (link_phase == 2'd2) begin
+      plan_early_record <= early_record;
+      plan_late_record  <= late_record;
+      plan_early_filler <= early_filler;
+      plan_late_filler  <= late_filler;
+    end
+  end
 
   // Keep the layout of the last record sent, for the filler. Only the board reset
   // clears it, so the filler of a core reset or a PLL relock keeps the layout in force.
@@ -60,25 +77,42 @@ module link_serializer
   logic link_layout = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  assign layout_copy   = link_layout;
-  assign capture_phase = capture_late ? 2'd2 : 2'd0;
-  assign record_taken  = record_live && !core_down;
-  assign next_record   = record_taken ? rec_data : link_layout ? FILLER_LAYOUT2 : FILLER_LAYOUT1;
+  assign layout_copy = link_layout;
+  assign early_edge  = link_phase == 2'd0;
+  assign late_edge   = link_phase == 2'd2;
+  assign take_record = !core_down && (early_edge ? plan_early_record : late_edge && plan_late_record);
+  assign take_filler = early_edge ? plan_early_filler || (core_down && plan_early_record)
+                                  : late_edge && (plan_late_filler || (core_down && plan_late_record));
+  assign next_record = take_record ? rec_data : link_layout ? FILLER_LAYOUT2 : FILLER_LAYOUT1;
 
   always_ff @(posedge clk_link) begin
     if (rst_link_board)
       link_layout <= 1'b0;
-    else if (!rst_link && capture && record_taken)
+    else if (!rst_link && capture && take_record)
       link_layout <= rec_layout;
+  end
+
+  // Report the edge of the last capture, from the edge of the reset read delay
+  localparam logic CAPTURE_LATE_RESET = !READ_DELAY_RESET[0];
+
+  /* verilator lint_off PROCASSINIT */
+  initial capture_late = CAPTURE_LATE_RESET;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_link) begin
+    if (rst_link_board)
+      capture_late <= CAPTURE_LATE_RESET;
+    else if (!rst_link && capture)
+      capture_late <= late_edge;
   end
 
   // Step through the three nibbles of every lane. Nibble 0 is taken straight from the
   // core register, which is the timed core-to-link crossing. A capture waits until the
-  // last record has sent its third nibble, so that a change of the capture edge, or the
-  // release of the link reset in any link phase, sends idle bits and never a cut record.
+  // last record has sent its third nibble, so that the release of the link reset in any
+  // link phase sends idle bits and never a cut record.
   logic [1:0] nibble_next;
 
-  assign capture = nibble_next == 2'd0 && link_phase == capture_phase;
+  assign capture = nibble_next == 2'd0 && (take_record || take_filler);
 
   always_ff @(posedge clk_link) begin
     if (rst_link) begin
@@ -89,7 +123,7 @@ module link_serializer
       sending_filler <= 1'b1;
     end else if (capture) begin
       held_record    <= next_record;
-      sending_filler <= !record_taken;
+      sending_filler <= !take_record;
       for (int lane = 0; lane < LINK_LANES; lane++)
         lane_nibble[4*lane +: 4] <= next_record[LANE_BITS*lane +: 4];
       clock_nibble <= 4'b1111;

@@ -292,6 +292,7 @@ module merger_top
   logic [11:0] rec_bcn;
   logic [FRAME_BITS-1:0] rec_frame;
   logic rec_layout;
+  logic [2:0] rec_ahead;
   logic ro_busy;
 
   logic core_ack;
@@ -323,6 +324,7 @@ module merger_top
     .rec_bcn          (rec_bcn),
     .rec_frame        (rec_frame),
     .rec_layout       (rec_layout),
+    .rec_ahead        (rec_ahead),
     .reg_req          (core_bus_req),
     .reg_write        (core_bus_write),
     .reg_addr         (core_bus_addr),
@@ -359,6 +361,7 @@ module merger_top
     .rec_bcn           (rec_bcn),
     .rec_frame         (rec_frame),
     .rec_layout        (rec_layout),
+    .rec_ahead         (rec_ahead),
     .ro_busy           (ro_busy),
     .core_bcn          (core_bcn),
     .core_orbit        (core_orbit),
