@@ -18,6 +18,13 @@ module link_receiver (
     // place of twelve.
     localparam int CHANGES = 64;
 
+    // Every record start with its bits and clock lane, kept while log_records is set
+    bit         log_records = 1'b0;
+    real        log_start [$];
+    longint     log_crossing [$];
+    bit [191:0] log_record [$];
+    bit [11:0]  log_clock [$];
+
     longint    change_ps [CHANGES];
     bit [16:0] change_value [CHANGES];
     longint    change_count = 0;
@@ -75,6 +82,12 @@ module link_receiver (
             clock_bits[t] = sample[16];
         end
         c_now = crossing_at(sample_ps[0]);
+        if (log_records) begin
+            log_start.push_back(start);
+            log_crossing.push_back(c_now);
+            log_record.push_back(record);
+            log_clock.push_back(clock_bits);
+        end
         if (enabled) begin
             if (clock_bits != 12'b000000111111 && start > disturbance_time - 100.0 &&
                 start < disturbance_time + 100.0 && records_cut < disturbances) begin
