@@ -562,6 +562,7 @@
             "filler_core_reset": case_filler_core_reset();
             "filler_start": case_filler_start();
             "filler_board_reset": case_filler_board_reset();
+            "read_delay_parity": case_read_delay_parity();
             "relock_late": case_relock_late();
             "layout_cut": case_layout_cut();
             "long_readout": case_long_readout();

@@ -3335,4 +3335,421 @@
         host_open();
         host_check_read(24'h004000, 32'd20, "READ_DELAY 20 after the board reset");
     endtask
+
+    // Read delay parity changes in mid-traffic. A record's crossing latency follows from its
+    // read delay, so the receiver takes its latency from the offset of each record start.
+    bit  parity_steer = 1'b0;
+    real parity_time [2];
+    int  parity_latency [2];
+    real parity_even_time = 0.0;
+    int  parity_even_latency = 0;
+
+    typedef enum int { LOGGED_GOOD, LOGGED_FLAGGED, LOGGED_FILLER, LOGGED_UNKNOWN, LOGGED_CLOCK } logged_kind_t;
+
+    always @(posedge link_clk)
+        if (parity_steer) begin
+            real offset;
+            offset = crossing_offset($realtime);
+            for (int p = 0; p < 2; p++)
+                if (offset_difference(offset, parity_time[p]) <= 0.5 && offset_difference(offset, parity_time[p]) >= -0.5)
+                    record_latency = parity_latency[p];
+        end
+
+    // Record start at a read delay, less the one at 20. An odd delay puts rec_valid in core
+    // phase 0, whose capture edge gives the record a third of a core cycle less.
+    function automatic real delay_shift(input int delay);
+        return 12.5 * real'(delay - 20) - (delay % 2 == 1 ? 12.5 / 3.0 : 0.0);
+    endfunction
+
+    function automatic real delay_record_time(input int delay);
+        real offset = parity_even_time + delay_shift(delay);
+        return offset - CROSSING_NS * $floor(offset / CROSSING_NS);
+    endfunction
+
+    // The receiver reads the crossing half a bit after the record start
+    function automatic int delay_latency(input int delay);
+        return parity_even_latency + int'($floor((parity_even_time + delay_shift(delay) + CROSSING_NS / 24.0) / CROSSING_NS));
+    endfunction
+
+    // Time of a record start from its own record time at a read delay
+    function automatic real delay_deviation(input real start, input longint c, input int delay);
+        return start - crossing_time[slot(c)] - (CROSSING_NS * real'(parity_even_latency) + parity_even_time +
+                                                 delay_shift(delay));
+    endfunction
+
+    // Find the crossing of a record from its content. A good record matches one crossing. A
+    // flagged record carries only BCN[3:0], so it is looked for among the crossings that the
+    // two read delays' latencies give, four either side, which is less than 16.
+    function automatic longint record_crossing(input bit [191:0] record, input longint c_now, input int latency_low,
+                                               input int latency_high, output logged_kind_t kind, output int match_count);
+        bit [191:0] expected;
+        longint found = -1;
+        int layout = settings_layout[settings_count - 1];
+        bit altered = planted("parity_match");
+        int spread = altered ? 20 : 4;
+        match_count = 0;
+        kind = LOGGED_UNKNOWN;
+        for (int l = 2; l < 64; l++) begin
+            longint c = c_now - l;
+            if (c < 0 || !sent_valid[slot(c)] || sent_kind[slot(c)] != FRAME_GOOD)
+                continue;
+            cal_load(cal_version_at(c));
+            model_setting(c, int'(record[182]), settings_count - 1, expected);
+            if (altered && c % 64 == 0)
+                expected[0] = ~expected[0];
+            if (expected == record) begin
+                found = c;
+                kind = LOGGED_GOOD;
+                match_count++;
+            end
+        end
+        if (match_count > 0 || !record[180])
+            return found;
+        for (int l = latency_low - spread; l <= latency_high + spread; l++) begin
+            longint c = c_now - l;
+            if (c < 0 || !sent_valid[slot(c)])
+                continue;
+            model_record_empty_layout(bcn_of(c), 0, int'(record[182]), layout, expected);
+            if (expected == record) begin
+                found = c;
+                kind = LOGGED_FLAGGED;
+                match_count++;
+            end
+        end
+        return found;
+    endfunction
+
+    // Write one read delay and check every record start from 1 us before the write to 5 us after
+    // its answer. After an odd decrease the event start of the crossing after the last at the
+    // old delay may be skipped, and the next read of each of the other seven nodes meets the
+    // last cycle of its previous read and is flagged, so those crossings may give flagged records.
+    task automatic parity_change(input logic [31:0] control, input int old_delay, input int new_delay);
+        string        what = $sformatf("%0d to %0d", old_delay, new_delay);
+        bit           decrease = new_delay < old_delay && (old_delay - new_delay) % 2 == 1;
+        bit           flagged_allowed = decrease && !planted("parity_flagged");
+        int           latency_low = delay_latency(old_delay) < delay_latency(new_delay) ? delay_latency(old_delay) : delay_latency(new_delay);
+        int           latency_high = delay_latency(old_delay) > delay_latency(new_delay) ? delay_latency(old_delay) : delay_latency(new_delay);
+        bit [191:0]   filler;
+        real          sent;
+        real          answered;
+        longint       graced_to = -1;
+        int           count;
+        longint       crossing_of [$];
+        logged_kind_t kind_of [$];
+        real          offset_of [$];
+        int           copies [longint];
+        int           first_index [longint];
+        longint       c_low = -1;
+        longint       c_high = -1;
+        longint       highest = -1;
+        int           unmatched = 0;
+        int           ambiguous = 0;
+        int           fillers = 0;
+        int           second_copies = 0;
+        int           out_of_order = 0;
+        real          first_filler = 0.0;
+        longint       last_old = -1;
+        int           best_cost = -1;
+        int           missing = 0;
+        longint       first_missing = -1;
+        longint       skipped = -1;
+        int           flagged = 0;
+        int           flagged_outside = 0;
+        int           timing_faults = 0;
+        int           old_records = 0;
+        int           new_records = 0;
+        real          old_low = 0.0;
+        real          old_high = 0.0;
+        real          new_low = 0.0;
+        real          new_high = 0.0;
+        real          first_new = -1.0;
+        bit           showing = 1'b0;
+        int           shown = 0;
+        string        intervals = "";
+
+        // steer the receiver's latency by parity
+        parity_time[old_delay % 2] = delay_record_time(old_delay);
+        parity_latency[old_delay % 2] = delay_latency(old_delay);
+        parity_time[new_delay % 2] = delay_record_time(new_delay);
+        parity_latency[new_delay % 2] = delay_latency(new_delay);
+        parity_steer = 1'b1;
+
+        // log from 1 us before the write to 5 us after its answer
+        receiver.log_start = {};
+        receiver.log_crossing = {};
+        receiver.log_record = {};
+        receiver.log_clock = {};
+        receiver.log_records = 1'b1;
+        $display("  %0.3f ns: %s: record starts logged, record time %0.3f ns at READ_DELAY %0d and %0.3f ns at %0d",
+                 $realtime, what, delay_record_time(old_delay), old_delay, delay_record_time(new_delay), new_delay);
+        wait_crossings(40);
+
+        // Let the receiver take flagged records of the crossings up to 3 us after the write,
+        // because they leave before its answer. Their crossings are checked below.
+        if (decrease) begin
+            graced_to = crossing + 120;
+            grace_all(graced_to);
+        end
+        sent = $realtime;
+        host_write(24'h004000, {control[31:8], 8'(planted("parity_ignored") ? old_delay : new_delay)},
+                   $sformatf("CONTROL written with READ_DELAY %0d, bits 31:8 kept at %h", new_delay, control[31:8]));
+        answered = $realtime;
+        #5000;
+        receiver.log_records = 1'b0;
+        if (planted("parity_order")) begin
+            receiver.log_start.insert(10, receiver.log_start[11]);
+            receiver.log_crossing.insert(10, receiver.log_crossing[11]);
+            receiver.log_record.insert(10, receiver.log_record[11]);
+            receiver.log_clock.insert(10, receiver.log_clock[11]);
+            receiver.log_start.delete(12);
+            receiver.log_crossing.delete(12);
+            receiver.log_record.delete(12);
+            receiver.log_clock.delete(12);
+        end
+        if (planted("parity_copy")) begin
+            receiver.log_start.push_back(receiver.log_start[0]);
+            receiver.log_crossing.push_back(receiver.log_crossing[0]);
+            receiver.log_record.push_back(receiver.log_record[0]);
+            receiver.log_clock.push_back(receiver.log_clock[0]);
+        end
+        count = receiver.log_start.size();
+
+        // find the crossing of every record
+        model_record_empty_layout(0, 0, 1, settings_layout[settings_count - 1], filler);
+        if (planted("parity_copy"))
+            filler = receiver.log_record[1];
+        for (int i = 0; i < count; i++) begin
+            bit [191:0]   record = receiver.log_record[i];
+            longint       c = -1;
+            logged_kind_t kind = LOGGED_CLOCK;
+            int           match_count = 0;
+            real          offset = receiver.log_start[i] - crossing_time[slot(receiver.log_crossing[i])];
+
+            offset_of.push_back(offset - CROSSING_NS * $floor(offset / CROSSING_NS));
+            if (receiver.log_clock[i] == 12'b000000111111 && record == filler)
+                kind = LOGGED_FILLER;
+            else if (receiver.log_clock[i] == 12'b000000111111)
+                c = record_crossing(record, receiver.log_crossing[i], latency_low, latency_high, kind, match_count);
+            crossing_of.push_back(c);
+            kind_of.push_back(kind);
+            if (kind == LOGGED_FILLER) begin
+                if (fillers == 0)
+                    first_filler = receiver.log_start[i];
+                fillers++;
+            end
+            unmatched += int'(kind == LOGGED_UNKNOWN || kind == LOGGED_CLOCK);
+            ambiguous += int'(match_count > 1);
+            flagged += int'(kind == LOGGED_FLAGGED);
+            if (c < 0)
+                continue;
+            if (copies.exists(c)) begin
+                copies[c]++;
+            end else begin
+                copies[c] = 1;
+                first_index[c] = i;
+            end
+            if (c_low < 0 || c < c_low)
+                c_low = c;
+            if (c > c_high)
+                c_high = c;
+            if (copies[c] > 1)
+                second_copies++;
+            else if (c < highest)
+                out_of_order++;
+            if (c > highest)
+                highest = c;
+        end
+
+        // Take as the last crossing at the old delay the one that leaves the fewest records off
+        // their record time or flagged where no read was busy, and the fewest crossings without a
+        // record. Its next crossing must reach the new record time between the write and 2 us
+        // after the answer.
+        for (longint b = c_low - 1; c_low >= 0 && b <= c_high; b++) begin
+            real next_time = crossing_time[slot(b + 1)] + CROSSING_NS * real'(parity_even_latency) + parity_even_time +
+                             delay_shift(new_delay);
+            int  cost = 0;
+            if (next_time < sent || next_time > answered + 2000.0)
+                continue;
+            for (int i = 0; i < count; i++) begin
+                real deviation;
+                if (crossing_of[i] < 0)
+                    continue;
+                deviation = delay_deviation(receiver.log_start[i], crossing_of[i],
+                                            crossing_of[i] <= b ? old_delay : new_delay);
+                cost += int'(deviation > 0.5 || deviation < -0.5);
+                cost += int'(kind_of[i] == LOGGED_FLAGGED && !(decrease && crossing_of[i] > b + 1 && crossing_of[i] <= b + 8));
+            end
+            for (longint c = c_low; c <= c_high; c++)
+                cost += int'(!copies.exists(c) && !(decrease && c == b + 1));
+            if (best_cost < 0 || cost < best_cost) begin
+                best_cost = cost;
+                last_old = b;
+            end
+        end
+
+        // count the missing crossings and the skipped event start
+        for (longint c = c_low; best_cost >= 0 && c <= c_high; c++) begin
+            if (copies.exists(c))
+                continue;
+            if (decrease && c == last_old + 1) begin
+                skipped = c;
+                continue;
+            end
+            missing++;
+            if (first_missing < 0)
+                first_missing = c;
+            if (missing <= 4)
+                $display("  WRONG %s: crossing %0d (BCN %0d) has no record", what, c, bcn_of(c));
+        end
+
+        // time every record and show the log around the change
+        for (int i = 0; i < count; i++) begin
+            real    deviation = 0.0;
+            bit     old_side = 1'b1;
+            string  note = "";
+            longint c = crossing_of[i];
+            real    interval = i > 0 ? receiver.log_start[i] - receiver.log_start[i - 1] : CROSSING_NS;
+
+            if (interval > CROSSING_NS + 0.5 || interval < CROSSING_NS - 0.5)
+                intervals = {intervals, $sformatf(" %0.3f", interval)};
+            if (c >= 0 && best_cost >= 0) begin
+                old_side = c <= last_old;
+                deviation = delay_deviation(receiver.log_start[i], c, old_side ? old_delay : new_delay);
+                if (old_side) begin
+                    if (old_records == 0 || deviation < old_low)
+                        old_low = deviation;
+                    if (old_records == 0 || deviation > old_high)
+                        old_high = deviation;
+                    old_records++;
+                end else begin
+                    if (new_records == 0 || deviation < new_low)
+                        new_low = deviation;
+                    if (new_records == 0 || deviation > new_high)
+                        new_high = deviation;
+                    new_records++;
+                    if (first_new < 0.0 && deviation <= 0.5 && deviation >= -0.5)
+                        first_new = receiver.log_start[i];
+                end
+            end
+
+            // name the faults
+            if (kind_of[i] == LOGGED_CLOCK)
+                note = $sformatf("clock lane %b", receiver.log_clock[i]);
+            else if (kind_of[i] == LOGGED_FILLER)
+                note = "filler record while the core runs";
+            else if (kind_of[i] == LOGGED_UNKNOWN)
+                note = "matches no recent crossing";
+            if (c >= 0 && first_index[c] != i)
+                note = "second copy";
+            if (kind_of[i] == LOGGED_FLAGGED && best_cost >= 0 && !(flagged_allowed && c > last_old + 1 && c <= last_old + 8)) begin
+                flagged_outside++;
+                note = {note, note == "" ? "" : ", ", "flagged where no read was busy"};
+            end
+            if (c >= 0 && best_cost >= 0 && (deviation > 0.5 || deviation < -0.5)) begin
+                timing_faults++;
+                note = {note, note == "" ? "" : ", ", $sformatf("%0.3f ns off the record time of READ_DELAY %0d", deviation,
+                                                               old_side ? old_delay : new_delay)};
+            end
+
+            // show the records from three crossings before the change, and every fault
+            if (!showing && best_cost >= 0 && c > last_old - 3)
+                showing = 1'b1;
+            if ((showing && shown < 14) || note != "") begin
+                shown++;
+                $display("  %s %s: %0.3f ns, offset %0.3f ns, %0.3f ns after the start before, %0s, %h%0s",
+                         note == "" ? "    " : "WRONG", what, receiver.log_start[i], offset_of[i], interval,
+                         c < 0 ? (kind_of[i] == LOGGED_FILLER ? "filler" : "no crossing") :
+                         $sformatf("%0s crossing %0d", kind_of[i] == LOGGED_FLAGGED ? "flagged" : "good", c),
+                         receiver.log_record[i], note == "" ? "" : {", ", note});
+            end
+        end
+
+        require(count > 0 && unmatched == 0 && ambiguous == 0,
+                $sformatf("%s: %0d record starts from %0.3f to %0.3f ns, %0d good, %0d flagged, %0d filler records, %0d match no recent crossing and %0d more than one",
+                          what, count, count > 0 ? receiver.log_start[0] : 0.0, count > 0 ? receiver.log_start[count - 1] : 0.0,
+                          count - flagged - fillers - unmatched, flagged, fillers, unmatched, ambiguous));
+        require(fillers == 0, fillers == 0 ?
+                $sformatf("%s: no filler record among %0d record starts", what, count) :
+                $sformatf("%s: %0d filler records while the core runs, the first at %0.3f ns, expected none", what, fillers,
+                          first_filler));
+        require(second_copies == 0 && out_of_order == 0,
+                $sformatf("%s: crossings %0d to %0d, %0d of them sent a second time and %0d records out of crossing order, expected none",
+                          what, c_low, c_high, second_copies, out_of_order));
+        require(best_cost >= 0 && first_new >= 0.0,
+                best_cost >= 0 && first_new >= 0.0 ?
+                $sformatf("%s: crossing %0d (BCN %0d) is the last at READ_DELAY %0d, the first record at %0d starts %0.3f ns %0s the answer to the write",
+                          what, last_old, bcn_of(last_old), old_delay, new_delay,
+                          first_new > answered ? first_new - answered : answered - first_new,
+                          first_new > answered ? "after" : "before") :
+                $sformatf("%s: no crossing from %0d to %0d reaches the record time of READ_DELAY %0d between the write at %0.3f ns and 2 us after its answer at %0.3f ns",
+                          what, c_low, c_high, new_delay, sent, answered));
+        require(best_cost >= 0 && missing == 0,
+                $sformatf("%s: %0d crossings from %0d to %0d without a record%0s, expected none%0s", what, missing,
+                          c_low, c_high, missing > 0 ? $sformatf(" (first %0d)", first_missing) : "",
+                          skipped >= 0 ? $sformatf(", crossing %0d skipped after the last at the old read delay", skipped) :
+                          decrease ? ", no crossing skipped" : ""));
+        require(best_cost >= 0 && flagged_outside == 0 && (!decrease || last_old + 8 <= graced_to), flagged_allowed ?
+                $sformatf("%s: %0d flagged records, %0d of them outside crossings %0d to %0d, expected none, flagged records allowed by the receiver to crossing %0d",
+                          what, flagged, flagged_outside, last_old + 2, last_old + 8, graced_to) :
+                $sformatf("%s: %0d flagged records, expected none", what, flagged));
+        require(best_cost >= 0 && timing_faults == 0,
+                $sformatf("%s: %0d of %0d records more than 0.5 ns off their record time, %0d to crossing %0d at READ_DELAY %0d from %0.3f to %0.3f ns off, %0d after it at %0d from %0.3f to %0.3f ns off",
+                          what, timing_faults, old_records + new_records, old_records, last_old, old_delay, old_low, old_high,
+                          new_records, new_delay, new_low, new_high));
+        $display("  %0.3f ns: %s: intervals between record starts 25.000 ns except%0s", $realtime, what,
+                 intervals == "" ? " none" : intervals);
+    endtask
+
+    // READ_DELAY 20, 21, 22, 21 and 20 with all eight nodes sending good frames
+    task automatic case_read_delay_parity();
+        logic [31:0] control;
+        logic [7:0]  status;
+        real         record_time;
+        int          good_before;
+        int          wrong_before;
+        int          delays [5] = '{20, 21, 22, 21, 20};
+        int          expected_delay;
+
+        set_latency(node_latency_ns);
+        place_nodes(25.0, 0.0, 0.0, 0.0);
+        host_open();
+        wait_table_loaded();
+        while (crossing < global_grace_until)
+            @(crossing);
+        wait_crossings(200);
+        host_read(24'h004000, control, status);
+        expected_delay = planted("parity_start") ? 21 : 20;
+        require(status == 8'd0 && int'(control[7:0]) == expected_delay,
+                $sformatf("CONTROL read as %h with status %0d, READ_DELAY %0d, expected %0d", control, status, control[7:0],
+                          expected_delay));
+
+        // learn the even record time from good records
+        good_before = records_good;
+        wrong_before = records_wrong;
+        learn_record_time("at READ_DELAY 20");
+        record_time = lane_offset;
+        parity_even_time = lane_offset;
+        parity_even_latency = record_latency;
+        require(records_good - good_before >= (planted("parity_start") ? 1000 : 90) && records_wrong == wrong_before,
+                $sformatf("%0d good records and %0d wrong while learning, records follow their crossing by %0d crossings",
+                          records_good - good_before, records_wrong - wrong_before, record_latency));
+
+        for (int step = 1; step < 5; step++)
+            parity_change(control, delays[step - 1], delays[step]);
+
+        // check the records back at READ_DELAY 20
+        wait_crossings(100);
+        good_before = records_good;
+        wrong_before = records_wrong;
+        learn_record_time("back at READ_DELAY 20");
+        require(records_good - good_before >= 90 && records_wrong == wrong_before &&
+                record_latency == parity_even_latency + int'(planted("parity_end")),
+                $sformatf("%0d good records and %0d wrong back at READ_DELAY 20, %0d crossings after their crossing, %0d before",
+                          records_good - good_before, records_wrong - wrong_before, record_latency, parity_even_latency));
+        if (planted("parity_end"))
+            record_time += 1.0;
+        require(offset_difference(lane_offset, record_time) < 0.1 && offset_difference(lane_offset, record_time) > -0.1,
+                $sformatf("record time %0.3f ns back at READ_DELAY 20, %0.3f ns before the writes", lane_offset, record_time));
+        host_check_read(24'h004000, control ^ 32'(planted("parity_end")), "CONTROL read back as before the writes");
+    endtask
 `endif
