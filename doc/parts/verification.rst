@@ -418,6 +418,15 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
        must run through the pulse, within one edge of its count, and ``led[1]`` must show the
        system PLL unlocked during the pulse and locked again after it. The same checks then
        apply to the filler records after the pulse, and the record time must not move.
+   * - ``read_delay_parity``
+     - every node sends good frames, and ``CONTROL`` is written four times with bits 31:8 kept,
+       so that ``READ_DELAY`` goes from 20 to 21, 22, 21 and 20, with 5 us of traffic after each
+       write. Every record start from 1 us before a write to 5 us after its answer is logged with
+       its 192 bits and placed in the crossing whose model record it equals. Every crossing of
+       the log must have exactly one record, in crossing order, none of them a filler record, and
+       each must start within 0.5 ns of the record time of its own read delay. After each
+       decrease by one, the crossing after the last one at the old read delay may have no record.
+       At the end the records must be good at the record time and latency of the start.
    * - ``mdio_board_reset``
      - the PHY model answers an MDIO read of PHY 2 register 2 with 0x1236, then ``board_reset_n``
        is pulsed for 1 us. After the start-up hold, ``MDIO_STATUS`` must read 0 before any MDIO
@@ -436,6 +445,30 @@ In ``settings`` the scoreboard counts the records that arrive while the settings
 without checking them, and it learns the record latency again afterwards. Node 3 is allowed
 two more windows than the other nodes after its clock stop, and 2 crossings per delay tap for
 its lines to be stepped to their settings.
+
+In ``read_delay_parity`` the record time of a read delay D is the record time learned at 20
+from 100 good records, plus 12.5 ns for every step of D above 20, less 4.17 ns when D is odd.
+An odd D puts ``rec_valid`` in core phase 0, and such a record leaves 20.83 ns after the start
+of its ``rec_valid`` cycle in place of 25 ns. From 20 to 21 the record start therefore moves
+8.33 ns later within its crossing, and from 21 to 22 it moves 16.67 ns later, into the next
+crossing. The case takes as the last crossing at the old read delay the
+one that leaves the fewest records off their record time and the fewest crossings without a
+record, among the crossings whose next one reaches the new record time between the write and
+2 us after its answer. A decrease by one skips the event start of the next crossing, so that
+events stay two core cycles apart. The first read of each of the other seven nodes after it then
+meets the last cycle of that node's previous read and is flagged, so those seven crossings may
+give flagged records, placed by their BCN[3:0], and no other crossing may. The receiver takes its
+latency in crossings from the record time that each record start shows, and it allows flagged
+records up to 120 crossings after each decrease is written, because they leave before the
+answer. Every record is therefore still checked against the model, and the intervals between
+the record starts are printed. With ``+plant=`` and one of these names a check is given a wrong
+expectation or a bad input: ``parity_start`` (``READ_DELAY`` 21 expected, 1000 good records
+asked while learning), ``parity_match`` (the model record of every 64th crossing with bit 0
+inverted, flagged records looked for 20 crossings either side), ``parity_order`` (two logged
+records swapped), ``parity_copy`` (the first logged record logged again at the end, the second
+taken as the filler pattern), ``parity_ignored`` (the old read delay written again),
+``parity_flagged`` (no flagged record allowed) and ``parity_end`` (latency, record time and
+``CONTROL`` expected off by one at the end).
 
 In ``reset_access`` a refused read must have status 1 and zero data, and a register must be
 refused over one stretch only. The case prints how long after the release of each reset the
@@ -686,6 +719,9 @@ hierarchy, which the flattened netlist does not keep:
      - it reads ``rst_core`` and the serializer's ``sending_filler`` to find the filler records
    * - ``filler_start``, ``filler_board_reset``
      - they read the serializer's ``sending_filler`` to tell the filler records from the core's
+   * - ``read_delay_parity``
+     - it learns the record time with the clock-lane watch of the filler cases, which reads
+       ``sending_filler``
    * - ``relock_late``, ``late_frame``, ``boundary`` (collision counts)
      - they read the receiver state and the buffer collision counters, and the netlist has no
        collision model
