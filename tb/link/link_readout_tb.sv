@@ -54,6 +54,7 @@ module link_readout_tb;
   logic                   rec_valid = 1'b0;
   logic [RECORD_BITS-1:0] rec_data = '0;
   logic                   rec_layout = 1'b0;
+  logic [2:0]             rec_ahead = '0;
   logic [11:0]            rec_bcn = '0;
   logic [FRAME_BITS-1:0]  rec_frame = '0;
   logic                   ro_busy;
@@ -109,9 +110,18 @@ module link_readout_tb;
     return frame;
   endfunction
 
-  // Core and timing model
-  int      record_phase = 1;
+  // Core and timing model. The record of crossing k has rec_valid in core cycle
+  // 2 * (k + RECORD_DELAY) + record_shift, and a read delay parity change moves
+  // record_shift by one. The reset read delay puts rec_valid in core phase 1.
+  int      record_shift = 1;
   bit      records_on = 1'b1;
+  longint  records_from = 0;
+  int      drop_percent = 0;
+  int      records_made = 0;
+  int      last_made_phase = 1;
+  longint  last_made_cycle = 0;
+  int      phase_changes [2] = '{0, 0};
+  int      spaced_three = 0;
   bit      layout_two = 1'b0;
   bit      layout_random = 1'b0;
   bit      bcn_valid_state = 1'b0;
@@ -136,10 +146,24 @@ module link_readout_tb;
   typedef struct {
     logic [RECORD_BITS-1:0] data;
     bit                     layout2;
+    int                     phase;
     realtime                start;
   } link_entry_t;
 
   link_entry_t link_queue [$];
+
+  // Schedule of the next AHEAD core cycles, cleared by a core reset like the core's
+  // event pipeline. planned[i] is rec_valid i cycles after the current one.
+  localparam int AHEAD = 4;
+
+  bit      planned [AHEAD + 1];
+  longint  planned_crossing [AHEAD + 1];
+  longint  last_planned_cycle = 0;
+  longint  last_planned_crossing = -1;
+
+  initial
+    for (int i = 0; i <= AHEAD; i++)
+      planned[i] = 1'b0;
 
   function automatic longint event_key(input int restart, input int number);
     return (longint'(restart) << 32) | longint'(number);
@@ -148,15 +172,21 @@ module link_readout_tb;
   always @(posedge clk_core) begin
     longint now;
     longint named;
+    longint cycle;
+    longint target;
     int     phase;
     phase = int'((tick % 12) / 6);
     now   = tick / 12;
+    cycle = tick / 6;
     rec_valid   <= 1'b0;
     core_accept <= 1'b0;
 
     if (rst_core) begin
       bcn_valid_state = 1'b0;
       epoch_open      = 1'b0;
+      for (int i = 0; i <= AHEAD; i++)
+        planned[i] = 1'b0;
+      rec_ahead <= '0;
     end else begin
       if (phase == 0) begin
         bcn_valid_state = now >= valid_from;
@@ -189,12 +219,33 @@ module link_readout_tb;
         end
       end
 
+      // Plan the record AHEAD cycles on. Records stay two core cycles apart and in
+      // crossing order, so a parity change leaves three cycles between two records.
+      for (int i = 0; i < AHEAD; i++) begin
+        planned[i]          = planned[i + 1];
+        planned_crossing[i] = planned_crossing[i + 1];
+      end
+      target = cycle + AHEAD;
+      planned[AHEAD] = 1'b0;
+      if (records_on && target >= records_from && (target - record_shift) % 2 == 0) begin
+        longint crossing;
+        crossing = (target - record_shift) / 2 - RECORD_DELAY;
+        if (crossing > last_planned_crossing && target - last_planned_cycle >= 2 &&
+            $urandom_range(99) >= drop_percent) begin
+          planned[AHEAD]          = 1'b1;
+          planned_crossing[AHEAD] = crossing;
+          last_planned_cycle      = target;
+          last_planned_crossing   = crossing;
+        end
+      end
+      rec_ahead <= {planned[4], planned[3], planned[2]};
+
       // Produce the record of an earlier crossing
-      if (phase == record_phase && records_on) begin
+      if (planned[0]) begin
         longint crossing;
         logic [RECORD_BITS-1:0] record;
         bit layout2;
-        crossing = now - RECORD_DELAY;
+        crossing = planned_crossing[0];
         layout2 = layout_random ? 1'($urandom) : layout_two;
         record = random_record(layout2);
         records[crossing % HISTORY] = record;
@@ -205,9 +256,37 @@ module link_readout_tb;
         rec_layout <= layout2;
         rec_bcn    <= 12'(bcn_of(crossing));
         rec_frame  <= frames[crossing % HISTORY];
-        link_queue.push_back('{data: record, layout2: layout2, start: tick * TICK});
+        link_queue.push_back('{data: record, layout2: layout2, phase: phase, start: tick * TICK});
+        records_made = records_made + 1;
+        if (phase != last_made_phase)
+          phase_changes[phase] = phase_changes[phase] + 1;
+        if (cycle - last_made_cycle == 3)
+          spaced_three = spaced_three + 1;
+        last_made_phase = phase;
+        last_made_cycle = cycle;
       end
     end
+  end
+
+  // Check the model itself: rec_ahead bits 0, 1 and 2 announce rec_valid 2, 3 and 4 cycles
+  // ahead, in every stretch of five cycles without a core reset
+  logic [2:0] ahead_history [1:4];
+  int         cycles_in_run = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_core) begin
+      cycles_in_run = 0;
+    end else begin
+      cycles_in_run = cycles_in_run + 1;
+      if (cycles_in_run >= 5)
+        expect_true(rec_valid == ahead_history[2][0] && rec_valid == ahead_history[3][1] &&
+                    rec_valid == ahead_history[4][2],
+                    $sformatf("model rec_valid %0d against rec_ahead %03b, %03b, %03b", rec_valid,
+                              ahead_history[2], ahead_history[3], ahead_history[4]));
+    end
+    for (int i = 4; i > 1; i--)
+      ahead_history[i] = ahead_history[i - 1];
+    ahead_history[1] = rec_ahead;
   end
 
   // Link receiver: sample every bit in its middle and frame on the clock lane. The
@@ -236,77 +315,203 @@ module link_readout_tb;
   int          stale_seen = 0;
   int          record_mismatches = 0;
   int          latency_errors = 0;
-  real         expected_latency = 25.0;
-  // Records from an edge change on that may be skipped; only the first may be late
-  localparam int EDGE_CHANGE_RECORDS = 2;
-  int          edge_change_records = 0;
-  int          edge_change_late = 0;
-  int          edge_change_lost = 0;
+  int          records_lost = 0;
+  int          second_copies = 0;
+  int          filler_errors = 0;
+  int          pattern_errors = 0;
+  logic [RECORD_BITS-1:0] last_sent = '0;
+
+  // First record bit after the start of the rec_valid cycle, in bit times
+  localparam int LATENCY_BITS [2] = '{10, 12};
+
+  // Start of a record or filler in bits after the bunch edge, for capture in core phase 0
+  // and 1. Fillers use the phase of the last record, and phase 1 after a board reset.
+  localparam int FILLER_OFFSET [2] = '{10, 6};
+
+  int          filler_phase = 1;
+  realtime     filler_free_until = 0.0;
+  realtime     frame_last = -1.0;
+  bit          frame_last_filler = 1'b0;
+  bit          entry_pending = 1'b0;
+  realtime     entry_time = 0.0;
+  bit          entry_in_phase0 = 1'b0;
+  bit          entry_strict = 1'b0;
+  int          entry_idle = 0;
+  int          entry_gaps [int];
+
+  // A core reset that starts in core phase 0 may leave one crossing with neither a record
+  // nor a filler, because the plan at the end of that cycle still sees the core's
+  // rec_ahead from before the reset. +strict_reset_entry counts that crossing as an error.
+  initial
+    entry_strict = $test$plusargs("strict_reset_entry");
+
+  function automatic bit idle_excused(input realtime first_bit, input int gap);
+    if (gap == 24 && entry_in_phase0 && !entry_strict && first_bit < entry_time + 100.0) begin
+      entry_in_phase0 = 1'b0;
+      entry_idle = entry_idle + 1;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   initial
     for (int lane = 0; lane < LINK_LANES; lane++)
       lane_bits[lane] = '0;
+
+  // Round to whole bit times
+  function automatic longint bits_of(input realtime time_ns);
+    return longint'(time_ns / BIT_TIME);
+  endfunction
+
+  // Forget the last frame over a link reset, whose lanes stay low
+  always @(posedge rst_link) begin
+    frame_last = -1.0;
+    entry_pending = 1'b0;
+  end
+
+  // Check the clock lane: every high run is six bits, followed by at least six low bits,
+  // and the lanes stay low while the clock lane idles. A link reset may cut a run.
+  int          clock_ones = 0;
+  int          clock_zeros = 6;
+  realtime     pattern_free_until = 0.0;
+
+  always @(rst_link)
+    pattern_free_until = $realtime + 50.0;
+
+  task automatic pattern_error(input string what);
+    if (!rst_link && $realtime >= pattern_free_until && link_checking) begin
+      pattern_errors = pattern_errors + 1;
+      expect_true(1'b0, what);
+    end
+  endtask
 
   always @(eclk) begin
     #1.0;
     for (int lane = 0; lane < LINK_LANES; lane++)
       lane_bits[lane] = {lane_bits[lane][10:0], link_data[lane]};
     clock_bits = {clock_bits[10:0], link_clk};
+
+    if (link_clk) begin
+      if (clock_ones == 0 && clock_zeros < 6)
+        pattern_error($sformatf("clock lane high after %0d low bits", clock_zeros));
+      clock_ones  = clock_ones + 1;
+      clock_zeros = 0;
+    end else begin
+      if (clock_ones != 0 && clock_ones != 6)
+        pattern_error($sformatf("clock lane high for %0d bits", clock_ones));
+      clock_zeros = clock_zeros + 1;
+      clock_ones  = 0;
+      if (clock_zeros > 6 && link_data != '0)
+        pattern_error($sformatf("lanes %04h while the clock lane idles", link_data));
+    end
+
     if (clock_bits == 12'b1111_1100_0000 && link_checking)
       take_record($realtime - 1.0 - 11 * BIT_TIME);
   end
 
+  // Catch records that never leave: each must be framed by the end of its own slot
+  always @(posedge clk_link) begin
+    if (!rst_link && link_checking)
+      while (link_queue.size() > 0 &&
+             $realtime > link_queue[0].start + (LATENCY_BITS[link_queue[0].phase] + 12) * BIT_TIME + 2.0) begin
+        records_lost = records_lost + 1;
+        expect_true(1'b0, $sformatf("record with rec_valid at %0.3f ns in core phase %0d never sent",
+                                    link_queue[0].start, link_queue[0].phase));
+        void'(link_queue.pop_front());
+      end
+  end
+
   task automatic take_record(input realtime first_bit);
     logic [RECORD_BITS-1:0] record;
-    int skipped;
+    int edge_phase;
+    int gap;
+    int wanted;
     for (int lane = 0; lane < LINK_LANES; lane++)
       for (int i = 0; i < LANE_BITS; i++)
         record[LANE_BITS*lane + i] = lane_bits[lane][11 - i];
 
+    edge_phase = bits_of(first_bit) % 12 == FILLER_OFFSET[0] ? 0 :
+                 bits_of(first_bit) % 12 == FILLER_OFFSET[1] ? 1 : -1;
+    gap = frame_last < 0.0 ? -1 : int'(bits_of(first_bit) - bits_of(frame_last));
+
     if (record == filler(1'b0) || record == filler(1'b1)) begin
       fillers_seen = fillers_seen + 1;
       fillers_layout[record == filler(1'b1)] = fillers_layout[record == filler(1'b1)] + 1;
-      if (!filler_allowed)
-        expect_true(1'b0, "filler record while the core runs");
+      if (!filler_allowed) begin
+        filler_errors = filler_errors + 1;
+        expect_true(1'b0, $sformatf("filler record at %0.3f ns while the core runs", first_bit));
+      end else if ($realtime >= filler_free_until) begin
+        if (edge_phase != filler_phase) begin
+          filler_errors = filler_errors + 1;
+          expect_true(1'b0, $sformatf("filler at %0.3f ns, %0d bits after a bunch edge, expected the edge of phase %0d",
+                                      first_bit, bits_of(first_bit) % 12, filler_phase));
+        end
+
+        // One filler every crossing, and no crossing left out when the core reset starts
+        if (gap >= 0 && frame_last_filler && gap != 12 && !idle_excused(first_bit, gap)) begin
+          filler_errors = filler_errors + 1;
+          expect_true(1'b0, $sformatf("filler at %0.3f ns, %0d bits after the filler before", first_bit, gap));
+        end
+        if (gap >= 0 && !frame_last_filler && entry_pending) begin
+          entry_gaps[gap] = entry_gaps.exists(gap) ? entry_gaps[gap] + 1 : 1;
+          if (gap != 12 && !idle_excused(first_bit, gap)) begin
+            filler_errors = filler_errors + 1;
+            expect_true(1'b0, $sformatf("first filler of a core reset at %0.3f ns, %0d bits after the last record",
+                                        first_bit, gap));
+          end
+        end
+      end
+      entry_pending = 1'b0;
       if ($realtime >= copy_changed_until)
         expect_true((record == filler(1'b1)) == link_copy,
                     $sformatf("filler with the CRC of layout %0d, expected layout %0d",
                               1 + (record == filler(1'b1)), 1 + link_copy));
-    end else begin
-      skipped = 0;
-      while ((filler_allowed || edge_change_records > 0) && link_queue.size() > 1 && link_queue[0].data != record
-             && skipped < 4) begin
-        void'(link_queue.pop_front());
-        skipped = skipped + 1;
-      end
-      if (!filler_allowed && edge_change_records > 0)
-        edge_change_lost = edge_change_lost + skipped;
-      if ((link_queue.size() == 0 || link_queue[0].data != record) && $realtime < grace_until) begin
-        stale_seen = stale_seen + 1;
-      end else if (link_queue.size() == 0 || link_queue[0].data != record) begin
-        record_mismatches = record_mismatches + 1;
-        expect_true(1'b0, "link record differs from the core record");
-      end else begin
-        // The first record after the capture edge moves back from link phase 2 to 0 still
-        // leaves at the old edge, and the record after it finds the serializer busy
-        if (edge_change_records == EDGE_CHANGE_RECORDS && first_bit - link_queue[0].start > expected_latency + 0.01) begin
-          edge_change_late = edge_change_late + 1;
-        end else if (first_bit - link_queue[0].start > expected_latency + 0.01 ||
-            first_bit - link_queue[0].start < expected_latency - 0.01) begin
-          latency_errors = latency_errors + 1;
-          expect_true(1'b0, $sformatf("first bit at %0.3f ns, %0.3f ns after rec_valid at %0.3f ns",
-                                      first_bit, first_bit - link_queue[0].start, link_queue[0].start));
-        end
-        if (link_queue[0].layout2 != link_copy)
-          copy_changed_until = $realtime + 60.0;
-        link_copy = link_queue[0].layout2;
-        void'(link_queue.pop_front());
-        records_seen = records_seen + 1;
-        filler_allowed = 1'b0;
-        if (edge_change_records > 0)
-          edge_change_records = edge_change_records - 1;
-      end
+      frame_last = first_bit;
+      frame_last_filler = 1'b1;
+      return;
     end
+
+    if (record == last_sent && records_seen > 0) begin
+      second_copies = second_copies + 1;
+      expect_true(1'b0, $sformatf("second copy of a record at %0.3f ns", first_bit));
+    end else if ((link_queue.size() == 0 || link_queue[0].data != record) && $realtime < grace_until) begin
+      stale_seen = stale_seen + 1;
+    end else if (link_queue.size() == 0 || link_queue[0].data != record) begin
+      record_mismatches = record_mismatches + 1;
+      expect_true(1'b0, $sformatf("link record at %0.3f ns differs from the next core record", first_bit));
+    end else begin
+      if (bits_of(first_bit) - bits_of(link_queue[0].start) != LATENCY_BITS[link_queue[0].phase] ||
+          first_bit - link_queue[0].start > LATENCY_BITS[link_queue[0].phase] * BIT_TIME + 0.01 ||
+          first_bit - link_queue[0].start < LATENCY_BITS[link_queue[0].phase] * BIT_TIME - 0.01) begin
+        latency_errors = latency_errors + 1;
+        expect_true(1'b0, $sformatf("first bit at %0.3f ns, %0.3f ns after rec_valid in core phase %0d at %0.3f ns",
+                                    first_bit, first_bit - link_queue[0].start, link_queue[0].phase,
+                                    link_queue[0].start));
+      end
+
+      // The first record follows the last filler by a crossing in the same phase. A phase 1
+      // filler leaves out the crossing before a phase 0 record, and a phase 0 filler the
+      // crossing of a phase 1 record.
+      if (filler_allowed && gap >= 0 && frame_last_filler && $realtime >= filler_free_until) begin
+        wanted = filler_phase == link_queue[0].phase ? 12 : filler_phase == 1 ? 16 : 20;
+        if (gap != wanted) begin
+          filler_errors = filler_errors + 1;
+          expect_true(1'b0, $sformatf("first record at %0.3f ns, %0d bits after the last filler, expected %0d",
+                                      first_bit, gap, wanted));
+        end
+      end
+
+      if (link_queue[0].layout2 != link_copy)
+        copy_changed_until = $realtime + 60.0;
+      link_copy = link_queue[0].layout2;
+      filler_phase = link_queue[0].phase;
+      last_sent = record;
+      void'(link_queue.pop_front());
+      records_seen = records_seen + 1;
+      filler_allowed = 1'b0;
+    end
+    frame_last = first_bit;
+    frame_last_filler = 1'b0;
   endtask
 
   // Readout reader with random stalls
@@ -469,13 +674,24 @@ module link_readout_tb;
 
   // Reset the core domain in the middle of traffic
   task automatic core_reset(input realtime length);
+    core_reset_begin();
+    #(length);
+    core_reset_end();
+  endtask
+
+  task automatic core_reset_begin();
     rst_core = 1'b1;
     link_queue.delete();
     grace_until = $realtime + 60.0;
+    entry_pending = !filler_allowed && records_on && drop_percent == 0;
+    entry_time = $realtime;
+    entry_in_phase0 = $realtime - 25.0 * $floor($realtime / 25.0) <= 12.501;
     filler_allowed = 1'b1;
     epoch_lossy[restart_index] = 1;
     restart_index = restart_index + 1;
-    #(length);
+  endtask
+
+  task automatic core_reset_end();
     @(posedge clk_core);
     rst_core <= 1'b0;
     valid_from = tick / 12 + 100;
@@ -508,6 +724,16 @@ module link_readout_tb;
   bit          error;
   int          words;
   int          cycles;
+  int          queued;
+  int          fillers_before;
+  int          phase_before;
+
+  // Shifts of record_shift, each a parity change: all four pairs of phase and direction
+  int          shift_steps [17] = '{-1, 1, 1, 1, -1, -1, -1, 1, 1, -1, 1, -1, -1, 1, -1, 1, -1};
+
+  // Core resets from phase 0 to 0, 0 to 1, 1 to 1 and 1 to 0, each starting in either core phase
+  int          reset_shifts [8] = '{0, 0, 1, 0, 0, -1, 1, -1};
+  real         reset_starts [8] = '{4.0, 17.0, 4.0, 4.0, 17.0, 4.0, 17.0, 17.0};
 
   initial begin
     $display("link_readout_tb: link lanes, readout datagrams, busy, resets");
@@ -530,10 +756,12 @@ module link_readout_tb;
     expect_true(error, "write to a read-only register accepted");
     end_test();
 
+    // Hold the first record back by 20 crossings, so that the configuration fillers show
     #100;
     @(posedge clk_core);
     rst_core <= 1'b0;
     rst_core_board <= 1'b0;
+    records_from = tick / 6 + 40;
     @(posedge clk_link);
     rst_link <= 1'b0;
 
@@ -541,9 +769,12 @@ module link_readout_tb;
     begin_test("link lanes, rec_valid in core phase 1 from the start");
     link_checking = 1'b1;
     wait_crossings(300);
-    expect_true(records_seen >= 290, $sformatf("%0d records received", records_seen));
-    expect_true(fillers_seen >= 1, "no filler record before the first record");
+    $display("    %0d fillers at configuration, then %0d records", fillers_seen, records_seen);
+    expect_true(records_seen >= 275, $sformatf("%0d records received", records_seen));
+    expect_true(fillers_seen >= 15, $sformatf("%0d fillers before the first record", fillers_seen));
     expect_true(fillers_layout[0] == fillers_seen, "filler before the first record not in layout 1");
+    expect_true(filler_errors == 0 && latency_errors == 0 && record_mismatches == 0 && records_lost == 0 &&
+                pattern_errors == 0, "link errors");
     end_test();
 
     // Datagrams for accepts at a steady rate
@@ -579,22 +810,67 @@ module link_readout_tb;
     reg_access(1'b1, 12'h000, 32'd442, value, error);
     end_test();
 
-    // Rec_valid in core phase 0 moves the capture edge
-    begin_test("link lanes, rec_valid in core phase 0");
-    core_reset(200.0);
-    record_phase = 0;
-    expected_latency = 20.833;
-    edge_change_records = EDGE_CHANGE_RECORDS;
+    // Read delay parity changes while records flow. Every change leaves three core cycles
+    // between two records, in either direction of the shift. The second round leaves a
+    // quarter of the crossings without a record.
+    begin_test("record phase changes while records flow");
     words = records_seen;
-    wait_crossings(300);
-    expect_true(records_seen - words >= 290, $sformatf("%0d records received", records_seen - words));
+    cycles = records_made;
+    queued = link_queue.size();
+    fillers_before = fillers_seen;
+    phase_changes = '{0, 0};
+    for (int pass = 0; pass < 2; pass++) begin
+      drop_percent = pass == 0 ? 0 : 25;
+      for (int i = pass; i < $size(shift_steps); i++) begin
+        wait_crossings(1 + $urandom % 12);
+        record_shift = record_shift + shift_steps[i];
+      end
+    end
+    wait_crossings(20);
+    drop_percent = 0;
+    wait_crossings(200);
+    $display("    %0d changes to phase 0 and %0d to phase 1, %0d records three cycles apart",
+             phase_changes[0], phase_changes[1], spaced_three);
+    $display("    %0d records made, %0d sent", records_made - cycles, records_seen - words);
+    expect_true(record_shift % 2 == 0, "records not back in core phase 0");
+    expect_true(phase_changes[0] >= 12 && phase_changes[1] >= 12,
+                $sformatf("%0d and %0d phase changes", phase_changes[0], phase_changes[1]));
+    expect_true(records_seen - words == records_made - cycles + queued - link_queue.size(),
+                $sformatf("%0d records sent of %0d", records_seen - words, records_made - cycles + queued - link_queue.size()));
+    expect_true(fillers_seen == fillers_before, $sformatf("%0d fillers while the core runs", fillers_seen - fillers_before));
     reg_access(1'b0, 12'h00A, '0, value, error);
-    expect_true(!error && value[1] == 1'b0 && value[0] == 1'b0, $sformatf("link status %0h", value));
-    expect_true(edge_change_records == 0 && edge_change_late <= 1 && edge_change_lost <= 1,
-                $sformatf("at the edge change %0d record late and %0d lost, at most one of each expected",
-                          edge_change_late, edge_change_lost));
-    $display("    capture edge change: %0d record late, %0d lost", edge_change_late, edge_change_lost);
-    expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
+    expect_true(!error && value == 32'd0, $sformatf("link status %0h, capture at link phase 0 expected", value));
+    expect_true(latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
+                pattern_errors == 0 && filler_errors == 0, "link errors");
+    end_test();
+
+    // Fillers from a core reset up to the first record, at the edge of the phase before the
+    // reset, with the first record in that phase and in the other one. Each pair of phases
+    // is run with the reset starting in core phase 0 and in core phase 1.
+    begin_test("fillers through a core reset, first record in either phase");
+    for (int pass = 0; pass < $size(reset_shifts); pass++) begin
+      phase_before = record_shift % 2;
+      fillers_before = fillers_seen;
+      words = records_seen;
+      @(posedge clk_bunch);
+      #(reset_starts[pass]);
+      core_reset_begin();
+      #300;
+      reg_access(1'b0, 12'h00A, '0, value, error);
+      expect_true(!error && value == {link_copy, 1'(phase_before), 1'b1},
+                  $sformatf("link status %0h in the core reset after records in core phase %0d", value, phase_before));
+      record_shift = record_shift + reset_shifts[pass];
+      #100;
+      core_reset_end();
+      wait_crossings(30);
+      $display("    reset from %0.1f ns into the crossing, core phase %0d before it, %0d after: %0d fillers, then %0d records",
+               reset_starts[pass], phase_before, record_shift % 2, fillers_seen - fillers_before, records_seen - words);
+      expect_true(fillers_seen - fillers_before >= 16, $sformatf("%0d fillers", fillers_seen - fillers_before));
+      expect_true(records_seen - words >= 20, $sformatf("%0d records after the reset", records_seen - words));
+    end
+    expect_true(record_shift % 2 == 0, "records not back in core phase 0");
+    expect_true(latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
+                pattern_errors == 0 && filler_errors == 0, "link errors");
     end_test();
 
     // Core reset in mid-readout, FIFO pointers swept over the whole range
@@ -634,7 +910,6 @@ module link_readout_tb;
     begin_test("link reset alone");
     rst_link = 1'b1;
     link_queue.delete();
-    filler_allowed = 1'b1;
     grace_until = $realtime + 60.0;
     accept_once();
     repeat (20) begin
@@ -868,23 +1143,36 @@ module link_readout_tb;
     expect_true(fillers_layout[0] == words, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
     end_test();
 
-    // The board reset alone returns the copy to layout 1
-    begin_test("filler CRC of layout 1 after a board reset");
+    // The board reset returns the copy to layout 1 and the fillers to the edge of the
+    // reset read delay, link phase 2, although the last records were in core phase 0. The
+    // first record after it is in phase 0 again.
+    begin_test("filler CRC of layout 1 and filler phase after a board reset");
     words = fillers_layout[0];
+    expect_true(filler_phase == 0, "last records before the board reset not in core phase 0");
     @(posedge clk_link);
     rst_link_board <= 1'b1;
-    repeat (3) @(posedge clk_link);
+    rst_core_board <= 1'b1;
+    repeat (6) @(posedge clk_link);
     rst_link_board <= 1'b0;
+    rst_core_board <= 1'b0;
     link_copy = 1'b0;
+    filler_phase = 1;
+    filler_free_until = $realtime + 75.0;
     copy_changed_until = $realtime + 60.0;
     wait_crossings(20);
     expect_true(fillers_layout[0] - words >= 15, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
+    reg_access(1'b0, 12'h00A, '0, value, error);
+    expect_true(!error && value == 32'h3, $sformatf("link status %0h after the board reset, 3 expected", value));
     grace_until = $realtime + 60.0;
+    words = records_seen;
     @(posedge clk_core);
     rst_core <= 1'b0;
     valid_from = tick / 12 + 100;
     wait_crossings(20);
+    expect_true(records_seen - words >= 15, $sformatf("%0d records after the board reset", records_seen - words));
     expect_true(link_copy == 1'b1, "last record on the link not in layout 2");
+    expect_true(latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
+                pattern_errors == 0 && filler_errors == 0, "link errors");
     end_test();
 
     // Layout 1 again
@@ -898,6 +1186,13 @@ module link_readout_tb;
     expect_true(fillers_layout[0] - words >= 15, $sformatf("%0d layout 1 fillers", fillers_layout[0] - words));
     expect_true(fillers_layout[1] == cycles, $sformatf("%0d layout 2 fillers", fillers_layout[1] - cycles));
     expect_true(latency_errors == 0 && record_mismatches == 0, "link errors");
+    end_test();
+
+    begin_test("first filler after each core reset");
+    foreach (entry_gaps[gap])
+      $display("    %0d core resets with the first filler %0d bits after the last record", entry_gaps[gap], gap);
+    $display("    %0d core resets left one crossing without a record or a filler", entry_idle);
+    expect_true(entry_gaps.exists(12) && entry_gaps[12] >= 10, "too few core resets with records flowing");
     end_test();
 
     begin_test("answer outputs at zero outside the answer cycle");
