@@ -129,6 +129,8 @@ link-mutant:
 	      LINK_RTL="rtl/merger_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $$(ls $$copy/*.sv | sort | tr '\n' ' ')" \
 	      > $$copy/link-tb.log 2>&1; then \
 	    echo "link-mutant: $$name NOT caught"; missed=$$((missed + 1)); \
+	  elif grep -q 'does not build' $$copy/link-tb.log; then \
+	    echo "link-mutant: $$name does not build"; missed=$$((missed + 1)); \
 	  else \
 	    echo "link-mutant: $$name caught, $$(grep -E "^[0-9]+ passed" $$copy/link-tb.log | tail -n 1), first $$(grep -m 1 -E '^  FAIL' $$copy/link-tb.log)"; \
 	    caught=$$((caught + 1)); fi; \
