@@ -97,7 +97,9 @@ module link_readout
   // Plan the next crossing at the end of core phase 0, from its own records: a record in
   // core phase 0 is captured at the end of link phase 0, one in phase 1 at the end of
   // link phase 2. Filler records are sent only from a core reset until the first record,
-  // at the edge of the last record, and never where they would keep out a record.
+  // at the edge of the last record, and never where they would keep out a record. In a
+  // core reset no announced record comes, because the reset clears the core's pipeline at
+  // the same edge.
   assign started_next  = core_started || rec_ahead[0] || rec_ahead[1];
   assign filler_wanted = rst_core || !started_next;
 
@@ -109,8 +111,8 @@ module link_readout
     if (!core_phase) begin
       early_record <= !rst_core && rec_ahead[0];
       late_record  <= !rst_core && rec_ahead[1];
-      early_filler <= filler_wanted && !phase_next && !rec_ahead[0] && !rec_ahead[1];
-      late_filler  <= filler_wanted && phase_next && !rec_ahead[1] && !rec_ahead[2];
+      early_filler <= filler_wanted && !phase_next && (rst_core || !rec_ahead[0] && !rec_ahead[1]);
+      late_filler  <= filler_wanted && phase_next && (rst_core || !rec_ahead[1] && !rec_ahead[2]);
       core_started <= !rst_core && started_next;
       record_phase <= phase_next;
     end
