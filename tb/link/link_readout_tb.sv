@@ -334,25 +334,7 @@ module link_readout_tb;
   bit          frame_last_filler = 1'b0;
   bit          entry_pending = 1'b0;
   realtime     entry_time = 0.0;
-  bit          entry_in_phase0 = 1'b0;
-  bit          entry_strict = 1'b0;
-  int          entry_idle = 0;
   int          entry_gaps [int];
-
-  // A core reset that starts in core phase 0 may leave one crossing with neither a record
-  // nor a filler, because the plan at the end of that cycle still sees the core's
-  // rec_ahead from before the reset. +strict_reset_entry counts that crossing as an error.
-  initial
-    entry_strict = $test$plusargs("strict_reset_entry");
-
-  function automatic bit idle_excused(input realtime first_bit, input int gap);
-    if (gap == 24 && entry_in_phase0 && !entry_strict && first_bit < entry_time + 100.0) begin
-      entry_in_phase0 = 1'b0;
-      entry_idle = entry_idle + 1;
-      return 1'b1;
-    end
-    return 1'b0;
-  endfunction
 
   initial
     for (int lane = 0; lane < LINK_LANES; lane++)
@@ -448,13 +430,13 @@ module link_readout_tb;
         end
 
         // One filler every crossing, and no crossing left out when the core reset starts
-        if (gap >= 0 && frame_last_filler && gap != 12 && !idle_excused(first_bit, gap)) begin
+        if (gap >= 0 && frame_last_filler && gap != 12) begin
           filler_errors = filler_errors + 1;
           expect_true(1'b0, $sformatf("filler at %0.3f ns, %0d bits after the filler before", first_bit, gap));
         end
         if (gap >= 0 && !frame_last_filler && entry_pending) begin
           entry_gaps[gap] = entry_gaps.exists(gap) ? entry_gaps[gap] + 1 : 1;
-          if (gap != 12 && !idle_excused(first_bit, gap)) begin
+          if (gap != 12) begin
             filler_errors = filler_errors + 1;
             expect_true(1'b0, $sformatf("first filler of a core reset at %0.3f ns, %0d bits after the last record",
                                         first_bit, gap));
@@ -685,7 +667,6 @@ module link_readout_tb;
     grace_until = $realtime + 60.0;
     entry_pending = !filler_allowed && records_on && drop_percent == 0;
     entry_time = $realtime;
-    entry_in_phase0 = $realtime - 25.0 * $floor($realtime / 25.0) <= 12.501;
     filler_allowed = 1'b1;
     epoch_lossy[restart_index] = 1;
     restart_index = restart_index + 1;
@@ -1191,7 +1172,6 @@ module link_readout_tb;
     begin_test("first filler after each core reset");
     foreach (entry_gaps[gap])
       $display("    %0d core resets with the first filler %0d bits after the last record", entry_gaps[gap], gap);
-    $display("    %0d core resets left one crossing without a record or a filler", entry_idle);
     expect_true(entry_gaps.exists(12) && entry_gaps[12] >= 10, "too few core resets with records flowing");
     end_test();
 
