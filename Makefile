@@ -68,10 +68,10 @@ release-checks:
 	$(call release_chain,ci model tb-fourstate)
 
 release-cases:
-	$(call release_chain,tb-full tb-netlist,TB_FULL_JOBS=$(RELEASE_TB_JOBS))
+	$(call release_chain,tb-full tb-parity-faults tb-netlist,TB_FULL_JOBS=$(RELEASE_TB_JOBS))
 
 RELEASE_TARGETS := pnr-seeds bitstream long-readout long-flood long-recovery long-recovery-node long-protocol \
-	long-protocol-mutant ci model tb-fourstate tb-full tb-netlist
+	long-protocol-mutant ci model tb-fourstate tb-full tb-parity-faults tb-netlist
 
 # Install or name every missing tool before any chain starts, so that a fresh host gives its
 # count in one pass

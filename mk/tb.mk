@@ -10,7 +10,7 @@ TB_RUN := python3 tb/top/run_cases.py
 # Take the RTL list from its generator, so a new RTL file is never left out
 TB_RTL = $(shell scripts/rtl_files.sh)
 
-.PHONY: prims-test prims-mutants tb-selftest tb-selftest-faults tb-build tb-smoke tb-full
+.PHONY: prims-test prims-mutants tb-selftest tb-selftest-faults tb-build tb-smoke tb-parity-faults tb-full
 
 prims-test:
 	python3 tb/ecp5/run_prims.py --build $(TB_BUILD)/prims
@@ -50,6 +50,11 @@ tb-build: $(TB_BUILD)/top/Vtb_top
 
 tb-smoke: $(TB_BUILD)/top/Vtb_top
 	$(TB_RUN) --binary $< --list tests/cases/smoke.list --log-dir $(TB_BUILD)/smoke
+
+# Every planted fault of read_delay_parity must make the case fail
+tb-parity-faults: $(TB_BUILD)/top/Vtb_top
+	$(TB_RUN) --binary $< --list tests/cases/parity_faults.list --log-dir $(TB_BUILD)/parity-faults --expect-fail \
+		--jobs 4
 
 TB_FULL_JOBS ?= 8
 
