@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, row F4 the change that followed from F1, and row F5 a fault that the release 2.1 run showed.
 
-Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks. Row H1 is a fault of the release 2.2 design found after its release run. Rows H2 and H3 are the two limits of the first layout of its mend, commit ba1b634.
+Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks. Row H1 is a fault of the release 2.2 design found after its release run. Rows H2 and H3 are the two limits of the first layout of its mend, commit ba1b634. Row H4 is a fault of the release 2.3 design found after its release run, and row H5 a fault of the first version of its mend.
 
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
@@ -375,3 +375,13 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - moderate
      - Each entry's learn logic registers ``core_bcn_valid``, the BCN and the orbit bits itself, and ``make copies-check`` fails when a copy is merged.
      - ``make copies-check``, ``make input-tb``, every routed seed
+   * - H4
+     - A write of ``READ_DELAY`` that changes its parity while the core runs. From 21 to 22 and from 21 to 20 the record of the last crossing at the old delay leaves twice, a filler record follows, and the two records after it are never sent. From 22 to 21 two records leave 8.33 ns before their record time, at the old edge. The capture edge came from ``record_phase`` through a two-stage synchronizer, and ``record_live`` followed the records by a crossing, so both lagged the first record in the new phase.
+     - serious
+     - The core announces ``rec_valid`` two to four cycles ahead (``rec_ahead``). At the end of core phase 0 ``link_readout`` plans the next crossing from its own records, the edge of each record from its own core phase, and the link takes the plan at the end of link phase 2. Filler records are sent only from a core reset until the first record and are left out where they would keep a record out.
+     - top-level case ``read_delay_parity`` and its planted faults (``make tb-parity-faults``); ``link_readout_tb`` (``make link-tb``, 33 phase changes); planted faults of the capture plan (``make link-mutant``)
+   * - H5
+     - A core reset that starts in core phase 0 leaves one crossing with neither a record nor a filler record (24 of 51 core resets of ``link_readout_tb``), because the first plan of the reset still sees the records announced before it, which the reset removes from the core's pipeline at the same edge.
+     - minor
+     - In a core reset the announced records no longer keep a filler record out.
+     - ``link_readout_tb``, every core reset with its first filler 12 bits after the last record; planted faults ``late_filler_kept_out_in_core_reset`` and ``early_filler_kept_out_in_core_reset``

@@ -256,7 +256,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
    * - 0x001
      - FIRMWARE_VERSION
      - R
-     - 0x00020003
+     - 0x00020004
      - major version in bits 31:16, minor in 15:0
    * - 0x002
      - SCRATCH
@@ -576,7 +576,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, or of 0x00A while t
      - ``LINK_STATUS``
      - R
      -
-     - bit 2 the link's own copy of the record layout (0 layout 1, 1 layout 2), bit 1 capture at link phase 2 (``rec_valid`` in phase 1), bit 0 sending filler records
+     - bit 2 the link's own copy of the record layout (0 layout 1, 1 layout 2), bit 1 the last capture at the end of link phase 2, bit 0 sending filler records
 
 Units 4 and 8 to 15, input subsystem
 ------------------------------------

@@ -67,7 +67,7 @@ The bounds of the related-clock crossings follow from their capture edges:
 
 * Bunch to core. The core captures the bunch registers at the end of core phase 0, 12.5 ns after they change, and the data delay plus clock skew must stay below 10.0 ns.
 * Half-cycle sampler. The bunch toggle of ``clock_gen`` and the phase tick of ``timing_control`` are taken on the falling core edge, half a core cycle (6.25 ns) after the bunch edge that moves them, and 18.75 ns before they move again. The route, setup included, must stay below 6.25 ns less the skew between the two networks. With the setup time of 0 ns and the assumed skew of 0.5 ns (see Same-edge hold) that leaves 5.75 ns, and the list uses 5.7 ns. The step from the falling-edge flip-flop to the rising-edge one (``bunch_seen``, ``tick_sample``) stays in ``clk_core``, and nextpnr times it against half the core period.
-* Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The list uses the tighter figure for both.
+* Core to link. The record is held for two core cycles and captured at a fixed link phase. The setup window is 8.33 ns when ``rec_valid`` is in core phase 0 and 12.5 ns in phase 1, and the routed delay with skew must stay below 6.5 ns and 10.0 ns. The capture plan changes at the end of core phase 0 and is taken at the end of link phase 2, a window of 12.5 ns. The list uses the tighter figure for all of them.
 * Crossing mark. ``bunch_seen`` changes at the mid-crossing core edge, and ``mark_seen`` takes it at the next link edge, one edge-clock cycle (4.17 ns) later. The route, setup included, must stay below 4.17 ns less the skew by which ``clk_link`` can lead ``clk_core``. With the database's setup time of the flip-flop (0 ns at ``DI`` and ``M``) and the assumed skew of 0.5 ns (see Same-edge hold) that leaves 3.67 ns, and the list uses 3.6 ns. A longer route moves ``link_phase``, and with it every record, by one link cycle.
 * Link to core. The ALIGNWD check samples a link-clock toggle in the core clock one edge-clock cycle (4.17 ns) after the link edge, so the insertion delay of ``clk_link`` behind ``clk_core`` plus the route must stay below 4.1 ns.
 
@@ -91,7 +91,7 @@ The bunch, core and link clocks have a common rising edge at every bunch-clock r
 
 The bunch toggle and the phase tick are taken on the falling core edge first (``bunch_fall`` and ``tick_fall``). A half-cycle sampler is not a same-edge sampler, because its edge lies half a core cycle from every bunch edge, so its hold side has 6.25 ns more margin than a same-edge sampler on the same route. The walk leaves it out of the same-edge rows, and ``constraints/crossings.tsv`` has no same-edge row from ``clk_bunch`` to ``clk_core``. A rising-edge sampler of a bunch register without a clock enable therefore fails the check as an unlisted crossing.
 
-The walk finds the same-edge samplers by their structure, as every rising-edge flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one.
+The walk finds the same-edge samplers by their structure, as every rising-edge flip-flop without a clock enable whose data input is reached by one other related clock alone. It does not tell whether the source changes at the common edge, so ``mark_seen`` is checked as well. Synchronizer stages are left out, because a sample one edge early is within what a synchronizer allows. The capture registers of the bunch-to-core crossing have a clock enable, which is off at the common edge. The record registers of the link load at the common edge only for a record in core phase 1, which changed at the mid-crossing core edge and holds at the common one. The plan registers of the link load at every common edge from core registers that change only at the mid-crossing edge, and they have a clock enable.
 
 For every sampler the walk follows the route of each connection back pip by pip and adds the minimum figures of the pips and of the cells, clock-to-output included. It also checks that the maximum figures along the same pips add up to nextpnr's delay of the connection. Less the largest hold time of the pin (0.27 ns at ``DI`` and ``M``), this gives one ``same-edge hold`` row for each sampler, and ``check_crossings.py`` fails when a row is below 0.5 ns.
 

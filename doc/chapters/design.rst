@@ -37,6 +37,8 @@ The aligner drives ``ev_bcn`` in cycle J only, and J and J+6 of two events alway
 
    * - Cycle
      - Signals
+   * - J+7 to J+9
+     - ``rec_ahead[2:0]``, the valid bits of the event pipeline: bit 0 in J+9, bit 1 in J+8 and bit 2 in J+7 announce ``rec_valid`` in J+11
    * - J+11
      - ``rec_valid``, ``rec_data[191:0]``, ``rec_bcn[11:0]``, ``rec_frame[511:0]``, ``rec_layout`` (1 for layout 2), all but ``rec_valid`` held for two cycles
 

@@ -53,7 +53,7 @@ The design has no internal power-on reset. A power-on reset generator would need
      - layout copy of the filler (``link_serializer``)
      - 0, layout 1
    * - link
-     - ``record_phase``, the core phase of ``rec_valid`` that chooses the capture edge (``link_readout``)
+     - ``record_phase``, the core phase of the last record, which places the filler records (``link_readout``), and bit 1 of ``LINK_STATUS`` (``link_serializer``)
      - 1, the phase of the reset read delay
 
 The settings of unit 3 and the other settings of unit 1 are held under ``rst_eth``, which starts asserted, so they take their reset values from it. The synchronizer stages of ``sync_bit``, ``cdc_bus``, ``cdc_pulse`` and ``async_fifo`` need no initial value. Each crossing is held in its joint reset, which starts asserted, for at least two edges of each clock, and these edges flush the stages with the reset value of the other side before any logic reads them. The FIFO memories and the data registers of ``fifo_slice`` are read only after a write.

@@ -163,7 +163,7 @@ This leaves 31.9 ms of the 50 ms when the PLL locks at its first attempt. A PLL 
 Output link
 -----------
 
-The core holds ``rec_data`` and ``rec_layout`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of ``rec_valid``, which the core side keeps in a register (``record_phase``) and the link domain synchronizes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
+The core holds ``rec_data`` and ``rec_layout`` for two core cycles after ``rec_valid``. The link captures it in one link cycle of the crossing, chosen by the core phase of that record's own ``rec_valid``. At the end of core phase 0 the core side plans the next crossing from ``rec_ahead``, which announces ``rec_valid`` two to four cycles ahead: a record in core phase 0 is captured at the end of link phase 0 and a record in core phase 1 at the end of link phase 2. The link takes the plan at the end of link phase 2, 12.5 ns after it is made and 12.5 ns before it changes. The capture register loads nibble 0 of every lane straight from the core register, and the two other nibbles follow from a held copy in the next two link cycles. Each nibble stays at the ODDRX2F inputs for one link cycle and is sampled at its end. D0 is sent first, so lane k sends R[12k] to R[12k+11] in that order. The clock lane sends the nibbles 1111, 0011 and 0000 (D3 to D0) through the same register stage, which gives 111111000000 with the first 1 beside R[12k].
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ The core holds ``rec_data`` and ``rec_layout`` for two core cycles after ``rec_v
 
 The core asserts ``rec_valid`` in cycle J+11, in the core phase opposite to that of J, so an even read delay puts it in phase 1 and an odd one in phase 0. In release 1.0 it came at J+10, in the phase of J.
 
-A write of ``READ_DELAY`` that changes its parity moves the capture edge with the next record. From an even to an odd delay the edge moves back from link phase 2 to link phase 0. The first record in the new phase then still leaves at the old edge, 16.67 ns late, and the serializer is busy with it at the next capture edge, so the record after it is not sent and the clock lane has one gap. The change from an odd to an even delay has not been checked on its own, because the testbenches make it only after a core reset, where they allow lost records.
+At a change of the read delay's parity the capture edge follows the first record in the new phase. That record comes three core cycles after the one before it, and the link sends idle bits in between, so only the crossing of a skipped event start goes without a record.
 
 The figures include the ODDRX2F cell model's own delay of one edge-clock period from the sampling SCLK edge to D0 at Q. They fit the board allowance of three core cycles (37.5 ns) for hand-off, serializer, output buffer and the wait for the crossing slot, with 16.7 ns or 12.5 ns left for the output buffer and pad. The first record bit leaves 20.83 ns after the bunch edge for phase 0 and 12.5 ns after the following bunch edge for phase 1. The routed core-to-link delay, skew included, must stay below 6.5 ns for phase 0 and 10.0 ns for phase 1.
 
@@ -195,7 +195,7 @@ Busy at the central trigger
 
 Busy normally travels in status[2] of every record (``ro_busy``). The core cannot set that bit while it is in reset, so the link reports busy by itself:
 
-* While the core is in reset, and until the core has produced a record in the previous crossing, the link sends a filler record: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time. Every record from the core sets ``record_phase``, a core reset keeps it, and at configuration and at a board reset it takes the phase of the reset read delay of 20 (phase 1, capture at the end of link phase 2), which the board reset restores.
+* While the core is in reset, and from its release until its first record, the link sends a filler record in every crossing: every field zero except status[0] (frame missing) and status[2] (busy), with the CRC of the layout in force. The filler records leave at the record time of the last record (``record_phase``), which a core reset keeps. At configuration and at a board reset ``record_phase`` takes the phase of the reset read delay of 20 (phase 1, capture at the end of link phase 2), which the board reset restores. A filler record that would keep the first record out is left out, so when the first record comes in the other phase the clock lane pauses for one or two link cycles before it. While the core runs, a crossing without a record gets idle bits, never a filler record.
 * While the link itself is in reset or its clocks are stopped, the lanes and the clock lane stay low. The central trigger must treat the loss of the clock-lane pattern as busy. This is a requirement on the central trigger.
 
 The CRC preset of the filler record is that of the link's own copy of the record layout (0xFF for layout 1, 0x5A for layout 2). The link takes the copy from ``rec_layout`` with every record it captures, and only the board reset clears it (``rst_link_board``, the board reset synchronized into the link clock). Neither a core reset nor a link reset, such as a PLL relock, changes it, so in layout 2 the central trigger accepts the filler records and sees busy while the core is in reset. After a board reset the copy is layout 1, as is the register.
@@ -430,7 +430,7 @@ A read of offsets 0x004 to 0x007 while the core is in reset, or of 0x00A while t
      - ``LINK_STATUS``
      - R
      -
-     - bit 2 the link's own copy of the record layout (0 layout 1, 1 layout 2), bit 1 capture at link phase 2 (``rec_valid`` in phase 1), bit 0 sending filler records
+     - bit 2 the link's own copy of the record layout (0 layout 1, 1 layout 2), bit 1 the last capture at the end of link phase 2, bit 0 sending filler records
 
 Verification
 ------------
@@ -443,7 +443,7 @@ Verification
    * - Testbench
      - Checks
    * - ``link_readout_tb``
-     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase, starting in phase 1 as with the reset read delay. At the change to phase 0 it allows one record at the old edge and one lost record, and no more. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the third edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the BCR at which the BCN turned valid must carry the no-data flag. After four bunch resets, accepts name each of the 14 crossings before the BCR and the 2 after it, and exactly 14 of the 16 datagrams must be flagged.
+     - Decodes the lanes in the middle of every bit, frames them on the clock lane and compares every record and its first-bit time for ``rec_valid`` in either core phase, starting in phase 1 as with the reset read delay. Its core model decides each record four core cycles ahead and drives ``rec_ahead`` from that schedule. Every record must leave exactly once and in order, 20.83 ns (phase 0) or 25.00 ns (phase 1) after the start of its ``rec_valid`` cycle, through 33 phase changes with three core cycles between the records on either side, in both directions, and with a quarter of the crossings left without a record. No filler record may leave while the core runs, and every clock-lane pattern must be whole. After each of 51 core resets, eight of them covering every pair of record phases before and after the reset with the reset starting in either core phase, the filler records must leave once per crossing at the edge of the last record, the first of them 12 bits after the last record, and the first record after the release must not be lost. At the start the filler records must leave at link phase 2. Every filler record must carry the CRC of the layout of the last record sent, or of layout 1 at the start and after a board reset. The filler is checked in layout 2 through a core reset and through a core and link reset together with the link released first, and in layout 1 after ``rst_link_board`` and after a core reset. Compares the payload of every datagram with the stored crossing, flags bit 3 included, while the layout changes in mid-stream and then at random from record to record. Checks the busy threshold with the reader stopped, 40 core resets in mid-readout whose FIFO write pointers step across the whole pointer range, a link reset alone with unit 3 read in the first Ethernet cycle after it, the BCN made invalid while the core runs (a bunch reset alone), entries overwritten while their descriptors wait, and an Ethernet reset in mid-readout. Every register answer must come on the third edge after the request and be gone in the next cycle, and every status code of unit 3 is checked (another unit, an unused offset, a threshold above 512, a read in reset). Every datagram must be expected and seen once, in event order within its restart count, and an accept whose crossing precedes the BCR at which the BCN turned valid must carry the no-data flag. After four bunch resets, accepts name each of the 14 crossings before the BCR and the 2 after it, and exactly 14 of the 16 datagrams must be flagged.
    * - ``timing_control_tb``
      - Checks the values of the board-reset registers at configuration, before any clock edge, except the node clock lost flags and ``node_arst``, which the testbench's asynchronous board reset sets at time 0. The top-level case ``no_board_reset`` checks their state at configuration, once the board reset's synchronizers, which start asserted, have acted on them, so the registers' own start values are overridden before any check can see them. Checks the release after lock and qualification, the clock counts, the core phase, the BCR and the accept crossing, a node clock stop, a link alignment loss, an Ethernet reset alone, and a lock loss with the settings re-applied. For each ``DOMAIN_RESET`` bit it checks that only that reset is asserted, for 64 Ethernet cycles (plus the synchronizer for bunch, core and link), that the write is answered only once the reset is asserted, that the register reads back the hold, and that unit 1 answers in the first Ethernet cycle after the release. It checks that bits 31:12 are refused with status 2, that a second write restarts the hold, and a bunch and a core reset alone in mid-traffic, with the core phase checked in every cycle during the bunch reset.
 
@@ -451,6 +451,6 @@ Both testbenches make a register access in the first Ethernet cycle after reset,
 
 ``make fifo-tb`` checks the common ``async_fifo`` alone in three builds: the receive FIFO's shape (16 words of 10 bits in LUT RAM), the readout FIFO's shape with the RAM collision model, and the readout FIFO's shape on the DP16KD cell model, which is the only build that runs the block RAM tiles of ``ram_sdp``. Each build drives random traffic in both clock ratios and checks every head word against a queue. It also checks that the FIFO is full at exactly its depth, that a slower reader pops in every cycle, and that a continuous stream into a reader 100 ppm faster never fills it. A reset from each side in mid-traffic must make both ends refuse at once, and the first write and read after each reset must come through in order. With the collision model no read may meet a write. ``make fifo-mutant`` plants each fault listed in ``tb/link/fifo_mutants.txt`` in a copy of the modules, and each one must make ``fifo-tb`` fail.
 
-``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold and the clock count read. In a development run on commit b3c0ef9, ``link-tb`` ended with 33 passed, 0 failed (16 in ``link_readout_tb``, 17 in ``timing_control_tb``) and ``link-mutant`` caught 17 of 17 faults.
+``make link-mutant`` plants each fault listed in ``tb/link/link_mutants.txt`` in a copy of ``rtl/link``, and each one must make ``link-tb`` fail. The faults cover the filler preset, the resets that must leave the layout copy alone, the board reset and the configuration value of the copy, the layout bit of the pipeline entry, the answer time and status codes of unit 3, four configuration values of unit 1, the length of a ``DOMAIN_RESET`` hold, the clock count read, and the capture plan (fillers kept out by records, in a core reset and while the core runs, the record phase, the link phase at which the plan is taken, records and fillers at a core reset, the edge of ``LINK_STATUS``). A planted fault that does not build counts as missed.
 
 ``make link-ooc`` synthesizes and places each module out of context with every clock a third above its frequency. The ODDRX2F cells are removed for that run, because out of context they have no pad to drive. The seed is 1 unless you set ``LINK_SEED`` (with its own ``LINK_BUILD``). The results are kept in the run records. In the development runs on the link RTL of commit c77796f (``runs/link/README.md``, section on layout 2 and the register answer), ``link_readout`` reached 198.4 to 208.5 MHz on ``clk_eth`` on seeds 1 to 4 against 188 MHz, where the release 1.0 RTL reached 180.6 to 193.6 MHz, because unit 3 judges the access a cycle earlier into registered terms. It takes 23 DP16KD, 21 for the pipeline and 2 for the readout FIFO. The registered range check of a threshold write came later (commit f0b59e0) and has not been placed out of context.
