@@ -44,11 +44,6 @@ module eth_rgmii_rx (
   always_ff @(posedge clk_eth_rx)
     refused <= fifo_wr_en && fifo_wr_full;
 
-  // Load the FIFO word in every cycle, so that no reset or state term gates the route to
-  // the FIFO, which can lie across the die from the pins. Only fifo_wr_en is decoded.
-  always_ff @(posedge clk_eth_rx)
-    fifo_wr_data <= {!rx_dv, !rx_dv && (error || refused), held_byte};
-
   // Strip preamble and SFD, mark the last byte
   // A frame byte is held for one cycle, so the byte pushed when RX_DV falls carries the
   // last flag. The error bit of that byte covers RX_ER and any byte the FIFO refused.
@@ -79,13 +74,20 @@ module eth_rgmii_rx (
             state <= DISCARD;
         end
         DATA: begin
-          fifo_wr_en <= held;
           if (rx_dv) begin
             held_byte <= rx_byte;
             held      <= 1'b1;
             if (rx_er || refused)
               error <= 1'b1;
+            if (held) begin
+              fifo_wr_en   <= 1'b1;
+              fifo_wr_data <= {1'b0, 1'b0, held_byte};
+            end
           end else begin
+            if (held) begin
+              fifo_wr_en   <= 1'b1;
+              fifo_wr_data <= {1'b1, error | refused, held_byte};
+            end
             state <= IDLE;
           end
         end
