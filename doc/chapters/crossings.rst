@@ -57,11 +57,11 @@ The walk gives distributed RAM the write-clock-to-output arc (0.82 ns, ``WCK`` t
    ROUTED_CROSSINGS=crossings.tsv nextpnr-ecp5 --85k --package CABGA554 --speed 7 \
        --lpf constraints/merger.lpf --json routed.json --run constraints/route_crossings.py
 
-``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when a same-edge figure falls below its bound, when a crossing mark, half-cycle or same-edge bound has no routed row, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. It also fails when a Gray pointer bound exceeds the smaller period of its two clocks, which it takes from the ``FREQUENCY NET`` lines of ``constraints/merger.lpf`` and ``constraints/route_clocks.lpf``, or when a clock of such a row has no frequency there. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. A path that the report ends on a falling edge is compared with the half-cycle rows alone, and any other path with the remaining rows. On run 6 seed 1 the table matched all 41 pairs of the report to the picosecond, so the walk and nextpnr use the same delays. ``make crossings-test`` runs the check on written tables in ``tests/cases/crossings``, among them a crossing mark and a half-cycle sampler over their bounds or without a row, a same-edge figure below its bound, the rising-edge bunch samplers of 7e126eb, a Gray pointer bound over the smaller period and a report whose falling-edge path is longer than the half-cycle row, and each of these must fail.
+``scripts/check_crossings.py`` reads that table and ``constraints/crossings.tsv``. It fails when a pair of clocks and method is not listed below, when a delay exceeds its bound, when a same-edge figure falls below its bound, when a crossing mark, half-cycle or same-edge bound has no routed row, when the alignment buffer of a node lacks its write side, read side or bound, or when the table has an unparsed line. It also fails when a Gray pointer bound exceeds the smaller period of its two clocks, which it takes from the ``FREQUENCY NET`` lines of ``constraints/merger.lpf`` and ``constraints/route_clocks.lpf``, or when a clock of such a row has no frequency there. With ``--report`` it also compares the worst path of every pair in nextpnr's report with the table, and fails when the table has no path as long, which shows that the walk missed a path. A path that the report ends on a falling edge is compared with the half-cycle rows alone, and any other path with the remaining rows. ``make crossings-test`` runs the check on written tables in ``tests/cases/crossings``, among them a crossing mark and a half-cycle sampler over their bounds or without a row, a same-edge figure below its bound, the rising-edge bunch samplers of 7e126eb, a Gray pointer bound over the smaller period and a report whose falling-edge path is longer than the half-cycle row, and each of these must fail.
 
 .. crossings table
 
-The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset into a domain it keeps the assertion within one destination cycle. A Gray pointer is bounded by the smaller of its two clock periods (8.0 ns from ``clk_eth`` to ``clk_core``), because it can step at every source edge. With more skew between its bits than one source period, the destination can sample a code that is neither the old nor the new pointer, which makes the FIFO's full flag and level wrong. A joint reset is bounded by what its destination needs instead. Both ends of a handshake or FIFO exchange only toggles and Gray pointers through two-stage synchronizers, and each end is reset through its own synchronizer from the same assertion. When the near end's reset changes a toggle or a pointer, the far end can act on that change no earlier than its own second edge after the change arrives, which is at least two destination periods after the assertion started. The far end is safe when its reset has reached every flip-flop it clears by then. The walk therefore adds, for each joint reset, the assertion delay into the synchronizer, the clear-to-output delay of the synchronizer's flip-flop and the latest arrival of its output at any flip-flop it drives, setup included, and the bound on that sum is two destination periods. The Trellis database has no clear-to-output arc, so the clock-to-output delay (0.46 ns) is taken in its place. On seed 2 of the release 1.0 run the worst joint reset, the core reset into the Ethernet end of the aligner registers' status copy, took 8.31 ns to the synchronizer, 0.46 ns through it and 3.72 ns to its farthest flip-flop, 12.48 ns against 16.0 ns. The one-period bound of ``reset_sync``, which it exceeded by 0.3 ns, assumed that the spread could take a whole period. A reset into a domain that is not one end of a handshake or FIFO keeps the one-period bound.
+The bound of a handshake, FIFO or synchronizer crossing is one period of the destination clock. A reset asserted from one related clock into the synchronizer of another (``rst_link`` from the core clock) gets this bound too, because it is not captured at the edge that the related-clock bounds assume. It limits the skew between the bits of one word or pointer, which the synchronizer cannot correct, and for a reset into a domain it keeps the assertion within one destination cycle. A Gray pointer is bounded by the smaller of its two clock periods (8.0 ns from ``clk_eth`` to ``clk_core``), because it can step at every source edge. With more skew between its bits than one source period, the destination can sample a code that is neither the old nor the new pointer, which makes the FIFO's full flag and level wrong. A joint reset is bounded by what its destination needs instead. Both ends of a handshake or FIFO exchange only toggles and Gray pointers through two-stage synchronizers, and each end is reset through its own synchronizer from the same assertion. When the near end's reset changes a toggle or a pointer, the far end can act on that change no earlier than its own second edge after the change arrives, which is at least two destination periods after the assertion started. The far end is safe when its reset has reached every flip-flop it clears by then. The walk therefore adds, for each joint reset, the assertion delay into the synchronizer, the clear-to-output delay of the synchronizer's flip-flop and the latest arrival of its output at any flip-flop it drives, setup included, and the bound on that sum is two destination periods. The Trellis database has no clear-to-output arc, so the clock-to-output delay (0.46 ns) is taken in its place. A reset into a domain that is not one end of a handshake or FIFO keeps the one-period bound.
 
 The bounds of the related-clock crossings follow from their capture edges:
 
@@ -124,7 +124,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from the release run of commit 5bac3d6 (run 31 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed, with every one of the 42 clock pairs of nextpnr's report matching the table.
+The figures below are from the release run of commit eb25e7c (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -135,53 +135,53 @@ The figures below are from the release run of commit 5bac3d6 (run 31 of ``runs/p
      - Seed 3
      - Seed 4
      - Bound (ns)
-   * - ``clk_core`` to ``clk_link``, ``related clocks`` (record)
-     - 3.94
-     - 4.16
-     - 3.62
-     - 4.31
+   * - ``clk_core`` to ``clk_link``, ``related clocks`` (record and capture plan)
+     - 2.95
+     - 2.90
+     - 2.97
+     - 2.98
      - 6.5
    * - ``clk_core`` to ``clk_link``, ``crossing mark``
-     - 2.13
-     - 2.01
-     - 2.27
-     - 2.25
+     - 2.05
+     - 1.73
+     - 1.98
+     - 1.89
      - 3.6
    * - ``clk_link`` to ``clk_core``, ``related clocks`` (ALIGNWD check)
-     - 1.45
-     - 1.78
-     - 1.60
-     - 2.00
+     - 2.04
+     - 1.79
+     - 1.86
+     - 1.79
      - 4.1
    * - ``clk_bunch`` to ``clk_core``, ``related clocks``
-     - 1.84
+     - 1.63
      - 1.64
-     - 1.91
-     - 1.74
+     - 1.83
+     - 1.80
      - 10.0
    * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler`` (``bunch_fall``, ``tick_fall``)
-     - 1.11
-     - 1.43
-     - 1.08
-     - 1.06
+     - 1.32
+     - 1.29
+     - 1.09
+     - 1.13
      - 5.7
    * - same-edge hold, ``link_seen``
-     - 0.91
-     - 1.05
-     - 1.01
-     - 1.10
+     - 1.23
+     - 1.04
+     - 1.20
+     - 1.04
      - at least 0.5
    * - same-edge hold, ``mark_seen``
-     - 1.42
-     - 1.33
-     - 1.43
-     - 1.41
+     - 1.36
+     - 1.00
+     - 1.20
+     - 1.25
      - at least 0.5
    * - ``clk_eth`` to ``clk_core``, ``Gray pointer``
-     - 1.61
-     - 1.60
+     - 1.59
+     - 1.69
      - 1.57
-     - 1.66
+     - 1.64
      - 8.0
 
-With the two LUTs in front of each same-edge sampler its figure is 0.91 to 1.43 ns, where the release 2.2 run gave 0.58 to 0.86 ns without them. The LUTs add 0.4 to 1.2 ns to the latest arrival of the crossing mark and of the link-to-core sample.
+The record path includes the capture plan, which the link takes from registers, so the latest arrival at a record register is the record bit alone. The two LUTs in front of each same-edge sampler add 0.4 to 1.2 ns to the latest arrival of the crossing mark and of the link-to-core sample.

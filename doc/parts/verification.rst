@@ -468,7 +468,8 @@ inverted, flagged records looked for 20 crossings either side), ``parity_order``
 records swapped), ``parity_copy`` (the first logged record logged again at the end, the second
 taken as the filler pattern), ``parity_ignored`` (the old read delay written again),
 ``parity_flagged`` (no flagged record allowed) and ``parity_end`` (latency, record time and
-``CONTROL`` expected off by one at the end).
+``CONTROL`` expected off by one at the end). ``make tb-parity-faults`` runs the seven of them from
+``tests/cases/parity_faults.list``, and each must make the case fail.
 
 In ``reset_access`` a refused read must have status 1 and zero data, and a register must be
 refused over one stretch only. The case prints how long after the release of each reset the
@@ -615,7 +616,7 @@ second with those of the first two rows.
      - ``layout_cut``, core copy and link copy 1 after the reload with master copy 2, from the
        first write on
    * - the link's copy of the layout cleared by a core reset
-     - ``reset_core_l2``, ``LINK_STATUS`` 0x1 read with the core in reset in layout 2
+     - ``reset_core_l2``, ``LINK_STATUS`` bit 2 clear with the core in reset in layout 2
 
 Ethernet port testbench
 -----------------------

@@ -151,34 +151,37 @@ Each entry gives the reason. Nothing here is waived.
    change inside the receive parser that touched none of the worst paths, gave seed 1 184.81 MHz
    and seed 4 a hold violation of 0.01 ns). The full-device runs route RXC on a global network and
    report no hold violation.
-6. **Core paths.** The forward sums come from registers in the aligner (review row D9), and in
-   release run 31 clk_core is 97.00 to 103.36 MHz on the four seeds. The bar of 95 MHz has been
-   missed twice by single seeds after RTL changes elsewhere: 94.86 MHz on seed 4 of development
-   run 26, and 93.37 MHz on seed 1 of development run 29, where one route of 5.11 ns from the
-   aligner's shared `bcn_valid_in` to the learn logic of receiver 0 set the limit (review row H3,
-   mended by the learn copies). Earlier limits were inside the aligner (the BCN and phase
-   registers into the node offset and the descriptor claims) and in the core (the verdict into the
-   early record CRC, a product into a sum tree), all with 7.2 to 7.7 ns of routing. Out of context the core meets 106.7 MHz with a stand-in register at every input
-   (120.53 to 123.11 MHz, run 42 of `runs/core/README.md`), but the stand-ins sit beside their
-   loads, which the aligner's registers do not in the full device.
+6. **clk_core margin on seed 4.** The target of 95 MHz on every seed is missed: release run 36
+   gives clk_core 96.14, 102.15, 98.85 and 89.77 MHz, so seed 4 keeps 12 % over the 80 MHz clock
+   where 19 % is asked. Its limit is the forward sums' gain multiplier in `core_sums`, placed at
+   (27,58), 2.95 ns of route from its operand multiplexer and 1.93 ns from its result register,
+   6.97 ns of routing in 11.14 ns. The forward sums come from registers in the aligner (review row
+   D9), and earlier layouts missed the bar on single seeds in the aligner's registers and in the
+   core (the verdict into the early record CRC, a product into a sum tree), each time with 7 to
+   7.7 ns of routing. No change was made for this miss: the layout of release 2.4 is the one of the
+   two receive captures tried that meets every clock on all four seeds (runs 32 to 35 of
+   `runs/pnr/README.md`). Not tried: a register between the gain operand multiplexer and the
+   multiplier's input, or the multiplier's own input registers. Out of context the core meets
+   106.7 MHz with a stand-in register at every input (120.53 to 123.11 MHz, run 42 of
+   `runs/core/README.md`), but the stand-ins sit beside their loads.
 7. **Netlist coverage.** `make tb-netlist` runs 13 cases. The testbench-edge variants of the
    reset cases, the Ethernet PLL lock loss of `reset_eth`, `relock_late`, `late_frame`, `boundary`
    and the full-length cases read or force nets of the RTL hierarchy that the flattened netlist
    does not keep, and the netlist has no model of the alignment buffers' read-write collision, so
-   none of these runs there (verification chapter). `filler_core_reset`, `filler_start` and
-   `filler_board_reset` read the RTL hierarchy too, to tell the filler records from the core's,
+   none of these runs there (verification chapter). `filler_core_reset`, `filler_start`,
+   `filler_board_reset` and `read_delay_parity` read the RTL hierarchy too, to tell the filler records from the core's,
    because the core's first records after a start are bit-identical to a filler record. `aligned_outage`, `mdio_board_reset` and `restart_eth_outage` use the pins and the host
    only, but they are not in the netlist list and have not run on the netlist. The 10 ms start-up
    hold is shortened by a force in every netlist case.
 8. **Untimed paths.** The pad to `DELAYF` to `IDDRX1F` paths and the `ODDRX2F` inputs are not timed
    out of context. The accept and BCR window (0 to 6.5 ns, interface budget chapter) is checked on
    every routed seed, but nextpnr and the Trellis database give the global clock network and the
-   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The seeds of run 31
-   give 1.66 to 2.85 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
-   network and the DCCA add less than 1.66 ns, which is assumed until the data sheet confirms it.
+   DCCA no delay, so the clock insertion holds only its routed part (0.14 ns). The seeds of run 36
+   give 2.16 to 3.05 ns (`runs/pnr/README.md`), so the 0 ns end holds only while the global
+   network and the DCCA add less than 2.16 ns, which is assumed until the data sheet confirms it.
    The link-to-core row (4.1 ns) is the 4.17 ns window rounded down and leaves 0.07 ns for the
    insertion delay of `clk_link`, which nextpnr does not model. Derived like the crossing mark's
-   3.6 ns it would be about 3.6 ns, and it is left at 4.1 ns (routed 1.45 to 2.00 ns). Every
+   3.6 ns it would be about 3.6 ns, and it is left at 4.1 ns (routed 1.79 to 2.04 ns). Every
    interface budget rests on assumed figures, which are marked.
 9. **Known test weaknesses.** After an Ethernet reset alone the clock monitors need two windows
     before they notice a stopped node clock. Slot test case 4 (`relock_late`) reaches the tag
@@ -202,9 +205,13 @@ Each entry gives the reason. Nothing here is waived.
     The first session's `MDIO_STATUS` read of `mdio_board_reset` only means something in its
     random-start variant. `filler_start` and `filler_board_reset` run in layout 1 only, with the
     board reset pulse starting on a bunch edge, and do not check that the lanes stay low during
-    the pulse. `link_readout_tb` does not check the time of the filler records, so a planted
-    configuration value of 0 for `record_phase` passes `make link-tb` and is caught by the two
-    top-level cases only. The host job queue of the top-level testbench (`run_job` in
+    the pulse. `read_delay_parity` makes changes of one only, on one seed, in layout 1 and without
+    accepts, and it places the flagged records after a decrease by their BCN[3:0], so a flagged
+    record 8 or more crossings from its place would pass. `link_readout_tb` releases its core
+    model's first record about 5 core cycles after a core reset, where the core needs at least 10,
+    and it makes no phase change just before a core reset. The reset value of `LINK_STATUS` bit 1
+    cannot be seen there, because a filler record overwrites it within a crossing of the link's
+    release, so a planted fault in it is not caught. The host job queue of the top-level testbench (`run_job` in
     `tb/top/tb_host.svh`) waits on an edge of `job_serving` or `job_pending`, and a version of
     `filler_board_reset` that watched `led[1]` with edge processes made three layout 2 cases
     (`readout_l2`, `reset_core_l2`, `reset_link_l2`) wait there until the time-out. The case polls
@@ -219,16 +226,16 @@ Each entry gives the reason. Nothing here is waived.
     in `readout_flood`). Review row P3's failing case needs requests repeated from the host's cache
     to fail on release 2.0, because each spy read executes for about 44 us before its RESPONSE is
     queued (`runs/tb/README.md`). The flood case runs in `make long-flood`, outside `make tb-full`.
-12. **Closure of clk_eth rests on placement.** Release run 31 meets every clock with hold on all
-    four seeds, but clk_eth is 126.36 MHz on seed 1, 1.1 % above the 125 MHz target, and 129.99
-    to 147.56 MHz on the others. Seed 1's limit is the route that limited earlier runs: the receive
-    parser split across the die, here from `first_byte` at row 84 through a LUT at row 41 to
-    `icmp_active` at row 87, 6.89 ns of routing. In development run 27 (fba2ece) that route
-    limited seed 1 to 122.94 MHz, and in release run 22 of release 2.1 seed 3 to 106.30 MHz. Five
-    attempts are listed in review row E8 and runs 19, 21 and 23. Not tried: a registered stage on
-    each signal between the readout FIFO's read side and the port, so that the port can sit at its
-    pins with no logic on the route across the die. Any RTL change can therefore move a seed below
-    125 MHz.
+12. **Closure of clk_eth rests on placement.** Release run 36 meets clk_eth on all four seeds
+    (151.10, 131.35, 137.29 and 141.00 MHz), but in development runs 33 and 34, whose receive
+    capture loaded the FIFO word in every cycle, two seeds of each missed it (111.37 to 124.91
+    MHz). The limits were the route that limited earlier runs, the receive parser split across the
+    die (from `field` at row 81 through LUTs at row 23 to `icmp_active` at row 77, 7.54 ns of
+    routing), and on one seed the MDIO start across the die. In release run 22 of release 2.1 the
+    parser route took seed 3 to 106.30 MHz. Five attempts are listed in review row E8 and runs 19,
+    21 and 23. Not tried: a registered stage on each signal between the readout FIFO's read side
+    and the port, so that the port can sit at its pins with no logic on the route across the die.
+    Any RTL change can therefore move a seed below 125 MHz.
 13. **Same-edge hold at the fast corner.** The routed crossing check requires the earliest arrival
     at each related-clock sampler that captures on an edge where its source may change
     (`link_seen` and `mark_seen` of `clock_gen`), less the hold time, to reach 0.5 ns, an assumed
@@ -236,9 +243,9 @@ Each entry gives the reason. Nothing here is waived.
     two primary networks with their DCCAs). The earliest arrival comes from the minimum column of
     the Trellis speed-grade 7 database, which has no fast corner, and nextpnr gives the global
     networks, the DCCAs and the edge-clock path of `clk_link` no delay. The hold at the fast corner
-    and the skew are therefore not checked until the data sheet confirms them. Each sampler now
-    takes its data through two LUTs, and in run 31 the figures are 0.91 to 1.10 ns (`link_seen`)
-    and 1.33 to 1.43 ns (`mark_seen`). The two bunch-toggle samplers take the toggle on the falling
+    and the skew are therefore not checked until the data sheet confirms them. Each sampler
+    takes its data through two LUTs, and in run 36 the figures are 1.04 to 1.23 ns (`link_seen`)
+    and 1.00 to 1.36 ns (`mark_seen`). The two bunch-toggle samplers take the toggle on the falling
     core edge and do not depend on this skew.
 14. **Length of a PHY reset from `PHY_CONTROL`.** A host that sets and clears bit 0 within one
     REQUEST, as the interface document asks, gives a PHY reset pulse of about 30 Ethernet cycles
@@ -246,9 +253,3 @@ Each entry gives the reason. Nothing here is waived.
     from the register engine's state sequence, not measured. A PHY that needs a longer reset pulse
     cannot get it from `PHY_CONTROL`, and the RESPONSE of that REQUEST leaves while the PHY
     restarts, so the host usually repeats it and gets the cached answer.
-15. **Read delay parity change.** A write of `READ_DELAY` from an even to an odd value moves the
-    capture edge from link phase 2 back to link phase 0. The first record in the new phase leaves
-    at the old edge, 16.67 ns late, and the record after it is not sent, so the clock lane has one
-    gap (`link_readout_tb`, 1 late and 1 lost). The change from odd to even is made only after a
-    core reset in the testbenches, where lost records are allowed, so it is not checked on its
-    own.

@@ -435,3 +435,23 @@ cycles early.
 share the flip-flop of `timing_bus_req` and one reset synchronizer flip-flop was removed: "merged
 into one flip-flop: timing_bus_req, core_bus_req", "309 flip-flops for 155 instances, expected
 310", 1 passed, 2 failed, status 1. A name that no longer has a flip-flop of its own also fails.
+
+## Capture plan per crossing
+
+`make link-ooc` on the link RTL of e88265f (the plan before the core-reset mend of 1f3b8a9, which
+changes two terms of the filler plan), seed 1, every clock a third above its frequency:
+
+| Module | clk_core (120) | clk_link (180) | clk_eth (188) |
+|---|---|---|---|
+| `timing_control` | 270.12 | 402.25 | 196.19 |
+| `link_readout` | 135.94 | 196.54 | 197.59 |
+
+Both modules meet every out-of-context target. The run was not repeated on 1f3b8a9.
+
+| Command | Commit | Result |
+|---|---|---|
+| `make link-tb` | a488ab1 | 38 passed, 0 failed (20 in `link_readout_tb`, 18 in `timing_control_tb`), 51 core resets each with its first filler 12 bits after the last record |
+| `make link-tb` with the unit testbench on the RTL of e88265f | scratch copy | 11 passed, 9 failed in `link_readout_tb`: 404 records made, 331 sent, second copies, fillers while the core ran, the first record after every core reset lost |
+| `link_readout_tb` with its idle-crossing check on the RTL of e88265f | scratch copy | failed: "first filler of a core reset ... 24 bits after the last record" in 24 of 51 core resets |
+| `make link-mutant` | 59fe018 | 29 passed, 0 failed |
+| `make link-lint` | a488ab1 | clean |

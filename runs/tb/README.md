@@ -516,3 +516,51 @@ were merged, also gave 56 passed (96.3 %, 3,149 of 3,270 lines).
 The check that a case with `+link_status_in_reset` really read `LINK_STATUS` during a core reset
 came with 3f452e4, after this run. It was seen to fail on `smoke` run with that plusarg (`LINK_STATUS
 was not read while the core was held in reset`), and `reset_core` passed with it.
+
+## read_delay_parity on the RTL of 019eaa5
+
+The case writes `READ_DELAY` 21, 22, 21 and 20 in mid-traffic with every node sending good
+frames, and logs every record start from 1 us before each write to 5 us after its answer. Run
+alone with its row of `full.list` (seed 49), it fails with 10 failed checks: nine of the case's
+own and the receiver's 6 wrong records. The simulated 157 us took 4.2 s. Every record of the log
+was placed in exactly one crossing, and the change from 20 to 21 passed every check, so the
+placement and the record-time arithmetic hold on a change that the RTL gets right.
+
+| Change | Last crossing b at the old delay | Expected | Seen |
+|---|---|---|---|
+| 20 to 21 | 4810 | every crossing once, from b + 1 on 8.33 ns later | as expected, one interval of 33.333 ns |
+| 21 to 22 | 5121 | every crossing once, from b + 1 on 16.67 ns later | b again 25 ns after its first copy, then a filler record, b + 1 and b + 2 without a record, b + 3 on time |
+| 22 to 21 | 5435 | from b + 2 on 16.67 ns earlier, b + 1 may be skipped, b + 2 to b + 8 may be flagged | b + 1 skipped, b + 2 to b + 8 flagged, b + 2 and b + 3 8.33 ns early at the old edge |
+| 21 to 20 | 5749 | from b + 2 on 8.33 ns earlier, b + 1 may be skipped, b + 2 to b + 8 may be flagged | b again 25 ns after its first copy, then a filler record, b + 1 skipped, b + 2 and b + 3 without a record, b + 4 to b + 8 flagged |
+
+```
+WRONG 21 to 22: 128677.833 ns, offset 20.833 ns, 25.000 ns after the start before, good crossing 5121, 852d6772af2bbffffffd96980270f8250f73cc69bd9e99b9, second copy, 25.000 ns off the record time of READ_DELAY 21
+WRONG 21 to 22: 128702.833 ns, offset 20.833 ns, 25.000 ns after the start before, filler, be5000000000000000000000000000000000000000000000, filler record while the core runs
+FAIL 21 to 22: 2 crossings from 5027 to 5340 without a record (first 5122), expected none
+WRONG 22 to 21: 136544.500 ns, offset 12.500 ns, 25.000 ns after the start before, flagged crossing 5437, 491900000000000000000000000000000000000000000000, -8.333 ns off the record time of READ_DELAY 21
+FAIL 21 to 20: 2 crossings from 5655 to 5968 without a record (first 5751), expected none, crossing 5750 skipped after the last at the old read delay
+```
+
+The flagged records after each decrease come from the aligner, whose first read of each node
+after the skipped start meets the last cycle of that node's previous read. The input chapter
+specifies them, and the case allows them for crossings b + 2 to b + 8 only.
+
+Each of the case's checks was seen to fail with `+plant=` (verification chapter), run with
+`--expect-fail` beside the failures above: `parity_start` (the read-back and the learning
+check), `parity_match` (5 records of the first change matched to no crossing, 7 flagged records
+of the third matched to more than one), `parity_order` (1 record out of crossing order in each
+change), `parity_copy` (a filler record, a second copy, a missing crossing and a record 75 ns off),
+`parity_ignored` (no crossing reaches the new record time), `parity_flagged` (7 and 5 flagged
+records where none is allowed) and `parity_end` (latency, record time and `CONTROL` at the end).
+`smoke` and `filler_core_reset` passed on the same build.
+
+## read_delay_parity on the capture plan
+
+On 6e8ba1d (the capture plan of e88265f with the case) the case passed: every change placed all of
+its 312 to 314 logged records in exactly one crossing each, with no second copy, no filler record
+and none off its record time. The intervals at the four changes were 33.333, 41.667, 33.333 and
+41.667 ns. From 22 to 21 and from 21 to 20 the crossing after b had no record, the skipped event
+start, and b + 2 to b + 8 came flagged. `make tb-parity-faults` on the same build: 7 passed, 0
+failed, each planted check failing. `make tb-full` on a488ab1 (the core-reset mend of the plan and
+the RGMII receive change that eb25e7c reverts) gave 64 passed, 0 failed, 96.4 % line coverage
+(3,183 of 3,301 lines). The release run of eb25e7c repeats it (`runs/release/README.md`).
