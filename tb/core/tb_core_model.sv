@@ -62,6 +62,7 @@ module tb_core_model;
   logic [11:0]  rec_bcn;
   logic [511:0] rec_frame;
   logic         rec_layout;
+  logic [2:0]   rec_ahead;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [15:0]  reg_addr = '0;
