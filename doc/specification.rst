@@ -4739,7 +4739,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from the release run of commit eb25e7c (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
+The figures below are from the release run of commit 7498e9d (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -4875,7 +4875,7 @@ Placement
 .. image:: ../runs/pnr/placement_run36_seed1.png
    :alt: Placement of run 36, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 36, the release run of commit eb25e7c, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 36 meets clk_eth (131.4 to 151.1 MHz), but the placer can split the port's receive parser between the pins and its block RAMs, and in development runs 33 and 34, whose receive capture differed in one register, that route took clk_eth below 125 MHz on two seeds (``runs/pnr/README.md``).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 36, the release run of commit 7498e9d, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 36 meets clk_eth (131.4 to 151.1 MHz), but the placer can split the port's receive parser between the pins and its block RAMs, and in development runs 33 and 34, whose receive capture differed in one register, that route took clk_eth below 125 MHz on two seeds (``runs/pnr/README.md``).
 
 The region trial of run 7 gave these clk_eth figures:
 
@@ -5522,8 +5522,8 @@ plusargs from ``full.list``.
      - 244 settings at their reset values, node clock lost flags and ``node_arst`` 0xFF at time 0,
        every node unit first released at 64.1 us
    * - ``reset_core_l2``
-     - ``LINK_STATUS`` 0x5 read at 210.5 us with the core held in reset (layout copy 2, filler
-       records), 325 filler records in layout 2
+     - ``LINK_STATUS`` 0x7 read at 217.2 us with the core held in reset (layout copy 2, last
+       capture at link phase 2, filler records), 303 filler records in layout 2
 
 Readout under host load
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -124,7 +124,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from the release run of commit eb25e7c (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
+The figures below are from the release run of commit 7498e9d (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
 
 .. list-table::
    :header-rows: 1

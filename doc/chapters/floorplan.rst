@@ -72,7 +72,7 @@ Placement
 .. image:: ../runs/pnr/placement_run36_seed1.png
    :alt: Placement of run 36, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 36, the release run of commit eb25e7c, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 36 meets clk_eth (131.4 to 151.1 MHz), but the placer can split the port's receive parser between the pins and its block RAMs, and in development runs 33 and 34, whose receive capture differed in one register, that route took clk_eth below 125 MHz on two seeds (``runs/pnr/README.md``).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 36, the release run of commit 7498e9d, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 36 meets clk_eth (131.4 to 151.1 MHz), but the placer can split the port's receive parser between the pins and its block RAMs, and in development runs 33 and 34, whose receive capture differed in one register, that route took clk_eth below 125 MHz on two seeds (``runs/pnr/README.md``).
 
 The region trial of run 7 gave these clk_eth figures:
 

@@ -502,8 +502,8 @@ plusargs from ``full.list``.
      - 244 settings at their reset values, node clock lost flags and ``node_arst`` 0xFF at time 0,
        every node unit first released at 64.1 us
    * - ``reset_core_l2``
-     - ``LINK_STATUS`` 0x5 read at 210.5 us with the core held in reset (layout copy 2, filler
-       records), 325 filler records in layout 2
+     - ``LINK_STATUS`` 0x7 read at 217.2 us with the core held in reset (layout copy 2, last
+       capture at link phase 2, filler records), 303 filler records in layout 2
 
 Readout under host load
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,73 +38,71 @@ Outside CI:
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make bitstream` | bitstream of seed 1 with the referenced-bank step, packed, unpacked and checked for VREF |
 | `make tb-full` | every top-level case, both layouts, with line coverage |
+| `make tb-parity-faults` | `read_delay_parity` with each of its seven planted checks, each of which must fail |
 | `make tb-fourstate` | four-state Icarus run, no unknown output after reset |
 | `make tb-netlist` | 13 cases on the synthesized netlist: smoke, registers, readout, the host-only domain resets, `settings_eth`, `reset_held`, `no_board_reset` |
 | `make eth-tb-netlist` | the 127 checks of `make eth-tb` on the synthesized Ethernet port, with the cell models of the netlist run |
 | `make long` | full-length runs: 20,000 accepts at 200 kHz, readout at the trigger rules' rate under host load (`make long-flood`), bunch and node clock recovery with a 15 ms PLL lock, protocol case 6 |
-| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.3 run ended with its count (13 passed, 0 failed) 57 minutes after its start (`runs/release/README.md`) |
+| `make release` | all of the above from a clean checkout, in five chains side by side, ending with a pass and fail count; each target logs into `build/release/logs`. It first installs any missing Debian tool (rumur included) when run as root, or stops and names what is missing (`scripts/release_tools.sh`). The release 2.4 run ended with its count (14 passed, 0 failed) 48 minutes after its start (`runs/release/README.md`) |
 
 `build/` holds every output. You can point it at a cache folder by hand to keep results between
 checkouts; it is never committed.
 
 ## Status
 
-Release 2.3 is commit 5bac3d6, and its release run is recorded in `runs/release/README.md`
-(releases 2.2, 2.1 and 2.0 keep their figures in the same record). Release 2.3 mends one fault
-of release 2.2 and the two limits that the first layout of that mend showed (design review rows
-H1 to H3):
+Release 2.4 is commit 7498e9d, and its release run is recorded in `runs/release/README.md`
+(releases 2.3 to 2.0 keep their figures in the same record). Release 2.4 mends one fault of
+release 2.3 (design review rows H4 and H5):
 
-- At configuration and after a board reset the record phase takes the phase of the reset read
-  delay, so the filler records before the core's first record leave at the record time and the
-  clock lane keeps its pattern into the first record.
-- The link toggle and the crossing mark reach their same-edge samplers through two kept LUTs
-  each, so the same-edge hold no longer rests on placement.
-- Each receiver's learn logic in the aligner registers the BCN valid flag, the BCN and the orbit
-  bits itself, so no shared register crosses the die into it.
+- The output link chooses the capture edge of every record from the core phase of that record's
+  own `rec_valid`, from a plan that the core side makes half a crossing ahead. At a change of the
+  read delay's parity the capture edge follows the first record in the new phase, and only the
+  crossing of a skipped event start goes without a record.
+- Filler records are sent only from a core reset until the core's first record, and never where
+  they would keep a record out.
 
-The firmware version register reads 2.3. No layout or bitstream is patched by hand, and the
+The firmware version register reads 2.4. No layout or bitstream is patched by hand, and the
 design has no engineering-change script: every figure comes from `make release` on the committed
 RTL, with the referenced-bank step of `scripts/vref_config.py` inside the bitstream flow. The
-figures below come from the release run of 5bac3d6 unless a row names another run, and the
-commits after 5bac3d6 change documents, run records and one check of `link_readout_tb`, which
-now lets only the first record at a capture edge change leave late (`make link-tb`: 36 passed on
-9361d7c). The record
-time and the latency are those of releases 2.0 to 2.2. The earliest frame of `latency_0` takes
-221,750 ps (17.74 core cycles) from pin to pin in both layouts. Two targets of the table are not
-met: the out-of-context margin of the input subsystem (known issue 3) and referenced inputs for
+figures below come from the release run of 7498e9d unless a row names another run, and the
+commits after 7498e9d change documents and run records only. The record time and the latency are
+those of releases 2.0 to 2.3. The earliest frame of `latency_0` takes 221,750 ps (17.74 core cycles) from pin to pin in
+both layouts. Three targets of the table are not met: clk_core at 95 MHz on seed 4 (known issue
+6), the out-of-context margin of the input subsystem (known issue 3) and referenced inputs for
 nodes 5 to 7 (known issues 1 and 2). The same-edge hold rests on an assumed clock skew and is not
 checked at the fast corner (known issue 13), and the margin of clk_eth on each seed rests on
-placement, 1.1 % on seed 1 (known issue 12).
+placement (known issue 12).
 
 | Target | Figure | Met |
 |---|---|---|
-| every record bit-exact against the reference model, both layouts | `make tb-full`: 63 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test` (in `make ci`) passed | yes |
+| every record bit-exact against the reference model, both layouts | `make tb-full`: 64 passed, 0 failed, 0 wrong records or datagrams; `make core-model-test` (in `make ci`) passed | yes |
 | pin-to-pin latency at most 19 core cycles (237.5 ns), earliest frame included | 221,750 ps worst (17.74 cycles), `latency_0` and `latency_0_l2` of `make tb-full` | yes |
 | identical latency after every reset | `relock`, `relock_l2`, each domain reset alone, `settings_eth`, `layout_change` and `no_board_reset` in `make tb-full` | yes |
 | each reset alone in mid-traffic, a transfer in the first cycle after it | the seven `reset_*` cases and their host-only variants, each first-cycle access checked against its documented outcome; `reset_held`; `layout_cut`; `filler_core_reset`, `filler_start` and `filler_board_reset` for the filler records' timing through a core reset, from configuration and after a `board_reset_n` pulse; `restart_eth_outage` for an Ethernet reset that ends while the core is in reset (`make tb-full`) | yes |
+| every record sent once, at its record time, through a change of the read delay's parity | `read_delay_parity` (`make tb-full`): `READ_DELAY` 20, 21, 22, 21 and 20 in mid-traffic, every crossing of 312 to 314 logged records once, in crossing order, at its record time, no filler record, only the skipped start's crossing missing at a decrease; each of its seven planted checks fails (`make tb-parity-faults`); `link_readout_tb` through 33 phase changes and 51 core resets (`make link-tb`, in `make ci`) | yes |
 | status outputs true while the clocks are absent | `aligned_outage`: `led` 0x1 and `STATUS` 0x1 over a bunch clock outage, link aligned clear over a board reset pulse (`make tb-full`) | yes |
 | register reset values after a board reset and at configuration | `no_board_reset`: 244 settings read back at their reset values; `mdio_board_reset` and `mdio_board_reset_random`: `MDIO_STATUS` 0 after a board and an Ethernet reset (`make tb-full`) | yes |
-| line coverage of the RTL at least 90 % | 96.4 % (3,175 of 3,293 lines), `make tb-full` | yes |
+| line coverage of the RTL at least 90 % | 96.4 % (3,186 of 3,304 lines), `make tb-full` | yes |
 | four-state run, no unknown output after reset | `make tb-fourstate`: 11 passed, 0 failed | yes |
 | smoke test on the synthesized netlist | `make tb-netlist`: 13 passed, 0 failed | yes |
-| every clock met with hold on all four seeds | `make pnr-seeds` (run 31 of `runs/pnr/README.md`): every clock met with no hold violation on seeds 1 to 4, clk_eth 126.36, 140.63, 129.99 and 147.56 MHz (known issue 12) | yes |
-| clk_core at least 95 MHz on all four seeds | 103.36, 99.76, 97.00 and 103.34 MHz; in development run 29 (ba1b634), before the aligner's learn copies, seed 1 missed at 93.37 MHz | yes |
-| each seed placed and routed within 60 minutes | 1,586 to 1,745 s per seed, placement 559 to 714 s, routing 919 to 1,080 s, four seeds side by side beside the other chains | yes |
-| every routed clock crossing listed, synchronized and bounded, alignment buffer included | 137 passed, 0 failed on each of the four seeds: crossing mark 2.01 to 2.27 ns (bound 3.6 ns), half-cycle samplers 1.06 to 1.43 ns (5.7 ns), `clk_eth` to `clk_core` Gray pointer 1.57 to 1.66 ns (8.0 ns), record path 3.62 to 4.31 ns (6.5 ns) | yes |
-| same-edge hold of the related-clock samplers at least the assumed 0.5 ns skew | `link_seen` 0.91 to 1.10 ns and `mark_seen` 1.33 to 1.43 ns on the four seeds, from the minimum figures of speed grade 7, each through two LUTs; in development run 29 (ba1b634), without them, `link_seen` had 0.45 ns on seed 2 (known issue 13) | yes, at the grade 7 minimum figures, with the skew assumed |
-| accept and BCR window, 0 to 6.5 ns from the routed delays | 1.66 to 2.85 ns on the four seeds, with the global clock network taken as no delay (known issue 8) | yes, with that assumption |
-| register bus route of the input subsystem within the 8 ns clk_eth period, every hop of every node unit | 72 of 72 hops on each seed, worst 6.74, 5.69, 6.55 and 5.66 ns | yes |
+| every clock met with hold on all four seeds | `make pnr-seeds` (run 36 of `runs/pnr/README.md`): every clock met with no hold violation on seeds 1 to 4, clk_eth 151.10, 131.35, 137.29 and 141.00 MHz (known issue 12) | yes |
+| clk_core at least 95 MHz on all four seeds | 96.14, 102.15, 98.85 and 89.77 MHz (known issue 6) | no, seed 4 |
+| each seed placed and routed within 60 minutes | placement 468 to 539 s, routing 572 to 828 s, four seeds side by side beside the other chains | yes |
+| every routed clock crossing listed, synchronized and bounded, alignment buffer included | 137 passed, 0 failed on each of the four seeds: crossing mark 1.73 to 2.05 ns (bound 3.6 ns), half-cycle samplers 1.09 to 1.32 ns (5.7 ns), `clk_eth` to `clk_core` Gray pointer 1.57 to 1.69 ns (8.0 ns), record path and capture plan 2.90 to 2.98 ns (6.5 ns) | yes |
+| same-edge hold of the related-clock samplers at least the assumed 0.5 ns skew | `link_seen` 1.04 to 1.23 ns and `mark_seen` 1.00 to 1.36 ns on the four seeds, from the minimum figures of speed grade 7, each through two LUTs (known issue 13) | yes, at the grade 7 minimum figures, with the skew assumed |
+| accept and BCR window, 0 to 6.5 ns from the routed delays | 2.16 to 3.05 ns on the four seeds, with the global clock network taken as no delay (known issue 8) | yes, with that assumption |
+| register bus route of the input subsystem within the 8 ns clk_eth period, every hop of every node unit | 72 of 72 hops on each seed, worst 5.45, 5.83, 5.39 and 5.84 ns | yes |
 | every port pinned with its I/O standard | `make pins`: 17 passed, 0 failed, `test_vref` 5 passed (in `make ci`) | yes |
 | banks 2, 3, 6 and 7 at 2.5 V with referenced node inputs | `make bitstream`: banks 2, 3, 6 and 7 at VCCIO 2.5 V with VREF on, nodes 0 to 4 on SSTL18_I, `check_vref` pass (89 PIOs in 29 tiles compared bit by bit); nodes 5 to 7 on LVCMOS25 in banks without VREF | nodes 0 to 4 only (known issues 1 and 2) |
-| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,301,123 bytes, unpacked and checked | yes |
+| bitstream packs | `make bitstream` of seed 1: `ecppack --compress`, 1,301,699 bytes, unpacked and checked | yes |
 | readout of 200 kHz of accepts | `make long-readout`: 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, 0 lost, derandomizer peak 189 words against the derived 416, busy never asserted, 3,791,540 records, 0 wrong | yes |
 | readout first while the host loads the port | `make long-flood`: 2,000 accepts at 221.9 kHz with back-to-back spy reads of the largest RESPONSE, 122 ARP requests and a flood of 826 largest echo requests; 2,000 datagrams, 0 wrong, peak 189 words against the derived 416, busy never asserted, every RESPONSE, ARP and echo reply checked | yes |
 | ICMP echo | `make eth-tb` (in `make ci`): 127 passed, 0 failed, with the echo cases of the verification chapter | yes |
 | resume within 50 ms of the bunch clock returning, without host action | `make long-recovery`: real restart timer, 1 ms qualification windows, PLL lock 15 ms; good records 17.196 ms after a return just before a restart, 32.194 ms in the worst case (restart cutting a lock in progress) and 31.972 ms after a 2 ms outage; `make long-recovery-node`: a 5 ms node clock outage, good records 2.908 ms after the return | yes |
-| each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.16 and `link_readout` 199.56 MHz on seed 1 (fcb8755, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). None of these was run again on the RTL of release 2.2 or 2.3, whose aligner and clock unit changed | no |
+| each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.19 MHz and `link_readout` 196.54 MHz (clk_link), 197.59 MHz (clk_eth) and 135.94 MHz (clk_core) on seed 1 (e88265f, before the core-reset mend of the capture plan, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). The core, port and input runs were not repeated on the RTL of releases 2.2 to 2.4, whose aligner, clock unit and core port changed | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 5bac3d6 with an empty HOME passed in 498 s, beside the end of the release run; `make ci` inside the release run passed in 16 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 7498e9d with an empty HOME: @CI@; `make ci` inside the release run passed in 12 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | @CIMET@ |
 
 ## Known issues
 
@@ -130,7 +128,7 @@ Each entry gives the reason. Nothing here is waived.
    bank. In the full device no clk_eth limit of runs 19 and 20 lies in the input subsystem, and
    every routed seed times each hop of the register bus route between the boundary and every node
    unit (`make boundary-routes`, section "Full-device register bus route" of
-   `runs/input/README.md`). In the release 2.3 run the worst hop is 6.74, 5.69, 6.55 and 5.66 ns
+   `runs/input/README.md`). In the release 2.4 run the worst hop is 5.45, 5.83, 5.39 and 5.84 ns
    on the four seeds, against the 8 ns period. Not tried: a registered copy of the status valid flag,
    and no reset on the idle request registers.
 4. **Floorplan.** A region for the Ethernet port beside bank 0 made clk_eth worse on two of three

@@ -1144,11 +1144,7 @@ Every clock is met with no hold violation on all four seeds, clk_core is at leas
 and each seed took 1,586 to 1,745 s. The clk_eth limit of seed 1 is the receive parser route of
 run 30, with 1.1 % of margin (known issue 12 of the README).
 
-![Placement of run 31, seed 1](placement_run31_seed1.png)
-
-Seed 1 of release run 31, one tile per pixel group, coloured by the unit with the most cells
-there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
-control purple, Ethernet port green.
+The placement picture of run 31 was replaced by that of run 36.
 
 ## Run 32, commit 81fef4d, capture plan per crossing, first layout, development run
 
@@ -1233,3 +1229,26 @@ Info: 4.16 ns logic, 6.97 ns routing
 Of the two receive captures, only this one gave a layout that meets every clock on all four
 seeds, so the release keeps it (eb25e7c reverts f441c5d). Run 32's clk_eth_rx miss depends on
 placement and is not seen in runs 35 and 36.
+
+## Run 36, release 2.4 run, commit 7498e9d
+
+`make pnr-seeds` inside the release run of 7498e9d (`runs/release/README.md`), four seeds side
+by side beside the other chains, from an empty build folder. The RTL is that of run 35, and every
+clock, crossing, window and route figure of the four routed seeds equals run 35's, placement and
+routing times apart:
+
+| Seed | clk_core | clk_eth | clk_eth_rx | Hold | Crossings | `link_seen` | `mark_seen` | Record path | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 96.14 | 151.10 | 186.67 | 0 | 137 passed | 1.23 ns | 1.36 ns | 2.95 ns | 489 s | 828 s |
+| 2 | 102.15 | 131.35 | 176.83 | 0 | 137 passed | 1.04 ns | 1.00 ns | 2.90 ns | 468 s | 761 s |
+| 3 | 98.85 | 137.29 | 175.72 | 0 | 137 passed | 1.20 ns | 1.20 ns | 2.97 ns | 495 s | 614 s |
+| 4 | **89.77** | 141.00 | 179.60 | 0 | 137 passed | 1.04 ns | 1.25 ns | 2.98 ns | 539 s | 572 s |
+
+Every clock is met with no hold violation on all four seeds. Seed 4 is below the 95 MHz bar on
+clk_core, on the gain multiplier route of run 35 (README known issue 6).
+
+![Placement of run 36, seed 1](placement_run36_seed1.png)
+
+Seed 1 of release run 36, one tile per pixel group, coloured by the unit with the most cells
+there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
+control purple, Ethernet port green.

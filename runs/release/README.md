@@ -1,3 +1,60 @@
+# Release 2.4
+
+Release 2.4 is commit 7498e9d. The output link chooses the capture edge of every record from the
+core phase of that record's own `rec_valid`, from a plan that the core side makes half a crossing
+ahead from the core's announced records (`rec_ahead`), and filler records are sent only from a
+core reset until the core's first record (design review rows H4 and H5). The firmware version
+register reads 2.4. `make release` ran on 7498e9d as one invocation from a clean clone, with
+`build/` empty.
+
+## The release run of 7498e9d
+
+Started at 12:56:18 and ended at 13:44:29 with its own count:
+
+```
+release: pass pnr-seeds
+...
+release: pass tb-netlist
+14 passed, 0 failed
+```
+
+| Target | Start to end | Result |
+|---|---|---|
+| `pnr-seeds` | 12:59 to 13:23 | 4 passed, 0 failed: every clock met with no hold violation on all four seeds, 137 crossings passed on each (run 36 of `runs/pnr/README.md`) |
+| `bitstream` | 13:23 to 13:26 | 1,301,699 bytes, `check_vref` pass (89 PIOs in 29 tiles) |
+| `ci` | 12:59 to 13:11 | passed, `link-tb` 38 passed, `eth-tb` 127 passed, the planted-fault check 10 passed, `crossings-test` 12 passed |
+| `model` | 13:11 to 13:14 | 8 passed, 0 failed |
+| `tb-fourstate` | 13:14 to 13:15 | 11 passed, 0 failed |
+| `tb-full` | 12:59 to 13:10 | 64 passed, 0 failed, line coverage 96.4 % (3,186 of 3,304 lines), `latency_0` at 221,750 ps |
+| `tb-parity-faults` | 13:10 to 13:10 | 7 passed, 0 failed: each planted check of `read_delay_parity` makes it fail |
+| `tb-netlist` | 13:10 to 13:36 | 13 passed, 0 failed |
+| `long-readout` | 12:59 to 13:41 | 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, busy never asserted, derandomizer occupancy peak 189 words against the derived 416, 3,791,540 records, 0 wrong |
+| `long-flood` | 13:41 to 13:44 | 2,000 accepts at 221.9 kHz, 2,000 datagrams, 0 wrong, peak 189 words, busy never asserted, 247 spy reads, 122 ARP and 826 echo requests, every reply right |
+| `long-recovery` | 12:59 to 13:18 | 3 passed: good records 17.196, 31.972 and 32.194 ms after the bunch clock returns |
+| `long-recovery-node` | 13:18 to 13:21 | good records 2.908 ms after a 5 ms node clock outage |
+| `long-protocol` | 13:21 to 13:24 | 10 passed, 0 failed |
+| `long-protocol-mutant` | 13:24 to 13:27 | caught (7 passed, 3 failed on the mutant) |
+
+| Seed | clk_core | clk_eth | clk_eth_rx | Worst node clock | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 96.14 | 151.10 | 186.67 | 113.65 | 2.30 to 3.05 ns | 5.45 ns | 489 s | 828 s |
+| 2 | 102.15 | 131.35 | 176.83 | 116.93 | 2.48 to 2.90 ns | 5.83 ns | 468 s | 761 s |
+| 3 | 98.85 | 137.29 | 175.72 | 110.10 | 2.69 to 2.81 ns | 5.39 ns | 495 s | 614 s |
+| 4 | **89.77** | 141.00 | 179.60 | 111.84 | 2.16 to 2.57 ns | 5.84 ns | 539 s | 572 s |
+
+Clock figures are in MHz. Resources of seed 1: 44,230 TRELLIS_COMB, 42,386 TRELLIS_FF, 90
+DP16KD, 50 MULT18X18D, 14 DCCA. Seed 4 is below the 95 MHz bar on clk_core (README known
+issue 6). The flow checks the clock targets, not the bar, so `pnr-seeds` passes.
+
+The new top-level case `read_delay_parity` ran in `tb-full` and passed. It failed on the RTL of
+release 2.3 with second copies, filler records while the core ran, lost and early records
+(`runs/tb/README.md`). It does not run on the netlist.
+
+A first release run on eb25e7c, started at 12:42:55, was stopped at 12:57, because its `ci` chain
+failed in `core-model-test`: `tb_core_model` connects the core by wildcard and had no `rec_ahead`
+signal. 7498e9d declares it and changes nothing else, and `make core-model-test` passed on it
+(38,405 passed) before this run started.
+
 # Release 2.3
 
 Release 2.3 is commit 5bac3d6. It starts the record phase from the phase of the reset read

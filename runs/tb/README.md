@@ -563,4 +563,4 @@ and none off its record time. The intervals at the four changes were 33.333, 41.
 start, and b + 2 to b + 8 came flagged. `make tb-parity-faults` on the same build: 7 passed, 0
 failed, each planted check failing. `make tb-full` on a488ab1 (the core-reset mend of the plan and
 the RGMII receive change that eb25e7c reverts) gave 64 passed, 0 failed, 96.4 % line coverage
-(3,183 of 3,301 lines). The release run of eb25e7c repeats it (`runs/release/README.md`).
+(3,183 of 3,301 lines). The release run of 7498e9d repeats it (`runs/release/README.md`).
