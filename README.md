@@ -102,7 +102,7 @@ placement (known issue 12).
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.19 MHz and `link_readout` 196.54 MHz (clk_link), 197.59 MHz (clk_eth) and 135.94 MHz (clk_core) on seed 1 (e88265f, before the core-reset mend of the capture plan, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). The core, port and input runs were not repeated on the RTL of releases 2.2 to 2.4, whose aligner, clock unit and core port changed | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 7498e9d with an empty HOME: @CI@; `make ci` inside the release run passed in 12 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | @CIMET@ |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 7498e9d with an empty HOME passed in 412 s, after the release run; `make ci` inside the release run passed in 12 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed) | yes |
 
 ## Known issues
 
