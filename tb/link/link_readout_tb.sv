@@ -333,7 +333,6 @@ module link_readout_tb;
   realtime     frame_last = -1.0;
   bit          frame_last_filler = 1'b0;
   bit          entry_pending = 1'b0;
-  realtime     entry_time = 0.0;
   int          entry_gaps [int];
 
   initial
@@ -402,6 +401,12 @@ module link_readout_tb;
         void'(link_queue.pop_front());
       end
   end
+
+  // No record late, different, lost or sent twice, no filler or clock lane error
+  function automatic bit link_clean();
+    return latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
+           pattern_errors == 0 && filler_errors == 0;
+  endfunction
 
   task automatic take_record(input realtime first_bit);
     logic [RECORD_BITS-1:0] record;
@@ -666,7 +671,6 @@ module link_readout_tb;
     link_queue.delete();
     grace_until = $realtime + 60.0;
     entry_pending = !filler_allowed && records_on && drop_percent == 0;
-    entry_time = $realtime;
     filler_allowed = 1'b1;
     epoch_lossy[restart_index] = 1;
     restart_index = restart_index + 1;
@@ -821,8 +825,7 @@ module link_readout_tb;
     expect_true(fillers_seen == fillers_before, $sformatf("%0d fillers while the core runs", fillers_seen - fillers_before));
     reg_access(1'b0, 12'h00A, '0, value, error);
     expect_true(!error && value == 32'd0, $sformatf("link status %0h, capture at link phase 0 expected", value));
-    expect_true(latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
-                pattern_errors == 0 && filler_errors == 0, "link errors");
+    expect_true(link_clean(), "link errors");
     end_test();
 
     // Fillers from a core reset up to the first record, at the edge of the phase before the
@@ -850,8 +853,7 @@ module link_readout_tb;
       expect_true(records_seen - words >= 20, $sformatf("%0d records after the reset", records_seen - words));
     end
     expect_true(record_shift % 2 == 0, "records not back in core phase 0");
-    expect_true(latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
-                pattern_errors == 0 && filler_errors == 0, "link errors");
+    expect_true(link_clean(), "link errors");
     end_test();
 
     // Core reset in mid-readout, FIFO pointers swept over the whole range
@@ -1152,8 +1154,7 @@ module link_readout_tb;
     wait_crossings(20);
     expect_true(records_seen - words >= 15, $sformatf("%0d records after the board reset", records_seen - words));
     expect_true(link_copy == 1'b1, "last record on the link not in layout 2");
-    expect_true(latency_errors == 0 && record_mismatches == 0 && records_lost == 0 && second_copies == 0 &&
-                pattern_errors == 0 && filler_errors == 0, "link errors");
+    expect_true(link_clean(), "link errors");
     end_test();
 
     // Layout 1 again
