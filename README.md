@@ -65,7 +65,8 @@ The firmware version register reads 2.4. No layout or bitstream is patched by ha
 design has no engineering-change script: every figure comes from `make release` on the committed
 RTL, with the referenced-bank step of `scripts/vref_config.py` inside the bitstream flow. The
 figures below come from the release run of 7498e9d unless a row names another run, and the
-commits after 7498e9d change documents and run records only. The record time and the latency are
+commits after 7498e9d change documents, run records and, without changing a check, the
+structure of `link_readout_tb` (`make link-tb`: 38 passed on 2277fbe). The record time and the latency are
 those of releases 2.0 to 2.3. The earliest frame of `latency_0` takes 221,750 ps (17.74 core cycles) from pin to pin in
 both layouts. Three targets of the table are not met: clk_core at 95 MHz on seed 4 (known issue
 6), the out-of-context margin of the input subsystem (known issue 3) and referenced inputs for
