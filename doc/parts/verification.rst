@@ -361,7 +361,14 @@ in ``rtl/`` only, and fails when less than 90 % of them were executed.
      - reads and writes of every unit with their exact answers, refusals (read-only, unused
        offsets, units 5 to 7, address bits 23:16, unknown op), a repeat answered from the cache,
        protocol cases 7 to 11, and two host restarts whose first writes use the old session's
-       last sequence number and a lower one (design review R7)
+       last sequence number and a lower one (design review R7). ``FRAMES`` of every receiver
+       is read twice, one request per receiver, the second read about 20 us after the first.
+       The first value must be above 0 and no more than the frames that the node model has
+       finished at the pins. The advance must lie between the frames that the node finished
+       from the reply of the first read to the send of the second and those from the send of
+       the first to the reply of the second, with 2 frames more on either side for the
+       receiver's pipeline and the age of the status copy. ``STATUS`` of every receiver must
+       show lock after each round
    * - ``calibration``
      - twelve different eta values in every frame and a good frame on every crossing. In each
        round eight words of the inactive half are written with random factors (511 and 0 among
@@ -741,6 +748,8 @@ A copy builds when Verilator and slang (the synthesis front end) both elaborate 
 drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators. Rows F7 to
 F11 were drawn with ``--since`` from the lines changed since release 1.0, and rows F13 and F15
 with ``--lines rtl/core/core_sums.sv:269-273`` from the rounding of the excluded tower vector.
+Rows F5, F6 and F19 are in state ``directed``: each names a fault chosen by hand, not drawn, and
+is run like the drawn rows. F19 lies in ``rtl/input``, which no pool of the draw covers.
 A row in state ``equivalent``, ``gone`` or ``unbuilt`` is kept as a record and not run, and
 another row is drawn in its place.
 
@@ -825,6 +834,10 @@ another row is drawn in its place.
        to one, drawn in place of F9
      - ``core-model-test``
      - caught
+   * - F19
+     - ``node_receiver.sv``, the frame counter counts down
+     - ``tb-smoke``
+     - caught by the ``FRAMES`` reads of the ``registers`` case
 
 F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` on ``timing_control`` with and without the change prove all 3243 equivalence

@@ -36,6 +36,82 @@
         host_next_reply(reply, reply_timeout_ns);
     endtask
 
+    // Frames that each node model has finished at the pins
+    function automatic void node_frames_sent(output int sent [8]);
+        sent[0] = nodes[0].node.frames_sent;
+        sent[1] = nodes[1].node.frames_sent;
+        sent[2] = nodes[2].node.frames_sent;
+        sent[3] = nodes[3].node.frames_sent;
+        sent[4] = nodes[4].node.frames_sent;
+        sent[5] = nodes[5].node.frames_sent;
+        sent[6] = nodes[6].node.frames_sent;
+        sent[7] = nodes[7].node.frames_sent;
+    endfunction
+
+    // Read FRAMES of every receiver, one request per receiver, with the frames that its node
+    // had finished when the request was sent and when its reply was taken. Then read STATUS of
+    // every receiver in one request.
+    task automatic frames_read(output logic [31:0] frames [8], output int at_send [8], output int at_reply [8],
+                               output logic [31:0] status [8], output bit answered);
+        logic [63:0] operations [$];
+        logic [71:0] answers [$];
+        bytes_t reply;
+        int sent [8];
+        answered = 1'b1;
+        for (int n = 0; n < 8; n++) begin
+            node_frames_sent(sent);
+            at_send[n] = sent[n];
+            host_transact({read_op((24'(8 + n) << 12) | 24'h002)}, answers, reply);
+            node_frames_sent(sent);
+            at_reply[n] = sent[n];
+            frames[n] = answers.size() == 1 ? answers[0][39:8] : 32'h0;
+            if (answers.size() != 1 || answers[0][7:0] != 8'd0)
+                answered = 1'b0;
+        end
+        for (int n = 0; n < 8; n++)
+            operations.push_back(read_op((24'(8 + n) << 12) | 24'h001));
+        host_transact(operations, answers, reply);
+        for (int n = 0; n < 8; n++) begin
+            status[n] = answers.size() == 8 ? answers[n][39:8] : 32'h0;
+            if (answers.size() != 8 || answers[n][7:0] != 8'd0)
+                answered = 1'b0;
+        end
+    endtask
+
+    // FRAMES counts one per frame that ends in CONFIRM or LOCKED. Two reads 20 us apart, with
+    // every receiver locked after each, must differ by the frames that the node finished at the
+    // pins between them. The time at which a read takes the count is only known to lie between
+    // the send of its request and the receipt of its reply, so the bounds take the node's count
+    // at both ends, and FRAMES_LAG frames more on either side cover the receiver's pipeline from
+    // the pins to the frame end and the age of the status copy in the Ethernet domain. No read
+    // can count more frames than the node has finished since time 0.
+    localparam int FRAMES_LAG = 2;
+
+    task automatic frames_counted();
+        logic [31:0] status [2][8];
+        logic [31:0] frames [2][8];
+        int at_send [2][8];
+        int at_reply [2][8];
+        bit answered [2];
+        frames_read(frames[0], at_send[0], at_reply[0], status[0], answered[0]);
+        #20000;
+        frames_read(frames[1], at_send[1], at_reply[1], status[1], answered[1]);
+        require(answered[0] && answered[1], "FRAMES and STATUS of every receiver read twice, status 0");
+        for (int n = 0; n < 8; n++) begin
+            logic [31:0] counted = frames[1][n] - frames[0][n];
+            longint low = longint'(at_send[1][n] - at_reply[0][n] - FRAMES_LAG);
+            longint high = longint'(at_reply[1][n] - at_send[0][n] + FRAMES_LAG);
+            require(status[0][n][2] && status[1][n][2],
+                    $sformatf("node %0d locked after both reads (STATUS %h, %h)", n, status[0][n], status[1][n]));
+            require(frames[0][n] > 32'd0 && longint'(frames[0][n]) <= longint'(at_reply[0][n]),
+                    $sformatf("node %0d FRAMES %0d at the first read, %0d frames sent", n, frames[0][n],
+                              at_reply[0][n]));
+            require(longint'(counted) >= low && longint'(counted) <= high,
+                    $sformatf("node %0d FRAMES advanced by %0d, %0d to %0d frames sent between the reads", n,
+                              counted, at_send[1][n] - at_reply[0][n], at_reply[1][n] - at_send[0][n]));
+        end
+    endtask
+
     // R7 and the register protocol cases 7 to 11
     task automatic case_registers();
         logic [63:0] operations [$];
@@ -93,6 +169,9 @@
             expected.push_back(refused(read_op(unit | 24'h0FF), 2));
         end
         host_expect(operations, expected, "register access to every unit");
+
+        // FRAMES of every receiver counts its frames in CONFIRM and LOCKED
+        frames_counted();
 
         // ARP for the board address
         host_send_frame(arp_frame(1'b1, HOST_MAC, HOST_IP, 48'h0, BOARD_IP));

@@ -215,7 +215,11 @@ Each entry gives the reason. Nothing here is waived.
     `filler_board_reset` that watched `led[1]` with edge processes made three layout 2 cases
     (`readout_l2`, `reset_core_l2`, `reset_link_l2`) wait there until the time-out. The case polls
     `led[1]` instead and every case passes, but a later change to the testbench's processes can
-    bring the hang back.
+    bring the hang back. `registers` bounds each `FRAMES` read by the node model's frame count at
+    the send of its request and at the receipt of its reply, which lie about 10 frames apart, so
+    a counter that is off by a few frames passes. No testbench reads `BCN_ERRORS` or `LOCKS` of a
+    node receiver, clears the five counters with `COMMAND` bit 0, or reads the counters after a
+    node reset.
 10. **Recovery runs start with a short lock.** The bunch-clock recovery cases use the PLL model's
     2.5 us lock at start-up and switch to the assumed 15 ms only once the board runs, to save
     simulated time. The recovery itself is measured with the 15 ms lock.

@@ -564,3 +564,21 @@ start, and b + 2 to b + 8 came flagged. `make tb-parity-faults` on the same buil
 failed, each planted check failing. `make tb-full` on a488ab1 (the core-reset mend of the plan and
 the RGMII receive change that eb25e7c reverts) gave 64 passed, 0 failed, 96.4 % line coverage
 (3,183 of 3,301 lines). The release run of 7498e9d repeats it (`runs/release/README.md`).
+
+## FRAMES in the registers case
+
+The `registers` case reads `FRAMES` of every receiver twice, one request per receiver, and
+bounds each advance by the node model's frame count at the send and reply of the two reads.
+On the working tree that became the commit after ba69356, `registers` alone passed: every
+receiver's `FRAMES` advanced by 205 between the two rounds, where the bounds were 195 (or 196)
+to 214 (or 215) frames sent, and the first reads gave 219 to 284, against 559 to 626 frames sent
+since time 0 (the counters start when the node units leave reset at about 64 us).
+
+Seen failing:
+
+- `scripts/plant_faults.py run F19` (the frame counter counting down): `make tb-smoke` in the
+  copy failed in `registers` alone, with 16 checks failed. The first reads gave 4294967012 to
+  4294967077, and every advance was 4294967091.
+- A scratch copy with the counter held (`frame_count <= frame_count`) and two testbench faults,
+  node 0's `STATUS` read at an unused offset and node 1's lock bit masked: 19 checks failed,
+  the answer check, the lock check of nodes 0 and 1, and every first read and advance at 0.
