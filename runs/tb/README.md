@@ -569,10 +569,11 @@ the RGMII receive change that eb25e7c reverts) gave 64 passed, 0 failed, 96.4 % 
 
 The `registers` case reads `FRAMES` of every receiver twice, one request per receiver, and
 bounds each advance by the node model's frame count at the send and reply of the two reads.
-On the working tree that became the commit after ba69356, `registers` alone passed: every
-receiver's `FRAMES` advanced by 205 between the two rounds, where the bounds were 195 (or 196)
-to 214 (or 215) frames sent, and the first reads gave 219 to 284, against 559 to 626 frames sent
-since time 0 (the counters start when the node units leave reset at about 64 us).
+On 255313f `registers` passed in `make tb-full` and in `make tb-netlist`, with the same figures
+in both. Every receiver's `FRAMES` advanced by 205 between the two rounds, while its node sent
+195 or 196 to 214 or 215 frames between the reads (the bounds are 2 frames wider on each side).
+The first reads gave 219 to 284, against 559 to 626 frames sent since time 0, because the
+counters count from the first candidate after the node units leave reset at about 64 us.
 
 Seen failing:
 
@@ -582,3 +583,7 @@ Seen failing:
 - A scratch copy with the counter held (`frame_count <= frame_count`) and two testbench faults,
   node 0's `STATUS` read at an unused offset and node 1's lock bit masked: 19 checks failed,
   the answer check, the lock check of nodes 0 and 1, and every first read and advance at 0.
+
+On 255313f: `make tb-full` 64 passed, 0 failed, line coverage 96.4 % (3,186 of 3,304 lines);
+`make tb-netlist` 13 passed, 0 failed; `.ci/run` from a fresh clone with an empty HOME passed in
+541 s, its planted-fault check 11 passed, 0 failed, F19 caught.
