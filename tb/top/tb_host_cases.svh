@@ -36,16 +36,18 @@
         host_next_reply(reply, reply_timeout_ns);
     endtask
 
-    // Frames that each node model has finished at the pins
-    function automatic void node_frames_sent(output int sent [8]);
-        sent[0] = nodes[0].node.frames_sent;
-        sent[1] = nodes[1].node.frames_sent;
-        sent[2] = nodes[2].node.frames_sent;
-        sent[3] = nodes[3].node.frames_sent;
-        sent[4] = nodes[4].node.frames_sent;
-        sent[5] = nodes[5].node.frames_sent;
-        sent[6] = nodes[6].node.frames_sent;
-        sent[7] = nodes[7].node.frames_sent;
+    // Frames that node n's model has finished at the pins
+    function automatic int frames_sent_by(input int n);
+        case (n)
+            0: return nodes[0].node.frames_sent;
+            1: return nodes[1].node.frames_sent;
+            2: return nodes[2].node.frames_sent;
+            3: return nodes[3].node.frames_sent;
+            4: return nodes[4].node.frames_sent;
+            5: return nodes[5].node.frames_sent;
+            6: return nodes[6].node.frames_sent;
+            default: return nodes[7].node.frames_sent;
+        endcase
     endfunction
 
     // Read FRAMES of every receiver, one request per receiver, with the frames that its node
@@ -55,17 +57,16 @@
                                output logic [31:0] status [8], output bit answered);
         logic [63:0] operations [$];
         logic [71:0] answers [$];
+        logic [31:0] value;
+        logic [7:0] read_status;
         bytes_t reply;
-        int sent [8];
         answered = 1'b1;
         for (int n = 0; n < 8; n++) begin
-            node_frames_sent(sent);
-            at_send[n] = sent[n];
-            host_transact({read_op((24'(8 + n) << 12) | 24'h002)}, answers, reply);
-            node_frames_sent(sent);
-            at_reply[n] = sent[n];
-            frames[n] = answers.size() == 1 ? answers[0][39:8] : 32'h0;
-            if (answers.size() != 1 || answers[0][7:0] != 8'd0)
+            at_send[n] = frames_sent_by(n);
+            host_read((24'(8 + n) << 12) | 24'h002, value, read_status);
+            at_reply[n] = frames_sent_by(n);
+            frames[n] = read_status == 8'd0 ? value : 32'h0;
+            if (read_status != 8'd0)
                 answered = 1'b0;
         end
         for (int n = 0; n < 8; n++)
