@@ -70,7 +70,9 @@ structure of `link_readout_tb` (`make link-tb`: 38 passed on 2277fbe). 255313f a
 receiver's `FRAMES` counter to the `registers` case and the planted-fault row F19 (a frame counter
 that counts down), with no RTL change. On 255313f `make tb-full` gave 64 passed, 0 failed,
 96.4 % (3,186 of 3,304 lines), `make tb-netlist` 13 passed, 0 failed, and `.ci/run` passed with
-F19 caught (`runs/tb/README.md`). The record time and the latency are
+F19 caught (`runs/tb/README.md`). b77f83b reads the same registers through the existing
+`host_read` task; on it `registers` gave the same figures and `.ci/run` passed in 579 s, and
+`make tb-full` and `make tb-netlist` were not run again. The record time and the latency are
 those of releases 2.0 to 2.3. The earliest frame of `latency_0` takes 221,750 ps (17.74 core cycles) from pin to pin in
 both layouts. Three targets of the table are not met: clk_core at 95 MHz on seed 4 (known issue
 6), the out-of-context margin of the input subsystem (known issue 3) and referenced inputs for
@@ -107,7 +109,7 @@ placement (known issue 12).
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.53 to 123.11 MHz on four seeds (a2a3da3, `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.19 MHz and `link_readout` 196.54 MHz (clk_link), 197.59 MHz (clk_eth) and 135.94 MHz (clk_core) on seed 1 (e88265f, before the core-reset mend of the capture plan, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). The core, port and input runs were not repeated on the RTL of releases 2.2 to 2.4, whose aligner, clock unit and core port changed | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 7498e9d with an empty HOME passed in 412 s, after the release run; `make ci` inside the release run passed in 12 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed); on 255313f `.ci/run` from a fresh clone with an empty HOME passed in 541 s, the planted-fault check 11 passed, 0 failed | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 7498e9d with an empty HOME passed in 412 s, after the release run; `make ci` inside the release run passed in 12 minutes beside the other chains, the planted-fault check catching every row it ran (10 passed, 0 failed); on 255313f `.ci/run` from a fresh clone with an empty HOME passed in 541 s and on b77f83b in 579 s, the planted-fault check 11 passed, 0 failed | yes |
 
 ## Known issues
 

@@ -587,3 +587,9 @@ Seen failing:
 On 255313f: `make tb-full` 64 passed, 0 failed, line coverage 96.4 % (3,186 of 3,304 lines);
 `make tb-netlist` 13 passed, 0 failed; `.ci/run` from a fresh clone with an empty HOME passed in
 541 s, its planted-fault check 11 passed, 0 failed, F19 caught.
+
+b77f83b takes each `FRAMES` value through the existing `host_read` task. On it `registers` gave
+the same `FRAMES` lines as on 255313f, F19 failed it with 16 checks, a scratch copy that read
+node 3's `FRAMES` at an unused offset failed the answer check and node 3's two bounds, and
+`.ci/run` from a fresh clone with an empty HOME passed in 579 s (planted faults 11 passed,
+0 failed). `make tb-full` and `make tb-netlist` were not run on it.
