@@ -31,7 +31,7 @@ doc-check:
 
 # Continuous integration, about 20 minutes
 ci: lint model-test prims-test unit-tests tb-smoke faults synth copies-check pack-check input-window-test \
-	boundary-routes-test crossings-test doc-check
+	boundary-routes-test crossings-test core-margin-test doc-check
 
 # Release run from a clean checkout. The shared inputs are built first, then five chains run
 # side by side, each target logged apart. Every target runs in a make of its own, without the

@@ -11,7 +11,7 @@ SEEDS := 1 2 3 4
 ECP5_CELLS = $(shell yosys-config --datdir)/ecp5
 
 .PHONY: pins synth pack-check pnr pnr-only bitstream pnr-seeds input-window-test boundary-routes boundary-routes-test \
-	crossings-test $(addprefix pnr-seed-,$(SEEDS))
+	crossings-test core-margin-test $(addprefix pnr-seed-,$(SEEDS))
 
 # Pin plan, pin rules and the referenced-bank step on a small design
 pins:
@@ -37,6 +37,10 @@ boundary-routes-test:
 # Clock crossing check on written tables, for CI
 crossings-test:
 	scripts/test_crossings.sh
+
+# clk_core margin check on written reports, for CI
+core-margin-test:
+	scripts/test_core_margin.sh
 
 # Synthesis of the whole design
 synth:
@@ -137,6 +141,10 @@ $(addprefix pnr-seed-,$(SEEDS)): pnr-seed-%:
 	$(MAKE) --no-print-directory pnr-only SEED=$* > $(TOP_BUILD)/pnr-seed-$*.out 2>&1; \
 	  echo $$? > $(TOP_BUILD)/pnr-seed-$*.status
 
+# The summary and the clk_core margin check both run, and either fails the target
 pnr-seeds: pins synth $(PNR_LPF)
 	$(MAKE) --no-print-directory -j4 $(addprefix pnr-seed-,$(SEEDS))
-	scripts/seed_summary.sh $(TOP_BUILD) $(SEEDS)
+	status=0; \
+	scripts/seed_summary.sh $(TOP_BUILD) $(SEEDS) || status=1; \
+	scripts/check_core_margin.py $(TOP_BUILD) $(SEEDS) || status=1; \
+	exit $$status
