@@ -167,21 +167,59 @@ if factor_count < 2 * JETS:
     fail("found %d factor registers of the vector multipliers" % factor_count)
 print("core_dsp: %d factor registers kept beside their blocks" % factor_count)
 
-# Keep the core's other multipliers (the tower gain) within the rows and columns of the jets
+# Pin the four gain multipliers (tower and forward vector, x and y) to the first DSP block right
+# of the jets on the row nearer the aligner, which sends the tower and forward sums. Their result
+# registers and the registers that feed them are kept beside that block, so that each gain path
+# runs from a register beside the block through the multiplier to a register beside it.
 marker = groups[0][0].find("u_calib.")
 if marker < 0:
     fail("calibration multiplier %s is not inside u_calib" % groups[0][0])
 prefix = groups[0][0][:marker]
-others = []
+gain = []
 for name in multipliers:
-    if name not in pinned and (name.startswith(prefix + "u_calib.") or name.startswith(prefix + "u_sums.")):
-        others.append(name)
+    if name not in pinned:
+        if not name.startswith(prefix + "u_sums."):
+            fail("multiplier %s is neither a jet's nor a gain multiplier of u_sums" % name)
+        gain.append(name)
+GAIN_MULTIPLIERS = 4
+if len(gain) != GAIN_MULTIPLIERS:
+    fail("expected %d gain multipliers, found %d" % (GAIN_MULTIPLIERS, len(gain)))
+
+row_blocks = blocks_in_row(ROWS[0])
+gain_index = (len(row_blocks) - BLOCKS_PER_ROW) // 2 + BLOCKS_PER_ROW
+if gain_index >= len(row_blocks):
+    fail("row %d has no DSP block right of the jets" % ROWS[0])
+gain_block = row_blocks[gain_index]
+for name, bel in zip(sorted(gain), gain_block):
+    ctx.cells[name].setAttr("BEL", bel)
+    pinned.add(name)
+
+locations = [ctx.getBelLocation(bel) for bel in gain_block]
+low = min(location.x for location in locations)
+high = max(location.x for location in locations)
+row = locations[0].y
+ctx.createRectangularRegion("core_gain", low - 2, row - 4, high + 2, row + 4)
+gain_registers = set()
+for name in gain:
+    for port, info in ctx.cells[name].ports:
+        if info.net is None:
+            continue
+        if port[:1] in ("A", "B") and port[1:].isdigit():
+            source = info.net.driver.cell
+            if source is not None and source.type == "TRELLIS_FF" and source.name.startswith(prefix):
+                gain_registers.add(source.name)
+        elif port[:1] == "P" and port[1:].isdigit():
+            for user in info.net.users:
+                if user.cell is not None and user.cell.type == "TRELLIS_FF":
+                    gain_registers.add(user.cell.name)
+for name in sorted(gain_registers):
+    ctx.constrainCellToRegion(name, "core_gain")
+if len(gain_registers) < 2 * GAIN_MULTIPLIERS:
+    fail("found %d operand and result registers of the gain multipliers" % len(gain_registers))
+print("core_dsp: %d gain multipliers at %s, %d operand and result registers in columns %d to %d, rows %d to %d"
+      % (len(gain), gain_block[0], len(gain_registers), low - 2, high + 2, row - 4, row + 4))
 
 columns = [ctx.getBelLocation(bel).x for block in sites for bel in block]
-ctx.createRectangularRegion("core_dsp", min(columns) - 9, min(ROWS), max(columns) + 9, max(ROWS))
-for name in others:
-    ctx.constrainCellToRegion(name, "core_dsp")
-print("core_dsp: %d other multipliers kept in columns %d to %d" % (len(others), min(columns) - 9, max(columns) + 9))
 
 # Keep the tower path and both CORDIC units near the middle of the jets, between the rows.
 # Without it the placer has put the tower gain product on one side of the die and its register on the other.
@@ -235,7 +273,7 @@ def sites_in(x0, y0, x1, y1):
 # and its stand-in registers, without I/O cells, and there is no port to place.
 def ethernet_floorplan():
     # List the movable logic cells of the port
-    claimed = set(pinned) | set(others) | set(vector_cells)
+    claimed = set(pinned) | gain_registers | set(vector_cells)
     port_cells = []
     need = dict.fromkeys(LOGIC_TYPES, 0)
     for name, cell in ctx.cells:

@@ -38,9 +38,10 @@ module core_sums (
   logic [28:0]              sum_x, sum_y;
   logic [14:0]              tower_abs_x, tower_abs_y;
   logic                     tower_neg_x, tower_neg_y;
-  logic signed [15:0]       gain_operand_x, gain_operand_y;
-  logic signed [30:0]       gain_product_x, gain_product_y;
+  logic signed [30:0]       tower_product_x, tower_product_y;
+  logic signed [30:0]       forward_product_x, forward_product_y;
   logic [30:0]              tower_scaled_x, tower_scaled_y;
+  logic [30:0]              forward_scaled_x, forward_scaled_y;
   logic [30:0]              tower_held_x, tower_held_y;
   logic [5:4]               tower_neg_x_q, tower_neg_y_q;
   logic [12:0]              ht_low, ht_high;
@@ -235,18 +236,19 @@ module core_sums (
     et <= (et_sum > 14'd4095) ? 12'd4095 : et_sum[11:0];
   end
 
-  // Scale by the CORDIC gain compensation, the folded tower vector in the event's first cycle
-  // (J+3) and the forward sums in its second (J+4), when the aligner's sum registers are valid
-  always_comb begin
-    gain_operand_x = slot_q[4] ? 16'($signed(forward_x)) : {1'b0, tower_abs_x};
-    gain_operand_y = slot_q[4] ? 16'($signed(forward_y)) : {1'b0, tower_abs_y};
-    gain_product_x = gain_operand_x * GAIN;
-    gain_product_y = gain_operand_y * GAIN;
-  end
+  // Scale by the CORDIC gain compensation in every cycle: the folded tower vector, valid at J+3,
+  // and the forward sums, valid at J+4 in the aligner's sum registers. Each multiplier takes its
+  // operand straight from a register and drives a register, with no logic on either side.
+  assign tower_product_x   = $signed({1'b0, tower_abs_x}) * GAIN;
+  assign tower_product_y   = $signed({1'b0, tower_abs_y}) * GAIN;
+  assign forward_product_x = $signed(forward_x) * GAIN;
+  assign forward_product_y = $signed(forward_y) * GAIN;
 
   always_ff @(posedge clk) begin
-    tower_scaled_x <= gain_product_x;
-    tower_scaled_y <= gain_product_y;
+    tower_scaled_x   <= tower_product_x;
+    tower_scaled_y   <= tower_product_y;
+    forward_scaled_x <= forward_product_x;
+    forward_scaled_y <= forward_product_y;
     tower_held_x   <= tower_scaled_x;
     tower_held_y   <= tower_scaled_y;
     tower_neg_x_q  <= {tower_neg_x_q[4], tower_neg_x};
@@ -273,8 +275,8 @@ module core_sums (
 
   always_ff @(posedge clk) begin
     logic [18:0] excluded_x, excluded_y;
-    excluded_x = excluded(tower_scaled_x, tower_held_x, tower_neg_x_q[5]);
-    excluded_y = excluded(tower_scaled_y, tower_held_y, tower_neg_y_q[5]);
+    excluded_x = excluded(forward_scaled_x, tower_held_x, tower_neg_x_q[5]);
+    excluded_y = excluded(forward_scaled_y, tower_held_y, tower_neg_y_q[5]);
     if (slot_q[4]) begin
       tower_x0         <= 18'((tower_scaled_x + 31'd2048) >> 12);
       tower_y0         <= 18'((tower_scaled_y + 31'd2048) >> 12);
