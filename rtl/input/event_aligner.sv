@@ -93,6 +93,8 @@ module event_aligner
   logic        plan_start;
   logic [11:0] plan_bcn;
   logic [1:0]  plan_orbit;
+  logic [11:0] plan_bcn_next;
+  logic [1:0]  plan_orbit_next;
   logic        plan_bcn_valid;
   logic        plan_test;
   logic [2:0]  plan_phase;
@@ -213,6 +215,8 @@ module event_aligner
 
   // Pick the crossing whose word 0 is read four cycles from now
   assign plan_difference = {1'b0, bcn_in} - {6'd0, back};
+  assign plan_bcn_next   = !plan_difference[12] ? plan_difference[11:0] : bcn_in + back_wrapped;
+  assign plan_orbit_next = !plan_difference[12] ? orbit_in : orbit_in - 1'b1;
 
   always_ff @(posedge clk) begin
     if (rst_aligner) begin
@@ -226,13 +230,8 @@ module event_aligner
       plan_start     <= start_due && spacing == 2'd0;
       plan_bcn_valid <= bcn_valid_in;
       plan_test      <= playback && settings_valid;
-      if (!plan_difference[12]) begin
-        plan_bcn   <= plan_difference[11:0];
-        plan_orbit <= orbit_in;
-      end else begin
-        plan_bcn   <= bcn_in + back_wrapped;
-        plan_orbit <= orbit_in - 1'b1;
-      end
+      plan_bcn       <= plan_bcn_next;
+      plan_orbit     <= plan_orbit_next;
 
       // Keep starts at least two cycles apart when the read delay changes
       if (start_due && spacing == 2'd0)
@@ -242,8 +241,15 @@ module event_aligner
     end
   end
 
-  // Find the carrier: the continuous crossing count modulo 8 selects it
-  assign plan_phase = {plan_bcn[2] ^ plan_orbit[0], plan_bcn[1:0]};
+  // Find the carrier: the continuous crossing count modulo 8 selects it. The claim logic reads
+  // a kept copy loaded with plan_bcn and plan_orbit, because the plan registers take the BCN
+  // from the timing unit and may be placed across the die from the claim logic.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst_aligner)
+      plan_phase <= '0;
+    else
+      plan_phase <= {plan_bcn_next[2] ^ plan_orbit_next[0], plan_bcn_next[1:0]};
+  end
 
   // Hold the carrier flags close to the claim logic. A lock flag or a newly learned
   // entry therefore takes effect one cycle later, while a forget clears at once.
@@ -466,6 +472,7 @@ module event_aligner
     logic        learn_bcn_valid;
     logic [11:0] learn_bcn;
     logic [1:0]  learn_orbit;
+    logic        learn_forget;
 
     (* keep *) always_ff @(posedge clk) begin
       if (rst_aligner) begin
@@ -479,9 +486,17 @@ module event_aligner
       end
     end
 
+    // A copy of forget_all for each carrier's learn logic, loaded from the same terms
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst_aligner)
+        learn_forget <= 1'b0;
+      else
+        learn_forget <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
+    end
+
     // Learn the carried phase and orbit offset from two equal reads of a tag
     always_ff @(posedge clk) begin
-      if (rst_aligner || forget_all || !locked[r]) begin
+      if (rst_aligner || learn_forget || !locked[r]) begin
         entry_valid[r]  <= 1'b0;
         phase_of[r]     <= '0;
         offset_of[r]    <= '0;
