@@ -97,6 +97,7 @@ module event_aligner
   logic [1:0]  plan_orbit_next;
   logic        plan_bcn_valid;
   logic        plan_test;
+  logic        claim_test;
   logic [2:0]  plan_phase;
   logic [7:0]  carrier_ready;
   logic [7:0]  claims;
@@ -182,7 +183,6 @@ module event_aligner
       bcn_last     <= '0;
       bcn_next     <= '0;
       bcr_seen     <= 1'b0;
-      forget_all   <= 1'b0;
     end else begin
       phase_in     <= core_phase;
       back         <= back_next;
@@ -191,10 +191,18 @@ module event_aligner
       bcr_in       <= core_bcr;
       bcn_last     <= bcn_in;
       bcn_next     <= bcn_add(bcn_in, 1);
-      forget_all   <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
       if (bcr_in)
         bcr_seen <= 1'b1;
     end
+  end
+
+  // Forget every entry at the first bunch-counter reset and at one that moves the BCN. Each
+  // carrier's learn logic has a copy of this flag, kept apart like the timing inputs.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst_aligner)
+      forget_all <= 1'b0;
+    else
+      forget_all <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
   end
 
   // Keep the shared timing inputs apart from the copies of each carrier
@@ -210,7 +218,7 @@ module event_aligner
     end
   end
 
-  // Forget every entry at the first bunch-counter reset and at one that moves the BCN
+  // The BCN expected in this cycle, from the last one and the core phase
   assign bcn_expected = phase_in ? bcn_last : bcn_next;
 
   // Pick the crossing whose word 0 is read four cycles from now
@@ -218,7 +226,8 @@ module event_aligner
   assign plan_bcn_next   = !plan_difference[12] ? plan_difference[11:0] : bcn_in + back_wrapped;
   assign plan_orbit_next = !plan_difference[12] ? orbit_in : orbit_in - 1'b1;
 
-  always_ff @(posedge clk) begin
+  // Kept apart from the claim logic's copy of the plan phase
+  (* keep *) always_ff @(posedge clk) begin
     if (rst_aligner) begin
       plan_start     <= 1'b0;
       plan_bcn       <= '0;
@@ -242,13 +251,17 @@ module event_aligner
   end
 
   // Find the carrier: the continuous crossing count modulo 8 selects it. The claim logic reads
-  // a kept copy loaded with plan_bcn and plan_orbit, because the plan registers take the BCN
-  // from the timing unit and may be placed across the die from the claim logic.
+  // kept copies of the plan phase and of the test flag, loaded with plan_bcn, plan_orbit and
+  // plan_test, because the plan registers take the BCN from the timing unit and may be placed
+  // across the die from the claim logic.
   (* keep *) always_ff @(posedge clk) begin
-    if (rst_aligner)
+    if (rst_aligner) begin
       plan_phase <= '0;
-    else
+      claim_test <= 1'b0;
+    end else begin
       plan_phase <= {plan_bcn_next[2] ^ plan_orbit_next[0], plan_bcn_next[1:0]};
+      claim_test <= playback && settings_valid;
+    end
   end
 
   // Hold the carrier flags close to the claim logic. A lock flag or a newly learned
@@ -261,7 +274,7 @@ module event_aligner
   end
 
   for (genvar r = 0; r < 8; r++) begin : g_claim
-    assign claims[r] = plan_test ? plan_phase == 3'(r)
+    assign claims[r] = claim_test ? plan_phase == 3'(r)
                                  : carrier_ready[r] && phase_of[r] == plan_phase;
   end
 
@@ -286,7 +299,7 @@ module event_aligner
       desc_bcn    <= plan_bcn;
       desc_orbit  <= plan_orbit;
       desc_test   <= plan_test;
-      desc_accept <= claim_single && (plan_bcn_valid || plan_test);
+      desc_accept <= claim_single && (plan_bcn_valid || claim_test);
       desc_claims <= claim_single ? claims : 8'd0;
       if (clear_monitor)
         conflict <= '0;
