@@ -50,15 +50,9 @@ for entry, names in sorted(COPIES.items()):
 
 # Each carrier's learn logic keeps its own copy of the aligner's timing inputs
 LEARN_COPIES = (("BCN valid", "bcn_valid_in", "learn_bcn_valid"), ("BCN bit 0", "bcn_in[0]", "learn_bcn[0]"),
-                ("orbit bit 0", "orbit_in[0]", "learn_orbit[0]"), ("forget", "forget_all", "learn_forget"))
+                ("orbit bit 0", "orbit_in[0]", "learn_orbit[0]"))
 for group, shared, copy in LEARN_COPIES:
     GROUPS[f"aligner learn {group}"] = [f"{ALIGNER}.{shared}"] + [f"{ALIGNER}.g_reader[{r}].{copy}" for r in NODES]
-
-# The claim logic keeps its own copies of the plan phase, whose two low bits equal those of
-# plan_bcn, and of the test flag
-for bit in range(2):
-    GROUPS[f"aligner plan phase bit {bit}"] = [f"{ALIGNER}.plan_bcn[{bit}]", f"{ALIGNER}.plan_phase[{bit}]"]
-GROUPS["aligner claim test flag"] = [f"{ALIGNER}.plan_test", f"{ALIGNER}.claim_test"]
 
 # Each same-edge sampler of clock_gen is reached through these LUTs, in this order
 HOLD_DELAYS = [("clocks.link_toggle", ["clocks.link_delay_first", "clocks.link_delay_second"], "clocks.link_seen"),

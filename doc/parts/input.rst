@@ -86,7 +86,7 @@ The aligner keeps one entry per receiver: a valid bit, the carried phase (the co
 
 To learn, the aligner reads the slot 0 tag of the receiver twice, four core cycles apart, and takes it only if both reads agree, because a single read can meet the tag write and return mixed bits. With the tag's BCN ``x`` and orbit count ``q``, crossing ``x`` lies in the current core orbit ``o`` if ``x`` is not above the current core BCN and in orbit ``o - 1`` otherwise. The carried phase is ``(x + 4 o_x) mod 8`` and the offset is ``o_x - q`` modulo 4. Learning takes 7 core cycles. The lock flag is registered in the node clock (``locked_node``) and then passes a two-stage synchronizer, so a receiver is learned within 125 ns of its lock (one node cycle to the register, up to two core cycles through the synchronizer and seven to learn) and within 100 ns of the first bunch-counter reset. The node reset still drops the flag at once, because it clears the register asynchronously.
 
-Each entry's learn logic registers ``core_bcn_valid``, the core BCN and the two orbit bits itself, in the same cycle as the aligner's shared registers of them, so the two copies are equal in every cycle. It also keeps its own copy of the forget flag, loaded from the same terms as the shared one. The learn logic sits beside its receiver's tag RAM, and one shared register would drive all eight across the die. ``make copies-check`` fails when a copy is merged with another.
+Each entry's learn logic registers ``core_bcn_valid``, the core BCN and the two orbit bits itself, in the same cycle as the aligner's shared registers of them, so the two copies are equal in every cycle. The learn logic sits beside its receiver's tag RAM, and one shared register would drive all eight across the die. ``make copies-check`` fails when a copy is merged with another.
 
 Read time
 ~~~~~~~~~
@@ -113,7 +113,7 @@ Let cycle ``I_b`` be the core cycle in which ``core_bcn = b`` and ``core_phase =
 
 An event starts every second cycle, and ``J`` falls in the phase given by ``D mod 2``. Each receiver is read by one reader, word by word, for 16 cycles per frame, so the reads of consecutive frames of one node follow each other without a gap. The read time depends only on ``D`` and the core timing, never on a node's arrival.
 
-The carrier of crossing ``b`` is the receiver whose entry is valid, whose lock flag is high and whose carried phase equals the phase of ``b``. Its slot is computed with its orbit count, the core orbit of ``b`` minus the offset. A new entry or a change of the synchronized lock flag takes part in this choice one core cycle later, while a forget takes effect at once. The claim logic reads the phase of ``b`` from a register of its own, loaded in the same cycle as the planned BCN and orbit, because those registers take the BCN from the timing unit and the placer may leave them across the die from the claim logic. ``make copies-check`` fails when that register's low bits are merged with the planned BCN's.
+The carrier of crossing ``b`` is the receiver whose entry is valid, whose lock flag is high and whose carried phase equals the phase of ``b``. Its slot is computed with its orbit count, the core orbit of ``b`` minus the offset. A new entry or a change of the synchronized lock flag takes part in this choice one core cycle later, while a forget takes effect at once.
 
 Frame assembly
 ~~~~~~~~~~~~~~

@@ -93,11 +93,8 @@ module event_aligner
   logic        plan_start;
   logic [11:0] plan_bcn;
   logic [1:0]  plan_orbit;
-  logic [11:0] plan_bcn_next;
-  logic [1:0]  plan_orbit_next;
   logic        plan_bcn_valid;
   logic        plan_test;
-  logic        claim_test;
   logic [2:0]  plan_phase;
   logic [7:0]  carrier_ready;
   logic [7:0]  claims;
@@ -183,6 +180,7 @@ module event_aligner
       bcn_last     <= '0;
       bcn_next     <= '0;
       bcr_seen     <= 1'b0;
+      forget_all   <= 1'b0;
     end else begin
       phase_in     <= core_phase;
       back         <= back_next;
@@ -191,18 +189,10 @@ module event_aligner
       bcr_in       <= core_bcr;
       bcn_last     <= bcn_in;
       bcn_next     <= bcn_add(bcn_in, 1);
+      forget_all   <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
       if (bcr_in)
         bcr_seen <= 1'b1;
     end
-  end
-
-  // Forget every entry at the first bunch-counter reset and at one that moves the BCN. Each
-  // carrier's learn logic has a copy of this flag, kept apart like the timing inputs.
-  (* keep *) always_ff @(posedge clk) begin
-    if (rst_aligner)
-      forget_all <= 1'b0;
-    else
-      forget_all <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
   end
 
   // Keep the shared timing inputs apart from the copies of each carrier
@@ -218,16 +208,13 @@ module event_aligner
     end
   end
 
-  // The BCN expected in this cycle, from the last one and the core phase
+  // Forget every entry at the first bunch-counter reset and at one that moves the BCN
   assign bcn_expected = phase_in ? bcn_last : bcn_next;
 
   // Pick the crossing whose word 0 is read four cycles from now
   assign plan_difference = {1'b0, bcn_in} - {6'd0, back};
-  assign plan_bcn_next   = !plan_difference[12] ? plan_difference[11:0] : bcn_in + back_wrapped;
-  assign plan_orbit_next = !plan_difference[12] ? orbit_in : orbit_in - 1'b1;
 
-  // Kept apart from the claim logic's copy of the plan phase
-  (* keep *) always_ff @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (rst_aligner) begin
       plan_start     <= 1'b0;
       plan_bcn       <= '0;
@@ -239,8 +226,13 @@ module event_aligner
       plan_start     <= start_due && spacing == 2'd0;
       plan_bcn_valid <= bcn_valid_in;
       plan_test      <= playback && settings_valid;
-      plan_bcn       <= plan_bcn_next;
-      plan_orbit     <= plan_orbit_next;
+      if (!plan_difference[12]) begin
+        plan_bcn   <= plan_difference[11:0];
+        plan_orbit <= orbit_in;
+      end else begin
+        plan_bcn   <= bcn_in + back_wrapped;
+        plan_orbit <= orbit_in - 1'b1;
+      end
 
       // Keep starts at least two cycles apart when the read delay changes
       if (start_due && spacing == 2'd0)
@@ -250,19 +242,8 @@ module event_aligner
     end
   end
 
-  // Find the carrier: the continuous crossing count modulo 8 selects it. The claim logic reads
-  // kept copies of the plan phase and of the test flag, loaded with plan_bcn, plan_orbit and
-  // plan_test, because the plan registers take the BCN from the timing unit and may be placed
-  // across the die from the claim logic.
-  (* keep *) always_ff @(posedge clk) begin
-    if (rst_aligner) begin
-      plan_phase <= '0;
-      claim_test <= 1'b0;
-    end else begin
-      plan_phase <= {plan_bcn_next[2] ^ plan_orbit_next[0], plan_bcn_next[1:0]};
-      claim_test <= playback && settings_valid;
-    end
-  end
+  // Find the carrier: the continuous crossing count modulo 8 selects it
+  assign plan_phase = {plan_bcn[2] ^ plan_orbit[0], plan_bcn[1:0]};
 
   // Hold the carrier flags close to the claim logic. A lock flag or a newly learned
   // entry therefore takes effect one cycle later, while a forget clears at once.
@@ -274,7 +255,7 @@ module event_aligner
   end
 
   for (genvar r = 0; r < 8; r++) begin : g_claim
-    assign claims[r] = claim_test ? plan_phase == 3'(r)
+    assign claims[r] = plan_test ? plan_phase == 3'(r)
                                  : carrier_ready[r] && phase_of[r] == plan_phase;
   end
 
@@ -299,7 +280,7 @@ module event_aligner
       desc_bcn    <= plan_bcn;
       desc_orbit  <= plan_orbit;
       desc_test   <= plan_test;
-      desc_accept <= claim_single && (plan_bcn_valid || claim_test);
+      desc_accept <= claim_single && (plan_bcn_valid || plan_test);
       desc_claims <= claim_single ? claims : 8'd0;
       if (clear_monitor)
         conflict <= '0;
@@ -485,7 +466,6 @@ module event_aligner
     logic        learn_bcn_valid;
     logic [11:0] learn_bcn;
     logic [1:0]  learn_orbit;
-    logic        learn_forget;
 
     (* keep *) always_ff @(posedge clk) begin
       if (rst_aligner) begin
@@ -499,17 +479,9 @@ module event_aligner
       end
     end
 
-    // A copy of forget_all for each carrier's learn logic, loaded from the same terms
-    (* keep *) always_ff @(posedge clk) begin
-      if (rst_aligner)
-        learn_forget <= 1'b0;
-      else
-        learn_forget <= bcr_in && (!bcr_seen || bcn_in != bcn_expected);
-    end
-
     // Learn the carried phase and orbit offset from two equal reads of a tag
     always_ff @(posedge clk) begin
-      if (rst_aligner || learn_forget || !locked[r]) begin
+      if (rst_aligner || forget_all || !locked[r]) begin
         entry_valid[r]  <= 1'b0;
         phase_of[r]     <= '0;
         offset_of[r]    <= '0;

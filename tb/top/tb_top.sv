@@ -188,24 +188,6 @@ module tb_top;
                dut.inputs.g_node[7].u_node.u_receiver.u_tags.collisions;
     endfunction
 
-`ifndef NETLIST
-    // Compare the aligner's kept copies with the registers they copy, in every core cycle. A copy
-    // exists only for placement, so it must never differ.
-    int copy_mismatches = 0;
-
-    always @(negedge dut.inputs.u_aligner.clk)
-        if (dut.inputs.u_aligner.plan_phase !== {dut.inputs.u_aligner.plan_bcn[2] ^ dut.inputs.u_aligner.plan_orbit[0],
-                                                 dut.inputs.u_aligner.plan_bcn[1:0]}
-            || dut.inputs.u_aligner.claim_test !== dut.inputs.u_aligner.plan_test)
-            copy_mismatches++;
-
-    for (genvar r = 0; r < 8; r++) begin : forget_copies
-        always @(negedge dut.inputs.u_aligner.clk)
-            if (dut.inputs.u_aligner.g_reader[r].learn_forget !== dut.inputs.u_aligner.forget_all)
-                copy_mismatches++;
-    end
-`endif
-
     // read the aligner's phase margin monitor
     function automatic int margin_of(input int n);
         return int'(dut.inputs.u_aligner.margin_min[5 * n +: 5]);
@@ -240,9 +222,6 @@ module tb_top;
             failures++;
         end
 `ifndef NETLIST
-        $display("tb_top: %0d aligner copies unlike their registers at a core edge", copy_mismatches);
-        if (copy_mismatches != 0)
-            failures++;
         if ($test$plusargs("link_status_in_reset") && link_status_reads == 0) begin
             $display("tb_top: LINK_STATUS was not read while the core was held in reset");
             failures++;
