@@ -44,7 +44,7 @@ module eth_regs (
 );
 
   localparam logic [31:0] FIRMWARE_ID      = 32'h4D45_5247;
-  localparam logic [31:0] FIRMWARE_VERSION = 32'h0002_0004;
+  localparam logic [31:0] FIRMWARE_VERSION = 32'h0002_0005;
 
   // Error code in reg_rdata that the engine reports as bad address
   localparam logic [31:0] ERROR_BAD_ADDRESS = 32'd2;

@@ -701,7 +701,7 @@ module eth_port_tb;
 
     $display("eth_port_tb: serial arithmetic of sequence numbers");
     operations = {read_op(24'h000001)};
-    answers = {answer(read_op(24'h000001) | 64'h0002_0004, 8'd0)};
+    answers = {answer(read_op(24'h000001) | 64'h0002_0005, 8'd0)};
     request(16'd6, 16'h8001, "sequence 0x8001 is newer than 2");
     request(16'd6, 16'h0000, "sequence 0 is newer than 0x8001");
     expect_reject(16'd6, 16'h8001, 8'd1, "sequence 0x8001 is older than 0 after the wrap");

@@ -142,7 +142,7 @@
                       read_op(24'h004000), write_op(24'h004000, 32'h14), read_op(24'h004006), read_op(24'h0040FF),
                       read_op(24'h005000), read_op(24'h006000), write_op(24'h007000, 32'h1),
                       read_op(24'h010002), 64'h0500_0002_0000_0000};
-        expected = {read_answer(24'h000000, 32'h4D45_5247), read_answer(24'h000001, 32'h0002_0004),
+        expected = {read_answer(24'h000000, 32'h4D45_5247), read_answer(24'h000001, 32'h0002_0005),
                     write_answer(24'h000002, 32'hA5A5_0001), read_answer(24'h000002, 32'hA5A5_0001),
                     refused(read_op(24'h0000FF), 2), refused(write_op(24'h000000, 32'h1), 2),
                     read_answer(24'h001001, 32'd160), write_answer(24'h001001, 32'd160),
@@ -1540,7 +1540,7 @@
         $display("  %0.3f ns: receive reset low, the same request starts at the next RXC edge", $realtime);
         host.send_frame(udp_frame(BOARD_MAC, HOST_MAC, HOST_IP, BOARD_IP, HOST_PORT, 16'h4D52, rx_request, 1'b0));
         serve_next_reply(reply, reply_timeout_ns);
-        require(reply == response_payload(host_session, host_sequence, {read_answer(24'h000001, 32'h0002_0004)}),
+        require(reply == response_payload(host_session, host_sequence, {read_answer(24'h000001, 32'h0002_0005)}),
                 "the cut request got no answer, and the same request sent at the first RXC edge after the reset is answered in the same session");
         serve_next_reply(reply, 2000.0);
         require((reply.size() == 0) != planted("rx"), "exactly one answer");
