@@ -312,11 +312,37 @@ def ethernet_floorplan():
               "%d cells, LUT %d of %d, FF %d of %d, EBR %d of %d" % counts)
 
 
+# Keep the aligner's timing input stage (the BCN, orbit, phase and BCR registers, the read plan
+# and the forget flag) above the middle of the jets, beside the claim logic and the readers it
+# feeds. Left free, the placer pulls it towards the timing unit and the aligner's settings at the
+# lower right, and its outputs then cross the die through the claim logic's five LUT levels. Only
+# its inputs, register to register or through the read offset's arithmetic, cross instead.
+ALIGNER_STAGE = re.compile(r"^inputs\.u_aligner\.(bcn_in|orbit_in|bcn_valid_in|bcr_in|phase_in|bcn_last|bcn_next|"
+                           r"bcr_seen|forget_all|plan_start|plan_bcn|plan_orbit|plan_bcn_valid|plan_test|back|"
+                           r"back_wrapped|start_due|spacing)(_TRELLIS_FF|\[)")
+
+
+def aligner_stage_region():
+    stage = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_FF" and ALIGNER_STAGE.match(name):
+            stage.append(name)
+    if len(stage) < 40:
+        fail("found %d flip-flops of the aligner's timing input stage" % len(stage))
+    low, high = centre - 16, centre + 16
+    top, bottom = min(ROWS) - 18, min(ROWS) - 7
+    ctx.createRectangularRegion("aligner_stage", low, top, high, bottom)
+    for name in stage:
+        ctx.constrainCellToRegion(name, "aligner_stage")
+    print("core_dsp: region aligner_stage x %d to %d, y %d to %d, %d flip-flops" % (low, high, top, bottom, len(stage)))
+
+
 io_count = 0
 for name, cell in ctx.cells:
     if cell.type == "TRELLIS_IO":
         io_count += 1
 if io_count:
+    aligner_stage_region()
     ethernet_floorplan()
 else:
-    print("core_dsp: out of context, no Ethernet port floorplan")
+    print("core_dsp: out of context, no aligner and no Ethernet port floorplan")

@@ -256,7 +256,7 @@ Addresses are 32-bit word offsets within unit 0. A write to a read-only or unuse
    * - 0x001
      - FIRMWARE_VERSION
      - R
-     - 0x00020004
+     - 0x00020005
      - major version in bits 31:16, minor in 15:0
    * - 0x002
      - SCRATCH

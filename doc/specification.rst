@@ -3132,9 +3132,9 @@ Forward-excluded sums
 
 The forward-excluded tower vector leaves out the forward towers of both halves, ``Ex_f = (ExA - fExA) + (ExB - fExB)`` and the same for y, and the forward-excluded jet vector leaves out the forward jets. The model's arithmetic is the same as for the full vectors, without saturation before the CORDIC. The format chapter gives the fields and the rounding.
 
-The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. The two gain multipliers are free in the second cycle of the event, and in cycle J+4 they scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
+The forward fields reach the core with word 15 at J+4, two cycles after the tower sums, so the tower variant cannot follow the full tower vector through the fold and the gain multipliers one cycle behind it. Instead, the core relies on K being exact. With the forward sums ``Fx = fExA + fExB`` and ``Fy = fEyA + fEyB``, the excluded missing vector is ``Mx_f = Mx + Fx``, so ``K x Mx_f = K x Mx + K x Fx``. In cycle J+4 two gain multipliers of their own scale Fx and Fy by K. The core adds these products to the signed scaled tower vector, which it keeps from J+4, and only then folds and rounds, ``X0_f = (|K x Mx + K x Fx| + 2048) >> 12``, with x negative when the sum is negative. The result equals the model's bit for bit, and X0_f and Y0_f are in the tower CORDIC input register at J+6, one cycle after the full vector.
 
-The gain multipliers take a signed 16-bit operand. In the first cycle of the event it is the folded tower component (0 to 16,384), and in the second it is the forward sum Fx (-8,192 to 8,190). The aligner adds the two halves' fields as word 15 arrives and delivers Fx and Fy from registers, so cycle J+4 holds only the operand select and the multiplier. Release 2.0 added them in the core in front of the select, and that path from the aligner's frame register limited ``clk_core`` on three of the four seeds of its release run.
+The core has four gain multipliers, each with a signed 16-bit operand: two scale the folded tower components (0 to 16,384) from the fold registers in cycle J+3, and two scale the forward sums Fx and Fy (-8,192 to 8,190) in cycle J+4. The aligner adds the two halves' fields as word 15 arrives and delivers Fx and Fy from registers. Each multiplier takes its operand straight from a register and writes its own result register in every cycle, with no logic on either side. The plan shared two multipliers between the tower and forward vectors through an operand select. That put the select and the event's cycle flag between a register and the multiplier, and the path then limited ``clk_core`` below the 95 MHz margin target on one layout. Two more multipliers take the select out of the path; the design uses 52 of the device's 156.
 
 The variant is folded and rounded without an adder behind the sum, as the jet sum is. With ``P = K x |M|`` kept from J+4 and ``F = K x Fx``, the core forms ``P' = P``, or its inverse plus one when the missing component M is negative, and three sums of three terms, each one carry-save row and one carry chain: ``S = F + P'``, ``S + 2048`` and ``S - 2049``. Then::
 
@@ -3146,7 +3146,7 @@ The jet vector products and correction terms of an event stay in their registers
 
 The product and correction-term registers load in every cycle except the event's second cycle (J+3), in which they keep their value and the registers of a forward jet are cleared. The forward flag of each jet is looked up at J+1 from the jet's eta and the mask of cycle J, and registered at J+2 and J+3. The mask applies to this variant only. HT, the sort, the leading four jets and the full jet vector use all twelve jets in both layouts.
 
-No CORDIC unit, gain multiplier or sum tree is added. In layout 1 the variants are computed too, but they do not reach the record.
+No CORDIC unit or sum tree is added, and the forward sums have the two gain multipliers of their own described above. In layout 1 the variants are computed too, but they do not reach the record.
 
 Missing-sum units
 -----------------
@@ -3276,7 +3276,7 @@ Placement
 
 The core needs a placement constraint for its multipliers. Without it the placer puts the calibration multiplier of a jet and its two vector multipliers up to 55 columns apart, and the route between them decides cycles J+1 and J+2. The nextpnr script ``constraints/core_dsp.py`` places them, and every nextpnr run that contains the core must load it with ``--pre-place constraints/core_dsp.py``.
 
-The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The two tower gain multipliers are kept in a region over the same rows and columns. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The tower multipliers and their input and output registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The gain multipliers take their operand through a multiplexer, which does not change what the script finds. The cells are found under the instance path of the core, ``core_unit`` in both ``merger_top`` and ``core_ooc``, so the script works both out of context and in the full device. Out of context the netlist has no I/O cells, and the script stops after the core's constraints and prints ``core_dsp: out of context, no Ethernet port floorplan``. In the full device it goes on to the Ethernet port floorplan. If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
+The script finds the jets by connectivity, because synthesis names the multiplier cells after nets that change with every edit. A calibration multiplier for Et2 is the multiplier that feeds, through one register, the inputs of exactly two other multipliers. The script expects exactly twelve of them and stops nextpnr with an error otherwise. Each jet gets one DSP block of four multipliers, in the six blocks nearest the centre of DSP rows 34 and 58, with the vector x product, the calibration product and the vector y product on its first three sites. The Et1 multiplier of the jet takes the fourth site. The script finds it from the table replica that feeds its factor register, because the replicas keep the names of their generate blocks (``g_table[j]``). The factor registers of the two vector multipliers are kept within four rows and two columns of the block. Without that region the placer put them up to 17 rows away, towards the sum tree, because they also feed the correction terms. The four gain multipliers are pinned to the first DSP block right of the jets on row 34, the row nearer the aligner that sends the tower and forward sums. Their result registers and the core's registers that feed them (the tower fold) are kept within two columns and four rows of that block. The forward sums' registers stay in the aligner, whose other logic they are part of. The script expects exactly four multipliers besides the jets' 48, all in ``u_sums``, and stops nextpnr otherwise. The rest of the tower path and both CORDIC units are kept in a region 33 columns wide around the middle of the jets, between the two rows. The gain multipliers and their registers stay out of that region, because the jets fill every DSP site inside it and the placer cannot legalise a multiplier there. The cells are found under the instance path of the core, ``core_unit`` in both ``merger_top`` and ``core_ooc``, so the script works both out of context and in the full device. Out of context the netlist has no I/O cells, and the script stops after the core's constraints and prints ``core_dsp: out of context, no aligner and no Ethernet port floorplan``. In the full device it goes on to the region of the aligner's timing input stage and the Ethernet port floorplan (floorplan chapter). If you add multipliers elsewhere in the device, keep them out of DSP rows 34 and 58.
 
 Timing
 ------
@@ -4804,7 +4804,12 @@ The record path includes the capture plan, which the link takes from registers, 
 Floorplan
 =========
 
-The multipliers of the core are placed on DSP rows 34 and 58 with the regions described in the placement section of the core, and every other unit is placed freely. ``constraints/core_dsp.py`` creates these before placement, so every nextpnr run of the full device must load it with ``--pre-place``. The script also sizes a region for the Ethernet port, readout sender included, beside its RGMII pins in bank 0, and applies it when you set ``ETHERNET_REGION=1`` in the environment of nextpnr. It is off by default, because on run 7 it raised clk_eth on one seed and lowered it on two.
+The multipliers of the core are placed on DSP rows 34 and 58 with the regions described in the placement section of the core, the aligner's timing input stage is kept in a region above the middle of the jets, and every other unit is placed freely. ``constraints/core_dsp.py`` creates these before placement, so every nextpnr run of the full device must load it with ``--pre-place``. The script also sizes a region for the Ethernet port, readout sender included, beside its RGMII pins in bank 0, and applies it when you set ``ETHERNET_REGION=1`` in the environment of nextpnr. It is off by default, because on run 7 it raised clk_eth on one seed and lowered it on two.
+
+Aligner timing input stage
+--------------------------
+
+The aligner registers the core BCN, orbit, phase and bunch-counter reset, plans the read of each crossing and forms the forget flag in a stage of about 80 flip-flops: ``bcn_in``, ``orbit_in``, ``bcn_valid_in``, ``bcr_in``, ``phase_in``, ``bcn_last``, ``bcn_next``, ``bcr_seen``, ``forget_all``, ``back``, ``back_wrapped``, ``start_due``, ``spacing`` and the ``plan_`` registers. Its inputs come from the timing unit and from the aligner's settings at the lower right of the die. Its outputs feed the claim logic, which chooses the carrier through five LUT levels, and the learn logic of every carrier beside that carrier's tag RAM. Placed freely, the stage went to the lower right, beside its sources, and its outputs crossed the die into the claim and learn logic, which kept ``clk_core`` below the 95 MHz margin target on some seeds. The script keeps the stage's flip-flops in the 33 columns around the middle of the jets (41 to 73) and in rows 16 to 27, above the jets' upper DSP row, where the runs without the region placed the claim logic and most of the readers, so that the route across the die lies on the stage's inputs, which reach a register directly or through the read offset's arithmetic. It finds them by name under ``inputs.u_aligner`` and stops nextpnr when it finds fewer than 40.
 
 Die map
 -------
@@ -5768,7 +5773,7 @@ A copy builds when Verilator and slang (the synthesis front end) both elaborate 
 drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators. Rows F7 to
 F11 were drawn with ``--since`` from the lines changed since release 1.0, and rows F13 and F15
 with ``--lines rtl/core/core_sums.sv:269-273`` from the rounding of the excluded tower vector.
-Rows F5, F6 and F19 are in state ``directed``: each names a fault chosen by hand, not drawn, and
+Rows F5, F6, F19 and F20 are in state ``directed``: each names a fault chosen by hand, not drawn, and
 is run like the drawn rows. F19 lies in ``rtl/input``, which no pool of the draw covers.
 A row in state ``equivalent``, ``gone`` or ``unbuilt`` is kept as a record and not run, and
 another row is drawn in its place.
@@ -5853,11 +5858,16 @@ another row is drawn in its place.
      - ``core_sums.sv``, the y operand of the tower gain multiplier with its zero-extension bit set
        to one, drawn in place of F9
      - ``core-model-test``
-     - caught
+     - gone, the line no longer exists since the tower and forward sums have gain multipliers of
+       their own
    * - F19
      - ``node_receiver.sv``, the frame counter counts down
      - ``tb-smoke``
      - caught by the ``FRAMES`` reads of the ``registers`` case
+   * - F20
+     - ``core_sums.sv``, F18's fault on the operand of the tower y gain multiplier
+     - ``core-model-test``
+     - caught
 
 F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` on ``timing_control`` with and without the change prove all 3243 equivalence

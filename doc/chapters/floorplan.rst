@@ -1,7 +1,12 @@
 Floorplan
 =========
 
-The multipliers of the core are placed on DSP rows 34 and 58 with the regions described in the placement section of the core, and every other unit is placed freely. ``constraints/core_dsp.py`` creates these before placement, so every nextpnr run of the full device must load it with ``--pre-place``. The script also sizes a region for the Ethernet port, readout sender included, beside its RGMII pins in bank 0, and applies it when you set ``ETHERNET_REGION=1`` in the environment of nextpnr. It is off by default, because on run 7 it raised clk_eth on one seed and lowered it on two.
+The multipliers of the core are placed on DSP rows 34 and 58 with the regions described in the placement section of the core, the aligner's timing input stage is kept in a region above the middle of the jets, and every other unit is placed freely. ``constraints/core_dsp.py`` creates these before placement, so every nextpnr run of the full device must load it with ``--pre-place``. The script also sizes a region for the Ethernet port, readout sender included, beside its RGMII pins in bank 0, and applies it when you set ``ETHERNET_REGION=1`` in the environment of nextpnr. It is off by default, because on run 7 it raised clk_eth on one seed and lowered it on two.
+
+Aligner timing input stage
+--------------------------
+
+The aligner registers the core BCN, orbit, phase and bunch-counter reset, plans the read of each crossing and forms the forget flag in a stage of about 80 flip-flops: ``bcn_in``, ``orbit_in``, ``bcn_valid_in``, ``bcr_in``, ``phase_in``, ``bcn_last``, ``bcn_next``, ``bcr_seen``, ``forget_all``, ``back``, ``back_wrapped``, ``start_due``, ``spacing`` and the ``plan_`` registers. Its inputs come from the timing unit and from the aligner's settings at the lower right of the die. Its outputs feed the claim logic, which chooses the carrier through five LUT levels, and the learn logic of every carrier beside that carrier's tag RAM. Placed freely, the stage went to the lower right, beside its sources, and its outputs crossed the die into the claim and learn logic, which kept ``clk_core`` below the 95 MHz margin target on some seeds. The script keeps the stage's flip-flops in the 33 columns around the middle of the jets (41 to 73) and in rows 16 to 27, above the jets' upper DSP row, where the runs without the region placed the claim logic and most of the readers, so that the route across the die lies on the stage's inputs, which reach a register directly or through the read offset's arithmetic. It finds them by name under ``inputs.u_aligner`` and stops nextpnr when it finds fewer than 40.
 
 Die map
 -------

@@ -748,7 +748,7 @@ A copy builds when Verilator and slang (the synthesis front end) both elaborate 
 drawn at random by ``scripts/plant_faults.py draw`` from a fixed list of operators. Rows F7 to
 F11 were drawn with ``--since`` from the lines changed since release 1.0, and rows F13 and F15
 with ``--lines rtl/core/core_sums.sv:269-273`` from the rounding of the excluded tower vector.
-Rows F5, F6 and F19 are in state ``directed``: each names a fault chosen by hand, not drawn, and
+Rows F5, F6, F19 and F20 are in state ``directed``: each names a fault chosen by hand, not drawn, and
 is run like the drawn rows. F19 lies in ``rtl/input``, which no pool of the draw covers.
 A row in state ``equivalent``, ``gone`` or ``unbuilt`` is kept as a record and not run, and
 another row is drawn in its place.
@@ -833,11 +833,16 @@ another row is drawn in its place.
      - ``core_sums.sv``, the y operand of the tower gain multiplier with its zero-extension bit set
        to one, drawn in place of F9
      - ``core-model-test``
-     - caught
+     - gone, the line no longer exists since the tower and forward sums have gain multipliers of
+       their own
    * - F19
      - ``node_receiver.sv``, the frame counter counts down
      - ``tb-smoke``
      - caught by the ``FRAMES`` reads of the ``registers`` case
+   * - F20
+     - ``core_sums.sv``, F18's fault on the operand of the tower y gain multiplier
+     - ``core-model-test``
+     - caught
 
 F8 is truncated by the 32-bit result. The yosys commands ``equiv_make``, ``equiv_simple`` and
 ``equiv_induct`` on ``timing_control`` with and without the change prove all 3243 equivalence
