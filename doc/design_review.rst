@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 
 The forward-excluded missing sums and record layout 2 changed the architecture after release 1.0, so the plan's section on them was reviewed in the same way. Rows L1 to L5 come from that review, and rows L6 and L7 are faults found while the change was specified. Rows T1 to T8 are gaps in the tests of release 2.0, each closed in release 2.1 or given the bound that makes it untestable. Rows F1 to F3 are faults of the implementation flow and the release run that the release 2.0 run showed, row F4 the change that followed from F1, and row F5 a fault that the release 2.1 run showed.
 
-Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks. Row H1 is a fault of the release 2.2 design found after its release run. Rows H2 and H3 are the two limits of the first layout of its mend, commit ba1b634. Row H4 is a fault of the release 2.3 design found after its release run, and row H5 a fault of the first version of its mend.
+Release 2.1 adds ICMP echo and puts readout first in the Ethernet transmit order. Rows P1 to P3 come from the review of that plan. Row E6 is the Ethernet port's missed out-of-context target of release 2.0 and the change that met it. Rows G1 to G7 are faults of the release 2.1 design found after its release run, four in the RTL and three in the routed crossing checks. Row H1 is a fault of the release 2.2 design found after its release run. Rows H2 and H3 are the two limits of the first layout of its mend, commit ba1b634. Row H4 is a fault of the release 2.3 design found after its release run, and row H5 a fault of the first version of its mend. Row H6 is the ``clk_core`` margin that the release 2.4 run missed on one seed, and the change that met it.
 
 Every test or run of rows R1 to D7 passed in the runs recorded under ``runs/`` (``runs/tb/README.md`` for the top-level cases, ``runs/model/README.md`` for the model runs), except where a row says otherwise. The tests and runs of rows D8, C1 to C3 and L1 to L7 belong to release 2.0, whose release run is recorded in ``runs/release/README.md``. Where a row names a development run, its figure is not a release figure.
 
@@ -385,3 +385,8 @@ The last column names the top-level cases of ``tests/cases/full.list`` and ``tes
      - minor
      - In a core reset the announced records no longer keep a filler record out.
      - ``link_readout_tb``, every core reset with its first filler 12 bits after the last record; planted faults ``late_filler_kept_out_in_core_reset`` and ``early_filler_kept_out_in_core_reset``
+   * - H6
+     - Seed 4 of the release 2.4 run took ``clk_core`` to 89.77 MHz, below the 95 MHz required on every seed. The tower fold and the forward sums shared two gain multipliers through an operand select driven by the event's cycle flag, and the placer put the multiplier 2.95 ns of route from the select and 1.93 ns from its result register. With the select gone, the aligner's timing input stage, placed beside the timing unit at the lower right, crossed the die into the claim logic and the carriers' learn logic, and one or more seeds of each of runs 38 to 40 stayed below 95 MHz (86.38 to 94.54 MHz).
+     - moderate
+     - The tower fold and the forward sums each drive two gain multipliers of their own, each from a register to a register, pinned with their registers to the DSP block right of the jets. The aligner's timing input stage is kept in a region above the middle of the jets. ``make pnr-seeds`` fails when ``clk_core`` is below 95 MHz on a seed.
+     - ``make core-model-test``, ``make core-test``, ``make core-margin-test`` (the figures of release run 36 fail), ``scripts/check_core_margin.py`` in every ``make pnr-seeds``; the release 2.5 run (run 42 of ``runs/pnr/README.md``)

@@ -4739,7 +4739,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from the release run of commit 7498e9d (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
+The figures below are from the release run of commit 22fc872 (run 42 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -4751,52 +4751,52 @@ The figures below are from the release run of commit 7498e9d (run 36 of ``runs/p
      - Seed 4
      - Bound (ns)
    * - ``clk_core`` to ``clk_link``, ``related clocks`` (record and capture plan)
-     - 2.95
-     - 2.90
-     - 2.97
-     - 2.98
+     - 2.36
+     - 2.20
+     - 2.31
+     - 2.29
      - 6.5
    * - ``clk_core`` to ``clk_link``, ``crossing mark``
-     - 2.05
-     - 1.73
-     - 1.98
-     - 1.89
+     - 2.18
+     - 1.83
+     - 1.68
+     - 2.10
      - 3.6
    * - ``clk_link`` to ``clk_core``, ``related clocks`` (ALIGNWD check)
-     - 2.04
-     - 1.79
-     - 1.86
-     - 1.79
+     - 1.78
+     - 1.78
+     - 1.60
+     - 1.61
      - 4.1
    * - ``clk_bunch`` to ``clk_core``, ``related clocks``
      - 1.63
-     - 1.64
-     - 1.83
-     - 1.80
+     - 1.60
+     - 1.58
+     - 1.61
      - 10.0
    * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler`` (``bunch_fall``, ``tick_fall``)
-     - 1.32
-     - 1.29
-     - 1.09
-     - 1.13
+     - 1.08
+     - 1.46
+     - 1.42
+     - 1.28
      - 5.7
    * - same-edge hold, ``link_seen``
-     - 1.23
-     - 1.04
-     - 1.20
-     - 1.04
+     - 1.16
+     - 1.15
+     - 1.01
+     - 1.01
      - at least 0.5
    * - same-edge hold, ``mark_seen``
-     - 1.36
-     - 1.00
+     - 1.47
      - 1.20
-     - 1.25
+     - 1.09
+     - 1.29
      - at least 0.5
    * - ``clk_eth`` to ``clk_core``, ``Gray pointer``
-     - 1.59
-     - 1.69
-     - 1.57
-     - 1.64
+     - 2.09
+     - 1.80
+     - 1.63
+     - 1.81
      - 8.0
 
 The record path includes the capture plan, which the link takes from registers, so the latest arrival at a record register is the record bit alone. The two LUTs in front of each same-edge sampler add 0.4 to 1.2 ns to the latest arrival of the crossing mark and of the link-to-core sample.
@@ -4809,7 +4809,7 @@ The multipliers of the core are placed on DSP rows 34 and 58 with the regions de
 Aligner timing input stage
 --------------------------
 
-The aligner registers the core BCN, orbit, phase and bunch-counter reset, plans the read of each crossing and forms the forget flag in a stage of about 80 flip-flops: ``bcn_in``, ``orbit_in``, ``bcn_valid_in``, ``bcr_in``, ``phase_in``, ``bcn_last``, ``bcn_next``, ``bcr_seen``, ``forget_all``, ``back``, ``back_wrapped``, ``start_due``, ``spacing`` and the ``plan_`` registers. Its inputs come from the timing unit and from the aligner's settings at the lower right of the die. Its outputs feed the claim logic, which chooses the carrier through five LUT levels, and the learn logic of every carrier beside that carrier's tag RAM. Placed freely, the stage went to the lower right, beside its sources, and its outputs crossed the die into the claim and learn logic, which kept ``clk_core`` below the 95 MHz margin target on some seeds. The script keeps the stage's flip-flops in the 33 columns around the middle of the jets (41 to 73) and in rows 16 to 27, above the jets' upper DSP row, where the runs without the region placed the claim logic and most of the readers, so that the route across the die lies on the stage's inputs, which reach a register directly or through the read offset's arithmetic. It finds them by name under ``inputs.u_aligner`` and stops nextpnr when it finds fewer than 40.
+The aligner registers the core BCN, orbit, phase and bunch-counter reset, plans the read of each crossing and forms the forget flag in a stage of about 80 flip-flops: ``bcn_in``, ``orbit_in``, ``bcn_valid_in``, ``bcr_in``, ``phase_in``, ``bcn_last``, ``bcn_next``, ``bcr_seen``, ``forget_all``, ``back``, ``back_wrapped``, ``start_due``, ``spacing`` and the ``plan_`` registers. Its inputs come from the timing unit and from the aligner's settings at the lower right of the die. Its outputs feed the claim logic, which chooses the carrier through five LUT levels, and the learn logic of every carrier beside that carrier's tag RAM. Placed freely, the stage went to the lower right, beside its sources, and its outputs crossed the die into the claim and learn logic, which kept ``clk_core`` below the 95 MHz margin target on some seeds. The script keeps the stage's flip-flops in the 33 columns around the middle of the jets (41 to 73) and in rows 16 to 27, above the jets' upper DSP row, where the runs without the region placed the claim logic and most of the readers, so that the route across the die lies on the stage's inputs, which reach a register directly or through the read offset's arithmetic. It finds them by name under ``inputs.u_aligner`` and stops nextpnr when it finds fewer than 40. ``make pnr-seeds`` compares ``clk_core`` of every seed with the 95 MHz margin target and fails below it (``scripts/check_core_margin.py``), so a seed that the region no longer serves shows.
 
 Die map
 -------
@@ -4877,10 +4877,10 @@ Regions for the eight node units beside their banks (twice their sites, each rea
 Placement
 ---------
 
-.. image:: ../runs/pnr/placement_run36_seed1.png
-   :alt: Placement of run 36, seed 1
+.. image:: ../runs/pnr/placement_run42_seed1.png
+   :alt: Placement of run 42, seed 1
 
-The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 36, the release run of commit 7498e9d, placed without a region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 36 meets clk_eth (131.4 to 151.1 MHz), but the placer can split the port's receive parser between the pins and its block RAMs, and in development runs 33 and 34, whose receive capture differed in one register, that route took clk_eth below 125 MHz on two seeds (``runs/pnr/README.md``).
+The picture is drawn by ``scripts/placement_picture.py`` from the routed netlist of seed 1 of run 42, the release run of commit 22fc872, placed with the core's regions and the aligner's timing input stage region and no unit region. A tile takes the colour of the unit with the most cells there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and control purple, Ethernet port green. The node units sit beside their banks and the core between its multiplier rows. The Ethernet port is at the bottom, away from bank 0 at the top, where the RGMII pins are. Every seed of run 42 meets clk_eth (147.1 to 151.7 MHz), but the placer can split the port's receive parser between the pins and its block RAMs, and in development runs 33 and 34, whose receive capture differed in one register, that route took clk_eth below 125 MHz on two seeds (``runs/pnr/README.md``).
 
 The region trial of run 7 gave these clk_eth figures:
 

@@ -124,7 +124,7 @@ The alignment buffer is also guarded by design:
 Routed results
 --------------
 
-The figures below are from the release run of commit 7498e9d (run 36 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
+The figures below are from the release run of commit 22fc872 (run 42 of ``runs/pnr/README.md``). On each of the four seeds ``check_crossings.py --report`` gave 137 passed and 0 failed.
 
 .. list-table::
    :header-rows: 1
@@ -136,52 +136,52 @@ The figures below are from the release run of commit 7498e9d (run 36 of ``runs/p
      - Seed 4
      - Bound (ns)
    * - ``clk_core`` to ``clk_link``, ``related clocks`` (record and capture plan)
-     - 2.95
-     - 2.90
-     - 2.97
-     - 2.98
+     - 2.36
+     - 2.20
+     - 2.31
+     - 2.29
      - 6.5
    * - ``clk_core`` to ``clk_link``, ``crossing mark``
-     - 2.05
-     - 1.73
-     - 1.98
-     - 1.89
+     - 2.18
+     - 1.83
+     - 1.68
+     - 2.10
      - 3.6
    * - ``clk_link`` to ``clk_core``, ``related clocks`` (ALIGNWD check)
-     - 2.04
-     - 1.79
-     - 1.86
-     - 1.79
+     - 1.78
+     - 1.78
+     - 1.60
+     - 1.61
      - 4.1
    * - ``clk_bunch`` to ``clk_core``, ``related clocks``
      - 1.63
-     - 1.64
-     - 1.83
-     - 1.80
+     - 1.60
+     - 1.58
+     - 1.61
      - 10.0
    * - ``clk_bunch`` to ``clk_core``, ``half-cycle sampler`` (``bunch_fall``, ``tick_fall``)
-     - 1.32
-     - 1.29
-     - 1.09
-     - 1.13
+     - 1.08
+     - 1.46
+     - 1.42
+     - 1.28
      - 5.7
    * - same-edge hold, ``link_seen``
-     - 1.23
-     - 1.04
-     - 1.20
-     - 1.04
+     - 1.16
+     - 1.15
+     - 1.01
+     - 1.01
      - at least 0.5
    * - same-edge hold, ``mark_seen``
-     - 1.36
-     - 1.00
+     - 1.47
      - 1.20
-     - 1.25
+     - 1.09
+     - 1.29
      - at least 0.5
    * - ``clk_eth`` to ``clk_core``, ``Gray pointer``
-     - 1.59
-     - 1.69
-     - 1.57
-     - 1.64
+     - 2.09
+     - 1.80
+     - 1.63
+     - 1.81
      - 8.0
 
 The record path includes the capture plan, which the link takes from registers, so the latest arrival at a record register is the record bit alone. The two LUTs in front of each same-edge sampler add 0.4 to 1.2 ns to the latest arrival of the crossing mark and of the link-to-core sample.

@@ -581,3 +581,22 @@ Not checked here: hold out of context, the register bus and Ethernet reset input
 stand-ins on them too, a first run on seed 1 gave `clk_eth` 166.42 MHz, limited by the unit 2
 decode from the registered bus address, six LUT levels into the `setting` register, 6.01 ns),
 and seeds 1, 3 and 4 of the full device.
+
+## Run 44: four gain multipliers, each from a register to a register
+
+c03bc38 gives the tower fold and the forward sums gain multipliers of their own, with no logic
+between register, multiplier and register, and `constraints/core_dsp.py` pins the four to the DSP
+block right of the jets on row 34 with their result registers and the tower fold registers beside
+it. The forward stand-ins are not constrained, as the aligner's registers are not in the full
+device. `make core-ooc-seeds` on that RTL and script, four seeds in one invocation, `4 passed,
+0 failed`:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 106.7 MHz | 123.32 | 121.65 | 120.06 | 121.88 |
+| clk_eth | 187.5 MHz | 208.99 | 195.96 | 213.08 | 207.43 |
+
+No gain path limits a seed. The limits, each 8.11 to 8.33 ns: a vector product into the jet sum
+tree (seed 1), a tower CORDIC stage (seed 2), the CORDIC's last stage into the record register
+(seed 3) and a calibrated energy into the HT sum (seed 4). Resources of seed 1: 16,178
+TRELLIS_COMB, 10,641 TRELLIS_FF, 240 TRELLIS_RAMW, 52 MULT18X18D, no DP16KD.

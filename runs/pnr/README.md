@@ -1247,8 +1247,115 @@ routing times apart:
 Every clock is met with no hold violation on all four seeds. Seed 4 is below the 95 MHz bar on
 clk_core, on the gain multiplier route of run 35 (README known issue 6).
 
-![Placement of run 36, seed 1](placement_run36_seed1.png)
 
-Seed 1 of release run 36, one tile per pixel group, coloured by the unit with the most cells
+## Run 37, seed 4 of 1fc789d, the layout of release 2.4
+
+`make pnr SEED=4` from a clean build folder on 1fc789d, whose RTL, constraints and flow are those
+of release 2.4, gave the figures of run 36 again: clk_core 89.77 MHz on the gain multiplier route,
+every clock met, no hold violation, 137 crossings passed. `scripts/check_core_margin.py`, which
+`make pnr-seeds` runs from 6630845 on, fails on its report:
+
+```
+check_core_margin: FAIL seed 4: clk_core 89.77 MHz, below 95 MHz
+check_core_margin: FAIL, 1 of 1 seeds
+```
+
+## Runs 38 to 40, the 95 MHz margin on clk_core, development runs
+
+Each run is `make pnr-seeds` on four seeds side by side, two runs at a time, from a synthesis of
+its own. Every clock met its rated frequency with no hold violation and 137 crossings, both
+input window rows and all 72 register bus hops passed on every seed of every run. clk_core in
+MHz, the bar is 95:
+
+| Run | Change | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 38 | c03bc38: four gain multipliers, each from a register to a register, pinned to the DSP block right of the jets on row 34 with their result registers and the tower fold registers | **94.54** | 99.84 | 100.01 | 97.02 |
+| 39 | as run 38, with the aligner's forward sum registers also kept beside that block | 102.02 | 95.07 | **86.38** | **89.65** |
+| 40 | ebf6db4: run 38 with kept copies of the plan phase, the test flag and the forget flag for the aligner's claim and learn logic | **91.95** | **90.67** | **91.20** | **94.44** |
+
+clk_eth 131.98 to 157.16 MHz and clk_eth_rx 154.37 to 196.93 MHz over the twelve routed seeds.
+
+Run 38 took the gain multipliers off every seed's worst path. The limit moved into the aligner's
+timing input stage, whose registers the placer put at x 104 to 111, y 47 to 68, beside the timing
+unit that sends the BCN and the aligner's settings at the lower right, while the claim logic and
+the readers they feed lie at y 20 to 33. On seed 1 the plan's BCN crossed the die into the claim
+logic, and on seeds 2 to 4 the forget flag into the carriers' learn logic (10.02 to 10.31 ns):
+
+```
+Info:   clk-to-q  0.46  0.46 Source inputs.u_aligner.plan_bcn_TRELLIS_FF_Q_2.Q
+Info:    routing  3.16  3.62 Net inputs.u_aligner.plan_bcn[1] (105,65) -> (89,31)
+...      five LUT levels of the claim check
+Info:      setup  0.00  10.58 Source inputs.u_aligner.conflict_TRELLIS_FF_Q_2.CE
+Info: 2.12 ns logic, 8.45 ns routing
+```
+
+Run 39 kept the forward sum registers beside the gain multipliers, as the plan offers for this
+path. It was the worse of the two: seeds 3 and 4 took 11.58 and 11.15 ns on the same claim path
+from `plan_bcn`, with 4.42 and 4.66 ns in its first route, and seed 2's limit was `plan_test` on
+that path (10.52 ns). The forward registers stay in the aligner.
+
+Run 40 gave the claim and learn logic copies of their own of the stage's outputs, so that the
+route across the die would end at a register. The placer put the copies beside the stage too:
+the plan phase copy sat at (108,57) to (109,57) on seeds 1, 2 and 4 and crossed the die from
+there (4.83 ns on seed 4), and on seed 3 the path from `bcn_in` at (91,71) into carrier 5's
+forget copy at (51,25) took 10.97 ns, 9.47 ns of it routing. Copies do
+not decide where the stage goes, so run 41 places the stage itself.
+
+## Run 41, the aligner's timing input stage in a region, development run
+
+`constraints/core_dsp.py` keeps the 78 flip-flops of the aligner's timing input stage in
+columns 41 to 73 and rows 16 to 27, above the middle of the jets (22fc872, floorplan chapter of
+the specification). Two runs side by side: on 22fc872 (the RTL of c03bc38 with firmware version
+2.5) and, for comparison, on the RTL of ebf6db4 with the same region and version. The script of
+both runs also named the two copy registers of ebf6db4, which match no cell of 22fc872, so the
+region held the same 78 flip-flops there.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | clk_eth |
+|---|---|---|---|---|---|
+| 22fc872 | 108.12 | 108.41 | 105.04 | 108.91 | 150.20, 148.65, 147.12, 151.72 |
+| ebf6db4, the copies of run 40 | 106.71 | 109.57 | 101.61 | 104.23 | 129.05, 155.13, 130.67, 135.28 |
+
+clk_core and clk_eth in MHz. Every clock met with no hold violation, 137 crossings passed and the
+window rows (2.03 to 3.31 ns) and all 72 register bus hops (worst 5.69 to 6.17 ns) were within
+their bounds on every seed of both runs. The copies gained nothing and cost clk_eth on three
+seeds, so d68a831 removes them and the release keeps the aligner of c03bc38. The placer's
+estimate of clk_core after placement rose from 69.68 to 77.79 MHz in runs 38 to 40 to 84.60 to
+91.34 MHz. With the region the worst clk_core paths of 22fc872 are spread over the aligner and
+the core, none of them through the stage or a gain multiplier:
+
+| Seed | Path | Delay |
+|---|---|---|
+| 1 | `phase_of` of a carrier through the claim check to `desc_claims` | 9.25 ns, 6.77 ns routing |
+| 2 | `carry_data` through the forward field saturation test to `ev_forward_saturated` | 9.22 ns, 7.52 ns routing |
+| 3 | the same path as seed 2 | 9.52 ns, 7.81 ns routing |
+| 4 | `good_q2` into the early record CRC, `early_crc_q` | 9.18 ns, 7.06 ns routing |
+
+## Run 42, release 2.5 run, commit 22fc872
+
+`make pnr-seeds` inside the release run of 22fc872 (`runs/release/README.md`), four seeds side
+by side beside the other chains, from an empty build folder. Every clock, crossing, window and
+route figure equals run 41's on 22fc872, placement and routing times apart:
+
+| Seed | clk_core | clk_eth | clk_eth_rx | Hold | Crossings | `link_seen` | `mark_seen` | Record path | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 1 | 108.12 | 150.20 | 175.84 | 0 | 137 passed | 1.16 ns | 1.47 ns | 2.36 ns | 389 s | 633 s |
+| 2 | 108.41 | 148.65 | 181.16 | 0 | 137 passed | 1.15 ns | 1.20 ns | 2.20 ns | 400 s | 540 s |
+| 3 | 105.04 | 147.12 | 185.80 | 0 | 137 passed | 1.01 ns | 1.09 ns | 2.31 ns | 523 s | 469 s |
+| 4 | 108.91 | 151.72 | 178.54 | 0 | 137 passed | 1.01 ns | 1.29 ns | 2.29 ns | 406 s | 539 s |
+
+Every clock is met with no hold violation on all four seeds, and the clk_core margin check
+passes:
+
+```
+check_core_margin: seed 1: clk_core 108.12 MHz, at least 95 MHz
+check_core_margin: seed 2: clk_core 108.41 MHz, at least 95 MHz
+check_core_margin: seed 3: clk_core 105.04 MHz, at least 95 MHz
+check_core_margin: seed 4: clk_core 108.91 MHz, at least 95 MHz
+check_core_margin: clk_core at least 95 MHz on all 4 seeds
+```
+
+![Placement of run 42, seed 1](placement_run42_seed1.png)
+
+Seed 1 of release run 42, one tile per pixel group, coloured by the unit with the most cells
 there: node units blue, aligner and spy memories cyan, core red, readout orange, timing and
 control purple, Ethernet port green.

@@ -1,3 +1,51 @@
+# Release 2.5
+
+Release 2.5 is commit 22fc872. It meets the clk_core margin target of 95 MHz on all four seeds,
+which release 2.4 missed on seed 4 (design review row H6): the tower fold and the forward sums
+each drive gain multipliers of their own, from a register to a register, pinned beside the jets,
+and the aligner's timing input stage is kept in a region above the middle of the jets.
+`make pnr-seeds` fails on a seed below 95 MHz. The firmware version register reads 2.5.
+`make release` ran on 22fc872 as one invocation from a clean clone, with `build/` empty.
+
+## The release run of 22fc872
+
+Started at 15:57:26 and ended at 16:41:13, 44 minutes later, with its own count:
+
+```
+release: pass pnr-seeds
+...
+release: pass tb-netlist
+14 passed, 0 failed
+```
+
+| Target | Start to end | Result |
+|---|---|---|
+| `pnr-seeds` | 16:00 to 16:19 | 4 passed, 0 failed: every clock met with no hold violation on all four seeds, 137 crossings passed on each, clk_core 105.04 to 108.91 MHz and the margin check passed (run 42 of `runs/pnr/README.md`) |
+| `bitstream` | 16:19 to 16:21 | 1,303,798 bytes, `check_vref` pass (89 PIOs in 29 tiles) |
+| `ci` | 16:00 to 16:17 | passed, `link-tb` 38 passed, `eth-tb` 127 passed, the planted-fault check 11 passed (F18 gone, F20 caught), `crossings-test` 12 passed, `core-margin-test` 9 passed |
+| `model` | 16:17 to 16:19 | 8 passed, 0 failed |
+| `tb-fourstate` | 16:19 to 16:20 | 11 passed, 0 failed |
+| `tb-full` | 16:00 to 16:09 | 64 passed, 0 failed, line coverage 96.4 % (3,183 of 3,301 lines), `latency_0` at 221,750 ps |
+| `tb-parity-faults` | 16:09 to 16:09 | 7 passed, 0 failed: each planted check of `read_delay_parity` makes it fail |
+| `tb-netlist` | 16:09 to 16:34 | 13 passed, 0 failed |
+| `long-readout` | 16:00 to 16:38 | 20,000 accepts at 211.3 kHz under the trigger rules, 20,000 datagrams, 0 wrong, busy never asserted, derandomizer occupancy peak 189 words against the derived 416, 3,791,540 records, 0 wrong |
+| `long-flood` | 16:38 to 16:41 | 2,000 accepts at 221.9 kHz, 2,000 datagrams, 0 wrong, peak 189 words, busy never asserted, 247 spy reads, 122 ARP and 826 echo requests, every reply right |
+| `long-recovery` | 16:00 to 16:18 | 3 passed: good records 17.196, 31.972 and 32.194 ms after the bunch clock returns |
+| `long-recovery-node` | 16:18 to 16:21 | good records 2.908 ms after a 5 ms node clock outage |
+| `long-protocol` | 16:21 to 16:24 | 10 passed, 0 failed |
+| `long-protocol-mutant` | 16:24 to 16:27 | caught (7 passed, 3 failed on the mutant) |
+
+| Seed | clk_core | clk_eth | clk_eth_rx | Worst node clock | Input window | Worst bus hop | Placement | Routing |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 108.12 | 150.20 | 175.84 | 114.47 | 2.03 to 2.87 ns | 5.69 ns | 389 s | 633 s |
+| 2 | 108.41 | 148.65 | 181.16 | 103.39 | 2.80 to 3.31 ns | 6.17 ns | 400 s | 540 s |
+| 3 | 105.04 | 147.12 | 185.80 | 116.27 | 2.98 to 3.14 ns | 5.99 ns | 523 s | 469 s |
+| 4 | 108.91 | 151.72 | 178.54 | 110.66 | 2.51 to 2.62 ns | 6.10 ns | 406 s | 539 s |
+
+Clock figures are in MHz. Resources of seed 1: 44,216 TRELLIS_COMB, 42,448 TRELLIS_FF, 90
+DP16KD, 52 MULT18X18D, 14 DCCA. The layout of each seed equals that of
+development run 41 on the same commit, figure for figure.
+
 # Release 2.4
 
 Release 2.4 is commit 7498e9d. The output link chooses the capture edge of every record from the
