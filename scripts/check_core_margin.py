@@ -3,9 +3,10 @@
 
 import argparse
 import json
-import re
 import sys
 from pathlib import Path
+
+from timing_report import canonical
 
 # clk_core runs at 80 MHz; the specification asks for at least 95 MHz on every seed, because a
 # full device placed again can take back part of the margin of any one layout
@@ -25,7 +26,7 @@ def core_fmax(report_path):
     if not isinstance(fmax, dict) or not fmax:
         return None, f"the report {report_path} has no fmax section"
     for name, entry in fmax.items():
-        if re.sub(r"^\$glbnet\$", "", name) != CLOCK:
+        if canonical(name) != CLOCK:
             continue
         if not isinstance(entry, dict) or not isinstance(entry.get("achieved"), (int, float)):
             return None, f"unparsed {CLOCK} entry in {report_path}"

@@ -11,22 +11,8 @@ passed=0
 failed=0
 
 # Run the check, compare its status with the expected one and, for a failure, find its reason
-expect() {
-  local name=$1 outcome=$2 reason=$3 status=0
-  shift 3
-  echo "test_core_margin: $name: check_core_margin.py $*"
-  scripts/check_core_margin.py "$@" > "$out/$name.log" 2>&1 || status=$?
-  if [ "$outcome" = pass ] && [ "$status" -eq 0 ]; then
-    echo "test_core_margin: $name passed as expected: $(tail -n 1 "$out/$name.log")"
-    passed=$((passed + 1))
-  elif [ "$outcome" = fail ] && [ "$status" -eq 1 ] && grep -q -- "$reason" "$out/$name.log"; then
-    echo "test_core_margin: $name failed as expected: $(grep -m 1 -- "$reason" "$out/$name.log")"
-    passed=$((passed + 1))
-  else
-    echo "test_core_margin: FAIL $name gave status $status, expected to $outcome${reason:+ with '$reason'} (see $out/$name.log)"
-    failed=$((failed + 1))
-  fi
-}
+source scripts/expect_check.sh
+expect() { expect_check test_core_margin check_core_margin.py "$@"; }
 
 # Derive the other report sets from the one of run 36
 derive() {
