@@ -73,7 +73,7 @@ The firmware version register reads 2.5. No layout or bitstream is patched by ha
 design has no engineering-change script: every figure comes from `make release` on the committed
 RTL, with the referenced-bank step of `scripts/vref_config.py` inside the bitstream flow. The
 figures below come from the release run of 22fc872 unless a row names another run, and the
-commits after 22fc872 change only documents and run records (55fc506 and the commit that records its CI run). The record time and the latency are
+commits after 22fc872 change documents and run records and, with the same output, the check tests' shared `expect` function and the margin check's clock-name rule (31c4f61). The record time and the latency are
 those of releases 2.0 to 2.4. The earliest frame of `latency_0` takes 221,750 ps (17.74 core
 cycles) from pin to pin in both layouts. Two targets of the table are not met: the
 out-of-context margin of the input subsystem (known issue 3) and referenced inputs for nodes 5 to
@@ -110,7 +110,7 @@ placement (known issues 12 and 6).
 | each unit out of context a third faster than its clock | core with a stand-in register at every input: clk_core 120.06 to 123.32 MHz on four seeds (c03bc38, run 44 of `runs/core/README.md`); Ethernet port: clk_eth 193.76 to 201.69 MHz on four seeds with no hold violation (1d0d117, run 33 of `runs/eth/README.md`); link unit: `timing_control` 196.19 MHz and `link_readout` 196.54 MHz (clk_link), 197.59 MHz (clk_eth) and 135.94 MHz (clk_core) on seed 1 (e88265f, before the core-reset mend of the capture plan, `runs/link/README.md`); input subsystem: clk_eth missed on two seeds (known issue 3). The port and input runs were not repeated on the RTL of releases 2.2 to 2.5, whose aligner, clock unit and core port changed | no |
 | protocol models under five minutes each | `make model`: 8 passed, 0 failed | yes |
 | protocol case 6, 65,536 OPENs | `make long-protocol`: 10 passed, 0 failed; `make long-protocol-mutant` catches a port that issues the current session again | yes |
-| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone of 55fc506 with an empty HOME passed in 559 s, the planted-fault check 11 passed, 0 failed (F18 gone, F20 caught), `make core-margin-test` 9 passed; `make ci` inside the release run passed in 17 minutes beside the other chains | yes |
+| CI within about 20 minutes | `.ci/run` (`make -j4 ci`) from a fresh clone with an empty HOME passed in 559 s on 55fc506 and in 580 s on 31c4f61, the planted-fault check 11 passed, 0 failed (F18 gone, F20 caught), `make core-margin-test` 9 passed; `make ci` inside the release run passed in 17 minutes beside the other chains | yes |
 
 ## Known issues
 
